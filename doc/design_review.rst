@@ -1,0 +1,210 @@
+Kairouan-FBC design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and saw only the requirements, the plan and the limits. They worked
+concrete cases through it and recomputed its budgets, and they reported only
+faults they could show. Each finding below has its failing case, its severity,
+the fix made in the specification or the reason for none, and the test or run
+that covers it. Bench runs are named by their ``test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SRAM supply rings lie inside an obstruction band on met1 to met4,
+       0.62 to 0.76 um in from each edge, so only via4 from met5 reaches them.
+       A grid on met1 to met4 leaves all 16 macro supply pins open and 64 mW
+       unfed.
+     - serious
+     - Horizontal met5 straps across the block, drawn as the chip grid's straps
+       at the pitch that the integration notes give, are the block's supply
+       pins and carry nothing else. Signals stay on met1 to met4.
+     - ``signoff run --only macros,grid,ir`` on the first placed and gridded
+       database
+   * - R2
+     - The byte-mask read-modify-write had two or three writes in flight.
+       Writes to one beat with bytes 0x0F, then another, then 0xF0, or two
+       writes to a beat followed by an eviction of its line, read a mask before
+       the earlier write had landed, and bytes never reached SDRAM.
+     - serious
+     - The mask pipeline is stated stage by stage. Merges read the flop copy of
+       the masks (S4). An eviction starts only after its line's last accepted
+       write has reached the mask macro's write stage.
+     - Murphi pipeline model, then ``mask_beat`` (writes to one beat at
+       distances of 0 to 3 cycles, then an eviction) on the RTL and netlists
+   * - R3
+     - Eight postponed refreshes at an interval of 1560 give a row
+       4104 × 1560 + 10 = 6,402,250 cycles between refreshes, more than 64 ms.
+       A ``rst_mem_n`` with refreshes owed loses them.
+     - serious
+     - The interval resets to 1500 with at most eight postponed, and the bound
+       (4096 + postponed) × interval + latency ≤ 6,400,000 is stated for both
+       registers. The initialization after ``rst_mem_n`` issues eight
+       refreshes.
+     - The device model records each row's last refresh and fails a gap over
+       64 ms. ``refresh`` (postponement at its limit) and ``reset_mem`` (reset
+       with eight owed)
+   * - R4
+     - No row-open timer existed. A pipeline slice of 20,000 cycles on one row
+       keeps it open for 200 us, beyond tRAS(max).
+     - serious
+     - A row-open timer for each bank forces a precharge, reset to 10,000
+       cycles.
+     - The device model checks tRAS(max). ``refresh`` runs a long single-row
+       slice
+   * - R5
+     - ``rst_core_n`` cleared the core write pointer at once while the memory
+       side still sampled the old Gray value. Three bits changed together, the
+       synchronizer could resolve to any code, and the sequencer popped a stale
+       line write. Clearing the storage instead let the burst in progress write
+       zeros with all bytes enabled.
+     - serious
+     - Link controllers hold both halves of each crossing and clear their
+       pointers synchronously in one round, and ports open only when both sides
+       run (S2). The sequencer stages a whole line before its WRITE. The same
+       holds for ``rst_mem_n``.
+     - ``reset_core`` and ``reset_mem``, each reset alone at 40 or more phases
+       of the other clock in mid-traffic, with the SDRAM image compared with
+       the model and an access in the first cycle after release. The link
+       controller's unit bench and the Murphi message model
+   * - R6
+     - A row-hit flag computed at enqueue went stale. With row 5 open in bank
+       0, writes to row 0x105 and then row 5 were queued. The first reopened the
+       bank at 0x105, and the second, still marked as a hit, wrote into row
+       0x105. A refresh with hits queued sent column commands to idle banks.
+     - serious
+     - Each entry's hit flag is recomputed every cycle from the open-row table
+       and registered, so ACT, PRE and REFRESH clear it.
+     - ``banks`` (two rows of one bank alternating in the queue, a refresh
+       forced with three entries queued). The device model flags a column
+       command to an idle bank or a wrong row
+   * - R7
+     - Nothing enforced rules that span banks or the data bus. A READ to bank
+       0 at CAS latency 3 and then a WRITE to bank 1 four cycles later cut the
+       read short. A look-ahead ACT one cycle after another broke tRRD.
+     - serious
+     - The decision also takes registered flags of the shared timers (tRRD,
+       tRC, tMRD, read-to-write turnaround with DQM, data-bus occupancy).
+     - The device model checks who drives the data bus each cycle, tRRD, tRC
+       and tMRD. ``mixed`` (pipeline reads among line writes to other banks,
+       and a refresh at a row end during a clear)
+   * - R8
+     - A 10.0 ns bound on a Gray pointer launched on ``clk_mem`` let bit 0
+       arrive 9.9 ns late and bit 1 early, so the receiver sampled a code two
+       steps ahead and read an unwritten entry.
+     - moderate
+     - Gray pointer buses are bounded at 8.0 ns. Held buses and toggles keep
+       10.0 ns, which is also the limits' ceiling.
+     - ``signoff run --only crossings,constrained,slack`` on the max-delay
+       paths in every mode and corner
+   * - R9
+     - The host buffer is one 32-bit macro and takes a 64-bit beat in two core
+       cycles. Host beats at the head of the shared return FIFO stalled it, the
+       READ gate closed, and the host slice idled the bus. With host reads
+       during a clear about 18% of cycles were idle and the clear fell under
+       85%.
+     - moderate
+     - A 64-bit skid register at the host fill, at most one host burst in the
+       return FIFO, and a slice that ends early when its head is blocked by
+       credits.
+     - ``host`` (host reads during a clear with the display running) checks
+       the clear figure and counts display underflow
+   * - R10
+     - The limits' ceiling of 70,000 cells lets synthesis reach 105,000, three
+       times the planned 35,000.
+     - moderate
+     - None. The ceiling is twice the planned size because synthesis settings
+       alone move the count by half. The planned size is held by the
+       project's own count of placed cells against 35,000.
+     - ``placed_cells`` reported after each placement in ``runs/`` and the
+       README
+   * - R11
+     - The unit estimates summed to about 24,000 cells, which reaches 35,000
+       placed only with 35% or more growth at 64 lines.
+     - moderate
+     - The first synthesis replaces the estimate, and ``WCB_LINES`` is set
+       within 32 to 64 to come nearest 35,000 placed cells. If it is still off,
+       the planned size is corrected in the specification. No logic is added
+       or removed for size.
+     - Cell counts at the first synthesis and placement, recorded in ``runs/``
+
+The review also noted two smaller points. The clock controller's mux and gate
+take 1.0 to 1.2 ns at ss, so the insertion budget was rebalanced to
+1.1 + 1.5 + 0.9 ns. Pins addr1[7:4] of the 32x256 macro lie on its bottom edge,
+so the drain addresses cross a channel.
+
+The reviewers found these parts sound: the macro area and 45% utilization in
+about 5.3 by 0.9 mm, the macro row and strip heights, the pins per edge, the port
+budgets, the SRAM falling-edge read path (about 5.4 ns), the sequencer decision
+(about 8.9 ns after derates), one write per core cycle through the data macros,
+the clear at 85% without host reads, the 3-stage path from queue head to port,
+in-order execution of the pipeline queue, return-space reservation, and scan
+chains kept within one domain.
+
+Second review
+-------------
+
+The decisions taken after the first review were reviewed the same way, and four
+further cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A bit mask written from the ring took effect in the memory domain at
+       once. A pipeline write taken under the old mask but still in the
+       combining buffer was merged with the new mask.
+     - serious
+     - A write to ``BIT_MASK_HI`` stops pipeline writes, flushes the buffer,
+       queues a mask marker with the new mask and resumes. The merge engine
+       takes the new mask only when the marker reaches the queue head. A clear
+       start uses the same sequence with a clear marker.
+     - ``collide`` (mask change against pipeline traffic), ``mask_beat``
+       (bit-mask writes), the Murphi message model
+   * - S2
+     - A reset of one domain cleared pointer, toggle and held-bus flops
+       asynchronously while the other domain was reading them, so the reader
+       could see a pointer jump and pop or push a stale entry.
+     - serious
+     - No raw or synchronized reset clears a flop that another domain reads.
+       The link controller of each pair of domains clears them synchronously
+       in a round of hold and acknowledge, after which both halves restart
+       empty together.
+     - ``reset_core``, ``reset_mem``, the link controller's unit bench, the
+       Murphi message model
+   * - S3
+     - After a reset of one domain, a request toggle left at its old value
+       against a cleared copy on the other side replayed a register write from
+       before the reset, for example a second clear start.
+     - serious
+     - The toggles, held buses and last-seen copies of the ring handshakes are
+       cleared while their link is not in RUN. A clear start reaches memory
+       only as a marker in the pipeline queue, which either reset discards.
+     - ``reset_ring``, ``reset_core`` (ring accesses at the reset), the Murphi
+       message model
+   * - S4
+     - The byte-mask macro needed three accesses in one cycle (a merge read, a
+       mask write and an eviction read) but has two ports, so either full-rate
+       writes or evictions failed.
+     - serious
+     - The combining buffer keeps a flop copy of each live line's byte mask for
+       merging and full-line detection. Port 0 of the mask macro writes the
+       merged mask of each written beat, and port 1 serves evictions alone.
+     - Murphi pipeline model, ``mask_beat``, and ``workload`` with its
+       ``write_accept_pct`` figure at 100

@@ -1,0 +1,1040 @@
+Kairouan-FBC specification
+==========================
+
+Kairouan-FBC is the frame-buffer memory controller of the cluster graphics
+processor. It is the chip's only path to one 64-bit SDR SDRAM at 100 MHz, built
+from two x32 devices of 256 Mbit with 4 banks, 4096 rows and 512 columns each,
+64 MB in all. Four clients share the memory: pipeline reads and writes from the
+rasterizer, a host stream, the display refresh stream and the SDRAM refresh
+timer. The block is one hardened level, ``kairouan_fbc``, in sky130hd with eight
+kit SRAMs. It is implemented flat, because about 35,000 cells lay out in minutes
+and a partition would only add boundary budgets along the strip.
+
+The ports, the registers and the outcome of requests that meet are specified
+in Kairouan-FBC ports and registers.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 18 36
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``clk_core``
+     - chip PLL A
+     - 13.333 ns (75 MHz)
+     - 0.40 / 0.05 ns
+     - client ports, write-combining buffer, read buffers, display, host, core
+       registers, all eight SRAMs
+   * - ``clk_mem``
+     - chip PLL B
+     - 10.0 ns (100 MHz)
+     - 0.30 / 0.05 ns
+     - arbiter, sequencer, microcode, merge and clear engine, PHY port, memory
+       registers
+   * - ``clk_ring``
+     - configuration master
+     - 40.0 ns (25 MHz)
+     - 1.0 / 0.05 ns
+     - register ring node
+   * - ``scan_clk``
+     - tester pad
+     - 50.0 ns (20 MHz)
+     - 1.0 / 0.05 ns
+     - every flop in shift, the ring domain in capture
+
+The three functional clocks are asynchronous to each other. Inside the block,
+the clock controllers give ``core_clk`` and ``mem_clk`` and the ring mux gives
+``ring_clk``. All logic runs on these internal clocks.
+
+The block has three modes, each with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - Each domain runs on its functional clock.
+   * - shift
+     - 1
+     - 1
+     - Every flop runs on ``scan_clk``, the fast domains through their
+       controllers and the ring domain through its mux.
+   * - capture
+     - 1
+     - 0
+     - The controller of the domain that ``scan_domain`` selects (0 for
+       ``clk_core``, 1 for ``clk_mem``) gives one launch and one capture pulse at
+       the functional period. The other fast domain stays stopped. The ring
+       domain captures on ``scan_clk``.
+
+Tester protocol
+~~~~~~~~~~~~~~~
+
+The tester holds ``scan_clk`` low while ``scan_mode`` or ``scan_en`` changes,
+because both controllers switch their glitch-free mux and pulse gate on these
+levels. The capture is triggered by the fall of ``scan_en``, synchronized into
+the selected fast domain. The two pulses follow within six functional periods
+(up to three for the synchronizer, one to arm the gate and two pulses), so the
+tester keeps ``scan_en`` low for at least ten periods of the selected clock
+(133 ns for ``clk_core``) before it raises ``scan_en`` again. The ring domain's
+capture edge is a ``scan_clk`` pulse given by the tester in that window.
+
+Each capture window carries exactly two pulses at the functional period in the
+selected domain and none in the other. No high or low phase at a controller
+output is shorter than half the functional period at any mode change. The
+clock controller simulation checks both over 200 capture windows with random
+phases between the three clocks.
+
+``scan_out`` is the chain end ANDed with ``scan_mode``, so it is constant 0 in
+func. In both test modes the synchronized resets are forced inactive by
+``scan_mode``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``fbc_pipe_in``
+     - core
+     - Registers the pipeline write and read requests at the pins, holds
+       ``ready`` low until the port is open and records misaligned addresses.
+   * - ``fbc_wcb``
+     - core
+     - Write-combining buffer of ``WCB_LINES`` lines of 32 bytes with a tag
+       CAM. It allocates lines, keeps a flop copy of each live line's byte mask,
+       evicts lines into the pipeline queue, serves pipeline reads in order
+       after earlier writes, and inserts the clear and mask markers.
+   * - ``fbc_read_bufs``
+     - core
+     - Pipeline return (2 KB), display prefetch (4 KB) and host (1 KB) buffers,
+       filled from the read return FIFO, with the space reservations that every
+       read request takes before it is sent.
+   * - ``fbc_display``
+     - core
+     - Display address generator over the frame base, pitch, width and height,
+       and prefetch control.
+   * - ``fbc_host``
+     - core
+     - Host transfer control, packing of 32-bit host words into beats and
+       lines, host queue push.
+   * - ``fbc_core_regs``
+     - core
+     - Core-domain registers.
+   * - ``fbc_cdc_fifo``
+     - core and mem
+     - Gray-pointer FIFO, five instances between the core and memory domains.
+   * - ``fbc_link_ctrl``
+     - two domains
+     - Reset handshake between the halves of each crossing (core and mem, ring
+       and core, ring and mem).
+   * - ``fbc_reg_handshake``
+     - two domains
+     - Register access from the ring node into the core or memory domain by a
+       held bus and a toggle.
+   * - ``fbc_arbiter``
+     - mem
+     - Time slices for the pipeline, host and display queues, refresh
+       postponement and preemption.
+   * - ``fbc_sequencer``
+     - mem
+     - Command queue, address translation, open-row table, bank and shared
+       timers, row-open timers, refresh timer, microsequencer and SDRAM
+       initialization.
+   * - ``fbc_microcode``
+     - mem
+     - 64 words of 16 bits in flops, loaded with the SDRAM program at reset and
+       writable from the ring.
+   * - ``fbc_merge_clear``
+     - mem
+     - Bit-mask read-modify-write merge, active bit mask, rectangle clear
+       generator and clear color.
+   * - ``fbc_phy_if``
+     - mem
+     - DFI-style command, write data and mask registers at the pins, read data
+       capture.
+   * - ``fbc_mem_regs``
+     - mem
+     - Memory-domain registers.
+   * - ``fbc_ring``
+     - ring
+     - Node of the 8-bit register ring, frame decoding, posted reads.
+   * - ``fbc_clock_ctrl``
+     - root
+     - One per fast domain. Glitch-free mux between the functional clock and
+       ``scan_clk``, and the capture pulse gate.
+
+Kit cells and synchronizers appear in the RTL only inside wrappers. These are
+the SRAMs (``fbc_sram_*``), the clock gate, clock mux and OR, the ``scan_out``
+AND, the two-flop synchronizer ``fbc_sync`` and the reset synchronizer
+``fbc_reset_sync``.
+
+Data flow
+---------
+
+Write path
+~~~~~~~~~~
+
+A pipeline write is registered at the port, looked up in the tag CAM in the
+next cycle and written into the line's data words and byte-mask entry in the
+cycle after. The port accepts one 64-bit write every core cycle while a line is
+free or hit. Merging and full-line detection read the flop copy of the line's
+byte mask, so the mask macro is only written on this path.
+
+A line is evicted when all 32 bytes are written, when a miss finds no free line
+(oldest first), when a pipeline read hits it, on a flush, on a marker, and after
+``WCB_IDLE`` core cycles without an accepted pipeline write. An eviction starts
+only after the last write accepted for its line has reached the mask macro's
+write stage. It then reads the four beats and their byte masks through port 1
+of the data and mask macros and pushes one line-write entry into the pipeline
+queue and four words into the write-data FIFO. A line is reused only after its
+last beat has left the macros.
+
+The pipeline queue carries reads, line writes and markers in acceptance order,
+and the memory side executes it in order. A pipeline read that hits a combining
+line first forces that line's eviction into the queue, so a read that follows
+a write to the same address returns the written data.
+
+Bit mask and clear markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of bit mask and the start of a clear both reach the memory side as a
+marker in the pipeline queue. On either event the core stops accepting pipeline
+writes, evicts every line, pushes the marker (a mask marker carries the new mask
+as its one write-data word) and resumes. The merge engine replaces its active
+mask only when a mask marker reaches the queue head, so every pipeline write is
+merged with the mask that stood when it was accepted. The clear starts when its
+marker reaches the head, and queue entries behind it wait until it is done.
+
+Read path
+~~~~~~~~~
+
+Every read starts in the core domain, which reserves a whole line of space in
+its destination buffer before it sends the request. The memory side issues a
+READ only when the return FIFO can take the whole burst and every beat already
+in flight. Return data is tagged with its destination and written into that
+buffer through the macro's read-write port. The pipeline and display buffers
+take 64 bits a core cycle, which is 75% of the memory's peak read rate, so long
+read streams are throttled by the return FIFO and nothing is lost. The host
+buffer is one 32-bit macro and takes a beat in two core cycles, so host beats
+pass a 64-bit skid register, and the memory side keeps at most one host burst
+in the return FIFO.
+
+Memories
+--------
+
+All eight macros run on ``clk_core``. Port 0 (read-write) has its pins on the
+macro's bottom edge in R0 and port 1 (read) on its top edge. Each macro is
+turned so that each port faces the logic that drives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 8 14 14 10
+
+   * - Role
+     - Macro
+     - Count
+     - Port 0
+     - Port 1
+     - Orientation
+   * - combining data
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - pipeline write, north
+     - eviction read, south
+     - MX
+   * - combining byte masks
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 1
+     - mask write, north
+     - eviction read, south
+     - MX
+   * - pipeline return
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - fill, south
+     - drain, north
+     - R0
+   * - display prefetch
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2
+     - fill, south
+     - drain, north
+     - R0
+   * - host buffer
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - fill, south
+     - drain, north
+     - R0
+
+The wrappers register read data at the rising edge after the macro gives it,
+with no logic in between. Inputs presented in cycle t are sampled at the edge
+that ends cycle t, and the read data is valid during cycle t+2. A write through
+port 0 in cycle t is visible to a port 1 read presented in cycle t+1. A port 1
+read of the address that port 0 writes in the same cycle is undefined in these
+macros, and the design never issues one.
+
+The mask macro is addressed by {line, beat}. Its upper address bits are held at
+zero, since 48 lines use 192 of its 1024 words. Port 0 writes the merged mask of
+each written beat and port 1 serves evictions alone, in step with the data
+macros' port 1. The macros have typical Liberty only, so every figure that rests
+on them is an estimate, timed with a 10% derate.
+
+Address map
+-----------
+
+Pipeline addresses are byte addresses of 64-bit words. The memory is addressed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Address bits
+     - Use
+   * - byte in word
+     - [2:0]
+     - must be zero on the ports, selected by byte enables
+   * - word
+     - [25:3]
+     - 64-bit word address (``DISP_BASE``, ``CLEAR_BASE``)
+   * - beat
+     - [4:3]
+     - word within a line and within a BL4 burst
+   * - line
+     - [25:5]
+     - 32-byte line, one BL4 burst, the unit of every queue entry
+   * - column
+     - [11:3]
+     - SDRAM column, a burst starts at {addr[11:5], 00}
+   * - bank
+     - [13:12]
+     - SDRAM bank
+   * - row
+     - [25:14]
+     - SDRAM row
+
+An SDRAM row holds 512 columns of 8 bytes, so each 4 KB of address space is one
+row, and consecutive 4 KB blocks fall in consecutive banks. A stream that
+crosses a row boundary finds the next row in another bank, where it can be
+opened while the current row is still in use.
+
+Arbitration
+-----------
+
+The arbiter gives each of three slices (pipeline read and write together, host,
+display) a programmable number of memory cycles, ``SLICE_PIPE``,
+``SLICE_HOST`` and ``SLICE_DISP``. Slices are taken in turn, pipeline, host,
+display, among those whose queue has a request. A slice ends at the first burst
+boundary at or after its count, or early at a burst boundary when its queue is
+empty or its head is blocked by return FIFO credits. A burst boundary is the end
+of a queue entry's microprogram, or of one burst of a clear. Pipeline read and
+write share a slice so that a read-modify-write stays in one slice and one open
+row.
+
+The refresh timer adds an owed refresh every ``REFRESH_INTERVAL`` memory
+cycles. Owed refreshes are carried out at once whenever no slice has a request.
+While slices run, up to ``REFRESH_POSTPONE`` refreshes may be owed, and the next
+one preempts the running slice at its next burst boundary. A refresh is a
+precharge of all banks followed by REFRESH and ``T_RFC`` cycles.
+
+Sequencer
+---------
+
+The sequencer holds a command queue of four entries. The address is translated
+at enqueue. Each entry's row-hit flag is recomputed every cycle from the
+open-row table and registered, so an ACT, PRE or REFRESH issued for an earlier
+entry clears it. For entries behind the head, the sequencer issues a
+look-ahead ACT, or a PRE on a conflict, when the command slot is free and the
+timers allow, so a clear or a stream keeps the data bus busy across row
+changes.
+
+The decision at the queue head is made in one memory cycle from registered
+inputs only. They are the entry's row-hit flag, the zero flags of its bank's
+tRCD, tRAS, tRP and tWR counters, the flags of the shared timers (tRRD, tRC,
+tMRD, tRFC, read-to-write turnaround with DQM, and data-bus occupancy), and the
+next microword select. A command leaves the PHY port three cycles after its
+entry reaches the queue head on an open row without contention (decision
+register, command register, port register).
+
+Line writes are staged whole. The sequencer takes all four beats and masks of a
+line from the write-data FIFO (or the host queue) before it issues the WRITE,
+so a burst never reads a FIFO that a reset has cleared. Timing parameters are
+registers whose reset values fit a 100 MHz part. Burst length is fixed at 4,
+which is one combining line.
+
+After ``rst_mem_n`` the sequencer drives deselect with ``dfi_cke`` low, forgets
+every open row and runs the initialization sequence: precharge all, eight
+refreshes, and a mode register set with burst length 4, sequential order and
+the CAS latency of ``CAS_LATENCY``. It then reports the memory initialized. The
+sequence has no power-up pause, so at power-up the chip holds ``rst_mem_n``
+with ``clk_mem`` running for the device's power-up time.
+
+Row-open timer
+~~~~~~~~~~~~~~
+
+Each bank has a row-open timer, loaded by its ACT. When it reaches
+``ROW_OPEN_LIMIT`` the sequencer starts no further column command to that row
+and precharges the bank at the next burst boundary. Its sizing against
+tRAS(max) is derived under `Sizes and margins`_.
+
+Microprogram
+------------
+
+Each queue entry runs as a short microprogram, after the layout in An Advanced
+3D Frame Buffer, section 4.4, recast for SDRAM commands. The cycle type selects
+a group of words, the variation selects a sequence within the group, and the
+step counts through it. The store is 64 words of 16 bits, addressed as below.
+
+.. list-table:: Microprogram address
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Values
+   * - [5:4]
+     - cycle type
+     - 0 line read, 1 line write (pipeline, host or clear), 2 masked line
+       write, 3 system
+   * - [3:2]
+     - variation
+     - 0 row hit, 1 row closed, 2 row conflict. For the system type, 0 refresh
+       and 1 initialization
+   * - [1:0]
+     - step
+     - 0 to 3
+
+The sequencer fetches the four variations of the current step together and
+picks one with the entry's registered row-hit and conflict flags, so the
+variation is chosen afresh at every step. A PRE or ACT step names step 0 as its
+next step, where the changed bank state selects the next variation. The
+microword fields are fixed by ``fbc_microcode.sv`` as follows.
+
+.. list-table:: Microword format
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Function
+   * - [3:0]
+     - command
+     - {cs_n, ras_n, cas_n, we_n}, where NOP and deselect make a step without
+       a command
+   * - [5:4]
+     - address source
+     - 0 none, 1 row, 2 column, 3 mode register value
+   * - [6]
+     - all banks
+     - A10 of a precharge
+   * - [7]
+     - wait for merge
+     - the step waits until the line buffer holds merged data
+   * - [8]
+     - merge read
+     - read data goes to the merge, not to the return FIFO
+   * - [9]
+     - last
+     - the step ends the sequence, which is a burst boundary
+   * - [11:10]
+     - next step
+     - step fetched after this one
+   * - [15:12]
+     - repeat
+     - the step issues this many times plus one
+
+The reset program gives these command sequences. Every command waits for the
+bank and shared timers that apply to it. Unused words hold a NOP.
+
+.. list-table:: Reset program
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - Cycle type
+     - Row hit
+     - Row closed
+     - Row conflict
+   * - line read
+     - READ
+     - ACT, READ
+     - PRE, ACT, READ
+   * - line write
+     - WRITE
+     - ACT, WRITE
+     - PRE, ACT, WRITE
+   * - masked line write
+     - READ, WRITE after the merge
+     - ACT, READ, WRITE
+     - PRE, ACT, READ, WRITE
+
+The system type's refresh variation issues PRE (all) and REFRESH. Its
+initialization variation issues PRE (all), REFRESH eight times and the MRS.
+
+Merge and clear
+---------------
+
+The merge engine holds the active 64-bit bit write mask. While it is all ones a
+line write is a plain WRITE with byte masks. Otherwise the line write becomes a
+4-beat READ, a merge of ``(old & ~mask) | (new & mask)`` on the enabled bytes,
+and a 4-beat WRITE to the same open row.
+
+The clear engine writes the 64-bit color over a rectangle given by base, width
+and pitch in 64-bit words and height in lines. It issues consecutive BL4 WRITE
+commands along each SDRAM row, masks the words of a burst that lie outside the
+rectangle, and opens the next bank while the current row is still written. The
+bit mask does not apply to a clear. A clear starts from a ring register write
+into the core domain, which reaches memory only as a clear marker in the
+pipeline queue.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset (``rst_core_n``,
+``rst_mem_n``, ``rst_ring_n``), asserted at once and released through a
+synchronizer in its domain. A register lives in the domain that uses it and
+resets with it. No port accepts a transfer while the logic behind it, or the far
+side of its crossing, is in reset.
+
+Link controller
+~~~~~~~~~~~~~~~
+
+Raw and synchronized resets never clear a flop that another domain reads.
+Instead, each pair of domains has a link controller with a master side and a
+slave side. The pairs are core and mem (master core), ring and core (master
+ring) and ring and mem (master ring). Every signal between the two sides is one
+bit through a synchronizer. The pointer flops of the FIFOs, their synchronized
+copies, and the toggles and held buses of the register handshakes have no
+asynchronous reset. They are cleared synchronously by the controller.
+
+The slave side has the states RUN and HELD.
+
+#. It raises ``req`` when its own reset is active while it is in RUN, and keeps
+   it until it enters HELD, so a short reset is never missed by a slower master.
+#. It goes to HELD when it sees the master's ``hold`` high, and back to RUN when
+   it sees ``hold`` low. Its ``ack`` is high in HELD.
+#. In HELD it clears its pointer flops and its copies of the master's pointers
+   every cycle.
+
+The master side has the states RUN, HOLD, CLEARED and RELEASE.
+
+#. It goes from RUN to HOLD when its own reset is active or it sees ``req``.
+   ``hold`` is high in HOLD and CLEARED.
+#. It goes to CLEARED when it sees ``ack``, and from then clears its pointer
+   flops and its copies of the slave's pointers every cycle.
+#. It goes to RELEASE when its own reset has been released and it sees the
+   slave's reset level low.
+#. It returns to RUN when it sees ``ack`` low, so it never starts a new round on
+   a stale ``ack``.
+
+Each side pushes or pops only in RUN and out of reset. The state flops reset
+with their own domain, the master to HOLD and the slave to RUN with ``req``
+high, so both sides go through one round after power-up. Both halves of every
+FIFO thus come back empty together, and no pointer changes while its reader
+runs. A request toggle cleared outside RUN cannot replay an event from before a
+reset. Core ports open only when the core side is in RUN and the memory side
+reports the SDRAM initialized. The Murphi message model checks this controller
+with arbitrary synchronizer delays.
+
+One domain in reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n``
+   All core-domain state is lost, including unwritten combining lines and
+   buffered read data, and the core registers return to their reset values.
+   The memory side sees the link leave RUN. It completes the SDRAM command in
+   progress from data it has already staged, discards queued core requests,
+   staged partial lines and read data for the core, returns its active bit mask
+   to all ones, and keeps refreshing. SDRAM contents, the memory registers and
+   the microcode are kept.
+
+``rst_mem_n``
+   The sequencer drives deselect, forgets open rows and restarts with the
+   initialization sequence. The memory registers and the microcode return to
+   their reset contents. The core side sees the link leave RUN and discards its
+   queued requests, combining lines, outstanding reservations and buffered read
+   data. Reads that were outstanding are never answered. Core registers are
+   kept. SDRAM contents survive a reset that, with the initialization, stays
+   within the refresh margin derived below.
+
+``rst_ring_n``
+   Only the ring node and its handshakes are reset. A register access whose
+   handshake has not completed is dropped whole, so no register is ever half
+   written. Every register keeps its value.
+
+What each port shows during and after each reset, and when it reopens, is
+tabled in the interface document (Kairouan-FBC ports and registers, section
+Resets).
+
+Floorplan
+---------
+
+The outline is 6:1. The core holds about 0.4 mm² of cells and 1.73 mm² of
+macros at 45% starting utilization (cells, taps and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - macro area
+     - 5 × 479.78 × 397.5 + 455.3 × 446.46 + 2 × 683.1 × 416.54 um² = 1.726 mm²
+   * - core area
+     - (0.4 + 1.726) / 0.45 = 4.72 mm²
+   * - core outline at 6:1
+     - 5.32 mm × 0.887 mm
+   * - macro row width
+     - 5 × 479.78 + 455.3 + 2 × 683.1 = 4,220 um
+   * - channels
+     - six of 60 um and one of 100 um, 460 um
+   * - left for the two ends
+     - 5,324 − 4,680 = 644 um
+   * - strip height beside the mask macro
+     - (887 − 446.5) / 2 = 220 um, 81 rows of 2.72 um
+   * - strip height beside a 32x256 macro
+     - (887 − 397.5) / 2 = 245 um
+
+The eight macros stand in one row across the middle of the core height, because
+their two ports lie on opposite edges. From west to east they are the host
+buffer, the two pipeline return macros, combining data, combining masks,
+combining data, and the two display prefetch macros. Channels between macros are
+at least 60 um wide. The channel of at least 100 um near mid-die carries the core
+clock trunk and the north-south control signals. The exact outline is fixed at
+RTL freeze from the measured cell area.
+
+Cells take only about 13% of the area outside the macros (0.4 of 3.0 mm²), so
+the strips are limited by wire length along the block rather than by density.
+Macros obstruct met1 to met4 over their whole area, so signals and supplies
+cross the row only in the channels and at the ends.
+
+The north strip holds the client side of the core domain: the pipeline ports,
+the tag CAM and the buffer drains, with host and display logic at their ends.
+The south strip holds the core halves of the FIFOs, eviction and fill logic,
+and, in its middle third opposite the PHY pins, the memory domain. The ring node
+sits at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - Edge
+     - Pins
+     - Count
+     - Span
+   * - north
+     - ``pipe_*``
+     - 194
+     - middle half, 2.66 mm
+   * - south
+     - ``dfi_*``
+     - 159
+     - middle third, 1.77 mm
+   * - south
+     - ``clk_core``, ``clk_mem``, ``clk_ring``, ``scan_clk`` and the three
+       resets
+     - 7
+     - mid-edge
+   * - west
+     - ``host_*``, ``ring_*``, ``scan_*`` except ``scan_clk``
+     - 105
+     - 0.887 mm
+   * - east
+     - ``disp_*``
+     - 67
+     - 0.887 mm
+
+Floorplan, pin and macro placement are scripts that find objects by query.
+
+Clock trees
+-----------
+
+Both clock controllers sit at south mid-edge next to the clock pins. Each holds
+a glitch-free mux between its functional clock and ``scan_clk``, built from two
+kit clock gates whose enables are cross-coupled through synchronizers, and the
+capture pulse gate. The controllers' own flops run on the raw functional clock
+or on ``scan_clk``. After each controller there is one tree per domain, the same
+in every mode.
+
+The ``clk_core`` tree runs a trunk north through the central channel and spines
+east and west in both strips. It reaches every SRAM. The ``clk_mem`` tree covers
+the memory domain in the south strip. ``clk_ring`` and ``scan_clk`` reach the
+west end and the three muxes. For each fast domain, in every mode and corner,
+skew is at most 0.6 ns and insertion delay at most 4.0 ns from the clock pin,
+controller included. The project's own script measures both.
+
+Crossings
+~~~~~~~~~
+
+Every crossing goes through a two-flop synchronizer wrapper, a Gray-coded FIFO
+pointer, or a held bus qualified by a synchronized toggle. Every crossing path
+carries a maximum delay that ignores clock latency and has no hold check. No
+clock groups are declared between functional clocks. A Gray pointer bus is
+bounded at 8.0 ns and a held bus or toggle at 10.0 ns, as derived below.
+
+Power grid
+----------
+
+The grid uses met1 rails under the cells, met4 straps over both strips and in
+the channels, and horizontal met5 straps across the whole block. The macros'
+supply rings lie inside an obstruction band on met1 to met4 and can be reached
+only by via4 from met5. The met5 straps are therefore the chip grid's own straps
+over this block, drawn at the pitch, width and offset that the integration notes
+give, and they are the block's supply pins. met5 carries nothing else, and every
+signal stays on met1 to met4.
+
+The static drop is at most 3% of the supply on each rail, counting 8 mW for each
+SRAM. The chip's grid above this block has its own share of the drop, since
+the drops of the two levels add.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement. There are eight chains, each within one clock
+domain, balanced by flop count: about five in ``clk_core``, two in ``clk_mem``
+and one in ``clk_ring``. Since no chain crosses domains, no lockup latch is
+needed. No chain ends on a synchronizer's first stage, and the controllers' own
+flops stay out of the chains. Clock gates are the kit's ``sdlclkp`` behind a
+wrapper, with the test enable on ``scan_en``.
+
+Sizes and margins
+-----------------
+
+All figures are at ss, 1.60 V, 100 C unless stated.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered next to its pins. Port delays count from the mean
+clock arrival at the port registers. Drivers are ``sky130_fd_sc_hd__buf_2`` and
+loads are 15 fF. The budget is what is left inside the block between the
+register and the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 30 32
+
+   * - Port
+     - External delay
+     - Budget
+     - Result
+   * - ``pipe_*``
+     - 5.3 ns
+     - 13.333 − 5.3 − 0.4
+     - 7.6 ns
+   * - ``disp_*``
+     - 6.0 ns
+     - 13.333 − 6.0 − 0.4
+     - 6.9 ns
+   * - ``host_*``
+     - 7.3 ns
+     - 13.333 − 7.3 − 0.4
+     - 5.6 ns
+   * - ``dfi_*``
+     - 5.0 ns
+     - 10.0 − 5.0 − 0.3
+     - 4.7 ns
+   * - ``ring_*``
+     - 16 ns
+     - 40 − 16 − 1.0
+     - 23 ns
+   * - ``scan_*``
+     - 25 ns
+     - 50 − 25 − 1.0
+     - 24 ns
+
+The host budget is the tightest on the core clock, and the host pins sit on the
+west edge close to their registers at the west end.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Read data leaves the macro after the falling edge of ``clk_core`` and is
+registered at the next rising edge. The slowest macro (32x512) gives data
+0.529 ns after the falling edge in its typical view, 0.58 ns with the 10% derate.
+With about 0.2 ns of setup, the path from macro pin to register has
+6.667 − 0.4 − 0.58 − 0.2 = 5.5 ns. This is an estimate, since the macros have no
+slow-corner view.
+
+Sequencer decision
+~~~~~~~~~~~~~~~~~~
+
+The decision takes registered flags and sets the decision register in one
+memory cycle. 10.0 ns less 0.3 ns of uncertainty and about 0.3 ns of setup leaves
+9.4 ns, and the 5% late derate brings that to 9.4 / 1.05 = 8.9 ns of logic and
+wire delay. The path from a request at the head of the command queue to its
+command at the PHY port is three cycles (decision, command and port registers)
+against a limit of four.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+All bits of one Gray pointer step must arrive within one ``clk_mem`` period, the
+fastest receiver, so that a receiver never samples a code two steps ahead. Less
+0.6 ns of launch skew, 0.6 ns of capture skew and 0.3 ns of uncertainty, that is
+10.0 − 0.6 − 0.6 − 0.3 = 8.5 ns, rounded down to 8.0 ns. A held bus is stable for
+at least two receiver cycles before its toggle is seen, so it and its toggle are
+bounded at one ``clk_mem`` period, 10.0 ns, which is also the limits' ceiling.
+
+FIFO depths
+~~~~~~~~~~~
+
+A push is seen by the reader within one writer cycle and three reader cycles (the
+8.0 ns crossing fits inside the first synchronizer cycle). A pop is seen by the
+writer likewise. A writer therefore learns of a freed entry about four writer
+and five reader cycles after its push, 4 × 13.333 + 5 × 10 = 103 ns for the
+core-to-memory FIFOs and 4 × 10 + 5 × 13.333 = 107 ns for the read return. Each
+depth covers that round trip at the rate of its stream, with the staging that
+the stream needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - FIFO
+     - Depth
+     - Derivation
+   * - pipeline queue
+     - 8
+     - The memory side takes at most one entry per burst of 4 cycles, so a round
+       trip of 103 ns drains 103 / 40 ≈ 3 entries. Keeping the sequencer's four
+       look-ahead entries supplied across it needs 4 + 3 = 7.
+   * - write data
+     - 16
+     - Evictions push one word per core cycle. A staged line (4 words) plus the
+       words pushed in one round trip (103 / 13.333 ≈ 8) make 12. With 16 the
+       combining buffer can start an eviction (it waits for 4 free words) while
+       three lines are in flight.
+   * - host queue
+     - 8
+     - Host beats arrive one per two core cycles. A staged line (4 beats) plus
+       103 / 26.7 ≈ 4 beats in a round trip make 8.
+   * - display queue
+     - 4
+     - A display line is delivered every 4 / 0.75 = 5.3 memory cycles at the
+       return FIFO's drain rate, so 103 / 53 ≈ 2 requests are in flight, plus
+       the head and one look-ahead entry.
+   * - read return
+     - 16
+     - From a READ to its first word in the FIFO takes 7 cycles (CAS latency 3,
+       PHY 2, capture and write), a pop reaches the memory side's credit count
+       in 43 ns, and the decision path adds 30 ns. The loop is 143 ns, in which
+       the core drains 143 / 13.333 ≈ 11 words. Four bursts keep the drain at
+       its full rate.
+
+Refresh
+~~~~~~~
+
+Every row must be refreshed within 64 ms, which is 6,400,000 memory cycles. Each
+REFRESH covers one row in every bank, so a row is refreshed once in 4096
+refreshes. A refresh may be owed for up to ``REFRESH_POSTPONE`` intervals and
+then waits for the preemption latency L, the burst in progress plus a precharge
+of all banks, which is at most 30 cycles. The bound is
+
+   (4096 + ``REFRESH_POSTPONE``) × ``REFRESH_INTERVAL`` + 30 ≤ 6,400,000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Result
+   * - reset values (8 and 1500)
+     - 4104 × 1500 + 30 = 6,156,030 cycles, a margin of 243,970 cycles (2.44 ms)
+   * - largest ``REFRESH_INTERVAL`` with ``REFRESH_POSTPONE`` at 0, 8, 15
+     - 1562, 1559, 1556
+   * - largest ``REFRESH_POSTPONE`` with ``REFRESH_INTERVAL`` at 1500
+     - 170, so every value of the 4-bit register holds
+
+A ``REFRESH_INTERVAL`` of 1556 or less is safe for any postponement. A
+``rst_mem_n`` stops refreshes for its own length and the initialization, which
+then pays back up to eight owed refreshes. With the reset values, SDRAM
+contents survive a reset that lasts at most 243,900 memory cycles (2.4 ms)
+including the 65-cycle initialization.
+
+Row-open limit
+~~~~~~~~~~~~~~
+
+tRAS(max) is 100 us, 10,000 memory cycles. The precharge follows the timer's
+expiry within one burst and tWR, at most 20 cycles (a masked line write on a row
+hit). A row is therefore open at most ``ROW_OPEN_LIMIT`` + 20 cycles. At the
+reset value of 10,000 that is 10,020 cycles (100.2 us), 0.2 us more than
+tRAS(max). The reset value therefore suits only a part whose tRAS(max) is at
+least 100.2 us. For a part with tRAS(max) of exactly 100 us you set
+``ROW_OPEN_LIMIT`` to 9,980 or less before traffic starts.
+
+Display slices
+~~~~~~~~~~~~~~
+
+The display shows 1280 × 480 pixels of 32 bits at 60 Hz. That is
+1280 × 480 × 60 × 4 = 147.5 MB/s, or 18.43 million 64-bit words a second, one word
+every 54.25 ns or 0.184 words per memory cycle. The 4 KB prefetch buffer holds
+512 words, which last 512 × 54.25 ns = 27.8 us.
+
+The display's worst wait starts when its slice ends and lasts until its first
+word of the next slice reaches the buffer. It is the two other slices, each of
+which may run 20 cycles past its count to reach a burst boundary, up to nine
+refreshes back to back (T_RP + 9 × T_RFC = 65 cycles), and 20 cycles from the
+display's first command to its first word in the buffer.
+
+   ``SLICE_PIPE`` + ``SLICE_HOST`` + 2 × 20 + 65 + 20 = 512 + 128 + 125 = 765 cycles = 7.65 us
+
+The wait is 28% of the 27.8 us that the buffer holds. The buffer must also be
+refilled each round. A round at the reset values lasts at most
+512 + 128 + 256 + 3 × 20 = 956 cycles plus refresh, which takes
+9 cycles in every 1500 on average, about 962 cycles in all. The display consumes
+962 × 0.184 = 177 words in that time, and its 256-cycle slice delivers
+256 × 0.75 = 192 words at the return FIFO's drain rate. The slice is thus 8% ahead
+when all three ports are saturated, and it ends early once the buffer is full.
+
+After a ``disp_frame`` the buffer starts empty and fills in 512 / 192 ≈ 3 rounds,
+about 29 us, while the display is still in vertical blanking.
+
+Clear bandwidth
+~~~~~~~~~~~~~~~
+
+A full-screen clear of 1280 × 480 pixels of 32 bits has width and pitch of 640
+words, so it is one contiguous block of 307,200 words, 600 SDRAM rows of 128
+bursts. Each row change lands in the next bank, which was opened during the
+current row, so a pipeline slice spent on the clear carries data in every cycle.
+With the display running, each round holds the 512-cycle clear slice, the display
+reads at 0.184 words per cycle, each costing 1 / 0.75 bus cycles at the drain
+rate, about 9 cycles of read-write turnaround and row opening, and 0.7% for
+refresh. Solving R = 512 + 0.2458 R + 9 + 0.0073 R gives R = 698 cycles, in which
+512 + 0.184 × 698 = 641 cycles carry data, 92% against the target of 85%. The
+host slice takes no time in this case. When host reads run during the clear, the
+host slice ends as soon as its head is blocked by credits, so it costs little
+more than its own beats.
+
+Pipeline write throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write pipeline (port register, CAM lookup, macro write) takes one 64-bit
+write per core cycle, 600 MB/s. Port 0 of the data and mask macros takes a write
+every cycle, and the flop copy of the byte masks needs no read of the mask macro
+(S4 in the design review). From an empty buffer the port therefore accepts every
+write of a burst up to 48 lines of 4 words, 192 words in 2.56 us. Beyond that,
+evictions drain one word per core cycle through port 1, and the rate is set by
+the share of memory cycles that the pipeline slice gets. The memory bus moves
+800 MB/s, so the port keeps its full rate while the pipeline slice has at least
+75% of the bus.
+
+Cell count
+~~~~~~~~~~
+
+The planned size is 35,000 placed cells. The unit estimates below come from the
+plan, with the combining buffer raised by the flop copy of the byte masks, which
+adds 32 flops and their update logic, about 70 cells, to each line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Estimated cells
+     - Measured cells
+   * - ``fbc_pipe_in``
+     - 600
+     - first synthesis
+   * - ``fbc_wcb`` at 48 lines (about 180 cells a line)
+     - 9,400
+     - first synthesis
+   * - ``fbc_read_bufs``
+     - 2,000
+     - first synthesis
+   * - ``fbc_display``
+     - 600
+     - first synthesis
+   * - ``fbc_host``
+     - 500
+     - first synthesis
+   * - FIFOs (five instances, 3,236 bits)
+     - 5,500
+     - first synthesis
+   * - ``fbc_arbiter``
+     - 400
+     - first synthesis
+   * - ``fbc_sequencer``
+     - 1,600
+     - first synthesis
+   * - ``fbc_microcode``
+     - 2,500
+     - first synthesis
+   * - ``fbc_merge_clear``
+     - 1,400
+     - first synthesis
+   * - ``fbc_phy_if``
+     - 500
+     - first synthesis
+   * - ``fbc_ring``
+     - 1,400
+     - first synthesis
+   * - registers, synchronizers, controllers
+     - 1,200
+     - first synthesis
+   * - total before placement
+     - about 27,600
+     - first synthesis
+   * - placed (placed_cells), with 20 to 40% growth
+     - 33,000 to 38,600
+     - first placement
+
+Placement repair, scan, the trees and hold buffers add the growth. The count is
+measured at the first synthesis and placement, and ``WCB_LINES`` is then set
+within 32 to 64, which moves the count by about 180 cells a line, to come nearest
+35,000 placed cells. If the count is still off at either end of that range, the
+planned size is corrected here, and no logic is added or removed to reach it.
+The measured counts and the chosen ``WCB_LINES`` replace the last column once
+they exist. The limits' cell ceiling of 70,000 applies to synthesis only.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delay of each fast domain is budgeted at 1.1 ns for the
+controller's mux and gate, 1.5 ns for the trunk and spines on met4 at double
+width and spacing, and 0.9 ns for the leaf levels. The sum of 3.5 ns leaves
+0.5 ns against the 4.0 ns limit. The core trunk and spines cover up to
+0.9 + 2.7 = 3.6 mm from the pins at south mid-edge.
+
+IR drop
+~~~~~~~
+
+3% of the 1.8 V supply is 54 mV on each rail, at the workload's power in the
+typical corner. Each SRAM counts 8 mW, 4.4 mA, and all eight draw 35.6 mA
+through via4 from the met5 straps. Since the met5 straps are the block's pins,
+the whole 54 mV is available between them and the macro rings, the met4 straps
+and the met1 rails. The logic's share of the current comes from the workload run
+and is judged by the sign-off drop analysis.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL. The
+model holds the memory image, the ordering rules and an SDRAM device model that
+checks every timing parameter of the register map, tRAS(max), a column command
+only to the open row of an active bank, which side drives the data bus in each
+cycle, and the 64 ms retention of every row. The ordering of the combining
+buffer and the pipeline queue, and the link controller, are model-checked in
+Murphi. The testbench runs and what each covers are listed in the design review
+(Kairouan-FBC design review). The ``workload`` run measures the pipeline write
+acceptance and the clear's bus share over a full-screen clear with the display
+running.
