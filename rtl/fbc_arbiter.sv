@@ -1,0 +1,234 @@
+// Time-slice arbiter
+
+module fbc_arbiter
+  import fbc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 link_run,
+
+  input  logic [15:0]          slice_pipe,
+  input  logic [15:0]          slice_host,
+  input  logic [15:0]          slice_disp,
+  input  logic [15:0]          refresh_interval,
+  input  logic [3:0]           refresh_postpone,
+
+  input  logic                 pipe_valid,
+  input  logic [1:0]           pipe_type,
+  input  logic [LINE_BITS-1:0] pipe_line,
+  input  logic                 pipe_buffer,
+  input  logic                 pipe_color,
+  input  logic [3:0]           pipe_skip,
+  input  logic                 pipe_pending,
+  output logic                 pipe_accept,
+
+  input  logic                 host_valid,
+  input  logic                 host_read,
+  input  logic [LINE_BITS-1:0] host_line,
+  input  logic                 host_buffer,
+  input  logic                 host_pending,
+  output logic                 host_accept,
+
+  output logic                 dq_rd_pop,
+  input  logic [DQ_WIDTH-1:0]  dq_rd_data,
+  input  logic                 dq_rd_empty,
+
+  input  logic                 credit_ok,
+  input  logic                 host_busy,
+
+  input  logic                 enq_ready,
+  input  logic                 queue_empty,
+  output logic                 enq_valid,
+  output logic [1:0]           enq_type,
+  output logic [LINE_BITS-1:0] enq_line,
+  output logic [1:0]           enq_dest,
+  output logic                 enq_buffer,
+  output logic                 enq_color,
+  output logic [3:0]           enq_skip,
+
+  input  logic                 refresh_done,
+  output logic                 refresh_request,
+  output logic [4:0]           refreshes_owed
+);
+
+  localparam logic [1:0] CYCLE_READ = 2'd0;
+  localparam logic [1:0] CYCLE_WRITE = 2'd1;
+
+  localparam logic [1:0] SOURCE_PIPE = 2'd0;
+  localparam logic [1:0] SOURCE_HOST = 2'd1;
+  localparam logic [1:0] SOURCE_DISP = 2'd2;
+
+  logic disp_valid;
+  logic [LINE_BITS-1:0] disp_line;
+  logic disp_accept;
+
+  logic [3:0] source_pending;
+  logic [3:0] source_blocked;
+  logic [3:0] source_ready;
+  logic [3:0] source_ready_held;
+
+  logic slice_active;
+  logic [1:0] slice_source;
+  logic [15:0] slice_left;
+  logic slice_last;
+  logic slice_end;
+  logic [2:0][1:0] order;
+  logic pick_found;
+  logic [1:0] pick_source;
+  logic [15:0] pick_length;
+
+  logic [15:0] interval_left;
+  logic refresh_tick;
+  logic [15:0] interval_next;
+  logic [4:0] owed_next;
+  logic idle;
+
+  // Hold the display queue head
+  assign dq_rd_pop = link_run && !dq_rd_empty && (!disp_valid || disp_accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disp_valid <= 1'b0;
+      disp_line <= '0;
+    end else if (!link_run) begin
+      disp_valid <= 1'b0;
+    end else if (dq_rd_pop) begin
+      disp_valid <= 1'b1;
+      disp_line <= dq_rd_data;
+    end else if (disp_accept) begin
+      disp_valid <= 1'b0;
+    end
+  end
+
+  // Judge each source
+  // A read whose return space is short blocks its source, which then gives up its slice.
+  assign source_pending[SOURCE_PIPE] = pipe_pending;
+  assign source_pending[SOURCE_HOST] = host_pending;
+  assign source_pending[SOURCE_DISP] = disp_valid || !dq_rd_empty;
+  assign source_pending[3] = 1'b0;
+
+  assign source_blocked[SOURCE_PIPE] = pipe_valid && (pipe_type == CYCLE_READ) && !credit_ok;
+  assign source_blocked[SOURCE_HOST] = host_valid && host_read && (!credit_ok || host_busy);
+  assign source_blocked[SOURCE_DISP] = disp_valid && !credit_ok;
+  assign source_blocked[3] = 1'b0;
+
+  assign source_ready = source_pending & ~source_blocked & {4{link_run}};
+
+  // Register the readiness for the slice choice, which may lag by a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_ready_held <= '0;
+    end else begin
+      source_ready_held <= source_ready;
+    end
+  end
+
+  // Choose the next slice in turn
+  always_comb begin
+    case (slice_source)
+      SOURCE_PIPE: order = {SOURCE_PIPE, SOURCE_DISP, SOURCE_HOST};
+      SOURCE_HOST: order = {SOURCE_HOST, SOURCE_PIPE, SOURCE_DISP};
+      default: order = {SOURCE_DISP, SOURCE_HOST, SOURCE_PIPE};
+    endcase
+    pick_found = 1'b1;
+    if (source_ready_held[order[0]]) begin
+      pick_source = order[0];
+    end else if (source_ready_held[order[1]]) begin
+      pick_source = order[1];
+    end else begin
+      pick_source = order[2];
+      pick_found = source_ready_held[order[2]];
+    end
+  end
+
+  always_comb begin
+    case (pick_source)
+      SOURCE_PIPE: pick_length = slice_pipe;
+      SOURCE_HOST: pick_length = slice_host;
+      default: pick_length = slice_disp;
+    endcase
+  end
+
+  // Run the slice counter
+  // The last cycle is flagged a cycle ahead, so the end test reads a flop.
+  assign slice_end = !slice_active || slice_last || !source_ready_held[slice_source];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_active <= 1'b0;
+      slice_source <= SOURCE_DISP;
+      slice_left <= '0;
+      slice_last <= 1'b0;
+    end else if (!link_run) begin
+      slice_active <= 1'b0;
+    end else if (slice_end) begin
+      slice_active <= pick_found;
+      if (pick_found) begin
+        slice_source <= pick_source;
+        slice_left <= (pick_length <= 16'd1) ? '0 : pick_length - 16'd2;
+        slice_last <= (pick_length <= 16'd1);
+      end
+    end else begin
+      slice_left <= (slice_left == '0) ? '0 : slice_left - 1'b1;
+      slice_last <= (slice_left == '0);
+    end
+  end
+
+  // Grant the slice owner
+  assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !source_blocked[SOURCE_PIPE] && enq_ready && link_run;
+  assign host_accept = slice_active && (slice_source == SOURCE_HOST) && host_valid && !source_blocked[SOURCE_HOST] && enq_ready && link_run;
+  assign disp_accept = slice_active && (slice_source == SOURCE_DISP) && disp_valid && !source_blocked[SOURCE_DISP] && enq_ready && link_run;
+
+  // Steer the granted request to the command queue
+  assign enq_valid = pipe_accept || host_accept || disp_accept;
+
+  always_comb begin
+    enq_type = CYCLE_READ;
+    enq_line = disp_line;
+    enq_dest = DEST_DISP;
+    enq_buffer = 1'b0;
+    enq_color = 1'b0;
+    enq_skip = 4'd0;
+    if (pipe_accept) begin
+      enq_type = pipe_type;
+      enq_line = pipe_line;
+      enq_dest = DEST_PIPE;
+      enq_buffer = pipe_buffer;
+      enq_color = pipe_color;
+      enq_skip = pipe_skip;
+    end else if (host_accept) begin
+      enq_type = host_read ? CYCLE_READ : CYCLE_WRITE;
+      enq_line = host_line;
+      enq_dest = DEST_HOST;
+      enq_buffer = host_buffer;
+    end
+  end
+
+  // Count refreshes owed
+  assign interval_next = !refresh_tick ? interval_left - 1'b1 : (refresh_interval < 16'd2) ? 16'd0 : refresh_interval - 16'd2;
+  assign idle = queue_empty && (source_ready_held == '0);
+
+  always_comb begin
+    owed_next = refreshes_owed;
+    if (refresh_tick && !refresh_done && (refreshes_owed != 5'd31)) begin
+      owed_next = refreshes_owed + 1'b1;
+    end else if (!refresh_tick && refresh_done && (refreshes_owed != 5'd0)) begin
+      owed_next = refreshes_owed - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_left <= RESET_REFRESH_INTERVAL - 16'd2;
+      refresh_tick <= 1'b0;
+      refreshes_owed <= '0;
+      refresh_request <= 1'b0;
+    end else begin
+      interval_left <= interval_next;
+      refresh_tick <= (interval_left == '0);
+      refreshes_owed <= owed_next;
+      refresh_request <= (owed_next > {1'b0, refresh_postpone}) || ((owed_next != '0) && idle);
+    end
+  end
+
+endmodule
