@@ -3,7 +3,7 @@
 module kairouan_fbc
   import fbc_pkg::*;
 #(
-  parameter int WCB_LINES = 48
+  parameter int WCB_LINES = 32
 ) (
   input  logic        clk_core,
   input  logic        clk_mem,
