@@ -1,0 +1,92 @@
+#!/bin/sh
+# Four-state reset check
+
+set -eu
+
+usage() {
+  echo "usage: xprop_check.sh [--case tests/cases/xprop/MODULE.sed] [simulator arguments]" >&2
+  exit 2
+}
+
+# Find the simulator hook and the kit cell models
+if [ -z "${SIMULATE:-}" ]; then
+  echo "xprop_check: SIMULATE is not set; it names the simulator hook (see tools/)" >&2
+  exit 2
+fi
+cells="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
+  echo "xprop_check: kit cell models not found in $cells" >&2
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="${BUILD_DIR:-$root/build}/xprop"
+mkdir -p "$build"
+
+# Take an optional case
+# A case is a sed script named after the RTL module it edits. The edited copy
+# stands in for that module, and the run is expected to fail.
+case_file=""
+if [ "${1:-}" = "--case" ]; then
+  [ $# -ge 2 ] || usage
+  case_file=$2
+  shift 2
+fi
+
+rtl_files=$(ls "$root"/rtl/*.sv | grep -v '/fbc_pkg\.sv$')
+if [ -n "$case_file" ]; then
+  if [ ! -f "$case_file" ]; then
+    echo "xprop_check: case $case_file not found" >&2
+    exit 2
+  fi
+  module=$(basename "$case_file" .sed)
+  original="$root/rtl/$module.sv"
+  if [ ! -f "$original" ]; then
+    echo "xprop_check: case $case_file names no module in rtl/" >&2
+    exit 2
+  fi
+  mkdir -p "$build/case"
+  edited="$build/case/$module.sv"
+  sed -f "$case_file" "$original" > "$edited"
+  if cmp -s "$original" "$edited"; then
+    echo "xprop_check: case $case_file leaves $module unchanged" >&2
+    exit 2
+  fi
+  echo "xprop_check: case $(basename "$case_file") edits $module:"
+  diff "$original" "$edited" || true
+  rtl_files=$(echo "$rtl_files" | sed "s|^$original\$|$edited|")
+fi
+
+# Write the file list
+list="$build/files.f"
+{
+  echo "+define+FUNCTIONAL"
+  echo "+define+UNIT_DELAY="
+  echo "$root/rtl/fbc_pkg.sv"
+  ls "$root"/rtl/models/*.v
+  echo "$cells/primitives.v"
+  echo "$cells/sky130_fd_sc_hd.v"
+  echo "$rtl_files"
+  echo "$root/tests/xprop/xprop_tb.sv"
+} > "$list"
+
+# Run the bench with a time limit and keep its log
+log="$build/run.log"
+echo "xprop_check: running xprop_tb $*"
+status=0
+(cd "$build" && timeout 120 "$SIMULATE" "$list" xprop_tb "$@") > "$log" 2>&1 || status=$?
+grep "^xprop" "$log" || true
+
+# Judge the run by its verdict line
+if [ "$status" -eq 0 ] && grep -q "^XPROP PASS" "$log"; then
+  grep "^XPROP PASS" "$log"
+  exit 0
+fi
+echo "xprop_check: simulator exit $status, log in $log"
+if grep -q "^XPROP FAIL" "$log"; then
+  grep "^XPROP FAIL" "$log"
+else
+  tail -20 "$log"
+  echo "XPROP FAIL: the simulation did not complete"
+fi
+exit 1
