@@ -1,0 +1,176 @@
+# Kairouan-FBC implementation
+
+DESIGN_NAME := kairouan_fbc
+BUILD ?= build
+NUM_CORES ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global place reports picture ci-flow equiv early check-floorplan \
+  check-floorplan-negative ci clean FORCE
+
+all: place
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+# Run-time copies of the SRAM views
+# The kit's 0.04 ns slew limit on the address and mask pins is met by no cell and stops repair,
+# so the copies drop it and the constraints set a limit of their own.
+VIEWS_DIR := $(BUILD)/views
+MACRO_LIBS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lib)
+
+$(VIEWS_DIR)/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< >$@
+
+# Sources
+RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Synthesis settings
+# Synthesis uses only the flops whose scan twins the constraints name, and no scan flop itself.
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* \
+  sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__edfxbp_*
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Stage folders
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+LOG_DIR := $(BUILD)/logs
+MODES := func shift capture
+
+export DESIGN_NAME NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_LIBS
+export RTL_FILES DONT_USE_CELLS SYNTH_DIR SYNTH_NETLIST
+
+include tools/tools.mk
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.md5: $(MACRO_LIBS) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) tools/synth.tcl,$(DONT_USE_CELLS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
+	@mkdir -p $(LOG_DIR)
+	SDC_FILE=constraints/func.sdc $(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/synth.log
+
+# Floorplan, macros, pins, scan swap and power grid
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+$(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.md5
+	@mkdir -p $(LOG_DIR)
+	RESULTS_DIR=$(FLOORPLAN_DIR) $(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
+
+# Global placement
+global: $(PLACE_DIR)/3_1_global.odb
+
+$(PLACE_DIR)/global.md5: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl)
+
+$(PLACE_DIR)/3_1_global.odb: $(PLACE_DIR)/global.md5
+	@mkdir -p $(LOG_DIR)
+	RESULTS_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DIR)/floorplan.odb \
+	  $(RUN_LAYOUT) flow/place_global.tcl 2>&1 | tee $(LOG_DIR)/place_global.log
+
+# Repair and detailed placement
+place: $(PLACE_DIR)/3_3_detail.odb reports picture
+
+$(PLACE_DIR)/detail.md5: $(PLACE_DIR)/3_1_global.odb FORCE
+	$(call stamp,$(PLACE_DIR)/3_1_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl)
+
+$(PLACE_DIR)/3_3_detail.odb: $(PLACE_DIR)/detail.md5
+	@mkdir -p $(LOG_DIR)
+	RESULTS_DIR=$(PLACE_DIR) GLOBAL_DB=$(PLACE_DIR)/3_1_global.odb \
+	  $(RUN_LAYOUT) flow/place_detail.tcl 2>&1 | tee $(LOG_DIR)/place_detail.log
+
+# Reports by mode
+reports: $(foreach mode,$(MODES),$(PLACE_DIR)/report_$(mode).txt)
+
+$(PLACE_DIR)/report_%.txt: $(PLACE_DIR)/3_3_detail.odb flow/report.tcl $(SDC_FILES)
+	RESULTS_DIR=$(PLACE_DIR) REPORT_DB=$< MODE=$* CHECK=0 \
+	  $(RUN_LAYOUT) flow/report.tcl 2>&1 | tee $(LOG_DIR)/report_$*.log >$@.new
+	mv $@.new $@
+	grep -E '^(placed_cells|utilization_pct|FAIL)' $@ || true
+	sed -n '/worst slack by group/,/^$$/p' $@
+
+# Picture of the placed block
+picture: $(PLACE_DIR)/$(DESIGN_NAME)_placed.png
+
+$(PLACE_DIR)/$(DESIGN_NAME)_placed.png: $(PLACE_DIR)/3_3_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/3_3_detail.def PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tail -1
+	test -s $@
+
+# Continuous integration flow
+# Global placement, then in every mode a check that fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply.
+ci-flow: $(PLACE_DIR)/3_1_global.odb
+	for mode in $(MODES); do \
+	  RESULTS_DIR=$(PLACE_DIR) REPORT_DB=$< MODE=$$mode CHECK=1 \
+	    $(RUN_LAYOUT) flow/report.tcl >$(LOG_DIR)/ci_$$mode.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -hE '^(placed_cells|utilization_pct|FAIL|report for)' $(foreach mode,$(MODES),$(LOG_DIR)/ci_$(mode).log); \
+	exit $$status
+
+# Equivalence of the globally placed netlist with the RTL
+EQUIV_NETLIST = $(PLACE_DIR)/3_1_global.v
+
+equiv: $(PLACE_DIR)/3_1_global.odb
+	$(RUN_EQUIVALENCE)
+
+# Early sign-off on the globally placed layout
+early: $(PLACE_DIR)/3_1_global.odb
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --early $(PLACE_DIR)/3_1_global.def
+
+# Floorplan and scan targets
+# Global placement leaves cells across the halos, so the check reads the legalized placement.
+check-floorplan: $(PLACE_DIR)/3_3_detail.odb
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/3_3_detail.def --settings flow/setup.tcl \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+check-floorplan-negative:
+	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/setup_bad.tcl \
+	    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)); then \
+	  echo "check-floorplan-negative: the bad floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-negative: the bad floorplan failed as it should"; \
+	fi
+
+# Everything that continuous integration runs
+ci:
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-negative
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv

@@ -1,0 +1,107 @@
+# Flow settings and shared steps
+
+# Design
+set DESIGN_NAME $::env(DESIGN_NAME)
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set NUM_CORES $::env(NUM_CORES)
+
+# Floorplan
+set PLACE_SITE unithd
+set CORE_UTILIZATION 45
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE 14
+
+# Macros
+set MACRO_PLACE_HALO {10.0 10.0}
+
+# Pins and routing layers
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set SUPPLY_PIN_LAYER met5
+
+# Power grid
+set POWER_NET VPWR
+set GROUND_NET VGND
+
+# Placement
+set PLACE_DENSITY 0.55
+
+# Read the views of both corners
+# Setup is judged at the slow corner and hold at the fast one, with the SRAMs' typical view in both.
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(FAST_LIB)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+  define_scene slow -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
+  define_scene fast -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_thread_count $::env(NUM_CORES)
+}
+
+# Read one mode's constraints and fail on a query that finds nothing
+proc read_constraints {mode} {
+  set ::unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    trace add execution $query leave note_unmatched
+  }
+  try {
+    read_sdc constraints/$mode.sdc
+  } finally {
+    foreach query $queries {
+      trace remove execution $query leave note_unmatched
+    }
+  }
+  if {[llength $::unmatched]} {
+    error "constraints/$mode.sdc: [llength $::unmatched] queries match nothing: [join $::unmatched {; }]"
+  }
+  puts "constraints/$mode.sdc read, every query matches"
+}
+
+# Note each pattern of a query that finds nothing, also inside a list that finds something
+proc note_unmatched {command code result operation} {
+  if {$code != 0 || [info exists ::checking_query]} {
+    return
+  }
+  set query [lindex $command 0]
+  set words [lrange $command 1 end]
+  if {[lsearch -glob $words -*] >= 0} {
+    if {[llength $result] == 0 && "-quiet" ni $words} {
+      lappend ::unmatched $command
+    }
+    return
+  }
+  set ::checking_query 1
+  foreach pattern [concat {*}$words] {
+    if {[llength [$query -quiet $pattern]] == 0} {
+      lappend ::unmatched "$query $pattern"
+    }
+  }
+  unset ::checking_query
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  set folder $::env(RESULTS_DIR)
+  write_db $folder/$name.odb
+  write_def $folder/$name.def
+  puts "saved $folder/$name.odb and .def"
+}
+
+# Run a hook of the layout tool, where it has one
+proc run_hook {name} {
+  set hook $::env(TOOL_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook $name"
+    source $hook
+  }
+}
