@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at the slow corner
+(ss, 1.60 V, 100 C) for setup and the fast corner (ff, 1.95 V, -40 C) for hold, in the
+functional mode unless the record says otherwise. Before the clock tree is built, clocks are
+ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
+figure before routing is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS clk_core / clk_mem (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 39,975 / 45,384 / 50,191 at 32 / 48 / 64 lines
+     - n/a
+   * - :doc:`r02_first_placement`
+     - detailed placement
+     - +1.89 / +0.94
+     - 0
+     - +0.04
+     - n/a
+     - n/a
+     - 42,744 placed (33,737 synthesized)
+     - 608,890
