@@ -51,3 +51,7 @@ define RUN_EQUIVALENCE
 	  "log_file: equiv.log" >$(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
+
+# Simulation
+# Own checks call the simulator only through this hook: LIST TOP [arguments].
+export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
