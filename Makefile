@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative ci clean FORCE
+  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci clean FORCE
 
 all: place
 
@@ -174,3 +174,21 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv
+
+# Scan shift simulation through every chain of the stitched netlist
+scan-shift: $(PLACE_DIR)/3_1_global.odb
+	BUILD_DIR=$(BUILD) PLACE_DIR=$(PLACE_DIR) scripts/scan_shift_sim.sh
+
+# A cut chain must fail the shift simulation, with exit 1 and not 2
+scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
+	status=0; BUILD_DIR=$(BUILD) PLACE_DIR=$(PLACE_DIR) \
+	  scripts/scan_shift_sim.sh --case tests/cases/scan/chain_cut.sed || status=$$?; \
+	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
+
+# Four-state check that no control output is unknown after each reset
+xprop:
+	BUILD_DIR=$(BUILD) scripts/xprop_check.sh
+
+# Clock controller simulation over 200 capture windows
+clock-ctrl-sim:
+	BUILD_DIR=$(BUILD) scripts/clock_ctrl_sim.sh

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Scan chain tracing in a placed DEF."""
+
+import argparse
+import re
+import sys
+
+CHAIN_COUNT = 8
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df[a-z]+_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+
+
+def fail(message, status=1):
+    print(f"scan_chains: {message}", file=sys.stderr)
+    sys.exit(status)
+
+
+def read_def(path):
+    """Return the component masters and, for every net, its (instance, pin) pairs."""
+    masters = {}
+    nets = {}
+    section = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                masters[statement[1]] = statement[2]
+            else:
+                pins = []
+                for i, word in enumerate(statement):
+                    if word == "(" and i + 3 < len(statement) and statement[i + 3] == ")":
+                        pins.append((statement[i + 1], statement[i + 2]))
+                nets[statement[1]] = pins
+            statement = []
+    if not masters or not nets:
+        fail(f"{path} has no COMPONENTS or NETS section")
+    return masters, nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a placed DEF.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plusargs", help="write the chain lengths here as simulator plusargs")
+    options = parser.parse_args()
+
+    try:
+        masters, nets = read_def(options.def_file)
+    except OSError as error:
+        fail(str(error), 2)
+
+    # Index every pin by its net
+    net_of = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            net_of[pin] = net
+
+    # Follow scan_out back through buffers to its gate input
+    def chain_end_net(index):
+        net = net_of.get(("PIN", f"scan_out[{index}]"))
+        while net is not None:
+            drivers = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and pin in ("X", "Q")]
+            if len(drivers) != 1:
+                fail(f"scan_out[{index}] has {len(drivers)} drivers on net {net}")
+            inst = drivers[0][0]
+            master = masters[inst]
+            if "and2" in master:
+                return net_of.get((inst, "A"))
+            if not BUFFER.match(master):
+                fail(f"scan_out[{index}] is driven by {inst} ({master}), not by an and2 gate")
+            net = net_of.get((inst, "A"))
+        fail(f"scan_out[{index}] is not connected")
+
+    # Find the scan inputs and nets that a net reaches through buffers
+    def reach(net):
+        loads = []
+        reached = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            reached.append(current)
+            for inst, pin in nets[current]:
+                if pin == "SCD":
+                    loads.append(inst)
+                elif pin == "A" and BUFFER.match(masters.get(inst, "")):
+                    output = net_of.get((inst, "X"))
+                    if output is not None:
+                        pending.append(output)
+        return loads, reached
+
+    # Walk each chain from scan_in through SCD and Q
+    lengths = []
+    chained = set()
+    for index in range(CHAIN_COUNT):
+        end = chain_end_net(index)
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        if net is None:
+            fail(f"scan_in[{index}] is not connected")
+        order = []
+        while True:
+            loads, reached = reach(net)
+            if end in reached and not loads:
+                break
+            if len(loads) != 1 or end in reached:
+                fail(f"chain {index} breaks after {len(order)} flops: net {net} reaches {len(loads)} scan inputs"
+                     + (" and the scan_out gate" if end in reached else ""))
+            inst = loads[0]
+            if inst in chained:
+                fail(f"chain {index} runs into {inst} a second time")
+            chained.add(inst)
+            order.append(inst)
+            net = net_of.get((inst, "Q"))
+            if net is None:
+                fail(f"chain {index} breaks at {inst}, whose Q is not connected")
+        if not order:
+            fail(f"chain {index} holds no flop")
+        lengths.append(len(order))
+        first = order[0].replace("\\", "")
+        last = order[-1].replace("\\", "")
+        print(f"scan_chains: chain {index} {len(order):5d} flops, {first} to {last}")
+
+    # Check that every scan flop sits on a chain
+    scan_flops = [inst for inst, master in masters.items() if SCAN_FLOP.match(master)]
+    missing = [inst for inst in scan_flops if inst not in chained]
+    if missing:
+        first = missing[0].replace("\\", "")
+        fail(f"{len(missing)} scan flops are on no chain, the first {first}")
+    print(f"scan_chains: {sum(lengths)} flops on {CHAIN_COUNT} chains, every scan flop included")
+
+    if options.plusargs:
+        with open(options.plusargs, "w") as stream:
+            for index, length in enumerate(lengths):
+                stream.write(f"+chain_length_{index}={length}\n")
+
+
+if __name__ == "__main__":
+    main()
