@@ -57,6 +57,7 @@ module fbc_arbiter
   localparam logic [1:0] SOURCE_PIPE = 2'd0;
   localparam logic [1:0] SOURCE_HOST = 2'd1;
   localparam logic [1:0] SOURCE_DISP = 2'd2;
+  localparam logic [3:0] CREDIT_GRACE = 4'd12;
 
   logic disp_valid;
   logic [LINE_BITS-1:0] disp_line;
@@ -66,6 +67,10 @@ module fbc_arbiter
   logic [3:0] source_blocked;
   logic [3:0] source_ready;
   logic [3:0] source_ready_held;
+  logic [3:0] source_waiting;
+  logic [3:0] source_waiting_held;
+  logic [3:0] grace_left;
+  logic slice_keep;
 
   logic slice_active;
   logic [1:0] slice_source;
@@ -114,12 +119,23 @@ module fbc_arbiter
 
   assign source_ready = source_pending & ~source_blocked & {4{link_run}};
 
+  // Let a stream sit out a short credit block
+  // Pipeline and display beats leave the return FIFO at one a core cycle, so their credit comes
+  // back within a few memory cycles, and ending their slice there would starve the display. The
+  // host drains at half that rate and gives its slice up at once.
+  assign source_waiting[SOURCE_PIPE] = source_pending[SOURCE_PIPE] && source_blocked[SOURCE_PIPE] && link_run;
+  assign source_waiting[SOURCE_HOST] = 1'b0;
+  assign source_waiting[SOURCE_DISP] = source_pending[SOURCE_DISP] && source_blocked[SOURCE_DISP] && link_run;
+  assign source_waiting[3] = 1'b0;
+
   // Register the readiness for the slice choice, which may lag by a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_ready_held <= '0;
+      source_waiting_held <= '0;
     end else begin
       source_ready_held <= source_ready;
+      source_waiting_held <= source_waiting;
     end
   end
 
@@ -151,7 +167,20 @@ module fbc_arbiter
 
   // Run the slice counter
   // The last cycle is flagged a cycle ahead, so the end test reads a flop.
-  assign slice_end = !slice_active || slice_last || !source_ready_held[slice_source];
+  assign slice_keep = source_ready_held[slice_source]
+                   || (source_waiting_held[slice_source] && grace_left != '0);
+  assign slice_end = !slice_active || slice_last || !slice_keep;
+
+  // Count the grace cycles of a blocked slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grace_left <= CREDIT_GRACE;
+    end else if (slice_end || source_ready_held[slice_source]) begin
+      grace_left <= CREDIT_GRACE;
+    end else if (grace_left != '0) begin
+      grace_left <= grace_left - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

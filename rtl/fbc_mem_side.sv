@@ -26,9 +26,9 @@ module fbc_mem_side
 
   output logic                 rr_wr_push,
   output logic [RR_WIDTH-1:0]  rr_wr_data,
-  input  logic [4:0]           rr_wr_free,
-  input  logic [4:0]           rr_wr_ptr,
-  input  logic [4:0]           rr_wr_rd_ptr_seen,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_free,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_ptr,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_rd_ptr_seen,
 
   input  logic                 acc_valid,
   input  logic                 acc_write,

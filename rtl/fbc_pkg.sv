@@ -37,7 +37,8 @@ package fbc_pkg;
   localparam int WD_DEPTH = 16;
   localparam int HQ_DEPTH = 8;
   localparam int DQ_DEPTH = 4;
-  localparam int RR_DEPTH = 16;
+  localparam int RR_DEPTH = 32;
+  localparam int RR_POINTER_BITS = $clog2(RR_DEPTH) + 1;
 
   // SDRAM commands as {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_DESELECT = 4'b1111;

@@ -22,9 +22,9 @@ module fbc_seq_returns
 
   output logic                 rr_wr_push,
   output logic [RR_WIDTH-1:0]  rr_wr_data,
-  input  logic [4:0]           rr_wr_free,
-  input  logic [4:0]           rr_wr_ptr,
-  input  logic [4:0]           rr_wr_rd_ptr_seen,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_free,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_ptr,
+  input  logic [RR_POINTER_BITS-1:0] rr_wr_rd_ptr_seen,
 
   output logic                 merge_valid,
   output logic                 merge_buffer,
@@ -55,8 +55,8 @@ module fbc_seq_returns
   // Return credits
   logic [2:0] queued_reads;
   logic [2:0] queued_next;
-  logic [4:0] in_flight;
-  logic [4:0] in_flight_next;
+  logic [RR_POINTER_BITS-1:0] in_flight;
+  logic [RR_POINTER_BITS-1:0] in_flight_next;
   logic [6:0] reserved_next;
   logic credit_beat;
   logic [1:0] credit_delay;
@@ -65,8 +65,8 @@ module fbc_seq_returns
   // Host burst in the return FIFO
   logic host_reserved;
   logic host_in_fifo;
-  logic [4:0] host_end;
-  logic [4:0] host_distance;
+  logic [RR_POINTER_BITS-1:0] host_end;
+  logic [RR_POINTER_BITS-1:0] host_distance;
   logic host_last_push;
 
   assign head_push = tag_push[tag_read];
@@ -149,14 +149,14 @@ module fbc_seq_returns
 
     in_flight_next = in_flight;
     if (read_issue && read_credit) begin
-      in_flight_next = in_flight_next + 5'd4;
+      in_flight_next = in_flight_next + RR_POINTER_BITS'(4);
     end
     if (credit_delay[1]) begin
       in_flight_next = in_flight_next - 1'b1;
     end
   end
 
-  assign reserved_next = {2'b00, in_flight_next} + {2'b00, queued_next, 2'b00} + 7'd4;
+  assign reserved_next = 7'(in_flight_next) + {2'b00, queued_next, 2'b00} + 7'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +166,7 @@ module fbc_seq_returns
     end else begin
       queued_reads <= queued_next;
       in_flight <= in_flight_next;
-      credit_ok <= link_run && ({2'b00, rr_wr_free} >= reserved_next);
+      credit_ok <= link_run && (7'(rr_wr_free) >= reserved_next);
     end
   end
 
@@ -190,7 +190,7 @@ module fbc_seq_returns
         host_reserved <= 1'b0;
         host_in_fifo <= 1'b1;
         host_end <= rr_wr_ptr + 1'b1;
-      end else if (host_in_fifo && ((host_distance == '0) || (host_distance > 5'(RR_DEPTH)))) begin
+      end else if (host_in_fifo && ((host_distance == '0) || (host_distance > RR_POINTER_BITS'(RR_DEPTH)))) begin
         host_in_fifo <= 1'b0;
       end
     end

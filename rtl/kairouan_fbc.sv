@@ -460,9 +460,9 @@ module kairouan_fbc
   // Memory to core read return
   logic                rr_push;
   logic [RR_WIDTH-1:0] rr_wr_data;
-  logic [4:0]          rr_free;
-  logic [4:0]          rr_ptr;
-  logic [4:0]          rr_rd_ptr_seen;
+  logic [RR_POINTER_BITS-1:0] rr_free;
+  logic [RR_POINTER_BITS-1:0] rr_ptr;
+  logic [RR_POINTER_BITS-1:0] rr_rd_ptr_seen;
   logic                rr_pop;
   logic [RR_WIDTH-1:0] rr_rd_data;
   logic                rr_empty;
