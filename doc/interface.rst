@@ -218,9 +218,9 @@ and x from 0 to ``DISP_WIDTH`` − 1, the word at
 
    ``DISP_BASE`` + y × ``DISP_PITCH`` + x
 
-is sent. ``DISP_BASE`` is a word address with bits [1:0] zero, and
-``DISP_WIDTH`` is a multiple of 4. After the last word of the frame the stream
-wraps to line 0.
+is sent. ``DISP_BASE``, ``DISP_PITCH`` and ``DISP_WIDTH`` are whole lines of
+4 words, so their bits [1:0] are not stored and read as 0. After the last word
+of the frame the stream wraps to line 0.
 
 ``disp_frame`` discards every word that has been prefetched or is still on its
 way from memory, and restarts at line 0 of ``DISP_BASE`` as it stands then.
@@ -736,22 +736,22 @@ RW (read and write), RO (read only), and W1 (write 1 to act, reads 0).
      - core domain status, below
    * - 0x88
      - ``DISP_BASE``
-     - 22:0
+     - 22:2
      - 0
      - RW
-     - frame base, word address, bits [1:0] zero
+     - frame base, word address; bits [1:0] read as 0
    * - 0x89
      - ``DISP_PITCH``
-     - 15:0
+     - 15:2
      - 640
      - RW
-     - words between line starts
+     - words between line starts, a multiple of 4; bits [1:0] read as 0
    * - 0x8A
      - ``DISP_WIDTH``
-     - 15:0
+     - 15:2
      - 640
      - RW
-     - words per line, a multiple of 4
+     - words per line, a multiple of 4; bits [1:0] read as 0
    * - 0x8B
      - ``DISP_HEIGHT``
      - 15:0
@@ -766,10 +766,10 @@ RW (read and write), RO (read only), and W1 (write 1 to act, reads 0).
      - bit 0 enable
    * - 0x90
      - ``HOST_ADDR``
-     - 25:0
+     - 25:5
      - 0
      - RW
-     - byte address, bits [4:0] zero
+     - byte address of a line; bits [4:0] read as 0
    * - 0x91
      - ``HOST_LENGTH``
      - 15:0
@@ -933,8 +933,8 @@ every case in which requests meet on one address or one resource.
        above.
    * - Misaligned address
      - ``STATUS.misaligned`` is set, and the aligned word is accessed. A
-       misaligned ``HOST_ADDR``, ``DISP_BASE`` or ``DISP_WIDTH`` is used with its
-       low bits taken as zero.
+       ``HOST_ADDR``, ``DISP_BASE``, ``DISP_PITCH`` or ``DISP_WIDTH`` that is not a
+       whole line is stored and used with its low bits cleared, and reads back so.
    * - Full buffers
      - ``pipe_wr_ready`` is low while no line can take the write, during a
        flush for a marker, and while the port is closed. ``pipe_rd_ready`` is

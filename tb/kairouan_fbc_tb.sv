@@ -1,0 +1,1469 @@
+// Kairouan-FBC top-level testbench
+
+`timescale 1ns/1ps
+
+module kairouan_fbc_tb;
+
+  import fbc_pkg::*;
+  import fbc_tb_pkg::*;
+
+  // Ports close within this many core cycles of a memory-side reset
+  localparam int PORT_CLOSE_CYCLES = 8;
+
+  localparam word_t FRONT_BUFFER = 23'h00_0000;
+  localparam word_t BACK_BUFFER = 23'h08_0000;
+  localparam word_t TEXTURES = 23'h20_0000;
+  localparam word_t SCRATCH = 23'h40_0000;
+
+  // Clocks
+  real core_period = 13.333;
+  real mem_period = 10.0;
+  real ring_period = 40.0;
+  logic clk_core = 0;
+  logic clk_mem = 0;
+  logic clk_ring = 0;
+  logic scan_clk = 0;
+  longint core_cycle;
+  longint mem_cycle;
+  longint ring_cycle;
+
+  // Resets and test mode
+  logic rst_core_n = 0;
+  logic rst_mem_n = 0;
+  logic rst_ring_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic scan_domain = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // Pipeline
+  logic pipe_wr_valid;
+  logic pipe_wr_ready;
+  logic [25:0] pipe_wr_addr;
+  logic [63:0] pipe_wr_data;
+  logic [7:0] pipe_wr_be;
+  logic pipe_rd_valid;
+  logic pipe_rd_ready;
+  logic [25:0] pipe_rd_addr;
+  logic pipe_rdata_valid;
+  logic pipe_rdata_ready;
+  logic [63:0] pipe_rdata;
+
+  // Host
+  logic host_wr_valid;
+  logic host_wr_ready;
+  logic [31:0] host_wr_data;
+  logic host_rd_valid;
+  logic host_rd_ready;
+  logic [31:0] host_rd_data;
+
+  // Display
+  logic disp_valid;
+  logic disp_ready;
+  logic [63:0] disp_data;
+  logic disp_frame;
+
+  // PHY
+  logic dfi_cke;
+  logic dfi_cs_n;
+  logic dfi_ras_n;
+  logic dfi_cas_n;
+  logic dfi_we_n;
+  logic [1:0] dfi_bank;
+  logic [12:0] dfi_address;
+  logic dfi_wrdata_en;
+  logic [63:0] dfi_wrdata;
+  logic [7:0] dfi_wrdata_mask;
+  logic dfi_rddata_en;
+  logic dfi_rddata_valid;
+  logic [63:0] dfi_rddata;
+  logic dq_drive;
+  logic [63:0] dq_data;
+  logic memory_initialized;
+
+  // Ring
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+
+  // Run control
+  string test = "workload";
+  int seed = 1;
+  int retention_scale = 1;
+  real watchdog_ns = 2_000_000.0;
+  bit checks_on;
+  int closed_cycles;
+  bit closed_reported;
+
+  kairouan_fbc dut (
+    .clk_core(clk_core),
+    .clk_mem(clk_mem),
+    .clk_ring(clk_ring),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_mem_n(rst_mem_n),
+    .rst_ring_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_domain(scan_domain),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pipe_wr_valid(pipe_wr_valid),
+    .pipe_wr_ready(pipe_wr_ready),
+    .pipe_wr_addr(pipe_wr_addr),
+    .pipe_wr_data(pipe_wr_data),
+    .pipe_wr_be(pipe_wr_be),
+    .pipe_rd_valid(pipe_rd_valid),
+    .pipe_rd_ready(pipe_rd_ready),
+    .pipe_rd_addr(pipe_rd_addr),
+    .pipe_rdata_valid(pipe_rdata_valid),
+    .pipe_rdata_ready(pipe_rdata_ready),
+    .pipe_rdata(pipe_rdata),
+    .host_wr_valid(host_wr_valid),
+    .host_wr_ready(host_wr_ready),
+    .host_wr_data(host_wr_data),
+    .host_rd_valid(host_rd_valid),
+    .host_rd_ready(host_rd_ready),
+    .host_rd_data(host_rd_data),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_data(disp_data),
+    .disp_frame(disp_frame),
+    .dfi_cke(dfi_cke),
+    .dfi_cs_n(dfi_cs_n),
+    .dfi_ras_n(dfi_ras_n),
+    .dfi_cas_n(dfi_cas_n),
+    .dfi_we_n(dfi_we_n),
+    .dfi_bank(dfi_bank),
+    .dfi_address(dfi_address),
+    .dfi_wrdata_en(dfi_wrdata_en),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en(dfi_rddata_en),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_rddata(dfi_rddata),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  fbc_tb_sdram u_sdram (
+    .clk(clk_mem),
+    .cke(dfi_cke),
+    .cs_n(dfi_cs_n),
+    .ras_n(dfi_ras_n),
+    .cas_n(dfi_cas_n),
+    .we_n(dfi_we_n),
+    .bank(dfi_bank),
+    .address(dfi_address),
+    .wrdata_en(dfi_wrdata_en),
+    .wrdata(dfi_wrdata),
+    .wrdata_mask(dfi_wrdata_mask),
+    .rddata_en(dfi_rddata_en),
+    .dq_drive(dq_drive),
+    .dq_data(dq_data),
+    .initialized(memory_initialized)
+  );
+
+  fbc_tb_phy u_phy (
+    .clk(clk_mem),
+    .rst_n(rst_mem_n),
+    .rddata_en(dfi_rddata_en),
+    .dq_drive(dq_drive),
+    .dq_data(dq_data),
+    .rddata_valid(dfi_rddata_valid),
+    .rddata(dfi_rddata)
+  );
+
+  fbc_tb_ring u_ring (
+    .clk(clk_ring),
+    .rst_n(rst_ring_n),
+    .in_data(ring_in_data),
+    .in_valid(ring_in_valid),
+    .out_data(ring_out_data),
+    .out_valid(ring_out_valid)
+  );
+
+  fbc_tb_pipe u_pipe (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .wr_valid(pipe_wr_valid),
+    .wr_ready(pipe_wr_ready),
+    .wr_addr(pipe_wr_addr),
+    .wr_data(pipe_wr_data),
+    .wr_be(pipe_wr_be),
+    .rd_valid(pipe_rd_valid),
+    .rd_ready(pipe_rd_ready),
+    .rd_addr(pipe_rd_addr),
+    .rdata_valid(pipe_rdata_valid),
+    .rdata_ready(pipe_rdata_ready),
+    .rdata(pipe_rdata)
+  );
+
+  fbc_tb_display u_display (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .valid(disp_valid),
+    .ready(disp_ready),
+    .data(disp_data),
+    .frame(disp_frame)
+  );
+
+  fbc_tb_host u_host (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .wr_valid(host_wr_valid),
+    .wr_ready(host_wr_ready),
+    .wr_data(host_wr_data),
+    .rd_valid(host_rd_valid),
+    .rd_ready(host_rd_ready),
+    .rd_data(host_rd_data)
+  );
+
+  // Clock generators with a random phase each
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    #(real'(random_range(0, 9999)) / 1000.0);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(real'(random_range(0, 9999)) / 1000.0 + 0.001);
+    forever #(mem_period / 2.0) clk_mem = ~clk_mem;
+  end
+
+  initial begin
+    #(real'(random_range(0, 39999)) / 1000.0 + 0.002);
+    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+  end
+
+  always @(posedge clk_core) core_cycle++;
+  always @(posedge clk_mem) mem_cycle++;
+  always @(posedge clk_ring) ring_cycle++;
+
+  // Port checks that span units
+  always @(negedge clk_core) begin
+    if (checks_on) begin
+      closed_cycles = memory_initialized ? 0 : closed_cycles + 1;
+      if (closed_cycles == 0) closed_reported = 0;
+      if (closed_cycles > PORT_CLOSE_CYCLES && !closed_reported &&
+          (pipe_wr_ready !== 1'b0 || pipe_rd_ready !== 1'b0 || host_wr_ready !== 1'b0)) begin
+        fail("a core port is ready while the memory side is not initialized");
+        closed_reported = 1;
+      end
+      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h outside test mode", scan_out));
+    end
+  end
+
+  always @(negedge clk_mem) begin
+    if (checks_on && rst_mem_n === 1'b0 && dfi_cke !== 1'b0) fail("dfi_cke high while rst_mem_n is asserted");
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // Waits
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic mem_wait(int cycles);
+    repeat (cycles) @(negedge clk_mem);
+  endtask
+
+  task automatic random_phase(real period);
+    #(period * real'(random_range(0, 999)) / 1000.0);
+  endtask
+
+  task automatic wait_pipe_done(string what, int limit = 200000);
+    int waited;
+    waited = 0;
+    while ((!u_pipe.idle() || u_pipe.outstanding() != 0) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: pipeline requests still open after %0d cycles (%0d reads unanswered)", what, limit,
+                     u_pipe.outstanding()));
+    end
+  endtask
+
+  // Register access
+  task automatic write_register(bit [7:0] address, bit [31:0] value);
+    u_ring.write_register(address, value);
+  endtask
+
+  task automatic read_register(bit [7:0] address, output bit [31:0] value);
+    u_ring.read_register(address, value);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    u_ring.read_register(address, value);
+    if (value !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Apply a larger timing value to the device model once the sequencer uses it
+  task automatic set_timing(bit [7:0] address, int value);
+    write_register(address, value);
+    u_ring.sync();
+    mem_wait(40);
+    case (address)
+      REG_T_RCD: u_sdram.t_rcd = value;
+      REG_T_RP: u_sdram.t_rp = value;
+      REG_T_RAS: u_sdram.t_ras = value;
+      REG_T_WR: u_sdram.t_wr = value;
+      REG_T_RFC: u_sdram.t_rfc = value;
+      REG_T_RRD: u_sdram.t_rrd = value;
+      REG_T_RC: u_sdram.t_rc = value;
+      REG_T_MRD: u_sdram.t_mrd = value;
+      default: fail($sformatf("set_timing on register %h", address));
+    endcase
+  endtask
+
+  function automatic void reset_timing_model();
+    u_sdram.t_rcd = RESET_T_RCD;
+    u_sdram.t_rp = RESET_T_RP;
+    u_sdram.t_ras = RESET_T_RAS;
+    u_sdram.t_wr = RESET_T_WR;
+    u_sdram.t_rfc = RESET_T_RFC;
+    u_sdram.t_rrd = RESET_T_RRD;
+    u_sdram.t_rc = RESET_T_RC;
+    u_sdram.t_mrd = RESET_T_MRD;
+    u_sdram.row_open_limit = RESET_ROW_OPEN_LIMIT;
+    u_sdram.refresh_interval = RESET_REFRESH_INTERVAL;
+    u_sdram.refresh_postpone = RESET_REFRESH_POSTPONE;
+  endfunction
+
+  // Change the refresh registers; the model takes the looser pair until both have landed
+  task automatic set_refresh(int interval, int postpone);
+    int loose_interval;
+    int loose_postpone;
+    loose_interval = interval > u_sdram.refresh_interval ? interval : u_sdram.refresh_interval;
+    loose_postpone = postpone > u_sdram.refresh_postpone ? postpone : u_sdram.refresh_postpone;
+    u_sdram.set_refresh(loose_interval, loose_postpone);
+    write_register(REG_REFRESH_INTERVAL, interval);
+    write_register(REG_REFRESH_POSTPONE, postpone);
+    u_ring.sync();
+    mem_wait(20);
+    u_sdram.set_refresh(interval, postpone);
+  endtask
+
+  task automatic set_row_open_limit(int limit);
+    write_register(REG_ROW_OPEN_LIMIT, limit);
+    u_ring.sync();
+    mem_wait(limit > u_sdram.row_open_limit ? 40 : u_sdram.row_open_limit + 40);
+    u_sdram.row_open_limit = limit;
+  endtask
+
+  // Commit a new bit mask with no pipeline traffic running
+  task automatic set_bit_mask(value_t mask);
+    write_register(REG_BIT_MASK_LO, mask[31:0]);
+    write_register(REG_BIT_MASK_HI, mask[63:32]);
+    u_ring.sync();
+    core_wait(20);
+    pipe_masks = '{mask};
+  endtask
+
+  // Poll a status bit until it reads the given level
+  task automatic poll_status(bit [7:0] address, int bit_index, bit level, string what, int tries = 400);
+    bit [31:0] value;
+    int count;
+    count = 0;
+    do begin
+      read_register(address, value);
+      count++;
+    end while (value[bit_index] != level && count < tries);
+    if (value[bit_index] != level) fail($sformatf("%s: register %h bit %0d stuck at %b", what, address, bit_index,
+                                                  value[bit_index]));
+  endtask
+
+  // Flush the combining buffer and wait for the memory to go quiet
+  task automatic drain(string what);
+    int writes_seen;
+    int quiet;
+    wait_pipe_done(what);
+    write_register(REG_CONTROL, 32'h1);
+    poll_status(REG_STATUS, 3, 1'b0, what);
+    writes_seen = u_sdram.count_write;
+    quiet = 0;
+    while (quiet < 300) begin
+      @(negedge clk_mem);
+      if (u_sdram.count_write != writes_seen) begin
+        writes_seen = u_sdram.count_write;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Display geometry and enable
+  task automatic start_display(word_t base, int width, int pitch, int height);
+    if (base != u_display.base || width != RESET_DISP_WIDTH || pitch != RESET_DISP_PITCH ||
+        height != RESET_DISP_HEIGHT) begin
+      write_register(REG_DISP_BASE, base);
+      write_register(REG_DISP_WIDTH, width);
+      write_register(REG_DISP_PITCH, pitch);
+      write_register(REG_DISP_HEIGHT, height);
+    end
+    u_display.start(base, width, pitch, height);
+    write_register(REG_DISP_CONTROL, 32'h1);
+  endtask
+
+  task automatic restart_display(word_t base, int width, int pitch, int height);
+    write_register(REG_DISP_BASE, base);
+    write_register(REG_DISP_WIDTH, width);
+    write_register(REG_DISP_PITCH, pitch);
+    write_register(REG_DISP_HEIGHT, height);
+    u_ring.sync();
+    u_display.restart(base, width, pitch, height);
+  endtask
+
+  // Clear a rectangle and follow it to its last beat
+  task automatic clear_rectangle(word_t base, int width, int pitch, int height, value_t color, int limit);
+    int waited;
+    write_register(REG_CLEAR_BASE, base);
+    write_register(REG_CLEAR_WIDTH, width);
+    write_register(REG_CLEAR_PITCH, pitch);
+    write_register(REG_CLEAR_HEIGHT, height);
+    write_register(REG_CLEAR_COLOR_LO, color[31:0]);
+    write_register(REG_CLEAR_COLOR_HI, color[63:32]);
+    u_ring.sync();
+    u_sdram.arm_clear_watch(base, width, pitch, height, color);
+    clear_begin(base, width, pitch, height, color);
+    write_register(REG_CONTROL, 32'h2);
+    waited = 0;
+    while (u_sdram.watch_words < width * height && waited < limit) begin
+      mem_wait(100);
+      waited += 100;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("clear wrote %0d of %0d words in %0d cycles", u_sdram.watch_words, width * height, limit));
+    end
+    poll_status(REG_MEM_STATUS, 1, 1'b0, "clear");
+    poll_status(REG_STATUS, 1, 1'b0, "clear");
+    clear_end();
+    u_sdram.watch = 0;
+  endtask
+
+  // Reset everything at once and bring the memory up
+  task automatic power_up();
+    int waited;
+    repeat (8) @(posedge clk_ring);
+    checks_on = 1;
+    u_sdram.enabled = 1;
+    u_ring.enabled = 1;
+    u_pipe.enabled = 1;
+    u_display.enabled = 1;
+    u_host.enabled = 1;
+    random_phase(ring_period);
+    rst_ring_n = 1;
+    random_phase(core_period);
+    rst_core_n = 1;
+    random_phase(mem_period);
+    rst_mem_n = 1;
+    waited = 0;
+    while (!memory_initialized && waited < 50000) begin
+      @(negedge clk_mem);
+      waited++;
+    end
+    if (!memory_initialized) fail("the SDRAM was never initialized");
+    waited = 0;
+    while (pipe_wr_ready !== 1'b1 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (pipe_wr_ready !== 1'b1) fail("pipe_wr_ready never rose after initialization");
+    note($sformatf("memory initialized after %0d memory cycles", u_sdram.cycle));
+  endtask
+
+  task automatic finish_run();
+    u_sdram.final_checks();
+    note($sformatf("SDRAM: %0d ACT, %0d READ, %0d WRITE, %0d PRE, %0d REF, %0d initializations, peak owed %0d",
+                   u_sdram.count_act, u_sdram.count_read, u_sdram.count_write, u_sdram.count_precharge,
+                   u_sdram.count_refresh, u_sdram.initializations, u_sdram.debt_peak));
+    note($sformatf("pipeline: %0d writes, %0d reads, %0d responses, %0d dropped by resets",
+                   u_pipe.writes_accepted, u_pipe.reads_accepted, u_pipe.responses, u_pipe.responses_dropped));
+    note($sformatf("display: %0d words, %0d frames; ring: %0d frames, %0d refused, %0d for other nodes",
+                   u_display.words, u_display.frames, u_ring.frames_sent, u_ring.frames_refused,
+                   u_ring.frames_foreign));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  // Sustained pipeline writes, then a full-screen clear with the display running
+  task automatic test_workload();
+    int lines_written;
+    int base_writes;
+    int waited;
+    int length;
+    word_t start;
+    value_t color;
+    real accept_pct;
+    real clear_pct;
+    int checked;
+
+    note("workload: display on the front buffer at a quarter of the core rate");
+    u_display.ready_period = 4;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    core_wait(400);
+    u_display.count_underflow = 1;
+
+    note("workload: bursts of sequential pipeline writes from an empty combining buffer");
+    base_writes = u_sdram.count_write;
+    lines_written = 0;
+    for (int burst = 0; burst < 24; burst++) begin
+      waited = 0;
+      while (u_sdram.count_write - base_writes < lines_written && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (waited >= 20000) fail("workload: combining buffer never drained");
+      core_wait(20);
+      length = 4 * random_range(8, 48);
+      start = TEXTURES + word_t'(4 * random_range(0, 16383));
+      u_pipe.measure = 1;
+      for (int i = 0; i < length; i++) begin
+        u_pipe.queue_write({start + word_t'(i), 3'b000}, random64(), 8'hFF);
+      end
+      lines_written += length / 4;
+      while (!u_pipe.idle()) @(negedge clk_core);
+      u_pipe.measure = 0;
+      for (int i = 0; i < 6; i++) begin
+        u_pipe.queue_read({start + word_t'(random_range(0, length - 1)), 3'b000}, random_range(0, 3));
+      end
+      if (burst % 6 == 5) note($sformatf("workload: %0d bursts, %0d lines", burst + 1, lines_written));
+    end
+    wait_pipe_done("workload writes");
+    accept_pct = 100.0 * real'(u_pipe.measure_accepted) / real'(u_pipe.measure_offered);
+    note($sformatf("workload: %0d of %0d offered cycles accepted a write", u_pipe.measure_accepted,
+                   u_pipe.measure_offered));
+
+    note("workload: full-screen clear of the back buffer, 640 x 480 words");
+    color = random64();
+    clear_rectangle(BACK_BUFFER, 640, 640, 480, color, 1_500_000);
+    clear_pct = u_sdram.clear_figure();
+    note($sformatf("workload: clear took %0d memory cycles for %0d words", u_sdram.watch_last - u_sdram.watch_first + 1,
+                   u_sdram.watch_words));
+
+    drain("workload");
+    checked = check_image("workload image");
+    note($sformatf("workload: %0d words compared with the model, %0d display underflow cycles", checked,
+                   u_display.underflow_cycles));
+    $display("FIGURE write_accept_pct %0.2f", accept_pct);
+    $display("FIGURE clear_bus_pct %0.2f", clear_pct);
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic test_reset_core();
+    word_t region[2];
+    bit [31:0] value;
+    value_t mask;
+    region[0] = SCRATCH;
+    region[1] = SCRATCH + 23'h2000;
+    tracking = 1;
+    write_register(REG_WCB_IDLE, 32);
+    u_display.ready_percent = 50;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    u_pipe.region_base = region[0];
+    u_pipe.region_words = 8192;
+    u_pipe.rdata_ready_percent = 80;
+    u_pipe.generate_traffic = 1;
+
+    for (int i = 0; i < 40; i++) begin
+      core_wait(random_range(150, 450));
+      random_phase(core_period);
+      rst_core_n = 0;
+      u_display.stop();
+      u_pipe.request_switch(region[(i + 1) % 2], 1, 1);
+      core_wait(random_range(2, 30));
+      random_phase(core_period);
+      rst_core_n = 1;
+
+      // Access the core registers from the first ring cycle after the release
+      write_register(REG_WCB_IDLE, 32'd32 + i);
+      expect_register(REG_WCB_IDLE, 32'd32 + i, "write after a core reset");
+      start_display(FRONT_BUFFER, 640, 640, 480);
+      if (i % 10 == 9) note($sformatf("reset_core: %0d resets", i + 1));
+    end
+
+    u_pipe.generate_traffic = 0;
+    drain("reset_core");
+    void'(check_image("reset_core image"));
+    tracking = 0;
+
+    // The mask register returns to all ones; report which mask the memory side applies afterwards
+    note("reset_core: bit mask after a core reset");
+    mask = 64'h0F0F_00FF_F0F0_FF00;
+    set_bit_mask(mask);
+    u_pipe.queue_write({SCRATCH + 23'h4000, 3'b000}, 64'h1111_2222_3333_4444, 8'hFF);
+    drain("mask before reset");
+    core_wait(10);
+    random_phase(core_period);
+    rst_core_n = 0;
+    core_wait(10);
+    rst_core_n = 1;
+    core_wait(10);
+    write_register(REG_WCB_IDLE, 32);
+    pipe_masks = '{ALL_ONES};
+    u_pipe.queue_write({SCRATCH + 23'h4001, 3'b000}, 64'h5555_6666_7777_8888, 8'hFF);
+    drain("mask after reset");
+    if (device_peek(SCRATCH + 23'h4001) == 64'h5555_6666_7777_8888) begin
+      note("reset_core: a write after the reset is merged with the reset mask of all ones");
+    end else begin
+      fail($sformatf("reset_core: a write after a core reset was merged with the old mask (%h)",
+                     device_peek(SCRATCH + 23'h4001)));
+    end
+    image[SCRATCH + 23'h4001] = device_peek(SCRATCH + 23'h4001);
+  endtask
+
+  // Memory reset in mid-traffic
+  task automatic test_reset_mem();
+    word_t region[2];
+    bit owed_case;
+    int waited;
+    region[0] = SCRATCH;
+    region[1] = SCRATCH + 23'h2000;
+    tracking = 1;
+    write_register(REG_WCB_IDLE, 32);
+    u_display.ready_percent = 50;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    u_pipe.region_base = region[0];
+    u_pipe.region_words = 8192;
+    u_pipe.rdata_ready_percent = 80;
+    u_pipe.generate_traffic = 1;
+
+    for (int i = 0; i < 40; i++) begin
+      owed_case = i % 10 == 9;
+      if (owed_case) begin
+        // Keep one pipeline slice busy with row conflicts until eight refreshes are owed
+        write_register(REG_SLICE_PIPE, 16'hFFFF);
+        set_refresh(100, 8);
+        u_pipe.force_bank = 0;
+        u_pipe.line_percent = 100;
+        u_pipe.read_percent = 10;
+        waited = 0;
+        while (u_sdram.cycle - u_sdram.ref_cycle < 800 && waited < 6000) begin
+          @(negedge clk_mem);
+          waited++;
+        end
+        note($sformatf("reset_mem: %0d cycles since the last refresh at interval 100",
+                       u_sdram.cycle - u_sdram.ref_cycle));
+      end else begin
+        core_wait(random_range(150, 450));
+      end
+      random_phase(mem_period);
+      rst_mem_n = 0;
+      u_display.stop();
+      reset_timing_model();
+      fork
+        begin
+          core_wait(PORT_CLOSE_CYCLES);
+          u_pipe.request_switch(region[(i + 1) % 2], 1, 0);
+        end
+      join_none
+      mem_wait(random_range(2, 20));
+      random_phase(mem_period);
+      rst_mem_n = 1;
+      u_pipe.force_bank = -1;
+      u_pipe.line_percent = 20;
+      u_pipe.read_percent = 30;
+
+      // Access a memory-side register from the first ring cycle after the release
+      write_register(REG_SLICE_HOST, 32'd130 + i);
+      expect_register(REG_SLICE_HOST, 32'd130 + i, "write after a memory reset");
+      waited = 0;
+      while (!memory_initialized && waited < 20000) begin
+        @(negedge clk_mem);
+        waited++;
+      end
+      if (!memory_initialized) fail("reset_mem: SDRAM not initialized again");
+      core_wait(50);
+      u_display.restart(FRONT_BUFFER, 640, 640, 480);
+      if (i % 10 == 9) note($sformatf("reset_mem: %0d resets", i + 1));
+    end
+
+    u_pipe.generate_traffic = 0;
+    drain("reset_mem");
+    void'(check_image("reset_mem image"));
+    tracking = 0;
+  endtask
+
+  // Ring reset while frames and handshakes are in flight
+  task automatic test_reset_ring();
+    bit [31:0] known[bit [7:0]];
+    bit [7:0] target;
+    bit [31:0] fresh;
+    bit [31:0] value;
+    bit [31:0] first_value;
+    bit [31:0] posted;
+    int status;
+    bit [31:0] unused;
+    int applied;
+    int dropped;
+    known[REG_CLEAR_COLOR_LO] = 0;
+    known[REG_BIT_MASK_LO] = 32'hFFFF_FFFF;
+    known[REG_WCB_IDLE] = RESET_WCB_IDLE;
+    applied = 0;
+    dropped = 0;
+    u_display.ready_percent = 50;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    u_pipe.region_base = SCRATCH;
+    u_pipe.region_words = 8192;
+    u_pipe.generate_traffic = 1;
+
+    for (int i = 0; i < 24; i++) begin
+      target = (i % 2 == 0) ? REG_CLEAR_COLOR_LO : REG_BIT_MASK_LO;
+      fresh = random32();
+      fork
+        u_ring.send(RING_OP_WRITE, RING_NODE_ID, target, fresh, status, unused);
+        begin
+          #(ring_period * real'(random_range(0, 12000)) / 1000.0);
+          rst_ring_n = 0;
+          #(ring_period * real'(random_range(1000, 5000)) / 1000.0);
+        end
+      join
+      random_phase(ring_period);
+      rst_ring_n = 1;
+
+      // Send a frame from the first ring cycle after the release
+      first_value = (i % 2 == 0) ? 32'd200 + i : 32'd300 + i;
+      u_ring.send(RING_OP_WRITE, RING_NODE_ID, REG_WCB_IDLE, first_value, status, unused);
+      u_ring.read_posted(target, posted);
+      if (posted !== 0) fail($sformatf("reset_ring: first read after the reset returned %h, not 0", posted));
+      u_ring.read_posted(REG_WCB_IDLE, value);
+      if (value !== known[target] && value !== fresh) begin
+        fail($sformatf("reset_ring: register %h reads %h after an interrupted write of %h over %h", target, value,
+                       fresh, known[target]));
+      end
+      known[target] = value;
+      u_ring.read_posted(8'hFF, value);
+      if (status == FRAME_DONE) begin
+        if (value !== first_value) fail($sformatf("reset_ring: accepted write of %0d after the reset reads %0d",
+                                                  first_value, value));
+        applied++;
+      end else if (value === first_value) begin
+        fail($sformatf("reset_ring: a write not forwarded as accepted took effect (status %0d)", status));
+      end else begin
+        dropped++;
+      end
+      known[REG_WCB_IDLE] = value;
+      if (i % 8 == 7) note($sformatf("reset_ring: %0d resets", i + 1));
+    end
+    note($sformatf("reset_ring: %0d writes from the first cycle after a reset applied, %0d dropped whole", applied,
+                   dropped));
+
+    u_pipe.generate_traffic = 0;
+    drain("reset_ring");
+    void'(check_image("reset_ring image"));
+    if (u_display.words == 0) fail("reset_ring: display delivered nothing");
+  endtask
+
+  // Requests of different kinds meeting on one address
+  task automatic test_collide();
+    word_t words[$];
+    word_t word;
+    word_t base;
+    value_t original[word_t];
+    value_t pipe_data[word_t];
+    bit [7:0] pipe_enable[word_t];
+    bit [31:0] host_words[$];
+    bit [31:0] value;
+    value_t old_mask;
+    value_t new_mask;
+    value_t host_value;
+    value_list_t outcomes;
+    int ready_low;
+    int waited;
+    bit [31:0] microcode[64];
+
+    note("collide: pipeline writes and reads of a few words in every order");
+    write_register(REG_WCB_IDLE, 64);
+    for (int i = 0; i < 8; i++) words.push_back(SCRATCH + word_t'(random_range(0, 63)));
+    for (int i = 0; i < 400; i++) begin
+      word = words[random_range(0, 7)];
+      u_pipe.queue_write({word, 3'b000}, random64(), (random_range(0, 2) == 0) ? 8'(random32()) : 8'hFF,
+                         random_range(0, 2));
+      case (random_range(0, 3))
+        0: u_pipe.queue_read({word, 3'b000}, -1, u_pipe.writes_queued);
+        1: u_pipe.queue_read({word, 3'b000}, random_range(0, 4), u_pipe.writes_queued);
+        2: u_pipe.queue_read({words[random_range(0, 7)], 3'b000}, random_range(0, 3));
+        default: ;
+      endcase
+    end
+    wait_pipe_done("collide order");
+    note($sformatf("collide: %0d same-cycle write and read pairs on one word", u_pipe.same_cycle_hits));
+    if (u_pipe.same_cycle_hits == 0) fail("collide: no write and read of one word was accepted in one cycle");
+
+    note("collide: misaligned addresses");
+    u_pipe.queue_write({SCRATCH + 23'h100, 3'b101}, 64'hA5A5_0001_A5A5_0002, 8'hFF);
+    u_pipe.queue_read({SCRATCH + 23'h100, 3'b011}, 2, u_pipe.writes_queued);
+    wait_pipe_done("misaligned");
+    read_register(REG_STATUS, value);
+    if (!value[0]) fail("collide: STATUS.misaligned not set by a misaligned address");
+    write_register(REG_CONTROL, 32'h4);
+    u_ring.sync();
+    read_register(REG_STATUS, value);
+    if (value[0]) fail("collide: STATUS.misaligned not cleared by CONTROL bit 2");
+
+    note("collide: host write and pipeline writes on the same words");
+    drain("before host collision");
+    base = SCRATCH + 23'h200;
+    for (int i = 0; i < 8; i++) begin
+      original[base + word_t'(i)] = device_peek(base + word_t'(i));
+      pipe_data[base + word_t'(i)] = random64();
+      pipe_enable[base + word_t'(i)] = 8'(random32());
+    end
+    for (int i = 0; i < 16; i++) host_words.push_back(random32());
+    u_host.model_writes = 0;
+    u_host.prepare_write({base, 3'b000}, host_words);
+    write_register(REG_HOST_ADDR, {base, 3'b000});
+    write_register(REG_HOST_LENGTH, 16);
+    u_host.start_write();
+    write_register(REG_HOST_CONTROL, 32'h2);
+    for (int i = 0; i < 8; i++) begin
+      u_pipe.queue_write({base + word_t'(i), 3'b000}, pipe_data[base + word_t'(i)], pipe_enable[base + word_t'(i)],
+                         random_range(0, 3));
+    end
+    waited = 0;
+    while (!u_host.write_done() && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_host.write_done()) fail("collide: host write transfer stalled");
+    poll_status(REG_STATUS, 4, 1'b0, "host write");
+    drain("host collision");
+    for (int i = 0; i < 8; i++) begin
+      word = base + word_t'(i);
+      host_value = {host_words[2 * i + 1], host_words[2 * i]};
+      outcomes.delete();
+      add_value(outcomes, merge(merge(original[word], pipe_data[word], pipe_enable[word], ALL_ONES), host_value,
+                                8'hFF, ALL_ONES));
+      add_value(outcomes, merge(host_value, pipe_data[word], pipe_enable[word], ALL_ONES));
+      settle(word, outcomes);
+      void'(check_word(word, "host against pipeline"));
+    end
+    u_host.model_writes = 1;
+
+    note("collide: host read and display against pipeline writes");
+    stale_watch = 1;
+    base = SCRATCH + 23'h300;
+    u_display.ready_percent = 100;
+    start_display(base, 16, 32, 4);
+    u_host.expect_read({base, 3'b000}, 64);
+    write_register(REG_HOST_ADDR, {base, 3'b000});
+    write_register(REG_HOST_LENGTH, 64);
+    write_register(REG_HOST_CONTROL, 32'h3);
+    for (int i = 0; i < 200; i++) begin
+      word = base + word_t'(32 * random_range(0, 3) + random_range(0, 15));
+      u_pipe.queue_write({word, 3'b000}, random64(), 8'hFF, random_range(0, 6));
+    end
+    wait_pipe_done("display collision");
+    waited = 0;
+    while (!u_host.read_done() && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_host.read_done()) fail("collide: host read transfer stalled");
+    core_wait(200);
+    restart_display(base + 23'h40, 16, 16, 2);
+    core_wait(300);
+    write_register(REG_DISP_CONTROL, 32'h0);
+    u_display.stop();
+    drain("display collision");
+    stale_watch = 0;
+    forget_stale();
+
+    note("collide: clear against pipeline writes before, during and after it");
+    stale_watch = 1;
+    base = SCRATCH + 23'h1003;
+    for (int i = 0; i < 60; i++) begin
+      u_pipe.queue_write({base - 23'd2 + word_t'(random_range(0, 6 * 64)), 3'b000}, random64(),
+                         8'(random32()) | 8'h01, random_range(0, 2));
+    end
+    wait_pipe_done("clear before");
+    fork
+      clear_rectangle(base, 37, 64, 6, random64(), 200000);
+      begin
+        core_wait(5);
+        for (int i = 0; i < 80; i++) begin
+          word = base - 23'd2 + word_t'(random_range(0, 6 * 64));
+          u_pipe.queue_write({word, 3'b000}, random64(), 8'hFF, random_range(0, 12));
+          if (i % 4 == 0) u_pipe.queue_read({word, 3'b000}, random_range(0, 3));
+        end
+      end
+    join
+    for (int i = 0; i < 30; i++) begin
+      u_pipe.queue_write({base + word_t'(random_range(0, 5 * 64)), 3'b000}, random64(), 8'hFF);
+    end
+    drain("clear after");
+    stale_watch = 0;
+    forget_stale();
+
+    note("collide: bit mask change between writes that sit in the combining buffer");
+    write_register(REG_WCB_IDLE, 0);
+    old_mask = 64'hFF00_FF00_0F0F_F0F0;
+    new_mask = 64'h00FF_FFFF_3C3C_0000;
+    set_bit_mask(old_mask);
+    base = SCRATCH + 23'h2000;
+    for (int i = 0; i < 24; i++) begin
+      u_pipe.queue_write({base + word_t'(4 * i), 3'b000}, random64(), 8'hFF);
+    end
+    wait_pipe_done("mask before");
+    write_register(REG_BIT_MASK_LO, new_mask[31:0]);
+    for (int i = 0; i < 24; i++) begin
+      u_pipe.queue_write({base + word_t'(4 * i + 1), 3'b000}, random64(), 8'hFF);
+    end
+    wait_pipe_done("mask staged");
+    pipe_masks = '{old_mask, new_mask};
+    fork
+      write_register(REG_BIT_MASK_HI, new_mask[63:32]);
+      for (int i = 0; i < 24; i++) begin
+        u_pipe.queue_write({base + word_t'(4 * i + 2), 3'b000}, random64(), 8'hFF, random_range(0, 6));
+      end
+    join
+    u_ring.sync();
+    wait_pipe_done("mask window");
+    core_wait(20);
+    pipe_masks = '{new_mask};
+    for (int i = 0; i < 24; i++) begin
+      u_pipe.queue_write({base + word_t'(4 * i + 3), 3'b000}, random64(), 8'hFF);
+      u_pipe.queue_write({base + word_t'(4 * i), 3'b000}, random64(), 8'h3C);
+    end
+    drain("mask after");
+    set_bit_mask(ALL_ONES);
+    write_register(REG_WCB_IDLE, 64);
+
+    note("collide: full buffers with the read return held");
+    ready_low = 0;
+    u_pipe.rdata_ready_percent = 0;
+    for (int i = 0; i < 120; i++) begin
+      u_pipe.queue_read({SCRATCH + word_t'(random_range(0, 4095)), 3'b000});
+    end
+    for (int i = 0; i < 400; i++) begin
+      u_pipe.queue_write({SCRATCH + 23'h3000 + word_t'(4 * i + random_range(0, 3)), 3'b000}, random64(),
+                         8'(random32()) & 8'h7F);
+    end
+    waited = 0;
+    while (waited < 6000) begin
+      @(negedge clk_core);
+      if (pipe_wr_valid && pipe_wr_ready === 1'b0) ready_low++;
+      waited++;
+    end
+    note($sformatf("collide: pipe_wr_ready low for %0d of %0d offered cycles with the return held", ready_low,
+                   waited));
+    if (ready_low == 0) fail("collide: the combining buffer never filled");
+    u_pipe.rdata_ready_percent = 60;
+    drain("full buffers");
+    u_pipe.rdata_ready_percent = 100;
+
+    note("collide: microcode and timing registers rewritten under traffic");
+    for (int i = 0; i < 64; i++) read_register(8'(i), microcode[i]);
+    u_pipe.region_base = SCRATCH + 23'h4000;
+    u_pipe.region_words = 4096;
+    u_pipe.generate_traffic = 1;
+    for (int i = 0; i < 64; i++) write_register(8'(i), {16'hDEAD, microcode[i][15:0]});
+    set_timing(REG_T_RCD, 3);
+    set_timing(REG_T_RP, 3);
+    set_timing(REG_T_RAS, 7);
+    set_timing(REG_T_WR, 3);
+    set_timing(REG_T_RFC, 9);
+    set_timing(REG_T_RRD, 3);
+    set_timing(REG_T_RC, 10);
+    set_timing(REG_T_MRD, 3);
+    core_wait(1500);
+    u_pipe.generate_traffic = 0;
+    for (int i = 0; i < 64; i++) begin
+      expect_register(8'(i), {16'h0, microcode[i][15:0]}, "microcode rewrite");
+    end
+    drain("collide");
+    void'(check_image("collide image"));
+  endtask
+
+  // Two rows of one bank in the queue, and refreshes among queued entries
+  task automatic test_banks();
+    bit [11:0] rows[2];
+    bit [1:0] bank;
+    word_t line;
+    word_t last_line[2];
+    rows[0] = 12'h123;
+    rows[1] = 12'h456;
+    bank = 2'd2;
+    last_line[0] = sdram_word(rows[0], bank, 0);
+    last_line[1] = sdram_word(rows[1], bank, 0);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      case (pass)
+        0: note("banks: two rows of bank 2 alternating");
+        1: begin
+          note("banks: the same with a refresh forced every 37 cycles");
+          set_refresh(37, 0);
+        end
+        default: begin
+          note("banks: the same with a bit mask, so each line is read before it is written");
+          set_bit_mask(64'hFFFF_0000_FFFF_00FF);
+        end
+      endcase
+      for (int i = 0; i < 96; i++) begin
+        line = sdram_word(rows[i % 2], bank, 9'(4 * random_range(0, 127)));
+        for (int beat = 0; beat < 4; beat++) begin
+          u_pipe.queue_write({line + word_t'(beat), 3'b000}, random64(), 8'hFF);
+        end
+        u_pipe.queue_read({last_line[(i + 1) % 2] + word_t'(random_range(0, 3)), 3'b000}, random_range(0, 2));
+        if (i % 3 == 0) u_pipe.queue_read({line + word_t'(random_range(0, 3)), 3'b000}, 0);
+        last_line[i % 2] = line;
+      end
+      wait_pipe_done("banks");
+    end
+    set_bit_mask(ALL_ONES);
+    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    drain("banks");
+    void'(check_image("banks image"));
+  endtask
+
+  // Writes to one beat at distances 0 to 3, each followed by an eviction
+  task automatic test_mask_beat();
+    word_t line;
+    word_t word;
+    int beat;
+    int number;
+    int cases;
+    write_register(REG_WCB_IDLE, 0);
+    line = SCRATCH;
+    cases = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        note("mask_beat: the same with a bit mask");
+        set_bit_mask(64'hF0F0_F0F0_FF00_0FF0);
+      end else begin
+        note("mask_beat: three writes to one beat, then a read hit or the line filling up");
+      end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          for (int evict = 0; evict < 4; evict++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+              line += 4;
+              beat = random_range(0, 3);
+              word = line + word_t'(beat);
+              u_pipe.queue_write({word, 3'b000}, random64(), 8'h0F | 8'(random32() & 32'h30), 4);
+              u_pipe.queue_write({word, 3'b000}, random64(), 8'hF0, first);
+              u_pipe.queue_write({word, 3'b000}, random64(), 8'h3C, second);
+              number = u_pipe.writes_queued;
+              if (kind == 0) begin
+                u_pipe.queue_read({word, 3'b000}, evict, number);
+              end else begin
+                for (int other = 1; other < 4; other++) begin
+                  u_pipe.queue_write({line + word_t'((beat + other) % 4), 3'b000}, random64(), 8'hFF,
+                                     other == 1 ? evict : 0);
+                end
+                u_pipe.queue_read({word, 3'b000}, evict + 6, u_pipe.writes_queued);
+              end
+              cases++;
+            end
+          end
+        end
+      end
+      wait_pipe_done("mask_beat");
+
+      note("mask_beat: a miss with every line taken evicts the oldest while it is written");
+      for (int i = 0; i < 70; i++) begin
+        u_pipe.queue_write({line + word_t'(4 * i + 4), 3'b000}, random64(), 8'h01);
+      end
+      for (int distance = 0; distance < 4; distance++) begin
+        u_pipe.queue_write({line + 23'd4, 3'b000}, random64(), 8'h02 << distance);
+        u_pipe.queue_write({line + word_t'(4 * (80 + distance)), 3'b000}, random64(), 8'hFF, distance);
+      end
+      line += 23'd400;
+      wait_pipe_done("mask_beat oldest");
+      drain("mask_beat");
+      void'(check_image("mask_beat image"));
+    end
+    set_bit_mask(ALL_ONES);
+    note($sformatf("mask_beat: %0d cases", cases));
+  endtask
+
+  // Retention at a scaled window, postponement at its limit, and a long single-row slice
+  task automatic test_refresh();
+    int interval;
+    int run_cycles;
+    bit [11:0] row;
+    longint start;
+    int slice_refreshes;
+
+    interval = RESET_REFRESH_INTERVAL / retention_scale;
+    u_sdram.retention_window = 64'd6_400_000 / retention_scale;
+    note($sformatf("refresh: retention window %0d cycles with the interval at %0d", u_sdram.retention_window,
+                   interval));
+    set_refresh(interval, 8);
+    u_sdram.restart_retention();
+    u_pipe.region_base = SCRATCH;
+    u_pipe.region_words = 16384;
+    u_pipe.generate_traffic = 1;
+    run_cycles = int'(u_sdram.retention_window) + int'(u_sdram.retention_window / 20);
+    for (int done = 0; done < run_cycles; done += 10000) begin
+      mem_wait(10000);
+      note($sformatf("refresh: %0d cycles, %0d refreshes, peak owed %0d", u_sdram.cycle, u_sdram.count_refresh,
+                     u_sdram.debt_peak));
+    end
+    u_pipe.generate_traffic = 0;
+    wait_pipe_done("retention");
+    u_sdram.final_checks();
+    u_sdram.retention_window = 6_400_000;
+
+    note("refresh: postponement at its limit with a pipeline slice of 65535 cycles");
+    write_register(REG_SLICE_PIPE, 16'hFFFF);
+    set_refresh(200, 8);
+    u_sdram.debt_peak = 0;
+    u_pipe.force_bank = 1;
+    u_pipe.line_percent = 100;
+    u_pipe.read_percent = 20;
+    u_pipe.generate_traffic = 1;
+    mem_wait(5000);
+    note($sformatf("refresh: peak owed %0d with eight allowed", u_sdram.debt_peak));
+    set_refresh(200, 2);
+    u_sdram.debt_peak = 0;
+    mem_wait(3000);
+    note($sformatf("refresh: peak owed %0d with two allowed", u_sdram.debt_peak));
+    u_pipe.generate_traffic = 0;
+    u_pipe.force_bank = -1;
+    u_pipe.line_percent = 20;
+    wait_pipe_done("postponement");
+
+    note("refresh: one row hit for 14000 cycles inside one slice");
+    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    row = 12'h2C5;
+    start = u_sdram.cycle;
+    slice_refreshes = u_sdram.count_refresh;
+    u_pipe.rdata_ready_percent = 100;
+    while (u_sdram.cycle - start < 14000) begin
+      if (u_pipe.write_queue.size() < 4) begin
+        u_pipe.queue_write({sdram_word(row, 2'd3, 9'(random_range(0, 511))), 3'b000}, random64(), 8'hFF);
+      end
+      if (u_pipe.read_queue.size() < 4) begin
+        u_pipe.queue_read({sdram_word(row, 2'd3, 9'(random_range(0, 511))), 3'b000});
+      end
+      @(negedge clk_core);
+    end
+    note($sformatf("refresh: %0d refreshes during the single-row slice", u_sdram.count_refresh - slice_refreshes));
+    wait_pipe_done("single row");
+    write_register(REG_SLICE_PIPE, RESET_SLICE_PIPE);
+    drain("refresh");
+    void'(check_image("refresh image"));
+  endtask
+
+  // Reads and writes to different banks back to back, and refreshes inside a clear
+  task automatic test_mixed();
+    word_t word;
+    note("mixed: pipeline reads of bank 0 between line writes to banks 1 to 3");
+    for (int i = 0; i < 300; i++) begin
+      word = sdram_word(12'(random_range(0, 3)), 2'(random_range(1, 3)), 9'(4 * random_range(0, 127)));
+      for (int beat = 0; beat < 4; beat++) begin
+        u_pipe.queue_write({word + word_t'(beat), 3'b000}, random64(), 8'hFF);
+      end
+      u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000},
+                        random_range(0, 2));
+      if (i % 2 == 0) begin
+        u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000}, 0);
+      end
+    end
+    wait_pipe_done("mixed");
+
+    note("mixed: the same with a bit mask");
+    set_bit_mask(64'h0000_FFFF_FFFF_0000);
+    for (int i = 0; i < 100; i++) begin
+      word = sdram_word(12'(random_range(0, 3)), 2'(random_range(1, 3)), 9'(4 * random_range(0, 127)));
+      for (int beat = 0; beat < 4; beat++) begin
+        u_pipe.queue_write({word + word_t'(beat), 3'b000}, random64(), 8'(random32()));
+      end
+      u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000}, 0);
+    end
+    wait_pipe_done("mixed mask");
+    set_bit_mask(ALL_ONES);
+
+    note("mixed: a clear of eight SDRAM rows with a refresh every 53 cycles and the display running");
+    u_display.ready_percent = 30;
+    start_display(FRONT_BUFFER + 23'h800, 64, 64, 8);
+    set_refresh(53, 0);
+    clear_rectangle(sdram_word(12'h10, 2'd1, 9'd0), 512, 512, 8, random64(), 100000);
+    note($sformatf("mixed: clear kept the bus busy in %0.1f%% of its cycles", u_sdram.clear_figure()));
+    clear_rectangle(sdram_word(12'h20, 2'd0, 9'd5), 1000, 1100, 3, random64(), 100000);
+    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    write_register(REG_DISP_CONTROL, 32'h0);
+    u_display.stop();
+    drain("mixed");
+    void'(check_image("mixed image"));
+  endtask
+
+  // Host transfers, then host reads during a clear with the display running
+  task automatic host_write(word_t base, int length);
+    bit [31:0] words[$];
+    int waited;
+    for (int i = 0; i < length; i++) words.push_back(random32());
+    u_host.prepare_write({base, 3'b000}, words);
+    write_register(REG_HOST_ADDR, {base, 3'b000});
+    write_register(REG_HOST_LENGTH, length);
+    u_host.start_write();
+    write_register(REG_HOST_CONTROL, 32'h2);
+    waited = 0;
+    while (!u_host.write_done() && waited < 40000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_host.write_done()) fail($sformatf("host write of %0d words stalled at word %0d", length,
+                                             u_host.write_index));
+    poll_status(REG_STATUS, 4, 1'b0, "host write");
+  endtask
+
+  task automatic host_read(word_t base, int length);
+    int waited;
+    u_host.expect_read({base, 3'b000}, length);
+    write_register(REG_HOST_ADDR, {base, 3'b000});
+    write_register(REG_HOST_LENGTH, length);
+    write_register(REG_HOST_CONTROL, 32'h3);
+    waited = 0;
+    while (!u_host.read_done() && waited < 100000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_host.read_done()) fail($sformatf("host read of %0d words stalled at word %0d", length, u_host.read_index));
+    core_wait(20);
+    poll_status(REG_STATUS, 4, 1'b0, "host read");
+  endtask
+
+  task automatic test_host();
+    int lengths[$];
+    word_t base;
+    real clear_pct;
+    bit clear_done;
+    lengths = '{1, 2, 7, 8, 9, 16, 31, 64, 100, 257};
+    base = SCRATCH;
+    note("host: writes of several lengths, then reads");
+    foreach (lengths[i]) begin
+      host_write(base + word_t'(64 * i), lengths[i]);
+    end
+    foreach (lengths[i]) begin
+      u_host.rd_ready_percent = random_range(30, 100);
+      host_read(base + word_t'(64 * i), lengths[i]);
+    end
+    host_read(base + 23'd4, 13);
+    drain("host");
+    for (int i = 0; i < 64; i++) begin
+      u_pipe.queue_read({base + word_t'(random_range(0, 64 * 10 - 1)), 3'b000}, random_range(0, 2));
+    end
+    wait_pipe_done("host readback");
+    void'(check_image("host image"));
+
+    note("host: slow host reads during a clear of 640 x 120 words with the display at its own rate");
+    u_display.ready_period = 4;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    core_wait(400);
+    u_display.count_underflow = 1;
+    u_host.rd_ready_percent = 30;
+    clear_done = 0;
+    fork
+      begin
+        clear_rectangle(BACK_BUFFER, 640, 640, 120, random64(), 400000);
+        clear_done = 1;
+      end
+      begin
+        while (!clear_done) begin
+          host_read(TEXTURES + word_t'(4 * random_range(0, 4095)), 2048);
+        end
+      end
+    join
+    clear_pct = u_sdram.clear_figure();
+    $display("FIGURE host_clear_bus_pct %0.2f", clear_pct);
+    $display("FIGURE display_underflow_cycles %0d", u_display.underflow_cycles);
+    if (clear_pct < 85.0) fail($sformatf("host: clear kept the bus busy in only %0.2f%% of its cycles", clear_pct));
+    if (u_display.underflow_cycles != 0) fail($sformatf("host: display underflow in %0d cycles",
+                                                        u_display.underflow_cycles));
+    drain("host clear");
+    void'(check_image("host clear image"));
+  endtask
+
+  // Register ring behaviour
+  typedef struct {
+    bit [7:0] address;
+    bit [31:0] reset;
+    bit [31:0] mask;
+  } register_t;
+
+  task automatic test_ring();
+    register_t registers[$];
+    bit [31:0] value;
+    bit [31:0] posted;
+    bit [31:0] junk;
+    bit [31:0] unused;
+    int status;
+    int second_status;
+    bit [7:0] target;
+    bit [7:0] unmapped[$];
+
+    registers = '{
+      '{REG_SLICE_PIPE, RESET_SLICE_PIPE, 32'hFFFF},
+      '{REG_SLICE_HOST, RESET_SLICE_HOST, 32'hFFFF},
+      '{REG_SLICE_DISP, RESET_SLICE_DISP, 32'hFFFF},
+      '{REG_T_RCD, RESET_T_RCD, 32'hF},
+      '{REG_T_RP, RESET_T_RP, 32'hF},
+      '{REG_T_RAS, RESET_T_RAS, 32'h1F},
+      '{REG_T_WR, RESET_T_WR, 32'hF},
+      '{REG_T_RFC, RESET_T_RFC, 32'h1F},
+      '{REG_T_RRD, RESET_T_RRD, 32'hF},
+      '{REG_T_RC, RESET_T_RC, 32'h1F},
+      '{REG_T_MRD, RESET_T_MRD, 32'hF},
+      '{REG_CAS_LATENCY, RESET_CAS_LATENCY, 32'h3},
+      '{REG_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL, 32'hFFFF},
+      '{REG_REFRESH_POSTPONE, RESET_REFRESH_POSTPONE, 32'hF},
+      '{REG_ROW_OPEN_LIMIT, RESET_ROW_OPEN_LIMIT, 32'hFFFF},
+      '{REG_CLEAR_BASE, 0, 32'h7F_FFFF},
+      '{REG_CLEAR_WIDTH, 0, 32'hFFFF},
+      '{REG_CLEAR_PITCH, 0, 32'hFFFF},
+      '{REG_CLEAR_HEIGHT, 0, 32'hFFFF},
+      '{REG_CLEAR_COLOR_LO, 0, 32'hFFFF_FFFF},
+      '{REG_CLEAR_COLOR_HI, 0, 32'hFFFF_FFFF},
+      '{REG_BIT_MASK_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF},
+      '{REG_WCB_IDLE, RESET_WCB_IDLE, 32'hFFFF},
+      '{REG_DISP_BASE, 0, 32'h7F_FFFF},
+      '{REG_DISP_PITCH, RESET_DISP_PITCH, 32'hFFFC},
+      '{REG_DISP_WIDTH, RESET_DISP_WIDTH, 32'hFFFC},
+      '{REG_DISP_HEIGHT, RESET_DISP_HEIGHT, 32'hFFFF},
+      '{REG_DISP_CONTROL, 0, 32'h1},
+      '{REG_HOST_ADDR, 0, 32'h3FF_FFFF},
+      '{REG_HOST_LENGTH, 0, 32'hFFFF}
+    };
+
+    note("ring: reset values");
+    foreach (registers[i]) expect_register(registers[i].address, registers[i].reset, "reset value");
+    expect_register(REG_BIT_MASK_HI, 32'hFFFF_FFFF, "reset value");
+    expect_register(REG_HOST_CONTROL, 32'h0, "reset value");
+    read_register(REG_MEM_STATUS, value);
+    if (value[1:0] !== 2'b01) fail($sformatf("ring: MEM_STATUS reads %h, expected initialized and no clear", value));
+    read_register(REG_STATUS, value);
+    if (value[4:0] !== 5'b00100) fail($sformatf("ring: STATUS reads %h, expected only memory ready", value));
+
+    note("ring: writes with unused bits set read back their fields");
+    foreach (registers[i]) begin
+      if (registers[i].address == REG_CAS_LATENCY || registers[i].address == REG_DISP_CONTROL) continue;
+      junk = random32();
+      if (registers[i].address >= REG_SLICE_PIPE && registers[i].address <= REG_ROW_OPEN_LIMIT) begin
+        junk = (junk & ~registers[i].mask) | (registers[i].reset + 32'd1);
+      end
+      if (registers[i].address == REG_HOST_ADDR) junk[4:0] = 5'b0;
+      if (registers[i].address == REG_DISP_BASE) junk[1:0] = 2'b0;
+      write_register(registers[i].address, junk);
+      expect_register(registers[i].address, junk & registers[i].mask, "field width");
+      write_register(registers[i].address, registers[i].reset);
+    end
+    u_ring.sync();
+
+    note("ring: posted reads return the previous read");
+    write_register(REG_CLEAR_COLOR_LO, 32'h1234_5678);
+    write_register(REG_CLEAR_COLOR_HI, 32'h9ABC_DEF0);
+    u_ring.read_posted(REG_CLEAR_COLOR_LO, unused);
+    u_ring.read_posted(REG_CLEAR_COLOR_HI, posted);
+    if (posted !== 32'h1234_5678) fail($sformatf("ring: posted read returned %h, expected 12345678", posted));
+    u_ring.read_posted(REG_SLICE_PIPE, posted);
+    if (posted !== 32'h9ABC_DEF0) fail($sformatf("ring: posted read returned %h, expected 9abcdef0", posted));
+    u_ring.read_posted(REG_CLEAR_COLOR_LO, posted);
+    if (posted !== RESET_SLICE_PIPE) fail($sformatf("ring: posted read returned %h, expected the slice", posted));
+
+    note("ring: unmapped addresses read 0 and take no writes");
+    unmapped = '{8'h4F, 8'h57, 8'h7F, 8'h85, 8'h8D, 8'h93, 8'hBF, 8'hC0, 8'hD5, 8'hFF};
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, "unmapped");
+    end
+    expect_register(REG_CLEAR_COLOR_LO, 32'h1234_5678, "after unmapped writes");
+
+    note("ring: a frame right behind an accepted one is refused and has no effect");
+    for (int i = 0; i < 6; i++) begin
+      target = (i % 2 == 0) ? REG_CLEAR_WIDTH : REG_DISP_HEIGHT;
+      u_ring.send_pair(RING_OP_WRITE, target, 32'd100 + i, 32'd200 + i, status, second_status, unused);
+      if (status != FRAME_DONE) fail("ring: first frame of a pair not accepted");
+      if (second_status != FRAME_REFUSED) fail("ring: frame one idle cycle behind an accepted access not refused");
+      expect_register(target, 32'd100 + i, "refused write");
+    end
+    u_ring.send_pair(RING_OP_READ, REG_CLEAR_WIDTH, 32'h0, 32'hCAFE_F00D, status, second_status, posted);
+    if (second_status != FRAME_REFUSED) fail("ring: read one idle cycle behind an accepted read not refused");
+    if (posted !== 32'hCAFE_F00D) fail("ring: a refused read frame was changed");
+    u_ring.read_posted(REG_SLICE_DISP, posted);
+    if (posted !== 32'd104) fail($sformatf("ring: posted read after a refused one returned %h, expected 104", posted));
+
+    note("ring: frames for other nodes pass unchanged, also behind a pending access");
+    for (int i = 0; i < 8; i++) begin
+      write_register(REG_CLEAR_HEIGHT, 32'd7 + i);
+      u_ring.send(2'(random_range(1, 3)), (i % 2 == 0) ? 6'h15 : 6'h2B, REG_CLEAR_HEIGHT, random32(), status,
+                  unused);
+      if (status != FRAME_DONE) fail("ring: frame for another node not forwarded unchanged");
+      u_ring.send(RING_OP_READ, 6'(random_range(0, 41)), 8'(random32()), random32(), status, unused);
+      expect_register(REG_CLEAR_HEIGHT, 32'd7 + i, "frames for other nodes");
+    end
+    u_ring.send(RING_OP_NONE, RING_NODE_ID, REG_CLEAR_HEIGHT, 32'd99, status, unused);
+    if (status != FRAME_DONE) fail("ring: frame with no operation changed");
+    expect_register(REG_CLEAR_HEIGHT, 32'd14, "frame with no operation");
+
+    note("ring: microcode words read and written back");
+    for (int i = 0; i < 64; i++) begin
+      read_register(8'(i), value);
+      if (value[31:16] !== 16'h0) fail($sformatf("ring: microcode word %0d reads %h", i, value));
+      write_register(8'(i), {16'hFFFF, value[15:0]});
+      expect_register(8'(i), {16'h0, value[15:0]}, "microcode");
+    end
+
+    note("ring: memory traffic after the register tests");
+    for (int i = 0; i < 64; i++) begin
+      u_pipe.queue_write({SCRATCH + word_t'(i), 3'b000}, random64(), 8'hFF);
+      u_pipe.queue_read({SCRATCH + word_t'(63 - i), 3'b000}, 1);
+    end
+    drain("ring");
+    void'(check_image("ring image"));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("retention_scale=%d", retention_scale));
+    case (test)
+      "workload": watchdog_ns = 9_000_000.0;
+      "refresh": watchdog_ns = 3_000_000.0;
+      "host": watchdog_ns = 4_000_000.0;
+      default: watchdog_ns = 2_000_000.0;
+    endcase
+    if (test == "refresh" && retention_scale == 1) retention_scale = 100;
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_mem": test_reset_mem();
+      "reset_ring": test_reset_ring();
+      "collide": test_collide();
+      "banks": test_banks();
+      "mask_beat": test_mask_beat();
+      "refresh": test_refresh();
+      "mixed": test_mixed();
+      "host": test_host();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
