@@ -292,7 +292,7 @@ read of the address that port 0 writes in the same cycle is undefined in these
 macros, and the design never issues one.
 
 The mask macro is addressed by {line, beat}. Its upper address bits are held at
-zero, since 48 lines use 192 of its 1024 words. Port 0 writes the merged mask of
+zero, since 32 lines use 128 of its 1024 words. Port 0 writes the merged mask of
 each written beat and port 1 serves evictions alone, in step with the data
 macros' port 1. The macros have typical Liberty only, so every figure that rests
 on them is an estimate, timed with a 10% derate.
@@ -544,6 +544,12 @@ The master side has the states RUN, HOLD, CLEARED and RELEASE.
    slave's reset level low.
 #. It returns to RUN when it sees ``ack`` low, so it never starts a new round on
    a stale ``ack``.
+
+The slave also stays stopped while its ``req`` is open, because its copies of
+the master's pointers are trusted only after a HELD phase. A master in RELEASE
+that sees ``req`` again goes back to HOLD, since a short slave reset can pass
+unseen in CLEARED, and the slave's late answer would otherwise arrive as a stale
+``ack`` in the next round.
 
 Each side pushes or pops only in RUN and out of reset. The state flops reset
 with their own domain, the master to HOLD and the slave to RUN with ``req``
@@ -834,12 +840,17 @@ the stream needs.
        return FIFO's drain rate, so 103 / 53 ≈ 2 requests are in flight, plus
        the head and one look-ahead entry.
    * - read return
-     - 16
-     - From a READ to its first word in the FIFO takes 7 cycles (CAS latency 3,
-       PHY 2, capture and write), a pop reaches the memory side's credit count
-       in 43 ns, and the decision path adds 30 ns. The loop is 143 ns, in which
-       the core drains 143 / 13.333 ≈ 11 words. Four bursts keep the drain at
-       its full rate.
+     - 32
+     - A READ's four words of space are reserved when it enters the command
+       queue. They come back only after the decision and command registers (3
+       cycles), the CAS latency and PHY (5 cycles), capture and push (2
+       cycles), the crossing to the core (about 4 cycles), the drain of four
+       words at one a core cycle (about 5 cycles) and the crossing of the read
+       pointer back (3 cycles), about 25 memory cycles in all. Keeping the drain
+       at 0.75 words a memory cycle needs 0.75 × 25 ≈ 19 words in flight plus
+       the burst being reserved, so the depth is 32. With 16, a display slice
+       carried data in only 56% of its cycles and the display ran dry during a
+       clear.
 
 Refresh
 ~~~~~~~
@@ -905,6 +916,9 @@ refilled each round. A round at the reset values lasts at most
 962 × 0.184 = 177 words in that time, and its 256-cycle slice delivers
 256 × 0.75 = 192 words at the return FIFO's drain rate. The slice is thus 8% ahead
 when all three ports are saturated, and it ends early once the buffer is full.
+A display or pipeline slice whose head waits for return space keeps its slice
+for up to 12 cycles, because space comes back at the drain rate within a few
+cycles. The host gives up its slice at once.
 
 After a ``disp_frame`` the buffer starts empty and fills in 512 / 192 ≈ 3 rounds,
 about 29 us, while the display is still in vertical blanking.
@@ -932,7 +946,7 @@ The write pipeline (port register, CAM lookup, macro write) takes one 64-bit
 write per core cycle, 600 MB/s. Port 0 of the data and mask macros takes a write
 every cycle, and the flop copy of the byte masks needs no read of the mask macro
 (S4 in the design review). From an empty buffer the port therefore accepts every
-write of a burst up to 48 lines of 4 words, 192 words in 2.56 us. Beyond that,
+write of a burst up to 32 lines of 4 words, 128 words in 1.71 us. Beyond that,
 evictions drain one word per core cycle through port 1, and the rate is set by
 the share of memory cycles that the pipeline slice gets. The memory bus moves
 800 MB/s, so the port keeps its full rate while the pipeline slice has at least
@@ -941,9 +955,10 @@ the share of memory cycles that the pipeline slice gets. The memory bus moves
 Cell count
 ~~~~~~~~~~
 
-The planned size is 35,000 placed cells. The unit estimates below come from the
-plan, with the combining buffer raised by the flop copy of the byte masks, which
-adds 32 flops and their update logic, about 70 cells, to each line.
+The plan's size was 35,000 placed cells, from unit estimates that summed to about
+24,000 before placement. The first synthesis replaced the estimates. Each unit
+below was synthesized alone at the slow corner without port budgets, so the
+figures show the split and are a little smaller than in the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -951,60 +966,46 @@ adds 32 flops and their update logic, about 70 cells, to each line.
 
    * - Unit
      - Estimated cells
-     - Measured cells
+     - Synthesized cells
    * - ``fbc_pipe_in``
      - 600
-     - first synthesis
-   * - ``fbc_wcb`` at 48 lines (about 180 cells a line)
-     - 9,400
-     - first synthesis
+     - 661
+   * - ``fbc_wcb`` at 48 lines
+     - 6,000
+     - 16,974
    * - ``fbc_read_bufs``
      - 2,000
-     - first synthesis
+     - 3,704
    * - ``fbc_display``
      - 600
-     - first synthesis
+     - 402
    * - ``fbc_host``
      - 500
-     - first synthesis
-   * - FIFOs (five instances, 3,236 bits)
-     - 5,500
-     - first synthesis
-   * - ``fbc_arbiter``
-     - 400
-     - first synthesis
-   * - ``fbc_sequencer``
-     - 1,600
-     - first synthesis
-   * - ``fbc_microcode``
-     - 2,500
-     - first synthesis
-   * - ``fbc_merge_clear``
-     - 1,400
-     - first synthesis
-   * - ``fbc_phy_if``
-     - 500
-     - first synthesis
+     - 690
+   * - ``fbc_core_regs``
+     - part of 1,200
+     - 665
+   * - ``fbc_mem_side`` (arbiter, sequencer, microcode, merge and clear, PHY,
+       registers)
+     - 6,400
+     - 11,132
    * - ``fbc_ring``
      - 1,400
-     - first synthesis
-   * - registers, synchronizers, controllers
-     - 1,200
-     - first synthesis
-   * - total before placement
-     - about 27,600
-     - first synthesis
-   * - placed (placed_cells), with 20 to 40% growth
-     - 33,000 to 38,600
-     - first placement
+     - 281
 
-Placement repair, scan, the trees and hold buffers add the growth. The count is
-measured at the first synthesis and placement, and ``WCB_LINES`` is then set
-within 32 to 64, which moves the count by about 180 cells a line, to come nearest
-35,000 placed cells. If the count is still off at either end of that range, the
-planned size is corrected here, and no logic is added or removed to reach it.
-The measured counts and the chosen ``WCB_LINES`` replace the last column once
-they exist. The limits' cell ceiling of 70,000 applies to synthesis only.
+The combining buffer costs about 340 cells a line, not the planned 110. The flop
+copy of every live line's byte mask (S4 in the design review) takes most of it.
+The memory side is larger mainly because the 64-word microcode store is 1,024
+flops with a reset value and a write enable each.
+
+``WCB_LINES`` was then set within 32 to 64 to come nearest 35,000 placed cells.
+The whole block synthesized to 39,975 cells at 32 lines, 45,384 at 48 and 50,191
+at 64, so 32 lines were chosen. At 32 lines the block synthesizes to 35,305
+cells and places to 44,812 (``placed_cells``, without taps and fill), with the
+32-word read return FIFO. The count is still off at the end of the range, so the
+planned size is corrected to 45,000 placed cells, and no logic was added or
+removed to reach it. The limits' cell ceiling of 70,000 applies to synthesis
+only.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
