@@ -30,9 +30,14 @@ set_false_path -hold -from $access_held -to $access_copy
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins {*.held_rdata*/CLK}] -to [get_pins {*.rdata*/D}]
 set_false_path -hold -from [get_pins {*.held_rdata*/CLK}] -to [get_pins {*.rdata*/D}]
 
-# Link controller and status flags
-# These synchronizers have an asynchronous reset, so their first stage sees nothing but the foreign flag.
-set link_flags {*link.u_hold_sync.stage1*/D *link.u_ack_sync.stage1*/D *link.u_request_sync.stage1*/D *link.u_slave_reset_sync.stage1*/D}
-set flag_capture [get_pins [concat $link_flags {*u_mem_ready_sync.stage1*/D *u_clear_busy_sync.stage1*/D}]]
+# Link controller state codes
+# These synchronizers have an asynchronous reset, so their first stage sees nothing but the foreign state.
+# The bound keeps the skew between the two code bits under one memory cycle, so a receiver never sees the steps out of order.
+set link_codes [get_pins {*link.u_master_state_sync.stage1*/D *link.u_slave_state_sync.stage1*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $link_codes
+set_false_path -hold -to $link_codes
+
+# Status flags
+set flag_capture [get_pins {*u_mem_ready_sync.stage1*/D *u_clear_busy_sync.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -to $flag_capture
 set_false_path -hold -to $flag_capture

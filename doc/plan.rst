@@ -520,45 +520,77 @@ Link controller
 Raw and synchronized resets never clear a flop that another domain reads.
 Instead, each pair of domains has a link controller with a master side and a
 slave side. The pairs are core and mem (master core), ring and core (master
-ring) and ring and mem (master ring). Every signal between the two sides is one
-bit through a synchronizer. The pointer flops of the FIFOs, their synchronized
-copies, and the toggles and held buses of the register handshakes have no
-asynchronous reset. They are cleared synchronously by the controller.
+ring) and ring and mem (master ring). The pointer flops of the FIFOs, their
+synchronized copies, and the toggles and held buses of the register handshakes
+have no asynchronous reset. The controller clears them synchronously, and only
+while the other side is held.
 
-The slave side has the states RUN and HELD.
+Each side steps around a cycle of four states and sends its state to the other
+side as a 2-bit Gray code through one 2-bit synchronizer. Exactly one bit
+changes per step, so the receiver never sees a state that was not sent.
 
-#. It raises ``req`` when its own reset is active while it is in RUN, and keeps
-   it until it enters HELD, so a short reset is never missed by a slower master.
-#. It goes to HELD when it sees the master's ``hold`` high, and back to RUN when
-   it sees ``hold`` low. Its ``ack`` is high in HELD.
-#. In HELD it clears its pointer flops and its copies of the master's pointers
-   every cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
 
-The master side has the states RUN, HOLD, CLEARED and RELEASE.
+   * - Master state
+     - Code
+     - Leaves when
+   * - RUN
+     - 00
+     - its own reset is active, or the slave is seen outside RUN (to HOLD)
+   * - HOLD
+     - 01
+     - the slave is seen in HELD (to CLEARED)
+   * - CLEARED
+     - 11
+     - one cycle has passed, in which its pointers are cleared (to RELEASE)
+   * - RELEASE
+     - 10
+     - its own reset is released and the slave is seen in RUN or WAIT (to
+       RUN)
 
-#. It goes from RUN to HOLD when its own reset is active or it sees ``req``.
-   ``hold`` is high in HOLD and CLEARED.
-#. It goes to CLEARED when it sees ``ack``, and from then clears its pointer
-   flops and its copies of the slave's pointers every cycle.
-#. It goes to RELEASE when its own reset has been released and it sees the
-   slave's reset level low.
-#. It returns to RUN when it sees ``ack`` low, so it never starts a new round on
-   a stale ``ack``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
 
-The slave also stays stopped while its ``req`` is open, because its copies of
-the master's pointers are trusted only after a HELD phase. A master in RELEASE
-that sees ``req`` again goes back to HOLD, since a short slave reset can pass
-unseen in CLEARED, and the slave's late answer would otherwise arrive as a stale
-``ack`` in the next round.
+   * - Slave state
+     - Code
+     - Leaves when
+   * - RUN
+     - 00
+     - its own reset is active, or the master is seen in HOLD or CLEARED (to
+       WAIT)
+   * - WAIT
+     - 01
+     - the master is seen in HOLD or CLEARED (to HELD)
+   * - HELD
+     - 11
+     - the master is seen in RELEASE (to LEAVE); its pointers are cleared here
+   * - LEAVE
+     - 10
+     - its own reset is released (to RUN)
 
-Each side pushes or pops only in RUN and out of reset. The state flops reset
-with their own domain, the master to HOLD and the slave to RUN with ``req``
-high, so both sides go through one round after power-up. Both halves of every
-FIFO thus come back empty together, and no pointer changes while its reader
-runs. A request toggle cleared outside RUN cannot replay an event from before a
-reset. Core ports open only when the core side is in RUN and the memory side
-reports the SDRAM initialized. The Murphi message model checks this controller
-with arbitrary synchronizer delays.
+A master that leaves RELEASE on seeing WAIT goes back to HOLD at once, so the two
+cycles stay in step when the slave is reset again right after a round. Each side
+pushes or pops only in RUN and out of reset, and the master also only while it
+sees the slave in RUN. Each side holds its copies of the other side's pointers
+at 0 outside RUN.
+
+A reset of one domain acts only through these steps. The state flops and the
+code synchronizers are reset only while both domains are in reset, by a link
+reset that asserts when both raw resets are low and is released through each
+side's own reset synchronizer. Power-up always has both resets low, so every
+flop is defined after it. Both halves of every FIFO come back empty together, no
+pointer changes while its reader runs, and no request or toggle from before a
+reset replays. The Murphi message model proves these rules with arbitrary
+synchronizer delays, and found the counterexamples against an earlier rule set
+that are listed in the design review table.
+
+After every round the combining buffer pushes a MASK marker with the committed
+bit mask ahead of any write, because either reset returns one of the two copies
+of the mask to all ones. Core ports open only when the core side is in RUN and
+its copy of the memory side's initialized flag, held at 0 outside RUN, is set.
 
 One domain in reset
 ~~~~~~~~~~~~~~~~~~~

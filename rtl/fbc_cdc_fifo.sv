@@ -86,7 +86,7 @@ module fbc_cdc_fifo #(
     .SYNCHRONOUS_CLEAR(1'b1)
   ) u_read_pointer_sync (
     .clk(wr_clk),
-    .rst_n(!wr_clear),
+    .rst_n(wr_run),
     .d(read_gray),
     .q(read_gray_seen)
   );
@@ -116,7 +116,7 @@ module fbc_cdc_fifo #(
     .SYNCHRONOUS_CLEAR(1'b1)
   ) u_write_pointer_sync (
     .clk(rd_clk),
-    .rst_n(!rd_clear),
+    .rst_n(rd_run),
     .d(write_gray),
     .q(write_gray_seen)
   );

@@ -89,7 +89,7 @@ module fbc_reg_handshake (
     .SYNCHRONOUS_CLEAR(1'b1)
   ) u_ack_sync (
     .clk(ring_clk),
-    .rst_n(!ring_clear),
+    .rst_n(ring_run),
     .d(ack_toggle),
     .q(ack_seen)
   );
@@ -101,7 +101,7 @@ module fbc_reg_handshake (
     .SYNCHRONOUS_CLEAR(1'b1)
   ) u_request_sync (
     .clk(target_clk),
-    .rst_n(!target_clear),
+    .rst_n(target_run),
     .d(request_toggle),
     .q(request_seen)
   );

@@ -135,11 +135,14 @@ module kairouan_fbc
   logic mem_link_clear;
 
   fbc_link_ctrl u_core_mem_link (
+    .scan_mode(scan_mode),
     .master_clk(core_clk),
+    .master_rst_async_n(rst_core_n),
     .master_rst_n(core_rst_n),
     .master_run(core_link_run),
     .master_clear(core_link_clear),
     .slave_clk(mem_clk),
+    .slave_rst_async_n(rst_mem_n),
     .slave_rst_n(mem_rst_n),
     .slave_run(mem_link_run),
     .slave_clear(mem_link_clear)
@@ -156,22 +159,28 @@ module kairouan_fbc
   logic mem_access_clear;
 
   fbc_link_ctrl u_ring_core_link (
+    .scan_mode(scan_mode),
     .master_clk(ring_clk),
+    .master_rst_async_n(rst_ring_n),
     .master_rst_n(ring_rst_n),
     .master_run(ring_core_run),
     .master_clear(ring_core_clear),
     .slave_clk(core_clk),
+    .slave_rst_async_n(rst_core_n),
     .slave_rst_n(core_rst_n),
     .slave_run(core_access_run),
     .slave_clear(core_access_clear)
   );
 
   fbc_link_ctrl u_ring_mem_link (
+    .scan_mode(scan_mode),
     .master_clk(ring_clk),
+    .master_rst_async_n(rst_ring_n),
     .master_rst_n(ring_rst_n),
     .master_run(ring_mem_run),
     .master_clear(ring_mem_clear),
     .slave_clk(mem_clk),
+    .slave_rst_async_n(rst_mem_n),
     .slave_rst_n(mem_rst_n),
     .slave_run(mem_access_run),
     .slave_clear(mem_access_clear)
@@ -183,9 +192,12 @@ module kairouan_fbc
   logic clear_busy;
   logic clear_busy_seen;
 
-  fbc_sync u_mem_ready_sync (
+  // Hold the memory-ready copy at 0 outside RUN, so that ports open only on a flag from this round
+  fbc_sync #(
+    .SYNCHRONOUS_CLEAR(1'b1)
+  ) u_mem_ready_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_link_run),
     .d(mem_initialized),
     .q(mem_ready)
   );

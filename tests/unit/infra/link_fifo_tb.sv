@@ -64,11 +64,14 @@ module link_fifo_tb;
   );
 
   fbc_link_ctrl u_link (
+    .scan_mode(1'b0),
     .master_clk(master_clk),
+    .master_rst_async_n(master_rst_async_n),
     .master_rst_n(master_rst_n),
     .master_run(master_run),
     .master_clear(master_clear),
     .slave_clk(slave_clk),
+    .slave_rst_async_n(slave_rst_async_n),
     .slave_rst_n(slave_rst_n),
     .slave_run(slave_run),
     .slave_clear(slave_clear)
@@ -156,26 +159,81 @@ module link_fifo_tb;
     down_push <= $urandom_range(3) != 0;
   end
 
-  always @(posedge slave_clk) begin
-    if (up_push && !up_full) begin
-      up_next <= up_next + 1'b1;
+  // Push slave words only in answer to popped words, as the memory side
+  // answers requests. A slave round or reset drops the open answers.
+  int answers_due = 0;
+
+  always @(posedge slave_clk or negedge slave_rst_async_n) begin
+    if (!slave_rst_async_n || slave_clear) begin
+      answers_due = 0;
+      up_push <= 1'b0;
+    end else begin
+      if (up_push && !up_full) begin
+        up_next <= up_next + 1'b1;
+        answers_due--;
+      end
+      if (down_pop && !down_empty) begin
+        answers_due++;
+      end
+      up_push <= answers_due > 0 && $urandom_range(3) != 0;
     end
-    up_push <= $urandom_range(3) != 0;
   end
 
   assign down_data = down_next;
   assign up_data = up_next;
 
+  // Check that every round follows a reset of either side
+  bit round_due = 1'b1;
+  int master_clears = 0;
+
+  always @(negedge master_rst_async_n or negedge slave_rst_async_n) begin
+    round_due = 1'b1;
+  end
+
+  // Count the rare paths, so a run shows that it took them
+  int rejoins = 0;
+  int link_resets = 0;
+
+  always @(negedge u_link.master_link_rst_n) begin
+    link_resets++;
+  end
+
+  always @(posedge master_clk) begin
+    if (master_clear) begin
+      round_due = 1'b0;
+      master_clears++;
+    end
+    if (u_link.master_state == 2'b10 && u_link.master_next == 2'b00 && u_link.slave_seen == 2'b01) begin
+      rejoins++;
+    end
+    if (u_link.master_state == 2'b00 && u_link.master_next == 2'b01 && !round_due) begin
+      fail("master started a round without a reset");
+    end
+  end
+
   // Pop and check order
   // A word may be lost only across a round, seen as a clear at the reader.
+  // Every word pushed before the reader's reset or its clear is dead from
+  // then on.
   logic [WIDTH-1:0] down_last = '1;
   logic [WIDTH-1:0] up_last = '1;
+  logic [WIDTH-1:0] down_dead = '0;
+  logic [WIDTH-1:0] up_dead = '0;
   bit down_gap = 1'b1;
   bit up_gap = 1'b1;
+
+  always @(negedge slave_rst_async_n) begin
+    down_dead = down_next;
+  end
+
+  always @(negedge master_rst_async_n) begin
+    up_dead = up_next;
+  end
 
   always @(posedge slave_clk) begin
     if (slave_clear) begin
       down_gap = 1'b1;
+      down_dead = down_next;
     end
     if (down_pop && !down_empty) begin
       checks++;
@@ -183,6 +241,8 @@ module link_fifo_tb;
         fail("slave popped an unknown word");
       end else if (down_head >= down_next && !(down_head == down_next && down_push && !down_full)) begin
         fail($sformatf("slave popped %0d, never pushed", down_head));
+      end else if (down_head < down_dead) begin
+        fail($sformatf("slave popped %0d, dead below %0d", down_head, down_dead));
       end else if (down_gap && down_head <= down_last && down_last != '1) begin
         fail($sformatf("slave popped %0d after %0d", down_head, down_last));
       end else if (!down_gap && down_head != down_last + 1'b1) begin
@@ -197,6 +257,7 @@ module link_fifo_tb;
   always @(posedge master_clk) begin
     if (master_clear) begin
       up_gap = 1'b1;
+      up_dead = up_next;
     end
     if (up_pop && !up_empty) begin
       checks++;
@@ -204,6 +265,8 @@ module link_fifo_tb;
         fail("master popped an unknown word");
       end else if (up_head > up_next) begin
         fail($sformatf("master popped %0d, never pushed", up_head));
+      end else if (up_head < up_dead) begin
+        fail($sformatf("master popped %0d, dead below %0d", up_head, up_dead));
       end else if (up_gap && up_head <= up_last && up_last != '1) begin
         fail($sformatf("master popped %0d after %0d", up_head, up_last));
       end else if (!up_gap && up_head != up_last + 1'b1) begin
@@ -285,6 +348,15 @@ module link_fifo_tb;
     end
   end
 
+  // Put the slave back into RUN as its reset ends on +break=slave_run, so it
+  // skips its round. Old words then replay, and the run must fail.
+  always @(posedge slave_rst_n) begin
+    if (break_mode == "slave_run") begin
+      #0.1;
+      u_link.slave_state = 2'b00;
+    end
+  end
+
   // Wait for both sides to run, or report a deadlock
   task automatic wait_running(input string after);
     realtime limit;
@@ -300,6 +372,7 @@ module link_fifo_tb;
   // Reset one side, the other or both, at random phases and lengths
   initial begin
     int choice;
+    int clears;
     realtime length;
     if ($value$plusargs("seed=%d", seed)) begin
       process::self().srandom(seed);
@@ -310,6 +383,9 @@ module link_fifo_tb;
     $display("link fifo: seed %0d, master period %0.3f ns, slave period %0.3f ns", seed, master_period, slave_period);
     if (break_mode == "async_clear") begin
       $display("link fifo: master reset clears its pointers at once");
+    end
+    if (break_mode == "slave_run") begin
+      $display("link fifo: slave reset returns the slave to RUN");
     end
 
     #(3.0 * master_period);
@@ -335,12 +411,23 @@ module link_fifo_tb;
         #(length);
         slave_rst_async_n = 1'b1;
       end else if (choice >= 10) begin
-        // Reset the slave again while the master clears its side
+        // Reset the slave again while the master clears or releases its side
+        clears = master_clears;
         master_rst_async_n = 1'b0;
         #(length);
         master_rst_async_n = 1'b1;
-        wait (u_link.master_hold && u_link.master_cleared);
-        #(real'($urandom_range(1000)) * 0.001 * master_period);
+        while (master_clears == clears && !(master_run && slave_run)) begin
+          #1.0;
+        end
+        if (choice == 11) begin
+          // Catch the slave just back in RUN, before the master follows
+          while (!slave_run && !master_run) begin
+            #0.5;
+          end
+          #(real'($urandom_range(1500)) * 0.001 * slave_period);
+        end else begin
+          #(real'($urandom_range(2000)) * 0.001 * master_period);
+        end
         slave_rst_async_n = 1'b0;
         #(real'($urandom_range(2000, 10)) * 0.01);
         slave_rst_async_n = 1'b1;
@@ -364,6 +451,7 @@ module link_fifo_tb;
     #(40.0 * master_period);
 
     if (errors == 0 && checks > 1000) begin
+      $display("link fifo: %0d rounds, %0d link resets, %0d rounds rejoined from WAIT", master_clears, link_resets, rejoins);
       $display("LINK FIFO PASS: %0d resets, %0d words checked", RESETS, checks);
       $finish;
     end else begin

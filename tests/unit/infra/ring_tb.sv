@@ -120,22 +120,28 @@ module ring_tb;
   );
 
   fbc_link_ctrl u_core_link (
+    .scan_mode(1'b0),
     .master_clk(ring_clk),
+    .master_rst_async_n(rst_ring_n),
     .master_rst_n(ring_rst_n),
     .master_run(ring_core_run),
     .master_clear(ring_core_clear),
     .slave_clk(core_clk),
+    .slave_rst_async_n(rst_core_n),
     .slave_rst_n(core_rst_n),
     .slave_run(core_run),
     .slave_clear(core_clear)
   );
 
   fbc_link_ctrl u_mem_link (
+    .scan_mode(1'b0),
     .master_clk(ring_clk),
+    .master_rst_async_n(rst_ring_n),
     .master_rst_n(ring_rst_n),
     .master_run(ring_mem_run),
     .master_clear(ring_mem_clear),
     .slave_clk(mem_clk),
+    .slave_rst_async_n(rst_mem_n),
     .slave_rst_n(mem_rst_n),
     .slave_run(mem_run),
     .slave_clear(mem_clear)
@@ -464,10 +470,11 @@ module ring_tb;
       errors++;
     end
 
-    // Reset each domain alone and access at once after it ends
-    for (int i = 0; i < 60; i++) begin
-      which = $urandom_range(2);
-      addr = (which == 2) ? 8'h41 : 8'h86;
+    // Reset one domain, or the ring with one target, and access at once
+    // after the reset ends
+    for (int i = 0; i < 80; i++) begin
+      which = $urandom_range(4);
+      addr = (which == 2 || which == 4) ? 8'h41 : 8'h86;
       fork
         begin
           send_frame(2'b01, NODE, addr, pattern(8'(i)), $urandom_range(3), head, posted);
@@ -479,7 +486,17 @@ module ring_tb;
           case (which)
             0: rst_ring_n = 1'b0;
             1: rst_core_n = 1'b0;
-            default: rst_mem_n = 1'b0;
+            2: rst_mem_n = 1'b0;
+            3: begin
+              rst_ring_n = 1'b0;
+              #(real'($urandom_range(4000)) * 0.01);
+              rst_core_n = 1'b0;
+            end
+            default: begin
+              rst_mem_n = 1'b0;
+              #(real'($urandom_range(4000)) * 0.01);
+              rst_ring_n = 1'b0;
+            end
           endcase
           #(real'($urandom_range(20000, 100)) * 0.01);
           rst_ring_n = 1'b1;
@@ -513,7 +530,7 @@ module ring_tb;
         errors++;
       end
       if (i % 20 == 19) begin
-        $display("ring: %0d single-domain resets, %0d frames, %0d refused, %0d errors", i + 1, frames, refusals, errors);
+        $display("ring: %0d resets, %0d frames, %0d refused, %0d errors", i + 1, frames, refusals, errors);
       end
     end
 
