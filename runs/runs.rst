@@ -37,3 +37,21 @@ figure before routing is an estimate.
      - n/a
      - 42,744 placed (33,737 synthesized)
      - 608,890
+   * - :doc:`r03_macros_grid`
+     - detailed placement
+     - as run 04
+     - 0
+     - as run 04
+     - n/a
+     - n/a
+     - 44,812 placed
+     - 655,290
+   * - :doc:`r04_display_starvation`
+     - detailed placement
+     - +0.89 / +0.15
+     - 0
+     - +0.04
+     - n/a
+     - n/a
+     - 44,812 placed (35,305 synthesized)
+     - 655,290
