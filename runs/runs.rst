@@ -19,7 +19,7 @@ figure before routing is an estimate.
      - DRC
      - Cells
      - Cell area (um2)
-   * - :doc:`r01_first_synthesis`
+   * - Run 01
      - synthesis
      - not timed
      - not timed
@@ -28,7 +28,7 @@ figure before routing is an estimate.
      - n/a
      - 39,975 / 45,384 / 50,191 at 32 / 48 / 64 lines
      - n/a
-   * - :doc:`r02_first_placement`
+   * - Run 02
      - detailed placement
      - +1.89 / +0.94
      - 0
@@ -37,7 +37,7 @@ figure before routing is an estimate.
      - n/a
      - 42,744 placed (33,737 synthesized)
      - 608,890
-   * - :doc:`r03_macros_grid`
+   * - Run 03
      - detailed placement
      - as run 04
      - 0
@@ -46,7 +46,7 @@ figure before routing is an estimate.
      - n/a
      - 44,812 placed
      - 655,290
-   * - :doc:`r04_display_starvation`
+   * - Run 04
      - detailed placement
      - +0.89 / +0.15
      - 0
