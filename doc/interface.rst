@@ -976,7 +976,10 @@ reopens after the reset is released.
    * - ``rst_mem_n``
      - Open rows, memory registers and microcode (reset values). In the core
        domain, queued requests, combining lines, outstanding reservations and
-       buffered read data. Pipeline reads whose response has not been
+       buffered read data. The core side leaves RUN a few core cycles after
+       ``rst_mem_n`` falls. Writes and reads accepted before then may be lost,
+       whole lines at a time, and a read may still be answered with correct
+       data until then. After it, pipeline reads whose response has not been
        transferred are never answered. A host transfer in progress ends, with
        an unspecified part of its data moved, and ``STATUS.host_busy`` falls. The
        display stream restarts at line 0 of the frame base once the ports

@@ -609,7 +609,10 @@ One domain in reset
    initialization sequence. The memory registers and the microcode return to
    their reset contents. The core side sees the link leave RUN and discards its
    queued requests, combining lines, outstanding reservations and buffered read
-   data. Reads that were outstanding are never answered. Core registers are
+   data. The core notices the reset a few core cycles after ``rst_mem_n``
+   falls, when its link side leaves RUN. Writes and reads accepted before then
+   may be lost, whole lines at a time, and a read in flight may still be
+   answered with correct data until then, never afterwards. Core registers are
    kept. SDRAM contents survive a reset that, with the initialization, stays
    within the refresh margin derived below.
 
