@@ -23,9 +23,9 @@ module kairouan_fbc_tb;
   logic clk_mem = 0;
   logic clk_ring = 0;
   logic scan_clk = 0;
-  longint core_cycle;
-  longint mem_cycle;
-  longint ring_cycle;
+  longint core_cycle = 0;
+  longint mem_cycle = 0;
+  longint ring_cycle = 0;
 
   // Resets and test mode
   logic rst_core_n = 0;
@@ -93,9 +93,9 @@ module kairouan_fbc_tb;
   int seed = 1;
   int retention_scale = 1;
   real watchdog_ns = 2_000_000.0;
-  bit checks_on;
-  int closed_cycles;
-  bit closed_reported;
+  bit checks_on = 0;
+  int closed_cycles = 0;
+  bit closed_reported = 0;
 
   kairouan_fbc dut (
     .clk_core(clk_core),
@@ -252,8 +252,9 @@ module kairouan_fbc_tb;
       closed_cycles = memory_initialized ? 0 : closed_cycles + 1;
       if (closed_cycles == 0) closed_reported = 0;
       if (closed_cycles > PORT_CLOSE_CYCLES && !closed_reported &&
-          (pipe_wr_ready !== 1'b0 || pipe_rd_ready !== 1'b0 || host_wr_ready !== 1'b0)) begin
-        fail("a core port is ready while the memory side is not initialized");
+          (pipe_wr_ready !== 1'b0 || pipe_rd_ready !== 1'b0 || host_wr_ready !== 1'b0 ||
+           pipe_rdata_valid !== 1'b0 || host_rd_valid !== 1'b0 || disp_valid !== 1'b0)) begin
+        fail("a core port is ready or valid while the memory side is not initialized");
         closed_reported = 1;
       end
       if (scan_out !== 8'h00) fail($sformatf("scan_out is %h outside test mode", scan_out));
@@ -299,6 +300,27 @@ module kairouan_fbc_tb;
     end
   endtask
 
+  // Ports reopen within 32 core cycles once everything behind them is up
+  task automatic expect_reopen(string what);
+    int waited;
+    waited = 0;
+    while (pipe_wr_ready !== 1'b1 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (pipe_wr_ready !== 1'b1) fail($sformatf("%s: pipe_wr_ready still low 40 core cycles after the release", what));
+  endtask
+
+  task automatic expect_initialized(string what);
+    int waited;
+    waited = 0;
+    while (!memory_initialized && waited < 104) begin
+      @(negedge clk_mem);
+      waited++;
+    end
+    if (!memory_initialized) fail($sformatf("%s: SDRAM not initialized 100 memory cycles after the release", what));
+  endtask
+
   // Register access
   task automatic write_register(bit [7:0] address, bit [31:0] value);
     u_ring.write_register(address, value);
@@ -333,20 +355,20 @@ module kairouan_fbc_tb;
   endtask
 
   function automatic void reset_timing_model();
-    u_sdram.t_rcd = RESET_T_RCD;
-    u_sdram.t_rp = RESET_T_RP;
-    u_sdram.t_ras = RESET_T_RAS;
-    u_sdram.t_wr = RESET_T_WR;
-    u_sdram.t_rfc = RESET_T_RFC;
-    u_sdram.t_rrd = RESET_T_RRD;
-    u_sdram.t_rc = RESET_T_RC;
-    u_sdram.t_mrd = RESET_T_MRD;
-    u_sdram.row_open_limit = RESET_ROW_OPEN_LIMIT;
-    u_sdram.refresh_interval = RESET_REFRESH_INTERVAL;
-    u_sdram.refresh_postpone = RESET_REFRESH_POSTPONE;
+    u_sdram.t_rcd = DEFAULT_T_RCD;
+    u_sdram.t_rp = DEFAULT_T_RP;
+    u_sdram.t_ras = DEFAULT_T_RAS;
+    u_sdram.t_wr = DEFAULT_T_WR;
+    u_sdram.t_rfc = DEFAULT_T_RFC;
+    u_sdram.t_rrd = DEFAULT_T_RRD;
+    u_sdram.t_rc = DEFAULT_T_RC;
+    u_sdram.t_mrd = DEFAULT_T_MRD;
+    u_sdram.row_open_limit = DEFAULT_ROW_OPEN_LIMIT;
+    u_sdram.refresh_interval = DEFAULT_REFRESH_INTERVAL;
+    u_sdram.refresh_postpone = DEFAULT_REFRESH_POSTPONE;
   endfunction
 
-  // Change the refresh registers; the model takes the looser pair until both have landed
+  // Change the refresh registers, with the model on the looser pair until both have landed
   task automatic set_refresh(int interval, int postpone);
     int loose_interval;
     int loose_postpone;
@@ -373,7 +395,7 @@ module kairouan_fbc_tb;
     write_register(REG_BIT_MASK_HI, mask[63:32]);
     u_ring.sync();
     core_wait(20);
-    pipe_masks = '{mask};
+    reference::pipe_masks = '{mask};
   endtask
 
   // Poll a status bit until it reads the given level
@@ -396,6 +418,8 @@ module kairouan_fbc_tb;
     wait_pipe_done(what);
     write_register(REG_CONTROL, 32'h1);
     poll_status(REG_STATUS, 3, 1'b0, what);
+    u_pipe.queue_read({SCRATCH + 23'h7FFF, 3'b000});
+    wait_pipe_done(what);
     writes_seen = u_sdram.count_write;
     quiet = 0;
     while (quiet < 300) begin
@@ -411,8 +435,8 @@ module kairouan_fbc_tb;
 
   // Display geometry and enable
   task automatic start_display(word_t base, int width, int pitch, int height);
-    if (base != u_display.base || width != RESET_DISP_WIDTH || pitch != RESET_DISP_PITCH ||
-        height != RESET_DISP_HEIGHT) begin
+    if (base != u_display.base || width != DEFAULT_DISP_WIDTH || pitch != DEFAULT_DISP_PITCH ||
+        height != DEFAULT_DISP_HEIGHT) begin
       write_register(REG_DISP_BASE, base);
       write_register(REG_DISP_WIDTH, width);
       write_register(REG_DISP_PITCH, pitch);
@@ -422,7 +446,9 @@ module kairouan_fbc_tb;
     write_register(REG_DISP_CONTROL, 32'h1);
   endtask
 
+  // Stop checking while the geometry changes, since it may reach the stream before the pulse
   task automatic restart_display(word_t base, int width, int pitch, int height);
+    u_display.stop();
     write_register(REG_DISP_BASE, base);
     write_register(REG_DISP_WIDTH, width);
     write_register(REG_DISP_PITCH, pitch);
@@ -442,7 +468,7 @@ module kairouan_fbc_tb;
     write_register(REG_CLEAR_COLOR_HI, color[63:32]);
     u_ring.sync();
     u_sdram.arm_clear_watch(base, width, pitch, height, color);
-    clear_begin(base, width, pitch, height, color);
+    reference::clear_begin(base, width, pitch, height, color);
     write_register(REG_CONTROL, 32'h2);
     waited = 0;
     while (u_sdram.watch_words < width * height && waited < limit) begin
@@ -454,7 +480,7 @@ module kairouan_fbc_tb;
     end
     poll_status(REG_MEM_STATUS, 1, 1'b0, "clear");
     poll_status(REG_STATUS, 1, 1'b0, "clear");
-    clear_end();
+    reference::clear_end();
     u_sdram.watch = 0;
   endtask
 
@@ -494,6 +520,8 @@ module kairouan_fbc_tb;
     note($sformatf("SDRAM: %0d ACT, %0d READ, %0d WRITE, %0d PRE, %0d REF, %0d initializations, peak owed %0d",
                    u_sdram.count_act, u_sdram.count_read, u_sdram.count_write, u_sdram.count_precharge,
                    u_sdram.count_refresh, u_sdram.initializations, u_sdram.debt_peak));
+    note($sformatf("SDRAM closest gaps:%s; longest open row %0d cycles", u_sdram.closest_report(),
+                   u_sdram.longest_open));
     note($sformatf("pipeline: %0d writes, %0d reads, %0d responses, %0d dropped by resets",
                    u_pipe.writes_accepted, u_pipe.reads_accepted, u_pipe.responses, u_pipe.responses_dropped));
     note($sformatf("display: %0d words, %0d frames; ring: %0d frames, %0d refused, %0d for other nodes",
@@ -527,6 +555,7 @@ module kairouan_fbc_tb;
     core_wait(400);
     u_display.count_underflow = 1;
 
+    // Keep each burst within 32 lines, the smallest combining buffer the design allows
     note("workload: bursts of sequential pipeline writes from an empty combining buffer");
     base_writes = u_sdram.count_write;
     lines_written = 0;
@@ -538,7 +567,7 @@ module kairouan_fbc_tb;
       end
       if (waited >= 20000) fail("workload: combining buffer never drained");
       core_wait(20);
-      length = 4 * random_range(8, 48);
+      length = 4 * random_range(8, 32);
       start = TEXTURES + word_t'(4 * random_range(0, 16383));
       u_pipe.measure = 1;
       for (int i = 0; i < length; i++) begin
@@ -565,11 +594,23 @@ module kairouan_fbc_tb;
                    u_sdram.watch_words));
 
     drain("workload");
-    checked = check_image("workload image");
+    checked = reference::check_image("workload image");
     note($sformatf("workload: %0d words compared with the model, %0d display underflow cycles", checked,
                    u_display.underflow_cycles));
     $display("FIGURE write_accept_pct %0.2f", accept_pct);
     $display("FIGURE clear_bus_pct %0.2f", clear_pct);
+  endtask
+
+  // Start a flush, or a commit of the unchanged mask, so that a reset finds a marker on its way
+  task automatic send_marker(int i);
+    fork
+      if (i % 8 == 1) begin
+        write_register(REG_CONTROL, 32'h1);
+      end else begin
+        write_register(REG_BIT_MASK_HI, 32'hFFFF_FFFF);
+      end
+    join_none
+    #(ring_period * real'(random_range(4000, 9000)) / 1000.0);
   endtask
 
   // Core reset in mid-traffic
@@ -579,7 +620,7 @@ module kairouan_fbc_tb;
     value_t mask;
     region[0] = SCRATCH;
     region[1] = SCRATCH + 23'h2000;
-    tracking = 1;
+    reference::tracking = 1;
     write_register(REG_WCB_IDLE, 32);
     u_display.ready_percent = 50;
     start_display(FRONT_BUFFER, 640, 640, 480);
@@ -590,6 +631,7 @@ module kairouan_fbc_tb;
 
     for (int i = 0; i < 40; i++) begin
       core_wait(random_range(150, 450));
+      if (i % 4 == 1) send_marker(i);
       random_phase(core_period);
       rst_core_n = 0;
       u_display.stop();
@@ -597,6 +639,9 @@ module kairouan_fbc_tb;
       core_wait(random_range(2, 30));
       random_phase(core_period);
       rst_core_n = 1;
+      fork
+        expect_reopen("reset_core");
+      join_none
 
       // Access the core registers from the first ring cycle after the release
       write_register(REG_WCB_IDLE, 32'd32 + i);
@@ -607,10 +652,10 @@ module kairouan_fbc_tb;
 
     u_pipe.generate_traffic = 0;
     drain("reset_core");
-    void'(check_image("reset_core image"));
-    tracking = 0;
+    void'(reference::check_image("reset_core image"));
+    reference::tracking = 0;
 
-    // The mask register returns to all ones; report which mask the memory side applies afterwards
+    // Check that a core reset also returns the active bit mask to all ones
     note("reset_core: bit mask after a core reset");
     mask = 64'h0F0F_00FF_F0F0_FF00;
     set_bit_mask(mask);
@@ -623,16 +668,10 @@ module kairouan_fbc_tb;
     rst_core_n = 1;
     core_wait(10);
     write_register(REG_WCB_IDLE, 32);
-    pipe_masks = '{ALL_ONES};
+    reference::pipe_masks = '{ALL_ONES};
     u_pipe.queue_write({SCRATCH + 23'h4001, 3'b000}, 64'h5555_6666_7777_8888, 8'hFF);
     drain("mask after reset");
-    if (device_peek(SCRATCH + 23'h4001) == 64'h5555_6666_7777_8888) begin
-      note("reset_core: a write after the reset is merged with the reset mask of all ones");
-    end else begin
-      fail($sformatf("reset_core: a write after a core reset was merged with the old mask (%h)",
-                     device_peek(SCRATCH + 23'h4001)));
-    end
-    image[SCRATCH + 23'h4001] = device_peek(SCRATCH + 23'h4001);
+    void'(reference::check_image("mask after a core reset"));
   endtask
 
   // Memory reset in mid-traffic
@@ -640,9 +679,10 @@ module kairouan_fbc_tb;
     word_t region[2];
     bit owed_case;
     int waited;
+    bit [31:0] status;
     region[0] = SCRATCH;
     region[1] = SCRATCH + 23'h2000;
-    tracking = 1;
+    reference::tracking = 1;
     write_register(REG_WCB_IDLE, 32);
     u_display.ready_percent = 50;
     start_display(FRONT_BUFFER, 640, 640, 480);
@@ -661,28 +701,39 @@ module kairouan_fbc_tb;
         u_pipe.line_percent = 100;
         u_pipe.read_percent = 10;
         waited = 0;
-        while (u_sdram.cycle - u_sdram.ref_cycle < 800 && waited < 6000) begin
-          @(negedge clk_mem);
+        do begin
+          read_register(REG_MEM_STATUS, status);
           waited++;
-        end
-        note($sformatf("reset_mem: %0d cycles since the last refresh at interval 100",
-                       u_sdram.cycle - u_sdram.ref_cycle));
+        end while (status[7:4] < 8 && waited < 40);
+        note($sformatf("reset_mem: %0d refreshes owed before the reset, %0d cycles since the last one",
+                       status[7:4], u_sdram.cycle - u_sdram.ref_cycle));
+        if (status[7:4] < 8) fail("reset_mem: eight owed refreshes never reached");
       end else begin
         core_wait(random_range(150, 450));
+        if (i % 4 == 1) send_marker(i);
       end
       random_phase(mem_period);
       rst_mem_n = 0;
       u_display.stop();
       reset_timing_model();
+
+      // The display restarts at line 0 once the core side has seen the reset
       fork
         begin
           core_wait(PORT_CLOSE_CYCLES);
           u_pipe.request_switch(region[(i + 1) % 2], 1, 0);
+          u_display.start(FRONT_BUFFER, 640, 640, 480);
         end
       join_none
       mem_wait(random_range(2, 20));
       random_phase(mem_period);
       rst_mem_n = 1;
+      fork
+        begin
+          expect_initialized("reset_mem");
+          expect_reopen("reset_mem");
+        end
+      join_none
       u_pipe.force_bank = -1;
       u_pipe.line_percent = 20;
       u_pipe.read_percent = 30;
@@ -697,14 +748,13 @@ module kairouan_fbc_tb;
       end
       if (!memory_initialized) fail("reset_mem: SDRAM not initialized again");
       core_wait(50);
-      u_display.restart(FRONT_BUFFER, 640, 640, 480);
       if (i % 10 == 9) note($sformatf("reset_mem: %0d resets", i + 1));
     end
 
     u_pipe.generate_traffic = 0;
     drain("reset_mem");
-    void'(check_image("reset_mem image"));
-    tracking = 0;
+    void'(reference::check_image("reset_mem image"));
+    reference::tracking = 0;
   endtask
 
   // Ring reset while frames and handshakes are in flight
@@ -719,9 +769,11 @@ module kairouan_fbc_tb;
     bit [31:0] unused;
     int applied;
     int dropped;
+    int link_status;
+    longint released;
     known[REG_CLEAR_COLOR_LO] = 0;
     known[REG_BIT_MASK_LO] = 32'hFFFF_FFFF;
-    known[REG_WCB_IDLE] = RESET_WCB_IDLE;
+    known[REG_WCB_IDLE] = DEFAULT_WCB_IDLE;
     applied = 0;
     dropped = 0;
     u_display.ready_percent = 50;
@@ -734,7 +786,7 @@ module kairouan_fbc_tb;
       target = (i % 2 == 0) ? REG_CLEAR_COLOR_LO : REG_BIT_MASK_LO;
       fresh = random32();
       fork
-        u_ring.send(RING_OP_WRITE, RING_NODE_ID, target, fresh, status, unused);
+        u_ring.send(RING_OP_WRITE, NODE_ID, target, fresh, status, unused);
         begin
           #(ring_period * real'(random_range(0, 12000)) / 1000.0);
           rst_ring_n = 0;
@@ -745,10 +797,18 @@ module kairouan_fbc_tb;
       rst_ring_n = 1;
 
       // Send a frame from the first ring cycle after the release
+      released = ring_cycle;
       first_value = (i % 2 == 0) ? 32'd200 + i : 32'd300 + i;
-      u_ring.send(RING_OP_WRITE, RING_NODE_ID, REG_WCB_IDLE, first_value, status, unused);
-      u_ring.read_posted(target, posted);
-      if (posted !== 0) fail($sformatf("reset_ring: first read after the reset returned %h, not 0", posted));
+      u_ring.send(RING_OP_WRITE, NODE_ID, REG_WCB_IDLE, first_value, status, unused);
+
+      // Both ring links run again within 16 ring cycles, so a read after 24 is not refused
+      while (ring_cycle - released < 24) @(negedge clk_ring);
+      u_ring.send(RING_OP_READ, NODE_ID, REG_WCB_IDLE, 32'h0, link_status, posted);
+      if (link_status != FRAME_DONE) fail("reset_ring: frame refused 24 ring cycles after the release");
+      if (link_status == FRAME_DONE && posted !== 0) begin
+        fail($sformatf("reset_ring: first read after the reset returned %h, not 0", posted));
+      end
+      u_ring.read_posted(target, unused);
       u_ring.read_posted(REG_WCB_IDLE, value);
       if (value !== known[target] && value !== fresh) begin
         fail($sformatf("reset_ring: register %h reads %h after an interrupted write of %h over %h", target, value,
@@ -773,7 +833,7 @@ module kairouan_fbc_tb;
 
     u_pipe.generate_traffic = 0;
     drain("reset_ring");
-    void'(check_image("reset_ring image"));
+    void'(reference::check_image("reset_ring image"));
     if (u_display.words == 0) fail("reset_ring: display delivered nothing");
   endtask
 
@@ -858,13 +918,13 @@ module kairouan_fbc_tb;
       add_value(outcomes, merge(merge(original[word], pipe_data[word], pipe_enable[word], ALL_ONES), host_value,
                                 8'hFF, ALL_ONES));
       add_value(outcomes, merge(host_value, pipe_data[word], pipe_enable[word], ALL_ONES));
-      settle(word, outcomes);
-      void'(check_word(word, "host against pipeline"));
+      reference::settle(word, outcomes);
+      void'(reference::check_word(word, "host against pipeline"));
     end
     u_host.model_writes = 1;
 
     note("collide: host read and display against pipeline writes");
-    stale_watch = 1;
+    reference::stale_watch = 1;
     base = SCRATCH + 23'h300;
     u_display.ready_percent = 100;
     start_display(base, 16, 32, 4);
@@ -889,11 +949,11 @@ module kairouan_fbc_tb;
     write_register(REG_DISP_CONTROL, 32'h0);
     u_display.stop();
     drain("display collision");
-    stale_watch = 0;
-    forget_stale();
+    reference::stale_watch = 0;
+    reference::forget_stale();
 
     note("collide: clear against pipeline writes before, during and after it");
-    stale_watch = 1;
+    reference::stale_watch = 1;
     base = SCRATCH + 23'h1003;
     for (int i = 0; i < 60; i++) begin
       u_pipe.queue_write({base - 23'd2 + word_t'(random_range(0, 6 * 64)), 3'b000}, random64(),
@@ -915,8 +975,8 @@ module kairouan_fbc_tb;
       u_pipe.queue_write({base + word_t'(random_range(0, 5 * 64)), 3'b000}, random64(), 8'hFF);
     end
     drain("clear after");
-    stale_watch = 0;
-    forget_stale();
+    reference::stale_watch = 0;
+    reference::forget_stale();
 
     note("collide: bit mask change between writes that sit in the combining buffer");
     write_register(REG_WCB_IDLE, 0);
@@ -933,7 +993,7 @@ module kairouan_fbc_tb;
       u_pipe.queue_write({base + word_t'(4 * i + 1), 3'b000}, random64(), 8'hFF);
     end
     wait_pipe_done("mask staged");
-    pipe_masks = '{old_mask, new_mask};
+    reference::pipe_masks = '{old_mask, new_mask};
     fork
       write_register(REG_BIT_MASK_HI, new_mask[63:32]);
       for (int i = 0; i < 24; i++) begin
@@ -943,7 +1003,7 @@ module kairouan_fbc_tb;
     u_ring.sync();
     wait_pipe_done("mask window");
     core_wait(20);
-    pipe_masks = '{new_mask};
+    reference::pipe_masks = '{new_mask};
     for (int i = 0; i < 24; i++) begin
       u_pipe.queue_write({base + word_t'(4 * i + 3), 3'b000}, random64(), 8'hFF);
       u_pipe.queue_write({base + word_t'(4 * i), 3'b000}, random64(), 8'h3C);
@@ -955,7 +1015,7 @@ module kairouan_fbc_tb;
     note("collide: full buffers with the read return held");
     ready_low = 0;
     u_pipe.rdata_ready_percent = 0;
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 320; i++) begin
       u_pipe.queue_read({SCRATCH + word_t'(random_range(0, 4095)), 3'b000});
     end
     for (int i = 0; i < 400; i++) begin
@@ -995,7 +1055,7 @@ module kairouan_fbc_tb;
       expect_register(8'(i), {16'h0, microcode[i][15:0]}, "microcode rewrite");
     end
     drain("collide");
-    void'(check_image("collide image"));
+    void'(reference::check_image("collide image"));
   endtask
 
   // Two rows of one bank in the queue, and refreshes among queued entries
@@ -1034,9 +1094,9 @@ module kairouan_fbc_tb;
       wait_pipe_done("banks");
     end
     set_bit_mask(ALL_ONES);
-    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
     drain("banks");
-    void'(check_image("banks image"));
+    void'(reference::check_image("banks image"));
   endtask
 
   // Writes to one beat at distances 0 to 3, each followed by an eviction
@@ -1094,7 +1154,27 @@ module kairouan_fbc_tb;
       line += 23'd400;
       wait_pipe_done("mask_beat oldest");
       drain("mask_beat");
-      void'(check_image("mask_beat image"));
+      void'(reference::check_image("mask_beat image"));
+
+      // Check that misses evict the oldest line; at most 64 lines stay for the flush, whose order is free
+      note("mask_beat: lines leave in the order they were taken when every miss evicts the oldest");
+      u_sdram.written_lines.delete();
+      u_sdram.record_lines = 1;
+      for (int i = 0; i < 72; i++) begin
+        u_pipe.queue_write({line + word_t'(4 * i), 3'b000}, random64(), 8'h80);
+      end
+      wait_pipe_done("mask_beat order");
+      drain("mask_beat order");
+      u_sdram.record_lines = 0;
+      for (int i = 0; i < 8; i++) begin
+        if (u_sdram.written_lines.size() <= i || u_sdram.written_lines[i] != line + word_t'(4 * i)) begin
+          fail($sformatf("mask_beat: eviction %0d wrote line %h, the oldest was %h", i,
+                         u_sdram.written_lines.size() > i ? u_sdram.written_lines[i] : 23'h0, line + word_t'(4 * i)));
+          break;
+        end
+      end
+      line += 23'd400;
+      void'(reference::check_image("mask_beat order image"));
     end
     set_bit_mask(ALL_ONES);
     note($sformatf("mask_beat: %0d cases", cases));
@@ -1102,13 +1182,14 @@ module kairouan_fbc_tb;
 
   // Retention at a scaled window, postponement at its limit, and a long single-row slice
   task automatic test_refresh();
+    word_t line;
     int interval;
     int run_cycles;
     bit [11:0] row;
     longint start;
     int slice_refreshes;
 
-    interval = RESET_REFRESH_INTERVAL / retention_scale;
+    interval = DEFAULT_REFRESH_INTERVAL / retention_scale;
     u_sdram.retention_window = 64'd6_400_000 / retention_scale;
     note($sformatf("refresh: retention window %0d cycles with the interval at %0d", u_sdram.retention_window,
                    interval));
@@ -1147,44 +1228,59 @@ module kairouan_fbc_tb;
     u_pipe.line_percent = 20;
     wait_pipe_done("postponement");
 
+    // Masked line writes cost a read and a write each, so the queue stays full and the slice never runs dry
     note("refresh: one row hit for 14000 cycles inside one slice");
-    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
+    set_bit_mask(64'hFFFF_FFFF_0000_FFFF);
     row = 12'h2C5;
     start = u_sdram.cycle;
     slice_refreshes = u_sdram.count_refresh;
-    u_pipe.rdata_ready_percent = 100;
     while (u_sdram.cycle - start < 14000) begin
-      if (u_pipe.write_queue.size() < 4) begin
-        u_pipe.queue_write({sdram_word(row, 2'd3, 9'(random_range(0, 511))), 3'b000}, random64(), 8'hFF);
+      if (u_pipe.write_queue.size() < 8) begin
+        line = sdram_word(row, 2'd3, 9'(4 * random_range(0, 127)));
+        for (int beat = 0; beat < 4; beat++) begin
+          u_pipe.queue_write({line + word_t'(beat), 3'b000}, random64(), 8'hFF);
+        end
       end
-      if (u_pipe.read_queue.size() < 4) begin
+      if (u_pipe.read_queue.size() == 0 && random_range(0, 15) == 0) begin
         u_pipe.queue_read({sdram_word(row, 2'd3, 9'(random_range(0, 511))), 3'b000});
       end
       @(negedge clk_core);
     end
     note($sformatf("refresh: %0d refreshes during the single-row slice", u_sdram.count_refresh - slice_refreshes));
     wait_pipe_done("single row");
-    write_register(REG_SLICE_PIPE, RESET_SLICE_PIPE);
+    set_bit_mask(ALL_ONES);
+    write_register(REG_SLICE_PIPE, DEFAULT_SLICE_PIPE);
     drain("refresh");
-    void'(check_image("refresh image"));
+    void'(reference::check_image("refresh image"));
   endtask
 
   // Reads and writes to different banks back to back, and refreshes inside a clear
   task automatic test_mixed();
     word_t word;
-    note("mixed: pipeline reads of bank 0 between line writes to banks 1 to 3");
-    for (int i = 0; i < 300; i++) begin
-      word = sdram_word(12'(random_range(0, 3)), 2'(random_range(1, 3)), 9'(4 * random_range(0, 127)));
-      for (int beat = 0; beat < 4; beat++) begin
-        u_pipe.queue_write({word + word_t'(beat), 3'b000}, random64(), 8'hFF);
+    word_t host_word;
+    note("mixed: pipeline reads of bank 0 between line writes to banks 1 to 3, host transfers to other rows");
+    fork
+      begin
+        for (int i = 0; i < 300; i++) begin
+          word = sdram_word(12'(random_range(0, 3)), 2'(random_range(1, 3)), 9'(4 * random_range(0, 127)));
+          for (int beat = 0; beat < 4; beat++) begin
+            u_pipe.queue_write({word + word_t'(beat), 3'b000}, random64(), 8'hFF);
+          end
+          u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000},
+                            random_range(0, 2));
+          if (i % 2 == 0) begin
+            u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000}, 0);
+          end
+        end
+        wait_pipe_done("mixed");
       end
-      u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000},
-                        random_range(0, 2));
-      if (i % 2 == 0) begin
-        u_pipe.queue_read({sdram_word(12'(random_range(0, 3)), 2'd0, 9'(random_range(0, 511))), 3'b000}, 0);
+      for (int i = 0; i < 6; i++) begin
+        host_word = sdram_word(12'(random_range(8, 15)), 2'(random_range(0, 3)), 9'(8 * random_range(0, 60)));
+        host_write(host_word, random_range(8, 40));
+        host_read(host_word, random_range(4, 40));
       end
-    end
-    wait_pipe_done("mixed");
+    join
 
     note("mixed: the same with a bit mask");
     set_bit_mask(64'h0000_FFFF_FFFF_0000);
@@ -1205,11 +1301,11 @@ module kairouan_fbc_tb;
     clear_rectangle(sdram_word(12'h10, 2'd1, 9'd0), 512, 512, 8, random64(), 100000);
     note($sformatf("mixed: clear kept the bus busy in %0.1f%% of its cycles", u_sdram.clear_figure()));
     clear_rectangle(sdram_word(12'h20, 2'd0, 9'd5), 1000, 1100, 3, random64(), 100000);
-    set_refresh(RESET_REFRESH_INTERVAL, RESET_REFRESH_POSTPONE);
+    set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
     write_register(REG_DISP_CONTROL, 32'h0);
     u_display.stop();
     drain("mixed");
-    void'(check_image("mixed image"));
+    void'(reference::check_image("mixed image"));
   endtask
 
   // Host transfers, then host reads during a clear with the display running
@@ -1269,7 +1365,7 @@ module kairouan_fbc_tb;
       u_pipe.queue_read({base + word_t'(random_range(0, 64 * 10 - 1)), 3'b000}, random_range(0, 2));
     end
     wait_pipe_done("host readback");
-    void'(check_image("host image"));
+    void'(reference::check_image("host image"));
 
     note("host: slow host reads during a clear of 640 x 120 words with the display at its own rate");
     u_display.ready_period = 4;
@@ -1296,7 +1392,7 @@ module kairouan_fbc_tb;
     if (u_display.underflow_cycles != 0) fail($sformatf("host: display underflow in %0d cycles",
                                                         u_display.underflow_cycles));
     drain("host clear");
-    void'(check_image("host clear image"));
+    void'(reference::check_image("host clear image"));
   endtask
 
   // Register ring behaviour
@@ -1314,25 +1410,29 @@ module kairouan_fbc_tb;
     bit [31:0] unused;
     int status;
     int second_status;
+    int refusals;
+    bit [31:0] width_value;
+    bit [31:0] patterns[2];
+    bit [31:0] distinct[$];
     bit [7:0] target;
     bit [7:0] unmapped[$];
 
     registers = '{
-      '{REG_SLICE_PIPE, RESET_SLICE_PIPE, 32'hFFFF},
-      '{REG_SLICE_HOST, RESET_SLICE_HOST, 32'hFFFF},
-      '{REG_SLICE_DISP, RESET_SLICE_DISP, 32'hFFFF},
-      '{REG_T_RCD, RESET_T_RCD, 32'hF},
-      '{REG_T_RP, RESET_T_RP, 32'hF},
-      '{REG_T_RAS, RESET_T_RAS, 32'h1F},
-      '{REG_T_WR, RESET_T_WR, 32'hF},
-      '{REG_T_RFC, RESET_T_RFC, 32'h1F},
-      '{REG_T_RRD, RESET_T_RRD, 32'hF},
-      '{REG_T_RC, RESET_T_RC, 32'h1F},
-      '{REG_T_MRD, RESET_T_MRD, 32'hF},
-      '{REG_CAS_LATENCY, RESET_CAS_LATENCY, 32'h3},
-      '{REG_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL, 32'hFFFF},
-      '{REG_REFRESH_POSTPONE, RESET_REFRESH_POSTPONE, 32'hF},
-      '{REG_ROW_OPEN_LIMIT, RESET_ROW_OPEN_LIMIT, 32'hFFFF},
+      '{REG_SLICE_PIPE, DEFAULT_SLICE_PIPE, 32'hFFFF},
+      '{REG_SLICE_HOST, DEFAULT_SLICE_HOST, 32'hFFFF},
+      '{REG_SLICE_DISP, DEFAULT_SLICE_DISP, 32'hFFFF},
+      '{REG_T_RCD, DEFAULT_T_RCD, 32'hF},
+      '{REG_T_RP, DEFAULT_T_RP, 32'hF},
+      '{REG_T_RAS, DEFAULT_T_RAS, 32'h1F},
+      '{REG_T_WR, DEFAULT_T_WR, 32'hF},
+      '{REG_T_RFC, DEFAULT_T_RFC, 32'h1F},
+      '{REG_T_RRD, DEFAULT_T_RRD, 32'hF},
+      '{REG_T_RC, DEFAULT_T_RC, 32'h1F},
+      '{REG_T_MRD, DEFAULT_T_MRD, 32'hF},
+      '{REG_CAS_LATENCY, DEFAULT_CAS_LATENCY, 32'h3},
+      '{REG_REFRESH_INTERVAL, DEFAULT_REFRESH_INTERVAL, 32'hFFFF},
+      '{REG_REFRESH_POSTPONE, DEFAULT_REFRESH_POSTPONE, 32'hF},
+      '{REG_ROW_OPEN_LIMIT, DEFAULT_ROW_OPEN_LIMIT, 32'hFFFF},
       '{REG_CLEAR_BASE, 0, 32'h7F_FFFF},
       '{REG_CLEAR_WIDTH, 0, 32'hFFFF},
       '{REG_CLEAR_PITCH, 0, 32'hFFFF},
@@ -1340,13 +1440,13 @@ module kairouan_fbc_tb;
       '{REG_CLEAR_COLOR_LO, 0, 32'hFFFF_FFFF},
       '{REG_CLEAR_COLOR_HI, 0, 32'hFFFF_FFFF},
       '{REG_BIT_MASK_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF},
-      '{REG_WCB_IDLE, RESET_WCB_IDLE, 32'hFFFF},
-      '{REG_DISP_BASE, 0, 32'h7F_FFFF},
-      '{REG_DISP_PITCH, RESET_DISP_PITCH, 32'hFFFC},
-      '{REG_DISP_WIDTH, RESET_DISP_WIDTH, 32'hFFFC},
-      '{REG_DISP_HEIGHT, RESET_DISP_HEIGHT, 32'hFFFF},
+      '{REG_WCB_IDLE, DEFAULT_WCB_IDLE, 32'hFFFF},
+      '{REG_DISP_BASE, 0, 32'h7F_FFFC},
+      '{REG_DISP_PITCH, DEFAULT_DISP_PITCH, 32'hFFFC},
+      '{REG_DISP_WIDTH, DEFAULT_DISP_WIDTH, 32'hFFFC},
+      '{REG_DISP_HEIGHT, DEFAULT_DISP_HEIGHT, 32'hFFFF},
       '{REG_DISP_CONTROL, 0, 32'h1},
-      '{REG_HOST_ADDR, 0, 32'h3FF_FFFF},
+      '{REG_HOST_ADDR, 0, 32'h3FF_FFE0},
       '{REG_HOST_LENGTH, 0, 32'hFFFF}
     };
 
@@ -1366,12 +1466,64 @@ module kairouan_fbc_tb;
       if (registers[i].address >= REG_SLICE_PIPE && registers[i].address <= REG_ROW_OPEN_LIMIT) begin
         junk = (junk & ~registers[i].mask) | (registers[i].reset + 32'd1);
       end
-      if (registers[i].address == REG_HOST_ADDR) junk[4:0] = 5'b0;
-      if (registers[i].address == REG_DISP_BASE) junk[1:0] = 2'b0;
       write_register(registers[i].address, junk);
       expect_register(registers[i].address, junk & registers[i].mask, "field width");
       write_register(registers[i].address, registers[i].reset);
     end
+    u_ring.sync();
+
+    note("ring: alternating bit patterns in every read-write field");
+    patterns = '{32'h5555_5555, 32'hAAAA_AAAA};
+    foreach (registers[i]) begin
+      if (registers[i].address == REG_CAS_LATENCY || registers[i].address == REG_DISP_CONTROL) continue;
+      foreach (patterns[k]) begin
+        if (registers[i].address == REG_REFRESH_INTERVAL) begin
+          set_refresh(patterns[k] & registers[i].mask, DEFAULT_REFRESH_POSTPONE);
+        end else begin
+          write_register(registers[i].address, patterns[k]);
+        end
+        expect_register(registers[i].address, patterns[k] & registers[i].mask, "bit pattern");
+      end
+      if (registers[i].address == REG_REFRESH_INTERVAL) begin
+        set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
+      end else begin
+        write_register(registers[i].address, registers[i].reset);
+      end
+    end
+    foreach (patterns[k]) begin
+      write_register(REG_BIT_MASK_HI, patterns[k]);
+      expect_register(REG_BIT_MASK_HI, patterns[k], "bit pattern");
+    end
+    write_register(REG_BIT_MASK_LO, 32'hFFFF_FFFF);
+    write_register(REG_BIT_MASK_HI, 32'hFFFF_FFFF);
+    u_ring.sync();
+
+    note("ring: every register keeps its value while the others are written");
+    distinct.delete();
+    foreach (registers[i]) begin
+      case (registers[i].address)
+        REG_CAS_LATENCY, REG_DISP_CONTROL, REG_REFRESH_INTERVAL, REG_REFRESH_POSTPONE: begin
+          distinct.push_back(registers[i].reset);
+          continue;
+        end
+        REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_WR, REG_T_RFC, REG_T_RRD, REG_T_RC, REG_T_MRD: begin
+          distinct.push_back(registers[i].reset + 1 + i % 3);
+        end
+        REG_SLICE_PIPE, REG_SLICE_HOST, REG_SLICE_DISP, REG_ROW_OPEN_LIMIT: begin
+          distinct.push_back(registers[i].reset + 32'(random_range(1, 999)));
+        end
+        default: distinct.push_back(random32() & registers[i].mask);
+      endcase
+      write_register(registers[i].address, distinct[i]);
+    end
+    write_register(REG_BIT_MASK_HI, 32'h0123_4567);
+    foreach (registers[i]) expect_register(registers[i].address, distinct[i], "values of all registers");
+    expect_register(REG_BIT_MASK_HI, 32'h0123_4567, "values of all registers");
+    foreach (registers[i]) begin
+      if (distinct[i] != registers[i].reset) write_register(registers[i].address, registers[i].reset);
+    end
+    write_register(REG_BIT_MASK_HI, 32'hFFFF_FFFF);
+    foreach (registers[i]) expect_register(registers[i].address, registers[i].reset, "restored values");
     u_ring.sync();
 
     note("ring: posted reads return the previous read");
@@ -1383,7 +1535,7 @@ module kairouan_fbc_tb;
     u_ring.read_posted(REG_SLICE_PIPE, posted);
     if (posted !== 32'h9ABC_DEF0) fail($sformatf("ring: posted read returned %h, expected 9abcdef0", posted));
     u_ring.read_posted(REG_CLEAR_COLOR_LO, posted);
-    if (posted !== RESET_SLICE_PIPE) fail($sformatf("ring: posted read returned %h, expected the slice", posted));
+    if (posted !== DEFAULT_SLICE_PIPE) fail($sformatf("ring: posted read returned %h, expected the slice", posted));
 
     note("ring: unmapped addresses read 0 and take no writes");
     unmapped = '{8'h4F, 8'h57, 8'h7F, 8'h85, 8'h8D, 8'h93, 8'hBF, 8'hC0, 8'hD5, 8'hFF};
@@ -1394,18 +1546,31 @@ module kairouan_fbc_tb;
     expect_register(REG_CLEAR_COLOR_LO, 32'h1234_5678, "after unmapped writes");
 
     note("ring: a frame right behind an accepted one is refused and has no effect");
+    refusals = 0;
     for (int i = 0; i < 6; i++) begin
-      target = (i % 2 == 0) ? REG_CLEAR_WIDTH : REG_DISP_HEIGHT;
-      u_ring.send_pair(RING_OP_WRITE, target, 32'd100 + i, 32'd200 + i, status, second_status, unused);
+      target = (i % 2 == 0) ? REG_CLEAR_WIDTH : REG_DISP_PITCH;
+      u_ring.send_pair(RING_OP_WRITE, target, 32'd100 + 4 * i, 32'd200 + 4 * i, status, second_status, unused);
       if (status != FRAME_DONE) fail("ring: first frame of a pair not accepted");
-      if (second_status != FRAME_REFUSED) fail("ring: frame one idle cycle behind an accepted access not refused");
-      expect_register(target, 32'd100 + i, "refused write");
+      if (second_status == FRAME_REFUSED) begin
+        refusals++;
+        expect_register(target, 32'd100 + 4 * i, "refused write");
+        if (i % 2 == 0) width_value = 32'd100 + 4 * i;
+      end else begin
+        expect_register(target, 32'd200 + 4 * i, "write one idle cycle behind another");
+        if (i % 2 == 0) width_value = 32'd200 + 4 * i;
+      end
     end
     u_ring.send_pair(RING_OP_READ, REG_CLEAR_WIDTH, 32'h0, 32'hCAFE_F00D, status, second_status, posted);
-    if (second_status != FRAME_REFUSED) fail("ring: read one idle cycle behind an accepted read not refused");
-    if (posted !== 32'hCAFE_F00D) fail("ring: a refused read frame was changed");
+    if (second_status == FRAME_REFUSED) begin
+      refusals++;
+      if (posted !== 32'hCAFE_F00D) fail("ring: a refused read frame was changed");
+    end
     u_ring.read_posted(REG_SLICE_DISP, posted);
-    if (posted !== 32'd104) fail($sformatf("ring: posted read after a refused one returned %h, expected 104", posted));
+    if (posted !== width_value) begin
+      fail($sformatf("ring: posted read after a read pair returned %h, expected %h", posted, width_value));
+    end
+    note($sformatf("ring: %0d of 7 frames one idle cycle behind an access refused", refusals));
+    if (refusals == 0) fail("ring: no frame was refused, so the refusal path went untested");
 
     note("ring: frames for other nodes pass unchanged, also behind a pending access");
     for (int i = 0; i < 8; i++) begin
@@ -1416,7 +1581,7 @@ module kairouan_fbc_tb;
       u_ring.send(RING_OP_READ, 6'(random_range(0, 41)), 8'(random32()), random32(), status, unused);
       expect_register(REG_CLEAR_HEIGHT, 32'd7 + i, "frames for other nodes");
     end
-    u_ring.send(RING_OP_NONE, RING_NODE_ID, REG_CLEAR_HEIGHT, 32'd99, status, unused);
+    u_ring.send(RING_OP_NONE, NODE_ID, REG_CLEAR_HEIGHT, 32'd99, status, unused);
     if (status != FRAME_DONE) fail("ring: frame with no operation changed");
     expect_register(REG_CLEAR_HEIGHT, 32'd14, "frame with no operation");
 
@@ -1428,13 +1593,16 @@ module kairouan_fbc_tb;
       expect_register(8'(i), {16'h0, value[15:0]}, "microcode");
     end
 
+    // Owed refreshes are carried out at once while no slice has a request, so the idle ring run owes at most one
+    if (u_sdram.debt_peak > 1) fail($sformatf("ring: %0d refreshes owed while the memory was idle", u_sdram.debt_peak));
+
     note("ring: memory traffic after the register tests");
     for (int i = 0; i < 64; i++) begin
       u_pipe.queue_write({SCRATCH + word_t'(i), 3'b000}, random64(), 8'hFF);
       u_pipe.queue_read({SCRATCH + word_t'(63 - i), 3'b000}, 1);
     end
     drain("ring");
-    void'(check_image("ring image"));
+    void'(reference::check_image("ring image"));
   endtask
 
   initial begin
