@@ -10,7 +10,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci clean FORCE
+  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci ci-signoff ci-layout \
+  clean FORCE
 
 all: place
 
@@ -56,6 +57,8 @@ export DESIGN_NAME NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB FA
 export RTL_FILES DONT_USE_CELLS SYNTH_DIR SYNTH_NETLIST
 
 include tools/tools.mk
+include model/model.mk
+include flow/backend.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -164,16 +167,21 @@ check-floorplan-negative:
 	fi
 
 # Everything that continuous integration runs
+# The bench and its mutants run beside the layout steps, since neither needs the other.
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench
+	$(MAKE) -j 2 ci-signoff ci-layout
+
+ci-signoff:
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants
+
+ci-layout:
 	$(MAKE) ci-flow
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-negative
+	$(MAKE) -j 2 equiv early
+	$(MAKE) check-floorplan check-floorplan-negative
+	$(MAKE) scan-shift scan-shift-negative xprop clock-ctrl-sim
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 # Scan shift simulation through every chain of the stitched netlist
 scan-shift: $(PLACE_DIR)/3_1_global.odb

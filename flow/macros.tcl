@@ -82,3 +82,19 @@ foreach entry $macro_row name $placed {
   set x [expr {$x + $width}]
 }
 puts [format "macro row leaves %.1f um at the core's west end and %.1f um at its east end" [expr {$row_start - $core_left}] [expr {$core_right - $x}]]
+
+# Keep logic out of the channels
+# Cells that global placement spreads into the channels choke their mouths and overflow the global router,
+# so each channel between two macros gets a soft blockage over the macros' height. Repair buffers may still go there.
+set previous {}
+foreach name $placed {
+  set box [[$block findInst $name] getBBox]
+  if {$previous ne {}} {
+    set bottom [expr {min([$previous yMin], [$box yMin])}]
+    set top [expr {max([$previous yMax], [$box yMax])}]
+    set blockage [odb::dbBlockage_create $block [$previous xMax] $bottom [$box xMin] $top]
+    $blockage setSoft
+  }
+  set previous $box
+}
+puts "soft blockages in [expr {[llength $placed] - 1}] channels"

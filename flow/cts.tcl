@@ -1,0 +1,525 @@
+# Clock tree synthesis
+
+source flow/setup.tcl
+read_libraries
+
+# Read the placed design as DEF
+# The DEF is read on the run-time SRAM views, which give their inputs an antenna gate area,
+# so that every later stage sees and repairs the nets into them.
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set bare_inputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+      incr bare_inputs
+    }
+  }
+}
+if {$bare_inputs} {
+  error "the SRAM views give $bare_inputs input pins no antenna gate area"
+}
+
+# Connect supplies of the cells that this stage adds
+add_global_connection -net $POWER_NET -pin_pattern {^VPWR$} -power
+add_global_connection -net $POWER_NET -pin_pattern {^VPB$}
+add_global_connection -net $POWER_NET -pin_pattern {^vccd1$}
+add_global_connection -net $GROUND_NET -pin_pattern {^VGND$} -ground
+add_global_connection -net $GROUND_NET -pin_pattern {^VNB$}
+add_global_connection -net $GROUND_NET -pin_pattern {^vssd1$}
+
+set_mode func
+read_constraints func
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+run_hook cts
+
+# Place the clock controllers beside their clock pins
+set controllers {
+  u_core_clock.* clk_core
+  u_mem_clock.*  clk_mem
+  u_ring_clock.* clk_ring
+}
+set controller_reach 40.0
+set core [$block getCoreArea]
+set core_bottom [$core yMin]
+foreach {pattern port} $controllers {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set moved 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    incr cells
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) > $controller_reach * $micron || $y - $core_bottom > $controller_reach * $micron} {
+      $inst setLocation $pin_x $core_bottom
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$cells == 0} {
+    error "no controller cells match $pattern"
+  }
+  puts "controller $pattern: $cells cells, $moved moved to $port"
+}
+detailed_placement
+
+# Report how far each controller lies from its pin
+foreach {pattern port} $controllers {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + [$box yMin] - [$pin_box yMin]}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  puts [format "controller %-16s within %.1f um of %s" $pattern [expr {$farthest / double($micron)}] $port]
+}
+
+# Find the roots of the fast domains' trees
+proc output_net {instance} {
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} {
+    error "no instance $instance"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "$instance drives no net"
+}
+set core_root [output_net u_core_clock.u_merge.u_cell]
+set mem_root [output_net u_mem_clock.u_merge.u_cell]
+set ring_root [output_net u_ring_clock.u_cell]
+
+# Find the central channel and the two strips
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set trunk_x ""
+set row_bottom [$core yMax]
+set row_top [$core yMin]
+set previous ""
+foreach entry [lsort -integer -index 0 $macros] {
+  set box [[lindex $entry 1] getBBox]
+  set row_bottom [expr {min($row_bottom, [$box yMin])}]
+  set row_top [expr {max($row_top, [$box yMax])}]
+  if {$previous ne "" && [$previous xMax] <= $die_middle && $die_middle <= [$box xMin]} {
+    set trunk_x [expr {([$previous xMax] + [$box xMin]) / 2}]
+    puts [format "trunk channel %.1f to %.1f um" [expr {[$previous xMax] / double($micron)}] [expr {[$box xMin] / double($micron)}]]
+  }
+  set previous $box
+}
+if {$trunk_x eq ""} {
+  error "no channel between macros holds the die's centre line"
+}
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set strip_bounds [dict create south [list [$core yMin] $row_bottom] north [list $row_top [$core yMax]]]
+set spine_y [dict create \
+  south [expr {([$core yMin] + $row_bottom) / 2}] \
+  north [expr {($row_top + [$core yMax]) / 2}]]
+
+# Add a clock buffer and the net that it drives
+# The net is named after the buffer with a suffix, because a parasitics file cannot tell
+# a net from an instance of the same name.
+proc add_buffer {cell name net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Build a fast domain's trunk, spines and taps
+# The root buffer beside the controller drives the trunk through the central channel to spine drivers
+# in both strips, and each spine runs along its strip to the taps. Each side of each strip is cut into
+# squares of tap_span and those into taps of at most tap_size registers, so that the trees below the taps
+# come out alike. The macros' clock pins are held back, because the tree builder would give them a shorter
+# tree of their own.
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set tap_size 200
+set tap_span [expr {300 * $micron}]
+set spine_taps 4
+
+# Stagger the spine drivers of a strip across its height
+# All spines leave the trunk at one place, and their wires at double width would crowd one row of gcells.
+set spine_count [dict create]
+set spine_pitch [expr {20 * $micron}]
+
+proc build_trunk {domain root} {
+  global block micron trunk_cell trunk_x row_middle strip_bounds spine_y spine_count spine_pitch
+  global tap_size tap_span spine_taps
+  set macro_pins {}
+  set sides [dict create]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $iterm
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set strip [expr {$y > $row_middle ? "north" : "south"}]
+    set side [expr {$x < $trunk_x ? "west" : "east"}]
+    dict lappend sides "$strip $side" [list $x $y $iterm]
+  }
+  foreach iterm $macro_pins {
+    $iterm disconnect
+  }
+
+  set driver_box [[[$root getFirstOutput] getInst] getBBox]
+  set trunk [add_buffer $trunk_cell clock_${domain}_root $root [$driver_box xMax] [$driver_box yMin]]
+  set trunk_nets [list [$trunk getName]]
+  set tap_nets {}
+  dict for {key entries} $sides {
+    lassign $key strip side
+    set bins [dict create]
+    foreach entry $entries {
+      lassign $entry x y
+      dict lappend bins [list [expr {$x / $tap_span}] [expr {$y / $tap_span}]] $entry
+    }
+    set groups {}
+    dict for {bin members} $bins {
+      set members [lsort -integer -index 0 $members]
+      set count [expr {([llength $members] + $tap_size - 1) / $tap_size}]
+      set size [expr {([llength $members] + $count - 1) / $count}]
+      for {set first 0} {$first < [llength $members]} {incr first $size} {
+        set group [lrange $members $first [expr {$first + $size - 1}]]
+        set sum 0
+        foreach entry $group {
+          incr sum [lindex $entry 0]
+        }
+        lappend groups [list [expr {abs($sum / [llength $group] - $trunk_x)}] $group]
+      }
+    }
+    set groups [lmap entry [lsort -integer -index 0 $groups] {lindex $entry 1}]
+
+    # Share the taps out among spine drivers of at most spine_taps taps each, from the trunk outwards
+    set spines [expr {([llength $groups] + $spine_taps - 1) / $spine_taps}]
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+      set spine clock_${domain}_spine_${strip}_${side}_[expr {$part * $spines / [llength $groups]}]
+      if {[$block findInst $spine] eq "NULL"} {
+        dict incr spine_count $strip
+        set rank [dict get $spine_count $strip]
+        set offset [expr {($rank % 2 ? 1 : -1) * ($rank / 2) * $spine_pitch}]
+        lappend trunk_nets [[add_buffer $trunk_cell $spine $trunk $trunk_x [expr {[dict get $spine_y $strip] + $offset}]] getName]
+      }
+      set group [lindex $groups $part]
+      set sum 0
+      set height 0
+      foreach entry $group {
+        incr sum [lindex $entry 0]
+        incr height [lindex $entry 1]
+      }
+      set tap_x [expr {$sum / [llength $group]}]
+      lassign [dict get $strip_bounds $strip] low high
+      set tap_y [expr {min(max($height / [llength $group], $low), $high)}]
+      set spine_net [[[$block findInst $spine] findITerm X] getNet]
+      set tap [add_buffer $trunk_cell clock_${domain}_tap_${strip}_${side}_$part $spine_net $tap_x $tap_y]
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $tap
+      }
+      lappend tap_nets [$tap getName]
+      puts [format "tap %-34s %4d registers at x %4.0f um on %s" \
+        [$tap getName] [llength $group] [expr {$tap_x / double($micron)}] $spine]
+    }
+  }
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_${domain}_root"} {
+      error "the $domain clock root still drives [[$iterm getInst] getName]"
+    }
+  }
+  puts "$domain tree: [llength $tap_nets] taps, [llength $macro_pins] macro clock pins held back"
+  return [list $trunk_nets $tap_nets $macro_pins]
+}
+
+set trunk_nets {}
+set tap_nets {}
+set macro_pins {}
+foreach {domain root} [list core $core_root memory $mem_root] {
+  lassign [build_trunk $domain $root] trunk taps pins
+  lappend trunk_nets {*}$trunk
+  lappend tap_nets {*}$taps
+  foreach iterm $pins {
+    lappend macro_pins [list $domain $iterm]
+  }
+}
+
+# Buffer the controllers' own registers
+# The clock gates and the ring mux stay alone on the clock pins, so that the trees do not pay for these registers.
+foreach port {clk_core clk_mem scan_clk} {
+  set net [$block findNet $port]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(sdlclkp|mux2)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  set box [[[lindex $registers 0] getInst] getBBox]
+  set buffered [add_buffer sky130_fd_sc_hd__clkbuf_4 clock_${port}_registers $net [$box xMin] [$box yMin]]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  puts "controller registers on $port: [llength $registers] behind [$buffered getName]"
+}
+global_connect
+
+# Route the trunks and spines at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_[a-z]+_(root|spine_.*)$} [$inst getName]]} {
+    lappend trunk_buffers [$inst getName]
+  }
+}
+set_dont_touch $trunk_buffers
+detailed_placement
+
+# Build the trees below the taps and the ring clock's tree
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ring_root getName]]] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -max_skew 0.25 \
+  -apply_ndr none
+
+# Take out the taps that only drive a root buffer of the tree builder
+# That root buffer then hangs on the spine in the tap's place, which saves a stage of delay.
+set taps {}
+foreach tap $tap_nets {
+  set net [$block findNet $tap]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set root [[lindex $loads 0] getInst]
+  set inst [[$net getFirstOutput] getInst]
+  if {[llength $loads] != 1 || ![string match *__clkbuf_* [[$root getMaster] getName]]} {
+    lappend taps [$inst getName]
+    continue
+  }
+  set spine [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $spine
+  lappend taps [$root getName]
+}
+puts "[llength $taps] taps on the spines"
+
+# Collect the clock pins below a tap
+proc tap_sinks {tap} {
+  set pending [list [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]]
+  set sinks {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Hang each SRAM clock pin on the nearest leaf
+# A pin with no leaf within reach gets a buffer of its own on the spine of that leaf, balanced like a tap.
+set sram_reach [expr {80 * $micron}]
+set leaves {}
+foreach tap $taps {
+  regexp {clock_([a-z]+)_tap} $tap -> domain
+  foreach iterm [tap_sinks $tap] {
+    set net [$iterm getNet]
+    dict set leaves $domain [$net getName] [[[$net getFirstOutput] getInst] getLocation]
+  }
+}
+set part 0
+foreach entry $macro_pins {
+  lassign $entry domain iterm
+  set box [$iterm getBBox]
+  set best ""
+  dict for {name location} [dict get $leaves $domain] {
+    lassign $location x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $name]
+    }
+  }
+  lassign $best distance name
+  if {$distance > $sram_reach} {
+    set spine [$block findNet $name]
+    while {![string match clock_*_spine_* [$spine getName]]} {
+      set spine [[[[$spine getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set buffer clock_${domain}_sram_$part
+    set name [[add_buffer $trunk_cell $buffer $spine [$box xMin] [$box yMin]] getName]
+    lappend taps $buffer
+    set distance 0
+    incr part
+  }
+  $iterm connect [$block findNet $name]
+  puts [format "SRAM pin %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [expr {$distance / double($micron)}]]
+}
+global_connect
+detailed_placement
+
+# Balance the taps of both domains
+# Small taps get shallow trees and near spines are early, so each tap whose latest register comes early
+# by more than half a stage gets that many clock buffers in front of it, timed at the slow corner.
+# Both domains end at the same latency, which spares hold buffers in shift mode, where one clock drives both.
+set_propagated_clock [all_clocks]
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+set stage_delay 0.18
+set target ""
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set latest [dict create]
+  foreach tap $taps {
+    set times {}
+    foreach iterm [tap_sinks $tap] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+      if {[regexp {\(\S+ \^\) r -?[0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {
+        lappend times $late
+      }
+    }
+    dict set latest $tap [tcl::mathfunc::max {*}$times]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    set slowest [lindex [lsort -real -stride 2 -index 1 -decreasing $latest] 0]
+    puts "latest tap $slowest"
+  }
+  set padded 0
+  dict for {tap time} $latest {
+    set stages [expr {int(($target - $time) / $stage_delay + 0.5)}]
+    if {$stages <= 0} {
+      continue
+    }
+    set input [[$block findInst $tap] findITerm A]
+    lassign [[$block findInst $tap] getLocation] x y
+    set net [$input getNet]
+    $input disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [add_buffer $delay_cell clock_delay_${round}_${stage}_$tap $net $x $y]
+    }
+    $input connect $net
+    incr padded
+  }
+  puts [format "balance round %d: registers between %.3f and %.3f ns, %d taps delayed to %.3f ns" \
+    $round [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $padded $target]
+  if {$padded == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+
+# Keep the trunk, taps and delay buffers through the repairs
+set held $taps
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend held [$inst getName]
+  }
+}
+set_dont_touch [lsort -unique $held]
+save_stage 4_1_tree
+
+# Read every mode again with the tree built
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+foreach mode {shift capture} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+}
+foreach mode {func shift capture} {
+  set_mode $mode
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+# Report worst and total negative slack by clock in every mode
+proc report_slack {stage} {
+  foreach {mode slow fast} {func slow fast shift shift_slow shift_fast capture capture_slow capture_fast} {
+    foreach {check scene} [list max $slow min $fast] {
+      with_output_to_variable worst {report_checks -path_delay $check -scenes $scene -format slack_only}
+      with_output_to_variable failing {report_checks -path_delay $check -scenes $scene -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1 -format end}
+      set totals [dict create]
+      set group ""
+      foreach line [split $failing \n] {
+        if {[regexp {group (\S+)$} $line -> group]} {
+          dict set totals $group {0.0 0}
+        } elseif {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+          lassign [dict get $totals $group] sum count
+          dict set totals $group [list [expr {$sum + $slack}] [incr count]]
+        }
+      }
+      foreach line [split $worst \n] {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+          continue
+        }
+        set sum 0.0
+        set count 0
+        if {[dict exists $totals $group]} {
+          lassign [dict get $totals $group] sum count
+        }
+        puts [format "%-12s %-8s %-5s %-7s %-14s wns %8.3f tns %9.3f failing %d" \
+          $stage $mode $check $scene $group $slack $sum $count]
+      }
+    }
+  }
+}
+report_slack tree
+
+# Repair setup, then hold with some margin
+# scan_en and scan_mode are held by case analysis in every mode, yet their nets must meet the slew limit too.
+repair_design -slew_margin 20 -cap_margin 10 -case_ports
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_connect
+report_slack cts
+save_stage 4_2_cts

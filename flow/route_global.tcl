@@ -1,0 +1,115 @@
+# Global routing
+
+source flow/setup.tcl
+read_libraries
+read_db $::env(CTS_DB)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Read every mode at both corners with the tree built
+set ::clock_tree_built 1
+set_mode func
+foreach mode {shift capture} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+}
+foreach mode {func shift capture} {
+  set_mode $mode
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+run_hook route_global
+
+# Report worst and total negative slack by clock in every mode
+proc report_slack {stage} {
+  foreach {mode slow fast} {func slow fast shift shift_slow shift_fast capture capture_slow capture_fast} {
+    foreach {check scene} [list max $slow min $fast] {
+      with_output_to_variable worst {report_checks -path_delay $check -scenes $scene -format slack_only}
+      with_output_to_variable failing {report_checks -path_delay $check -scenes $scene -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1 -format end}
+      set totals [dict create]
+      set group ""
+      foreach line [split $failing \n] {
+        if {[regexp {group (\S+)$} $line -> group]} {
+          dict set totals $group {0.0 0}
+        } elseif {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+          lassign [dict get $totals $group] sum count
+          dict set totals $group [list [expr {$sum + $slack}] [incr count]]
+        }
+      }
+      foreach line [split $worst \n] {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+          continue
+        }
+        set sum 0.0
+        set count 0
+        if {[dict exists $totals $group]} {
+          lassign [dict get $totals $group] sum count
+        }
+        puts [format "%-12s %-8s %-5s %-12s %-14s wns %8.3f tns %9.3f failing %d" \
+          $stage $mode $check $scene $group $slack $sum $count]
+      }
+    }
+  }
+}
+
+# Leave room on the lower layers
+# Cell pins crowd met1 and met2, and the detailed router needs spare tracks there to reach them.
+# The strips carry every wire along the block, so met3 keeps nearly all its tracks, and met4 all of them,
+# since its supply straps already take their share.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.0
+
+# Count the gcell edges over capacity
+# The router writes its congestion report only where some remain, so the report is removed before each run.
+set congestion_report $::env(RESULTS_DIR)/congestion.rpt
+proc overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set edges [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $edges
+}
+
+# Route
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+puts "global route overflow: [overflow $congestion_report] gcell edges"
+report_wire_length -summary -global_route
+estimate_parasitics -global_routing
+report_slack global_route
+
+# Repair setup, then hold with some margin, on the global routes
+# Slews and loads keep a margin for what detailed routing adds to the wires, on the nets of the
+# test controls too, which case analysis holds in every mode.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -case_ports
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+file delete $congestion_report
+global_route -end_incremental
+set edges [overflow $congestion_report]
+puts "global route overflow after repair: $edges gcell edges"
+
+# Protect the inputs from antenna charge
+# The margin leaves room for what detailed routing adds to the wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas
+global_connect
+
+estimate_parasitics -global_routing
+report_slack repair
+write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
+save_stage 5_1_global_route
+if {$edges} {
+  puts "FAIL global route: $edges gcell edges over capacity, listed in $congestion_report"
+  exit 1
+}
