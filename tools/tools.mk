@@ -37,7 +37,7 @@ define RUN_EQUIVALENCE
 	  "  - ['inputs/placed.v', 'inputs/reference.v.boxes']" \
 	  "verilog_design1_top: '$(DESIGN_NAME)'" \
 	  "verilog_design2_top: '$(DESIGN_NAME)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB) $(MACRO_LIBS)))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(realpath $(SLOW_LIB) $(MACRO_LIBS))))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
