@@ -37,7 +37,8 @@ set link_codes [get_pins {*link.u_master_state_sync.stage1*/D *link.u_slave_stat
 set_max_delay 8.0 -ignore_clock_latency -to $link_codes
 set_false_path -hold -to $link_codes
 
-# Status flags
+# Memory status flags into the core domain
+# Only the flags from the memory clock are bounded; the synchronous clear of the ready copy is a core path.
 set flag_capture [get_pins {*u_mem_ready_sync.stage1*/D *u_clear_busy_sync.stage1*/D}]
-set_max_delay 10.0 -ignore_clock_latency -to $flag_capture
-set_false_path -hold -to $flag_capture
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_mem] -to $flag_capture
+set_false_path -hold -from [get_clocks clk_mem] -to $flag_capture

@@ -47,12 +47,13 @@ module fbc_mem_regs
   logic write_strobe;
   logic [3:0] owed_shown;
   logic [31:0] read_value;
+  logic read_pending;
 
   assign write_strobe = acc_valid && acc_write;
 
   // Microcode words
   assign microcode_write = write_strobe && (acc_addr[7:6] == BLOCK_MICROCODE);
-  assign microcode_read = acc_valid && !acc_write && (acc_addr[7:6] == BLOCK_MICROCODE);
+  assign microcode_read = read_pending && (acc_addr[7:6] == BLOCK_MICROCODE);
   assign microcode_address = acc_addr[5:0];
   assign microcode_wdata = acc_wdata[15:0];
 
@@ -143,12 +144,18 @@ module fbc_mem_regs
     end
   end
 
-  // Hold the answer for the handshake, which samples it one cycle later
+  // Hold the answer for the handshake, which samples it two cycles after acc_valid
+  // The read waits a cycle in read_pending, so that the microcode borrow and the read
+  // multiplexer start from registers and not from the link state behind acc_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       acc_rdata <= '0;
-    end else if (acc_valid) begin
-      acc_rdata <= acc_write ? 32'd0 : read_value;
+    end else begin
+      read_pending <= acc_valid && !acc_write;
+      if (read_pending) begin
+        acc_rdata <= read_value;
+      end
     end
   end
 

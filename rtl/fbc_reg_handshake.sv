@@ -36,6 +36,7 @@ module fbc_reg_handshake (
   logic        request_last;
   logic        request_new;
   logic        access_pulse;
+  logic        answer_wait;
   logic        answer_due;
   logic        ack_toggle;
   logic [31:0] held_rdata;
@@ -132,13 +133,16 @@ module fbc_reg_handshake (
   assign acc_valid = access_pulse && target_run;
 
   // Return read data and acknowledge
+  // The target answers two cycles after acc_valid, so that its read multiplexer starts from registers alone.
   always_ff @(posedge target_clk) begin
     if (target_clear) begin
+      answer_wait <= 1'b0;
       answer_due <= 1'b0;
       ack_toggle <= 1'b0;
       held_rdata <= '0;
     end else begin
-      answer_due <= acc_valid;
+      answer_wait <= acc_valid;
+      answer_due <= answer_wait;
       if (answer_due) begin
         ack_toggle <= !ack_toggle;
         held_rdata <= acc_rdata;
