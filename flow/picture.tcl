@@ -8,7 +8,8 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Show cell density over the macro row, without the supply grid and the taps
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

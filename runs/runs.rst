@@ -55,3 +55,12 @@ figure before routing is an estimate.
      - n/a
      - 44,812 placed (35,305 synthesized)
      - 655,290
+   * - Run 05
+     - detailed placement
+     - +1.34 / +0.94
+     - 0
+     - +0.04
+     - 7 gcell edges after repair (clock tree database)
+     - n/a
+     - 45,190 placed (35,970 synthesized)
+     - 659,148
