@@ -5,6 +5,7 @@ BUILD ?= build
 NUM_CORES ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
