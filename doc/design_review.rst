@@ -184,8 +184,9 @@ further cases were found.
      - serious
      - No raw or synchronized reset clears a flop that another domain reads.
        The link controller of each pair of domains clears them synchronously
-       in a round of hold and acknowledge, after which both halves restart
-       empty together.
+       while the other side is held. Each side steps around a four-state
+       cycle and sends its state as a 2-bit Gray code, so the other side sees
+       every step in order, and both halves restart empty together.
      - ``reset_core``, ``reset_mem``, the link controller's unit bench, the
        Murphi message model
    * - S3
@@ -208,3 +209,68 @@ further cases were found.
        merged mask of each written beat, and port 1 serves evictions alone.
      - Murphi pipeline model, ``mask_beat``, and ``workload`` with its
        ``write_accept_pct`` figure at 100
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models found these cases after the reviews. Each is fixed in the
+specification and the RTL, and each counterexample is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 25 25
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - At power-up the memory side reset into RUN and read an unwritten entry
+       through its unreset copy of the write pointer before the first round.
+     - The link state flops reset only while both domains are in reset, the
+       slave to WAIT, and pointer copies are held at 0 outside RUN.
+     - Message model (``link_resets``), four-state check
+   * - L2
+     - ``rst_mem_n`` pulsed during a round, and the core acted on an
+       acknowledge from before it. A second pulse left the memory side
+       executing an entry queued before that reset.
+     - The four-state cycle with Gray-coded states, which replaced the hold,
+       request and acknowledge levels.
+     - Message model, ``reset_mem``, the link unit bench (no word pushed
+       before a reset is popped after it)
+   * - L3
+     - In the same sequence the memory side cleared its read pointer while the
+       core was running.
+     - As L2.
+     - Message model, the link unit bench with a randomised synchronizer
+   * - L4
+     - The core saw the acknowledge fall before the request, ran, held again
+       and discarded writes without any reset.
+     - As L2. One synchronizer carries both bits of a state.
+     - Message model, the link unit bench (every round follows a reset)
+   * - M1
+     - A bit mask commit, then ``rst_mem_n`` dropped its marker with the
+       queue, and the next write merged with all ones. ``rst_core_n`` gave the
+       mirror case.
+     - After every round the combining buffer queues a MASK marker with the
+       committed mask ahead of any write.
+     - Message model (``link_markers``), ``collide``
+   * - P1
+     - A flush at the lookup of a write one cycle behind another started the
+       eviction while the second write was in the macro write stage, so its
+       beat never reached the queue (review finding R2).
+     - An eviction starts only when no write to its line is in the write
+       stage.
+     - Pipeline model, ``mask_beat``
+   * - P2
+     - The mask macro alone gave stale or power-up masks for beats the line's
+       current owner never wrote.
+     - The evicted byte enables are the macro's mask ANDed with the flop copy
+       of the line's mask.
+     - Pipeline model, ``mask_beat``
+   * - P3
+     - With both lines evicting, a write stalled at lookup and a later read
+       passed it and missed its data.
+     - A read leaves the pipeline port only after every older write has
+       entered the combining buffer.
+     - Pipeline model, ``collide``
