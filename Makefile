@@ -179,25 +179,25 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) -j 2 equiv early
 	$(MAKE) check-floorplan check-floorplan-negative
-	$(MAKE) scan-shift scan-shift-negative xprop clock-ctrl-sim
+	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 # Scan shift simulation through every chain of the stitched netlist
 scan-shift: $(PLACE_DIR)/3_1_global.odb
-	BUILD_DIR=$(BUILD) PLACE_DIR=$(PLACE_DIR) scripts/scan_shift_sim.sh
+	BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) scripts/scan_shift_sim.sh
 
 # A cut chain must fail the shift simulation, with exit 1 and not 2
 scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
-	status=0; BUILD_DIR=$(BUILD) PLACE_DIR=$(PLACE_DIR) \
+	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
 	  scripts/scan_shift_sim.sh --case tests/cases/scan/chain_cut.sed || status=$$?; \
 	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
 
 # Four-state check that no control output is unknown after each reset
 xprop:
-	BUILD_DIR=$(BUILD) scripts/xprop_check.sh
+	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh
 
 # Clock controller simulation over 200 capture windows
 clock-ctrl-sim:
-	BUILD_DIR=$(BUILD) scripts/clock_ctrl_sim.sh
+	BUILD_DIR=$(abspath $(BUILD)) scripts/clock_ctrl_sim.sh
