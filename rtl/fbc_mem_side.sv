@@ -419,6 +419,13 @@ module fbc_mem_side
   );
 
   // Report a clear until its last burst has left the command queue
-  assign clear_busy = engine_clear_busy || queue_has_color;
+  // The flag crosses into the core domain, so one flop drives the synchronizer and no glitch reaches it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b0;
+    end else begin
+      clear_busy <= engine_clear_busy || queue_has_color;
+    end
+  end
 
 endmodule

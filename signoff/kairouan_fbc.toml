@@ -6,7 +6,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/kairouan_fbc.v"
-def = "$build/place/3_3_detail.def"
+def = "$build/final/6_final.def"
+gds = "$build/final/kairouan_fbc.gds"
 
 [[mode]]
 name = "func"
@@ -22,14 +23,17 @@ sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -95,3 +99,137 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n", "rst_ring_n"]
+reason = "raw domain resets enter only the domain reset synchronizers and the link resets, which assert at once and release through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pipe_queue.write_gray", "u_pipe_queue.read_gray"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray pointers of the pipeline queue, whose copies are cleared synchronously while their side of the core to memory link is out of RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_data.write_gray", "u_write_data.read_gray"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray pointers of the write data queue, whose copies are cleared synchronously while their side of the core to memory link is out of RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_queue.write_gray", "u_host_queue.read_gray"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray pointers of the host queue, whose copies are cleared synchronously while their side of the core to memory link is out of RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_display_queue.write_gray", "u_display_queue.read_gray"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray pointers of the display queue, whose copies are cleared synchronously while their side of the core to memory link is out of RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_return.write_gray", "u_read_return.read_gray"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray pointers of the read return queue, whose copies are cleared synchronously while their side of the core to memory link is out of RUN"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pipe_queue.storage"]
+reason = "pipeline queue words are read in the memory domain only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_data.storage"]
+reason = "write data words are read in the memory domain only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_queue.storage"]
+reason = "host queue words are read in the memory domain only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_display_queue.storage"]
+reason = "display queue words are read in the memory domain only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_return.storage"]
+reason = "read return words are read in the core domain only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_access.request_toggle", "u_core_access.ack_toggle"]
+gated_by = ["u_ring_core_link.master_state", "u_ring_core_link.u_slave_state_sync.stage2", "u_ring_reset.stage2", "u_ring_core_link.slave_state", "u_core_reset.stage2"]
+reason = "request and acknowledge toggles of the core register access, whose copies are cleared synchronously while their side of the ring to core link is out of RUN"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_access.held_write", "u_core_access.held_addr", "u_core_access.held_wdata", "u_core_access.held_rdata"]
+reason = "held access bus and read data are copied only when the synchronized request or acknowledge toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_access.request_toggle", "u_mem_access.ack_toggle"]
+gated_by = ["u_ring_mem_link.master_state", "u_ring_mem_link.u_slave_state_sync.stage2", "u_ring_reset.stage2", "u_ring_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "request and acknowledge toggles of the memory register access, whose copies are cleared synchronously while their side of the ring to memory link is out of RUN"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_access.held_write", "u_mem_access.held_addr", "u_mem_access.held_wdata", "u_mem_access.held_rdata"]
+reason = "held access bus and read data are copied only when the synchronized request or acknowledge toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_mem_link.master_state", "u_core_mem_link.slave_state"]
+reason = "state codes of the core to memory link, Gray coded so that each step changes one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core_link.master_state", "u_ring_core_link.slave_state"]
+reason = "state codes of the ring to core link, Gray coded so that each step changes one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_mem_link.master_state", "u_ring_mem_link.slave_state"]
+reason = "state codes of the ring to memory link, Gray coded so that each step changes one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_side.u_sequencer.initialized"]
+to = ["u_mem_ready_sync.stage1"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2"]
+reason = "memory-ready flag, whose core copy is held clear while the core side of the link is out of RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_side.u_merge_clear.pipe_state", "u_mem_side.u_merge_clear.pipe_valid", "u_mem_side.u_merge_clear.pipe_color", "u_mem_side.u_sequencer.entry_valid", "u_mem_side.u_sequencer.entry_color"]
+to = ["u_clear_busy_sync.stage1"]
+reason = "clear-busy flag of the memory side, a level that the core shows in its status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_domain"]
+to = ["u_core_clock.u_select_sync.stage1", "u_mem_clock.u_select_sync.stage1"]
+reason = "tester input that picks the domain to capture, changed only during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock.func_stopped", "u_mem_clock.func_stopped"]
+to = ["u_core_clock.u_func_stopped_sync.stage1", "u_mem_clock.u_func_stopped_sync.stage1"]
+reason = "stopped flag of the functional gate, brought to the scan side before its gate may open"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "test controls that the tester changes only while scan_clk is held low. They reach the controllers' synchronizers and the scan-side gate enable, and the controllers' own flops are outside the scan chains"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "chain ends seen at scan_out after a capture pulse and read by the tester only during the following shift"
