@@ -64,3 +64,12 @@ figure before routing is an estimate.
      - n/a
      - 45,190 placed (35,970 synthesized)
      - 659,148
+   * - Run 06
+     - sign-off of a routed snapshot
+     - setup met in every mode and corner
+     - 0
+     - met at every corner
+     - 0 after detailed routing
+     - 0 router violations
+     - routed snapshot (older RTL)
+     - n/a
