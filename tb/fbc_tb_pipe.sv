@@ -261,17 +261,15 @@ module fbc_tb_pipe
   endfunction
 
   function automatic void switch_region();
-    int dropped;
-    int resolved;
     if (switch_core_reset) begin
       forget_reads();
     end else begin
       allow_drops();
     end
     if (switch_drop) begin
-      dropped = reference::drop_pending();
+      void'(reference::drop_pending());
     end
-    resolved = reference::resolve_range(switch_base, region_words);
+    void'(reference::resolve_range(switch_base, region_words));
     region_base = switch_base;
     switch_request = 0;
     switches++;

@@ -460,6 +460,7 @@ module kairouan_fbc_tb;
   // Clear a rectangle and follow it to its last beat
   task automatic clear_rectangle(word_t base, int width, int pitch, int height, value_t color, int limit);
     int waited;
+    bit [31:0] status;
     write_register(REG_CLEAR_BASE, base);
     write_register(REG_CLEAR_WIDTH, width);
     write_register(REG_CLEAR_PITCH, pitch);
@@ -470,6 +471,10 @@ module kairouan_fbc_tb;
     u_sdram.arm_clear_watch(base, width, pitch, height, color);
     reference::clear_begin(base, width, pitch, height, color);
     write_register(REG_CONTROL, 32'h2);
+
+    // Read STATUS.clear at once; a clear of 100 words or more cannot have finished by then
+    read_register(REG_STATUS, status);
+    if (width * height >= 100 && !status[1]) fail("STATUS.clear is 0 while a clear is running");
     waited = 0;
     while (u_sdram.watch_words < width * height && waited < limit) begin
       mem_wait(100);
@@ -616,7 +621,6 @@ module kairouan_fbc_tb;
   // Core reset in mid-traffic
   task automatic test_reset_core();
     word_t region[2];
-    bit [31:0] value;
     value_t mask;
     region[0] = SCRATCH;
     region[1] = SCRATCH + 23'h2000;
@@ -680,6 +684,8 @@ module kairouan_fbc_tb;
     bit owed_case;
     int waited;
     bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] color;
     region[0] = SCRATCH;
     region[1] = SCRATCH + 23'h2000;
     reference::tracking = 1;
@@ -711,6 +717,13 @@ module kairouan_fbc_tb;
       end else begin
         core_wait(random_range(150, 450));
         if (i % 4 == 1) send_marker(i);
+        if (i % 4 == 3) begin
+          color = random32();
+          fork
+            write_register(REG_CLEAR_COLOR_LO, color);
+          join_none
+          #(ring_period * real'(random_range(5000, 12000)) / 1000.0);
+        end
       end
       random_phase(mem_period);
       rst_mem_n = 0;
@@ -748,6 +761,19 @@ module kairouan_fbc_tb;
       end
       if (!memory_initialized) fail("reset_mem: SDRAM not initialized again");
       core_wait(50);
+
+      // A register write caught by the reset is dropped whole or lands, and is never replayed later
+      if (i % 4 == 3) begin
+        read_register(REG_CLEAR_COLOR_LO, value);
+        if (value !== 0 && value !== color) begin
+          fail($sformatf("reset_mem: CLEAR_COLOR_LO reads %h after a write of %h met the reset", value, color));
+        end
+        color = random32();
+        write_register(REG_CLEAR_COLOR_LO, color);
+        u_ring.sync();
+        repeat (40) @(negedge clk_ring);
+        expect_register(REG_CLEAR_COLOR_LO, color, "reset_mem: write after a reset");
+      end
       if (i % 10 == 9) note($sformatf("reset_mem: %0d resets", i + 1));
     end
 
@@ -826,6 +852,14 @@ module kairouan_fbc_tb;
         dropped++;
       end
       known[REG_WCB_IDLE] = value;
+
+      // Overwrite the interrupted register, so that a late replay of the dropped write would show
+      fresh = random32();
+      write_register(target, fresh);
+      u_ring.sync();
+      repeat (40) @(negedge clk_ring);
+      expect_register(target, fresh, "reset_ring: write after an interrupted one");
+      known[target] = fresh;
       if (i % 8 == 7) note($sformatf("reset_ring: %0d resets", i + 1));
     end
     note($sformatf("reset_ring: %0d writes from the first cycle after a reset applied, %0d dropped whole", applied,
@@ -952,7 +986,9 @@ module kairouan_fbc_tb;
     reference::stale_watch = 0;
     reference::forget_stale();
 
+    // Keep the earlier writes in the combining buffer, so that the clear marker waits behind their flush
     note("collide: clear against pipeline writes before, during and after it");
+    write_register(REG_WCB_IDLE, 0);
     reference::stale_watch = 1;
     base = SCRATCH + 23'h1003;
     for (int i = 0; i < 60; i++) begin
@@ -975,6 +1011,7 @@ module kairouan_fbc_tb;
       u_pipe.queue_write({base + word_t'(random_range(0, 5 * 64)), 3'b000}, random64(), 8'hFF);
     end
     drain("clear after");
+    write_register(REG_WCB_IDLE, 64);
     reference::stale_watch = 0;
     reference::forget_stale();
 
@@ -1101,6 +1138,9 @@ module kairouan_fbc_tb;
 
   // Writes to one beat at distances 0 to 3, each followed by an eviction
   task automatic test_mask_beat();
+    int order[$];
+    word_t missed[$];
+    int middle[6];
     word_t line;
     word_t word;
     int beat;
@@ -1109,6 +1149,7 @@ module kairouan_fbc_tb;
     write_register(REG_WCB_IDLE, 0);
     line = SCRATCH;
     cases = 0;
+    middle = '{3, 8, 11, 14, 6, 17};
     for (int pass = 0; pass < 2; pass++) begin
       if (pass == 1) begin
         note("mask_beat: the same with a bit mask");
@@ -1160,16 +1201,37 @@ module kairouan_fbc_tb;
       note("mask_beat: lines leave in the order they were taken when every miss evicts the oldest");
       u_sdram.written_lines.delete();
       u_sdram.record_lines = 1;
-      for (int i = 0; i < 72; i++) begin
-        u_pipe.queue_write({line + word_t'(4 * i), 3'b000}, random64(), 8'h80);
+      for (int i = 0; i < 91; i++) begin
+        u_pipe.queue_write({line + word_t'(4 * i), 3'b000}, random64(), 8'h80, (i == 20) ? 12 : 0);
+
+        // Fill four lines completely and read two, so that six lines leave from several places in the order
+        if (i == 19) begin
+          foreach (middle[m]) begin
+            for (int beat = 0; beat < 4; beat++) begin
+              u_pipe.queue_write({line + word_t'(4 * middle[m] + beat), 3'b000}, random64(), 8'hFF);
+            end
+          end
+          u_pipe.queue_read({line + word_t'(4 * middle[4]), 3'b000}, 2, u_pipe.writes_queued);
+          u_pipe.queue_read({line + word_t'(4 * middle[5]), 3'b000}, 0);
+        end
       end
       wait_pipe_done("mask_beat order");
       drain("mask_beat order");
       u_sdram.record_lines = 0;
-      for (int i = 0; i < 8; i++) begin
-        if (u_sdram.written_lines.size() <= i || u_sdram.written_lines[i] != line + word_t'(4 * i)) begin
-          fail($sformatf("mask_beat: eviction %0d wrote line %h, the oldest was %h", i,
-                         u_sdram.written_lines.size() > i ? u_sdram.written_lines[i] : 23'h0, line + word_t'(4 * i)));
+
+      // Compare the misses alone, since the full and read lines may leave in any order among them
+      order.delete();
+      for (int i = 0; order.size() < 21; i++) begin
+        if (!(i inside {middle})) order.push_back(i);
+      end
+      missed.delete();
+      foreach (u_sdram.written_lines[k]) begin
+        if (!((u_sdram.written_lines[k] - line) / 4 inside {middle})) missed.push_back(u_sdram.written_lines[k]);
+      end
+      foreach (order[k]) begin
+        if (missed.size() <= k || missed[k] != line + word_t'(4 * order[k])) begin
+          fail($sformatf("mask_beat: miss eviction %0d wrote line %h, expected %h", k,
+                         missed.size() > k ? missed[k] : 23'h0, line + word_t'(4 * order[k])));
           break;
         end
       end
@@ -1517,13 +1579,20 @@ module kairouan_fbc_tb;
       write_register(registers[i].address, distinct[i]);
     end
     write_register(REG_BIT_MASK_HI, 32'h0123_4567);
+
+    // Write them again in reverse order, so that every register sees writes to the others after its own
+    for (int i = registers.size() - 1; i >= 0; i--) write_register(registers[i].address, distinct[i]);
     foreach (registers[i]) expect_register(registers[i].address, distinct[i], "values of all registers");
     expect_register(REG_BIT_MASK_HI, 32'h0123_4567, "values of all registers");
     foreach (registers[i]) begin
       if (distinct[i] != registers[i].reset) write_register(registers[i].address, registers[i].reset);
     end
     write_register(REG_BIT_MASK_HI, 32'hFFFF_FFFF);
-    foreach (registers[i]) expect_register(registers[i].address, registers[i].reset, "restored values");
+    // Read each register three times, since a read must not write the register it reads
+    foreach (registers[i]) begin
+      expect_register(registers[i].address, registers[i].reset, "restored values");
+      expect_register(registers[i].address, registers[i].reset, "restored values read again");
+    end
     u_ring.sync();
 
     note("ring: posted reads return the previous read");
