@@ -150,7 +150,8 @@ equiv: $(PLACE_DIR)/3_1_global.odb
 	$(RUN_EQUIVALENCE)
 
 # Early sign-off on the globally placed layout
-early: $(PLACE_DIR)/3_1_global.odb
+# The sign-off configuration names the SRAM views with antenna gate areas, so they are made here too.
+early: $(PLACE_DIR)/3_1_global.odb $(ANTENNA_LEFS)
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --early $(PLACE_DIR)/3_1_global.def
 
 # Floorplan and scan targets
