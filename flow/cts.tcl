@@ -36,8 +36,12 @@ add_global_connection -net $GROUND_NET -pin_pattern {^vssd1$}
 set_mode func
 read_constraints func
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 run_hook cts
+
+# Spread the crowded rows
+# Every cell keeps a free site on each side from here on, which clears the spots where global routing
+# overflowed by a track or two. Tie cells need that padding anyway, because some neighbours break a well rule.
+set_placement_padding -global -left 1 -right 1
 
 # Place the clock controllers beside their clock pins
 set controllers {
@@ -163,7 +167,7 @@ set spine_taps 4
 # Stagger the spine drivers of a strip across its height
 # All spines leave the trunk at one place, and their wires at double width would crowd one row of gcells.
 set spine_count [dict create]
-set spine_pitch [expr {20 * $micron}]
+set spine_pitch [expr {10 * $micron}]
 
 proc build_trunk {domain root} {
   global block micron trunk_cell trunk_x row_middle strip_bounds spine_y spine_count spine_pitch
@@ -489,7 +493,7 @@ proc report_slack {stage} {
       set totals [dict create]
       set group ""
       foreach line [split $failing \n] {
-        if {[regexp {group (\S+)$} $line -> group]} {
+        if {[regexp {group (.+)$} $line -> group]} {
           dict set totals $group {0.0 0}
         } elseif {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack]} {
           lassign [dict get $totals $group] sum count
@@ -497,7 +501,7 @@ proc report_slack {stage} {
         }
       }
       foreach line [split $worst \n] {
-        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+        if {![regexp {^(\S.*?)\s+(-?[0-9.]+)$} $line -> group slack]} {
           continue
         }
         set sum 0.0
@@ -505,7 +509,7 @@ proc report_slack {stage} {
         if {[dict exists $totals $group]} {
           lassign [dict get $totals $group] sum count
         }
-        puts [format "%-12s %-8s %-5s %-7s %-14s wns %8.3f tns %9.3f failing %d" \
+        puts [format "%-12s %-8s %-5s %-12s %-14s wns %8.3f tns %9.3f failing %d" \
           $stage $mode $check $scene $group $slack $sum $count]
       }
     }
@@ -513,9 +517,16 @@ proc report_slack {stage} {
 }
 report_slack tree
 
+# Repair slews and loads, on the test controls' nets too
+# Case analysis holds scan_en and scan_mode in every mode, so the wires of their nets are not priced and
+# their slews go unseen, while sign-off times them. The functional mode lets them go for this repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
 # Repair setup, then hold with some margin
-# scan_en and scan_mode are held by case analysis in every mode, yet their nets must meet the slew limit too.
-repair_design -slew_margin 20 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -74,7 +74,9 @@ foreach mode {func shift capture} {
 set_mode func
 
 # Extract the wires for each corner
-# The slow scenes take the kit's maximum RC rules and the fast ones its minimum rules.
+# The slow scenes take the kit's maximum RC rules and the fast ones its minimum rules. The case analysis on
+# the test controls is lifted in the functional mode meanwhile, so that their nets are extracted too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {side scenes} {max {slow shift_slow capture_slow} min {fast shift_fast capture_fast}} {
   extract_parasitics -ext_model_file $rules.$side.calibre
@@ -84,6 +86,10 @@ foreach {side scenes} {max {slow shift_slow capture_slow} min {fast shift_fast c
     read_spef -corner $scene $spef
   }
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Report slack by mode
 foreach {mode slow fast} {func slow fast shift shift_slow shift_fast capture capture_slow capture_fast} {
   puts "setup in $mode at the slow corner"
   report_checks -path_delay max -scenes $slow -format slack_only
@@ -94,7 +100,6 @@ foreach {mode slow fast} {func slow fast shift shift_slow shift_fast capture cap
 }
 report_tns -max
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if {[llength $failures]} {
   puts "FAIL finish: [join $failures {, }]"

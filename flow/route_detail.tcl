@@ -4,6 +4,7 @@ source flow/setup.tcl
 read_libraries
 read_db $::env(GLOBAL_ROUTE_DB)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+set_placement_padding -global -left 1 -right 1
 
 # Read every mode at both corners with the tree built
 set ::clock_tree_built 1

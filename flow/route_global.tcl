@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_libraries
 read_db $::env(CTS_DB)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -global -left 1 -right 1
 
 # Read every mode at both corners with the tree built
 set ::clock_tree_built 1
@@ -32,7 +32,7 @@ proc report_slack {stage} {
       set totals [dict create]
       set group ""
       foreach line [split $failing \n] {
-        if {[regexp {group (\S+)$} $line -> group]} {
+        if {[regexp {group (.+)$} $line -> group]} {
           dict set totals $group {0.0 0}
         } elseif {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack]} {
           lassign [dict get $totals $group] sum count
@@ -40,7 +40,7 @@ proc report_slack {stage} {
         }
       }
       foreach line [split $worst \n] {
-        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+        if {![regexp {^(\S.*?)\s+(-?[0-9.]+)$} $line -> group slack]} {
           continue
         }
         set sum 0.0
@@ -55,15 +55,6 @@ proc report_slack {stage} {
   }
 }
 
-# Leave room on the lower layers
-# Cell pins crowd met1 and met2, and the detailed router needs spare tracks there to reach them.
-# The strips carry every wire along the block, so met3 keeps nearly all its tracks, and met4 all of them,
-# since its supply straps already take their share.
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.0
-
 # Count the gcell edges over capacity
 # The router writes its congestion report only where some remain, so the report is removed before each run.
 set congestion_report $::env(RESULTS_DIR)/congestion.rpt
@@ -77,19 +68,49 @@ proc overflow {report} {
   return $edges
 }
 
-# Route
-file delete $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
-puts "global route overflow: [overflow $congestion_report] gcell edges"
+# Route the whole design until no gcell edge is over capacity
+# Cell pins crowd met1 and met2, and the detailed router needs spare tracks there to reach them, while
+# met3 and met4 keep all their tracks for the wires along the strips. Where a route leaves a track or two
+# over, which the crowded spots of this placement do, the next one tries slightly smaller margins on
+# met1 and met2, down to the platform's own margin.
+proc route_without_overflow {report} {
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.0
+  foreach {met1 met2} {0.3 0.1 0.25 0.1 0.3 0.05 0.25 0.05 0.2 0.05 0.2 0.0} {
+    set_global_routing_layer_adjustment met1 $met1
+    set_global_routing_layer_adjustment met2 $met2
+    file delete $report
+    global_route -congestion_report_file $report
+    set edges [overflow $report]
+    puts "global route with met1 and met2 adjusted by $met1 and $met2: $edges gcell edges over capacity"
+    if {$edges == 0} {
+      break
+    }
+  }
+  return $edges
+}
+
+# Route the placed tree
+if {[route_without_overflow $congestion_report]} {
+  save_stage 5_1_global_route
+  puts "FAIL global route: gcell edges over capacity, listed in $congestion_report"
+  exit 1
+}
 report_wire_length -summary -global_route
 estimate_parasitics -global_routing
 report_slack global_route
 
-# Repair setup, then hold with some margin, on the global routes
-# Slews and loads keep a margin for what detailed routing adds to the wires, on the nets of the
-# test controls too, which case analysis holds in every mode.
+# Repair slews and loads on the global routes
+# They keep a margin for what detailed routing adds to the wires. The nets of the test controls, which
+# case analysis holds in every mode, are repaired with it lifted in the functional mode, as at the tree.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -case_ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+
+# Repair setup, then hold with some margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -97,7 +118,12 @@ check_placement
 file delete $congestion_report
 global_route -end_incremental
 set edges [overflow $congestion_report]
-puts "global route overflow after repair: $edges gcell edges"
+puts "global route overflow after the repairs: $edges gcell edges"
+
+# Route the repaired design again where the reroute of its changed nets left overflow
+if {$edges} {
+  set edges [route_without_overflow $congestion_report]
+}
 
 # Protect the inputs from antenna charge
 # The margin leaves room for what detailed routing adds to the wires.
@@ -110,6 +136,6 @@ report_slack repair
 write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
 save_stage 5_1_global_route
 if {$edges} {
-  puts "FAIL global route: $edges gcell edges over capacity, listed in $congestion_report"
+  puts "FAIL global route: $edges gcell edges over capacity after the repairs, listed in $congestion_report"
   exit 1
 }
