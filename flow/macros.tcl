@@ -85,13 +85,15 @@ puts [format "macro row leaves %.1f um at the core's west end and %.1f um at its
 
 # Keep logic out of the channels
 # Cells that global placement spreads into the channels choke their mouths and overflow the global router,
-# so each channel between two macros gets a soft blockage over the macros' height. Repair buffers may still go there.
+# so each channel between two macros gets a soft blockage over the macros' height and a margin beyond their
+# top and bottom edges, where the mouths overflowed by one track without it. Repair buffers may still go there.
+set channel_margin [expr {round(20.0 * $micron)}]
 set previous {}
 foreach name $placed {
   set box [[$block findInst $name] getBBox]
   if {$previous ne {}} {
-    set bottom [expr {min([$previous yMin], [$box yMin])}]
-    set top [expr {max([$previous yMax], [$box yMax])}]
+    set bottom [expr {max([$core yMin], min([$previous yMin], [$box yMin]) - $channel_margin)}]
+    set top [expr {min([$core yMax], max([$previous yMax], [$box yMax]) + $channel_margin)}]
     set blockage [odb::dbBlockage_create $block [$previous xMax] $bottom [$box xMin] $top]
     $blockage setSoft
   }

@@ -7,6 +7,34 @@ read_constraints func
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 run_hook place
 
+# A buffer at every port that switches
+# buffer_ports leaves out the ports under case analysis in this mode (scan_en, scan_mode), which switch in the
+# test modes, so a second pass puts a buffer on each input that still drives more than one buffer.
+# Clock ports feed the clock controllers, whose trees begin there.
+set clock_ports {clk_core clk_mem clk_ring scan_clk}
+buffer_ports -inputs -outputs
+proc is_buffer {inst} {
+  string match {*__buf_*} [[$inst getMaster] getName]
+}
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+    continue
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4
+  incr added
+}
+puts "buffer_ports done; $added further port buffers inserted"
+
 # Repair slew, load and fanout
 # scan_en and scan_mode are held by case analysis in this mode, yet they fan out to every scan flop and reset.
 estimate_parasitics -placement

@@ -56,16 +56,23 @@ proc report_slack {stage} {
 }
 
 # Count the gcell edges over capacity
-# The router writes its congestion report only where some remain, so the report is removed before each run.
+# The router keeps its congestion markers in the database and writes them out again after a route that
+# found none, so the markers of an earlier route are taken away before each one and the count is read
+# from the markers that the route itself stored.
 set congestion_report $::env(RESULTS_DIR)/congestion.rpt
+proc clear_congestion {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete $report
+}
 proc overflow {report} {
-  if {![file exists $report]} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
     return 0
   }
-  set channel [open $report]
-  set edges [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $edges
+  return [$category getMarkerCount]
 }
 
 # Route the whole design until no gcell edge is over capacity
@@ -79,7 +86,7 @@ proc route_without_overflow {report} {
   foreach {met1 met2} {0.3 0.1 0.25 0.1 0.3 0.05 0.25 0.05 0.2 0.05 0.2 0.0} {
     set_global_routing_layer_adjustment met1 $met1
     set_global_routing_layer_adjustment met2 $met2
-    file delete $report
+    clear_congestion $report
     global_route -congestion_report_file $report
     set edges [overflow $report]
     puts "global route with met1 and met2 adjusted by $met1 and $met2: $edges gcell edges over capacity"
@@ -115,15 +122,13 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
-file delete $congestion_report
 global_route -end_incremental
-set edges [overflow $congestion_report]
-puts "global route overflow after the repairs: $edges gcell edges"
 
-# Route the repaired design again where the reroute of its changed nets left overflow
-if {$edges} {
-  set edges [route_without_overflow $congestion_report]
-}
+# Route the repaired design again from the start
+# The incremental route stores no congestion markers, so only a whole route tells whether the
+# repairs left any gcell edge over capacity.
+set edges [route_without_overflow $congestion_report]
+puts "global route overflow after the repairs: $edges gcell edges"
 
 # Protect the inputs from antenna charge
 # The margin leaves room for what detailed routing adds to the wires.
