@@ -4,7 +4,7 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
-.PHONY: cts route finish gds clock-check clock-check-negative
+.PHONY: cts route eco finish gds clock-check clock-check-negative
 
 # Run-time copies of the SRAM LEFs
 # The kit's SRAM LEFs give their inputs no antenna gate area, so the antenna check passes nets into them that
@@ -49,6 +49,15 @@ $(ROUTE_DIR)/detail.md5: $(ROUTE_DIR)/5_1_global_route.odb FORCE
 $(ROUTE_DIR)/5_2_detail_route.odb: $(ROUTE_DIR)/detail.md5
 	$(call layout_stage,route_detail,RESULTS_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(ROUTE_DIR)/5_1_global_route.odb,flow/route_detail.tcl)
 
+# Repair on extracted wires and route the touched nets again
+eco: $(ROUTE_DIR)/5_3_eco.odb
+
+$(ROUTE_DIR)/eco.md5: $(ROUTE_DIR)/5_2_detail_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_2_detail_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl)
+
+$(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/eco.md5
+	$(call layout_stage,eco,RESULTS_DIR=$(ROUTE_DIR) ROUTED_DB=$(ROUTE_DIR)/5_2_detail_route.odb,flow/eco.tcl)
+
 # Fill, final checks, database, DEF and netlist
 finish: $(FINAL_DIR)/6_final.odb
 
@@ -60,11 +69,11 @@ $(FILL_RULES): $(PLATFORM_DIR)/fill.json
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
-$(FINAL_DIR)/inputs.md5: $(ROUTE_DIR)/5_2_detail_route.odb $(FILL_RULES) FORCE
-	$(call stamp,$(ROUTE_DIR)/5_2_detail_route.odb $(FILL_RULES) $(SDC_FILES) flow/setup.tcl flow/finish.tcl)
+$(FINAL_DIR)/inputs.md5: $(ROUTE_DIR)/5_3_eco.odb $(FILL_RULES) FORCE
+	$(call stamp,$(ROUTE_DIR)/5_3_eco.odb $(FILL_RULES) $(SDC_FILES) flow/setup.tcl flow/finish.tcl)
 
 $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.md5
-	$(call layout_stage,finish,RESULTS_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTE_DIR)/5_2_detail_route.odb FILL_RULES=$(FILL_RULES),flow/finish.tcl)
+	$(call layout_stage,finish,RESULTS_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTE_DIR)/5_3_eco.odb FILL_RULES=$(FILL_RULES),flow/finish.tcl)
 
 # Stream the GDS
 # The platform's layer map is copied with three changes: the LEFs by full path, since the stream reads the DEF

@@ -1,0 +1,190 @@
+# Repair on the routed block
+# Extracted wires give slews and delays that the estimates before routing did not see. This stage times
+# the routed block on extracted parasitics, repairs slew, load, setup and hold, legalizes only the new and
+# resized cells, and routes again the nets that the repairs touched.
+
+source flow/setup.tcl
+read_libraries
+read_db $::env(ROUTED_DB)
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+set_placement_padding -global -left 1 -right 1
+
+# Read every mode at both corners with the tree built
+set ::clock_tree_built 1
+set_mode func
+foreach mode {shift capture} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+}
+foreach mode {func shift capture} {
+  set_mode $mode
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+run_hook eco
+
+# Extract the routed wires for each corner
+# As in the finishing stage: maximum RC rules for the slow scenes, minimum for the fast ones, with the
+# test controls' case analysis lifted so that their nets are extracted and repaired too.
+proc extract_corners {label} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {side scenes} {max {slow shift_slow capture_slow} min {fast shift_fast capture_fast}} {
+    extract_parasitics -ext_model_file $rules.$side.calibre
+    set spef $::env(RESULTS_DIR)/eco_${label}_$side.spef
+    write_spef $spef
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  }
+}
+
+# Count slew, load and fanout violators
+proc count_violators {label} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set pins [regexp -all -line {\(VIOLATED\)} $text]
+  puts "eco $label: $pins pins over a slew, load or fanout limit"
+  return $pins
+}
+
+# Report worst slack per mode
+proc report_modes {label} {
+  foreach {mode slow fast} {func slow fast shift shift_slow shift_fast capture capture_slow capture_fast} {
+    foreach {check scene} [list max $slow min $fast min $slow] {
+      with_output_to_variable worst {report_checks -path_delay $check -scenes $scene -format slack_only}
+      foreach line [split $worst \n] {
+        if {[regexp {^(\S.*?)\s+(-?[0-9.]+)$} $line -> group slack]} {
+          puts [format "eco %-7s %-8s %-4s %-13s %-14s wns %8.3f" $label $mode $check $scene $group $slack]
+        }
+      }
+    }
+  }
+}
+
+# Note each instance's master and place, and each net's pins
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc net_pins {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+extract_corners before
+set before_violators [count_violators before]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_modes before
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+set cells_before [snapshot]
+set nets_before [net_pins]
+
+# Repair slew, load and fanout, then setup and hold
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Legalize the new and resized cells only
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed_cells $name
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_connect
+puts "eco: [llength $changed_cells] new or resized cells"
+
+# Route again the nets whose pins changed or moved
+set cells_after [snapshot]
+set nets_after [net_pins]
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets taken off for routing again"
+global_route -end_incremental
+set drc_report $::env(RESULTS_DIR)/5_3_eco.drc
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER \
+  -verbose 1
+
+# Repair antennas on the rerouted nets
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas]
+  puts "eco antenna round $round: $antennas nets break the rule"
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -verbose 1
+}
+save_stage 5_3_eco
+
+# Time the repaired block on its new extraction
+unset_case_analysis [get_ports {scan_en scan_mode}]
+extract_corners after
+set after_violators [count_violators after]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_modes after
+puts "eco done: slew, load and fanout violators $before_violators before, $after_violators after"
