@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci ci-signoff ci-layout \
-  clean FORCE
+  signoff own-checks clean FORCE
 
 all: place
 
@@ -60,6 +60,7 @@ export RTL_FILES DONT_USE_CELLS SYNTH_DIR SYNTH_NETLIST
 include tools/tools.mk
 include model/model.mk
 include flow/backend.mk
+include flow/views.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -182,7 +183,24 @@ ci-layout:
 	$(MAKE) check-floorplan check-floorplan-negative
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim
 
-clean:
+# Sign-off of the finished block
+# Builds through the GDS, runs every check of the sign-off command, then the own checks and the hand-off
+# views whatever the verdict. The target fails if either fails; a verdict of OPEN, with every miss listed
+# in signoff/pending, is not a failure.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff: $(GDS_FILE) $(ANTENNA_LEFS)
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 \
+	  | tee $(LOG_DIR)/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) -k check-floorplan check-floorplan-negative clock-check clock-check-negative \
+	  scan-shift scan-shift-negative xprop clock-ctrl-sim equiv views views-check-negative
+
+clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 # Scan shift simulation through every chain of the stitched netlist

@@ -1,0 +1,96 @@
+# Hand-off views
+
+# The views are written from the final database unless VIEWS_DB names another routed one.
+VIEWS_DB ?= $(FINAL_DIR)/6_final.odb
+VIEWS_OUT := $(BUILD)/views_out
+VIEWS_WORK := $(BUILD)/views_work
+
+.PHONY: views views-layout views-models views-check views-check-negative clean-views
+
+VIEWS_LEF := $(VIEWS_OUT)/$(DESIGN_NAME).lef
+VIEWS_NETLIST := $(VIEWS_OUT)/$(DESIGN_NAME).v
+VIEWS_SPEF := $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef
+VIEWS_SDC := $(foreach mode,$(MODES),$(VIEWS_OUT)/$(DESIGN_NAME)_$(mode).sdc)
+SLOW_MODEL := $(VIEWS_OUT)/$(DESIGN_NAME)_ss_100C_1v60.lib
+FAST_MODEL := $(VIEWS_OUT)/$(DESIGN_NAME)_ff_n40C_1v95.lib
+VIEWS_PORTS := $(VIEWS_WORK)/ports.txt
+
+views: views-check
+
+views-layout: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
+
+views-models: $(SLOW_MODEL) $(FAST_MODEL)
+
+# Abstract, netlist, parasitics and constraints of every mode
+$(VIEWS_WORK)/inputs.md5: $(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) FORCE
+	$(call stamp,$(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) $(SDC_FILES) flow/setup.tcl flow/views.tcl)
+
+$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS) &: $(VIEWS_WORK)/inputs.md5
+	@mkdir -p $(VIEWS_OUT)
+	rm -f $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS)
+	$(call layout_stage,views,VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_PORTS=$(VIEWS_PORTS),flow/views.tcl)
+
+# Functional constraints for the timing models
+# The copy leaves out set_driving_cell and set_load, because the model would count the clock port's
+# driving cell into every arc. A command continued on the next line could not be left out whole, so it stops the copy.
+MODEL_SDC := $(VIEWS_WORK)/constraints/func.sdc
+
+$(MODEL_SDC): $(SDC_FILES)
+	@mkdir -p $(@D)
+	if grep -nE '^\s*(set_driving_cell|set_load)\b.*\\$$' $(SDC_FILES); then \
+	  echo "$@: a port drive or load command goes on past its line"; exit 1; \
+	fi
+	for file in $(SDC_FILES); do \
+	  sed -E -e '/^\s*(set_driving_cell|set_load)\b/d' -e 's#source constraints/#source $(abspath $(@D))/#' \
+	    $$file >$(@D)/$$(basename $$file); \
+	done
+	if grep -nwE 'set_driving_cell|set_load' $(@D)/*.sdc; then \
+	  echo "$@: port drive or load left in the copy"; exit 1; \
+	fi
+
+# Timing models, each corner in a session of its own
+$(SLOW_MODEL): $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(MODEL_SDC) flow/setup.tcl flow/views_model.tcl
+	$(call layout_stage,views_ss,VIEWS_DB=$(VIEWS_DB) MODEL_LIBERTY=$(SLOW_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC) MODEL_FILE=$@,flow/views_model.tcl)
+
+$(FAST_MODEL): $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef $(MODEL_SDC) flow/setup.tcl flow/views_model.tcl
+	$(call layout_stage,views_ff,VIEWS_DB=$(VIEWS_DB) MODEL_LIBERTY=$(FAST_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC) MODEL_FILE=$@,flow/views_model.tcl)
+
+# Read every view back against the block's ports
+VIEWS_FILES := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(SLOW_MODEL) $(FAST_MODEL)
+VIEWS_CHECK = CHECK_VIEWS=$(1) CHECK_PORTS=$(VIEWS_PORTS) CHECK_SLOW_MODEL=$(notdir $(SLOW_MODEL)) \
+  CHECK_FAST_MODEL=$(notdir $(FAST_MODEL)) $(RUN_LAYOUT) scripts/check_views.tcl
+
+views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
+	@mkdir -p $(LOG_DIR)
+	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/views_check.log
+
+# Bad views
+# Each case is a copy of the views in which the files named by the case's sed scripts are made from the
+# good view that the script's first line names. The check must fail on it with exit 1 and print the
+# lines that the case's expected.txt lists.
+VIEWS_CASES := $(sort $(wildcard tests/cases/views/*/expected.txt))
+
+views-check-negative: $(VIEWS_FILES) $(VIEWS_PORTS)
+	@mkdir -p $(LOG_DIR)
+	test -n "$(VIEWS_CASES)" || { echo "views-check-negative: no cases in tests/cases/views"; exit 1; }
+	for expected in $(VIEWS_CASES); do \
+	  case_dir=$$(dirname $$expected); name=$$(basename $$case_dir); folder=$(VIEWS_WORK)/negative/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  for view in $(abspath $(VIEWS_FILES)); do ln -s $$view $$folder/; done; \
+	  for script in $$case_dir/*.sed; do \
+	    source=$$(sed -n '1s/^# from //p' $$script); target=$$(basename $$script .sed); \
+	    test -n "$$source" || { echo "$$script: no source view on its first line"; exit 1; }; \
+	    rm -f $$folder/$$target; sed -f $$script $(VIEWS_OUT)/$$source >$$folder/$$target; \
+	    if cmp -s $(VIEWS_OUT)/$$source $$folder/$$target; then echo "$$script: changed nothing"; exit 1; fi; \
+	  done; \
+	  log=$(LOG_DIR)/views_check_negative_$$name.log; \
+	  status=0; $(call VIEWS_CHECK,$$folder) >$$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "views-check-negative: case $$name ended with $$status, not 1"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qxF "$$line" $$log || { echo "views-check-negative: case $$name has no line '$$line'"; exit 1; }; \
+	  done <$$expected; \
+	  echo "views-check-negative: case $$name failed as it should"; \
+	done
+
+clean-views:
+	rm -rf $(VIEWS_OUT) $(VIEWS_WORK)
