@@ -154,7 +154,7 @@ proc add_buffer {cell name net x y} {
 }
 
 # Build a fast domain's trunk, spines and taps
-# The root buffer beside the controller drives the trunk through the central channel to spine drivers
+# Root buffers beside the controller drive the trunk through the central channel to spine drivers
 # in both strips, and each spine runs along its strip to the taps. Each side of each strip is cut into
 # squares of tap_span and those into taps of at most tap_size registers, so that the trees below the taps
 # come out alike. The macros' clock pins are held back, because the tree builder would give them a shorter
@@ -163,6 +163,7 @@ set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set tap_size 200
 set tap_span [expr {300 * $micron}]
 set spine_taps 4
+set spine_reach [expr {1500 * $micron}]
 
 # Stagger the spine drivers of a strip across its height
 # All spines leave the trunk at one place, and their wires at double width would crowd one row of gcells.
@@ -171,7 +172,7 @@ set spine_pitch [expr {10 * $micron}]
 
 proc build_trunk {domain root} {
   global block micron trunk_cell trunk_x row_middle strip_bounds spine_y spine_count spine_pitch
-  global tap_size tap_span spine_taps
+  global tap_size tap_span spine_taps spine_reach
   set macro_pins {}
   set sides [dict create]
   foreach iterm [$root getITerms] {
@@ -194,9 +195,15 @@ proc build_trunk {domain root} {
     $iterm disconnect
   }
 
+  # One root buffer for each strip, so that neither carries the other's spine drivers
   set driver_box [[[$root getFirstOutput] getInst] getBBox]
-  set trunk [add_buffer $trunk_cell clock_${domain}_root $root [$driver_box xMax] [$driver_box yMin]]
-  set trunk_nets [list [$trunk getName]]
+  set trunks [dict create]
+  set trunk_nets {}
+  foreach strip {south north} {
+    set net [add_buffer $trunk_cell clock_${domain}_root_$strip $root [$driver_box xMax] [$driver_box yMin]]
+    dict set trunks $strip $net
+    lappend trunk_nets [$net getName]
+  }
   set tap_nets {}
   dict for {key entries} $sides {
     lassign $key strip side
@@ -219,17 +226,38 @@ proc build_trunk {domain root} {
         lappend groups [list [expr {abs($sum / [llength $group] - $trunk_x)}] $group]
       }
     }
-    set groups [lmap entry [lsort -integer -index 0 $groups] {lindex $entry 1}]
+    set groups [lsort -integer -index 0 $groups]
+    set distances [lmap entry $groups {lindex $entry 0}]
+    set groups [lmap entry $groups {lindex $entry 1}]
 
     # Share the taps out among spine drivers of at most spine_taps taps each, from the trunk outwards
+    # A spine that reaches further than spine_reach gets a relay buffer halfway to its farthest tap,
+    # since the far end of a wire across half the die is too slow at the slow corner.
     set spines [expr {([llength $groups] + $spine_taps - 1) / $spine_taps}]
+    set reach [dict create]
     for {set part 0} {$part < [llength $groups]} {incr part} {
-      set spine clock_${domain}_spine_${strip}_${side}_[expr {$part * $spines / [llength $groups]}]
-      if {[$block findInst $spine] eq "NULL"} {
+      set index [expr {$part * $spines / [llength $groups]}]
+      dict set reach $index [lindex $distances $part]
+    }
+    set spine_nets [dict create]
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+      set index [expr {$part * $spines / [llength $groups]}]
+      set spine clock_${domain}_spine_${strip}_${side}_$index
+      if {![dict exists $spine_nets $spine]} {
         dict incr spine_count $strip
         set rank [dict get $spine_count $strip]
         set offset [expr {($rank % 2 ? 1 : -1) * ($rank / 2) * $spine_pitch}]
-        lappend trunk_nets [[add_buffer $trunk_cell $spine $trunk $trunk_x [expr {[dict get $spine_y $strip] + $offset}]] getName]
+        set y [expr {[dict get $spine_y $strip] + $offset}]
+        set net [add_buffer $trunk_cell $spine [dict get $trunks $strip] $trunk_x $y]
+        lappend trunk_nets [$net getName]
+        set farthest [dict get $reach $index]
+        if {$farthest > $spine_reach} {
+          set x [expr {$trunk_x + ($side eq "east" ? 1 : -1) * $farthest / 2}]
+          set net [add_buffer $trunk_cell ${spine}_relay $net $x $y]
+          lappend trunk_nets [$net getName]
+          puts [format "spine %s reaches %.0f um: relay at x %.0f um" $spine [expr {$farthest / double($micron)}] [expr {$x / double($micron)}]]
+        }
+        dict set spine_nets $spine $net
       }
       set group [lindex $groups $part]
       set sum 0
@@ -241,7 +269,7 @@ proc build_trunk {domain root} {
       set tap_x [expr {$sum / [llength $group]}]
       lassign [dict get $strip_bounds $strip] low high
       set tap_y [expr {min(max($height / [llength $group], $low), $high)}]
-      set spine_net [[[$block findInst $spine] findITerm X] getNet]
+      set spine_net [dict get $spine_nets $spine]
       set tap [add_buffer $trunk_cell clock_${domain}_tap_${strip}_${side}_$part $spine_net $tap_x $tap_y]
       foreach entry $group {
         set iterm [lindex $entry 2]
@@ -254,7 +282,7 @@ proc build_trunk {domain root} {
     }
   }
   foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_${domain}_root"} {
+    if {![$iterm isOutputSignal] && ![string match clock_${domain}_root_* [[$iterm getInst] getName]]} {
       error "the $domain clock root still drives [[$iterm getInst] getName]"
     }
   }
@@ -301,7 +329,7 @@ foreach name $trunk_nets {
 }
 set trunk_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_[a-z]+_(root|spine_.*)$} [$inst getName]]} {
+  if {[regexp {^clock_[a-z]+_(root_.*|spine_.*)$} [$inst getName]]} {
     lappend trunk_buffers [$inst getName]
   }
 }
@@ -407,7 +435,7 @@ detailed_placement
 
 # Balance the taps of both domains
 # Small taps get shallow trees and near spines are early, so each tap whose latest register comes early
-# by more than half a stage gets that many clock buffers in front of it, timed at the slow corner.
+# by a whole stage or more gets that many clock buffers in front of it, timed at the slow corner.
 # Both domains end at the same latency, which spares hold buffers in shift mode, where one clock drives both.
 set_propagated_clock [all_clocks]
 set delay_cell sky130_fd_sc_hd__clkbuf_2
@@ -434,7 +462,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set padded 0
   dict for {tap time} $latest {
-    set stages [expr {int(($target - $time) / $stage_delay + 0.5)}]
+    set stages [expr {int(($target - $time) / $stage_delay)}]
     if {$stages <= 0} {
       continue
     }
