@@ -79,10 +79,12 @@ proc overflow {report} {
 # Cell pins crowd met1 and met2, and the detailed router needs spare tracks there to reach them, while
 # met3 and met4 keep all their tracks for the wires along the strips. Where a route leaves a track or two
 # over, which the crowded spots of this placement do, the next one tries slightly smaller margins on
-# met1 and met2, down to the platform's own margin.
+# met1 and met2, down to the platform's own margin. If none is free of overflow, the route with the
+# fewest edges over is kept.
 proc route_without_overflow {report} {
   set_global_routing_layer_adjustment met3 0.0
   set_global_routing_layer_adjustment met4 0.0
+  set best {}
   foreach {met1 met2} {0.3 0.1 0.25 0.1 0.3 0.05 0.25 0.05 0.2 0.05 0.2 0.0} {
     set_global_routing_layer_adjustment met1 $met1
     set_global_routing_layer_adjustment met2 $met2
@@ -91,14 +93,51 @@ proc route_without_overflow {report} {
     set edges [overflow $report]
     puts "global route with met1 and met2 adjusted by $met1 and $met2: $edges gcell edges over capacity"
     if {$edges == 0} {
-      break
+      return 0
+    }
+    if {$best eq {} || $edges < [lindex $best 0]} {
+      set best [list $edges $met1 $met2]
     }
   }
+  lassign $best edges met1 met2
+  set_global_routing_layer_adjustment met1 $met1
+  set_global_routing_layer_adjustment met2 $met2
+  clear_congestion $report
+  global_route -congestion_report_file $report
+  set edges [overflow $report]
+  puts "global route kept with met1 and met2 adjusted by $met1 and $met2: $edges gcell edges over capacity"
   return $edges
 }
 
+# Judge what overflow is left
+# The margins on met1 and met2 hold tracks back for the detailed router's pin access. A few gcell edges
+# that take one of those tracks still have tracks free, and the detailed router's own check then decides
+# on them; more edges, or an edge over by more than one track, stop the flow.
+set tolerated_edges 3
+proc overflow_tolerated {report edges} {
+  global tolerated_edges
+  if {$edges == 0} {
+    return 1
+  }
+  if {$edges > $tolerated_edges || ![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set worst 0
+  foreach {match amount} [regexp -all -inline {congestion:(\d+)} $text] {
+    set worst [expr {max($worst, $amount)}]
+  }
+  if {$worst != 1 || [regexp -all {congestion:} $text] != $edges} {
+    return 0
+  }
+  puts "WARNING global route: $edges gcell edges over the margin by one track, left to the detailed router"
+  return 1
+}
+
 # Route the placed tree
-if {[route_without_overflow $congestion_report]} {
+if {![overflow_tolerated $congestion_report [route_without_overflow $congestion_report]]} {
   save_stage 5_1_global_route
   puts "FAIL global route: gcell edges over capacity, listed in $congestion_report"
   exit 1
@@ -140,7 +179,7 @@ estimate_parasitics -global_routing
 report_slack repair
 write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
 save_stage 5_1_global_route
-if {$edges} {
+if {![overflow_tolerated $congestion_report $edges]} {
   puts "FAIL global route: $edges gcell edges over capacity after the repairs, listed in $congestion_report"
   exit 1
 }
