@@ -159,7 +159,9 @@ proc add_buffer {cell name net x y} {
 # squares of tap_span and those into taps of at most tap_size registers, so that the trees below the taps
 # come out alike. The macros' clock pins are held back, because the tree builder would give them a shorter
 # tree of their own.
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
+# The trunk, spine and relay buffers are buf_16, which at ss drives 0.3 pF some 85 ps sooner than
+# clkbuf_16 with the same output slew; the far taps pass three of them.
+set trunk_cell sky130_fd_sc_hd__buf_16
 set tap_size 200
 set tap_span [expr {300 * $micron}]
 set spine_taps 4
@@ -370,28 +372,6 @@ foreach tap $tap_nets {
 }
 puts "[llength $taps] taps on the spines"
 
-# Collect the clock pins below a tap
-proc tap_sinks {tap} {
-  set pending [list [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]]
-  set sinks {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 # Hang each SRAM clock pin on the nearest leaf
 # A pin with no leaf within reach gets a buffer of its own on the spine of that leaf, balanced like a tap.
 set sram_reach [expr {80 * $micron}]
@@ -436,33 +416,33 @@ detailed_placement
 # Balance the taps of both domains
 # Small taps get shallow trees and near spines are early, so each tap whose latest register comes early
 # by a whole stage or more gets that many clock buffers in front of it, timed at the slow corner.
-# Both domains end at the same latency, which spares hold buffers in shift mode, where one clock drives both.
+# Each domain is balanced to its own latest tap: the scan chains stay within one domain, so shift mode,
+# where one clock drives both, has no path between the two trees.
 set_propagated_clock [all_clocks]
 set delay_cell sky130_fd_sc_hd__clkbuf_2
 set stage_delay 0.18
-set target ""
+set targets [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set latest [dict create]
   foreach tap $taps {
-    set times {}
-    foreach iterm [tap_sinks $tap] {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-      if {[regexp {\(\S+ \^\) r -?[0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {
-        lappend times $late
+    dict set latest $tap [tap_latest $tap slow]
+  }
+  if {[dict size $targets] == 0} {
+    dict for {tap time} $latest {
+      set domain [tap_domain $tap]
+      if {![dict exists $targets $domain] || $time > [lindex [dict get $targets $domain] 0]} {
+        dict set targets $domain [list $time $tap]
       }
     }
-    dict set latest $tap [tcl::mathfunc::max {*}$times]
-  }
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
-    set slowest [lindex [lsort -real -stride 2 -index 1 -decreasing $latest] 0]
-    puts "latest tap $slowest"
+    dict for {domain entry} $targets {
+      puts [format "latest %s tap %s at %.3f ns" $domain [lindex $entry 1] [lindex $entry 0]]
+      dict set targets $domain [lindex $entry 0]
+    }
   }
   set padded 0
   dict for {tap time} $latest {
-    set stages [expr {int(($target - $time) / $stage_delay)}]
+    set stages [expr {int(([dict get $targets [tap_domain $tap]] - $time) / $stage_delay)}]
     if {$stages <= 0} {
       continue
     }
@@ -476,8 +456,8 @@ for {set round 1} {$round <= 3} {incr round} {
     $input connect $net
     incr padded
   }
-  puts [format "balance round %d: registers between %.3f and %.3f ns, %d taps delayed to %.3f ns" \
-    $round [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $padded $target]
+  puts [format "balance round %d: registers between %.3f and %.3f ns, %d taps delayed, targets %s" \
+    $round [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $padded $targets]
   if {$padded == 0} {
     break
   }

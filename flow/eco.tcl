@@ -96,9 +96,74 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set cells_before [snapshot]
 set nets_before [net_pins]
 
-# Repair slew, load and fanout, then setup and hold
+# Rebalance the clock taps on the extracted wires
+# The taps were padded by estimates before routing. A padded tap whose latest register now comes later
+# than the latest register of any tap without padding, in its domain at the slow corner, gives back that
+# many stages of padding, from the tap's end of its chain.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set pad_stage 0.18
+set pads [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_delay_\d+_\d+_(.+)$} [$inst getName] -> tap]} {
+    dict incr pads $tap
+  }
+}
+set natural [dict create]
+set latest [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clock_[a-z]+_spine_} [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] || [string match *_relay $name]} {
+      continue
+    }
+    regexp {^clock_delay_\d+_\d+_(.+)$} $name -> name
+    dict set latest $name [tap_latest $name slow]
+  }
+}
+dict for {tap time} $latest {
+  set domain [tap_domain $tap]
+  if {![dict exists $pads $tap] && (![dict exists $natural $domain] || $time > [dict get $natural $domain])} {
+    dict set natural $domain $time
+  }
+}
+set removed 0
+dict for {tap time} $latest {
+  set domain [tap_domain $tap]
+  if {![dict exists $pads $tap] || ![dict exists $natural $domain]} {
+    continue
+  }
+  set stages [expr {min([dict get $pads $tap], int(ceil(($time - [dict get $natural $domain]) / $pad_stage)))}]
+  set tap_inst [$block findInst $tap]
+  $tap_inst setDoNotTouch 0
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$tap_inst findITerm A]
+    set net [$input getNet]
+    set pad [[$net getFirstOutput] getInst]
+    if {![string match clock_delay_* [$pad getName]]} {
+      error "the tap $tap has no padding left in front of it"
+    }
+    $pad setDoNotTouch 0
+    set upstream [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  $tap_inst setDoNotTouch 1
+}
+dict for {domain time} $natural {
+  puts [format "eco: latest register below an unpadded %s tap at %.3f ns" $domain $time]
+}
+puts "eco: $removed padding buffers taken out of the clock taps"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Repair slew, load and fanout, then setup and hold
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05

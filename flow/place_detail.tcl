@@ -33,6 +33,36 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4
   incr added
 }
+
+# The scan outputs are stitched to the chains' last flops after synthesis, and buffer_ports leaves
+# them as they are, so each output port whose net holds anything but one buffer's output gets its own.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] && [is_buffer [[lindex $iterms 0] getInst]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set port_net [odb::dbNet_create $block port_${name}_net]
+  set buffer [odb::dbInst_create $block $buffer_master port_${name}_buffer]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
 puts "buffer_ports done; $added further port buffers inserted"
 
 # Repair slew, load and fanout

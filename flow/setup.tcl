@@ -105,3 +105,49 @@ proc run_hook {name} {
     source $hook
   }
 }
+
+# Collect the clock pins below a tap
+proc tap_sinks {tap} {
+  set pending [list [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]]
+  set sinks {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latest rising arrival of a clock at the registers below a tap, in one scene
+proc tap_latest {tap scene} {
+  set times {}
+  foreach iterm [tap_sinks $tap] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp {\(\S+ \^\) r -?[0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {
+      lappend times $late
+    }
+  }
+  if {![llength $times]} {
+    error "no clock arrival below the tap $tap"
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+# Domain of a tap, from its name
+proc tap_domain {tap} {
+  if {![regexp {clock_([a-z]+)_(tap|sram)_} $tap -> domain]} {
+    error "no domain in the tap name $tap"
+  }
+  return $domain
+}
