@@ -60,7 +60,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -111,7 +111,8 @@
       "+test=refresh +seed=8 +retention_scale=100",
       "+test=mixed +seed=9",
       "+test=host +seed=10",
-      "+test=ring +seed=11"
+      "+test=ring +seed=11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

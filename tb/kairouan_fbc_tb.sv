@@ -542,29 +542,14 @@ module kairouan_fbc_tb;
     end
   endtask
 
-  // Sustained pipeline writes, then a full-screen clear with the display running
-  task automatic test_workload();
-    int lines_written;
-    int base_writes;
+  // Bursts of sequential pipeline writes, each from an empty combining buffer
+  // Each burst stays within 32 lines, the smallest combining buffer the design allows. With halves set, every
+  // word is written as two 32-bit pixels in consecutive cycles, lower address first.
+  task automatic write_bursts(int bursts, bit halves, int base_writes, inout int lines_written);
     int waited;
     int length;
     word_t start;
-    value_t color;
-    real accept_pct;
-    real clear_pct;
-    int checked;
-
-    note("workload: display on the front buffer at a quarter of the core rate");
-    u_display.ready_period = 4;
-    start_display(FRONT_BUFFER, 640, 640, 480);
-    core_wait(400);
-    u_display.count_underflow = 1;
-
-    // Keep each burst within 32 lines, the smallest combining buffer the design allows
-    note("workload: bursts of sequential pipeline writes from an empty combining buffer");
-    base_writes = u_sdram.count_write;
-    lines_written = 0;
-    for (int burst = 0; burst < 24; burst++) begin
+    for (int burst = 0; burst < bursts; burst++) begin
       waited = 0;
       while (u_sdram.count_write - base_writes < lines_written && waited < 20000) begin
         @(negedge clk_core);
@@ -576,7 +561,12 @@ module kairouan_fbc_tb;
       start = TEXTURES + word_t'(4 * random_range(0, 16383));
       u_pipe.measure = 1;
       for (int i = 0; i < length; i++) begin
-        u_pipe.queue_write({start + word_t'(i), 3'b000}, random64(), 8'hFF);
+        if (halves) begin
+          u_pipe.queue_write({start + word_t'(i), 3'b000}, random64(), 8'h0F);
+          u_pipe.queue_write({start + word_t'(i), 3'b000}, random64(), 8'hF0);
+        end else begin
+          u_pipe.queue_write({start + word_t'(i), 3'b000}, random64(), 8'hFF);
+        end
       end
       lines_written += length / 4;
       while (!u_pipe.idle()) @(negedge clk_core);
@@ -586,10 +576,48 @@ module kairouan_fbc_tb;
       end
       if (burst % 6 == 5) note($sformatf("workload: %0d bursts, %0d lines", burst + 1, lines_written));
     end
+  endtask
+
+  // Sustained pipeline writes, then a full-screen clear with the display running
+  task automatic test_workload();
+    int lines_written;
+    int base_writes;
+    value_t color;
+    real accept_pct;
+    real clear_pct;
+    int checked;
+    longint offered;
+    longint accepted;
+    real half_pct;
+
+    note("workload: display on the front buffer at a quarter of the core rate");
+    u_display.ready_period = 4;
+    start_display(FRONT_BUFFER, 640, 640, 480);
+    core_wait(400);
+    u_display.count_underflow = 1;
+
+    note("workload: bursts of sequential pipeline writes from an empty combining buffer");
+    base_writes = u_sdram.count_write;
+    lines_written = 0;
+    write_bursts(24, 0, base_writes, lines_written);
     wait_pipe_done("workload writes");
     accept_pct = 100.0 * real'(u_pipe.measure_accepted) / real'(u_pipe.measure_offered);
     note($sformatf("workload: %0d of %0d offered cycles accepted a write", u_pipe.measure_accepted,
                    u_pipe.measure_offered));
+
+    note("workload: bursts of 32-bit pixel halves, two writes to each word");
+    offered = u_pipe.measure_offered;
+    accepted = u_pipe.measure_accepted;
+    write_bursts(12, 1, base_writes, lines_written);
+    wait_pipe_done("workload pixel halves");
+    offered = u_pipe.measure_offered - offered;
+    accepted = u_pipe.measure_accepted - accepted;
+    half_pct = 100.0 * real'(accepted) / real'(offered);
+    note($sformatf("workload: %0d of %0d offered cycles accepted a pixel half", accepted, offered));
+    if (accepted != offered) begin
+      fail($sformatf("workload: pixel halves accepted in %0.2f%% of offered cycles, one per cycle is specified",
+                     half_pct));
+    end
 
     note("workload: full-screen clear of the back buffer, 640 x 480 words");
     color = random64();
@@ -603,6 +631,7 @@ module kairouan_fbc_tb;
     note($sformatf("workload: %0d words compared with the model, %0d display underflow cycles", checked,
                    u_display.underflow_cycles));
     $display("FIGURE write_accept_pct %0.2f", accept_pct);
+    $display("FIGURE write_half_accept_pct %0.2f", half_pct);
     $display("FIGURE clear_bus_pct %0.2f", clear_pct);
   endtask
 
@@ -883,6 +912,8 @@ module kairouan_fbc_tb;
     bit [31:0] value;
     value_t old_mask;
     value_t new_mask;
+    value_t clear_color;
+    value_t marker_masks[5];
     value_t host_value;
     value_list_t outcomes;
     int ready_low;
@@ -1048,6 +1079,43 @@ module kairouan_fbc_tb;
     drain("mask after");
     set_bit_mask(ALL_ONES);
     write_register(REG_WCB_IDLE, 64);
+
+    // Hold the pipeline queue behind a running clear, so that later markers fill the marker queue and fold into
+    // its last entry
+    note("collide: mask and clear markers queued behind a running clear");
+    drain("markers before");
+    base = sdram_word(12'h40, 2'd0, 9'd0);
+    clear_color = random64();
+    write_register(REG_CLEAR_BASE, base);
+    write_register(REG_CLEAR_WIDTH, 512);
+    write_register(REG_CLEAR_PITCH, 512);
+    write_register(REG_CLEAR_HEIGHT, 8);
+    write_register(REG_CLEAR_COLOR_LO, clear_color[31:0]);
+    write_register(REG_CLEAR_COLOR_HI, clear_color[63:32]);
+    u_ring.sync();
+    reference::clear_begin(base, 512, 512, 8, clear_color);
+    write_register(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 48; i++) u_pipe.queue_write({SCRATCH + 23'h5000 + word_t'(i), 3'b000}, random64(), 8'hFF);
+    wait_pipe_done("markers writes");
+    for (int i = 0; i < 5; i++) begin
+      marker_masks[i] = random64() | 64'h0101_0101_0101_0101;
+      write_register(REG_BIT_MASK_LO, marker_masks[i][31:0]);
+      write_register(REG_BIT_MASK_HI, marker_masks[i][63:32]);
+      if (i == 3) write_register(REG_CONTROL, 32'h2);
+    end
+    u_ring.sync();
+    read_register(REG_STATUS, value);
+    if (!value[1]) fail("collide: STATUS.clear fell before the queued markers left");
+    poll_status(REG_STATUS, 1, 1'b0, "markers behind a clear", 2000);
+    poll_status(REG_MEM_STATUS, 1, 1'b0, "markers behind a clear");
+    reference::clear_end();
+    reference::pipe_masks = '{marker_masks[4]};
+    for (int i = 0; i < 16; i++) begin
+      u_pipe.queue_write({SCRATCH + 23'h5100 + word_t'(i), 3'b000}, random64(), 8'(random32()) | 8'h81);
+    end
+    drain("markers after");
+    void'(reference::check_image("markers image"));
+    set_bit_mask(ALL_ONES);
 
     note("collide: full buffers with the read return held");
     ready_low = 0;
@@ -1240,6 +1308,75 @@ module kairouan_fbc_tb;
     end
     set_bit_mask(ALL_ONES);
     note($sformatf("mask_beat: %0d cases", cases));
+    test_order_positions(line);
+  endtask
+
+  // Eviction order with a line taken out at each position
+  task automatic test_order_positions(word_t line);
+    int capacity;
+    int base_writes;
+    int expected;
+    int taken;
+    word_t leaving;
+    word_t missed[$];
+
+    // Count the partial lines that the buffer holds before the first miss eviction, with no idle eviction
+    drain("order capacity");
+    base_writes = u_sdram.count_write;
+    capacity = 0;
+    while (capacity < 70) begin
+      u_pipe.queue_write({line + word_t'(4 * capacity), 3'b000}, random64(), 8'h40);
+      wait_pipe_done("order capacity");
+      mem_wait(100);
+      if (u_sdram.count_write != base_writes) break;
+      capacity++;
+    end
+    note($sformatf("order: the combining buffer holds %0d lines", capacity));
+    if (capacity < 32 || capacity > 64) fail($sformatf("order: %0d combining lines, 32 to 64 are allowed", capacity));
+    drain("order capacity");
+    line += 23'd400;
+
+    // Fill every line, take one out by a full line or a read hit, and let misses evict the rest
+    for (int position = 0; position < capacity; position++) begin
+      u_sdram.written_lines.delete();
+      u_sdram.record_lines = 1;
+      leaving = line + word_t'(4 * position);
+      for (int i = 0; i < capacity; i++) u_pipe.queue_write({line + word_t'(4 * i), 3'b000}, random64(), 8'h80);
+      if (position % 2 == 0) begin
+        for (int beat = 0; beat < 4; beat++) u_pipe.queue_write({leaving + word_t'(beat), 3'b000}, random64(), 8'hFF);
+      end else begin
+        u_pipe.queue_read({leaving, 3'b000}, 0, u_pipe.writes_queued);
+      end
+      for (int i = 0; i < capacity + 2; i++) begin
+        u_pipe.queue_write({line + word_t'(4 * (capacity + i)), 3'b000}, random64(), 8'h80, (i == 0) ? 20 : 0);
+      end
+      wait_pipe_done("order position");
+      drain("order position");
+      u_sdram.record_lines = 0;
+
+      missed.delete();
+      foreach (u_sdram.written_lines[k]) begin
+        taken = (u_sdram.written_lines[k] - line) / 4;
+        if (taken < capacity && taken != position) missed.push_back(u_sdram.written_lines[k]);
+      end
+      expected = 0;
+      foreach (missed[k]) begin
+        if (expected == position) expected++;
+        if (missed[k] != line + word_t'(4 * expected)) begin
+          fail($sformatf("order: with line %0d taken out, miss eviction %0d wrote line %h, expected %h", position, k,
+                         missed[k], line + word_t'(4 * expected)));
+          break;
+        end
+        expected++;
+      end
+      if (missed.size() != capacity - 1) begin
+        fail($sformatf("order: with line %0d taken out, %0d of %0d older lines were written", position, missed.size(),
+                       capacity - 1));
+      end
+      line += word_t'(4 * (2 * capacity + 4));
+      if (position % 8 == 7) note($sformatf("order: %0d positions", position + 1));
+    end
+    void'(reference::check_image("order image"));
   endtask
 
   // Retention at a scaled window, postponement at its limit, and a long single-row slice
@@ -1281,6 +1418,10 @@ module kairouan_fbc_tb;
     u_pipe.generate_traffic = 1;
     mem_wait(5000);
     note($sformatf("refresh: peak owed %0d with eight allowed", u_sdram.debt_peak));
+    set_refresh(200, 15);
+    u_sdram.debt_peak = 0;
+    mem_wait(5000);
+    note($sformatf("refresh: peak owed %0d with fifteen allowed", u_sdram.debt_peak));
     set_refresh(200, 2);
     u_sdram.debt_peak = 0;
     mem_wait(3000);
@@ -1321,6 +1462,7 @@ module kairouan_fbc_tb;
   task automatic test_mixed();
     word_t word;
     word_t host_word;
+    int base_writes;
     note("mixed: pipeline reads of bank 0 between line writes to banks 1 to 3, host transfers to other rows");
     fork
       begin
@@ -1356,6 +1498,40 @@ module kairouan_fbc_tb;
     wait_pipe_done("mixed mask");
     set_bit_mask(ALL_ONES);
 
+    // A slice of 0 or 1 cycles still carries one burst each time its turn comes
+    note("mixed: slices of one, zero and one cycles for pipeline, host and display");
+    write_register(REG_SLICE_PIPE, 1);
+    write_register(REG_SLICE_HOST, 0);
+    write_register(REG_SLICE_DISP, 1);
+    u_display.ready_percent = 100;
+    start_display(FRONT_BUFFER + 23'h1000, 64, 64, 8);
+    fork
+      begin
+        for (int i = 0; i < 60; i++) begin
+          word = sdram_word(12'(random_range(4, 7)), 2'(random_range(0, 3)), 9'(4 * random_range(0, 127)));
+          for (int beat = 0; beat < 4; beat++) begin
+            u_pipe.queue_write({word + word_t'(beat), 3'b000}, random64(), 8'hFF);
+          end
+          u_pipe.queue_read({word + word_t'(random_range(0, 3)), 3'b000}, random_range(0, 2));
+        end
+        wait_pipe_done("mixed short slices");
+      end
+      begin
+        host_word = sdram_word(12'h0C, 2'd2, 9'd64);
+        host_write(host_word, 48);
+        host_read(host_word, 48);
+      end
+    join
+    note($sformatf("mixed: display delivered %0d words with one-cycle slices", u_display.words));
+    write_register(REG_DISP_CONTROL, 32'h0);
+    u_display.stop();
+    write_register(REG_SLICE_PIPE, DEFAULT_SLICE_PIPE);
+    write_register(REG_SLICE_HOST, DEFAULT_SLICE_HOST);
+    write_register(REG_SLICE_DISP, DEFAULT_SLICE_DISP);
+
+    // Let the words already prefetched leave before the display starts again
+    core_wait(1200);
+
     note("mixed: a clear of eight SDRAM rows with a refresh every 53 cycles and the display running");
     u_display.ready_percent = 30;
     start_display(FRONT_BUFFER + 23'h800, 64, 64, 8);
@@ -1367,6 +1543,23 @@ module kairouan_fbc_tb;
     write_register(REG_DISP_CONTROL, 32'h0);
     u_display.stop();
     drain("mixed");
+
+    // An empty rectangle writes nothing, and STATUS.clear still falls
+    note("mixed: clears of zero width and zero height");
+    base_writes = u_sdram.count_write;
+    for (int shape = 0; shape < 2; shape++) begin
+      write_register(REG_CLEAR_BASE, sdram_word(12'h30, 2'd3, 9'd8));
+      write_register(REG_CLEAR_WIDTH, shape == 0 ? 0 : 64);
+      write_register(REG_CLEAR_PITCH, 64);
+      write_register(REG_CLEAR_HEIGHT, shape == 0 ? 4 : 0);
+      write_register(REG_CONTROL, 32'h2);
+      poll_status(REG_STATUS, 1, 1'b0, "empty clear");
+      poll_status(REG_MEM_STATUS, 1, 1'b0, "empty clear");
+    end
+    mem_wait(200);
+    if (u_sdram.count_write != base_writes) begin
+      fail($sformatf("mixed: clears of empty rectangles issued %0d WRITE commands", u_sdram.count_write - base_writes));
+    end
     void'(reference::check_image("mixed image"));
   endtask
 
@@ -1457,6 +1650,141 @@ module kairouan_fbc_tb;
     void'(reference::check_image("host clear image"));
   endtask
 
+  // Outputs of each fast domain, compared between scan_clk pulses
+  function automatic logic [21:0] memory_outputs();
+    return {dfi_cke, dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_bank, dfi_address, dfi_wrdata_en, dfi_rddata_en};
+  endfunction
+
+  function automatic logic [5:0] core_outputs();
+    return {pipe_wr_ready, pipe_rd_ready, pipe_rdata_valid, host_wr_ready, host_rd_valid, disp_valid};
+  endfunction
+
+  task automatic set_monitors(bit on);
+    checks_on = on;
+    u_sdram.enabled = on;
+    u_ring.enabled = on;
+    u_pipe.enabled = on;
+    u_display.enabled = on;
+    u_host.enabled = on;
+  endtask
+
+  task automatic pulse_scan_clock(int count, inout int memory_changes, inout int core_changes);
+    logic [21:0] memory_last;
+    logic [5:0] core_last;
+    for (int i = 0; i < count; i++) begin
+      memory_last = memory_outputs();
+      core_last = core_outputs();
+      scan_in = (i % 2 == 0) ? 8'h55 : 8'hAA;
+      #25.0;
+      scan_clk = 1;
+      #25.0;
+      scan_clk = 0;
+      if (memory_outputs() !== memory_last) memory_changes++;
+      if (core_outputs() !== core_last) core_changes++;
+    end
+  endtask
+
+  // Test modes entered from reset, so that the memory domain is busy with its initialization throughout.
+  // The checks ask only for held and moving outputs, because scan chains replace the function in a netlist.
+  task automatic test_scan_clocking();
+    logic [21:0] memory_last;
+    logic [5:0] core_last;
+    int memory_changes;
+    int core_changes;
+    int held_changes;
+
+    note("scan: shift mode entered with the core and memory domains in reset");
+    set_monitors(0);
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    mem_wait(4);
+    scan_in = 8'h00;
+    scan_domain = 1;
+    #(mem_period / 3.0);
+    scan_mode = 1;
+    scan_en = 1;
+
+    // Hold scan_clk low once both functional gates have closed
+    mem_wait(20);
+    memory_last = memory_outputs();
+    core_last = core_outputs();
+    held_changes = 0;
+    for (int i = 0; i < 40; i++) begin
+      mem_wait(1);
+      if (memory_outputs() !== memory_last || core_outputs() !== core_last) held_changes++;
+      memory_last = memory_outputs();
+      core_last = core_outputs();
+    end
+    if (held_changes != 0) begin
+      fail($sformatf("scan: outputs changed in %0d memory cycles with scan_clk held low in shift mode", held_changes));
+    end
+
+    // Capture in each fast domain, which moves its outputs at two edges at most while the other domain holds
+    for (int domain = 1; domain >= 0; domain--) begin
+      memory_changes = 0;
+      core_changes = 0;
+      pulse_scan_clock(4, memory_changes, core_changes);
+      scan_domain = domain[0];
+      mem_wait(6);
+      core_wait(6);
+      memory_last = memory_outputs();
+      core_last = core_outputs();
+      memory_changes = 0;
+      core_changes = 0;
+      scan_en = 0;
+      fork
+        repeat (30) begin
+          mem_wait(1);
+          if (memory_outputs() !== memory_last) memory_changes++;
+          memory_last = memory_outputs();
+        end
+        repeat (22) begin
+          core_wait(1);
+          if (core_outputs() !== core_last) core_changes++;
+          core_last = core_outputs();
+        end
+      join
+      note($sformatf("scan: capture in the %s domain moved the PHY outputs %0d times and the core outputs %0d times",
+                     domain ? string'("memory") : string'("core"), memory_changes, core_changes));
+      if ((domain ? memory_changes : core_changes) > 2) fail("scan: more than two capture pulses in the selected domain");
+      if ((domain ? core_changes : memory_changes) != 0) fail("scan: the domain not selected moved during a capture");
+      #25.0;
+      scan_en = 1;
+    end
+
+    // Pulse scan_clk with alternating scan data until the memory is initialized and the core ports open
+    memory_changes = 0;
+    core_changes = 0;
+    pulse_scan_clock(400, memory_changes, core_changes);
+    note($sformatf("scan: %0d of 400 scan_clk pulses moved the PHY outputs, %0d moved the core port outputs",
+                   memory_changes, core_changes));
+    if (memory_changes == 0) fail("scan: the PHY outputs never moved while scan_clk pulsed in shift mode");
+    if (core_changes == 0) fail("scan: the core port outputs never moved while scan_clk pulsed in shift mode");
+
+    // Leave test mode with scan_clk low, then bring the memory up again
+    #25.0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_domain = 0;
+    scan_in = 8'h00;
+    mem_wait(8);
+    reset_timing_model();
+    power_up();
+    note("scan: functional mode restored");
+  endtask
+
+  // Scan clocking, then traffic in functional mode
+  task automatic test_scan();
+    test_scan_clocking();
+    note("scan: memory traffic after the test modes");
+    for (int i = 0; i < 64; i++) begin
+      u_pipe.queue_write({SCRATCH + word_t'(i), 3'b000}, random64(), 8'hFF);
+      u_pipe.queue_read({SCRATCH + word_t'(63 - i), 3'b000}, 1);
+    end
+    drain("scan");
+    void'(reference::check_image("scan image"));
+  endtask
+
   // Register ring behaviour
   typedef struct {
     bit [7:0] address;
@@ -1478,6 +1806,8 @@ module kairouan_fbc_tb;
     bit [31:0] distinct[$];
     bit [7:0] target;
     bit [7:0] unmapped[$];
+    bit [7:0] unused_words[$];
+    bit [31:0] saved_words[$];
 
     registers = '{
       '{REG_SLICE_PIPE, DEFAULT_SLICE_PIPE, 32'hFFFF},
@@ -1662,6 +1992,25 @@ module kairouan_fbc_tb;
       expect_register(8'(i), {16'h0, value[15:0]}, "microcode");
     end
 
+    // Variation 3 is never selected, so its words can take any value while the memory runs
+    note("ring: unused microcode variation holds NOPs and keeps distinct words");
+    unused_words.delete();
+    for (int i = 0; i < 64; i++) begin
+      if (i[3:2] == 2'd3) unused_words.push_back(8'(i));
+    end
+    foreach (unused_words[k]) begin
+      read_register(unused_words[k], value);
+      if (value[3:0] !== 4'b0111) begin
+        fail($sformatf("ring: unused microcode word %0d reads %h, not a NOP", unused_words[k], value));
+      end
+      saved_words.push_back(value);
+      write_register(unused_words[k], 32'(16'h5A00 + 16'(unused_words[k])));
+    end
+    foreach (unused_words[k]) begin
+      expect_register(unused_words[k], 32'(16'h5A00 + 16'(unused_words[k])), "distinct microcode words");
+    end
+    foreach (unused_words[k]) write_register(unused_words[k], saved_words[k]);
+
     // Owed refreshes are carried out at once while no slice has a request, so the idle ring run owes at most one
     if (u_sdram.debt_peak > 1) fail($sformatf("ring: %0d refreshes owed while the memory was idle", u_sdram.debt_peak));
 
@@ -1698,6 +2047,7 @@ module kairouan_fbc_tb;
       "mixed": test_mixed();
       "host": test_host();
       "ring": test_ring();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
