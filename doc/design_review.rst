@@ -274,3 +274,41 @@ specification and the RTL, and each counterexample is covered as listed.
      - A read leaves the pipeline port only after every older write has
        entered the combining buffer.
      - Pipeline model, ``collide``
+
+Findings of the bench
+---------------------
+
+The bench found these cases while its checks were sharpened against surviving
+mutants. They are open: neither is fixed in the RTL, and the first one goes
+against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Item
+     - Case
+     - State
+     - Evidence
+   * - B1
+     - A pipeline read offered among writes holds ``pipe_wr_ready`` low for
+       about three cycles, because the combining buffer takes no write while a
+       read is offered or in service. With a read every 2, 4 and 8 writes,
+       write acceptance fell to 37%, 56% and 73%. The interface's row on full
+       buffers names no such reason, and the throughput target asks for one
+       write a cycle while the buffer has room.
+     - Open. ``write_accept_pct`` and ``write_half_accept_pct`` measure
+       writes with no reads offered, so they do not show it.
+     - Bench experiment outside the committed runs
+   * - B2
+     - A miss that stalls at lookup evicts one line more than the eviction
+       rules name: 100 partial lines gave 69 evictions where 68 were due. The
+       order stays oldest first and no data is lost.
+     - Open, no effect on data.
+     - Bench experiment; no committed run fails on it
+   * - B3
+     - The interface gives no lower bound for ``REFRESH_INTERVAL`` and does not
+       say what the ring does with a frame shorter or longer than six bytes.
+       The RTL has branches for both that no documented use reaches.
+     - Open in the interface.
+     - Coverage report: the branches stay unreached

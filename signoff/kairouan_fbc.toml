@@ -206,9 +206,9 @@ reason = "memory-ready flag, whose core copy is held clear while the core side o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem_side.u_merge_clear.pipe_state", "u_mem_side.u_merge_clear.pipe_valid", "u_mem_side.u_merge_clear.pipe_color", "u_mem_side.u_sequencer.entry_valid", "u_mem_side.u_sequencer.entry_color"]
+from = ["u_mem_side.clear_busy"]
 to = ["u_clear_busy_sync.stage1"]
-reason = "clear-busy flag of the memory side, a level that the core shows in its status"
+reason = "clear-busy flag of the memory side, one register, a level that the core shows in its status"
 
 [[crossing]]
 scheme = "synchroniser"
