@@ -170,12 +170,13 @@ check-floorplan-negative:
 	fi
 
 # Everything that continuous integration runs
-# The bench and its mutants run beside the layout steps, since neither needs the other.
+# The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
+# neither needs the other.
 ci:
 	$(MAKE) -j 2 ci-signoff ci-layout
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage
 
 ci-layout:
 	$(MAKE) ci-flow
