@@ -49,13 +49,17 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] && [is_buffer [[lindex $iterms 0] getInst]]} {
     continue
   }
+  # The port keeps its net, so that the netlist and the parasitics name it alike, and the logic moves
+  # to a new net in front of the buffer.
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  set port_net [odb::dbNet_create $block port_${name}_net]
+  set logic_net [odb::dbNet_create $block port_${name}_logic]
   set buffer [odb::dbInst_create $block $buffer_master port_${name}_buffer]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  [$buffer findITerm A] connect $logic_net
+  [$buffer findITerm X] connect $net
   set box [$bterm getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
