@@ -162,6 +162,25 @@ dict for {domain time} $natural {
 puts "eco: $removed padding buffers taken out of the clock taps"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# Give every tie load a tie cell of its own
+# One tie cell fed the reset synchronizers' first stages across the die, and its net was 6 ps over the
+# slew limit at sign-off.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+
+# Stronger buffers for the controllers' own registers
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner, and a clkbuf_4 with the
+# twelve registers of a controller gave 155 ps.
+foreach name {clock_clk_core_registers clock_clk_mem_registers clock_scan_clk_registers} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no controller register buffer $name"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  $inst setDoNotTouch 1
+}
+
 # Repair slew, load and fanout, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
