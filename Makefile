@@ -10,7 +10,7 @@ export PDK_ROOT FLOW_HOME
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place reports picture ci-flow equiv early check-floorplan \
+.PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci ci-signoff ci-layout \
   signoff own-checks clean FORCE
 
@@ -129,6 +129,16 @@ picture: $(PLACE_DIR)/$(DESIGN_NAME)_placed.png
 
 $(PLACE_DIR)/$(DESIGN_NAME)_placed.png: $(PLACE_DIR)/3_3_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/3_3_detail.def PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tail -1
+	test -s $@
+
+# Picture of the routed block
+ROUTED_PICTURE := $(FINAL_DIR)/$(DESIGN_NAME)_routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/6_final.def PICTURE=$@ PICTURE_KIND=routed \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tail -1
 	test -s $@
 

@@ -1,4 +1,4 @@
-# Picture of the placed block
+# Picture of the block
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -7,12 +7,15 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cell density over the macro row, without the supply grid and the taps
+# Placed: cell density over the macro row. Routed: the signal wires.
+# Neither shows the supply grid or the taps and fill cells.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $width \
+set options [list \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $::env(PICTURE)
+  -display_option {Instances/Physical/* false}]
+if {![info exists ::env(PICTURE_KIND)] || $::env(PICTURE_KIND) ne "routed"} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $width {*}$options $::env(PICTURE)
 puts "picture saved as $::env(PICTURE)"
