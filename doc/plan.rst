@@ -716,7 +716,10 @@ or on ``scan_clk``. After each controller there is one tree per domain, the same
 in every mode.
 
 The ``clk_core`` tree runs a trunk north through the central channel and spines
-east and west in both strips. It reaches every SRAM. The ``clk_mem`` tree covers
+east and west in both strips. It reaches every SRAM. One root buffer for each
+strip sits beside the controller; each spine driver at the trunk serves up to
+four taps, and a spine that reaches more than 1500 um from the trunk gets a
+relay buffer halfway to its farthest tap. The ``clk_mem`` tree covers
 the memory domain in the south strip. ``clk_ring`` and ``scan_clk`` reach the
 west end and the three muxes. For each fast domain, in every mode and corner,
 skew is at most 0.6 ns and insertion delay at most 4.0 ns from the clock pin,
@@ -1050,6 +1053,17 @@ controller's mux and gate, 1.5 ns for the trunk and spines on met4 at double
 width and spacing, and 0.9 ns for the leaf levels. The sum of 3.5 ns leaves
 0.5 ns against the 4.0 ns limit. The core trunk and spines cover up to
 0.9 + 2.7 = 3.6 mm from the pins at south mid-edge.
+
+On the routed block of run 08 the latest core register at ss, with the 5% late
+derate and wires included, is clocked 0.94 ns after the clock pin through the
+controller, 1.91 ns through the root, spine and relay buffers, and 0.95 ns
+through the two leaf levels: the spines, at 0.2 fF/um, take more than their
+budget, and the relays that hold the far taps' slew under 1.0 ns add a stage. Each domain is therefore balanced
+to its own latest tap, which the scan chains allow since none leaves its
+domain, and the spines use the kit's fastest buffer of that drive. The tree
+then measures 3.97 ns of insertion on ``clk_core`` and 3.68 ns on ``clk_mem`` in
+shift mode at ss, where ``scan_clk`` adds 0.13 ns and 0.14 ns; the core tree has
+only 30 ps to spare.
 
 IR drop
 ~~~~~~~

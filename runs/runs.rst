@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Slack figures are at the
 (ss, 1.60 V, 100 C) for setup and the fast corner (ff, 1.95 V, -40 C) for hold, in the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
-figure before routing is an estimate.
+figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
+command's ``--record`` option and holds the figures of run 08.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +74,21 @@ figure before routing is an estimate.
      - 0 router violations
      - routed snapshot (older RTL)
      - n/a
+   * - Run 07
+     - whole sign-off of the flow's own routed block
+     - +1.17 / +0.64 (flow's extraction); +0.75 worst at sign-off
+     - 0
+     - +0.09
+     - 0 after repair
+     - 0 router, 0 DRC
+     - 49,119 placed (35,942 synthesized)
+     - 701,047
+   * - Run 08
+     - sign-off of the routed block: SIGNOFF PASS
+     - +0.80 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.094
+     - 0 after repair
+     - 0 router, 0 DRC
+     - 48,512 placed (35,942 synthesized)
+     - 696,706
