@@ -312,3 +312,38 @@ against the specification.
        The RTL has branches for both that no documented use reaches.
      - Open in the interface.
      - Coverage report: the branches stay unreached
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw of run 08 caught 28 of 30, and 19 of 20 in its control
+group. The three survivors are argued here to change nothing that the
+specification fixes at the ports. They are arguments, not
+proofs: no formal check was run on either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port can see it
+   * - ``fbc_sequencer.sv``: ``entry_conflict[1]`` held at 0 in the look-ahead
+       activate
+     - It differs only when the flag is 1 while the bank's ``activate_ready`` is
+       1. The flag comes from the open-row table one cycle earlier. A bank that
+       was open then and is closed now was precharged in that cycle, and
+       ``bank_touched`` then holds ``activate_ready`` at 0. An entry that keeps
+       a stale flag while the link is down is invalid, and is written afresh
+       when it becomes valid.
+   * - ``fbc_link_ctrl.sv``: the ring to memory link's slave no longer sees the
+       master in CLEARED while in RUN
+     - The master enters CLEARED only after it sees the slave in HELD. The slave
+       leaves HELD only after it sees RELEASE, which follows CLEARED. The
+       one-bit-per-step code keeps that order through the synchronizer, and the
+       link reset puts the slave in WAIT, not RUN, so no reachable state
+       reaches the changed compare.
+   * - ``fbc_wcb_marker.sv``: the marker barrier compare held at 1 in
+       ``stop_writes`` (control group)
+     - ``pipe_wr_ready`` may fall a cycle earlier ahead of a marker. The order
+       of the writes and their results do not change, and the interface gives
+       no cycle for that fall.
