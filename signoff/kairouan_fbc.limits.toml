@@ -101,3 +101,12 @@ min = 100.0
 [[goal]]
 figure = "bench_clear_bus_pct"
 min = 85.0
+
+[[goal]]
+figure = "bench_write_accept_reads_pct"
+min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 5392000
+max = 5500000
