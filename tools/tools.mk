@@ -55,3 +55,6 @@ endef
 # Simulation
 # Own checks call the simulator only through this hook: LIST TOP [arguments].
 export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
+
+# Equivalence of a module and a mutant of it, from a reset
+export MUTANT_EQUIVALENCE := $(CURDIR)/tools/hooks/mutant_equivalence.sh
