@@ -61,6 +61,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/backend.mk
 include flow/views.mk
+include tests/formal/mutants.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
