@@ -31,6 +31,10 @@ write_list link_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$roo
   "$root/rtl/fbc_cdc_fifo.sv" "$here/link_fifo_tb.sv"
 write_list link_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/link_fifo_tb.sv"
+write_list race_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+  "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
+write_list race_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+  "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
 write_list ring_real "$root/rtl/fbc_pkg.sv" "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" \
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
 write_list ring_random "$root/rtl/fbc_pkg.sv" "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" \
@@ -64,6 +68,32 @@ for model in link_real link_random; do
   run $model link_fifo_tb +seed=3 +master_period=40.0 +slave_period=10.0
   run $model link_fifo_tb +seed=4 +master_period=10.0 +slave_period=13.333
 done
+
+# Run one bench that must fail on its verdict line
+run_failing() {
+  list=$1
+  top=$2
+  shift 2
+  log="$build/$list-$(echo "$*" | tr ' +=' '_..').log"
+  status=0
+  "$SIMULATE" "$build/$list.f" "$top" "$@" > "$log" 2>&1 || status=$?
+  verdict=$(grep -oE "[A-Z ]+ (PASS|FAIL).*" "$log" | tail -1 || true)
+  if [ "$status" -ne 0 ] && echo "$verdict" | grep -q FAIL; then
+    echo "pass  $list $*: failed as it must, $verdict"
+  else
+    echo "FAIL  $list $*: ${verdict:-no verdict} (exit $status, log $log), where it must fail"
+    failures=$((failures + 1))
+  fi
+}
+
+echo "run_benches: resets against pushes"
+for model in race_real race_random; do
+  run $model reset_race_tb +seed=1
+  run $model reset_race_tb +seed=2 +master_period=40.0 +slave_period=13.333
+  run $model reset_race_tb +seed=3 +master_period=40.0 +slave_period=10.0
+  run $model reset_race_tb +seed=4 +master_period=10.0 +slave_period=13.333
+done
+run_failing race_real reset_race_tb +seed=5 +race=publish
 
 echo "run_benches: register ring"
 run ring_real ring_tb +seed=1
