@@ -317,18 +317,27 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant draw of run 08 caught 28 of 30, and 19 of 20 in its control
-group. The three survivors are argued here to change nothing that the
-specification fixes at the ports. They are arguments, not
-proofs: no formal check was run on either.
+group. Each of the three survivors is kept as a patch in ``tests/cases/mutants``,
+and ``make mutant-proofs`` checks it against the original module. The equivalence
+checker compares the two from a reset, with every other input of the module free.
+Where it gives no answer, or where the mutant is known to differ, a SymbiYosys
+miter of the two copies decides the claim instead, with its PDR engine. Every
+check is also run on a second mutant of the same module that does change its
+ports, and fails there as it must: ``entry_conflict[1]`` held at 0 in the
+look-ahead precharge, the slave's compare with HOLD in RUN changed, and
+``clear_pending`` without the registered clear request.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 40 38
 
    * - Mutant
+     - What was checked
      - Why no port can see it
    * - ``fbc_sequencer.sv``: ``entry_conflict[1]`` held at 0 in the look-ahead
        activate
+     - Proved. The equivalence checker proves the mutated module equal to the
+       original at every port, from a reset of ``rst_n``, in about 15 seconds.
      - It differs only when the flag is 1 while the bank's ``activate_ready`` is
        1. The flag comes from the open-row table one cycle earlier. A bank that
        was open then and is closed now was precharged in that cycle, and
@@ -337,13 +346,31 @@ proofs: no formal check was run on either.
        when it becomes valid.
    * - ``fbc_link_ctrl.sv``: the ring to memory link's slave no longer sees the
        master in CLEARED while in RUN
+     - Proved with ``scan_mode`` held at 0. The equivalence checker gives no
+       answer, because it finds no relation between the registers of the two
+       copies. The miter, with both clocks, all four reset inputs and their
+       order free, proves that the four outputs stay equal after a reset of
+       both domains. k-induction to depth 24 does not close, because its
+       induction step may start in a state that is never reached and free
+       clocks can hold that state for any number of steps. With ``scan_mode``
+       free the checker finds a difference, which starts with ``scan_mode`` at
+       1 during the reset, so the link resets are bypassed and the state flops
+       keep the values that scan would load.
      - The master enters CLEARED only after it sees the slave in HELD. The slave
        leaves HELD only after it sees RELEASE, which follows CLEARED. The
        one-bit-per-step code keeps that order through the synchronizer, and the
        link reset puts the slave in WAIT, not RUN, so no reachable state
-       reaches the changed compare.
+       reaches the changed compare. The mutant was drawn in the ring to memory
+       instance, and the proof covers every instance.
    * - ``fbc_wcb_marker.sv``: the marker barrier compare held at 1 in
        ``stop_writes`` (control group)
+     - Not equivalent at the module's ports. The equivalence checker finds
+       ``stop_writes`` high in the mutant and low in the original in a cycle
+       where the head marker still has writes ahead of it. The miter proves
+       that the mutant raises ``stop_writes`` in every cycle in which the
+       original does, and that ``head_is_clear``, ``head_mask`` and
+       ``clear_pending`` stay equal. What this does at the block's ports
+       remains an argument.
      - ``pipe_wr_ready`` may fall a cycle earlier ahead of a marker. The order
        of the writes and their results do not change, and the interface gives
        no cycle for that fall.
