@@ -400,7 +400,7 @@ module reset_race_tb;
     tries = 0;
     forever begin
       @(posedge master_clk);
-      #(master_period - lead - 0.01);
+      #(master_period - lead - 0.02);
       if (!race || (u_down.push && u_up.pop) || tries == 20) begin
         break;
       end
@@ -438,7 +438,7 @@ module reset_race_tb;
     tries = 0;
     forever begin
       @(posedge slave_clk);
-      #(slave_period - lead - 0.01);
+      #(slave_period - lead - 0.02);
       if (!race || (u_up.push && u_down.pop) || tries == 20) begin
         break;
       end
