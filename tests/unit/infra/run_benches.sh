@@ -35,6 +35,10 @@ write_list race_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$roo
   "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
 write_list race_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
+write_list handshake_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+  "$root/rtl/fbc_reg_handshake.sv" "$here/handshake_race_tb.sv"
+write_list handshake_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+  "$root/rtl/fbc_reg_handshake.sv" "$here/handshake_race_tb.sv"
 write_list ring_real "$root/rtl/fbc_pkg.sv" "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" \
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
 write_list ring_random "$root/rtl/fbc_pkg.sv" "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" \
@@ -94,6 +98,13 @@ for model in race_real race_random; do
   run $model reset_race_tb +seed=4 +master_period=10.0 +slave_period=13.333
 done
 run_failing race_real reset_race_tb +seed=5 +race=publish
+
+echo "run_benches: resets against register accesses"
+for model in handshake_real handshake_random; do
+  run $model handshake_race_tb +seed=1
+  run $model handshake_race_tb +seed=2 +target_period=10.0
+done
+run_failing handshake_real handshake_race_tb +seed=3 +race=toggle
 
 echo "run_benches: register ring"
 run ring_real ring_tb +seed=1
