@@ -313,6 +313,64 @@ against the specification.
      - Open in the interface.
      - Coverage report: the branches stay unreached
 
+Findings of the reset race benches
+----------------------------------
+
+Two benches race each reset against a transfer across the link:
+``reset_race`` against FIFO pushes and pops, and ``handshake_race`` against
+register accesses. A flop whose input changes inside its sampling window is
+modelled by letting each bit keep its value from before or after the reset.
+Both cases below are open in the RTL, and both benches fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 23 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``rst_core_n`` falls inside the setup window of the ``clk_core`` edge
+       at which the combining buffer pushes a word into the write-data FIFO.
+       The push drops at once, because ``wr_run`` holds the synchronized
+       reset and ``wr_push`` comes from flops that the reset clears. Each flop
+       of the word and of ``write_binary`` keeps its old value or takes the
+       new one, and ``write_gray`` may advance over a half-written word.
+       ``write_binary`` may also take a value that is neither, such as 1111
+       between 0111 and 1000, which ``write_gray`` takes up at the next edge as
+       a jump of several steps. The memory side runs until it sees the master
+       leave RUN. That state crosses in its own synchronizer and leaves at the
+       same edge, or one edge later when the step resolves late. The memory
+       side can therefore pop the torn word, or words from an earlier lap.
+       ``rst_mem_n`` does the same to the read-return FIFO.
+     - serious
+     - Load ``write_gray`` from ``write_binary``, a cycle after the word is
+       written, and only while ``wr_run`` is high. The reader then sees only
+       words written at edges that the reset did not reach, and a push at the
+       reset edge is discarded whole by the round.
+     - ``reset_race`` at four clock ratios, with a run that must fail
+       (``+race=publish``)
+   * - C2
+     - ``rst_ring_n`` falls inside the setup window of the ring edge at which
+       a register access is issued. ``request_toggle`` may flip while the held
+       bus keeps part of the previous access, since ``issue`` drops and the
+       ring node's access fields are cleared at the same time. The target runs
+       until it sees the ring leave RUN, which can be one ring cycle (40 ns)
+       later. It then writes a register with a value that is half old and half
+       new, or repeats the previous write, such as a second clear start. A
+       target reset at the edge that holds read data and toggles the
+       acknowledge likewise completes a ring read with a word that is half the
+       register and half its reset value.
+     - serious
+     - Toggle the request a cycle after the bus is held, only while
+       ``ring_run`` is high, and hold back ``done`` for that cycle. Toggle the
+       acknowledge a cycle after the read data is held, only while
+       ``target_run`` is high. Each access takes one more cycle on each side.
+     - ``handshake_race`` with the target at 13.333 and 10.0 ns, with a run
+       that must fail (``+race=toggle``)
+
 Surviving mutants
 -----------------
 
