@@ -379,8 +379,8 @@ group. Each of the three survivors is kept as a patch in ``tests/cases/mutants``
 and ``make mutant-proofs`` checks it against the original module. The equivalence
 checker compares the two from a reset, with every other input of the module free.
 Where it gives no answer, or where the mutant is known to differ, a SymbiYosys
-miter of the two copies decides the claim instead, with its PDR engine. Every
-check is also run on a second mutant of the same module that does change its
+miter of the two copies decides the claim instead, with its PDR engine. Each
+proof is also run on a second mutant of the same module that does change its
 ports, and fails there as it must: ``entry_conflict[1]`` held at 0 in the
 look-ahead precharge, the slave's compare with HOLD in RUN changed, and
 ``clear_pending`` without the registered clear request.
