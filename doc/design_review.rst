@@ -313,22 +313,89 @@ against the specification.
      - Open in the interface.
      - Coverage report: the branches stay unreached
 
+Findings of the reset race benches
+----------------------------------
+
+Two benches race each reset against a transfer across the link:
+``reset_race`` against FIFO pushes and pops, and ``handshake_race`` against
+register accesses. A flop whose input changes inside its sampling window is
+modelled by letting each bit keep its value from before or after the reset.
+Both cases below are open in the RTL, and both benches fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 23 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``rst_core_n`` falls inside the setup window of the ``clk_core`` edge
+       at which the combining buffer pushes a word into the write-data FIFO.
+       The push drops at once, because ``wr_run`` holds the synchronized
+       reset and ``wr_push`` comes from flops that the reset clears. Each flop
+       of the word and of ``write_binary`` keeps its old value or takes the
+       new one, and ``write_gray`` may advance over a half-written word.
+       ``write_binary`` may also take a value that is neither, such as 1111
+       between 0111 and 1000, which ``write_gray`` takes up at the next edge as
+       a jump of several steps. The memory side runs until it sees the master
+       leave RUN. That state crosses in its own synchronizer and leaves at the
+       same edge, or one edge later when the step resolves late. The memory
+       side can therefore pop the torn word, or words from an earlier lap.
+       ``rst_mem_n`` does the same to the read-return FIFO.
+     - serious
+     - Load ``write_gray`` from ``write_binary``, a cycle after the word is
+       written, and only while ``wr_run`` is high. The reader then sees only
+       words written at edges that the reset did not reach, and a push at the
+       reset edge is discarded whole by the round.
+     - ``reset_race`` at four clock ratios, with a run that must fail
+       (``+race=publish``)
+   * - C2
+     - ``rst_ring_n`` falls inside the setup window of the ring edge at which
+       a register access is issued. ``request_toggle`` may flip while the held
+       bus keeps part of the previous access, since ``issue`` drops and the
+       ring node's access fields are cleared at the same time. The target runs
+       until it sees the ring leave RUN, which can be one ring cycle (40 ns)
+       later. It then writes a register with a value that is half old and half
+       new, or repeats the previous write, such as a second clear start. A
+       target reset at the edge that holds read data and toggles the
+       acknowledge likewise completes a ring read with a word that is half the
+       register and half its reset value.
+     - serious
+     - Toggle the request a cycle after the bus is held, only while
+       ``ring_run`` is high, and hold back ``done`` for that cycle. Toggle the
+       acknowledge a cycle after the read data is held, only while
+       ``target_run`` is high. Each access takes one more cycle on each side.
+     - ``handshake_race`` with the target at 13.333 and 10.0 ns, with a run
+       that must fail (``+race=toggle``)
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant draw of run 08 caught 28 of 30, and 19 of 20 in its control
-group. The three survivors are argued here to change nothing that the
-specification fixes at the ports. They are arguments, not
-proofs: no formal check was run on either.
+group. Each of the three survivors is kept as a patch in ``tests/cases/mutants``,
+and ``make mutant-proofs`` checks it against the original module. The equivalence
+checker compares the two from a reset, with every other input of the module free.
+Where it gives no answer, or where the mutant is known to differ, a SymbiYosys
+miter of the two copies decides the claim instead, with its PDR engine. Each
+proof is also run on a second mutant of the same module that does change its
+ports, and fails there as it must: ``entry_conflict[1]`` held at 0 in the
+look-ahead precharge, the slave's compare with HOLD in RUN changed, and
+``clear_pending`` without the registered clear request.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 40 38
 
    * - Mutant
+     - What was checked
      - Why no port can see it
    * - ``fbc_sequencer.sv``: ``entry_conflict[1]`` held at 0 in the look-ahead
        activate
+     - Proved. The equivalence checker proves the mutated module equal to the
+       original at every port, from a reset of ``rst_n``, in about 15 seconds.
      - It differs only when the flag is 1 while the bank's ``activate_ready`` is
        1. The flag comes from the open-row table one cycle earlier. A bank that
        was open then and is closed now was precharged in that cycle, and
@@ -337,13 +404,31 @@ proofs: no formal check was run on either.
        when it becomes valid.
    * - ``fbc_link_ctrl.sv``: the ring to memory link's slave no longer sees the
        master in CLEARED while in RUN
+     - Proved with ``scan_mode`` held at 0. The equivalence checker gives no
+       answer, because it finds no relation between the registers of the two
+       copies. The miter, with both clocks, all four reset inputs and their
+       order free, proves that the four outputs stay equal after a reset of
+       both domains. k-induction to depth 24 does not close, because its
+       induction step may start in a state that is never reached and free
+       clocks can hold that state for any number of steps. With ``scan_mode``
+       free the checker finds a difference, which starts with ``scan_mode`` at
+       1 during the reset, so the link resets are bypassed and the state flops
+       keep the values that scan would load.
      - The master enters CLEARED only after it sees the slave in HELD. The slave
        leaves HELD only after it sees RELEASE, which follows CLEARED. The
        one-bit-per-step code keeps that order through the synchronizer, and the
        link reset puts the slave in WAIT, not RUN, so no reachable state
-       reaches the changed compare.
+       reaches the changed compare. The mutant was drawn in the ring to memory
+       instance, and the proof covers every instance.
    * - ``fbc_wcb_marker.sv``: the marker barrier compare held at 1 in
        ``stop_writes`` (control group)
+     - Not equivalent at the module's ports. The equivalence checker finds
+       ``stop_writes`` high in the mutant and low in the original in a cycle
+       where the head marker still has writes ahead of it. The miter proves
+       that the mutant raises ``stop_writes`` in every cycle in which the
+       original does, and that ``head_is_clear``, ``head_mask`` and
+       ``clear_pending`` stay equal. What this does at the block's ports
+       remains an argument.
      - ``pipe_wr_ready`` may fall a cycle earlier ahead of a marker. The order
        of the writes and their results do not change, and the interface gives
        no cycle for that fall.
