@@ -320,7 +320,7 @@ Two benches race each reset against a transfer across the link:
 ``reset_race`` against FIFO pushes and pops, and ``handshake_race`` against
 register accesses. A flop whose input changes inside its sampling window is
 modelled by letting each bit keep its value from before or after the reset.
-Both cases below are open in the RTL, and both benches fail on it.
+Both benches failed on the RTL before the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +346,8 @@ Both cases below are open in the RTL, and both benches fail on it.
        side can therefore pop the torn word, or words from an earlier lap.
        ``rst_mem_n`` does the same to the read-return FIFO.
      - serious
-     - Load ``write_gray`` from ``write_binary``, a cycle after the word is
-       written, and only while ``wr_run`` is high. The reader then sees only
+     - ``write_gray`` is loaded from ``write_binary``, a cycle after the word
+       is written, and only while ``wr_run`` is high. The reader then sees only
        words written at edges that the reset did not reach, and a push at the
        reset edge is discarded whole by the round.
      - ``reset_race`` at four clock ratios, with a run that must fail
@@ -364,9 +364,9 @@ Both cases below are open in the RTL, and both benches fail on it.
        acknowledge likewise completes a ring read with a word that is half the
        register and half its reset value.
      - serious
-     - Toggle the request a cycle after the bus is held, only while
-       ``ring_run`` is high, and hold back ``done`` for that cycle. Toggle the
-       acknowledge a cycle after the read data is held, only while
+     - The request toggles a cycle after the bus is held, only while
+       ``ring_run`` is high, and ``done`` waits for that cycle. The
+       acknowledge toggles a cycle after the read data is held, only while
        ``target_run`` is high. Each access takes one more cycle on each side.
      - ``handshake_race`` with the target at 13.333 and 10.0 ns, with a run
        that must fail (``+race=toggle``)

@@ -592,6 +592,54 @@ bit mask ahead of any write, because either reset returns one of the two copies
 of the mask to all ones. Core ports open only when the core side is in RUN and
 its copy of the memory side's initialized flag, held at 0 outside RUN, is set.
 
+A reset at a transfer
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset asserts at any time, so it can meet the edge at which its domain pushes
+a FIFO word or holds a register access for the other domain. The push and issue
+enables depend on the synchronized reset and on flops that the reset clears, so
+they change inside the sampling window of the flops they drive. Each of those
+flops may keep its old value or take the new one, and the word, the binary
+write pointer or the held bus may be left half written. The message model
+treats a push as one step and does not show this.
+
+The other domain never reads such a flop. A FIFO loads its Gray write pointer
+from the binary pointer a cycle after the word, and only while ``wr_run`` is
+high. A register handshake toggles its request a cycle after it holds the bus,
+and its acknowledge a cycle after it holds the read data, each only while its
+side runs (``ring_run``, ``target_run``). These run flags fall with the reset
+itself. The table follows a push from the last clean edge to the round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Writer's edge
+     - Word and binary pointer
+     - Gray pointer that the reader sees
+   * - last edge before the reset
+     - written whole
+     - covers the words written before this edge
+   * - edge that the reset meets
+     - may be half written
+     - its old value, or one Gray step that covers the word of the previous
+       edge, because its inputs were settled and ``wr_run`` alone changes
+   * - later edges
+     - unchanged, since ``wr_run`` is low
+     - held, since ``wr_run`` is low
+   * - CLEARED or HELD
+     - cleared
+     - cleared while the reader is stopped
+
+A word caught at the reset edge is therefore discarded whole by the round, and
+the reader sees no pointer move over it. The request and acknowledge toggles
+follow the same table, with the held bus or read data in place of the word. A
+reset of the reader at its pop edge can leave its read pointer half written.
+The running writer then sees more or less room than there is, and may
+overwrite words that the reader would never read, because the round discards
+them all. A reset release cannot meet a transfer, because the run flags rise
+only after the round. The link benches race each reset against these edges.
+
 One domain in reset
 ~~~~~~~~~~~~~~~~~~~
 

@@ -71,13 +71,18 @@ module fbc_cdc_fifo #(
   end
 
   // Advance the write pointer
+  // A reset asserts at any time, so the word and the binary pointer of a push
+  // in its last cycle may be left half written. The reader is therefore shown
+  // only a pointer that settled a cycle earlier, and none while wr_run is low.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else begin
       write_binary <= write_binary_next;
-      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      if (wr_run) begin
+        write_gray <= write_binary ^ (write_binary >> 1);
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module fbc_reg_handshake (
 );
 
   logic        request_toggle;
+  logic        toggle_due;
   logic        held_write;
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
@@ -38,6 +39,7 @@ module fbc_reg_handshake (
   logic        access_pulse;
   logic        answer_wait;
   logic        answer_due;
+  logic        ack_due;
   logic        ack_toggle;
   logic [31:0] held_rdata;
 
@@ -45,7 +47,7 @@ module fbc_reg_handshake (
   // An access accepted while the link is not in RUN waits for it, and one
   // still in flight when the link leaves RUN is dropped without a done pulse.
   assign issue = pending && !issued && ring_run;
-  assign complete = issued && ring_run && (ack_seen == request_toggle);
+  assign complete = issued && !toggle_due && ring_run && (ack_seen == request_toggle);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -69,20 +71,29 @@ module fbc_reg_handshake (
     end
   end
 
-  // Hold the bus and toggle the request
+  // Hold the bus, then toggle the request
   // These flops are read by the target domain, so only the link round
-  // clears them and never a reset.
+  // clears them and never a reset. A reset asserts at any time, so the bus
+  // held at the edge where it meets an issue may be half written. The request
+  // therefore toggles a cycle after the bus is held, and only while ring_run
+  // is still high.
   always_ff @(posedge ring_clk) begin
     if (ring_clear) begin
       request_toggle <= 1'b0;
+      toggle_due <= 1'b0;
       held_write <= 1'b0;
       held_addr <= '0;
       held_wdata <= '0;
-    end else if (issue) begin
-      request_toggle <= !request_toggle;
-      held_write <= write;
-      held_addr <= addr;
-      held_wdata <= wdata;
+    end else begin
+      toggle_due <= issue;
+      if (toggle_due && ring_run) begin
+        request_toggle <= !request_toggle;
+      end
+      if (issue) begin
+        held_write <= write;
+        held_addr <= addr;
+        held_wdata <= wdata;
+      end
     end
   end
 
@@ -132,20 +143,26 @@ module fbc_reg_handshake (
 
   assign acc_valid = access_pulse && target_run;
 
-  // Return read data and acknowledge
+  // Return read data, then acknowledge
   // The target answers two cycles after acc_valid, so that its read multiplexer starts from registers alone.
+  // As on the ring side, the acknowledge toggles a cycle after the data is held, and only while target_run is
+  // still high, since a target reset at the holding edge may leave the data half written.
   always_ff @(posedge target_clk) begin
     if (target_clear) begin
       answer_wait <= 1'b0;
       answer_due <= 1'b0;
+      ack_due <= 1'b0;
       ack_toggle <= 1'b0;
       held_rdata <= '0;
     end else begin
       answer_wait <= acc_valid;
       answer_due <= answer_wait;
+      ack_due <= answer_due;
       if (answer_due) begin
-        ack_toggle <= !ack_toggle;
         held_rdata <= acc_rdata;
+      end
+      if (ack_due && target_run) begin
+        ack_toggle <= !ack_toggle;
       end
     end
   end
