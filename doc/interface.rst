@@ -99,7 +99,31 @@ Pipeline ports
      - read data
 
 The write port takes one write per core cycle while the write-combining buffer
-has a free or matching line. Byte i of a write goes to byte address
+has room for it. The buffer holds ``WCB_LINES`` lines of 32 bytes, 32 in this
+design. A line opens with a write taken for a 32-byte line that no open line
+holds, and it stays open until its eviction starts. A line is free from reset,
+and again once its eviction has read it out of the buffer. A write has room
+when an open line holds its 32-byte line and no pipeline read has hit that line
+since it opened, or when a line is free.
+
+``pipe_wr_ready`` is low only while the write offered has no room, while the
+buffer is flushed for a marker, and while the port is closed. A pipeline read
+never holds writes back, whether it hits a line or not. Starting from an empty
+buffer, the port therefore takes a write in every cycle in which one is
+offered, as long as the writes since then open at most ``WCB_LINES`` lines. A
+write opens a line when it is the first write to its 32-byte line, the first
+after a pipeline read hit that line, or the first after that line was filled,
+since a full line is evicted.
+
+A write that finds no room waits at the port. If no line is being evicted at
+that moment, exactly one line, the oldest open one, is evicted for it, and the
+write takes the first line that becomes free. No further line is evicted for
+that write. With ``WCB_IDLE`` at 0, N partial lines written from an empty
+buffer with no read, flush or marker among them therefore give exactly
+N − ``WCB_LINES`` line writes at the PHY port, and each further miss gives one
+more.
+
+Byte i of a write goes to byte address
 ``{pipe_wr_addr[25:3], 3'b000} + i``. A write with all byte enables at 0 is taken
 and writes nothing. Each write is merged with the bit mask that stands when it
 is taken (see `Registers`_). Where the mask bit is 0 the memory keeps its old
@@ -465,6 +489,15 @@ is changed only as follows.
    no other effect. Whether a frame sent right after the previous one is
    refused depends on the clock ratio, so you resend a refused frame.
 #. An access to an unmapped address completes with no effect and reads 0.
+
+A run of fewer than six bytes with ``ring_in_valid`` at 1 is not a frame. Its
+bytes are forwarded as the first bytes of a frame would be, and it starts no
+access, changes no register and leaves the posted read data as it was. The
+frame after it is decoded afresh and is refused only as rule 4 says. A run of
+more than six bytes is taken as one frame of its first six bytes. The bytes
+after the sixth are forwarded unchanged and have no effect, even where they
+look like the head of a frame for this node, so two frames sent with no idle
+cycle between them carry out only the first.
 
 A register access reaches the core or memory domain through a held bus and a
 toggle and is acknowledged by a toggle back. A register is never half written.
@@ -838,7 +871,8 @@ values fit a 100 MHz part with tRCD and tRP of 20 ns, tRAS(min) of 42 ns, tRC of
 70 ns and tRFC of 70 ns. ``ROW_OPEN_LIMIT`` must be at least ``T_RAS``. The
 bounds on ``REFRESH_INTERVAL``, ``REFRESH_POSTPONE`` and ``ROW_OPEN_LIMIT`` are
 derived in the specification (Kairouan-FBC specification, section Sizes and
-margins).
+margins). ``REFRESH_INTERVAL`` has a lower bound as well as an upper one, and
+what the block does below it is given under `Requests that meet`_.
 
 ``CAS_LATENCY`` reaches the device only through the MRS of the initialization,
 which follows ``rst_mem_n``, and that reset also returns the register to 3. You
@@ -929,15 +963,23 @@ every case in which requests meet on one address or one resource.
      - The interval applies from the next refresh request, and the limit from
        each bank's next ACT.
    * - Pipeline read that hits a combining line
-     - The line is evicted ahead of the read. You see only the ordering rule
-       above.
+     - The read returns the bytes of every pipeline write taken in the read's
+       cycle or earlier, and of none taken later. The line is evicted ahead of
+       the read, and pipeline writes to that line taken after the read open a
+       new line. Responses stay in request order. Writes offered meanwhile are
+       taken as the room rule of `Pipeline ports`_ allows.
+   * - Pipeline write that finds no room
+     - The write waits at the port. Exactly one line, the oldest open one, is
+       evicted for it if no line is being evicted already, and none after
+       that (see `Pipeline ports`_).
    * - Misaligned address
      - ``STATUS.misaligned`` is set, and the aligned word is accessed. A
        ``HOST_ADDR``, ``DISP_BASE``, ``DISP_PITCH`` or ``DISP_WIDTH`` that is not a
        whole line is stored and used with its low bits cleared, and reads back so.
    * - Full buffers
-     - ``pipe_wr_ready`` is low while no line can take the write, during a
-       flush for a marker, and while the port is closed. ``pipe_rd_ready`` is
+     - ``pipe_wr_ready`` is low only while the write offered has no room,
+       during a flush for a marker, and while the port is closed. A pipeline
+       read never holds it low. ``pipe_rd_ready`` is
        low while the return buffer has no line of space or the pipeline queue
        is full. ``host_wr_ready`` is low while the host queue is full.
        ``pipe_rdata_valid``, ``host_rd_valid`` and ``disp_valid`` are low while
@@ -947,7 +989,19 @@ every case in which requests meet on one address or one resource.
    * - Host transfer lengths
      - See `Host port`_.
    * - Refresh against traffic
-     - Refresh adds only latency.
+     - Refresh adds only latency, while ``REFRESH_INTERVAL`` is at least its
+       lower bound.
+   * - ``REFRESH_INTERVAL`` below its lower bound
+     - Refresh may take every command slot. Pipeline, host and display
+       requests then wait, and each port holds ready low once its queue is
+       full. Nothing is lost, refresh goes on at least as often as at the
+       bound, also with a value of 0, and the register ring keeps working.
+       Once the interval is shorter than one refresh, refreshes are owed
+       faster than they can be carried out, so ``REFRESH_POSTPONE`` no longer
+       holds and the count of owed refreshes stops at 31 (``MEM_STATUS``
+       shows 15). When you write a value at or above the bound, the owed
+       refreshes beyond ``REFRESH_POSTPONE`` are carried out first, and then
+       the waiting requests.
 
 Resets
 ------

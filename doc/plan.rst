@@ -914,8 +914,25 @@ of all banks, which is at most 30 cycles. The bound is
    * - largest ``REFRESH_POSTPONE`` with ``REFRESH_INTERVAL`` at 1500
      - 170, so every value of the 4-bit register holds
 
-A ``REFRESH_INTERVAL`` of 1556 or less is safe for any postponement. A
-``rst_mem_n`` stops refreshes for its own length and the initialization, which
+A ``REFRESH_INTERVAL`` of 1556 or less is safe for any postponement.
+
+The interval also has a lower bound, below which refresh can leave the slices
+no room to make progress. A refresh requested before the head of a slice has
+issued its first READ or WRITE takes the head's place, and its precharge of all
+banks closes the row that the head has just opened. Each interval must
+therefore hold the preemption latency L, the REFRESH with ``T_RFC``, and the
+next burst's ACT, ``T_RCD`` and the head-to-port path of its column command,
+which the requirements limit to 4 cycles.
+
+   ``REFRESH_INTERVAL`` ≥ L + ``T_RFC`` + ``T_RCD`` + 4 = 30 + 7 + 2 + 4 = 43 cycles
+
+This holds for the reset timing values, and it rises by as much as you raise
+``T_RFC`` or ``T_RCD``. At 43 cycles every row is refreshed every
+4096 × 43 = 176,128 cycles, so retention is limited by the upper bound alone.
+What the block does with a smaller value is given in Kairouan-FBC ports and
+registers, section Requests that meet.
+
+A ``rst_mem_n`` stops refreshes for its own length and the initialization, which
 then pays back up to eight owed refreshes. With the reset values, SDRAM
 contents survive a reset that lasts at most 243,900 memory cycles (2.4 ms)
 including the 65-cycle initialization.
@@ -988,7 +1005,9 @@ write of a burst up to 32 lines of 4 words, 128 words in 1.71 us. Beyond that,
 evictions drain one word per core cycle through port 1, and the rate is set by
 the share of memory cycles that the pipeline slice gets. The memory bus moves
 800 MB/s, so the port keeps its full rate while the pipeline slice has at least
-75% of the bus.
+75% of the bus. Pipeline reads among the writes do not lower the rate, but each
+read that hits an open line costs a line, because the writes to that line after
+the read open it again.
 
 Cell count
 ~~~~~~~~~~
