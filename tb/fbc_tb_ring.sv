@@ -107,8 +107,8 @@ module fbc_tb_ring
       end
     end else begin
       if (expected.position >= 2 && expected.position <= 5) frame_data[8 * (5 - expected.position) +: 8] = out_data;
-      if (!(expected.position >= 2 && access && expected.op == RING_OP_READ && !frame_refused) &&
-          out_data !== expected.data) begin
+      if (!(expected.position >= 2 && expected.position <= 5 && access && expected.op == RING_OP_READ &&
+            !frame_refused) && out_data !== expected.data) begin
         fail($sformatf("ring byte %0d forwarded as %h, expected %h", expected.position, out_data, expected.data));
       end
     end
@@ -176,6 +176,22 @@ module fbc_tb_ring
     in_data = '0;
     frames_sent++;
     if (node != NODE_ID) frames_foreign++;
+  endtask
+
+  // Drive a run of bytes of any length with valid high, then one idle cycle
+  task automatic drive_run(input bit [7:0] bytes[$], output int number);
+    number = frames_started;
+    frames_started++;
+    foreach (bytes[k]) begin
+      @(negedge clk);
+      in_valid = 1;
+      in_data = bytes[k];
+    end
+    @(negedge clk);
+    in_valid = 0;
+    in_data = '0;
+    frames_sent++;
+    if (bytes[0][5:0] != NODE_ID) frames_foreign++;
   endtask
 
   task automatic collect(input int number, output int status, output bit [31:0] data_out);
@@ -257,6 +273,28 @@ module fbc_tb_ring
                            output bit [31:0] second_data);
     acquire();
     send_pair_frames(op, register, first, second, first_status, second_status, second_data);
+    owned = 0;
+  endtask
+
+  // Send a run of bytes and collect what the node forwarded; a run shorter than a frame reports FRAME_LOST
+  task automatic send_run(input bit [7:0] bytes[$], output int status, output bit [31:0] data_out);
+    int number;
+    acquire();
+    drive_run(bytes, number);
+    collect(number, status, data_out);
+    owned = 0;
+  endtask
+
+  // Send a run and then a frame with the single idle cycle between them, and collect the frame's outcome
+  task automatic send_run_then(input bit [7:0] first[$], input bit [7:0] bytes[$], output int first_status,
+                               output int status);
+    int numbers[2];
+    bit [31:0] unused;
+    acquire();
+    drive_run(first, numbers[0]);
+    drive_run(bytes, numbers[1]);
+    collect(numbers[0], first_status, unused);
+    collect(numbers[1], status, unused);
     owned = 0;
   endtask
 

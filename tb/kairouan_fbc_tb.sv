@@ -2014,6 +2014,8 @@ module kairouan_fbc_tb;
     // Owed refreshes are carried out at once while no slice has a request, so the idle ring run owes at most one
     if (u_sdram.debt_peak > 1) fail($sformatf("ring: %0d refreshes owed while the memory was idle", u_sdram.debt_peak));
 
+    test_ring_lengths();
+
     note("ring: memory traffic after the register tests");
     for (int i = 0; i < 64; i++) begin
       u_pipe.queue_write({SCRATCH + word_t'(i), 3'b000}, random64(), 8'hFF);
@@ -2021,6 +2023,84 @@ module kairouan_fbc_tb;
     end
     drain("ring");
     void'(reference::check_image("ring image"));
+  endtask
+
+  // Bytes of a frame, with more bytes after the sixth
+  function automatic void frame_bytes(output bit [7:0] bytes[$], input bit [1:0] op, input bit [7:0] register,
+                                      input bit [31:0] data, input int length);
+    bytes = '{{op, NODE_ID}, register, data[31:24], data[23:16], data[15:8], data[7:0]};
+    while (bytes.size() > length) void'(bytes.pop_back());
+    while (bytes.size() < length) bytes.push_back(8'(random32()));
+  endfunction
+
+  // Runs of valid bytes shorter and longer than a frame
+  task automatic test_ring_lengths();
+    bit [7:0] bytes[$];
+    bit [7:0] extra[$];
+    bit [31:0] kept;
+    bit [31:0] fresh;
+    bit [31:0] posted;
+    bit [31:0] value;
+    int status;
+    int first_status;
+
+    note("ring: runs of one to five bytes start no access and leave the next frame alone");
+    for (int length = 1; length <= 5; length++) begin
+      kept = 32'h100 + 32'(length);
+      write_register(REG_CLEAR_WIDTH, kept);
+      u_ring.sync();
+      fresh = 32'h200 + 32'(length);
+      frame_bytes(extra, RING_OP_WRITE, REG_CLEAR_WIDTH, fresh, length);
+
+      // Send a whole frame one idle cycle behind the short one
+      frame_bytes(bytes, RING_OP_WRITE, REG_CLEAR_HEIGHT, 32'h300 + 32'(length), 6);
+      u_ring.send_run_then(extra, bytes, first_status, status);
+      if (first_status != FRAME_LOST) fail($sformatf("ring: a run of %0d bytes was taken as a whole frame", length));
+      if (status != FRAME_DONE) fail($sformatf("ring: the frame after a run of %0d bytes was not accepted", length));
+      expect_register(REG_CLEAR_WIDTH, kept, $sformatf("write cut to %0d bytes", length));
+      expect_register(REG_CLEAR_HEIGHT, 32'h300 + 32'(length), $sformatf("frame after a run of %0d bytes", length));
+
+      // Check that a short read starts no read, so the posted value stays that of the last whole read
+      write_register(REG_CLEAR_COLOR_HI, 32'hC0DE_0000 + 32'(length));
+      u_ring.read_posted(REG_CLEAR_COLOR_HI, value);
+      frame_bytes(bytes, RING_OP_READ, REG_SLICE_HOST, 32'h0, length);
+      u_ring.send_run(bytes, status, value);
+      u_ring.read_posted(REG_SLICE_DISP, posted);
+      if (posted !== 32'hC0DE_0000 + 32'(length)) begin
+        fail($sformatf("ring: a read cut to %0d bytes changed the posted value to %h", length, posted));
+      end
+    end
+
+    note("ring: runs of seven to fourteen bytes act as their first six and pass the rest unchanged");
+    write_register(REG_CLEAR_HEIGHT, 32'h55);
+    u_ring.sync();
+    for (int length = 7; length <= 14; length++) begin
+      fresh = 32'h400 + 32'(length);
+
+      // Follow the write with a frame for this node in the same run, which must not act
+      frame_bytes(bytes, RING_OP_WRITE, REG_CLEAR_WIDTH, fresh, 6);
+      frame_bytes(extra, RING_OP_WRITE, REG_CLEAR_HEIGHT, 32'h66, length - 6);
+      foreach (extra[k]) bytes.push_back(extra[k]);
+      u_ring.sync();
+      u_ring.send_run(bytes, status, value);
+      if (status != FRAME_DONE) begin
+        fail($sformatf("ring: a run of %0d bytes was not accepted as a write (outcome %0d)", length, status));
+      end
+      u_ring.sync();
+      expect_register(REG_CLEAR_WIDTH, fresh, $sformatf("write in a run of %0d bytes", length));
+      expect_register(REG_CLEAR_HEIGHT, 32'h55, $sformatf("frame inside a run of %0d bytes", length));
+
+      // Read in a long run, then collect its value
+      frame_bytes(bytes, RING_OP_READ, REG_CLEAR_WIDTH, random32(), length);
+      u_ring.sync();
+      u_ring.send_run(bytes, status, value);
+      if (status != FRAME_DONE) begin
+        fail($sformatf("ring: a run of %0d bytes was not accepted as a read (outcome %0d)", length, status));
+      end
+      u_ring.read_posted(REG_SLICE_DISP, posted);
+      if (posted !== fresh) fail($sformatf("ring: a read in a run of %0d bytes posted %h, expected %h", length, posted,
+                                           fresh));
+    end
   endtask
 
   initial begin
