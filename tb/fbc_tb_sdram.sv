@@ -45,9 +45,13 @@ module fbc_tb_sdram
   // Allow a preempting refresh to wait for the burst in progress
   int refresh_latency = 64;
 
-  // A run with +retention_scale=S checks a window of 6,400,000 / S cycles and programs the
-  // refresh interval divided by S, so the bound (4096 + postponed) x interval + latency keeps
-  // the proportions it has at full scale.
+  // An interval below the lower bound may be shorter than a refresh itself, so the postponement limit is
+  // not promised there and its check stands down
+  bit debt_check = 1;
+
+  // A run with +retention_scale=S checks a window of 6,400,000 / S cycles with the refresh
+  // interval at its lower bound, and S is chosen so that the bound (4096 + postponed) x
+  // interval + latency fits the window as it fits the full one.
   longint retention_window = 6_400_000;
 
   bit enabled = 0;
@@ -450,7 +454,7 @@ module fbc_tb_sdram
     if (init_state == READY && cycle > debt_origin + refresh_latency) begin
       owed = int'((cycle - debt_origin - refresh_latency) / refresh_interval) - debt_done;
       if (owed > debt_peak) debt_peak = owed;
-      if (!debt_reported && owed > refresh_postpone + 1 + debt_carry) begin
+      if (debt_check && !debt_reported && owed > refresh_postpone + 1 + debt_carry) begin
         fail($sformatf("%0d refreshes owed, at most %0d may be postponed", owed, refresh_postpone));
         debt_reported = 1;
       end

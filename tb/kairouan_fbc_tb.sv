@@ -10,6 +10,10 @@ module kairouan_fbc_tb;
   // Ports close within this many core cycles of a memory-side reset
   localparam int PORT_CLOSE_CYCLES = 8;
 
+  // Combining lines and the smallest refresh interval, as the specification sizes them
+  localparam int WCB_LINES = 32;
+  localparam int REFRESH_INTERVAL_MIN = 43;
+
   localparam word_t FRONT_BUFFER = 23'h00_0000;
   localparam word_t BACK_BUFFER = 23'h08_0000;
   localparam word_t TEXTURES = 23'h20_0000;
@@ -1179,8 +1183,8 @@ module kairouan_fbc_tb;
       case (pass)
         0: note("banks: two rows of bank 2 alternating");
         1: begin
-          note("banks: the same with a refresh forced every 37 cycles");
-          set_refresh(37, 0);
+          note("banks: the same with a refresh forced at the lowest interval");
+          set_refresh(REFRESH_INTERVAL_MIN, 0);
         end
         default: begin
           note("banks: the same with a bit mask, so each line is read before it is written");
@@ -1379,32 +1383,62 @@ module kairouan_fbc_tb;
     void'(reference::check_image("order image"));
   endtask
 
-  // Retention at a scaled window, postponement at its limit, and a long single-row slice
+  // Retention at a scaled window with the interval at its lower bound, postponement at its limit, intervals below
+  // the bound, and a long single-row slice
   task automatic test_refresh();
     word_t line;
-    int interval;
     int run_cycles;
     bit [11:0] row;
     longint start;
     int slice_refreshes;
+    longint responses;
+    longint display_words;
+    int host_reads;
+    bit retention_done;
 
-    interval = DEFAULT_REFRESH_INTERVAL / retention_scale;
+    // Keep the bound (4096 + 8) x interval + 30 within the scaled window, as it is at full scale
     u_sdram.retention_window = 64'd6_400_000 / retention_scale;
-    note($sformatf("refresh: retention window %0d cycles with the interval at %0d", u_sdram.retention_window,
-                   interval));
-    set_refresh(interval, 8);
+    note($sformatf("refresh: retention window %0d cycles with the interval at its lower bound of %0d",
+                   u_sdram.retention_window, REFRESH_INTERVAL_MIN));
+    if ((4096 + 8) * REFRESH_INTERVAL_MIN + 30 > u_sdram.retention_window) begin
+      fail($sformatf("refresh: a retention scale of %0d leaves the window shorter than the bound at the lowest interval",
+                     retention_scale));
+    end
+    set_refresh(REFRESH_INTERVAL_MIN, 8);
     u_sdram.restart_retention();
+    u_display.ready_percent = 50;
+    start_display(FRONT_BUFFER, 640, 640, 480);
     u_pipe.region_base = SCRATCH;
     u_pipe.region_words = 16384;
     u_pipe.generate_traffic = 1;
     run_cycles = int'(u_sdram.retention_window) + int'(u_sdram.retention_window / 20);
-    for (int done = 0; done < run_cycles; done += 10000) begin
-      mem_wait(10000);
-      note($sformatf("refresh: %0d cycles, %0d refreshes, peak owed %0d", u_sdram.cycle, u_sdram.count_refresh,
-                     u_sdram.debt_peak));
-    end
+    retention_done = 0;
+    host_reads = 0;
+    fork
+      begin
+        for (int done = 0; done < run_cycles; done += 10000) begin
+          responses = u_pipe.responses;
+          display_words = u_display.words;
+          mem_wait(10000);
+          note($sformatf("refresh: %0d cycles, %0d refreshes, peak owed %0d, %0d host reads done", u_sdram.cycle,
+                         u_sdram.count_refresh, u_sdram.debt_peak, host_reads));
+
+          // Check that every port moved in each stretch of 10000 cycles
+          if (u_pipe.responses == responses) fail("refresh: no pipeline read answered at the lowest interval");
+          if (u_display.words == display_words) fail("refresh: no display word delivered at the lowest interval");
+        end
+        retention_done = 1;
+      end
+      while (!retention_done) begin
+        host_read(TEXTURES + word_t'(4 * random_range(0, 4095)), 128);
+        host_reads++;
+      end
+    join
+    if (host_reads < 4) fail($sformatf("refresh: only %0d host reads finished at the lowest interval", host_reads));
     u_pipe.generate_traffic = 0;
     wait_pipe_done("retention");
+    write_register(REG_DISP_CONTROL, 32'h0);
+    u_display.stop();
     u_sdram.final_checks();
     u_sdram.retention_window = 6_400_000;
 
@@ -1431,6 +1465,8 @@ module kairouan_fbc_tb;
     u_pipe.line_percent = 20;
     wait_pipe_done("postponement");
 
+    test_refresh_below();
+
     // Masked line writes cost a read and a write each, so the queue stays full and the slice never runs dry
     note("refresh: one row hit for 14000 cycles inside one slice");
     set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
@@ -1456,6 +1492,68 @@ module kairouan_fbc_tb;
     write_register(REG_SLICE_PIPE, DEFAULT_SLICE_PIPE);
     drain("refresh");
     void'(reference::check_image("refresh image"));
+  endtask
+
+  // Intervals below the lower bound, with requests waiting on the pipeline and host ports
+  // Such an interval may leave no room for a burst, so the run asks only that nothing is lost, that every row keeps
+  // its retention, and that the waiting requests are carried out once the interval is raised again.
+  task automatic test_refresh_below();
+    int below[3];
+    bit [31:0] words[$];
+    bit [31:0] status;
+    int writes;
+    int answered;
+    int refreshes;
+    int waited;
+    word_t base;
+
+    // Take an interval that fits a refresh but no burst, one shorter than a refresh, and the smallest value
+    below = '{DEFAULT_T_RP + DEFAULT_T_RFC + 5, DEFAULT_T_RP + DEFAULT_T_RFC - 1, 0};
+    foreach (below[i]) begin
+      note($sformatf("refresh: interval %0d, below the lower bound, with requests waiting", below[i]));
+      u_sdram.debt_check = 0;
+      set_refresh(below[i], 8);
+      base = SCRATCH + 23'h8000 + word_t'(i * 1024);
+      for (int k = 0; k < 96; k++) begin
+        u_pipe.queue_write({base + word_t'(k), 3'b000}, random64(), 8'hFF);
+        if (k % 4 == 3) u_pipe.queue_read({base + word_t'(random_range(0, k)), 3'b000}, 0);
+      end
+      words.delete();
+      for (int k = 0; k < 64; k++) words.push_back(random32());
+      u_host.prepare_write({base + 23'h200, 3'b000}, words);
+      write_register(REG_HOST_ADDR, {base + 23'h200, 3'b000});
+      write_register(REG_HOST_LENGTH, 64);
+      u_host.start_write();
+      write_register(REG_HOST_CONTROL, 32'h2);
+      writes = u_pipe.writes_accepted;
+      answered = u_pipe.responses;
+      refreshes = u_sdram.count_refresh;
+      mem_wait(3000);
+      if (u_sdram.count_refresh - refreshes < 3000 / REFRESH_INTERVAL_MIN) begin
+        fail($sformatf("refresh: %0d refreshes in 3000 cycles at interval %0d, fewer than at the lower bound",
+                       u_sdram.count_refresh - refreshes, below[i]));
+      end
+      read_register(REG_MEM_STATUS, status);
+      note($sformatf("refresh: in 3000 cycles at interval %0d, %0d pipeline writes taken, %0d reads answered, %0d host words, %0d owed shown",
+                     below[i], u_pipe.writes_accepted - writes, u_pipe.responses - answered, u_host.write_index,
+                     status[7:4]));
+
+      // Raise the interval, then let the owed refreshes above the postponement go before checking the model again
+      set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
+      mem_wait(400);
+      u_sdram.debt_check = 1;
+      wait_pipe_done("below the lower bound");
+      waited = 0;
+      while (!u_host.write_done() && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!u_host.write_done()) fail($sformatf("refresh: host write still waiting after the interval left %0d",
+                                               below[i]));
+      poll_status(REG_STATUS, 4, 1'b0, "host write below the bound");
+    end
+    drain("below the lower bound");
+    void'(reference::check_image("below the lower bound"));
   endtask
 
   // Reads and writes to different banks back to back, and refreshes inside a clear
@@ -2112,7 +2210,7 @@ module kairouan_fbc_tb;
       "host": watchdog_ns = 4_000_000.0;
       default: watchdog_ns = 2_000_000.0;
     endcase
-    if (test == "refresh" && retention_scale == 1) retention_scale = 100;
+    if (test == "refresh" && retention_scale == 1) retention_scale = 36;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     power_up();
     case (test)
