@@ -582,6 +582,96 @@ module kairouan_fbc_tb;
     end
   endtask
 
+  // Flush the combining buffer and wait until its lines have reached the memory
+  task automatic empty_buffer(string what);
+    int writes_seen;
+    int quiet;
+    wait_pipe_done(what);
+    write_register(REG_CONTROL, 32'h1);
+    poll_status(REG_STATUS, 3, 1'b0, what);
+    writes_seen = u_sdram.count_write;
+    quiet = 0;
+    while (quiet < 100) begin
+      @(negedge clk_mem);
+      if (u_sdram.count_write != writes_seen) begin
+        writes_seen = u_sdram.count_write;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Bursts of sequential pipeline writes with a read offered alongside every few writes
+  // Each burst starts from an empty combining buffer. A write opens a line when no open line holds its address,
+  // and a read aimed at a line still open counts as one more line, because the writes behind it open that line
+  // again. A burst stops before the lines it opens would exceed WCB_LINES, so every write has room and one write
+  // a cycle is the specified rate. Half of the reads go to the line being written and half to lines that left
+  // the buffer in earlier bursts.
+  task automatic read_write_bursts(int period, bit halves, int bursts, inout longint offered, inout longint accepted);
+    int writes_per_word;
+    int opened;
+    int number;
+    int read_hits;
+    int fewest;
+    int most;
+    word_t start;
+    word_t word;
+    word_t target;
+    longint case_offered;
+    longint case_accepted;
+    bit [7:0] enables[2];
+    writes_per_word = halves ? 2 : 1;
+    enables = halves ? '{8'h0F, 8'hF0} : '{8'hFF, 8'hFF};
+    fewest = WCB_LINES;
+    most = 0;
+    read_hits = 0;
+    case_offered = u_pipe.measure_offered;
+    case_accepted = u_pipe.measure_accepted;
+    for (int burst = 0; burst < bursts; burst++) begin
+      empty_buffer("workload reads");
+      start = TEXTURES + word_t'(4 * random_range(0, 16383));
+      opened = 0;
+      number = 0;
+      u_pipe.measure = 1;
+      for (int i = 0; ; i++) begin
+        word = start + word_t'(i);
+        if (word[1:0] == 2'b00) begin
+          if (opened + 1 > WCB_LINES) break;
+          opened++;
+        end
+        for (int half = 0; half < writes_per_word; half++) begin
+          u_pipe.queue_write({word, 3'b000}, random64(), enables[half]);
+          number++;
+          if (number % period != 0) continue;
+
+          // Offer the read in the cycle its write is offered
+          if (random_range(0, 1) == 0 && opened + 1 <= WCB_LINES) begin
+            target = {word[22:2], 2'(random_range(0, int'(word[1:0])))};
+            opened++;
+            read_hits++;
+          end else begin
+            target = TEXTURES + word_t'(random_range(0, 65535));
+            if (target[22:2] == word[22:2]) target = target ^ 23'h10;
+          end
+          u_pipe.queue_read({target, 3'b000}, -1, u_pipe.writes_queued);
+        end
+      end
+      while (!u_pipe.idle()) @(negedge clk_core);
+      u_pipe.measure = 0;
+      wait_pipe_done("workload reads");
+      fewest = (opened < fewest) ? opened : fewest;
+      most = (opened > most) ? opened : most;
+    end
+    case_offered = u_pipe.measure_offered - case_offered;
+    case_accepted = u_pipe.measure_accepted - case_accepted;
+    offered += case_offered;
+    accepted += case_accepted;
+    note($sformatf("workload: a read every %0d %s, %0d bursts of %0d to %0d lines with %0d reads at open lines: %0d of %0d offered cycles accepted a write (%0.2f%%)",
+                   period, halves ? "pixel halves" : "64-bit writes", bursts, fewest, most, read_hits,
+                   case_accepted, case_offered, 100.0 * real'(case_accepted) / real'(case_offered)));
+  endtask
+
   // Sustained pipeline writes, then a full-screen clear with the display running
   task automatic test_workload();
     int lines_written;
@@ -593,6 +683,7 @@ module kairouan_fbc_tb;
     longint offered;
     longint accepted;
     real half_pct;
+    real reads_pct;
 
     note("workload: display on the front buffer at a quarter of the core rate");
     u_display.ready_period = 4;
@@ -630,6 +721,17 @@ module kairouan_fbc_tb;
     note($sformatf("workload: clear took %0d memory cycles for %0d words", u_sdram.watch_last - u_sdram.watch_first + 1,
                    u_sdram.watch_words));
 
+    note("workload: bursts of pipeline writes with reads offered every 2, 4 and 8 writes");
+    offered = 0;
+    accepted = 0;
+    for (int period = 2; period <= 8; period *= 2) begin
+      read_write_bursts(period, 0, 4, offered, accepted);
+      read_write_bursts(period, 1, 4, offered, accepted);
+    end
+    reads_pct = 100.0 * real'(accepted) / real'(offered);
+    note($sformatf("workload: %0d of %0d offered cycles accepted a write with reads among the writes", accepted,
+                   offered));
+
     drain("workload");
     checked = reference::check_image("workload image");
     note($sformatf("workload: %0d words compared with the model, %0d display underflow cycles", checked,
@@ -637,6 +739,7 @@ module kairouan_fbc_tb;
     $display("FIGURE write_accept_pct %0.2f", accept_pct);
     $display("FIGURE write_half_accept_pct %0.2f", half_pct);
     $display("FIGURE clear_bus_pct %0.2f", clear_pct);
+    $display("FIGURE write_accept_reads_pct %0.2f", reads_pct);
   endtask
 
   // Start a flush, or a commit of the unchanged mask, so that a reset finds a marker on its way
