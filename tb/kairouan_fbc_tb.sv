@@ -1416,6 +1416,69 @@ module kairouan_fbc_tb;
     set_bit_mask(ALL_ONES);
     note($sformatf("mask_beat: %0d cases", cases));
     test_order_positions(line);
+    test_miss_evictions(line + 23'h10_0000);
+  endtask
+
+  // Wait until no line write has reached the memory for a while
+  task automatic wait_writes_quiet(int cycles);
+    int writes_seen;
+    int quiet;
+    writes_seen = u_sdram.count_write;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(negedge clk_mem);
+      if (u_sdram.count_write != writes_seen) begin
+        writes_seen = u_sdram.count_write;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Evictions for writes that find no room, counted as line writes at the PHY
+  // With idle eviction off, partial lines written one after another from an empty buffer fill every line, and
+  // each later miss evicts exactly the oldest open line. N lines therefore leave N - WCB_LINES evictions until a
+  // flush, and one more miss makes exactly one more.
+  task automatic test_miss_evictions(word_t line);
+    int lengths[4];
+    int spacing;
+    int base_writes;
+    int evicted;
+    int expected;
+    lengths = '{WCB_LINES + 1, WCB_LINES + 8, 100, 3 * WCB_LINES};
+    write_register(REG_WCB_IDLE, 0);
+    foreach (lengths[i]) begin
+      spacing = i % 2;
+      drain("miss evictions");
+      base_writes = u_sdram.count_write;
+      for (int k = 0; k < lengths[i]; k++) begin
+        u_pipe.queue_write({line + word_t'(4 * k + k % 4), 3'b000}, random64(), 8'h01 << (k % 8),
+                           (k == 0) ? 0 : spacing);
+      end
+      wait_pipe_done("miss evictions");
+      wait_writes_quiet(300);
+      evicted = u_sdram.count_write - base_writes;
+      expected = lengths[i] - WCB_LINES;
+      note($sformatf("evictions: %0d partial lines %s left %0d line writes, %0d expected", lengths[i],
+                     spacing ? "one cycle apart" : "back to back", evicted, expected));
+      if (evicted != expected) begin
+        fail($sformatf("evictions: %0d partial lines from an empty buffer gave %0d line writes, the rules name %0d",
+                       lengths[i], evicted, expected));
+      end
+
+      // Miss once more with every line taken
+      u_pipe.queue_write({line + word_t'(4 * lengths[i]), 3'b000}, random64(), 8'h80);
+      wait_pipe_done("miss evictions");
+      wait_writes_quiet(300);
+      if (u_sdram.count_write - base_writes != evicted + 1) begin
+        fail($sformatf("evictions: one more miss after %0d partial lines gave %0d line writes, exactly one is due",
+                       lengths[i], u_sdram.count_write - base_writes - evicted));
+      end
+      line += word_t'(4 * lengths[i] + 64);
+    end
+    drain("miss evictions");
+    void'(reference::check_image("miss evictions image"));
   endtask
 
   // Eviction order with a line taken out at each position
