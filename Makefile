@@ -11,7 +11,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci ci-signoff ci-layout \
+  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative \
+  bench-negative ci ci-signoff ci-layout \
   signoff own-checks clean FORCE
 
 all: place
@@ -192,7 +193,7 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) -j 2 equiv early
 	$(MAKE) check-floorplan check-floorplan-negative
-	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim
+	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
 # Sign-off of the finished block
 # Builds through the GDS, runs every check of the sign-off command, then the own checks and the hand-off
@@ -209,7 +210,8 @@ signoff: $(GDS_FILE) $(ANTENNA_LEFS)
 
 own-checks:
 	$(MAKE) -k check-floorplan check-floorplan-negative clock-check clock-check-negative \
-	  scan-shift scan-shift-negative xprop clock-ctrl-sim equiv views views-check-negative
+	  scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative \
+	  equiv views views-check-negative
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
@@ -231,3 +233,23 @@ xprop:
 # Clock controller simulation over 200 capture windows
 clock-ctrl-sim:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/clock_ctrl_sim.sh
+
+# Head-to-port latency of the sequencer, probed in the RTL
+head-latency:
+	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh --probe +test=banks +seed=6
+
+# Bench runs on edited RTL that must fail with exit 1 and the message given
+define bench_case_fails
+	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(1) || status=$$?; \
+	test $$status -eq 1; \
+	grep -q "$(2)" $(BUILD)/bench_case/run.log; \
+	echo "$@: $(notdir $(filter %.sed,$(1))) failed as it should"
+endef
+
+head-latency-negative:
+	$(call bench_case_fails,--probe --case tests/cases/bench/fbc_sequencer.late_head.sed +test=banks +seed=6,from the queue head$(comma) at most)
+
+bench-negative:
+	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.long_frame.sed +test=ring +seed=11,byte 6 forwarded)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_interval.sed +test=refresh +seed=8 +retention_scale=36,at the lowest interval)

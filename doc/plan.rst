@@ -1105,5 +1105,8 @@ cycle, and the 64 ms retention of every row. The ordering of the combining
 buffer and the pipeline queue, and the link controller, are model-checked in
 Murphi. The testbench runs and what each covers are listed in the design review
 (Kairouan-FBC design review). The ``workload`` run measures the pipeline write
-acceptance and the clear's bus share over a full-screen clear with the display
-running.
+acceptance, without and with pipeline reads among the writes, and the clear's
+bus share over a full-screen clear with the display running. The head-to-port
+latency is measured by a probe of the sequencer's queue in the ``banks`` run,
+which reads the RTL by name and so runs outside sign-off (``make
+head-latency``).

@@ -216,6 +216,10 @@ module kairouan_fbc_tb;
     .frame(disp_frame)
   );
 
+`ifdef FBC_HEAD_PROBE
+  fbc_tb_head_probe u_head_probe ();
+`endif
+
   fbc_tb_host u_host (
     .clk(clk_core),
     .rst_n(rst_core_n),
@@ -1309,6 +1313,37 @@ module kairouan_fbc_tb;
     set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
     drain("banks");
     void'(reference::check_image("banks image"));
+    test_open_row_requests();
+  endtask
+
+  // Single line reads and line writes to open rows with nothing else queued, which the head-to-port probe times
+  task automatic test_open_row_requests();
+    bit [11:0] row;
+    bit [1:0] bank;
+    word_t line;
+    note("banks: single line reads and line writes to open rows with nothing else queued");
+    for (int i = 0; i < 32; i++) begin
+      bank = 2'(i % 4);
+      row = 12'h300 + 12'(i / 4);
+
+      // Open the row with a read, then read and write other lines of it one at a time
+      u_pipe.queue_read({sdram_word(row, bank, 9'(4 * random_range(0, 127))), 3'b000});
+      wait_pipe_done("row opening");
+      mem_wait(30);
+      u_pipe.queue_read({sdram_word(row, bank, 9'(4 * random_range(0, 127))), 3'b000});
+      wait_pipe_done("read of an open row");
+      mem_wait(30);
+      line = sdram_word(row, bank, 9'(4 * random_range(0, 127)));
+      for (int beat = 0; beat < 4; beat++) u_pipe.queue_write({line + word_t'(beat), 3'b000}, random64(), 8'hFF);
+      wait_pipe_done("write of an open row");
+      mem_wait(60);
+      if (i % 8 == 7) note($sformatf("banks: %0d rows opened, read and written", i + 1));
+    end
+`ifdef FBC_HEAD_PROBE
+    u_head_probe.report(16);
+`endif
+    drain("open rows");
+    void'(reference::check_image("open rows image"));
   endtask
 
   // Writes to one beat at distances 0 to 3, each followed by an eviction

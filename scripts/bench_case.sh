@@ -1,0 +1,109 @@
+#!/bin/sh
+# Single bench run on the RTL
+
+set -eu
+
+usage() {
+  echo "usage: bench_case.sh [--probe] [--case tests/cases/DIR/MODULE[.WHAT].sed] +test=NAME [plusargs]" >&2
+  exit 2
+}
+
+# Find the simulator hook and the kit cell models
+if [ -z "${SIMULATE:-}" ]; then
+  echo "bench_case: SIMULATE is not set; it names the simulator hook (see tools/)" >&2
+  exit 2
+fi
+cells="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
+  echo "bench_case: kit cell models not found in $cells" >&2
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="${BUILD_DIR:-$root/build}/bench_case"
+mkdir -p "$build"
+
+# Take the options
+# The probe adds the head-to-port monitor, which reads the sequencer by name and so stays out of sign-off's
+# bench. A case is a sed script named after the RTL module it edits, with an optional note after a dot. The
+# edited copy stands in for that module, and the run is expected to fail.
+probe=0
+case_file=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --probe) probe=1; shift ;;
+    --case) [ $# -ge 2 ] || usage; case_file=$2; shift 2 ;;
+    --*) usage ;;
+    *) break ;;
+  esac
+done
+[ $# -ge 1 ] || usage
+
+# List the design and bench files as design.json gives them
+sources=$(cd "$root" && python3 -c '
+import json
+design = json.load(open("design.json"))
+for path in design["files"] + design["bench"]["files"]:
+    print(path)
+' | sed "s|^|$root/|")
+
+if [ -n "$case_file" ]; then
+  if [ ! -f "$case_file" ]; then
+    echo "bench_case: case $case_file not found" >&2
+    exit 2
+  fi
+  module=$(basename "$case_file" .sed | cut -d. -f1)
+  original="$root/rtl/$module.sv"
+  if ! echo "$sources" | grep -qx "$original"; then
+    echo "bench_case: case $case_file names no module of the design" >&2
+    exit 2
+  fi
+  mkdir -p "$build/case"
+  edited="$build/case/$module.sv"
+  sed -f "$case_file" "$original" > "$edited"
+  if cmp -s "$original" "$edited"; then
+    echo "bench_case: case $case_file leaves $module unchanged" >&2
+    exit 2
+  fi
+  echo "bench_case: case $(basename "$case_file") edits $module:"
+  diff "$original" "$edited" || true
+  sources=$(echo "$sources" | sed "s|^$original\$|$edited|")
+fi
+
+# Write the file list
+list="$build/files.f"
+{
+  echo "+define+FUNCTIONAL"
+  echo "+define+UNIT_DELAY="
+  [ "$probe" -eq 0 ] || echo "+define+FBC_HEAD_PROBE"
+  echo "$cells/primitives.v"
+  echo "$cells/sky130_fd_sc_hd.v"
+  echo "$sources"
+  [ "$probe" -eq 0 ] || echo "$root/tb/fbc_tb_head_probe.sv"
+} > "$list"
+
+# Run the bench at the core clock's period and keep its log
+log="$build/run.log"
+echo "bench_case: running kairouan_fbc_tb $*"
+status=0
+(cd "$build" && timeout 300 "$SIMULATE" "$list" kairouan_fbc_tb "$@" +period_ns=13.333) > "$log" 2>&1 || status=$?
+grep -E "^FIGURE|head to port" "$log" || true
+
+# Judge the run by its verdict, and with the probe by its figures too
+verdict=1
+if [ "$status" -eq 0 ] && grep -q "^BENCH PASS" "$log"; then
+  verdict=0
+  if [ "$probe" -eq 1 ] && ! { grep -q "^FIGURE head_to_port_read_cycles" "$log" &&
+                               grep -q "^FIGURE head_to_port_write_cycles" "$log"; }; then
+    echo "bench_case: the probe printed no head-to-port figures"
+    verdict=1
+  fi
+fi
+if [ "$verdict" -eq 0 ]; then
+  echo "BENCH CASE PASS"
+  exit 0
+fi
+echo "bench_case: simulator exit $status, log in $log"
+grep -E "^(ERROR|BENCH FAIL)" "$log" | head -20 || true
+echo "BENCH CASE FAIL"
+exit 1
