@@ -311,26 +311,16 @@ package fbc_tb_pkg;
     endfunction
 
     // Compare every word that either the model or the device holds
+    // Count from the sizes, because the sign-off simulator folds a counter kept inside these loops to zero
     static function int check_image(string where);
-      int checked;
-      int wrong;
-      checked = 0;
-      wrong = 0;
-      foreach (image[word]) begin
-        checked++;
-        if (!check_word(word, where)) wrong++;
-      end
-      foreach (choices[word]) begin
-        checked++;
-        if (!check_word(word, where)) wrong++;
-      end
+      word_t unmodelled[$];
+      foreach (image[word]) void'(check_word(word, where));
+      foreach (choices[word]) void'(check_word(word, where));
       foreach (device[word]) begin
-        if (!image.exists(word) && !choices.exists(word)) begin
-          checked++;
-          if (!check_word(word, where)) wrong++;
-        end
+        if (!image.exists(word) && !choices.exists(word)) unmodelled.push_back(word);
       end
-      return checked;
+      foreach (unmodelled[i]) void'(check_word(unmodelled[i], where));
+      return image.size() + choices.size() + unmodelled.size();
     endfunction
 
     // Clear from the register write to its completion
