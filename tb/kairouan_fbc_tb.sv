@@ -625,6 +625,7 @@ module kairouan_fbc_tb;
     longint case_offered;
     longint case_accepted;
     bit [7:0] enables[2];
+    string kind;
     writes_per_word = halves ? 2 : 1;
     enables = halves ? '{8'h0F, 8'hF0} : '{8'hFF, 8'hFF};
     fewest = WCB_LINES;
@@ -671,8 +672,9 @@ module kairouan_fbc_tb;
     case_accepted = u_pipe.measure_accepted - case_accepted;
     offered += case_offered;
     accepted += case_accepted;
+    kind = halves ? "pixel halves" : "64-bit writes";
     note($sformatf("workload: a read every %0d %s, %0d bursts of %0d to %0d lines with %0d reads at open lines: %0d of %0d offered cycles accepted a write (%0.2f%%)",
-                   period, halves ? "pixel halves" : "64-bit writes", bursts, fewest, most, read_hits,
+                   period, kind, bursts, fewest, most, read_hits,
                    case_accepted, case_offered, 100.0 * real'(case_accepted) / real'(case_offered)));
   endtask
 
