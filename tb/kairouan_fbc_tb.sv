@@ -1483,6 +1483,7 @@ module kairouan_fbc_tb;
     int base_writes;
     int evicted;
     int expected;
+    string pace;
     lengths = '{WCB_LINES + 1, WCB_LINES + 8, 100, 3 * WCB_LINES};
     write_register(REG_WCB_IDLE, 0);
     foreach (lengths[i]) begin
@@ -1497,8 +1498,9 @@ module kairouan_fbc_tb;
       wait_writes_quiet(300);
       evicted = u_sdram.count_write - base_writes;
       expected = lengths[i] - WCB_LINES;
-      note($sformatf("evictions: %0d partial lines %s left %0d line writes, %0d expected", lengths[i],
-                     spacing ? "one cycle apart" : "back to back", evicted, expected));
+      pace = spacing ? "one cycle apart" : "back to back";
+      note($sformatf("evictions: %0d partial lines %s left %0d line writes, %0d expected", lengths[i], pace, evicted,
+                     expected));
       if (evicted != expected) begin
         fail($sformatf("evictions: %0d partial lines from an empty buffer gave %0d line writes, the rules name %0d",
                        lengths[i], evicted, expected));
@@ -1737,6 +1739,11 @@ module kairouan_fbc_tb;
                        u_sdram.count_refresh - refreshes, below[i]));
       end
       read_register(REG_MEM_STATUS, status);
+
+      // Check that the owed count has stopped at its top when refreshes cannot keep up
+      if (below[i] < DEFAULT_T_RP + DEFAULT_T_RFC && status[7:4] != 4'hF) begin
+        fail($sformatf("refresh: MEM_STATUS shows %0d owed at interval %0d, 15 is stated", status[7:4], below[i]));
+      end
       note($sformatf("refresh: in 3000 cycles at interval %0d, %0d pipeline writes taken, %0d reads answered, %0d host words, %0d owed shown",
                      below[i], u_pipe.writes_accepted - writes, u_pipe.responses - answered, u_host.write_index,
                      status[7:4]));
