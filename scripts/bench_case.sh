@@ -87,7 +87,7 @@ log="$build/run.log"
 echo "bench_case: running kairouan_fbc_tb $*"
 status=0
 (cd "$build" && timeout 300 "$SIMULATE" "$list" kairouan_fbc_tb "$@" +period_ns=13.333) > "$log" 2>&1 || status=$?
-grep -E "^FIGURE|head to port" "$log" || true
+grep -E "^FIGURE|^\[.*head to port" "$log" || true
 
 # Judge the run by its verdict, and with the probe by its figures too
 verdict=1
