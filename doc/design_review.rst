@@ -279,8 +279,9 @@ Findings of the bench
 ---------------------
 
 The bench found these cases while its checks were sharpened against surviving
-mutants. They are open: neither is fixed in the RTL, and the first one goes
-against the specification.
+mutants and while the interface was settled for them. The interface now states
+the rule that each one is judged by. B1 and B2 are open in the RTL, B3 is
+closed in the interface, and B4 is open in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -293,25 +294,36 @@ against the specification.
    * - B1
      - A pipeline read offered among writes holds ``pipe_wr_ready`` low for
        about three cycles, because the combining buffer takes no write while a
-       read is offered or in service. With a read every 2, 4 and 8 writes,
-       write acceptance fell to 37%, 56% and 73%. The interface's row on full
-       buffers names no such reason, and the throughput target asks for one
-       write a cycle while the buffer has room.
-     - Open. ``write_accept_pct`` and ``write_half_accept_pct`` measure
-       writes with no reads offered, so they do not show it.
-     - Bench experiment outside the committed runs
+       read is offered or in service. The interface says that a read never
+       holds writes back, and the throughput target asks for one write a
+       cycle while the buffer has room.
+     - Open in the RTL. ``workload`` offers reads every 2, 4 and 8 writes,
+       within the room rule, and prints ``write_accept_reads_pct``, which the
+       limits hold at 100. The frozen RTL gives 48.7.
+     - ``workload``, goal ``bench_write_accept_reads_pct``
    * - B2
-     - A miss that stalls at lookup evicts one line more than the eviction
-       rules name: 100 partial lines gave 69 evictions where 68 were due. The
-       order stays oldest first and no data is lost.
-     - Open, no effect on data.
-     - Bench experiment; no committed run fails on it
+     - A miss that stalls at lookup evicts more lines than the rule names:
+       33 partial lines gave 3 evictions where 1 was due, and 100 gave 69
+       where 68 were due. The order stays oldest first and no data is lost.
+     - Open in the RTL. ``mask_beat`` counts the line writes at the PHY port
+       for stalled misses and fails on the frozen RTL.
+     - ``mask_beat``
    * - B3
-     - The interface gives no lower bound for ``REFRESH_INTERVAL`` and does not
-       say what the ring does with a frame shorter or longer than six bytes.
-       The RTL has branches for both that no documented use reaches.
-     - Open in the interface.
-     - Coverage report: the branches stay unreached
+     - The interface gave no lower bound for ``REFRESH_INTERVAL`` and did not
+       say what the ring does with a run shorter or longer than six bytes.
+       The RTL has branches for both that no documented use reached.
+     - Closed in the interface. The specification derives a lower bound of
+       43 cycles, and the interface states the behaviour below it and for
+       runs of other lengths. The frozen RTL does what is stated.
+     - ``refresh`` at the bound and at 14, 8 and 0 cycles, ``ring`` with
+       runs of 1 to 5 and 7 to 14 bytes
+   * - B4
+     - The head-to-port path takes 4 memory cycles for every request timed on
+       an open row without contention, where the specification gives three.
+       It meets the requirements' limit of 4 with nothing to spare.
+     - Open in the specification. The probe fails above 4.
+     - ``make head-latency``, figures ``head_to_port_read_cycles`` and
+       ``head_to_port_write_cycles``
 
 Surviving mutants
 -----------------

@@ -927,8 +927,9 @@ which the requirements limit to 4 cycles.
    ``REFRESH_INTERVAL`` ≥ L + ``T_RFC`` + ``T_RCD`` + 4 = 30 + 7 + 2 + 4 = 43 cycles
 
 This holds for the reset timing values, and it rises by as much as you raise
-``T_RFC`` or ``T_RCD``. At 43 cycles every row is refreshed every
-4096 × 43 = 176,128 cycles, so retention is limited by the upper bound alone.
+``T_RFC`` or ``T_RCD``. At 43 cycles a row waits at most
+4104 × 43 + 30 = 176,502 cycles between refreshes, far inside 6,400,000, so
+retention is limited by the upper bound alone.
 What the block does with a smaller value is given in Kairouan-FBC ports and
 registers, section Requests that meet.
 
