@@ -92,3 +92,12 @@ command's ``--record`` option and holds the figures of run 08.
      - 0 router, 0 DRC
      - 48,512 placed (35,942 synthesized)
      - 696,706
+   * - Run 09
+     - bench on the frozen RTL, no layout
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - frozen RTL of run 08
+     - n/a
