@@ -588,30 +588,18 @@ module kairouan_fbc_tb;
 
   // Flush the combining buffer and wait until its lines have reached the memory
   task automatic empty_buffer(string what);
-    int writes_seen;
-    int quiet;
     wait_pipe_done(what);
     write_register(REG_CONTROL, 32'h1);
     poll_status(REG_STATUS, 3, 1'b0, what);
-    writes_seen = u_sdram.count_write;
-    quiet = 0;
-    while (quiet < 100) begin
-      @(negedge clk_mem);
-      if (u_sdram.count_write != writes_seen) begin
-        writes_seen = u_sdram.count_write;
-        quiet = 0;
-      end else begin
-        quiet++;
-      end
-    end
+    wait_writes_quiet(100);
   endtask
 
   // Bursts of sequential pipeline writes with a read offered alongside every few writes
   // Each burst starts from an empty combining buffer. A write opens a line when no open line holds its address,
   // and a read aimed at a line still open counts as one more line, because the writes behind it open that line
   // again. A burst stops before the lines it opens would exceed WCB_LINES, so every write has room and one write
-  // a cycle is the specified rate. Half of the reads go to the line being written and half to lines that left
-  // the buffer in earlier bursts.
+  // a cycle is the specified rate. Half of the reads go to the line being written and half to other lines of the
+  // texture area.
   task automatic read_write_bursts(int period, bit halves, int bursts, inout longint offered, inout longint accepted);
     int writes_per_word;
     int opened;
