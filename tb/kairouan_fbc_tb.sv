@@ -10,6 +10,10 @@ module kairouan_fbc_tb;
   // Ports close within this many core cycles of a memory-side reset
   localparam int PORT_CLOSE_CYCLES = 8;
 
+  // Combining lines and the smallest refresh interval, as the specification sizes them
+  localparam int WCB_LINES = 32;
+  localparam int REFRESH_INTERVAL_MIN = 43;
+
   localparam word_t FRONT_BUFFER = 23'h00_0000;
   localparam word_t BACK_BUFFER = 23'h08_0000;
   localparam word_t TEXTURES = 23'h20_0000;
@@ -211,6 +215,10 @@ module kairouan_fbc_tb;
     .data(disp_data),
     .frame(disp_frame)
   );
+
+`ifdef FBC_HEAD_PROBE
+  fbc_tb_head_probe u_head_probe ();
+`endif
 
   fbc_tb_host u_host (
     .clk(clk_core),
@@ -578,6 +586,86 @@ module kairouan_fbc_tb;
     end
   endtask
 
+  // Flush the combining buffer and wait until its lines have reached the memory
+  task automatic empty_buffer(string what);
+    wait_pipe_done(what);
+    write_register(REG_CONTROL, 32'h1);
+    poll_status(REG_STATUS, 3, 1'b0, what);
+    wait_writes_quiet(100);
+  endtask
+
+  // Bursts of sequential pipeline writes with a read offered alongside every few writes
+  // Each burst starts from an empty combining buffer. A write opens a line when no open line holds its address,
+  // and a read aimed at a line still open counts as one more line, because the writes behind it open that line
+  // again. A burst stops before the lines it opens would exceed WCB_LINES, so every write has room and one write
+  // a cycle is the specified rate. Half of the reads go to the line being written and half to other lines of the
+  // texture area.
+  task automatic read_write_bursts(int period, bit halves, int bursts, inout longint offered, inout longint accepted);
+    int writes_per_word;
+    int opened;
+    int number;
+    int read_hits;
+    int fewest;
+    int most;
+    word_t start;
+    word_t word;
+    word_t target;
+    longint case_offered;
+    longint case_accepted;
+    bit [7:0] enables[2];
+    string kind;
+    writes_per_word = halves ? 2 : 1;
+    enables = halves ? '{8'h0F, 8'hF0} : '{8'hFF, 8'hFF};
+    fewest = WCB_LINES;
+    most = 0;
+    read_hits = 0;
+    case_offered = u_pipe.measure_offered;
+    case_accepted = u_pipe.measure_accepted;
+    for (int burst = 0; burst < bursts; burst++) begin
+      empty_buffer("workload reads");
+      start = TEXTURES + word_t'(4 * random_range(0, 16383));
+      opened = 0;
+      number = 0;
+      u_pipe.measure = 1;
+      for (int i = 0; ; i++) begin
+        word = start + word_t'(i);
+        if (word[1:0] == 2'b00) begin
+          if (opened + 1 > WCB_LINES) break;
+          opened++;
+        end
+        for (int half = 0; half < writes_per_word; half++) begin
+          u_pipe.queue_write({word, 3'b000}, random64(), enables[half]);
+          number++;
+          if (number % period != 0) continue;
+
+          // Offer the read in the cycle its write is offered
+          if (random_range(0, 1) == 0 && opened + 1 <= WCB_LINES) begin
+            target = {word[22:2], 2'(random_range(0, int'(word[1:0])))};
+            opened++;
+            read_hits++;
+          end else begin
+            target = TEXTURES + word_t'(random_range(0, 65535));
+            if (target[22:2] == word[22:2]) target = target ^ 23'h10;
+          end
+          u_pipe.queue_read({target, 3'b000}, -1, u_pipe.writes_queued);
+        end
+      end
+      while (!u_pipe.idle()) @(negedge clk_core);
+      u_pipe.measure = 0;
+      wait_pipe_done("workload reads");
+      fewest = (opened < fewest) ? opened : fewest;
+      most = (opened > most) ? opened : most;
+    end
+    case_offered = u_pipe.measure_offered - case_offered;
+    case_accepted = u_pipe.measure_accepted - case_accepted;
+    offered += case_offered;
+    accepted += case_accepted;
+    kind = halves ? "pixel halves" : "64-bit writes";
+    note($sformatf("workload: a read every %0d %s, %0d bursts of %0d to %0d lines with %0d reads at open lines: %0d of %0d offered cycles accepted a write (%0.2f%%)",
+                   period, kind, bursts, fewest, most, read_hits,
+                   case_accepted, case_offered, 100.0 * real'(case_accepted) / real'(case_offered)));
+  endtask
+
   // Sustained pipeline writes, then a full-screen clear with the display running
   task automatic test_workload();
     int lines_written;
@@ -589,6 +677,7 @@ module kairouan_fbc_tb;
     longint offered;
     longint accepted;
     real half_pct;
+    real reads_pct;
 
     note("workload: display on the front buffer at a quarter of the core rate");
     u_display.ready_period = 4;
@@ -626,6 +715,17 @@ module kairouan_fbc_tb;
     note($sformatf("workload: clear took %0d memory cycles for %0d words", u_sdram.watch_last - u_sdram.watch_first + 1,
                    u_sdram.watch_words));
 
+    note("workload: bursts of pipeline writes with reads offered every 2, 4 and 8 writes");
+    offered = 0;
+    accepted = 0;
+    for (int period = 2; period <= 8; period *= 2) begin
+      read_write_bursts(period, 0, 4, offered, accepted);
+      read_write_bursts(period, 1, 4, offered, accepted);
+    end
+    reads_pct = 100.0 * real'(accepted) / real'(offered);
+    note($sformatf("workload: %0d of %0d offered cycles accepted a write with reads among the writes", accepted,
+                   offered));
+
     drain("workload");
     checked = reference::check_image("workload image");
     note($sformatf("workload: %0d words compared with the model, %0d display underflow cycles", checked,
@@ -633,6 +733,7 @@ module kairouan_fbc_tb;
     $display("FIGURE write_accept_pct %0.2f", accept_pct);
     $display("FIGURE write_half_accept_pct %0.2f", half_pct);
     $display("FIGURE clear_bus_pct %0.2f", clear_pct);
+    $display("FIGURE write_accept_reads_pct %0.2f", reads_pct);
   endtask
 
   // Start a flush, or a commit of the unchanged mask, so that a reset finds a marker on its way
@@ -1179,8 +1280,8 @@ module kairouan_fbc_tb;
       case (pass)
         0: note("banks: two rows of bank 2 alternating");
         1: begin
-          note("banks: the same with a refresh forced every 37 cycles");
-          set_refresh(37, 0);
+          note("banks: the same with a refresh forced at the lowest interval");
+          set_refresh(REFRESH_INTERVAL_MIN, 0);
         end
         default: begin
           note("banks: the same with a bit mask, so each line is read before it is written");
@@ -1202,6 +1303,37 @@ module kairouan_fbc_tb;
     set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
     drain("banks");
     void'(reference::check_image("banks image"));
+    test_open_row_requests();
+  endtask
+
+  // Single line reads and line writes to open rows with nothing else queued, which the head-to-port probe times
+  task automatic test_open_row_requests();
+    bit [11:0] row;
+    bit [1:0] bank;
+    word_t line;
+    note("banks: single line reads and line writes to open rows with nothing else queued");
+    for (int i = 0; i < 32; i++) begin
+      bank = 2'(i % 4);
+      row = 12'h300 + 12'(i / 4);
+
+      // Open the row with a read, then read and write other lines of it one at a time
+      u_pipe.queue_read({sdram_word(row, bank, 9'(4 * random_range(0, 127))), 3'b000});
+      wait_pipe_done("row opening");
+      mem_wait(30);
+      u_pipe.queue_read({sdram_word(row, bank, 9'(4 * random_range(0, 127))), 3'b000});
+      wait_pipe_done("read of an open row");
+      mem_wait(30);
+      line = sdram_word(row, bank, 9'(4 * random_range(0, 127)));
+      for (int beat = 0; beat < 4; beat++) u_pipe.queue_write({line + word_t'(beat), 3'b000}, random64(), 8'hFF);
+      wait_pipe_done("write of an open row");
+      mem_wait(60);
+      if (i % 8 == 7) note($sformatf("banks: %0d rows opened, read and written", i + 1));
+    end
+`ifdef FBC_HEAD_PROBE
+    u_head_probe.report(16);
+`endif
+    drain("open rows");
+    void'(reference::check_image("open rows image"));
   endtask
 
   // Writes to one beat at distances 0 to 3, each followed by an eviction
@@ -1309,6 +1441,71 @@ module kairouan_fbc_tb;
     set_bit_mask(ALL_ONES);
     note($sformatf("mask_beat: %0d cases", cases));
     test_order_positions(line);
+    test_miss_evictions(line + 23'h10_0000);
+  endtask
+
+  // Wait until no line write has reached the memory for a while
+  task automatic wait_writes_quiet(int cycles);
+    int writes_seen;
+    int quiet;
+    writes_seen = u_sdram.count_write;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(negedge clk_mem);
+      if (u_sdram.count_write != writes_seen) begin
+        writes_seen = u_sdram.count_write;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Evictions for writes that find no room, counted as line writes at the PHY
+  // With idle eviction off, partial lines written one after another from an empty buffer fill every line, and
+  // each later miss evicts exactly the oldest open line. N lines therefore leave N - WCB_LINES evictions until a
+  // flush, and one more miss makes exactly one more.
+  task automatic test_miss_evictions(word_t line);
+    int lengths[4];
+    int spacing;
+    int base_writes;
+    int evicted;
+    int expected;
+    string pace;
+    lengths = '{WCB_LINES + 1, WCB_LINES + 8, 100, 3 * WCB_LINES};
+    write_register(REG_WCB_IDLE, 0);
+    foreach (lengths[i]) begin
+      spacing = i % 2;
+      drain("miss evictions");
+      base_writes = u_sdram.count_write;
+      for (int k = 0; k < lengths[i]; k++) begin
+        u_pipe.queue_write({line + word_t'(4 * k + k % 4), 3'b000}, random64(), 8'h01 << (k % 8),
+                           (k == 0) ? 0 : spacing);
+      end
+      wait_pipe_done("miss evictions");
+      wait_writes_quiet(300);
+      evicted = u_sdram.count_write - base_writes;
+      expected = lengths[i] - WCB_LINES;
+      pace = spacing ? "one cycle apart" : "back to back";
+      note($sformatf("evictions: %0d partial lines %s left %0d line writes, %0d expected", lengths[i], pace, evicted,
+                     expected));
+      if (evicted != expected) begin
+        fail($sformatf("evictions: %0d partial lines from an empty buffer gave %0d line writes, the rules name %0d",
+                       lengths[i], evicted, expected));
+      end
+
+      // Miss once more with every line taken
+      u_pipe.queue_write({line + word_t'(4 * lengths[i]), 3'b000}, random64(), 8'h80);
+      wait_pipe_done("miss evictions");
+      wait_writes_quiet(300);
+      if (u_sdram.count_write - base_writes != evicted + 1) begin
+        fail($sformatf("evictions: one more miss after %0d partial lines gave %0d line writes, exactly one is due",
+                       lengths[i], u_sdram.count_write - base_writes - evicted));
+      end
+      line += word_t'(4 * lengths[i] + 64);
+    end
+    drain("miss evictions");
+    void'(reference::check_image("miss evictions image"));
   endtask
 
   // Eviction order with a line taken out at each position
@@ -1379,32 +1576,62 @@ module kairouan_fbc_tb;
     void'(reference::check_image("order image"));
   endtask
 
-  // Retention at a scaled window, postponement at its limit, and a long single-row slice
+  // Retention at a scaled window with the interval at its lower bound, postponement at its limit, intervals below
+  // the bound, and a long single-row slice
   task automatic test_refresh();
     word_t line;
-    int interval;
     int run_cycles;
     bit [11:0] row;
     longint start;
     int slice_refreshes;
+    longint responses;
+    longint display_words;
+    int host_reads;
+    bit retention_done;
 
-    interval = DEFAULT_REFRESH_INTERVAL / retention_scale;
+    // Keep the bound (4096 + 8) x interval + 30 within the scaled window, as it is at full scale
     u_sdram.retention_window = 64'd6_400_000 / retention_scale;
-    note($sformatf("refresh: retention window %0d cycles with the interval at %0d", u_sdram.retention_window,
-                   interval));
-    set_refresh(interval, 8);
+    note($sformatf("refresh: retention window %0d cycles with the interval at its lower bound of %0d",
+                   u_sdram.retention_window, REFRESH_INTERVAL_MIN));
+    if ((4096 + 8) * REFRESH_INTERVAL_MIN + 30 > u_sdram.retention_window) begin
+      fail($sformatf("refresh: a retention scale of %0d leaves the window shorter than the bound at the lowest interval",
+                     retention_scale));
+    end
+    set_refresh(REFRESH_INTERVAL_MIN, 8);
     u_sdram.restart_retention();
+    u_display.ready_percent = 50;
+    start_display(FRONT_BUFFER, 640, 640, 480);
     u_pipe.region_base = SCRATCH;
     u_pipe.region_words = 16384;
     u_pipe.generate_traffic = 1;
     run_cycles = int'(u_sdram.retention_window) + int'(u_sdram.retention_window / 20);
-    for (int done = 0; done < run_cycles; done += 10000) begin
-      mem_wait(10000);
-      note($sformatf("refresh: %0d cycles, %0d refreshes, peak owed %0d", u_sdram.cycle, u_sdram.count_refresh,
-                     u_sdram.debt_peak));
-    end
+    retention_done = 0;
+    host_reads = 0;
+    fork
+      begin
+        for (int done = 0; done < run_cycles; done += 10000) begin
+          responses = u_pipe.responses;
+          display_words = u_display.words;
+          mem_wait(10000);
+          note($sformatf("refresh: %0d cycles, %0d refreshes, peak owed %0d, %0d host reads done", u_sdram.cycle,
+                         u_sdram.count_refresh, u_sdram.debt_peak, host_reads));
+
+          // Check that every port moved in each stretch of 10000 cycles
+          if (u_pipe.responses == responses) fail("refresh: no pipeline read answered at the lowest interval");
+          if (u_display.words == display_words) fail("refresh: no display word delivered at the lowest interval");
+        end
+        retention_done = 1;
+      end
+      while (!retention_done) begin
+        host_read(TEXTURES + word_t'(4 * random_range(0, 4095)), 128);
+        host_reads++;
+      end
+    join
+    if (host_reads < 4) fail($sformatf("refresh: only %0d host reads finished at the lowest interval", host_reads));
     u_pipe.generate_traffic = 0;
     wait_pipe_done("retention");
+    write_register(REG_DISP_CONTROL, 32'h0);
+    u_display.stop();
     u_sdram.final_checks();
     u_sdram.retention_window = 6_400_000;
 
@@ -1431,6 +1658,8 @@ module kairouan_fbc_tb;
     u_pipe.line_percent = 20;
     wait_pipe_done("postponement");
 
+    test_refresh_below();
+
     // Masked line writes cost a read and a write each, so the queue stays full and the slice never runs dry
     note("refresh: one row hit for 14000 cycles inside one slice");
     set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
@@ -1456,6 +1685,73 @@ module kairouan_fbc_tb;
     write_register(REG_SLICE_PIPE, DEFAULT_SLICE_PIPE);
     drain("refresh");
     void'(reference::check_image("refresh image"));
+  endtask
+
+  // Intervals below the lower bound, with requests waiting on the pipeline and host ports
+  // Such an interval may leave no room for a burst, so the run asks only that nothing is lost, that every row keeps
+  // its retention, and that the waiting requests are carried out once the interval is raised again.
+  task automatic test_refresh_below();
+    int below[3];
+    bit [31:0] words[$];
+    bit [31:0] status;
+    int writes;
+    int answered;
+    int refreshes;
+    int waited;
+    word_t base;
+
+    // Take an interval that fits a refresh but no burst, one shorter than a refresh, and the smallest value
+    below = '{DEFAULT_T_RP + DEFAULT_T_RFC + 5, DEFAULT_T_RP + DEFAULT_T_RFC - 1, 0};
+    foreach (below[i]) begin
+      note($sformatf("refresh: interval %0d, below the lower bound, with requests waiting", below[i]));
+      u_sdram.debt_check = 0;
+      set_refresh(below[i], 8);
+      base = SCRATCH + 23'h8000 + word_t'(i * 1024);
+      for (int k = 0; k < 96; k++) begin
+        u_pipe.queue_write({base + word_t'(k), 3'b000}, random64(), 8'hFF);
+        if (k % 4 == 3) u_pipe.queue_read({base + word_t'(random_range(0, k)), 3'b000}, 0);
+      end
+      words.delete();
+      for (int k = 0; k < 64; k++) words.push_back(random32());
+      u_host.prepare_write({base + 23'h200, 3'b000}, words);
+      write_register(REG_HOST_ADDR, {base + 23'h200, 3'b000});
+      write_register(REG_HOST_LENGTH, 64);
+      u_host.start_write();
+      write_register(REG_HOST_CONTROL, 32'h2);
+      writes = u_pipe.writes_accepted;
+      answered = u_pipe.responses;
+      refreshes = u_sdram.count_refresh;
+      mem_wait(3000);
+      if (u_sdram.count_refresh - refreshes < 3000 / REFRESH_INTERVAL_MIN) begin
+        fail($sformatf("refresh: %0d refreshes in 3000 cycles at interval %0d, fewer than at the lower bound",
+                       u_sdram.count_refresh - refreshes, below[i]));
+      end
+      read_register(REG_MEM_STATUS, status);
+
+      // Check that the owed count has stopped at its top when refreshes cannot keep up
+      if (below[i] < DEFAULT_T_RP + DEFAULT_T_RFC && status[7:4] != 4'hF) begin
+        fail($sformatf("refresh: MEM_STATUS shows %0d owed at interval %0d, 15 is stated", status[7:4], below[i]));
+      end
+      note($sformatf("refresh: in 3000 cycles at interval %0d, %0d pipeline writes taken, %0d reads answered, %0d host words, %0d owed shown",
+                     below[i], u_pipe.writes_accepted - writes, u_pipe.responses - answered, u_host.write_index,
+                     status[7:4]));
+
+      // Raise the interval, then let the owed refreshes above the postponement go before checking the model again
+      set_refresh(DEFAULT_REFRESH_INTERVAL, DEFAULT_REFRESH_POSTPONE);
+      mem_wait(400);
+      u_sdram.debt_check = 1;
+      wait_pipe_done("below the lower bound");
+      waited = 0;
+      while (!u_host.write_done() && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!u_host.write_done()) fail($sformatf("refresh: host write still waiting after the interval left %0d",
+                                               below[i]));
+      poll_status(REG_STATUS, 4, 1'b0, "host write below the bound");
+    end
+    drain("below the lower bound");
+    void'(reference::check_image("below the lower bound"));
   endtask
 
   // Reads and writes to different banks back to back, and refreshes inside a clear
@@ -2014,6 +2310,8 @@ module kairouan_fbc_tb;
     // Owed refreshes are carried out at once while no slice has a request, so the idle ring run owes at most one
     if (u_sdram.debt_peak > 1) fail($sformatf("ring: %0d refreshes owed while the memory was idle", u_sdram.debt_peak));
 
+    test_ring_lengths();
+
     note("ring: memory traffic after the register tests");
     for (int i = 0; i < 64; i++) begin
       u_pipe.queue_write({SCRATCH + word_t'(i), 3'b000}, random64(), 8'hFF);
@@ -2021,6 +2319,84 @@ module kairouan_fbc_tb;
     end
     drain("ring");
     void'(reference::check_image("ring image"));
+  endtask
+
+  // Bytes of a frame, with more bytes after the sixth
+  function automatic void frame_bytes(output bit [7:0] bytes[$], input bit [1:0] op, input bit [7:0] register,
+                                      input bit [31:0] data, input int length);
+    bytes = '{{op, NODE_ID}, register, data[31:24], data[23:16], data[15:8], data[7:0]};
+    while (bytes.size() > length) void'(bytes.pop_back());
+    while (bytes.size() < length) bytes.push_back(8'(random32()));
+  endfunction
+
+  // Runs of valid bytes shorter and longer than a frame
+  task automatic test_ring_lengths();
+    bit [7:0] bytes[$];
+    bit [7:0] extra[$];
+    bit [31:0] kept;
+    bit [31:0] fresh;
+    bit [31:0] posted;
+    bit [31:0] value;
+    int status;
+    int first_status;
+
+    note("ring: runs of one to five bytes start no access and leave the next frame alone");
+    for (int length = 1; length <= 5; length++) begin
+      kept = 32'h100 + 32'(length);
+      write_register(REG_CLEAR_WIDTH, kept);
+      u_ring.sync();
+      fresh = 32'h200 + 32'(length);
+      frame_bytes(extra, RING_OP_WRITE, REG_CLEAR_WIDTH, fresh, length);
+
+      // Send a whole frame one idle cycle behind the short one
+      frame_bytes(bytes, RING_OP_WRITE, REG_CLEAR_HEIGHT, 32'h300 + 32'(length), 6);
+      u_ring.send_run_then(extra, bytes, first_status, status);
+      if (first_status != FRAME_LOST) fail($sformatf("ring: a run of %0d bytes was taken as a whole frame", length));
+      if (status != FRAME_DONE) fail($sformatf("ring: the frame after a run of %0d bytes was not accepted", length));
+      expect_register(REG_CLEAR_WIDTH, kept, $sformatf("write cut to %0d bytes", length));
+      expect_register(REG_CLEAR_HEIGHT, 32'h300 + 32'(length), $sformatf("frame after a run of %0d bytes", length));
+
+      // Check that a short read starts no read, so the posted value stays that of the last whole read
+      write_register(REG_CLEAR_COLOR_HI, 32'hC0DE_0000 + 32'(length));
+      u_ring.read_posted(REG_CLEAR_COLOR_HI, value);
+      frame_bytes(bytes, RING_OP_READ, REG_SLICE_HOST, 32'h0, length);
+      u_ring.send_run(bytes, status, value);
+      u_ring.read_posted(REG_SLICE_DISP, posted);
+      if (posted !== 32'hC0DE_0000 + 32'(length)) begin
+        fail($sformatf("ring: a read cut to %0d bytes changed the posted value to %h", length, posted));
+      end
+    end
+
+    note("ring: runs of seven to fourteen bytes act as their first six and pass the rest unchanged");
+    write_register(REG_CLEAR_HEIGHT, 32'h55);
+    u_ring.sync();
+    for (int length = 7; length <= 14; length++) begin
+      fresh = 32'h400 + 32'(length);
+
+      // Follow the write with a frame for this node in the same run, which must not act
+      frame_bytes(bytes, RING_OP_WRITE, REG_CLEAR_WIDTH, fresh, 6);
+      frame_bytes(extra, RING_OP_WRITE, REG_CLEAR_HEIGHT, 32'h66, length - 6);
+      foreach (extra[k]) bytes.push_back(extra[k]);
+      u_ring.sync();
+      u_ring.send_run(bytes, status, value);
+      if (status != FRAME_DONE) begin
+        fail($sformatf("ring: a run of %0d bytes was not accepted as a write (outcome %0d)", length, status));
+      end
+      u_ring.sync();
+      expect_register(REG_CLEAR_WIDTH, fresh, $sformatf("write in a run of %0d bytes", length));
+      expect_register(REG_CLEAR_HEIGHT, 32'h55, $sformatf("frame inside a run of %0d bytes", length));
+
+      // Read in a long run, then collect its value
+      frame_bytes(bytes, RING_OP_READ, REG_CLEAR_WIDTH, random32(), length);
+      u_ring.sync();
+      u_ring.send_run(bytes, status, value);
+      if (status != FRAME_DONE) begin
+        fail($sformatf("ring: a run of %0d bytes was not accepted as a read (outcome %0d)", length, status));
+      end
+      u_ring.read_posted(REG_SLICE_DISP, posted);
+      if (posted !== fresh) fail($sformatf("ring: a read in a run of %0d bytes posted %h, expected %h", length, posted,
+                                           fresh));
+    end
   endtask
 
   initial begin
@@ -2032,7 +2408,7 @@ module kairouan_fbc_tb;
       "host": watchdog_ns = 4_000_000.0;
       default: watchdog_ns = 2_000_000.0;
     endcase
-    if (test == "refresh" && retention_scale == 1) retention_scale = 100;
+    if (test == "refresh" && retention_scale == 1) retention_scale = 36;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     power_up();
     case (test)
