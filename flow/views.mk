@@ -5,64 +5,83 @@ VIEWS_DB ?= $(FINAL_DIR)/6_final.odb
 VIEWS_OUT := $(BUILD)/views_out
 VIEWS_WORK := $(BUILD)/views_work
 
-.PHONY: views views-layout views-models views-check views-check-negative clean-views
+.PHONY: views views-layout views-models views-check views-check-negative views-release clean-views
 
 VIEWS_LEF := $(VIEWS_OUT)/$(DESIGN_NAME).lef
 VIEWS_NETLIST := $(VIEWS_OUT)/$(DESIGN_NAME).v
 VIEWS_SPEF := $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef
 VIEWS_SDC := $(foreach mode,$(MODES),$(VIEWS_OUT)/$(DESIGN_NAME)_$(mode).sdc)
-SLOW_MODEL := $(VIEWS_OUT)/$(DESIGN_NAME)_ss_100C_1v60.lib
-FAST_MODEL := $(VIEWS_OUT)/$(DESIGN_NAME)_ff_n40C_1v95.lib
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+VIEWS_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(VIEWS_OUT)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 VIEWS_PORTS := $(VIEWS_WORK)/ports.txt
 
 views: views-check
 
 views-layout: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
 
-views-models: $(SLOW_MODEL) $(FAST_MODEL)
+views-models: $(VIEWS_MODELS)
 
 # Abstract, netlist, parasitics and constraints of every mode
 $(VIEWS_WORK)/inputs.md5: $(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) FORCE
-	$(call stamp,$(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) $(SDC_FILES) flow/setup.tcl flow/views.tcl)
+	$(call stamp,$(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) $(SDC_FILES) flow/setup.tcl flow/views_header.tcl flow/views.tcl)
 
 $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS) &: $(VIEWS_WORK)/inputs.md5
 	@mkdir -p $(VIEWS_OUT)
 	rm -f $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS)
 	$(call layout_stage,views,VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_PORTS=$(VIEWS_PORTS),flow/views.tcl)
 
-# Functional constraints for the timing models
-# The copy leaves out set_driving_cell and set_load, because the model would count the clock port's
+# Constraints of each mode for the timing models
+# The copies leave out set_driving_cell and set_load, because the model would count the clock port's
 # driving cell into every arc. A command continued on the next line could not be left out whole, so it stops the copy.
-MODEL_SDC := $(VIEWS_WORK)/constraints/func.sdc
+MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
+MODEL_SDC := $(foreach mode,$(MODES),$(MODEL_SDC_DIR)/$(mode).sdc)
 
-$(MODEL_SDC): $(SDC_FILES)
-	@mkdir -p $(@D)
+$(MODEL_SDC) &: $(SDC_FILES)
+	@mkdir -p $(MODEL_SDC_DIR)
 	if grep -nE '^\s*(set_driving_cell|set_load)\b.*\\$$' $(SDC_FILES); then \
-	  echo "$@: a port drive or load command goes on past its line"; exit 1; \
+	  echo "$(MODEL_SDC_DIR): a port drive or load command goes on past its line"; exit 1; \
 	fi
 	for file in $(SDC_FILES); do \
-	  sed -E -e '/^\s*(set_driving_cell|set_load)\b/d' -e 's#source constraints/#source $(abspath $(@D))/#' \
-	    $$file >$(@D)/$$(basename $$file); \
+	  sed -E -e '/^\s*(set_driving_cell|set_load)\b/d' -e 's#source constraints/#source $(abspath $(MODEL_SDC_DIR))/#' \
+	    $$file >$(MODEL_SDC_DIR)/$$(basename $$file); \
 	done
-	if grep -nwE 'set_driving_cell|set_load' $(@D)/*.sdc; then \
-	  echo "$@: port drive or load left in the copy"; exit 1; \
+	if grep -nwE 'set_driving_cell|set_load' $(MODEL_SDC_DIR)/*.sdc; then \
+	  echo "$(MODEL_SDC_DIR): port drive or load left in the copy"; exit 1; \
 	fi
 
-# Timing models, each corner in a session of its own
-$(SLOW_MODEL): $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(MODEL_SDC) flow/setup.tcl flow/views_model.tcl
-	$(call layout_stage,views_ss,VIEWS_DB=$(VIEWS_DB) MODEL_LIBERTY=$(SLOW_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC) MODEL_FILE=$@,flow/views_model.tcl)
+# Timing models, each corner and mode in a session of its own
+MODEL_SCRIPTS := flow/setup.tcl flow/views_header.tcl flow/views_model.tcl
 
-$(FAST_MODEL): $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef $(MODEL_SDC) flow/setup.tcl flow/views_model.tcl
-	$(call layout_stage,views_ff,VIEWS_DB=$(VIEWS_DB) MODEL_LIBERTY=$(FAST_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC) MODEL_FILE=$@,flow/views_model.tcl)
+$(VIEWS_OUT)/$(DESIGN_NAME)_%_$(SLOW_CORNER).lib: $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(MODEL_SDC_DIR)/%.sdc $(MODEL_SCRIPTS)
+	$(call layout_stage,views_$*_ss,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(SLOW_CORNER) MODEL_RC=maximum \
+	  MODEL_LIBERTY=$(SLOW_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC_DIR)/$*.sdc MODEL_FILE=$@,flow/views_model.tcl)
 
-# Read every view back against the block's ports
-VIEWS_FILES := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(SLOW_MODEL) $(FAST_MODEL)
-VIEWS_CHECK = CHECK_VIEWS=$(1) CHECK_PORTS=$(VIEWS_PORTS) CHECK_SLOW_MODEL=$(notdir $(SLOW_MODEL)) \
-  CHECK_FAST_MODEL=$(notdir $(FAST_MODEL)) $(RUN_LAYOUT) scripts/check_views.tcl
+$(VIEWS_OUT)/$(DESIGN_NAME)_%_$(FAST_CORNER).lib: $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef $(MODEL_SDC_DIR)/%.sdc $(MODEL_SCRIPTS)
+	$(call layout_stage,views_$*_ff,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(FAST_CORNER) MODEL_RC=minimum \
+	  MODEL_LIBERTY=$(FAST_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC_DIR)/$*.sdc MODEL_FILE=$@,flow/views_model.tcl)
+
+# Read every view back against the block's ports, modes and constraints
+# The chip grid's met5 straps over the block stand at this pitch, as the integration notes give it.
+STRAP_PITCH := 60.0
+VIEWS_FILES := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_MODELS)
+VIEWS_CHECK = CHECK_VIEWS=$(1) CHECK_PORTS=$(VIEWS_PORTS) CHECK_MODES="$(MODES)" CHECK_SLOW_CORNER=$(SLOW_CORNER) \
+  CHECK_FAST_CORNER=$(FAST_CORNER) CHECK_STRAP_PITCH=$(STRAP_PITCH) $(RUN_LAYOUT) scripts/check_views.tcl
 
 views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
 	@mkdir -p $(LOG_DIR)
 	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/views_check.log
+
+# Release the checked views into the repository
+# The abstract, the six timing models and the three constraint files are committed under views/.
+RELEASE_DIR := views
+RELEASED_VIEWS := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_SDC)
+
+views-release: views-check
+	mkdir -p $(RELEASE_DIR)
+	rm -f $(RELEASE_DIR)/*.lef $(RELEASE_DIR)/*.lib $(RELEASE_DIR)/*.sdc
+	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
+	ls -l $(RELEASE_DIR)
 
 # Bad views
 # Each case is a copy of the views in which the files named by the case's sed scripts are made from the

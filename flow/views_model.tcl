@@ -1,39 +1,150 @@
-# Timing model of one corner
+# Timing model of one corner and one mode
 
 source flow/setup.tcl
+source flow/views_header.tcl
+set mode $::env(MODEL_MODE)
 
 # Read the views of one corner
 # With both corners loaded, a fast model can take the slow corner's clock-to-output times and hide hold
 # misses at the top, so each corner's model is written in a session that knows only that corner.
-proc read_corner_libraries {liberty} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-  }
-  read_liberty $liberty
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_thread_count $::env(NUM_CORES)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
-
-read_corner_libraries $::env(MODEL_LIBERTY)
+read_liberty $::env(MODEL_LIBERTY)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
 read_db $::env(VIEWS_DB)
 read_spef $::env(MODEL_SPEF)
 
-# Read the functional constraints without port drive and load
+# Note every path exception as the constraints give it
+proc note_exception {command operation} {
+  lappend ::exceptions $command
+}
+
+# Read the mode's constraints without port drive and load
 # A driving cell on the clock port would be counted into every arc of the model.
+set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path}
+set exceptions {}
+foreach command $exception_commands {
+  trace add execution $command enter note_exception
+}
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
+foreach command $exception_commands {
+  trace remove execution $command enter note_exception
+}
 set_propagated_clock [all_clocks]
+puts "constraints of $mode read from $::env(MODEL_SDC), [llength $exceptions] path exceptions"
 
 # Report the corner's slack as the model sees it
 report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
 
+# Name the objects of one exception option briefly
+proc describe_objects {objects} {
+  set names {}
+  foreach object $objects {
+    if {[regexp {_p_Clock$} $object]} {
+      lappend names [get_name $object]
+    } else {
+      lappend names [get_full_name $object]
+    }
+  }
+  set names [lsort -dictionary $names]
+  if {[llength $names] <= 3} {
+    return "{[join $names { }]}"
+  }
+  return "{[lindex $names 0] ... [lindex $names end]} ([llength $names] objects)"
+}
+
+# Find the exceptions that the model writer leaves out and that reach a port
+# The writer keeps no exception with -to or -through. Such an exception matters to the model only where a
+# path from an input port or to an output port falls under it, so the timer is asked for one such path: from
+# the inputs where the exception starts at a clock, a port or anywhere, and to the outputs where it ends so.
+set left_out 0
+set at_ports {}
+foreach command $exceptions {
+  set options {}
+  set values {}
+  set option ""
+  foreach word [lrange $command 1 end] {
+    if {$option ne ""} {
+      lappend options $option $word
+      set option ""
+    } elseif {[regexp {^-(rise_|fall_)?(from|to|through)$} $word]} {
+      set option $word
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      lappend options $word {}
+    } else {
+      lappend values $word
+    }
+  }
+  set from {}
+  set through {}
+  set to {}
+  foreach {option objects} $options {
+    switch -glob -- $option {
+      *from {lappend from $option $objects}
+      *through {lappend through $option $objects}
+      *to {lappend to $option $objects}
+    }
+  }
+  if {![llength $to] && ![llength $through]} {
+    continue
+  }
+  incr left_out
+
+  set found 0
+  if {![llength $from] || [regexp {_p_(Clock|Port)\M} $from]} {
+    incr found [llength [find_timing_paths -from [all_inputs] {*}$through {*}$to \
+      -path_delay min_max -unconstrained -group_path_count 1]]
+  }
+  if {![llength $to] || [regexp {_p_(Clock|Port)\M} $to]} {
+    incr found [llength [find_timing_paths {*}$from {*}$through -to [all_outputs] \
+      -path_delay min_max -unconstrained -group_path_count 1]]
+  }
+  if {$found} {
+    set text [lindex $command 0]
+    foreach {option objects} $options {
+      append text " $option"
+      if {[llength $objects]} {
+        append text " [describe_objects $objects]"
+      }
+    }
+    if {[llength $values]} {
+      append text " [join $values { }]"
+    }
+    lappend at_ports $text
+  }
+}
+puts "$left_out exceptions with -to or -through, [llength $at_ports] of them on paths at the ports"
+
 # Write the model
-set library [file rootname [file tail $::env(MODEL_FILE)]]
-write_timing_model -library_name $library -cell_name $DESIGN_NAME $::env(MODEL_FILE)
+set model $::env(MODEL_FILE)
+set library [file rootname [file tail $model]]
+write_timing_model -library_name $library -cell_name $DESIGN_NAME $model
+
+# Head the model with what it rests on and what it leaves out
+set header [list \
+  "Generated by make views (flow/views_model.tcl): timing model of $DESIGN_NAME in mode $mode," \
+  "at $::env(MODEL_CORNER), on the routed block's wires extracted with the $::env(MODEL_RC) rules." \
+  "The SRAMs are timed on the kit's typical views (TT, 1.8 V, 25 C) with a 10% derate, because the kit" \
+  "has no other, so every arc that depends on them is an estimate." \
+  "The mode's port drive and load are left out, since the model would count the driving cell into every arc." \
+  "The model writer keeps no path exception with -to or -through. This mode has $left_out of them."]
+if {[llength $at_ports]} {
+  lappend header "These bound paths at the ports, which the model therefore times as ordinary paths:"
+  foreach text $at_ports {
+    lappend header "  $text"
+  }
+  lappend header "The others bound only paths between registers inside the block, which the model does not hold."
+} else {
+  lappend header "None of them bounds a path at a port, so the model holds every exception that applies to its arcs."
+}
+set_view_header $model c $header
 puts "timing model $library written"
