@@ -233,3 +233,17 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["capture"]
 reason = "chain ends seen at scan_out after a capture pulse and read by the tester only during the following shift"
+
+# Hand-off views
+# make views-release commits them under views/, and make views builds them again from the routed database.
+[[rebuilt]]
+committed = "views/kairouan_fbc.lef"
+built = "$build/views_out/kairouan_fbc.lef"
+
+[[rebuilt]]
+committed = "views/kairouan_fbc_*.lib"
+built = "$build/views_out/kairouan_fbc_*.lib"
+
+[[rebuilt]]
+committed = "views/kairouan_fbc_*.sdc"
+built = "$build/views_out/kairouan_fbc_*.sdc"
