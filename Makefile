@@ -195,12 +195,13 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim
 
 # Sign-off of the finished block
-# Builds through the GDS, runs every check of the sign-off command, then the own checks and the hand-off
-# views whatever the verdict. The target fails if either fails; a verdict of OPEN, with every miss listed
-# in signoff/pending, is not a failure.
+# Builds through the GDS and the released views, runs every check of the sign-off command, then the own
+# checks and the view check whatever the verdict. The target fails if either fails; a verdict of OPEN, with
+# every miss listed in signoff/pending, is not a failure. The rebuilt check compares the views committed
+# under views/ with those built here.
 SIGNOFF_DIR := $(BUILD)/signoff
 
-signoff: $(GDS_FILE) $(ANTENNA_LEFS)
+signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 \
 	  | tee $(LOG_DIR)/signoff.log || status=1; \
