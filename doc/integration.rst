@@ -53,12 +53,14 @@ ring and test west, display east), and its supply straps run east to west. A
 mirrored placement would put the interfaces on the wrong edges and move the
 straps off your grid, and a rotated one would turn the straps vertical.
 
-The abstract blocks every layer from the wells to met5 over the whole outline,
-and the pins lie on top of that blockage. You therefore place no cell, wire,
-via or fill inside the outline, except your met5 supply straps where they
-coincide with the block's own (see `Supply`_). The abstract asks for no halo
-outside the outline. Inside it the block keeps its cells within the core given
-in the table.
+The abstract blocks every layer from the wells to met4 over the whole outline,
+and the signal pins lie on top of that blockage. met5 is blocked only where the
+block draws something other than its supply straps, which today is nowhere, and
+the straps themselves are pins (see `Supply`_). You therefore place no cell,
+wire, via or fill inside the outline below met5. On met5 your supply straps
+overlap the block's own, and your met5 wires may cross the block between them.
+The abstract asks for no halo outside the outline. Inside it the block keeps its
+cells within the core given in the table.
 
 The block's metal fill covers met1 to met4, and met5 holds the supply straps
 alone. Density was not checked at sign-off, so your density check must include
@@ -171,8 +173,7 @@ strap reaches the west and east edges of the outline, where its pin has a
 1.6 um end shape, and you continue your straps into both ends. Your straps may
 also overlap the block's straps over their whole length, since they are the same
 shapes on the same net. Nothing lies above met5, and every layer below it is
-blocked over the block, so current enters the block only at the two ends of each
-strap.
+blocked over the block, so current enters the block only through the straps.
 
 Static drop
 ~~~~~~~~~~~
@@ -876,33 +877,52 @@ Timing models and views
 -----------------------
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views_out`` and reads each one back against the block's ports.
-``make gds`` writes the GDS into ``build/final``.
+``build/views_out`` and reads each one back against the block's ports, modes
+and constraints. ``make views-release`` copies the abstract, the six timing
+models and the three constraint files into ``views/``, where they are
+committed. ``make gds`` writes the GDS into ``build/final``.
 
-.. list-table:: Timing model for each chip mode (run 08)
+.. list-table:: Timing model for each chip mode
    :header-rows: 1
    :widths: 14 30 30 26
 
    * - Chip mode
      - Setup
      - Hold
-     - Constraints on the block
+     - Constraints of the block
    * - func
-     - ``kairouan_fbc_ss_100C_1v60.lib``
-     - ``kairouan_fbc_ff_n40C_1v95.lib``
-     - Set ``scan_mode`` and ``scan_en`` to 0 and leave ``scan_clk`` low.
+     - ``kairouan_fbc_func_ss_100C_1v60.lib``
+     - ``kairouan_fbc_func_ff_n40C_1v95.lib``
+     - ``kairouan_fbc_func.sdc``
    * - shift
-     - None. Time the block flat from ``kairouan_fbc.v`` with
-       ``kairouan_fbc_ss.spef``.
-     - None. Use ``kairouan_fbc.v`` with ``kairouan_fbc_ff.spef``.
+     - ``kairouan_fbc_shift_ss_100C_1v60.lib``
+     - ``kairouan_fbc_shift_ff_n40C_1v95.lib``
      - ``kairouan_fbc_shift.sdc``
    * - capture
-     - None. Time the block flat from ``kairouan_fbc.v`` with
-       ``kairouan_fbc_ss.spef``.
-     - None. Use ``kairouan_fbc.v`` with ``kairouan_fbc_ff.spef``.
+     - ``kairouan_fbc_capture_ss_100C_1v60.lib``
+     - ``kairouan_fbc_capture_ff_n40C_1v95.lib``
      - ``kairouan_fbc_capture.sdc``
 
-.. list-table:: Known limits of the views (run 08)
+Each model was written in a session that loaded one corner and one mode's
+constraints, with case analysis on ``scan_mode`` and ``scan_en`` as that mode
+sets them, so you hold those ports at the mode's values. Port drive and load
+are left out of every model, and you give your own.
+
+In shift every ``scan_in`` bit has setup and hold checks against ``scan_clk``
+and every ``scan_out`` bit a clock-to-output arc from it. In capture every
+``scan_out`` bit carries the arc of its chain's clock, and ``scan_in`` carries
+none, because the scan data pins are not timed in capture.
+
+The model writer keeps no path exception with ``-to`` or ``-through``, and the
+header of each model lists those of its mode that bound a path at a port. In
+func and shift none does. In capture it is the false path from ``clk_core`` and
+``clk_mem`` to ``scan_out``, so the capture models give those ``scan_out`` bits
+arcs from the fast clocks that the block's own constraints leave untimed.
+Declare the same false path at your level, or ignore ``scan_out`` in capture.
+The other exceptions bound paths between registers inside the block, which the
+models do not hold.
+
+.. list-table:: Known limits of the views
    :header-rows: 1
    :widths: 16 34 50
 
@@ -916,19 +936,19 @@ Timing models and views
        not checked.
    * - LEF
      - ``kairouan_fbc.lef``
-     - Every layer from the wells to met5 is blocked over the whole outline,
-       so nothing of yours can cross the block. The supply pins are the met5
-       straps. The signal pins carry the antenna figures of the nets behind
-       them.
+     - met1 to met4 and the layers below are blocked over the whole outline.
+       The supply pins are the met5 straps, and met5 is open between them. The
+       signal pins carry the antenna figures of the nets behind them.
    * - Liberty
-     - ``kairouan_fbc_ss_100C_1v60.lib``, ``kairouan_fbc_ff_n40C_1v95.lib``
-     - Functional mode only, at ss and ff, with no typical model. The scan
-       ports carry no arcs. The resets carry setup arcs only. Arcs through the
-       SRAMs rest on their typical view with a 10% derate and are estimates.
-       The shortest clock tree path of each clock is that of the controller's
-       own registers, not of the domain's tree, so you balance against the
-       tables under `Insertion delay and skew`_. Port drive and load are left
-       out.
+     - ``kairouan_fbc_MODE_ss_100C_1v60.lib``,
+       ``kairouan_fbc_MODE_ff_n40C_1v95.lib`` for each mode
+     - At ss and ff, with no typical model. The resets carry setup arcs only.
+       Arcs through the SRAMs rest on their typical view with a 10% derate and
+       are estimates. The shortest clock tree path of each clock is that of the
+       controller's own registers, not of the domain's tree, so you balance
+       against the tables under `Insertion delay and skew`_. Port drive and
+       load are left out. The capture models time ``scan_out`` from the fast
+       clocks, as above.
    * - Netlist
      - ``kairouan_fbc.v``
      - The routed netlist without taps, fill and decap cells, with antenna
@@ -940,10 +960,11 @@ Timing models and views
    * - SDC
      - ``kairouan_fbc_func.sdc``, ``kairouan_fbc_shift.sdc``,
        ``kairouan_fbc_capture.sdc``
-     - The three modes as they time the routed block. Port delays refer to
-       one register clock pin at the mean arrival, and case analysis names
-       pins inside the controllers, so these files serve only with the netlist
-       and SPEF, not with the Liberty models.
+     - Each file stands alone, with every port delay and exception written
+       out and library cells named by pattern, so it reads at either corner.
+       Port delays refer to one register clock pin at the mean arrival, and
+       case analysis names pins inside the controllers, so these files serve
+       only with the netlist and SPEF, not with the Liberty models.
 
 What was checked
 ----------------
@@ -951,9 +972,12 @@ What was checked
 The figures of this guide were read from run 08's sign-off report, its clock
 check and its run record, or generated from its routed layout and database as
 the tables say. A rebuild of the same sources gave a layout identical to run
-08's. Run 08's views were read back against the block's ports by ``make views``
-and its two failing cases, but they were not used in a chip-level timing or
-power analysis. The drop along the met5 straps is a hand estimate that no tool
+08's. The views committed under ``views/`` were written from a full build of
+the current sources and read back by ``make views`` against the block's ports
+and edges, the met5 straps, every mode's scan arcs, and the timing of every
+endpoint under the source constraints at both corners. The failing cases of
+that check are in ``tests/cases/views``. The views were not used in a
+chip-level timing or power analysis. The drop along the met5 straps is a hand estimate that no tool
 has checked. The slack of the SRAM read paths under duty-cycle distortion was
 not measured. No test patterns were generated.
 
