@@ -99,7 +99,94 @@ proc rising_arrivals {pin scene} {
   return $found
 }
 
+# Name the stage of a clock path cell
+# The named cells of the flow's own tree mark the stages, and everything below a tap is a leaf.
+proc tree_stage {inst} {
+  set name [$inst getName]
+  if {[regexp {^u_(core|mem)_clock\.} $name]} {
+    return [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "gate" : "merge"}]
+  }
+  foreach {pattern stage} {
+    {^clock_[a-z]+_root_} root
+    {^clock_[a-z]+_spine_.*_relay$} relay
+    {^clock_[a-z]+_spine_} spine
+    {^clock_delay_} padding
+  } {
+    if {[regexp $pattern $name]} {
+      return $stage
+    }
+  }
+  return leaves
+}
+
+# Trace a clock pin back to its port with the arrival at every pin
+# At the controller the walk follows the clock input with the latest arrival, never an enable or select.
+proc clock_path {sink clock scene} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $sink]
+  set points [list [list $sink [dict get [rising_arrivals $sink $scene] $clock] [$iterm getInst]]]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_ports $port]}
+      regexp "\\($clock \\^\\) r -?\[0-9.\]+:(-?\[0-9\]\[0-9.\]*)" $text -> time
+      return [linsert $points 0 [list $port $time NULL]]
+    }
+    set inst [$driver getInst]
+    set output "[$inst getName]/[[$driver getMTerm] getName]"
+    set points [linsert $points 0 [list $output [dict get [rising_arrivals $output $scene] $clock] $inst]]
+    set best ""
+    foreach input [$inst getITerms] {
+      set pin [[$input getMTerm] getName]
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || $pin in {GATE SCE S}} {
+        continue
+      }
+      set found [rising_arrivals "[$inst getName]/$pin" $scene]
+      if {[dict exists $found $clock] && ($best eq "" || [dict get $found $clock] > [lindex $best 1])} {
+        set best [list "[$inst getName]/$pin" [dict get $found $clock] $inst $input]
+      }
+    }
+    if {$best eq ""} {
+      error "no $clock arrival at the inputs of [$inst getName]"
+    }
+    set points [linsert $points 0 [lrange $best 0 2]]
+    set iterm [lindex $best 3]
+  }
+}
+
+# Split a clock path into its stages
+# A cell's delay counts to its own stage and so does the wire that it drives, except that the root
+# buffer's wire is the trunk. The wire from the port to the controller counts as its input.
+set stages {input gate merge root trunk spine relay padding leaves}
+proc stage_split {points} {
+  set split [dict create]
+  foreach stage $::stages {
+    dict set split $stage 0.0
+  }
+  set levels 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from from_pin from_time from_inst
+    lassign $to to_pin to_time to_inst
+    if {$from_inst eq "NULL"} {
+      set stage input
+    } else {
+      set stage [tree_stage $from_inst]
+      if {$stage eq "root" && $from_inst ne $to_inst} {
+        set stage trunk
+      }
+      if {$stage eq "leaves" && $from_inst eq $to_inst} {
+        incr levels
+      }
+    }
+    dict set split $stage [expr {[dict get $split $stage] + $to_time - $from_time}]
+  }
+  return [list $split $levels]
+}
+
 # Measure every domain in every mode and corner
+set stage_rows {}
 puts [format "%-9s %-8s %-12s %-9s %6s %9s %9s %7s  %s" domain mode scene clock sinks earliest insertion skew verdict]
 foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_merge.u_cell} {
   lassign [tree_sinks $root] tree_cells sinks others
@@ -111,6 +198,7 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
   }
   foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast capture capture_slow capture capture_fast} {
     set arrivals {}
+    set arrival_pins {}
     set missing 0
     foreach pin $sinks {
       set found [rising_arrivals $pin $scene]
@@ -119,6 +207,7 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
       }
       dict for {clock late} $found {
         dict lappend arrivals $clock $late
+        dict lappend arrival_pins $clock $pin
       }
     }
     if {$missing} {
@@ -128,6 +217,10 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
     dict for {clock times} $arrivals {
       set earliest [tcl::mathfunc::min {*}$times]
       set insertion [tcl::mathfunc::max {*}$times]
+      foreach {end time} [list latest $insertion earliest $earliest] {
+        set sink [lindex [dict get $arrival_pins $clock] [lsearch -exact -real $times $time]]
+        lappend stage_rows [list $domain $mode $scene $clock $end $sink {*}[stage_split [clock_path $sink $clock $scene]]]
+      }
       set skew [expr {$insertion - $earliest}]
       set verdict PASS
       if {$skew > $skew_limit || $insertion > $insertion_limit || [llength $times] != [llength $sinks]} {
@@ -138,6 +231,18 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
         $domain $mode $scene $clock [llength $times] $earliest $insertion $skew $verdict]
     }
   }
+}
+
+# Print the split of the latest and earliest clock pins by stage
+puts "\nclock path by stage (ns): the latest and the earliest clock pin of each domain, mode and corner"
+puts [format "%-7s %-8s %-12s %-8s %-8s %s %6s %6s  %s" domain mode scene clock pin \
+  [join [lmap stage $stages {format %7s $stage}] ""] levels total register]
+foreach row $stage_rows {
+  lassign $row domain mode scene clock end sink split levels
+  set total [::tcl::mathop::+ {*}[dict values $split]]
+  puts [format "%-7s %-8s %-12s %-8s %-8s %s %6d %6.3f  %s" $domain $mode $scene $clock $end \
+    [join [lmap stage $stages {format %7.3f [dict get $split $stage]}] ""] $levels $total \
+    [regsub {/[^/]+$} $sink ""]]
 }
 
 if {$failures} {
