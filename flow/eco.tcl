@@ -99,7 +99,8 @@ set nets_before [net_pins]
 # Rebalance the clock taps on the extracted wires
 # The taps were padded by estimates before routing. A padded tap whose latest register now comes later
 # than the latest register of any tap without padding, in its domain at the slow corner, gives back that
-# many stages of padding, from the tap's end of its chain.
+# many stages of padding, from the tap's end of its chain. Antenna diodes that routing hung on a spine
+# are not taps and are passed over.
 global_route -start_incremental
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set pad_stage 0.18
@@ -117,7 +118,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[$iterm isOutputSignal] || [string match *_relay $name]} {
+    if {[$iterm isOutputSignal] || [string match *_relay $name] || [[$iterm getInst] findITerm X] eq "NULL"} {
       continue
     }
     regexp {^clock_delay_\d+_\d+_(.+)$} $name -> name
