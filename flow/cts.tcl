@@ -324,8 +324,10 @@ foreach port {clk_core clk_mem scan_clk} {
 }
 global_connect
 
-# Route the trunks and spines at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Route the trunks and spines at single width and double spacing
+# Every stage is a buf_16 that at ss drives about 1.0 ns/pF, much more than the wire resistance on met3 and
+# met4, so a narrow wire that spends fewer femtofarads is faster than a wide one.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
