@@ -324,6 +324,83 @@ foreach port {clk_core clk_mem scan_clk} {
 }
 global_connect
 
+# Pack the clock cells of the controllers over the clock pins
+# Each clock port drives 15 fF of board load and its own wire through a weak driver, so the gates sit in the
+# first rows right over their pins, with the merge gates, register buffers and root buffers just above.
+# Each row is listed west to east and starts so that its anchor cell is centred on the pin. Cells skip the taps
+# and keep two free sites between them, and they stay fixed, so that legalization moves the other cells.
+set clock_rows {
+  {scan_clk u_core_clock.u_scan_gate.u_cell
+    {u_ring_clock.u_cell u_core_clock.u_func_gate.u_cell u_core_clock.u_scan_gate.u_cell u_mem_clock.u_func_gate.u_cell}}
+  {scan_clk u_mem_clock.u_scan_gate.u_cell
+    {clock_clk_core_registers u_core_clock.u_merge.u_cell u_mem_clock.u_scan_gate.u_cell u_mem_clock.u_merge.u_cell clock_clk_mem_registers}}
+  {scan_clk clock_scan_clk_registers
+    {clock_core_root_south clock_scan_clk_registers clock_memory_root_south}}
+  {scan_clk clock_core_root_north
+    {clock_core_root_north clock_memory_root_north}}
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap [expr {2 * $site_width}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set packed {}
+for {set index 0} {$index < [llength $clock_rows]} {incr index} {
+  lassign [lindex $clock_rows $index] port anchor names
+  set y [expr {$core_bottom + $index * $row_height}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $die_middle && $die_middle <= [$box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row at the core's south edge under the clock pins"
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMin] < $y + $row_height && $y < [$box yMax]} {
+      lappend blocked [list [$box xMin] [$box xMax]]
+    }
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[[$block findInst $anchor] getMaster] getWidth]) / 2}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no clock cell $name"
+    }
+    if {$name eq $anchor} {
+      break
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth] - $gap}]
+  }
+  set origin [lindex [$row getOrigin] 0]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$origin + ($x - $origin + $site_width - 1) / $site_width * $site_width}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $blocked {
+        lassign $span low high
+        if {$x < $high + $site_width && $low - $site_width < $x + $width} {
+          set x [expr {$high + $gap}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend blocked [list $x [expr {$x + $width}]]
+    lappend packed $name
+    set x [expr {$x + $width + $gap}]
+  }
+}
+puts "[llength $packed] controller and root cells fixed over the clock pins"
+
 # Route the trunks and spines at single width and double spacing
 # Every stage is a buf_16 that at ss drives about 1.0 ns/pF, much more than the wire resistance on met3 and
 # met4, so a narrow wire that spends fewer femtofarads is faster than a wide one.
