@@ -628,41 +628,54 @@ Resets).
 Floorplan
 ---------
 
-The outline is 6:1. The core holds about 0.4 mm² of cells and 1.73 mm² of
-macros at 45% starting utilization (cells, taps and macros over the core).
+The outline is 6:1 and is sized for 45% starting utilization (cells, taps and
+macros over the core) from the measured cell area of the frozen RTL after the
+scan swap. To redo it for a new netlist, replace the cell area in the first
+row and follow the steps down. The floorplan step prints the same derivation
+for the netlist that it reads (``derived outline`` in its log).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Quantity
      - Value
+   * - cell area after synthesis and the scan swap
+     - 0.600 mm² (35,942 cells)
    * - macro area
      - 5 × 479.78 × 397.5 + 455.3 × 446.46 + 2 × 683.1 × 416.54 um² = 1.726 mm²
+   * - taps every 14 um
+     - 1.1% of the core
    * - core area
-     - (0.4 + 1.726) / 0.45 = 4.72 mm²
-   * - core outline at 6:1
-     - 5.32 mm × 0.887 mm
+     - (0.600 + 1.726) / (0.45 − 0.011) = 5.298 mm²
+   * - core height h at a 6:1 die, with margins of 10.12 um (22 sites) and
+       10.88 um (4 rows)
+     - (6 h + 110.32) × h = 5.298 mm², so h = 930.6 um, 342 rows of 2.72 um,
+       930.24 um
+   * - core width
+     - 5.298 mm² / 930.24 um = 5695.6 um, 12,382 sites of 0.46 um, 5695.72 um
+   * - die
+     - 5715.96 × 952.00 um, 5.442 mm², 6.004:1
    * - macro row width
      - 5 × 479.78 + 455.3 + 2 × 683.1 = 4,220 um
    * - channels
-     - six of 60 um and one of 100 um, 460 um
+     - 120, 80, 120, 160, 100, 100 and 80 um, 760 um
    * - left for the two ends
-     - 5,324 − 4,680 = 644 um
+     - 5,696 − 4,980 = 716 um, about 529 um west and 187 um east, since the
+       160 um channel is centred on the die
    * - strip height beside the mask macro
-     - (887 − 446.5) / 2 = 220 um, 81 rows of 2.72 um
+     - (930.24 − 446.5) / 2 = 242 um, 88 rows
    * - strip height beside a 32x256 macro
-     - (887 − 397.5) / 2 = 245 um
+     - (930.24 − 397.5) / 2 = 266 um
 
 The eight macros stand in one row across the middle of the core height, because
 their two ports lie on opposite edges. From west to east they are the host
 buffer, the two pipeline return macros, combining data, combining masks,
 combining data, and the two display prefetch macros. Channels between macros are
 at least 60 um wide. The channel of at least 100 um near mid-die carries the core
-clock trunk and the north-south control signals. The exact outline is fixed at
-RTL freeze from the measured cell area.
+clock trunk and the north-south control signals.
 
-Cells take only about 13% of the area outside the macros (0.4 of 3.0 mm²), so
+Cells take only about 17% of the area outside the macros (0.6 of 3.6 mm²), so
 the strips are limited by wire length along the block rather than by density.
 Macros obstruct met1 to met4 over their whole area, so signals and supplies
 cross the row only in the channels and at the ends.
@@ -684,11 +697,11 @@ sits at the west end.
    * - north
      - ``pipe_*``
      - 194
-     - middle half, 2.66 mm
+     - middle half, 2.86 mm
    * - south
      - ``dfi_*``
      - 159
-     - middle third, 1.77 mm
+     - middle third, 1.91 mm
    * - south
      - ``clk_core``, ``clk_mem``, ``clk_ring``, ``scan_clk`` and the three
        resets
@@ -697,11 +710,11 @@ sits at the west end.
    * - west
      - ``host_*``, ``ring_*``, ``scan_*`` except ``scan_clk``
      - 105
-     - 0.887 mm
+     - 0.952 mm
    * - east
      - ``disp_*``
      - 67
-     - 0.887 mm
+     - 0.952 mm
 
 Floorplan, pin and macro placement are scripts that find objects by query.
 
