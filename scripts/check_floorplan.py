@@ -7,6 +7,9 @@ import re
 import sys
 
 # Floorplan targets
+ASPECT_RATIO = 6.0
+ASPECT_TOLERANCE = 0.01
+ROW_HEIGHT_UM = 2.72
 UTILIZATION_PCT = 45.0
 UTILIZATION_TOLERANCE_PCT = 5.0
 LEAST_CHANNEL_UM = 60.0
@@ -179,7 +182,7 @@ def core_box(design):
     for row in design["rows"]:
         x, y = float(row[3]), float(row[4])
         count, step = int(row[7]), float(row[11])
-        boxes.append((x, y, x + count * step, y + 2.72 * units))
+        boxes.append((x, y, x + count * step, y + ROW_HEIGHT_UM * units))
     if not boxes:
         fail("the design has no rows")
         return design["die"]
@@ -192,6 +195,21 @@ def instance_box(component, masters, units):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width * units, component["y"] + height * units)
+
+
+def check_outline(design):
+    print("checking the outline")
+    x_low, y_low, x_high, y_high = design["die"]
+    ratio = (x_high - x_low) / (y_high - y_low)
+    units = design["units"]
+    print(f"die {(x_high - x_low) / units:.2f} by {(y_high - y_low) / units:.2f} um, {ratio:.3f}:1")
+    if abs(ratio / ASPECT_RATIO - 1.0) > ASPECT_TOLERANCE:
+        fail(f"the die is {ratio:.3f}:1, not {ASPECT_RATIO:.0f}:1")
+    row_height = round(ROW_HEIGHT_UM * units)
+    for row in design["rows"]:
+        x, y, step = int(row[3]), int(row[4]), int(row[11])
+        if (x - int(x_low)) % step or (y - int(y_low)) % row_height:
+            fail(f"row {row[1]} at ({x}, {y}) is off the die's site grid")
 
 
 def check_utilization(design, masters, core):
@@ -402,6 +420,7 @@ def main():
         fail("the DEF has no die area or units")
     else:
         check_settings(settings)
+        check_outline(design)
         core = core_box(design)
         check_utilization(design, masters, core)
         boxes = check_macros(design, masters, core, settings)

@@ -3,8 +3,8 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN kairouan_fbc ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 5717800 954720 ) ;
-ROW ROW_0 unithd 10120 10880 FS DO 12386 BY 1 STEP 460 0 ;
+DIEAREA ( 0 0 ) ( 5717800 1054720 ) ;
+ROW ROW_0 unithd 10000 10880 FS DO 12386 BY 1 STEP 460 0 ;
 ROW ROW_342 unithd 10120 941120 N DO 12386 BY 1 STEP 460 0 ;
 COMPONENTS 9 ;
     - u_read_bufs.u_disp.u_low.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 539780 267360 ) N + HALO 10000 10000 10000 10000 ;
