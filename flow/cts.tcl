@@ -327,8 +327,9 @@ global_connect
 # Pack the clock cells of the controllers over the clock pins
 # Each clock port drives 15 fF of board load and its own wire through a weak driver, so the gates sit in the
 # first rows right over their pins, with the merge gates, register buffers and root buffers just above.
-# Each row is listed west to east and starts so that its anchor cell is centred on the pin. Cells skip the taps
-# and keep two free sites between them, and they stay fixed, so that legalization moves the other cells.
+# Each row is listed west to east and starts so that its anchor cell is centred on the pin. Cells keep two free
+# sites to each other and to the taps, since every cell is padded by one, and step round a tap to its nearer
+# side. They stay fixed, so that legalization moves the other cells.
 set clock_rows {
   {scan_clk u_core_clock.u_scan_gate.u_cell
     {u_ring_clock.u_cell u_core_clock.u_func_gate.u_cell u_core_clock.u_scan_gate.u_cell u_mem_clock.u_func_gate.u_cell}}
@@ -341,6 +342,18 @@ set clock_rows {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gap [expr {2 * $site_width}]
+
+# Find a span in a row that a cell at x would come closer to than the gap
+proc blocking_span {spans x width gap} {
+  foreach span $spans {
+    lassign $span low high
+    if {$x < $high + $gap && $low - $gap < $x + $width} {
+      return $span
+    }
+  }
+  return ""
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set packed {}
 for {set index 0} {$index < [llength $clock_rows]} {incr index} {
@@ -376,19 +389,22 @@ for {set index 0} {$index < [llength $clock_rows]} {incr index} {
     set x [expr {$x - [[$inst getMaster] getWidth] - $gap}]
   }
   set origin [lindex [$row getOrigin] 0]
+  set floor $origin
   foreach name $names {
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
-    set x [expr {$origin + ($x - $origin + $site_width - 1) / $site_width * $site_width}]
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach span $blocked {
-        lassign $span low high
-        if {$x < $high + $site_width && $low - $site_width < $x + $width} {
-          set x [expr {$high + $gap}]
-          set moved 1
-        }
+    set wanted $x
+    set x [expr {$origin + (max($wanted, $floor) - $origin + $site_width - 1) / $site_width * $site_width}]
+
+    # Step round a tap to whichever side lies nearer the wanted place
+    while {[set span [blocking_span $blocked $x $width $gap]] ne ""} {
+      lassign $span low high
+      set west [expr {$origin + ($low - $gap - $width - $origin) / $site_width * $site_width}]
+      set east [expr {$high + $gap}]
+      if {$west >= $floor && abs($west - $wanted) <= abs($east - $wanted) && [blocking_span $blocked $west $width $gap] eq ""} {
+        set x $west
+      } else {
+        set x $east
       }
     }
     $inst setOrient [$row getOrient]
@@ -396,7 +412,8 @@ for {set index 0} {$index < [llength $clock_rows]} {incr index} {
     $inst setPlacementStatus FIRM
     lappend blocked [list $x [expr {$x + $width}]]
     lappend packed $name
-    set x [expr {$x + $width + $gap}]
+    set floor [expr {$x + $width + $gap}]
+    set x [expr {$wanted + $width + $gap}]
   }
 }
 puts "[llength $packed] controller and root cells fixed over the clock pins"
