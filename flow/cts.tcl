@@ -72,7 +72,57 @@ foreach {pattern port} $controllers {
   if {$cells == 0} {
     error "no controller cells match $pattern"
   }
-  puts "controller $pattern: $cells cells, $moved moved to $port"
+
+  # Bring the controller's own gates along
+  # The gates between the controller's registers carry no module name after flat synthesis, and global
+  # placement left them up to 1.6 mm from the registers, so that the capture counter's paths crossed the
+  # strip twice. Each gate whose loads all lie in the controller moves with it, unless a port feeds it.
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict set members [$inst getName] 1
+    }
+  }
+  set gates 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set loads 0
+      set own 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {![$iterm isOutputSignal]} {
+          if {[llength [$net getBTerms]]} {
+            set own 0
+          }
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            incr loads
+            if {![dict exists $members [[$load getInst] getName]]} {
+              set own 0
+            }
+          }
+        }
+      }
+      if {$own && $loads} {
+        dict set members [$inst getName] 1
+        $inst setLocation $pin_x $core_bottom
+        $inst setPlacementStatus PLACED
+        incr gates
+        set grown 1
+      }
+    }
+  }
+  puts "controller $pattern: $cells cells, $moved moved to $port, $gates gates of its own brought along"
 }
 detailed_placement
 
