@@ -5,7 +5,9 @@ read_libraries
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set skew_limit 0.6
-set insertion_limit 4.0
+
+# The block holds its trees to 3.80 ns, which keeps 0.2 ns of the 4.0 ns limit in reserve.
+set insertion_limit 3.8
 set failures 0
 
 # Read every mode at both corners with the tree propagated
@@ -221,6 +223,17 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
         set sink [lindex [dict get $arrival_pins $clock] [lsearch -exact -real $times $time]]
         lappend stage_rows [list $domain $mode $scene $clock $end $sink {*}[stage_split [clock_path $sink $clock $scene]]]
       }
+
+      # Find the latest clock pin that no padding delays
+      # Padding only lifts early taps, so this path is what the tree itself costs.
+      set order [lsort -real -decreasing -index 0 [lmap time $times pin [dict get $arrival_pins $clock] {list $time $pin}]]
+      foreach entry [lrange $order 0 199] {
+        set row [stage_split [clock_path [lindex $entry 1] $clock $scene]]
+        if {[dict get [lindex $row 0] padding] == 0.0} {
+          lappend stage_rows [list $domain $mode $scene $clock unpadded [lindex $entry 1] {*}$row]
+          break
+        }
+      }
       set skew [expr {$insertion - $earliest}]
       set verdict PASS
       if {$skew > $skew_limit || $insertion > $insertion_limit || [llength $times] != [llength $sinks]} {
@@ -234,7 +247,7 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
 }
 
 # Print the split of the latest and earliest clock pins by stage
-puts "\nclock path by stage (ns): the latest and the earliest clock pin of each domain, mode and corner"
+puts "\nclock path by stage (ns): the latest, the earliest and the latest unpadded clock pin of each domain, mode and corner"
 puts [format "%-7s %-8s %-12s %-8s %-8s %s %6s %6s  %s" domain mode scene clock pin \
   [join [lmap stage $stages {format %7s $stage}] ""] levels total register]
 foreach row $stage_rows {
