@@ -732,11 +732,18 @@ The ``clk_core`` tree runs a trunk north through the central channel and spines
 east and west in both strips. It reaches every SRAM. One root buffer for each
 strip sits beside the controller; each spine driver at the trunk serves up to
 four taps, and a spine that reaches more than 1500 um from the trunk gets a
-relay buffer halfway to its farthest tap. The ``clk_mem`` tree covers
-the memory domain in the south strip. ``clk_ring`` and ``scan_clk`` reach the
-west end and the three muxes. For each fast domain, in every mode and corner,
-skew is at most 0.6 ns and insertion delay at most 4.0 ns from the clock pin,
-controller included. The project's own script measures both.
+relay buffer halfway to its farthest tap. The trunk runs on met4 and the spines
+on met3, both at single width and double spacing. The ``clk_mem`` tree is built
+the same way over the registers of the memory domain. ``clk_ring`` and
+``scan_clk`` reach the west end and the three muxes.
+
+The clock gates, merge gates, register buffers and root buffers of both
+controllers are fixed in the first four rows over the clock pins, and each
+controller's registers and the gates between them are placed beside them. For
+each fast domain, in every mode and corner, skew is at most 0.6 ns and insertion
+delay at most 4.0 ns from the clock pin, controller included, and the block
+holds its insertion delay to 3.80 ns. The project's own script measures both and
+splits the latest and earliest clock path of each domain by stage.
 
 Crossings
 ~~~~~~~~~
@@ -1062,21 +1069,47 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay of each fast domain is budgeted at 1.1 ns for the
-controller's mux and gate, 1.5 ns for the trunk and spines on met4 at double
-width and spacing, and 0.9 ns for the leaf levels. The sum of 3.5 ns leaves
-0.5 ns against the 4.0 ns limit. The core trunk and spines cover up to
-0.9 + 2.7 = 3.6 mm from the pins at south mid-edge.
+controller's mux and gate, 1.5 ns for the trunk and spines, and 0.9 ns for the
+leaf levels. The sum of 3.5 ns leaves 0.5 ns against the 4.0 ns limit, and the
+block holds itself to 3.80 ns. The core trunk and spines cover up to
+0.9 + 2.8 = 3.7 mm from the pins at south mid-edge.
 
-On the routed block of run 08 the latest core register at ss, with the 5% late
-derate and wires included, is clocked 0.94 ns after the clock pin through the
-controller, 1.91 ns through the root, spine and relay buffers, and 0.95 ns
-through the two leaf levels: the spines, at 0.2 fF/um, take more than their
-budget, and the relays that hold the far taps' slew under 1.0 ns add a stage. Each domain is therefore balanced
-to its own latest tap, which the scan chains allow since none leaves its
-domain, and the spines use the kit's fastest buffer of that drive. The tree
-then measures 3.97 ns of insertion on ``clk_core`` and 3.68 ns on ``clk_mem`` in
-shift mode at ss, where ``scan_clk`` adds 0.13 ns and 0.14 ns; the core tree has
-only 30 ps to spare.
+Every root, spine and relay buffer is a buf_16, which at ss adds about 1.0 ns
+for each pF that it drives, while the resistance of a met3 or met4 wire costs
+little beside that. The trunk and spines therefore run at single width and
+double spacing, where a spine measures 0.19 fF/um against 0.27 fF/um at double
+width. Each clock pin drives 15 fF of board load through a buf_2, so the gates
+sit right over their pins and keep the wire on the pin short.
+
+On the routed block of run 10 at ss in shift mode, the latest core register
+that no padding delays is clocked at these times after the clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Delay (ns)
+     - Budget (ns)
+   * - clock pin to gate, gate and merge gate
+     - 0.90
+     - 1.1
+   * - root buffer, trunk, spine and relay
+     - 1.59
+     - 1.5
+   * - leaf levels
+     - 1.06
+     - 0.9
+   * - total
+     - 3.55
+     - 3.5
+
+The trunk and spines still take a little more than their budget, and this tap's
+leaves more than theirs, which the controller's margin only partly covers. The
+latest register of all sits behind a tap that kept one stage of padding and is
+clocked at 3.62 ns. Balancing lifts the early taps to the latest one, so skew
+stays within 0.34 ns. In shift mode ``scan_clk``, which feeds both controllers
+and the ring mux, adds 0.11 ns on the core tree and 0.03 ns on the memory tree.
 
 IR drop
 ~~~~~~~

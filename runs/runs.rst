@@ -92,3 +92,12 @@ command's ``--record`` option and holds the figures of run 08.
      - 0 router, 0 DRC
      - 48,512 placed (35,942 synthesized)
      - 696,706
+   * - Run 10
+     - routed block to the GDS; sign-off of slack, electrical and clocks
+     - +1.12 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.092
+     - 3 gcell edges kept after repair, 0 router violations after detailed routing
+     - 0 router, 0 in the router's final check; the DRC deck not run
+     - 48,053 placed, without taps, fill and diodes
+     - 694,237
