@@ -676,41 +676,54 @@ Resets).
 Floorplan
 ---------
 
-The outline is 6:1. The core holds about 0.4 mm² of cells and 1.73 mm² of
-macros at 45% starting utilization (cells, taps and macros over the core).
+The outline is 6:1 and is sized for 45% starting utilization (cells, taps and
+macros over the core) from the measured cell area of the frozen RTL after the
+scan swap. To redo it for a new netlist, replace the cell area in the first
+row and follow the steps down. The floorplan step prints the same derivation
+for the netlist that it reads (``derived outline`` in its log).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Quantity
      - Value
+   * - cell area after synthesis and the scan swap
+     - 0.600 mm² (35,942 cells)
    * - macro area
      - 5 × 479.78 × 397.5 + 455.3 × 446.46 + 2 × 683.1 × 416.54 um² = 1.726 mm²
+   * - taps every 14 um
+     - 1.1% of the core
    * - core area
-     - (0.4 + 1.726) / 0.45 = 4.72 mm²
-   * - core outline at 6:1
-     - 5.32 mm × 0.887 mm
+     - (0.600 + 1.726) / (0.45 − 0.011) = 5.298 mm²
+   * - core height h at a 6:1 die, with margins of 10.12 um (22 sites) and
+       10.88 um (4 rows)
+     - (6 h + 110.32) × h = 5.298 mm², so h = 930.6 um, 342 rows of 2.72 um,
+       930.24 um
+   * - core width
+     - 5.298 mm² / 930.24 um = 5695.6 um, 12,382 sites of 0.46 um, 5695.72 um
+   * - die
+     - 5715.96 × 952.00 um, 5.442 mm², 6.004:1
    * - macro row width
      - 5 × 479.78 + 455.3 + 2 × 683.1 = 4,220 um
    * - channels
-     - six of 60 um and one of 100 um, 460 um
+     - 120, 80, 120, 160, 100, 100 and 80 um, 760 um
    * - left for the two ends
-     - 5,324 − 4,680 = 644 um
+     - 5,696 − 4,980 = 716 um, about 529 um west and 187 um east, since the
+       160 um channel is centred on the die
    * - strip height beside the mask macro
-     - (887 − 446.5) / 2 = 220 um, 81 rows of 2.72 um
+     - (930.24 − 446.5) / 2 = 242 um, 88 rows
    * - strip height beside a 32x256 macro
-     - (887 − 397.5) / 2 = 245 um
+     - (930.24 − 397.5) / 2 = 266 um
 
 The eight macros stand in one row across the middle of the core height, because
 their two ports lie on opposite edges. From west to east they are the host
 buffer, the two pipeline return macros, combining data, combining masks,
 combining data, and the two display prefetch macros. Channels between macros are
 at least 60 um wide. The channel of at least 100 um near mid-die carries the core
-clock trunk and the north-south control signals. The exact outline is fixed at
-RTL freeze from the measured cell area.
+clock trunk and the north-south control signals.
 
-Cells take only about 13% of the area outside the macros (0.4 of 3.0 mm²), so
+Cells take only about 17% of the area outside the macros (0.6 of 3.6 mm²), so
 the strips are limited by wire length along the block rather than by density.
 Macros obstruct met1 to met4 over their whole area, so signals and supplies
 cross the row only in the channels and at the ends.
@@ -732,11 +745,11 @@ sits at the west end.
    * - north
      - ``pipe_*``
      - 194
-     - middle half, 2.66 mm
+     - middle half, 2.86 mm
    * - south
      - ``dfi_*``
      - 159
-     - middle third, 1.77 mm
+     - middle third, 1.91 mm
    * - south
      - ``clk_core``, ``clk_mem``, ``clk_ring``, ``scan_clk`` and the three
        resets
@@ -745,11 +758,11 @@ sits at the west end.
    * - west
      - ``host_*``, ``ring_*``, ``scan_*`` except ``scan_clk``
      - 105
-     - 0.887 mm
+     - 0.952 mm
    * - east
      - ``disp_*``
      - 67
-     - 0.887 mm
+     - 0.952 mm
 
 Floorplan, pin and macro placement are scripts that find objects by query.
 
@@ -767,11 +780,18 @@ The ``clk_core`` tree runs a trunk north through the central channel and spines
 east and west in both strips. It reaches every SRAM. One root buffer for each
 strip sits beside the controller; each spine driver at the trunk serves up to
 four taps, and a spine that reaches more than 1500 um from the trunk gets a
-relay buffer halfway to its farthest tap. The ``clk_mem`` tree covers
-the memory domain in the south strip. ``clk_ring`` and ``scan_clk`` reach the
-west end and the three muxes. For each fast domain, in every mode and corner,
-skew is at most 0.6 ns and insertion delay at most 4.0 ns from the clock pin,
-controller included. The project's own script measures both.
+relay buffer halfway to its farthest tap. The trunk runs on met4 and the spines
+on met3, both at single width and double spacing. The ``clk_mem`` tree is built
+the same way over the registers of the memory domain. ``clk_ring`` and
+``scan_clk`` reach the west end and the three muxes.
+
+The clock gates, merge gates, register buffers and root buffers of both
+controllers are fixed in the first four rows over the clock pins, and each
+controller's registers and the gates between them are placed beside them. For
+each fast domain, in every mode and corner, skew is at most 0.6 ns and insertion
+delay at most 4.0 ns from the clock pin, controller included, and the block
+holds its insertion delay to 3.80 ns. The project's own script measures both and
+splits the latest and earliest clock path of each domain by stage.
 
 Crossings
 ~~~~~~~~~
@@ -1117,21 +1137,47 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay of each fast domain is budgeted at 1.1 ns for the
-controller's mux and gate, 1.5 ns for the trunk and spines on met4 at double
-width and spacing, and 0.9 ns for the leaf levels. The sum of 3.5 ns leaves
-0.5 ns against the 4.0 ns limit. The core trunk and spines cover up to
-0.9 + 2.7 = 3.6 mm from the pins at south mid-edge.
+controller's mux and gate, 1.5 ns for the trunk and spines, and 0.9 ns for the
+leaf levels. The sum of 3.5 ns leaves 0.5 ns against the 4.0 ns limit, and the
+block holds itself to 3.80 ns. The core trunk and spines cover up to
+0.9 + 2.8 = 3.7 mm from the pins at south mid-edge.
 
-On the routed block of run 08 the latest core register at ss, with the 5% late
-derate and wires included, is clocked 0.94 ns after the clock pin through the
-controller, 1.91 ns through the root, spine and relay buffers, and 0.95 ns
-through the two leaf levels: the spines, at 0.2 fF/um, take more than their
-budget, and the relays that hold the far taps' slew under 1.0 ns add a stage. Each domain is therefore balanced
-to its own latest tap, which the scan chains allow since none leaves its
-domain, and the spines use the kit's fastest buffer of that drive. The tree
-then measures 3.97 ns of insertion on ``clk_core`` and 3.68 ns on ``clk_mem`` in
-shift mode at ss, where ``scan_clk`` adds 0.13 ns and 0.14 ns; the core tree has
-only 30 ps to spare.
+Every root, spine and relay buffer is a buf_16, which at ss adds about 1.0 ns
+for each pF that it drives, while the resistance of a met3 or met4 wire costs
+little beside that. The trunk and spines therefore run at single width and
+double spacing, where a spine measures 0.19 fF/um against 0.27 fF/um at double
+width. Each clock pin drives 15 fF of board load through a buf_2, so the gates
+sit right over their pins and keep the wire on the pin short.
+
+On the routed block of run 10 at ss in shift mode, the latest core register
+that no padding delays is clocked at these times after the clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Delay (ns)
+     - Budget (ns)
+   * - clock pin to gate, gate and merge gate
+     - 0.90
+     - 1.1
+   * - root buffer, trunk, spine and relay
+     - 1.59
+     - 1.5
+   * - leaf levels
+     - 1.06
+     - 0.9
+   * - total
+     - 3.55
+     - 3.5
+
+The trunk and spines still take a little more than their budget, and this tap's
+leaves more than theirs, which the controller's margin only partly covers. The
+latest register of all sits behind a tap that kept one stage of padding and is
+clocked at 3.62 ns. Balancing lifts the early taps to the latest one, so skew
+stays within 0.34 ns. In shift mode ``scan_clk``, which feeds both controllers
+and the ring mux, adds 0.11 ns on the core tree and 0.03 ns on the memory tree.
 
 IR drop
 ~~~~~~~

@@ -72,7 +72,57 @@ foreach {pattern port} $controllers {
   if {$cells == 0} {
     error "no controller cells match $pattern"
   }
-  puts "controller $pattern: $cells cells, $moved moved to $port"
+
+  # Bring the controller's own gates along
+  # The gates between the controller's registers carry no module name after flat synthesis, and global
+  # placement left them up to 1.6 mm from the registers, so that the capture counter's paths crossed the
+  # strip twice. Each gate whose loads all lie in the controller moves with it, unless a port feeds it.
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict set members [$inst getName] 1
+    }
+  }
+  set gates 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set loads 0
+      set own 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {![$iterm isOutputSignal]} {
+          if {[llength [$net getBTerms]]} {
+            set own 0
+          }
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            incr loads
+            if {![dict exists $members [[$load getInst] getName]]} {
+              set own 0
+            }
+          }
+        }
+      }
+      if {$own && $loads} {
+        dict set members [$inst getName] 1
+        $inst setLocation $pin_x $core_bottom
+        $inst setPlacementStatus PLACED
+        incr gates
+        set grown 1
+      }
+    }
+  }
+  puts "controller $pattern: $cells cells, $moved moved to $port, $gates gates of its own brought along"
 }
 detailed_placement
 
@@ -324,8 +374,104 @@ foreach port {clk_core clk_mem scan_clk} {
 }
 global_connect
 
-# Route the trunks and spines at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Pack the clock cells of the controllers over the clock pins
+# Each clock port drives 15 fF of board load and its own wire through a weak driver, so the gates sit in the
+# first rows right over their pins, with the merge gates, register buffers and root buffers just above.
+# Each row is listed west to east and starts so that its anchor cell is centred on the pin. Cells keep two free
+# sites to each other and to the taps, since every cell is padded by one, and step round a tap to its nearer
+# side. They stay fixed, so that legalization moves the other cells.
+set clock_rows {
+  {scan_clk u_core_clock.u_scan_gate.u_cell
+    {u_ring_clock.u_cell u_core_clock.u_func_gate.u_cell u_core_clock.u_scan_gate.u_cell u_mem_clock.u_func_gate.u_cell}}
+  {scan_clk u_mem_clock.u_scan_gate.u_cell
+    {clock_clk_core_registers u_core_clock.u_merge.u_cell u_mem_clock.u_scan_gate.u_cell u_mem_clock.u_merge.u_cell clock_clk_mem_registers}}
+  {scan_clk clock_scan_clk_registers
+    {clock_core_root_south clock_scan_clk_registers clock_memory_root_south}}
+  {scan_clk clock_core_root_north
+    {clock_core_root_north clock_memory_root_north}}
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap [expr {2 * $site_width}]
+
+# Find a span in a row that a cell at x would come closer to than the gap
+proc blocking_span {spans x width gap} {
+  foreach span $spans {
+    lassign $span low high
+    if {$x < $high + $gap && $low - $gap < $x + $width} {
+      return $span
+    }
+  }
+  return ""
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set packed {}
+for {set index 0} {$index < [llength $clock_rows]} {incr index} {
+  lassign [lindex $clock_rows $index] port anchor names
+  set y [expr {$core_bottom + $index * $row_height}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $die_middle && $die_middle <= [$box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row at the core's south edge under the clock pins"
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMin] < $y + $row_height && $y < [$box yMax]} {
+      lappend blocked [list [$box xMin] [$box xMax]]
+    }
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[[$block findInst $anchor] getMaster] getWidth]) / 2}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no clock cell $name"
+    }
+    if {$name eq $anchor} {
+      break
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth] - $gap}]
+  }
+  set origin [lindex [$row getOrigin] 0]
+  set floor $origin
+  foreach name $names {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set wanted $x
+    set x [expr {$origin + (max($wanted, $floor) - $origin + $site_width - 1) / $site_width * $site_width}]
+
+    # Step round a tap to whichever side lies nearer the wanted place
+    while {[set span [blocking_span $blocked $x $width $gap]] ne ""} {
+      lassign $span low high
+      set west [expr {$origin + ($low - $gap - $width - $origin) / $site_width * $site_width}]
+      set east [expr {$high + $gap}]
+      if {$west >= $floor && abs($west - $wanted) <= abs($east - $wanted) && [blocking_span $blocked $west $width $gap] eq ""} {
+        set x $west
+      } else {
+        set x $east
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend blocked [list $x [expr {$x + $width}]]
+    lappend packed $name
+    set floor [expr {$x + $width + $gap}]
+    set x [expr {$wanted + $width + $gap}]
+  }
+}
+puts "[llength $packed] controller and root cells fixed over the clock pins"
+
+# Route the trunks and spines at single width and double spacing
+# Every stage is a buf_16 that at ss drives about 1.0 ns/pF, much more than the wire resistance on met3 and
+# met4, so a narrow wire that spends fewer femtofarads is faster than a wide one.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
