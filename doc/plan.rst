@@ -1183,11 +1183,20 @@ IR drop
 ~~~~~~~
 
 3% of the 1.8 V supply is 54 mV on each rail, at the workload's power in the
-typical corner. Each SRAM counts 8 mW, 4.4 mA, and all eight draw 35.6 mA
-through via4 from the met5 straps. Since the met5 straps are the block's pins,
-the whole 54 mV is available between them and the macro rings, the met4 straps
-and the met1 rails. The logic's share of the current comes from the workload run
-and is judged by the sign-off drop analysis.
+typical corner, and it is shared between this block and the chip's grid, since
+their drops add. The chip's met5 grid meets the block's straps only at its west
+and east edges, because the block obstructs met1 to met4 and nothing lies above
+met5. Each strap is therefore fed at its two ends, and the drop is largest in
+the middle of the block, 2.86 mm from either end.
+
+The block takes half of the 3%, 27 mV, and leaves the other half to the chip's
+grid up to the block's edges. Sign-off judges the block's drop with the two
+ends of every strap as its sources, against that half. Each SRAM counts 8 mW,
+4.4 mA, and all eight draw 35.6 mA through via4 from the met5 straps. On run
+08's layout, with straps 3.2 um wide and fed so, the workload's 100 mA dropped
+37 mV (2.05%) in the middle, so the straps are 6.4 um wide. A strap of met5 at 0.0285 ohm per square is
+then about 25 ohm end to end, and the 16 power straps in parallel about 1.6
+ohm, so a current spread evenly along them drops about I R / 8, 20 mV.
 
 Verification
 ------------

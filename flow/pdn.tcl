@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power $POWER_NET -ground $GROUND_NET
 
 # Draw the block grid
 # The met5 straps are the chip grid's own straps over this block and its only supply pins.
-# They run east to west at a 60 um pitch, 3.2 um wide, with the first power strap 10 um above the core's south edge.
+# They run east to west at a 60 um pitch, with the first power strap 10 um above the core's south edge.
+# The chip can feed them only at the block's west and east edges, so they are 6.4 um wide: at 3.2 um the
+# middle of the block dropped 37 mV (2.05%) in the workload, more than the block's share of the drop.
 define_pdn_grid -name block -voltage_domains CORE -pins $SUPPLY_PIN_LAYER -starts_with POWER
 add_pdn_stripe -grid block -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid block -layer met4 -width 1.6 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid block -layer met5 -width 3.2 -pitch 60.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid block -layer met5 -width 6.4 -pitch 60.0 -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid block -layers {met1 met4}
 add_pdn_connect -grid block -layers {met4 met5}
 

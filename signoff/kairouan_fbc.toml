@@ -247,3 +247,47 @@ built = "$build/views_out/kairouan_fbc_*.lib"
 [[rebuilt]]
 committed = "views/kairouan_fbc_*.sdc"
 built = "$build/views_out/kairouan_fbc_*.sdc"
+
+# Block share of the static drop
+# The chip's met5 grid meets the block's straps only at its west and east edges, so each strap is fed at its two
+# ends, and half of the 3% that the two levels share is left to the chip's grid up to those edges.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[power]
+sources.VPWR = [
+  ["met5", 1.0, 20.88], ["met5", 5714.96, 20.88],
+  ["met5", 1.0, 80.88], ["met5", 5714.96, 80.88],
+  ["met5", 1.0, 140.88], ["met5", 5714.96, 140.88],
+  ["met5", 1.0, 200.88], ["met5", 5714.96, 200.88],
+  ["met5", 1.0, 260.88], ["met5", 5714.96, 260.88],
+  ["met5", 1.0, 320.88], ["met5", 5714.96, 320.88],
+  ["met5", 1.0, 380.88], ["met5", 5714.96, 380.88],
+  ["met5", 1.0, 440.88], ["met5", 5714.96, 440.88],
+  ["met5", 1.0, 500.88], ["met5", 5714.96, 500.88],
+  ["met5", 1.0, 560.88], ["met5", 5714.96, 560.88],
+  ["met5", 1.0, 620.88], ["met5", 5714.96, 620.88],
+  ["met5", 1.0, 680.88], ["met5", 5714.96, 680.88],
+  ["met5", 1.0, 740.88], ["met5", 5714.96, 740.88],
+  ["met5", 1.0, 800.88], ["met5", 5714.96, 800.88],
+  ["met5", 1.0, 860.88], ["met5", 5714.96, 860.88],
+  ["met5", 1.0, 920.88], ["met5", 5714.96, 920.88],
+]
+sources.VGND = [
+  ["met5", 1.0, 50.88], ["met5", 5714.96, 50.88],
+  ["met5", 1.0, 110.88], ["met5", 5714.96, 110.88],
+  ["met5", 1.0, 170.88], ["met5", 5714.96, 170.88],
+  ["met5", 1.0, 230.88], ["met5", 5714.96, 230.88],
+  ["met5", 1.0, 290.88], ["met5", 5714.96, 290.88],
+  ["met5", 1.0, 350.88], ["met5", 5714.96, 350.88],
+  ["met5", 1.0, 410.88], ["met5", 5714.96, 410.88],
+  ["met5", 1.0, 470.88], ["met5", 5714.96, 470.88],
+  ["met5", 1.0, 530.88], ["met5", 5714.96, 530.88],
+  ["met5", 1.0, 590.88], ["met5", 5714.96, 590.88],
+  ["met5", 1.0, 650.88], ["met5", 5714.96, 650.88],
+  ["met5", 1.0, 710.88], ["met5", 5714.96, 710.88],
+  ["met5", 1.0, 770.88], ["met5", 5714.96, 770.88],
+  ["met5", 1.0, 830.88], ["met5", 5714.96, 830.88],
+  ["met5", 1.0, 890.88], ["met5", 5714.96, 890.88],
+]
