@@ -27,6 +27,7 @@ module fbc_pipe_in (
 
   output logic rd_valid,
   input  logic rd_ready,
+  input  logic rd_busy,
   output logic [25:3] rd_addr
 );
 
@@ -46,19 +47,11 @@ module fbc_pipe_in (
   logic [63:0] write_skid_data;
   logic [7:0] write_skid_be;
 
-  // Read head and skid registers
+  // Read register
   logic read_head_valid;
-  logic read_skid_valid;
-  logic read_head_load;
-  logic read_skid_load;
-  logic read_skid_valid_next;
   logic read_head_valid_next;
-  logic [1:0] read_head_ahead_load;
-  logic [25:3] read_skid_addr;
   logic [1:0] read_head_ahead;
-  logic [1:0] read_skid_ahead;
   logic [1:0] read_head_ahead_next;
-  logic [1:0] read_skid_ahead_next;
   logic [1:0] writes_held_next;
 
   // Misaligned address capture
@@ -133,87 +126,40 @@ module fbc_pipe_in (
   // Count the writes that a new read must wait for
   assign writes_held_next = {1'b0, write_head_valid_next} + {1'b0, write_skid_valid_next};
 
-  // Retire older writes from each held read's count
-  always_comb begin
-    read_head_ahead_next = read_head_ahead;
-    read_skid_ahead_next = read_skid_ahead;
-    if (write_pop && read_head_ahead != 2'd0) begin
-      read_head_ahead_next = read_head_ahead - 2'd1;
-    end
-    if (write_pop && read_skid_ahead != 2'd0) begin
-      read_skid_ahead_next = read_skid_ahead - 2'd1;
-    end
-  end
-
-  // Steer an accepted read the same way as a write
-  always_comb begin
-    read_head_load = 1'b0;
-    read_skid_load = 1'b0;
-    read_skid_valid_next = read_skid_valid;
-    if (read_skid_valid) begin
-      if (read_pop) begin
-        read_head_load = 1'b1;
-        read_skid_valid_next = 1'b0;
-      end
-    end else if (read_accept) begin
-      if (!read_head_valid || read_pop) begin
-        read_head_load = 1'b1;
-      end else begin
-        read_skid_load = 1'b1;
-        read_skid_valid_next = 1'b1;
-      end
-    end
-  end
-
+  // Count down the older writes that the read waits for
   always_comb begin
     read_head_valid_next = read_head_valid;
-    if (read_head_load) begin
+    read_head_ahead_next = read_head_ahead;
+    if (read_accept) begin
       read_head_valid_next = 1'b1;
+      read_head_ahead_next = writes_held_next;
     end else if (read_pop) begin
       read_head_valid_next = 1'b0;
-    end
-    if (read_head_load && read_skid_valid) begin
-      read_head_ahead_load = read_skid_ahead_next;
-    end else if (read_head_load) begin
-      read_head_ahead_load = writes_held_next;
-    end else begin
-      read_head_ahead_load = read_head_ahead_next;
+    end else if (write_pop && read_head_ahead != 2'd0) begin
+      read_head_ahead_next = read_head_ahead - 2'd1;
     end
   end
 
-  // Hold a read back until every write accepted with or before it has left
+  // Offer a read once every write accepted with or before it has left, and take the next one only
+  // after the combining buffer has queued it. A read offered while the buffer is busy would let
+  // later writes pass it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_head_valid <= 1'b0;
-      read_skid_valid <= 1'b0;
       read_head_ahead <= 2'd0;
-      read_skid_ahead <= 2'd0;
       rd_valid <= 1'b0;
       pipe_rd_ready <= 1'b0;
     end else begin
       read_head_valid <= read_head_valid_next;
-      read_skid_valid <= read_skid_valid_next;
-      read_head_ahead <= read_head_ahead_load;
-      rd_valid <= read_head_valid_next && read_head_ahead_load == 2'd0;
-      pipe_rd_ready <= port_open & !read_skid_valid_next;
-      if (read_skid_load) begin
-        read_skid_ahead <= writes_held_next;
-      end else begin
-        read_skid_ahead <= read_skid_ahead_next;
-      end
+      read_head_ahead <= read_head_ahead_next;
+      rd_valid <= read_head_valid_next && read_head_ahead_next == 2'd0;
+      pipe_rd_ready <= port_open & !read_head_valid_next & !rd_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_head_load) begin
-      if (read_skid_valid) begin
-        rd_addr <= read_skid_addr;
-      end else begin
-        rd_addr <= pipe_rd_addr[25:3];
-      end
-    end
-    if (read_skid_load) begin
-      read_skid_addr <= pipe_rd_addr[25:3];
+    if (read_accept) begin
+      rd_addr <= pipe_rd_addr[25:3];
     end
   end
 

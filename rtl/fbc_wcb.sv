@@ -17,6 +17,7 @@ module fbc_wcb
 
   input  logic rd_valid,
   output logic rd_ready,
+  output logic rd_busy,
   input  logic [25:3] rd_addr,
 
   input  logic wr_run,
@@ -56,6 +57,7 @@ module fbc_wcb
 
   // Line state
   logic [SLOTS-1:0] line_open;
+  logic [SLOTS-1:0] line_sealed;
   logic [SLOTS-1:0] line_evicting;
   logic [SLOTS-1:0] line_flush;
   logic [SLOTS-1:0] line_full;
@@ -63,11 +65,13 @@ module fbc_wcb
   logic [31:0] line_mask [SLOTS];
   logic [3:0] line_beats [SLOTS];
 
-  // Lookup
-  logic [LINE_BITS-1:0] lookup_line;
-  logic [SLOTS-1:0] match;
-  logic hit;
-  logic [INDEX_BITS-1:0] hit_index;
+  // Write and read lookup
+  logic [SLOTS-1:0] write_match;
+  logic write_hit;
+  logic [INDEX_BITS-1:0] write_hit_index;
+  logic [SLOTS-1:0] read_match;
+  logic [INDEX_BITS-1:0] read_match_index;
+  logic read_same_line;
   logic [SLOTS-1:0] free_lines;
   logic free_any;
   // Slots above WCB_LINES are never free
@@ -97,7 +101,6 @@ module fbc_wcb
   logic read_busy;
   logic [LINE_BITS-1:0] read_line;
   logic [1:0] read_beat;
-  logic read_hit;
   logic [INDEX_BITS-1:0] read_index;
   logic read_evict;
   logic read_push;
@@ -153,19 +156,23 @@ module fbc_wcb
   logic marker_push;
   logic [63:0] marker_mask;
 
-  // Compare every open line with the request's line address
-  assign lookup_line = rd_valid ? rd_addr[25:5] : wr_addr[25:5];
-
+  // Encode the write and read matches
   always_comb begin
-    hit_index = '0;
+    write_hit_index = '0;
+    read_match_index = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (match[i]) begin
-        hit_index = hit_index | INDEX_BITS'(i);
+      if (write_match[i]) begin
+        write_hit_index = write_hit_index | INDEX_BITS'(i);
+      end
+      if (read_match[i]) begin
+        read_match_index = read_match_index | INDEX_BITS'(i);
       end
     end
   end
 
-  assign hit = |match;
+  // Keep a write out of the line that a read of the same cycle seals, since the port took that read first
+  assign read_same_line = rd_valid && rd_addr[25:5] == wr_addr[25:5];
+  assign write_hit = |write_match && !read_same_line;
   assign free_lines = ~line_open & ~line_evicting;
 
   fbc_wcb_first #(
@@ -179,30 +186,34 @@ module fbc_wcb
   );
 
   // Accept a write on a hit or into a free line
-  assign write_gate = !rd_valid && !read_busy && !marker_stop;
-  assign write_take = wr_valid && write_gate && (hit || free_any) && !discard;
-  assign wr_ready = discard || (write_gate && (hit || free_any));
-  assign write_index = hit ? hit_index : free_index;
+  assign write_gate = !marker_stop;
+  assign write_take = wr_valid && write_gate && (write_hit || free_any) && !discard;
+  assign wr_ready = discard || (write_gate && (write_hit || free_any));
+  assign write_index = write_hit ? write_hit_index : free_index;
   assign write_mask = {24'd0, wr_be} << {wr_addr[4:3], 3'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       need_victim <= 1'b0;
     end else begin
-      need_victim <= wr_valid && write_gate && !hit && !free_any && !discard;
+      need_victim <= wr_valid && write_gate && !write_hit && !free_any && !discard;
     end
   end
 
   // Line registers
   for (genvar i = 0; i < SLOTS; i++) begin : g_line
     if (i < WCB_LINES) begin : g_used
+      logic live;
       logic write_here;
       logic evict_here;
       logic drained_here;
 
-      assign match[i] = line_open[i] && line_tag[i] == lookup_line;
+      // Compare an open, unsealed line with the write and with the read
+      assign live = line_open[i] && !line_sealed[i];
+      assign write_match[i] = live && line_tag[i] == wr_addr[25:5];
+      assign read_match[i] = live && line_tag[i] == rd_addr[25:5];
       assign line_full[i] = &line_mask[i];
-      assign write_here = write_take && (hit ? match[i] : free_first[i]);
+      assign write_here = write_take && (write_hit ? write_match[i] : free_first[i]);
       assign evict_here = evict_decide && evict_choice == INDEX_BITS'(i);
       assign drained_here = drain_valid && drain_beat == 2'd3 && drain_index == INDEX_BITS'(i);
 
@@ -211,7 +222,7 @@ module fbc_wcb
       end
 
       always_ff @(posedge clk) begin
-        if (write_here && !hit) begin
+        if (write_here && !write_hit) begin
           line_tag[i] <= wr_addr[25:5];
           line_mask[i] <= write_mask;
         end else if (write_here) begin
@@ -242,13 +253,26 @@ module fbc_wcb
           line_flush[i] <= (line_flush[i] || (flush_trigger && line_open[i])) && !evict_here;
         end
       end
+
+      // Seal the line that a read hits until its eviction
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          line_sealed[i] <= 1'b0;
+        end else if (discard || evict_here) begin
+          line_sealed[i] <= 1'b0;
+        end else if (read_take && read_match[i]) begin
+          line_sealed[i] <= 1'b1;
+        end
+      end
     end else begin : g_unused
-      assign match[i] = 1'b0;
+      assign write_match[i] = 1'b0;
+      assign read_match[i] = 1'b0;
       assign line_full[i] = 1'b0;
       assign line_beats[i] = 4'd0;
       assign line_tag[i] = '0;
       assign line_mask[i] = '0;
       assign line_open[i] = 1'b0;
+      assign line_sealed[i] = 1'b0;
       assign line_evicting[i] = 1'b1;
       assign line_flush[i] = 1'b0;
     end
@@ -274,11 +298,12 @@ module fbc_wcb
   assign store_line_mask = line_mask[store_index];
   assign store_mask = store_line_mask[8*store_beat +: 8];
 
-  // Look up a pipeline read and hold writes until its entry is queued
+  // Look up a pipeline read and queue it behind the eviction of the line it sealed
   assign read_take = rd_valid && !read_busy && !discard;
   assign rd_ready = discard || !read_busy;
-  assign read_evict = read_busy && read_hit && line_open[read_index];
+  assign read_evict = |line_sealed;
   assign read_push = read_busy && !read_evict && !entry_push && !pq_full && rsv_ok && !discard;
+  assign rd_busy = read_take || (read_busy && !read_push && !discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,8 +321,7 @@ module fbc_wcb
     if (read_take) begin
       read_line <= rd_addr[25:5];
       read_beat <= rd_addr[4:3];
-      read_hit <= hit;
-      read_index <= hit_index;
+      read_index <= read_match_index;
     end
   end
 
@@ -337,7 +361,7 @@ module fbc_wcb
     .clk(clk),
     .rst_n(rst_n),
     .clear(discard),
-    .append(write_take && !hit),
+    .append(write_take && !write_hit),
     .append_index(free_index),
     .remove(entry_push),
     .remove_index(evict_index),

@@ -511,6 +511,7 @@ module kairouan_fbc
   logic [1:0]  wr_held;
   logic        rd_valid;
   logic        rd_ready;
+  logic        rd_busy;
   logic [25:3] rd_addr;
 
   assign port_open = core_link_run && mem_ready;
@@ -537,6 +538,7 @@ module kairouan_fbc
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
+    .rd_busy(rd_busy),
     .rd_addr(rd_addr)
   );
 
@@ -558,6 +560,7 @@ module kairouan_fbc
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
+    .rd_busy(rd_busy),
     .rd_addr(rd_addr),
     .wr_run(core_link_run),
     .link_lost(1'b0),

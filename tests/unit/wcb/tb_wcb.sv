@@ -6,7 +6,7 @@ module tb_wcb;
 
   import fbc_pkg::*;
 
-  localparam int LINES = 48;
+  localparam int LINES = 32;
   localparam int PQ_SLOTS = 8;
   localparam int WD_SLOTS = 16;
   localparam int CLEAR_WORDS = 64;
@@ -37,6 +37,7 @@ module tb_wcb;
   logic [1:0] wr_held;
   logic rd_valid;
   logic rd_ready;
+  logic rd_busy;
   logic [25:3] rd_addr;
 
   // Queues and registers
@@ -81,6 +82,7 @@ module tb_wcb;
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
+    .rd_busy(rd_busy),
     .rd_addr(rd_addr)
   );
 
@@ -97,6 +99,7 @@ module tb_wcb;
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
+    .rd_busy(rd_busy),
     .rd_addr(rd_addr),
     .wr_run(wr_run),
     .link_lost(link_lost),
@@ -141,8 +144,18 @@ module tb_wcb;
   int lines_written = 0;
   int cycle = 0;
   int accepted_writes = 0;
+  int write_entries = 0;
+  logic [20:0] entry_lines [$];
+  logic [1:0] entry_kinds [$];
+  bit recording = 1'b0;
+  int lookup_meetings = 0;
+  int reads_taken = 0;
+  int line_openings = 0;
+  bit line_opened [int];
 
-  assign pq_full = pipe_queue.size() >= PQ_SLOTS;
+  bit hold_queue = 1'b0;
+
+  assign pq_full = hold_queue || pipe_queue.size() >= PQ_SLOTS;
   assign wd_free = 5'(WD_SLOTS - data_queue.size());
 
   function automatic logic [63:0] merge_word(logic [63:0] old_word, logic [63:0] new_word,
@@ -295,6 +308,39 @@ module tb_wcb;
     end
   end
 
+  // Record queue pushes for the directed cases
+  always @(posedge clk) begin
+    if (pq_push && pq_data[22:21] == PQ_WRITE) begin
+      write_entries++;
+    end
+    if (pipe_wr_valid && pipe_wr_ready && !line_opened.exists(int'(pipe_wr_addr[25:5]))) begin
+      line_openings++;
+      line_opened[int'(pipe_wr_addr[25:5])] = 1'b1;
+    end
+    if (pipe_rd_valid && pipe_rd_ready) begin
+      reads_taken++;
+      line_opened.delete(int'(pipe_rd_addr[25:5]));
+    end
+    if (rd_valid && rd_ready && wr_valid && wr_ready && rd_addr[25:5] == wr_addr[25:5]) begin
+      lookup_meetings++;
+    end
+    if (pq_push && recording) begin
+      entry_kinds.push_back(pq_data[22:21]);
+      entry_lines.push_back(pq_data[20:0]);
+    end
+  end
+
+  // Check that a read is taken in the cycle it is offered, since a waiting read would let later
+  // writes pass it, and that a write is refused only without a free line or behind a marker
+  always @(posedge clk) begin
+    if (wr_run && rd_valid && !rd_ready) begin
+      fail("read offered while the buffer serves another read");
+    end
+    if (wr_run && wr_valid && !wr_ready && !u_wcb.marker_stop && u_wcb.free_any) begin
+      fail("write refused while a line is free");
+    end
+  end
+
   // Drivers change after the falling edge
   task automatic idle_cycles(int count);
     repeat (count) @(negedge clk);
@@ -397,9 +443,119 @@ module tb_wcb;
     rsv_ok = 1'b1;
   endtask
 
+  // Offer a stream of full-beat writes to consecutive words and, after every read_every writes, a
+  // read of a word in the line being written or of a word in another region. Returns the stall
+  // cycles of the write port while it was offered a write.
+  task automatic writes_with_reads(int count, int read_every, bit read_hits, logic [25:0] base,
+                                   output int stall_cycles);
+    int offered;
+    int taken;
+    int reads_offered;
+    stall_cycles = 0;
+    offered = 0;
+    taken = 0;
+    reads_offered = 0;
+    fork
+      begin
+        @(negedge clk);
+        while (taken < count) begin
+          pipe_wr_valid = 1'b1;
+          pipe_wr_addr = base + 26'(taken * 8);
+          pipe_wr_data = {32'(taken), 32'h5EA1_0000 + 32'(taken)};
+          pipe_wr_be = 8'hFF;
+          @(posedge clk);
+          if (pipe_wr_ready) begin
+            taken++;
+          end else begin
+            stall_cycles++;
+          end
+          @(negedge clk);
+        end
+        pipe_wr_valid = 1'b0;
+      end
+      begin
+        while (taken < count) begin
+          @(negedge clk);
+          if (taken >= (reads_offered + 1) * read_every && !pipe_rd_valid) begin
+            pipe_rd_valid = 1'b1;
+            if (read_hits) begin
+              pipe_rd_addr = base + 26'((taken - 1) * 8);
+            end else begin
+              pipe_rd_addr = base + 26'h20_0000 + 26'(taken * 8);
+            end
+            reads_offered++;
+          end
+          @(posedge clk);
+          if (pipe_rd_valid && pipe_rd_ready) begin
+            @(negedge clk);
+            pipe_rd_valid = 1'b0;
+          end
+        end
+        @(negedge clk);
+        pipe_rd_valid = 1'b0;
+      end
+    join
+  endtask
+
+  // Offer a write and a read at the port in the same cycle
+  task automatic write_and_read(logic [25:0] write_addr, logic [63:0] data, logic [7:0] be,
+                                logic [25:0] read_addr);
+    bit write_done;
+    bit read_done;
+    @(negedge clk);
+    pipe_wr_valid = 1'b1;
+    pipe_wr_addr = write_addr;
+    pipe_wr_data = data;
+    pipe_wr_be = be;
+    pipe_rd_valid = 1'b1;
+    pipe_rd_addr = read_addr;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    while (!write_done || !read_done) begin
+      @(posedge clk);
+      write_done = write_done || pipe_wr_ready;
+      read_done = read_done || pipe_rd_ready;
+      @(negedge clk);
+      if (write_done) begin
+        pipe_wr_valid = 1'b0;
+      end
+      if (read_done) begin
+        pipe_rd_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // Offer a write and a read together, and a second write in the next cycle
+  task automatic write_read_write(logic [25:0] first_addr, logic [25:0] read_addr,
+                                  logic [25:0] second_addr, logic [63:0] data);
+    @(negedge clk);
+    pipe_wr_valid = 1'b1;
+    pipe_wr_addr = first_addr;
+    pipe_wr_data = data;
+    pipe_wr_be = 8'hFF;
+    pipe_rd_valid = 1'b1;
+    pipe_rd_addr = read_addr;
+    @(posedge clk);
+    if (!pipe_wr_ready || !pipe_rd_ready) begin
+      fail("port not ready for the write and read pair");
+    end
+    @(negedge clk);
+    pipe_rd_valid = 1'b0;
+    pipe_wr_addr = second_addr;
+    pipe_wr_data = ~data;
+    @(posedge clk);
+    while (!pipe_wr_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    pipe_wr_valid = 1'b0;
+  endtask
+
   initial begin
     int accepted;
     int stalls;
+    int count_before;
+    int open_lines;
 
     tracing = $value$plusargs("trace_word=%h", trace_word);
     $display("reset");
@@ -414,7 +570,7 @@ module tb_wcb;
       fail("expected one MASK entry with all ones after the link started");
     end
 
-    $display("throughput: 192 sequential writes with the memory side stopped");
+    $display("throughput: %0d sequential writes with the memory side stopped", 4 * LINES);
     pop_percent = 0;
     accepted = 0;
     stalls = 0;
@@ -440,6 +596,161 @@ module tb_wcb;
     pop_percent = 100;
     drain_all();
     compare_images("throughput");
+
+    $display("directed: reads among writes, each read missing the buffer");
+    pop_percent = 100;
+    for (int every = 2; every <= 8; every = every * 2) begin
+      writes_with_reads(512, every, 1'b0, 26'h08_0000 + 26'(every * 26'h1_0000), stalls);
+      $display("reads among writes: a read every %0d writes, 512 writes with %0d stall cycles", every,
+               stalls);
+      if (stalls != 0) begin
+        fail("a read that misses held the write port");
+      end
+    end
+    drain_all();
+    compare_images("reads among writes");
+
+    $display("directed: reads among writes, each read hitting the line being written");
+    for (int every = 2; every <= 8; every = every * 2) begin
+      writes_with_reads(512, every, 1'b1, 26'h0C_0000 + 26'(every * 26'h1_0000), stalls);
+      $display("reads among writes: a hit every %0d writes, write acceptance %0d%%", every,
+               51200 / (512 + stalls));
+    end
+    drain_all();
+    compare_images("read hits among writes");
+
+    $display("directed: writes opening %0d lines, reads hitting some of them, memory side stopped",
+             LINES - 1);
+    pop_percent = 0;
+    begin
+      int taken;
+      int line;
+      taken = 0;
+      stalls = 0;
+      line = 0;
+      count_before = reads_taken;
+      line_opened.delete();
+      line_openings = 0;
+      // Write two beats of a line, read it, then write its two other beats, which open a new line
+      // while the read was taken
+      fork
+        begin
+          @(negedge clk);
+          while (line_openings < LINES - 1) begin
+            pipe_wr_valid = 1'b1;
+            pipe_wr_addr = 26'h14_0000 + 26'(line * 32 + (taken % 4) * 8);
+            pipe_wr_data = {32'(taken), 32'h70C4_0000};
+            pipe_wr_be = 8'hFF;
+            @(posedge clk);
+            if (pipe_wr_ready) begin
+              taken++;
+              if (taken % 4 == 0) begin
+                line++;
+              end
+            end else begin
+              stalls++;
+            end
+            #1;
+            if (line_openings >= LINES - 1) begin
+              break;
+            end
+            @(negedge clk);
+          end
+          @(negedge clk);
+          pipe_wr_valid = 1'b0;
+        end
+        begin
+          while (line_openings < LINES - 1) begin
+            @(negedge clk);
+            if (taken % 4 == 2 && !pipe_rd_valid) begin
+              pipe_rd_valid = 1'b1;
+              pipe_rd_addr = 26'h14_0000 + 26'(line * 32);
+            end
+            @(posedge clk);
+            if (pipe_rd_valid && pipe_rd_ready) begin
+              @(negedge clk);
+              pipe_rd_valid = 1'b0;
+            end
+          end
+          @(negedge clk);
+          pipe_rd_valid = 1'b0;
+        end
+      join
+      $display("opening lines: %0d writes over %0d line openings, %0d reads, %0d stall cycles", taken,
+               line_openings, reads_taken - count_before, stalls);
+      if (reads_taken - count_before < 4) begin
+        fail("too few reads were taken to test the line count");
+      end
+      if (stalls != 0) begin
+        fail("the write port stalled with fewer line openings than lines");
+      end
+    end
+    pop_percent = 100;
+    drain_all();
+    compare_images("opening lines");
+
+    $display("directed: a read hits a partial line, then more writes to that line");
+    recording = 1'b1;
+    entry_kinds.delete();
+    entry_lines.delete();
+    // Hold the queue so that the sealed line waits for its eviction while the writes go on
+    write_word(26'h18_0000, 64'h0101_0101_0101_0101, 8'h0F);
+    hold_queue = 1'b1;
+    read_word(26'h18_0000);
+    write_word(26'h18_0000, 64'h0202_0202_0202_0202, 8'hF0);
+    write_word(26'h18_0008, 64'h0303_0303_0303_0303, 8'hFF);
+    if (u_wcb.line_sealed == '0 || !wr_ready) begin
+      fail("expected a sealed line and an open write port while the queue is held");
+    end
+    idle_cycles(4);
+    hold_queue = 1'b0;
+    read_word(26'h18_0008);
+    write_word(26'h18_0010, 64'h0404_0404_0404_0404, 8'hFF);
+    idle_cycles(20);
+    recording = 1'b0;
+    if (entry_kinds.size() != 4 || entry_kinds[0] != PQ_WRITE || entry_kinds[1] != PQ_READ
+        || entry_kinds[2] != PQ_WRITE || entry_kinds[3] != PQ_READ
+        || entry_lines[0] != 21'h0_C000 || entry_lines[2] != 21'h0_C000) begin
+      fail($sformatf("expected WRITE, READ, WRITE, READ of line c000, got %0d entries", entry_kinds.size()));
+    end
+    open_lines = 0;
+    for (int i = 0; i < LINES; i++) begin
+      if (u_wcb.line_open[i]) begin
+        open_lines++;
+      end
+    end
+    if (open_lines != 1 || u_wcb.line_sealed != '0) begin
+      fail("expected one open, unsealed line after the second read");
+    end
+    drain_all();
+    compare_images("partial line");
+
+    $display("directed: a write and a read of one word in the same port cycle");
+    write_and_read(26'h1C_0000, 64'h0505_0505_0505_0505, 8'h3C, 26'h1C_0000);
+    drain_all();
+    compare_images("same port cycle");
+
+    $display("directed: a later write meets a read of its line in the buffer's lookup");
+    recording = 1'b1;
+    entry_kinds.delete();
+    entry_lines.delete();
+    count_before = lookup_meetings;
+    // The read waits at the port for the first write, so it reaches the lookup with the second
+    write_read_write(26'h1C_0100, 26'h1C_0108, 26'h1C_0108, 64'h0606_0606_0606_0606);
+    idle_cycles(10);
+    write_read_write(26'h1C_0200, 26'h1C_0300, 26'h1C_0300, 64'h0808_0808_0808_0808);
+    idle_cycles(10);
+    recording = 1'b0;
+    if (entry_kinds.size() != 3 || entry_kinds[0] != PQ_WRITE || entry_kinds[1] != PQ_READ
+        || entry_kinds[2] != PQ_READ) begin
+      fail($sformatf("expected WRITE, READ, READ, got %0d entries", entry_kinds.size()));
+    end
+    if (lookup_meetings - count_before != 2) begin
+      fail($sformatf("%0d writes met a read of their line in the lookup, expected 2",
+                     lookup_meetings - count_before));
+    end
+    drain_all();
+    compare_images("same lookup cycle");
 
     $display("directed: two writes to one beat at distances 0 to 3, then a read hit");
     for (int distance = 0; distance < 4; distance++) begin
