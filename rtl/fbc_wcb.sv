@@ -117,6 +117,7 @@ module fbc_wcb
   logic candidate_valid;
   logic [INDEX_BITS-1:0] candidate_index;
   logic victim_ok;
+  logic evicting_any;
   logic evict_room;
   logic evict_decide;
   logic [INDEX_BITS-1:0] evict_choice;
@@ -392,8 +393,9 @@ module fbc_wcb
     end
   end
 
-  // Take a victim for a stalled miss only while at most one eviction runs
-  assign victim_ok = need_victim && !evict_valid && order_valid;
+  // Take one victim for a stalled miss, and none while a line is on its way out and will become free
+  assign evicting_any = |line_evicting[WCB_LINES-1:0];
+  assign victim_ok = need_victim && !free_any && !evicting_any && order_valid;
   assign words_needed = words_owed + 5'd4;
   assign drain_take = evict_valid && (!drain_valid || drain_beat == 2'd3) && !discard;
   assign evict_room = !discard && !pq_full && !entry_push && (!evict_valid || drain_take)

@@ -752,6 +752,30 @@ module tb_wcb;
     drain_all();
     compare_images("same lookup cycle");
 
+    $display("directed: stalled misses over 100 partial lines evict exactly 68 lines, oldest first");
+    recording = 1'b1;
+    entry_kinds.delete();
+    entry_lines.delete();
+    count_before = write_entries;
+    for (int n = 0; n < 100; n++) begin
+      write_word(26'h20_0000 + 26'(n * 32), 64'h0A0A_0A0A_0A0A_0A0A + 64'(n), 8'h01);
+    end
+    idle_cycles(40);
+    recording = 1'b0;
+    $display("stalled misses: %0d lines evicted", write_entries - count_before);
+    if (write_entries - count_before != 100 - LINES) begin
+      fail($sformatf("%0d lines evicted for 100 partial lines, expected %0d", write_entries - count_before,
+                     100 - LINES));
+    end
+    foreach (entry_lines[k]) begin
+      if (entry_lines[k] != 21'h1_0000 + 21'(k)) begin
+        fail($sformatf("eviction %0d took line %h, not the oldest", k, entry_lines[k]));
+        break;
+      end
+    end
+    drain_all();
+    compare_images("stalled misses");
+
     $display("directed: two writes to one beat at distances 0 to 3, then a read hit");
     for (int distance = 0; distance < 4; distance++) begin
       write_word(26'h10_0000 + 26'(distance * 32), 64'h1111_1111_1111_1111, 8'h0F);
