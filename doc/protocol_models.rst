@@ -6,8 +6,10 @@ RTL. The message model covers what crosses between the core and memory domains:
 the combining buffer's line states, the pipeline queue with its markers, the
 memory side executing it, read return, the link controller and a reset of either
 domain at any time. The pipeline model covers the combining buffer cycle by
-cycle: tag CAM, allocation, the byte-mask flops, the write stage into port 0 of
-the macros, the eviction through port 1 and the read hit. Both run at the
+cycle: the pipeline port registers, the tag CAM with its write and read compare
+ports, allocation, the byte-mask flops, the write stage into port 0 of the
+macros, the seal of a line that a read hits, the choice of eviction and the
+drain through port 1. Both run at the
 smallest size at which requests collide. Rumur generates a C verifier from each
 model, and the verifier explores every reachable state.
 
@@ -59,14 +61,31 @@ each is 1 for the rules that hold.
      - eviction byte enables taken from the mask macro alone
    * - ``READ_BEHIND_WRITE``
      - pipeline
-     - a read lookup that runs on while a write lookup stalls
+     - a read that leaves the port while an older write is still held there
+   * - ``READ_SEAL``
+     - pipeline
+     - a sealed line that the write compare still matches
+   * - ``READ_FIRST``
+     - pipeline
+     - a write that merges into the line a read of the same lookup cycle hits
+   * - ``READ_ONE_AT_A_TIME``
+     - pipeline
+     - a port that takes a second read while the buffer serves the first
+   * - ``WRITE_GATE_FREE``
+     - pipeline
+     - writes held while a read is offered or in service (bench finding B1)
+   * - ``VICTIM_WAITS``
+     - pipeline
+     - a stalled miss that takes a victim while a line is leaving (bench
+       finding B2)
 
 Results
 -------
 
-Runs with four threads on the project machine, which other jobs were loading
-at the time. Times include only checking. Generating and compiling a verifier
-takes 10 to 20 s more.
+Runs with two threads (``MODEL_THREADS=2``) on the project machine, which other
+jobs were loading at the time. Times include only checking. Generating and
+compiling a verifier takes 10 to 20 s more. With the default of four threads
+each configuration runs in well under five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -80,27 +99,32 @@ takes 10 to 20 s more.
    * - ``link_resets``
      - 1 address, 1 read, 2 resets, random power-up pointers
      - 8,359,242
-     - 54 s
+     - 113 s
      - pass
    * - ``link_markers``
      - 1 address, 1 read, 1 marker, 1 reset, random power-up pointers
      - 18,098,222
-     - 127 s
+     - 249 s
      - pass
    * - ``wcb_masks``
-     - 3 writes of any byte enables
-     - 2,622,362
-     - 52 s
+     - 3 writes of any byte enables, 1 tag
+     - 978,694
+     - 31 s
      - pass
    * - ``wcb_reads``
      - 3 full-beat writes, 1 read
-     - 947,466
-     - 22 s
+     - 1,495,974
+     - 98 s
+     - pass
+   * - ``wcb_two_reads``
+     - 2 full-beat writes, 2 reads
+     - 185,540
+     - 11 s
      - pass
    * - ``wcb_full``
      - 4 full-beat writes
-     - 1,021,284
-     - 24 s
+     - 1,284,804
+     - 86 s
      - pass
 
 Larger message-model runs were made once by hand with the same model and are
@@ -126,9 +150,10 @@ too slow for ``make model``.
 The full size of the message model (2 addresses, 2 reads, 2 markers, 2 resets)
 did not finish in 10 minutes and was not completed.
 
-Every broken variant of ``make model-broken`` fails. Most fail within two seconds
-of checking, and the variant without the MASK marker after a round fails after
-45 s and 7.1 million states.
+Every broken variant of ``make model-broken`` fails. Most fail within five
+seconds of checking. The variant with a later write merged into the read's line
+takes about 20 s, and the variant without the MASK marker after a round from 12
+to 106 s, as the threads share the search differently from run to run.
 
 Message model
 -------------
@@ -272,37 +297,44 @@ Pipeline model
 
 ``model/wcb_pipeline.m`` is synchronous. One rule is one core clock cycle, and
 its parameters are that cycle's inputs: a pipeline write (tag, beat, byte
-enables, data), a pipeline read, a flush from the idle timer or the ring, and
-whether the pipe queue and write-data FIFO drain a word. The idle timer and the
-ring flush arrive in cycles without a write. The size is 2 lines, 2 tags, 4
-beats of 2 bytes, a pipe queue of 2 entries and a write-data FIFO of 4 words.
-Lines and tags are symmetric and Rumur reduces by that symmetry.
+enables, data), a pipeline read, a flush from the idle timer or the ring,
+whether the pipe queue and write-data FIFO drain an entry, and which of two
+candidate lines the eviction register takes. The idle timer and the ring flush
+arrive in cycles without a write. The size is 2 lines, 2 tags, 4 beats of 2
+bytes, a pipe queue of 2 entries and a write-data FIFO of 2 lines. Lines and
+tags are symmetric and Rumur reduces by that symmetry. Every decision in a cycle
+reads the registers as they stand at the start of the cycle, as in the RTL.
 
 Stages
 ~~~~~~
 
-A write accepted in cycle t is in the port register in t+1 and in lookup in
-t+2. Lookup searches the open lines for its tag, or allocates a free line and
-clears its flop copy, merges its byte enables into the flop copy, and queues
-the line's eviction when the line is full. With no free line and no hit the
-lookup stalls, the port register holds, ``pipe_wr_ready`` is low, and the oldest
-open line is queued for eviction. In t+3 the write stage writes the data bytes
-under their enables into port 0 of the data macro and the merged mask into port
-0 of the mask macro.
+A write taken by the port in cycle t is in the port register in t+1, where the
+write compare looks it up. It merges into an open, unsealed line of its tag or
+allocates a free line, and updates the line's flop copy of the byte mask. In
+t+2 the write stage writes the data bytes under their enables into port 0 of the
+data macro and the merged mask into port 0 of the mask macro. Without room the
+write stays in the port register and the port takes no other write.
 
-The eviction engine takes the oldest queued line when the pipe queue has room,
-the write-data FIFO has four free words and no write to that line is in the
-write stage. In its first cycle it pushes the WRITE entry and reads beat 0
-through port 1 of the data and mask macros. Beats 1 to 3 follow in the next
-three cycles. Each beat's byte enables are the mask macro's data ANDed with the
-flop copy taken when the eviction started. The line is free for a new lookup in
-the cycle that reads beat 3.
+A read taken by the port waits in the read register until the write that the
+port held at that time has been taken by the buffer. It is then offered to the
+read compare, and the buffer takes it in the same cycle. A hit seals the line.
+The port takes the next read only after the buffer has queued the last one. A
+write that meets a read of its own tag in the lookup does not merge into the
+line the read hits.
 
-A read accepted in cycle t reaches its lookup in t+2, after a write accepted in
-the same cycle. A hit closes the open line and queues its eviction. The read
-then waits for the last queued line of its tag and enters the pipe queue in the
-cycle after that line's WRITE entry, ahead of any later line write. While the
-write lookup stalls, the read lookup holds as well.
+Each cycle the eviction register decides at most one line, in this order: the
+sealed line of the read in service, the candidate registered in the previous
+cycle (a full or flushed open line), and the oldest open line for a write that
+stalled in the previous cycle. A victim is taken only while no line is free and
+none is leaving. No decision follows another directly, and while a read is in
+service only its own line is decided. The decision closes the line and pushes
+its WRITE entry. The drain takes the decided line in the next cycle, or in the
+cycle that reads the last beat of the line before it, and reads one beat per
+cycle through port 1 of the data and mask macros from the cycle after. Each
+beat's byte enables are the mask macro's data, gated off for a beat the flop
+copy shows unwritten. The line is free from the cycle after its last beat. The
+read enters the pipe queue once no line is sealed, not in the cycle after a
+WRITE entry.
 
 Coverage
 ~~~~~~~~
@@ -317,16 +349,22 @@ Coverage
      - Every line write enables exactly the bytes written since the line was
        allocated, each with its last value.
    * - line reuse
-     - No write stage writes a beat of a line whose eviction has not yet read
+     - No write stage writes a beat of a line whose drain has not yet read
        that beat. A read and a write of one address in one cycle give an
        unknown value, which fails the data check.
    * - ownership
-     - At most one open line per tag, and the flop copy of an open line equals
-       the bytes written to it.
+     - At most one open, unsealed line per tag and at most one sealed line.
+       A sealed line is open while its read is in service. The flop copy of a
+       line equals the bytes written to it.
    * - read order
-     - A read enters the pipe queue after every line write holding a write
-       accepted in the same or an earlier cycle, and no line write ahead of it
-       holds a write accepted later.
+     - One write of a run carries the value 1. When a read of its tag enters
+       the pipe queue, that write's line write must already be queued exactly
+       when the port took the write in the same cycle as the read or earlier.
+   * - room
+     - A write waits only while no line is free and no open, unsealed line
+       holds its tag, apart from the line of a read in the same lookup cycle.
+   * - one victim
+     - A stalled write takes a victim only while every line is open.
    * - deadlock
      - Once requests stop, with the flush and drains on, no cycle leaves the
        state unchanged before the buffer is empty. A loop of several cycles is
@@ -335,22 +373,33 @@ Coverage
 Left out
 ~~~~~~~~
 
-Each run is bounded to three or four writes and one read. ``wcb_masks`` uses any
-byte enables, while ``wcb_reads`` and ``wcb_full`` use full-beat writes, so that
-a full line and a stall fit in the budget. The model has no markers, resets,
-bit mask or read reservations, which the message model covers. The write-data
-FIFO takes a line's four words at once. The eviction picks the lowest open
-line on a miss without a free line, which the symmetry makes the same as the
-oldest of two.
+Each run is bounded to a few writes and reads. ``wcb_masks`` uses any byte
+enables and one tag, while ``wcb_reads``, ``wcb_two_reads`` and ``wcb_full`` use
+full-beat writes, so that a full line, a stall and a victim fit in the budget.
+With two tags ``wcb_masks`` took 293 s and 4,652,902 states on two threads, too
+close to the limit of five minutes, so it runs with one tag and passed once by
+hand with two. One tag still reuses lines
+after a flush, which is what the mask checks need, and the two-tag runs cover
+the victim. ``wcb_two_reads`` runs two writes. Three writes with two reads were
+checked once by hand (3,277,860 states, 258 s, pass).
+
+The model has no markers, resets, bit mask or read reservations, which the
+message model covers. The pipeline port holds one write and one read, without
+the skid register, which changes when the port takes a request but not the
+order in which the buffer sees it. The write-data FIFO counts whole lines, and
+the drain pushes a line's four words at once. The model pushes a WRITE entry in
+the cycle of its decision, one cycle before the RTL, and the RTL's rule that a
+read is not queued in the cycle of a WRITE entry keeps the same order.
 
 Findings
 ~~~~~~~~
 
 P1, eviction before the write stage (R2)
-   Found with ``MASK_STAGE_WAIT=0``. Write W1 goes to beat 0 in cycle 0 and W2 to
-   beat 1 in cycle 1. A flush in W2's lookup cycle queues the line, and the
-   eviction starts in the next cycle while W2 is in the write stage. Beat 1 is
-   written after the eviction started and never reaches the queue.
+   Found with ``MASK_STAGE_WAIT=0``, in which the drain reads beat 0 in the
+   cycle it takes the line. A flush closes a line in the cycle a write merges
+   into it, and the drain reads beat 0 while that write is in the write stage.
+   The beat never reaches the queue. In the RTL the eviction register and the
+   drain register keep two cycles between the last write and the first read.
 
 P2, stale masks in the mask macro
    Found with ``MASK_GATE=0``. One write to byte 0 of beat 0 is flushed. The
@@ -358,16 +407,59 @@ P2, stale masks in the mask macro
    or the masks of the line's previous owner, and enables bytes that were never
    written. The merged mask is written only for the beats a line writes, so the
    macro alone cannot tell which beats belong to the current owner. The fix is
-   to AND each beat's macro mask with the flop copy taken at the start of the
-   eviction.
+   to gate each beat's macro mask with the flop copy taken when the drain
+   starts.
 
-P3, read passes a stalled write
-   Found with ``READ_BEHIND_WRITE=0``. W1 (tag A) and W2 (tag B) open both lines.
-   W3 (tag A) is accepted, then a read of tag A arrives with a flush, which puts
-   both lines in eviction. W3's lookup stalls without a free line. The read
-   looks up on its own, waits only for A's old line, and enters the queue
-   before W3 has joined any line, so it misses W3's data. The fix is to hold
-   the read lookup whenever the write lookup stalls.
+P3, read passes an older write
+   Found with ``READ_BEHIND_WRITE=0``. A write and a read of one tag are taken
+   by the port in the same cycle, and the read is looked up in the cycle that
+   the write allocates its line. The read misses and is queued ahead of the
+   line, so it misses the write. The fix is that a read leaves the port only
+   after the buffer has taken every write that the port took with or before it.
+
+S1, later write merged into the sealed line
+   Found with ``READ_SEAL=0``. W1 of tag A opens a line, and a read of tag A
+   hits and seals it. In the next cycle W2 of tag A merges into the sealed line
+   while its eviction is decided, and the line write carries W2 ahead of the
+   read. The fix is that the write compare skips a sealed line, so W2 opens a
+   new line. The seal also keeps every match one-hot, since a write that meets
+   the read in its lookup cycle opens a second line of the same tag.
+
+S2, later write merged into the read's line
+   Found with ``READ_FIRST=0``. W1 and a read of tag A are taken by the port
+   together, and W2 of tag A follows in the next cycle. The read waits for W1
+   and reaches the lookup in the same cycle as W2. W2 merges into W1's line,
+   which the read hits, the line is evicted ahead of the read, and the read
+   returns W2's data although the port took W2 after it. The fix is that such a
+   write opens a new line.
+
+S3, second read overtaken by a write
+   Found with ``READ_ONE_AT_A_TIME=0``. W1 of tag A is taken, and a read R1 of
+   tag A hits and seals its line. The port takes a second read R2 of tag A at
+   once, which waits while R1 is served, and then W2 of tag A, which opens a
+   new line. When R2 is looked up it hits W2's line and returns W2's data. The
+   fix is that the port takes the next read only after the buffer has queued
+   the last one, so a read is always looked up in the cycle it arrives.
+
+B1, writes held behind a read
+   Found with ``WRITE_GATE_FREE=0``, the rule of the first RTL. A read of tag A
+   is offered with both lines free, and a write of tag A waits while the read is
+   served. The model stops at the first such cycle.
+
+B2, second victim for one stalled write
+   Found with ``VICTIM_WAITS=0``, the rule of the first RTL. W1 of tag B opens
+   line 1, which a flush closes. W2 of tag A opens line 0. W3 of tag B misses
+   and stalls. Line 1 moves from the eviction register into the drain, and the
+   old rule, which waited only for the register, takes line 0 as a victim
+   while line 1 is still draining and about to become free.
+
+The unit bench of the combining buffer has a directed case for each: P1 and P2
+with two writes to one beat at distances 0 to 3 followed by a read hit, P3
+with a write and a read of one word in one port cycle, S1 with a read of a
+partial line while the queue is held and more writes to it, S2 with a later write that meets a read
+of its line in the lookup, S3 with a second read and a later write while the
+first read waits for its line, B1 with reads among writes, and B2 with 100
+partial lines that must give exactly 68 evictions, oldest first.
 
 Decisions for the specification
 -------------------------------
@@ -397,11 +489,18 @@ the interface document.
    flush lets a read already accepted enter the queue before the marker.
 #. The CAM matches open lines only. A write to an address whose line is
    evicting opens a new line.
-#. A read that hits waits for the last queued line write of its address and
-   enters the pipe queue next, ahead of any later line write.
+#. A read that hits seals its line. The write compare skips a sealed line, and
+   the line is evicted ahead of the read, whose entry follows its line write.
+   While a read is in service no other line is evicted.
+#. A write that meets a read of its own line in the read's lookup cycle opens a
+   new line.
+#. The port takes the next read only after the buffer has queued the last one.
 #. An eviction starts only in a cycle in which no write to its line is in the
    write stage.
-#. Eviction byte enables are the mask macro's data ANDed with the flop copy
-   taken at the start of the eviction.
-#. A line may be looked up again in the cycle that reads its last beat.
-#. A stall of the write lookup holds the read lookup too.
+#. Eviction byte enables are the mask macro's data, gated off for a beat that
+   the flop copy shows unwritten when the drain starts.
+#. A line is free from the cycle after its eviction reads its last beat.
+#. A read leaves the port only after the buffer has taken every write that the
+   port took with or before it.
+#. A stalled miss takes one victim, the oldest open line, and none while a line
+   is free or leaving.

@@ -9,8 +9,9 @@ MODEL_TIMEOUT ?= 300
 # Sizes run by default, each model under five minutes on four threads
 LINK_RESET_SIZE ?= -DADDR_COUNT=1 -DREAD_COUNT=1 -DMARKER_COUNT=0 -DRESET_COUNT=2 -DPOWER_UP_POINTERS=1
 LINK_MARKER_SIZE ?= -DADDR_COUNT=1 -DREAD_COUNT=1 -DMARKER_COUNT=1 -DRESET_COUNT=1 -DPOWER_UP_POINTERS=1
-WCB_MASK_SIZE ?= -DWRITE_COUNT=3 -DREAD_COUNT=0
+WCB_MASK_SIZE ?= -DWRITE_COUNT=3 -DREAD_COUNT=0 -DTAG_COUNT=1
 WCB_READ_SIZE ?= -DWRITE_COUNT=3 -DREAD_COUNT=1 -DFULL_BEAT_WRITES=1
+WCB_TWO_READ_SIZE ?= -DWRITE_COUNT=2 -DREAD_COUNT=2 -DFULL_BEAT_WRITES=1
 WCB_FULL_SIZE ?= -DWRITE_COUNT=4 -DREAD_COUNT=0 -DFULL_BEAT_WRITES=1
 
 # Rule variants, empty for the rules that hold
@@ -69,6 +70,7 @@ model-link: model-tools
 model-wcb: model-tools
 	$(call model_check,wcb_masks,model/wcb_pipeline.m,$(WCB_MASK_SIZE) $(WCB_DEFINES),stuttering)
 	$(call model_check,wcb_reads,model/wcb_pipeline.m,$(WCB_READ_SIZE) $(WCB_DEFINES),stuttering)
+	$(call model_check,wcb_two_reads,model/wcb_pipeline.m,$(WCB_TWO_READ_SIZE) $(WCB_DEFINES),stuttering)
 	$(call model_check,wcb_full,model/wcb_pipeline.m,$(WCB_FULL_SIZE) $(WCB_DEFINES),stuttering)
 
 model-broken: model-tools
@@ -78,3 +80,8 @@ model-broken: model-tools
 	$(call model_expect_failure,broken_mask_stage,model/wcb_pipeline.m,$(WCB_MASK_SIZE) -DMASK_STAGE_WAIT=0,stuttering)
 	$(call model_expect_failure,broken_mask_gate,model/wcb_pipeline.m,$(WCB_MASK_SIZE) -DMASK_GATE=0,stuttering)
 	$(call model_expect_failure,broken_read_order,model/wcb_pipeline.m,$(WCB_READ_SIZE) -DREAD_BEHIND_WRITE=0,stuttering)
+	$(call model_expect_failure,broken_read_seal,model/wcb_pipeline.m,$(WCB_READ_SIZE) -DREAD_SEAL=0,stuttering)
+	$(call model_expect_failure,broken_read_first,model/wcb_pipeline.m,$(WCB_READ_SIZE) -DREAD_FIRST=0,stuttering)
+	$(call model_expect_failure,broken_one_read,model/wcb_pipeline.m,$(WCB_TWO_READ_SIZE) -DREAD_ONE_AT_A_TIME=0,stuttering)
+	$(call model_expect_failure,broken_write_gate,model/wcb_pipeline.m,$(WCB_READ_SIZE) -DWRITE_GATE_FREE=0,stuttering)
+	$(call model_expect_failure,broken_victim,model/wcb_pipeline.m,$(WCB_FULL_SIZE) -DVICTIM_WAITS=0,stuttering)

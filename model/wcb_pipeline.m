@@ -9,6 +9,21 @@
 #ifndef READ_BEHIND_WRITE
 #define READ_BEHIND_WRITE 1
 #endif
+#ifndef READ_SEAL
+#define READ_SEAL 1
+#endif
+#ifndef READ_FIRST
+#define READ_FIRST 1
+#endif
+#ifndef READ_ONE_AT_A_TIME
+#define READ_ONE_AT_A_TIME 1
+#endif
+#ifndef WRITE_GATE_FREE
+#define WRITE_GATE_FREE 1
+#endif
+#ifndef VICTIM_WAITS
+#define VICTIM_WAITS 1
+#endif
 #ifndef BEAT_COUNT
 #define BEAT_COUNT 4
 #endif
@@ -31,7 +46,7 @@ const
   BYTES: 2;
   TAGS: TAG_COUNT;
   QUEUE_DEPTH: 2;
-  DATA_WORDS: 4;
+  DATA_LINES: 2;
   WRITES: WRITE_COUNT;
   READS: READ_COUNT;
   FULL_BEATS_ONLY: FULL_BEAT_WRITES;
@@ -41,6 +56,11 @@ const
   WAIT_FOR_MASK_STAGE: MASK_STAGE_WAIT;
   GATE_MACRO_MASK: MASK_GATE;
   READ_WAITS_FOR_WRITE: READ_BEHIND_WRITE;
+  SEAL_ON_READ: READ_SEAL;
+  READ_BEFORE_SAME_CYCLE_WRITE: READ_FIRST;
+  ONE_READ: READ_ONE_AT_A_TIME;
+  WRITES_IGNORE_READS: WRITE_GATE_FREE;
+  VICTIM_WAITS_FOR_LEAVING: VICTIM_WAITS;
 
 type
   Line: scalarset(LINES);
@@ -50,7 +70,6 @@ type
   Tag: scalarset(TAGS);
   Bit: 0..1;
   Value: 0..2;
-  Step: 0..BEATS;
   Enable: 1..3;
 
   LineState: enum {FREE, OPEN, EVICTING};
@@ -66,10 +85,10 @@ type
     beat: Beat;
     enable: BeatMask;
     data: BeatBytes;
-    early: boolean;
+    marked: boolean;
   end;
 
-  MaskWrite: record
+  StoreStage: record
     valid: boolean;
     line: Line;
     beat: Beat;
@@ -81,26 +100,37 @@ type
   LineRecord: record
     state: LineState;
     tag: Tag;
+    sealed: boolean;
+    flush: boolean;
     flops: LineMask;
-    queued: boolean;
     written: LineMask;
     expect: LineBytes;
-    early: boolean;
-    late: boolean;
+    marked: boolean;
   end;
 
-  ReadRecord: record
+  PortRead: record
     valid: boolean;
     tag: Tag;
-    wait: boolean;
+    ahead: boolean;
+    saw_mark: boolean;
+  end;
+
+  ServedRead: record
+    valid: boolean;
+    tag: Tag;
+    saw_mark: boolean;
+  end;
+
+  Pending: record
+    valid: boolean;
     line: Line;
   end;
 
-  Eviction: record
+  Drain: record
     active: boolean;
     line: Line;
-    next: Step;
-    snapshot: LineMask;
+    next: Beat;
+    used: array [Beat] of boolean;
     written: LineMask;
     expect: LineBytes;
     data: LineBytes;
@@ -108,30 +138,45 @@ type
   end;
 
 var
-  -- Pipeline registers
+  -- Pipeline port registers
   port_write: Request;
-  lookup_write: Request;
-  mask_write: MaskWrite;
-  port_read: ReadRecord;
-  lookup_read: ReadRecord;
-  waiting_read: ReadRecord;
+  port_read: PortRead;
+  read_ready: boolean;
 
-  -- Lines, tag CAM and byte-mask flops
+  -- Lookup, write stage and read in service
+  store: StoreStage;
+  served: ServedRead;
+  need_victim: boolean;
+
+  -- Lines, tag store, byte-mask flops and allocation order
   lines: array [Line] of LineRecord;
-  evict_order: array [Position] of Line;
-  evict_count: 0..LINES;
+  order: array [Position] of Line;
+  order_count: 0..LINES;
+
+  -- Registered eviction candidate
+  candidate_valid: boolean;
+  candidate_line: Line;
 
   -- Macros
   data_macro: array [Line] of LineBytes;
   mask_macro: array [Line] of LineMask;
 
-  -- Eviction engine and downstream FIFOs
-  engine: Eviction;
+  -- Eviction: decided, then drained one beat a cycle
+  pending: Pending;
+  entry_pushed: boolean;
+  drain: Drain;
+  owed: 0..DATA_LINES;
+
+  -- Downstream FIFOs
   queue_count: 0..QUEUE_DEPTH;
-  data_count: 0..DATA_WORDS;
+  data_count: 0..DATA_LINES;
+
+  -- The one write that carries the value 1, and whether its line write is queued
+  mark_tag: Tag;
+  mark_queued: boolean;
+  marks_left: 0..1;
 
   -- Request budget and drain check
-  marks_left: 0..1;
   writes_left: 0..WRITES;
   reads_left: 0..READS;
   requests_open: boolean;
@@ -147,25 +192,20 @@ begin
   return r;
 end;
 
-function EmptyRead(): ReadRecord;
-var
-  r: ReadRecord;
-begin
-  undefine r;
-  r.valid := false;
-  return r;
-end;
-
 function LineFull(l: Line): boolean;
 begin
   return forall b: Beat do forall y: Byte do lines[l].flops[b][y] end end;
 end;
 
+function Live(l: Line; t: Tag): boolean;
+begin
+  return lines[l].state = OPEN & !lines[l].sealed & lines[l].tag = t;
+end;
+
 function Quiet(): boolean;
 begin
-  return !port_write.valid & !lookup_write.valid & !mask_write.valid
-    & !port_read.valid & !lookup_read.valid & !waiting_read.valid
-    & !engine.active & evict_count = 0
+  return !port_write.valid & !store.valid & !port_read.valid & !served.valid
+    & !pending.valid & !drain.active & order_count = 0
     & (forall l: Line do lines[l].state = FREE end)
     & queue_count = 0 & data_count = 0;
 end;
@@ -186,27 +226,24 @@ begin
   end;
 end;
 
-procedure QueueEviction(l: Line);
-begin
-  if lines[l].state = OPEN then
-    lines[l].state := EVICTING;
-    lines[l].queued := false;
-    evict_order[evict_count] := l;
-    evict_count := evict_count + 1;
-  end;
-end;
-
--- With two tags a stalled lookup leaves at most one line open, the oldest
-procedure EvictOpenLine();
+procedure RemoveFromOrder(l: Line);
 var
-  done: boolean;
+  found: boolean;
 begin
-  done := false;
-  for l: Line do
-    if !done & lines[l].state = OPEN then
-      QueueEviction(l);
-      done := true;
+  found := false;
+  for i: Position do
+    if i < order_count then
+      if order[i] = l then
+        found := true;
+      end;
+      if found & i + 1 < order_count then
+        order[i] := order[i + 1];
+      end;
     end;
+  end;
+  if found then
+    undefine order[order_count - 1];
+    order_count := order_count - 1;
   end;
 end;
 
@@ -219,7 +256,7 @@ begin
   r.valid := true;
   r.tag := t;
   r.beat := b;
-  r.early := false;
+  r.marked := one = 1;
   r.enable[0] := pattern % 2 = 1;
   r.enable[1] := pattern / 2 = 1;
   for y: Byte do
@@ -232,24 +269,19 @@ begin
   return r;
 end;
 
-function ReadPending(t: Tag): boolean;
-begin
-  return (port_read.valid & port_read.tag = t)
-    | (lookup_read.valid & lookup_read.tag = t)
-    | (waiting_read.valid & waiting_read.tag = t);
-end;
-
 -- Start: empty buffer, macros hold stale masks and unknown data
 
 startstate "reset"
 begin
   port_write := EmptyRequest();
-  lookup_write := EmptyRequest();
-  undefine mask_write;
-  mask_write.valid := false;
-  port_read := EmptyRead();
-  lookup_read := EmptyRead();
-  waiting_read := EmptyRead();
+  undefine port_read;
+  port_read.valid := false;
+  read_ready := true;
+  undefine store;
+  store.valid := false;
+  undefine served;
+  served.valid := false;
+  need_victim := false;
   for l: Line do
     FreeLine(l);
     for b: Beat do
@@ -259,307 +291,422 @@ begin
       end;
     end;
   end;
-  undefine evict_order;
-  evict_count := 0;
-  undefine engine;
-  engine.active := false;
+  undefine order;
+  order_count := 0;
+  candidate_valid := false;
+  undefine candidate_line;
+  undefine pending;
+  pending.valid := false;
+  entry_pushed := false;
+  undefine drain;
+  drain.active := false;
+  owed := 0;
   queue_count := 0;
   data_count := 0;
+  undefine mark_tag;
+  mark_queued := false;
   marks_left := 1;
   writes_left := WRITES;
   reads_left := READS;
   requests_open := true;
 end;
 
--- One core clock cycle
+-- One core clock cycle. Every decision reads the registers as they stand at the start of the
+-- cycle, and the updates follow in the order of the stages.
 
-procedure Cycle(incoming: Request; has_read: boolean; read_tag: Tag; flush: boolean; drain: boolean);
+procedure Cycle(incoming: Request; has_read: boolean; read_tag: Tag; flush: boolean; drain_queues: boolean;
+                later: boolean);
 var
-  next_mask: MaskWrite;
-  stall: boolean;
+  free_any: boolean;
+  leaving_any: boolean;
+  free_line: Line;
+  read_offered: boolean;
+  read_take: boolean;
+  read_hit: boolean;
+  read_line: Line;
+  read_evict: boolean;
+  sealed_line: Line;
+  read_push: boolean;
+  same_line: boolean;
+  write_hit: boolean;
   target: Line;
-  found: boolean;
-  pushed_write: boolean;
-  read_moves: boolean;
-  l: Line;
+  write_take: boolean;
+  stall: boolean;
+  drain_take: boolean;
+  room: boolean;
+  victim_ok: boolean;
+  decide: boolean;
+  choice: Line;
+  candidates_any: boolean;
+  next_candidate: Line;
+  next_store: StoreStage;
+  read_busy_next: boolean;
   b: Beat;
+  l: Line;
 begin
-  pushed_write := false;
-
   -- Drain the downstream FIFOs
-  if drain & queue_count > 0 then
+  if drain_queues & queue_count > 0 then
     queue_count := queue_count - 1;
   end;
-  if drain & data_count > 0 then
+  if drain_queues & data_count > 0 then
     data_count := data_count - 1;
   end;
 
-  -- Start the oldest queued eviction when its FIFO space is free
-  if !engine.active & evict_count > 0 & queue_count < QUEUE_DEPTH & data_count = 0 then
-    l := evict_order[0];
-    if WAIT_FOR_MASK_STAGE = 0 | !(mask_write.valid & mask_write.line = l) then
-      if ReadPending(lines[l].tag) then
-        assert !lines[l].late "line write carries a write accepted after a pending read";
-      end;
-      engine.active := true;
-      engine.line := l;
-      engine.next := 0;
-      engine.snapshot := lines[l].flops;
-      engine.written := lines[l].written;
-      engine.expect := lines[l].expect;
-      undefine engine.data;
-      undefine engine.enable;
-      lines[l].queued := true;
-      queue_count := queue_count + 1;
-      pushed_write := true;
-      if waiting_read.valid & waiting_read.wait & waiting_read.line = l then
-        waiting_read.wait := false;
-      end;
-      for i: Position do
-        if i + 1 < evict_count then
-          evict_order[i] := evict_order[i + 1];
-        end;
-      end;
-      undefine evict_order[evict_count - 1];
-      evict_count := evict_count - 1;
+  -- Line states at the start of the cycle
+  free_any := false;
+  leaving_any := false;
+  for i: Line do
+    if lines[i].state = FREE then
+      free_any := true;
+      free_line := i;
+    end;
+    if lines[i].state = EVICTING then
+      leaving_any := true;
     end;
   end;
 
-  -- Read one beat through port 1 of the data and mask macros
-  if engine.active then
-    l := engine.line;
-    b := engine.next;
+  -- Read lookup: a read offered by the port is taken at once while no read is in service
+  read_offered := port_read.valid & !port_read.ahead;
+  read_take := read_offered & !served.valid;
+  read_hit := false;
+  if read_take then
+    for i: Line do
+      if Live(i, port_read.tag) then
+        read_hit := true;
+        read_line := i;
+      end;
+    end;
+  end;
+
+  -- The sealed line is evicted ahead of the read
+  read_evict := false;
+  for i: Line do
+    if lines[i].state = OPEN & lines[i].sealed then
+      read_evict := true;
+      sealed_line := i;
+    end;
+  end;
+
+  -- Write lookup: an open, unsealed line of the tag, else a free line
+  write_hit := false;
+  same_line := READ_BEFORE_SAME_CYCLE_WRITE = 1 & read_offered & port_write.valid
+    & port_read.tag = port_write.tag;
+  if port_write.valid then
+    for i: Line do
+      if lines[i].state = OPEN & lines[i].tag = port_write.tag
+         & (SEAL_ON_READ = 0 | !lines[i].sealed) then
+        write_hit := !same_line;
+        target := i;
+      end;
+    end;
+    if !write_hit & free_any then
+      target := free_line;
+    end;
+  end;
+  stall := port_write.valid & !write_hit & !free_any;
+  if WRITES_IGNORE_READS = 0 & port_write.valid & (read_offered | served.valid) then
+    stall := true;
+  end;
+  write_take := port_write.valid & !stall;
+
+  -- Room rule: a write waits only while no line is free and no live line holds its tag
+  if stall then
+    assert !free_any & !exists i: Line do Live(i, port_write.tag) & !same_line end
+      "write held back while the buffer has room for it";
+  end;
+
+  -- Read entry: after the sealed line's write entry and one entry a cycle
+  read_push := served.valid & !read_evict & !entry_pushed & queue_count < QUEUE_DEPTH;
+
+  -- Eviction decision: the read's sealed line, a full or flushed line, or a victim
+  drain_take := pending.valid & (!drain.active | drain.next = BEATS - 1);
+  room := !entry_pushed & queue_count < QUEUE_DEPTH & (!pending.valid | drain_take)
+    & data_count + owed < DATA_LINES & (!served.valid | read_evict);
+  if VICTIM_WAITS_FOR_LEAVING = 1 then
+    victim_ok := need_victim & !free_any & !leaving_any & order_count > 0;
+  else
+    victim_ok := need_victim & !pending.valid & order_count > 0;
+  end;
+  decide := room & (read_evict | candidate_valid | victim_ok);
+  if decide then
+    if read_evict then
+      choice := sealed_line;
+    elsif candidate_valid then
+      choice := candidate_line;
+    else
+      choice := order[0];
+      assert forall i: Line do lines[i].state = OPEN end
+        "stalled miss takes a victim while a line is free or on its way out";
+    end;
+    assert lines[choice].state = OPEN "eviction of a line that is not open";
+  end;
+
+  -- Register the next candidate, any full or flushed open line
+  candidates_any := false;
+  for i: Line do
+    if lines[i].state = OPEN & (LineFull(i) | lines[i].flush) then
+      if !candidates_any | later then
+        next_candidate := i;
+      end;
+      candidates_any := true;
+    end;
+  end;
+
+  -- Read one beat through port 1, undefined where port 0 writes the same beat
+  if drain.active then
+    l := drain.line;
+    b := drain.next;
     for y: Byte do
-      if mask_write.valid & mask_write.line = l & mask_write.beat = b then
-        engine.data[b][y] := UNKNOWN;
-        engine.enable[b][y] := true;
+      if store.valid & store.line = l & store.beat = b then
+        drain.data[b][y] := UNKNOWN;
+        drain.enable[b][y] := true;
       else
-        engine.data[b][y] := data_macro[l][b][y];
-        engine.enable[b][y] := mask_macro[l][b][y];
-        if GATE_MACRO_MASK = 1 then
-          engine.enable[b][y] := mask_macro[l][b][y] & engine.snapshot[b][y];
+        drain.data[b][y] := data_macro[l][b][y];
+        drain.enable[b][y] := mask_macro[l][b][y];
+        if GATE_MACRO_MASK = 1 & !drain.used[b] then
+          drain.enable[b][y] := false;
         end;
       end;
     end;
-    engine.next := engine.next + 1;
 
-    -- Check the whole line write after its last beat
-    if engine.next = BEATS then
+    -- Check the whole line write after its last beat, then free the line
+    if b = BEATS - 1 then
       for i: Beat do
         for y: Byte do
-          if engine.written[i][y] then
-            assert engine.enable[i][y] "written byte missing from its line write";
-            assert engine.data[i][y] = engine.expect[i][y] "line write carries stale data";
+          if drain.written[i][y] then
+            assert drain.enable[i][y] "written byte missing from its line write";
+            assert drain.data[i][y] = drain.expect[i][y] "line write carries stale data";
           else
-            assert !engine.enable[i][y] "line write enables a byte that was not written";
+            assert !drain.enable[i][y] "line write enables a byte that was not written";
           end;
         end;
       end;
-      data_count := DATA_WORDS;
+      data_count := data_count + 1;
+      owed := owed - 1;
       FreeLine(l);
-      undefine engine;
-      engine.active := false;
+      undefine drain;
+      drain.active := false;
+    else
+      drain.next := drain.next + 1;
     end;
   end;
 
   -- Write stage: data bytes and the merged mask into port 0
-  if mask_write.valid then
-    if engine.active then
-      assert !(engine.line = mask_write.line & mask_write.beat >= engine.next)
+  if store.valid then
+    if drain.active then
+      assert !(drain.line = store.line & store.beat >= drain.next)
         "line written before its eviction read that beat";
     end;
     for y: Byte do
-      if mask_write.enable[y] then
-        data_macro[mask_write.line][mask_write.beat][y] := mask_write.data[y];
+      if store.enable[y] then
+        data_macro[store.line][store.beat][y] := store.data[y];
       end;
     end;
-    mask_macro[mask_write.line][mask_write.beat] := mask_write.merged;
+    mask_macro[store.line][store.beat] := store.merged;
   end;
-  undefine next_mask;
-  next_mask.valid := false;
 
-  -- Write lookup: CAM, allocation, flop merge, full-line detection
-  stall := false;
-  if lookup_write.valid then
-    found := false;
-    for i: Line do
-      if !found & lines[i].state = OPEN & lines[i].tag = lookup_write.tag then
-        target := i;
-        found := true;
-      end;
+  -- Start the drain of the decided line, taking the beats the line wrote from its flops
+  if drain_take then
+    drain.active := true;
+    drain.line := pending.line;
+    drain.next := 0;
+    for i: Beat do
+      drain.used[i] := exists y: Byte do lines[pending.line].flops[i][y] end;
     end;
-    if !found then
-      for i: Line do
-        if !found & lines[i].state = FREE then
-          target := i;
-          found := true;
-          lines[i].state := OPEN;
-          lines[i].tag := lookup_write.tag;
-          lines[i].queued := false;
-          lines[i].early := false;
-          lines[i].late := false;
-          for x: Beat do
-            for y: Byte do
-              lines[i].flops[x][y] := false;
-              lines[i].written[x][y] := false;
-              lines[i].expect[x][y] := 0;
-            end;
-          end;
-        end;
-      end;
-    end;
-    if found then
-      next_mask.valid := true;
-      next_mask.line := target;
-      next_mask.beat := lookup_write.beat;
-      next_mask.enable := lookup_write.enable;
-      next_mask.data := lookup_write.data;
+    drain.written := lines[pending.line].written;
+    drain.expect := lines[pending.line].expect;
+    undefine drain.data;
+    undefine drain.enable;
+    pending.valid := false;
+    undefine pending.line;
+
+    -- Without the register stage the drain reads beat 0 in the cycle it takes the line
+    if WAIT_FOR_MASK_STAGE = 0 then
+      l := drain.line;
       for y: Byte do
-        next_mask.merged[y] := lines[target].flops[lookup_write.beat][y] | lookup_write.enable[y];
-        if lookup_write.enable[y] then
-          lines[target].flops[lookup_write.beat][y] := true;
-          lines[target].written[lookup_write.beat][y] := true;
-          lines[target].expect[lookup_write.beat][y] := lookup_write.data[y];
-        end;
-      end;
-      if ReadPending(lookup_write.tag) then
-        if lookup_write.early then
-          lines[target].early := true;
+        if store.valid & store.line = l & store.beat = 0 then
+          drain.data[0][y] := UNKNOWN;
+          drain.enable[0][y] := true;
         else
-          lines[target].late := true;
+          drain.data[0][y] := data_macro[l][0][y];
+          drain.enable[0][y] := mask_macro[l][0][y] & drain.used[0];
         end;
       end;
-      if LineFull(target) then
-        QueueEviction(target);
-      end;
-    else
-      stall := true;
-      EvictOpenLine();
+      drain.next := 1;
     end;
   end;
 
-  -- Read lookup: a hit closes the line and queues its eviction
-  read_moves := READ_WAITS_FOR_WRITE = 0 | !stall;
-  if lookup_read.valid & read_moves then
-    waiting_read := lookup_read;
-    waiting_read.wait := false;
-    for i: Line do
-      if lines[i].state = OPEN & lines[i].tag = lookup_read.tag then
-        QueueEviction(i);
-      end;
-    end;
-    for i: Position do
-      if i < evict_count then
-        if lines[evict_order[i]].tag = lookup_read.tag then
-          waiting_read.wait := true;
-          waiting_read.line := evict_order[i];
-        end;
-      end;
-    end;
-    if !waiting_read.wait then
-      undefine waiting_read.line;
-    end;
-    lookup_read := EmptyRead();
-  end;
-
-  -- A read whose line write is queued enters the pipe queue next
-  if waiting_read.valid & !waiting_read.wait & !pushed_write & queue_count < QUEUE_DEPTH then
-    assert !(port_write.valid & port_write.early & port_write.tag = waiting_read.tag)
-      & !(lookup_write.valid & lookup_write.early & lookup_write.tag = waiting_read.tag)
-      "read queued ahead of a write accepted before it";
-    for i: Line do
-      if lines[i].state != FREE then
-        if lines[i].tag = waiting_read.tag & !lines[i].queued then
-          assert !lines[i].early "read queued ahead of a write accepted before it";
-        end;
-        lines[i].early := false;
-        lines[i].late := false;
-      end;
-    end;
-    if port_write.valid then
-      port_write.early := false;
-    end;
-    if lookup_write.valid then
-      lookup_write.early := false;
-    end;
-    queue_count := queue_count + 1;
-    waiting_read := EmptyRead();
-  end;
-
-  -- Flush request or idle timer
+  -- Flush request or idle timer, for the lines open at the start of the cycle
   if flush then
     for i: Line do
       if lines[i].state = OPEN then
-        QueueEviction(i);
+        lines[i].flush := true;
       end;
     end;
   end;
 
-  -- Register the write stages, holding port and lookup on a stall
-  mask_write := next_mask;
-  if !stall then
-    lookup_write := port_write;
+  -- Lookup result: merge into the hit line or allocate the free line
+  undefine next_store;
+  next_store.valid := false;
+  if write_take then
+    if !write_hit then
+      lines[target].state := OPEN;
+      lines[target].tag := port_write.tag;
+      lines[target].sealed := false;
+      lines[target].flush := false;
+      lines[target].marked := false;
+      if READS = 0 then
+        undefine lines[target].marked;
+      end;
+      for x: Beat do
+        for y: Byte do
+          lines[target].flops[x][y] := false;
+          lines[target].written[x][y] := false;
+          lines[target].expect[x][y] := 0;
+        end;
+      end;
+      order[order_count] := target;
+      order_count := order_count + 1;
+    end;
+    next_store.valid := true;
+    next_store.line := target;
+    next_store.beat := port_write.beat;
+    next_store.enable := port_write.enable;
+    next_store.data := port_write.data;
+    for y: Byte do
+      next_store.merged[y] := lines[target].flops[port_write.beat][y] | port_write.enable[y];
+      if port_write.enable[y] then
+        lines[target].flops[port_write.beat][y] := true;
+        lines[target].written[port_write.beat][y] := true;
+        lines[target].expect[port_write.beat][y] := port_write.data[y];
+      end;
+    end;
+    if port_write.marked & READS > 0 then
+      lines[target].marked := true;
+    end;
+  end;
+
+  -- Close the decided line and push its write entry
+  entry_pushed := decide;
+  if decide then
+    lines[choice].state := EVICTING;
+    lines[choice].sealed := false;
+    lines[choice].flush := false;
+    RemoveFromOrder(choice);
+    pending.valid := true;
+    pending.line := choice;
+    owed := owed + 1;
+    queue_count := queue_count + 1;
+    if READS > 0 then
+      if lines[choice].marked then
+        mark_queued := true;
+      end;
+    end;
+  end;
+
+  -- Seal the line the read hits, unless it was closed in this cycle
+  if read_take & read_hit then
+    if !(decide & choice = read_line) then
+      lines[read_line].sealed := true;
+    end;
+  end;
+
+  -- Queue the read, which must see exactly the writes the port took with or before it
+  if read_push then
+    if !isundefined(mark_tag) then
+      if mark_tag = served.tag then
+        assert served.saw_mark = mark_queued "read sees a write out of port order";
+      end;
+    end;
+    queue_count := queue_count + 1;
+    undefine served;
+    served.valid := false;
+  end;
+
+  if read_take then
+    served.valid := true;
+    served.tag := port_read.tag;
+    served.saw_mark := port_read.saw_mark;
+  end;
+
+  -- Register the write stage and the candidate
+  store := next_store;
+  candidate_valid := candidates_any;
+  if candidates_any then
+    candidate_line := next_candidate;
+  else
+    undefine candidate_line;
+  end;
+  need_victim := port_write.valid & !write_hit & !free_any;
+
+  -- Pipeline port: load the next write when the head is free
+  if write_take | !port_write.valid then
     port_write := incoming;
     if incoming.valid then
       writes_left := writes_left - 1;
-      for y: Byte do
-        if incoming.enable[y] & incoming.data[y] = 1 then
-          marks_left := 0;
+      if incoming.marked then
+        marks_left := 0;
+        if READS > 0 then
+          mark_tag := incoming.tag;
         end;
       end;
     end;
   end;
 
-  -- Register the read stages, accepting a read when the read path is empty
-  if port_read.valid & !lookup_read.valid & read_moves then
-    lookup_read := port_read;
-    port_read := EmptyRead();
-  else
-    if has_read & !port_read.valid & !lookup_read.valid & !waiting_read.valid then
-      reads_left := reads_left - 1;
-      port_read.valid := true;
-      port_read.tag := read_tag;
-      port_read.wait := false;
-      undefine port_read.line;
-
-      -- Writes accepted in this or an earlier cycle order ahead of the read
-      if port_write.valid then
-        port_write.early := true;
-      end;
-      if lookup_write.valid then
-        lookup_write.early := true;
-      end;
-      for i: Line do
-        if lines[i].state != FREE then
-          if lines[i].tag = port_read.tag & !lines[i].queued then
-            lines[i].early := true;
-          end;
-        end;
-      end;
+  -- Pipeline port: the read waits for the writes taken with or before it
+  if port_read.valid then
+    if read_take then
+      undefine port_read;
+      port_read.valid := false;
+    elsif write_take & READ_WAITS_FOR_WRITE = 1 then
+      port_read.ahead := false;
     end;
+  end;
+  if has_read & read_ready then
+    port_read.valid := true;
+    port_read.tag := read_tag;
+    port_read.ahead := READ_WAITS_FOR_WRITE = 1 & port_write.valid;
+    port_read.saw_mark := marks_left = 0;
+    reads_left := reads_left - 1;
+  end;
+
+  -- Pipeline port: take the next read only after the buffer has queued the last one
+  read_busy_next := served.valid;
+  if ONE_READ = 1 then
+    read_ready := !port_read.valid & !read_busy_next;
+  else
+    read_ready := !port_read.valid;
   end;
 end;
 
 -- Flush and drain inputs only where they can change something
 
-function InputsUseful(flush: boolean; drain: boolean): boolean;
+function InputsUseful(flush: boolean; drain_queues: boolean): boolean;
 begin
-  if flush & !(exists l: Line do lines[l].state = OPEN end) then
+  if flush & !(exists l: Line do lines[l].state = OPEN & !lines[l].flush end) then
     return false;
   end;
-  if drain & queue_count = 0 & data_count = 0 then
+  if drain_queues & queue_count = 0 & data_count = 0 then
     return false;
   end;
   return true;
 end;
 
+-- The choice between candidates matters only while two lines are candidates
+function PickUseful(later: boolean): boolean;
+begin
+  return !later | forall i: Line do lines[i].state = OPEN & (LineFull(i) | lines[i].flush) end;
+end;
+
 -- Cycles with each mix of inputs. The idle timer and a ring flush arrive in cycles without a
 -- write. After requests stop only idle cycles with flush and drain follow.
 
-ruleset flush: boolean; drain: boolean do
+ruleset flush: boolean; drain_queues: boolean; later: boolean do
   rule "idle cycle"
-    (requests_open & InputsUseful(flush, drain))
-    | (!requests_open & !Quiet() & flush = InputsUseful(true, false) & drain = InputsUseful(false, true))
+    PickUseful(later)
+    & ((requests_open & InputsUseful(flush, drain_queues))
+       | (!requests_open & !Quiet() & flush = InputsUseful(true, false)
+          & drain_queues = InputsUseful(false, true)))
   ==>
   var
     none: Request;
@@ -567,39 +714,42 @@ ruleset flush: boolean; drain: boolean do
   begin
     none := EmptyRequest();
     undefine no_tag;
-    Cycle(none, false, no_tag, flush, drain);
+    Cycle(none, false, no_tag, flush, drain_queues, later);
   end;
 end;
 
-ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; drain: boolean do
+ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; drain_queues: boolean; later: boolean do
   rule "write cycle"
-    requests_open & writes_left > 0 & (one = 0 | marks_left = 1) & InputsUseful(false, drain)
-    & (FULL_BEATS_ONLY = 0 | pattern = 3)
+    requests_open & writes_left > 0 & (one = 0 | marks_left = 1) & InputsUseful(false, drain_queues)
+    & (FULL_BEATS_ONLY = 0 | pattern = 3) & PickUseful(later)
   ==>
   var
     no_tag: Tag;
   begin
     undefine no_tag;
-    Cycle(MakeWrite(t, b, pattern, one), false, no_tag, false, drain);
+    Cycle(MakeWrite(t, b, pattern, one), false, no_tag, false, drain_queues, later);
   end;
 end;
 
-ruleset r: Tag; flush: boolean; drain: boolean do
+ruleset r: Tag; flush: boolean; drain_queues: boolean; later: boolean do
   rule "read cycle"
-    requests_open & reads_left > 0 & InputsUseful(flush, drain)
+    requests_open & reads_left > 0 & read_ready & InputsUseful(flush, drain_queues) & PickUseful(later)
   ==>
+  var
+    none: Request;
   begin
-    Cycle(EmptyRequest(), true, r, flush, drain);
+    none := EmptyRequest();
+    Cycle(none, true, r, flush, drain_queues, later);
   end;
 end;
 
-ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; r: Tag; drain: boolean do
+ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; r: Tag; drain_queues: boolean; later: boolean do
   rule "write and read cycle"
-    requests_open & writes_left > 0 & reads_left > 0 & (one = 0 | marks_left = 1)
-    & InputsUseful(false, drain) & (FULL_BEATS_ONLY = 0 | pattern = 3)
+    requests_open & writes_left > 0 & reads_left > 0 & read_ready & (one = 0 | marks_left = 1)
+    & InputsUseful(false, drain_queues) & (FULL_BEATS_ONLY = 0 | pattern = 3) & PickUseful(later)
   ==>
   begin
-    Cycle(MakeWrite(t, b, pattern, one), true, r, false, drain);
+    Cycle(MakeWrite(t, b, pattern, one), true, r, false, drain_queues, later);
   end;
 end;
 
@@ -620,14 +770,20 @@ end;
 
 -- Properties
 
-invariant "one open line per tag"
+invariant "one live line per tag and one sealed line"
   forall i: Line do
     forall j: Line do
-      i = j | lines[i].state != OPEN | lines[j].state != OPEN | lines[i].tag != lines[j].tag
+      i = j | lines[i].state != OPEN | lines[j].state != OPEN
+        | (lines[i].sealed != lines[j].sealed | lines[i].tag != lines[j].tag) & !(lines[i].sealed & lines[j].sealed)
     end
   end;
 
-invariant "flop copy matches the bytes written to an open line"
+invariant "a sealed line is open while its read is in service"
+  forall i: Line do
+    lines[i].state != OPEN | !lines[i].sealed | served.valid
+  end;
+
+invariant "flop copy matches the bytes written to a line"
   forall i: Line do
     lines[i].state = FREE | lines[i].flops = lines[i].written
   end;
