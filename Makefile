@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim ci ci-signoff ci-layout \
-  signoff own-checks clean FORCE
+  signoff own-checks unit clean FORCE
 
 all: place
 
@@ -227,6 +227,10 @@ scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
 # Four-state check that no control output is unknown after each reset
 xprop:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh
+
+# Unit benches of the infrastructure, the pipeline port and the combining buffer
+unit:
+	BUILD_DIR=$(abspath $(BUILD)) tests/unit/infra/run_benches.sh
 
 # Clock controller simulation over 200 capture windows
 clock-ctrl-sim:

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Infrastructure unit benches
+# Unit benches
 
 set -eu
 
@@ -35,6 +35,10 @@ write_list ring_real "$root/rtl/fbc_pkg.sv" "$root/rtl/fbc_sync.sv" "$root/rtl/f
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
 write_list ring_random "$root/rtl/fbc_pkg.sv" "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" \
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
+write_list wcb "$root/rtl/fbc_pkg.sv" "$root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+  "$root/rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v" "$root/rtl/fbc_sram_32x256.sv" "$root/rtl/fbc_sram_8x1024.sv" \
+  "$root/rtl/fbc_wcb_first.sv" "$root/rtl/fbc_wcb_order.sv" "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_wcb.sv" \
+  "$root/rtl/fbc_pipe_in.sv" "$root/tests/unit/wcb/tb_wcb.sv"
 
 # Run one bench and judge it by its verdict line
 run() {
@@ -69,6 +73,11 @@ echo "run_benches: register ring"
 run ring_real ring_tb +seed=1
 run ring_random ring_tb +seed=2
 run ring_random ring_tb +seed=3
+
+echo "run_benches: pipeline port and combining buffer"
+run wcb tb_wcb +seed=1
+run wcb tb_wcb +seed=2
+run wcb tb_wcb +seed=3
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"

@@ -123,6 +123,15 @@ module tb_wcb;
 
   always #6.667 clk = !clk;
 
+  // Stop a run that hangs
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  always @(posedge clk) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      $fatal(1, "WCB FAIL: watchdog expired after %0d cycles", WATCHDOG_CYCLES);
+    end
+  end
+
   // Reference image, updated as the port accepts
   logic [63:0] reference_image [logic [22:0]];
   logic [63:0] reference_mask = '1;
@@ -556,7 +565,13 @@ module tb_wcb;
     int stalls;
     int count_before;
     int open_lines;
+    int seed;
 
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      process::self().srandom(seed);
+    end
+    $display("combining buffer: seed %0d, %0d lines", seed, LINES);
     tracing = $value$plusargs("trace_word=%h", trace_word);
     $display("reset");
     idle_cycles(3);
@@ -752,6 +767,24 @@ module tb_wcb;
     drain_all();
     compare_images("same lookup cycle");
 
+    $display("directed: a second read and a later write while the first read waits for its line");
+    write_word(26'h1C_0400, 64'h0B0B_0B0B_0B0B_0B0B, 8'hFF);
+    hold_queue = 1'b1;
+    read_word(26'h1C_0400);
+    fork
+      begin
+        read_word(26'h1C_0500);
+        write_word(26'h1C_0500, 64'h0C0C_0C0C_0C0C_0C0C, 8'hFF);
+      end
+      begin
+        idle_cycles(8);
+        hold_queue = 1'b0;
+      end
+    join
+    idle_cycles(10);
+    drain_all();
+    compare_images("second read");
+
     $display("directed: stalled misses over 100 partial lines evict exactly 68 lines, oldest first");
     recording = 1'b1;
     entry_kinds.delete();
@@ -862,10 +895,10 @@ module tb_wcb;
     compare_images("idle");
 
     if (errors == 0) begin
-      $display("PASS: %0d writes accepted, %0d lines written, %0d reads checked", accepted_writes,
-               lines_written, reads_checked);
+      $display("WCB PASS: %0d writes accepted, %0d lines written, %0d reads checked in %0d cycles",
+               accepted_writes, lines_written, reads_checked, cycle);
     end else begin
-      $fatal(1, "FAIL: %0d errors", errors);
+      $fatal(1, "WCB FAIL: %0d errors", errors);
     end
     $finish;
   end
