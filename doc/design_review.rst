@@ -279,8 +279,9 @@ Findings of the bench
 ---------------------
 
 The bench found these cases while its checks were sharpened against surviving
-mutants. They are open: neither is fixed in the RTL, and the first one goes
-against the specification.
+mutants. B1 and B2 are fixed in the RTL, and the fix of B1 changes the
+combining buffer's lookup (Kairouan-FBC specification, section Combining
+buffer).
 
 .. list-table::
    :header-rows: 1
@@ -297,15 +298,20 @@ against the specification.
        write acceptance fell to 37%, 56% and 73%. The interface's row on full
        buffers names no such reason, and the throughput target asks for one
        write a cycle while the buffer has room.
-     - Open. ``write_accept_pct`` and ``write_half_accept_pct`` measure
-       writes with no reads offered, so they do not show it.
-     - Bench experiment outside the committed runs
+     - Fixed. The read has its own compare port and seals the line it hits,
+       and the port passes one read at a time. ``write_accept_pct`` and
+       ``write_half_accept_pct`` measure writes with no reads offered, so they
+       do not show it.
+     - Unit bench of the combining buffer, reads among writes. Pipeline model,
+       ``WRITE_GATE_FREE=0``
    * - B2
      - A miss that stalls at lookup evicts one line more than the eviction
        rules name: 100 partial lines gave 69 evictions where 68 were due. The
        order stays oldest first and no data is lost.
-     - Open, no effect on data.
-     - Bench experiment; no committed run fails on it
+     - Fixed. A stalled miss takes a victim only while no line is free and
+       none is being evicted.
+     - Unit bench of the combining buffer, 100 partial lines. Pipeline model,
+       ``VICTIM_WAITS=0``
    * - B3
      - The interface gives no lower bound for ``REFRESH_INTERVAL`` and does not
        say what the ring does with a frame shorter or longer than six bytes.

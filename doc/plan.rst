@@ -114,11 +114,13 @@ Units
    * - ``fbc_pipe_in``
      - core
      - Registers the pipeline write and read requests at the pins, holds
-       ``ready`` low until the port is open and records misaligned addresses.
+       ``ready`` low until the port is open, passes one read at a time behind
+       the writes taken before it and records misaligned addresses.
    * - ``fbc_wcb``
      - core
      - Write-combining buffer of ``WCB_LINES`` lines of 32 bytes with a tag
-       CAM. It allocates lines, keeps a flop copy of each live line's byte mask,
+       CAM of a write and a read compare port. It allocates lines, keeps a flop
+       copy of each live line's byte mask, seals the lines that reads hit,
        evicts lines into the pipeline queue, serves pipeline reads in order
        after earlier writes, and inserts the clear and mask markers.
    * - ``fbc_read_bufs``
@@ -193,23 +195,63 @@ Write path
 
 A pipeline write is registered at the port, looked up in the tag CAM in the
 next cycle and written into the line's data words and byte-mask entry in the
-cycle after. The port accepts one 64-bit write every core cycle while a line is
-free or hit. Merging and full-line detection read the flop copy of the line's
+cycle after. Merging and full-line detection read the flop copy of the line's
 byte mask, so the mask macro is only written on this path.
 
-A line is evicted when all 32 bytes are written, when a miss finds no free line
-(oldest first), when a pipeline read hits it, on a flush, on a marker, and after
-``WCB_IDLE`` core cycles without an accepted pipeline write. An eviction starts
-only after the last write accepted for its line has reached the mask macro's
-write stage. It then reads the four beats and their byte masks through port 1
-of the data and mask macros and pushes one line-write entry into the pipeline
-queue and four words into the write-data FIFO. A line is reused only after its
-last beat has left the macros.
+Combining buffer
+~~~~~~~~~~~~~~~~
+
+The tag CAM has two compare ports. One compares the write at the head of the
+port register, the other the pipeline read, and each compares the 21-bit line
+address with every open line that is not sealed. At most one open line per
+address is unsealed, so each match is one-hot.
+
+The buffer has room for a write when an unsealed open line holds the write's
+32-byte line, or when a line is free. A line is free from reset, and again from
+the cycle after its eviction has read its last beat out of the macros. A write
+is held only for lack of room, during a flush for a marker and while the port
+is closed, and never because of a pipeline read. Starting from an empty buffer,
+the port therefore takes one 64-bit write every core cycle as long as the writes
+open fewer than ``WCB_LINES`` lines. A line written again after a pipeline read
+has hit it counts as a new line.
+
+A pipeline read leaves the port register only after the buffer has taken every
+write that the port took in the same cycle or earlier. The port takes the next
+read only after the buffer has queued the last one, so ``pipe_rd_ready`` is low
+from the edge that takes a read until the cycle after the read's queue entry is
+pushed. The buffer therefore looks up each read in the cycle it arrives, and
+every write that the buffer takes in that cycle or later was taken at the port
+after the read.
+
+A read that hits an open line seals it. From the next cycle the write compare
+skips the sealed line, and writes to its 32 bytes open a new line. A write that
+meets a read of its own line in the read's lookup cycle opens a new line too, or
+waits for a free one, because the port took the read first. The sealed line is
+evicted ahead of the read, whose queue entry follows the line's write entry.
+While a read is in service no other eviction starts, so no line holding a later
+write reaches the queue before the read. The seal is cleared when the line's
+eviction is decided. A read that misses is queued as soon as the pipeline
+queue and the read's return buffer have room.
+
+A line is evicted when all 32 bytes are written, when a pipeline read hits it,
+on a flush, on a marker, after ``WCB_IDLE`` core cycles without an accepted
+pipeline write, and as the victim of a write that misses without a free line.
+A line is on its way out from the decision of its eviction until its last beat
+has been read, and it then becomes free. A stalled miss takes exactly one
+victim, the oldest open line in allocation order, and only while no line is free
+and none is on its way out. While a line is on its way out the stalled write
+waits for it. A read's eviction comes first, then a full or flushed line, then
+the victim.
+
+An eviction starts only after the last write accepted for its line has reached
+the mask macro's write stage. It then reads the four beats and their byte masks
+through port 1 of the data and mask macros and pushes one line-write entry into
+the pipeline queue and four words into the write-data FIFO.
 
 The pipeline queue carries reads, line writes and markers in acceptance order,
-and the memory side executes it in order. A pipeline read that hits a combining
-line first forces that line's eviction into the queue, so a read that follows
-a write to the same address returns the written data.
+and the memory side executes it in order, so responses return in request order.
+A pipeline read that hits a combining line is queued behind that line's write,
+so a read that follows a write to the same address returns the written data.
 
 Bit mask and clear markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
