@@ -483,8 +483,13 @@ module tb_wcb;
         pipe_wr_valid = 1'b0;
       end
       begin
+        bit read_taken;
+        read_taken = 1'b0;
         while (taken < count) begin
           @(negedge clk);
+          if (read_taken) begin
+            pipe_rd_valid = 1'b0;
+          end
           if (taken >= (reads_offered + 1) * read_every && !pipe_rd_valid) begin
             pipe_rd_valid = 1'b1;
             if (read_hits) begin
@@ -495,10 +500,7 @@ module tb_wcb;
             reads_offered++;
           end
           @(posedge clk);
-          if (pipe_rd_valid && pipe_rd_ready) begin
-            @(negedge clk);
-            pipe_rd_valid = 1'b0;
-          end
+          read_taken = pipe_rd_valid && pipe_rd_ready;
         end
         @(negedge clk);
         pipe_rd_valid = 1'b0;
@@ -615,9 +617,10 @@ module tb_wcb;
     $display("directed: reads among writes, each read missing the buffer");
     pop_percent = 100;
     for (int every = 2; every <= 8; every = every * 2) begin
+      count_before = reads_taken;
       writes_with_reads(512, every, 1'b0, 26'h08_0000 + 26'(every * 26'h1_0000), stalls);
-      $display("reads among writes: a read every %0d writes, 512 writes with %0d stall cycles", every,
-               stalls);
+      $display("reads among writes: a read every %0d writes, 512 writes and %0d reads with %0d stall cycles",
+               every, reads_taken - count_before, stalls);
       if (stalls != 0) begin
         fail("a read that misses held the write port");
       end
@@ -627,9 +630,10 @@ module tb_wcb;
 
     $display("directed: reads among writes, each read hitting the line being written");
     for (int every = 2; every <= 8; every = every * 2) begin
+      count_before = reads_taken;
       writes_with_reads(512, every, 1'b1, 26'h0C_0000 + 26'(every * 26'h1_0000), stalls);
-      $display("reads among writes: a hit every %0d writes, write acceptance %0d%%", every,
-               51200 / (512 + stalls));
+      $display("reads among writes: a hit every %0d writes, %0d reads, write acceptance %0d%%", every,
+               reads_taken - count_before, 51200 / (512 + stalls));
     end
     drain_all();
     compare_images("read hits among writes");
