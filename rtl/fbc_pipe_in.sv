@@ -26,7 +26,6 @@ module fbc_pipe_in (
   output logic [1:0] wr_held,
 
   output logic rd_valid,
-  input  logic rd_ready,
   input  logic rd_busy,
   output logic [25:3] rd_addr
 );
@@ -63,7 +62,7 @@ module fbc_pipe_in (
   assign write_accept = pipe_wr_valid & pipe_wr_ready;
   assign read_accept = pipe_rd_valid & pipe_rd_ready;
   assign write_pop = write_head_valid & wr_ready;
-  assign read_pop = rd_valid & rd_ready;
+  assign read_pop = rd_valid;
 
   // Steer an accepted write to the head or, behind a stalled head, to the skid
   always_comb begin

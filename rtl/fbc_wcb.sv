@@ -16,7 +16,6 @@ module fbc_wcb
   input  logic [1:0] wr_held,
 
   input  logic rd_valid,
-  output logic rd_ready,
   output logic rd_busy,
   input  logic [25:3] rd_addr,
 
@@ -299,9 +298,8 @@ module fbc_wcb
   assign store_line_mask = line_mask[store_index];
   assign store_mask = store_line_mask[8*store_beat +: 8];
 
-  // Look up a pipeline read and queue it behind the eviction of the line it sealed
-  assign read_take = rd_valid && !read_busy && !discard;
-  assign rd_ready = discard || !read_busy;
+  // Take a pipeline read in the cycle it arrives and queue it behind its sealed line
+  assign read_take = rd_valid && !discard;
   assign read_evict = |line_sealed;
   assign read_push = read_busy && !read_evict && !entry_push && !pq_full && rsv_ok && !discard;
   assign rd_busy = read_take || (read_busy && !read_push && !discard);

@@ -510,7 +510,6 @@ module kairouan_fbc
   logic [7:0]  wr_be;
   logic [1:0]  wr_held;
   logic        rd_valid;
-  logic        rd_ready;
   logic        rd_busy;
   logic [25:3] rd_addr;
 
@@ -537,7 +536,6 @@ module kairouan_fbc
     .wr_be(wr_be),
     .wr_held(wr_held),
     .rd_valid(rd_valid),
-    .rd_ready(rd_ready),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr)
   );
@@ -559,7 +557,6 @@ module kairouan_fbc
     .wr_be(wr_be),
     .wr_held(wr_held),
     .rd_valid(rd_valid),
-    .rd_ready(rd_ready),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr),
     .wr_run(core_link_run),

@@ -36,7 +36,6 @@ module tb_wcb;
   logic [7:0] wr_be;
   logic [1:0] wr_held;
   logic rd_valid;
-  logic rd_ready;
   logic rd_busy;
   logic [25:3] rd_addr;
 
@@ -81,7 +80,6 @@ module tb_wcb;
     .wr_be(wr_be),
     .wr_held(wr_held),
     .rd_valid(rd_valid),
-    .rd_ready(rd_ready),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr)
   );
@@ -98,7 +96,6 @@ module tb_wcb;
     .wr_be(wr_be),
     .wr_held(wr_held),
     .rd_valid(rd_valid),
-    .rd_ready(rd_ready),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr),
     .wr_run(wr_run),
@@ -330,7 +327,7 @@ module tb_wcb;
       reads_taken++;
       line_opened.delete(int'(pipe_rd_addr[25:5]));
     end
-    if (rd_valid && rd_ready && wr_valid && wr_ready && rd_addr[25:5] == wr_addr[25:5]) begin
+    if (rd_valid && wr_valid && wr_ready && rd_addr[25:5] == wr_addr[25:5]) begin
       lookup_meetings++;
     end
     if (pq_push && recording) begin
@@ -339,10 +336,10 @@ module tb_wcb;
     end
   end
 
-  // Check that a read is taken in the cycle it is offered, since a waiting read would let later
-  // writes pass it, and that a write is refused only without a free line or behind a marker
+  // Check that no read arrives while the buffer serves another, since a waiting read would let
+  // later writes pass it, and that a write is refused only without a free line or behind a marker
   always @(posedge clk) begin
-    if (wr_run && rd_valid && !rd_ready) begin
+    if (wr_run && rd_valid && u_wcb.read_busy) begin
       fail("read offered while the buffer serves another read");
     end
     if (wr_run && wr_valid && !wr_ready && !u_wcb.marker_stop && u_wcb.free_any) begin
