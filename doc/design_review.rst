@@ -280,8 +280,10 @@ Findings of the bench
 
 The bench found these cases while its checks were sharpened against surviving
 mutants and while the interface was settled for them. The interface now states
-the rule that each one is judged by. B1 and B2 are open in the RTL, B3 is
-closed in the interface, and B4 is open in the specification.
+the rule that each one is judged by. B1 and B2 are fixed in the RTL, and the
+fix of B1 changes the combining buffer's lookup (Kairouan-FBC specification,
+section Combining buffer). B3 is closed in the interface, and B4 is open in the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -296,18 +298,22 @@ closed in the interface, and B4 is open in the specification.
        about three cycles, because the combining buffer takes no write while a
        read is offered or in service. The interface says that a read never
        holds writes back, and the throughput target asks for one write a
-       cycle while the buffer has room.
-     - Open in the RTL. ``workload`` offers reads every 2, 4 and 8 writes,
-       within the room rule, and prints ``write_accept_reads_pct``, which the
-       limits hold at 100. The frozen RTL gives 48.7.
-     - ``workload``, goal ``bench_write_accept_reads_pct``
+       cycle while the buffer has room. The frozen RTL gave 48.7% in
+       ``write_accept_reads_pct``.
+     - Fixed. The read has its own compare port and seals the line it hits,
+       and the port passes one read at a time.
+     - ``workload``, goal ``bench_write_accept_reads_pct``. Unit bench of the
+       combining buffer, reads among writes. Pipeline model,
+       ``WRITE_GATE_FREE=0``
    * - B2
      - A miss that stalls at lookup evicts more lines than the rule names:
        33 partial lines gave 3 evictions where 1 was due, and 100 gave 69
        where 68 were due. The order stays oldest first and no data is lost.
-     - Open in the RTL. ``mask_beat`` counts the line writes at the PHY port
-       for stalled misses and fails on the frozen RTL.
-     - ``mask_beat``
+     - Fixed. A stalled miss takes a victim only while no line is free and
+       none is being evicted.
+     - ``mask_beat``, which counts the line writes at the PHY port. Unit bench
+       of the combining buffer, 100 partial lines. Pipeline model,
+       ``VICTIM_WAITS=0``
    * - B3
      - The interface gave no lower bound for ``REFRESH_INTERVAL`` and did not
        say what the ring does with a run shorter or longer than six bytes.
