@@ -6,17 +6,17 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $DESIGN_NAME
 
 # Size the outline
-# After synthesis and the scan swap the cells take 0.600 mm2 and the eight SRAMs 1.726 mm2.
-# Taps every 14 um take 1.1% of the core, so at 45% the core needs (0.600 + 1.726) / 0.439 = 5.298 mm2.
+# After synthesis and the scan swap the cells take 0.606 mm2 and the eight SRAMs 1.726 mm2.
+# Taps every 14 um take 1.1% of the core, so at 45% the core needs (0.606 + 1.726) / 0.439 = 5.312 mm2.
 # The margins of 22 sites (10.12 um) and 4 rows (10.88 um) keep the rows on the die's site grid, so a 6:1 die
-# has a core height h with (6 h + 110.32) h = 5.298 mm2, which gives 930.6 um and 342 rows of 2.72 um.
-# The width is then 5.298 mm2 / 930.24 um rounded up to 12382 sites of 0.46 um, 5695.72 um, and the die
-# measures 5715.96 um by 952.00 um, 5.442 mm2. The end of this script prints the same steps for the cells
+# has a core height h with (6 h + 110.32) h = 5.312 mm2, which gives 933.0 um and 343 rows of 2.72 um.
+# The width is then 5.312 mm2 / 932.96 um rounded up to 12379 sites of 0.46 um, 5694.34 um, and the die
+# measures 5714.58 um by 954.72 um, 5.456 mm2. The end of this script prints the same steps for the cells
 # that it has read, so that a new netlist's outline can be copied from there.
 set core_left 10.12
 set core_bottom 10.88
-set core_width 5695.72
-set core_height 930.24
+set core_width 5694.34
+set core_height 932.96
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_left}] [expr {$core_height + 2 * $core_bottom}]] \
   -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]

@@ -257,37 +257,37 @@ max = 1.5
 
 [power]
 sources.VPWR = [
-  ["met5", 1.0, 20.88], ["met5", 5714.96, 20.88],
-  ["met5", 1.0, 80.88], ["met5", 5714.96, 80.88],
-  ["met5", 1.0, 140.88], ["met5", 5714.96, 140.88],
-  ["met5", 1.0, 200.88], ["met5", 5714.96, 200.88],
-  ["met5", 1.0, 260.88], ["met5", 5714.96, 260.88],
-  ["met5", 1.0, 320.88], ["met5", 5714.96, 320.88],
-  ["met5", 1.0, 380.88], ["met5", 5714.96, 380.88],
-  ["met5", 1.0, 440.88], ["met5", 5714.96, 440.88],
-  ["met5", 1.0, 500.88], ["met5", 5714.96, 500.88],
-  ["met5", 1.0, 560.88], ["met5", 5714.96, 560.88],
-  ["met5", 1.0, 620.88], ["met5", 5714.96, 620.88],
-  ["met5", 1.0, 680.88], ["met5", 5714.96, 680.88],
-  ["met5", 1.0, 740.88], ["met5", 5714.96, 740.88],
-  ["met5", 1.0, 800.88], ["met5", 5714.96, 800.88],
-  ["met5", 1.0, 860.88], ["met5", 5714.96, 860.88],
-  ["met5", 1.0, 920.88], ["met5", 5714.96, 920.88],
+  ["met5", 1.0, 20.88], ["met5", 5713.58, 20.88],
+  ["met5", 1.0, 80.88], ["met5", 5713.58, 80.88],
+  ["met5", 1.0, 140.88], ["met5", 5713.58, 140.88],
+  ["met5", 1.0, 200.88], ["met5", 5713.58, 200.88],
+  ["met5", 1.0, 260.88], ["met5", 5713.58, 260.88],
+  ["met5", 1.0, 320.88], ["met5", 5713.58, 320.88],
+  ["met5", 1.0, 380.88], ["met5", 5713.58, 380.88],
+  ["met5", 1.0, 440.88], ["met5", 5713.58, 440.88],
+  ["met5", 1.0, 500.88], ["met5", 5713.58, 500.88],
+  ["met5", 1.0, 560.88], ["met5", 5713.58, 560.88],
+  ["met5", 1.0, 620.88], ["met5", 5713.58, 620.88],
+  ["met5", 1.0, 680.88], ["met5", 5713.58, 680.88],
+  ["met5", 1.0, 740.88], ["met5", 5713.58, 740.88],
+  ["met5", 1.0, 800.88], ["met5", 5713.58, 800.88],
+  ["met5", 1.0, 860.88], ["met5", 5713.58, 860.88],
+  ["met5", 1.0, 920.88], ["met5", 5713.58, 920.88],
 ]
 sources.VGND = [
-  ["met5", 1.0, 50.88], ["met5", 5714.96, 50.88],
-  ["met5", 1.0, 110.88], ["met5", 5714.96, 110.88],
-  ["met5", 1.0, 170.88], ["met5", 5714.96, 170.88],
-  ["met5", 1.0, 230.88], ["met5", 5714.96, 230.88],
-  ["met5", 1.0, 290.88], ["met5", 5714.96, 290.88],
-  ["met5", 1.0, 350.88], ["met5", 5714.96, 350.88],
-  ["met5", 1.0, 410.88], ["met5", 5714.96, 410.88],
-  ["met5", 1.0, 470.88], ["met5", 5714.96, 470.88],
-  ["met5", 1.0, 530.88], ["met5", 5714.96, 530.88],
-  ["met5", 1.0, 590.88], ["met5", 5714.96, 590.88],
-  ["met5", 1.0, 650.88], ["met5", 5714.96, 650.88],
-  ["met5", 1.0, 710.88], ["met5", 5714.96, 710.88],
-  ["met5", 1.0, 770.88], ["met5", 5714.96, 770.88],
-  ["met5", 1.0, 830.88], ["met5", 5714.96, 830.88],
-  ["met5", 1.0, 890.88], ["met5", 5714.96, 890.88],
+  ["met5", 1.0, 50.88], ["met5", 5713.58, 50.88],
+  ["met5", 1.0, 110.88], ["met5", 5713.58, 110.88],
+  ["met5", 1.0, 170.88], ["met5", 5713.58, 170.88],
+  ["met5", 1.0, 230.88], ["met5", 5713.58, 230.88],
+  ["met5", 1.0, 290.88], ["met5", 5713.58, 290.88],
+  ["met5", 1.0, 350.88], ["met5", 5713.58, 350.88],
+  ["met5", 1.0, 410.88], ["met5", 5713.58, 410.88],
+  ["met5", 1.0, 470.88], ["met5", 5713.58, 470.88],
+  ["met5", 1.0, 530.88], ["met5", 5713.58, 530.88],
+  ["met5", 1.0, 590.88], ["met5", 5713.58, 590.88],
+  ["met5", 1.0, 650.88], ["met5", 5713.58, 650.88],
+  ["met5", 1.0, 710.88], ["met5", 5713.58, 710.88],
+  ["met5", 1.0, 770.88], ["met5", 5713.58, 770.88],
+  ["met5", 1.0, 830.88], ["met5", 5713.58, 830.88],
+  ["met5", 1.0, 890.88], ["met5", 5713.58, 890.88],
 ]
