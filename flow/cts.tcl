@@ -356,7 +356,10 @@ foreach {domain root} [list core $core_root memory $mem_root] {
 
 # Buffer the controllers' own registers
 # The clock gates and the ring mux stay alone on the clock pins, so that the trees do not pay for these registers.
-foreach port {clk_core clk_mem scan_clk} {
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner, and a clkbuf_4 on the twelve
+# registers of the memory controller gave 155 ps once routed. The other two stay small, since a larger input
+# on scan_clk made the core tree 60 ps later in shift mode.
+foreach {port master} {clk_core clkbuf_4 clk_mem clkbuf_8 scan_clk clkbuf_4} {
   set net [$block findNet $port]
   set registers {}
   foreach iterm [$net getITerms] {
@@ -365,7 +368,7 @@ foreach port {clk_core clk_mem scan_clk} {
     }
   }
   set box [[[lindex $registers 0] getInst] getBBox]
-  set buffered [add_buffer sky130_fd_sc_hd__clkbuf_4 clock_${port}_registers $net [$box xMin] [$box yMin]]
+  set buffered [add_buffer sky130_fd_sc_hd__$master clock_${port}_registers $net [$box xMin] [$box yMin]]
   foreach iterm $registers {
     $iterm disconnect
     $iterm connect $buffered

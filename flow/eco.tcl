@@ -169,20 +169,6 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 
-# A stronger buffer for the memory controller's own registers
-# Sign-off holds register clock pins to 150 ps of slew at the typical corner, and the clkbuf_4 with the
-# twelve registers of the memory controller gave 155 ps. The other two stay as they are, since a larger
-# input on scan_clk made the core tree 60 ps later in shift mode.
-foreach name {clock_clk_mem_registers} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no controller register buffer $name"
-  }
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  $inst setDoNotTouch 1
-}
-
 # Repair slew, load and fanout, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
