@@ -197,17 +197,23 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
 # Sign-off of the finished block
-# Builds through the GDS and the released views, runs every check of the sign-off command, then the own
-# checks and the view check whatever the verdict. The target fails if either fails; a verdict of OPEN, with
-# every miss listed in signoff/pending, is not a failure. The rebuilt check compares the views committed
-# under views/ with those built here.
+# Builds through the GDS and the released views, then runs every check of the sign-off command and, beside
+# it, the own checks and the view check, whatever the verdict. The target fails if either fails; a verdict
+# of OPEN, with every miss listed in signoff/pending, is not a failure. The rebuilt check compares the views
+# committed under views/ with those built here. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CORES ?= 9
+SIGNOFF_FLAGS ?=
 
 signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
+	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 \
-	  | tee $(LOG_DIR)/signoff.log || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks >$(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	own_status=0; wait $$own || own_status=1; \
+	tail -n 30 $(LOG_DIR)/own_checks.log; \
+	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
 	exit $$status
 
 own-checks:
