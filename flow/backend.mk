@@ -53,7 +53,7 @@ $(ROUTE_DIR)/5_2_detail_route.odb: $(ROUTE_DIR)/detail.md5
 eco: $(ROUTE_DIR)/5_3_eco.odb
 
 $(ROUTE_DIR)/eco.md5: $(ROUTE_DIR)/5_2_detail_route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/5_2_detail_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl)
+	$(call stamp,$(ROUTE_DIR)/5_2_detail_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl flow/antenna_cross.tcl)
 
 $(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/eco.md5
 	$(call layout_stage,eco,RESULTS_DIR=$(ROUTE_DIR) ROUTED_DB=$(ROUTE_DIR)/5_2_detail_route.odb,flow/eco.tcl)

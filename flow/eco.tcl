@@ -251,6 +251,83 @@ for {set round 1} {$round <= 3} {incr round} {
     -top_routing_layer $MAX_ROUTING_LAYER \
     -verbose 1
 }
+
+# Cross-check antennas with the open tool's rules
+# This check counts the driver's diffusion on a wire piece that reaches the driver only through a higher
+# layer, and sign-off does not: a net into an SRAM pin passed here at a side-area ratio of 903 against 2956
+# and failed sign-off at 874 against 400 on met3. Each net that the open tool flags gets a diode beside the
+# flagged gate, and is routed again.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+for {set round 1} {$round <= 3} {incr round} {
+  set check_def $::env(RESULTS_DIR)/5_3_antenna_check.def
+  set check_report $::env(RESULTS_DIR)/5_3_antenna_check.rpt
+  file delete $check_report
+  write_def $check_def
+  exec env ANTENNA_DEF=$check_def ANTENNA_REPORT=$check_report openroad -no_splash -exit flow/antenna_cross.tcl \
+    >@ stdout 2>@ stderr
+  if {![file exists $check_report]} {
+    error "eco: the antenna cross-check wrote no report"
+  }
+
+  # Read the flagged gates
+  set flagged {}
+  set report [open $check_report]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set flagged $pin_name $net_name
+    }
+  }
+  close $report
+  puts "eco antenna cross-check round $round: [dict size $flagged] gates break the rule"
+  if {![dict size $flagged]} {
+    break
+  }
+
+  # Put a diode beside each flagged gate
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      dict set placed_before [$inst getName] 1
+    }
+  }
+  global_route -start_incremental
+  set count 0
+  dict for {pin_name net_name} $flagged {
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "eco: the cross-check names $pin_name on $net_name, which the block does not hold"
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_cross_${round}_$count]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  detailed_placement
+  foreach name [dict keys $placed_before] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -verbose 1
+}
+if {[dict size $flagged]} {
+  error "eco: [dict size $flagged] gates still break the open tool's antenna rules"
+}
+file delete $check_def
 save_stage 5_3_eco
 
 # Time the repaired block on its new extraction
