@@ -11,6 +11,7 @@ module fbc_core_regs
   input  logic [7:0]           acc_addr,
   input  logic [31:0]          acc_wdata,
   output logic [31:0]          acc_rdata,
+  output logic                 acc_hold,
 
   output logic                 mask_commit,
   output logic [63:0]          mask_value,
@@ -34,16 +35,23 @@ module fbc_core_regs
   input  logic                 clear_pending,
   input  logic                 mem_ready,
   input  logic                 flush_busy,
-  input  logic                 host_busy
+  input  logic                 host_busy,
+  input  logic                 marker_room
 );
 
   logic write;
+  logic marker_write;
   logic [31:0] mask_low;
   logic [31:0] mask_high;
   logic [31:0] committed_low;
   logic [31:0] read_value;
 
   assign write = acc_valid && acc_write;
+
+  // Hold a mask commit or clear start until the marker queue has room
+  // The access waits in the handshake, and the ring refuses frames meanwhile.
+  assign marker_write = acc_write && (acc_addr == REG_BIT_MASK_HI || (acc_addr == REG_CONTROL && acc_wdata[1]));
+  assign acc_hold = marker_write && !marker_room;
 
   // Keep the committed mask apart from the staged low half
   // A write of BIT_MASK_LO alone must not change the mask in use.

@@ -27,7 +27,8 @@ module fbc_pipe_in (
 
   output logic rd_valid,
   input  logic rd_busy,
-  output logic [25:3] rd_addr
+  output logic [25:3] rd_addr,
+  output logic rd_held
 );
 
   logic write_accept;
@@ -155,6 +156,8 @@ module fbc_pipe_in (
       pipe_rd_ready <= port_open & !read_head_valid_next & !rd_busy;
     end
   end
+
+  assign rd_held = read_head_valid;
 
   always_ff @(posedge clk) begin
     if (read_accept) begin

@@ -19,7 +19,8 @@ module fbc_reg_handshake (
   output logic        acc_write,
   output logic [7:0]  acc_addr,
   output logic [31:0] acc_wdata,
-  input  logic [31:0] acc_rdata
+  input  logic [31:0] acc_rdata,
+  input  logic        acc_hold
 );
 
   logic        request_toggle;
@@ -36,7 +37,7 @@ module fbc_reg_handshake (
   logic        request_seen;
   logic        request_last;
   logic        request_new;
-  logic        access_pulse;
+  logic        access_due;
   logic        answer_wait;
   logic        answer_due;
   logic        ack_due;
@@ -121,12 +122,14 @@ module fbc_reg_handshake (
   assign request_new = target_run && (request_seen != request_last);
 
   // Copy the held bus and issue the access
+  // The target may hold an access. It stays due until the hold falls, and the
+  // ring side waits for the acknowledge meanwhile.
   always_ff @(posedge target_clk) begin
     if (target_clear) begin
       request_last <= 1'b0;
-      access_pulse <= 1'b0;
+      access_due <= 1'b0;
     end else begin
-      access_pulse <= request_new;
+      access_due <= request_new || (access_due && acc_hold);
       if (request_new) begin
         request_last <= request_seen;
       end
@@ -141,7 +144,7 @@ module fbc_reg_handshake (
     end
   end
 
-  assign acc_valid = access_pulse && target_run;
+  assign acc_valid = access_due && !acc_hold && target_run;
 
   // Return read data, then acknowledge
   // The target answers two cycles after acc_valid, so that its read multiplexer starts from registers alone.

@@ -18,6 +18,7 @@ module fbc_wcb
   input  logic rd_valid,
   output logic rd_busy,
   input  logic [25:3] rd_addr,
+  input  logic rd_held,
 
   input  logic wr_run,
   input  logic link_lost,
@@ -39,7 +40,8 @@ module fbc_wcb
   input  logic clear_request,
   input  logic [15:0] idle_limit,
   output logic flush_busy,
-  output logic clear_pending
+  output logic clear_pending,
+  output logic marker_room
 );
 
   localparam int INDEX_BITS = 6;
@@ -103,6 +105,7 @@ module fbc_wcb
   logic [INDEX_BITS-1:0] read_index;
   logic read_evict;
   logic read_push;
+  logic read_waiting;
 
   // Eviction choice
   logic [SLOTS-1:0] full_candidates;
@@ -155,6 +158,8 @@ module fbc_wcb
   logic marker_is_clear;
   logic marker_push;
   logic [63:0] marker_mask;
+  logic marker_after_read;
+  logic clear_before_read;
 
   // Encode the write and read matches
   always_comb begin
@@ -301,7 +306,7 @@ module fbc_wcb
   // Take a pipeline read in the cycle it arrives and queue it behind its sealed line
   assign read_take = rd_valid && !discard;
   assign read_evict = |line_sealed;
-  assign read_push = read_busy && !read_evict && !entry_push && !pq_full && rsv_ok && !discard;
+  assign read_push = read_busy && !clear_before_read && !read_evict && !entry_push && !pq_full && rsv_ok && !discard;
   assign rd_busy = read_take || (read_busy && !read_push && !discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -397,7 +402,7 @@ module fbc_wcb
   assign words_needed = words_owed + 5'd4;
   assign drain_take = evict_valid && (!drain_valid || drain_beat == 2'd3) && !discard;
   assign evict_room = !discard && !pq_full && !entry_push && (!evict_valid || drain_take)
-                      && wd_free >= words_needed && (!read_busy || read_evict);
+                      && wd_free >= words_needed && (!read_busy || read_evict || clear_before_read);
   assign evict_decide = evict_room && (read_evict || candidate_valid || victim_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -528,6 +533,12 @@ module fbc_wcb
   end
 
   // Clear and mask markers
+  // At most one read is held in the port or in service, so each marker notes whether that read was
+  // taken at the port before it, and then waits for it. A read waits for every clear requested before
+  // the port took it. Meanwhile the flush and the markers pass it, since every line then holds only
+  // writes taken before that clear. Otherwise a read in service goes ahead of every marker.
+  assign read_waiting = (rd_held || read_busy) && !read_push;
+
   fbc_wcb_marker u_marker (
     .clk(clk),
     .rst_n(rst_n),
@@ -541,11 +552,16 @@ module fbc_wcb
     .stop_writes(marker_stop),
     .head_is_clear(marker_is_clear),
     .head_mask(marker_mask),
-    .clear_pending(clear_pending)
+    .clear_pending(clear_pending),
+    .request_room(marker_room),
+    .read_waiting(read_waiting),
+    .read_push(read_push),
+    .head_after_read(marker_after_read),
+    .clear_before_read(clear_before_read)
   );
 
-  assign marker_push = marker_stop && !read_busy && !(|line_open) && words_owed == 5'd0
-                       && !pq_full && (marker_is_clear || wd_free != 5'd0) && !discard;
+  assign marker_push = marker_stop && !marker_after_read && (!read_busy || clear_before_read) && !(|line_open)
+                       && words_owed == 5'd0 && !pq_full && (marker_is_clear || wd_free != 5'd0) && !discard;
 
   // Queue pushes
   assign pq_push = (entry_push && !discard) || read_push || marker_push;

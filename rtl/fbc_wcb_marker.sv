@@ -16,7 +16,13 @@ module fbc_wcb_marker (
   output logic stop_writes,
   output logic head_is_clear,
   output logic [63:0] head_mask,
-  output logic clear_pending
+  output logic clear_pending,
+  output logic request_room,
+
+  input  logic read_waiting,
+  input  logic read_push,
+  output logic head_after_read,
+  output logic clear_before_read
 );
 
   localparam int DEPTH = 4;
@@ -26,18 +32,21 @@ module fbc_wcb_marker (
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_clear;
   logic [DEPTH-1:0] entry_mask;
+  logic [DEPTH-1:0] entry_read;
   logic [1:0] entry_barrier [DEPTH];
   logic [63:0] entry_value [DEPTH];
   logic [63:0] mask_latest;
   logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] clear_next;
   logic [DEPTH-1:0] mask_next;
+  logic [DEPTH-1:0] read_next;
   logic [1:0] barrier_next [DEPTH];
   logic [63:0] value_next [DEPTH];
   logic [1:0] assigned;
   logic [1:0] new_barrier;
   logic head_remove;
   logic placed;
+  logic [2:0] entries_used;
 
   // Register the requests, so the writes they cover are all held in the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,22 +79,39 @@ module fbc_wcb_marker (
   assign stop_writes = entry_valid[0] && entry_barrier[0] == 2'd0;
   assign head_is_clear = !entry_mask[0];
   assign head_mask = entry_value[0];
-  assign head_remove = marker_done && !(entry_mask[0] && entry_clear[0]);
+  assign head_remove = marker_done;
+
+  // Count the entries and the requests on their way
+  // A register write that starts a request is held while this count leaves no
+  // entry free. The count includes the request pulse of the cycle, which the
+  // register block sends a cycle after the access it held.
+  always_comb begin
+    entries_used = 3'd0;
+    for (int k = 0; k < DEPTH; k++) begin
+      entries_used = entries_used + {2'd0, entry_valid[k]};
+    end
+    entries_used = entries_used + {2'd0, request_clear || request_mask};
+    entries_used = entries_used + {2'd0, clear_request || mask_commit};
+  end
+
+  assign request_room = entries_used < 3'(DEPTH);
+
+  // Order the markers against the one read
+  assign head_after_read = entry_valid[0] && entry_read[0];
+  assign clear_before_read = |(entry_valid & entry_clear & ~entry_read);
 
   always_comb begin
     placed = 1'b0;
     valid_next = entry_valid;
     clear_next = entry_clear;
     mask_next = entry_mask;
+    read_next = entry_read;
     barrier_next = entry_barrier;
     value_next = entry_value;
 
-    // Retire a barrier write or the head's first marker
+    // Retire a barrier write
     if (write_pop && entry_valid[0] && entry_barrier[0] != 2'd0) begin
       barrier_next[0] = entry_barrier[0] - 2'd1;
-    end
-    if (marker_done && entry_mask[0]) begin
-      mask_next[0] = 1'b0;
     end
 
     // Close the gap behind a finished head
@@ -94,39 +120,51 @@ module fbc_wcb_marker (
         valid_next[k] = entry_valid[k+1];
         clear_next[k] = entry_clear[k+1];
         mask_next[k] = entry_mask[k+1];
+        read_next[k] = entry_read[k+1];
         barrier_next[k] = entry_barrier[k+1];
         value_next[k] = entry_value[k+1];
       end
       valid_next[DEPTH-1] = 1'b0;
       clear_next[DEPTH-1] = 1'b0;
       mask_next[DEPTH-1] = 1'b0;
+      read_next[DEPTH-1] = 1'b0;
       barrier_next[DEPTH-1] = 2'd0;
     end
 
-    // Append a request, or fold it into the last entry when the queue is full
+    // Release the markers that wait for the read
+    if (read_push) begin
+      read_next = '0;
+    end
+
+    // Append a request in the first free entry
+    // The register hold keeps an entry free for every request, so none is
+    // folded into an earlier one: writes taken between the two would pass it.
     if (request_clear || request_mask) begin
-      if (valid_next[DEPTH-1]) begin
-        clear_next[DEPTH-1] = clear_next[DEPTH-1] || request_clear;
-        mask_next[DEPTH-1] = mask_next[DEPTH-1] || request_mask;
-        barrier_next[DEPTH-1] = barrier_next[DEPTH-1] + new_barrier;
-        if (request_mask) begin
-          value_next[DEPTH-1] = mask_latest;
-        end
-      end else begin
-        placed = 1'b0;
-        for (int k = 0; k < DEPTH; k++) begin
-          if (!placed && !valid_next[k]) begin
-            valid_next[k] = 1'b1;
-            clear_next[k] = request_clear;
-            mask_next[k] = request_mask;
-            barrier_next[k] = new_barrier;
-            value_next[k] = mask_latest;
-            placed = 1'b1;
-          end
+      for (int k = 0; k < DEPTH; k++) begin
+        if (!placed && !valid_next[k]) begin
+          valid_next[k] = 1'b1;
+          clear_next[k] = request_clear;
+          mask_next[k] = request_mask;
+          read_next[k] = read_waiting;
+          barrier_next[k] = new_barrier;
+          value_next[k] = mask_latest;
+          placed = 1'b1;
         end
       end
     end
   end
+
+  // Check that no request is lost or shares an entry
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && !discard && (request_clear || request_mask)) begin
+      assert (placed)
+        else $error("marker request with no free entry");
+      assert (!(request_clear && request_mask))
+        else $error("clear and mask requests in one cycle");
+    end
+  end
+`endif
 
   // A link round leaves one mask marker queued, since the memory side restarts with its reset mask
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +172,7 @@ module fbc_wcb_marker (
       entry_valid <= 4'b0001;
       entry_clear <= '0;
       entry_mask <= 4'b0001;
+      entry_read <= '0;
       for (int k = 0; k < DEPTH; k++) begin
         entry_barrier[k] <= 2'd0;
         entry_value[k] <= '1;
@@ -142,6 +181,7 @@ module fbc_wcb_marker (
       entry_valid <= 4'b0001;
       entry_clear <= '0;
       entry_mask <= 4'b0001;
+      entry_read <= '0;
       entry_value[0] <= mask_latest;
       for (int k = 0; k < DEPTH; k++) begin
         entry_barrier[k] <= 2'd0;
@@ -150,6 +190,7 @@ module fbc_wcb_marker (
       entry_valid <= valid_next;
       entry_clear <= clear_next;
       entry_mask <= mask_next;
+      entry_read <= read_next;
       entry_barrier <= barrier_next;
       entry_value <= value_next;
     end

@@ -248,6 +248,7 @@ module kairouan_fbc
   logic [7:0]  core_acc_addr;
   logic [31:0] core_acc_wdata;
   logic [31:0] core_acc_rdata;
+  logic        core_acc_hold;
 
   fbc_reg_handshake u_core_access (
     .ring_clk(ring_clk),
@@ -268,7 +269,8 @@ module kairouan_fbc
     .acc_write(core_acc_write),
     .acc_addr(core_acc_addr),
     .acc_wdata(core_acc_wdata),
-    .acc_rdata(core_acc_rdata)
+    .acc_rdata(core_acc_rdata),
+    .acc_hold(core_acc_hold)
   );
 
   // Register access into the memory domain
@@ -297,7 +299,8 @@ module kairouan_fbc
     .acc_write(mem_acc_write),
     .acc_addr(mem_acc_addr),
     .acc_wdata(mem_acc_wdata),
-    .acc_rdata(mem_acc_rdata)
+    .acc_rdata(mem_acc_rdata),
+    .acc_hold(1'b0)
   );
 
   // Core registers
@@ -320,6 +323,7 @@ module kairouan_fbc
   logic                 clear_pending;
   logic                 flush_busy;
   logic                 host_busy;
+  logic                 marker_room;
 
   fbc_core_regs u_core_regs (
     .clk(core_clk),
@@ -329,6 +333,7 @@ module kairouan_fbc
     .acc_addr(core_acc_addr),
     .acc_wdata(core_acc_wdata),
     .acc_rdata(core_acc_rdata),
+    .acc_hold(core_acc_hold),
     .mask_commit(mask_commit),
     .mask_value(mask_value),
     .flush_request(flush_request),
@@ -348,7 +353,8 @@ module kairouan_fbc
     .clear_pending(clear_pending || clear_busy_seen),
     .mem_ready(mem_ready),
     .flush_busy(flush_busy),
-    .host_busy(host_busy)
+    .host_busy(host_busy),
+    .marker_room(marker_room)
   );
 
   // Core to memory FIFOs
@@ -512,6 +518,7 @@ module kairouan_fbc
   logic        rd_valid;
   logic        rd_busy;
   logic [25:3] rd_addr;
+  logic        rd_held;
 
   assign port_open = core_link_run && mem_ready;
 
@@ -537,7 +544,8 @@ module kairouan_fbc
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_busy(rd_busy),
-    .rd_addr(rd_addr)
+    .rd_addr(rd_addr),
+    .rd_held(rd_held)
   );
 
   // Write-combining buffer
@@ -559,6 +567,7 @@ module kairouan_fbc
     .rd_valid(rd_valid),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr),
+    .rd_held(rd_held),
     .wr_run(core_link_run),
     .link_lost(1'b0),
     .pq_push(pq_push),
@@ -576,7 +585,8 @@ module kairouan_fbc
     .clear_request(clear_request),
     .idle_limit(idle_limit),
     .flush_busy(flush_busy),
-    .clear_pending(clear_pending)
+    .clear_pending(clear_pending),
+    .marker_room(marker_room)
   );
 
   // Display address generator

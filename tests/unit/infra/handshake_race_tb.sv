@@ -16,6 +16,8 @@ module handshake_race_tb;
   int races = 0;
   int race_issues = 0;
   int race_answers = 0;
+  int hold_percent = 0;
+  int held = 0;
   string race_mode = "mix";
 
   logic ring_clk = 1'b0;
@@ -41,6 +43,7 @@ module handshake_race_tb;
   logic [7:0]  acc_addr;
   logic [31:0] acc_wdata;
   logic [31:0] acc_rdata;
+  logic        acc_hold = 1'b0;
 
   fbc_reset_sync u_ring_reset (
     .clk(ring_clk),
@@ -89,7 +92,8 @@ module handshake_race_tb;
     .acc_write(acc_write),
     .acc_addr(acc_addr),
     .acc_wdata(acc_wdata),
-    .acc_rdata(acc_rdata)
+    .acc_rdata(acc_rdata),
+    .acc_hold(acc_hold)
   );
 
   // Shadows of each side for the race model
@@ -125,7 +129,8 @@ module handshake_race_tb;
     .acc_write(),
     .acc_addr(),
     .acc_wdata(),
-    .acc_rdata(32'd0)
+    .acc_rdata(32'd0),
+    .acc_hold(1'b0)
   );
 
   fbc_reg_handshake u_target_shadow (
@@ -147,7 +152,8 @@ module handshake_race_tb;
     .acc_write(),
     .acc_addr(),
     .acc_wdata(),
-    .acc_rdata(shadow_rdata)
+    .acc_rdata(shadow_rdata),
+    .acc_hold(acc_hold)
   );
 
   // Run both clocks with a random phase between them
@@ -205,6 +211,16 @@ module handshake_race_tb;
       end else begin
         start <= 1'b0;
       end
+    end
+  end
+
+  // Hold due accesses at random in the target domain
+  always @(posedge target_clk) begin
+    if (u_access.access_due && acc_hold) begin
+      held++;
+    end
+    if (hold_percent != 0) begin
+      acc_hold <= $urandom_range(99) < hold_percent;
     end
   end
 
@@ -346,7 +362,7 @@ module handshake_race_tb;
     shadow_target_run = target_run;
     shadow_rdata = acc_rdata;
     u_target_shadow.request_last = u_access.request_last;
-    u_target_shadow.access_pulse = u_access.access_pulse;
+    u_target_shadow.access_due = u_access.access_due;
     u_target_shadow.acc_write = u_access.acc_write;
     u_target_shadow.acc_addr = u_access.acc_addr;
     u_target_shadow.acc_wdata = u_access.acc_wdata;
@@ -369,7 +385,7 @@ module handshake_race_tb;
       #0.005;
       if (race_mode != "off") begin
         u_access.request_last = mix(u_access.request_last, u_target_shadow.request_last);
-        u_access.access_pulse = mix(u_access.access_pulse, u_target_shadow.access_pulse);
+        u_access.access_due = mix(u_access.access_due, u_target_shadow.access_due);
         u_access.acc_write = mix(u_access.acc_write, u_target_shadow.acc_write);
         u_access.acc_addr = mix(u_access.acc_addr, u_target_shadow.acc_addr);
         u_access.acc_wdata = mix(u_access.acc_wdata, u_target_shadow.acc_wdata);
@@ -411,8 +427,9 @@ module handshake_race_tb;
     void'($value$plusargs("ring_period=%f", ring_period));
     void'($value$plusargs("target_period=%f", target_period));
     void'($value$plusargs("race=%s", race_mode));
-    $display("handshake race: seed %0d, ring period %0.3f ns, target period %0.3f ns, race %s", seed, ring_period,
-             target_period, race_mode);
+    void'($value$plusargs("hold=%d", hold_percent));
+    $display("handshake race: seed %0d, ring period %0.3f ns, target period %0.3f ns, race %s, hold %0d%%", seed,
+             ring_period, target_period, race_mode, hold_percent);
 
     #(3.0 * ring_period);
     rst_ring_async_n = 1'b1;
@@ -430,13 +447,14 @@ module handshake_race_tb;
       endcase
       wait_running($sformatf("reset %0d", i));
       if ((i + 1) % 50 == 0) begin
-        $display("handshake race: %0d resets, %0d raced with %0d issues and %0d answers, %0d writes, %0d reads, %0d errors",
-                 i + 1, races, race_issues, race_answers, writes, reads, errors);
+        $display("handshake race: %0d resets, %0d raced with %0d issues and %0d answers, %0d writes, %0d reads, %0d held cycles, %0d errors",
+                 i + 1, races, race_issues, race_answers, writes, reads, held, errors);
       end
     end
     #(40.0 * ring_period);
 
-    if (errors == 0 && writes > 200 && reads > 100 && race_issues > RESETS / 8 && race_answers > RESETS / 8) begin
+    if (errors == 0 && writes > 200 && reads > 100 && race_issues > RESETS / 8 && race_answers > RESETS / 8
+        && (hold_percent == 0 || held > 100)) begin
       $display("HANDSHAKE RACE PASS: %0d resets, %0d raced with an issue and %0d with an answer, %0d writes and %0d reads checked",
                RESETS, race_issues, race_answers, writes, reads);
       $finish;

@@ -166,7 +166,8 @@ module ring_tb;
     .acc_write(core_acc_write),
     .acc_addr(core_acc_addr),
     .acc_wdata(core_acc_wdata),
-    .acc_rdata(core_acc_rdata)
+    .acc_rdata(core_acc_rdata),
+    .acc_hold(1'b0)
   );
 
   fbc_reg_handshake u_mem_handshake (
@@ -188,7 +189,8 @@ module ring_tb;
     .acc_write(mem_acc_write),
     .acc_addr(mem_acc_addr),
     .acc_wdata(mem_acc_wdata),
-    .acc_rdata(mem_acc_rdata)
+    .acc_rdata(mem_acc_rdata),
+    .acc_hold(1'b0)
   );
 
   // Model the register blocks, reset with their domains

@@ -97,6 +97,7 @@ module rdside_tb;
     .acc_addr(acc_addr),
     .acc_wdata(acc_wdata),
     .acc_rdata(acc_rdata),
+    .acc_hold(),
     .mask_commit(mask_commit),
     .mask_value(mask_value),
     .flush_request(flush_request),
@@ -116,7 +117,8 @@ module rdside_tb;
     .clear_pending(1'b0),
     .mem_ready(mem_ready),
     .flush_busy(1'b1),
-    .host_busy(host_busy)
+    .host_busy(host_busy),
+    .marker_room(1'b1)
   );
 
   fbc_display u_display (

@@ -38,6 +38,7 @@ module tb_wcb;
   logic rd_valid;
   logic rd_busy;
   logic [25:3] rd_addr;
+  logic rd_held;
 
   // Queues and registers
   logic wr_run = 1'b0;
@@ -58,6 +59,8 @@ module tb_wcb;
   logic [15:0] idle_limit = 16'd0;
   logic flush_busy;
   logic clear_pending;
+  logic marker_room;
+  logic marker_room_seen = 1'b1;
 
   fbc_pipe_in u_pipe_in (
     .clk(clk),
@@ -81,7 +84,8 @@ module tb_wcb;
     .wr_held(wr_held),
     .rd_valid(rd_valid),
     .rd_busy(rd_busy),
-    .rd_addr(rd_addr)
+    .rd_addr(rd_addr),
+    .rd_held(rd_held)
   );
 
   fbc_wcb #(
@@ -98,6 +102,7 @@ module tb_wcb;
     .rd_valid(rd_valid),
     .rd_busy(rd_busy),
     .rd_addr(rd_addr),
+    .rd_held(rd_held),
     .wr_run(wr_run),
     .link_lost(link_lost),
     .pq_push(pq_push),
@@ -115,7 +120,8 @@ module tb_wcb;
     .clear_request(clear_request),
     .idle_limit(idle_limit),
     .flush_busy(flush_busy),
-    .clear_pending(clear_pending)
+    .clear_pending(clear_pending),
+    .marker_room(marker_room)
   );
 
   always #6.667 clk = !clk;
@@ -417,6 +423,11 @@ module tb_wcb;
              lines_written, reads_checked);
   endtask
 
+  // Take the marker room a cycle ahead, as the register block does
+  always @(posedge clk) begin
+    marker_room_seen <= marker_room;
+  end
+
   // Random traffic over a small or a wide set of lines
   task automatic random_traffic(int cycles, int line_span, int write_percent, int read_percent,
                                 bit with_markers);
@@ -435,9 +446,9 @@ module tb_wcb;
       rsv_ok = $urandom_range(99) < 80;
       flush_request = $urandom_range(999) < 3;
       if (with_markers) begin
-        mask_commit = $urandom_range(999) < 4;
+        mask_commit = marker_room_seen && $urandom_range(999) < 4;
         mask_value = {$urandom, $urandom} | {$urandom, $urandom};
-        clear_request = $urandom_range(999) < 2;
+        clear_request = marker_room_seen && !mask_commit && $urandom_range(999) < 2;
       end
     end
     @(negedge clk);
