@@ -48,6 +48,24 @@ write_list wcb "$root/rtl/fbc_pkg.sv" "$root/rtl/models/sky130_sram_1kbyte_1rw1r
   "$root/rtl/fbc_wcb_first.sv" "$root/rtl/fbc_wcb_order.sv" "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_wcb.sv" \
   "$root/rtl/fbc_pipe_in.sv" "$root/tests/unit/wcb/tb_wcb.sv"
 
+# Combining buffer benches, and the marker queue that folds a request into its last entry
+wcb_files="$root/rtl/fbc_pkg.sv $root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  $root/rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v $root/rtl/fbc_sram_32x256.sv $root/rtl/fbc_sram_8x1024.sv \
+  $root/rtl/fbc_wcb_first.sv $root/rtl/fbc_wcb_order.sv $root/rtl/fbc_wcb.sv $root/rtl/fbc_core_regs.sv"
+patch -s -o "$build/fbc_wcb_marker_fold.sv" "$root/rtl/fbc_wcb_marker.sv" "$root/tests/cases/wcb/fbc_wcb_marker.fold.patch"
+for bench in tb_fold tb_same tb_later tb_wcb_random; do
+  # shellcheck disable=SC2086
+  write_list "$bench" $wcb_files "$root/rtl/fbc_wcb_marker.sv" "$root/tests/unit/wcb/$bench.sv"
+done
+for bench in tb_fold tb_wcb_random; do
+  # shellcheck disable=SC2086
+  write_list "${bench}_old_fold" $wcb_files "$build/fbc_wcb_marker_fold.sv" "$root/tests/unit/wcb/$bench.sv"
+done
+patch -s -o "$build/fbc_wcb_read_before_clear.sv" "$root/rtl/fbc_wcb.sv" "$root/tests/cases/wcb/fbc_wcb.read_before_clear.patch"
+# shellcheck disable=SC2086
+write_list tb_wcb_random_read_first $(echo $wcb_files | sed "s|$root/rtl/fbc_wcb.sv|$build/fbc_wcb_read_before_clear.sv|") \
+  "$root/rtl/fbc_wcb_marker.sv" "$root/tests/unit/wcb/tb_wcb_random.sv"
+
 # Run one bench and judge it by its verdict line
 run() {
   list=$1
@@ -109,6 +127,9 @@ for model in handshake_real handshake_random; do
   run $model handshake_race_tb +seed=2 +target_period=10.0
 done
 run_failing handshake_real handshake_race_tb +seed=3 +race=toggle
+for model in handshake_real handshake_random; do
+  run $model handshake_race_tb +seed=4 +hold=30
+done
 
 echo "run_benches: register ring"
 run ring_real ring_tb +seed=1
@@ -119,6 +140,22 @@ echo "run_benches: pipeline port and combining buffer"
 run wcb tb_wcb +seed=1
 run wcb tb_wcb +seed=2
 run wcb tb_wcb +seed=3
+
+echo "run_benches: marker queue, reads and writes that meet in the buffer"
+run tb_fold tb_fold +case=mask
+run tb_fold tb_fold +case=clear
+run tb_same tb_same
+run tb_later tb_later
+for seed in 1 2 3 4; do
+  run tb_wcb_random tb_wcb_random +seed=$seed +p_mask=50
+done
+for seed in 5 6 7 8; do
+  run tb_wcb_random tb_wcb_random +seed=$seed +p_mask=40 +p_clear=10
+done
+run_failing tb_fold_old_fold tb_fold +case=mask
+run_failing tb_fold_old_fold tb_fold +case=clear
+run_failing tb_wcb_random_old_fold tb_wcb_random +seed=1 +p_mask=50
+run_failing tb_wcb_random_read_first tb_wcb_random +seed=5 +p_mask=40 +p_clear=10
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"
