@@ -155,16 +155,12 @@ module fbc_wcb_marker (
   end
 
   // Check that no request is lost or shares an entry
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && !discard && (request_clear || request_mask)) begin
-      assert (placed)
-        else $error("marker request with no free entry");
-      assert (!(request_clear && request_mask))
-        else $error("clear and mask requests in one cycle");
+      assert (placed);
+      assert (!(request_clear && request_mask));
     end
   end
-`endif
 
   // A link round leaves one mask marker queued, since the memory side restarts with its reset mask
   always_ff @(posedge clk or negedge rst_n) begin
