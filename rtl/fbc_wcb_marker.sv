@@ -47,6 +47,8 @@ module fbc_wcb_marker (
   logic head_remove;
   logic placed;
   logic [2:0] entries_used;
+  logic tail_valid;
+  logic [1:0] tail;
 
   // Register the requests, so the writes they cover are all held in the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,9 +138,25 @@ module fbc_wcb_marker (
       read_next = '0;
     end
 
-    // Append a request in the first free entry
+    // Replace the value of a last mask entry that no write has passed since
+    // That mask would apply to no write, so dropping it changes nothing.
+    tail_valid = 1'b0;
+    tail = 2'd0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (valid_next[k]) begin
+        tail_valid = 1'b1;
+        tail = 2'(k);
+      end
+    end
+    if (request_mask && new_barrier == 2'd0 && tail_valid && mask_next[tail]) begin
+      value_next[tail] = mask_latest;
+      read_next[tail] = read_next[tail] || read_waiting;
+      placed = 1'b1;
+    end
+
+    // Append any other request in the first free entry
     // The register hold keeps an entry free for every request, so none is
-    // folded into an earlier one: writes taken between the two would pass it.
+    // folded into an earlier one across a write, which would then pass it.
     if (request_clear || request_mask) begin
       for (int k = 0; k < DEPTH; k++) begin
         if (!placed && !valid_next[k]) begin

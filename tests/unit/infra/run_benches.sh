@@ -144,6 +144,7 @@ run wcb tb_wcb +seed=3
 echo "run_benches: marker queue, reads and writes that meet in the buffer"
 run tb_fold tb_fold +case=mask
 run tb_fold tb_fold +case=clear
+run tb_fold tb_fold +case=hold
 run tb_same tb_same
 run tb_later tb_later
 for seed in 1 2 3 4; do
@@ -154,6 +155,7 @@ for seed in 5 6 7 8; do
 done
 run_failing tb_fold_old_fold tb_fold +case=mask
 run_failing tb_fold_old_fold tb_fold +case=clear
+run_failing tb_fold_old_fold tb_fold +case=hold
 run_failing tb_wcb_random_old_fold tb_wcb_random +seed=1 +p_mask=50
 run_failing tb_wcb_random_read_first tb_wcb_random +seed=5 +p_mask=40 +p_clear=10
 

@@ -137,36 +137,51 @@ module tb_fold;
     end
   end
 
-  // Expected queue pushes, with the mask word of each mask marker
-  logic [1:0] expected_kind [$];
-  logic [63:0] expected_value [$];
+  // Follow the queue as the memory side would
+  // Each line write must be queued under the mask and behind the clears that stood when the port
+  // took its write, and the last mask must be the last one committed.
+  logic [63:0] active_mask = '1;
+  int clears_seen = 0;
+  logic [63:0] expected_mask [logic [20:0]];
+  int expected_clears [logic [20:0]];
+  int writes_checked = 0;
   int pushes = 0;
 
-  task automatic expect_push(input logic [1:0] kind, input logic [63:0] value);
-    expected_kind.push_back(kind);
-    expected_value.push_back(value);
-  endtask
-
-  // Compare every push with the next expected one
   always @(posedge clk) begin
     if (rst_n) begin
       if (pq_push) begin
-        logic [63:0] seen;
-        seen = pq_data[PQ_WIDTH-1 -: 2] == PQ_MASK ? wd_data[63:0] : 64'(pq_data[LINE_BITS-1:0]);
-        $display("cycle %0d: queue push kind %0d value %h", cycle, pq_data[PQ_WIDTH-1 -: 2], seen);
-        if (expected_kind.size() == 0) begin
-          errors++;
-          $display("ERROR cycle %0d: push %0d was not expected", cycle, pushes);
-        end else begin
-          if (pq_data[PQ_WIDTH-1 -: 2] != expected_kind[0] || seen != expected_value[0]) begin
-            errors++;
-            $display("ERROR cycle %0d: push %0d is kind %0d value %h, expected kind %0d value %h", cycle, pushes,
-                     pq_data[PQ_WIDTH-1 -: 2], seen, expected_kind[0], expected_value[0]);
-          end
-          void'(expected_kind.pop_front());
-          void'(expected_value.pop_front());
-        end
         pushes++;
+        case (pq_data[PQ_WIDTH-1 -: 2])
+          PQ_MASK: begin
+            active_mask = wd_data[63:0];
+            $display("cycle %0d: queue push mask %h", cycle, active_mask);
+          end
+          PQ_CLEAR: begin
+            clears_seen++;
+            $display("cycle %0d: queue push clear", cycle);
+          end
+          PQ_WRITE: begin
+            logic [20:0] line;
+            line = pq_data[LINE_BITS-1:0];
+            $display("cycle %0d: queue push write of line %h under mask %h after %0d clears", cycle, line,
+                     active_mask, clears_seen);
+            if (!expected_mask.exists(line)) begin
+              errors++;
+              $display("ERROR cycle %0d: write of line %h was not expected", cycle, line);
+            end else begin
+              writes_checked++;
+              if (active_mask != expected_mask[line] || clears_seen != expected_clears[line]) begin
+                errors++;
+                $display("ERROR cycle %0d: line %h expected under mask %h after %0d clears", cycle, line,
+                         expected_mask[line], expected_clears[line]);
+              end
+            end
+          end
+          default: begin
+            errors++;
+            $display("ERROR cycle %0d: unexpected queue entry", cycle);
+          end
+        endcase
       end
       if (wr_valid && wr_ready) begin
         $display("cycle %0d: write taken to line %h", cycle, wr_addr[25:5]);
@@ -198,24 +213,18 @@ module tb_fold;
     register_write(REG_BIT_MASK_HI, value[63:32]);
   endtask
 
-  // Write line 0x10, fill the marker queue while the pipeline queue is full, then offer a write to
-  // line 0x20 and a fifth request. The fifth must wait for a free entry, and the write to 0x20 must
-  // be queued after the fourth marker and before the fifth.
+  // Write line 0x10, queue four requests while the pipeline queue is full, then offer a write to
+  // line 0x20 and a fifth request. In the review's cases (mask, clear) the fifth request finds the
+  // first masks merged into one entry. In the hold case, clears between the masks fill every entry,
+  // so the fifth request must wait for one.
+  logic [63:0] final_mask;
+  int final_clears;
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     $display("marker overflow: case %s", case_name);
-    expect_push(PQ_MASK, '1);
-    expect_push(PQ_WRITE, 64'h10);
-    expect_push(PQ_MASK, 64'h0000_0000_0000_00ff);
-    expect_push(PQ_MASK, 64'h0000_0000_0000_ff00);
-    expect_push(PQ_MASK, 64'h0000_0000_00ff_0000);
-    if (case_name == "clear") begin
-      expect_push(PQ_CLEAR, 64'h0);
-    end else begin
-      expect_push(PQ_MASK, 64'h0000_0000_ff00_0000);
-    end
-    expect_push(PQ_WRITE, 64'h20);
-    expect_push(PQ_MASK, 64'h0000_00ff_0000_0000);
+    expected_mask[21'h10] = '1;
+    expected_clears[21'h10] = 0;
 
     repeat (2) @(posedge clk);
     rst_n = 1'b1;
@@ -230,18 +239,36 @@ module tb_fold;
     wr_valid = 1'b0;
     wr_held = 2'd0;
     pq_full = 1'b1;
-    commit_mask(5, 64'h0000_0000_0000_ff00);
-    commit_mask(7, 64'h0000_0000_00ff_0000);
-    if (case_name == "clear") begin
+    if (case_name == "hold") begin
+      at(4);
+      register_write(REG_CONTROL, 32'h2);
+      commit_mask(7, 64'h0000_0000_0000_ff00);
       at(8);
       register_write(REG_CONTROL, 32'h2);
+      expected_mask[21'h20] = 64'h0000_0000_0000_ff00;
+      expected_clears[21'h20] = 2;
+      final_clears = 2;
     end else begin
-      commit_mask(9, 64'h0000_0000_ff00_0000);
+      commit_mask(5, 64'h0000_0000_0000_ff00);
+      commit_mask(7, 64'h0000_0000_00ff_0000);
+      if (case_name == "clear") begin
+        at(8);
+        register_write(REG_CONTROL, 32'h2);
+        expected_mask[21'h20] = 64'h0000_0000_00ff_0000;
+        expected_clears[21'h20] = 1;
+        final_clears = 1;
+      end else begin
+        commit_mask(9, 64'h0000_0000_ff00_0000);
+        expected_mask[21'h20] = 64'h0000_0000_ff00_0000;
+        expected_clears[21'h20] = 0;
+        final_clears = 0;
+      end
     end
     at(10);
     register_write(REG_BIT_MASK_LO, 32'h0);
     at(11);
     register_write(REG_BIT_MASK_HI, 32'h0000_00ff);
+    final_mask = 64'h0000_00ff_0000_0000;
     wr_valid = 1'b1;
     wr_addr = {21'h20, 2'd0};
     wr_data = 64'h2222_2222_2222_2222;
@@ -256,11 +283,16 @@ module tb_fold;
     wr_held = 2'd0;
     repeat (60) @(posedge clk);
 
-    if (expected_kind.size() != 0) begin
+    if (writes_checked != 2) begin
       errors++;
-      $display("ERROR: %0d expected pushes missing", expected_kind.size());
+      $display("ERROR: %0d of 2 line writes queued", writes_checked);
     end
-    if (held_cycles == 0) begin
+    if (active_mask != final_mask || clears_seen != final_clears) begin
+      errors++;
+      $display("ERROR: queue ends under mask %h after %0d clears, expected %h after %0d", active_mask, clears_seen,
+               final_mask, final_clears);
+    end
+    if (case_name == "hold" && held_cycles == 0) begin
       errors++;
       $display("ERROR: the fifth request was never held");
     end
