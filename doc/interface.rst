@@ -108,9 +108,11 @@ since it opened, or when a line is free.
 
 ``pipe_wr_ready`` is low only while the write offered has no room, while the
 buffer is flushed for a marker, and while the port is closed. A pipeline read
-never holds writes back, whether it hits a line or not. Starting from an empty
-buffer, the port therefore takes a write in every cycle in which one is
-offered, as long as the writes since then open at most ``WCB_LINES`` lines. A
+holds writes back only through the room rule, since a write taken after a read
+that hits its line needs a line of its own and waits if none is free. Starting
+from an empty buffer, the port therefore takes a write in every cycle in which
+one is offered, as long as the writes since then open at most ``WCB_LINES``
+lines. A
 write opens a line when it is the first write to its 32-byte line, the first
 after a pipeline read hit that line, or the first after that line was filled,
 since a full line is evicted.
@@ -501,6 +503,15 @@ cycle between them carry out only the first.
 
 A register access reaches the core or memory domain through a held bus and a
 toggle and is acknowledged by a toggle back. A register is never half written.
+
+A write of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, can be
+delayed. The combining buffer queues up to four mask and clear markers until it
+has flushed and the pipeline queue has room, and such a write waits in the core
+domain while no entry is free. A mask commit needs no entry of its own when no
+pipeline write has been taken since the last mask commit queued before it.
+While a clear runs, the pipeline queue stays full, so the wait can last until
+the clear ends. Frames for this node are refused meanwhile, as rule 4 says, and
+you resend them.
 
 Test, clock and reset ports
 ---------------------------
@@ -925,7 +936,8 @@ every case in which requests meet on one address or one resource.
        rectangle. ``pipe_wr_ready`` is low from the start until the clear
        marker is queued. Writes taken after that are carried out after the
        clear. Pipeline reads of the rectangle taken after the start return the
-       color or a later write.
+       color or a later write, and reads taken before it return the data from
+       before the clear.
    * - Clear against host or display traffic
      - The order is free. A read sees each line before or after the clear's
        burst for it, and a host write to the rectangle lands before or after
@@ -979,7 +991,7 @@ every case in which requests meet on one address or one resource.
    * - Full buffers
      - ``pipe_wr_ready`` is low only while the write offered has no room,
        during a flush for a marker, and while the port is closed. A pipeline
-       read never holds it low. ``pipe_rd_ready`` is
+       read lowers it only through the room rule. ``pipe_rd_ready`` is
        low while the return buffer has no line of space or the pipeline queue
        is full. ``host_wr_ready`` is low while the host queue is full.
        ``pipe_rdata_valid``, ``host_rd_valid`` and ``disp_valid`` are low while

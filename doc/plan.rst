@@ -210,10 +210,12 @@ The buffer has room for a write when an unsealed open line holds the write's
 32-byte line, or when a line is free. A line is free from reset, and again from
 the cycle after its eviction has read its last beat out of the macros. A write
 is held only for lack of room, during a flush for a marker and while the port
-is closed, and never because of a pipeline read. Starting from an empty buffer,
-the port therefore takes one 64-bit write every core cycle as long as the writes
-open fewer than ``WCB_LINES`` lines. A line written again after a pipeline read
-has hit it counts as a new line.
+is closed. A pipeline read holds a write back only through the room rule. A
+line written again after a pipeline read has hit it counts as a new line, and so
+does a write that meets a read of its own line in the read's lookup cycle, so
+such a write waits when no line is free. Starting from an empty buffer, the port
+therefore takes one 64-bit write every core cycle as long as the writes open
+fewer than ``WCB_LINES`` lines.
 
 A pipeline read leaves the port register only after the buffer has taken every
 write that the port took in the same cycle or earlier. The port takes the next
@@ -248,10 +250,15 @@ the mask macro's write stage. It then reads the four beats and their byte masks
 through port 1 of the data and mask macros and pushes one line-write entry into
 the pipeline queue and four words into the write-data FIFO.
 
-The pipeline queue carries reads, line writes and markers in acceptance order,
-and the memory side executes it in order, so responses return in request order.
-A pipeline read that hits a combining line is queued behind that line's write,
-so a read that follows a write to the same address returns the written data.
+The pipeline queue carries reads, line writes and markers, and the memory side
+executes it in order. Reads enter it in the order the port took them, so
+responses return in request order. The queue keeps the port's order between a
+read and the writes to its own line, and between a marker and every write. A
+pipeline read that hits a combining line is queued behind that line's write, so
+a read that follows a write to the same address returns the written data.
+Across lines the order is free. A write taken after a read can join a line of
+another address that is evicted ahead of the read, so its line write is queued
+first.
 
 Bit mask and clear markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +270,26 @@ as its one write-data word) and resumes. The merge engine replaces its active
 mask only when a mask marker reaches the queue head, so every pipeline write is
 merged with the mask that stood when it was accepted. The clear starts when its
 marker reaches the head, and queue entries behind it wait until it is done.
+
+Markers wait in a marker queue of four entries until the buffer is flushed and
+the pipeline queue has room. Each entry counts the writes that the port held
+when its request arrived, and those writes go ahead of its marker. Every mask
+commit and clear start takes an entry of its own, with one exception. A mask
+commit for which the port has taken no write since the last queued request,
+where that request is a mask commit too, replaces that entry's mask, because
+the replaced mask would apply to no write. A register write to ``BIT_MASK_HI``,
+or to ``CONTROL`` with the clear start set, is held in the core domain while the
+entries in use and the requests on their way leave none free. The ring
+handshake waits for it, and the ring node refuses further frames meanwhile.
+While a clear runs the pipeline queue stays full, so such a write can wait
+until the clear ends. Two requests never share an entry across a write, which
+would let the write pass the earlier marker.
+
+A pipeline read is ordered against clears as against writes. A read that the
+port held when a clear's request arrived is queued ahead of that clear, and the
+clear marker waits for it. A read that the port took later waits for every
+such clear. While it waits, the flush and the markers pass it, since every line
+then holds only writes taken before the clear.
 
 Read path
 ~~~~~~~~~
@@ -1118,7 +1145,8 @@ the share of memory cycles that the pipeline slice gets. The memory bus moves
 800 MB/s, so the port keeps its full rate while the pipeline slice has at least
 75% of the bus. Pipeline reads among the writes do not lower the rate, but each
 read that hits an open line costs a line, because the writes to that line after
-the read open it again.
+the read open it again. A write that meets a read of its own line in the read's
+lookup cycle opens a new line too, and waits if no line is free.
 
 Cell count
 ~~~~~~~~~~
