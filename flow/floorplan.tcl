@@ -11,8 +11,10 @@ link_design $DESIGN_NAME
 # The margins of 22 sites (10.12 um) and 4 rows (10.88 um) keep the rows on the die's site grid, so a 6:1 die
 # has a core height h with (6 h + 110.32) h = 5.312 mm2, which gives 933.0 um and 343 rows of 2.72 um.
 # The width is then 5.312 mm2 / 932.96 um rounded up to 12379 sites of 0.46 um, 5694.34 um, and the die
-# measures 5714.58 um by 954.72 um, 5.456 mm2. The end of this script prints the same steps for the cells
-# that it has read, so that a new netlist's outline can be copied from there.
+# measures 5714.58 um by 954.72 um, 5.456 mm2. The marker queue's fix then brought the cells to 0.607 mm2,
+# which asks for two sites more, and the outline was kept, since they start at 45.0% in it. The end of this
+# script prints the same steps for the cells that it has read, so that a new netlist's outline can be
+# copied from there.
 set core_left 10.12
 set core_bottom 10.88
 set core_width 5694.34
