@@ -8,8 +8,8 @@ memory side executing it, read return, the link controller and a reset of either
 domain at any time. The pipeline model covers the combining buffer cycle by
 cycle: the pipeline port registers, the tag CAM with its write and read compare
 ports, allocation, the byte-mask flops, the write stage into port 0 of the
-macros, the seal of a line that a read hits, the choice of eviction and the
-drain through port 1. Both run at the
+macros, the seal of a line that a read hits, the choice of eviction, the drain
+through port 1, and the marker queue with its stop and flush. Both run at the
 smallest size at which requests collide. Rumur generates a C verifier from each
 model, and the verifier explores every reachable state.
 
@@ -78,14 +78,22 @@ each is 1 for the rules that hold.
      - pipeline
      - a stalled miss that takes a victim while a line is leaving (bench
        finding B2)
+   * - ``MARKER_HOLD``
+     - pipeline
+     - a marker queue that folds a request into its last entry when it is
+       full, with no hold of the register write (design review finding F1)
+   * - ``READ_AFTER_CLEAR``
+     - pipeline
+     - a read queued ahead of a clear that started before the port took it
 
 Results
 -------
 
-Runs with two threads (``MODEL_THREADS=2``) on the project machine, which other
-jobs were loading at the time. Times include only checking. Generating and
-compiling a verifier takes 10 to 20 s more. With the default of four threads
-each configuration runs in well under five minutes.
+The message model ran with two threads (``MODEL_THREADS=2``) and the pipeline
+model with three, on the project machine while other jobs were loading it.
+Times include only checking. Generating and compiling a verifier takes 10 to
+20 s more. With the default of four threads each configuration runs in under
+five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -109,22 +117,37 @@ each configuration runs in well under five minutes.
    * - ``wcb_masks``
      - 3 writes of any byte enables, 1 tag
      - 978,694
-     - 31 s
+     - 32 s
      - pass
    * - ``wcb_reads``
      - 3 full-beat writes, 1 read
-     - 1,495,974
-     - 98 s
+     - 1,715,190
+     - 185 s
      - pass
    * - ``wcb_two_reads``
      - 2 full-beat writes, 2 reads
-     - 185,540
-     - 11 s
+     - 210,312
+     - 22 s
      - pass
    * - ``wcb_full``
      - 4 full-beat writes
      - 1,284,804
-     - 86 s
+     - 102 s
+     - pass
+   * - ``wcb_any_two_reads``
+     - 2 writes of any byte enables, 2 reads
+     - 1,752,904
+     - 179 s
+     - pass
+   * - ``wcb_short_lines``
+     - lines of 2 beats, 3 writes of any byte enables, 2 reads, 1 tag
+     - 792,644
+     - 33 s
+     - pass
+   * - ``wcb_markers``
+     - lines of 1 beat, 2 writes, 1 read, 3 mask commits or clears, 1 tag
+     - 949,640
+     - 73 s
      - pass
 
 Larger message-model runs were made once by hand with the same model and are
@@ -151,7 +174,9 @@ The full size of the message model (2 addresses, 2 reads, 2 markers, 2 resets)
 did not finish in 10 minutes and was not completed.
 
 Every broken variant of ``make model-broken`` fails. Most fail within five
-seconds of checking. The variant with a later write merged into the read's line
+seconds of checking. ``MARKER_HOLD=0`` runs at the size of ``wcb_markers``
+without the read and fails after 8 s, and ``READ_AFTER_CLEAR=0`` fails within
+a second. The variant with a later write merged into the read's line
 takes about 20 s, and the variant without the MASK marker after a round from 12
 to 106 s, as the threads share the search differently from run to run.
 
@@ -298,10 +323,13 @@ Pipeline model
 ``model/wcb_pipeline.m`` is synchronous. One rule is one core clock cycle, and
 its parameters are that cycle's inputs: a pipeline write (tag, beat, byte
 enables, data), a pipeline read, a flush from the idle timer or the ring,
-whether the pipe queue and write-data FIFO drain an entry, and which of two
-candidate lines the eviction register takes. The idle timer and the ring flush
+whether the pipe queue and write-data FIFO drain an entry, which of two
+candidate lines the eviction register takes, a mask commit with a one-bit mask
+or a clear start, and whether the return buffer grants space to the read in
+service. The idle timer and the ring flush
 arrive in cycles without a write. The size is 2 lines, 2 tags, 4 beats of 2
-bytes, a pipe queue of 2 entries and a write-data FIFO of 2 lines. Lines and
+bytes, a pipe queue of 2 entries, a write-data FIFO of 2 lines and a marker
+queue of 2 entries. Lines and
 tags are symmetric and Rumur reduces by that symmetry. Every decision in a cycle
 reads the registers as they stand at the start of the cycle, as in the RTL.
 
@@ -334,7 +362,19 @@ cycle through port 1 of the data and mask macros from the cycle after. Each
 beat's byte enables are the mask macro's data, gated off for a beat the flop
 copy shows unwritten. The line is free from the cycle after its last beat. The
 read enters the pipe queue once no line is sealed, not in the cycle after a
-WRITE entry.
+WRITE entry, and only in a cycle in which the return buffer grants it space.
+
+A mask commit or clear start is a request to the marker queue in the cycle it
+arrives. Its entry counts the write that the port holds then, less the writes
+that earlier entries count, and notes whether the port holds a read or the
+buffer serves one. A mask commit with no write counted and a last entry that is
+a mask commit replaces that entry's mask. Otherwise it takes a free entry, and
+a request arrives only while one is free, as the register hold allows. The
+head entry's counted writes are taken, then the port stops, every open line is
+flushed, and the marker enters the pipe queue once every line is drained, no
+WRITE entry is due, and no read that came before it is still in service. A
+read waits for every clear in the queue that came before it, and the flush and
+the markers pass it meanwhile.
 
 Coverage
 ~~~~~~~~
@@ -365,6 +405,14 @@ Coverage
        holds its tag, apart from the line of a read in the same lookup cycle.
    * - one victim
      - A stalled write takes a victim only while every line is open.
+   * - markers
+     - Every write notes the mask and the number of clears requested when the
+       port took it. A line never holds writes with different notes, and its
+       WRITE entry enters the pipe queue when the last mask queued is that
+       mask and exactly that many clears are queued.
+   * - reads and clears
+     - A read enters the pipe queue when exactly the clears requested before
+       the port took it are queued.
    * - deadlock
      - Once requests stop, with the flush and drains on, no cycle leaves the
        state unchanged before the buffer is empty. A loop of several cycles is
@@ -373,18 +421,44 @@ Coverage
 Left out
 ~~~~~~~~
 
-Each run is bounded to a few writes and reads. ``wcb_masks`` uses any byte
-enables and one tag, while ``wcb_reads``, ``wcb_two_reads`` and ``wcb_full`` use
-full-beat writes, so that a full line, a stall and a victim fit in the budget.
-With two tags ``wcb_masks`` took 293 s and 4,652,902 states on two threads, too
-close to the limit of five minutes, so it runs with one tag and passed once by
-hand with two. One tag still reuses lines
-after a flush, which is what the mask checks need, and the two-tag runs cover
-the victim. ``wcb_two_reads`` runs two writes. Three writes with two reads were
-checked once by hand (3,277,860 states, 258 s, pass).
+Each run is bounded to a few writes and reads. The model's default size (3
+writes of any byte enables, 1 read, 2 tags, lines of 4 beats) runs past five
+minutes. The review of the combining-buffer change measured 370 s for it, and
+783 s with two reads. Each size that ``make model`` runs leaves out part of it.
 
-The model has no markers, resets, bit mask or read reservations, which the
-message model covers. The pipeline port holds one write and one read, without
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Configuration
+     - Left out
+   * - ``wcb_masks``
+     - Reads, a second tag and so victims, and markers. One tag still reuses
+       lines after a flush, which is what the mask checks need.
+   * - ``wcb_reads``
+     - Partial beats, and markers.
+   * - ``wcb_two_reads``
+     - Partial beats, a third write and so a stalled miss, and markers.
+   * - ``wcb_full``
+     - Partial beats, reads and markers.
+   * - ``wcb_any_two_reads``
+     - A third write, so no stalled miss, victim or full line, and markers.
+   * - ``wcb_short_lines``
+     - A second tag and so victims, beats 2 and 3 of a line, and markers.
+   * - ``wcb_markers``
+     - Partial lines, since a line is one beat, a second tag and so victims,
+       and a second read.
+
+``wcb_masks`` took 293 s and 4,652,902 states on two threads with two tags and
+passed once by hand. Three writes with two reads on lines of two beats and two
+tags were stopped at the limit of five minutes with 4,900,000 states explored
+on three threads, so ``wcb_short_lines`` uses one tag. Three writes with two
+reads on full lines were checked once by hand (3,277,860 states, 258 s, pass).
+
+The model has no resets, and the mask is one bit, which is enough to tell two
+masks apart. The return buffer's space is a free input in each cycle with a
+read in service, and its counters are left out. The message model covers
+resets and reservations. The pipeline port holds one write and one read, without
 the skid register, which changes when the port takes a request but not the
 order in which the buffer sees it. The write-data FIFO counts whole lines, and
 the drain pushes a line's four words at once. The model pushes a WRITE entry in
@@ -453,13 +527,33 @@ B2, second victim for one stalled write
    old rule, which waited only for the register, takes line 0 as a victim
    while line 1 is still draining and about to become free.
 
+F1, marker folded across a write
+   Found with ``MARKER_HOLD=0``, the rule of the RTL before the review of the
+   combining-buffer change. A write opens a line, and a mask commit and a clear
+   fill the marker queue while the line is evicted. A second clear arrives in
+   the cycle in which the port takes a second write, and folds into the first
+   clear's entry. The second clear never reaches the pipe queue, and the second
+   write's line is queued behind one clear instead of two. The fix is the
+   register hold and the merge of a mask commit only into a last mask entry
+   that no write has passed.
+
+C1, read ahead of an earlier clear
+   Found with ``READ_AFTER_CLEAR=0``, the rule of the same RTL, in which a
+   marker waits only for a read in service. A mask commit is queued, and a
+   clear is requested in the cycle in which the port takes a read. The read is
+   served while the mask marker leaves, and it is queued ahead of the clear
+   marker, so it returns the data from before the clear. The fix is that a
+   read waits for every clear that came before it.
+
 The unit bench of the combining buffer has a directed case for each: P1 and P2
 with two writes to one beat at distances 0 to 3 followed by a read hit, P3
 with a write and a read of one word in one port cycle, S1 with a read of a
 partial line while the queue is held and more writes to it, S2 with a later write that meets a read
 of its line in the lookup, S3 with a second read and a later write while the
 first read waits for its line, B1 with reads among writes, and B2 with 100
-partial lines that must give exactly 68 evictions, oldest first.
+partial lines that must give exactly 68 evictions, oldest first. F1 has its
+own bench of the marker queue, and the random ordering bench of the buffer
+covers F1 and C1.
 
 Decisions for the specification
 -------------------------------
@@ -485,8 +579,11 @@ the interface document.
    interface document has to give this window in core cycles.
 #. A clear or bit mask commit that has not yet pushed its marker survives
    ``rst_mem_n`` and is pushed after the round. ``rst_core_n`` drops it.
-#. While a marker is pending, both pipeline ports hold ``ready`` low. The
-   flush lets a read already accepted enter the queue before the marker.
+#. While a marker is pending, the pipeline write port holds ``ready`` low. A
+   read that the port held when the marker's request arrived enters the queue
+   before the marker, and a read taken later waits for every clear before it.
+#. A mask commit or clear start never shares an entry of the marker queue
+   across a write. Its register write is held while no entry is free.
 #. The CAM matches open lines only. A write to an address whose line is
    evicting opens a new line.
 #. A read that hits seals its line. The write compare skips a sealed line, and

@@ -13,6 +13,10 @@ WCB_MASK_SIZE ?= -DWRITE_COUNT=3 -DREAD_COUNT=0 -DTAG_COUNT=1
 WCB_READ_SIZE ?= -DWRITE_COUNT=3 -DREAD_COUNT=1 -DFULL_BEAT_WRITES=1
 WCB_TWO_READ_SIZE ?= -DWRITE_COUNT=2 -DREAD_COUNT=2 -DFULL_BEAT_WRITES=1
 WCB_FULL_SIZE ?= -DWRITE_COUNT=4 -DREAD_COUNT=0 -DFULL_BEAT_WRITES=1
+WCB_ANY_TWO_READ_SIZE ?= -DWRITE_COUNT=2 -DREAD_COUNT=2
+WCB_SHORT_LINE_SIZE ?= -DBEAT_COUNT=2 -DREAD_COUNT=2 -DTAG_COUNT=1
+WCB_MARKER_SIZE ?= -DWRITE_COUNT=2 -DREAD_COUNT=1 -DMARKER_COUNT=3 -DBEAT_COUNT=1 -DTAG_COUNT=1
+WCB_MARKER_WRITE_SIZE ?= -DWRITE_COUNT=2 -DREAD_COUNT=0 -DMARKER_COUNT=3 -DBEAT_COUNT=1 -DTAG_COUNT=1
 
 # Rule variants, empty for the rules that hold
 LINK_DEFINES ?=
@@ -72,6 +76,9 @@ model-wcb: model-tools
 	$(call model_check,wcb_reads,model/wcb_pipeline.m,$(WCB_READ_SIZE) $(WCB_DEFINES),stuttering)
 	$(call model_check,wcb_two_reads,model/wcb_pipeline.m,$(WCB_TWO_READ_SIZE) $(WCB_DEFINES),stuttering)
 	$(call model_check,wcb_full,model/wcb_pipeline.m,$(WCB_FULL_SIZE) $(WCB_DEFINES),stuttering)
+	$(call model_check,wcb_any_two_reads,model/wcb_pipeline.m,$(WCB_ANY_TWO_READ_SIZE) $(WCB_DEFINES),stuttering)
+	$(call model_check,wcb_short_lines,model/wcb_pipeline.m,$(WCB_SHORT_LINE_SIZE) $(WCB_DEFINES),stuttering)
+	$(call model_check,wcb_markers,model/wcb_pipeline.m,$(WCB_MARKER_SIZE) $(WCB_DEFINES),stuttering)
 
 model-broken: model-tools
 	$(call model_expect_failure,broken_link_levels,model/domain_link.m,$(LINK_RESET_SIZE) -DLINK_RULES=0,stuck)
@@ -85,3 +92,5 @@ model-broken: model-tools
 	$(call model_expect_failure,broken_one_read,model/wcb_pipeline.m,$(WCB_TWO_READ_SIZE) -DREAD_ONE_AT_A_TIME=0,stuttering)
 	$(call model_expect_failure,broken_write_gate,model/wcb_pipeline.m,$(WCB_READ_SIZE) -DWRITE_GATE_FREE=0,stuttering)
 	$(call model_expect_failure,broken_victim,model/wcb_pipeline.m,$(WCB_FULL_SIZE) -DVICTIM_WAITS=0,stuttering)
+	$(call model_expect_failure,broken_marker_fold,model/wcb_pipeline.m,$(WCB_MARKER_WRITE_SIZE) -DMARKER_HOLD=0,stuttering)
+	$(call model_expect_failure,broken_read_clear,model/wcb_pipeline.m,$(WCB_MARKER_SIZE) -DREAD_AFTER_CLEAR=0,stuttering)

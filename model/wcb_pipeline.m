@@ -24,6 +24,12 @@
 #ifndef VICTIM_WAITS
 #define VICTIM_WAITS 1
 #endif
+#ifndef MARKER_HOLD
+#define MARKER_HOLD 1
+#endif
+#ifndef READ_AFTER_CLEAR
+#define READ_AFTER_CLEAR 1
+#endif
 #ifndef BEAT_COUNT
 #define BEAT_COUNT 4
 #endif
@@ -39,6 +45,23 @@
 #ifndef TAG_COUNT
 #define TAG_COUNT 2
 #endif
+#ifndef MARKER_COUNT
+#define MARKER_COUNT 0
+#endif
+
+/* Input ranges that stay single values where they cannot matter, to keep the rule count down */
+#if MARKER_COUNT > 0
+#define MARKER_KINDS 2
+#define MASK_VALUES 1
+#else
+#define MARKER_KINDS 0
+#define MASK_VALUES 0
+#endif
+#if READ_COUNT > 0
+#define WITHHOLD_CHOICES 1
+#else
+#define WITHHOLD_CHOICES 0
+#endif
 
 const
   LINES: 2;
@@ -51,6 +74,8 @@ const
   READS: READ_COUNT;
   FULL_BEATS_ONLY: FULL_BEAT_WRITES;
   UNKNOWN: 2;
+  MARKER_DEPTH: 2;
+  MARKERS: MARKER_COUNT;
 
   -- Rule variants, 1 for the rules that hold
   WAIT_FOR_MASK_STAGE: MASK_STAGE_WAIT;
@@ -61,6 +86,8 @@ const
   ONE_READ: READ_ONE_AT_A_TIME;
   WRITES_IGNORE_READS: WRITE_GATE_FREE;
   VICTIM_WAITS_FOR_LEAVING: VICTIM_WAITS;
+  HOLD_MARKER_REQUESTS: MARKER_HOLD;
+  READ_WAITS_FOR_CLEAR: READ_AFTER_CLEAR;
 
 type
   Line: scalarset(LINES);
@@ -71,6 +98,11 @@ type
   Bit: 0..1;
   Value: 0..2;
   Enable: 1..3;
+  MarkerSlot: 0..MARKER_DEPTH-1;
+  Era: 0..MARKERS;
+  MarkerKind: 0..MARKER_KINDS;
+  MaskValue: 0..MASK_VALUES;
+  Withhold: 0..WITHHOLD_CHOICES;
 
   LineState: enum {FREE, OPEN, EVICTING};
 
@@ -86,6 +118,8 @@ type
     enable: BeatMask;
     data: BeatBytes;
     marked: boolean;
+    mask: Bit;
+    clears: Era;
   end;
 
   StoreStage: record
@@ -106,6 +140,8 @@ type
     written: LineMask;
     expect: LineBytes;
     marked: boolean;
+    mask: Bit;
+    clears: Era;
   end;
 
   PortRead: record
@@ -113,12 +149,24 @@ type
     tag: Tag;
     ahead: boolean;
     saw_mark: boolean;
+    clears: Era;
   end;
 
   ServedRead: record
     valid: boolean;
     tag: Tag;
     saw_mark: boolean;
+    clears: Era;
+  end;
+
+  -- A marker entry: a mask commit or a clear, with the held writes that go ahead of it
+  MarkerEntry: record
+    valid: boolean;
+    mask: boolean;
+    clearing: boolean;
+    value: Bit;
+    barrier: 0..2;
+    read: boolean;
   end;
 
   Pending: record
@@ -176,6 +224,14 @@ var
   mark_queued: boolean;
   marks_left: 0..1;
 
+  -- Marker queue, the values requested at the port side and those queued on the memory side
+  markers: array [MarkerSlot] of MarkerEntry;
+  mask_requested: Bit;
+  clears_requested: Era;
+  mask_queued: Bit;
+  clears_queued: Era;
+  markers_left: 0..MARKERS;
+
   -- Request budget and drain check
   writes_left: 0..WRITES;
   reads_left: 0..READS;
@@ -205,7 +261,7 @@ end;
 function Quiet(): boolean;
 begin
   return !port_write.valid & !store.valid & !port_read.valid & !served.valid
-    & !pending.valid & !drain.active & order_count = 0
+    & !pending.valid & !drain.active & order_count = 0 & !markers[0].valid
     & (forall l: Line do lines[l].state = FREE end)
     & queue_count = 0 & data_count = 0;
 end;
@@ -254,6 +310,8 @@ var
   r: Request;
 begin
   r.valid := true;
+  r.mask := 0;
+  r.clears := 0;
   r.tag := t;
   r.beat := b;
   r.marked := one = 1;
@@ -306,16 +364,38 @@ begin
   undefine mark_tag;
   mark_queued := false;
   marks_left := 1;
+  for i: MarkerSlot do
+    undefine markers[i];
+    markers[i].valid := false;
+  end;
+  mask_requested := 0;
+  clears_requested := 0;
+  mask_queued := 0;
+  clears_queued := 0;
+  markers_left := MARKERS;
   writes_left := WRITES;
   reads_left := READS;
   requests_open := true;
+end;
+
+-- A mask commit or clear start may reach the queue only while an entry is free
+
+function MarkerUseful(marker: MarkerKind; value: MaskValue): boolean;
+begin
+  if marker = 0 then
+    return value = 0;
+  end;
+  if marker = 2 & value = 1 then
+    return false;
+  end;
+  return markers_left > 0 & (HOLD_MARKER_REQUESTS = 0 | !markers[MARKER_DEPTH - 1].valid);
 end;
 
 -- One core clock cycle. Every decision reads the registers as they stand at the start of the
 -- cycle, and the updates follow in the order of the stages.
 
 procedure Cycle(incoming: Request; has_read: boolean; read_tag: Tag; flush: boolean; drain_queues: boolean;
-                later: boolean);
+                later: boolean; marker: MarkerKind; value: MaskValue; reserved: boolean);
 var
   free_any: boolean;
   leaving_any: boolean;
@@ -343,6 +423,18 @@ var
   read_busy_next: boolean;
   b: Beat;
   l: Line;
+  marker_stop: boolean;
+  clear_before_read: boolean;
+  marker_push: boolean;
+  lines_open: boolean;
+  held: 0..1;
+  assigned: 0..2;
+  barrier: 0..2;
+  read_waiting: boolean;
+  placed: boolean;
+  queue_empty: boolean;
+  last: boolean;
+  next_write: Request;
 begin
   -- Drain the downstream FIFOs
   if drain_queues & queue_count > 0 then
@@ -364,6 +456,25 @@ begin
       leaving_any := true;
     end;
   end;
+
+  -- Marker stop: the head marker's barrier writes have all been taken
+  marker_stop := markers[0].valid & markers[0].barrier = 0;
+  clear_before_read := false;
+  if READ_WAITS_FOR_CLEAR = 1 then
+    clear_before_read := exists i: MarkerSlot do markers[i].valid & markers[i].clearing & !markers[i].read end;
+  end;
+  lines_open := exists i: Line do lines[i].state = OPEN end;
+  held := 0;
+  if port_write.valid then
+    held := 1;
+  end;
+  assigned := 0;
+  for i: MarkerSlot do
+    if markers[i].valid then
+      assigned := assigned + markers[i].barrier;
+    end;
+  end;
+  queue_empty := !markers[0].valid;
 
   -- Read lookup: a read offered by the port is taken at once while no read is in service
   read_offered := port_read.valid & !port_read.ahead;
@@ -403,25 +514,26 @@ begin
       target := free_line;
     end;
   end;
-  stall := port_write.valid & !write_hit & !free_any;
+  stall := port_write.valid & (marker_stop | !write_hit & !free_any);
   if WRITES_IGNORE_READS = 0 & port_write.valid & (read_offered | served.valid) then
     stall := true;
   end;
   write_take := port_write.valid & !stall;
 
   -- Room rule: a write waits only while no line is free and no live line holds its tag
-  if stall then
+  if stall & !marker_stop then
     assert !free_any & !exists i: Line do Live(i, port_write.tag) & !same_line end
       "write held back while the buffer has room for it";
   end;
 
   -- Read entry: after the sealed line's write entry and one entry a cycle
-  read_push := served.valid & !read_evict & !entry_pushed & queue_count < QUEUE_DEPTH;
+  read_push := served.valid & !read_evict & !entry_pushed & queue_count < QUEUE_DEPTH & reserved
+    & !clear_before_read;
 
   -- Eviction decision: the read's sealed line, a full or flushed line, or a victim
   drain_take := pending.valid & (!drain.active | drain.next = BEATS - 1);
   room := !entry_pushed & queue_count < QUEUE_DEPTH & (!pending.valid | drain_take)
-    & data_count + owed < DATA_LINES & (!served.valid | read_evict);
+    & data_count + owed < DATA_LINES & (!served.valid | read_evict | clear_before_read);
   if VICTIM_WAITS_FOR_LEAVING = 1 then
     victim_ok := need_victim & !free_any & !leaving_any & order_count > 0;
   else
@@ -441,10 +553,22 @@ begin
     assert lines[choice].state = OPEN "eviction of a line that is not open";
   end;
 
+  -- Marker push: every line closed and drained, and no read in service that goes ahead of it
+  if READ_WAITS_FOR_CLEAR = 1 then
+    marker_push := marker_stop & !markers[0].read & (!served.valid | clear_before_read);
+  else
+    marker_push := marker_stop & !served.valid;
+  end;
+  marker_push := marker_push & !lines_open & owed = 0 & !pending.valid & !drain.active & !entry_pushed
+    & queue_count < QUEUE_DEPTH & (!markers[0].mask | data_count < DATA_LINES);
+  if marker_push then
+    assert !decide & !read_push "marker pushed in the cycle of another queue entry";
+  end;
+
   -- Register the next candidate, any full or flushed open line
   candidates_any := false;
   for i: Line do
-    if lines[i].state = OPEN & (LineFull(i) | lines[i].flush) then
+    if lines[i].state = OPEN & (LineFull(i) | lines[i].flush | marker_stop) then
       if !candidates_any | later then
         next_candidate := i;
       end;
@@ -558,6 +682,8 @@ begin
       if READS = 0 then
         undefine lines[target].marked;
       end;
+      lines[target].mask := port_write.mask;
+      lines[target].clears := port_write.clears;
       for x: Beat do
         for y: Byte do
           lines[target].flops[x][y] := false;
@@ -567,6 +693,10 @@ begin
       end;
       order[order_count] := target;
       order_count := order_count + 1;
+    end;
+    if write_hit then
+      assert lines[target].mask = port_write.mask & lines[target].clears = port_write.clears
+        "line mixes writes from both sides of a marker";
     end;
     next_store.valid := true;
     next_store.line := target;
@@ -597,6 +727,8 @@ begin
     pending.line := choice;
     owed := owed + 1;
     queue_count := queue_count + 1;
+    assert lines[choice].mask = mask_queued "line write merged with a mask other than the one its writes were taken under";
+    assert lines[choice].clears = clears_queued "line write queued on the wrong side of a clear";
     if READS > 0 then
       if lines[choice].marked then
         mark_queued := true;
@@ -613,6 +745,7 @@ begin
 
   -- Queue the read, which must see exactly the writes the port took with or before it
   if read_push then
+    assert served.clears = clears_queued "read queued on the wrong side of a clear";
     if !isundefined(mark_tag) then
       if mark_tag = served.tag then
         assert served.saw_mark = mark_queued "read sees a write out of port order";
@@ -627,6 +760,96 @@ begin
     served.valid := true;
     served.tag := port_read.tag;
     served.saw_mark := port_read.saw_mark;
+    served.clears := port_read.clears;
+  end;
+
+  -- Marker queue: push the head, a mask before a clear that shares its entry
+  read_waiting := (port_read.valid | served.valid) & !read_push;
+  if marker_push then
+    queue_count := queue_count + 1;
+    if markers[0].mask then
+      data_count := data_count + 1;
+      mask_queued := markers[0].value;
+      markers[0].mask := false;
+    else
+      clears_queued := clears_queued + 1;
+      markers[0].clearing := false;
+    end;
+  end;
+
+  -- Marker queue: retire a barrier write, then close the gap behind a finished head
+  if write_take & markers[0].valid & markers[0].barrier > 0 then
+    markers[0].barrier := markers[0].barrier - 1;
+  end;
+  if markers[0].valid & !markers[0].mask & !markers[0].clearing then
+    for i: MarkerSlot do
+      if i + 1 < MARKER_DEPTH then
+        markers[i] := markers[i + 1];
+      end;
+    end;
+    undefine markers[MARKER_DEPTH - 1];
+    markers[MARKER_DEPTH - 1].valid := false;
+  end;
+  if read_push then
+    for i: MarkerSlot do
+      if markers[i].valid then
+        markers[i].read := false;
+      end;
+    end;
+  end;
+
+  -- Marker queue: a request takes a free entry, its barrier the writes still held for no earlier entry
+  if marker != 0 then
+    barrier := held - assigned;
+    if queue_empty & write_take then
+      barrier := barrier - 1;
+    end;
+    markers_left := markers_left - 1;
+    if marker = 1 then
+      mask_requested := value;
+    else
+      clears_requested := clears_requested + 1;
+    end;
+    placed := false;
+
+    -- A mask that no write has passed since a last mask entry replaces its value
+    if HOLD_MARKER_REQUESTS = 1 & marker = 1 & barrier = 0 then
+      for i: MarkerSlot do
+        last := markers[i].valid;
+        if i + 1 < MARKER_DEPTH then
+          last := last & !markers[i + 1].valid;
+        end;
+        if last & markers[i].mask then
+          markers[i].value := value;
+          markers[i].read := markers[i].read | read_waiting;
+          placed := true;
+        end;
+      end;
+    end;
+
+    for i: MarkerSlot do
+      if !placed & !markers[i].valid then
+        markers[i].valid := true;
+        markers[i].mask := marker = 1;
+        markers[i].clearing := marker = 2;
+        markers[i].value := value;
+        markers[i].barrier := barrier;
+        markers[i].read := read_waiting;
+        placed := true;
+      end;
+    end;
+
+    -- Without the hold, a request folds into the last entry
+    if !placed then
+      assert HOLD_MARKER_REQUESTS = 0 "marker request finds no free entry";
+      if marker = 1 then
+        markers[MARKER_DEPTH - 1].mask := true;
+        markers[MARKER_DEPTH - 1].value := value;
+      else
+        markers[MARKER_DEPTH - 1].clearing := true;
+      end;
+      markers[MARKER_DEPTH - 1].barrier := markers[MARKER_DEPTH - 1].barrier + barrier;
+    end;
   end;
 
   -- Register the write stage and the candidate
@@ -637,11 +860,16 @@ begin
   else
     undefine candidate_line;
   end;
-  need_victim := port_write.valid & !write_hit & !free_any;
+  need_victim := port_write.valid & !write_hit & !free_any & !marker_stop;
 
   -- Pipeline port: load the next write when the head is free
   if write_take | !port_write.valid then
-    port_write := incoming;
+    next_write := incoming;
+    if incoming.valid then
+      next_write.mask := mask_requested;
+      next_write.clears := clears_requested;
+    end;
+    port_write := next_write;
     if incoming.valid then
       writes_left := writes_left - 1;
       if incoming.marked then
@@ -667,6 +895,7 @@ begin
     port_read.tag := read_tag;
     port_read.ahead := READ_WAITS_FOR_WRITE = 1 & port_write.valid;
     port_read.saw_mark := marks_left = 0;
+    port_read.clears := clears_requested;
     reads_left := reads_left - 1;
   end;
 
@@ -701,9 +930,10 @@ end;
 -- Cycles with each mix of inputs. The idle timer and a ring flush arrive in cycles without a
 -- write. After requests stop only idle cycles with flush and drain follow.
 
-ruleset flush: boolean; drain_queues: boolean; later: boolean do
+ruleset flush: boolean; drain_queues: boolean; later: boolean; marker: MarkerKind; value: MaskValue;
+        withheld: Withhold do
   rule "idle cycle"
-    PickUseful(later)
+    PickUseful(later) & MarkerUseful(marker, value) & (withheld = 0 | served.valid)
     & ((requests_open & InputsUseful(flush, drain_queues))
        | (!requests_open & !Quiet() & flush = InputsUseful(true, false)
           & drain_queues = InputsUseful(false, true)))
@@ -714,42 +944,48 @@ ruleset flush: boolean; drain_queues: boolean; later: boolean do
   begin
     none := EmptyRequest();
     undefine no_tag;
-    Cycle(none, false, no_tag, flush, drain_queues, later);
+    Cycle(none, false, no_tag, flush, drain_queues, later, marker, value, withheld = 0);
   end;
 end;
 
-ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; drain_queues: boolean; later: boolean do
+ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; drain_queues: boolean; later: boolean; marker: MarkerKind; value: MaskValue;
+        withheld: Withhold do
   rule "write cycle"
     requests_open & writes_left > 0 & (one = 0 | marks_left = 1) & InputsUseful(false, drain_queues)
+    & MarkerUseful(marker, value) & (withheld = 0 | served.valid)
     & (FULL_BEATS_ONLY = 0 | pattern = 3) & PickUseful(later)
   ==>
   var
     no_tag: Tag;
   begin
     undefine no_tag;
-    Cycle(MakeWrite(t, b, pattern, one), false, no_tag, false, drain_queues, later);
+    Cycle(MakeWrite(t, b, pattern, one), false, no_tag, false, drain_queues, later, marker, value, withheld = 0);
   end;
 end;
 
-ruleset r: Tag; flush: boolean; drain_queues: boolean; later: boolean do
+ruleset r: Tag; flush: boolean; drain_queues: boolean; later: boolean; marker: MarkerKind; value: MaskValue;
+        withheld: Withhold do
   rule "read cycle"
     requests_open & reads_left > 0 & read_ready & InputsUseful(flush, drain_queues) & PickUseful(later)
+    & MarkerUseful(marker, value) & (withheld = 0 | served.valid)
   ==>
   var
     none: Request;
   begin
     none := EmptyRequest();
-    Cycle(none, true, r, flush, drain_queues, later);
+    Cycle(none, true, r, flush, drain_queues, later, marker, value, withheld = 0);
   end;
 end;
 
-ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; r: Tag; drain_queues: boolean; later: boolean do
+ruleset t: Tag; b: Beat; pattern: Enable; one: Bit; r: Tag; drain_queues: boolean; later: boolean; marker: MarkerKind;
+        value: MaskValue; withheld: Withhold do
   rule "write and read cycle"
     requests_open & writes_left > 0 & reads_left > 0 & read_ready & (one = 0 | marks_left = 1)
+    & MarkerUseful(marker, value) & (withheld = 0 | served.valid)
     & InputsUseful(false, drain_queues) & (FULL_BEATS_ONLY = 0 | pattern = 3) & PickUseful(later)
   ==>
   begin
-    Cycle(MakeWrite(t, b, pattern, one), true, r, false, drain_queues, later);
+    Cycle(MakeWrite(t, b, pattern, one), true, r, false, drain_queues, later, marker, value, withheld = 0);
   end;
 end;
 
