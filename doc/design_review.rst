@@ -389,6 +389,89 @@ Both benches failed on the RTL before the fixes below.
      - ``handshake_race`` with the target at 13.333 and 10.0 ns, with a run
        that must fail (``+race=toggle``)
 
+Review of the combining-buffer change
+-------------------------------------
+
+The change that gave the combining buffer its read compare port, the seal and
+the one-victim rule was reviewed the same way. The reviewer was given only the
+requirements, the plan and the change, and wrote its own benches of the buffer,
+which are now unit benches of the project (``tests/unit/wcb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The marker queue of four entries folded a request into its last entry
+       when all were taken, so writes taken after that entry passed its
+       marker. A write to line 0x10 is taken, the pipeline queue is full, and
+       mask commits M0 to M3 fill the queue. A write to line 0x20 is offered
+       and held, and M4 is folded into M3's entry. M3 never reaches memory and
+       the write to 0x20 is merged with M2. With a clear in place of M3, the
+       clear overwrites the write to 0x20. A full-screen clear keeps the
+       pipeline queue full for milliseconds, so the case is reachable from the
+       ring.
+     - serious
+     - No request is folded across a write. A write of ``BIT_MASK_HI``, or of
+       ``CONTROL`` with the clear start, is held in the core domain while the
+       entries in use and the requests on their way leave none free, and the
+       ring refuses frames meanwhile. A mask commit with no write taken since
+       a last queued mask commit replaces that entry's value. An assertion
+       fails on a request that finds no entry.
+     - ``tb_fold`` with the review's two cases and one that fills every
+       entry, ``tb_wcb_random`` with mask commits in 4% to 5% of cycles over
+       200 seeds, half of them with clears, both failing with the old queue
+       restored
+       (``tests/cases/wcb``), ``collide``, pipeline model ``wcb_markers`` and
+       ``MARKER_HOLD=0``
+   * - F2
+     - The pipeline model left out the marker path (the stop, the flush of
+       every line, the wait for a read in service, the marker queue) and the
+       read push's wait for return space, so it could not have found F1.
+     - moderate
+     - The model has a marker queue of two entries, a one-bit mask and a clear,
+       checks each line write against the mask and clears that stood when its
+       writes were taken, and takes the return-space grant as an input.
+     - ``make model`` (``wcb_markers``), ``make model-broken``
+       (``broken_marker_fold``, ``broken_read_clear``)
+   * - F3
+     - The pipeline model's default size ran for 370 s, and 783 s with two
+       reads, past the limit of five minutes.
+     - minor
+     - ``make model`` runs two smaller sizes, two writes with two reads, and
+       three writes with two reads on lines of two beats with one tag. The
+       protocol models document says what each size leaves out.
+     - ``make model`` run times in the protocol models document
+   * - F4
+     - The plan said that a pipeline read never holds a write back. A write
+       that meets a read of its own line in the read's lookup cycle counts as
+       a new line and waits when no line is free.
+     - minor
+     - The plan's Combining buffer section and throughput paragraph, and the
+       interface's room rule, state the exception.
+     - ``tb_same``
+   * - F5
+     - The plan said that the pipeline queue keeps acceptance order. A write
+       taken after a read of another line can join a line that is evicted
+       ahead of the read.
+     - minor
+     - The plan states the order that holds: between a read and the writes of
+       its own line, and between markers and all writes.
+     - ``tb_later``
+
+The review's random bench, extended to model a clear as an overwrite of every
+line, then found that a pipeline read taken after a clear start could be queued
+ahead of the clear marker and return the old data, which the interface rules
+out. Each marker now notes whether the one read held in the port or in service
+came before it. A marker waits for such a read, and a later read waits for every
+clear ahead of it. ``tb_wcb_random`` with clears and the pipeline model with
+``READ_AFTER_CLEAR=0`` fail with the old rule.
+
 Surviving mutants
 -----------------
 
