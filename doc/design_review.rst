@@ -527,8 +527,9 @@ look-ahead precharge, the slave's compare with HOLD in RUN changed, and
        ``stop_writes`` high in the mutant and low in the original in a cycle
        where the head marker still has writes ahead of it. The miter proves
        that the mutant raises ``stop_writes`` in every cycle in which the
-       original does, and that ``head_is_clear``, ``head_mask`` and
-       ``clear_pending`` stay equal. What this does at the block's ports
+       original does, and that its other outputs stay equal, with marker
+       requests sent one at a time after the queue showed room, as the
+       register block sends them. What this does at the block's ports
        remains an argument.
      - ``pipe_wr_ready`` may fall a cycle earlier ahead of a marker. The order
        of the writes and their results do not change, and the interface gives
