@@ -6,7 +6,7 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 08.
+command's ``--record`` option and holds the figures of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,12 @@ command's ``--record`` option and holds the figures of run 08.
      - 0 router, 0 in the router's final check; the DRC deck not run
      - 48,053 placed, without taps, fill and diodes
      - 694,237
+   * - Run 11
+     - whole sign-off of the fixed combining buffer at the resized outline
+     - +0.76 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.094
+     - 0 after repair
+     - 0 router, 0 DRC, 1 antenna net
+     - 49,515 placed (36,304 synthesized)
+     - 707,198
