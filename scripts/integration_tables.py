@@ -25,7 +25,7 @@ INTERFACES = [
 RUN = ""
 
 # Cells that a chain or a clock may pass on its way, and whether they invert
-PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
+PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
 INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 
 # Clock roots inside the block, by instance name
