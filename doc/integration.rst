@@ -9,15 +9,20 @@ row across a 6:1 outline. It runs on four clocks (``clk_core``, ``clk_mem``,
 function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
-The figures below come from run 08, the last signed-off build of the block.
-Every table that holds figures of a build names the run that made them in its
-caption or in a source column. Figures that rest on the SRAMs' typical-only
-timing and power views, or on a hand estimate, are marked as estimates.
+This guide describes the release build of the block. Its layout is that of
+run 12, the release run, which builds the release commit from a clean checkout
+and signs it off. The pin, supply and scan chain tables, the clock trees, the
+timing models and the idle power come from that layout. The sign-off figures
+(utilization, static drop, workload power, clock arrival and slack at the ports)
+come from run 11, the last whole sign-off before the release, which has the same
+outline, grid and clock trees. Every table that holds figures of a build names
+the run that made them in its caption or in a source column. Figures that rest
+on the SRAMs' typical-only timing and power views are marked as estimates.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (run 08)
+.. list-table:: Outline
    :header-rows: 1
    :widths: 34 46 20
 
@@ -25,17 +30,18 @@ Outline and placement
      - Value
      - Source
    * - Outline
-     - 5663.06 by 943.84 um, 5.345 mm², origin at the lower left corner
-     - run 08
+     - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
+       left corner
+     - run 12
    * - Core (rows of cells)
-     - 5642.82 by 922.08 um, from (10.12, 10.88) um, 339 rows of ``unithd``
-     - run 08
+     - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
+     - run 12
    * - Utilization
-     - 47.6%
-     - run 08
+     - 46.9%
+     - run 11 sign-off
    * - met5 inside the outline
-     - supply straps only, 10.5% of the area, no fill
-     - run 08
+     - supply straps only, 20.8% of the area, no fill
+     - run 12
    * - Orientation
      - R0 only
      -
@@ -80,67 +86,67 @@ order. `Pin positions`_ at the end of this guide gives every pin. The clock and
 reset pins are fixed by the floorplan script at south mid-edge, 10 um apart.
 
 The pin, supply and scan chain tables of this guide were generated from run
-08's layout by ``scripts/integration_tables.py``, which reads a routed DEF and
+12's layout by ``scripts/integration_tables.py``, which reads a routed DEF and
 rewrites every generated table in place::
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 08" --update doc/integration.rst
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 12" --update doc/integration.rst
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 08)
+.. csv-table:: Signal pins by bus (run 12)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
-   "Pipeline write", "pipe_wr_addr[25:0]", "input", "north", "met2", "2351.750", "3667.350"
-   "Pipeline write", "pipe_wr_be[7:0]", "input", "north", "met2", "3625.950", "3651.710"
-   "Pipeline write", "pipe_wr_data[63:0]", "input", "north", "met2", "2408.790", "3675.630"
-   "Pipeline write", "pipe_wr_ready", "output", "north", "met2", "2790.590", "2790.590"
-   "Pipeline write", "pipe_wr_valid", "input", "north", "met2", "2788.750", "2788.750"
-   "Pipeline read", "pipe_rd_addr[25:0]", "input", "north", "met2", "2375.670", "3470.470"
-   "Pipeline read", "pipe_rd_ready", "output", "north", "met2", "2792.430", "2792.430"
-   "Pipeline read", "pipe_rd_valid", "input", "north", "met2", "2789.670", "2789.670"
-   "Pipeline read", "pipe_rdata[63:0]", "output", "north", "met2", "1416.110", "1476.830"
-   "Pipeline read", "pipe_rdata_ready", "input", "north", "met2", "1450.150", "1450.150"
-   "Pipeline read", "pipe_rdata_valid", "output", "north", "met2", "1454.750", "1454.750"
-   "Host", "host_rd_data[31:0]", "output", "west", "met3", "630.020", "717.060"
-   "Host", "host_rd_ready", "input", "west", "met3", "239.700", "239.700"
-   "Host", "host_rd_valid", "output", "west", "met3", "232.900", "232.900"
-   "Host", "host_wr_data[31:0]", "input", "west", "met3", "15.300", "190.740"
-   "Host", "host_wr_ready", "output", "west", "met3", "200.260", "200.260"
-   "Host", "host_wr_valid", "input", "west", "met3", "202.980", "202.980"
-   "Display", "disp_data[63:0]", "output", "east", "met3", "681.700", "767.380"
-   "Display", "disp_frame", "input", "east", "met3", "364.820", "364.820"
-   "Display", "disp_ready", "input", "east", "met3", "503.540", "503.540"
-   "Display", "disp_valid", "output", "east", "met3", "500.820", "500.820"
-   "PHY", "dfi_address[12:0]", "output", "south", "met2", "2154.870", "2826.470"
-   "PHY", "dfi_bank[1:0]", "output", "south", "met2", "2172.350", "2765.750"
-   "PHY", "dfi_cas_n", "output", "south", "met2", "2141.070", "2141.070"
-   "PHY", "dfi_cke", "output", "south", "met2", "1888.070", "1888.070"
-   "PHY", "dfi_cs_n", "output", "south", "met2", "2138.310", "2138.310"
-   "PHY", "dfi_ras_n", "output", "south", "met2", "2149.350", "2149.350"
-   "PHY", "dfi_rddata[63:0]", "input", "south", "met2", "2725.270", "2813.590"
-   "PHY", "dfi_rddata_en", "output", "south", "met2", "2163.150", "2163.150"
-   "PHY", "dfi_rddata_valid", "input", "south", "met2", "2758.390", "2758.390"
-   "PHY", "dfi_we_n", "output", "south", "met2", "2153.950", "2153.950"
-   "PHY", "dfi_wrdata[63:0]", "output", "south", "met2", "2173.270", "2656.270"
-   "PHY", "dfi_wrdata_en", "output", "south", "met2", "2348.070", "2348.070"
-   "PHY", "dfi_wrdata_mask[7:0]", "output", "south", "met2", "2426.270", "2446.510"
-   "Register ring", "ring_in_data[7:0]", "input", "west", "met3", "158.100", "219.300"
-   "Register ring", "ring_in_valid", "input", "west", "met3", "196.180", "196.180"
-   "Register ring", "ring_out_data[7:0]", "output", "west", "met3", "175.780", "197.540"
-   "Register ring", "ring_out_valid", "output", "west", "met3", "198.900", "198.900"
-   "Clock and reset", "clk_core", "input", "south", "met2", "2831.530", "2831.530"
-   "Clock and reset", "clk_mem", "input", "south", "met2", "2851.310", "2851.310"
-   "Clock and reset", "clk_ring", "input", "south", "met2", "2821.410", "2821.410"
-   "Clock and reset", "rst_core_n", "input", "south", "met2", "2811.750", "2811.750"
-   "Clock and reset", "rst_mem_n", "input", "south", "met2", "2861.430", "2861.430"
-   "Clock and reset", "rst_ring_n", "input", "south", "met2", "2801.630", "2801.630"
-   "Clock and reset", "scan_clk", "input", "south", "met2", "2841.650", "2841.650"
-   "Test", "scan_domain", "input", "west", "met3", "23.460", "23.460"
-   "Test", "scan_en", "input", "west", "met3", "370.260", "370.260"
-   "Test", "scan_in[7:0]", "input", "west", "met3", "96.900", "173.060"
-   "Test", "scan_mode", "input", "west", "met3", "102.340", "102.340"
-   "Test", "scan_out[7:0]", "output", "west", "met3", "92.820", "171.700"
+   "Pipeline write", "pipe_wr_addr[25:0]", "input", "north", "met2", "2643.390", "3849.510"
+   "Pipeline write", "pipe_wr_be[7:0]", "input", "north", "met2", "3731.750", "3793.390"
+   "Pipeline write", "pipe_wr_data[63:0]", "input", "north", "met2", "2456.630", "4215.670"
+   "Pipeline write", "pipe_wr_ready", "output", "north", "met2", "2754.710", "2754.710"
+   "Pipeline write", "pipe_wr_valid", "input", "north", "met2", "2752.870", "2752.870"
+   "Pipeline read", "pipe_rd_addr[25:0]", "input", "north", "met2", "1474.070", "3649.870"
+   "Pipeline read", "pipe_rd_ready", "output", "north", "met2", "2766.670", "2766.670"
+   "Pipeline read", "pipe_rd_valid", "input", "north", "met2", "2768.510", "2768.510"
+   "Pipeline read", "pipe_rdata[63:0]", "output", "north", "met2", "1428.990", "1490.630"
+   "Pipeline read", "pipe_rdata_ready", "input", "north", "met2", "1463.950", "1463.950"
+   "Pipeline read", "pipe_rdata_valid", "output", "north", "met2", "1473.150", "1473.150"
+   "Host", "host_rd_data[31:0]", "output", "west", "met3", "691.220", "744.260"
+   "Host", "host_rd_ready", "input", "west", "met3", "719.780", "719.780"
+   "Host", "host_rd_valid", "output", "west", "met3", "711.620", "711.620"
+   "Host", "host_wr_data[31:0]", "input", "west", "met3", "35.700", "257.380"
+   "Host", "host_wr_ready", "output", "west", "met3", "760.580", "760.580"
+   "Host", "host_wr_valid", "input", "west", "met3", "766.020", "766.020"
+   "Display", "disp_data[63:0]", "output", "east", "met3", "689.860", "775.540"
+   "Display", "disp_frame", "input", "east", "met3", "776.900", "776.900"
+   "Display", "disp_ready", "input", "east", "met3", "688.500", "688.500"
+   "Display", "disp_valid", "output", "east", "met3", "687.140", "687.140"
+   "PHY", "dfi_address[12:0]", "output", "south", "met2", "1905.550", "2796.110"
+   "PHY", "dfi_bank[1:0]", "output", "south", "met2", "2621.310", "2659.950"
+   "PHY", "dfi_cas_n", "output", "south", "met2", "2219.270", "2219.270"
+   "PHY", "dfi_cke", "output", "south", "met2", "1928.550", "1928.550"
+   "PHY", "dfi_cs_n", "output", "south", "met2", "2084.950", "2084.950"
+   "PHY", "dfi_ras_n", "output", "south", "met2", "2222.030", "2222.030"
+   "PHY", "dfi_rddata[63:0]", "input", "south", "met2", "1906.470", "2809.910"
+   "PHY", "dfi_rddata_en", "output", "south", "met2", "2263.430", "2263.430"
+   "PHY", "dfi_rddata_valid", "input", "south", "met2", "2231.230", "2231.230"
+   "PHY", "dfi_we_n", "output", "south", "met2", "2147.510", "2147.510"
+   "PHY", "dfi_wrdata[63:0]", "output", "south", "met2", "1948.790", "2252.390"
+   "PHY", "dfi_wrdata_en", "output", "south", "met2", "2240.430", "2240.430"
+   "PHY", "dfi_wrdata_mask[7:0]", "output", "south", "met2", "2279.990", "2296.550"
+   "Register ring", "ring_in_data[7:0]", "input", "west", "met3", "708.900", "763.300"
+   "Register ring", "ring_in_valid", "input", "west", "met3", "753.780", "753.780"
+   "Register ring", "ring_out_data[7:0]", "output", "west", "met3", "740.180", "761.940"
+   "Register ring", "ring_out_valid", "output", "west", "met3", "748.340", "748.340"
+   "Clock and reset", "clk_core", "input", "south", "met2", "2857.290", "2857.290"
+   "Clock and reset", "clk_mem", "input", "south", "met2", "2877.070", "2877.070"
+   "Clock and reset", "clk_ring", "input", "south", "met2", "2847.170", "2847.170"
+   "Clock and reset", "rst_core_n", "input", "south", "met2", "2837.510", "2837.510"
+   "Clock and reset", "rst_mem_n", "input", "south", "met2", "2887.190", "2887.190"
+   "Clock and reset", "rst_ring_n", "input", "south", "met2", "2827.390", "2827.390"
+   "Clock and reset", "scan_clk", "input", "south", "met2", "2867.410", "2867.410"
+   "Test", "scan_domain", "input", "west", "met3", "12.580", "12.580"
+   "Test", "scan_en", "input", "west", "met3", "194.820", "194.820"
+   "Test", "scan_in[7:0]", "input", "west", "met3", "243.780", "291.380"
+   "Test", "scan_mode", "input", "west", "met3", "318.580", "318.580"
+   "Test", "scan_out[7:0]", "output", "west", "met3", "242.420", "292.740"
 
 .. end generated buses
 
@@ -156,12 +162,12 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 08)
+.. csv-table:: Supply pins (run 12)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
-   "VGND", "met5", "3.200", "15", "50.880", "890.880", "60.000"
-   "VPWR", "met5", "3.200", "16", "20.880", "920.880", "60.000"
+   "VGND", "met5", "6.400", "15", "50.880", "890.880", "60.000"
+   "VPWR", "met5", "6.400", "16", "20.880", "920.880", "60.000"
 
 .. end generated supply
 
@@ -179,74 +185,47 @@ Static drop
 ~~~~~~~~~~~
 
 The specification limits the static drop to 3% of the 1.8 V supply on each
-rail, 54 mV. The drops of the block and of your grid add at the cells, so the
-limit is shared between the two levels, and what the block does not use is left
-for your grid. Sign-off judged the block's part from its met5 pins, held at the
-ideal supply along their whole length, at the workload's power in the typical
-corner. Because the SRAMs' power rests on their typical view and on the
-8 mW that the specification counts for each, these figures are estimates.
+rail, 54 mV, at the workload's power in the typical corner with 8 mW counted for
+each SRAM. The drops of the block and of your grid add at the cells, so the
+limit is shared between the two levels. Your grid reaches the block's straps
+only at the west and east edges, because every layer below met5 is blocked and
+nothing lies above it. Sign-off therefore holds the two ends of every strap at
+the ideal supply and analyses the block's grid from there. The block holds
+itself to half of the limit, 27 mV (1.5%), and the rest is left for your grid
+from your supply to the strap ends (Kairouan-FBC specification, section IR
+drop). Because the SRAMs' power rests on their typical view and on the 8 mW
+counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail (run 08)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 11 sign-off, estimate)
    :header-rows: 1
-   :widths: 12 12 36 18 22
+   :widths: 12 12 14 34 28
 
    * - Rail
      - Limit
-     - Block, from its met5 pins
-     - Left for the chip
-     - Source
+     - Block's share
+     - Block, measured
+     - Left for your grid (54 mV less the block's drop)
    * - ``VPWR``
      - 54 mV
-     - 1.66 mV (0.092%), worst at the east display SRAM
-     - 52.3 mV
-     - run 08 sign-off, estimate
+     - 27 mV
+     - 22.2 mV (1.23%), worst at the combining data SRAM west of mid-die
+     - 31.8 mV
    * - ``VGND``
      - 54 mV
-     - 0.53 mV (0.030%), worst at the same SRAM
-     - 53.5 mV
-     - run 08 sign-off, estimate
+     - 27 mV
+     - 21.4 mV (1.19%), worst at the same SRAM
+     - 32.6 mV
 
-The block's figure treats each strap as ideal over its whole length, but you can
-feed a strap only at its ends. The drop along the straps from their ends to the
-middle of the block therefore falls in your part of the limit. The table below
-estimates it by hand from met5 alone at the kit's 0.0285 ohm per square, with
-the workload's current spread evenly along the block and fed from both ends,
-which drops I × R / 8 at the middle. The block's met1 rails also carry some
-current along the block, so the estimate is on the high side. It was not
-simulated, and your own drop analysis must feed the block at its strap ends
-only.
-
-.. list-table:: Drop along the met5 straps, fed at both ends only (run 08, hand estimate)
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Quantity
-     - ``VPWR``
-     - ``VGND``
-   * - Straps
-     - 16
-     - 15
-   * - One strap, end to end
-     - 50.4 ohm
-     - 50.4 ohm
-   * - All straps in parallel
-     - 3.15 ohm
-     - 3.36 ohm
-   * - Current at the workload's power
-     - 100 mA
-     - 100 mA
-   * - Drop at the block's middle
-     - 39.4 mV
-     - 42.1 mV
-   * - Left for your grid outside the block (54 mV less the block's drop and
-       this one)
-     - 12.9 mV
-     - 11.4 mV
+The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end. Your
+own drop analysis must feed the block at its strap ends only, and your drop up
+to those ends must stay within what the table leaves. Sign-off fails any build
+of the block whose drop exceeds 27 mV, so at least 27 mV remains yours in every
+signed-off build.
 
 Power
 ~~~~~
 
-.. list-table:: Power at the typical corner (run 08)
+.. list-table:: Power at the typical corner
    :header-rows: 1
    :widths: 26 12 28 18 16
 
@@ -257,24 +236,24 @@ Power
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz)
-     - 180.2 mW
+     - 179.5 mW
      - 89.6 mW, of which 64 mW are the 8 mW counted for each SRAM and
        25.6 mW come from their typical view
      - simulated activity of the routed netlist, extracted wires
-     - run 08 sign-off, estimate
+     - run 11 sign-off, estimate
    * - Idle (the three functional clocks running, no port toggling,
        ``scan_clk`` low)
-     - 54.1 mW
+     - 53.6 mW
      - 12.2 mW from their typical view alone
      - clocks only, nothing else toggles
-     - run 08, ``make idle-power``, estimate
+     - run 12's layout, ``make idle-power``, estimate
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
-     - 118.1 mW
+     - 117.6 mW
      - 76.2 mW
      - as above
-     - run 08, estimate
+     - run 12's layout, estimate
 
-.. list-table:: Idle power by group (run 08, ``make idle-power``, estimate)
+.. list-table:: Idle power by group (run 12's layout, ``make idle-power``, estimate)
    :header-rows: 1
    :widths: 60 40
 
@@ -283,20 +262,21 @@ Power
    * - Clock pins of the registers
      - 25.3 mW
    * - Clock trees
-     - 16.6 mW
+     - 16.1 mW
    * - SRAMs, from their typical view alone
      - 12.2 mW
    * - Total
-     - 54.1 mW
+     - 53.6 mW
 
-The idle figure was computed with ``make idle-power`` (``IDLE_DB`` names
-another routed database), which reads the database on the
-typical views, extracts the wires with the kit's nominal rules, runs
-``clk_core``, ``clk_mem`` and ``clk_ring`` at their periods, holds ``scan_clk``,
-``scan_mode`` and ``scan_en`` at 0 and every other input still, and reports the
-power. In a real idle period the refresh and row-open timers still count, which
-this leaves out, so it is a lower bound. The workload and idle figures come
-from different methods, and you should not compare them group by group.
+The idle figure was computed with ``make idle-power`` on the routed database of
+the release commit, which is run 12's layout (``IDLE_DB`` names the database).
+The target reads the database on the typical views, extracts the wires with the
+kit's nominal rules, runs ``clk_core``, ``clk_mem`` and ``clk_ring`` at their
+periods, holds ``scan_clk``, ``scan_mode`` and ``scan_en`` at 0 and every other
+input still, and reports the power. In a real idle period the refresh and
+row-open timers still count, which this leaves out, so it is a lower bound. The
+workload and idle figures come from different methods, and you should not
+compare them group by group.
 
 Clocks
 ------
@@ -376,17 +356,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow model (run 08,
-       estimate)
-     - 1.58 and 1.82 ns
-     - 1.46 and 1.82 ns
-     - 0.67 and 1.39 ns
+   * - Shortest high and low phase at the pin, slow func model of run 12's
+       layout (estimate)
+     - 1.50 and 1.82 ns
+     - 1.33 and 1.82 ns
+     - 0.69 and 1.28 ns
      - 0.60 and 1.82 ns
-   * - Pin capacitance, slow model (run 08)
-     - 19.8 fF
-     - 22.4 fF
-     - 9.2 fF
-     - 37.7 fF
+   * - Pin capacitance, same model
+     - 8.9 fF
+     - 12.6 fF
+     - 3.9 fF
+     - 19.5 fF
    * - In functional use
      - running
      - running
@@ -428,9 +408,13 @@ Insertion delay and skew
 The insertion delay of each fast domain is measured from its clock pin,
 controller included, with the constraints' 5% derates, by ``make clock-check``.
 In shift both trees are driven from the ``scan_clk`` pin. The limits are 4.0 ns
-of insertion and 0.6 ns of skew in every mode and corner.
+of insertion and 0.6 ns of skew in every mode and corner, and the block holds
+its insertion to 3.80 ns. The check also splits each domain's latest path by
+stage. At ss in func, the pin wire and the controller's gate and merge gate take
+0.79 ns of the core domain's 3.577 ns and 0.85 ns of the memory domain's
+3.097 ns, and the tree below the controller takes the rest.
 
-.. list-table:: Fast clock trees (run 08, ``make clock-check``)
+.. list-table:: Fast clock trees (run 12's layout, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -445,86 +429,86 @@ of insertion and 0.6 ns of skew in every mode and corner.
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.473
-     - 3.838
-     - 0.366
+     - 3.300
+     - 3.577
+     - 0.277
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.242
-     - 1.355
-     - 0.113
+     - 1.188
+     - 1.273
+     - 0.085
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.605
-     - 3.970
-     - 0.366
+     - 3.408
+     - 3.686
+     - 0.277
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.284
-     - 1.397
-     - 0.113
+     - 1.226
+     - 1.311
+     - 0.085
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.473
-     - 3.838
-     - 0.366
+     - 3.300
+     - 3.577
+     - 0.277
    * - core
      - capture
      - ``clk_core``
      - ff
-     - 1.242
-     - 1.355
-     - 0.113
+     - 1.188
+     - 1.273
+     - 0.085
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 3.156
-     - 3.560
-     - 0.404
+     - 2.836
+     - 3.097
+     - 0.261
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 1.126
-     - 1.260
-     - 0.134
+     - 1.019
+     - 1.116
+     - 0.096
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 3.277
-     - 3.682
-     - 0.404
+     - 2.860
+     - 3.121
+     - 0.261
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 1.163
-     - 1.297
-     - 0.134
+     - 1.031
+     - 1.127
+     - 0.096
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 3.156
-     - 3.560
-     - 0.404
+     - 2.836
+     - 3.097
+     - 0.261
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 1.126
-     - 1.260
-     - 0.134
+     - 1.019
+     - 1.116
+     - 0.096
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -536,7 +520,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 08 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 11 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -548,34 +532,34 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.409
-     - 1.873
-     - 1.244
-     - 0.159
+     - 3.227
+     - 1.775
+     - 1.178
+     - 0.187
    * - ``clk_mem``
      - func and capture
-     - 3.104
-     - 1.712
-     - 1.139
-     - 0.092
+     - 2.846
+     - 1.572
+     - 1.045
+     - 0.123
    * - ``clk_ring``
      - func
-     - 2.565
-     - 1.430
-     - 0.944
-     - 0.011
+     - 2.236
+     - 1.234
+     - 0.814
+     - 0.036
    * - ``scan_clk``
      - shift, every domain
-     - 3.376
-     - 1.857
-     - 1.231
-     - 0.598
+     - 3.111
+     - 1.716
+     - 1.140
+     - 0.763
    * - ``scan_clk``
      - capture, ring domain
-     - 2.755
-     - 1.534
-     - 1.010
-     - 0.042
+     - 2.331
+     - 1.291
+     - 0.854
+     - 0.063
 
 Resets
 ------
@@ -693,18 +677,18 @@ back to its controller.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 08)
+.. csv-table:: Scan chains (run 12)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
-   "0", "clk_core", "1,800", "no", "u_read_bufs.u_host.write_pointer[1]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[16]$_DFFE_PP_"
-   "1", "clk_core", "1,800", "no", "u_wcb.u_marker.entry_value[3][32]$_DFFE_PP1P_", "u_display_queue.storage[1][2]$_DFFE_PP_"
-   "2", "clk_core", "1,800", "no", "u_host.low_word[20]$_DFFE_PP_", "u_wcb.store_data[22]$_DFF_P_"
-   "3", "clk_core", "1,799", "no", "u_read_bufs.u_disp.fill_data[60]$_DFF_P_", "u_wcb.line_flush[30]$_DFF_PP0_"
-   "4", "clk_ring", "263", "no", "u_ring.ring_out_valid$_DFF_PP0_", "u_mem_access.held_wdata[5]$_DFFE_PP_"
-   "5", "clk_mem", "1,874", "no", "u_mem_access.held_rdata[4]$_DFFE_PP_", "u_mem_access.acc_wdata[7]$_DFFE_PP_"
-   "6", "clk_mem", "1,874", "no", "u_mem_side.u_regs.acc_rdata[18]$_DFFE_PP0P_", "u_mem_side.u_sequencer.entry_row[35]$_DFFE_PP0P_"
-   "7", "clk_mem", "1,874", "no", "u_read_return.storage[31][5]$_DFFE_PP_", "u_read_return.storage[4][9]$_DFFE_PP_"
+   "0", "clk_core", "1,803", "no", "u_read_bufs.u_host.write_pointer[3]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[10]$_DFFE_PP_"
+   "1", "clk_core", "1,803", "no", "u_write_data.storage[6][15]$_DFFE_PP_", "u_host_queue.storage[4][80]$_DFFE_PP_"
+   "2", "clk_core", "1,803", "no", "u_write_data.storage[4][50]$_DFFE_PP_", "u_pipe_queue.storage[6][21]$_DFFE_PP_"
+   "3", "clk_core", "1,800", "no", "u_read_bufs.u_disp.fill_data[61]$_DFF_P_", "u_wcb.line_tag[4][2]$_DFFE_PP_"
+   "4", "clk_ring", "265", "no", "u_ring_reset.stage2$_DFF_PN0_", "u_ring.ring_out_valid$_DFF_PP0_"
+   "5", "clk_mem", "1,875", "no", "u_read_return.storage[7][36]$_DFFE_PP_", "u_mem_side.u_microcode.words[14][11]$_DFFE_PP0P_"
+   "6", "clk_mem", "1,875", "no", "u_read_return.storage[26][43]$_DFFE_PP_", "u_mem_side.u_microcode.words[36][3]$_DFFE_PP0P_"
+   "7", "clk_mem", "1,873", "no", "u_mem_side.u_phy_if.staged_data[0]$_DFF_PP0_", "u_mem_side.u_sequencer.u_banks.bank_row[29]$_DFFE_PP0P_"
 
 .. end generated chains
 
@@ -750,10 +734,11 @@ A controller passes only whole pulses, and no phase at its output is shorter
 than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
-the routed netlist of run 08 that the selected domain gets at most two pulses
-and the other none. The shift simulation (``make scan-shift``) shifted a random
-pattern through all eight chains of run 08's placed netlist. No test patterns
-were generated, so fault coverage is not known.
+the routed netlist that the selected domain gets at most two pulses and the
+other none, and it passed on run 11's. The shift simulation (``make
+scan-shift``) shifted a random pattern through all eight chains, 13,097 flops,
+of run 12's placed netlist. No test patterns were generated, so fault coverage
+is not known.
 
 .. list-table:: Flops and state on no chain
    :header-rows: 1
@@ -852,7 +837,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 08 sign-off)
+.. list-table:: Block's results at the ports (run 11 sign-off)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -860,18 +845,27 @@ your wire is longer. The timing models leave drive and load to you.
      - Slack
      - Worst path
    * - Output setup at ss
-     - 1.706 ns
-     - ``dfi_address[8]``
+     - 1.434 ns
+     - ``host_wr_ready``
    * - Output hold at ff
-     - 0.254 ns
-     - ``dfi_wrdata[60]``
+     - 0.317 ns
+     - ``pipe_wr_ready``
    * - Every setup path at ss, inputs included
-     - 0.796 ns
-     - inside the memory domain
+     - 0.758 ns
+     - inside the core domain, from the display pitch register to the
+       display address generator
 
 The block captures read data on ``dfi_rddata_valid`` alone. The read return
 FIFO's depth assumes that the PHY returns data two cycles after
 ``dfi_rddata_en`` (Kairouan-FBC ports and registers, section Data timing).
+
+Two rules of the ports set the pace on your side. The pipeline read port takes
+one read at a time, so while writes stream it takes about one read in four core
+cycles (Kairouan-FBC ports and registers, section Pipeline ports). A ring write
+of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, is held while
+the queue of mask and clear markers is full, which can last until a running
+clear ends. The node refuses frames meanwhile, so your configuration master
+must resend every refused frame (same document, section Register ring).
 
 Timing models and views
 -----------------------
@@ -880,7 +874,8 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the six timing
 models and the three constraint files into ``views/``, where they are
-committed. ``make gds`` writes the GDS into ``build/final``.
+committed. The committed files were written from run 12's layout. ``make gds``
+writes the GDS into ``build/final``.
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -969,596 +964,601 @@ models do not hold.
 What was checked
 ----------------
 
-The figures of this guide were read from run 08's sign-off report, its clock
-check and its run record, or generated from its routed layout and database as
-the tables say. A rebuild of the same sources gave a layout identical to run
-08's. The views committed under ``views/`` were written from a full build of
-the current sources and read back by ``make views`` against the block's ports
-and edges, the met5 straps, every mode's scan arcs, and the timing of every
-endpoint under the source constraints at both corners. The failing cases of
-that check are in ``tests/cases/views``. The views were not used in a
-chip-level timing or power analysis. The drop along the met5 straps is a hand estimate that no tool
-has checked. The slack of the SRAM read paths under duty-cycle distortion was
+The pin, supply and scan chain tables were generated from the routed layout of
+the release commit, which is run 12's layout. The clock tree figures, the idle
+power and the shift simulation were measured on the same layout and database.
+The utilization, static drop, workload power, clock arrival and slack at the
+ports were read from run 11's sign-off report. Run 11 was built before the
+marker queue's fix and the antenna repair of the routed block, so its layout
+differs from the release layout in a few cells and nets, and these figures
+are not the release layout's own. The views committed under ``views/`` were
+written from the release layout and read back by ``make views`` against the
+block's ports and edges, the met5 straps, every mode's scan arcs, and the timing
+of every endpoint under the source constraints at both corners. The failing
+cases of that check are in ``tests/cases/views``. The views were not used in a
+chip-level timing or power analysis. The static drop was analysed inside the
+block alone, with the strap ends as ideal sources, and no drop of a chip grid
+was analysed. The slack of the SRAM read paths under duty-cycle distortion was
 not measured. No test patterns were generated.
 
 Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 08's layout.
+south edges and y on the west and east edges, from run 12's layout.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 08)
+.. csv-table:: Pipeline write pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "pipe_wr_addr[0]", "input", "north", "met2", "2352.670"
-   "pipe_wr_addr[1]", "input", "north", "met2", "2351.750"
-   "pipe_wr_addr[2]", "input", "north", "met2", "2354.510"
-   "pipe_wr_addr[3]", "input", "north", "met2", "3661.830"
-   "pipe_wr_addr[4]", "input", "north", "met2", "3667.350"
-   "pipe_wr_addr[5]", "input", "north", "met2", "3505.430"
-   "pipe_wr_addr[6]", "input", "north", "met2", "3572.590"
-   "pipe_wr_addr[7]", "input", "north", "met2", "3590.990"
-   "pipe_wr_addr[8]", "input", "north", "met2", "3544.990"
-   "pipe_wr_addr[9]", "input", "north", "met2", "3557.870"
-   "pipe_wr_addr[10]", "input", "north", "met2", "3281.870"
-   "pipe_wr_addr[11]", "input", "north", "met2", "3257.030"
-   "pipe_wr_addr[12]", "input", "north", "met2", "3268.990"
-   "pipe_wr_addr[13]", "input", "north", "met2", "3286.470"
-   "pipe_wr_addr[14]", "input", "north", "met2", "3487.950"
-   "pipe_wr_addr[15]", "input", "north", "met2", "3372.950"
-   "pipe_wr_addr[16]", "input", "north", "met2", "3480.590"
-   "pipe_wr_addr[17]", "input", "north", "met2", "3387.670"
-   "pipe_wr_addr[18]", "input", "north", "met2", "3253.350"
-   "pipe_wr_addr[19]", "input", "north", "met2", "3276.350"
-   "pipe_wr_addr[20]", "input", "north", "met2", "2802.550"
-   "pipe_wr_addr[21]", "input", "north", "met2", "3262.550"
-   "pipe_wr_addr[22]", "input", "north", "met2", "3322.350"
-   "pipe_wr_addr[23]", "input", "north", "met2", "3313.150"
-   "pipe_wr_addr[24]", "input", "north", "met2", "3296.590"
-   "pipe_wr_addr[25]", "input", "north", "met2", "3303.030"
-   "pipe_wr_be[0]", "input", "north", "met2", "3651.710"
-   "pipe_wr_be[1]", "input", "north", "met2", "3625.950"
-   "pipe_wr_be[2]", "input", "north", "met2", "3628.710"
-   "pipe_wr_be[3]", "input", "north", "met2", "3627.790"
-   "pipe_wr_be[4]", "input", "north", "met2", "3635.150"
-   "pipe_wr_be[5]", "input", "north", "met2", "3642.510"
-   "pipe_wr_be[6]", "input", "north", "met2", "3648.030"
-   "pipe_wr_be[7]", "input", "north", "met2", "3637.910"
-   "pipe_wr_data[0]", "input", "north", "met2", "2408.790"
-   "pipe_wr_data[1]", "input", "north", "met2", "2409.710"
-   "pipe_wr_data[2]", "input", "north", "met2", "2410.630"
-   "pipe_wr_data[3]", "input", "north", "met2", "2411.550"
-   "pipe_wr_data[4]", "input", "north", "met2", "2412.470"
-   "pipe_wr_data[5]", "input", "north", "met2", "2413.390"
-   "pipe_wr_data[6]", "input", "north", "met2", "2414.310"
-   "pipe_wr_data[7]", "input", "north", "met2", "2480.550"
-   "pipe_wr_data[8]", "input", "north", "met2", "2418.910"
-   "pipe_wr_data[9]", "input", "north", "met2", "2424.430"
-   "pipe_wr_data[10]", "input", "north", "met2", "2426.270"
-   "pipe_wr_data[11]", "input", "north", "met2", "2481.470"
-   "pipe_wr_data[12]", "input", "north", "met2", "2434.550"
-   "pipe_wr_data[13]", "input", "north", "met2", "2440.990"
-   "pipe_wr_data[14]", "input", "north", "met2", "2444.670"
-   "pipe_wr_data[15]", "input", "north", "met2", "2451.110"
-   "pipe_wr_data[16]", "input", "north", "met2", "2458.470"
-   "pipe_wr_data[17]", "input", "north", "met2", "2482.390"
-   "pipe_wr_data[18]", "input", "north", "met2", "2483.310"
-   "pipe_wr_data[19]", "input", "north", "met2", "2472.270"
-   "pipe_wr_data[20]", "input", "north", "met2", "2479.630"
-   "pipe_wr_data[21]", "input", "north", "met2", "2488.830"
-   "pipe_wr_data[22]", "input", "north", "met2", "2492.510"
-   "pipe_wr_data[23]", "input", "north", "met2", "2499.870"
-   "pipe_wr_data[24]", "input", "north", "met2", "2504.470"
-   "pipe_wr_data[25]", "input", "north", "met2", "2509.990"
-   "pipe_wr_data[26]", "input", "north", "met2", "2515.510"
-   "pipe_wr_data[27]", "input", "north", "met2", "2521.950"
-   "pipe_wr_data[28]", "input", "north", "met2", "2526.550"
-   "pipe_wr_data[29]", "input", "north", "met2", "2532.990"
-   "pipe_wr_data[30]", "input", "north", "met2", "2540.350"
-   "pipe_wr_data[31]", "input", "north", "met2", "2545.870"
-   "pipe_wr_data[32]", "input", "north", "met2", "3555.110"
-   "pipe_wr_data[33]", "input", "north", "met2", "3568.910"
-   "pipe_wr_data[34]", "input", "north", "met2", "3579.030"
-   "pipe_wr_data[35]", "input", "north", "met2", "3588.230"
-   "pipe_wr_data[36]", "input", "north", "met2", "3595.590"
-   "pipe_wr_data[37]", "input", "north", "met2", "3607.550"
-   "pipe_wr_data[38]", "input", "north", "met2", "3603.870"
-   "pipe_wr_data[39]", "input", "north", "met2", "3608.470"
-   "pipe_wr_data[40]", "input", "north", "met2", "3612.150"
-   "pipe_wr_data[41]", "input", "north", "met2", "3616.750"
-   "pipe_wr_data[42]", "input", "north", "met2", "3619.510"
-   "pipe_wr_data[43]", "input", "north", "met2", "3622.270"
-   "pipe_wr_data[44]", "input", "north", "met2", "3626.870"
-   "pipe_wr_data[45]", "input", "north", "met2", "3631.470"
-   "pipe_wr_data[46]", "input", "north", "met2", "3636.990"
-   "pipe_wr_data[47]", "input", "north", "met2", "3639.750"
-   "pipe_wr_data[48]", "input", "north", "met2", "3641.590"
-   "pipe_wr_data[49]", "input", "north", "met2", "3647.110"
-   "pipe_wr_data[50]", "input", "north", "met2", "3653.550"
-   "pipe_wr_data[51]", "input", "north", "met2", "3652.630"
-   "pipe_wr_data[52]", "input", "north", "met2", "3657.230"
-   "pipe_wr_data[53]", "input", "north", "met2", "3658.150"
-   "pipe_wr_data[54]", "input", "north", "met2", "3654.470"
-   "pipe_wr_data[55]", "input", "north", "met2", "3669.190"
-   "pipe_wr_data[56]", "input", "north", "met2", "3673.790"
-   "pipe_wr_data[57]", "input", "north", "met2", "3671.950"
-   "pipe_wr_data[58]", "input", "north", "met2", "3670.110"
-   "pipe_wr_data[59]", "input", "north", "met2", "3674.710"
-   "pipe_wr_data[60]", "input", "north", "met2", "3671.030"
-   "pipe_wr_data[61]", "input", "north", "met2", "3675.630"
-   "pipe_wr_data[62]", "input", "north", "met2", "3672.870"
-   "pipe_wr_data[63]", "input", "north", "met2", "3666.430"
-   "pipe_wr_ready", "output", "north", "met2", "2790.590"
-   "pipe_wr_valid", "input", "north", "met2", "2788.750"
+   "pipe_wr_addr[0]", "input", "north", "met2", "2643.390"
+   "pipe_wr_addr[1]", "input", "north", "met2", "2645.230"
+   "pipe_wr_addr[2]", "input", "north", "met2", "2646.150"
+   "pipe_wr_addr[3]", "input", "north", "met2", "3849.510"
+   "pipe_wr_addr[4]", "input", "north", "met2", "3848.590"
+   "pipe_wr_addr[5]", "input", "north", "met2", "3682.070"
+   "pipe_wr_addr[6]", "input", "north", "met2", "3618.590"
+   "pipe_wr_addr[7]", "input", "north", "met2", "3626.870"
+   "pipe_wr_addr[8]", "input", "north", "met2", "3669.190"
+   "pipe_wr_addr[9]", "input", "north", "met2", "3653.550"
+   "pipe_wr_addr[10]", "input", "north", "met2", "3359.150"
+   "pipe_wr_addr[11]", "input", "north", "met2", "3372.950"
+   "pipe_wr_addr[12]", "input", "north", "met2", "3385.830"
+   "pipe_wr_addr[13]", "input", "north", "met2", "3428.150"
+   "pipe_wr_addr[14]", "input", "north", "met2", "3407.910"
+   "pipe_wr_addr[15]", "input", "north", "met2", "3398.710"
+   "pipe_wr_addr[16]", "input", "north", "met2", "3389.510"
+   "pipe_wr_addr[17]", "input", "north", "met2", "3373.870"
+   "pipe_wr_addr[18]", "input", "north", "met2", "3576.270"
+   "pipe_wr_addr[19]", "input", "north", "met2", "3547.750"
+   "pipe_wr_addr[20]", "input", "north", "met2", "3589.150"
+   "pipe_wr_addr[21]", "input", "north", "met2", "3559.710"
+   "pipe_wr_addr[22]", "input", "north", "met2", "3481.510"
+   "pipe_wr_addr[23]", "input", "north", "met2", "3508.190"
+   "pipe_wr_addr[24]", "input", "north", "met2", "3473.230"
+   "pipe_wr_addr[25]", "input", "north", "met2", "3492.550"
+   "pipe_wr_be[0]", "input", "north", "met2", "3764.870"
+   "pipe_wr_be[1]", "input", "north", "met2", "3757.510"
+   "pipe_wr_be[2]", "input", "north", "met2", "3793.390"
+   "pipe_wr_be[3]", "input", "north", "met2", "3786.950"
+   "pipe_wr_be[4]", "input", "north", "met2", "3769.470"
+   "pipe_wr_be[5]", "input", "north", "met2", "3731.750"
+   "pipe_wr_be[6]", "input", "north", "met2", "3781.430"
+   "pipe_wr_be[7]", "input", "north", "met2", "3751.070"
+   "pipe_wr_data[0]", "input", "north", "met2", "2460.310"
+   "pipe_wr_data[1]", "input", "north", "met2", "2461.230"
+   "pipe_wr_data[2]", "input", "north", "met2", "2456.630"
+   "pipe_wr_data[3]", "input", "north", "met2", "2457.550"
+   "pipe_wr_data[4]", "input", "north", "met2", "2458.470"
+   "pipe_wr_data[5]", "input", "north", "met2", "2459.390"
+   "pipe_wr_data[6]", "input", "north", "met2", "2462.150"
+   "pipe_wr_data[7]", "input", "north", "met2", "2472.270"
+   "pipe_wr_data[8]", "input", "north", "met2", "2473.190"
+   "pipe_wr_data[9]", "input", "north", "met2", "2474.110"
+   "pipe_wr_data[10]", "input", "north", "met2", "2596.470"
+   "pipe_wr_data[11]", "input", "north", "met2", "2479.630"
+   "pipe_wr_data[12]", "input", "north", "met2", "2485.150"
+   "pipe_wr_data[13]", "input", "north", "met2", "2487.910"
+   "pipe_wr_data[14]", "input", "north", "met2", "2492.510"
+   "pipe_wr_data[15]", "input", "north", "met2", "2595.550"
+   "pipe_wr_data[16]", "input", "north", "met2", "2597.390"
+   "pipe_wr_data[17]", "input", "north", "met2", "2594.630"
+   "pipe_wr_data[18]", "input", "north", "met2", "2498.030"
+   "pipe_wr_data[19]", "input", "north", "met2", "2506.310"
+   "pipe_wr_data[20]", "input", "north", "met2", "2513.670"
+   "pipe_wr_data[21]", "input", "north", "met2", "2519.190"
+   "pipe_wr_data[22]", "input", "north", "met2", "2525.630"
+   "pipe_wr_data[23]", "input", "north", "met2", "2532.990"
+   "pipe_wr_data[24]", "input", "north", "met2", "2539.430"
+   "pipe_wr_data[25]", "input", "north", "met2", "2546.790"
+   "pipe_wr_data[26]", "input", "north", "met2", "2599.230"
+   "pipe_wr_data[27]", "input", "north", "met2", "2554.150"
+   "pipe_wr_data[28]", "input", "north", "met2", "2558.750"
+   "pipe_wr_data[29]", "input", "north", "met2", "2565.190"
+   "pipe_wr_data[30]", "input", "north", "met2", "2570.710"
+   "pipe_wr_data[31]", "input", "north", "met2", "2578.990"
+   "pipe_wr_data[32]", "input", "north", "met2", "3596.510"
+   "pipe_wr_data[33]", "input", "north", "met2", "4213.830"
+   "pipe_wr_data[34]", "input", "north", "met2", "4200.030"
+   "pipe_wr_data[35]", "input", "north", "met2", "4180.710"
+   "pipe_wr_data[36]", "input", "north", "met2", "3607.550"
+   "pipe_wr_data[37]", "input", "north", "met2", "3616.750"
+   "pipe_wr_data[38]", "input", "north", "met2", "4212.910"
+   "pipe_wr_data[39]", "input", "north", "met2", "3635.150"
+   "pipe_wr_data[40]", "input", "north", "met2", "3742.790"
+   "pipe_wr_data[41]", "input", "north", "met2", "4196.350"
+   "pipe_wr_data[42]", "input", "north", "met2", "3661.830"
+   "pipe_wr_data[43]", "input", "north", "met2", "4211.070"
+   "pipe_wr_data[44]", "input", "north", "met2", "4183.470"
+   "pipe_wr_data[45]", "input", "north", "met2", "4177.030"
+   "pipe_wr_data[46]", "input", "north", "met2", "4172.430"
+   "pipe_wr_data[47]", "input", "north", "met2", "3680.230"
+   "pipe_wr_data[48]", "input", "north", "met2", "4165.070"
+   "pipe_wr_data[49]", "input", "north", "met2", "4211.990"
+   "pipe_wr_data[50]", "input", "north", "met2", "4158.630"
+   "pipe_wr_data[51]", "input", "north", "met2", "4202.790"
+   "pipe_wr_data[52]", "input", "north", "met2", "4210.150"
+   "pipe_wr_data[53]", "input", "north", "met2", "4171.510"
+   "pipe_wr_data[54]", "input", "north", "met2", "3713.350"
+   "pipe_wr_data[55]", "input", "north", "met2", "4193.590"
+   "pipe_wr_data[56]", "input", "north", "met2", "4149.430"
+   "pipe_wr_data[57]", "input", "north", "met2", "4195.430"
+   "pipe_wr_data[58]", "input", "north", "met2", "4188.070"
+   "pipe_wr_data[59]", "input", "north", "met2", "4215.670"
+   "pipe_wr_data[60]", "input", "north", "met2", "3768.550"
+   "pipe_wr_data[61]", "input", "north", "met2", "3753.830"
+   "pipe_wr_data[62]", "input", "north", "met2", "4214.750"
+   "pipe_wr_data[63]", "input", "north", "met2", "3784.190"
+   "pipe_wr_ready", "output", "north", "met2", "2754.710"
+   "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 08)
+.. csv-table:: Pipeline read pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "pipe_rd_addr[0]", "input", "north", "met2", "2375.670"
-   "pipe_rd_addr[1]", "input", "north", "met2", "2376.590"
-   "pipe_rd_addr[2]", "input", "north", "met2", "2378.430"
-   "pipe_rd_addr[3]", "input", "north", "met2", "2825.550"
-   "pipe_rd_addr[4]", "input", "north", "met2", "2824.630"
-   "pipe_rd_addr[5]", "input", "north", "met2", "3468.630"
-   "pipe_rd_addr[6]", "input", "north", "met2", "3470.470"
-   "pipe_rd_addr[7]", "input", "north", "met2", "3467.710"
-   "pipe_rd_addr[8]", "input", "north", "met2", "3469.550"
-   "pipe_rd_addr[9]", "input", "north", "met2", "3466.790"
-   "pipe_rd_addr[10]", "input", "north", "met2", "3250.590"
-   "pipe_rd_addr[11]", "input", "north", "met2", "3245.990"
-   "pipe_rd_addr[12]", "input", "north", "met2", "3265.310"
-   "pipe_rd_addr[13]", "input", "north", "met2", "3247.830"
-   "pipe_rd_addr[14]", "input", "north", "met2", "3441.950"
-   "pipe_rd_addr[15]", "input", "north", "met2", "3355.470"
-   "pipe_rd_addr[16]", "input", "north", "met2", "3411.590"
-   "pipe_rd_addr[17]", "input", "north", "met2", "3365.590"
-   "pipe_rd_addr[18]", "input", "north", "met2", "3249.670"
-   "pipe_rd_addr[19]", "input", "north", "met2", "3256.110"
-   "pipe_rd_addr[20]", "input", "north", "met2", "3241.390"
-   "pipe_rd_addr[21]", "input", "north", "met2", "3270.830"
-   "pipe_rd_addr[22]", "input", "north", "met2", "3280.950"
-   "pipe_rd_addr[23]", "input", "north", "met2", "3257.950"
-   "pipe_rd_addr[24]", "input", "north", "met2", "3333.390"
-   "pipe_rd_addr[25]", "input", "north", "met2", "3261.630"
-   "pipe_rd_ready", "output", "north", "met2", "2792.430"
-   "pipe_rd_valid", "input", "north", "met2", "2789.670"
-   "pipe_rdata[0]", "output", "north", "met2", "1418.870"
-   "pipe_rdata[1]", "output", "north", "met2", "1420.710"
-   "pipe_rdata[2]", "output", "north", "met2", "1416.110"
-   "pipe_rdata[3]", "output", "north", "met2", "1417.030"
-   "pipe_rdata[4]", "output", "north", "met2", "1419.790"
-   "pipe_rdata[5]", "output", "north", "met2", "1424.390"
-   "pipe_rdata[6]", "output", "north", "met2", "1421.630"
-   "pipe_rdata[7]", "output", "north", "met2", "1422.550"
-   "pipe_rdata[8]", "output", "north", "met2", "1417.950"
-   "pipe_rdata[9]", "output", "north", "met2", "1423.470"
-   "pipe_rdata[10]", "output", "north", "met2", "1425.310"
-   "pipe_rdata[11]", "output", "north", "met2", "1429.910"
-   "pipe_rdata[12]", "output", "north", "met2", "1426.230"
-   "pipe_rdata[13]", "output", "north", "met2", "1427.150"
-   "pipe_rdata[14]", "output", "north", "met2", "1428.070"
-   "pipe_rdata[15]", "output", "north", "met2", "1428.990"
-   "pipe_rdata[16]", "output", "north", "met2", "1430.830"
-   "pipe_rdata[17]", "output", "north", "met2", "1431.750"
-   "pipe_rdata[18]", "output", "north", "met2", "1433.590"
-   "pipe_rdata[19]", "output", "north", "met2", "1432.670"
-   "pipe_rdata[20]", "output", "north", "met2", "1435.430"
-   "pipe_rdata[21]", "output", "north", "met2", "1434.510"
-   "pipe_rdata[22]", "output", "north", "met2", "1437.270"
-   "pipe_rdata[23]", "output", "north", "met2", "1439.110"
-   "pipe_rdata[24]", "output", "north", "met2", "1441.870"
-   "pipe_rdata[25]", "output", "north", "met2", "1436.350"
-   "pipe_rdata[26]", "output", "north", "met2", "1443.710"
-   "pipe_rdata[27]", "output", "north", "met2", "1440.950"
-   "pipe_rdata[28]", "output", "north", "met2", "1445.550"
-   "pipe_rdata[29]", "output", "north", "met2", "1438.190"
-   "pipe_rdata[30]", "output", "north", "met2", "1440.030"
-   "pipe_rdata[31]", "output", "north", "met2", "1446.470"
-   "pipe_rdata[32]", "output", "north", "met2", "1472.230"
-   "pipe_rdata[33]", "output", "north", "met2", "1442.790"
-   "pipe_rdata[34]", "output", "north", "met2", "1447.390"
-   "pipe_rdata[35]", "output", "north", "met2", "1474.990"
-   "pipe_rdata[36]", "output", "north", "met2", "1458.430"
-   "pipe_rdata[37]", "output", "north", "met2", "1460.270"
-   "pipe_rdata[38]", "output", "north", "met2", "1463.030"
-   "pipe_rdata[39]", "output", "north", "met2", "1463.950"
-   "pipe_rdata[40]", "output", "north", "met2", "1452.910"
-   "pipe_rdata[41]", "output", "north", "met2", "1455.670"
-   "pipe_rdata[42]", "output", "north", "met2", "1449.230"
-   "pipe_rdata[43]", "output", "north", "met2", "1451.070"
-   "pipe_rdata[44]", "output", "north", "met2", "1473.150"
-   "pipe_rdata[45]", "output", "north", "met2", "1471.310"
-   "pipe_rdata[46]", "output", "north", "met2", "1468.550"
-   "pipe_rdata[47]", "output", "north", "met2", "1444.630"
-   "pipe_rdata[48]", "output", "north", "met2", "1464.870"
-   "pipe_rdata[49]", "output", "north", "met2", "1451.990"
-   "pipe_rdata[50]", "output", "north", "met2", "1469.470"
-   "pipe_rdata[51]", "output", "north", "met2", "1448.310"
-   "pipe_rdata[52]", "output", "north", "met2", "1459.350"
-   "pipe_rdata[53]", "output", "north", "met2", "1475.910"
-   "pipe_rdata[54]", "output", "north", "met2", "1457.510"
-   "pipe_rdata[55]", "output", "north", "met2", "1476.830"
-   "pipe_rdata[56]", "output", "north", "met2", "1456.590"
-   "pipe_rdata[57]", "output", "north", "met2", "1465.790"
-   "pipe_rdata[58]", "output", "north", "met2", "1462.110"
-   "pipe_rdata[59]", "output", "north", "met2", "1461.190"
-   "pipe_rdata[60]", "output", "north", "met2", "1466.710"
-   "pipe_rdata[61]", "output", "north", "met2", "1470.390"
-   "pipe_rdata[62]", "output", "north", "met2", "1474.070"
-   "pipe_rdata[63]", "output", "north", "met2", "1453.830"
-   "pipe_rdata_ready", "input", "north", "met2", "1450.150"
-   "pipe_rdata_valid", "output", "north", "met2", "1454.750"
+   "pipe_rd_addr[0]", "input", "north", "met2", "2611.190"
+   "pipe_rd_addr[1]", "input", "north", "met2", "2612.110"
+   "pipe_rd_addr[2]", "input", "north", "met2", "2614.870"
+   "pipe_rd_addr[3]", "input", "north", "met2", "1474.070"
+   "pipe_rd_addr[4]", "input", "north", "met2", "1475.910"
+   "pipe_rd_addr[5]", "input", "north", "met2", "3643.430"
+   "pipe_rd_addr[6]", "input", "north", "met2", "3627.790"
+   "pipe_rd_addr[7]", "input", "north", "met2", "3634.230"
+   "pipe_rd_addr[8]", "input", "north", "met2", "3649.870"
+   "pipe_rd_addr[9]", "input", "north", "met2", "3647.110"
+   "pipe_rd_addr[10]", "input", "north", "met2", "3455.750"
+   "pipe_rd_addr[11]", "input", "north", "met2", "3459.430"
+   "pipe_rd_addr[12]", "input", "north", "met2", "3447.470"
+   "pipe_rd_addr[13]", "input", "north", "met2", "3399.630"
+   "pipe_rd_addr[14]", "input", "north", "met2", "3429.070"
+   "pipe_rd_addr[15]", "input", "north", "met2", "3434.590"
+   "pipe_rd_addr[16]", "input", "north", "met2", "3439.190"
+   "pipe_rd_addr[17]", "input", "north", "met2", "3450.230"
+   "pipe_rd_addr[18]", "input", "north", "met2", "3584.550"
+   "pipe_rd_addr[19]", "input", "north", "met2", "3562.470"
+   "pipe_rd_addr[20]", "input", "north", "met2", "3598.350"
+   "pipe_rd_addr[21]", "input", "north", "met2", "3579.950"
+   "pipe_rd_addr[22]", "input", "north", "met2", "3538.550"
+   "pipe_rd_addr[23]", "input", "north", "met2", "3536.710"
+   "pipe_rd_addr[24]", "input", "north", "met2", "3520.150"
+   "pipe_rd_addr[25]", "input", "north", "met2", "3524.750"
+   "pipe_rd_ready", "output", "north", "met2", "2766.670"
+   "pipe_rd_valid", "input", "north", "met2", "2768.510"
+   "pipe_rdata[0]", "output", "north", "met2", "1428.990"
+   "pipe_rdata[1]", "output", "north", "met2", "1430.830"
+   "pipe_rdata[2]", "output", "north", "met2", "1433.590"
+   "pipe_rdata[3]", "output", "north", "met2", "1437.270"
+   "pipe_rdata[4]", "output", "north", "met2", "1432.670"
+   "pipe_rdata[5]", "output", "north", "met2", "1431.750"
+   "pipe_rdata[6]", "output", "north", "met2", "1440.950"
+   "pipe_rdata[7]", "output", "north", "met2", "1434.510"
+   "pipe_rdata[8]", "output", "north", "met2", "1439.110"
+   "pipe_rdata[9]", "output", "north", "met2", "1435.430"
+   "pipe_rdata[10]", "output", "north", "met2", "1446.470"
+   "pipe_rdata[11]", "output", "north", "met2", "1443.710"
+   "pipe_rdata[12]", "output", "north", "met2", "1442.790"
+   "pipe_rdata[13]", "output", "north", "met2", "1444.630"
+   "pipe_rdata[14]", "output", "north", "met2", "1447.390"
+   "pipe_rdata[15]", "output", "north", "met2", "1453.830"
+   "pipe_rdata[16]", "output", "north", "met2", "1429.910"
+   "pipe_rdata[17]", "output", "north", "met2", "1448.310"
+   "pipe_rdata[18]", "output", "north", "met2", "1449.230"
+   "pipe_rdata[19]", "output", "north", "met2", "1441.870"
+   "pipe_rdata[20]", "output", "north", "met2", "1438.190"
+   "pipe_rdata[21]", "output", "north", "met2", "1436.350"
+   "pipe_rdata[22]", "output", "north", "met2", "1456.590"
+   "pipe_rdata[23]", "output", "north", "met2", "1451.070"
+   "pipe_rdata[24]", "output", "north", "met2", "1451.990"
+   "pipe_rdata[25]", "output", "north", "met2", "1445.550"
+   "pipe_rdata[26]", "output", "north", "met2", "1452.910"
+   "pipe_rdata[27]", "output", "north", "met2", "1459.350"
+   "pipe_rdata[28]", "output", "north", "met2", "1440.030"
+   "pipe_rdata[29]", "output", "north", "met2", "1454.750"
+   "pipe_rdata[30]", "output", "north", "met2", "1462.110"
+   "pipe_rdata[31]", "output", "north", "met2", "1450.150"
+   "pipe_rdata[32]", "output", "north", "met2", "1477.750"
+   "pipe_rdata[33]", "output", "north", "met2", "1467.630"
+   "pipe_rdata[34]", "output", "north", "met2", "1458.430"
+   "pipe_rdata[35]", "output", "north", "met2", "1481.430"
+   "pipe_rdata[36]", "output", "north", "met2", "1455.670"
+   "pipe_rdata[37]", "output", "north", "met2", "1487.870"
+   "pipe_rdata[38]", "output", "north", "met2", "1483.270"
+   "pipe_rdata[39]", "output", "north", "met2", "1489.710"
+   "pipe_rdata[40]", "output", "north", "met2", "1470.390"
+   "pipe_rdata[41]", "output", "north", "met2", "1480.510"
+   "pipe_rdata[42]", "output", "north", "met2", "1490.630"
+   "pipe_rdata[43]", "output", "north", "met2", "1461.190"
+   "pipe_rdata[44]", "output", "north", "met2", "1482.350"
+   "pipe_rdata[45]", "output", "north", "met2", "1472.230"
+   "pipe_rdata[46]", "output", "north", "met2", "1471.310"
+   "pipe_rdata[47]", "output", "north", "met2", "1457.510"
+   "pipe_rdata[48]", "output", "north", "met2", "1465.790"
+   "pipe_rdata[49]", "output", "north", "met2", "1488.790"
+   "pipe_rdata[50]", "output", "north", "met2", "1478.670"
+   "pipe_rdata[51]", "output", "north", "met2", "1463.030"
+   "pipe_rdata[52]", "output", "north", "met2", "1468.550"
+   "pipe_rdata[53]", "output", "north", "met2", "1469.470"
+   "pipe_rdata[54]", "output", "north", "met2", "1486.030"
+   "pipe_rdata[55]", "output", "north", "met2", "1486.950"
+   "pipe_rdata[56]", "output", "north", "met2", "1460.270"
+   "pipe_rdata[57]", "output", "north", "met2", "1485.110"
+   "pipe_rdata[58]", "output", "north", "met2", "1466.710"
+   "pipe_rdata[59]", "output", "north", "met2", "1479.590"
+   "pipe_rdata[60]", "output", "north", "met2", "1484.190"
+   "pipe_rdata[61]", "output", "north", "met2", "1464.870"
+   "pipe_rdata[62]", "output", "north", "met2", "1474.990"
+   "pipe_rdata[63]", "output", "north", "met2", "1476.830"
+   "pipe_rdata_ready", "input", "north", "met2", "1463.950"
+   "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 08)
+.. csv-table:: Host pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "host_rd_data[0]", "output", "west", "met3", "636.820"
-   "host_rd_data[1]", "output", "west", "met3", "712.980"
-   "host_rd_data[2]", "output", "west", "met3", "706.180"
-   "host_rd_data[3]", "output", "west", "met3", "672.180"
-   "host_rd_data[4]", "output", "west", "met3", "646.340"
-   "host_rd_data[5]", "output", "west", "met3", "711.620"
-   "host_rd_data[6]", "output", "west", "met3", "684.420"
-   "host_rd_data[7]", "output", "west", "met3", "691.220"
-   "host_rd_data[8]", "output", "west", "met3", "717.060"
-   "host_rd_data[9]", "output", "west", "met3", "661.300"
-   "host_rd_data[10]", "output", "west", "met3", "710.260"
-   "host_rd_data[11]", "output", "west", "met3", "683.060"
-   "host_rd_data[12]", "output", "west", "met3", "649.060"
-   "host_rd_data[13]", "output", "west", "met3", "678.980"
-   "host_rd_data[14]", "output", "west", "met3", "631.380"
-   "host_rd_data[15]", "output", "west", "met3", "634.100"
-   "host_rd_data[16]", "output", "west", "met3", "689.860"
-   "host_rd_data[17]", "output", "west", "met3", "669.460"
-   "host_rd_data[18]", "output", "west", "met3", "630.020"
-   "host_rd_data[19]", "output", "west", "met3", "642.260"
-   "host_rd_data[20]", "output", "west", "met3", "658.580"
-   "host_rd_data[21]", "output", "west", "met3", "708.900"
-   "host_rd_data[22]", "output", "west", "met3", "677.620"
-   "host_rd_data[23]", "output", "west", "met3", "714.340"
-   "host_rd_data[24]", "output", "west", "met3", "699.380"
-   "host_rd_data[25]", "output", "west", "met3", "666.740"
-   "host_rd_data[26]", "output", "west", "met3", "693.940"
-   "host_rd_data[27]", "output", "west", "met3", "653.140"
-   "host_rd_data[28]", "output", "west", "met3", "698.020"
-   "host_rd_data[29]", "output", "west", "met3", "715.700"
-   "host_rd_data[30]", "output", "west", "met3", "704.820"
-   "host_rd_data[31]", "output", "west", "met3", "700.740"
-   "host_rd_ready", "input", "west", "met3", "239.700"
-   "host_rd_valid", "output", "west", "met3", "232.900"
-   "host_wr_data[0]", "input", "west", "met3", "16.660"
-   "host_wr_data[1]", "input", "west", "met3", "179.860"
-   "host_wr_data[2]", "input", "west", "met3", "170.340"
-   "host_wr_data[3]", "input", "west", "met3", "120.020"
-   "host_wr_data[4]", "input", "west", "met3", "129.540"
-   "host_wr_data[5]", "input", "west", "met3", "87.380"
-   "host_wr_data[6]", "input", "west", "met3", "188.020"
-   "host_wr_data[7]", "input", "west", "met3", "35.700"
-   "host_wr_data[8]", "input", "west", "met3", "174.420"
-   "host_wr_data[9]", "input", "west", "met3", "50.660"
-   "host_wr_data[10]", "input", "west", "met3", "61.540"
-   "host_wr_data[11]", "input", "west", "met3", "140.420"
-   "host_wr_data[12]", "input", "west", "met3", "181.220"
-   "host_wr_data[13]", "input", "west", "met3", "182.580"
-   "host_wr_data[14]", "input", "west", "met3", "15.300"
-   "host_wr_data[15]", "input", "west", "met3", "34.340"
-   "host_wr_data[16]", "input", "west", "met3", "58.820"
-   "host_wr_data[17]", "input", "west", "met3", "134.980"
-   "host_wr_data[18]", "input", "west", "met3", "145.860"
-   "host_wr_data[19]", "input", "west", "met3", "94.180"
-   "host_wr_data[20]", "input", "west", "met3", "190.740"
-   "host_wr_data[21]", "input", "west", "met3", "130.900"
-   "host_wr_data[22]", "input", "west", "met3", "30.260"
-   "host_wr_data[23]", "input", "west", "met3", "19.380"
-   "host_wr_data[24]", "input", "west", "met3", "22.100"
-   "host_wr_data[25]", "input", "west", "met3", "81.940"
-   "host_wr_data[26]", "input", "west", "met3", "88.740"
-   "host_wr_data[27]", "input", "west", "met3", "45.220"
-   "host_wr_data[28]", "input", "west", "met3", "20.740"
-   "host_wr_data[29]", "input", "west", "met3", "18.020"
-   "host_wr_data[30]", "input", "west", "met3", "54.740"
-   "host_wr_data[31]", "input", "west", "met3", "27.540"
-   "host_wr_ready", "output", "west", "met3", "200.260"
-   "host_wr_valid", "input", "west", "met3", "202.980"
+   "host_rd_data[0]", "output", "west", "met3", "717.060"
+   "host_rd_data[1]", "output", "west", "met3", "723.860"
+   "host_rd_data[2]", "output", "west", "met3", "736.100"
+   "host_rd_data[3]", "output", "west", "met3", "704.820"
+   "host_rd_data[4]", "output", "west", "met3", "691.220"
+   "host_rd_data[5]", "output", "west", "met3", "698.020"
+   "host_rd_data[6]", "output", "west", "met3", "730.660"
+   "host_rd_data[7]", "output", "west", "met3", "722.500"
+   "host_rd_data[8]", "output", "west", "met3", "742.900"
+   "host_rd_data[9]", "output", "west", "met3", "737.460"
+   "host_rd_data[10]", "output", "west", "met3", "693.940"
+   "host_rd_data[11]", "output", "west", "met3", "715.700"
+   "host_rd_data[12]", "output", "west", "met3", "744.260"
+   "host_rd_data[13]", "output", "west", "met3", "725.220"
+   "host_rd_data[14]", "output", "west", "met3", "692.580"
+   "host_rd_data[15]", "output", "west", "met3", "696.660"
+   "host_rd_data[16]", "output", "west", "met3", "734.740"
+   "host_rd_data[17]", "output", "west", "met3", "703.460"
+   "host_rd_data[18]", "output", "west", "met3", "702.100"
+   "host_rd_data[19]", "output", "west", "met3", "741.540"
+   "host_rd_data[20]", "output", "west", "met3", "729.300"
+   "host_rd_data[21]", "output", "west", "met3", "738.820"
+   "host_rd_data[22]", "output", "west", "met3", "700.740"
+   "host_rd_data[23]", "output", "west", "met3", "707.540"
+   "host_rd_data[24]", "output", "west", "met3", "718.420"
+   "host_rd_data[25]", "output", "west", "met3", "710.260"
+   "host_rd_data[26]", "output", "west", "met3", "706.180"
+   "host_rd_data[27]", "output", "west", "met3", "721.140"
+   "host_rd_data[28]", "output", "west", "met3", "695.300"
+   "host_rd_data[29]", "output", "west", "met3", "712.980"
+   "host_rd_data[30]", "output", "west", "met3", "714.340"
+   "host_rd_data[31]", "output", "west", "met3", "733.380"
+   "host_rd_ready", "input", "west", "met3", "719.780"
+   "host_rd_valid", "output", "west", "met3", "711.620"
+   "host_wr_data[0]", "input", "west", "met3", "190.740"
+   "host_wr_data[1]", "input", "west", "met3", "196.180"
+   "host_wr_data[2]", "input", "west", "met3", "126.820"
+   "host_wr_data[3]", "input", "west", "met3", "102.340"
+   "host_wr_data[4]", "input", "west", "met3", "130.900"
+   "host_wr_data[5]", "input", "west", "met3", "197.540"
+   "host_wr_data[6]", "input", "west", "met3", "200.260"
+   "host_wr_data[7]", "input", "west", "met3", "257.380"
+   "host_wr_data[8]", "input", "west", "met3", "246.500"
+   "host_wr_data[9]", "input", "west", "met3", "174.420"
+   "host_wr_data[10]", "input", "west", "met3", "232.900"
+   "host_wr_data[11]", "input", "west", "met3", "250.580"
+   "host_wr_data[12]", "input", "west", "met3", "41.140"
+   "host_wr_data[13]", "input", "west", "met3", "251.940"
+   "host_wr_data[14]", "input", "west", "met3", "42.500"
+   "host_wr_data[15]", "input", "west", "met3", "95.540"
+   "host_wr_data[16]", "input", "west", "met3", "128.180"
+   "host_wr_data[17]", "input", "west", "met3", "125.460"
+   "host_wr_data[18]", "input", "west", "met3", "37.060"
+   "host_wr_data[19]", "input", "west", "met3", "147.220"
+   "host_wr_data[20]", "input", "west", "met3", "86.020"
+   "host_wr_data[21]", "input", "west", "met3", "171.700"
+   "host_wr_data[22]", "input", "west", "met3", "47.940"
+   "host_wr_data[23]", "input", "west", "met3", "103.700"
+   "host_wr_data[24]", "input", "west", "met3", "79.220"
+   "host_wr_data[25]", "input", "west", "met3", "129.540"
+   "host_wr_data[26]", "input", "west", "met3", "122.740"
+   "host_wr_data[27]", "input", "west", "met3", "61.540"
+   "host_wr_data[28]", "input", "west", "met3", "57.460"
+   "host_wr_data[29]", "input", "west", "met3", "148.580"
+   "host_wr_data[30]", "input", "west", "met3", "35.700"
+   "host_wr_data[31]", "input", "west", "met3", "72.420"
+   "host_wr_ready", "output", "west", "met3", "760.580"
+   "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 08)
+.. csv-table:: Display pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "disp_data[0]", "output", "east", "met3", "696.660"
+   "disp_data[0]", "output", "east", "met3", "711.620"
    "disp_data[1]", "output", "east", "met3", "714.340"
    "disp_data[2]", "output", "east", "met3", "708.900"
-   "disp_data[3]", "output", "east", "met3", "691.220"
-   "disp_data[4]", "output", "east", "met3", "718.420"
-   "disp_data[5]", "output", "east", "met3", "729.300"
-   "disp_data[6]", "output", "east", "met3", "721.140"
-   "disp_data[7]", "output", "east", "met3", "763.300"
-   "disp_data[8]", "output", "east", "met3", "764.660"
-   "disp_data[9]", "output", "east", "met3", "706.180"
-   "disp_data[10]", "output", "east", "met3", "756.500"
-   "disp_data[11]", "output", "east", "met3", "732.020"
-   "disp_data[12]", "output", "east", "met3", "725.220"
-   "disp_data[13]", "output", "east", "met3", "723.860"
-   "disp_data[14]", "output", "east", "met3", "766.020"
-   "disp_data[15]", "output", "east", "met3", "707.540"
-   "disp_data[16]", "output", "east", "met3", "767.380"
-   "disp_data[17]", "output", "east", "met3", "687.140"
-   "disp_data[18]", "output", "east", "met3", "700.740"
-   "disp_data[19]", "output", "east", "met3", "748.340"
+   "disp_data[3]", "output", "east", "met3", "699.380"
+   "disp_data[4]", "output", "east", "met3", "719.780"
+   "disp_data[5]", "output", "east", "met3", "771.460"
+   "disp_data[6]", "output", "east", "met3", "726.580"
+   "disp_data[7]", "output", "east", "met3", "774.180"
+   "disp_data[8]", "output", "east", "met3", "775.540"
+   "disp_data[9]", "output", "east", "met3", "725.220"
+   "disp_data[10]", "output", "east", "met3", "707.540"
+   "disp_data[11]", "output", "east", "met3", "749.700"
+   "disp_data[12]", "output", "east", "met3", "759.220"
+   "disp_data[13]", "output", "east", "met3", "706.180"
+   "disp_data[14]", "output", "east", "met3", "763.300"
+   "disp_data[15]", "output", "east", "met3", "702.100"
+   "disp_data[16]", "output", "east", "met3", "722.500"
+   "disp_data[17]", "output", "east", "met3", "718.420"
+   "disp_data[18]", "output", "east", "met3", "756.500"
+   "disp_data[19]", "output", "east", "met3", "715.700"
    "disp_data[20]", "output", "east", "met3", "761.940"
-   "disp_data[21]", "output", "east", "met3", "752.420"
-   "disp_data[22]", "output", "east", "met3", "753.780"
-   "disp_data[23]", "output", "east", "met3", "736.100"
-   "disp_data[24]", "output", "east", "met3", "717.060"
-   "disp_data[25]", "output", "east", "met3", "737.460"
-   "disp_data[26]", "output", "east", "met3", "685.780"
-   "disp_data[27]", "output", "east", "met3", "738.820"
-   "disp_data[28]", "output", "east", "met3", "755.140"
-   "disp_data[29]", "output", "east", "met3", "749.700"
-   "disp_data[30]", "output", "east", "met3", "704.820"
-   "disp_data[31]", "output", "east", "met3", "699.380"
-   "disp_data[32]", "output", "east", "met3", "742.900"
-   "disp_data[33]", "output", "east", "met3", "715.700"
-   "disp_data[34]", "output", "east", "met3", "689.860"
-   "disp_data[35]", "output", "east", "met3", "693.940"
-   "disp_data[36]", "output", "east", "met3", "695.300"
-   "disp_data[37]", "output", "east", "met3", "684.420"
-   "disp_data[38]", "output", "east", "met3", "733.380"
-   "disp_data[39]", "output", "east", "met3", "711.620"
-   "disp_data[40]", "output", "east", "met3", "746.980"
+   "disp_data[21]", "output", "east", "met3", "733.380"
+   "disp_data[22]", "output", "east", "met3", "752.420"
+   "disp_data[23]", "output", "east", "met3", "764.660"
+   "disp_data[24]", "output", "east", "met3", "742.900"
+   "disp_data[25]", "output", "east", "met3", "744.260"
+   "disp_data[26]", "output", "east", "met3", "766.020"
+   "disp_data[27]", "output", "east", "met3", "753.780"
+   "disp_data[28]", "output", "east", "met3", "738.820"
+   "disp_data[29]", "output", "east", "met3", "717.060"
+   "disp_data[30]", "output", "east", "met3", "730.660"
+   "disp_data[31]", "output", "east", "met3", "741.540"
+   "disp_data[32]", "output", "east", "met3", "737.460"
+   "disp_data[33]", "output", "east", "met3", "727.940"
+   "disp_data[34]", "output", "east", "met3", "700.740"
+   "disp_data[35]", "output", "east", "met3", "710.260"
+   "disp_data[36]", "output", "east", "met3", "703.460"
+   "disp_data[37]", "output", "east", "met3", "704.820"
+   "disp_data[38]", "output", "east", "met3", "734.740"
+   "disp_data[39]", "output", "east", "met3", "723.860"
+   "disp_data[40]", "output", "east", "met3", "760.580"
    "disp_data[41]", "output", "east", "met3", "751.060"
-   "disp_data[42]", "output", "east", "met3", "726.580"
-   "disp_data[43]", "output", "east", "met3", "710.260"
-   "disp_data[44]", "output", "east", "met3", "740.180"
-   "disp_data[45]", "output", "east", "met3", "703.460"
-   "disp_data[46]", "output", "east", "met3", "759.220"
-   "disp_data[47]", "output", "east", "met3", "698.020"
-   "disp_data[48]", "output", "east", "met3", "741.540"
-   "disp_data[49]", "output", "east", "met3", "745.620"
-   "disp_data[50]", "output", "east", "met3", "712.980"
-   "disp_data[51]", "output", "east", "met3", "730.660"
-   "disp_data[52]", "output", "east", "met3", "757.860"
-   "disp_data[53]", "output", "east", "met3", "688.500"
-   "disp_data[54]", "output", "east", "met3", "727.940"
-   "disp_data[55]", "output", "east", "met3", "702.100"
-   "disp_data[56]", "output", "east", "met3", "722.500"
-   "disp_data[57]", "output", "east", "met3", "760.580"
-   "disp_data[58]", "output", "east", "met3", "734.740"
+   "disp_data[42]", "output", "east", "met3", "755.140"
+   "disp_data[43]", "output", "east", "met3", "740.180"
+   "disp_data[44]", "output", "east", "met3", "698.020"
+   "disp_data[45]", "output", "east", "met3", "721.140"
+   "disp_data[46]", "output", "east", "met3", "748.340"
+   "disp_data[47]", "output", "east", "met3", "757.860"
+   "disp_data[48]", "output", "east", "met3", "745.620"
+   "disp_data[49]", "output", "east", "met3", "746.980"
+   "disp_data[50]", "output", "east", "met3", "767.380"
+   "disp_data[51]", "output", "east", "met3", "729.300"
+   "disp_data[52]", "output", "east", "met3", "768.740"
+   "disp_data[53]", "output", "east", "met3", "712.980"
+   "disp_data[54]", "output", "east", "met3", "696.660"
+   "disp_data[55]", "output", "east", "met3", "770.100"
+   "disp_data[56]", "output", "east", "met3", "736.100"
+   "disp_data[57]", "output", "east", "met3", "695.300"
+   "disp_data[58]", "output", "east", "met3", "693.940"
    "disp_data[59]", "output", "east", "met3", "692.580"
-   "disp_data[60]", "output", "east", "met3", "719.780"
-   "disp_data[61]", "output", "east", "met3", "683.060"
-   "disp_data[62]", "output", "east", "met3", "744.260"
-   "disp_data[63]", "output", "east", "met3", "681.700"
-   "disp_frame", "input", "east", "met3", "364.820"
-   "disp_ready", "input", "east", "met3", "503.540"
-   "disp_valid", "output", "east", "met3", "500.820"
+   "disp_data[60]", "output", "east", "met3", "691.220"
+   "disp_data[61]", "output", "east", "met3", "732.020"
+   "disp_data[62]", "output", "east", "met3", "689.860"
+   "disp_data[63]", "output", "east", "met3", "772.820"
+   "disp_frame", "input", "east", "met3", "776.900"
+   "disp_ready", "input", "east", "met3", "688.500"
+   "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 08)
+.. csv-table:: PHY pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "dfi_address[0]", "output", "south", "met2", "2261.590"
-   "dfi_address[1]", "output", "south", "met2", "2233.990"
-   "dfi_address[2]", "output", "south", "met2", "2756.550"
-   "dfi_address[3]", "output", "south", "met2", "2272.630"
-   "dfi_address[4]", "output", "south", "met2", "2254.230"
-   "dfi_address[5]", "output", "south", "met2", "2223.870"
-   "dfi_address[6]", "output", "south", "met2", "2275.390"
-   "dfi_address[7]", "output", "south", "met2", "2251.470"
-   "dfi_address[8]", "output", "south", "met2", "2241.350"
-   "dfi_address[9]", "output", "south", "met2", "2210.990"
-   "dfi_address[10]", "output", "south", "met2", "2154.870"
-   "dfi_address[11]", "output", "south", "met2", "2209.150"
-   "dfi_address[12]", "output", "south", "met2", "2826.470"
-   "dfi_bank[0]", "output", "south", "met2", "2765.750"
-   "dfi_bank[1]", "output", "south", "met2", "2172.350"
-   "dfi_cas_n", "output", "south", "met2", "2141.070"
-   "dfi_cke", "output", "south", "met2", "1888.070"
-   "dfi_cs_n", "output", "south", "met2", "2138.310"
-   "dfi_ras_n", "output", "south", "met2", "2149.350"
-   "dfi_rddata[0]", "input", "south", "met2", "2810.830"
-   "dfi_rddata[1]", "input", "south", "met2", "2769.430"
-   "dfi_rddata[2]", "input", "south", "met2", "2793.350"
-   "dfi_rddata[3]", "input", "south", "met2", "2762.070"
-   "dfi_rddata[4]", "input", "south", "met2", "2812.670"
-   "dfi_rddata[5]", "input", "south", "met2", "2792.430"
-   "dfi_rddata[6]", "input", "south", "met2", "2764.830"
-   "dfi_rddata[7]", "input", "south", "met2", "2809.910"
-   "dfi_rddata[8]", "input", "south", "met2", "2799.790"
-   "dfi_rddata[9]", "input", "south", "met2", "2774.950"
-   "dfi_rddata[10]", "input", "south", "met2", "2772.190"
-   "dfi_rddata[11]", "input", "south", "met2", "2761.150"
-   "dfi_rddata[12]", "input", "south", "met2", "2782.310"
-   "dfi_rddata[13]", "input", "south", "met2", "2775.870"
-   "dfi_rddata[14]", "input", "south", "met2", "2796.110"
-   "dfi_rddata[15]", "input", "south", "met2", "2794.270"
-   "dfi_rddata[16]", "input", "south", "met2", "2808.990"
-   "dfi_rddata[17]", "input", "south", "met2", "2805.310"
-   "dfi_rddata[18]", "input", "south", "met2", "2778.630"
-   "dfi_rddata[19]", "input", "south", "met2", "2790.590"
-   "dfi_rddata[20]", "input", "south", "met2", "2753.790"
-   "dfi_rddata[21]", "input", "south", "met2", "2788.750"
-   "dfi_rddata[22]", "input", "south", "met2", "2754.710"
-   "dfi_rddata[23]", "input", "south", "met2", "2739.990"
-   "dfi_rddata[24]", "input", "south", "met2", "2763.910"
-   "dfi_rddata[25]", "input", "south", "met2", "2797.950"
+   "dfi_address[0]", "output", "south", "met2", "2103.350"
+   "dfi_address[1]", "output", "south", "met2", "2774.030"
+   "dfi_address[2]", "output", "south", "met2", "2176.950"
+   "dfi_address[3]", "output", "south", "met2", "2238.590"
+   "dfi_address[4]", "output", "south", "met2", "2581.750"
+   "dfi_address[5]", "output", "south", "met2", "2574.390"
+   "dfi_address[6]", "output", "south", "met2", "2061.950"
+   "dfi_address[7]", "output", "south", "met2", "2162.230"
+   "dfi_address[8]", "output", "south", "met2", "1935.910"
+   "dfi_address[9]", "output", "south", "met2", "2248.710"
+   "dfi_address[10]", "output", "south", "met2", "2796.110"
+   "dfi_address[11]", "output", "south", "met2", "2222.950"
+   "dfi_address[12]", "output", "south", "met2", "1905.550"
+   "dfi_bank[0]", "output", "south", "met2", "2659.950"
+   "dfi_bank[1]", "output", "south", "met2", "2621.310"
+   "dfi_cas_n", "output", "south", "met2", "2219.270"
+   "dfi_cke", "output", "south", "met2", "1928.550"
+   "dfi_cs_n", "output", "south", "met2", "2084.950"
+   "dfi_ras_n", "output", "south", "met2", "2222.030"
+   "dfi_rddata[0]", "input", "south", "met2", "2343.470"
+   "dfi_rddata[1]", "input", "south", "met2", "1920.270"
+   "dfi_rddata[2]", "input", "south", "met2", "1923.950"
+   "dfi_rddata[3]", "input", "south", "met2", "2345.310"
+   "dfi_rddata[4]", "input", "south", "met2", "2627.750"
+   "dfi_rddata[5]", "input", "south", "met2", "2613.030"
+   "dfi_rddata[6]", "input", "south", "met2", "2693.070"
+   "dfi_rddata[7]", "input", "south", "met2", "2436.390"
+   "dfi_rddata[8]", "input", "south", "met2", "2336.110"
+   "dfi_rddata[9]", "input", "south", "met2", "2805.310"
+   "dfi_rddata[10]", "input", "south", "met2", "1919.350"
+   "dfi_rddata[11]", "input", "south", "met2", "1908.310"
+   "dfi_rddata[12]", "input", "south", "met2", "2355.430"
+   "dfi_rddata[13]", "input", "south", "met2", "1913.830"
+   "dfi_rddata[14]", "input", "south", "met2", "2806.230"
+   "dfi_rddata[15]", "input", "south", "met2", "2335.190"
+   "dfi_rddata[16]", "input", "south", "met2", "1918.430"
+   "dfi_rddata[17]", "input", "south", "met2", "1910.150"
+   "dfi_rddata[18]", "input", "south", "met2", "2329.670"
+   "dfi_rddata[19]", "input", "south", "met2", "1909.230"
+   "dfi_rddata[20]", "input", "south", "met2", "2358.190"
+   "dfi_rddata[21]", "input", "south", "met2", "1924.870"
+   "dfi_rddata[22]", "input", "south", "met2", "2326.910"
+   "dfi_rddata[23]", "input", "south", "met2", "1911.990"
+   "dfi_rddata[24]", "input", "south", "met2", "1906.470"
+   "dfi_rddata[25]", "input", "south", "met2", "1927.630"
    "dfi_rddata[26]", "input", "south", "met2", "2808.070"
-   "dfi_rddata[27]", "input", "south", "met2", "2749.190"
-   "dfi_rddata[28]", "input", "south", "met2", "2762.990"
-   "dfi_rddata[29]", "input", "south", "met2", "2781.390"
-   "dfi_rddata[30]", "input", "south", "met2", "2771.270"
-   "dfi_rddata[31]", "input", "south", "met2", "2804.390"
-   "dfi_rddata[32]", "input", "south", "met2", "2800.710"
-   "dfi_rddata[33]", "input", "south", "met2", "2789.670"
-   "dfi_rddata[34]", "input", "south", "met2", "2803.470"
-   "dfi_rddata[35]", "input", "south", "met2", "2770.350"
-   "dfi_rddata[36]", "input", "south", "met2", "2806.230"
-   "dfi_rddata[37]", "input", "south", "met2", "2795.190"
-   "dfi_rddata[38]", "input", "south", "met2", "2777.710"
-   "dfi_rddata[39]", "input", "south", "met2", "2780.470"
-   "dfi_rddata[40]", "input", "south", "met2", "2785.070"
-   "dfi_rddata[41]", "input", "south", "met2", "2813.590"
-   "dfi_rddata[42]", "input", "south", "met2", "2776.790"
-   "dfi_rddata[43]", "input", "south", "met2", "2773.110"
-   "dfi_rddata[44]", "input", "south", "met2", "2787.830"
-   "dfi_rddata[45]", "input", "south", "met2", "2784.150"
-   "dfi_rddata[46]", "input", "south", "met2", "2802.550"
-   "dfi_rddata[47]", "input", "south", "met2", "2786.910"
-   "dfi_rddata[48]", "input", "south", "met2", "2797.030"
-   "dfi_rddata[49]", "input", "south", "met2", "2791.510"
-   "dfi_rddata[50]", "input", "south", "met2", "2774.030"
-   "dfi_rddata[51]", "input", "south", "met2", "2807.150"
-   "dfi_rddata[52]", "input", "south", "met2", "2767.590"
-   "dfi_rddata[53]", "input", "south", "met2", "2768.510"
-   "dfi_rddata[54]", "input", "south", "met2", "2798.870"
-   "dfi_rddata[55]", "input", "south", "met2", "2725.270"
-   "dfi_rddata[56]", "input", "south", "met2", "2783.230"
-   "dfi_rddata[57]", "input", "south", "met2", "2766.670"
-   "dfi_rddata[58]", "input", "south", "met2", "2779.550"
-   "dfi_rddata[59]", "input", "south", "met2", "2785.990"
-   "dfi_rddata[60]", "input", "south", "met2", "2760.230"
-   "dfi_rddata[61]", "input", "south", "met2", "2734.470"
-   "dfi_rddata[62]", "input", "south", "met2", "2750.110"
-   "dfi_rddata[63]", "input", "south", "met2", "2759.310"
-   "dfi_rddata_en", "output", "south", "met2", "2163.150"
-   "dfi_rddata_valid", "input", "south", "met2", "2758.390"
-   "dfi_we_n", "output", "south", "met2", "2153.950"
-   "dfi_wrdata[0]", "output", "south", "met2", "2650.750"
-   "dfi_wrdata[1]", "output", "south", "met2", "2509.070"
-   "dfi_wrdata[2]", "output", "south", "met2", "2583.590"
-   "dfi_wrdata[3]", "output", "south", "met2", "2237.670"
-   "dfi_wrdata[4]", "output", "south", "met2", "2636.950"
-   "dfi_wrdata[5]", "output", "south", "met2", "2311.270"
-   "dfi_wrdata[6]", "output", "south", "met2", "2266.190"
-   "dfi_wrdata[7]", "output", "south", "met2", "2638.790"
-   "dfi_wrdata[8]", "output", "south", "met2", "2458.470"
-   "dfi_wrdata[9]", "output", "south", "met2", "2414.310"
-   "dfi_wrdata[10]", "output", "south", "met2", "2388.550"
-   "dfi_wrdata[11]", "output", "south", "met2", "2185.230"
-   "dfi_wrdata[12]", "output", "south", "met2", "2406.030"
-   "dfi_wrdata[13]", "output", "south", "met2", "2364.630"
-   "dfi_wrdata[14]", "output", "south", "met2", "2641.550"
-   "dfi_wrdata[15]", "output", "south", "met2", "2382.110"
-   "dfi_wrdata[16]", "output", "south", "met2", "2548.630"
-   "dfi_wrdata[17]", "output", "south", "met2", "2613.030"
-   "dfi_wrdata[18]", "output", "south", "met2", "2483.310"
-   "dfi_wrdata[19]", "output", "south", "met2", "2656.270"
-   "dfi_wrdata[20]", "output", "south", "met2", "2341.630"
-   "dfi_wrdata[21]", "output", "south", "met2", "2569.790"
-   "dfi_wrdata[22]", "output", "south", "met2", "2369.230"
-   "dfi_wrdata[23]", "output", "south", "met2", "2192.590"
-   "dfi_wrdata[24]", "output", "south", "met2", "2451.110"
-   "dfi_wrdata[25]", "output", "south", "met2", "2467.670"
-   "dfi_wrdata[26]", "output", "south", "met2", "2398.670"
-   "dfi_wrdata[27]", "output", "south", "met2", "2191.670"
-   "dfi_wrdata[28]", "output", "south", "met2", "2350.830"
-   "dfi_wrdata[29]", "output", "south", "met2", "2293.790"
-   "dfi_wrdata[30]", "output", "south", "met2", "2333.350"
-   "dfi_wrdata[31]", "output", "south", "met2", "2312.190"
-   "dfi_wrdata[32]", "output", "south", "met2", "2591.870"
-   "dfi_wrdata[33]", "output", "south", "met2", "2532.990"
-   "dfi_wrdata[34]", "output", "south", "met2", "2557.830"
-   "dfi_wrdata[35]", "output", "south", "met2", "2336.110"
-   "dfi_wrdata[36]", "output", "south", "met2", "2649.830"
-   "dfi_wrdata[37]", "output", "south", "met2", "2360.030"
-   "dfi_wrdata[38]", "output", "south", "met2", "2195.350"
-   "dfi_wrdata[39]", "output", "south", "met2", "2535.750"
-   "dfi_wrdata[40]", "output", "south", "met2", "2626.830"
-   "dfi_wrdata[41]", "output", "south", "met2", "2606.590"
-   "dfi_wrdata[42]", "output", "south", "met2", "2351.750"
-   "dfi_wrdata[43]", "output", "south", "met2", "2183.390"
-   "dfi_wrdata[44]", "output", "south", "met2", "2600.150"
-   "dfi_wrdata[45]", "output", "south", "met2", "2525.630"
-   "dfi_wrdata[46]", "output", "south", "met2", "2624.990"
-   "dfi_wrdata[47]", "output", "south", "met2", "2379.350"
-   "dfi_wrdata[48]", "output", "south", "met2", "2627.750"
-   "dfi_wrdata[49]", "output", "south", "met2", "2595.550"
-   "dfi_wrdata[50]", "output", "south", "met2", "2618.550"
-   "dfi_wrdata[51]", "output", "south", "met2", "2567.030"
-   "dfi_wrdata[52]", "output", "south", "met2", "2317.710"
-   "dfi_wrdata[53]", "output", "south", "met2", "2469.510"
-   "dfi_wrdata[54]", "output", "south", "met2", "2487.910"
-   "dfi_wrdata[55]", "output", "south", "met2", "2253.310"
-   "dfi_wrdata[56]", "output", "south", "met2", "2423.510"
-   "dfi_wrdata[57]", "output", "south", "met2", "2459.390"
-   "dfi_wrdata[58]", "output", "south", "met2", "2439.150"
-   "dfi_wrdata[59]", "output", "south", "met2", "2176.030"
-   "dfi_wrdata[60]", "output", "south", "met2", "2279.070"
-   "dfi_wrdata[61]", "output", "south", "met2", "2173.270"
-   "dfi_wrdata[62]", "output", "south", "met2", "2181.550"
-   "dfi_wrdata[63]", "output", "south", "met2", "2177.870"
-   "dfi_wrdata_en", "output", "south", "met2", "2348.070"
-   "dfi_wrdata_mask[0]", "output", "south", "met2", "2445.590"
-   "dfi_wrdata_mask[1]", "output", "south", "met2", "2446.510"
-   "dfi_wrdata_mask[2]", "output", "south", "met2", "2443.750"
-   "dfi_wrdata_mask[3]", "output", "south", "met2", "2440.990"
-   "dfi_wrdata_mask[4]", "output", "south", "met2", "2432.710"
-   "dfi_wrdata_mask[5]", "output", "south", "met2", "2436.390"
-   "dfi_wrdata_mask[6]", "output", "south", "met2", "2426.270"
-   "dfi_wrdata_mask[7]", "output", "south", "met2", "2428.110"
+   "dfi_rddata[27]", "input", "south", "met2", "2315.870"
+   "dfi_rddata[28]", "input", "south", "met2", "1929.470"
+   "dfi_rddata[29]", "input", "south", "met2", "1907.390"
+   "dfi_rddata[30]", "input", "south", "met2", "2403.270"
+   "dfi_rddata[31]", "input", "south", "met2", "1911.070"
+   "dfi_rddata[32]", "input", "south", "met2", "2803.470"
+   "dfi_rddata[33]", "input", "south", "met2", "2325.070"
+   "dfi_rddata[34]", "input", "south", "met2", "1915.670"
+   "dfi_rddata[35]", "input", "south", "met2", "2327.830"
+   "dfi_rddata[36]", "input", "south", "met2", "2362.790"
+   "dfi_rddata[37]", "input", "south", "met2", "2341.630"
+   "dfi_rddata[38]", "input", "south", "met2", "2342.550"
+   "dfi_rddata[39]", "input", "south", "met2", "2486.990"
+   "dfi_rddata[40]", "input", "south", "met2", "2808.990"
+   "dfi_rddata[41]", "input", "south", "met2", "2809.910"
+   "dfi_rddata[42]", "input", "south", "met2", "1921.190"
+   "dfi_rddata[43]", "input", "south", "met2", "1917.510"
+   "dfi_rddata[44]", "input", "south", "met2", "2495.270"
+   "dfi_rddata[45]", "input", "south", "met2", "1934.070"
+   "dfi_rddata[46]", "input", "south", "met2", "2353.590"
+   "dfi_rddata[47]", "input", "south", "met2", "2797.030"
+   "dfi_rddata[48]", "input", "south", "met2", "1926.710"
+   "dfi_rddata[49]", "input", "south", "met2", "1922.110"
+   "dfi_rddata[50]", "input", "south", "met2", "2385.790"
+   "dfi_rddata[51]", "input", "south", "met2", "1914.750"
+   "dfi_rddata[52]", "input", "south", "met2", "2337.950"
+   "dfi_rddata[53]", "input", "south", "met2", "1930.390"
+   "dfi_rddata[54]", "input", "south", "met2", "2318.630"
+   "dfi_rddata[55]", "input", "south", "met2", "1925.790"
+   "dfi_rddata[56]", "input", "south", "met2", "1912.910"
+   "dfi_rddata[57]", "input", "south", "met2", "1916.590"
+   "dfi_rddata[58]", "input", "south", "met2", "2333.350"
+   "dfi_rddata[59]", "input", "south", "met2", "2297.470"
+   "dfi_rddata[60]", "input", "south", "met2", "2321.390"
+   "dfi_rddata[61]", "input", "south", "met2", "2593.710"
+   "dfi_rddata[62]", "input", "south", "met2", "2332.430"
+   "dfi_rddata[63]", "input", "south", "met2", "1923.030"
+   "dfi_rddata_en", "output", "south", "met2", "2263.430"
+   "dfi_rddata_valid", "input", "south", "met2", "2231.230"
+   "dfi_we_n", "output", "south", "met2", "2147.510"
+   "dfi_wrdata[0]", "output", "south", "met2", "2130.030"
+   "dfi_wrdata[1]", "output", "south", "met2", "1948.790"
+   "dfi_wrdata[2]", "output", "south", "met2", "1953.390"
+   "dfi_wrdata[3]", "output", "south", "met2", "2148.430"
+   "dfi_wrdata[4]", "output", "south", "met2", "2241.350"
+   "dfi_wrdata[5]", "output", "south", "met2", "2190.750"
+   "dfi_wrdata[6]", "output", "south", "met2", "2183.390"
+   "dfi_wrdata[7]", "output", "south", "met2", "2107.950"
+   "dfi_wrdata[8]", "output", "south", "met2", "2091.390"
+   "dfi_wrdata[9]", "output", "south", "met2", "2194.430"
+   "dfi_wrdata[10]", "output", "south", "met2", "1955.230"
+   "dfi_wrdata[11]", "output", "south", "met2", "1980.070"
+   "dfi_wrdata[12]", "output", "south", "met2", "2080.350"
+   "dfi_wrdata[13]", "output", "south", "met2", "2021.470"
+   "dfi_wrdata[14]", "output", "south", "met2", "2184.310"
+   "dfi_wrdata[15]", "output", "south", "met2", "2116.230"
+   "dfi_wrdata[16]", "output", "south", "met2", "2024.230"
+   "dfi_wrdata[17]", "output", "south", "met2", "2077.590"
+   "dfi_wrdata[18]", "output", "south", "met2", "2210.070"
+   "dfi_wrdata[19]", "output", "south", "met2", "1991.110"
+   "dfi_wrdata[20]", "output", "south", "met2", "2249.630"
+   "dfi_wrdata[21]", "output", "south", "met2", "2016.870"
+   "dfi_wrdata[22]", "output", "south", "met2", "2143.830"
+   "dfi_wrdata[23]", "output", "south", "met2", "2032.510"
+   "dfi_wrdata[24]", "output", "south", "met2", "2005.830"
+   "dfi_wrdata[25]", "output", "south", "met2", "1992.950"
+   "dfi_wrdata[26]", "output", "south", "met2", "2243.190"
+   "dfi_wrdata[27]", "output", "south", "met2", "2130.950"
+   "dfi_wrdata[28]", "output", "south", "met2", "2053.670"
+   "dfi_wrdata[29]", "output", "south", "met2", "2004.910"
+   "dfi_wrdata[30]", "output", "south", "met2", "2252.390"
+   "dfi_wrdata[31]", "output", "south", "met2", "1979.150"
+   "dfi_wrdata[32]", "output", "south", "met2", "2127.270"
+   "dfi_wrdata[33]", "output", "south", "met2", "2039.870"
+   "dfi_wrdata[34]", "output", "south", "met2", "1952.470"
+   "dfi_wrdata[35]", "output", "south", "met2", "2160.390"
+   "dfi_wrdata[36]", "output", "south", "met2", "2233.070"
+   "dfi_wrdata[37]", "output", "south", "met2", "2206.390"
+   "dfi_wrdata[38]", "output", "south", "met2", "2156.710"
+   "dfi_wrdata[39]", "output", "south", "met2", "2159.470"
+   "dfi_wrdata[40]", "output", "south", "met2", "2163.150"
+   "dfi_wrdata[41]", "output", "south", "met2", "2195.350"
+   "dfi_wrdata[42]", "output", "south", "met2", "1980.990"
+   "dfi_wrdata[43]", "output", "south", "met2", "1998.470"
+   "dfi_wrdata[44]", "output", "south", "met2", "2046.310"
+   "dfi_wrdata[45]", "output", "south", "met2", "2047.230"
+   "dfi_wrdata[46]", "output", "south", "met2", "2172.350"
+   "dfi_wrdata[47]", "output", "south", "met2", "2141.990"
+   "dfi_wrdata[48]", "output", "south", "met2", "2038.950"
+   "dfi_wrdata[49]", "output", "south", "met2", "2010.430"
+   "dfi_wrdata[50]", "output", "south", "met2", "2226.630"
+   "dfi_wrdata[51]", "output", "south", "met2", "2023.310"
+   "dfi_wrdata[52]", "output", "south", "met2", "2223.870"
+   "dfi_wrdata[53]", "output", "south", "met2", "2066.550"
+   "dfi_wrdata[54]", "output", "south", "met2", "2118.070"
+   "dfi_wrdata[55]", "output", "south", "met2", "1972.710"
+   "dfi_wrdata[56]", "output", "south", "met2", "1969.030"
+   "dfi_wrdata[57]", "output", "south", "met2", "1993.870"
+   "dfi_wrdata[58]", "output", "south", "met2", "2201.790"
+   "dfi_wrdata[59]", "output", "south", "met2", "2074.830"
+   "dfi_wrdata[60]", "output", "south", "met2", "2092.310"
+   "dfi_wrdata[61]", "output", "south", "met2", "2104.270"
+   "dfi_wrdata[62]", "output", "south", "met2", "2216.510"
+   "dfi_wrdata[63]", "output", "south", "met2", "1961.670"
+   "dfi_wrdata_en", "output", "south", "met2", "2240.430"
+   "dfi_wrdata_mask[0]", "output", "south", "met2", "2291.950"
+   "dfi_wrdata_mask[1]", "output", "south", "met2", "2279.990"
+   "dfi_wrdata_mask[2]", "output", "south", "met2", "2295.630"
+   "dfi_wrdata_mask[3]", "output", "south", "met2", "2291.030"
+   "dfi_wrdata_mask[4]", "output", "south", "met2", "2286.430"
+   "dfi_wrdata_mask[5]", "output", "south", "met2", "2292.870"
+   "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
+   "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 08)
+.. csv-table:: Register ring pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "ring_in_data[0]", "input", "west", "met3", "160.820"
-   "ring_in_data[1]", "input", "west", "met3", "159.460"
-   "ring_in_data[2]", "input", "west", "met3", "201.620"
-   "ring_in_data[3]", "input", "west", "met3", "186.660"
-   "ring_in_data[4]", "input", "west", "met3", "219.300"
-   "ring_in_data[5]", "input", "west", "met3", "193.460"
-   "ring_in_data[6]", "input", "west", "met3", "192.100"
-   "ring_in_data[7]", "input", "west", "met3", "158.100"
-   "ring_in_valid", "input", "west", "met3", "196.180"
-   "ring_out_data[0]", "output", "west", "met3", "175.780"
-   "ring_out_data[1]", "output", "west", "met3", "185.300"
-   "ring_out_data[2]", "output", "west", "met3", "178.500"
-   "ring_out_data[3]", "output", "west", "met3", "183.940"
-   "ring_out_data[4]", "output", "west", "met3", "177.140"
-   "ring_out_data[5]", "output", "west", "met3", "197.540"
-   "ring_out_data[6]", "output", "west", "met3", "194.820"
-   "ring_out_data[7]", "output", "west", "met3", "189.380"
-   "ring_out_valid", "output", "west", "met3", "198.900"
+   "ring_in_data[0]", "input", "west", "met3", "708.900"
+   "ring_in_data[1]", "input", "west", "met3", "763.300"
+   "ring_in_data[2]", "input", "west", "met3", "732.020"
+   "ring_in_data[3]", "input", "west", "met3", "755.140"
+   "ring_in_data[4]", "input", "west", "met3", "727.940"
+   "ring_in_data[5]", "input", "west", "met3", "756.500"
+   "ring_in_data[6]", "input", "west", "met3", "726.580"
+   "ring_in_data[7]", "input", "west", "met3", "745.620"
+   "ring_in_valid", "input", "west", "met3", "753.780"
+   "ring_out_data[0]", "output", "west", "met3", "757.860"
+   "ring_out_data[1]", "output", "west", "met3", "740.180"
+   "ring_out_data[2]", "output", "west", "met3", "761.940"
+   "ring_out_data[3]", "output", "west", "met3", "746.980"
+   "ring_out_data[4]", "output", "west", "met3", "759.220"
+   "ring_out_data[5]", "output", "west", "met3", "752.420"
+   "ring_out_data[6]", "output", "west", "met3", "749.700"
+   "ring_out_data[7]", "output", "west", "met3", "751.060"
+   "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 08)
+.. csv-table:: Clock and reset pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "clk_core", "input", "south", "met2", "2831.530"
-   "clk_mem", "input", "south", "met2", "2851.310"
-   "clk_ring", "input", "south", "met2", "2821.410"
-   "rst_core_n", "input", "south", "met2", "2811.750"
-   "rst_mem_n", "input", "south", "met2", "2861.430"
-   "rst_ring_n", "input", "south", "met2", "2801.630"
-   "scan_clk", "input", "south", "met2", "2841.650"
+   "clk_core", "input", "south", "met2", "2857.290"
+   "clk_mem", "input", "south", "met2", "2877.070"
+   "clk_ring", "input", "south", "met2", "2847.170"
+   "rst_core_n", "input", "south", "met2", "2837.510"
+   "rst_mem_n", "input", "south", "met2", "2887.190"
+   "rst_ring_n", "input", "south", "met2", "2827.390"
+   "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 08)
+.. csv-table:: Test pins (run 12)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "scan_domain", "input", "west", "met3", "23.460"
-   "scan_en", "input", "west", "met3", "370.260"
-   "scan_in[0]", "input", "west", "met3", "100.980"
-   "scan_in[1]", "input", "west", "met3", "98.260"
-   "scan_in[2]", "input", "west", "met3", "173.060"
-   "scan_in[3]", "input", "west", "met3", "163.540"
-   "scan_in[4]", "input", "west", "met3", "99.620"
-   "scan_in[5]", "input", "west", "met3", "96.900"
-   "scan_in[6]", "input", "west", "met3", "164.900"
-   "scan_in[7]", "input", "west", "met3", "168.980"
-   "scan_mode", "input", "west", "met3", "102.340"
-   "scan_out[0]", "output", "west", "met3", "103.700"
-   "scan_out[1]", "output", "west", "met3", "95.540"
-   "scan_out[2]", "output", "west", "met3", "171.700"
-   "scan_out[3]", "output", "west", "met3", "162.180"
-   "scan_out[4]", "output", "west", "met3", "105.060"
-   "scan_out[5]", "output", "west", "met3", "92.820"
-   "scan_out[6]", "output", "west", "met3", "166.260"
-   "scan_out[7]", "output", "west", "met3", "167.620"
+   "scan_domain", "input", "west", "met3", "12.580"
+   "scan_en", "input", "west", "met3", "194.820"
+   "scan_in[0]", "input", "west", "met3", "279.140"
+   "scan_in[1]", "input", "west", "met3", "243.780"
+   "scan_in[2]", "input", "west", "met3", "277.780"
+   "scan_in[3]", "input", "west", "met3", "281.860"
+   "scan_in[4]", "input", "west", "met3", "284.580"
+   "scan_in[5]", "input", "west", "met3", "291.380"
+   "scan_in[6]", "input", "west", "met3", "287.300"
+   "scan_in[7]", "input", "west", "met3", "288.660"
+   "scan_mode", "input", "west", "met3", "318.580"
+   "scan_out[0]", "output", "west", "met3", "276.420"
+   "scan_out[1]", "output", "west", "met3", "242.420"
+   "scan_out[2]", "output", "west", "met3", "275.060"
+   "scan_out[3]", "output", "west", "met3", "280.500"
+   "scan_out[4]", "output", "west", "met3", "283.220"
+   "scan_out[5]", "output", "west", "met3", "292.740"
+   "scan_out[6]", "output", "west", "met3", "285.940"
+   "scan_out[7]", "output", "west", "met3", "290.020"
 
 .. end generated pins
