@@ -12,10 +12,8 @@ in Kairouan-FBC ports and registers.
 This guide describes the release build of the block. Its layout is that of
 run 12, the release run, which builds the release commit from a clean checkout
 and signs it off. The pin, supply and scan chain tables, the clock trees, the
-timing models and the idle power come from that layout. The sign-off figures
-(utilization, static drop, workload power, clock arrival and slack at the ports)
-come from run 11, the last whole sign-off before the release, which has the same
-outline, grid and clock trees. Every table that holds figures of a build names
+timing models, the idle power and the sign-off figures come from that layout.
+Every table that holds figures of a build names
 the run that made them in its caption or in a source column. Figures that rest
 on the SRAMs' typical-only timing and power views are marked as estimates.
 
@@ -37,8 +35,8 @@ Outline and placement
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
      - run 12
    * - Utilization
-     - 46.9%
-     - run 11 sign-off
+     - 47.0%
+     - run 12 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
      - run 12
@@ -196,7 +194,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 11 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 12 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -208,13 +206,13 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 22.2 mV (1.23%), worst at the combining data SRAM west of mid-die
-     - 31.8 mV
+     - 22.4 mV (1.24%), worst at the combining data SRAM west of mid-die
+     - 31.6 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 21.4 mV (1.19%), worst at the same SRAM
-     - 32.6 mV
+     - 21.6 mV (1.20%), worst at the same SRAM
+     - 32.4 mV
 
 The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end. Your
 own drop analysis must feed the block at its strap ends only, and your drop up
@@ -236,11 +234,11 @@ Power
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz)
-     - 179.5 mW
+     - 179.6 mW
      - 89.6 mW, of which 64 mW are the 8 mW counted for each SRAM and
        25.6 mW come from their typical view
      - simulated activity of the routed netlist, extracted wires
-     - run 11 sign-off, estimate
+     - run 12 sign-off, estimate
    * - Idle (the three functional clocks running, no port toggling,
        ``scan_clk`` low)
      - 53.6 mW
@@ -520,7 +518,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 11 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 12 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -532,34 +530,34 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.227
-     - 1.775
-     - 1.178
-     - 0.187
+     - 3.219
+     - 1.773
+     - 1.179
+     - 0.115
    * - ``clk_mem``
      - func and capture
-     - 2.846
-     - 1.572
-     - 1.045
-     - 0.123
+     - 2.857
+     - 1.574
+     - 1.044
+     - 0.094
    * - ``clk_ring``
      - func
-     - 2.236
-     - 1.234
-     - 0.814
-     - 0.036
+     - 2.011
+     - 1.111
+     - 0.737
+     - 0.006
    * - ``scan_clk``
      - shift, every domain
-     - 3.111
-     - 1.716
-     - 1.140
-     - 0.763
+     - 3.105
+     - 1.712
+     - 1.138
+     - 0.977
    * - ``scan_clk``
      - capture, ring domain
-     - 2.331
-     - 1.291
-     - 0.854
-     - 0.063
+     - 2.111
+     - 1.171
+     - 0.778
+     - 0.029
 
 Resets
 ------
@@ -837,7 +835,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 11 sign-off)
+.. list-table:: Block's results at the ports (run 12 sign-off)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -845,15 +843,15 @@ your wire is longer. The timing models leave drive and load to you.
      - Slack
      - Worst path
    * - Output setup at ss
-     - 1.434 ns
+     - 2.068 ns
      - ``host_wr_ready``
    * - Output hold at ff
-     - 0.317 ns
-     - ``pipe_wr_ready``
+     - 0.135 ns
+     - ``dfi_wrdata[29]``, in shift
    * - Every setup path at ss, inputs included
-     - 0.758 ns
-     - inside the core domain, from the display pitch register to the
-       display address generator
+     - 0.810 ns
+     - inside the memory domain, from the sequencer's queue to the return
+       credit check
 
 The block captures read data on ``dfi_rddata_valid`` alone. The read return
 FIFO's depth assumes that the PHY returns data two cycles after
@@ -966,12 +964,9 @@ What was checked
 
 The pin, supply and scan chain tables were generated from the routed layout of
 the release commit, which is run 12's layout. The clock tree figures, the idle
-power and the shift simulation were measured on the same layout and database.
-The utilization, static drop, workload power, clock arrival and slack at the
-ports were read from run 11's sign-off report. Run 11 was built before the
-marker queue's fix and the antenna repair of the routed block, so its layout
-differs from the release layout in a few cells and nets, and these figures
-are not the release layout's own. The views committed under ``views/`` were
+power and the shift simulation were measured on the same layout and database,
+and the utilization, static drop, workload power, clock arrival and slack at
+the ports were read from run 12's sign-off report. The views committed under ``views/`` were
 written from the release layout and read back by ``make views`` against the
 block's ports and edges, the met5 straps, every mode's scan arcs, and the timing
 of every endpoint under the source constraints at both corners. The failing
