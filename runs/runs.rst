@@ -119,3 +119,12 @@ command's ``--record`` option and holds the figures of run 12.
      - 0 router, 0 DRC, 1 antenna net
      - 49,515 placed (36,304 synthesized)
      - 707,198
+   * - Run 12
+     - record of the release layout: sign-off's timing, layout, power and bench groups
+     - +0.81 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.115
+     - 0 after repair
+     - 0 router, decks left to run 13
+     - 49,647 placed (36,257 synthesized)
+     - 711,587
