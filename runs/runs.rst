@@ -128,3 +128,12 @@ command's ``--record`` option and holds the figures of run 12.
      - 0 router, decks left to run 13
      - 49,647 placed (36,257 synthesized)
      - 711,587
+   * - Run 13
+     - release 1.0: make signoff with the release bars, SIGNOFF PASS
+     - +0.81 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.115
+     - 0 after repair
+     - 0 router, 0 DRC, 0 antenna
+     - 49,647 placed (36,257 synthesized)
+     - 711,587
