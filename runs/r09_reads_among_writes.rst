@@ -26,7 +26,6 @@ Results
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 3 s
    OPEN  bench        17 of 18 items passed, 466 s
            fail run/test=mask_beat,seed=7: BENCH FAIL: 8 errors, after: [498310.2 ns] evictions: 33 partial
