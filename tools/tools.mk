@@ -52,6 +52,10 @@ define RUN_EQUIVALENCE
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
 
+# Register named by a failed proof
+# Reads the checker's report and passes when the proof found a difference and traced it to a listed register.
+EQUIV_SUSPECT := python3 $(CURDIR)/tools/hooks/equiv_suspect.py
+
 # Simulation
 # Own checks call the simulator only through this hook: LIST TOP [arguments].
 export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
