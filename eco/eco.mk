@@ -46,3 +46,58 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
 	@mkdir -p $(LOG_DIR)
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ SDC_FILE=constraints/func.sdc \
 	  $(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/eco_synth.log
+
+# ECO on the routed database
+# The stage reads release 1.0's final database, which the unchanged flow builds, and takes the new reset
+# value from the patched package.
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_GDS := $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+ECO_INTERVAL = $$(sed -n 's/.*RESET_REFRESH_INTERVAL = 16.d\([0-9]*\);.*/\1/p' $(ECO_SRC)/rtl/fbc_pkg.sv)
+
+.PHONY: eco-route eco-finish eco-gds
+
+eco-route: $(ECO_ROUTE_DIR)/5_3_eco.odb
+
+$(ECO_ROUTE_DIR)/inputs.md5: $(FINAL_DIR)/6_final.odb $(ECO_DESIGN) $(ANTENNA_LEFS) FORCE
+	$(call stamp,$(FINAL_DIR)/6_final.odb $(ECO_SRC)/rtl/fbc_pkg.sv $(ANTENNA_LEFS) flow/setup.tcl flow/antenna_cross.tcl eco/refresh_reset.tcl)
+
+$(ECO_ROUTE_DIR)/5_3_eco.odb: $(ECO_ROUTE_DIR)/inputs.md5
+	test -n "$(ECO_INTERVAL)"
+	$(call layout_stage,eco_refresh,RESULTS_DIR=$(ECO_ROUTE_DIR) RELEASE_DB=$(FINAL_DIR)/6_final.odb ECO_REFRESH_INTERVAL=$(ECO_INTERVAL),eco/refresh_reset.tcl)
+
+# Fill, final checks and hand-off files, by the flow's own finishing script
+eco-finish: $(ECO_FINAL_DIR)/6_final.odb
+
+$(ECO_FINAL_DIR)/inputs.md5: $(ECO_ROUTE_DIR)/5_3_eco.odb $(FILL_RULES) FORCE
+	$(call stamp,$(ECO_ROUTE_DIR)/5_3_eco.odb $(FILL_RULES) $(SDC_FILES) flow/setup.tcl flow/finish.tcl)
+
+$(ECO_FINAL_DIR)/6_final.odb: $(ECO_FINAL_DIR)/inputs.md5
+	$(call layout_stage,eco_finish,RESULTS_DIR=$(ECO_FINAL_DIR) ROUTED_DB=$(ECO_ROUTE_DIR)/5_3_eco.odb FILL_RULES=$(FILL_RULES),flow/finish.tcl)
+
+# Stream the GDS as the flow does
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/6_final.odb $(STREAM_TECH) $(CELL_GDS)
+	SECONDS=0; klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_FINAL_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(STREAM_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/eco_gds.log; \
+	  echo "eco gds took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/eco_gds.log
+
+# Equivalence of a final netlist with the patched RTL
+# The ECO's netlist must prove equal. Release 1.0's netlist must fail, at exactly the registers whose reset
+# value the change moves, which the negative run reads from the checker's report.
+.PHONY: eco-equiv eco-equiv-negative eco-equiv-run
+
+eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
+	$(MAKE) eco-equiv-run EQUIV_NETLIST=$(ECO_FINAL_DIR)/6_final.v EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+eco-equiv-negative: $(FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
+	status=0; $(MAKE) eco-equiv-run EQUIV_NETLIST=$(FINAL_DIR)/6_final.v EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv_release \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=$$?; \
+	test $$status -ne 0 || { echo "eco-equiv-negative: release 1.0's netlist proved equal to the patched RTL"; exit 1; }
+	$(EQUIV_SUSPECT) $(ECO_DIR)/equiv_release/report.json tests/cases/eco/refresh_registers.txt
+
+eco-equiv-run:
+	$(RUN_EQUIVALENCE)

@@ -1,13 +1,62 @@
 include = "signoff/kairouan_fbc.limits.toml"
 design = "$build/eco/src/design.json"
 
+# The final folder is the ECO's. Pointing it at build/final runs the same checks on release 1.0's database.
 [vars]
 build = "build"
+final = "build/eco/final"
 
 [files]
 synth = "$build/eco/synth/kairouan_fbc.v"
-def = "$build/eco/final/6_final.def"
-gds = "$build/eco/final/kairouan_fbc.gds"
+def = "$final/6_final.def"
+gds = "$final/kairouan_fbc.gds"
+
+# Release 1.0's layout, kept but for the swapped flops
+# Each flop whose reset value changes is swapped for its twin with the other reset kind, which changes its
+# function and, for a set flop, its width. Nothing else may differ in the netlist or the placement.
+[frozen]
+start = "$build/final/6_final.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "u_mem_side.u_regs.refresh_interval[1]*",
+  "u_mem_side.u_regs.refresh_interval[4]*",
+  "u_mem_side.u_regs.refresh_interval[5]*",
+  "u_mem_side.u_regs.refresh_interval[8]*",
+  "u_mem_side.u_regs.refresh_interval[9]*",
+  "u_mem_side.u_regs.refresh_interval[10]*",
+  "u_mem_side.u_arbiter.interval_left[1]*",
+  "u_mem_side.u_arbiter.interval_left[2]*",
+  "u_mem_side.u_arbiter.interval_left[4]*",
+  "u_mem_side.u_arbiter.interval_left[5]*",
+  "u_mem_side.u_arbiter.interval_left[8]*",
+  "u_mem_side.u_arbiter.interval_left[9]*",
+  "u_mem_side.u_arbiter.interval_left[10]*",
+]
+reason = "the ECO swaps the thirteen flops whose reset value moves from 1,500 to 750 and from 1,498 to 748 for their twins with the other reset kind"
+
+# ECO bounds
+# Thirteen flops are resized in place and no cell is added, removed or moved. The router may change the 51
+# nets on the swapped flops' pins (13 data inputs, 13 outputs, 13 scan inputs, 4 scan enables, 3 clock
+# leaves and 5 reset nets) and the 60 nets whose met1 or met2 wires in release 1.0 cover a moved pin.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 13
+
+[[goal]]
+figure = "nets_rerouted"
+max = 111
 
 [[mode]]
 name = "func"
@@ -238,15 +287,15 @@ reason = "chain ends seen at scan_out after a capture pulse and read by the test
 # make views-release commits them under views/, and make views builds them again from the routed database.
 [[rebuilt]]
 committed = "views/kairouan_fbc.lef"
-built = "$build/views_out/kairouan_fbc.lef"
+built = "$build/eco/views_out/kairouan_fbc.lef"
 
 [[rebuilt]]
 committed = "views/kairouan_fbc_*.lib"
-built = "$build/views_out/kairouan_fbc_*.lib"
+built = "$build/eco/views_out/kairouan_fbc_*.lib"
 
 [[rebuilt]]
 committed = "views/kairouan_fbc_*.sdc"
-built = "$build/views_out/kairouan_fbc_*.sdc"
+built = "$build/eco/views_out/kairouan_fbc_*.sdc"
 
 # Block share of the static drop
 # The chip's met5 grid meets the block's straps only at its west and east edges, so each strap is fed at its two
