@@ -93,8 +93,10 @@ eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 	$(MAKE) eco-equiv-run EQUIV_NETLIST=$(ECO_FINAL_DIR)/6_final.v EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
 	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
+# The difference is found by a search whose course follows the thread count: with four threads it ended in
+# a few minutes, with two it ran out of its budget undecided.
 eco-equiv-negative: $(FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
-	status=0; $(MAKE) eco-equiv-run EQUIV_NETLIST=$(FINAL_DIR)/6_final.v EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv_release \
+	status=0; $(MAKE) eco-equiv-run NUM_CORES=4 EQUIV_NETLIST=$(FINAL_DIR)/6_final.v EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv_release \
 	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=$$?; \
 	test $$status -ne 0 || { echo "eco-equiv-negative: release 1.0's netlist proved equal to the patched RTL"; exit 1; }
 	$(EQUIV_SUSPECT) $(ECO_DIR)/equiv_release/report.json tests/cases/eco/refresh_registers.txt
