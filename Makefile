@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative \
+  ci-eco check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative \
   bench-negative ci ci-signoff ci-layout \
   signoff own-checks unit clean FORCE
 
@@ -186,10 +186,18 @@ check-floorplan-negative:
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
 # neither needs the other.
 ci:
-	$(MAKE) -j 2 ci-signoff ci-layout
+	$(MAKE) -j 3 ci-signoff ci-layout ci-eco
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff_ci
+
+# The release 1.1 patches, their bench on the patched RTL and on release 1.0's, and the ECO configuration's
+# bench groups
+ci-eco: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D final=$(ECO_FINAL_DIR) --only lock,design,bench \
+	  --out $(BUILD)/signoff_eco_ci
+	$(MAKE) -j 1 eco-bench eco-bench-negative
 
 ci-layout:
 	$(MAKE) ci-flow

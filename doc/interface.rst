@@ -695,7 +695,7 @@ RW (read and write), RO (read only), and W1 (write 1 to act, reads 0).
    * - 0x4C
      - ``REFRESH_INTERVAL``
      - 15:0
-     - 1500
+     - 750
      - RW
      - memory cycles between refresh requests
    * - 0x4D
@@ -889,6 +889,12 @@ bounds on ``REFRESH_INTERVAL``, ``REFRESH_POSTPONE`` and ``ROW_OPEN_LIMIT`` are
 derived in the specification (Kairouan-FBC specification, section Sizes and
 margins). ``REFRESH_INTERVAL`` has a lower bound as well as an upper one, and
 what the block does below it is given under `Requests that meet`_.
+
+``REFRESH_INTERVAL`` resets to 750, which keeps the data of a part whose
+refresh period is 32 ms at the top of its temperature range. This is the
+release 1.1 value. Release 1.0 reset it to 1,500, which suits only a 64 ms part
+unless the register is written before the SDRAM holds data. Nothing else
+differs between the two releases at the ports and registers.
 
 ``CAS_LATENCY`` reaches the device only through the MRS of the initialization,
 which follows ``rst_mem_n``, and that reset also returns the register to 3. You

@@ -1030,13 +1030,21 @@ the stream needs.
 Refresh
 ~~~~~~~
 
-Every row must be refreshed within 64 ms, which is 6,400,000 memory cycles. Each
+Every row must be refreshed within the part's refresh period, 64 ms for the
+part first planned (6,400,000 memory cycles) and 32 ms for the part that the
+chip now uses at the top of its temperature range (3,200,000 cycles). Each
 REFRESH covers one row in every bank, so a row is refreshed once in 4096
 refreshes. A refresh may be owed for up to ``REFRESH_POSTPONE`` intervals and
 then waits for the preemption latency L, the burst in progress plus a precharge
-of all banks, which is at most 30 cycles. The bound is
+of all banks, which is at most 30 cycles. With a refresh period of P memory
+cycles the bound is
 
-   (4096 + ``REFRESH_POSTPONE``) × ``REFRESH_INTERVAL`` + 30 ≤ 6,400,000
+   (4096 + ``REFRESH_POSTPONE``) × ``REFRESH_INTERVAL`` + 30 ≤ P
+
+The configuration master writes ``REFRESH_INTERVAL`` only once the SDRAM is
+initialized and in use, so the reset value must meet the bound of the part on
+its own. Release 1.0 resets the interval to 1500, for the 64 ms part. Release
+1.1 resets it to 750, for the 32 ms part.
 
 .. list-table::
    :header-rows: 1
@@ -1044,14 +1052,23 @@ of all banks, which is at most 30 cycles. The bound is
 
    * - Setting
      - Result
-   * - reset values (8 and 1500)
+   * - 32 ms part, release 1.1 reset values (8 and 750)
+     - 4104 × 750 + 30 = 3,078,030 cycles, a margin of 121,970 cycles (1.22 ms)
+   * - 32 ms part, largest ``REFRESH_INTERVAL`` with ``REFRESH_POSTPONE`` at 0, 8, 15
+     - 781, 779, 778
+   * - 32 ms part, largest ``REFRESH_POSTPONE`` with ``REFRESH_INTERVAL`` at 750
+     - 170, so every value of the 4-bit register holds
+   * - 32 ms part, release 1.0 reset values (8 and 1500)
+     - 6,156,030 cycles, 2,956,030 cycles (29.6 ms) over the bound
+   * - 64 ms part, release 1.0 reset values (8 and 1500)
      - 4104 × 1500 + 30 = 6,156,030 cycles, a margin of 243,970 cycles (2.44 ms)
-   * - largest ``REFRESH_INTERVAL`` with ``REFRESH_POSTPONE`` at 0, 8, 15
+   * - 64 ms part, largest ``REFRESH_INTERVAL`` with ``REFRESH_POSTPONE`` at 0, 8, 15
      - 1562, 1559, 1556
-   * - largest ``REFRESH_POSTPONE`` with ``REFRESH_INTERVAL`` at 1500
+   * - 64 ms part, largest ``REFRESH_POSTPONE`` with ``REFRESH_INTERVAL`` at 1500
      - 170, so every value of the 4-bit register holds
 
-A ``REFRESH_INTERVAL`` of 1556 or less is safe for any postponement.
+A ``REFRESH_INTERVAL`` of 778 or less is safe for any postponement with the
+32 ms part, and 1556 or less with the 64 ms part.
 
 The interval also has a lower bound, below which refresh can leave the slices
 no room to make progress. A refresh requested before the head of a slice has
@@ -1065,15 +1082,16 @@ which the requirements limit to 4 cycles.
 
 This holds for the reset timing values, and it rises by as much as you raise
 ``T_RFC`` or ``T_RCD``. At 43 cycles a row waits at most
-4104 × 43 + 30 = 176,502 cycles between refreshes, far inside 6,400,000, so
+4104 × 43 + 30 = 176,502 cycles between refreshes, far inside 3,200,000, so
 retention is limited by the upper bound alone.
 What the block does with a smaller value is given in Kairouan-FBC ports and
 registers, section Requests that meet.
 
 A ``rst_mem_n`` stops refreshes for its own length and the initialization, which
-then pays back up to eight owed refreshes. With the reset values, SDRAM
-contents survive a reset that lasts at most 243,900 memory cycles (2.4 ms)
-including the 65-cycle initialization.
+then pays back up to eight owed refreshes. With the release 1.1 reset values and
+the 32 ms part, SDRAM contents survive a reset that lasts at most 121,900 memory
+cycles (1.2 ms) including the 65-cycle initialization. With release 1.0 and the
+64 ms part the figure is 243,900 cycles (2.4 ms).
 
 Row-open limit
 ~~~~~~~~~~~~~~
@@ -1267,6 +1285,88 @@ ends of every strap as its sources, against that half. Each SRAM counts 8 mW,
 37 mV (2.05%) in the middle, so the straps are 6.4 um wide. A strap of met5 at 0.0285 ohm per square is
 then about 25 ohm end to end, and the 16 power straps in parallel about 1.6
 ohm, so a current spread evenly along them drops about I R / 8, 20 mV.
+
+Release 1.1 reset value change
+------------------------------
+
+Release 1.1 changes only the reset value of ``REFRESH_INTERVAL``, from 1500 to
+750 (section Refresh). It is made as an ECO on release 1.0's routed database,
+so that everything else stays as signed off.
+
+Registers
+~~~~~~~~~
+
+Two registers follow the reset value. The interval register itself changes in
+six bits (1500 is 0x5DC and 750 is 0x2EE, bits 1, 4, 5, 8, 9 and 10). The
+arbiter's refresh countdown is loaded with the interval less two, at reset as
+after each tick, so it resets to 748 in place of 1498 (0x2EC against 0x5DA) and
+changes in seven bits (1, 2, 4, 5, 8, 9 and 10). Thirteen flops change their
+reset value, six from reset to set and seven from set to reset. Every one is a
+scan flop with an asynchronous clear or preset, ``sdfrtp_1`` or ``sdfstp_1``.
+
+Flop swap or inverter pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each changed flop is swapped for its twin with the other reset kind, on the
+same reset net. An inverter pair around the flop (one on D, one on Q, so that
+the stored value is the complement) was the other choice, and loses on every
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Concern
+     - Swap
+     - Inverter pair
+   * - cells added
+     - none; 13 resized
+     - 26 inverters
+   * - site space
+     - ``sdfstp_1`` is 12.42 um wide against 11.50, two sites more. The
+       placement padding left fill on both sides of every flop, and each of
+       the six flops that become set flops has two to eight fill sites on its
+       right, so it grows to the right in place
+     - two ``inv_1`` need six sites beside the flop, more than the fill next
+       to most of them, so neighbours would move
+   * - setup and hold
+     - the same data path, with the twin's own setup and clock-to-output
+       times
+     - an inverter delay on the counter's decrement path and on the
+       register's read path, and one more on D
+   * - scan chain
+     - order and polarity unchanged, since SCD, SCE and Q keep their nets
+     - either the chain inverts at the flop, or the next scan input must be
+       rewired to the flop's own Q pin
+   * - four-state check
+     - Q takes the new value at reset
+     - Q's inverter gives the new value one gate later
+   * - equivalence
+     - each register keeps its name and pairs with the new RTL, which proves
+       its reset value directly
+     - the register holds the complement, which the checker must find
+
+The flops keep their names, which end in synthesis's mark of the release 1.0
+reset kind (``$_DFF_PP0_`` on a flop that now presets, for instance).
+
+Routing bounds
+~~~~~~~~~~~~~~
+
+Every pin of a swapped flop moves, so each net on one is routed again: 13 data
+inputs, 13 outputs, 13 scan inputs, 4 scan-enable nets, 3 clock leaf nets and
+5 reset nets, 51 in all, counted from release 1.0's netlist. Left to itself,
+the detailed router also moves neighbours to clear its own violations: the
+first ECO run changed 16 more nets, a clock trunk among them. The ECO stage
+therefore holds every other net in the area, with its wires copied as fixed
+special wires while the router runs. A net whose met1 or met2 wire covers a
+moved pin (within 0.2 um) is left free, since it would shut the pin in. In
+release 1.0's layout there are 60 such nets, so at most 111 nets change.
+Nothing is added, removed or moved, and 13 cells are resized. These are the
+ECO configuration's bounds.
+
+Fill cells are taken out and put back by the flow's finishing step. Their names
+follow their row and site, so only the fill beside the swapped flops changes,
+and sign-off's placement comparison counts no fill.
 
 Verification
 ------------
