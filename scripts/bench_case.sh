@@ -4,7 +4,7 @@
 set -eu
 
 usage() {
-  echo "usage: bench_case.sh [--probe] [--case tests/cases/DIR/MODULE[.WHAT].sed] +test=NAME [plusargs]" >&2
+  echo "usage: bench_case.sh [--probe] [--design FILE] [--case tests/cases/DIR/MODULE[.WHAT].sed] +test=NAME [plusargs]" >&2
   exit 2
 }
 
@@ -26,12 +26,16 @@ mkdir -p "$build"
 # Take the options
 # The probe adds the head-to-port monitor, which reads the sequencer by name and so stays out of sign-off's
 # bench. A case is a sed script named after the RTL module it edits, with an optional note after a dot. The
-# edited copy stands in for that module, and the run is expected to fail.
+# edited copy stands in for that module, and the run is expected to fail. Another design file, such as that of
+# a patched copy, names its files from the repository root, as sign-off reads them.
 probe=0
 case_file=""
+design="design.json"
+design_note=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --probe) probe=1; shift ;;
+    --design) [ $# -ge 2 ] || usage; design=$2; design_note=" from $2"; shift 2 ;;
     --case) [ $# -ge 2 ] || usage; case_file=$2; shift 2 ;;
     --*) usage ;;
     *) break ;;
@@ -39,13 +43,25 @@ while [ $# -gt 0 ]; do
 done
 [ $# -ge 1 ] || usage
 
-# List the design and bench files as design.json gives them
+# List the design and bench files as the design file gives them
+if [ ! -f "$root/$design" ] && [ ! -f "$design" ]; then
+  echo "bench_case: design file $design not found" >&2
+  exit 2
+fi
+[ -f "$root/$design" ] && design="$root/$design"
+design=$(cd "$(dirname "$design")" && pwd)/$(basename "$design")
 sources=$(cd "$root" && python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 for path in design["files"] + design["bench"]["files"]:
     print(path)
-' | sed "s|^|$root/|")
+' "$design" | sed "s|^|$root/|")
+for path in $sources; do
+  if [ ! -f "$path" ]; then
+    echo "bench_case: $design names $path, which does not exist" >&2
+    exit 2
+  fi
+done
 
 if [ -n "$case_file" ]; then
   if [ ! -f "$case_file" ]; then
@@ -53,8 +69,8 @@ if [ -n "$case_file" ]; then
     exit 2
   fi
   module=$(basename "$case_file" .sed | cut -d. -f1)
-  original="$root/rtl/$module.sv"
-  if ! echo "$sources" | grep -qx "$original"; then
+  original=$(echo "$sources" | grep "/rtl/$module\.sv\$" | head -n 1 || true)
+  if [ -z "$original" ]; then
     echo "bench_case: case $case_file names no module of the design" >&2
     exit 2
   fi
@@ -84,7 +100,7 @@ list="$build/files.f"
 
 # Run the bench at the core clock's period and keep its log
 log="$build/run.log"
-echo "bench_case: running kairouan_fbc_tb $*"
+echo "bench_case: running kairouan_fbc_tb $*$design_note"
 status=0
 (cd "$build" && timeout 300 "$SIMULATE" "$list" kairouan_fbc_tb "$@" +period_ns=13.333) > "$log" 2>&1 || status=$?
 grep -E "^FIGURE|^\[.*head to port" "$log" || true
