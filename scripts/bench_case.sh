@@ -55,7 +55,7 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"] + design["bench"]["files"]:
     print(path)
-' "$design" | sed "s|^|$root/|")
+' "$design" | sed "s|^\([^/]\)|$root/\1|")
 for path in $sources; do
   if [ ! -f "$path" ]; then
     echo "bench_case: $design names $path, which does not exist" >&2
