@@ -65,10 +65,9 @@ Release 1.1's RTL
    refresh: 15000 cycles after the initialization, 12 refreshes, peak owed 8
    refresh: 12 refreshes in 15104 cycles at the reset values, peak owed 8
 
-Sign-off ran on the patched copy from the worktree, where the lock folder is
-not beside the project, so the lock check had nothing to compare. Run on an
-export of the same commit with the lock folder beside it, the lock check
-passed.
+This sign-off ran from a checkout without the locked files beside it, so the
+lock check had nothing to compare. Run on an export of the same commit with
+them, the lock check passed.
 
 .. code-block:: text
 
