@@ -103,3 +103,26 @@ eco-equiv-negative: $(FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 
 eco-equiv-run:
 	$(RUN_EQUIVALENCE)
+
+# Pictures of the changed region before and after the ECO
+# The area holds the swapped flops and the wires around them, in microns. Only the nets on the swapped flops
+# are drawn, and the flops of both registers stand out.
+ECO_PICTURE_AREA := 1745 670 1855 770
+ECO_PICTURE_CELLS := u_mem_side.u_regs.refresh_interval* u_mem_side.u_arbiter.interval_left*
+ECO_PICTURES := $(ECO_DIR)/region_release_1.0.png $(ECO_DIR)/region_release_1.1.png
+
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_PICTURES)
+
+$(ECO_DIR)/region_release_1.0.png: $(FINAL_DIR)/6_final.odb $(ECO_ROUTE_DIR)/5_3_eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/6_final.def PICTURE=$@ PICTURE_KIND=routed \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=900 PICTURE_NETS=$(ECO_ROUTE_DIR)/rerouted_nets.txt \
+	  PICTURE_CELLS="$(ECO_PICTURE_CELLS)" openroad -gui -no_splash flow/picture.tcl 2>&1 | tail -1
+	test -s $@
+
+$(ECO_DIR)/region_release_1.1.png: $(ECO_FINAL_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DIR)/6_final.def PICTURE=$@ PICTURE_KIND=routed \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=900 PICTURE_NETS=$(ECO_ROUTE_DIR)/rerouted_nets.txt \
+	  PICTURE_CELLS="$(ECO_PICTURE_CELLS)" openroad -gui -no_splash flow/picture.tcl 2>&1 | tail -1
+	test -s $@

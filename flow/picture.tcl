@@ -17,5 +17,24 @@ set options [list \
 if {![info exists ::env(PICTURE_KIND)] || $::env(PICTURE_KIND) ne "routed"} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
 }
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+
+# Highlight listed nets over the cells alone
+# With PICTURE_NETS, only those nets are drawn, and the cells that PICTURE_CELLS names stand out. The
+# selection works only in a GUI session, which the offscreen platform draws without a display.
+if {[info exists ::env(PICTURE_NETS)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  set listing [open $::env(PICTURE_NETS)]
+  foreach name [split [string trim [read $listing]] \n] {
+    select -type Net -name $name -highlight 0
+  }
+  close $listing
+  foreach pattern [split [string trim $::env(PICTURE_CELLS)]] {
+    select -type Inst -name $pattern -highlight 1
+  }
+}
 save_image -width $width {*}$options $::env(PICTURE)
 puts "picture saved as $::env(PICTURE)"
+exit
