@@ -1,9 +1,11 @@
 # Hand-off views
 
 # The views are written from the final database unless VIEWS_DB names another routed one.
+# VIEWS_OUT, VIEWS_WORK and VIEWS_LOG keep the views, work files and logs of another database apart.
 VIEWS_DB ?= $(FINAL_DIR)/6_final.odb
-VIEWS_OUT := $(BUILD)/views_out
-VIEWS_WORK := $(BUILD)/views_work
+VIEWS_OUT ?= $(BUILD)/views_out
+VIEWS_WORK ?= $(BUILD)/views_work
+VIEWS_LOG ?= views
 
 .PHONY: views views-layout views-models views-check views-check-negative views-release clean-views
 
@@ -29,7 +31,7 @@ $(VIEWS_WORK)/inputs.md5: $(VIEWS_DB) $(ANTENNA_LEFS) $(MACRO_LIBS) FORCE
 $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS) &: $(VIEWS_WORK)/inputs.md5
 	@mkdir -p $(VIEWS_OUT)
 	rm -f $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PORTS)
-	$(call layout_stage,views,VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_PORTS=$(VIEWS_PORTS),flow/views.tcl)
+	$(call layout_stage,$(VIEWS_LOG),VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_PORTS=$(VIEWS_PORTS),flow/views.tcl)
 
 # Constraints of each mode for the timing models
 # The copies leave out set_driving_cell and set_load, because the model would count the clock port's
@@ -54,11 +56,11 @@ $(MODEL_SDC) &: $(SDC_FILES)
 MODEL_SCRIPTS := flow/setup.tcl flow/views_header.tcl flow/views_model.tcl
 
 $(VIEWS_OUT)/$(DESIGN_NAME)_%_$(SLOW_CORNER).lib: $(VIEWS_OUT)/$(DESIGN_NAME)_ss.spef $(MODEL_SDC_DIR)/%.sdc $(MODEL_SCRIPTS)
-	$(call layout_stage,views_$*_ss,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(SLOW_CORNER) MODEL_RC=maximum \
+	$(call layout_stage,$(VIEWS_LOG)_$*_ss,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(SLOW_CORNER) MODEL_RC=maximum \
 	  MODEL_LIBERTY=$(SLOW_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC_DIR)/$*.sdc MODEL_FILE=$@,flow/views_model.tcl)
 
 $(VIEWS_OUT)/$(DESIGN_NAME)_%_$(FAST_CORNER).lib: $(VIEWS_OUT)/$(DESIGN_NAME)_ff.spef $(MODEL_SDC_DIR)/%.sdc $(MODEL_SCRIPTS)
-	$(call layout_stage,views_$*_ff,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(FAST_CORNER) MODEL_RC=minimum \
+	$(call layout_stage,$(VIEWS_LOG)_$*_ff,VIEWS_DB=$(VIEWS_DB) MODEL_MODE=$* MODEL_CORNER=$(FAST_CORNER) MODEL_RC=minimum \
 	  MODEL_LIBERTY=$(FAST_LIB) MODEL_SPEF=$< MODEL_SDC=$(MODEL_SDC_DIR)/$*.sdc MODEL_FILE=$@,flow/views_model.tcl)
 
 # Read every view back against the block's ports, modes and constraints
@@ -70,7 +72,7 @@ VIEWS_CHECK = CHECK_VIEWS=$(1) CHECK_PORTS=$(VIEWS_PORTS) CHECK_MODES="$(MODES)"
 
 views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
 	@mkdir -p $(LOG_DIR)
-	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/views_check.log
+	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/$(VIEWS_LOG)_check.log
 
 # Release the checked views into the repository
 # The abstract, the six timing models and the three constraint files are committed under views/.
@@ -102,7 +104,7 @@ views-check-negative: $(VIEWS_FILES) $(VIEWS_PORTS)
 	    rm -f $$folder/$$target; sed -f $$script $(VIEWS_OUT)/$$source >$$folder/$$target; \
 	    if cmp -s $(VIEWS_OUT)/$$source $$folder/$$target; then echo "$$script: changed nothing"; exit 1; fi; \
 	  done; \
-	  log=$(LOG_DIR)/views_check_negative_$$name.log; \
+	  log=$(LOG_DIR)/$(VIEWS_LOG)_check_negative_$$name.log; \
 	  status=0; $(call VIEWS_CHECK,$$folder) >$$log 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "views-check-negative: case $$name ended with $$status, not 1"; exit 1; fi; \
 	  while read -r line; do \
