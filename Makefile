@@ -11,8 +11,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative \
-  bench-negative ci ci-signoff ci-layout \
+  check-floorplan-negative scan-shift scan-shift-negative xprop xprop-negative clock-ctrl-sim head-latency \
+  head-latency-negative bench-negative ci ci-signoff ci-layout \
   signoff own-checks unit clean FORCE
 
 all: place
@@ -219,8 +219,8 @@ signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 
 own-checks:
 	$(MAKE) -k check-floorplan check-floorplan-negative clock-check clock-check-negative \
-	  scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative \
-	  equiv views views-check-negative
+	  scan-shift scan-shift-negative xprop xprop-negative clock-ctrl-sim head-latency head-latency-negative \
+	  bench-negative equiv views views-check-negative
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
@@ -236,8 +236,19 @@ scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
 	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
 
 # Four-state check that no control output is unknown after each reset
+# Each run also reads REFRESH_INTERVAL back after every reset, which must give the release's reset value.
+RELEASE_REFRESH_INTERVAL := 1500
+
 xprop:
-	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh
+	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh +refresh_interval=$(RELEASE_REFRESH_INTERVAL)
+
+# A write skid flag without reset must fail the four-state check with exit 1
+xprop-negative:
+	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative \
+	  --case tests/cases/xprop/fbc_pipe_in.sed +refresh_interval=$(RELEASE_REFRESH_INTERVAL) || status=$$?; \
+	test $$status -eq 1; \
+	grep -q "^XPROP FAIL: .* with an unknown control output" $(BUILD)/xprop/negative/run.log; \
+	echo "xprop-negative: fbc_pipe_in.sed failed as it should"
 
 # Unit benches of the infrastructure, the pipeline port and the combining buffer
 unit:

@@ -4,7 +4,8 @@
 set -eu
 
 usage() {
-  echo "usage: xprop_check.sh [--case tests/cases/xprop/MODULE.sed] [simulator arguments]" >&2
+  echo "usage: xprop_check.sh [--rtl DIR | --netlist FILE.v] [--work DIR] [--time-limit SECONDS]" \
+    "[--case tests/cases/xprop/MODULE.sed] [simulator arguments]" >&2
   exit 2
 }
 
@@ -21,28 +22,73 @@ fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="${BUILD_DIR:-$root/build}/xprop"
-mkdir -p "$build"
+rtl="$root/rtl"
+netlist=""
+time_limit=""
 
-# Take an optional case
-# A case is a sed script named after the RTL module it edits. The edited copy
-# stands in for that module, and the run is expected to fail.
+# Take the options
+# The RTL in rtl/ is the default. --rtl names a patched copy of that folder,
+# and --netlist a gate-level netlist, which runs with the kit's cell models and
+# the SRAM models of the RTL folder. A case is a sed script named after the RTL
+# module it edits. The edited copy stands in for that module, and the run is
+# expected to fail.
 case_file=""
-if [ "${1:-}" = "--case" ]; then
-  [ $# -ge 2 ] || usage
-  case_file=$2
-  shift 2
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl|--netlist|--work|--time-limit|--case)
+      [ $# -ge 2 ] || usage
+      case $1 in
+        --rtl) rtl=$2 ;;
+        --netlist) netlist=$2 ;;
+        --work) build=$2 ;;
+        --time-limit) time_limit=$2 ;;
+        --case) case_file=$2 ;;
+      esac
+      shift 2
+      ;;
+    --*) usage ;;
+    *) break ;;
+  esac
+done
+if [ ! -f "$rtl/fbc_pkg.sv" ]; then
+  echo "xprop_check: no RTL in $rtl" >&2
+  exit 2
+fi
+rtl=$(cd "$rtl" && pwd)
+if [ -n "$netlist" ]; then
+  if [ ! -f "$netlist" ]; then
+    echo "xprop_check: netlist $netlist not found" >&2
+    exit 2
+  fi
+  if [ -n "$case_file" ]; then
+    echo "xprop_check: a case edits the RTL and cannot run with a netlist" >&2
+    exit 2
+  fi
+  netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 fi
 
-rtl_files=$(ls "$root"/rtl/*.sv | grep -v '/fbc_pkg\.sv$')
+# Give a netlist run more time
+# The whole block in gates simulates far slower than its RTL.
+if [ -z "$time_limit" ]; then
+  if [ -n "$netlist" ]; then
+    time_limit=3600
+  else
+    time_limit=120
+  fi
+fi
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+
+rtl_files=$(ls "$rtl"/*.sv | grep -v '/fbc_pkg\.sv$')
 if [ -n "$case_file" ]; then
   if [ ! -f "$case_file" ]; then
     echo "xprop_check: case $case_file not found" >&2
     exit 2
   fi
   module=$(basename "$case_file" .sed)
-  original="$root/rtl/$module.sv"
+  original="$rtl/$module.sv"
   if [ ! -f "$original" ]; then
-    echo "xprop_check: case $case_file names no module in rtl/" >&2
+    echo "xprop_check: case $case_file names no module in $rtl" >&2
     exit 2
   fi
   mkdir -p "$build/case"
@@ -62,19 +108,28 @@ list="$build/files.f"
 {
   echo "+define+FUNCTIONAL"
   echo "+define+UNIT_DELAY="
-  echo "$root/rtl/fbc_pkg.sv"
-  ls "$root"/rtl/models/*.v
+  if [ -n "$netlist" ]; then
+    echo "+define+NETLIST"
+  else
+    echo "$rtl/fbc_pkg.sv"
+  fi
+  ls "$rtl"/models/*.v
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
-  echo "$rtl_files"
+  if [ -n "$netlist" ]; then
+    echo "$netlist"
+  else
+    echo "$rtl_files"
+  fi
   echo "$root/tests/xprop/xprop_tb.sv"
 } > "$list"
 
 # Run the bench with a time limit and keep its log
 log="$build/run.log"
-echo "xprop_check: running xprop_tb $*"
+echo "xprop_check: running xprop_tb on ${netlist:-the RTL in $rtl}, limit $time_limit s, work folder $build"
+echo "xprop_check: arguments $*"
 status=0
-(cd "$build" && timeout 120 "$SIMULATE" "$list" xprop_tb "$@") > "$log" 2>&1 || status=$?
+(cd "$build" && timeout "$time_limit" "$SIMULATE" "$list" xprop_tb "$@") > "$log" 2>&1 || status=$?
 grep "^xprop" "$log" || true
 
 # Judge the run by its verdict line

@@ -160,11 +160,20 @@ module xprop_tb;
   logic memory_initialized;
   logic port_open;
 
+`ifdef NETLIST
+  // Pace a netlist by its ports
+  // A netlist keeps none of these nets. Both pipeline readies rise only once the links run and the memory is
+  // initialized, and the register reads after each reset are sent again until the ring's links take them.
+  assign links_running = 1'b1;
+  assign memory_initialized = 1'b1;
+  assign port_open = pipe_wr_ready === 1'b1 && pipe_rd_ready === 1'b1;
+`else
   assign links_running = u_dut.core_link_run && u_dut.mem_link_run
                       && u_dut.ring_core_run && u_dut.core_access_run
                       && u_dut.ring_mem_run && u_dut.mem_access_run;
   assign memory_initialized = u_dut.mem_initialized;
   assign port_open = u_dut.port_open;
+`endif
 
   // Sample every control output in the middle of each cycle of every clock
   bit checking = 1'b0;
@@ -263,6 +272,80 @@ module xprop_tb;
     $display("xprop: %t links running, pipeline ports open", $realtime);
   endtask
 
+  // Register ring access
+  localparam logic [5:0] NODE_ID = 6'h2A;
+  localparam logic [1:0] OP_READ = 2'b10;
+  localparam logic [7:0] REFRESH_INTERVAL_ADDRESS = 8'h4C;
+  localparam int RING_TRIES = 64;
+  localparam int RING_GAP_CYCLES = 8;
+
+  // Send one read frame and collect the bytes forwarded a cycle later
+  // The node takes the frame only if it forwards byte 0 with the read op, and op 11 means refused.
+  task automatic ring_read_frame(input logic [7:0] address, output bit accepted, output logic [31:0] data);
+    logic [7:0] frame [6];
+    logic [7:0] forwarded [6];
+    bit forwarded_all;
+    frame = '{{OP_READ, NODE_ID}, address, 8'h00, 8'h00, 8'h00, 8'h00};
+    forwarded_all = 1'b1;
+    for (int k = 0; k <= 6; k++) begin
+      @(negedge clk_ring);
+      if (k > 0) begin
+        forwarded[k - 1] = ring_out_data;
+        if (ring_out_valid !== 1'b1) begin
+          forwarded_all = 1'b0;
+        end
+      end
+      ring_in_valid = k < 6;
+      ring_in_data = k < 6 ? frame[k] : 8'h00;
+    end
+    repeat (RING_GAP_CYCLES) @(negedge clk_ring);
+    accepted = forwarded_all && forwarded[0] === {OP_READ, NODE_ID};
+    data = {forwarded[2], forwarded[3], forwarded[4], forwarded[5]};
+  endtask
+
+  // Read a register
+  // A read returns the node's previous read, so the register is read twice. Refused frames are sent again.
+  task automatic ring_read(input logic [7:0] address, output bit done, output logic [31:0] value);
+    bit accepted;
+    int tries;
+    done = 1'b0;
+    value = 'x;
+    for (int read = 0; read < 2; read++) begin
+      accepted = 1'b0;
+      tries = 0;
+      while (!accepted && tries < RING_TRIES) begin
+        ring_read_frame(address, accepted, value);
+        tries++;
+      end
+      if (!accepted) begin
+        return;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  // Check REFRESH_INTERVAL against the reset value that the release gives it
+  int expected_refresh_interval = -1;
+  int register_reads = 0;
+  int register_failures = 0;
+
+  task automatic check_refresh_interval();
+    bit done;
+    logic [31:0] value;
+    register_reads++;
+    ring_read(REFRESH_INTERVAL_ADDRESS, done, value);
+    if (!done) begin
+      register_failures++;
+      $display("xprop: %t REFRESH_INTERVAL read refused %0d times, phase %s, fail", $realtime, RING_TRIES, phase);
+    end else if ($isunknown(value) || value[15:0] !== 16'(expected_refresh_interval)) begin
+      register_failures++;
+      $display("xprop: %t REFRESH_INTERVAL reads %0d ('h%h), expected %0d, phase %s, fail", $realtime, value[15:0],
+               value, expected_refresh_interval, phase);
+    end else begin
+      $display("xprop: %t REFRESH_INTERVAL reads %0d, phase %s", $realtime, value[15:0], phase);
+    end
+  endtask
+
   // Report the checks of one phase
   int phase_samples;
   int phase_unknowns;
@@ -305,6 +388,7 @@ module xprop_tb;
       wait_memory_ready();
     end
     wait_links();
+    check_refresh_interval();
     close_phase();
   endtask
 
@@ -315,6 +399,12 @@ module xprop_tb;
   // drives in functional mode.
   initial begin
     $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("refresh_interval=%d", expected_refresh_interval) || expected_refresh_interval < 0
+        || expected_refresh_interval > 65535) begin
+      $display("XPROP FAIL: no reset value of REFRESH_INTERVAL to check (+refresh_interval=N)");
+      $fatal(1, "missing plusarg");
+    end
+    $display("xprop: REFRESH_INTERVAL must read %0d after each reset", expected_refresh_interval);
     rst_core_n = 1'bx;
     rst_mem_n = 1'bx;
     rst_ring_n = 1'bx;
@@ -392,6 +482,7 @@ module xprop_tb;
     $display("xprop: %t resets released", $realtime);
     wait_memory_ready();
     wait_links();
+    check_refresh_interval();
     close_phase();
 
     // Reset each domain alone while the others run
@@ -409,7 +500,13 @@ module xprop_tb;
       $display("XPROP FAIL: %0d of %0d samples with an unknown control output", unknowns, samples);
       $fatal(1, "unknown control outputs");
     end
-    $display("XPROP PASS: %0d samples, every control output known", samples);
+    if (register_failures != 0) begin
+      $display("XPROP FAIL: REFRESH_INTERVAL wrong after %0d of %0d resets, expected %0d", register_failures,
+               register_reads, expected_refresh_interval);
+      $fatal(1, "wrong reset value");
+    end
+    $display("XPROP PASS: %0d samples, every control output known, REFRESH_INTERVAL %0d after all %0d resets",
+             samples, expected_refresh_interval, register_reads);
     $finish;
   end
 
