@@ -11,8 +11,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
-  check-floorplan-negative scan-shift scan-shift-negative xprop xprop-negative clock-ctrl-sim head-latency \
-  head-latency-negative bench-negative ci ci-signoff ci-layout \
+  check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout \
   signoff own-checks unit clean FORCE
 
 all: place
@@ -219,8 +219,8 @@ signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 
 own-checks:
 	$(MAKE) -k check-floorplan check-floorplan-negative clock-check clock-check-negative \
-	  scan-shift scan-shift-negative xprop xprop-negative clock-ctrl-sim head-latency head-latency-negative \
-	  bench-negative equiv views views-check-negative
+	  scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative \
+	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
@@ -234,6 +234,26 @@ scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
 	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
 	  scripts/scan_shift_sim.sh --case tests/cases/scan/chain_cut.sed || status=$$?; \
 	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
+
+# Scan shift simulation through every chain of the routed netlist
+# The chains are traced in the routed DEF, through the buffers that repair put on them after stitching.
+define scan_shift_final
+BUILD_DIR=$(abspath $(BUILD)) scripts/scan_shift_sim.sh --netlist $(1)/6_final.v --def $(1)/6_final.def --work $(2)
+endef
+
+scan-shift-final: $(FINAL_DIR)/6_final.odb
+	$(call scan_shift_final,$(FINAL_DIR),$(BUILD)/scan_final)
+
+# A chain cut at its input buffer must fail the routed netlist's shift simulation, with exit 1 and not 2
+SCAN_FINAL_CASE := tests/cases/scan/input_buffer_cut.sed
+
+define scan_shift_final_fails
+	status=0; $(call scan_shift_final,$(1),$(2)) --case $(SCAN_FINAL_CASE) || status=$$?; \
+	test $$status -eq 1 && echo "$@: the chain cut at its input buffer failed as it should"
+endef
+
+scan-shift-final-negative: $(FINAL_DIR)/6_final.odb
+	$(call scan_shift_final_fails,$(FINAL_DIR),$(BUILD)/scan_final/negative)
 
 # Four-state check that no control output is unknown after each reset
 # Each run also reads REFRESH_INTERVAL back after every reset, which must give the release's reset value.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain tracing in a placed DEF."""
+"""Scan chain tracing in a placed or routed DEF."""
 
 import argparse
 import re
@@ -7,7 +7,18 @@ import sys
 
 CHAIN_COUNT = 8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df[a-z]+_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+# Repair puts hold and slew buffers of any of these kinds on a chain after stitching, and inverter pairs too
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+
+
+def output_pin(master):
+    """Return the output pin of a buffer or inverter, and None for any other cell."""
+    if BUFFER.match(master):
+        return "X"
+    if INVERTER.match(master):
+        return "Y"
+    return None
 
 
 def fail(message, status=1):
@@ -39,8 +50,11 @@ def read_def(path):
             if section == "COMPONENTS":
                 masters[statement[1]] = statement[2]
             else:
+                # Stop at the first property, since routed wires hold coordinate pairs in parentheses
                 pins = []
                 for i, word in enumerate(statement):
+                    if word == "+":
+                        break
                     if word == "(" and i + 3 < len(statement) and statement[i + 3] == ")":
                         pins.append((statement[i + 1], statement[i + 2]))
                 nets[statement[1]] = pins
@@ -51,7 +65,7 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the scan chains of a placed DEF.")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a placed or routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plusargs", help="write the chain lengths here as simulator plusargs")
     options = parser.parse_args()
@@ -71,33 +85,36 @@ def main():
     def chain_end_net(index):
         net = net_of.get(("PIN", f"scan_out[{index}]"))
         while net is not None:
-            drivers = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and pin in ("X", "Q")]
+            drivers = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and pin in ("X", "Y", "Q")]
             if len(drivers) != 1:
                 fail(f"scan_out[{index}] has {len(drivers)} drivers on net {net}")
             inst = drivers[0][0]
             master = masters[inst]
             if "and2" in master:
                 return net_of.get((inst, "A"))
-            if not BUFFER.match(master):
+            if output_pin(master) is None:
                 fail(f"scan_out[{index}] is driven by {inst} ({master}), not by an and2 gate")
             net = net_of.get((inst, "A"))
         fail(f"scan_out[{index}] is not connected")
 
-    # Find the scan inputs and nets that a net reaches through buffers
+    # Find the scan inputs and nets that a net reaches through buffers and inverters
+    # Each scan input comes with the number of cells and of inverters in front of it.
     def reach(net):
         loads = []
         reached = []
-        pending = [net]
+        pending = [(net, 0, 0)]
         while pending:
-            current = pending.pop()
+            current, depth, inversions = pending.pop()
             reached.append(current)
             for inst, pin in nets[current]:
                 if pin == "SCD":
-                    loads.append(inst)
-                elif pin == "A" and BUFFER.match(masters.get(inst, "")):
-                    output = net_of.get((inst, "X"))
+                    loads.append((inst, depth, inversions))
+                    continue
+                output_name = output_pin(masters.get(inst, ""))
+                if pin == "A" and output_name is not None:
+                    output = net_of.get((inst, output_name))
                     if output is not None:
-                        pending.append(output)
+                        pending.append((output, depth + 1, inversions + (output_name == "Y")))
         return loads, reached
 
     # Walk each chain from scan_in through SCD and Q
@@ -109,6 +126,8 @@ def main():
         if net is None:
             fail(f"scan_in[{index}] is not connected")
         order = []
+        buffers = 0
+        odd_hops = 0
         while True:
             loads, reached = reach(net)
             if end in reached and not loads:
@@ -116,7 +135,9 @@ def main():
             if len(loads) != 1 or end in reached:
                 fail(f"chain {index} breaks after {len(order)} flops: net {net} reaches {len(loads)} scan inputs"
                      + (" and the scan_out gate" if end in reached else ""))
-            inst = loads[0]
+            inst, depth, inversions = loads[0]
+            buffers += depth
+            odd_hops += inversions % 2
             if inst in chained:
                 fail(f"chain {index} runs into {inst} a second time")
             chained.add(inst)
@@ -129,7 +150,8 @@ def main():
         lengths.append(len(order))
         first = order[0].replace("\\", "")
         last = order[-1].replace("\\", "")
-        print(f"scan_chains: chain {index} {len(order):5d} flops, {first} to {last}")
+        print(f"scan_chains: chain {index} {len(order):5d} flops, {buffers:4d} buffers and inverters,"
+              f" {odd_hops} inverting hops, {first} to {last}")
 
     # Check that every scan flop sits on a chain
     scan_flops = [inst for inst, master in masters.items() if SCAN_FLOP.match(master)]

@@ -4,7 +4,8 @@
 set -eu
 
 usage() {
-  echo "usage: scan_shift_sim.sh [--case tests/cases/scan/NAME.sed] [simulator arguments]" >&2
+  echo "usage: scan_shift_sim.sh [--netlist FILE.v --def FILE.def] [--work DIR] [--case tests/cases/scan/NAME.sed]" \
+    "[simulator arguments]" >&2
   exit 2
 }
 
@@ -28,26 +29,41 @@ build="${BUILD_DIR:-$root/build}/scan"
 place="${PLACE_DIR:-$root/build/place}"
 netlist="$place/3_1_global.v"
 layout="$place/3_1_global.def"
-for input in "$netlist" "$layout"; do
-  if [ ! -f "$input" ]; then
-    echo "scan_shift_sim: $input not found; run global placement first" >&2
-    exit 2
-  fi
-done
-mkdir -p "$build"
 
-# Take an optional case
+# Take the options
+# The globally placed netlist and DEF are the default. A routed netlist must
+# come with its own DEF, and its run should have a work folder of its own.
 # A case is a sed script that edits a copy of the netlist, and the run is
 # expected to fail. The chain lengths still come from the unedited layout.
 case_file=""
-if [ "${1:-}" = "--case" ]; then
-  [ $# -ge 2 ] || usage
-  case_file=$2
-  shift 2
-fi
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist|--def|--work|--case)
+      [ $# -ge 2 ] || usage
+      case $1 in
+        --netlist) netlist=$2 ;;
+        --def) layout=$2 ;;
+        --work) build=$2 ;;
+        --case) case_file=$2 ;;
+      esac
+      shift 2
+      ;;
+    --*) usage ;;
+    *) break ;;
+  esac
+done
+for input in "$netlist" "$layout"; do
+  if [ ! -f "$input" ]; then
+    echo "scan_shift_sim: $input not found" >&2
+    exit 2
+  fi
+done
+netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 
 # Trace the chains in the layout
-echo "scan_shift_sim: tracing the chains in $layout"
+echo "scan_shift_sim: tracing the chains in $layout, work folder $build"
 lengths="$build/chain_lengths.txt"
 status=0
 python3 "$root/scripts/scan_chains.py" --def "$layout" --plusargs "$lengths" || status=$?
