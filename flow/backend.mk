@@ -99,12 +99,17 @@ $(GDS_FILE): $(FINAL_DIR)/6_final.odb $(STREAM_TECH) $(CELL_GDS)
 	  echo "gds took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/gds.log
 
 # Clock tree skew and insertion delay
-# The check reads the final database unless CLOCK_CHECK_DB names another one with a tree.
+# The check reads the final database unless CLOCK_CHECK_DB names another one with a tree. It writes its
+# extracted wires into CLOCK_CHECK_WORK and its log under the name CLOCK_CHECK_LOG.
 CLOCK_CHECK_DB ?= $(FINAL_DIR)/6_final.odb
+CLOCK_CHECK_WORK ?= $(BUILD)/clock_check
+CLOCK_CHECK_LOG ?= clock_check
 
 clock-check: $(CLOCK_CHECK_DB) $(ANTENNA_LEFS)
 	@mkdir -p $(LOG_DIR)
-	CHECK_DB=$(CLOCK_CHECK_DB) $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl 2>&1 | tee $(LOG_DIR)/clock_check.log
+	SECONDS=0; CHECK_DB=$(CLOCK_CHECK_DB) CHECK_WORK=$(CLOCK_CHECK_WORK) $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl 2>&1 | \
+	  tee $(LOG_DIR)/$(CLOCK_CHECK_LOG).log; \
+	  echo "$(CLOCK_CHECK_LOG) took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/$(CLOCK_CHECK_LOG).log
 
 # Idle power with the functional clocks running and no port toggling, at the typical corner
 IDLE_DB ?= $(FINAL_DIR)/6_final.odb
@@ -118,7 +123,8 @@ idle-power: $(IDLE_DB) $(ANTENNA_LEFS) $(MACRO_LIBS)
 # The placed database has no tree, so the check must fail on it, for the reasons in the case file.
 clock-check-negative: $(PLACE_DIR)/3_3_detail.odb $(ANTENNA_LEFS) tests/cases/clock_tree_unbuilt.txt
 	@mkdir -p $(LOG_DIR)
-	if CHECK_DB=$< $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl >$(LOG_DIR)/clock_check_negative.log 2>&1; then \
+	if CHECK_DB=$< CHECK_WORK=$(CLOCK_CHECK_WORK)/negative $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl \
+	    >$(LOG_DIR)/clock_check_negative.log 2>&1; then \
 	  echo "clock-check-negative: the placed database without a tree passed"; exit 1; \
 	fi
 	while read -r line; do \

@@ -1,6 +1,12 @@
 # Clock tree skew and insertion delay
 
 source flow/setup.tcl
+
+# Keep the extracted wires in the work folder
+# The folder of the database belongs to the run that made it.
+file mkdir $::env(CHECK_WORK)
+puts "clock tree check of $::env(CHECK_DB), work folder $::env(CHECK_WORK)"
+
 read_libraries
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -39,7 +45,7 @@ if {$routed} {
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
   foreach {side scenes} {max {slow shift_slow capture_slow} min {fast shift_fast capture_fast}} {
     extract_parasitics -ext_model_file $rules.$side.calibre
-    set spef [file rootname $::env(CHECK_DB)]_clock_$side.spef
+    set spef [file join $::env(CHECK_WORK) [file rootname [file tail $::env(CHECK_DB)]]_clock_$side.spef]
     write_spef $spef
     foreach scene $scenes {
       read_spef -corner $scene $spef
