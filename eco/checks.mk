@@ -1,7 +1,7 @@
 # Release 1.1 own checks
 
 # The checks read the ECO's final folder, which holds the same files as the release's own. Their work
-# files and logs stay under the ECO folder, apart from those of release 1.0.
+# files stay under the ECO folder, and the logs in the log folder begin with eco_, apart from release 1.0's.
 ECO_FINAL ?= $(ECO_DIR)/final
 ECO_DB := $(ECO_FINAL)/6_final.odb
 ECO_CHECK_DIR := $(ECO_DIR)/checks
