@@ -11,13 +11,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
-<<<<<<< HEAD
-  ci-eco check-floorplan-negative scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative \
-  bench-negative ci ci-signoff ci-layout \
-=======
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout \
->>>>>>> wt-checks
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout ci-eco \
   signoff own-checks unit clean FORCE
 
 all: place
