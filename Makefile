@@ -207,24 +207,36 @@ ci-layout:
 	$(MAKE) check-floorplan check-floorplan-negative
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
-# Sign-off of the finished block
-# Builds through the GDS and the released views, then runs every check of the sign-off command and, beside
-# it, the own checks and the view check, whatever the verdict. The target fails if either fails; a verdict
-# of OPEN, with every miss listed in signoff/pending, is not a failure. The rebuilt check compares the views
-# committed under views/ with those built here. SIGNOFF_FLAGS passes --record or --release.
+# Sign-off of both releases
+# Builds release 1.0 through its GDS and views, runs the release 1.1 ECO on that database through its own GDS
+# and views, then runs every check of the sign-off command on both configurations and, beside them, the own
+# checks of both databases, whatever the verdicts. The two sign-off runs go side by side, each with
+# SIGNOFF_CORES jobs. The target fails if any of the four fails; a verdict of OPEN, with every miss listed in
+# signoff/pending, is not a failure. SIGNOFF_FLAGS passes --record or --release to both.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_CORES ?= 9
+SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
+signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS) $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(LOG_DIR)
-	status=0; \
+	$(MAKE) eco-views-built
+	SECONDS=0; status=0; \
 	$(MAKE) own-checks >$(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) eco-own-checks >$(LOG_DIR)/eco_own_checks.log 2>&1 & eco_own=$$!; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D final=$(ECO_FINAL_DIR) -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR) >$(LOG_DIR)/signoff_eco.log 2>&1 & eco_signoff=$$!; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	wait $$eco_signoff || status=1; \
+	cat $(LOG_DIR)/signoff_eco.log; \
 	own_status=0; wait $$own || own_status=1; \
+	eco_own_status=0; wait $$eco_own || eco_own_status=1; \
 	tail -n 30 $(LOG_DIR)/own_checks.log; \
-	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
+	tail -n 30 $(LOG_DIR)/eco_own_checks.log; \
+	if [ $$own_status -ne 0 ]; then echo "signoff: own checks of release 1.0 failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
+	if [ $$eco_own_status -ne 0 ]; then echo "signoff: own checks of release 1.1 failed, see $(LOG_DIR)/eco_own_checks.log"; status=1; fi; \
+	echo "signoff: both releases took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
 	exit $$status
 
 own-checks:

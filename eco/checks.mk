@@ -5,17 +5,17 @@
 ECO_FINAL ?= $(ECO_DIR)/final
 ECO_DB := $(ECO_FINAL)/6_final.odb
 ECO_CHECK_DIR := $(ECO_DIR)/checks
-ECO_REFRESH_INTERVAL := 750
+ECO_REFRESH_INTERVAL = $(ECO_INTERVAL)
 
 .PHONY: eco-own-checks eco-scan-shift eco-scan-shift-negative eco-xprop eco-xprop-rtl eco-xprop-negative \
-  eco-clock-check eco-views
+  eco-clock-check eco-views eco-views-built eco-views-release
 
 # Every check of the ECO database
 # A check that runs a second make gets the database as made, so that call never tries to remake it.
 eco-own-checks: $(ECO_DB)
 	SECONDS=0; status=0; \
 	for check in eco-scan-shift eco-scan-shift-negative eco-xprop eco-xprop-rtl eco-xprop-negative \
-	    eco-clock-check eco-views; do \
+	    eco-clock-check eco-equiv eco-equiv-negative eco-bench eco-bench-negative eco-views; do \
 	  start=$$SECONDS; \
 	  $(MAKE) -o $(ECO_DB) $$check || { status=1; echo "eco-own-checks: $$check failed"; }; \
 	  echo "eco-own-checks: $$check took $$((SECONDS - start)) s"; \
@@ -56,3 +56,13 @@ eco-clock-check: $(ECO_DB)
 eco-views: $(ECO_DB)
 	$(MAKE) -o $(ECO_DB) views views-check-negative VIEWS_DB=$(ECO_DB) VIEWS_OUT=$(ECO_DIR)/views_out \
 	  VIEWS_WORK=$(ECO_DIR)/views_work VIEWS_LOG=eco_views
+
+# Views of the ECO database, built for sign-off's comparison with views/
+ECO_VIEWS_SETTINGS = VIEWS_DB=$(ECO_DB) VIEWS_OUT=$(ECO_DIR)/views_out VIEWS_WORK=$(ECO_DIR)/views_work VIEWS_LOG=eco_views
+
+eco-views-built: $(ECO_DB)
+	$(MAKE) -o $(ECO_DB) views-layout views-models $(ECO_VIEWS_SETTINGS)
+
+# Release the ECO's checked views under views/, the models included
+eco-views-release: $(ECO_DB)
+	$(MAKE) -o $(ECO_DB) views-release $(ECO_VIEWS_SETTINGS) RELEASE_MODEL_DIR=views

@@ -75,15 +75,20 @@ views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
 	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/$(VIEWS_LOG)_check.log
 
 # Release the checked views into the repository
-# The abstract, the six timing models and the three constraint files are committed under views/.
+# The abstract, the six timing models and the three constraint files of the latest release are committed
+# under views/. Release 1.1 changed only the timing models, so release 1.0's own models stay in
+# views/release_1.0/, and this target, which releases the views of release 1.0's database, writes its
+# models there. The ECO's views are released by eco-views-release.
 RELEASE_DIR := views
+RELEASE_MODEL_DIR ?= views/release_1.0
 RELEASED_VIEWS := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_SDC)
 
 views-release: views-check
-	mkdir -p $(RELEASE_DIR)
-	rm -f $(RELEASE_DIR)/*.lef $(RELEASE_DIR)/*.lib $(RELEASE_DIR)/*.sdc
-	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
-	ls -l $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR) $(RELEASE_MODEL_DIR)
+	rm -f $(RELEASE_DIR)/*.lef $(RELEASE_MODEL_DIR)/*.lib $(RELEASE_DIR)/*.sdc
+	cp $(VIEWS_LEF) $(VIEWS_SDC) $(RELEASE_DIR)/
+	cp $(VIEWS_MODELS) $(RELEASE_MODEL_DIR)/
+	ls -l $(RELEASE_DIR) $(RELEASE_MODEL_DIR)
 
 # Bad views
 # Each case is a copy of the views in which the files named by the case's sed scripts are made from the
