@@ -215,7 +215,7 @@ ci-layout:
 # signoff/pending, is not a failure. SIGNOFF_FLAGS passes --record or --release to both.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
 signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS) $(ECO_GDS) $(ECO_SYNTH_NETLIST)
