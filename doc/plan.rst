@@ -1375,7 +1375,8 @@ The specification and a SystemVerilog reference model come before the RTL. The
 model holds the memory image, the ordering rules and an SDRAM device model that
 checks every timing parameter of the register map, tRAS(max), a column command
 only to the open row of an active bank, which side drives the data bus in each
-cycle, and the 64 ms retention of every row. The ordering of the combining
+cycle, and the retention of every row within the part's refresh period (64 ms
+in release 1.0's bench, 32 ms in the patched bench of release 1.1). The ordering of the combining
 buffer and the pipeline queue, and the link controller, are model-checked in
 Murphi. The testbench runs and what each covers are listed in the design review
 (Kairouan-FBC design review). The ``workload`` run measures the pipeline write

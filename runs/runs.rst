@@ -6,7 +6,8 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 12.
+command's ``--record`` option and holds the figures of run 12 for release 1.0
+and of run 16 for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,30 @@ command's ``--record`` option and holds the figures of run 12.
      - 0 router, 0 DRC, 0 antenna
      - 49,647 placed (36,257 synthesized)
      - 711,587
+   * - Run 14
+     - release 1.1 bench on both RTLs, no layout
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - RTL of release 1.0 and the patched copy
+     - n/a
+   * - Run 15
+     - release 1.1 ECO stage on release 1.0's database, four versions
+     - as run 13 in the flow's report
+     - 0
+     - as run 13 in the flow's report
+     - n/a, 51 nets routed again with 4217 held
+     - 0 router, 0 antenna
+     - 49,647 placed, 13 flops swapped
+     - 711,585
+   * - Run 16
+     - record of the release 1.1 layout: sign-off's timing, layout, power, bench and frozen groups
+     - +0.81 worst at sign-off (ss, func and capture)
+     - 0
+     - +0.115
+     - n/a, 65 nets rerouted (at most 111)
+     - 0 router, decks left to run 17
+     - 49,647 placed (36,216 synthesized from the patched RTL)
+     - 711,585
