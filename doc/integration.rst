@@ -870,10 +870,11 @@ Timing models and views
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/views_out`` and reads each one back against the block's ports, modes
-and constraints. ``make views-release`` copies the abstract, the six timing
-models and the three constraint files into ``views/``, where they are
-committed. The committed files were written from run 12's layout. ``make gds``
-writes the GDS into ``build/final``.
+and constraints. The committed views under ``views/`` are those of release 1.1,
+written from its layout by ``make eco-views-release``, and release 1.0's timing
+models, written from run 12's layout, are kept in ``views/release_1.0/``.
+``make gds`` writes release 1.0's GDS into ``build/final``, and ``make eco-gds``
+release 1.1's into ``build/eco/final``.
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -975,6 +976,65 @@ chip-level timing or power analysis. The static drop was analysed inside the
 block alone, with the strap ends as ideal sources, and no drop of a chip grid
 was analysed. The slack of the SRAM read paths under duty-cycle distortion was
 not measured. No test patterns were generated.
+
+Release 1.1
+-----------
+
+Release 1.1 resets ``REFRESH_INTERVAL`` to 750 in place of 1,500, so that the
+block keeps the data of an SDRAM part whose refresh period is 32 ms before the
+register is first written (Kairouan-FBC specification, section Refresh).
+Nothing else in the function changes. The change was made as an ECO on release
+1.0's routed database, so the outline, pins, supply grid, clock trees and the
+place of every cell are release 1.0's, and the tables above hold for both
+releases except where this section says otherwise.
+
+.. list-table:: What the ECO touched (run 17)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Flops
+     - 13 swapped for their twin with the other reset kind:
+       ``u_mem_side.u_regs.refresh_interval`` bits 1, 4, 5, 8, 9 and 10, and
+       the arbiter's countdown ``u_mem_side.u_arbiter.interval_left`` bits 1,
+       2, 4, 5, 8, 9 and 10. Six ``sdfrtp_1`` became ``sdfstp_1`` and grew by
+       two sites into the fill on their right, and seven ``sdfstp_1`` became
+       ``sdfrtp_1``
+   * - Other cells
+     - none added, removed or moved
+   * - Nets
+     - 65 rerouted: the 51 on the swapped flops' pins and 14 whose wires
+       covered a moved pin. Every other net kept its wires
+   * - Fill
+     - fill cells and metal fill redone beside the swapped flops
+   * - Clock trees
+     - the same cells and sinks. Three ``clk_mem`` leaf nets were rerouted
+       to the swapped flops' clock pins
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Comparison
+   * - ``kairouan_fbc.lef``
+     - byte-equal
+   * - ``kairouan_fbc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - byte-equal
+   * - the six timing models
+     - changed: about one figure in ten moves, by at most 3.6 ps at ss and
+       1.5 ps at ff, and the cell area falls by 2.5 um². The ``clk_core``
+       spine and relay that pass over the changed area couple to the rerouted
+       nets, which moves the arrival at the registers behind them. Release
+       1.0's models are kept in ``views/release_1.0/``
+   * - GDS, netlist, SPEF
+     - changed at the swapped flops and the rerouted nets, and the SPEF in
+       the coupling of about a thousand nets around them
+
+Use the release 1.1 models with the release 1.1 netlist and GDS. The models of
+the two releases agree within 3.6 ps, so a chip timed with release 1.0's keeps
+its margins only where it has that much to spare at the block's ports.
 
 Pin positions
 -------------
