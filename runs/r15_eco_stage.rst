@@ -35,7 +35,6 @@ special wires while the router ran. Holding all of them stopped the router:
 .. code-block:: text
 
    [ERROR DRT-0073] No access point for u_mem_side.u_regs.refresh_interval\[4\]$_DFFE_PP1P_/D
-   (sky130_fd_sc_hd__sdfrtp_1). 1 pins have none
 
 A held met1 wire lay over the new D pin. Leaving free the 67 nets whose met1 or
 met2 wires cross a swapped flop let the router finish, and 11 of them changed.
