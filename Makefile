@@ -217,12 +217,13 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
+BUILT_STAGES := -o $(FINAL_DIR)/6_final.odb -o $(PLACE_DIR)/3_3_detail.odb -o $(PLACE_DIR)/3_1_global.odb
 
 signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS) $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(LOG_DIR)
 	$(MAKE) eco-views-built
 	SECONDS=0; status=0; \
-	$(MAKE) own-checks >$(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)" >$(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) eco-own-checks >$(LOG_DIR)/eco_own_checks.log 2>&1 & eco_own=$$!; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D final=$(ECO_FINAL_DIR) -j $(SIGNOFF_CORES) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR) >$(LOG_DIR)/signoff_eco.log 2>&1 & eco_signoff=$$!; \
@@ -239,8 +240,12 @@ signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS) $(ECO_GDS) $(ECO_SYNTH_NE
 	echo "signoff: both releases took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
 	exit $$status
 
+# The sign-off target runs these beside the ECO's checks, and passes OWN_CHECKS_FLAGS to keep both from
+# redoing the stamps of the built stages at once: two stamp steps on one file made one fail and delete it.
+OWN_CHECKS_FLAGS ?=
+
 own-checks:
-	$(MAKE) -k check-floorplan check-floorplan-negative clock-check clock-check-negative \
+	$(MAKE) -k $(OWN_CHECKS_FLAGS) check-floorplan check-floorplan-negative clock-check clock-check-negative \
 	  scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative \
 	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative
 

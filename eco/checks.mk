@@ -11,13 +11,14 @@ ECO_REFRESH_INTERVAL = $(ECO_INTERVAL)
   eco-clock-check eco-views eco-views-built eco-views-release
 
 # Every check of the ECO database
-# A check that runs a second make gets the database as made, so that call never tries to remake it.
+# A check that runs a second make gets the database as made, so that call never tries to remake it, nor
+# release 1.0's, whose stamps release 1.0's own checks may be reading at the same time.
 eco-own-checks: $(ECO_DB)
 	SECONDS=0; status=0; \
 	for check in eco-scan-shift eco-scan-shift-negative eco-xprop eco-xprop-rtl eco-xprop-negative \
 	    eco-clock-check eco-equiv eco-equiv-negative eco-bench eco-bench-negative eco-views; do \
 	  start=$$SECONDS; \
-	  $(MAKE) -o $(ECO_DB) $$check || { status=1; echo "eco-own-checks: $$check failed"; }; \
+	  $(MAKE) -o $(ECO_DB) -o $(FINAL_DIR)/6_final.odb $$check || { status=1; echo "eco-own-checks: $$check failed"; }; \
 	  echo "eco-own-checks: $$check took $$((SECONDS - start)) s"; \
 	done; \
 	echo "eco-own-checks: all checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
