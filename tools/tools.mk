@@ -52,8 +52,9 @@ define RUN_EQUIVALENCE
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
 
-# Register named by a failed proof
-# Reads the checker's report and passes when the proof found a difference and traced it to a listed register.
+# Refuted proof
+# Reads the checker's report and passes when the proof found a difference, not when it was undecided, and
+# prints the suspect that the checker named.
 EQUIV_SUSPECT := python3 $(CURDIR)/tools/hooks/equiv_suspect.py
 
 # Simulation
