@@ -85,8 +85,8 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/6_final.odb $(STREAM_TECH) $(CELL_GDS)
 	  echo "eco gds took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/eco_gds.log
 
 # Equivalence of a final netlist with the patched RTL
-# The ECO's netlist must prove equal. Release 1.0's netlist must fail, at exactly the registers whose reset
-# value the change moves, which the negative run reads from the checker's report.
+# The ECO's netlist must prove equal. Release 1.0's netlist must be refuted, not left undecided. Sign-off's
+# own equivalence check, pointed at release 1.0's database, names the registers that differ.
 .PHONY: eco-equiv eco-equiv-negative eco-equiv-run
 
 eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)

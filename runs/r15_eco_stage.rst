@@ -94,10 +94,10 @@ registers, each in its next state and its reset:
 
 The project's own proof against the patched RTL (``make eco-equiv``) found the
 ECO's netlist equal in 46 s. ``make eco-equiv-negative`` runs it on release
-1.0's netlist and passes only if the proof fails at a listed register. It found
-the difference at ``dfi_address[10]`` after 1885 cycles and traced it to
-``interval_left[2]``. With two threads the same proof ran out of its budget
-undecided, so the negative run is pinned to four.
+1.0's netlist and passes only if the proof is refuted. It found the difference
+at ``dfi_address[10]`` after 1885 cycles and traced it to ``interval_left[2]``.
+With two threads the same proof ran out of its budget undecided, so the
+negative run is pinned to four.
 
 GDS
 ---
