@@ -165,3 +165,21 @@ and of run 16 for release 1.1.
      - 0 router, decks left to run 17
      - 49,647 placed (36,216 synthesized from the patched RTL)
      - 711,585
+   * - Run 17
+     - release 1.1: make signoff of both releases, SIGNOFF PASS on both; one own check failed
+     - +0.81 worst at sign-off (ss, func and capture), both releases
+     - 0
+     - +0.115
+     - 0 after repair; 65 nets rerouted by the ECO
+     - 0 router, 0 DRC, 0 antenna, both releases
+     - 49,647 placed (36,216 synthesized from the patched RTL)
+     - 711,585
+   * - Run 18
+     - the amended negative equivalence run on run 17's build
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - run 17's netlists
+     - n/a
