@@ -52,11 +52,6 @@ define RUN_EQUIVALENCE
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
 
-# Refuted proof
-# Reads the checker's report and passes when the proof found a difference, not when it was undecided, and
-# prints the suspect that the checker named.
-EQUIV_SUSPECT := python3 $(CURDIR)/tools/hooks/equiv_suspect.py
-
 # Simulation
 # Own checks call the simulator only through this hook: LIST TOP [arguments].
 export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
