@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout ci-eco \
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout \
   signoff own-checks unit clean FORCE
 
 all: place
@@ -63,9 +63,6 @@ include model/model.mk
 include flow/backend.mk
 include flow/views.mk
 include tests/formal/mutants.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/checks.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -188,18 +185,11 @@ check-floorplan-negative:
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
 # neither needs the other.
 ci:
-	$(MAKE) -j 3 ci-signoff ci-layout ci-eco
+	$(MAKE) -j 2 ci-signoff ci-layout
 
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_ci
-
-# The release 1.1 patches, their bench on the patched RTL and on release 1.0's, and the ECO configuration's
-# bench groups
-ci-eco: $(ECO_DESIGN)
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D final=$(ECO_FINAL_DIR) --only lock,design,bench \
-	  --out $(BUILD)/signoff_eco_ci
-	$(MAKE) -j 1 eco-bench eco-bench-negative
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -207,41 +197,29 @@ ci-layout:
 	$(MAKE) check-floorplan check-floorplan-negative
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
-# Sign-off of both releases
-# Builds release 1.0 through its GDS and views, runs the release 1.1 ECO on that database through its own GDS
-# and views, then runs every check of the sign-off command on both configurations and, beside them, the own
-# checks of both databases, whatever the verdicts. The two sign-off runs go side by side, each with
-# SIGNOFF_CORES jobs. The target fails if any of the four fails; a verdict of OPEN, with every miss listed in
-# signoff/pending, is not a failure. SIGNOFF_FLAGS passes --record or --release to both.
+# Sign-off
+# Builds the block through its GDS and views, runs every check of the sign-off command, and then the own
+# checks of the database, whatever the verdict. The two run one after the other, so that their memory peaks
+# never meet. The target fails if either fails; a verdict of OPEN, with every miss listed in signoff/pending,
+# is not a failure. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_ECO_DIR := $(BUILD)/signoff_eco
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 BUILT_STAGES := -o $(FINAL_DIR)/6_final.odb -o $(PLACE_DIR)/3_3_detail.odb -o $(PLACE_DIR)/3_1_global.odb
 
-signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS) $(ECO_GDS) $(ECO_SYNTH_NETLIST)
+signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 	@mkdir -p $(LOG_DIR)
-	$(MAKE) eco-views-built
 	SECONDS=0; status=0; \
-	$(MAKE) own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)" >$(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) eco-own-checks >$(LOG_DIR)/eco_own_checks.log 2>&1 & eco_own=$$!; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D final=$(ECO_FINAL_DIR) -j $(SIGNOFF_CORES) \
-	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR) >$(LOG_DIR)/signoff_eco.log 2>&1 & eco_signoff=$$!; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
-	wait $$eco_signoff || status=1; \
-	cat $(LOG_DIR)/signoff_eco.log; \
-	own_status=0; wait $$own || own_status=1; \
-	eco_own_status=0; wait $$eco_own || eco_own_status=1; \
+	echo "signoff: the sign-off command took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	own_status=0; $(MAKE) own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)" >$(LOG_DIR)/own_checks.log 2>&1 || own_status=1; \
 	tail -n 30 $(LOG_DIR)/own_checks.log; \
-	tail -n 30 $(LOG_DIR)/eco_own_checks.log; \
-	if [ $$own_status -ne 0 ]; then echo "signoff: own checks of release 1.0 failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
-	if [ $$eco_own_status -ne 0 ]; then echo "signoff: own checks of release 1.1 failed, see $(LOG_DIR)/eco_own_checks.log"; status=1; fi; \
-	echo "signoff: both releases took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
+	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
+	echo "signoff: sign-off and own checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
 	exit $$status
 
-# The sign-off target runs these beside the ECO's checks, and passes OWN_CHECKS_FLAGS to keep both from
-# redoing the stamps of the built stages at once: two stamp steps on one file made one fail and delete it.
+# The sign-off target passes OWN_CHECKS_FLAGS, so that the checks take the built stages as made.
 OWN_CHECKS_FLAGS ?=
 
 own-checks:
@@ -284,7 +262,7 @@ scan-shift-final-negative: $(FINAL_DIR)/6_final.odb
 
 # Four-state check that no control output is unknown after each reset
 # Each run also reads REFRESH_INTERVAL back after every reset, which must give the release's reset value.
-RELEASE_REFRESH_INTERVAL := 1500
+RELEASE_REFRESH_INTERVAL := 750
 
 xprop:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh +refresh_interval=$(RELEASE_REFRESH_INTERVAL)

@@ -108,7 +108,7 @@
       "+test=collide +seed=5",
       "+test=banks +seed=6",
       "+test=mask_beat +seed=7",
-      "+test=refresh +seed=8 +retention_scale=36",
+      "+test=refresh +seed=8 +retention_scale=18",
       "+test=mixed +seed=9",
       "+test=host +seed=10",
       "+test=ring +seed=11",

@@ -76,11 +76,9 @@ views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
 
 # Release the checked views into the repository
 # The abstract, the six timing models and the three constraint files of the latest release are committed
-# under views/. Release 1.1 changed only the timing models, so release 1.0's own models stay in
-# views/release_1.0/, and this target, which releases the views of release 1.0's database, writes its
-# models there. The ECO's views are released by eco-views-release.
+# under views/.
 RELEASE_DIR := views
-RELEASE_MODEL_DIR ?= views/release_1.0
+RELEASE_MODEL_DIR ?= views
 RELEASED_VIEWS := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_SDC)
 
 views-release: views-check

@@ -241,7 +241,7 @@ committed = "views/kairouan_fbc.lef"
 built = "$build/views_out/kairouan_fbc.lef"
 
 [[rebuilt]]
-committed = "views/release_1.0/kairouan_fbc_*.lib"
+committed = "views/kairouan_fbc_*.lib"
 built = "$build/views_out/kairouan_fbc_*.lib"
 
 [[rebuilt]]

@@ -41,7 +41,7 @@ package fbc_tb_pkg;
   localparam int DEFAULT_T_RC = 7;
   localparam int DEFAULT_T_MRD = 2;
   localparam int DEFAULT_CAS_LATENCY = 3;
-  localparam int DEFAULT_REFRESH_INTERVAL = 1500;
+  localparam int DEFAULT_REFRESH_INTERVAL = 750;
   localparam int DEFAULT_REFRESH_POSTPONE = 8;
   localparam int DEFAULT_ROW_OPEN_LIMIT = 10000;
   localparam int DEFAULT_WCB_IDLE = 1024;
@@ -49,6 +49,9 @@ package fbc_tb_pkg;
   localparam int DEFAULT_DISP_WIDTH = 640;
   localparam int DEFAULT_DISP_HEIGHT = 480;
   localparam bit [5:0] NODE_ID = 6'h2A;
+
+  // SDRAM retention, 32 ms at 100 MHz
+  localparam longint RETENTION_CYCLES = 3_200_000;
 
   // Outcome of a ring frame as forwarded
   localparam int FRAME_DONE = 0;

@@ -44,6 +44,7 @@ module fbc_tb_ring
   int frames_sent = 0;
   int frames_refused = 0;
   int frames_foreign = 0;
+  int writes_sent = 0;
 
   initial begin
     in_valid = 0;
@@ -176,6 +177,7 @@ module fbc_tb_ring
     in_data = '0;
     frames_sent++;
     if (node != NODE_ID) frames_foreign++;
+    if (node == NODE_ID && op == RING_OP_WRITE) writes_sent++;
   endtask
 
   // Drive a run of bytes of any length with valid high, then one idle cycle
@@ -192,6 +194,7 @@ module fbc_tb_ring
     in_data = '0;
     frames_sent++;
     if (bytes[0][5:0] != NODE_ID) frames_foreign++;
+    if (bytes[0][5:0] == NODE_ID && bytes[0][7:6] == RING_OP_WRITE) writes_sent++;
   endtask
 
   task automatic collect(input int number, output int status, output bit [31:0] data_out);

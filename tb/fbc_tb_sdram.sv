@@ -36,8 +36,8 @@ module fbc_tb_sdram
   int t_mrd = 2;
   int cas_latency_expected = 3;
   int row_open_limit = 10000;
-  int refresh_interval = 1500;
-  int refresh_postpone = 8;
+  int refresh_interval = DEFAULT_REFRESH_INTERVAL;
+  int refresh_postpone = DEFAULT_REFRESH_POSTPONE;
 
   // Allow a forced precharge to wait for a masked line write to finish
   int row_open_margin = 20;
@@ -49,10 +49,10 @@ module fbc_tb_sdram
   // not promised there and its check stands down
   bit debt_check = 1;
 
-  // A run with +retention_scale=S checks a window of 6,400,000 / S cycles with the refresh
+  // A run with +retention_scale=S checks a window of RETENTION_CYCLES / S cycles with the refresh
   // interval at its lower bound, and S is chosen so that the bound (4096 + postponed) x
   // interval + latency fits the window as it fits the full one.
-  longint retention_window = 6_400_000;
+  longint retention_window = RETENTION_CYCLES;
 
   bit enabled = 0;
   longint cycle = 0;
