@@ -897,6 +897,229 @@ needed. No chain ends on a synchronizer's first stage, and the controllers' own
 flops stay out of the chains. Clock gates are the kit's ``sdlclkp`` behind a
 wrapper, with the test enable on ``scan_en``.
 
+Power
+-----
+
+Release 1.1's workload power is 179.6 mW (run 17). Of the standard cells'
+90 mW, the 13,125 registers take 54.1 mW and the clock trees 30.2 mW, against
+about 6 mW in the combinational cells, so nearly all of it is clocking. Run 19
+breaks it down by cell kind and unit, and measures from the workload how often
+each register bank loads. The SRAMs' typical views charge 9.59 pJ for every
+clock edge whatever ``csb`` is, so their 25.6 mW is all clock, whether a port is
+selected or not.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+A register bank is gated where its words load in few cycles and a word has at
+least eight flops, so that one gate serves many flops. Each gate is the kit's
+``sdlclkp_4`` behind the wrapper ``fbc_clock_gate``, with its test enable on
+``scan_en``. The enable is the condition under which the word loads today, so
+the gated word loads in exactly the cycles in which it loaded before, and any
+enable inside the word that covers only some of its bits stays as a hold mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 12 16
+
+   * - Bank
+     - Enable of one gate
+     - Gates
+     - Flops a gate
+     - Run 17 power (mW)
+   * - read return queue storage
+     - push at that write index
+     - 32
+     - 66
+     - 10.70
+   * - write data queue storage
+     - push at that write index
+     - 16
+     - 72
+     - 4.27
+   * - host queue storage
+     - push at that write index
+     - 8
+     - 95
+     - 2.81
+   * - pipeline queue storage
+     - push at that write index
+     - 8
+     - 23
+     - 0.68
+   * - display queue storage
+     - push at that write index
+     - 4
+     - 21
+     - 0.31
+   * - microcode store
+     - ring write to that word
+     - 64
+     - 16
+     - 4.72
+   * - combining line tags
+     - allocation of that slot
+     - 32
+     - 21
+     - 2.48
+   * - combining line masks
+     - allocation of, write to or eviction of that slot
+     - 32
+     - 32
+     - 3.79
+   * - merge line buffer
+     - fill or merge of that beat
+     - 8
+     - 64
+     - 2.53
+   * - read buffer drains, hold words
+     - store at that hold index
+     - 12
+     - 64 or 32
+     - 2.43
+   * - SRAM read captures
+     - read completing on that port
+     - 16
+     - 32 or 8
+     - 1.2
+   * - total
+     -
+     - 232
+     - 8,676 flops
+     - 35.9
+
+The other 4,450 registers stay on free clocks. They are the state machines,
+pointers and counters, the synchronizers and the link and reset flops (which
+must sample in every cycle), the pipeline and PHY stages that load in most
+cycles, the clock controllers' own flops, and banks narrower than eight flops,
+where a gate costs about what it saves.
+
+The microcode store resets its words asynchronously to the program, so a reset
+reloads them without a clock edge, gated or not.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM port's clock pin is gated by that port's select inside the SRAM
+wrapper, one gate for ``clk0`` and one for ``clk1`` of each of the eight
+macros, 16 gates. A deselected edge does nothing in the macro, since it
+registers ``csb`` high and neither reads nor writes, so leaving it out changes
+no stored data. The read outputs then hold their last value in place of going
+unknown after each edge, and the wrapper's capture register loads only in the
+cycle in which a read completes, as before. The select is still driven to the
+macro, so each port keeps its own ``csb`` setup and hold checks.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is 1 and every gate passes its clock, so every
+chain shifts through every register. In capture mode ``scan_en`` is 0 and a
+gate passes the launch and capture pulses only if its enable, computed from
+the shifted-in state, is 1 at each pulse, as in functional use. The gates'
+latches are not in the chains and are observed through the registers they
+clock.
+
+Every enable is a function of registers that a reset clears: a queue's push
+needs its side's ``run`` flag, which is low while either side of its link is
+in reset; a ring write needs a ring frame; a slot allocation, a merge and a
+drain store need a valid request. So every gate closes while the logic
+behind it is in reset, and stays closed until the first transfer after it.
+A reset of one domain alone therefore stops exactly the gates of that domain's
+banks. At a crossing, the queue storage is written on the writer's clock
+through gates of the writer's domain and read through the read mux as before.
+A word still changes only in the cycle of its push, so the qualified crossing
+argument (section Crossings) holds unchanged. The four-state check requires
+every gate enable to be known after each reset.
+
+Trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is placed by script at the centroid of the registers it clocks,
+after global placement, and the tree builder treats its clock pin as a sink of
+the tap's tree and builds a tree of its own on its output where the fanout
+needs one. On a gated branch the gate takes the place of the last buffer level,
+so the budget of the leaf levels (section Clock insertion) is split into
+0.5 ns from the tap to the gate's clock pin and 0.45 ns for the gate and its
+word. With 8,676 of the 13,141 clock pins behind 232 gates, the taps' trees
+drive about 4,700 sinks in place of 13,141 and lose a level, which recovers
+the gate's delay on the gated branches. The insertion stays within the
+block's 3.80 ns, and the project's clock check measures the gated branches
+among the rest.
+
+A gate's clock pin is clocked about one buffer level before the registers it
+clocks, so an enable launched by a free register at the leaf arrives about
+0.4 ns later against the gate than against a register. The gate's latch closes
+at the rising edge, so the enable must settle before it. The enables are a
+push (a compare of Gray pointers after the synchronizer, then the full flag)
+and a four to six bit decode, about 3 ns at ss, within 13.3 and 10 ns less the
+0.4 ns of early clock and the uncertainty. Sign-off checks them as clock gating
+checks in every mode and corner. The gated registers are clocked up to one gate
+delay after the free ones, so paths into them gain setup and lose hold, which
+the flow repairs at ff, and paths out of them lose setup.
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+From run 17's breakdown: the gated banks take 35.9 mW, of which about 1.5 mW
+remains (their loads, the data pins and leakage), less the 248 gates' own
+1.2 mW. The taps' trees lose about two thirds of their sinks, which should save
+about a third of the 30.2 mW of the trees. The SRAM clocks save their power in
+every cycle in which a port is not selected, about 15 mW at the selects that
+run 19 measures. That is about 55 mW in all, against the 24.6 mW that bring
+the workload to release 2.0's 155.0 mW. In the idle period every gate is closed
+but the refresh timer's, so the gated banks and all SRAM clocks stop, which
+leaves the free registers, the trees above the gates and leakage, about 40% of
+release 1.1's idle power.
+
+Spare cells
+-----------
+
+Spare cells let a later fix be made in metal alone. They stand in clusters of
+the same mix, because a fix near any register may need a gate of any kind and
+possibly a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - polarity and buffering
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - a gate more on a path without adding a level
+   * - ``mux2_2``
+     - 1
+     - a select or a hold loop
+   * - ``buf_4``
+     - 1
+     - a long or loaded net
+   * - ``dfrtp_2``
+     - 2
+     - a register bit with a reset
+   * - ``conb_1``
+     - 1
+     - the tie for the cluster's inputs
+
+A cluster of 13 cells covers about 160 um². Each input is tied low through the
+cluster's own ``conb_1`` (the flops' reset too, so they stay cleared, and their
+clock, so they are no clock sink and the tree builder does not see them),
+outputs are left open, and the cells are fixed, kept from repair and outside
+the scan chains. A fix routed up to 150 um adds about 30 fF and 0.15 ns at ss,
+so every point of a logic strip must lie within 150 um of a cluster. A strip is
+about 250 um high, so one line of clusters along its middle, 300 um apart, is
+within about 190 um of every corner and within 150 um of most cells. Along
+5,696 um that is 19 clusters a strip, 38 in the two strips, 494 cells and about
+6,100 um², 0.1% of the core. The script finds a free spot near each target
+point by query of rows, macros, halos and blockages, and the integration notes
+list where the clusters are.
+
 Sizes and margins
 -----------------
 
