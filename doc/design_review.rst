@@ -472,6 +472,109 @@ came before it. A marker waits for such a read, and a later read waits for every
 clear ahead of it. ``tb_wcb_random`` with clears and the pipeline model with
 ``READ_AFTER_CLEAR=0`` fail with the old rule.
 
+Review of the power plan
+------------------------
+
+The plan's Power and Spare cells sections for release 2.0 were reviewed before
+any RTL changed, by a reviewer who was given only the requirements with the
+release's targets and the plan, and who worked the cases by hand. Three
+findings were serious. The plan was fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The idle target was judged without saying how. Sign-off's workload
+       power adds a fixed 8 mW for each SRAM, 64 mW in all. Counted in the
+       idle figure, release 1.1's 179.6 mW against about 110 mW after gating
+       is 62%, and no gating can bring the 64 mW down. Left out, it is about
+       40%.
+     - serious
+     - The plan defines one idle method for both releases: a simulated idle
+       period of the final netlist, with the power tool reading its activity
+       and the extracted wires at the typical corner, counting cells and the
+       SRAMs' views, without the fixed allowance, which does not follow
+       activity. The measurement prints the figure with it too.
+     - ``make idle-power`` on both releases' routed databases
+   * - P2
+     - A gate's clock pin is balanced as a register. Its registers then come a
+       gate delay later: 3.62 ns for release 1.1's latest register plus 0.45 ns
+       is 4.07 ns, over 3.80 and 4.0 ns, and skew 0.79 ns, over 0.6 ns. A word
+       of 66 to 95 flops makes the gate slower still.
+     - serious
+     - A gate drives at most 36 flops, wider words take two or three gates,
+       the gate replaces a leaf buffer, the tree step balances at the
+       registers, and the gate may cost at most 0.18 ns more than the buffer
+       it replaces, or it is driven from one level higher.
+     - ``make clock-check`` on the routed database, every mode and corner,
+       gated registers among the sinks
+   * - P3
+     - Clusters 300 um apart on one line per strip leave points 283 um away
+       by Manhattan distance, against the plan's 150 um, and the ends beyond
+       the macro row have none.
+     - serious
+     - The rule is 250 um Manhattan (50 fF, 0.25 ns at ss), with one line per
+       strip at 200 um pitch and four clusters at the ends, 62 clusters.
+     - the floorplan check, which counts the clusters and their distances
+   * - P4
+     - Gating an SRAM port by its select was thought to drop the edge that
+       ends the last access.
+     - moderate
+     - No change. The gate passes the whole high phase and the falling edge of
+       a selected cycle, so every access ends, and the clock rests low, the
+       macro's precharge phase. The rest is not simulated at transistor level,
+       since the kit's models are behavioural.
+     - the bench on RTL and on the final netlist
+   * - P5
+     - One tie cell drove all 26 inputs of a cluster, and the spare flops
+       could be read as unclocked endpoints.
+     - moderate
+     - Two tie cells a cluster, at most 14 pins each, and every input of a
+       spare constant, clock and reset included, so that no path starts or
+       ends there.
+     - the flow's check of every mode through global placement
+   * - P6
+     - The table counted two SRAM read captures a macro, where only port 1 is
+       read, and its totals did not add up.
+     - moderate
+     - The table is recounted from the gated netlist.
+     - synthesis of the gated RTL
+   * - P7
+     - The reset text said that a far side's reset closes the gates at once,
+       where ``run`` falls a few cycles later, and that a reset of one domain
+       stops only its own gates.
+     - moderate
+     - The text says what happens in those cycles (the link's round drops the
+       words) and that the queue gates of both sides close.
+     - the four-state check, which requires every gate enable known after
+       each reset, and the bench's reset runs
+   * - P8
+     - The microcode gates might decode the ring's held bus and so end a
+       crossing at a gate. The sequencer's decision reads gated microcode
+       words, launched later.
+     - moderate
+     - The enables decode the memory side's copy. The decision path is timed
+       with the late launch.
+     - sign-off's crossings and slack
+   * - P9
+     - The SRAM clocks come a gate delay after the registers that drive their
+       pins, so hold there rests on typical-only views.
+     - moderate
+     - The flow repairs those pins with 50 ps more margin, and the figure is
+       marked as an estimate.
+     - sign-off's slack at ff
+
+The reviewer checked and found sound the workload target's arithmetic, the
+test enable in shift and the capture pulses through the gates, the gate
+enables' setup against an early gate clock, a reset meeting a push, the Gray
+pointer and held-bus bounds with gated storage, and the port budgets.
+
 Surviving mutants
 -----------------
 

@@ -912,7 +912,10 @@ Gated registers
 ~~~~~~~~~~~~~~~
 
 A register bank is gated where its words load in few cycles and a word has at
-least eight flops, so that one gate serves many flops. Each gate is the kit's
+least eight flops, so that one gate serves many flops. A gate drives at most
+36 flops, so that it can take the place of a leaf buffer (section Trees
+through the gates), and a wider word is split over two or three gates with
+the same enable. Each gate is the kit's
 ``sdlclkp_4`` behind the wrapper ``fbc_clock_gate``, with its test enable on
 ``scan_en``. The enable is the condition under which the word loads today, so
 the gated word loads in exactly the cycles in which it loaded before, and any
@@ -1004,7 +1007,11 @@ Each SRAM port's clock pin is gated by that port's select inside the SRAM
 wrapper, one gate for ``clk0`` and one for ``clk1`` of each of the eight
 macros, 16 gates. A deselected edge does nothing in the macro, since it
 registers ``csb`` high and neither reads nor writes, so leaving it out changes
-no stored data. The read outputs then hold their last value in place of going
+no stored data. The gate latches its enable while the clock is low and passes
+the whole high phase and the falling edge of a selected cycle, so every access
+ends as it did. Between accesses the clock rests low, in the macro's precharge
+phase, which is where it rests between any two edges. No simulation of the
+macro's transistors checks that rest, since the kit's models are behavioural. The read outputs then hold their last value in place of going
 unknown after each edge, and the wrapper's capture register loads only in the
 cycle in which a read completes, as before. The select is still driven to the
 macro, so each port keeps its own ``csb`` setup and hold checks.
@@ -1020,12 +1027,15 @@ latches are not in the chains and are observed through the registers they
 clock.
 
 Every enable is a function of registers that a reset clears: a queue's push
-needs its side's ``run`` flag, which is low while either side of its link is
-in reset; a ring write needs a ring frame; a slot allocation, a merge and a
-drain store need a valid request. So every gate closes while the logic
-behind it is in reset, and stays closed until the first transfer after it.
-A reset of one domain alone therefore stops exactly the gates of that domain's
-banks. At a crossing, the queue storage is written on the writer's clock
+needs its side's ``run`` flag, a ring write needs a ring frame, and a slot
+allocation, a merge and a drain store need a valid request. The ``run`` flag
+falls at once with its own side's reset and a few cycles after the far side's
+(section Link controller), so a queue gate can still open in those cycles. The
+words it then loads are dropped by the link's reset round, as they were before
+gating. While either domain of a queue is in reset its ``run`` flags stay low,
+so a reset of ``rst_mem_n`` alone closes the memory side's gates and, within
+those cycles, the core side's queue gates too. Each enable puts its ``run`` or
+valid term last, so that it is known as soon as the reset is. At a crossing, the queue storage is written on the writer's clock
 through gates of the writer's domain and read through the read mux as before.
 A word still changes only in the cycle of its push, so the qualified crossing
 argument (section Crossings) holds unchanged. The four-state check requires
@@ -1039,8 +1049,14 @@ after global placement, and the tree builder treats its clock pin as a sink of
 the tap's tree and builds a tree of its own on its output where the fanout
 needs one. On a gated branch the gate takes the place of the last buffer level,
 so the budget of the leaf levels (section Clock insertion) is split into
-0.5 ns from the tap to the gate's clock pin and 0.45 ns for the gate and its
-word. With 8,676 of the 13,141 clock pins behind 232 gates, the taps' trees
+0.45 ns from the tap to the gate's clock pin and 0.45 ns for the gate and its
+word of at most 36 flops. The tree builder balances a gate's clock pin as if
+it were a register, so the gate's own delay shows as lateness of its
+registers. The tree step therefore balances at the registers, gated or free,
+and pads the early leaves as it pads early taps. Release 1.1's latest
+register is clocked at 3.62 ns, so the gate may cost at most 0.18 ns more
+than the leaf buffer it replaces. Where it costs more, the gate is driven from
+one level higher in its tap's tree. With 8,676 of the 13,141 clock pins behind 232 gates, the taps' trees
 drive about 4,700 sinks in place of 13,141 and lose a level, which recovers
 the gate's delay on the gated branches. The insertion stays within the
 block's 3.80 ns, and the project's clock check measures the gated branches
@@ -1053,9 +1069,16 @@ at the rising edge, so the enable must settle before it. The enables are a
 push (a compare of Gray pointers after the synchronizer, then the full flag)
 and a four to six bit decode, about 3 ns at ss, within 13.3 and 10 ns less the
 0.4 ns of early clock and the uncertainty. Sign-off checks them as clock gating
-checks in every mode and corner. The gated registers are clocked up to one gate
+checks in every mode and corner. The microcode store's enables decode the
+memory side's copy of a ring write, after its synchronized toggle, so no
+crossing ends at a gate. The sequencer's decision reads the microcode words,
+which are now launched up to a gate delay later, out of the 1.1 ns left in
+that path (section Sequencer decision). The gated registers are clocked up to one gate
 delay after the free ones, so paths into them gain setup and lose hold, which
-the flow repairs at ff, and paths out of them lose setup.
+the flow repairs at ff, and paths out of them lose setup. The SRAM clock pins
+come a gate delay after the registers that drive their address, data and
+select, so their hold at ff rests on the SRAMs' typical views and is an
+estimate. The flow repairs it with 50 ps of margin beyond the other pins'.
 
 Expected savings
 ~~~~~~~~~~~~~~~~
@@ -1066,10 +1089,24 @@ remains (their loads, the data pins and leakage), less the 248 gates' own
 about a third of the 30.2 mW of the trees. The SRAM clocks save their power in
 every cycle in which a port is not selected, about 15 mW at the selects that
 run 19 measures. That is about 55 mW in all, against the 24.6 mW that bring
-the workload to release 2.0's 155.0 mW. In the idle period every gate is closed
-but the refresh timer's, so the gated banks and all SRAM clocks stop, which
-leaves the free registers, the trees above the gates and leakage, about 40% of
-release 1.1's idle power.
+the workload to release 2.0's 155.0 mW. In the idle period every gate is closed,
+so the gated banks and all SRAM clocks stop, which leaves the free registers,
+the trees above the gates, the gates and leakage, about 40% of release 1.1's
+idle power by the method below.
+
+Idle power
+~~~~~~~~~~
+
+Idle power is measured the same way on both releases' routed databases. The
+final netlist is simulated through its resets and the SDRAM initialization,
+and then over an idle period with no port traffic, display refresh stopped,
+and the refresh and row-open timers counting. The power tool reads the
+activity of that period with the extracted wires at the typical corner. The
+figure counts the cells and the SRAMs' typical views. It leaves out the 8 mW
+that sign-off adds for each SRAM to the workload power, because that fixed
+allowance does not follow activity and would hide half of the idle figure
+from any change in the design. The project's measurement also prints the
+figure with the 64 mW added.
 
 Spare cells
 -----------
@@ -1104,21 +1141,27 @@ possibly a flop.
      - 2
      - a register bit with a reset
    * - ``conb_1``
-     - 1
-     - the tie for the cluster's inputs
+     - 2
+     - the ties for the cluster's inputs
 
-A cluster of 13 cells covers about 160 um². Each input is tied low through the
-cluster's own ``conb_1`` (the flops' reset too, so they stay cleared, and their
-clock, so they are no clock sink and the tree builder does not see them),
-outputs are left open, and the cells are fixed, kept from repair and outside
-the scan chains. A fix routed up to 150 um adds about 30 fF and 0.15 ns at ss,
-so every point of a logic strip must lie within 150 um of a cluster. A strip is
-about 250 um high, so one line of clusters along its middle, 300 um apart, is
-within about 190 um of every corner and within 150 um of most cells. Along
-5,696 um that is 19 clusters a strip, 38 in the two strips, 494 cells and about
-6,100 um², 0.1% of the core. The script finds a free spot near each target
-point by query of rows, macros, halos and blockages, and the integration notes
-list where the clusters are.
+A cluster covers about 160 um². Its inputs are tied low through two
+``conb_1``, one for the gates and one for the flops, so that no tie drives
+more than 14 pins. The flops' reset and clock are tied low too, so they stay
+cleared and are no clock sink for the tree builder. With every input constant,
+no timing path starts or ends at a spare. Outputs are left open, and the cells
+are fixed, kept from repair and outside the scan chains.
+
+A fix is routed on met1 to met4, so distances are Manhattan. A fix routed
+250 um adds about 50 fF and 0.25 ns at ss, which a control path of 13.3 ns
+takes, so every point of a logic strip must lie within 250 um of a cluster. A
+strip is 242 to 266 um high, so one line of clusters along its middle, 200 um
+apart, is within 100 + 133 = 233 um of every point. Along 5,696 um that is 29
+clusters a strip. The ends beyond the macro row are the core's full height,
+529 um wide in the west and 187 um in the east, and take three more clusters
+along the core's middle in the west and one in the east. That is 62 clusters,
+868 cells and about 10,000 um², 0.2% of the core. The script finds a free spot
+near each target point by query of rows, macros, halos and blockages, and the
+integration notes list where the clusters are.
 
 Sizes and margins
 -----------------
