@@ -76,19 +76,21 @@ $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.md5
 	$(call layout_stage,finish,RESULTS_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTE_DIR)/5_3_eco.odb FILL_RULES=$(FILL_RULES),flow/finish.tcl)
 
 # Stream the GDS
-# The platform's layer map is copied with three changes: the LEFs by full path, since the stream reads the DEF
-# from the build folder; the metal fill of met1 to met5 on the kit's fill layers, where the stock map puts it
+# The platform's layer map is copied with three changes: the LEFs of the kit by full path, and the SRAM LEFs
+# of the build folder by a path from the DEF's folder, from which the stream counts it, so that a build folder
+# copied from another checkout streams its own views; the metal fill of met1 to met5 on the kit's fill layers, where the stock map puts it
 # on wrong ones; and every pin also on its metal's drawing datatype, so that the wires that meet a pin at the
 # block's edge also meet it in the GDS.
 STREAM_TECH := $(FINAL_DIR)/stream.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
 GDS_FILE := $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-$(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(ANTENNA_LEFS)
+$(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(ANTENNA_LEFS) FORCE
 	@mkdir -p $(@D)
-	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ANTENNA_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(SC_LEF),<lef-files>$(abspath $(lef))</lef-files>)$(foreach lef,$(ANTENNA_LEFS),<lef-files>$(shell realpath -m -s --relative-to=$(FINAL_DIR) $(lef))</lef-files>)#' \
 	  -e "s#layer_map('#layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'#" \
-	  -e "s#'\(li1\|met[1-5]\)\.pin : \([0-9]*\)/16'#&;'+\1.pin : \2/20'#g" $< >$@
+	  -e "s#'\(li1\|met[1-5]\)\.pin : \([0-9]*\)/16'#&;'+\1.pin : \2/20'#g" $< >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stream technology file written"; fi
 
 gds: $(GDS_FILE)
 
