@@ -210,6 +210,7 @@ BUILT_STAGES := -o $(FINAL_DIR)/6_final.odb -o $(PLACE_DIR)/3_3_detail.odb -o $(
 signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 	@mkdir -p $(LOG_DIR)
 	SECONDS=0; status=0; \
+	scripts/memory_peak.sh $(LOG_DIR)/memory_peak.txt & sampler=$$!; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	echo "signoff: the sign-off command took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
@@ -217,6 +218,8 @@ signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 	tail -n 30 $(LOG_DIR)/own_checks.log; \
 	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
 	echo "signoff: sign-off and own checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
+	kill $$sampler; wait $$sampler || true; \
+	echo "signoff: peak memory in use $$(cat $(LOG_DIR)/memory_peak.txt)"; \
 	exit $$status
 
 # The sign-off target passes OWN_CHECKS_FLAGS, so that the checks take the built stages as made.
