@@ -255,6 +255,12 @@ built = "$build/views_out/kairouan_fbc_*.sdc"
 figure = "ir_drop_pct"
 max = 1.5
 
+# Release 2.0 workload power
+# Release 1.1's 179.6 mW less 13.7%, with the same 8 mW for each SRAM, workload, mode and corner.
+[[goal]]
+figure = "power_mw"
+max = 155.0
+
 [power]
 sources.VPWR = [
   ["met5", 1.0, 20.88], ["met5", 5713.58, 20.88],
