@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
   xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout ci-eco \
-  signoff own-checks unit clean FORCE
+  signoff own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
 
 all: place
 
@@ -324,3 +324,37 @@ bench-negative:
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.long_frame.sed +test=ring +seed=11,byte 6 forwarded)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_interval.sed +test=refresh +seed=8 +retention_scale=36,at the lowest interval)
+
+# Power breakdown of the release 1.1 layout
+# The workload runs on the patched RTL with the bank and SRAM monitor bound into the bench, at two simulator
+# threads. The breakdown reads sign-off's power table and activity of the ECO configuration and the routed
+# netlist, which POWER_SIGNOFF_DIR and POWER_FINAL_DIR can take from another build.
+POWER_DIR := $(BUILD)/power
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_ECO_DIR)
+POWER_FINAL_DIR ?= $(ECO_FINAL_DIR)
+POWER_LIBS := $(TYPICAL_LIB) $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+POWER_SETTINGS := --limits signoff/$(DESIGN_NAME).limits.toml --split u_mem_side --split u_read_bufs
+
+power-activity: $(ECO_DESIGN)
+	SIMULATE_THREADS=2 BUILD_DIR=$(abspath $(POWER_DIR)) scripts/bench_case.sh --design $(ECO_DESIGN) \
+	  --monitor tests/power/fbc_power_monitor.sv +test=workload +seed=1
+	grep '^POWER' $(POWER_DIR)/bench_case/run.log >$(POWER_DIR)/loads.txt
+	grep -v '^POWER WORD' $(POWER_DIR)/loads.txt
+
+power-breakdown: power-activity
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	  --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --netlist $(POWER_FINAL_DIR)/6_final.v \
+	  $(foreach lib,$(POWER_LIBS),--liberty $(lib)) --loads $(POWER_DIR)/loads.txt $(POWER_SETTINGS) \
+	  | tee $(POWER_DIR)/breakdown.txt
+
+# A power table with a short line, and one without the total column, must fail with exit 1
+power-breakdown-negative:
+	@mkdir -p $(POWER_DIR)
+	for bad in instances_unparsed.tsv:"fields where the header has" instances_no_total.tsv:"missing column total_w"; do \
+	  status=0; python3 scripts/power_breakdown.py --instances tests/cases/power/$${bad%%:*} \
+	    2>$(POWER_DIR)/negative.log || status=$$?; \
+	  cat $(POWER_DIR)/negative.log; \
+	  test $$status -eq 1; \
+	  grep -q "$${bad#*:}" $(POWER_DIR)/negative.log; \
+	  echo "$@: $${bad%%:*} failed as it should"; \
+	done

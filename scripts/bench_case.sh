@@ -4,7 +4,8 @@
 set -eu
 
 usage() {
-  echo "usage: bench_case.sh [--probe] [--design FILE] [--case tests/cases/DIR/MODULE[.WHAT].sed] +test=NAME [plusargs]" >&2
+  echo "usage: bench_case.sh [--probe] [--monitor FILE] [--design FILE] [--case tests/cases/DIR/MODULE[.WHAT].sed]" \
+    "+test=NAME [plusargs]" >&2
   exit 2
 }
 
@@ -27,14 +28,17 @@ mkdir -p "$build"
 # The probe adds the head-to-port monitor, which reads the sequencer by name and so stays out of sign-off's
 # bench. A case is a sed script named after the RTL module it edits, with an optional note after a dot. The
 # edited copy stands in for that module, and the run is expected to fail. Another design file, such as that of
-# a patched copy, names its files from the repository root, as sign-off reads them.
+# a patched copy, names its files from the repository root, as sign-off reads them. A monitor is a file that
+# binds itself into the bench and prints its own figures, so it too stays out of sign-off's bench.
 probe=0
+monitor=""
 case_file=""
 design="design.json"
 design_note=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --probe) probe=1; shift ;;
+    --monitor) [ $# -ge 2 ] || usage; monitor=$2; shift 2 ;;
     --design) [ $# -ge 2 ] || usage; design=$2; design_note=" from $2"; shift 2 ;;
     --case) [ $# -ge 2 ] || usage; case_file=$2; shift 2 ;;
     --*) usage ;;
@@ -62,6 +66,14 @@ for path in $sources; do
     exit 2
   fi
 done
+
+if [ -n "$monitor" ]; then
+  if [ ! -f "$monitor" ]; then
+    echo "bench_case: monitor $monitor not found" >&2
+    exit 2
+  fi
+  monitor=$(cd "$(dirname "$monitor")" && pwd)/$(basename "$monitor")
+fi
 
 if [ -n "$case_file" ]; then
   if [ ! -f "$case_file" ]; then
@@ -96,6 +108,7 @@ list="$build/files.f"
   echo "$cells/sky130_fd_sc_hd.v"
   echo "$sources"
   [ "$probe" -eq 0 ] || echo "$root/tb/fbc_tb_head_probe.sv"
+  [ -z "$monitor" ] || echo "$monitor"
 } > "$list"
 
 # Run the bench at the core clock's period and keep its log
