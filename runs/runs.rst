@@ -183,3 +183,12 @@ and of run 16 for release 1.1.
      - n/a
      - run 17's netlists
      - n/a
+   * - Run 19
+     - power breakdown of run 17's release 1.1 layout, with bank loads and SRAM selects measured on the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - run 17's netlist, 13,125 registers
+     - n/a
