@@ -61,6 +61,7 @@ export RTL_FILES DONT_USE_CELLS SYNTH_DIR SYNTH_NETLIST
 include tools/tools.mk
 include model/model.mk
 include flow/backend.mk
+include flow/power.mk
 include flow/views.mk
 include tests/formal/mutants.mk
 include eco/eco.mk

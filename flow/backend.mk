@@ -4,7 +4,7 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
-.PHONY: cts route eco finish gds clock-check clock-check-negative idle-power
+.PHONY: cts route eco finish gds clock-check clock-check-negative
 
 # Run-time copies of the SRAM LEFs
 # The kit's SRAM LEFs give their inputs no antenna gate area, so the antenna check passes nets into them that
@@ -110,15 +110,6 @@ clock-check: $(CLOCK_CHECK_DB) $(ANTENNA_LEFS)
 	SECONDS=0; CHECK_DB=$(CLOCK_CHECK_DB) CHECK_WORK=$(CLOCK_CHECK_WORK) $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl 2>&1 | \
 	  tee $(LOG_DIR)/$(CLOCK_CHECK_LOG).log; \
 	  echo "$(CLOCK_CHECK_LOG) took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/$(CLOCK_CHECK_LOG).log
-
-# Idle power with the functional clocks running and no port toggling, at the typical corner
-IDLE_DB ?= $(FINAL_DIR)/6_final.odb
-TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-
-idle-power: $(IDLE_DB) $(ANTENNA_LEFS) $(MACRO_LIBS)
-	@mkdir -p $(LOG_DIR) $(BUILD)/idle
-	IDLE_DB=$(IDLE_DB) IDLE_SPEF=$(BUILD)/idle/nominal.spef TYPICAL_LIB=$(TYPICAL_LIB) \
-	  $(BACKEND_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(LOG_DIR)/idle_power.log
 
 # The placed database has no tree, so the check must fail on it, for the reasons in the case file.
 clock-check-negative: $(PLACE_DIR)/3_3_detail.odb $(ANTENNA_LEFS) tests/cases/clock_tree_unbuilt.txt
