@@ -12,7 +12,7 @@ in Kairouan-FBC ports and registers.
 This guide describes the release build of the block. Its layout is that of
 run 12, the release run, which builds the release commit from a clean checkout
 and signs it off. The pin, supply and scan chain tables, the clock trees, the
-timing models, the idle power and the sign-off figures come from that layout.
+timing models and the sign-off figures come from that layout.
 Every table that holds figures of a build names
 the run that made them in its caption or in a source column. Figures that rest
 on the SRAMs' typical-only timing and power views are marked as estimates.
@@ -239,42 +239,46 @@ Power
        25.6 mW come from their typical view
      - simulated activity of the routed netlist, extracted wires
      - run 12 sign-off, estimate
-   * - Idle (the three functional clocks running, no port toggling,
-       ``scan_clk`` low)
-     - 53.6 mW
-     - 12.2 mW from their typical view alone
-     - clocks only, nothing else toggles
-     - run 12's layout, ``make idle-power``, estimate
+   * - Idle (initialized, no port traffic, display disabled, refresh
+       running, ``scan_clk`` low)
+     - 112.3 mW
+     - 25.6 mW from their typical view alone
+     - simulated idle window of the routed netlist, extracted wires
+     - run 20, release 1.1's database, ``make idle-power``, estimate
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
-     - 117.6 mW
-     - 76.2 mW
+     - 176.3 mW
+     - 89.6 mW
      - as above
-     - run 12's layout, estimate
+     - run 20, estimate
 
-.. list-table:: Idle power by group (run 12's layout, ``make idle-power``, estimate)
+.. list-table:: Idle power by group (run 20, release 1.1's database, ``make idle-power``, estimate)
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - Power
-   * - Clock pins of the registers
-     - 25.3 mW
+   * - Registers
+     - 53.0 mW
    * - Clock trees
-     - 16.1 mW
+     - 33.7 mW
    * - SRAMs, from their typical view alone
-     - 12.2 mW
+     - 25.6 mW
+   * - Combinational logic
+     - 0.01 mW
    * - Total
-     - 53.6 mW
+     - 112.3 mW
 
-The idle figure was computed with ``make idle-power`` on the routed database of
-the release commit, which is run 12's layout (``IDLE_DB`` names the database).
-The target reads the database on the typical views, extracts the wires with the
-kit's nominal rules, runs ``clk_core``, ``clk_mem`` and ``clk_ring`` at their
-periods, holds ``scan_clk``, ``scan_mode`` and ``scan_en`` at 0 and every other
-input still, and reports the power. In a real idle period the refresh and
-row-open timers still count, which this leaves out, so it is a lower bound. The
-workload and idle figures come from different methods, and you should not
-compare them group by group.
+The idle figure was measured with ``make idle-power`` on release 1.1's routed
+database. The target simulates the routed netlist from its resets through the
+SDRAM initialization, and then holds every port still with the display
+disabled while the refresh timer runs. It dumps a window of whole refresh
+intervals, 60 us at the reset value, and reads that activity with the database
+on the typical views and the wires extracted with the kit's nominal rules.
+``IDLE_FINAL_DIR`` names another routed database. Release 1.0's database gives
+the same figure within 0.01 mW. An earlier estimate propagated the clocks
+without a simulation, counted the clocks below the controllers' gates at half
+their rate and gave 53.6 mW. The workload and idle figures come from different
+methods, and you should not compare them group by group.
 
 Clocks
 ------
@@ -964,10 +968,11 @@ What was checked
 ----------------
 
 The pin, supply and scan chain tables were generated from the routed layout of
-the release commit, which is run 12's layout. The clock tree figures, the idle
-power and the shift simulation were measured on the same layout and database,
+the release commit, which is run 12's layout. The clock tree figures and the
+shift simulation were measured on the same layout and database,
 and the utilization, static drop, workload power, clock arrival and slack at
-the ports were read from run 12's sign-off report. The views committed under ``views/`` were
+the ports were read from run 12's sign-off report. The idle power was measured
+on release 1.1's database (run 20). The views committed under ``views/`` were
 written from the release layout and read back by ``make views`` against the
 block's ports and edges, the met5 straps, every mode's scan arcs, and the timing
 of every endpoint under the source constraints at both corners. The failing
