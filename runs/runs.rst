@@ -183,3 +183,12 @@ and of run 16 for release 1.1.
      - n/a
      - run 17's netlists
      - n/a
+   * - Run 20
+     - idle power of release 1.1's routed database, no layout change
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 49,647 placed, release 1.1's database
+     - 711,585
