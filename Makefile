@@ -229,7 +229,8 @@ OWN_CHECKS_FLAGS ?=
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS_FLAGS) check-floorplan check-floorplan-negative clock-check clock-check-negative \
 	  scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative \
-	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative
+	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative \
+	  idle-target idle-target-negative idle-power-negative
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)

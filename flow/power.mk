@@ -1,6 +1,6 @@
 # Idle power of a routed database
 
-.PHONY: idle-activity idle-power idle-power-negative
+.PHONY: idle-activity idle-power idle-power-negative idle-target idle-target-negative
 
 # Database, work folder and parasitics
 # IDLE_FINAL_DIR names the folder of another routed database (6_final.odb and 6_final.v), and IDLE_WORK should
@@ -57,3 +57,27 @@ idle-power-negative: $(IDLE_VCD) $(ANTENNA_LEFS) $(MACRO_LIBS)
 	  echo "idle-power-negative: $$name refused as it should: $$(grep '^IDLE POWER FAIL' $$log)"; \
 	  rm -f $(IDLE_WORK)/negative/$$name.vcd; \
 	done
+
+# Release 2.0's idle target
+# Half of release 1.1's idle power, 112.34 mW in run 20, measured the same way without the SRAM allowance.
+IDLE_LIMIT_MW ?= 56.17
+
+define idle_target
+	figure=$$(sed -n 's/^idle_power_mw //p' $(IDLE_WORK)/idle_power.log); \
+	test -n "$$figure" || { echo "idle-target: no idle_power_mw in $(IDLE_WORK)/idle_power.log"; exit 2; }; \
+	if awk -v figure=$$figure -v limit=$(1) 'BEGIN {exit !(figure <= limit)}'; then \
+	  echo "idle-target: $$figure mW within $(1) mW"; \
+	else \
+	  echo "idle-target: FAIL $$figure mW over $(1) mW"; exit 1; \
+	fi
+endef
+
+idle-target: idle-power
+	$(call idle_target,$(IDLE_LIMIT_MW))
+
+# A limit below the measured figure must fail the comparison with exit 1
+idle-target-negative: idle-power
+	$(MAKE) --no-print-directory -o idle-power idle-target IDLE_LIMIT_MW=1.0 >$(IDLE_WORK)/target_negative.log 2>&1 \
+	  && { echo "idle-target-negative: a limit of 1.0 mW passed"; exit 1; } || true
+	grep -q "^idle-target: FAIL .* over 1.0 mW" $(IDLE_WORK)/target_negative.log
+	echo "idle-target-negative: a limit of 1.0 mW failed as it should"
