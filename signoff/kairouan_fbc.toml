@@ -36,6 +36,24 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# Clear color held while other registers are written
+# The locked bench writes CLEAR_COLOR_HI just before each clear, so this bench writes it first and the
+# rectangle after it, and compares the cleared SDRAM with the reference image.
+[[extra_bench]]
+top = "fbc_clear_color_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tests/bench/fbc_clear_color_tb.sv",
+]
+plusargs = ["+seed=13"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
