@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative bench-negative ci ci-signoff ci-layout \
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color bench-negative ci ci-signoff ci-layout \
   signoff own-checks unit clean FORCE
 
 all: place
@@ -298,7 +298,14 @@ endef
 head-latency-negative:
 	$(call bench_case_fails,--probe --case tests/cases/bench/fbc_sequencer.late_head.sed +test=banks +seed=6,from the queue head$(comma) at most)
 
-bench-negative:
+# Clear color bench on the RTL, as sign-off runs it beside the locked bench
+CLEAR_COLOR_RUN := --extra fbc_clear_color_tb +seed=13
+
+clear-color:
+	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(CLEAR_COLOR_RUN)
+
+bench-negative: clear-color
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.long_frame.sed +test=ring +seed=11,byte 6 forwarded)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_interval.sed +test=refresh +seed=8 +retention_scale=36,at the lowest interval)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_mem_regs.clear_color_43.sed $(CLEAR_COLOR_RUN),clear 1: 72 of 72 words differ from the reference image)

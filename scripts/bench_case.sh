@@ -4,7 +4,8 @@
 set -eu
 
 usage() {
-  echo "usage: bench_case.sh [--probe] [--design FILE] [--case tests/cases/DIR/MODULE[.WHAT].sed] +test=NAME [plusargs]" >&2
+  echo "usage: bench_case.sh [--probe | --extra TOP] [--design FILE] [--case tests/cases/DIR/MODULE[.WHAT].sed]" \
+    "plusargs" >&2
   exit 2
 }
 
@@ -27,14 +28,20 @@ mkdir -p "$build"
 # The probe adds the head-to-port monitor, which reads the sequencer by name and so stays out of sign-off's
 # bench. A case is a sed script named after the RTL module it edits, with an optional note after a dot. The
 # edited copy stands in for that module, and the run is expected to fail. Another design file, such as that of
-# a patched copy, names its files from the repository root, as sign-off reads them.
+# a patched copy, names its files from the repository root, as sign-off reads them. An extra bench runs
+# the top that an [[extra_bench]] entry of the sign-off configuration names, with that entry's files in
+# place of the locked bench's.
 probe=0
 case_file=""
 design="design.json"
 design_note=""
+top="kairouan_fbc_tb"
+extra=""
+config="$root/signoff/kairouan_fbc.toml"
 while [ $# -gt 0 ]; do
   case "$1" in
     --probe) probe=1; shift ;;
+    --extra) [ $# -ge 2 ] || usage; extra=$2; top=$2; shift 2 ;;
     --design) [ $# -ge 2 ] || usage; design=$2; design_note=" from $2"; shift 2 ;;
     --case) [ $# -ge 2 ] || usage; case_file=$2; shift 2 ;;
     --*) usage ;;
@@ -42,6 +49,10 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ $# -ge 1 ] || usage
+if [ "$probe" -eq 1 ] && [ -n "$extra" ]; then
+  echo "bench_case: the probe belongs to the locked bench and cannot join an extra bench" >&2
+  exit 2
+fi
 
 # List the design and bench files as the design file gives them
 if [ ! -f "$root/$design" ] && [ ! -f "$design" ]; then
@@ -51,11 +62,22 @@ fi
 [ -f "$root/$design" ] && design="$root/$design"
 design=$(cd "$(dirname "$design")" && pwd)/$(basename "$design")
 sources=$(cd "$root" && python3 -c '
-import json, sys
+import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
-for path in design["files"] + design["bench"]["files"]:
+bench = design["bench"]["files"]
+if sys.argv[2]:
+    with open(sys.argv[3], "rb") as handle:
+        entries = [entry for entry in tomllib.load(handle).get("extra_bench", []) if entry["top"] == sys.argv[2]]
+    if not entries:
+        sys.exit("bench_case: " + sys.argv[3] + " has no extra bench with top " + sys.argv[2])
+    bench = entries[0]["files"]
+for path in design["files"] + bench:
     print(path)
-' "$design" | sed "s|^\([^/]\)|$root/\1|")
+' "$design" "$extra" "$config" | sed "s|^\([^/]\)|$root/\1|")
+if [ -z "$sources" ]; then
+  echo "bench_case: no source list for $top" >&2
+  exit 2
+fi
 for path in $sources; do
   if [ ! -f "$path" ]; then
     echo "bench_case: $design names $path, which does not exist" >&2
@@ -100,9 +122,9 @@ list="$build/files.f"
 
 # Run the bench at the core clock's period and keep its log
 log="$build/run.log"
-echo "bench_case: running kairouan_fbc_tb $*$design_note"
+echo "bench_case: running $top $*$design_note"
 status=0
-(cd "$build" && timeout 300 "$SIMULATE" "$list" kairouan_fbc_tb "$@" +period_ns=13.333) > "$log" 2>&1 || status=$?
+(cd "$build" && timeout 300 "$SIMULATE" "$list" "$top" "$@" +period_ns=13.333) > "$log" 2>&1 || status=$?
 grep -E "^FIGURE|^\[.*head to port" "$log" || true
 
 # Judge the run by its verdict, and with the probe by its figures too
