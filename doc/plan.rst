@@ -1608,3 +1608,12 @@ bus share over a full-screen clear with the display running. The head-to-port
 latency is measured by a probe of the sequencer's queue in the ``banks`` run,
 which reads the RTL by name and so runs outside sign-off (``make
 head-latency``).
+
+The bench writes ``CLEAR_COLOR_HI`` as the last register before each clear. A
+color bit that a later register write disturbs is then seen only in the
+``ring`` run, and only where its random register values expose that bit. A
+second bench (``fbc_clear_color_tb``) writes ``CLEAR_COLOR_HI`` first and then
+``CLEAR_COLOR_LO`` and the rectangle, clears a second rectangle in the color
+already held, and compares the SDRAM with the reference image after each clear.
+Sign-off runs it as an extra bench in its coverage and mutant checks, which do
+not count it at a release (``make clear-color``).
