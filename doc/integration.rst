@@ -990,8 +990,9 @@ block keeps the data of an SDRAM part whose refresh period is 32 ms before the
 register is first written (Kairouan-FBC specification, section Refresh).
 Nothing else in the function changes. The change was made as an ECO on release
 1.0's routed database, so the outline, pins, supply grid, clock trees and the
-place of every cell are release 1.0's, and the tables above hold for both
-releases except where this section says otherwise.
+place of every cell are release 1.0's. This section records what the ECO
+touched. Release 2.0 carries the change in its source and has a layout of its
+own.
 
 .. list-table:: What the ECO touched (run 17)
    :header-rows: 1
@@ -1032,7 +1033,8 @@ releases except where this section says otherwise.
        1.5 ps at ff, and the cell area falls by 2.5 um². The ``clk_core``
        spine and relay that pass over the changed area couple to the rerouted
        nets, which moves the arrival at the registers behind them. Release
-       1.0's models are kept in ``views/release_1.0/``
+       1.0's models are those of commit ``28cc064`` and release 1.1's those
+       of commit ``46911a9``
    * - GDS, netlist, SPEF
      - changed at the swapped flops and the rerouted nets, and the SPEF in
        the coupling of about a thousand nets around them
