@@ -8,6 +8,12 @@ if [ -z "${SIMULATE:-}" ]; then
   exit 2
 fi
 
+cells="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
+  echo "run_benches: kit cell models not found in $cells" >&2
+  exit 2
+fi
+
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/infra"
 build="${BUILD_DIR:-$root/build/infra}/unit"
@@ -24,16 +30,26 @@ write_list() {
   done
 }
 
-write_list sram "$root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$root/rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+# Give the clock gate wrapper its kit cell
+gate="+define+FUNCTIONAL +define+UNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v $root/rtl/fbc_clock_gate.sv"
+
+# shellcheck disable=SC2086
+write_list gate_race $gate "$here/gate_race_tb.sv"
+# shellcheck disable=SC2086
+write_list sram $gate "$root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$root/rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
   "$root/rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v" "$root/rtl/fbc_sram_32x256.sv" "$root/rtl/fbc_sram_32x512.sv" \
   "$root/rtl/fbc_sram_8x1024.sv" "$here/sram_tb.sv"
-write_list link_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+# shellcheck disable=SC2086
+write_list link_real $gate "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/link_fifo_tb.sv"
-write_list link_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+# shellcheck disable=SC2086
+write_list link_random $gate "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/link_fifo_tb.sv"
-write_list race_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+# shellcheck disable=SC2086
+write_list race_real $gate "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
-write_list race_random "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
+# shellcheck disable=SC2086
+write_list race_random $gate "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_cdc_fifo.sv" "$here/reset_race_tb.sv"
 write_list handshake_real "$root/rtl/fbc_sync.sv" "$root/rtl/fbc_reset_sync.sv" "$root/rtl/fbc_link_ctrl.sv" \
   "$root/rtl/fbc_reg_handshake.sv" "$here/handshake_race_tb.sv"
@@ -43,13 +59,14 @@ write_list ring_real "$root/rtl/fbc_pkg.sv" "$root/rtl/fbc_sync.sv" "$root/rtl/f
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
 write_list ring_random "$root/rtl/fbc_pkg.sv" "$here/fbc_sync_random.sv" "$root/rtl/fbc_reset_sync.sv" \
   "$root/rtl/fbc_link_ctrl.sv" "$root/rtl/fbc_reg_handshake.sv" "$root/rtl/fbc_ring.sv" "$here/ring_tb.sv"
-write_list wcb "$root/rtl/fbc_pkg.sv" "$root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+# shellcheck disable=SC2086
+write_list wcb $gate "$root/rtl/fbc_pkg.sv" "$root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   "$root/rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v" "$root/rtl/fbc_sram_32x256.sv" "$root/rtl/fbc_sram_8x1024.sv" \
   "$root/rtl/fbc_wcb_first.sv" "$root/rtl/fbc_wcb_order.sv" "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_wcb.sv" \
   "$root/rtl/fbc_pipe_in.sv" "$root/tests/unit/wcb/tb_wcb.sv"
 
 # Combining buffer benches, and the marker queue that folds a request into its last entry
-wcb_files="$root/rtl/fbc_pkg.sv $root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+wcb_files="$gate $root/rtl/fbc_pkg.sv $root/rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   $root/rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v $root/rtl/fbc_sram_32x256.sv $root/rtl/fbc_sram_8x1024.sv \
   $root/rtl/fbc_wcb_first.sv $root/rtl/fbc_wcb_order.sv $root/rtl/fbc_wcb.sv $root/rtl/fbc_core_regs.sv"
 patch -s -o "$build/fbc_wcb_marker_fold.sv" "$root/rtl/fbc_wcb_marker.sv" "$root/tests/cases/wcb/fbc_wcb_marker.fold.patch"
@@ -83,18 +100,6 @@ run() {
   fi
 }
 
-echo "run_benches: SRAM wrappers"
-run sram sram_tb +seed=1
-run sram sram_tb +seed=2
-
-echo "run_benches: link controller and FIFOs"
-for model in link_real link_random; do
-  run $model link_fifo_tb +seed=1
-  run $model link_fifo_tb +seed=2 +master_period=40.0 +slave_period=13.333
-  run $model link_fifo_tb +seed=3 +master_period=40.0 +slave_period=10.0
-  run $model link_fifo_tb +seed=4 +master_period=10.0 +slave_period=13.333
-done
-
 # Run one bench that must fail on its verdict line
 run_failing() {
   list=$1
@@ -111,6 +116,22 @@ run_failing() {
     failures=$((failures + 1))
   fi
 }
+
+echo "run_benches: gated words against their free twins"
+run gate_race gate_race_tb
+run_failing gate_race gate_race_tb +gate_delay_ps=1
+
+echo "run_benches: SRAM wrappers"
+run sram sram_tb +seed=1
+run sram sram_tb +seed=2
+
+echo "run_benches: link controller and FIFOs"
+for model in link_real link_random; do
+  run $model link_fifo_tb +seed=1
+  run $model link_fifo_tb +seed=2 +master_period=40.0 +slave_period=13.333
+  run $model link_fifo_tb +seed=3 +master_period=40.0 +slave_period=10.0
+  run $model link_fifo_tb +seed=4 +master_period=10.0 +slave_period=13.333
+done
 
 echo "run_benches: resets against pushes"
 for model in race_real race_random; do
