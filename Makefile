@@ -267,13 +267,19 @@ RELEASE_REFRESH_INTERVAL := 750
 xprop:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh +refresh_interval=$(RELEASE_REFRESH_INTERVAL)
 
-# A write skid flag without reset must fail the four-state check with exit 1
+# A write skid flag without reset must fail the four-state check with exit 1, and so must a write stage flag
+# without reset, which leaves only clock gate enables unknown
 xprop-negative:
 	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative \
 	  --case tests/cases/xprop/fbc_pipe_in.sed +refresh_interval=$(RELEASE_REFRESH_INTERVAL) || status=$$?; \
 	test $$status -eq 1; \
 	grep -q "^XPROP FAIL: .* with an unknown control output" $(BUILD)/xprop/negative/run.log; \
 	echo "xprop-negative: fbc_pipe_in.sed failed as it should"
+	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative_gate \
+	  --case tests/cases/xprop/fbc_wcb.store_valid.sed +refresh_interval=$(RELEASE_REFRESH_INTERVAL) || status=$$?; \
+	test $$status -eq 1; \
+	grep -q "^XPROP FAIL: .* clock gates with an unknown enable" $(BUILD)/xprop/negative_gate/run.log; \
+	echo "xprop-negative: fbc_wcb.store_valid.sed failed as it should"
 
 # Unit benches of the infrastructure, the pipeline port and the combining buffer
 unit:

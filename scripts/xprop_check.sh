@@ -5,7 +5,7 @@ set -eu
 
 usage() {
   echo "usage: xprop_check.sh [--rtl DIR | --netlist FILE.v] [--work DIR] [--time-limit SECONDS]" \
-    "[--case tests/cases/xprop/MODULE.sed] [simulator arguments]" >&2
+    "[--case tests/cases/xprop/MODULE[.WHAT].sed] [simulator arguments]" >&2
   exit 2
 }
 
@@ -30,8 +30,8 @@ time_limit=""
 # The RTL in rtl/ is the default. --rtl names a patched copy of that folder,
 # and --netlist a gate-level netlist, which runs with the kit's cell models and
 # the SRAM models of the RTL folder. A case is a sed script named after the RTL
-# module it edits. The edited copy stands in for that module, and the run is
-# expected to fail.
+# module it edits, with an optional note after a dot. The edited copy stands in
+# for that module, and the run is expected to fail.
 case_file=""
 while [ $# -gt 0 ]; do
   case $1 in
@@ -85,7 +85,7 @@ if [ -n "$case_file" ]; then
     echo "xprop_check: case $case_file not found" >&2
     exit 2
   fi
-  module=$(basename "$case_file" .sed)
+  module=$(basename "$case_file" .sed | cut -d. -f1)
   original="$rtl/$module.sv"
   if [ ! -f "$original" ]; then
     echo "xprop_check: case $case_file names no module in $rtl" >&2
@@ -113,6 +113,7 @@ list="$build/files.f"
   else
     echo "$rtl/fbc_pkg.sv"
   fi
+  echo "$root/tests/xprop/xprop_pkg.sv"
   ls "$rtl"/models/*.v
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
@@ -121,6 +122,7 @@ list="$build/files.f"
   else
     echo "$rtl_files"
   fi
+  echo "$root/tests/xprop/xprop_gate_probe.sv"
   echo "$root/tests/xprop/xprop_tb.sv"
 } > "$list"
 

@@ -4,6 +4,8 @@
 
 module xprop_tb;
 
+  import xprop_pkg::*;
+
   localparam realtime CORE_PERIOD = 13.333;
   localparam realtime MEM_PERIOD = 10.0;
   localparam realtime RING_PERIOD = 40.0;
@@ -176,13 +178,11 @@ module xprop_tb;
 `endif
 
   // Sample every control output in the middle of each cycle of every clock
-  bit checking = 1'b0;
   int samples = 0;
   int unknowns = 0;
   int reported = 0;
   int unknown_by_output [CONTROLS];
   logic [CONTROLS-1:0] last_unknown = '0;
-  string phase = "power-up";
 
   task automatic sample(string clock_name);
     if (!checking) begin
@@ -219,6 +219,13 @@ module xprop_tb;
   always @(negedge clk_core) sample("clk_core");
   always @(negedge clk_mem) sample("clk_mem");
   always @(negedge clk_ring) sample("clk_ring");
+
+  // Watch the enables of every clock gate cell, in the RTL's wrappers or in a netlist
+  bind sky130_fd_sc_hd__sdlclkp_4 xprop_gate_probe u_xprop_probe (
+    .clk(CLK),
+    .enable(GATE),
+    .test_enable(SCE)
+  );
 
   // Count memory commands
   // A command is any cycle with chip select asserted other than NOP.
@@ -459,6 +466,7 @@ module xprop_tb;
     checking = 1'b1;
     phase = "power-up reset";
     $display("xprop: %t valid inputs 0, ready inputs 1, checking starts", $realtime);
+    $display("xprop: %t %0d clock gate enables watched, outside the clock controllers", $realtime, gates_watched);
 
     // Settle the data buses before the release
     repeat (POWER_UP_RING_CYCLES - 2) @(posedge clk_ring);
@@ -496,17 +504,26 @@ module xprop_tb;
       $display("XPROP FAIL: no samples were checked");
       $fatal(1, "no samples");
     end
+    if (gates_watched == 0) begin
+      $display("XPROP FAIL: no clock gate was found to watch");
+      $fatal(1, "no clock gates");
+    end
     if (unknowns != 0) begin
       $display("XPROP FAIL: %0d of %0d samples with an unknown control output", unknowns, samples);
-      $fatal(1, "unknown control outputs");
+    end
+    if (gates_unknown != 0) begin
+      $display("XPROP FAIL: %0d of %0d clock gates with an unknown enable, in %0d clock edges", gates_unknown,
+               gates_watched, gate_unknown_samples);
     end
     if (register_failures != 0) begin
       $display("XPROP FAIL: REFRESH_INTERVAL wrong after %0d of %0d resets, expected %0d", register_failures,
                register_reads, expected_refresh_interval);
-      $fatal(1, "wrong reset value");
     end
-    $display("XPROP PASS: %0d samples, every control output known, REFRESH_INTERVAL %0d after all %0d resets",
-             samples, expected_refresh_interval, register_reads);
+    if (unknowns != 0 || gates_unknown != 0 || register_failures != 0) begin
+      $fatal(1, "four-state check failed");
+    end
+    $display("XPROP PASS: %0d samples, every control output and %0d clock gate enables known, REFRESH_INTERVAL %0d %s",
+             samples, gates_watched, expected_refresh_interval, $sformatf("after all %0d resets", register_reads));
     $finish;
   end
 
