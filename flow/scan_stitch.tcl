@@ -4,15 +4,27 @@
 set chain_count 8
 set block [ord::get_db_block]
 
-# Group the scan flops by the net that clocks them
-# Before the clock tree every flop of a domain hangs on its controller's output, or on the ring clock mux.
+# Find the domain clock behind a register's clock gates
+proc domain_clock {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+}
+
+# Group the scan flops by the domain clock
+# Before the clock tree every flop of a domain hangs on its controller's output or on the ring clock mux,
+# directly or through one clock gate.
 set domains {}
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} {
     continue
   }
-  set clock [[$inst findITerm CLK] getNet]
+  set clock [domain_clock [[$inst findITerm CLK] getNet]]
   dict lappend domains [$clock getName] $inst
 }
 if {[dict size $domains] != 3} {

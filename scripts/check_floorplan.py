@@ -399,6 +399,9 @@ def clock_domain(design, driver, pin_net, net):
             if instance.startswith(root + "."):
                 return domain
         master = design["components"][instance]["master"].replace("sky130_fd_sc_hd__", "")
+        if master.startswith("sdlclkp"):
+            net = pin_net.get((instance, "CLK"))
+            continue
         if not master.startswith(CLOCK_PATH_CELLS):
             return None
         net = pin_net.get((instance, "A"))
