@@ -109,7 +109,7 @@ $(PLACE_DIR)/3_1_global.odb: $(PLACE_DIR)/global.md5
 place: $(PLACE_DIR)/3_3_detail.odb reports picture
 
 $(PLACE_DIR)/detail.md5: $(PLACE_DIR)/3_1_global.odb FORCE
-	$(call stamp,$(PLACE_DIR)/3_1_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl)
+	$(call stamp,$(PLACE_DIR)/3_1_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl flow/clock_gates.tcl flow/spares.tcl)
 
 $(PLACE_DIR)/3_3_detail.odb: $(PLACE_DIR)/detail.md5
 	@mkdir -p $(LOG_DIR)
@@ -173,6 +173,7 @@ check-floorplan: $(PLACE_DIR)/3_3_detail.odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/3_3_detail.def --settings flow/setup.tcl \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
+# The spare case must fail with each line of its list.
 check-floorplan-negative:
 	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/setup_bad.tcl \
 	    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)); then \
@@ -180,6 +181,15 @@ check-floorplan-negative:
 	else \
 	  echo "check-floorplan-negative: the bad floorplan failed as it should"; \
 	fi
+	@mkdir -p $(LOG_DIR)
+	if python3 scripts/check_floorplan.py --def tests/cases/spares_bad.def --settings flow/setup.tcl \
+	    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) >$(LOG_DIR)/check_spares_negative.log; then \
+	  echo "check-floorplan-negative: the bad spare clusters passed"; exit 1; \
+	fi
+	while read -r line; do \
+	  grep -qxF "$$line" $(LOG_DIR)/check_spares_negative.log || { echo "check-floorplan-negative: no line '$$line'"; exit 1; }; \
+	done <tests/cases/spares_bad.txt
+	echo "check-floorplan-negative: the bad spare clusters failed as they should"
 
 # Everything that continuous integration runs
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since

@@ -25,6 +25,22 @@ if {$bare_inputs} {
   error "the SRAM views give $bare_inputs input pins no antenna gate area"
 }
 
+# Keep the spare cells and their tie nets from repair
+# The DEF carries no dont_touch.
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_net [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "$spare_cells spare cells kept from repair"
+
 # Connect supplies of the cells that this stage adds
 add_global_connection -net $POWER_NET -pin_pattern {^VPWR$} -power
 add_global_connection -net $POWER_NET -pin_pattern {^VPB$}

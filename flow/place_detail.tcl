@@ -7,6 +7,10 @@ read_constraints func
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 run_hook place
 
+# Place the register clock gates beside their words, then the spare cells
+source flow/clock_gates.tcl
+source flow/spares.tcl
+
 # A buffer at every port that switches
 # buffer_ports leaves out the ports under case analysis in this mode (scan_en, scan_mode), which switch in the
 # test modes, so a second pass puts a buffer on each input that still drives more than one buffer.

@@ -4,17 +4,34 @@
 set chain_count 8
 set block [ord::get_db_block]
 
-# Group the scan flops by the net that clocks them
-# Before the clock tree every flop of a domain hangs on its controller's output, or on the ring clock mux.
+# Group the scan flops by the net that roots their clock
+# Before the clock tree every flop of a domain hangs on its controller's output or on the ring clock mux,
+# directly or through a register clock gate.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]
+        || [regexp {^u_(core|mem|ring)_clock\.} [[$driver getInst] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+}
 set domains {}
+set gated 0
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
-  dict lappend domains [$clock getName] $inst
+  set root [clock_root $clock]
+  if {$root ne $clock} {
+    incr gated
+  }
+  dict lappend domains [$root getName] $inst
 }
+puts "scan stitch: $gated scan flops behind register clock gates"
 if {[dict size $domains] != 3} {
   error "scan stitch: expected three clock domains, found [dict keys $domains]"
 }

@@ -55,7 +55,13 @@ SETTINGS = {
 # Scan chains
 CHAIN_COUNT = 8
 CLOCK_ROOTS = {"u_core_clock": "core", "u_mem_clock": "mem", "u_ring_clock": "ring"}
-CLOCK_PATH_CELLS = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf")
+CLOCK_PATH_CELLS = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "sdlclkp")
+
+# Spare cell clusters: count, and the cells of each by kit cell name
+SPARE_CLUSTERS = 38
+SPARE_MIX = {"inv_2": 2, "nand2_2": 2, "nor2_2": 2, "a21oi_2": 1, "o21ai_2": 1, "mux2_2": 1, "buf_4": 1,
+             "dfrtp_2": 2, "conb_1": 1}
+SPARE_NAME = re.compile(r"^(spare_(?:south|north)_\d+)_")
 
 failures = []
 
@@ -325,6 +331,7 @@ def check_layers(design):
 
 
 def check_chains(design, masters):
+    """Check the chains and return the nets that they run through."""
     print("checking the scan chains")
     driver = {}
     driven = {}
@@ -344,26 +351,27 @@ def check_chains(design, masters):
             else:
                 loads.setdefault(net, []).append((instance, pin))
     scan_flops = [instance for (instance, pin) in pin_net if pin == "SCD"]
+    chain_nets = set()
     if not scan_flops:
         fail("the design has no scan flops")
-        return
+        return chain_nets
     heads = sorted(net for net, source in driver.items() if source[0] == "PIN")
     if not any(scan_sinks(design, loads, driven, head) for head in heads):
         print(f"{len(scan_flops)} scan flops, chains not stitched yet")
-        return
+        return chain_nets
     if len(heads) != CHAIN_COUNT:
         fail(f"{len(heads)} chains start at scan_in, {CHAIN_COUNT} are planned")
     chained = 0
     for head in heads:
         domains = set()
         length = 0
-        sinks = scan_sinks(design, loads, driven, head)
+        sinks = scan_sinks(design, loads, driven, head, chain_nets)
         flop = None
         while len(sinks) == 1 and length <= len(scan_flops):
             flop = sinks[0]
             length += 1
             domains.add(clock_domain(design, driver, pin_net, pin_net.get((flop, "CLK"))))
-            sinks = scan_sinks(design, loads, driven, driven.get((flop, "Q")))
+            sinks = scan_sinks(design, loads, driven, driven.get((flop, "Q")), chain_nets)
         if flop and "stage1" in flop:
             fail(f"chain from {driver[head][1]} ends on the synchronizer stage {flop}")
         if len(sinks) > 1:
@@ -374,13 +382,17 @@ def check_chains(design, masters):
             fail(f"chain from {driver[head][1]} crosses domains {sorted(map(str, domains))}")
     if chained != len(scan_flops):
         fail(f"the chains hold {chained} of {len(scan_flops)} scan flops")
+    return chain_nets
 
 
-def scan_sinks(design, loads, driven, net):
+def scan_sinks(design, loads, driven, net, walked=None):
     sinks = []
     pending = [net]
     while pending:
-        for instance, pin in loads.get(pending.pop(), []):
+        current = pending.pop()
+        if walked is not None and current is not None:
+            walked.add(current)
+        for instance, pin in loads.get(current, []):
             master = design["components"][instance]["master"].replace("sky130_fd_sc_hd__", "")
             if pin == "SCD":
                 sinks.append(instance)
@@ -401,8 +413,44 @@ def clock_domain(design, driver, pin_net, net):
         master = design["components"][instance]["master"].replace("sky130_fd_sc_hd__", "")
         if not master.startswith(CLOCK_PATH_CELLS):
             return None
-        net = pin_net.get((instance, "A"))
+        net = pin_net.get((instance, "CLK" if master.startswith("sdlclkp") else "A"))
     return None
+
+
+def check_spares(design, chain_nets):
+    print("checking the spare cells")
+    clusters = {}
+    for name, component in design["components"].items():
+        found = SPARE_NAME.match(name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(name)
+    spares = sum(len(members) for members in clusters.values())
+    print(f"{spares} spare cells in {len(clusters)} clusters")
+    if len(clusters) != SPARE_CLUSTERS:
+        fail(f"{len(clusters)} spare clusters, {SPARE_CLUSTERS} are planned")
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pins_of.setdefault(instance, []).append((pin, net))
+    for cluster, members in sorted(clusters.items()):
+        mix = {}
+        tie_net = None
+        for name in members:
+            cell = design["components"][name]["master"].replace("sky130_fd_sc_hd__", "")
+            mix[cell] = mix.get(cell, 0) + 1
+            if cell.startswith("conb"):
+                tie_net = dict(pins_of.get(name, [])).get("LO")
+        if mix != SPARE_MIX:
+            fail(f"spare cluster {cluster} holds {sorted(mix.items())}, not the planned mix")
+        for name in sorted(members):
+            component = design["components"][name]
+            if component["status"] not in ("FIXED", "FIRM"):
+                fail(f"spare cell {name} is {component['status']}, not fixed")
+            for pin, net in pins_of.get(name, []):
+                if net in chain_nets:
+                    fail(f"spare cell {name} is on the scan chain net {net}")
+                if pin not in ("LO", "HI", "X", "Y", "Q") and (tie_net is None or net != tie_net):
+                    fail(f"spare cell {name} input {pin} is not tied to its cluster's tie cell")
 
 
 def main():
@@ -427,7 +475,8 @@ def main():
         check_keep_outs(design, masters, boxes)
         check_pins(design)
         check_layers(design)
-        check_chains(design, masters)
+        chain_nets = check_chains(design, masters)
+        check_spares(design, chain_nets)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
