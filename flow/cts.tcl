@@ -503,9 +503,32 @@ foreach inst [$block getInsts] {
 set_dont_touch $trunk_buffers
 detailed_placement
 
-# Build the trees below the taps and the ring clock's tree
+# Pick the gated clocks that need a tree of their own
+# A register clock gate drives its word directly while the load stays under gate_load, where a sdlclkp_4 gives
+# about 100 ps of slew at the typical corner, which leaves room for the routed wire under the 150 ps that
+# sign-off allows at register clock pins. A heavier word gets a tree below its gate. The tree builder leaves
+# every gated net that it is not given as it is.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ring_root getName]]] \
+set gate_load 0.025
+set gated_nets {}
+set gates_alone 0
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [regexp {^u_(core|mem|ring)_clock\.} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[get_property [get_nets [$net getName]] capacitance] > $gate_load} {
+    lappend gated_nets [$net getName]
+  } else {
+    incr gates_alone
+  }
+}
+puts "register clock gates: [llength $gated_nets] get a tree below them, $gates_alone drive their word alone"
+
+# Build the trees below the taps and the gates, and the ring clock's tree
+# Each gate's clock pin is a sink of its tap's tree, and the tree builder balances the branches behind the
+# gates against the registers that hang on the tap directly.
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list [$ring_root getName]]] \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -max_skew 0.25 \

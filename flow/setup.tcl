@@ -107,7 +107,9 @@ proc run_hook {name} {
 }
 
 # Collect the clock pins below a tap
-proc tap_sinks {tap} {
+# With through_gates set, the walk also passes the register clock gates and returns the pins behind them,
+# and without it a gate's clock pin is a sink like a register's.
+proc tap_sinks {tap {through_gates 0}} {
   set pending [list [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]]
   set sinks {}
   while {[llength $pending]} {
@@ -118,8 +120,11 @@ proc tap_sinks {tap} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match *__clkbuf_* $master]} {
         lappend pending [[$inst findITerm X] getNet]
+      } elseif {$through_gates && [string match *__sdlclkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
       } else {
         lappend sinks $iterm
       }
@@ -131,7 +136,7 @@ proc tap_sinks {tap} {
 # Latest rising arrival of a clock at the registers below a tap, in one scene
 proc tap_latest {tap scene} {
   set times {}
-  foreach iterm [tap_sinks $tap] {
+  foreach iterm [tap_sinks $tap 1] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
     if {[regexp {\(\S+ \^\) r -?[0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {

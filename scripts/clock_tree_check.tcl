@@ -57,41 +57,53 @@ if {$routed} {
 }
 
 # Collect the clock pins below each fast domain's controller
-# The walk passes buffers and inverters. Every other pin that it reaches is a sink if Liberty calls it a
-# register's clock pin, and is counted apart otherwise (antenna diodes, for one).
+# The walk passes buffers and inverters, and the register clock gates from their clock pin to their output,
+# so that the registers and SRAM ports behind a gate are measured with the rest. Every other pin that it
+# reaches is a sink if Liberty calls it a register's clock pin, and is counted apart otherwise (antenna
+# diodes, for one).
 proc tree_sinks {root_instance} {
   set root [[ord::get_db_block] findInst $root_instance]
   if {$root eq "NULL"} {
     error "no controller output $root_instance"
   }
-  set pending [list [[$root findITerm X] getNet]]
+  set pending [list [list [[$root findITerm X] getNet] 0]]
   set sinks {}
   set tree_cells 0
+  set gates 0
+  set gated 0
   set others 0
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net behind_gate
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      if {[regexp {__(clk)?(buf|inv)_\d+$} $master]} {
         incr tree_cells
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] $behind_gate]
           }
         }
-      } elseif {[get_property [get_pins $pin] is_register_clock]} {
+      } elseif {[string match *__sdlclkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr gates
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output 1]
+        }
+      } elseif {[get_property [get_pins $pin] is_register_clock] || [[$inst getMaster] isBlock]} {
         lappend sinks $pin
+        incr gated $behind_gate
       } else {
         incr others
       }
     }
   }
-  return [list $tree_cells $sinks $others]
+  return [list $tree_cells $sinks $others $gates $gated]
 }
 
 # Read the arrival of each clock's rising edge at a pin
@@ -108,11 +120,15 @@ proc rising_arrivals {pin scene} {
 }
 
 # Name the stage of a clock path cell
-# The named cells of the flow's own tree mark the stages, and everything below a tap is a leaf.
+# The named cells of the flow's own tree mark the stages, a register clock gate starts the word stage, and
+# everything else below a tap is a leaf.
 proc tree_stage {inst} {
   set name [$inst getName]
   if {[regexp {^u_(core|mem)_clock\.} $name]} {
     return [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "gate" : "merge"}]
+  }
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    return word
   }
   foreach {pattern stage} {
     {^clock_[a-z]+_root_} root
@@ -166,14 +182,16 @@ proc clock_path {sink clock scene} {
 
 # Split a clock path into its stages
 # A cell's delay counts to its own stage and so does the wire that it drives, except that the root
-# buffer's wire is the trunk. The wire from the port to the controller counts as its input.
-set stages {input gate merge root trunk spine relay padding leaves}
+# buffer's wire is the trunk. The wire from the port to the controller counts as its input. A register
+# clock gate, its tree and the wires to its registers make up the word stage.
+set stages {input gate merge root trunk spine relay padding leaves word}
 proc stage_split {points} {
   set split [dict create]
   foreach stage $::stages {
     dict set split $stage 0.0
   }
   set levels 0
+  set behind_gate 0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     lassign $from from_pin from_time from_inst
     lassign $to to_pin to_time to_inst
@@ -181,6 +199,12 @@ proc stage_split {points} {
       set stage input
     } else {
       set stage [tree_stage $from_inst]
+      if {$stage eq "word"} {
+        set behind_gate 1
+      }
+      if {$behind_gate} {
+        set stage word
+      }
       if {$stage eq "root" && $from_inst ne $to_inst} {
         set stage trunk
       }
@@ -197,12 +221,17 @@ proc stage_split {points} {
 set stage_rows {}
 puts [format "%-9s %-8s %-12s %-9s %6s %9s %9s %7s  %s" domain mode scene clock sinks earliest insertion skew verdict]
 foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_merge.u_cell} {
-  lassign [tree_sinks $root] tree_cells sinks others
-  puts "$domain: [llength $sinks] clock pins below $root, $tree_cells tree cells, $others other loads"
+  lassign [tree_sinks $root] tree_cells sinks others gates gated
+  puts "$domain: [llength $sinks] clock pins below $root, $gated of them behind $gates register clock gates,\
+    $tree_cells tree cells, $others other loads"
   if {$tree_cells == 0 || [llength $sinks] == 0} {
     puts "FAIL $domain: no clock tree below $root"
     incr failures
     continue
+  }
+  if {$gates && !$gated} {
+    puts "FAIL $domain: no clock pin found behind the $gates register clock gates"
+    incr failures
   }
   foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast capture capture_slow capture capture_fast} {
     set arrivals {}

@@ -225,7 +225,7 @@ def chain_rows(masters, nets):
                         pending.append((output, inverted ^ bool(INVERTING.match(master))))
         return found
 
-    # Walk a clock pin back to the controller or mux that roots its tree
+    # Walk a clock pin back to the controller or mux that roots its tree, through register clock gates too
     def domain_of(inst):
         net = net_of.get((inst, "CLK"))
         for _ in range(64):
@@ -235,7 +235,7 @@ def chain_rows(masters, nets):
             for prefix, clock in DOMAINS:
                 if driver[0].startswith(prefix):
                     return clock
-            net = net_of.get((driver[0], "A"))
+            net = net_of.get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
         fail(f"no clock root found above {inst}")
 
     rows = []
