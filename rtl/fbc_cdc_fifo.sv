@@ -4,6 +4,7 @@ module fbc_cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
 ) (
+  input  logic                     test_enable,
   input  logic                     wr_clk,
   input  logic                     wr_run,
   input  logic                     wr_clear,
@@ -25,7 +26,10 @@ module fbc_cdc_fifo #(
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
+  // Words on gated clocks of their own
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_gray;
@@ -64,9 +68,22 @@ module fbc_cdc_fifo #(
   assign write_binary_next = write_binary + POINTER_BITS'(push);
 
   // Store the word
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[write_binary[INDEX_BITS-1:0]] <= wr_data;
+  // Each word's gate opens only for a push at its index.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic load;
+    logic word_clk;
+
+    assign load = push && (write_binary[INDEX_BITS-1:0] == INDEX_BITS'(i));
+
+    fbc_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(load),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[i] <= wr_data;
     end
   end
 

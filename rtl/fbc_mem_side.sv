@@ -4,6 +4,7 @@ module fbc_mem_side
   import fbc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 test_enable,
   input  logic                 rst_n,
   input  logic                 link_run,
   input  logic                 link_clear,
@@ -203,6 +204,7 @@ module fbc_mem_side
 
   fbc_microcode u_microcode (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst_n         (rst_n),
     .write_enable  (microcode_write),
     .write_address (microcode_address),
@@ -217,6 +219,7 @@ module fbc_mem_side
 
   fbc_merge_clear u_merge_clear (
     .clk                 (clk),
+    .test_enable         (test_enable),
     .rst_n               (rst_n),
     .link_run            (running),
     .pq_rd_pop           (pq_rd_pop),

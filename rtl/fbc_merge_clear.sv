@@ -4,6 +4,7 @@ module fbc_merge_clear
   import fbc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 test_enable,
   input  logic                 rst_n,
   input  logic                 link_run,
 
@@ -78,7 +79,10 @@ module fbc_merge_clear
   } host_state_t;
 
   // Line buffers
+  // Words on gated clocks of their own
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] line_data [BUFFERS*4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0] line_enable [BUFFERS*4];
   logic [BUFFERS-1:0] buffer_allocated;
   logic [BUFFERS-1:0] buffer_issued;
@@ -464,14 +468,34 @@ module fbc_merge_clear
     end
   end
 
+  // Write each beat word through its own clock gate
+  // The gate opens for a fill or merge of that beat, and the merge's bit mask stays a hold inside the word.
+  for (genvar n = 0; n < BUFFERS * 4; n++) begin : g_beat
+    logic load;
+    logic beat_clk;
+
+    assign load = fill_valid && ({fill_buffer, fill_beat} == 3'(n));
+
+    fbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(test_enable),
+      .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (!fill_merge || !active_mask[bit_index]) begin
+          line_data[n][bit_index] <= fill_data[bit_index];
+        end
+      end
+    end
+  end
+
+  // Take the byte enables of a fill, and clear them for a host line
   always_ff @(posedge clk) begin
     for (int n = 0; n < BUFFERS * 4; n++) begin
       if (fill_valid && ({fill_buffer, fill_beat} == 3'(n))) begin
-        for (int bit_index = 0; bit_index < 64; bit_index++) begin
-          if (!fill_merge || !active_mask[bit_index]) begin
-            line_data[n][bit_index] <= fill_data[bit_index];
-          end
-        end
         if (!fill_merge) begin
           line_enable[n] <= fill_enable;
         end

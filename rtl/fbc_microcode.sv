@@ -2,6 +2,7 @@
 
 module fbc_microcode (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        write_enable,
@@ -59,17 +60,36 @@ module fbc_microcode (
     endcase
   endfunction
 
+  // Words on gated clocks of their own
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] words [WORDS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] fetch_group;
 
   // Load the program on reset, then take ring writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < WORDS; i++) begin
+  // Each word has a clock gate of its own, which opens for a write to that word and during reset. A reset
+  // held low from power-up gives a simulator no edge, so the open gate loads the program at a clock edge, as
+  // the free clock did. Unlike the other gated banks, the words also keep their hold, because shift opens
+  // every gate and the sequencer still runs the program while scan_clk clocks the RTL.
+  for (genvar i = 0; i < WORDS; i++) begin : g_word
+    logic write_here;
+    logic word_clk;
+
+    assign write_here = write_enable && (write_address == 6'(i));
+
+    fbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_here || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
         words[i] <= program_word(i);
+      end else if (write_here) begin
+        words[i] <= write_data;
       end
-    end else if (write_enable) begin
-      words[write_address] <= write_data;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module fbc_rbuf_disp (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        frame,
@@ -130,6 +131,7 @@ module fbc_rbuf_disp (
   // The fill port only writes, so its read data is left open.
   fbc_sram_32x512 u_low (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(fill_write),
     .p0_write(1'b1),
     .p0_wmask(4'hF),
@@ -143,6 +145,7 @@ module fbc_rbuf_disp (
 
   fbc_sram_32x512 u_high (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(fill_write),
     .p0_write(1'b1),
     .p0_wmask(4'hF),
@@ -161,6 +164,7 @@ module fbc_rbuf_disp (
     .WIDTH(64)
   ) u_drain (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear || flush),
     .stop(frame),

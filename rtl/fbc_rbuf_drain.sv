@@ -4,6 +4,7 @@ module fbc_rbuf_drain #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             rst_n,
   input  logic             clear,
   input  logic             stop,
@@ -19,7 +20,10 @@ module fbc_rbuf_drain #(
   localparam int HOLD = 4;
 
   logic [1:0] read_stage;
+  // Words on gated clocks of their own
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] hold_data [HOLD];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] hold_head;
   logic [1:0] hold_tail;
   logic [2:0] hold_count;
@@ -80,9 +84,22 @@ module fbc_rbuf_drain #(
   end
 
   // Capture read data
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      hold_data[hold_tail] <= sram_data;
+  // Each hold word's gate opens only for an arrival at its index.
+  for (genvar i = 0; i < HOLD; i++) begin : g_hold
+    logic load;
+    logic hold_clk;
+
+    assign load = arrive && (hold_tail == 2'(i));
+
+    fbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(test_enable),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data[i] <= sram_data;
     end
   end
 

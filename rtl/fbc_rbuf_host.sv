@@ -2,6 +2,7 @@
 
 module fbc_rbuf_host (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        beat_valid,
@@ -121,6 +122,7 @@ module fbc_rbuf_host (
   // The fill port only writes, so its read data is left open.
   fbc_sram_32x256 u_words (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(skid_valid),
     .p0_write(1'b1),
     .p0_wmask(4'hF),
@@ -138,6 +140,7 @@ module fbc_rbuf_host (
     .WIDTH(32)
   ) u_drain (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear),
     .stop(1'b0),

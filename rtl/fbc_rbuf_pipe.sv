@@ -2,6 +2,7 @@
 
 module fbc_rbuf_pipe (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        beat_valid,
@@ -127,6 +128,7 @@ module fbc_rbuf_pipe (
   // The fill port only writes, so its read data is left open.
   fbc_sram_32x256 u_low (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(fill_valid),
     .p0_write(1'b1),
     .p0_wmask(4'hF),
@@ -140,6 +142,7 @@ module fbc_rbuf_pipe (
 
   fbc_sram_32x256 u_high (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(fill_valid),
     .p0_write(1'b1),
     .p0_wmask(4'hF),
@@ -156,6 +159,7 @@ module fbc_rbuf_pipe (
     .WIDTH(64)
   ) u_drain (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear),
     .stop(1'b0),

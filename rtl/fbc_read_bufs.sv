@@ -4,6 +4,7 @@ module fbc_read_bufs
   import fbc_pkg::*;
 (
   input  logic                clk,
+  input  logic                test_enable,
   input  logic                rst_n,
   input  logic                link_run,
 
@@ -65,6 +66,7 @@ module fbc_read_bufs
   // Pipeline return
   fbc_rbuf_pipe u_pipe (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear),
     .beat_valid(pipe_beat),
@@ -80,6 +82,7 @@ module fbc_read_bufs
   // Display prefetch
   fbc_rbuf_disp u_disp (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear),
     .frame(disp_frame),
@@ -96,6 +99,7 @@ module fbc_read_bufs
   // Host buffer
   fbc_rbuf_host u_host (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(clear),
     .beat_valid(host_beat),

@@ -2,6 +2,7 @@
 
 module fbc_sram_32x512 (
   input  logic clk,
+  input  logic test_enable,
   input  logic p0_enable,
   input  logic p0_write,
   input  logic [3:0] p0_wmask,
@@ -17,16 +18,36 @@ module fbc_sram_32x512 (
   logic [31:0] macro_dout1;
   logic p0_read_pending;
   logic p1_read_pending;
+  logic p0_clk;
+  logic p1_clk;
+  logic p0_capture_clk;
+  logic p1_capture_clk;
+
+  // Gate each port's clock by its select
+  // A deselected edge neither reads nor writes, so the port loses nothing by missing it.
+  fbc_clock_gate u_p0_gate (
+    .clk(clk),
+    .enable(p0_enable),
+    .test_enable(test_enable),
+    .gated_clk(p0_clk)
+  );
+
+  fbc_clock_gate u_p1_gate (
+    .clk(clk),
+    .enable(p1_enable),
+    .test_enable(test_enable),
+    .gated_clk(p1_clk)
+  );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0(clk),
+    .clk0(p0_clk),
     .csb0(!p0_enable),
     .web0(!p0_write),
     .wmask0(p0_wmask),
     .addr0(p0_addr),
     .din0(p0_wdata),
     .dout0(macro_dout0),
-    .clk1(clk),
+    .clk1(p1_clk),
     .csb1(!p1_enable),
     .addr1(p1_addr),
     .dout1(macro_dout1)
@@ -39,18 +60,28 @@ module fbc_sram_32x512 (
   end
 
   // Capture read data
-  // The macro output turns unknown just after every rising edge, so each
-  // register loads only in the cycle its read completes and holds otherwise.
-  always_ff @(posedge clk) begin
-    if (p0_read_pending) begin
-      p0_rdata <= macro_dout0;
-    end
+  // The macro output turns unknown just after every selected edge, so each
+  // register is clocked only in the cycle its read completes and holds otherwise.
+  fbc_clock_gate u_p0_capture_gate (
+    .clk(clk),
+    .enable(p0_read_pending),
+    .test_enable(test_enable),
+    .gated_clk(p0_capture_clk)
+  );
+
+  always_ff @(posedge p0_capture_clk) begin
+    p0_rdata <= macro_dout0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_read_pending) begin
-      p1_rdata <= macro_dout1;
-    end
+  fbc_clock_gate u_p1_capture_gate (
+    .clk(clk),
+    .enable(p1_read_pending),
+    .test_enable(test_enable),
+    .gated_clk(p1_capture_clk)
+  );
+
+  always_ff @(posedge p1_capture_clk) begin
+    p1_rdata <= macro_dout1;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module fbc_wcb
   parameter int WCB_LINES = 48
 ) (
   input  logic clk,
+  input  logic test_enable,
   input  logic rst_n,
 
   input  logic wr_valid,
@@ -62,8 +63,11 @@ module fbc_wcb
   logic [SLOTS-1:0] line_evicting;
   logic [SLOTS-1:0] line_flush;
   logic [SLOTS-1:0] line_full;
+  // Words on gated clocks of their own
+  /* verilator lint_off MULTIDRIVEN */
   logic [LINE_BITS-1:0] line_tag [SLOTS];
   logic [31:0] line_mask [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] line_beats [SLOTS];
 
   // Write and read lookup
@@ -212,6 +216,9 @@ module fbc_wcb
       logic write_here;
       logic evict_here;
       logic drained_here;
+      logic tag_load;
+      logic tag_clk;
+      logic mask_clk;
 
       // Compare an open, unsealed line with the write and with the read
       assign live = line_open[i] && !line_sealed[i];
@@ -226,12 +233,32 @@ module fbc_wcb
         assign line_beats[i][b] = |line_mask[i][8*b +: 8];
       end
 
-      always_ff @(posedge clk) begin
-        if (write_here && !write_hit) begin
-          line_tag[i] <= wr_addr[25:5];
-          line_mask[i] <= write_mask;
-        end else if (write_here) begin
+      // Clock the tag on an allocation and the mask on any write to the line
+      assign tag_load = write_here && !write_hit;
+
+      fbc_clock_gate u_tag_gate (
+        .clk(clk),
+        .enable(tag_load),
+        .test_enable(test_enable),
+        .gated_clk(tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        line_tag[i] <= wr_addr[25:5];
+      end
+
+      fbc_clock_gate u_mask_gate (
+        .clk(clk),
+        .enable(write_here),
+        .test_enable(test_enable),
+        .gated_clk(mask_clk)
+      );
+
+      always_ff @(posedge mask_clk) begin
+        if (write_hit) begin
           line_mask[i] <= line_mask[i] | write_mask;
+        end else begin
+          line_mask[i] <= write_mask;
         end
       end
 
@@ -470,6 +497,7 @@ module fbc_wcb
 
   fbc_sram_32x256 u_data_low (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(store_valid),
     .p0_write(1'b1),
     .p0_wmask(store_be[3:0]),
@@ -485,6 +513,7 @@ module fbc_wcb
 
   fbc_sram_32x256 u_data_high (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(store_valid),
     .p0_write(1'b1),
     .p0_wmask(store_be[7:4]),
@@ -500,6 +529,7 @@ module fbc_wcb
 
   fbc_sram_8x1024 u_mask (
     .clk(clk),
+    .test_enable(test_enable),
     .p0_enable(store_valid),
     .p0_write(1'b1),
     .p0_wmask(1'b1),

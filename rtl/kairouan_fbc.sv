@@ -369,6 +369,7 @@ module kairouan_fbc
     .WIDTH(PQ_WIDTH),
     .DEPTH(PQ_DEPTH)
   ) u_pipe_queue (
+    .test_enable(scan_en),
     .wr_clk(core_clk),
     .wr_run(core_link_run),
     .wr_clear(core_link_clear),
@@ -398,6 +399,7 @@ module kairouan_fbc
     .WIDTH(WD_WIDTH),
     .DEPTH(WD_DEPTH)
   ) u_write_data (
+    .test_enable(scan_en),
     .wr_clk(core_clk),
     .wr_run(core_link_run),
     .wr_clear(core_link_clear),
@@ -428,6 +430,7 @@ module kairouan_fbc
     .WIDTH(HQ_WIDTH),
     .DEPTH(HQ_DEPTH)
   ) u_host_queue (
+    .test_enable(scan_en),
     .wr_clk(core_clk),
     .wr_run(core_link_run),
     .wr_clear(core_link_clear),
@@ -457,6 +460,7 @@ module kairouan_fbc
     .WIDTH(DQ_WIDTH),
     .DEPTH(DQ_DEPTH)
   ) u_display_queue (
+    .test_enable(scan_en),
     .wr_clk(core_clk),
     .wr_run(core_link_run),
     .wr_clear(core_link_clear),
@@ -489,6 +493,7 @@ module kairouan_fbc
     .WIDTH(RR_WIDTH),
     .DEPTH(RR_DEPTH)
   ) u_read_return (
+    .test_enable(scan_en),
     .wr_clk(mem_clk),
     .wr_run(mem_link_run),
     .wr_clear(mem_link_clear),
@@ -557,6 +562,7 @@ module kairouan_fbc
     .WCB_LINES(WCB_LINES)
   ) u_wcb (
     .clk(core_clk),
+    .test_enable(scan_en),
     .rst_n(core_rst_n),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
@@ -646,6 +652,7 @@ module kairouan_fbc
   // Read buffers
   fbc_read_bufs u_read_bufs (
     .clk(core_clk),
+    .test_enable(scan_en),
     .rst_n(core_rst_n),
     .link_run(core_link_run),
     .rr_data(rr_rd_data),
@@ -677,6 +684,7 @@ module kairouan_fbc
   // Memory domain
   fbc_mem_side u_mem_side (
     .clk(mem_clk),
+    .test_enable(scan_en),
     .rst_n(mem_rst_n),
     .link_run(mem_link_run),
     .link_clear(mem_link_clear),

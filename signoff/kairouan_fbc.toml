@@ -225,7 +225,7 @@ reason = "stopped flag of the functional gate, brought to the scan side before i
 [[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
-reason = "test controls that the tester changes only while scan_clk is held low. They reach the controllers' synchronizers and the scan-side gate enable, and the controllers' own flops are outside the scan chains"
+reason = "test controls that the tester changes only while scan_clk is held low. They reach the controllers' synchronizers, the scan-side gate enable and the test enable of every register clock gate, and the controllers' own flops are outside the scan chains"
 
 [[crossing]]
 scheme = "other"

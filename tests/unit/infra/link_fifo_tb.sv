@@ -81,6 +81,7 @@ module link_fifo_tb;
     .WIDTH(WIDTH),
     .DEPTH(8)
   ) u_down (
+    .test_enable(1'b0),
     .wr_clk(master_clk),
     .wr_run(master_run),
     .wr_clear(master_clear),
@@ -103,6 +104,7 @@ module link_fifo_tb;
     .WIDTH(WIDTH),
     .DEPTH(4)
   ) u_up (
+    .test_enable(1'b0),
     .wr_clk(slave_clk),
     .wr_run(slave_run),
     .wr_clear(slave_clear),

@@ -77,6 +77,7 @@ module reset_race_tb;
     .WIDTH(WIDTH),
     .DEPTH(8)
   ) u_down (
+    .test_enable(1'b0),
     .wr_clk(master_clk),
     .wr_run(master_run),
     .wr_clear(master_clear),
@@ -99,6 +100,7 @@ module reset_race_tb;
     .WIDTH(WIDTH),
     .DEPTH(4)
   ) u_up (
+    .test_enable(1'b0),
     .wr_clk(slave_clk),
     .wr_run(slave_run),
     .wr_clear(slave_clear),
@@ -137,6 +139,7 @@ module reset_race_tb;
     .WIDTH(WIDTH),
     .DEPTH(8)
   ) u_down_shadow (
+    .test_enable(1'b0),
     .wr_clk(master_clk),
     .wr_run(shadow_master_run),
     .wr_clear(master_clear),
@@ -159,6 +162,7 @@ module reset_race_tb;
     .WIDTH(WIDTH),
     .DEPTH(4)
   ) u_up_shadow (
+    .test_enable(1'b0),
     .wr_clk(slave_clk),
     .wr_run(shadow_slave_run),
     .wr_clear(slave_clear),

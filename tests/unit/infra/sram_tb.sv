@@ -29,6 +29,7 @@ module sram_tb;
 
   fbc_sram_32x256 u_small (
     .clk(clk),
+    .test_enable(1'b0),
     .p0_enable(p0_enable[0]),
     .p0_write(p0_write[0]),
     .p0_wmask(p0_wmask[0]),
@@ -42,6 +43,7 @@ module sram_tb;
 
   fbc_sram_32x512 u_large (
     .clk(clk),
+    .test_enable(1'b0),
     .p0_enable(p0_enable[1]),
     .p0_write(p0_write[1]),
     .p0_wmask(p0_wmask[1]),
@@ -55,6 +57,7 @@ module sram_tb;
 
   fbc_sram_8x1024 u_mask (
     .clk(clk),
+    .test_enable(1'b0),
     .p0_enable(p0_enable[2]),
     .p0_write(p0_write[2]),
     .p0_wmask(p0_wmask[2][0:0]),

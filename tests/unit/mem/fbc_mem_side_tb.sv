@@ -64,7 +64,7 @@ module fbc_mem_side_tb;
   logic dfi_rddata_valid = 1'b0;
   logic [63:0] dfi_rddata = '0;
 
-  fbc_mem_side dut (.*);
+  fbc_mem_side dut (.test_enable(1'b0), .*);
 
   assign rr_wr_free = 5'd16 - (rr_wr_ptr - rr_wr_rd_ptr_seen);
 

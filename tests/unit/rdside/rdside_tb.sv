@@ -165,6 +165,7 @@ module rdside_tb;
 
   fbc_read_bufs u_bufs (
     .clk(clk),
+    .test_enable(1'b0),
     .rst_n(rst_n),
     .link_run(link_run),
     .rr_data(rr_data),

@@ -82,6 +82,7 @@ module tb_fold;
     .WCB_LINES(32)
   ) u_wcb (
     .clk(clk),
+    .test_enable(1'b0),
     .rst_n(rst_n),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),

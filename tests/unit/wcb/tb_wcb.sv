@@ -92,6 +92,7 @@ module tb_wcb;
     .WCB_LINES(LINES)
   ) u_wcb (
     .clk(clk),
+    .test_enable(1'b0),
     .rst_n(rst_n),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),

@@ -30,7 +30,7 @@ module tb_wcb_random;
   localparam logic [7:0] CLEAR_BYTE = 8'hC5;
 
   fbc_wcb #(.WCB_LINES(32)) dut (
-    .clk, .rst_n,
+    .clk, .test_enable(1'b0), .rst_n,
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .wr_be, .wr_held,
     .rd_valid, .rd_busy, .rd_addr, .rd_held(read_head_valid),
     .wr_run(1'b1), .link_lost(1'b0),
