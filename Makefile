@@ -244,11 +244,14 @@ clean: clean-views
 scan-shift: $(PLACE_DIR)/3_1_global.odb
 	BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) scripts/scan_shift_sim.sh
 
-# A cut chain must fail the shift simulation, with exit 1 and not 2
+# A cut chain and a register clock gate held shut must each fail the shift simulation, with exit 1 and not 2
 scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
 	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
 	  scripts/scan_shift_sim.sh --case tests/cases/scan/chain_cut.sed || status=$$?; \
 	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
+	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
+	  scripts/scan_shift_sim.sh --case tests/cases/scan/gate_closed.sed || status=$$?; \
+	test $$status -eq 1 && echo "scan-shift-negative: the closed clock gate failed as it should"
 
 # Scan shift simulation through every chain of the routed netlist
 # The chains are traced in the routed DEF, through the buffers that repair put on them after stitching.

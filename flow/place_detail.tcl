@@ -71,6 +71,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr added
 }
+global_connect
 puts "buffer_ports done; $added further port buffers inserted"
 
 # Repair slew, load and fanout

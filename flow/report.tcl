@@ -109,9 +109,14 @@ if {$open_supplies} {
 puts "supply pins checked"
 
 # Check the constraints
+# The spare flops' clock pins are tied low on purpose, so they are left out of the unclocked pins.
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
 puts $unconstrained
-if {[regexp {[1-9]\d* unconstrained|unclocked|[1-9]\d* combinational loop} $unconstrained]} {
+set unclocked 0
+regexp {There (?:are|is) (\d+) unclocked} $unconstrained -> unclocked
+set spare_clocks [regexp -all -line {^\s+spare_\S+/CLK$} $unconstrained]
+puts "unclocked register pins: $unclocked, of them $spare_clocks on spare flops"
+if {[regexp {[1-9]\d* unconstrained|[1-9]\d* combinational loop} $unconstrained] || $unclocked > $spare_clocks} {
   lappend failures "unconstrained endpoints"
 }
 
