@@ -319,6 +319,51 @@ def chain_table(def_path):
                      rows, [6, 10, 8, 8, 34, 34])
 
 
+# Spare cells
+
+SPARE_CELL = re.compile(r"^(spare_(south|north)_(\d+))_")
+
+
+def spare_table(def_path):
+    """One row per spare cluster: name, strip, mean x and y of its cells' origins, cell count."""
+    units = None
+    clusters = {}
+    section = False
+    statement = []
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            if not section:
+                section = words[0] == "COMPONENTS"
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+                break
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            found = SPARE_CELL.match(statement[1])
+            placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", " ".join(statement))
+            if found and placed:
+                clusters.setdefault(found.group(1), []).append((int(placed.group(1)), int(placed.group(2))))
+            statement = []
+    if not clusters or units is None:
+        fail(f"{def_path} holds no spare cells")
+    rows = []
+    for name in sorted(clusters, key=lambda key: (SPARE_CELL.match(key + "_").group(2) == "north",
+                                                  int(SPARE_CELL.match(key + "_").group(3)))):
+        places = clusters[name]
+        x = sum(place[0] for place in places) / len(places)
+        y = sum(place[1] for place in places) / len(places)
+        rows.append((name, SPARE_CELL.match(name + "_").group(2), um(x, units), um(y, units), str(len(places))))
+    say(f"{len(rows)} spare clusters of {sum(len(places) for places in clusters.values())} cells")
+    return csv_table("Spare cell clusters", ["Cluster", "Strip", "x (um)", "y (um)", "Cells"],
+                     rows, [18, 8, 10, 10, 8])
+
+
 def replace_between(text, name, lines, path):
     """Put the lines between the markers of one table group."""
     begin = f".. begin generated {name}"
@@ -331,7 +376,7 @@ def replace_between(text, name, lines, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the pin, supply and scan chain tables of a routed DEF.")
+    parser = argparse.ArgumentParser(description="Write the pin, supply, scan chain and spare cell tables of a routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--update", help="replace the generated tables in this reStructuredText file")
     parser.add_argument("--run", default="", help="name of the run, for the captions")
@@ -341,6 +386,7 @@ def main():
 
     tables = pin_tables(options.def_file)
     tables["chains"] = chain_table(options.def_file)
+    tables["spares"] = spare_table(options.def_file)
 
     if not options.update:
         for lines in tables.values():
