@@ -110,7 +110,7 @@ $(PLACE_DIR)/3_1_global.odb: $(PLACE_DIR)/global.md5
 place: $(PLACE_DIR)/3_3_detail.odb reports picture
 
 $(PLACE_DIR)/detail.md5: $(PLACE_DIR)/3_1_global.odb FORCE
-	$(call stamp,$(PLACE_DIR)/3_1_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl)
+	$(call stamp,$(PLACE_DIR)/3_1_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl flow/clock_gates.tcl flow/spares.tcl)
 
 $(PLACE_DIR)/3_3_detail.odb: $(PLACE_DIR)/detail.md5
 	@mkdir -p $(LOG_DIR)
@@ -174,6 +174,7 @@ check-floorplan: $(PLACE_DIR)/3_3_detail.odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/3_3_detail.def --settings flow/setup.tcl \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
+# The spare case must fail with each line of its list.
 check-floorplan-negative:
 	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/setup_bad.tcl \
 	    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)); then \
@@ -181,6 +182,15 @@ check-floorplan-negative:
 	else \
 	  echo "check-floorplan-negative: the bad floorplan failed as it should"; \
 	fi
+	@mkdir -p $(LOG_DIR)
+	if python3 scripts/check_floorplan.py --def tests/cases/spares_bad.def --settings flow/setup.tcl \
+	    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) >$(LOG_DIR)/check_spares_negative.log; then \
+	  echo "check-floorplan-negative: the bad spare clusters passed"; exit 1; \
+	fi
+	while read -r line; do \
+	  grep -qxF "$$line" $(LOG_DIR)/check_spares_negative.log || { echo "check-floorplan-negative: no line '$$line'"; exit 1; }; \
+	done <tests/cases/spares_bad.txt
+	echo "check-floorplan-negative: the bad spare clusters failed as they should"
 
 # Everything that continuous integration runs
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
@@ -239,11 +249,14 @@ clean: clean-views
 scan-shift: $(PLACE_DIR)/3_1_global.odb
 	BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) scripts/scan_shift_sim.sh
 
-# A cut chain must fail the shift simulation, with exit 1 and not 2
+# A cut chain and a register clock gate held shut must each fail the shift simulation, with exit 1 and not 2
 scan-shift-negative: $(PLACE_DIR)/3_1_global.odb
 	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
 	  scripts/scan_shift_sim.sh --case tests/cases/scan/chain_cut.sed || status=$$?; \
 	test $$status -eq 1 && echo "scan-shift-negative: the cut chain failed as it should"
+	status=0; BUILD_DIR=$(abspath $(BUILD)) PLACE_DIR=$(abspath $(PLACE_DIR)) \
+	  scripts/scan_shift_sim.sh --case tests/cases/scan/gate_closed.sed || status=$$?; \
+	test $$status -eq 1 && echo "scan-shift-negative: the closed clock gate failed as it should"
 
 # Scan shift simulation through every chain of the routed netlist
 # The chains are traced in the routed DEF, through the buffers that repair put on them after stitching.
