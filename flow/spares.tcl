@@ -14,10 +14,10 @@ set spare_mix {
   nand2_2 2
   nor2_2 2
   inv_2 2
-  conb_1 1
+  conb_1 2
 }
-set spare_pitch [expr {300 * $micron}]
-set spare_per_strip 19
+set spare_pitch [expr {200 * $micron}]
+set spare_per_strip 29
 set spare_reach [expr {150 * $micron}]
 
 # Find the macro row and the two strips beside it
@@ -45,6 +45,15 @@ if {![llength $macro_boxes]} {
 set strips [dict create \
   south [expr {([$core yMin] + $row_bottom) / 2}] \
   north [expr {($row_top + [$core yMax]) / 2}]]
+
+# Find the ends of the core beyond the macro row
+set row_west [$core xMax]
+set row_east [$core xMin]
+foreach box $macro_boxes {
+  set row_west [expr {min($row_west, [lindex $box 0])}]
+  set row_east [expr {max($row_east, [lindex $box 2])}]
+}
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # Index the rows by height
 set site [[lindex [$block getRows] 0] getSite]
@@ -147,76 +156,93 @@ proc free_spot {x_target y_target width} {
   return $best
 }
 
-# Place the clusters along the middle of each strip
+# List the cluster targets
+# One line along the middle of each strip, and at each end beyond the macro row as many clusters along the
+# core's middle as the pitch asks for, since the ends are the core's full height.
+set targets {}
+set first_x [expr {[$core xMin] + ([$core dx] - ($spare_per_strip - 1) * $spare_pitch) / 2}]
+foreach strip {south north} {
+  for {set index 0} {$index < $spare_per_strip} {incr index} {
+    lappend targets [format "spare_%s_%02d" $strip $index] [expr {$first_x + $index * $spare_pitch}] \
+      [dict get $strips $strip]
+  }
+}
+foreach {end low high} [list west [$core xMin] $row_west east $row_east [$core xMax]] {
+  set count [expr {max(1, int(ceil(($high - $low) / double($spare_pitch))))}]
+  set step [expr {($high - $low) / double($count)}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend targets [format "spare_%s_%02d" $end $index] [expr {round($low + ($index + 0.5) * $step)}] $core_middle
+  }
+}
+
+# Place the clusters
 set report_rows {}
 set spare_count 0
-set first_x [expr {[$core xMin] + ([$core dx] - ($spare_per_strip - 1) * $spare_pitch) / 2}]
 set db [ord::get_db]
-foreach strip {south north} {
-  set y_target [dict get $strips $strip]
-  for {set index 0} {$index < $spare_per_strip} {incr index} {
-    set cluster [format "spare_%s_%02d" $strip $index]
-    set x_target [expr {$first_x + $index * $spare_pitch}]
-    set tie_net [odb::dbNet_create $block ${cluster}_tie_net]
-    set members {}
-    foreach {cell count} $spare_mix {
-      set master [$db findMaster sky130_fd_sc_hd__$cell]
-      if {$master eq "NULL"} {
-        error "spares: no master sky130_fd_sc_hd__$cell"
+foreach {cluster x_target y_target} $targets {
+  set members {}
+  foreach {cell count} $spare_mix {
+    set master [$db findMaster sky130_fd_sc_hd__$cell]
+    if {$master eq "NULL"} {
+      error "spares: no master sky130_fd_sc_hd__$cell"
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set spot [free_spot $x_target $y_target [$master getWidth]]
+      if {$spot eq {}} {
+        error [format "spares: no free room for %s of %s within %.0f um of (%.1f, %.1f) um" $cell $cluster \
+          [expr {$spare_reach / double($micron)}] [expr {$x_target / double($micron)}] [expr {$y_target / double($micron)}]]
       }
-      for {set copy 0} {$copy < $count} {incr copy} {
-        set spot [free_spot $x_target $y_target [$master getWidth]]
-        if {$spot eq {}} {
-          error [format "spares: no free room for %s of %s within %.0f um of (%.1f, %.1f) um" $cell $cluster \
-            [expr {$spare_reach / double($micron)}] [expr {$x_target / double($micron)}] [expr {$y_target / double($micron)}]]
-        }
-        lassign $spot distance x y orient
-        set inst [odb::dbInst_create $block $master ${cluster}_${cell}_$copy]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        dict lappend taken $y [list [expr {$x - $gap}] [expr {$x + [$master getWidth] + $gap}]]
-        lappend members $inst
-      }
+      lassign $spot distance x y orient
+      set inst [odb::dbInst_create $block $master ${cluster}_${cell}_$copy]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list [expr {$x - $gap}] [expr {$x + [$master getWidth] + $gap}]]
+      lappend members $inst
     }
-
-    # Tie every input low through the cluster's own tie cell
-    # The flops' clock and reset are tied too, so that they stay cleared and the tree builder never sees them.
-    set tie [lindex $members end]
-    [$tie findITerm LO] connect $tie_net
-    foreach inst $members {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
-          $iterm connect $tie_net
-        }
-      }
-    }
-
-    # Keep the cluster from repair
-    foreach inst $members {
-      $inst setDoNotTouch 1
-    }
-    $tie_net setDoNotTouch 1
-
-    # Note where the cluster stands
-    set x_sum 0
-    set y_sum 0
-    set spread 0
-    foreach inst $members {
-      set box [$inst getBBox]
-      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set x_mean [expr {$x_sum / double([llength $members])}]
-    set y_mean [expr {$y_sum / double([llength $members])}]
-    foreach inst $members {
-      set box [$inst getBBox]
-      set spread [expr {max($spread, hypot(([$box xMin] + [$box xMax]) / 2 - $x_mean, ([$box yMin] + [$box yMax]) / 2 - $y_mean))}]
-    }
-    lappend report_rows [format "%-16s %9.2f %8.2f %5d %8.2f" $cluster [expr {$x_mean / $micron}] [expr {$y_mean / $micron}] \
-      [llength $members] [expr {$spread / $micron}]]
-    incr spare_count [llength $members]
   }
+
+  # Tie every input low through the cluster's two tie cells, one for the gates and one for the flops
+  # The flops' clock and reset are tied too, so that they stay cleared and the tree builder never sees them.
+  set gate_net [odb::dbNet_create $block ${cluster}_tie_net]
+  set flop_net [odb::dbNet_create $block ${cluster}_flop_tie_net]
+  set ties [lrange $members end-1 end]
+  [[lindex $ties 0] findITerm LO] connect $gate_net
+  [[lindex $ties 1] findITerm LO] connect $flop_net
+  foreach inst $members {
+    set net [expr {[string match *dfrtp* [[$inst getMaster] getName]] ? $flop_net : $gate_net}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+        $iterm connect $net
+      }
+    }
+  }
+
+  # Keep the cluster from repair
+  foreach inst $members {
+    $inst setDoNotTouch 1
+  }
+  $gate_net setDoNotTouch 1
+  $flop_net setDoNotTouch 1
+
+  # Note where the cluster stands
+  set x_sum 0
+  set y_sum 0
+  set spread 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x_mean [expr {$x_sum / double([llength $members])}]
+  set y_mean [expr {$y_sum / double([llength $members])}]
+  foreach inst $members {
+    set box [$inst getBBox]
+    set spread [expr {max($spread, hypot(([$box xMin] + [$box xMax]) / 2 - $x_mean, ([$box yMin] + [$box yMax]) / 2 - $y_mean))}]
+  }
+  lappend report_rows [format "%-16s %9.2f %8.2f %5d %8.2f" $cluster [expr {$x_mean / $micron}] [expr {$y_mean / $micron}] \
+    [llength $members] [expr {$spread / $micron}]]
+  incr spare_count [llength $members]
 }
 global_connect
 

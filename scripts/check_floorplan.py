@@ -58,10 +58,14 @@ CLOCK_ROOTS = {"u_core_clock": "core", "u_mem_clock": "mem", "u_ring_clock": "ri
 CLOCK_PATH_CELLS = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "sdlclkp")
 
 # Spare cell clusters: count, and the cells of each by kit cell name
-SPARE_CLUSTERS = 38
+SPARE_CLUSTERS = 62
 SPARE_MIX = {"inv_2": 2, "nand2_2": 2, "nor2_2": 2, "a21oi_2": 1, "o21ai_2": 1, "mux2_2": 1, "buf_4": 1,
-             "dfrtp_2": 2, "conb_1": 1}
-SPARE_NAME = re.compile(r"^(spare_(?:south|north)_\d+)_")
+             "dfrtp_2": 2, "conb_1": 2}
+SPARE_NAME = re.compile(r"^(spare_(?:south|north|west|east)_\d+)_")
+
+# Farthest Manhattan distance from any point of the logic area to a spare cluster, and the sampling step
+SPARE_REACH_UM = 250.0
+SPARE_SAMPLE_UM = 10.0
 
 failures = []
 
@@ -420,7 +424,7 @@ def clock_domain(design, driver, pin_net, net):
     return None
 
 
-def check_spares(design, chain_nets):
+def check_spares(design, masters, chain_nets, core, macro_boxes):
     print("checking the spare cells")
     clusters = {}
     for name, component in design["components"].items():
@@ -437,12 +441,12 @@ def check_spares(design, chain_nets):
             pins_of.setdefault(instance, []).append((pin, net))
     for cluster, members in sorted(clusters.items()):
         mix = {}
-        tie_net = None
+        tie_nets = set()
         for name in members:
             cell = design["components"][name]["master"].replace("sky130_fd_sc_hd__", "")
             mix[cell] = mix.get(cell, 0) + 1
             if cell.startswith("conb"):
-                tie_net = dict(pins_of.get(name, [])).get("LO")
+                tie_nets.add(dict(pins_of.get(name, [])).get("LO"))
         if mix != SPARE_MIX:
             fail(f"spare cluster {cluster} holds {sorted(mix.items())}, not the planned mix")
         for name in sorted(members):
@@ -452,8 +456,36 @@ def check_spares(design, chain_nets):
             for pin, net in pins_of.get(name, []):
                 if net in chain_nets:
                     fail(f"spare cell {name} is on the scan chain net {net}")
-                if pin not in ("LO", "HI", "X", "Y", "Q") and (tie_net is None or net != tie_net):
-                    fail(f"spare cell {name} input {pin} is not tied to its cluster's tie cell")
+                if pin not in ("LO", "HI", "X", "Y", "Q") and net not in tie_nets:
+                    fail(f"spare cell {name} input {pin} is not tied to its cluster's tie cells")
+
+    # Sample the logic area and find the farthest point from every cluster
+    units = design["units"]
+    centres = []
+    for members in clusters.values():
+        boxes = [instance_box(design["components"][name], masters, units) for name in members]
+        centres.append((sum((box[0] + box[2]) / 2.0 for box in boxes) / len(boxes),
+                        sum((box[1] + box[3]) / 2.0 for box in boxes) / len(boxes)))
+    if not centres:
+        return
+    step = SPARE_SAMPLE_UM * units
+    farthest = (0.0, None)
+    y = core[1] + step / 2
+    while y < core[3]:
+        x = core[0] + step / 2
+        while x < core[2]:
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in macro_boxes):
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+                if distance > farthest[0]:
+                    farthest = (distance, (x, y))
+            x += step
+        y += step
+    if farthest[1] is not None:
+        print(f"farthest point of the logic area from a spare cluster: {farthest[0] / units:.1f} um at "
+              f"({farthest[1][0] / units:.1f}, {farthest[1][1] / units:.1f}) um")
+        if farthest[0] > SPARE_REACH_UM * units:
+            fail(f"the point ({farthest[1][0] / units:.1f}, {farthest[1][1] / units:.1f}) um is "
+                 f"{farthest[0] / units:.1f} um from the nearest spare cluster, over {SPARE_REACH_UM:.0f} um")
 
 
 def main():
@@ -479,7 +511,7 @@ def main():
         check_pins(design)
         check_layers(design)
         chain_nets = check_chains(design, masters)
-        check_spares(design, chain_nets)
+        check_spares(design, masters, chain_nets, core, [box for _, box, _ in boxes])
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
