@@ -219,28 +219,100 @@ proc add_buffer {cell name net x y} {
   return $output
 }
 
+# Buffer the heavier gated words
+# A register clock gate drives its group directly while the load stays under gate_load, where a sdlclkp_4
+# gives about 100 ps of slew at the typical corner, which leaves room for the routed wire under the 150 ps
+# that sign-off allows at register clock pins. A heavier group, at most 32 pins within 200 um, gets one
+# clkbuf_16 at its centroid, named as a tap of its domain, and its gate hangs on the spine in place of a tap:
+# below a tap the tree builder gave such groups two levels of small buffers, and the tap, the gate and its
+# word then took 1.1 ns at ss, 0.4 ns more than a register tap and its tree.
+estimate_parasitics -placement
+set gate_load 0.025
+set word_taps {}
+set gates_alone 0
+foreach {domain root} [list core $core_root memory $mem_root] {
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {[get_property [get_nets [$net getName]] capacitance] <= $gate_load} {
+      incr gates_alone
+      continue
+    }
+    set loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [$load getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+        lappend loads $load
+      }
+    }
+    set name clock_${domain}_tap_word_[llength $word_taps]
+    set buffered [add_buffer sky130_fd_sc_hd__clkbuf_16 $name $net \
+      [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    lappend word_taps $name
+  }
+}
+puts "register clock gates: [llength $word_taps] drive their group through a clkbuf_16 and hang on a spine,\
+  $gates_alone drive it alone"
+
+# Add a spine driver beside the trunk
+# A spine whose farthest load lies beyond spine_reach gets a relay halfway there, since the far end of a wire
+# across half the die is too slow at the slow corner. The spine drivers of a strip are staggered across its
+# height, because all spines leave the trunk at one place and would crowd one row of gcells. The proc returns
+# the net that the loads hang on and the nets that it added.
+proc add_spine {spine strip side trunk_net farthest} {
+  global trunk_cell trunk_x spine_y spine_count spine_pitch spine_reach micron
+  dict incr spine_count $strip
+  set rank [dict get $spine_count $strip]
+  set offset [expr {($rank % 2 ? 1 : -1) * ($rank / 2) * $spine_pitch}]
+  set y [expr {[dict get $spine_y $strip] + $offset}]
+  set net [add_buffer $trunk_cell $spine $trunk_net $trunk_x $y]
+  set nets [list [$net getName]]
+  if {$farthest > $spine_reach} {
+    set x [expr {$trunk_x + ($side eq "east" ? 1 : -1) * $farthest / 2}]
+    set net [add_buffer $trunk_cell ${spine}_relay $net $x $y]
+    lappend nets [$net getName]
+    puts [format "spine %s reaches %.0f um: relay at x %.0f um" $spine [expr {$farthest / double($micron)}] [expr {$x / double($micron)}]]
+  }
+  return [list $net $nets]
+}
+
 # Build a fast domain's trunk, spines and taps
 # Root buffers beside the controller drive the trunk through the central channel to spine drivers
 # in both strips, and each spine runs along its strip to the taps. Each side of each strip is cut into
 # squares of tap_span and those into taps of at most tap_size registers, so that the trees below the taps
-# come out alike. The macros' clock pins are held back, because the tree builder would give them a shorter
-# tree of their own.
+# come out alike. The register clock gates of a square get taps of their own, of at most gate_tap_size gates,
+# which drive them directly. On a register tap the tree builder made every register as late as the latest
+# register behind a gate, and on a tap of its own it put two or three levels of padding in front of a
+# handful of gates. The gates of buffered words hang on spines of their own, in place of taps.
+# The macros' clock pins are held back, because the tree builder would give them a shorter tree of their own.
 # The trunk, spine and relay buffers are buf_16, which at ss drives 0.3 pF some 85 ps sooner than
 # clkbuf_16 with the same output slew; the far taps pass three of them.
 set trunk_cell sky130_fd_sc_hd__buf_16
 set tap_size 200
+set gate_tap_size 24
 set tap_span [expr {300 * $micron}]
-set spine_taps 4
+set spine_taps 8
+set gate_spine_size 12
 set spine_reach [expr {1500 * $micron}]
 
-# Stagger the spine drivers of a strip across its height
-# All spines leave the trunk at one place, and their wires at double width would crowd one row of gcells.
+# Spine stagger
 set spine_count [dict create]
 set spine_pitch [expr {10 * $micron}]
 
 proc build_trunk {domain root} {
   global block micron trunk_cell trunk_x row_middle strip_bounds spine_y spine_count spine_pitch
-  global tap_size tap_span spine_taps spine_reach
+  global tap_size gate_tap_size tap_span spine_taps spine_reach gate_spine_size
   set macro_pins {}
   set sides [dict create]
   foreach iterm [$root getITerms] {
@@ -257,7 +329,16 @@ proc build_trunk {domain root} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set strip [expr {$y > $row_middle ? "north" : "south"}]
     set side [expr {$x < $trunk_x ? "west" : "east"}]
-    dict lappend sides "$strip $side" [list $x $y $iterm]
+    set kind registers
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      set kind gates
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[string match clock_*_tap_word_* [[$load getInst] getName]]} {
+          set kind spine
+        }
+      }
+    }
+    dict lappend sides "$strip $side" [list $x $y $iterm $kind]
   }
   foreach iterm $macro_pins {
     $iterm disconnect
@@ -273,17 +354,24 @@ proc build_trunk {domain root} {
     lappend trunk_nets [$net getName]
   }
   set tap_nets {}
+  set gate_tap_nets {}
   dict for {key entries} $sides {
     lassign $key strip side
     set bins [dict create]
+    set on_spine {}
     foreach entry $entries {
-      lassign $entry x y
-      dict lappend bins [list [expr {$x / $tap_span}] [expr {$y / $tap_span}]] $entry
+      lassign $entry x y iterm kind
+      if {$kind eq "spine"} {
+        lappend on_spine $entry
+        continue
+      }
+      dict lappend bins [list [expr {$x / $tap_span}] [expr {$y / $tap_span}] $kind] $entry
     }
     set groups {}
     dict for {bin members} $bins {
       set members [lsort -integer -index 0 $members]
-      set count [expr {([llength $members] + $tap_size - 1) / $tap_size}]
+      set limit [expr {[lindex $bin 2] eq "gates" ? $gate_tap_size : $tap_size}]
+      set count [expr {([llength $members] + $limit - 1) / $limit}]
       set size [expr {([llength $members] + $count - 1) / $count}]
       for {set first 0} {$first < [llength $members]} {incr first $size} {
         set group [lrange $members $first [expr {$first + $size - 1}]]
@@ -312,19 +400,8 @@ proc build_trunk {domain root} {
       set index [expr {$part * $spines / [llength $groups]}]
       set spine clock_${domain}_spine_${strip}_${side}_$index
       if {![dict exists $spine_nets $spine]} {
-        dict incr spine_count $strip
-        set rank [dict get $spine_count $strip]
-        set offset [expr {($rank % 2 ? 1 : -1) * ($rank / 2) * $spine_pitch}]
-        set y [expr {[dict get $spine_y $strip] + $offset}]
-        set net [add_buffer $trunk_cell $spine [dict get $trunks $strip] $trunk_x $y]
-        lappend trunk_nets [$net getName]
-        set farthest [dict get $reach $index]
-        if {$farthest > $spine_reach} {
-          set x [expr {$trunk_x + ($side eq "east" ? 1 : -1) * $farthest / 2}]
-          set net [add_buffer $trunk_cell ${spine}_relay $net $x $y]
-          lappend trunk_nets [$net getName]
-          puts [format "spine %s reaches %.0f um: relay at x %.0f um" $spine [expr {$farthest / double($micron)}] [expr {$x / double($micron)}]]
-        }
+        lassign [add_spine $spine $strip $side [dict get $trunks $strip] [dict get $reach $index]] net nets
+        lappend trunk_nets {*}$nets
         dict set spine_nets $spine $net
       }
       set group [lindex $groups $part]
@@ -344,9 +421,30 @@ proc build_trunk {domain root} {
         $iterm disconnect
         $iterm connect $tap
       }
-      lappend tap_nets [$tap getName]
-      puts [format "tap %-34s %4d registers at x %4.0f um on %s" \
-        [$tap getName] [llength $group] [expr {$tap_x / double($micron)}] $spine]
+      if {[lindex $group 0 3] eq "gates"} {
+        lappend gate_tap_nets [$tap getName]
+      } else {
+        lappend tap_nets [$tap getName]
+      }
+      puts [format "tap %-34s %4d %-9s at x %4.0f um on %s" \
+        [$tap getName] [llength $group] [lindex $group 0 3] [expr {$tap_x / double($micron)}] $spine]
+    }
+
+    # Give the gates of buffered words spines of their own, of at most gate_spine_size gates each
+    # A gate takes the place of a tap there, and its word buffer that of the tree below the tap.
+    set on_spine [lsort -integer -index 0 [lmap entry $on_spine {list [expr {abs([lindex $entry 0] - $trunk_x)}] [lindex $entry 2]}]]
+    for {set first 0} {$first < [llength $on_spine]} {incr first $gate_spine_size} {
+      set members [lrange $on_spine $first [expr {$first + $gate_spine_size - 1}]]
+      set spine clock_${domain}_spine_${strip}_${side}_gates_[expr {$first / $gate_spine_size}]
+      lassign [add_spine $spine $strip $side [dict get $trunks $strip] [lindex $members end 0]] net nets
+      lappend trunk_nets {*}$nets
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "spine %-34s %4d gates of buffered words up to %4.0f um from the trunk" \
+        $spine [llength $members] [expr {[lindex $members end 0] / double($micron)}]]
     }
   }
   foreach iterm [$root getITerms] {
@@ -354,17 +452,20 @@ proc build_trunk {domain root} {
       error "the $domain clock root still drives [[$iterm getInst] getName]"
     }
   }
-  puts "$domain tree: [llength $tap_nets] taps, [llength $macro_pins] macro clock pins held back"
-  return [list $trunk_nets $tap_nets $macro_pins]
+  puts "$domain tree: [llength $tap_nets] register taps, [llength $gate_tap_nets] gate taps,\
+    [llength $macro_pins] macro clock pins held back"
+  return [list $trunk_nets $tap_nets $gate_tap_nets $macro_pins]
 }
 
 set trunk_nets {}
 set tap_nets {}
+set gate_tap_nets {}
 set macro_pins {}
 foreach {domain root} [list core $core_root memory $mem_root] {
-  lassign [build_trunk $domain $root] trunk taps pins
+  lassign [build_trunk $domain $root] trunk taps gate_taps pins
   lappend trunk_nets {*}$trunk
   lappend tap_nets {*}$taps
+  lappend gate_tap_nets {*}$gate_taps
   foreach iterm $pins {
     lappend macro_pins [list $domain $iterm]
   }
@@ -503,32 +604,10 @@ foreach inst [$block getInsts] {
 set_dont_touch $trunk_buffers
 detailed_placement
 
-# Pick the gated clocks that need a tree of their own
-# A register clock gate drives its word directly while the load stays under gate_load, where a sdlclkp_4 gives
-# about 100 ps of slew at the typical corner, which leaves room for the routed wire under the 150 ps that
-# sign-off allows at register clock pins. A heavier word gets a tree below its gate. The tree builder leaves
-# every gated net that it is not given as it is.
+# Build the trees below the register taps and the ring clock's tree
+# The gate taps are left out, so that each drives its gates directly.
 estimate_parasitics -placement
-set gate_load 0.025
-set gated_nets {}
-set gates_alone 0
-foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [regexp {^u_(core|mem|ring)_clock\.} [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {[get_property [get_nets [$net getName]] capacitance] > $gate_load} {
-    lappend gated_nets [$net getName]
-  } else {
-    incr gates_alone
-  }
-}
-puts "register clock gates: [llength $gated_nets] get a tree below them, $gates_alone drive their word alone"
-
-# Build the trees below the taps and the gates, and the ring clock's tree
-# Each gate's clock pin is a sink of its tap's tree, and the tree builder balances the branches behind the
-# gates against the registers that hang on the tap directly.
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list [$ring_root getName]]] \
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ring_root getName]]] \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -max_skew 0.25 \
@@ -558,7 +637,12 @@ foreach tap $tap_nets {
   [$root findITerm A] connect $spine
   lappend taps [$root getName]
 }
-puts "[llength $taps] taps on the spines"
+foreach tap $gate_tap_nets {
+  lappend taps [[[[$block findNet $tap] getFirstOutput] getInst] getName]
+}
+lappend taps {*}$word_taps
+puts "[llength $taps] taps, [llength $gate_tap_nets] of them for clock gates on the spines and [llength $word_taps]\
+  behind gates on the spines"
 
 # Hang each SRAM clock pin on the nearest leaf
 # A pin with no leaf within reach gets a buffer of its own on the spine of that leaf, balanced like a tap.
@@ -652,6 +736,38 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_placement
 }
+
+# Take back the last stage where padding overshot
+# A stage costs 0.18 to 0.25 ns with its load, so a tap padded by several stages can end up later than the
+# latest tap without padding. A tap more than trim_margin late loses the stage next to it.
+set trim_margin 0.05
+estimate_parasitics -placement
+set trimmed 0
+foreach tap $taps {
+  set input [[$block findInst $tap] findITerm A]
+  set net [$input getNet]
+  set pad [[$net getFirstOutput] getInst]
+  if {![string match clock_delay_* [$pad getName]]
+      || [tap_latest $tap slow] <= [dict get $targets [tap_domain $tap]] + $trim_margin} {
+    continue
+  }
+  set upstream [[$pad findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  incr trimmed
+}
+if {$trimmed} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set latest {}
+foreach tap $taps {
+  lappend latest [tap_latest $tap slow]
+}
+puts [format "balance trim: %d taps lost a stage, registers between %.3f and %.3f ns" \
+  $trimmed [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
 
 # Keep the trunk, taps and delay buffers through the repairs
 set held $taps
