@@ -183,7 +183,8 @@ proc clock_path {sink clock scene} {
 # Split a clock path into its stages
 # A cell's delay counts to its own stage and so does the wire that it drives, except that the root
 # buffer's wire is the trunk. The wire from the port to the controller counts as its input. A register
-# clock gate, its tree and the wires to its registers make up the word stage.
+# clock gate, its buffers and the wires to its registers make up the word stage, and padding behind a gate
+# stays padding.
 set stages {input gate merge root trunk spine relay padding leaves word}
 proc stage_split {points} {
   set split [dict create]
@@ -202,7 +203,7 @@ proc stage_split {points} {
       if {$stage eq "word"} {
         set behind_gate 1
       }
-      if {$behind_gate} {
+      if {$behind_gate && $stage ne "padding"} {
         set stage word
       }
       if {$stage eq "root" && $from_inst ne $to_inst} {
