@@ -27,8 +27,9 @@ module fbc_cdc_fifo #(
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
   // Words on gated clocks of their own
+  // A packed array, not a memory, because the mutant prover leaves a memory with a clock per word unmapped.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   /* verilator lint_on MULTIDRIVEN */
 
   logic [POINTER_BITS-1:0] write_binary;

@@ -80,8 +80,9 @@ module fbc_merge_clear
 
   // Line buffers
   // Words on gated clocks of their own
+  // A packed array, not a memory, because the mutant prover leaves a memory with a clock per word unmapped.
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] line_data [BUFFERS*4];
+  logic [BUFFERS*4-1:0][63:0] line_data;
   /* verilator lint_on MULTIDRIVEN */
   logic [7:0] line_enable [BUFFERS*4];
   logic [BUFFERS-1:0] buffer_allocated;

@@ -21,8 +21,9 @@ module fbc_rbuf_drain #(
 
   logic [1:0] read_stage;
   // Words on gated clocks of their own
+  // A packed array, not a memory, because the mutant prover leaves a memory with a clock per word unmapped.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] hold_data [HOLD];
+  logic [HOLD-1:0][WIDTH-1:0] hold_data;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0] hold_head;
   logic [1:0] hold_tail;
