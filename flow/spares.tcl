@@ -81,7 +81,11 @@ proc take_room {x_low y_low x_high y_high} {
 foreach box $macro_boxes {
   take_room {*}$box
 }
+# Soft blockages only keep global placement out of the channels between macros, so spares may stand there.
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   take_room [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -173,6 +177,19 @@ foreach {end low high} [list west [$core xMin] $row_west east $row_east [$core x
   for {set index 0} {$index < $count} {incr index} {
     lappend targets [format "spare_%s_%02d" $end $index] [expr {round($low + ($index + 0.5) * $step)}] $core_middle
   }
+}
+
+# Add one cluster in the middle of each channel between two macros
+# The middle of a channel lies more than 250 um from either strip's line, and the channels hold logic.
+set channel_index 0
+set previous {}
+foreach box [lsort -integer -index 0 $macro_boxes] {
+  if {$previous ne {} && [lindex $box 0] > [lindex $previous 2]} {
+    lappend targets [format "spare_channel_%02d" $channel_index] \
+      [expr {([lindex $previous 2] + [lindex $box 0]) / 2}] $core_middle
+    incr channel_index
+  }
+  set previous $box
 }
 
 # Place the clusters

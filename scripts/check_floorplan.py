@@ -58,10 +58,10 @@ CLOCK_ROOTS = {"u_core_clock": "core", "u_mem_clock": "mem", "u_ring_clock": "ri
 CLOCK_PATH_CELLS = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "sdlclkp")
 
 # Spare cell clusters: count, and the cells of each by kit cell name
-SPARE_CLUSTERS = 62
+SPARE_CLUSTERS = 69
 SPARE_MIX = {"inv_2": 2, "nand2_2": 2, "nor2_2": 2, "a21oi_2": 1, "o21ai_2": 1, "mux2_2": 1, "buf_4": 1,
              "dfrtp_2": 2, "conb_1": 2}
-SPARE_NAME = re.compile(r"^(spare_(?:south|north|west|east)_\d+)_")
+SPARE_NAME = re.compile(r"^(spare_(?:south|north|west|east|channel)_\d+)_")
 
 # Farthest Manhattan distance from any point of the logic area to a spare cluster, and the sampling step
 SPARE_REACH_UM = 250.0
