@@ -161,8 +161,9 @@ proc free_spot {x_target y_target width} {
 }
 
 # List the cluster targets
-# One line along the middle of each strip, and at each end beyond the macro row as many clusters along the
-# core's middle as the pitch asks for, since the ends are the core's full height.
+# One line along the middle of each strip. The ends beyond the macro row are the core's full height, so they
+# take a line along the core's middle as well, at half the strips' pitch, which keeps every point of an end,
+# up to the macro row's halo, within 250 um of a cluster.
 set targets {}
 set first_x [expr {[$core xMin] + ([$core dx] - ($spare_per_strip - 1) * $spare_pitch) / 2}]
 foreach strip {south north} {
@@ -171,12 +172,18 @@ foreach strip {south north} {
       [dict get $strips $strip]
   }
 }
-foreach {end low high} [list west [$core xMin] $row_west east $row_east [$core xMax]] {
-  set count [expr {max(1, int(ceil(($high - $low) / double($spare_pitch))))}]
-  set step [expr {($high - $low) / double($count)}]
-  for {set index 0} {$index < $count} {incr index} {
-    lappend targets [format "spare_%s_%02d" $end $index] [expr {round($low + ($index + 0.5) * $step)}] $core_middle
+set end_index [dict create west 0 east 0]
+for {set index 0} {$index < 2 * $spare_per_strip - 1} {incr index} {
+  set x [expr {$first_x + $index * $spare_pitch / 2}]
+  if {$x < $row_west} {
+    set end west
+  } elseif {$x > $row_east} {
+    set end east
+  } else {
+    continue
   }
+  lappend targets [format "spare_%s_%02d" $end [dict get $end_index $end]] $x $core_middle
+  dict incr end_index $end
 }
 
 # Add one cluster in the middle of each channel between two macros

@@ -58,7 +58,7 @@ CLOCK_ROOTS = {"u_core_clock": "core", "u_mem_clock": "mem", "u_ring_clock": "ri
 CLOCK_PATH_CELLS = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "sdlclkp")
 
 # Spare cell clusters: count, and the cells of each by kit cell name
-SPARE_CLUSTERS = 69
+SPARE_CLUSTERS = 72
 SPARE_MIX = {"inv_2": 2, "nand2_2": 2, "nor2_2": 2, "a21oi_2": 1, "o21ai_2": 1, "mux2_2": 1, "buf_4": 1,
              "dfrtp_2": 2, "conb_1": 2}
 SPARE_NAME = re.compile(r"^(spare_(?:south|north|west|east|channel)_\d+)_")
@@ -459,7 +459,7 @@ def check_spares(design, masters, chain_nets, core, macro_boxes):
                 if pin not in ("LO", "HI", "X", "Y", "Q") and net not in tie_nets:
                     fail(f"spare cell {name} input {pin} is not tied to its cluster's tie cells")
 
-    # Sample the logic area and find the farthest point from every cluster
+    # Sample the logic area, the core outside the macros and their halos, and find the farthest point
     units = design["units"]
     centres = []
     for members in clusters.values():
@@ -511,7 +511,9 @@ def main():
         check_pins(design)
         check_layers(design)
         chain_nets = check_chains(design, masters)
-        check_spares(design, masters, chain_nets, core, [box for _, box, _ in boxes])
+        check_spares(design, masters, chain_nets, core,
+                     [(box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+                      for _, box, halo in boxes])
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
