@@ -1153,14 +1153,29 @@ are fixed, kept from repair and outside the scan chains.
 
 A fix is routed on met1 to met4, so distances are Manhattan. A fix routed
 250 um adds about 50 fF and 0.25 ns at ss, which a control path of 13.3 ns
-takes, so every point of a logic strip must lie within 250 um of a cluster. A
-strip is 242 to 266 um high, so one line of clusters along its middle, 200 um
-apart, is within 100 + 133 = 233 um of every point. Along 5,696 um that is 29
-clusters a strip. The ends beyond the macro row are the core's full height,
-529 um wide in the west and 187 um in the east, and take three more clusters
-along the core's middle in the west and one in the east. That is 62 clusters,
-868 cells and about 10,000 um², 0.2% of the core. The script finds a free spot
-near each target point by query of rows, macros, halos and blockages, and the
+takes, so every point of the logic area, the core outside the macros and their
+halos, must lie within 250 um of a cluster. A strip is 242 to 266 um high, so
+one line of clusters along its middle, 200 um apart, is within 100 + 133 =
+233 um of every point of the strip. Along 5,696 um that is 29 clusters a strip.
+
+The rest of the logic area lies between the strips' two lines, which stand
+about 700 um apart, so a point there can be 350 um from both. It takes a third
+line along the core's middle wherever there is room for cells on it:
+
+- The ends beyond the macro row are the core's full height, 518 um wide in the
+  west and 176 um in the east up to the row's halo. Their middle line has a
+  cluster every 100 um on the strips' grid, five in the west and two in the
+  east. A point between the lines is then within 50 + 175 = 225 um of a
+  cluster, and the corners beside the row's halo within 246 um.
+- The seven channels between the macros, 80 to 160 um wide, hold logic
+  (about 300 cells in the 80 um channel between the display prefetch macros).
+  Each takes one cluster at its middle, within 70 + 175 = 245 um of every
+  point of the channel outside the halos.
+
+That is 72 clusters, 1,008 cells and about 11,500 um², 0.2% of the core. The
+script finds a free spot near each target point by query of rows, macros,
+halos, hard blockages and cells placed so far. The channels' soft blockages
+only keep global placement out, so spares may stand under them. The
 integration notes list where the clusters are.
 
 Sizes and margins
