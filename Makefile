@@ -240,7 +240,7 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS_FLAGS) check-floorplan check-floorplan-negative clock-check clock-check-negative \
 	  scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative \
 	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative \
-	  idle-target idle-target-negative idle-power-negative
+	  idle-target idle-target-negative idle-power-negative unit-equivalence unit-equivalence-negative
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
