@@ -912,14 +912,15 @@ Gated registers
 ~~~~~~~~~~~~~~~
 
 A register bank is gated where its words load in few cycles and a word has at
-least eight flops, so that one gate serves many flops. A gate drives at most
-36 flops, so that it can take the place of a leaf buffer (section Trees
-through the gates), and a wider word is split over two or three gates with
-the same enable. Each gate is the kit's
-``sdlclkp_4`` behind the wrapper ``fbc_clock_gate``, with its test enable on
-``scan_en``. The enable is the condition under which the word loads today, so
-the gated word loads in exactly the cycles in which it loaded before, and any
-enable inside the word that covers only some of its bits stays as a hold mux.
+least eight flops, so that one gate serves many flops. The RTL gives each word
+one gate, since one enable loads it. Each gate is the kit's ``sdlclkp_4``
+behind the wrapper ``fbc_clock_gate``, with its test enable on ``scan_en``.
+The enable is the condition under which the word loads today, so the gated
+word loads in exactly the cycles in which it loaded before, and any enable
+inside the word that covers only some of its bits stays as a hold mux. The
+placement step splits each gate into copies with the same enable, each driving
+at most 10 clock pins within 120 um (section Trees through the gates). The
+table counts the gates of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -978,20 +979,20 @@ enable inside the word that covers only some of its bits stays as a hold mux.
    * - read buffer drains, hold words
      - store at that hold index
      - 12
-     - 64 or 32
+     - 64 (display, pipeline) or 32 (host)
      - 2.43
-   * - SRAM read captures
+   * - SRAM read captures, port 1
      - read completing on that port
-     - 16
-     - 32 or 8
+     - 8
+     - 32, or 8 for the mask macro
      - 1.2
    * - total
      -
-     - 232
-     - 8,676 flops
+     - 224
+     - 8,396 flops
      - 35.9
 
-The other 4,450 registers stay on free clocks. They are the state machines,
+The other 4,729 registers stay on free clocks. They are the state machines,
 pointers and counters, the synchronizers and the link and reset flops (which
 must sample in every cycle), the pipeline and PHY stages that load in most
 cycles, the clock controllers' own flops, and banks narrower than eight flops,
@@ -1044,23 +1045,28 @@ every gate enable to be known after each reset.
 Trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate is placed by script at the centroid of the registers it clocks,
-after global placement, and the tree builder treats its clock pin as a sink of
-the tap's tree and builds a tree of its own on its output where the fanout
-needs one. On a gated branch the gate takes the place of the last buffer level,
-so the budget of the leaf levels (section Clock insertion) is split into
-0.45 ns from the tap to the gate's clock pin and 0.45 ns for the gate and its
-word of at most 36 flops. The tree builder balances a gate's clock pin as if
-it were a register, so the gate's own delay shows as lateness of its
-registers. The tree step therefore balances at the registers, gated or free,
-and pads the early leaves as it pads early taps. Release 1.1's latest
-register is clocked at 3.62 ns, so the gate may cost at most 0.18 ns more
-than the leaf buffer it replaces. Where it costs more, the gate is driven from
-one level higher in its tap's tree. With 8,676 of the 13,141 clock pins behind 232 gates, the taps' trees
-drive about 4,700 sinks in place of 13,141 and lose a level, which recovers
-the gate's delay on the gated branches. The insertion stays within the
-block's 3.80 ns, and the project's clock check measures the gated branches
-among the rest.
+After global placement a script splits each gate's clock pins into groups of
+at most 10 pins within 120 um (width plus height), gives each further group a
+copy of the gate with the same clock, enable and test enable, and places every
+gate at the centroid of its group. A queue's storage is laid out by bit, so a
+word can spread over half the die, and a single gate would need a tree of its
+own as long as a spine. A group of 10 pins stays under the 25 fF that a
+``sdlclkp_4`` drives alone within sign-off's 150 ps of clock slew at the
+typical corner, so no word needs a buffer behind its gate. Of the 224 gates of
+the netlist with registers behind them, the copies make 1,674 gates, about five
+clock pins each.
+
+The tree step cuts each side of each strip into squares of 300 um and gives
+the gates of a square taps of their own, of at most 24 gates, which drive the
+gates' clock pins directly. A gate then stands where a leaf buffer stands on a
+register tap, and its registers are clocked a gate delay after the gate's
+clock pin. The tree step balances every tap, of registers or of gates, at its
+latest register, and pads the early taps by whole stages. Groups of 32 pins
+with a ``clkbuf_16`` behind the gate were 0.2 ns later than a tap's tree, and
+balancing took the core tree to 3.94 ns (run 23). With groups of 10, the
+latest core register sits behind a gate and is clocked at 3.72 ns in shift
+mode at ss, within the block's 3.80 ns, with 0.38 ns of skew (run 23). The
+project's clock check measures the registers behind the gates among the rest.
 
 A gate's clock pin is clocked about one buffer level before the registers it
 clocks, so an enable launched by a free register at the leaf arrives about
@@ -1084,7 +1090,7 @@ Expected savings
 ~~~~~~~~~~~~~~~~
 
 From run 17's breakdown: the gated banks take 35.9 mW, of which about 1.5 mW
-remains (their loads, the data pins and leakage), less the 248 gates' own
+remains (their loads, the data pins and leakage), less the gates' own
 1.2 mW. The taps' trees lose about two thirds of their sinks, which should save
 about a third of the 30.2 mW of the trees. The SRAM clocks save their power in
 every cycle in which a port is not selected, about 15 mW at the selects that
