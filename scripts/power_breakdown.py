@@ -759,7 +759,7 @@ def main():
                 both = 0.0
                 idle = 0.0
                 for pin, share in zip(("clk0", "clk1"), selected):
-                    if (cell, pin) not in energy or not clock_rate(name, pin):
+                    if (cell, pin) not in energy or clock_rate(name, pin) is None:
                         raise InputError(f"no clock pin energy or rate for {name}/{pin}")
                     port = energy[(cell, pin)] * clock_rate(name, pin)
                     both += port
