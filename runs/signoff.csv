@@ -1,41 +1,21 @@
 name,figure,value
-kairouan_fbc,bench_clear_bus_pct,95.24
-kairouan_fbc,bench_cycles,319983
+kairouan_fbc,bench_clear_bus_pct,94.58
+kairouan_fbc,bench_cycles,323250
 kairouan_fbc,bench_display_underflow_cycles,0
-kairouan_fbc,bench_host_clear_bus_pct,94.5
+kairouan_fbc,bench_host_clear_bus_pct,93.85
 kairouan_fbc,bench_write_accept_pct,100
 kairouan_fbc,bench_write_accept_reads_pct,100
 kairouan_fbc,bench_write_half_accept_pct,100
-kairouan_fbc,cell_area_um2,711587
+kairouan_fbc,cell_area_um2,671499
 kairouan_fbc,core_area_um2,5.31259e+06
 kairouan_fbc,die_area_um2,5.45582e+06
-kairouan_fbc,excepted_endpoints,7735
+kairouan_fbc,excepted_endpoints,6217
 kairouan_fbc,exceptions,36
-kairouan_fbc,hold_slack_ns,0.115068
+kairouan_fbc,hold_slack_ns,0.05861
 kairouan_fbc,max_delays_ns,18
 kairouan_fbc,period_ns,13.333
-kairouan_fbc,power_mw,179.594
-kairouan_fbc,setup_slack_ns,0.810339
-kairouan_fbc,synth_cells,36257
-kairouan_fbc,timed_endpoints,83262
-kairouan_fbc,wire_length_um,4.23591e+06
-kairouan_fbc_eco,bench_clear_bus_pct,94.58
-kairouan_fbc_eco,bench_cycles,323250
-kairouan_fbc_eco,bench_display_underflow_cycles,0
-kairouan_fbc_eco,bench_host_clear_bus_pct,93.85
-kairouan_fbc_eco,bench_write_accept_pct,100
-kairouan_fbc_eco,bench_write_accept_reads_pct,100
-kairouan_fbc_eco,bench_write_half_accept_pct,100
-kairouan_fbc_eco,cell_area_um2,711585
-kairouan_fbc_eco,core_area_um2,5.31259e+06
-kairouan_fbc_eco,die_area_um2,5.45582e+06
-kairouan_fbc_eco,excepted_endpoints,7735
-kairouan_fbc_eco,exceptions,36
-kairouan_fbc_eco,hold_slack_ns,0.115068
-kairouan_fbc_eco,max_delays_ns,18
-kairouan_fbc_eco,period_ns,13.333
-kairouan_fbc_eco,power_mw,179.612
-kairouan_fbc_eco,setup_slack_ns,0.810361
-kairouan_fbc_eco,synth_cells,36216
-kairouan_fbc_eco,timed_endpoints,83262
-kairouan_fbc_eco,wire_length_um,4.236e+06
+kairouan_fbc,power_mw,113.968
+kairouan_fbc,setup_slack_ns,0.900906
+kairouan_fbc,synth_cells,35995
+kairouan_fbc,timed_endpoints,67704
+kairouan_fbc,wire_length_um,4.05027e+06
