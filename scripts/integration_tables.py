@@ -25,8 +25,8 @@ INTERFACES = [
 RUN = ""
 
 # Cells that a chain or a clock may pass on its way, and whether they invert
-PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
-INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp)_\d+$")
+INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
 # Clock roots inside the block, by instance name
 DOMAINS = [("u_core_clock.", "clk_core"), ("u_mem_clock.", "clk_mem"), ("u_ring_clock.", "clk_ring")]
@@ -321,11 +321,15 @@ def chain_table(def_path):
 
 # Spare cells
 
-SPARE_CELL = re.compile(r"^(spare_(south|north)_(\d+))_")
+SPARE_CELL = re.compile(r"^(spare_(south|north|west|channel|east)_(\d+))_")
+
+# Where each group of clusters stands, in the order of the table
+SPARE_PLACES = {"south": "south strip", "north": "north strip", "west": "west end", "channel": "channel",
+                "east": "east end"}
 
 
 def spare_table(def_path):
-    """One row per spare cluster: name, strip, mean x and y of its cells' origins, cell count."""
+    """One row per spare cluster: name, place, mean x and y of its cells' origins, cell count."""
     units = None
     clusters = {}
     section = False
@@ -346,22 +350,26 @@ def spare_table(def_path):
             if statement[-1] != ";":
                 continue
             found = SPARE_CELL.match(statement[1])
+            if statement[1].startswith("spare_") and not found:
+                fail(f"spare cell {statement[1]} belongs to no known group of clusters")
             placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", " ".join(statement))
             if found and placed:
                 clusters.setdefault(found.group(1), []).append((int(placed.group(1)), int(placed.group(2))))
             statement = []
     if not clusters or units is None:
         fail(f"{def_path} holds no spare cells")
+    order = list(SPARE_PLACES)
     rows = []
-    for name in sorted(clusters, key=lambda key: (SPARE_CELL.match(key + "_").group(2) == "north",
+    for name in sorted(clusters, key=lambda key: (order.index(SPARE_CELL.match(key + "_").group(2)),
                                                   int(SPARE_CELL.match(key + "_").group(3)))):
         places = clusters[name]
         x = sum(place[0] for place in places) / len(places)
         y = sum(place[1] for place in places) / len(places)
-        rows.append((name, SPARE_CELL.match(name + "_").group(2), um(x, units), um(y, units), str(len(places))))
+        rows.append((name, SPARE_PLACES[SPARE_CELL.match(name + "_").group(2)], um(x, units), um(y, units),
+                     str(len(places))))
     say(f"{len(rows)} spare clusters of {sum(len(places) for places in clusters.values())} cells")
-    return csv_table("Spare cell clusters", ["Cluster", "Strip", "x (um)", "y (um)", "Cells"],
-                     rows, [18, 8, 10, 10, 8])
+    return csv_table("Spare cell clusters", ["Cluster", "Where", "x (um)", "y (um)", "Cells"],
+                     rows, [20, 14, 10, 10, 8])
 
 
 def replace_between(text, name, lines, path):
