@@ -334,6 +334,68 @@ mode. The ring mux is a plain kit mux, so the ring clock can give a short pulse
 when ``scan_mode`` changes while ``clk_ring`` is high. The reset after test (see
 `Resets`_) clears what such a pulse leaves.
 
+Gated clocks
+~~~~~~~~~~~~
+
+In release 2.0 the register banks that load in few cycles get their clock
+through register clock gates. Each gate is the kit's ``sdlclkp_4`` behind the
+wrapper ``fbc_clock_gate``, with its enable on the condition under which its
+word loads and its test enable on ``scan_en``. A gated word therefore loads in
+exactly the cycles in which it loaded in release 1.1. The netlist has 224 such
+gates, and 8,396 of the 13,125 registers are behind them. The free registers
+are the state machines, pointers and counters, the synchronizers, the link and
+reset flops, the pipeline and PHY stages, the controllers' own flops and the
+banks of fewer than eight flops. The placement step splits each gate into
+copies with the same enable, each driving at most 10 clock pins within 120 um,
+and the tree step hangs the copies on taps of their own. Run 24 has 1,658 such
+copies.
+
+The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
+are gated by their port's select inside the SRAM wrappers. A port's clock pin
+therefore pulses only in the cycles in which the port is selected and rests low
+between accesses. A deselected edge neither reads nor writes in the macro, so
+no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
+each macro's read outputs hold their last value between accesses. With the
+SRAM port gates the two trees hold 1,674 gates in run 24, 1,059 in the core
+tree and 615 in the memory tree.
+
+.. list-table:: Clock pins behind gates (run 24, ``make clock-check``)
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Domain
+     - Clock pins
+     - Behind a gate
+     - Gates
+     - Tree cells
+   * - core
+     - 7,225
+     - 4,764
+     - 1,059
+     - 795
+   * - memory
+     - 5,623
+     - 3,648
+     - 615
+     - 256
+
+The clock pins in the table include the SRAM port clock pins. Note these
+points when you integrate the block:
+
+- The gates are inside the block and its constraints, and you provide no
+  enable, clock or constraint for them.
+- Hold ``scan_en`` low in functional use, as `Test`_ gives. While ``scan_en`` is
+  high every gate passes its clock, the SRAM port clocks included.
+- In shift every register and SRAM port is clocked at every pulse, as in
+  release 1.1. In capture a gate passes the launch and capture pulses only
+  where its enable, computed from the shifted-in state, is 1.
+- The SRAM port clock pins rest low between accesses. A chip-level simulation
+  or power analysis that uses the kit's SRAM models sees their clock only in
+  selected cycles.
+- The hold of the SRAM pins at ff rests on the SRAMs' typical views, because
+  their clock pins are clocked a gate delay after the registers that drive
+  their address, data and select, so it is an estimate.
+
 What your sources must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -366,17 +428,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 12's
+   * - Shortest high and low phase at the pin, slow func model of run 24's
        layout (estimate)
-     - 1.50 and 1.82 ns
-     - 1.33 and 1.82 ns
-     - 0.69 and 1.28 ns
-     - 0.60 and 1.82 ns
+     - 1.43 and 1.82 ns
+     - 1.47 and 1.82 ns
+     - 0.55 and 1.38 ns
+     - 0.58 and 1.82 ns
    * - Pin capacitance, same model
-     - 8.9 fF
-     - 12.6 fF
+     - 9.3 fF
+     - 13.4 fF
      - 3.9 fF
-     - 19.5 fF
+     - 21.1 fF
    * - In functional use
      - running
      - running
@@ -419,12 +481,21 @@ The insertion delay of each fast domain is measured from its clock pin,
 controller included, with the constraints' 5% derates, by ``make clock-check``.
 In shift both trees are driven from the ``scan_clk`` pin. The limits are 4.0 ns
 of insertion and 0.6 ns of skew in every mode and corner, and the block holds
-its insertion to 3.80 ns. The check also splits each domain's latest path by
-stage. At ss in func, the pin wire and the controller's gate and merge gate take
-0.79 ns of the core domain's 3.577 ns and 0.85 ns of the memory domain's
-3.097 ns, and the tree below the controller takes the rest.
+its insertion to 3.80 ns. The check counts every register and SRAM clock pin
+of the domain, those behind the register clock gates included.
 
-.. list-table:: Fast clock trees (run 12's layout, ``make clock-check``)
+In release 2.0 the trees run through the gates. A gate stands where a leaf
+buffer stands on a register tap, and the registers behind it are clocked one
+gate delay after the gate's clock pin. The tree step balances the taps of gates
+against the taps of registers. At ss, the latest register of each domain is
+behind a gate and is reached with no padding. The check splits that path by
+stage. In func, the pin wire and the controller's gate and merge gate take
+0.80 ns of the core domain's 3.603 ns and 0.86 ns of the memory domain's
+3.087 ns. The register clock gate with its wires to the registers takes
+0.477 ns in the core domain and 0.531 ns in the memory domain, and the tree
+between them takes the rest.
+
+.. list-table:: Fast clock trees (run 24's layout, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -439,86 +510,125 @@ stage. At ss in func, the pin wire and the controller's gate and merge gate take
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.300
-     - 3.577
-     - 0.277
+     - 3.225
+     - 3.603
+     - 0.378
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.188
-     - 1.273
-     - 0.085
+     - 1.155
+     - 1.283
+     - 0.129
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.408
-     - 3.686
-     - 0.277
+     - 3.344
+     - 3.722
+     - 0.378
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.226
-     - 1.311
-     - 0.085
+     - 1.195
+     - 1.324
+     - 0.129
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.300
+     - 3.225
+     - 3.603
+     - 0.378
+   * - core
+     - capture
+     - ``clk_core``
+     - ff
+     - 1.155
+     - 1.283
+     - 0.129
+   * - memory
+     - func
+     - ``clk_mem``
+     - ss
+     - 2.764
+     - 3.087
+     - 0.324
+   * - memory
+     - func
+     - ``clk_mem``
+     - ff
+     - 0.981
+     - 1.105
+     - 0.124
+   * - memory
+     - shift
+     - ``scan_clk``
+     - ss
+     - 2.793
+     - 3.117
+     - 0.324
+   * - memory
+     - shift
+     - ``scan_clk``
+     - ff
+     - 0.994
+     - 1.118
+     - 0.124
+   * - memory
+     - capture
+     - ``clk_mem``
+     - ss
+     - 2.764
+     - 3.087
+     - 0.324
+   * - memory
+     - capture
+     - ``clk_mem``
+     - ff
+     - 0.981
+     - 1.105
+     - 0.124
+
+Against release 1.0 and 1.1, whose trees had no register clock gates, the
+insertion at ss grows by up to 36 ps in the core domain and falls by up to 10 ps in
+the memory domain, and the skew grows by 0.10 and 0.06 ns.
+
+.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 24's)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Domain
+     - Mode
+     - Insertion, run 12 (ns)
+     - Skew, run 12 (ns)
+     - Insertion, run 24 (ns)
+     - Skew, run 24 (ns)
+   * - core
+     - func
      - 3.577
      - 0.277
+     - 3.603
+     - 0.378
    * - core
-     - capture
-     - ``clk_core``
-     - ff
-     - 1.188
-     - 1.273
-     - 0.085
+     - shift
+     - 3.686
+     - 0.277
+     - 3.722
+     - 0.378
    * - memory
      - func
-     - ``clk_mem``
-     - ss
-     - 2.836
      - 3.097
      - 0.261
-   * - memory
-     - func
-     - ``clk_mem``
-     - ff
-     - 1.019
-     - 1.116
-     - 0.096
+     - 3.087
+     - 0.324
    * - memory
      - shift
-     - ``scan_clk``
-     - ss
-     - 2.860
      - 3.121
      - 0.261
-   * - memory
-     - shift
-     - ``scan_clk``
-     - ff
-     - 1.031
-     - 1.127
-     - 0.096
-   * - memory
-     - capture
-     - ``clk_mem``
-     - ss
-     - 2.836
-     - 3.097
-     - 0.261
-   * - memory
-     - capture
-     - ``clk_mem``
-     - ff
-     - 1.019
-     - 1.116
-     - 0.096
+     - 3.117
+     - 0.324
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
