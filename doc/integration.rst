@@ -231,62 +231,74 @@ signed-off build.
 Power
 ~~~~~
 
-.. list-table:: Power at the typical corner
+Nearly all of the block's power is clocking, so release 2.0's register clock
+gates and SRAM port gates cut it most where nothing loads. Every figure below is
+at the typical corner and counts the SRAMs from their typical views, so every
+figure is an estimate. Sign-off adds 8 mW for each SRAM to the workload power,
+64 mW in all, as a fixed allowance for the static drop. The idle figures are
+given without it and with it.
+
+.. list-table:: Power at the typical corner, release 2.0 against release 1.1 (estimates)
    :header-rows: 1
-   :widths: 26 12 28 18 16
+   :widths: 30 16 16 38
 
    * - Condition
-     - Total
-     - SRAMs
-     - Method
+     - Release 2.0
+     - Release 1.1
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
-       running, at 75, 100 and 25 MHz)
+       running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
+     - not yet measured
      - 179.6 mW
-     - 89.6 mW, of which 64 mW are the 8 mW counted for each SRAM and
-       25.6 mW come from their typical view
-     - simulated activity of the routed netlist, extracted wires
-     - run 12 sign-off, estimate
+     - release 2.0: run 24 sign-off. Release 1.1: run 17 sign-off
    * - Idle (initialized, no port traffic, display disabled, refresh
-       running, ``scan_clk`` low)
+       running, ``scan_clk`` low), without the SRAM allowance
+     - 44.0 mW
      - 112.3 mW
-     - 25.6 mW from their typical view alone
-     - simulated idle window of the routed netlist, extracted wires
-     - run 20, release 1.1's database, ``make idle-power``, estimate
+     - ``make idle-power`` on the routed database. Release 2.0: run 24.
+       Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
+     - 108.0 mW
      - 176.3 mW
-     - 89.6 mW
      - as above
-     - run 20, estimate
 
-.. list-table:: Idle power by group (run 20, release 1.1's database, ``make idle-power``, estimate)
+.. list-table:: Idle power by group in mW (estimates)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Group
-     - Power
+     - Release 2.0 (run 24)
+     - Release 1.1 (run 20)
+   * - Clock network, register clock gates included
+     - 26.029
+     - 33.71
    * - Registers
-     - 53.0 mW
-   * - Clock trees
-     - 33.7 mW
+     - 17.859
+     - 53.04
    * - SRAMs, from their typical view alone
-     - 25.6 mW
+     - 0.093
+     - 25.58
    * - Combinational logic
-     - 0.01 mW
-   * - Total
-     - 112.3 mW
+     - 0.015
+     - 0.013
+   * - Total (``idle_power_mw``)
+     - 43.995
+     - 112.34
 
-The idle figure was measured with ``make idle-power`` on release 1.1's routed
-database. The target simulates the routed netlist from its resets through the
-SDRAM initialization, and then holds every port still with the display
-disabled while the refresh timer runs. It dumps a window of whole refresh
-intervals, 60 us at the reset value, and reads that activity with the database
-on the typical views and the wires extracted with the kit's nominal rules.
-``IDLE_FINAL_DIR`` names another routed database. Release 1.0's database gives
-the same figure within 0.01 mW. An earlier estimate propagated the clocks
-without a simulation, counted the clocks below the controllers' gates at half
-their rate and gave 53.6 mW. The workload and idle figures come from different
-methods, and you should not compare them group by group.
+The idle figures were measured with ``make idle-power`` on each release's
+routed database. The target simulates the routed netlist from its resets
+through the SDRAM initialization, and then holds every port still with the
+display disabled while the refresh timer runs. It dumps a window of whole
+refresh intervals, 60 us at the reset value, and reads that activity with the
+database on the typical views and the wires extracted with the kit's nominal
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 24, 8,560 of
+the 13,285 clock pins that the measurement counts, those of the spare flops
+included, had no transition in the window, and 2,461 core and 1,975 memory
+clock pins ran at their clock's rate. The SRAMs' typical views charge their energy at each clock edge, so
+with their port clocks at rest they draw their leakage alone. Release 2.0's
+idle power is 39% of release 1.1's, within the half that release 2.0 is held
+to (56.17 mW). The workload and idle figures come from different methods, and
+you should not compare them group by group.
 
 Clocks
 ------
@@ -792,8 +804,10 @@ count, and one load takes as many ``scan_clk`` cycles as the longest chain has
 flops. The table gives the first and last flop of each chain as the routed
 netlist names them. The script walks each chain from ``scan_in`` to
 ``scan_out`` through the buffers, inverters and hold delay cells that the
-repair stages added, and finds its domain by walking the first flop's clock
-back to its controller.
+repair stages added. It finds the domain of every flop by walking its clock
+back to the controller, through the register clock gate where the flop has
+one, and fails a chain whose flops lie in two domains. The chains are those of
+release 1.1 in number, domains and lengths, but their flops and order are new.
 
 .. begin generated chains
 
@@ -855,10 +869,15 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none, and it passed on run 11's. The shift simulation (``make
-scan-shift``) shifted a random pattern through all eight chains, 13,097 flops,
-of run 12's placed netlist. No test patterns were generated, so fault coverage
-is not known.
+other none, and it passed on run 11's. The shift simulation (``make scan-shift``) shifted a random
+pattern through all eight chains, 13,097 flops, of run 24's routed netlist, with
+every register clock gate opened by ``scan_en``, and it passed. No test patterns
+were generated, so fault coverage is not known.
+
+A pattern generator must model the register clock gates. In capture each gate
+latches its enable while its clock is low and passes a pulse only when the
+latched enable or ``scan_en`` is 1. The gates' latches are on no chain and are
+observed only through the registers they clock.
 
 .. list-table:: Flops and state on no chain
    :header-rows: 1
@@ -874,7 +893,8 @@ is not known.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 4, 2 in each controller
+     - 1,678 in run 24: 4 in the controllers, 1,658 in the register clock
+       gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
      - 8 macros
