@@ -1012,11 +1012,13 @@ Timing models and views
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/views_out`` and reads each one back against the block's ports, modes
-and constraints. The committed views under ``views/`` are those of release 1.1,
-written from its layout by ``make eco-views-release``, and release 1.0's timing
-models, written from run 12's layout, are kept in ``views/release_1.0/``.
-``make gds`` writes release 1.0's GDS into ``build/final``, and ``make eco-gds``
-release 1.1's into ``build/eco/final``.
+and constraints. ``make views-release`` copies the abstract, the constraints and
+the timing models from there into ``views/``, and ``make gds`` writes the GDS
+into ``build/final``. Release 2.0's views were written from run 24's layout and
+passed that check. Release 1.1's views are those of commit ``46911a9`` and
+release 1.0's those of commit ``28cc064``. Release 2.0's signal pins stand
+elsewhere than theirs (see `Pins`_), so you must not mix release 2.0's GDS or
+netlist with an older abstract, model or constraint file.
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -1088,7 +1090,8 @@ models do not hold.
    * - Netlist
      - ``kairouan_fbc.v``
      - The routed netlist without taps, fill and decap cells, with antenna
-       diodes. It has no supply ports.
+       diodes. It holds the 1,008 spare cells with their ties, and their
+       outputs are open. It has no supply ports.
    * - SPEF
      - ``kairouan_fbc_ss.spef``, ``kairouan_fbc_ff.spef``
      - Signal nets only, extracted with the kit's maximum rules for ss and its
