@@ -37,8 +37,8 @@ Outline and placement
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
      - run 24, as run 12
    * - Utilization
-     - 47.0%
-     - run 12 sign-off
+     - 46.2% (47.0% in release 1.0 and 1.1, run 12 sign-off)
+     - run 24 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
      - run 24, as run 12
@@ -202,7 +202,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 12 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 24 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -214,19 +214,23 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 22.4 mV (1.24%), worst at the combining data SRAM west of mid-die
-     - 31.6 mV
+     - 14.9 mV (0.83%), worst at the combining data SRAM west of mid-die
+     - 39.1 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 21.6 mV (1.20%), worst at the same SRAM
-     - 32.4 mV
+     - 14.3 mV (0.80%), worst at the same SRAM
+     - 39.7 mV
 
-The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end. Your
-own drop analysis must feed the block at its strap ends only, and your drop up
-to those ends must stay within what the table leaves. Sign-off fails any build
-of the block whose drop exceeds 27 mV, so at least 27 mV remains yours in every
-signed-off build.
+The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, as
+in release 1.0 and 1.1. Sign-off counted 114 mW on each rail, the workload's
+power with the 64 mW of the SRAMs. The drop is lower than release 1.1's
+(22.4 mV on ``VPWR`` and 21.6 mV on ``VGND``, run 12 sign-off), since the
+register clock gates and the SRAM port gates brought the workload's power from
+179.6 to 114 mW. Your own drop analysis must feed the block at its strap ends
+only, and your drop up to those ends must stay within what the table leaves.
+Sign-off fails any build of the block whose drop exceeds 27 mV, so at least
+27 mV remains yours in every signed-off build.
 
 Power
 ~~~~~
@@ -248,9 +252,19 @@ given without it and with it.
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
-     - not yet measured
+     - 114.0 mW
      - 179.6 mW
-     - release 2.0: run 24 sign-off. Release 1.1: run 17 sign-off
+     - sign-off's ``power_mw`` on simulated activity of the routed netlist
+       with extracted wires. Release 2.0: run 24 sign-off. Release 1.1: run 17
+       sign-off
+   * - SRAMs in the workload
+     - 66.4 mW, of which 2.4 mW from their typical view
+     - 89.6 mW, of which 25.6 mW from their typical view
+     - as above
+   * - Workload without the SRAM allowance
+     - 50.0 mW
+     - 115.6 mW
+     - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
      - 44.0 mW
@@ -294,11 +308,13 @@ database on the typical views and the wires extracted with the kit's nominal
 rules. ``IDLE_FINAL_DIR`` names another routed database. In run 24, 8,560 of
 the 13,285 clock pins that the measurement counts, those of the spare flops
 included, had no transition in the window, and 2,461 core and 1,975 memory
-clock pins ran at their clock's rate. The SRAMs' typical views charge their energy at each clock edge, so
-with their port clocks at rest they draw their leakage alone. Release 2.0's
-idle power is 39% of release 1.1's, within the half that release 2.0 is held
-to (56.17 mW). The workload and idle figures come from different methods, and
-you should not compare them group by group.
+clock pins ran at their clock's rate. The SRAMs' typical views charge their
+energy at each clock edge, so with their port clocks at rest they draw their
+leakage alone. Release 2.0's idle power is 39% of release 1.1's, within the
+half that release 2.0 is held to (56.17 mW), and its workload power is 63% of
+release 1.1's, within the 155.0 mW that sign-off holds it to. The workload and
+idle figures come from different methods, and you should not compare them group
+by group.
 
 Clocks
 ------
@@ -604,8 +620,8 @@ between them takes the rest.
      - 0.124
 
 Against release 1.0 and 1.1, whose trees had no register clock gates, the
-insertion at ss grows by up to 36 ps in the core domain and falls by up to 10 ps in
-the memory domain, and the skew grows by 0.10 and 0.06 ns.
+insertion at ss grows by up to 36 ps in the core domain and falls by up to 10
+ps in the memory domain, and the skew grows by 0.10 and 0.06 ns.
 
 .. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 24's)
    :header-rows: 1
@@ -652,7 +668,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 12 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 24 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -664,34 +680,39 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.219
+     - 3.245
      - 1.773
-     - 1.179
-     - 0.115
+     - 1.173
+     - 0.116
    * - ``clk_mem``
      - func and capture
-     - 2.857
-     - 1.574
-     - 1.044
-     - 0.094
+     - 2.800
+     - 1.525
+     - 1.008
+     - 0.089
    * - ``clk_ring``
      - func
-     - 2.011
-     - 1.111
-     - 0.737
-     - 0.006
+     - 1.899
+     - 1.058
+     - 0.709
+     - 0.019
    * - ``scan_clk``
      - shift, every domain
-     - 3.105
-     - 1.712
-     - 1.138
-     - 0.977
+     - 3.098
+     - 1.692
+     - 1.120
+     - 1.075
    * - ``scan_clk``
      - capture, ring domain
-     - 2.111
-     - 1.171
-     - 0.778
-     - 0.029
+     - 2.010
+     - 1.123
+     - 0.752
+     - 0.041
+
+The mean arrivals differ from release 1.1's (run 12 sign-off) by up to
+0.11 ns, for ``clk_ring`` at ss. Those of ``clk_core`` and ``clk_mem`` at ss
+differ by 0.03 and 0.06 ns. Balance your tree to these figures and not to
+release 1.1's.
 
 Resets
 ------
@@ -869,7 +890,8 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none, and it passed on run 11's. The shift simulation (``make scan-shift``) shifted a random
+other none, and it passed on run 11's and, in its sign-off, on run 24's. The
+shift simulation (``make scan-shift``) shifted a random
 pattern through all eight chains, 13,097 flops, of run 24's routed netlist, with
 every register clock gate opened by ``scan_en``, and it passed. No test patterns
 were generated, so fault coverage is not known.
@@ -977,23 +999,33 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 12 sign-off)
+.. list-table:: Block's results at the ports (run 24 sign-off)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 50
 
    * - Check
      - Slack
      - Worst path
    * - Output setup at ss
-     - 2.068 ns
-     - ``host_wr_ready``
+     - 1.642 ns
+     - ``dfi_address[9]``, in func and capture
    * - Output hold at ff
-     - 0.135 ns
-     - ``dfi_wrdata[29]``, in shift
+     - 0.313 ns
+     - ``pipe_rdata[21]``, in func and capture
+   * - Input hold at ff
+     - 0.059 ns
+     - ``pipe_wr_data[50]``, in shift
    * - Every setup path at ss, inputs included
-     - 0.810 ns
-     - inside the memory domain, from the sequencer's queue to the return
-       credit check
+     - 0.901 ns
+     - inside the memory domain, from the sequencer's queue hit flags to the
+       arbiter's refresh request
+   * - Every hold path, every mode and corner
+     - 0.059 ns
+     - the input hold above
+
+In release 1.1 (run 12 sign-off) the output setup slack at ss was 2.068 ns at
+``host_wr_ready``, the output hold slack at ff 0.135 ns at ``dfi_wrdata[29]``
+in shift, and every setup path had 0.810 ns.
 
 The block captures read data on ``dfi_rddata_valid`` alone. The read return
 FIFO's depth assumes that the PHY returns data two cycles after
@@ -1257,20 +1289,26 @@ fix has been made on release 2.0 so far.
 What was checked
 ----------------
 
-The pin, supply and scan chain tables were generated from the routed layout of
-the release commit, which is run 12's layout. The clock tree figures and the
-shift simulation were measured on the same layout and database,
-and the utilization, static drop, workload power, clock arrival and slack at
-the ports were read from run 12's sign-off report. The idle power was measured
-on release 1.1's database (run 20). The views committed under ``views/`` were
-written from the release layout and read back by ``make views`` against the
-block's ports and edges, the met5 straps, every mode's scan arcs, and the timing
-of every endpoint under the source constraints at both corners. The failing
-cases of that check are in ``tests/cases/views``. The views were not used in a
-chip-level timing or power analysis. The static drop was analysed inside the
-block alone, with the strap ends as ideal sources, and no drop of a chip grid
-was analysed. The slack of the SRAM read paths under duty-cycle distortion was
-not measured. No test patterns were generated.
+Every figure of release 2.0 in this guide comes from run 24, the routed build
+of commit ``8bc7000``. The pin, supply, scan chain and spare cluster tables
+were generated from its routed DEF. The clock trees were measured on its
+database by ``make clock-check``, the shift simulation and the idle power on its
+routed netlist by ``make scan-shift`` and ``make idle-power``, and the clock
+pin phases and loads were read from its timing models. The utilization, static
+drop, workload power, clock arrival and slack at the ports come from the
+sign-off of run 24, which passed every check (SIGNOFF PASS). It was not a
+release run of the sign-off command. The views were written from run 24's
+layout and read back by ``make views`` against the block's ports and edges, the
+met5 straps, every mode's scan arcs, and the timing of every endpoint under the
+source constraints at both corners. The failing cases of that check are in
+``tests/cases/views``.
+
+The views were not used in a chip-level timing or power analysis. The static
+drop was analysed inside the block alone, with the strap ends as ideal sources,
+and no drop of a chip grid was analysed. The slack of the SRAM read paths under
+duty-cycle distortion was not measured. No test patterns were generated, and no
+fix has used the spare cells. Figures of release 1.0 and 1.1 come from run 12
+and its sign-off, from runs 17 and 20, and are marked with their run.
 
 Release 1.1
 -----------
