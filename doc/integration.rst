@@ -76,20 +76,20 @@ Pins
 ----
 
 The block has 532 signal pins and two supply pins, as in release 1.1, with the
-same names, edges, layers and shapes. Every signal pin is one
-rectangle on the outline edge. On the north and south edges it is on met2,
-0.14 um wide and 0.485 um deep (0.49 um for the seven clock and reset pins). On
-the west and east edges it is on met3, 0.3 um wide and 0.8 um deep. A position
-is the pin's centre in um from the block's origin, measured along its edge,
-which is x on the north and south edges and y on the west and east edges. The pin placer chose the
-order of the pins within each edge's region, so the bits of a bus are not in
-order. `Pin positions`_ at the end of this guide gives every pin. The clock and
-reset pins are fixed by the floorplan script at south mid-edge, 10 um apart,
-and stand where they stood in release 1.1. The pin placer placed the other
-pins of release 2.0 afresh on the same edges, and 518 of the 532 signal pins
-moved, 21 of them by more than 1 mm. The pipeline write data, for example, spans
-2417 to 3712 um in place of 2457 to 4216 um. Take the positions of release 2.0
-from this guide or from its own abstract, never from release 1.1's.
+same names, edges, layers and shapes. Every signal pin is one rectangle on the
+outline edge. On the north and south edges it is on met2, 0.14 um wide and
+0.485 um deep (0.49 um for the seven clock and reset pins). On the west and
+east edges it is on met3, 0.3 um wide and 0.8 um deep. A position is the pin's
+centre in um from the block's origin, measured along its edge, which is x on
+the north and south edges and y on the west and east edges. The pin placer
+chose the order of the pins within each edge's region, so the bits of a bus are
+not in order. `Pin positions`_ at the end of this guide gives every pin. The
+clock and reset pins are fixed by the floorplan script at south mid-edge, 10 um
+apart, and stand where they stood in release 1.1. The pin placer placed the
+other pins of release 2.0 afresh on the same edges, and 518 of the 532 signal
+pins moved, 21 of them by more than 1 mm. The pipeline write data, for example,
+spans 2417 to 3712 um in place of 2457 to 4216 um. Take the positions of
+release 2.0 from this guide or from its own abstract, never from release 1.1's.
 
 The pin, supply, scan chain and spare cluster tables of this guide were
 generated from run 24's layout by ``scripts/integration_tables.py``, which reads
@@ -407,8 +407,9 @@ tree and 615 in the memory tree.
      - 615
      - 256
 
-The clock pins in the table include the SRAM port clock pins. Note these
-points when you integrate the block:
+The core domain's figures include the 16 SRAM port clock pins and their
+gates, since every SRAM runs on ``clk_core``. Note these points when you
+integrate the block:
 
 - The gates are inside the block and its constraints, and you provide no
   enable, clock or constraint for them.
@@ -420,9 +421,9 @@ points when you integrate the block:
 - The SRAM port clock pins rest low between accesses. A chip-level simulation
   or power analysis that uses the kit's SRAM models sees their clock only in
   selected cycles.
-- The hold of the SRAM pins at ff rests on the SRAMs' typical views, because
-  their clock pins are clocked a gate delay after the registers that drive
-  their address, data and select, so it is an estimate.
+- The SRAM clock pins are clocked a gate delay after the registers that drive
+  their address, data and select. Their hold at ff rests on the SRAMs'
+  typical views and is an estimate.
 
 What your sources must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -890,11 +891,11 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none, and it passed on run 11's and, in its sign-off, on run 24's. The
-shift simulation (``make scan-shift``) shifted a random
-pattern through all eight chains, 13,097 flops, of run 24's routed netlist, with
-every register clock gate opened by ``scan_en``, and it passed. No test patterns
-were generated, so fault coverage is not known.
+other none. It passed on run 11's netlist, and on run 24's in the sign-off of
+run 24. The shift simulation (``make scan-shift``) shifted a random pattern
+through all eight chains, 13,097 flops, of run 24's routed netlist, with every
+register clock gate opened by ``scan_en``, and it passed. No test patterns were
+generated, so fault coverage is not known.
 
 A pattern generator must model the register clock gates. In capture each gate
 latches its enable while its clock is low and passes a pulse only when the
@@ -1186,14 +1187,14 @@ the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
 floorplan check of run 24 found every point of the logic area (the core outside
 the macros and their halos) within 243.8 um of a cluster, against the 250 um
-that the plan allows for a fix's wire.
+allowed for a fix's wire (Kairouan-FBC specification, section Spare cells).
 
 The table gives each cluster's place as the mean of its cells' origins in the
 routed DEF, which lies within 2.2 um of the centre of its cells. In 48 of the
-72 clusters every cell stands within 8 um of that centre. Between about 1400
-and 4100 um, in the middle of the block, the cells of a cluster stand farther
-apart, up to 49 um from its centre (``spare_north_15``), as the placement
-step's cluster list gives them.
+72 clusters every cell stands within 8 um of that centre. The other 24 stand
+between about 1400 and 4100 um, in the middle of the block, where a cluster's
+cells lie up to 49 um from its centre (``spare_north_15`` in the placement
+step's cluster list).
 
 .. begin generated spares
 
