@@ -86,7 +86,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 # Floorplan, macros, pins, scan swap and power grid
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.txt flow/scan_swap.tcl \
+  flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS))

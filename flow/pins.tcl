@@ -1,39 +1,35 @@
-# Pins by edge
+# Pins
 
-set die [[ord::get_db_block] getDieArea]
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-set die_width [expr {[$die dx] / double($micron)}]
-set middle [expr {$die_width / 2.0}]
-
-# List port names by pattern
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# Place every signal pin where release 1.1 has it
+# Release 2.0 keeps the outline and the pins of release 1.1, so that the chip's floorplan and its routes to the
+# block stand as they are. The table was written from release 1.1's abstract, where the pin placer had put the
+# pipeline port over the north edge's middle half, the PHY port over the south edge's middle third, host, ring
+# and test ports on the west edge, the display port on the east edge, and the clocks and resets at south
+# mid-edge, 10 um apart.
+set block [ord::get_db_block]
+set placed [dict create]
+set table [open flow/pin_positions.txt]
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  return $names
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name of the pin table is no port of the block"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
+  dict set placed $name 1
 }
+close $table
 
-# North: pipeline port over the middle half
-set_io_pin_constraint -pin_names [port_names pipe_*] \
-  -region top:[expr {$die_width / 4.0}]-[expr {3.0 * $die_width / 4.0}]
-
-# South: PHY port over the middle third
-set_io_pin_constraint -pin_names [port_names dfi_*] \
-  -region bottom:[expr {$die_width / 3.0}]-[expr {2.0 * $die_width / 3.0}]
-
-# West: host, ring and test ports
-set west [port_names {host_* ring_* scan_mode scan_en scan_domain scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west -region left:*
-
-# East: display port
-set_io_pin_constraint -pin_names [port_names disp_*] -region right:*
-
-# South mid-edge: clocks and resets, 10 um apart
-set offset -30.0
-foreach name {rst_ring_n rst_core_n clk_ring clk_core scan_clk clk_mem rst_mem_n} {
-  place_pin -pin_name $name -layer $IO_PLACER_V -location [list [expr {$middle + $offset}] 0] -force_to_die_boundary
-  set offset [expr {$offset + 10.0}]
+# Check that no signal port was left out
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $placed [$bterm getName]]} {
+    error "pins: port [$bterm getName] has no position in the pin table"
+  }
 }
-
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+puts "pins: [dict size $placed] signal pins placed where release 1.1 has them"
