@@ -578,7 +578,9 @@ Trees through the gates). For P3, the floorplan check found on the first
 placed block of the gated RTL a point in a channel between macros 441 um from
 the nearest of the 62 clusters, and points in the west end 299 um away. The
 channels and ends now take a line along the core's middle (section Spare
-cells), 72 clusters, and the farthest point is 243.8 um away.
+cells), 72 clusters, and the farthest point is 243.8 um away. For P5, the
+two ties of a cluster drive 20 and 6 pins, not 14 each as the fix said: the
+gates of the mix have 20 inputs between them and the two flops 6.
 
 The reviewer checked and found sound the workload target's arithmetic, the
 test enable in shift and the capture pulses through the gates, the gate

@@ -1052,9 +1052,9 @@ gate at the centroid of its group. A queue's storage is laid out by bit, so a
 word can spread over half the die, and a single gate would need a tree of its
 own as long as a spine. A group of 10 pins stays under the 25 fF that a
 ``sdlclkp_4`` drives alone within sign-off's 150 ps of clock slew at the
-typical corner, so no word needs a buffer behind its gate. Of the 224 gates of
-the netlist with registers behind them, the copies make 1,674 gates, about five
-clock pins each.
+typical corner, so no word needs a buffer behind its gate. The 224 gates of
+the netlist with registers behind them become 1,658 copies, about five clock
+pins each, besides the 16 gates of the SRAM port clocks.
 
 The tree step cuts each side of each strip into squares of 300 um and gives
 the gates of a square taps of their own, of at most 24 gates, which drive the
@@ -1151,8 +1151,8 @@ possibly a flop.
      - the ties for the cluster's inputs
 
 A cluster covers about 160 um². Its inputs are tied low through two
-``conb_1``, one for the gates and one for the flops, so that no tie drives
-more than 14 pins. The flops' reset and clock are tied low too, so they stay
+``conb_1``, one for the 20 inputs of the gates and one for the 6 of the
+flops. The flops' reset and clock are tied low too, so they stay
 cleared and are no clock sink for the tree builder. With every input constant,
 no timing path starts or ends at a spare. Outputs are left open, and the cells
 are fixed, kept from repair and outside the scan chains.

@@ -71,8 +71,9 @@ buffer, five ``clkbuf_2`` stages behind its gate, came out at 3.936 ns.
 The third build (commit ``8bc7000``) splits each gate into copies of at most 10
 clock pins within 120 um, which stay under the 25 fF that a gate drives
 alone, so that every gate hangs on a tap of gates and no word needs a buffer.
-That gives 1,059 gates in the core tree and 615 in the memory tree, 1,674 in
-all from 232 in the RTL, and both trees pass:
+The 224 register gates of the netlist become 1,658 copies, and with the 16
+SRAM port gates that gives 1,059 gates in the core tree and 615 in the memory
+tree, 1,674 in all. Both trees pass:
 
 .. list-table::
    :header-rows: 1
