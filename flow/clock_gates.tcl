@@ -35,12 +35,12 @@ foreach inst [$block getInsts] {
 
 # Split a word's clock pins into groups of nearby pins
 # Each group spans at most span_limit (width plus height) and holds at most group_limit pins. A group that is
-# larger is cut in two at its median along its longer side. Groups of 10 pins within 120 um stay under the
+# larger is cut in two at its median along its longer side. Groups of 8 pins within 100 um stay under the
 # 25 fF that a gate drives alone, so every gate hangs on a tap of gates: groups of 32 needed a clkbuf_16
 # behind the gate, which came out 0.2 ns later than a tap's tree once routed and took the core tree to
-# 3.94 ns.
-set span_limit [expr {120 * $micron}]
-set group_limit 10
+# 3.94 ns, and groups of 10 within 120 um reached 160 ps of routed clock slew at the typical corner.
+set span_limit [expr {100 * $micron}]
+set group_limit 8
 proc pin_groups {pins} {
   global span_limit group_limit
   set xs [lmap pin $pins {lindex $pin 0}]
