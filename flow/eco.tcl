@@ -163,6 +163,32 @@ dict for {domain time} $natural {
 puts "eco: $removed padding buffers taken out of the clock taps"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# Take out the buffers on tied nets
+# Earlier repair buffered some tie nets across the die, and a buf_2 there drove 500 um of wire at 1.06 ns of
+# slew in sign-off, over the 1.0 ns limit, where the flow's own extraction saw less. A constant needs no
+# buffer, and each load gets a tie cell of its own below. A chain of buffers goes one stage a round.
+for {set round 0} {$round < 8} {incr round} {
+  set tied_buffers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+      lappend tied_buffers [$inst getName]
+    }
+  }
+  if {![llength $tied_buffers]} {
+    break
+  }
+  remove_buffers {*}$tied_buffers
+  puts "eco: [llength $tied_buffers] buffers taken off tied nets"
+}
+
 # Give every tie load a tie cell of its own
 # One tie cell fed the reset synchronizers' first stages across the die, and its net was 6 ps over the
 # slew limit at sign-off.
