@@ -10,14 +10,15 @@ function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
 This guide describes release 2.0 of the block. Release 2.0 gates the clocks of
-the register banks that load in few cycles and of the SRAM ports, and it adds
-72 clusters of spare cells for fixes in metal alone. Its layout is that of run
-24, the routed build of commit ``8bc7000``. The pin, supply, scan chain and
-spare cluster tables, the clock trees and the figures of this guide come from
-that layout unless a table names another run. Figures of release 1.0 (run 12)
-and release 1.1 (runs 17 and 20) stay where you may want to compare, and their
-tables name those runs. Figures that rest on the SRAMs' typical-only timing and
-power views are marked as estimates.
+the register banks that load in few cycles and of the SRAM ports, and it adds 72
+clusters of spare cells for fixes in metal alone. It keeps the outline and the
+signal pins of release 1.1. Its layout is that of run 25, the routed build of
+commit ``a2e4003``. The pin, supply, scan chain and spare cluster tables, the
+clock trees and the figures of this guide come from that layout unless a table
+names another run. Figures of release 1.0 (run 12) and release 1.1 (runs 17 and
+20) stay where you may want to compare, and their tables name those runs.
+Figures that rest on the SRAMs' typical-only timing and power views are marked
+as estimates.
 
 Outline and placement
 ---------------------
@@ -32,16 +33,16 @@ Outline and placement
    * - Outline
      - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
        left corner
-     - run 24, as run 12
+     - run 25, as run 12
    * - Core (rows of cells)
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
-     - run 24, as run 12
+     - run 25, as run 12
    * - Utilization
      - 46.2% (47.0% in release 1.0 and 1.1, run 12 sign-off)
      - run 24 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
-     - run 24, as run 12
+     - run 25, as run 12
    * - Orientation
      - R0 only
      -
@@ -76,71 +77,77 @@ Pins
 ----
 
 The block has 532 signal pins and two supply pins, as in release 1.1, with the
-same names, edges, layers and shapes. Every signal pin is one rectangle on the
-outline edge. On the north and south edges it is on met2, 0.14 um wide and
-0.485 um deep (0.49 um for the seven clock and reset pins). On the west and
-east edges it is on met3, 0.3 um wide and 0.8 um deep. A position is the pin's
-centre in um from the block's origin, measured along its edge, which is x on
-the north and south edges and y on the west and east edges. The pin placer
-chose the order of the pins within each edge's region, so the bits of a bus are
-not in order. `Pin positions`_ at the end of this guide gives every pin. The
-clock and reset pins are fixed by the floorplan script at south mid-edge, 10 um
-apart, and stand where they stood in release 1.1. The pin placer placed the
-other pins of release 2.0 afresh on the same edges, and 518 of the 532 signal
-pins moved, 21 of them by more than 1 mm. The pipeline write data, for example,
-spans 2417 to 3712 um in place of 2457 to 4216 um. Take the positions of
-release 2.0 from this guide or from its own abstract, never from release 1.1's.
+same names, edges, layers and positions. Every signal pin is one rectangle on
+the outline edge. On the north and south edges it is on met2, 0.14 um wide and
+0.49 um deep. On the west and east edges it is on met3, 0.3 um wide and 0.8 um
+deep. A position is the pin's centre in um from the block's origin, measured
+along its edge, which is x on the north and south edges and y on the west and
+east edges. The bits of a bus are not in order along the edge, because the pin
+placer of release 1.0 chose the order within each edge's region.
+`Pin positions`_ at the end of this guide gives every pin.
+
+The floorplan of release 2.0 places every signal pin at the position and on the
+layer that release 1.1's abstract gives it, and the clock and reset pins stand
+at south mid-edge, 10 um apart, as before. Run 25's routed DEF and the abstract
+written from it were compared pin by pin with release 1.1's abstract (commit
+``46911a9``). All 532 signal pins lie on the same edge, at the same position
+along it, on the same layer and with the same width. The one difference is the
+depth of the met2 pins. The 353 met2 pins of the north and south edges other
+than the clock and reset pins are 0.49 um deep, where release 1.1 has 0.485 um.
+Their outer end lies on the outline as in release 1.1, and only their inner end
+lies 5 nm further inside the block, over the met2 blockage. A route of your chip
+that reaches a pin of release 1.1 therefore reaches the same pin of release 2.0.
 
 The pin, supply, scan chain and spare cluster tables of this guide were
-generated from run 24's layout by ``scripts/integration_tables.py``, which reads
+generated from run 25's layout by ``scripts/integration_tables.py``, which reads
 a routed DEF and rewrites every generated table in place::
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 24" --update doc/integration.rst
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 25" --update doc/integration.rst
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 24)
+.. csv-table:: Signal pins by bus (run 25)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
-   "Pipeline write", "pipe_wr_addr[25:0]", "input", "north", "met2", "2532.990", "3341.670"
-   "Pipeline write", "pipe_wr_be[7:0]", "input", "north", "met2", "3178.830", "3585.470"
-   "Pipeline write", "pipe_wr_data[63:0]", "input", "north", "met2", "2417.070", "3712.430"
-   "Pipeline write", "pipe_wr_ready", "output", "north", "met2", "2751.950", "2751.950"
-   "Pipeline write", "pipe_wr_valid", "input", "north", "met2", "2753.790", "2753.790"
-   "Pipeline read", "pipe_rd_addr[25:0]", "input", "north", "met2", "2160.390", "3015.070"
-   "Pipeline read", "pipe_rd_ready", "output", "north", "met2", "2746.430", "2746.430"
-   "Pipeline read", "pipe_rd_valid", "input", "north", "met2", "2748.270", "2748.270"
-   "Pipeline read", "pipe_rdata[63:0]", "output", "north", "met2", "1428.990", "1954.310"
-   "Pipeline read", "pipe_rdata_ready", "input", "north", "met2", "1627.710", "1627.710"
-   "Pipeline read", "pipe_rdata_valid", "output", "north", "met2", "1628.630", "1628.630"
-   "Host", "host_rd_data[31:0]", "output", "west", "met3", "691.220", "733.380"
-   "Host", "host_rd_ready", "input", "west", "met3", "734.740", "734.740"
-   "Host", "host_rd_valid", "output", "west", "met3", "736.100", "736.100"
-   "Host", "host_wr_data[31:0]", "input", "west", "met3", "42.500", "174.420"
-   "Host", "host_wr_ready", "output", "west", "met3", "779.620", "779.620"
-   "Host", "host_wr_valid", "input", "west", "met3", "764.660", "764.660"
-   "Display", "disp_data[63:0]", "output", "east", "met3", "685.780", "771.460"
-   "Display", "disp_frame", "input", "east", "met3", "772.820", "772.820"
-   "Display", "disp_ready", "input", "east", "met3", "774.180", "774.180"
-   "Display", "disp_valid", "output", "east", "met3", "775.540", "775.540"
-   "PHY", "dfi_address[12:0]", "output", "south", "met2", "1905.550", "2197.190"
-   "PHY", "dfi_bank[1:0]", "output", "south", "met2", "2136.470", "2190.750"
-   "PHY", "dfi_cas_n", "output", "south", "met2", "2184.310", "2184.310"
-   "PHY", "dfi_cke", "output", "south", "met2", "2008.590", "2008.590"
-   "PHY", "dfi_cs_n", "output", "south", "met2", "2175.110", "2175.110"
-   "PHY", "dfi_ras_n", "output", "south", "met2", "2176.030", "2176.030"
-   "PHY", "dfi_rddata[63:0]", "input", "south", "met2", "2596.470", "3158.590"
-   "PHY", "dfi_rddata_en", "output", "south", "met2", "2178.790", "2178.790"
-   "PHY", "dfi_rddata_valid", "input", "south", "met2", "2960.790", "2960.790"
+   "Pipeline write", "pipe_wr_addr[25:0]", "input", "north", "met2", "2643.390", "3849.510"
+   "Pipeline write", "pipe_wr_be[7:0]", "input", "north", "met2", "3731.750", "3793.390"
+   "Pipeline write", "pipe_wr_data[63:0]", "input", "north", "met2", "2456.630", "4215.670"
+   "Pipeline write", "pipe_wr_ready", "output", "north", "met2", "2754.710", "2754.710"
+   "Pipeline write", "pipe_wr_valid", "input", "north", "met2", "2752.870", "2752.870"
+   "Pipeline read", "pipe_rd_addr[25:0]", "input", "north", "met2", "1474.070", "3649.870"
+   "Pipeline read", "pipe_rd_ready", "output", "north", "met2", "2766.670", "2766.670"
+   "Pipeline read", "pipe_rd_valid", "input", "north", "met2", "2768.510", "2768.510"
+   "Pipeline read", "pipe_rdata[63:0]", "output", "north", "met2", "1428.990", "1490.630"
+   "Pipeline read", "pipe_rdata_ready", "input", "north", "met2", "1463.950", "1463.950"
+   "Pipeline read", "pipe_rdata_valid", "output", "north", "met2", "1473.150", "1473.150"
+   "Host", "host_rd_data[31:0]", "output", "west", "met3", "691.220", "744.260"
+   "Host", "host_rd_ready", "input", "west", "met3", "719.780", "719.780"
+   "Host", "host_rd_valid", "output", "west", "met3", "711.620", "711.620"
+   "Host", "host_wr_data[31:0]", "input", "west", "met3", "35.700", "257.380"
+   "Host", "host_wr_ready", "output", "west", "met3", "760.580", "760.580"
+   "Host", "host_wr_valid", "input", "west", "met3", "766.020", "766.020"
+   "Display", "disp_data[63:0]", "output", "east", "met3", "689.860", "775.540"
+   "Display", "disp_frame", "input", "east", "met3", "776.900", "776.900"
+   "Display", "disp_ready", "input", "east", "met3", "688.500", "688.500"
+   "Display", "disp_valid", "output", "east", "met3", "687.140", "687.140"
+   "PHY", "dfi_address[12:0]", "output", "south", "met2", "1905.550", "2796.110"
+   "PHY", "dfi_bank[1:0]", "output", "south", "met2", "2621.310", "2659.950"
+   "PHY", "dfi_cas_n", "output", "south", "met2", "2219.270", "2219.270"
+   "PHY", "dfi_cke", "output", "south", "met2", "1928.550", "1928.550"
+   "PHY", "dfi_cs_n", "output", "south", "met2", "2084.950", "2084.950"
+   "PHY", "dfi_ras_n", "output", "south", "met2", "2222.030", "2222.030"
+   "PHY", "dfi_rddata[63:0]", "input", "south", "met2", "1906.470", "2809.910"
+   "PHY", "dfi_rddata_en", "output", "south", "met2", "2263.430", "2263.430"
+   "PHY", "dfi_rddata_valid", "input", "south", "met2", "2231.230", "2231.230"
    "PHY", "dfi_we_n", "output", "south", "met2", "2147.510", "2147.510"
-   "PHY", "dfi_wrdata[63:0]", "output", "south", "met2", "2258.830", "2894.550"
-   "PHY", "dfi_wrdata_en", "output", "south", "met2", "2251.470", "2251.470"
-   "PHY", "dfi_wrdata_mask[7:0]", "output", "south", "met2", "2276.310", "2303.910"
-   "Register ring", "ring_in_data[7:0]", "input", "west", "met3", "170.340", "182.580"
-   "Register ring", "ring_in_valid", "input", "west", "met3", "154.020", "154.020"
-   "Register ring", "ring_out_data[7:0]", "output", "west", "met3", "95.540", "117.300"
-   "Register ring", "ring_out_valid", "output", "west", "met3", "152.660", "152.660"
+   "PHY", "dfi_wrdata[63:0]", "output", "south", "met2", "1948.790", "2252.390"
+   "PHY", "dfi_wrdata_en", "output", "south", "met2", "2240.430", "2240.430"
+   "PHY", "dfi_wrdata_mask[7:0]", "output", "south", "met2", "2279.990", "2296.550"
+   "Register ring", "ring_in_data[7:0]", "input", "west", "met3", "708.900", "763.300"
+   "Register ring", "ring_in_valid", "input", "west", "met3", "753.780", "753.780"
+   "Register ring", "ring_out_data[7:0]", "output", "west", "met3", "740.180", "761.940"
+   "Register ring", "ring_out_valid", "output", "west", "met3", "748.340", "748.340"
    "Clock and reset", "clk_core", "input", "south", "met2", "2857.290", "2857.290"
    "Clock and reset", "clk_mem", "input", "south", "met2", "2877.070", "2877.070"
    "Clock and reset", "clk_ring", "input", "south", "met2", "2847.170", "2847.170"
@@ -149,10 +156,10 @@ a routed DEF and rewrites every generated table in place::
    "Clock and reset", "rst_ring_n", "input", "south", "met2", "2827.390", "2827.390"
    "Clock and reset", "scan_clk", "input", "south", "met2", "2867.410", "2867.410"
    "Test", "scan_domain", "input", "west", "met3", "12.580", "12.580"
-   "Test", "scan_en", "input", "west", "met3", "413.780", "413.780"
-   "Test", "scan_in[7:0]", "input", "west", "met3", "71.060", "92.820"
-   "Test", "scan_mode", "input", "west", "met3", "56.100", "56.100"
-   "Test", "scan_out[7:0]", "output", "west", "met3", "69.700", "90.100"
+   "Test", "scan_en", "input", "west", "met3", "194.820", "194.820"
+   "Test", "scan_in[7:0]", "input", "west", "met3", "243.780", "291.380"
+   "Test", "scan_mode", "input", "west", "met3", "318.580", "318.580"
+   "Test", "scan_out[7:0]", "output", "west", "met3", "242.420", "292.740"
 
 .. end generated buses
 
@@ -168,7 +175,7 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 24)
+.. csv-table:: Supply pins (run 25)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
@@ -833,18 +840,18 @@ release 1.1 in number, domains and lengths, but their flops and order are new.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 24)
+.. csv-table:: Scan chains (run 25)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
-   "0", "clk_core", "1,803", "no", "u_read_bufs.u_host.write_pointer[4]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[19]$_DFFE_PP_"
-   "1", "clk_core", "1,803", "no", "u_host_queue.storage[606]$_DFF_P_", "u_pipe_in.wr_data[12]$_DFFE_PP_"
-   "2", "clk_core", "1,803", "no", "u_host.entry_data[49]$_DFFE_PP_", "u_wcb.line_tag[5][17]$_DFF_P_"
-   "3", "clk_core", "1,800", "no", "u_wcb.u_data_high.p1_rdata[8]$_DFF_P_", "u_wcb.line_mask[21][29]$_DFF_P_"
+   "0", "clk_core", "1,803", "no", "u_read_bufs.u_host.write_pointer[2]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[25]$_DFFE_PP_"
+   "1", "clk_core", "1,803", "no", "u_write_data.storage[806]$_DFF_P_", "u_host.word_valid$_DFF_PP0_"
+   "2", "clk_core", "1,803", "no", "u_write_data.storage[763]$_DFF_P_", "u_pipe_queue.storage[3]$_DFF_P_"
+   "3", "clk_core", "1,800", "no", "u_wcb.word_valid$_DFF_PP0_", "u_wcb.line_tag[20][4]$_DFF_P_"
    "4", "clk_ring", "265", "no", "u_ring.ring_out_valid$_DFF_PP0_", "u_ring_core_link.u_master_link_reset.stage2$_DFF_PP0_"
-   "5", "clk_mem", "1,875", "no", "u_mem_side.u_microcode.words[55][11]$_DFFE_PP0P_", "u_mem_side.u_sequencer.word_group[19]$_DFF_PP0_"
-   "6", "clk_mem", "1,875", "no", "u_mem_access.acc_write$_DFFE_PP_", "u_mem_side.u_sequencer.entry_valid[2]$_DFFE_PP0P_"
-   "7", "clk_mem", "1,873", "no", "u_read_return.storage[1309]$_DFF_P_", "u_read_return.storage[1502]$_DFF_P_"
+   "5", "clk_mem", "1,875", "no", "u_read_return.storage[1458]$_DFF_P_", "u_mem_side.u_microcode.words[58][3]$_DFFE_PP0P_"
+   "6", "clk_mem", "1,875", "no", "u_read_return.storage[830]$_DFF_P_", "u_mem_side.u_microcode.words[62][2]$_DFFE_PP1P_"
+   "7", "clk_mem", "1,873", "no", "u_mem_side.u_merge_clear.clear_color[57]$_DFFE_PP0P_", "u_mem_side.u_microcode.words[5][14]$_DFFE_PP0P_"
 
 .. end generated chains
 
@@ -1047,11 +1054,11 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the constraints and
 the timing models from there into ``views/``, and ``make gds`` writes the GDS
-into ``build/final``. Release 2.0's views were written from run 24's layout and
+into ``build/final``. Release 2.0's views were written from run 25's layout and
 passed that check. Release 1.1's views are those of commit ``46911a9`` and
-release 1.0's those of commit ``28cc064``. Release 2.0's signal pins stand
-elsewhere than theirs (see `Pins`_), so you must not mix release 2.0's GDS or
-netlist with an older abstract, model or constraint file.
+release 1.0's those of commit ``28cc064``. Release 2.0 keeps release 1.1's pins
+(see `Pins`_), but its cells, wires and timing are its own, so you must not mix
+release 2.0's GDS or netlist with an older abstract, model or constraint file.
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -1145,7 +1152,7 @@ The block holds 72 clusters of spare cells, 1,008 cells in all, so that a later
 fix inside the block can be made in metal alone. Every cluster has the same
 14 cells:
 
-.. list-table:: Cells of one spare cluster (run 24)
+.. list-table:: Cells of one spare cluster (run 25)
    :header-rows: 1
    :widths: 30 10 60
 
@@ -1185,44 +1192,45 @@ The clusters stand on three lines along the block. Each strip has 29 along its
 middle, 200 um apart. The core's middle line, between the strips, has five in
 the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
-floorplan check of run 24 found every point of the logic area (the core outside
-the macros and their halos) within 243.8 um of a cluster, against the 250 um
-allowed for a fix's wire (Kairouan-FBC specification, section Spare cells).
+floorplan check on run 25's placement found every point of the logic area (the
+core outside the macros and their halos) within 240.9 um of a cluster, against
+the 250 um allowed for a fix's wire (Kairouan-FBC specification, section Spare
+cells).
 
 The table gives each cluster's place as the mean of its cells' origins in the
-routed DEF, which lies within 2.2 um of the centre of its cells. In 48 of the
-72 clusters every cell stands within 8 um of that centre. The other 24 stand
-between about 1400 and 4100 um, in the middle of the block, where a cluster's
-cells lie up to 49 um from its centre (``spare_north_15`` in the placement
-step's cluster list).
+routed DEF, which lies within 2.2 um of the centre of its cells. In 49 of the
+72 clusters every cell stands within 8 um of that centre, and in
+``spare_south_01`` within 9 um. The other 22 stand between about 1250 and
+4250 um, in the middle of the block, where a cluster's cells lie up to 36 um
+from its centre (``spare_north_12`` in the placement step's cluster list).
 
 .. begin generated spares
 
-.. csv-table:: Spare cell clusters (run 24)
+.. csv-table:: Spare cell clusters (run 25)
    :header: "Cluster", "Where", "x (um)", "y (um)", "Cells"
    :widths: 20 14 10 10 8
 
    "spare_south_00", "south strip", "55.430", "125.314", "14"
-   "spare_south_01", "south strip", "255.694", "126.091", "14"
+   "spare_south_01", "south strip", "254.971", "125.703", "14"
    "spare_south_02", "south strip", "456.353", "125.314", "14"
    "spare_south_03", "south strip", "654.777", "124.926", "14"
-   "spare_south_04", "south strip", "856.224", "125.509", "14"
+   "spare_south_04", "south strip", "855.501", "125.120", "14"
    "spare_south_05", "south strip", "1055.470", "125.314", "14"
-   "spare_south_06", "south strip", "1255.110", "124.537", "14"
-   "spare_south_07", "south strip", "1455.834", "128.811", "14"
-   "spare_south_08", "south strip", "1656.821", "121.040", "14"
-   "spare_south_09", "south strip", "1858.301", "125.897", "14"
-   "spare_south_10", "south strip", "2060.373", "124.149", "14"
-   "spare_south_11", "south strip", "2254.033", "120.069", "14"
-   "spare_south_12", "south strip", "2461.394", "126.286", "14"
-   "spare_south_13", "south strip", "2649.929", "122.983", "14"
-   "spare_south_14", "south strip", "2858.604", "128.811", "14"
-   "spare_south_15", "south strip", "3055.714", "118.126", "14"
-   "spare_south_16", "south strip", "3254.401", "121.817", "14"
-   "spare_south_17", "south strip", "3455.947", "125.314", "14"
-   "spare_south_18", "south strip", "3657.131", "124.926", "14"
-   "spare_south_19", "south strip", "3855.983", "124.537", "14"
-   "spare_south_20", "south strip", "4061.110", "123.371", "14"
+   "spare_south_06", "south strip", "1258.330", "124.537", "14"
+   "spare_south_07", "south strip", "1454.323", "128.617", "14"
+   "spare_south_08", "south strip", "1657.019", "120.069", "14"
+   "spare_south_09", "south strip", "1859.649", "127.646", "14"
+   "spare_south_10", "south strip", "2051.797", "130.560", "14"
+   "spare_south_11", "south strip", "2258.239", "128.617", "14"
+   "spare_south_12", "south strip", "2455.743", "124.926", "14"
+   "spare_south_13", "south strip", "2654.331", "125.314", "14"
+   "spare_south_14", "south strip", "2857.783", "124.926", "14"
+   "spare_south_15", "south strip", "3058.310", "123.566", "14"
+   "spare_south_16", "south strip", "3257.786", "123.760", "14"
+   "spare_south_17", "south strip", "3450.789", "127.451", "14"
+   "spare_south_18", "south strip", "3658.347", "125.120", "14"
+   "spare_south_19", "south strip", "3855.687", "124.149", "14"
+   "spare_south_20", "south strip", "4055.557", "124.149", "14"
    "spare_south_21", "south strip", "4256.051", "125.314", "14"
    "spare_south_22", "south strip", "4455.527", "125.314", "14"
    "spare_south_23", "south strip", "4656.087", "124.149", "14"
@@ -1238,21 +1246,21 @@ step's cluster list).
    "spare_north_04", "north strip", "855.469", "823.966", "14"
    "spare_north_05", "north strip", "1054.813", "824.354", "14"
    "spare_north_06", "north strip", "1255.307", "824.160", "14"
-   "spare_north_07", "north strip", "1458.791", "817.554", "14"
+   "spare_north_07", "north strip", "1457.149", "825.714", "14"
    "spare_north_08", "north strip", "1655.244", "823.966", "14"
-   "spare_north_09", "north strip", "1849.857", "825.909", "14"
-   "spare_north_10", "north strip", "2058.730", "825.520", "14"
-   "spare_north_11", "north strip", "2260.867", "828.240", "14"
-   "spare_north_12", "north strip", "2461.066", "829.017", "14"
-   "spare_north_13", "north strip", "2653.806", "825.131", "14"
+   "spare_north_09", "north strip", "1855.969", "825.714", "14"
+   "spare_north_10", "north strip", "2050.483", "821.246", "14"
+   "spare_north_11", "north strip", "2254.756", "817.554", "14"
+   "spare_north_12", "north strip", "2456.039", "825.714", "14"
+   "spare_north_13", "north strip", "2655.383", "824.354", "14"
    "spare_north_14", "north strip", "2855.319", "825.131", "14"
-   "spare_north_15", "north strip", "3056.109", "827.463", "14"
-   "spare_north_16", "north strip", "3254.073", "823.966", "14"
-   "spare_north_17", "north strip", "3454.830", "824.354", "14"
-   "spare_north_18", "north strip", "3653.747", "817.749", "14"
-   "spare_north_19", "north strip", "3855.983", "826.103", "14"
-   "spare_north_20", "north strip", "4055.426", "823.966", "14"
-   "spare_north_21", "north strip", "4256.249", "824.160", "14"
+   "spare_north_15", "north strip", "3055.813", "823.966", "14"
+   "spare_north_16", "north strip", "3255.387", "823.966", "14"
+   "spare_north_17", "north strip", "3459.397", "824.549", "14"
+   "spare_north_18", "north strip", "3656.573", "821.829", "14"
+   "spare_north_19", "north strip", "3857.100", "825.520", "14"
+   "spare_north_20", "north strip", "4057.660", "829.017", "14"
+   "spare_north_21", "north strip", "4256.347", "824.743", "14"
    "spare_north_22", "north strip", "4455.363", "824.160", "14"
    "spare_north_23", "north strip", "4656.120", "823.966", "14"
    "spare_north_24", "north strip", "4855.464", "823.966", "14"
@@ -1376,547 +1384,548 @@ Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 24's layout.
+south edges and y on the west and east edges, from run 25's layout. They are
+release 1.1's positions.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 24)
+.. csv-table:: Pipeline write pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "pipe_wr_addr[0]", "input", "north", "met2", "2532.990"
-   "pipe_wr_addr[1]", "input", "north", "met2", "2534.830"
-   "pipe_wr_addr[2]", "input", "north", "met2", "2538.510"
-   "pipe_wr_addr[3]", "input", "north", "met2", "3331.550"
-   "pipe_wr_addr[4]", "input", "north", "met2", "3341.670"
-   "pipe_wr_addr[5]", "input", "north", "met2", "3113.510"
-   "pipe_wr_addr[6]", "input", "north", "met2", "3093.270"
-   "pipe_wr_addr[7]", "input", "north", "met2", "3073.030"
-   "pipe_wr_addr[8]", "input", "north", "met2", "3105.230"
-   "pipe_wr_addr[9]", "input", "north", "met2", "3050.950"
-   "pipe_wr_addr[10]", "input", "north", "met2", "2779.550"
-   "pipe_wr_addr[11]", "input", "north", "met2", "2787.830"
-   "pipe_wr_addr[12]", "input", "north", "met2", "2802.550"
-   "pipe_wr_addr[13]", "input", "north", "met2", "2776.790"
-   "pipe_wr_addr[14]", "input", "north", "met2", "2761.150"
-   "pipe_wr_addr[15]", "input", "north", "met2", "2760.230"
-   "pipe_wr_addr[16]", "input", "north", "met2", "2771.270"
-   "pipe_wr_addr[17]", "input", "north", "met2", "2772.190"
-   "pipe_wr_addr[18]", "input", "north", "met2", "2763.910"
-   "pipe_wr_addr[19]", "input", "north", "met2", "2759.310"
-   "pipe_wr_addr[20]", "input", "north", "met2", "2758.390"
-   "pipe_wr_addr[21]", "input", "north", "met2", "2762.070"
-   "pipe_wr_addr[22]", "input", "north", "met2", "2785.990"
-   "pipe_wr_addr[23]", "input", "north", "met2", "2775.870"
-   "pipe_wr_addr[24]", "input", "north", "met2", "2799.790"
-   "pipe_wr_addr[25]", "input", "north", "met2", "2820.030"
-   "pipe_wr_be[0]", "input", "north", "met2", "3566.150"
-   "pipe_wr_be[1]", "input", "north", "met2", "3227.590"
-   "pipe_wr_be[2]", "input", "north", "met2", "3178.830"
-   "pipe_wr_be[3]", "input", "north", "met2", "3222.990"
-   "pipe_wr_be[4]", "input", "north", "met2", "3321.430"
-   "pipe_wr_be[5]", "input", "north", "met2", "3577.190"
-   "pipe_wr_be[6]", "input", "north", "met2", "3583.630"
-   "pipe_wr_be[7]", "input", "north", "met2", "3585.470"
-   "pipe_wr_data[0]", "input", "north", "met2", "2418.910"
-   "pipe_wr_data[1]", "input", "north", "met2", "2417.070"
-   "pipe_wr_data[2]", "input", "north", "met2", "2417.990"
-   "pipe_wr_data[3]", "input", "north", "met2", "2419.830"
-   "pipe_wr_data[4]", "input", "north", "met2", "2420.750"
-   "pipe_wr_data[5]", "input", "north", "met2", "2429.950"
-   "pipe_wr_data[6]", "input", "north", "met2", "2430.870"
-   "pipe_wr_data[7]", "input", "north", "met2", "2435.470"
-   "pipe_wr_data[8]", "input", "north", "met2", "2440.070"
-   "pipe_wr_data[9]", "input", "north", "met2", "2445.590"
-   "pipe_wr_data[10]", "input", "north", "met2", "2453.870"
-   "pipe_wr_data[11]", "input", "north", "met2", "2452.950"
-   "pipe_wr_data[12]", "input", "north", "met2", "2461.230"
-   "pipe_wr_data[13]", "input", "north", "met2", "2469.510"
-   "pipe_wr_data[14]", "input", "north", "met2", "2474.110"
-   "pipe_wr_data[15]", "input", "north", "met2", "2479.630"
-   "pipe_wr_data[16]", "input", "north", "met2", "2485.150"
-   "pipe_wr_data[17]", "input", "north", "met2", "2489.750"
-   "pipe_wr_data[18]", "input", "north", "met2", "2496.190"
-   "pipe_wr_data[19]", "input", "north", "met2", "2499.870"
-   "pipe_wr_data[20]", "input", "north", "met2", "2504.470"
-   "pipe_wr_data[21]", "input", "north", "met2", "2510.910"
-   "pipe_wr_data[22]", "input", "north", "met2", "2518.270"
-   "pipe_wr_data[23]", "input", "north", "met2", "2522.870"
-   "pipe_wr_data[24]", "input", "north", "met2", "2528.390"
-   "pipe_wr_data[25]", "input", "north", "met2", "2535.750"
-   "pipe_wr_data[26]", "input", "north", "met2", "2540.350"
-   "pipe_wr_data[27]", "input", "north", "met2", "2548.630"
-   "pipe_wr_data[28]", "input", "north", "met2", "2554.150"
-   "pipe_wr_data[29]", "input", "north", "met2", "2559.670"
-   "pipe_wr_data[30]", "input", "north", "met2", "2565.190"
-   "pipe_wr_data[31]", "input", "north", "met2", "2572.550"
-   "pipe_wr_data[32]", "input", "north", "met2", "3590.070"
-   "pipe_wr_data[33]", "input", "north", "met2", "3592.830"
-   "pipe_wr_data[34]", "input", "north", "met2", "3595.590"
-   "pipe_wr_data[35]", "input", "north", "met2", "3603.870"
-   "pipe_wr_data[36]", "input", "north", "met2", "3606.630"
-   "pipe_wr_data[37]", "input", "north", "met2", "3613.990"
-   "pipe_wr_data[38]", "input", "north", "met2", "3620.430"
-   "pipe_wr_data[39]", "input", "north", "met2", "3627.790"
-   "pipe_wr_data[40]", "input", "north", "met2", "3635.150"
-   "pipe_wr_data[41]", "input", "north", "met2", "3642.510"
-   "pipe_wr_data[42]", "input", "north", "met2", "3643.430"
-   "pipe_wr_data[43]", "input", "north", "met2", "3652.630"
-   "pipe_wr_data[44]", "input", "north", "met2", "3661.830"
-   "pipe_wr_data[45]", "input", "north", "met2", "3660.910"
-   "pipe_wr_data[46]", "input", "north", "met2", "3667.350"
-   "pipe_wr_data[47]", "input", "north", "met2", "3671.950"
-   "pipe_wr_data[48]", "input", "north", "met2", "3676.550"
-   "pipe_wr_data[49]", "input", "north", "met2", "3680.230"
-   "pipe_wr_data[50]", "input", "north", "met2", "3688.510"
-   "pipe_wr_data[51]", "input", "north", "met2", "3683.910"
-   "pipe_wr_data[52]", "input", "north", "met2", "3694.950"
-   "pipe_wr_data[53]", "input", "north", "met2", "3693.110"
-   "pipe_wr_data[54]", "input", "north", "met2", "3697.710"
-   "pipe_wr_data[55]", "input", "north", "met2", "3700.470"
-   "pipe_wr_data[56]", "input", "north", "met2", "3707.830"
-   "pipe_wr_data[57]", "input", "north", "met2", "3706.910"
-   "pipe_wr_data[58]", "input", "north", "met2", "3710.590"
-   "pipe_wr_data[59]", "input", "north", "met2", "3708.750"
-   "pipe_wr_data[60]", "input", "north", "met2", "3709.670"
-   "pipe_wr_data[61]", "input", "north", "met2", "3712.430"
-   "pipe_wr_data[62]", "input", "north", "met2", "3689.430"
-   "pipe_wr_data[63]", "input", "north", "met2", "3711.510"
-   "pipe_wr_ready", "output", "north", "met2", "2751.950"
-   "pipe_wr_valid", "input", "north", "met2", "2753.790"
+   "pipe_wr_addr[0]", "input", "north", "met2", "2643.390"
+   "pipe_wr_addr[1]", "input", "north", "met2", "2645.230"
+   "pipe_wr_addr[2]", "input", "north", "met2", "2646.150"
+   "pipe_wr_addr[3]", "input", "north", "met2", "3849.510"
+   "pipe_wr_addr[4]", "input", "north", "met2", "3848.590"
+   "pipe_wr_addr[5]", "input", "north", "met2", "3682.070"
+   "pipe_wr_addr[6]", "input", "north", "met2", "3618.590"
+   "pipe_wr_addr[7]", "input", "north", "met2", "3626.870"
+   "pipe_wr_addr[8]", "input", "north", "met2", "3669.190"
+   "pipe_wr_addr[9]", "input", "north", "met2", "3653.550"
+   "pipe_wr_addr[10]", "input", "north", "met2", "3359.150"
+   "pipe_wr_addr[11]", "input", "north", "met2", "3372.950"
+   "pipe_wr_addr[12]", "input", "north", "met2", "3385.830"
+   "pipe_wr_addr[13]", "input", "north", "met2", "3428.150"
+   "pipe_wr_addr[14]", "input", "north", "met2", "3407.910"
+   "pipe_wr_addr[15]", "input", "north", "met2", "3398.710"
+   "pipe_wr_addr[16]", "input", "north", "met2", "3389.510"
+   "pipe_wr_addr[17]", "input", "north", "met2", "3373.870"
+   "pipe_wr_addr[18]", "input", "north", "met2", "3576.270"
+   "pipe_wr_addr[19]", "input", "north", "met2", "3547.750"
+   "pipe_wr_addr[20]", "input", "north", "met2", "3589.150"
+   "pipe_wr_addr[21]", "input", "north", "met2", "3559.710"
+   "pipe_wr_addr[22]", "input", "north", "met2", "3481.510"
+   "pipe_wr_addr[23]", "input", "north", "met2", "3508.190"
+   "pipe_wr_addr[24]", "input", "north", "met2", "3473.230"
+   "pipe_wr_addr[25]", "input", "north", "met2", "3492.550"
+   "pipe_wr_be[0]", "input", "north", "met2", "3764.870"
+   "pipe_wr_be[1]", "input", "north", "met2", "3757.510"
+   "pipe_wr_be[2]", "input", "north", "met2", "3793.390"
+   "pipe_wr_be[3]", "input", "north", "met2", "3786.950"
+   "pipe_wr_be[4]", "input", "north", "met2", "3769.470"
+   "pipe_wr_be[5]", "input", "north", "met2", "3731.750"
+   "pipe_wr_be[6]", "input", "north", "met2", "3781.430"
+   "pipe_wr_be[7]", "input", "north", "met2", "3751.070"
+   "pipe_wr_data[0]", "input", "north", "met2", "2460.310"
+   "pipe_wr_data[1]", "input", "north", "met2", "2461.230"
+   "pipe_wr_data[2]", "input", "north", "met2", "2456.630"
+   "pipe_wr_data[3]", "input", "north", "met2", "2457.550"
+   "pipe_wr_data[4]", "input", "north", "met2", "2458.470"
+   "pipe_wr_data[5]", "input", "north", "met2", "2459.390"
+   "pipe_wr_data[6]", "input", "north", "met2", "2462.150"
+   "pipe_wr_data[7]", "input", "north", "met2", "2472.270"
+   "pipe_wr_data[8]", "input", "north", "met2", "2473.190"
+   "pipe_wr_data[9]", "input", "north", "met2", "2474.110"
+   "pipe_wr_data[10]", "input", "north", "met2", "2596.470"
+   "pipe_wr_data[11]", "input", "north", "met2", "2479.630"
+   "pipe_wr_data[12]", "input", "north", "met2", "2485.150"
+   "pipe_wr_data[13]", "input", "north", "met2", "2487.910"
+   "pipe_wr_data[14]", "input", "north", "met2", "2492.510"
+   "pipe_wr_data[15]", "input", "north", "met2", "2595.550"
+   "pipe_wr_data[16]", "input", "north", "met2", "2597.390"
+   "pipe_wr_data[17]", "input", "north", "met2", "2594.630"
+   "pipe_wr_data[18]", "input", "north", "met2", "2498.030"
+   "pipe_wr_data[19]", "input", "north", "met2", "2506.310"
+   "pipe_wr_data[20]", "input", "north", "met2", "2513.670"
+   "pipe_wr_data[21]", "input", "north", "met2", "2519.190"
+   "pipe_wr_data[22]", "input", "north", "met2", "2525.630"
+   "pipe_wr_data[23]", "input", "north", "met2", "2532.990"
+   "pipe_wr_data[24]", "input", "north", "met2", "2539.430"
+   "pipe_wr_data[25]", "input", "north", "met2", "2546.790"
+   "pipe_wr_data[26]", "input", "north", "met2", "2599.230"
+   "pipe_wr_data[27]", "input", "north", "met2", "2554.150"
+   "pipe_wr_data[28]", "input", "north", "met2", "2558.750"
+   "pipe_wr_data[29]", "input", "north", "met2", "2565.190"
+   "pipe_wr_data[30]", "input", "north", "met2", "2570.710"
+   "pipe_wr_data[31]", "input", "north", "met2", "2578.990"
+   "pipe_wr_data[32]", "input", "north", "met2", "3596.510"
+   "pipe_wr_data[33]", "input", "north", "met2", "4213.830"
+   "pipe_wr_data[34]", "input", "north", "met2", "4200.030"
+   "pipe_wr_data[35]", "input", "north", "met2", "4180.710"
+   "pipe_wr_data[36]", "input", "north", "met2", "3607.550"
+   "pipe_wr_data[37]", "input", "north", "met2", "3616.750"
+   "pipe_wr_data[38]", "input", "north", "met2", "4212.910"
+   "pipe_wr_data[39]", "input", "north", "met2", "3635.150"
+   "pipe_wr_data[40]", "input", "north", "met2", "3742.790"
+   "pipe_wr_data[41]", "input", "north", "met2", "4196.350"
+   "pipe_wr_data[42]", "input", "north", "met2", "3661.830"
+   "pipe_wr_data[43]", "input", "north", "met2", "4211.070"
+   "pipe_wr_data[44]", "input", "north", "met2", "4183.470"
+   "pipe_wr_data[45]", "input", "north", "met2", "4177.030"
+   "pipe_wr_data[46]", "input", "north", "met2", "4172.430"
+   "pipe_wr_data[47]", "input", "north", "met2", "3680.230"
+   "pipe_wr_data[48]", "input", "north", "met2", "4165.070"
+   "pipe_wr_data[49]", "input", "north", "met2", "4211.990"
+   "pipe_wr_data[50]", "input", "north", "met2", "4158.630"
+   "pipe_wr_data[51]", "input", "north", "met2", "4202.790"
+   "pipe_wr_data[52]", "input", "north", "met2", "4210.150"
+   "pipe_wr_data[53]", "input", "north", "met2", "4171.510"
+   "pipe_wr_data[54]", "input", "north", "met2", "3713.350"
+   "pipe_wr_data[55]", "input", "north", "met2", "4193.590"
+   "pipe_wr_data[56]", "input", "north", "met2", "4149.430"
+   "pipe_wr_data[57]", "input", "north", "met2", "4195.430"
+   "pipe_wr_data[58]", "input", "north", "met2", "4188.070"
+   "pipe_wr_data[59]", "input", "north", "met2", "4215.670"
+   "pipe_wr_data[60]", "input", "north", "met2", "3768.550"
+   "pipe_wr_data[61]", "input", "north", "met2", "3753.830"
+   "pipe_wr_data[62]", "input", "north", "met2", "4214.750"
+   "pipe_wr_data[63]", "input", "north", "met2", "3784.190"
+   "pipe_wr_ready", "output", "north", "met2", "2754.710"
+   "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 24)
+.. csv-table:: Pipeline read pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "pipe_rd_addr[0]", "input", "north", "met2", "2291.950"
-   "pipe_rd_addr[1]", "input", "north", "met2", "2296.550"
-   "pipe_rd_addr[2]", "input", "north", "met2", "2301.150"
-   "pipe_rd_addr[3]", "input", "north", "met2", "2160.390"
-   "pipe_rd_addr[4]", "input", "north", "met2", "2161.310"
-   "pipe_rd_addr[5]", "input", "north", "met2", "3015.070"
-   "pipe_rd_addr[6]", "input", "north", "met2", "2999.430"
-   "pipe_rd_addr[7]", "input", "north", "met2", "3010.470"
-   "pipe_rd_addr[8]", "input", "north", "met2", "3001.270"
-   "pipe_rd_addr[9]", "input", "north", "met2", "2992.990"
-   "pipe_rd_addr[10]", "input", "north", "met2", "2863.270"
-   "pipe_rd_addr[11]", "input", "north", "met2", "2896.390"
-   "pipe_rd_addr[12]", "input", "north", "met2", "2848.550"
-   "pipe_rd_addr[13]", "input", "north", "met2", "2829.230"
-   "pipe_rd_addr[14]", "input", "north", "met2", "2843.950"
-   "pipe_rd_addr[15]", "input", "north", "met2", "2781.390"
-   "pipe_rd_addr[16]", "input", "north", "met2", "2875.230"
-   "pipe_rd_addr[17]", "input", "north", "met2", "2888.110"
-   "pipe_rd_addr[18]", "input", "north", "met2", "2784.150"
-   "pipe_rd_addr[19]", "input", "north", "met2", "2887.190"
-   "pipe_rd_addr[20]", "input", "north", "met2", "2778.630"
-   "pipe_rd_addr[21]", "input", "north", "met2", "2786.910"
-   "pipe_rd_addr[22]", "input", "north", "met2", "2810.830"
-   "pipe_rd_addr[23]", "input", "north", "met2", "2804.390"
-   "pipe_rd_addr[24]", "input", "north", "met2", "2828.310"
-   "pipe_rd_addr[25]", "input", "north", "met2", "2836.590"
-   "pipe_rd_ready", "output", "north", "met2", "2746.430"
-   "pipe_rd_valid", "input", "north", "met2", "2748.270"
+   "pipe_rd_addr[0]", "input", "north", "met2", "2611.190"
+   "pipe_rd_addr[1]", "input", "north", "met2", "2612.110"
+   "pipe_rd_addr[2]", "input", "north", "met2", "2614.870"
+   "pipe_rd_addr[3]", "input", "north", "met2", "1474.070"
+   "pipe_rd_addr[4]", "input", "north", "met2", "1475.910"
+   "pipe_rd_addr[5]", "input", "north", "met2", "3643.430"
+   "pipe_rd_addr[6]", "input", "north", "met2", "3627.790"
+   "pipe_rd_addr[7]", "input", "north", "met2", "3634.230"
+   "pipe_rd_addr[8]", "input", "north", "met2", "3649.870"
+   "pipe_rd_addr[9]", "input", "north", "met2", "3647.110"
+   "pipe_rd_addr[10]", "input", "north", "met2", "3455.750"
+   "pipe_rd_addr[11]", "input", "north", "met2", "3459.430"
+   "pipe_rd_addr[12]", "input", "north", "met2", "3447.470"
+   "pipe_rd_addr[13]", "input", "north", "met2", "3399.630"
+   "pipe_rd_addr[14]", "input", "north", "met2", "3429.070"
+   "pipe_rd_addr[15]", "input", "north", "met2", "3434.590"
+   "pipe_rd_addr[16]", "input", "north", "met2", "3439.190"
+   "pipe_rd_addr[17]", "input", "north", "met2", "3450.230"
+   "pipe_rd_addr[18]", "input", "north", "met2", "3584.550"
+   "pipe_rd_addr[19]", "input", "north", "met2", "3562.470"
+   "pipe_rd_addr[20]", "input", "north", "met2", "3598.350"
+   "pipe_rd_addr[21]", "input", "north", "met2", "3579.950"
+   "pipe_rd_addr[22]", "input", "north", "met2", "3538.550"
+   "pipe_rd_addr[23]", "input", "north", "met2", "3536.710"
+   "pipe_rd_addr[24]", "input", "north", "met2", "3520.150"
+   "pipe_rd_addr[25]", "input", "north", "met2", "3524.750"
+   "pipe_rd_ready", "output", "north", "met2", "2766.670"
+   "pipe_rd_valid", "input", "north", "met2", "2768.510"
    "pipe_rdata[0]", "output", "north", "met2", "1428.990"
-   "pipe_rdata[1]", "output", "north", "met2", "1436.350"
-   "pipe_rdata[2]", "output", "north", "met2", "1431.750"
-   "pipe_rdata[3]", "output", "north", "met2", "1432.670"
-   "pipe_rdata[4]", "output", "north", "met2", "1438.190"
-   "pipe_rdata[5]", "output", "north", "met2", "1437.270"
-   "pipe_rdata[6]", "output", "north", "met2", "1433.590"
+   "pipe_rdata[1]", "output", "north", "met2", "1430.830"
+   "pipe_rdata[2]", "output", "north", "met2", "1433.590"
+   "pipe_rdata[3]", "output", "north", "met2", "1437.270"
+   "pipe_rdata[4]", "output", "north", "met2", "1432.670"
+   "pipe_rdata[5]", "output", "north", "met2", "1431.750"
+   "pipe_rdata[6]", "output", "north", "met2", "1440.950"
    "pipe_rdata[7]", "output", "north", "met2", "1434.510"
-   "pipe_rdata[8]", "output", "north", "met2", "1429.910"
-   "pipe_rdata[9]", "output", "north", "met2", "1440.030"
-   "pipe_rdata[10]", "output", "north", "met2", "1430.830"
-   "pipe_rdata[11]", "output", "north", "met2", "1435.430"
-   "pipe_rdata[12]", "output", "north", "met2", "1439.110"
-   "pipe_rdata[13]", "output", "north", "met2", "1440.950"
-   "pipe_rdata[14]", "output", "north", "met2", "1441.870"
-   "pipe_rdata[15]", "output", "north", "met2", "1442.790"
-   "pipe_rdata[16]", "output", "north", "met2", "1443.710"
-   "pipe_rdata[17]", "output", "north", "met2", "1444.630"
-   "pipe_rdata[18]", "output", "north", "met2", "1445.550"
-   "pipe_rdata[19]", "output", "north", "met2", "1447.390"
-   "pipe_rdata[20]", "output", "north", "met2", "1446.470"
-   "pipe_rdata[21]", "output", "north", "met2", "1448.310"
-   "pipe_rdata[22]", "output", "north", "met2", "1449.230"
-   "pipe_rdata[23]", "output", "north", "met2", "1452.910"
-   "pipe_rdata[24]", "output", "north", "met2", "1460.270"
-   "pipe_rdata[25]", "output", "north", "met2", "1466.710"
-   "pipe_rdata[26]", "output", "north", "met2", "1458.430"
-   "pipe_rdata[27]", "output", "north", "met2", "1474.070"
-   "pipe_rdata[28]", "output", "north", "met2", "1474.990"
-   "pipe_rdata[29]", "output", "north", "met2", "1482.350"
-   "pipe_rdata[30]", "output", "north", "met2", "1487.870"
-   "pipe_rdata[31]", "output", "north", "met2", "1499.830"
-   "pipe_rdata[32]", "output", "north", "met2", "1861.390"
-   "pipe_rdata[33]", "output", "north", "met2", "1862.310"
-   "pipe_rdata[34]", "output", "north", "met2", "1865.990"
-   "pipe_rdata[35]", "output", "north", "met2", "1876.110"
-   "pipe_rdata[36]", "output", "north", "met2", "1877.030"
-   "pipe_rdata[37]", "output", "north", "met2", "1883.470"
-   "pipe_rdata[38]", "output", "north", "met2", "1887.150"
-   "pipe_rdata[39]", "output", "north", "met2", "1897.270"
-   "pipe_rdata[40]", "output", "north", "met2", "1890.830"
-   "pipe_rdata[41]", "output", "north", "met2", "1902.790"
-   "pipe_rdata[42]", "output", "north", "met2", "1896.350"
-   "pipe_rdata[43]", "output", "north", "met2", "1907.390"
-   "pipe_rdata[44]", "output", "north", "met2", "1908.310"
-   "pipe_rdata[45]", "output", "north", "met2", "1916.590"
-   "pipe_rdata[46]", "output", "north", "met2", "1918.430"
-   "pipe_rdata[47]", "output", "north", "met2", "1923.030"
-   "pipe_rdata[48]", "output", "north", "met2", "1917.510"
-   "pipe_rdata[49]", "output", "north", "met2", "1925.790"
-   "pipe_rdata[50]", "output", "north", "met2", "1931.310"
-   "pipe_rdata[51]", "output", "north", "met2", "1932.230"
-   "pipe_rdata[52]", "output", "north", "met2", "1938.670"
-   "pipe_rdata[53]", "output", "north", "met2", "1944.190"
-   "pipe_rdata[54]", "output", "north", "met2", "1939.590"
-   "pipe_rdata[55]", "output", "north", "met2", "1950.630"
-   "pipe_rdata[56]", "output", "north", "met2", "1949.710"
-   "pipe_rdata[57]", "output", "north", "met2", "1947.870"
-   "pipe_rdata[58]", "output", "north", "met2", "1953.390"
-   "pipe_rdata[59]", "output", "north", "met2", "1934.070"
-   "pipe_rdata[60]", "output", "north", "met2", "1952.470"
-   "pipe_rdata[61]", "output", "north", "met2", "1951.550"
-   "pipe_rdata[62]", "output", "north", "met2", "1943.270"
-   "pipe_rdata[63]", "output", "north", "met2", "1954.310"
-   "pipe_rdata_ready", "input", "north", "met2", "1627.710"
-   "pipe_rdata_valid", "output", "north", "met2", "1628.630"
+   "pipe_rdata[8]", "output", "north", "met2", "1439.110"
+   "pipe_rdata[9]", "output", "north", "met2", "1435.430"
+   "pipe_rdata[10]", "output", "north", "met2", "1446.470"
+   "pipe_rdata[11]", "output", "north", "met2", "1443.710"
+   "pipe_rdata[12]", "output", "north", "met2", "1442.790"
+   "pipe_rdata[13]", "output", "north", "met2", "1444.630"
+   "pipe_rdata[14]", "output", "north", "met2", "1447.390"
+   "pipe_rdata[15]", "output", "north", "met2", "1453.830"
+   "pipe_rdata[16]", "output", "north", "met2", "1429.910"
+   "pipe_rdata[17]", "output", "north", "met2", "1448.310"
+   "pipe_rdata[18]", "output", "north", "met2", "1449.230"
+   "pipe_rdata[19]", "output", "north", "met2", "1441.870"
+   "pipe_rdata[20]", "output", "north", "met2", "1438.190"
+   "pipe_rdata[21]", "output", "north", "met2", "1436.350"
+   "pipe_rdata[22]", "output", "north", "met2", "1456.590"
+   "pipe_rdata[23]", "output", "north", "met2", "1451.070"
+   "pipe_rdata[24]", "output", "north", "met2", "1451.990"
+   "pipe_rdata[25]", "output", "north", "met2", "1445.550"
+   "pipe_rdata[26]", "output", "north", "met2", "1452.910"
+   "pipe_rdata[27]", "output", "north", "met2", "1459.350"
+   "pipe_rdata[28]", "output", "north", "met2", "1440.030"
+   "pipe_rdata[29]", "output", "north", "met2", "1454.750"
+   "pipe_rdata[30]", "output", "north", "met2", "1462.110"
+   "pipe_rdata[31]", "output", "north", "met2", "1450.150"
+   "pipe_rdata[32]", "output", "north", "met2", "1477.750"
+   "pipe_rdata[33]", "output", "north", "met2", "1467.630"
+   "pipe_rdata[34]", "output", "north", "met2", "1458.430"
+   "pipe_rdata[35]", "output", "north", "met2", "1481.430"
+   "pipe_rdata[36]", "output", "north", "met2", "1455.670"
+   "pipe_rdata[37]", "output", "north", "met2", "1487.870"
+   "pipe_rdata[38]", "output", "north", "met2", "1483.270"
+   "pipe_rdata[39]", "output", "north", "met2", "1489.710"
+   "pipe_rdata[40]", "output", "north", "met2", "1470.390"
+   "pipe_rdata[41]", "output", "north", "met2", "1480.510"
+   "pipe_rdata[42]", "output", "north", "met2", "1490.630"
+   "pipe_rdata[43]", "output", "north", "met2", "1461.190"
+   "pipe_rdata[44]", "output", "north", "met2", "1482.350"
+   "pipe_rdata[45]", "output", "north", "met2", "1472.230"
+   "pipe_rdata[46]", "output", "north", "met2", "1471.310"
+   "pipe_rdata[47]", "output", "north", "met2", "1457.510"
+   "pipe_rdata[48]", "output", "north", "met2", "1465.790"
+   "pipe_rdata[49]", "output", "north", "met2", "1488.790"
+   "pipe_rdata[50]", "output", "north", "met2", "1478.670"
+   "pipe_rdata[51]", "output", "north", "met2", "1463.030"
+   "pipe_rdata[52]", "output", "north", "met2", "1468.550"
+   "pipe_rdata[53]", "output", "north", "met2", "1469.470"
+   "pipe_rdata[54]", "output", "north", "met2", "1486.030"
+   "pipe_rdata[55]", "output", "north", "met2", "1486.950"
+   "pipe_rdata[56]", "output", "north", "met2", "1460.270"
+   "pipe_rdata[57]", "output", "north", "met2", "1485.110"
+   "pipe_rdata[58]", "output", "north", "met2", "1466.710"
+   "pipe_rdata[59]", "output", "north", "met2", "1479.590"
+   "pipe_rdata[60]", "output", "north", "met2", "1484.190"
+   "pipe_rdata[61]", "output", "north", "met2", "1464.870"
+   "pipe_rdata[62]", "output", "north", "met2", "1474.990"
+   "pipe_rdata[63]", "output", "north", "met2", "1476.830"
+   "pipe_rdata_ready", "input", "north", "met2", "1463.950"
+   "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 24)
+.. csv-table:: Host pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "host_rd_data[0]", "output", "west", "met3", "691.220"
-   "host_rd_data[1]", "output", "west", "met3", "692.580"
-   "host_rd_data[2]", "output", "west", "met3", "707.540"
-   "host_rd_data[3]", "output", "west", "met3", "700.740"
-   "host_rd_data[4]", "output", "west", "met3", "714.340"
-   "host_rd_data[5]", "output", "west", "met3", "723.860"
-   "host_rd_data[6]", "output", "west", "met3", "719.780"
-   "host_rd_data[7]", "output", "west", "met3", "732.020"
-   "host_rd_data[8]", "output", "west", "met3", "730.660"
-   "host_rd_data[9]", "output", "west", "met3", "733.380"
-   "host_rd_data[10]", "output", "west", "met3", "699.380"
-   "host_rd_data[11]", "output", "west", "met3", "695.300"
-   "host_rd_data[12]", "output", "west", "met3", "722.500"
-   "host_rd_data[13]", "output", "west", "met3", "711.620"
-   "host_rd_data[14]", "output", "west", "met3", "704.820"
-   "host_rd_data[15]", "output", "west", "met3", "727.940"
-   "host_rd_data[16]", "output", "west", "met3", "703.460"
-   "host_rd_data[17]", "output", "west", "met3", "729.300"
-   "host_rd_data[18]", "output", "west", "met3", "721.140"
-   "host_rd_data[19]", "output", "west", "met3", "696.660"
-   "host_rd_data[20]", "output", "west", "met3", "706.180"
-   "host_rd_data[21]", "output", "west", "met3", "717.060"
-   "host_rd_data[22]", "output", "west", "met3", "710.260"
-   "host_rd_data[23]", "output", "west", "met3", "698.020"
-   "host_rd_data[24]", "output", "west", "met3", "726.580"
-   "host_rd_data[25]", "output", "west", "met3", "718.420"
-   "host_rd_data[26]", "output", "west", "met3", "712.980"
-   "host_rd_data[27]", "output", "west", "met3", "715.700"
-   "host_rd_data[28]", "output", "west", "met3", "702.100"
-   "host_rd_data[29]", "output", "west", "met3", "693.940"
-   "host_rd_data[30]", "output", "west", "met3", "725.220"
-   "host_rd_data[31]", "output", "west", "met3", "708.900"
-   "host_rd_ready", "input", "west", "met3", "734.740"
-   "host_rd_valid", "output", "west", "met3", "736.100"
-   "host_wr_data[0]", "input", "west", "met3", "166.260"
-   "host_wr_data[1]", "input", "west", "met3", "164.900"
-   "host_wr_data[2]", "input", "west", "met3", "91.460"
-   "host_wr_data[3]", "input", "west", "met3", "174.420"
-   "host_wr_data[4]", "input", "west", "met3", "49.300"
-   "host_wr_data[5]", "input", "west", "met3", "98.260"
-   "host_wr_data[6]", "input", "west", "met3", "121.380"
-   "host_wr_data[7]", "input", "west", "met3", "43.860"
-   "host_wr_data[8]", "input", "west", "met3", "60.180"
-   "host_wr_data[9]", "input", "west", "met3", "171.700"
-   "host_wr_data[10]", "input", "west", "met3", "58.820"
-   "host_wr_data[11]", "input", "west", "met3", "113.220"
-   "host_wr_data[12]", "input", "west", "met3", "46.580"
-   "host_wr_data[13]", "input", "west", "met3", "54.740"
-   "host_wr_data[14]", "input", "west", "met3", "145.860"
-   "host_wr_data[15]", "input", "west", "met3", "68.340"
-   "host_wr_data[16]", "input", "west", "met3", "45.220"
-   "host_wr_data[17]", "input", "west", "met3", "47.940"
-   "host_wr_data[18]", "input", "west", "met3", "57.460"
-   "host_wr_data[19]", "input", "west", "met3", "94.180"
-   "host_wr_data[20]", "input", "west", "met3", "124.100"
-   "host_wr_data[21]", "input", "west", "met3", "96.900"
-   "host_wr_data[22]", "input", "west", "met3", "114.580"
-   "host_wr_data[23]", "input", "west", "met3", "50.660"
-   "host_wr_data[24]", "input", "west", "met3", "42.500"
-   "host_wr_data[25]", "input", "west", "met3", "115.940"
-   "host_wr_data[26]", "input", "west", "met3", "62.900"
-   "host_wr_data[27]", "input", "west", "met3", "100.980"
-   "host_wr_data[28]", "input", "west", "met3", "53.380"
-   "host_wr_data[29]", "input", "west", "met3", "52.020"
-   "host_wr_data[30]", "input", "west", "met3", "72.420"
-   "host_wr_data[31]", "input", "west", "met3", "66.980"
-   "host_wr_ready", "output", "west", "met3", "779.620"
-   "host_wr_valid", "input", "west", "met3", "764.660"
+   "host_rd_data[0]", "output", "west", "met3", "717.060"
+   "host_rd_data[1]", "output", "west", "met3", "723.860"
+   "host_rd_data[2]", "output", "west", "met3", "736.100"
+   "host_rd_data[3]", "output", "west", "met3", "704.820"
+   "host_rd_data[4]", "output", "west", "met3", "691.220"
+   "host_rd_data[5]", "output", "west", "met3", "698.020"
+   "host_rd_data[6]", "output", "west", "met3", "730.660"
+   "host_rd_data[7]", "output", "west", "met3", "722.500"
+   "host_rd_data[8]", "output", "west", "met3", "742.900"
+   "host_rd_data[9]", "output", "west", "met3", "737.460"
+   "host_rd_data[10]", "output", "west", "met3", "693.940"
+   "host_rd_data[11]", "output", "west", "met3", "715.700"
+   "host_rd_data[12]", "output", "west", "met3", "744.260"
+   "host_rd_data[13]", "output", "west", "met3", "725.220"
+   "host_rd_data[14]", "output", "west", "met3", "692.580"
+   "host_rd_data[15]", "output", "west", "met3", "696.660"
+   "host_rd_data[16]", "output", "west", "met3", "734.740"
+   "host_rd_data[17]", "output", "west", "met3", "703.460"
+   "host_rd_data[18]", "output", "west", "met3", "702.100"
+   "host_rd_data[19]", "output", "west", "met3", "741.540"
+   "host_rd_data[20]", "output", "west", "met3", "729.300"
+   "host_rd_data[21]", "output", "west", "met3", "738.820"
+   "host_rd_data[22]", "output", "west", "met3", "700.740"
+   "host_rd_data[23]", "output", "west", "met3", "707.540"
+   "host_rd_data[24]", "output", "west", "met3", "718.420"
+   "host_rd_data[25]", "output", "west", "met3", "710.260"
+   "host_rd_data[26]", "output", "west", "met3", "706.180"
+   "host_rd_data[27]", "output", "west", "met3", "721.140"
+   "host_rd_data[28]", "output", "west", "met3", "695.300"
+   "host_rd_data[29]", "output", "west", "met3", "712.980"
+   "host_rd_data[30]", "output", "west", "met3", "714.340"
+   "host_rd_data[31]", "output", "west", "met3", "733.380"
+   "host_rd_ready", "input", "west", "met3", "719.780"
+   "host_rd_valid", "output", "west", "met3", "711.620"
+   "host_wr_data[0]", "input", "west", "met3", "190.740"
+   "host_wr_data[1]", "input", "west", "met3", "196.180"
+   "host_wr_data[2]", "input", "west", "met3", "126.820"
+   "host_wr_data[3]", "input", "west", "met3", "102.340"
+   "host_wr_data[4]", "input", "west", "met3", "130.900"
+   "host_wr_data[5]", "input", "west", "met3", "197.540"
+   "host_wr_data[6]", "input", "west", "met3", "200.260"
+   "host_wr_data[7]", "input", "west", "met3", "257.380"
+   "host_wr_data[8]", "input", "west", "met3", "246.500"
+   "host_wr_data[9]", "input", "west", "met3", "174.420"
+   "host_wr_data[10]", "input", "west", "met3", "232.900"
+   "host_wr_data[11]", "input", "west", "met3", "250.580"
+   "host_wr_data[12]", "input", "west", "met3", "41.140"
+   "host_wr_data[13]", "input", "west", "met3", "251.940"
+   "host_wr_data[14]", "input", "west", "met3", "42.500"
+   "host_wr_data[15]", "input", "west", "met3", "95.540"
+   "host_wr_data[16]", "input", "west", "met3", "128.180"
+   "host_wr_data[17]", "input", "west", "met3", "125.460"
+   "host_wr_data[18]", "input", "west", "met3", "37.060"
+   "host_wr_data[19]", "input", "west", "met3", "147.220"
+   "host_wr_data[20]", "input", "west", "met3", "86.020"
+   "host_wr_data[21]", "input", "west", "met3", "171.700"
+   "host_wr_data[22]", "input", "west", "met3", "47.940"
+   "host_wr_data[23]", "input", "west", "met3", "103.700"
+   "host_wr_data[24]", "input", "west", "met3", "79.220"
+   "host_wr_data[25]", "input", "west", "met3", "129.540"
+   "host_wr_data[26]", "input", "west", "met3", "122.740"
+   "host_wr_data[27]", "input", "west", "met3", "61.540"
+   "host_wr_data[28]", "input", "west", "met3", "57.460"
+   "host_wr_data[29]", "input", "west", "met3", "148.580"
+   "host_wr_data[30]", "input", "west", "met3", "35.700"
+   "host_wr_data[31]", "input", "west", "met3", "72.420"
+   "host_wr_ready", "output", "west", "met3", "760.580"
+   "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 24)
+.. csv-table:: Display pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "disp_data[0]", "output", "east", "met3", "734.740"
-   "disp_data[1]", "output", "east", "met3", "730.660"
-   "disp_data[2]", "output", "east", "met3", "715.700"
-   "disp_data[3]", "output", "east", "met3", "698.020"
-   "disp_data[4]", "output", "east", "met3", "706.180"
-   "disp_data[5]", "output", "east", "met3", "768.740"
-   "disp_data[6]", "output", "east", "met3", "687.140"
-   "disp_data[7]", "output", "east", "met3", "770.100"
-   "disp_data[8]", "output", "east", "met3", "685.780"
-   "disp_data[9]", "output", "east", "met3", "771.460"
-   "disp_data[10]", "output", "east", "met3", "711.620"
-   "disp_data[11]", "output", "east", "met3", "744.260"
-   "disp_data[12]", "output", "east", "met3", "732.020"
-   "disp_data[13]", "output", "east", "met3", "756.500"
-   "disp_data[14]", "output", "east", "met3", "748.340"
-   "disp_data[15]", "output", "east", "met3", "719.780"
-   "disp_data[16]", "output", "east", "met3", "723.860"
-   "disp_data[17]", "output", "east", "met3", "752.420"
-   "disp_data[18]", "output", "east", "met3", "704.820"
-   "disp_data[19]", "output", "east", "met3", "757.860"
-   "disp_data[20]", "output", "east", "met3", "703.460"
-   "disp_data[21]", "output", "east", "met3", "714.340"
-   "disp_data[22]", "output", "east", "met3", "737.460"
-   "disp_data[23]", "output", "east", "met3", "718.420"
-   "disp_data[24]", "output", "east", "met3", "710.260"
-   "disp_data[25]", "output", "east", "met3", "725.220"
-   "disp_data[26]", "output", "east", "met3", "745.620"
-   "disp_data[27]", "output", "east", "met3", "700.740"
-   "disp_data[28]", "output", "east", "met3", "699.380"
-   "disp_data[29]", "output", "east", "met3", "746.980"
-   "disp_data[30]", "output", "east", "met3", "736.100"
-   "disp_data[31]", "output", "east", "met3", "742.900"
-   "disp_data[32]", "output", "east", "met3", "708.900"
-   "disp_data[33]", "output", "east", "met3", "702.100"
-   "disp_data[34]", "output", "east", "met3", "751.060"
-   "disp_data[35]", "output", "east", "met3", "729.300"
-   "disp_data[36]", "output", "east", "met3", "707.540"
-   "disp_data[37]", "output", "east", "met3", "727.940"
-   "disp_data[38]", "output", "east", "met3", "753.780"
-   "disp_data[39]", "output", "east", "met3", "738.820"
-   "disp_data[40]", "output", "east", "met3", "749.700"
-   "disp_data[41]", "output", "east", "met3", "721.140"
-   "disp_data[42]", "output", "east", "met3", "740.180"
-   "disp_data[43]", "output", "east", "met3", "696.660"
-   "disp_data[44]", "output", "east", "met3", "717.060"
-   "disp_data[45]", "output", "east", "met3", "712.980"
-   "disp_data[46]", "output", "east", "met3", "759.220"
-   "disp_data[47]", "output", "east", "met3", "733.380"
-   "disp_data[48]", "output", "east", "met3", "760.580"
-   "disp_data[49]", "output", "east", "met3", "755.140"
-   "disp_data[50]", "output", "east", "met3", "741.540"
-   "disp_data[51]", "output", "east", "met3", "761.940"
-   "disp_data[52]", "output", "east", "met3", "763.300"
-   "disp_data[53]", "output", "east", "met3", "726.580"
-   "disp_data[54]", "output", "east", "met3", "764.660"
-   "disp_data[55]", "output", "east", "met3", "695.300"
-   "disp_data[56]", "output", "east", "met3", "766.020"
-   "disp_data[57]", "output", "east", "met3", "767.380"
+   "disp_data[0]", "output", "east", "met3", "711.620"
+   "disp_data[1]", "output", "east", "met3", "714.340"
+   "disp_data[2]", "output", "east", "met3", "708.900"
+   "disp_data[3]", "output", "east", "met3", "699.380"
+   "disp_data[4]", "output", "east", "met3", "719.780"
+   "disp_data[5]", "output", "east", "met3", "771.460"
+   "disp_data[6]", "output", "east", "met3", "726.580"
+   "disp_data[7]", "output", "east", "met3", "774.180"
+   "disp_data[8]", "output", "east", "met3", "775.540"
+   "disp_data[9]", "output", "east", "met3", "725.220"
+   "disp_data[10]", "output", "east", "met3", "707.540"
+   "disp_data[11]", "output", "east", "met3", "749.700"
+   "disp_data[12]", "output", "east", "met3", "759.220"
+   "disp_data[13]", "output", "east", "met3", "706.180"
+   "disp_data[14]", "output", "east", "met3", "763.300"
+   "disp_data[15]", "output", "east", "met3", "702.100"
+   "disp_data[16]", "output", "east", "met3", "722.500"
+   "disp_data[17]", "output", "east", "met3", "718.420"
+   "disp_data[18]", "output", "east", "met3", "756.500"
+   "disp_data[19]", "output", "east", "met3", "715.700"
+   "disp_data[20]", "output", "east", "met3", "761.940"
+   "disp_data[21]", "output", "east", "met3", "733.380"
+   "disp_data[22]", "output", "east", "met3", "752.420"
+   "disp_data[23]", "output", "east", "met3", "764.660"
+   "disp_data[24]", "output", "east", "met3", "742.900"
+   "disp_data[25]", "output", "east", "met3", "744.260"
+   "disp_data[26]", "output", "east", "met3", "766.020"
+   "disp_data[27]", "output", "east", "met3", "753.780"
+   "disp_data[28]", "output", "east", "met3", "738.820"
+   "disp_data[29]", "output", "east", "met3", "717.060"
+   "disp_data[30]", "output", "east", "met3", "730.660"
+   "disp_data[31]", "output", "east", "met3", "741.540"
+   "disp_data[32]", "output", "east", "met3", "737.460"
+   "disp_data[33]", "output", "east", "met3", "727.940"
+   "disp_data[34]", "output", "east", "met3", "700.740"
+   "disp_data[35]", "output", "east", "met3", "710.260"
+   "disp_data[36]", "output", "east", "met3", "703.460"
+   "disp_data[37]", "output", "east", "met3", "704.820"
+   "disp_data[38]", "output", "east", "met3", "734.740"
+   "disp_data[39]", "output", "east", "met3", "723.860"
+   "disp_data[40]", "output", "east", "met3", "760.580"
+   "disp_data[41]", "output", "east", "met3", "751.060"
+   "disp_data[42]", "output", "east", "met3", "755.140"
+   "disp_data[43]", "output", "east", "met3", "740.180"
+   "disp_data[44]", "output", "east", "met3", "698.020"
+   "disp_data[45]", "output", "east", "met3", "721.140"
+   "disp_data[46]", "output", "east", "met3", "748.340"
+   "disp_data[47]", "output", "east", "met3", "757.860"
+   "disp_data[48]", "output", "east", "met3", "745.620"
+   "disp_data[49]", "output", "east", "met3", "746.980"
+   "disp_data[50]", "output", "east", "met3", "767.380"
+   "disp_data[51]", "output", "east", "met3", "729.300"
+   "disp_data[52]", "output", "east", "met3", "768.740"
+   "disp_data[53]", "output", "east", "met3", "712.980"
+   "disp_data[54]", "output", "east", "met3", "696.660"
+   "disp_data[55]", "output", "east", "met3", "770.100"
+   "disp_data[56]", "output", "east", "met3", "736.100"
+   "disp_data[57]", "output", "east", "met3", "695.300"
    "disp_data[58]", "output", "east", "met3", "693.940"
    "disp_data[59]", "output", "east", "met3", "692.580"
    "disp_data[60]", "output", "east", "met3", "691.220"
-   "disp_data[61]", "output", "east", "met3", "689.860"
-   "disp_data[62]", "output", "east", "met3", "722.500"
-   "disp_data[63]", "output", "east", "met3", "688.500"
-   "disp_frame", "input", "east", "met3", "772.820"
-   "disp_ready", "input", "east", "met3", "774.180"
-   "disp_valid", "output", "east", "met3", "775.540"
+   "disp_data[61]", "output", "east", "met3", "732.020"
+   "disp_data[62]", "output", "east", "met3", "689.860"
+   "disp_data[63]", "output", "east", "met3", "772.820"
+   "disp_frame", "input", "east", "met3", "776.900"
+   "disp_ready", "input", "east", "met3", "688.500"
+   "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 24)
+.. csv-table:: PHY pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "dfi_address[0]", "output", "south", "met2", "1907.390"
-   "dfi_address[1]", "output", "south", "met2", "2164.070"
-   "dfi_address[2]", "output", "south", "met2", "2189.830"
-   "dfi_address[3]", "output", "south", "met2", "2168.670"
-   "dfi_address[4]", "output", "south", "met2", "2193.510"
-   "dfi_address[5]", "output", "south", "met2", "2197.190"
-   "dfi_address[6]", "output", "south", "met2", "1905.550"
-   "dfi_address[7]", "output", "south", "met2", "1906.470"
-   "dfi_address[8]", "output", "south", "met2", "2192.590"
-   "dfi_address[9]", "output", "south", "met2", "2161.310"
-   "dfi_address[10]", "output", "south", "met2", "2187.990"
-   "dfi_address[11]", "output", "south", "met2", "2179.710"
-   "dfi_address[12]", "output", "south", "met2", "1941.430"
-   "dfi_bank[0]", "output", "south", "met2", "2190.750"
-   "dfi_bank[1]", "output", "south", "met2", "2136.470"
-   "dfi_cas_n", "output", "south", "met2", "2184.310"
-   "dfi_cke", "output", "south", "met2", "2008.590"
-   "dfi_cs_n", "output", "south", "met2", "2175.110"
-   "dfi_ras_n", "output", "south", "met2", "2176.030"
-   "dfi_rddata[0]", "input", "south", "met2", "2630.510"
-   "dfi_rddata[1]", "input", "south", "met2", "2659.030"
-   "dfi_rddata[2]", "input", "south", "met2", "2607.510"
-   "dfi_rddata[3]", "input", "south", "met2", "2670.070"
-   "dfi_rddata[4]", "input", "south", "met2", "3132.830"
-   "dfi_rddata[5]", "input", "south", "met2", "2600.150"
-   "dfi_rddata[6]", "input", "south", "met2", "3156.750"
-   "dfi_rddata[7]", "input", "south", "met2", "2621.310"
-   "dfi_rddata[8]", "input", "south", "met2", "2728.950"
-   "dfi_rddata[9]", "input", "south", "met2", "3116.270"
-   "dfi_rddata[10]", "input", "south", "met2", "2653.510"
-   "dfi_rddata[11]", "input", "south", "met2", "2628.670"
-   "dfi_rddata[12]", "input", "south", "met2", "3089.590"
-   "dfi_rddata[13]", "input", "south", "met2", "3092.350"
-   "dfi_rddata[14]", "input", "south", "met2", "3073.030"
-   "dfi_rddata[15]", "input", "south", "met2", "2632.350"
-   "dfi_rddata[16]", "input", "south", "met2", "3024.270"
-   "dfi_rddata[17]", "input", "south", "met2", "3077.630"
-   "dfi_rddata[18]", "input", "south", "met2", "3039.910"
-   "dfi_rddata[19]", "input", "south", "met2", "3144.790"
-   "dfi_rddata[20]", "input", "south", "met2", "3124.550"
-   "dfi_rddata[21]", "input", "south", "met2", "3059.230"
-   "dfi_rddata[22]", "input", "south", "met2", "3153.990"
-   "dfi_rddata[23]", "input", "south", "met2", "3140.190"
-   "dfi_rddata[24]", "input", "south", "met2", "3122.710"
-   "dfi_rddata[25]", "input", "south", "met2", "3064.750"
-   "dfi_rddata[26]", "input", "south", "met2", "3150.310"
-   "dfi_rddata[27]", "input", "south", "met2", "3027.950"
-   "dfi_rddata[28]", "input", "south", "met2", "3072.110"
-   "dfi_rddata[29]", "input", "south", "met2", "3083.150"
-   "dfi_rddata[30]", "input", "south", "met2", "3030.710"
-   "dfi_rddata[31]", "input", "south", "met2", "3052.790"
-   "dfi_rddata[32]", "input", "south", "met2", "2604.750"
-   "dfi_rddata[33]", "input", "south", "met2", "3154.910"
-   "dfi_rddata[34]", "input", "south", "met2", "2739.070"
-   "dfi_rddata[35]", "input", "south", "met2", "3157.670"
-   "dfi_rddata[36]", "input", "south", "met2", "2613.030"
-   "dfi_rddata[37]", "input", "south", "met2", "3044.510"
-   "dfi_rddata[38]", "input", "south", "met2", "2610.270"
-   "dfi_rddata[39]", "input", "south", "met2", "2596.470"
-   "dfi_rddata[40]", "input", "south", "met2", "2623.150"
-   "dfi_rddata[41]", "input", "south", "met2", "2617.630"
-   "dfi_rddata[42]", "input", "south", "met2", "2649.830"
-   "dfi_rddata[43]", "input", "south", "met2", "3058.310"
-   "dfi_rddata[44]", "input", "south", "met2", "3099.710"
-   "dfi_rddata[45]", "input", "south", "met2", "3111.670"
-   "dfi_rddata[46]", "input", "south", "met2", "3153.070"
-   "dfi_rddata[47]", "input", "south", "met2", "3151.230"
-   "dfi_rddata[48]", "input", "south", "met2", "3069.350"
-   "dfi_rddata[49]", "input", "south", "met2", "3117.190"
-   "dfi_rddata[50]", "input", "south", "met2", "3131.910"
-   "dfi_rddata[51]", "input", "south", "met2", "3081.310"
-   "dfi_rddata[52]", "input", "south", "met2", "3155.830"
-   "dfi_rddata[53]", "input", "south", "met2", "3145.710"
-   "dfi_rddata[54]", "input", "south", "met2", "3152.150"
-   "dfi_rddata[55]", "input", "south", "met2", "3097.870"
-   "dfi_rddata[56]", "input", "south", "met2", "3118.110"
-   "dfi_rddata[57]", "input", "south", "met2", "3158.590"
-   "dfi_rddata[58]", "input", "south", "met2", "3101.550"
-   "dfi_rddata[59]", "input", "south", "met2", "2639.710"
-   "dfi_rddata[60]", "input", "south", "met2", "3133.750"
-   "dfi_rddata[61]", "input", "south", "met2", "3143.870"
-   "dfi_rddata[62]", "input", "south", "met2", "3047.270"
-   "dfi_rddata[63]", "input", "south", "met2", "3127.310"
-   "dfi_rddata_en", "output", "south", "met2", "2178.790"
-   "dfi_rddata_valid", "input", "south", "met2", "2960.790"
+   "dfi_address[0]", "output", "south", "met2", "2103.350"
+   "dfi_address[1]", "output", "south", "met2", "2774.030"
+   "dfi_address[2]", "output", "south", "met2", "2176.950"
+   "dfi_address[3]", "output", "south", "met2", "2238.590"
+   "dfi_address[4]", "output", "south", "met2", "2581.750"
+   "dfi_address[5]", "output", "south", "met2", "2574.390"
+   "dfi_address[6]", "output", "south", "met2", "2061.950"
+   "dfi_address[7]", "output", "south", "met2", "2162.230"
+   "dfi_address[8]", "output", "south", "met2", "1935.910"
+   "dfi_address[9]", "output", "south", "met2", "2248.710"
+   "dfi_address[10]", "output", "south", "met2", "2796.110"
+   "dfi_address[11]", "output", "south", "met2", "2222.950"
+   "dfi_address[12]", "output", "south", "met2", "1905.550"
+   "dfi_bank[0]", "output", "south", "met2", "2659.950"
+   "dfi_bank[1]", "output", "south", "met2", "2621.310"
+   "dfi_cas_n", "output", "south", "met2", "2219.270"
+   "dfi_cke", "output", "south", "met2", "1928.550"
+   "dfi_cs_n", "output", "south", "met2", "2084.950"
+   "dfi_ras_n", "output", "south", "met2", "2222.030"
+   "dfi_rddata[0]", "input", "south", "met2", "2343.470"
+   "dfi_rddata[1]", "input", "south", "met2", "1920.270"
+   "dfi_rddata[2]", "input", "south", "met2", "1923.950"
+   "dfi_rddata[3]", "input", "south", "met2", "2345.310"
+   "dfi_rddata[4]", "input", "south", "met2", "2627.750"
+   "dfi_rddata[5]", "input", "south", "met2", "2613.030"
+   "dfi_rddata[6]", "input", "south", "met2", "2693.070"
+   "dfi_rddata[7]", "input", "south", "met2", "2436.390"
+   "dfi_rddata[8]", "input", "south", "met2", "2336.110"
+   "dfi_rddata[9]", "input", "south", "met2", "2805.310"
+   "dfi_rddata[10]", "input", "south", "met2", "1919.350"
+   "dfi_rddata[11]", "input", "south", "met2", "1908.310"
+   "dfi_rddata[12]", "input", "south", "met2", "2355.430"
+   "dfi_rddata[13]", "input", "south", "met2", "1913.830"
+   "dfi_rddata[14]", "input", "south", "met2", "2806.230"
+   "dfi_rddata[15]", "input", "south", "met2", "2335.190"
+   "dfi_rddata[16]", "input", "south", "met2", "1918.430"
+   "dfi_rddata[17]", "input", "south", "met2", "1910.150"
+   "dfi_rddata[18]", "input", "south", "met2", "2329.670"
+   "dfi_rddata[19]", "input", "south", "met2", "1909.230"
+   "dfi_rddata[20]", "input", "south", "met2", "2358.190"
+   "dfi_rddata[21]", "input", "south", "met2", "1924.870"
+   "dfi_rddata[22]", "input", "south", "met2", "2326.910"
+   "dfi_rddata[23]", "input", "south", "met2", "1911.990"
+   "dfi_rddata[24]", "input", "south", "met2", "1906.470"
+   "dfi_rddata[25]", "input", "south", "met2", "1927.630"
+   "dfi_rddata[26]", "input", "south", "met2", "2808.070"
+   "dfi_rddata[27]", "input", "south", "met2", "2315.870"
+   "dfi_rddata[28]", "input", "south", "met2", "1929.470"
+   "dfi_rddata[29]", "input", "south", "met2", "1907.390"
+   "dfi_rddata[30]", "input", "south", "met2", "2403.270"
+   "dfi_rddata[31]", "input", "south", "met2", "1911.070"
+   "dfi_rddata[32]", "input", "south", "met2", "2803.470"
+   "dfi_rddata[33]", "input", "south", "met2", "2325.070"
+   "dfi_rddata[34]", "input", "south", "met2", "1915.670"
+   "dfi_rddata[35]", "input", "south", "met2", "2327.830"
+   "dfi_rddata[36]", "input", "south", "met2", "2362.790"
+   "dfi_rddata[37]", "input", "south", "met2", "2341.630"
+   "dfi_rddata[38]", "input", "south", "met2", "2342.550"
+   "dfi_rddata[39]", "input", "south", "met2", "2486.990"
+   "dfi_rddata[40]", "input", "south", "met2", "2808.990"
+   "dfi_rddata[41]", "input", "south", "met2", "2809.910"
+   "dfi_rddata[42]", "input", "south", "met2", "1921.190"
+   "dfi_rddata[43]", "input", "south", "met2", "1917.510"
+   "dfi_rddata[44]", "input", "south", "met2", "2495.270"
+   "dfi_rddata[45]", "input", "south", "met2", "1934.070"
+   "dfi_rddata[46]", "input", "south", "met2", "2353.590"
+   "dfi_rddata[47]", "input", "south", "met2", "2797.030"
+   "dfi_rddata[48]", "input", "south", "met2", "1926.710"
+   "dfi_rddata[49]", "input", "south", "met2", "1922.110"
+   "dfi_rddata[50]", "input", "south", "met2", "2385.790"
+   "dfi_rddata[51]", "input", "south", "met2", "1914.750"
+   "dfi_rddata[52]", "input", "south", "met2", "2337.950"
+   "dfi_rddata[53]", "input", "south", "met2", "1930.390"
+   "dfi_rddata[54]", "input", "south", "met2", "2318.630"
+   "dfi_rddata[55]", "input", "south", "met2", "1925.790"
+   "dfi_rddata[56]", "input", "south", "met2", "1912.910"
+   "dfi_rddata[57]", "input", "south", "met2", "1916.590"
+   "dfi_rddata[58]", "input", "south", "met2", "2333.350"
+   "dfi_rddata[59]", "input", "south", "met2", "2297.470"
+   "dfi_rddata[60]", "input", "south", "met2", "2321.390"
+   "dfi_rddata[61]", "input", "south", "met2", "2593.710"
+   "dfi_rddata[62]", "input", "south", "met2", "2332.430"
+   "dfi_rddata[63]", "input", "south", "met2", "1923.030"
+   "dfi_rddata_en", "output", "south", "met2", "2263.430"
+   "dfi_rddata_valid", "input", "south", "met2", "2231.230"
    "dfi_we_n", "output", "south", "met2", "2147.510"
-   "dfi_wrdata[0]", "output", "south", "met2", "2372.910"
-   "dfi_wrdata[1]", "output", "south", "met2", "2445.590"
-   "dfi_wrdata[2]", "output", "south", "met2", "2302.070"
-   "dfi_wrdata[3]", "output", "south", "met2", "2398.670"
-   "dfi_wrdata[4]", "output", "south", "met2", "2291.950"
-   "dfi_wrdata[5]", "output", "south", "met2", "2268.030"
-   "dfi_wrdata[6]", "output", "south", "met2", "2295.630"
-   "dfi_wrdata[7]", "output", "south", "met2", "2320.470"
-   "dfi_wrdata[8]", "output", "south", "met2", "2377.510"
-   "dfi_wrdata[9]", "output", "south", "met2", "2385.790"
-   "dfi_wrdata[10]", "output", "south", "met2", "2366.470"
-   "dfi_wrdata[11]", "output", "south", "met2", "2516.430"
-   "dfi_wrdata[12]", "output", "south", "met2", "2701.350"
-   "dfi_wrdata[13]", "output", "south", "met2", "2647.070"
-   "dfi_wrdata[14]", "output", "south", "met2", "2647.990"
-   "dfi_wrdata[15]", "output", "south", "met2", "2393.150"
-   "dfi_wrdata[16]", "output", "south", "met2", "2592.790"
-   "dfi_wrdata[17]", "output", "south", "met2", "2622.230"
-   "dfi_wrdata[18]", "output", "south", "met2", "2764.830"
-   "dfi_wrdata[19]", "output", "south", "met2", "2528.390"
-   "dfi_wrdata[20]", "output", "south", "met2", "2731.710"
-   "dfi_wrdata[21]", "output", "south", "met2", "2758.390"
-   "dfi_wrdata[22]", "output", "south", "met2", "2785.070"
-   "dfi_wrdata[23]", "output", "south", "met2", "2661.790"
-   "dfi_wrdata[24]", "output", "south", "met2", "2749.190"
-   "dfi_wrdata[25]", "output", "south", "met2", "2778.630"
-   "dfi_wrdata[26]", "output", "south", "met2", "2725.270"
-   "dfi_wrdata[27]", "output", "south", "met2", "2558.750"
-   "dfi_wrdata[28]", "output", "south", "met2", "2806.230"
-   "dfi_wrdata[29]", "output", "south", "met2", "2804.390"
-   "dfi_wrdata[30]", "output", "south", "met2", "2543.110"
-   "dfi_wrdata[31]", "output", "south", "met2", "2779.550"
-   "dfi_wrdata[32]", "output", "south", "met2", "2279.070"
-   "dfi_wrdata[33]", "output", "south", "met2", "2416.150"
-   "dfi_wrdata[34]", "output", "south", "met2", "2333.350"
-   "dfi_wrdata[35]", "output", "south", "met2", "2351.750"
-   "dfi_wrdata[36]", "output", "south", "met2", "2343.470"
-   "dfi_wrdata[37]", "output", "south", "met2", "2258.830"
-   "dfi_wrdata[38]", "output", "south", "met2", "2325.990"
-   "dfi_wrdata[39]", "output", "south", "met2", "2388.550"
-   "dfi_wrdata[40]", "output", "south", "met2", "2265.270"
-   "dfi_wrdata[41]", "output", "south", "met2", "2313.110"
-   "dfi_wrdata[42]", "output", "south", "met2", "2359.110"
-   "dfi_wrdata[43]", "output", "south", "met2", "2409.710"
-   "dfi_wrdata[44]", "output", "south", "met2", "2886.270"
-   "dfi_wrdata[45]", "output", "south", "met2", "2878.910"
-   "dfi_wrdata[46]", "output", "south", "met2", "2831.070"
-   "dfi_wrdata[47]", "output", "south", "met2", "2820.030"
-   "dfi_wrdata[48]", "output", "south", "met2", "2490.670"
-   "dfi_wrdata[49]", "output", "south", "met2", "2822.790"
-   "dfi_wrdata[50]", "output", "south", "met2", "2843.950"
-   "dfi_wrdata[51]", "output", "south", "met2", "2832.910"
-   "dfi_wrdata[52]", "output", "south", "met2", "2813.590"
-   "dfi_wrdata[53]", "output", "south", "met2", "2834.750"
-   "dfi_wrdata[54]", "output", "south", "met2", "2831.990"
-   "dfi_wrdata[55]", "output", "south", "met2", "2871.550"
-   "dfi_wrdata[56]", "output", "south", "met2", "2716.070"
-   "dfi_wrdata[57]", "output", "south", "met2", "2835.670"
-   "dfi_wrdata[58]", "output", "south", "met2", "2675.590"
-   "dfi_wrdata[59]", "output", "south", "met2", "2406.030"
-   "dfi_wrdata[60]", "output", "south", "met2", "2862.350"
-   "dfi_wrdata[61]", "output", "south", "met2", "2854.070"
-   "dfi_wrdata[62]", "output", "south", "met2", "2586.350"
-   "dfi_wrdata[63]", "output", "south", "met2", "2894.550"
-   "dfi_wrdata_en", "output", "south", "met2", "2251.470"
-   "dfi_wrdata_mask[0]", "output", "south", "met2", "2293.790"
-   "dfi_wrdata_mask[1]", "output", "south", "met2", "2290.110"
-   "dfi_wrdata_mask[2]", "output", "south", "met2", "2292.870"
-   "dfi_wrdata_mask[3]", "output", "south", "met2", "2283.670"
-   "dfi_wrdata_mask[4]", "output", "south", "met2", "2303.910"
-   "dfi_wrdata_mask[5]", "output", "south", "met2", "2289.190"
-   "dfi_wrdata_mask[6]", "output", "south", "met2", "2278.150"
-   "dfi_wrdata_mask[7]", "output", "south", "met2", "2276.310"
+   "dfi_wrdata[0]", "output", "south", "met2", "2130.030"
+   "dfi_wrdata[1]", "output", "south", "met2", "1948.790"
+   "dfi_wrdata[2]", "output", "south", "met2", "1953.390"
+   "dfi_wrdata[3]", "output", "south", "met2", "2148.430"
+   "dfi_wrdata[4]", "output", "south", "met2", "2241.350"
+   "dfi_wrdata[5]", "output", "south", "met2", "2190.750"
+   "dfi_wrdata[6]", "output", "south", "met2", "2183.390"
+   "dfi_wrdata[7]", "output", "south", "met2", "2107.950"
+   "dfi_wrdata[8]", "output", "south", "met2", "2091.390"
+   "dfi_wrdata[9]", "output", "south", "met2", "2194.430"
+   "dfi_wrdata[10]", "output", "south", "met2", "1955.230"
+   "dfi_wrdata[11]", "output", "south", "met2", "1980.070"
+   "dfi_wrdata[12]", "output", "south", "met2", "2080.350"
+   "dfi_wrdata[13]", "output", "south", "met2", "2021.470"
+   "dfi_wrdata[14]", "output", "south", "met2", "2184.310"
+   "dfi_wrdata[15]", "output", "south", "met2", "2116.230"
+   "dfi_wrdata[16]", "output", "south", "met2", "2024.230"
+   "dfi_wrdata[17]", "output", "south", "met2", "2077.590"
+   "dfi_wrdata[18]", "output", "south", "met2", "2210.070"
+   "dfi_wrdata[19]", "output", "south", "met2", "1991.110"
+   "dfi_wrdata[20]", "output", "south", "met2", "2249.630"
+   "dfi_wrdata[21]", "output", "south", "met2", "2016.870"
+   "dfi_wrdata[22]", "output", "south", "met2", "2143.830"
+   "dfi_wrdata[23]", "output", "south", "met2", "2032.510"
+   "dfi_wrdata[24]", "output", "south", "met2", "2005.830"
+   "dfi_wrdata[25]", "output", "south", "met2", "1992.950"
+   "dfi_wrdata[26]", "output", "south", "met2", "2243.190"
+   "dfi_wrdata[27]", "output", "south", "met2", "2130.950"
+   "dfi_wrdata[28]", "output", "south", "met2", "2053.670"
+   "dfi_wrdata[29]", "output", "south", "met2", "2004.910"
+   "dfi_wrdata[30]", "output", "south", "met2", "2252.390"
+   "dfi_wrdata[31]", "output", "south", "met2", "1979.150"
+   "dfi_wrdata[32]", "output", "south", "met2", "2127.270"
+   "dfi_wrdata[33]", "output", "south", "met2", "2039.870"
+   "dfi_wrdata[34]", "output", "south", "met2", "1952.470"
+   "dfi_wrdata[35]", "output", "south", "met2", "2160.390"
+   "dfi_wrdata[36]", "output", "south", "met2", "2233.070"
+   "dfi_wrdata[37]", "output", "south", "met2", "2206.390"
+   "dfi_wrdata[38]", "output", "south", "met2", "2156.710"
+   "dfi_wrdata[39]", "output", "south", "met2", "2159.470"
+   "dfi_wrdata[40]", "output", "south", "met2", "2163.150"
+   "dfi_wrdata[41]", "output", "south", "met2", "2195.350"
+   "dfi_wrdata[42]", "output", "south", "met2", "1980.990"
+   "dfi_wrdata[43]", "output", "south", "met2", "1998.470"
+   "dfi_wrdata[44]", "output", "south", "met2", "2046.310"
+   "dfi_wrdata[45]", "output", "south", "met2", "2047.230"
+   "dfi_wrdata[46]", "output", "south", "met2", "2172.350"
+   "dfi_wrdata[47]", "output", "south", "met2", "2141.990"
+   "dfi_wrdata[48]", "output", "south", "met2", "2038.950"
+   "dfi_wrdata[49]", "output", "south", "met2", "2010.430"
+   "dfi_wrdata[50]", "output", "south", "met2", "2226.630"
+   "dfi_wrdata[51]", "output", "south", "met2", "2023.310"
+   "dfi_wrdata[52]", "output", "south", "met2", "2223.870"
+   "dfi_wrdata[53]", "output", "south", "met2", "2066.550"
+   "dfi_wrdata[54]", "output", "south", "met2", "2118.070"
+   "dfi_wrdata[55]", "output", "south", "met2", "1972.710"
+   "dfi_wrdata[56]", "output", "south", "met2", "1969.030"
+   "dfi_wrdata[57]", "output", "south", "met2", "1993.870"
+   "dfi_wrdata[58]", "output", "south", "met2", "2201.790"
+   "dfi_wrdata[59]", "output", "south", "met2", "2074.830"
+   "dfi_wrdata[60]", "output", "south", "met2", "2092.310"
+   "dfi_wrdata[61]", "output", "south", "met2", "2104.270"
+   "dfi_wrdata[62]", "output", "south", "met2", "2216.510"
+   "dfi_wrdata[63]", "output", "south", "met2", "1961.670"
+   "dfi_wrdata_en", "output", "south", "met2", "2240.430"
+   "dfi_wrdata_mask[0]", "output", "south", "met2", "2291.950"
+   "dfi_wrdata_mask[1]", "output", "south", "met2", "2279.990"
+   "dfi_wrdata_mask[2]", "output", "south", "met2", "2295.630"
+   "dfi_wrdata_mask[3]", "output", "south", "met2", "2291.030"
+   "dfi_wrdata_mask[4]", "output", "south", "met2", "2286.430"
+   "dfi_wrdata_mask[5]", "output", "south", "met2", "2292.870"
+   "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
+   "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 24)
+.. csv-table:: Register ring pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
-   "ring_in_data[0]", "input", "west", "met3", "173.060"
-   "ring_in_data[1]", "input", "west", "met3", "182.580"
-   "ring_in_data[2]", "input", "west", "met3", "179.860"
-   "ring_in_data[3]", "input", "west", "met3", "177.140"
-   "ring_in_data[4]", "input", "west", "met3", "175.780"
-   "ring_in_data[5]", "input", "west", "met3", "181.220"
-   "ring_in_data[6]", "input", "west", "met3", "170.340"
-   "ring_in_data[7]", "input", "west", "met3", "178.500"
-   "ring_in_valid", "input", "west", "met3", "154.020"
-   "ring_out_data[0]", "output", "west", "met3", "102.340"
-   "ring_out_data[1]", "output", "west", "met3", "109.140"
-   "ring_out_data[2]", "output", "west", "met3", "95.540"
-   "ring_out_data[3]", "output", "west", "met3", "103.700"
-   "ring_out_data[4]", "output", "west", "met3", "99.620"
-   "ring_out_data[5]", "output", "west", "met3", "105.060"
-   "ring_out_data[6]", "output", "west", "met3", "117.300"
-   "ring_out_data[7]", "output", "west", "met3", "110.500"
-   "ring_out_valid", "output", "west", "met3", "152.660"
+   "ring_in_data[0]", "input", "west", "met3", "708.900"
+   "ring_in_data[1]", "input", "west", "met3", "763.300"
+   "ring_in_data[2]", "input", "west", "met3", "732.020"
+   "ring_in_data[3]", "input", "west", "met3", "755.140"
+   "ring_in_data[4]", "input", "west", "met3", "727.940"
+   "ring_in_data[5]", "input", "west", "met3", "756.500"
+   "ring_in_data[6]", "input", "west", "met3", "726.580"
+   "ring_in_data[7]", "input", "west", "met3", "745.620"
+   "ring_in_valid", "input", "west", "met3", "753.780"
+   "ring_out_data[0]", "output", "west", "met3", "757.860"
+   "ring_out_data[1]", "output", "west", "met3", "740.180"
+   "ring_out_data[2]", "output", "west", "met3", "761.940"
+   "ring_out_data[3]", "output", "west", "met3", "746.980"
+   "ring_out_data[4]", "output", "west", "met3", "759.220"
+   "ring_out_data[5]", "output", "west", "met3", "752.420"
+   "ring_out_data[6]", "output", "west", "met3", "749.700"
+   "ring_out_data[7]", "output", "west", "met3", "751.060"
+   "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 24)
+.. csv-table:: Clock and reset pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1928,28 +1937,28 @@ south edges and y on the west and east edges, from run 24's layout.
    "rst_ring_n", "input", "south", "met2", "2827.390"
    "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 24)
+.. csv-table:: Test pins (run 25)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
    "scan_domain", "input", "west", "met3", "12.580"
-   "scan_en", "input", "west", "met3", "413.780"
-   "scan_in[0]", "input", "west", "met3", "92.820"
-   "scan_in[1]", "input", "west", "met3", "80.580"
-   "scan_in[2]", "input", "west", "met3", "83.300"
-   "scan_in[3]", "input", "west", "met3", "71.060"
-   "scan_in[4]", "input", "west", "met3", "88.740"
-   "scan_in[5]", "input", "west", "met3", "75.140"
-   "scan_in[6]", "input", "west", "met3", "86.020"
-   "scan_in[7]", "input", "west", "met3", "77.860"
-   "scan_mode", "input", "west", "met3", "56.100"
-   "scan_out[0]", "output", "west", "met3", "90.100"
-   "scan_out[1]", "output", "west", "met3", "79.220"
-   "scan_out[2]", "output", "west", "met3", "81.940"
-   "scan_out[3]", "output", "west", "met3", "69.700"
-   "scan_out[4]", "output", "west", "met3", "87.380"
-   "scan_out[5]", "output", "west", "met3", "73.780"
-   "scan_out[6]", "output", "west", "met3", "84.660"
-   "scan_out[7]", "output", "west", "met3", "76.500"
+   "scan_en", "input", "west", "met3", "194.820"
+   "scan_in[0]", "input", "west", "met3", "279.140"
+   "scan_in[1]", "input", "west", "met3", "243.780"
+   "scan_in[2]", "input", "west", "met3", "277.780"
+   "scan_in[3]", "input", "west", "met3", "281.860"
+   "scan_in[4]", "input", "west", "met3", "284.580"
+   "scan_in[5]", "input", "west", "met3", "291.380"
+   "scan_in[6]", "input", "west", "met3", "287.300"
+   "scan_in[7]", "input", "west", "met3", "288.660"
+   "scan_mode", "input", "west", "met3", "318.580"
+   "scan_out[0]", "output", "west", "met3", "276.420"
+   "scan_out[1]", "output", "west", "met3", "242.420"
+   "scan_out[2]", "output", "west", "met3", "275.060"
+   "scan_out[3]", "output", "west", "met3", "280.500"
+   "scan_out[4]", "output", "west", "met3", "283.220"
+   "scan_out[5]", "output", "west", "met3", "292.740"
+   "scan_out[6]", "output", "west", "met3", "285.940"
+   "scan_out[7]", "output", "west", "met3", "290.020"
 
 .. end generated pins
