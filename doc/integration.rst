@@ -382,7 +382,7 @@ are the state machines, pointers and counters, the synchronizers, the link and
 reset flops, the pipeline and PHY stages, the controllers' own flops and the
 banks of fewer than eight flops. The placement step splits each gate into
 copies with the same enable, each driving at most 10 clock pins within 120 um,
-and the tree step hangs the copies on taps of their own. Run 24 has 1,658 such
+and the tree step hangs the copies on taps of their own. Run 25 has 1,499 such
 copies.
 
 The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
@@ -391,10 +391,10 @@ therefore pulses only in the cycles in which the port is selected and rests low
 between accesses. A deselected edge neither reads nor writes in the macro, so
 no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
-SRAM port gates the two trees hold 1,674 gates in run 24, 1,059 in the core
-tree and 615 in the memory tree.
+SRAM port gates the two trees hold 1,515 gates in run 25, 940 in the core tree
+and 575 in the memory tree.
 
-.. list-table:: Clock pins behind gates (run 24, ``make clock-check``)
+.. list-table:: Clock pins behind gates (run 25, ``make clock-check``)
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -406,13 +406,13 @@ tree and 615 in the memory tree.
    * - core
      - 7,225
      - 4,764
-     - 1,059
-     - 795
+     - 940
+     - 680
    * - memory
      - 5,623
      - 3,648
-     - 615
-     - 256
+     - 575
+     - 323
 
 The core domain's figures include the 16 SRAM port clock pins and their
 gates, since every SRAM runs on ``clk_core``. Note these points when you
@@ -464,17 +464,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 24's
+   * - Shortest high and low phase at the pin, slow func model of run 25's
        layout (estimate)
      - 1.43 and 1.82 ns
-     - 1.47 and 1.82 ns
-     - 0.55 and 1.38 ns
-     - 0.58 and 1.82 ns
+     - 1.56 and 1.82 ns
+     - 0.66 and 1.34 ns
+     - 0.59 and 1.82 ns
    * - Pin capacitance, same model
-     - 9.3 fF
-     - 13.4 fF
-     - 3.9 fF
-     - 21.1 fF
+     - 9.1 fF
+     - 13.3 fF
+     - 4.0 fF
+     - 19.6 fF
    * - In functional use
      - running
      - running
@@ -526,12 +526,12 @@ gate delay after the gate's clock pin. The tree step balances the taps of gates
 against the taps of registers. At ss, the latest register of each domain is
 behind a gate and is reached with no padding. The check splits that path by
 stage. In func, the pin wire and the controller's gate and merge gate take
-0.80 ns of the core domain's 3.603 ns and 0.86 ns of the memory domain's
-3.087 ns. The register clock gate with its wires to the registers takes
-0.477 ns in the core domain and 0.531 ns in the memory domain, and the tree
+0.79 ns of the core domain's 3.607 ns and 0.86 ns of the memory domain's
+3.315 ns. The register clock gate with its wires to the registers takes
+0.506 ns in the core domain and 0.550 ns in the memory domain, and the tree
 between them takes the rest.
 
-.. list-table:: Fast clock trees (run 24's layout, ``make clock-check``)
+.. list-table:: Fast clock trees (run 25's layout, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -546,92 +546,92 @@ between them takes the rest.
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.225
-     - 3.603
-     - 0.378
+     - 3.162
+     - 3.607
+     - 0.445
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.155
-     - 1.283
-     - 0.129
+     - 1.119
+     - 1.280
+     - 0.161
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.344
-     - 3.722
-     - 0.378
+     - 3.269
+     - 3.714
+     - 0.445
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.195
-     - 1.324
-     - 0.129
+     - 1.157
+     - 1.318
+     - 0.161
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.225
-     - 3.603
-     - 0.378
+     - 3.162
+     - 3.607
+     - 0.445
    * - core
      - capture
      - ``clk_core``
      - ff
-     - 1.155
-     - 1.283
-     - 0.129
+     - 1.119
+     - 1.280
+     - 0.161
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 2.764
-     - 3.087
-     - 0.324
+     - 3.040
+     - 3.315
+     - 0.276
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 0.981
-     - 1.105
-     - 0.124
+     - 1.078
+     - 1.183
+     - 0.104
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 2.793
-     - 3.117
-     - 0.324
+     - 3.057
+     - 3.333
+     - 0.276
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 0.994
-     - 1.118
-     - 0.124
+     - 1.088
+     - 1.193
+     - 0.104
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 2.764
-     - 3.087
-     - 0.324
+     - 3.040
+     - 3.315
+     - 0.276
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 0.981
-     - 1.105
-     - 0.124
+     - 1.078
+     - 1.183
+     - 0.104
 
 Against release 1.0 and 1.1, whose trees had no register clock gates, the
-insertion at ss grows by up to 36 ps in the core domain and falls by up to 10
-ps in the memory domain, and the skew grows by 0.10 and 0.06 ns.
+insertion at ss grows by up to 30 ps in the core domain and by up to 218 ps in
+the memory domain, and the skew grows by 0.17 and 0.02 ns.
 
-.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 24's)
+.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 25's)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -639,32 +639,32 @@ ps in the memory domain, and the skew grows by 0.10 and 0.06 ns.
      - Mode
      - Insertion, run 12 (ns)
      - Skew, run 12 (ns)
-     - Insertion, run 24 (ns)
-     - Skew, run 24 (ns)
+     - Insertion, run 25 (ns)
+     - Skew, run 25 (ns)
    * - core
      - func
      - 3.577
      - 0.277
-     - 3.603
-     - 0.378
+     - 3.607
+     - 0.445
    * - core
      - shift
      - 3.686
      - 0.277
-     - 3.722
-     - 0.378
+     - 3.714
+     - 0.445
    * - memory
      - func
      - 3.097
      - 0.261
-     - 3.087
-     - 0.324
+     - 3.315
+     - 0.276
    * - memory
      - shift
      - 3.121
      - 0.261
-     - 3.117
-     - 0.324
+     - 3.333
+     - 0.276
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -923,7 +923,7 @@ observed only through the registers they clock.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 1,678 in run 24: 4 in the controllers, 1,658 in the register clock
+     - 1,519 in run 25: 4 in the controllers, 1,499 in the register clock
        gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
