@@ -899,9 +899,10 @@ simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
 other none. It passed on run 11's netlist, and on run 24's in the sign-off of
-run 24. The shift simulation (``make scan-shift``) shifted a random pattern
-through all eight chains, 13,097 flops, of run 24's routed netlist, with every
-register clock gate opened by ``scan_en``, and it passed. No test patterns were
+run 24. The shift simulation of the routed netlist (``make scan-shift-final``)
+shifted a random pattern through all eight chains, 13,097 flops, of run 25's
+routed netlist, with every register clock gate opened by ``scan_en``, and it
+passed. No test patterns were
 generated, so fault coverage is not known.
 
 A pattern generator must model the register clock gates. In capture each gate
