@@ -274,12 +274,12 @@ given without it and with it.
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
-     - 44.0 mW
+     - 43.4 mW
      - 112.3 mW
-     - ``make idle-power`` on the routed database. Release 2.0: run 24.
+     - ``make idle-power`` on the routed database. Release 2.0: run 25.
        Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
-     - 108.0 mW
+     - 107.4 mW
      - 176.3 mW
      - as above
 
@@ -288,22 +288,22 @@ given without it and with it.
    :widths: 46 27 27
 
    * - Group
-     - Release 2.0 (run 24)
+     - Release 2.0 (run 25)
      - Release 1.1 (run 20)
    * - Clock network, register clock gates included
-     - 26.029
+     - 25.382
      - 33.71
    * - Registers
-     - 17.859
+     - 17.866
      - 53.04
    * - SRAMs, from their typical view alone
      - 0.093
      - 25.58
    * - Combinational logic
-     - 0.015
+     - 0.013
      - 0.013
    * - Total (``idle_power_mw``)
-     - 43.995
+     - 43.354
      - 112.34
 
 The idle figures were measured with ``make idle-power`` on each release's
@@ -312,7 +312,7 @@ through the SDRAM initialization, and then holds every port still with the
 display disabled while the refresh timer runs. It dumps a window of whole
 refresh intervals, 60 us at the reset value, and reads that activity with the
 database on the typical views and the wires extracted with the kit's nominal
-rules. ``IDLE_FINAL_DIR`` names another routed database. In run 24, 8,560 of
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 25, 8,560 of
 the 13,285 clock pins that the measurement counts, those of the spare flops
 included, had no transition in the window, and 2,461 core and 1,975 memory
 clock pins ran at their clock's rate. The SRAMs' typical views charge their
