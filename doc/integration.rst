@@ -39,7 +39,7 @@ Outline and placement
      - run 25, as run 12
    * - Utilization
      - 46.2% (47.0% in release 1.0 and 1.1, run 12 sign-off)
-     - run 24 sign-off
+     - run 25 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
      - run 25, as run 12
@@ -209,7 +209,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 24 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 25 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -226,15 +226,15 @@ counted for each, these figures are estimates.
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 14.3 mV (0.80%), worst at the same SRAM
-     - 39.7 mV
+     - 14.2 mV (0.79%), worst at the same SRAM
+     - 39.8 mV
 
 The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, as
-in release 1.0 and 1.1. Sign-off counted 114 mW on each rail, the workload's
+in release 1.0 and 1.1. Sign-off counted 113.2 mW on each rail, the workload's
 power with the 64 mW of the SRAMs. The drop is lower than release 1.1's
 (22.4 mV on ``VPWR`` and 21.6 mV on ``VGND``, run 12 sign-off), since the
 register clock gates and the SRAM port gates brought the workload's power from
-179.6 to 114 mW. Your own drop analysis must feed the block at its strap ends
+179.6 to 113.2 mW. Your own drop analysis must feed the block at its strap ends
 only, and your drop up to those ends must stay within what the table leaves.
 Sign-off fails any build of the block whose drop exceeds 27 mV, so at least
 27 mV remains yours in every signed-off build.
@@ -259,17 +259,17 @@ given without it and with it.
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
-     - 114.0 mW
+     - 113.2 mW
      - 179.6 mW
      - sign-off's ``power_mw`` on simulated activity of the routed netlist
-       with extracted wires. Release 2.0: run 24 sign-off. Release 1.1: run 17
+       with extracted wires. Release 2.0: run 25 sign-off. Release 1.1: run 17
        sign-off
    * - SRAMs in the workload
      - 66.4 mW, of which 2.4 mW from their typical view
      - 89.6 mW, of which 25.6 mW from their typical view
      - as above
    * - Workload without the SRAM allowance
-     - 50.0 mW
+     - 49.2 mW
      - 115.6 mW
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
@@ -676,7 +676,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 24 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 25 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -688,39 +688,39 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.245
-     - 1.773
-     - 1.173
-     - 0.116
+     - 3.213
+     - 1.756
+     - 1.161
+     - 0.170
    * - ``clk_mem``
      - func and capture
-     - 2.800
-     - 1.525
-     - 1.008
-     - 0.089
+     - 3.013
+     - 1.646
+     - 1.088
+     - 0.106
    * - ``clk_ring``
      - func
-     - 1.899
-     - 1.058
-     - 0.709
-     - 0.019
+     - 2.217
+     - 1.227
+     - 0.808
+     - 0.049
    * - ``scan_clk``
      - shift, every domain
-     - 3.098
-     - 1.692
-     - 1.120
-     - 1.075
+     - 3.171
+     - 1.735
+     - 1.147
+     - 0.840
    * - ``scan_clk``
      - capture, ring domain
-     - 2.010
-     - 1.123
-     - 0.752
-     - 0.041
+     - 2.315
+     - 1.285
+     - 0.848
+     - 0.076
 
 The mean arrivals differ from release 1.1's (run 12 sign-off) by up to
-0.11 ns, for ``clk_ring`` at ss. Those of ``clk_core`` and ``clk_mem`` at ss
-differ by 0.03 and 0.06 ns. Balance your tree to these figures and not to
-release 1.1's.
+0.21 ns, for ``clk_ring`` and for ``scan_clk`` in capture at ss. Those of
+``clk_core`` and ``clk_mem`` at ss differ by 0.01 and 0.16 ns. Balance your
+tree to these figures and not to release 1.1's.
 
 Resets
 ------
@@ -898,8 +898,8 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none. It passed on run 11's netlist, and on run 24's in the sign-off of
-run 24. The shift simulation of the routed netlist (``make scan-shift-final``)
+other none. It passed on run 11's netlist, and on run 25's in the sign-off of
+run 25. The shift simulation of the routed netlist (``make scan-shift-final``)
 shifted a random pattern through all eight chains, 13,097 flops, of run 25's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were
@@ -1008,7 +1008,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 24 sign-off)
+.. list-table:: Block's results at the ports (run 25 sign-off)
    :header-rows: 1
    :widths: 34 16 50
 
@@ -1016,21 +1016,24 @@ your wire is longer. The timing models leave drive and load to you.
      - Slack
      - Worst path
    * - Output setup at ss
-     - 1.642 ns
-     - ``dfi_address[9]``, in func and capture
+     - 1.791 ns
+     - ``host_wr_ready``, in func and capture
    * - Output hold at ff
-     - 0.313 ns
-     - ``pipe_rdata[21]``, in func and capture
+     - 0.222 ns
+     - ``dfi_wrdata[1]``, in shift. In func and capture the worst is
+       ``pipe_rdata[42]`` with 0.249 ns
    * - Input hold at ff
-     - 0.059 ns
-     - ``pipe_wr_data[50]``, in shift
+     - at least 0.109 ns
+     - no input path is the worst hold path of any mode at ff, so sign-off
+       reports no figure of its own for the inputs
    * - Every setup path at ss, inputs included
-     - 0.901 ns
-     - inside the memory domain, from the sequencer's queue hit flags to the
-       arbiter's refresh request
+     - 0.665 ns
+     - inside the core domain, from the display's row start to its line
+       address
    * - Every hold path, every mode and corner
-     - 0.059 ns
-     - the input hold above
+     - 0.100 ns
+     - the reset removal check inside the link between the ring and core
+       domains, at ff in func
 
 In release 1.1 (run 12 sign-off) the output setup slack at ss was 2.068 ns at
 ``host_wr_ready``, the output hold slack at ff 0.135 ns at ``dfi_wrdata[29]``
@@ -1299,19 +1302,43 @@ fix has been made on release 2.0 so far.
 What was checked
 ----------------
 
-Every figure of release 2.0 in this guide comes from run 24, the routed build
-of commit ``8bc7000``. The pin, supply, scan chain and spare cluster tables
-were generated from its routed DEF. The clock trees were measured on its
-database by ``make clock-check``, the shift simulation and the idle power on its
-routed netlist by ``make scan-shift`` and ``make idle-power``, and the clock
-pin phases and loads were read from its timing models. The utilization, static
-drop, workload power, clock arrival and slack at the ports come from the
-sign-off of run 24, which passed every check (SIGNOFF PASS). It was not a
-release run of the sign-off command. The views were written from run 24's
-layout and read back by ``make views`` against the block's ports and edges, the
-met5 straps, every mode's scan arcs, and the timing of every endpoint under the
-source constraints at both corners. The failing cases of that check are in
+Every figure of release 2.0 in this guide comes from run 25, the routed build
+of commit ``a2e4003``. The pin, supply, scan chain and spare cluster tables
+were generated from its routed DEF, and its pins were compared with release
+1.1's abstract. The floorplan check ran on its placement. The clock trees were
+measured on its database by ``make clock-check``, the shift simulation and the
+idle power on its routed netlist by ``make scan-shift-final`` and
+``make idle-power``, and the clock pin phases and loads were read from its
+timing models. The utilization, static drop, workload power, clock arrival and
+slack at the ports come from the sign-off of run 25. It was not a release run
+of the sign-off command. The views were written from run 25's layout and read
+back by ``make views`` against the block's ports and edges, the met5 straps,
+every mode's scan arcs, and the timing of every endpoint under the source
+constraints at both corners. The failing cases of that check are in
 ``tests/cases/views``.
+
+The sign-off of run 25 ended in SIGNOFF FAIL, so release 2.0 is not signed off.
+Of its checks 28 passed, among them the slack in every mode and corner, the
+power, the static drop, DRC and LVS, and four did not apply. Two failed, each
+in every mode:
+
+.. list-table:: Sign-off checks that failed on run 25
+   :header-rows: 1
+   :widths: 24 12 30 34
+
+   * - Check
+     - Limit
+     - Run 25
+     - Worst pin
+   * - Clock slew at tt
+     - 150 ps
+     - 160.4 ps, 9 of 13,125 register clock pins over
+     - ``u_read_return.storage[325]``
+   * - Signal slew at ss
+     - 1 ns
+     - 1.06 ns, 2 pins over
+     - the input of ``load_slew5574`` and the output of ``load_slew5572``,
+       buffers that the repair step added
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
