@@ -1046,15 +1046,16 @@ Trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 After global placement a script splits each gate's clock pins into groups of
-at most 10 pins within 120 um (width plus height), gives each further group a
+at most 8 pins within 100 um (width plus height), gives each further group a
 copy of the gate with the same clock, enable and test enable, and places every
 gate at the centroid of its group. A queue's storage is laid out by bit, so a
 word can spread over half the die, and a single gate would need a tree of its
-own as long as a spine. A group of 10 pins stays under the 25 fF that a
+own as long as a spine. A group of 8 pins stays under the 25 fF that a
 ``sdlclkp_4`` drives alone within sign-off's 150 ps of clock slew at the
-typical corner, so no word needs a buffer behind its gate. The 224 gates of
-the netlist with registers behind them become 1,658 copies, about five clock
-pins each, besides the 16 gates of the SRAM port clocks.
+typical corner, so no word needs a buffer behind its gate. Groups of 10 within
+120 um reached 160 ps once routed (run 25). The 224 gates of the netlist with
+registers behind them become 1,781 copies (run 26), about five clock pins each,
+besides the 16 gates of the SRAM port clocks.
 
 The tree step cuts each side of each strip into squares of 300 um and gives
 the gates of a square taps of their own, of at most 24 gates, which drive the
@@ -1063,9 +1064,9 @@ register tap, and its registers are clocked a gate delay after the gate's
 clock pin. The tree step balances every tap, of registers or of gates, at its
 latest register, and pads the early taps by whole stages. Groups of 32 pins
 with a ``clkbuf_16`` behind the gate were 0.2 ns later than a tap's tree, and
-balancing took the core tree to 3.94 ns (run 23). With groups of 10, the
-latest core register sits behind a gate and is clocked at 3.72 ns in shift
-mode at ss, within the block's 3.80 ns, with 0.38 ns of skew (run 23). The
+balancing took the core tree to 3.94 ns (run 23). With groups of 8, the
+latest core register sits behind a gate and is clocked at 3.725 ns in shift
+mode at ss, within the block's 3.80 ns, with 0.394 ns of skew (run 26). The
 project's clock check measures the registers behind the gates among the rest.
 
 A gate's clock pin is clocked about one buffer level before the registers it
