@@ -1101,6 +1101,11 @@ so the gated banks and all SRAM clocks stop, which leaves the free registers,
 the trees above the gates, the gates and leakage, about 40% of release 1.1's
 idle power by the method below.
 
+Run 26 measured 114.84 mW in the workload, 64.8 mW below release 1.1: 35.3 mW
+from the registers, 10.4 mW from the trees and 23.2 mW from the SRAM clocks,
+less 4.3 mW in the gates, whose 1,781 copies take the trees' place at the
+leaves. Its idle power is 45.0 mW, 40% of release 1.1's.
+
 Idle power
 ~~~~~~~~~~
 
