@@ -6,8 +6,8 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 12 for release 1.0
-and of run 16 for release 1.1.
+command's ``--record`` option and holds the figures of run 26 for release 2.0. Those of
+release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,59 @@ and of run 16 for release 1.1.
      - n/a
      - 49,647 placed, release 1.1's database
      - 711,585
+   * - Run 21
+     - unit proofs of the gated RTL against release 1.1, no layout
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 36,003 synthesized, 13,125 registers
+     - n/a
+   * - Run 22
+     - a copied build folder streamed from another checkout, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Run 23
+     - GDS of the gated RTL, three builds; the clock check failed the second
+       (3.936 ns) and passed the third
+     - +1.10 / +0.79 (third build, flow's estimate after the repair stage)
+     - 0
+     - +0.12
+     - 0
+     - n/a
+     - 36,003 synthesized
+     - n/a
+   * - Run 24
+     - sign-off of run 23's third build, SIGNOFF PASS, pins moved
+     - +0.901 (worst of every mode)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 51,057 placed (35,995 synthesized)
+     - 671,499
+   * - Run 25
+     - sign-off of the layout with release 1.1's pins; failed on clock slew
+       (160.4 ps) and a tie net's slew (1.06 ns)
+     - +0.665 (worst of every mode)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 50,518 placed (35,995 synthesized)
+     - 668,061
+   * - Run 26
+     - release 2.0's layout, SIGNOFF PASS with ``--record``
+     - +0.740 (worst of every mode)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 50,791 placed (35,995 synthesized)
+     - 666,613
