@@ -12,8 +12,8 @@ in Kairouan-FBC ports and registers.
 This guide describes release 2.0 of the block. Release 2.0 gates the clocks of
 the register banks that load in few cycles and of the SRAM ports, and it adds 72
 clusters of spare cells for fixes in metal alone. It keeps the outline and the
-signal pins of release 1.1. Its layout is that of run 25, the routed build of
-commit ``a2e4003``. The pin, supply, scan chain and spare cluster tables, the
+signal pins of release 1.1. Its layout is that of run 26, the routed build of
+commit ``74ae7a5``. The pin, supply, scan chain and spare cluster tables, the
 clock trees and the figures of this guide come from that layout unless a table
 names another run. Figures of release 1.0 (run 12) and release 1.1 (runs 17 and
 20) stay where you may want to compare, and their tables name those runs.
@@ -33,16 +33,16 @@ Outline and placement
    * - Outline
      - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
        left corner
-     - run 25, as run 12
+     - run 26, as run 12
    * - Core (rows of cells)
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
-     - run 25, as run 12
+     - run 26, as run 12
    * - Utilization
      - 46.2% (47.0% in release 1.0 and 1.1, run 12 sign-off)
      - run 25 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
-     - run 25, as run 12
+     - run 26, as run 12
    * - Orientation
      - R0 only
      -
@@ -88,7 +88,7 @@ placer of release 1.0 chose the order within each edge's region.
 
 The floorplan of release 2.0 places every signal pin at the position and on the
 layer that release 1.1's abstract gives it, and the clock and reset pins stand
-at south mid-edge, 10 um apart, as before. Run 25's routed DEF and the abstract
+at south mid-edge, 10 um apart, as before. Run 26's routed DEF and the abstract
 written from it were compared pin by pin with release 1.1's abstract (commit
 ``46911a9``). All 532 signal pins lie on the same edge, at the same position
 along it, on the same layer and with the same width. The one difference is the
@@ -99,14 +99,14 @@ lies 5 nm further inside the block, over the met2 blockage. A route of your chip
 that reaches a pin of release 1.1 therefore reaches the same pin of release 2.0.
 
 The pin, supply, scan chain and spare cluster tables of this guide were
-generated from run 25's layout by ``scripts/integration_tables.py``, which reads
+generated from run 26's layout by ``scripts/integration_tables.py``, which reads
 a routed DEF and rewrites every generated table in place::
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 25" --update doc/integration.rst
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 26" --update doc/integration.rst
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 25)
+.. csv-table:: Signal pins by bus (run 26)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
@@ -175,7 +175,7 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 25)
+.. csv-table:: Supply pins (run 26)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
@@ -274,12 +274,12 @@ given without it and with it.
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
-     - 43.4 mW
+     - 45.0 mW
      - 112.3 mW
-     - ``make idle-power`` on the routed database. Release 2.0: run 25.
+     - ``make idle-power`` on the routed database. Release 2.0: run 26.
        Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
-     - 107.4 mW
+     - 109.0 mW
      - 176.3 mW
      - as above
 
@@ -288,22 +288,22 @@ given without it and with it.
    :widths: 46 27 27
 
    * - Group
-     - Release 2.0 (run 25)
+     - Release 2.0 (run 26)
      - Release 1.1 (run 20)
    * - Clock network, register clock gates included
-     - 25.382
+     - 27.034
      - 33.71
    * - Registers
-     - 17.866
+     - 17.864
      - 53.04
    * - SRAMs, from their typical view alone
      - 0.093
      - 25.58
    * - Combinational logic
-     - 0.013
+     - 0.012
      - 0.013
    * - Total (``idle_power_mw``)
-     - 43.354
+     - 45.003
      - 112.34
 
 The idle figures were measured with ``make idle-power`` on each release's
@@ -312,12 +312,12 @@ through the SDRAM initialization, and then holds every port still with the
 display disabled while the refresh timer runs. It dumps a window of whole
 refresh intervals, 60 us at the reset value, and reads that activity with the
 database on the typical views and the wires extracted with the kit's nominal
-rules. ``IDLE_FINAL_DIR`` names another routed database. In run 25, 8,560 of
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 26, 8,560 of
 the 13,285 clock pins that the measurement counts, those of the spare flops
 included, had no transition in the window, and 2,461 core and 1,975 memory
 clock pins ran at their clock's rate. The SRAMs' typical views charge their
 energy at each clock edge, so with their port clocks at rest they draw their
-leakage alone. Release 2.0's idle power is 39% of release 1.1's, within the
+leakage alone. Release 2.0's idle power is 40% of release 1.1's, within the
 half that release 2.0 is held to (56.17 mW), and its workload power is 63% of
 release 1.1's, within the 155.0 mW that sign-off holds it to. The workload and
 idle figures come from different methods, and you should not compare them group
@@ -381,8 +381,8 @@ gates, and 8,396 of the 13,125 registers are behind them. The free registers
 are the state machines, pointers and counters, the synchronizers, the link and
 reset flops, the pipeline and PHY stages, the controllers' own flops and the
 banks of fewer than eight flops. The placement step splits each gate into
-copies with the same enable, each driving at most 10 clock pins within 120 um,
-and the tree step hangs the copies on taps of their own. Run 25 has 1,499 such
+copies with the same enable, each driving at most 8 clock pins within 100 um,
+and the tree step hangs the copies on taps of their own. Run 26 has 1,781 such
 copies.
 
 The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
@@ -391,10 +391,10 @@ therefore pulses only in the cycles in which the port is selected and rests low
 between accesses. A deselected edge neither reads nor writes in the macro, so
 no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
-SRAM port gates the two trees hold 1,515 gates in run 25, 940 in the core tree
-and 575 in the memory tree.
+SRAM port gates the two trees hold 1,797 gates in run 26, 1,116 in the core
+tree and 681 in the memory tree.
 
-.. list-table:: Clock pins behind gates (run 25, ``make clock-check``)
+.. list-table:: Clock pins behind gates (run 26, ``make clock-check``)
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -406,13 +406,13 @@ and 575 in the memory tree.
    * - core
      - 7,225
      - 4,764
-     - 940
-     - 680
+     - 1,116
+     - 727
    * - memory
      - 5,623
      - 3,648
-     - 575
-     - 323
+     - 681
+     - 344
 
 The core domain's figures include the 16 SRAM port clock pins and their
 gates, since every SRAM runs on ``clk_core``. Note these points when you
@@ -464,17 +464,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 25's
+   * - Shortest high and low phase at the pin, slow func model of run 26's
        layout (estimate)
-     - 1.43 and 1.82 ns
-     - 1.56 and 1.82 ns
-     - 0.66 and 1.34 ns
-     - 0.59 and 1.82 ns
+     - 1.44 and 1.82 ns
+     - 1.35 and 1.82 ns
+     - 0.56 and 1.40 ns
+     - 0.58 and 1.82 ns
    * - Pin capacitance, same model
-     - 9.1 fF
-     - 13.3 fF
-     - 4.0 fF
-     - 19.6 fF
+     - 9.2 fF
+     - 13.2 fF
+     - 3.9 fF
+     - 19.8 fF
    * - In functional use
      - running
      - running
@@ -526,12 +526,12 @@ gate delay after the gate's clock pin. The tree step balances the taps of gates
 against the taps of registers. At ss, the latest register of each domain is
 behind a gate and is reached with no padding. The check splits that path by
 stage. In func, the pin wire and the controller's gate and merge gate take
-0.79 ns of the core domain's 3.607 ns and 0.86 ns of the memory domain's
-3.315 ns. The register clock gate with its wires to the registers takes
-0.506 ns in the core domain and 0.550 ns in the memory domain, and the tree
+0.79 ns of the core domain's 3.615 ns and 0.86 ns of the memory domain's
+3.319 ns. The register clock gate with its wires to the registers takes
+0.515 ns in the core domain and 0.517 ns in the memory domain, and the tree
 between them takes the rest.
 
-.. list-table:: Fast clock trees (run 25's layout, ``make clock-check``)
+.. list-table:: Fast clock trees (run 26's layout, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -546,92 +546,92 @@ between them takes the rest.
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.162
-     - 3.607
-     - 0.445
+     - 3.221
+     - 3.615
+     - 0.394
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
      - 1.119
-     - 1.280
-     - 0.161
+     - 1.279
+     - 0.160
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.269
-     - 3.714
-     - 0.445
+     - 3.331
+     - 3.725
+     - 0.394
    * - core
      - shift
      - ``scan_clk``
      - ff
      - 1.157
-     - 1.318
-     - 0.161
+     - 1.317
+     - 0.160
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.162
-     - 3.607
-     - 0.445
+     - 3.221
+     - 3.615
+     - 0.394
    * - core
      - capture
      - ``clk_core``
      - ff
      - 1.119
-     - 1.280
-     - 0.161
+     - 1.279
+     - 0.160
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 3.040
-     - 3.315
-     - 0.276
+     - 3.049
+     - 3.319
+     - 0.271
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 1.078
-     - 1.183
-     - 0.104
+     - 1.074
+     - 1.189
+     - 0.115
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 3.057
-     - 3.333
-     - 0.276
+     - 3.069
+     - 3.340
+     - 0.271
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 1.088
-     - 1.193
-     - 0.104
+     - 1.085
+     - 1.200
+     - 0.115
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 3.040
-     - 3.315
-     - 0.276
+     - 3.049
+     - 3.319
+     - 0.271
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 1.078
-     - 1.183
-     - 0.104
+     - 1.074
+     - 1.189
+     - 0.115
 
 Against release 1.0 and 1.1, whose trees had no register clock gates, the
-insertion at ss grows by up to 30 ps in the core domain and by up to 218 ps in
-the memory domain, and the skew grows by 0.17 and 0.02 ns.
+insertion at ss grows by up to 39 ps in the core domain and by up to 222 ps in
+the memory domain, and the skew grows by 0.12 and 0.01 ns.
 
-.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 25's)
+.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 26's)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -639,32 +639,32 @@ the memory domain, and the skew grows by 0.17 and 0.02 ns.
      - Mode
      - Insertion, run 12 (ns)
      - Skew, run 12 (ns)
-     - Insertion, run 25 (ns)
-     - Skew, run 25 (ns)
+     - Insertion, run 26 (ns)
+     - Skew, run 26 (ns)
    * - core
      - func
      - 3.577
      - 0.277
-     - 3.607
-     - 0.445
+     - 3.615
+     - 0.394
    * - core
      - shift
      - 3.686
      - 0.277
-     - 3.714
-     - 0.445
+     - 3.725
+     - 0.394
    * - memory
      - func
      - 3.097
      - 0.261
-     - 3.315
-     - 0.276
+     - 3.319
+     - 0.271
    * - memory
      - shift
      - 3.121
      - 0.261
-     - 3.333
-     - 0.276
+     - 3.340
+     - 0.271
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -840,7 +840,7 @@ release 1.1 in number, domains and lengths, but their flops and order are new.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 25)
+.. csv-table:: Scan chains (run 26)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
@@ -900,7 +900,7 @@ random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
 other none. It passed on run 11's netlist, and on run 25's in the sign-off of
 run 25. The shift simulation of the routed netlist (``make scan-shift-final``)
-shifted a random pattern through all eight chains, 13,097 flops, of run 25's
+shifted a random pattern through all eight chains, 13,097 flops, of run 26's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were
 generated, so fault coverage is not known.
@@ -924,7 +924,7 @@ observed only through the registers they clock.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 1,519 in run 25: 4 in the controllers, 1,499 in the register clock
+     - 1,801 in run 26: 4 in the controllers, 1,781 in the register clock
        gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
@@ -1058,7 +1058,7 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the constraints and
 the timing models from there into ``views/``, and ``make gds`` writes the GDS
-into ``build/final``. Release 2.0's views were written from run 25's layout and
+into ``build/final``. Release 2.0's views were written from run 26's layout and
 passed that check. Release 1.1's views are those of commit ``46911a9`` and
 release 1.0's those of commit ``28cc064``. Release 2.0 keeps release 1.1's pins
 (see `Pins`_), but its cells, wires and timing are its own, so you must not mix
@@ -1156,7 +1156,7 @@ The block holds 72 clusters of spare cells, 1,008 cells in all, so that a later
 fix inside the block can be made in metal alone. Every cluster has the same
 14 cells:
 
-.. list-table:: Cells of one spare cluster (run 25)
+.. list-table:: Cells of one spare cluster (run 26)
    :header-rows: 1
    :widths: 30 10 60
 
@@ -1196,8 +1196,8 @@ The clusters stand on three lines along the block. Each strip has 29 along its
 middle, 200 um apart. The core's middle line, between the strips, has five in
 the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
-floorplan check on run 25's placement found every point of the logic area (the
-core outside the macros and their halos) within 240.9 um of a cluster, against
+floorplan check on run 26's placement found every point of the logic area (the
+core outside the macros and their halos) within 241.2 um of a cluster, against
 the 250 um allowed for a fix's wire (Kairouan-FBC specification, section Spare
 cells).
 
@@ -1205,12 +1205,12 @@ The table gives each cluster's place as the mean of its cells' origins in the
 routed DEF, which lies within 2.2 um of the centre of its cells. In 49 of the
 72 clusters every cell stands within 8 um of that centre, and in
 ``spare_south_01`` within 9 um. The other 22 stand between about 1250 and
-4250 um, in the middle of the block, where a cluster's cells lie up to 36 um
-from its centre (``spare_north_12`` in the placement step's cluster list).
+4250 um, in the middle of the block, where a cluster's cells lie up to 37 um
+from its centre (``spare_north_20`` in the placement step's cluster list).
 
 .. begin generated spares
 
-.. csv-table:: Spare cell clusters (run 25)
+.. csv-table:: Spare cell clusters (run 26)
    :header: "Cluster", "Where", "x (um)", "y (um)", "Cells"
    :widths: 20 14 10 10 8
 
@@ -1221,8 +1221,8 @@ from its centre (``spare_north_12`` in the placement step's cluster list).
    "spare_south_04", "south strip", "855.501", "125.120", "14"
    "spare_south_05", "south strip", "1055.470", "125.314", "14"
    "spare_south_06", "south strip", "1258.330", "124.537", "14"
-   "spare_south_07", "south strip", "1454.323", "128.617", "14"
-   "spare_south_08", "south strip", "1657.019", "120.069", "14"
+   "spare_south_07", "south strip", "1453.600", "127.257", "14"
+   "spare_south_08", "south strip", "1656.066", "120.651", "14"
    "spare_south_09", "south strip", "1859.649", "127.646", "14"
    "spare_south_10", "south strip", "2051.797", "130.560", "14"
    "spare_south_11", "south strip", "2258.239", "128.617", "14"
@@ -1260,10 +1260,10 @@ from its centre (``spare_north_12`` in the placement step's cluster list).
    "spare_north_14", "north strip", "2855.319", "825.131", "14"
    "spare_north_15", "north strip", "3055.813", "823.966", "14"
    "spare_north_16", "north strip", "3255.387", "823.966", "14"
-   "spare_north_17", "north strip", "3459.397", "824.549", "14"
+   "spare_north_17", "north strip", "3458.313", "823.966", "14"
    "spare_north_18", "north strip", "3656.573", "821.829", "14"
    "spare_north_19", "north strip", "3857.100", "825.520", "14"
-   "spare_north_20", "north strip", "4057.660", "829.017", "14"
+   "spare_north_20", "north strip", "4056.937", "826.491", "14"
    "spare_north_21", "north strip", "4256.347", "824.743", "14"
    "spare_north_22", "north strip", "4455.363", "824.160", "14"
    "spare_north_23", "north strip", "4656.120", "823.966", "14"
@@ -1302,16 +1302,17 @@ fix has been made on release 2.0 so far.
 What was checked
 ----------------
 
-Every figure of release 2.0 in this guide comes from run 25, the routed build
-of commit ``a2e4003``. The pin, supply, scan chain and spare cluster tables
-were generated from its routed DEF, and its pins were compared with release
-1.1's abstract. The floorplan check ran on its placement. The clock trees were
-measured on its database by ``make clock-check``, the shift simulation and the
-idle power on its routed netlist by ``make scan-shift-final`` and
-``make idle-power``, and the clock pin phases and loads were read from its
+Release 2.0's layout is run 26, the routed build of commit ``74ae7a5``. The
+pin, supply, scan chain and spare cluster tables were generated from its routed
+DEF, and its pins were compared with release 1.1's abstract. The floorplan
+check ran on its placement. The clock trees were measured on its database by
+``make clock-check`` and the idle power on its routed netlist by
+``make idle-power``. The shift simulation ran on its routed netlist and DEF
+with ``scripts/scan_shift_sim.sh``, the script and arguments of
+``make scan-shift-final``. The clock pin phases and loads were read from its
 timing models. The utilization, static drop, workload power, clock arrival and
 slack at the ports come from the sign-off of run 25. It was not a release run
-of the sign-off command. The views were written from run 25's layout and read
+of the sign-off command. The views were written from run 26's layout and read
 back by ``make views`` against the block's ports and edges, the met5 straps,
 every mode's scan arcs, and the timing of every endpoint under the source
 constraints at both corners. The failing cases of that check are in
@@ -1412,12 +1413,12 @@ Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 25's layout. They are
+south edges and y on the west and east edges, from run 26's layout. They are
 release 1.1's positions.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 25)
+.. csv-table:: Pipeline write pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1522,7 +1523,7 @@ release 1.1's positions.
    "pipe_wr_ready", "output", "north", "met2", "2754.710"
    "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 25)
+.. csv-table:: Pipeline read pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1621,7 +1622,7 @@ release 1.1's positions.
    "pipe_rdata_ready", "input", "north", "met2", "1463.950"
    "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 25)
+.. csv-table:: Host pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1694,7 +1695,7 @@ release 1.1's positions.
    "host_wr_ready", "output", "west", "met3", "760.580"
    "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 25)
+.. csv-table:: Display pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1766,7 +1767,7 @@ release 1.1's positions.
    "disp_ready", "input", "east", "met3", "688.500"
    "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 25)
+.. csv-table:: PHY pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1930,7 +1931,7 @@ release 1.1's positions.
    "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
    "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 25)
+.. csv-table:: Register ring pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1953,7 +1954,7 @@ release 1.1's positions.
    "ring_out_data[7]", "output", "west", "met3", "751.060"
    "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 25)
+.. csv-table:: Clock and reset pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1965,7 +1966,7 @@ release 1.1's positions.
    "rst_ring_n", "input", "south", "met2", "2827.390"
    "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 25)
+.. csv-table:: Test pins (run 26)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
