@@ -13,12 +13,12 @@ This guide describes release 2.0 of the block. Release 2.0 gates the clocks of
 the register banks that load in few cycles and of the SRAM ports, and it adds 72
 clusters of spare cells for fixes in metal alone. It keeps the outline and the
 signal pins of release 1.1. Its layout is that of run 26, the routed build of
-commit ``74ae7a5``. The pin, supply, scan chain and spare cluster tables, the
-clock trees and the figures of this guide come from that layout unless a table
-names another run. Figures of release 1.0 (run 12) and release 1.1 (runs 17 and
-20) stay where you may want to compare, and their tables name those runs.
-Figures that rest on the SRAMs' typical-only timing and power views are marked
-as estimates.
+commit ``74ae7a5``, and it passed sign-off in that run. The pin, supply, scan
+chain and spare cluster tables, the clock trees and the figures of this guide
+come from that layout unless a table names another run. Figures of release
+1.0 (run 12) and release 1.1 (runs 17 and 20) stay where you may want to
+compare, and their tables name those runs. Figures that rest on the SRAMs'
+typical-only timing and power views are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -38,8 +38,8 @@ Outline and placement
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
      - run 26, as run 12
    * - Utilization
-     - 46.2% (47.0% in release 1.0 and 1.1, run 12 sign-off)
-     - run 25 sign-off
+     - 46.1% (47.0% in release 1.0 and 1.1, run 12 sign-off)
+     - run 26 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
      - run 26, as run 12
@@ -209,7 +209,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 25 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 26 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -221,20 +221,20 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 14.9 mV (0.83%), worst at the combining data SRAM west of mid-die
-     - 39.1 mV
+     - 15.0 mV (0.83%), worst at the combining data SRAM west of mid-die
+     - 39.0 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 14.2 mV (0.79%), worst at the same SRAM
-     - 39.8 mV
+     - 14.4 mV (0.80%), worst at the same SRAM
+     - 39.6 mV
 
 The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, as
-in release 1.0 and 1.1. Sign-off counted 113.2 mW on each rail, the workload's
+in release 1.0 and 1.1. Sign-off counted 114.8 mW on each rail, the workload's
 power with the 64 mW of the SRAMs. The drop is lower than release 1.1's
 (22.4 mV on ``VPWR`` and 21.6 mV on ``VGND``, run 12 sign-off), since the
 register clock gates and the SRAM port gates brought the workload's power from
-179.6 to 113.2 mW. Your own drop analysis must feed the block at its strap ends
+179.6 to 114.8 mW. Your own drop analysis must feed the block at its strap ends
 only, and your drop up to those ends must stay within what the table leaves.
 Sign-off fails any build of the block whose drop exceeds 27 mV, so at least
 27 mV remains yours in every signed-off build.
@@ -259,17 +259,17 @@ given without it and with it.
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
-     - 113.2 mW
+     - 114.8 mW
      - 179.6 mW
      - sign-off's ``power_mw`` on simulated activity of the routed netlist
-       with extracted wires. Release 2.0: run 25 sign-off. Release 1.1: run 17
+       with extracted wires. Release 2.0: run 26 sign-off. Release 1.1: run 17
        sign-off
    * - SRAMs in the workload
-     - 66.4 mW, of which 2.4 mW from their typical view
+     - 66.3 mW, of which 2.3 mW from their typical view
      - 89.6 mW, of which 25.6 mW from their typical view
      - as above
    * - Workload without the SRAM allowance
-     - 49.2 mW
+     - 50.8 mW
      - 115.6 mW
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
@@ -318,7 +318,7 @@ included, had no transition in the window, and 2,461 core and 1,975 memory
 clock pins ran at their clock's rate. The SRAMs' typical views charge their
 energy at each clock edge, so with their port clocks at rest they draw their
 leakage alone. Release 2.0's idle power is 40% of release 1.1's, within the
-half that release 2.0 is held to (56.17 mW), and its workload power is 63% of
+half that release 2.0 is held to (56.17 mW), and its workload power is 64% of
 release 1.1's, within the 155.0 mW that sign-off holds it to. The workload and
 idle figures come from different methods, and you should not compare them group
 by group.
@@ -676,7 +676,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 25 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 26 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -688,39 +688,40 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.213
-     - 1.756
-     - 1.161
-     - 0.170
+     - 3.235
+     - 1.771
+     - 1.171
+     - 0.147
    * - ``clk_mem``
      - func and capture
-     - 3.013
-     - 1.646
-     - 1.088
-     - 0.106
+     - 3.018
+     - 1.650
+     - 1.089
+     - 0.091
    * - ``clk_ring``
      - func
-     - 2.217
-     - 1.227
-     - 0.808
-     - 0.049
+     - 1.874
+     - 1.043
+     - 0.695
+     - 0.044
    * - ``scan_clk``
      - shift, every domain
-     - 3.171
-     - 1.735
-     - 1.147
-     - 0.840
+     - 3.182
+     - 1.742
+     - 1.152
+     - 1.188
    * - ``scan_clk``
      - capture, ring domain
-     - 2.315
-     - 1.285
-     - 0.848
-     - 0.076
+     - 1.978
+     - 1.104
+     - 0.737
+     - 0.065
 
 The mean arrivals differ from release 1.1's (run 12 sign-off) by up to
-0.21 ns, for ``clk_ring`` and for ``scan_clk`` in capture at ss. Those of
-``clk_core`` and ``clk_mem`` at ss differ by 0.01 and 0.16 ns. Balance your
-tree to these figures and not to release 1.1's.
+0.16 ns, for ``clk_mem`` at ss, which is that much later. Those of
+``clk_ring`` and of ``scan_clk`` in capture are 0.14 and 0.13 ns earlier at ss,
+and that of ``clk_core`` at ss differs by 0.02 ns. Balance your tree to these
+figures and not to release 1.1's.
 
 Resets
 ------
@@ -898,8 +899,8 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none. It passed on run 11's netlist, and on run 25's in the sign-off of
-run 25. The shift simulation of the routed netlist (``make scan-shift-final``)
+other none. It passed on run 11's netlist, and on run 26's in the sign-off of
+run 26. The shift simulation of the routed netlist (``make scan-shift-final``)
 shifted a random pattern through all eight chains, 13,097 flops, of run 26's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were
@@ -1008,7 +1009,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 25 sign-off)
+.. list-table:: Block's results at the ports (run 26 sign-off)
    :header-rows: 1
    :widths: 34 16 50
 
@@ -1016,22 +1017,22 @@ your wire is longer. The timing models leave drive and load to you.
      - Slack
      - Worst path
    * - Output setup at ss
-     - 1.791 ns
-     - ``host_wr_ready``, in func and capture
+     - 1.998 ns
+     - ``dfi_address[2]``, in func and capture
    * - Output hold at ff
-     - 0.222 ns
-     - ``dfi_wrdata[1]``, in shift. In func and capture the worst is
-       ``pipe_rdata[42]`` with 0.249 ns
+     - 0.350 ns
+     - ``pipe_rdata[40]``, in func and capture. In shift the worst is
+       ``dfi_address[12]`` with 0.383 ns
    * - Input hold at ff
-     - at least 0.109 ns
-     - no input path is the worst hold path of any mode at ff, so sign-off
-       reports no figure of its own for the inputs
+     - 0.138 ns
+     - ``dfi_rddata[27]``, in func and capture. In shift no input path is
+       the worst hold path at ff, so every input there has at least 0.108 ns
    * - Every setup path at ss, inputs included
-     - 0.665 ns
-     - inside the core domain, from the display's row start to its line
-       address
+     - 0.740 ns
+     - inside the memory domain, from the synchronized ``rst_mem_n`` to the
+       enable of a register clock gate of the microcode store, in func
    * - Every hold path, every mode and corner
-     - 0.100 ns
+     - 0.098 ns
      - the reset removal check inside the link between the ring and core
        domains, at ff in func
 
@@ -1311,35 +1312,22 @@ check ran on its placement. The clock trees were measured on its database by
 with ``scripts/scan_shift_sim.sh``, the script and arguments of
 ``make scan-shift-final``. The clock pin phases and loads were read from its
 timing models. The utilization, static drop, workload power, clock arrival and
-slack at the ports come from the sign-off of run 25. It was not a release run
-of the sign-off command. The views were written from run 26's layout and read
-back by ``make views`` against the block's ports and edges, the met5 straps,
-every mode's scan arcs, and the timing of every endpoint under the source
-constraints at both corners. The failing cases of that check are in
+slack at the ports come from the sign-off of run 26. It was not a release run
+of the sign-off command, and no release run from a clean checkout of the same
+commit has been made so far. The views were written from run 26's layout and
+read back by ``make views`` against the block's ports and edges, the met5
+straps, every mode's scan arcs, and the timing of every endpoint under the
+source constraints at both corners. The failing cases of that check are in
 ``tests/cases/views``.
 
-The sign-off of run 25 ended in SIGNOFF FAIL, so release 2.0 is not signed off.
-Of its checks 28 passed, among them the slack in every mode and corner, the
-power, the static drop, DRC and LVS, and four did not apply. Two failed, each
-in every mode:
-
-.. list-table:: Sign-off checks that failed on run 25
-   :header-rows: 1
-   :widths: 24 12 30 34
-
-   * - Check
-     - Limit
-     - Run 25
-     - Worst pin
-   * - Clock slew at tt
-     - 150 ps
-     - 160.4 ps, 9 of 13,125 register clock pins over
-     - ``u_read_return.storage[325]``
-   * - Signal slew at ss
-     - 1 ns
-     - 1.06 ns, 2 pins over
-     - the input of ``load_slew5574`` and the output of ``load_slew5572``,
-       buffers that the repair step added
+Release 2.0's layout passed sign-off in run 26, which ended in SIGNOFF PASS.
+All 30 checks that apply passed, among them the slack and the clock and signal
+slew in every mode and corner, the power, the static drop, DRC, LVS and
+antennas, and four did not apply. The worst clock slew at the typical corner
+was 134.2 ps, against the 150 ps allowed. The layout before it, run 25, had
+gates of up to 10 clock pins and a buffer on a tie net, and its sign-off failed
+on clock and signal slew (see the run record Run 25: sign-off of the layout
+with release 1.1's pins).
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
