@@ -570,15 +570,15 @@ findings were serious. The plan was fixed as the table says.
        marked as an estimate.
      - sign-off's slack at ff
 
-Two fixes changed when they were built. For P2, the RTL gives each word one
+Three fixes changed when they were built. For P2, the RTL gives each word one
 gate, as one enable loads it, and the placement step splits each gate into
-copies with the same enable that drive groups of at most 32 clock pins within
-200 um, each group with a tap of its own (Kairouan-FBC specification, section
+copies with the same enable that drive groups of at most 8 clock pins within
+100 um, each gate on a tap of gates (Kairouan-FBC specification, section
 Trees through the gates). For P3, the floorplan check found on the first
 placed block of the gated RTL a point in a channel between macros 441 um from
 the nearest of the 62 clusters, and points in the west end 299 um away. The
 channels and ends now take a line along the core's middle (section Spare
-cells), 72 clusters, and the farthest point is 243.8 um away. For P5, the
+cells), 72 clusters, and the farthest point is 241.2 um away in run 26. For P5, the
 two ties of a cluster drive 20 and 6 pins, not 14 each as the fix said: the
 gates of the mix have 20 inputs between them and the two flops 6.
 

@@ -1312,9 +1312,10 @@ check ran on its placement. The clock trees were measured on its database by
 with ``scripts/scan_shift_sim.sh``, the script and arguments of
 ``make scan-shift-final``. The clock pin phases and loads were read from its
 timing models. The utilization, static drop, workload power, clock arrival and
-slack at the ports come from the sign-off of run 26. It was not a release run
-of the sign-off command, and no release run from a clean checkout of the same
-commit has been made so far. The views were written from run 26's layout and
+slack at the ports come from the sign-off of run 26. Run 27 rebuilt the
+same layout from a clean checkout of commit ``4e0e74c`` with ``build/`` empty
+and signed it off with the release bars, with every recorded figure equal to
+run 26's. The views were written from run 26's layout and
 read back by ``make views`` against the block's ports and edges, the met5
 straps, every mode's scan arcs, and the timing of every endpoint under the
 source constraints at both corners. The failing cases of that check are in
@@ -1323,7 +1324,9 @@ source constraints at both corners. The failing cases of that check are in
 Release 2.0's layout passed sign-off in run 26, which ended in SIGNOFF PASS.
 All 30 checks that apply passed, among them the slack and the clock and signal
 slew in every mode and corner, the power, the static drop, DRC, LVS and
-antennas, and four did not apply. The worst clock slew at the typical corner
+antennas, and four did not apply. Run 27, the release run, ended in SIGNOFF
+PASS with the release bars, 31 checks passed, the record among them. The
+worst clock slew at the typical corner
 was 134.2 ps, against the 150 ps allowed. The layout before it, run 25, had
 gates of up to 10 clock pins and a buffer on a tie net, and its sign-off failed
 on clock and signal slew (see the run record Run 25: sign-off of the layout

@@ -919,7 +919,7 @@ The enable is the condition under which the word loads today, so the gated
 word loads in exactly the cycles in which it loaded before, and any enable
 inside the word that covers only some of its bits stays as a hold mux. The
 placement step splits each gate into copies with the same enable, each driving
-at most 10 clock pins within 120 um (section Trees through the gates). The
+at most 8 clock pins within 100 um (section Trees through the gates). The
 table counts the gates of the synthesized netlist.
 
 .. list-table::

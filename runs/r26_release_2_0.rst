@@ -22,7 +22,33 @@ Commit ``4e0e74c`` holds its record and views. ``make idle-target`` on its
 database gave 45.003 mW, within the 56.17 mW of the target, and the floorplan
 check found every point of the logic area within 241.2 um of a spare cluster.
 
-Run 27 is the release run: @RUN27@
+Run 27 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``4e0e74c`` with ``build/`` empty, on the machine of 15 cores
+and 48 GiB, as one command. It exited with status 0 after 5819 s (97 minutes):
+the builds to the GDS and views, then 51 minutes of sign-off, then 36 minutes
+of own checks, one after the other. The machine's peak memory in use was
+25.3 GiB, sampled every 5 s.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kairouan_fbc: 31 passed; not applicable: frozen, levels, faults
+   signoff: the sign-off command took 51 min 1 s
+   signoff: sign-off and own checks took 86 min 35 s after the builds
+   signoff: peak memory in use 25.3 GiB, sampled every 5 s
+
+Every recorded figure equals run 26's, to the digits that the record keeps.
+Every own check passed. The unit equivalence target proved every gated unit and
+listed the whole block's proof as undecided, as it must:
+
+.. code-block:: text
+
+   unit equivalence: kairouan_fbc.free UNDECIDED, a listed miss: the bench stands for it
+
+The twelve bench runs took 47.2 s, which sign-off notes as over 40 s without
+failing, and the mutant figure of the locked bench alone is 90.0%, with
+``clear_color[43]`` stuck at 1 among the survivors.
 
 Before and after
 ----------------

@@ -257,3 +257,13 @@ release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own com
      - 0
      - 50,791 placed (35,995 synthesized)
      - 666,613
+   * - Run 27
+     - release run of run 26's commit from a clean checkout, SIGNOFF PASS with
+       ``--release``, own checks passed, 97 minutes, 25.3 GiB at peak
+     - +0.740 (worst of every mode)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 50,791 placed (35,995 synthesized)
+     - 666,613
