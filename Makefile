@@ -64,6 +64,7 @@ include flow/backend.mk
 include flow/power.mk
 include flow/views.mk
 include tests/formal/mutants.mk
+include eco/eco.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.

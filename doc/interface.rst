@@ -773,13 +773,13 @@ RW (read and write), RO (read only), and W1 (write 1 to act, reads 0).
        disables
    * - 0x83
      - ``CONTROL``
-     - 2:0
+     - 3:0
      - 0
      - W1
-     - flush, clear start, clear misaligned, below
+     - flush, clear start, clear misaligned, clear underrun, below
    * - 0x84
      - ``STATUS``
-     - 4:0
+     - 5:0
      - 0
      - RO
      - core domain status, below
@@ -851,6 +851,9 @@ Status and control bits
    * - ``CONTROL``
      - 2
      - clear ``STATUS.misaligned``
+   * - ``CONTROL``
+     - 3
+     - clear ``STATUS.display_underrun`` (release 2.1)
    * - ``STATUS``
      - 0
      - ``misaligned``, sticky, set by a pipeline address with bits [2:0] nonzero
@@ -868,6 +871,10 @@ Status and control bits
    * - ``STATUS``
      - 4
      - ``host_busy``
+   * - ``STATUS``
+     - 5
+     - ``display_underrun``, sticky, set when the display asks for a word and
+       none is offered (release 2.1)
    * - ``MEM_STATUS``
      - 0
      - ``initialized``
@@ -877,6 +884,69 @@ Status and control bits
    * - ``MEM_STATUS``
      - 7:4
      - ``refreshes_owed``
+
+Display underrun flag
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.display_underrun`` tells a safety monitor that the display was
+starved within a frame, so that the picture may be torn or stale. Release 2.1
+adds it. Release 2.0 reads bit 5 as 0 and ignores ``CONTROL`` bit 3, and
+nothing else differs between the two releases at the ports and registers.
+
+The flag watches the current frame only once the frame has transferred a word.
+The watch is armed at a ``clk_core`` edge at which ``DISP_CONTROL.enable`` is 1,
+``disp_valid`` and ``disp_ready`` are both 1, and which is not a restart edge.
+It stays armed until a restart edge, an edge at which the enable is 0, or the
+core reset. A restart edge is the edge after the one that samples
+``disp_frame``, and the edge after the one at which the display starts running
+once ``DISP_CONTROL.enable`` is set and the memory link runs. The wrap from
+the last word of a frame to line 0 is not a restart, and the watch stays armed.
+
+The flag is set at a ``clk_core`` edge at which all of the following hold:
+
+* ``DISP_CONTROL.enable`` is 1,
+* the current frame is armed,
+* the edge is not a restart edge,
+* ``disp_ready`` is 1 and ``disp_valid`` is 0.
+
+The fill after a ``disp_frame`` pulse, after the enable is set and after the
+core reset therefore never sets it. The word of the old stream that can still
+be transferred at the edge after the one that samples ``disp_frame`` does not
+arm the new frame.
+
+A register access that the core domain takes at a later edge reads the flag
+as 1. That is the access of a ring read whose frame ends after the event, give
+or take the two synchronizer stages of the ring to core handshake, and the
+value comes back in the next read, as the ring rules say.
+
+A write of ``CONTROL`` with bit 3 set clears the flag at the edge at which the
+core domain takes the write. If an underrun is seen at that same edge, the set
+takes effect and the flag stays 1. The clear is part of the write, so a write of
+``CONTROL`` with the clear start set that waits for a marker entry clears the
+flag only when it is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Effect on the flag
+   * - ``rst_core_n``
+     - clears the flag and disarms the watch, from the moment the reset is
+       asserted. Every access taken after the reset ends reads 0 until a new
+       underrun.
+   * - ``rst_mem_n`` alone
+     - leaves the flag as it is. The display is starved once its buffered
+       words are taken, and if the frame is armed and you still ask for words,
+       the flag is set as for any other underrun. When the link runs again the
+       stream restarts, and the new frame is armed by its first transfer.
+   * - ``rst_ring_n`` alone
+     - leaves the flag and the watch as they are. The first read after it
+       returns 0 by the ring rules, and the next returns the flag.
+
+The flag samples every ``clk_core`` cycle, so its two flops stand on a branch
+of the clock tree that no clock gate controls. In scan shift they are part of
+a ``clk_core`` chain (the integration notes give the chain lengths).
 
 Timing registers
 ~~~~~~~~~~~~~~~~
