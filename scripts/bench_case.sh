@@ -4,7 +4,7 @@
 set -eu
 
 usage() {
-  echo "usage: bench_case.sh [--probe | --extra TOP] [--monitor FILE] [--design FILE]" \
+  echo "usage: bench_case.sh [--probe | --extra TOP] [--config FILE] [--monitor FILE] [--design FILE]" \
     "[--case tests/cases/DIR/MODULE[.WHAT].sed] plusargs" >&2
   exit 2
 }
@@ -31,7 +31,7 @@ mkdir -p "$build"
 # a patched copy, names its files from the repository root, as sign-off reads them. A monitor is a file that
 # binds itself into the bench and prints its own figures, so it too stays out of sign-off's bench. An extra
 # bench runs the top that an [[extra_bench]] entry of the sign-off configuration names, with that entry's
-# files in place of the locked bench's.
+# files in place of the locked bench's. Another configuration, such as that of an ECO, can hold the entry.
 probe=0
 monitor=""
 case_file=""
@@ -46,6 +46,7 @@ while [ $# -gt 0 ]; do
     --monitor) [ $# -ge 2 ] || usage; monitor=$2; shift 2 ;;
     --extra) [ $# -ge 2 ] || usage; extra=$2; top=$2; shift 2 ;;
     --design) [ $# -ge 2 ] || usage; design=$2; design_note=" from $2"; shift 2 ;;
+    --config) [ $# -ge 2 ] || usage; config=$2; shift 2 ;;
     --case) [ $# -ge 2 ] || usage; case_file=$2; shift 2 ;;
     --*) usage ;;
     *) break ;;
@@ -54,6 +55,14 @@ done
 [ $# -ge 1 ] || usage
 if [ "$probe" -eq 1 ] && [ -n "$extra" ]; then
   echo "bench_case: the probe belongs to the locked bench and cannot join an extra bench" >&2
+  exit 2
+fi
+
+# Find the sign-off configuration from the root or the current folder
+if [ -f "$root/$config" ]; then
+  config="$root/$config"
+elif [ ! -f "$config" ]; then
+  echo "bench_case: configuration $config not found" >&2
   exit 2
 fi
 
