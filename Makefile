@@ -65,6 +65,7 @@ include flow/power.mk
 include flow/views.mk
 include tests/formal/mutants.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.

@@ -46,3 +46,54 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
 	@mkdir -p $(LOG_DIR)
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$@ SDC_FILE=constraints/func.sdc \
 	  $(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/eco_synth.log
+
+# Nets that the ECO reads, found by function in release 2.0's routed netlist
+ECO_ROUTE_DIR := $(BUILD)/eco/route
+ECO_NETS := $(ECO_ROUTE_DIR)/nets.txt
+
+$(ECO_NETS): $(FINAL_DIR)/6_final.odb eco/queries.txt scripts/eco_nets.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py --netlist $(FINAL_DIR)/6_final.v --liberty $(SLOW_LIB) --query eco/queries.txt --out $@
+
+# ECO on the routed database
+# The stage reads release 2.0's final database, which the unchanged flow builds.
+.PHONY: eco-route
+
+eco-route: $(ECO_ROUTE_DIR)/eco.odb
+
+$(ECO_ROUTE_DIR)/inputs.md5: $(FINAL_DIR)/6_final.odb $(ECO_NETS) FORCE
+	$(call stamp,$(FINAL_DIR)/6_final.odb $(ECO_NETS) flow/setup.tcl eco/underrun.tcl)
+
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/inputs.md5
+	$(call layout_stage,eco_underrun,RESULTS_DIR=$(ECO_ROUTE_DIR) RELEASE_DB=$(FINAL_DIR)/6_final.odb ECO_NETS=$(ECO_NETS),eco/underrun.tcl)
+
+# Checks, netlist and parasitics of the changed database
+# No fill cell or metal fill is added, so the release's rows and fill stay as they were.
+ECO_FINAL_DIR := $(BUILD)/eco/final
+ECO_GDS := $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+ECO_STREAM_TECH := $(ECO_FINAL_DIR)/stream.lyt
+
+.PHONY: eco-finish eco-gds
+
+eco-finish: $(ECO_FINAL_DIR)/6_final.odb
+
+$(ECO_FINAL_DIR)/inputs.md5: $(ECO_ROUTE_DIR)/eco.odb FORCE
+	$(call stamp,$(ECO_ROUTE_DIR)/eco.odb $(SDC_FILES) flow/setup.tcl eco/finish.tcl)
+
+$(ECO_FINAL_DIR)/6_final.odb: $(ECO_FINAL_DIR)/inputs.md5
+	$(call layout_stage,eco_finish,RESULTS_DIR=$(ECO_FINAL_DIR) ECO_DB=$(ECO_ROUTE_DIR)/eco.odb \
+	  SPARES_USED=$(ECO_ROUTE_DIR)/spares_used.txt,eco/finish.tcl)
+
+# Stream the GDS as the flow does
+# The technology file names the SRAM views relative to the DEF's folder, which is one level deeper here.
+$(ECO_STREAM_TECH): $(STREAM_TECH)
+	@mkdir -p $(@D)
+	sed -e 's#<lef-files>\.\./views/#<lef-files>../../views/#g' $< >$@
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/6_final.odb $(ECO_STREAM_TECH) $(CELL_GDS)
+	SECONDS=0; klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_FINAL_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_STREAM_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/eco_gds.log; \
+	  echo "eco gds took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/eco_gds.log

@@ -1,0 +1,837 @@
+# Display underrun flag on spare cells
+
+source flow/setup.tcl
+read_libraries
+read_db $::env(RELEASE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_layers {met1 met2 met3}
+
+# Find objects by name
+proc register_inst {register} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(.+)\$_[A-Z0-9_]+$} $plain -> name] && $name eq $register} {
+      return $inst
+    }
+  }
+  error "eco: no flop holds $register"
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc um {value} {
+  return [format %.1f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# List the layers of a net's wires
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  odb::dbWireShapeItr layer_iterator
+  odb::dbShape layer_shape
+  set layers [dict create]
+  layer_iterator begin $wire
+  while {[layer_iterator next layer_shape]} {
+    if {[layer_shape isVia]} {
+      set via [expr {[layer_shape getTechVia] ne "NULL" ? [layer_shape getTechVia] : [layer_shape getVia]}]
+      foreach box [$via getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set layers [[layer_shape getTechLayer] getName] 1
+    }
+  }
+  rename layer_iterator ""
+  rename layer_shape ""
+  return [dict keys $layers]
+}
+
+proc within_eco_layers {net} {
+  foreach layer [wire_layers $net] {
+    if {$layer ni {li1 mcon met1 via met2 via2 met3}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Read the nets found by function
+# scripts/eco_nets.py evaluates the routed netlist and names the nets that carry the restart and the
+# STATUS select, from the registers that feed them.
+set found [dict create]
+set listing [open $::env(ECO_NETS)]
+foreach line [split [read $listing] \n] {
+  if {[regexp {^(\w+) (true|inverted) (\S+)$} $line -> query polarity name]} {
+    dict lappend found $query,$polarity $name
+  }
+}
+close $listing
+proc found_net {query polarity} {
+  global found block
+  if {![dict exists $found $query,$polarity]} {
+    error "eco: no net carries $query ($polarity)"
+  }
+  set nets {}
+  foreach name [dict get $found $query,$polarity] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the database has no net $name"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Take the nearest candidate that stays on the ECO's layers
+proc nearest_net {nets point} {
+  set best NULL
+  set best_distance 0
+  foreach net $nets {
+    if {![within_eco_layers $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gap [distance [centre $driver] $point]
+    if {$best eq "NULL" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no candidate net stays on $::eco_layers"
+  }
+  return $best
+}
+
+# Find the signals that the flag reads
+set enable_flop [register_inst u_core_regs.disp_enable]
+set enable_net [pin_net $enable_flop Q]
+set write_data_net [pin_net [register_inst u_core_access.acc_wdata\[3\]] Q]
+set read_flop [register_inst u_core_regs.acc_rdata\[5\]]
+set read_point [centre $read_flop]
+set restart_net [nearest_net [found_net restart inverted] $read_point]
+set status_select_n [nearest_net [found_net status_select inverted] $read_point]
+
+# Find the CONTROL write strobe
+# The pulse flops of CONTROL bits 0 and 2 take the write of CONTROL from one shared gate input.
+set shared {}
+foreach register {u_core_regs.flush_request u_core_regs.misaligned_clear} {
+  set gate [driver_of [pin_net [register_inst $register] D]]
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
+    }
+  }
+  lappend shared $inputs
+}
+set common {}
+foreach name [lindex $shared 0] {
+  if {$name in [lindex $shared 1]} {
+    lappend common $name
+  }
+}
+if {[llength $common] != 1} {
+  error "eco: the CONTROL pulse gates share [llength $common] inputs, not one"
+}
+set control_write_n [$block findNet [lindex $common 0]]
+
+# Find the hold select of the read data flop
+# acc_rdata[5] takes the read value while acc_valid is 1 and holds otherwise, through an o21ai whose A2 is
+# acc_valid inverted and whose B1 is a nand2 of that and the flop's own Q.
+set read_d_net [pin_net $read_flop D]
+set read_gate [driver_of $read_d_net]
+if {![string match *o21ai* [[$read_gate getMaster] getName]]} {
+  error "eco: acc_rdata\[5\] is driven by a [[$read_gate getMaster] getName], not by an o21ai"
+}
+set valid_n [pin_net $read_gate A2]
+set hold_gate [driver_of [pin_net $read_gate B1]]
+set hold_inputs [list [[pin_net $hold_gate A] getName] [[pin_net $hold_gate B] getName]]
+if {[[pin_net $read_flop Q] getName] ni $hold_inputs || [$valid_n getName] ni $hold_inputs} {
+  error "eco: the hold gate of acc_rdata\[5\] does not read the flop and the select"
+}
+
+# Find the display port nets
+# disp_valid is taken ahead of its output buffer and disp_ready behind its input buffer.
+set valid_net [pin_net [driver_of [[$block findBTerm disp_valid] getNet]] A]
+set ready_net NULL
+foreach iterm [[[$block findBTerm disp_ready] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      set ready_net [$output getNet]
+    }
+  }
+}
+if {$ready_net eq "NULL"} {
+  error "eco: disp_ready has no input buffer"
+}
+
+foreach {label net} [list enable $enable_net "restart inverted" $restart_net "STATUS select inverted" $status_select_n \
+    "CONTROL write inverted" $control_write_n "acc_wdata\[3\]" $write_data_net "acc_valid inverted" $valid_n \
+    "acc_rdata\[5\] D" $read_d_net disp_valid $valid_net disp_ready $ready_net] {
+  puts [format "eco: %-24s %-44s layers %s" $label [$net getName] [join [lsort [wire_layers $net]] " "]]
+}
+
+# Read the spare clusters
+# Every cluster cell is named spare_CLUSTER_CELL_COPY, and the cluster's centre is the mean of its cells.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z]+_\d+)_(\w+)_(\d+)$} [$inst getName] -> cluster cell copy]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+proc cluster_centre {cluster} {
+  set x 0
+  set y 0
+  set cells [dict get $::clusters $cluster]
+  foreach inst $cells {
+    lassign [centre $inst] cell_x cell_y
+    incr x $cell_x
+    incr y $cell_y
+  }
+  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+puts "eco: [dict size $clusters] spare clusters"
+
+# Find the spares whose output pins a net with met4 wires covers
+# Release 2.0 routed over the spares' open outputs, which no net needed to reach. The router finds no way
+# into such a pin while the covering net is held, so a covering net is routed again later. One with wires
+# on met4 would change that layer, so spares under such a net are left unused.
+set pin_halo [expr {round(0.2 * $dbu)}]
+set spare_pins {}
+set spare_area [odb::Rect]
+set first 1
+dict for {cluster cells} $clusters {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin [odb::Rect]
+      $pin init [expr {[$box xMin] - $pin_halo}] [expr {[$box yMin] - $pin_halo}] \
+        [expr {[$box xMax] + $pin_halo}] [expr {[$box yMax] + $pin_halo}]
+      lappend spare_pins [list $pin [$inst getName]]
+    }
+  }
+}
+set covered [dict create]
+odb::dbWireShapeItr shapes
+odb::dbShape shape
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set bounds [[$net getWire] getBBox]
+  set near {}
+  foreach entry $spare_pins {
+    if {[$bounds overlaps [lindex $entry 0]]} {
+      lappend near $entry
+    }
+  }
+  if {![llength $near]} {
+    continue
+  }
+  shapes begin [$net getWire]
+  while {[shapes next shape]} {
+    if {[shape isVia] || [[shape getTechLayer] getName] ni {met1 met2}} {
+      continue
+    }
+    foreach entry $near {
+      if {[[shape getBox] overlaps [lindex $entry 0]] && ![within_eco_layers $net]} {
+        dict set covered [lindex $entry 1] [$net getName]
+      }
+    }
+  }
+}
+rename shapes ""
+rename shape ""
+puts "eco: [dict size $covered] spares have an output under a net with met4 wires and stay unused"
+
+set used [dict create]
+
+# Note the nets whose wires change
+set touched [dict create]
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+# Wire a pin of a spare cell
+# The spare's input leaves its cluster's tie net, whose wire is routed again.
+# Spares and their tie nets are dont_touch, which is lifted while they are wired and set again after.
+set lifted [dict create]
+proc lift {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    dict set ::lifted $object 1
+  }
+}
+
+proc wire_pin {inst pin net} {
+  lift $inst
+  lift $net
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lift $old
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+  lappend ::wired_pins $iterm
+}
+set wired_pins {}
+
+set net_count 0
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] eco_underrun_$name]
+  touch $net
+  incr ::net_count
+  return $net
+}
+
+# Start the incremental global route
+set_routing_layers -signal met1-met3 -clock met1-met3
+global_route -start_incremental
+
+# Place the flag's logic in the clusters nearest acc_rdata[5]
+# Each cluster in turn, nearest first, gives what it has of the cells still missing, so that the logic
+# stays in as few clusters as it can.
+set wanted {
+  armed_flop dfrtp armed_mux mux2 flag_flop dfrtp flag_mux mux2
+  enabled_n nand2 idle_or_transfer_n a21oi armed_next nor2
+  ready_armed_n nand2 ready_armed_enabled nor2 valid_n inv seen_n nand2
+  write_data_n inv kept_n o21ai flag_next nand2
+  status_valid nor2 read_value_n a21oi read_value inv
+}
+set cells [dict create]
+set order {}
+dict for {cluster members} $clusters {
+  lappend order [list [distance [cluster_centre $cluster] $read_point] $cluster]
+}
+foreach entry [lsort -integer -index 0 $order] {
+  set cluster [lindex $entry 1]
+  foreach {name kind} $wanted {
+    if {[dict exists $cells $name]} {
+      continue
+    }
+    foreach inst [dict get $clusters $cluster] {
+      if {![dict exists $used [$inst getName]] && ![dict exists $covered [$inst getName]] &&
+          [string match "*_${kind}_*" [$inst getName]]} {
+        dict set used [$inst getName] $cluster
+        dict set cells $name $inst
+        break
+      }
+    }
+  }
+  if {[dict size $cells] == [llength $wanted] / 2} {
+    break
+  }
+}
+if {[dict size $cells] != [llength $wanted] / 2} {
+  error "eco: the spare clusters hold too few free cells for the flag's logic"
+}
+
+# Repeat the far signals toward the logic
+# A buf_4 stands in a free cluster every 1,000 um at most along the way, so that no wire
+# goes beyond the slew limit at the slow corner.
+set repeat_step [expr {1000 * $dbu}]
+proc repeat_net {label net target} {
+  global repeat_step
+  set driver [driver_of $net]
+  set point [centre $driver]
+  set index 0
+  while {[distance $point $target] > $repeat_step} {
+    set best {}
+    dict for {cluster cells} $::clusters {
+      set spot [cluster_centre $cluster]
+      set free 0
+      foreach inst $cells {
+        if {[string match *_buf_4_* [$inst getName]] && ![dict exists $::used [$inst getName]] &&
+            ![dict exists $::covered [$inst getName]]} {
+          set free $inst
+        }
+      }
+      if {$free eq 0 || [distance $point $spot] > $repeat_step} {
+        continue
+      }
+      set left [distance $spot $target]
+      if {$best eq {} || $left < [lindex $best 0]} {
+        set best [list $left $free $cluster]
+      }
+    }
+    if {$best eq {} || [lindex $best 0] >= [distance $point $target]} {
+      error "eco: no free buf_4 within [um $repeat_step] um on the way of $label"
+    }
+    lassign $best left buffer cluster
+    dict set ::used [$buffer getName] $cluster
+    set output [new_net ${label}_$index]
+    wire_pin $buffer A $net
+    wire_pin $buffer X $output
+    puts "eco: $label repeated by [$buffer getName], [um [distance $point [cluster_centre $cluster]]] um from the last driver"
+    set net $output
+    set point [cluster_centre $cluster]
+    incr index
+  }
+  return $net
+}
+set logic_point [centre [dict get $cells flag_flop]]
+set ready_near [repeat_net disp_ready $ready_net [centre [dict get $cells idle_or_transfer_n]]]
+set valid_near [repeat_net disp_valid $valid_net [centre [dict get $cells idle_or_transfer_n]]]
+set restart_near [repeat_net restart_n $restart_net [centre [dict get $cells enabled_n]]]
+
+# Find the clock, reset and scan enable of the two flops
+# The clock is a leaf of the ungated core tree that already clocks core registers, the reset is the
+# core registers' own, and the scan enable is any scan flop's.
+proc ungated {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      return 0
+    }
+    if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master]} {
+      return 1
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set net $input
+  }
+  error "eco: the clock tree above [$net getName] is deeper than 40 cells"
+}
+set clocks {}
+set resets {}
+foreach inst [$block getInsts] {
+  if {![string match u_core_regs.* [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set reset [$inst findITerm RESET_B]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] ni $clocks} {
+    if {[ungated [$clock getNet]]} {
+      lappend clocks [[$clock getNet] getName]
+    }
+  }
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL" && [[$reset getNet] getName] ni $resets} {
+    lappend resets [[$reset getNet] getName]
+  }
+}
+proc nets_named {names} {
+  set nets {}
+  foreach name $names {
+    lappend nets [[ord::get_db_block] findNet $name]
+  }
+  return $nets
+}
+set clock_net [nearest_net [nets_named $clocks] $logic_point]
+set reset_net [nearest_net [nets_named $resets] $logic_point]
+puts "eco: clock leaf [$clock_net getName] ([llength $clocks] ungated leaves of core registers)"
+puts "eco: reset [$reset_net getName]"
+
+# Find the chain link to cut
+# The flops join the chain at the core register nearest the logic whose scan input comes straight from
+# another flop's output, on the ECO's layers.
+set link {}
+foreach inst [$block getInsts] {
+  if {![string match u_core_regs.* [string map {\\ ""} [$inst getName]]] || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set scan_net [[$inst findITerm SCD] getNet]
+  set source [driver_of $scan_net]
+  if {$source eq "NULL" || [$source findITerm Q] eq "NULL" || [[$source findITerm Q] getNet] ne $scan_net} {
+    continue
+  }
+  if {![within_eco_layers $scan_net]} {
+    continue
+  }
+  set gap [distance [centre $inst] $logic_point]
+  if {$link eq {} || $gap < [lindex $link 0]} {
+    set link [list $gap $inst $scan_net]
+  }
+}
+if {$link eq {}} {
+  error "eco: no core register takes its scan input straight from a flop"
+}
+lassign $link gap chain_next chain_net
+set scan_enable_net [pin_net $chain_next SCE]
+puts "eco: chain cut ahead of [$chain_next getName] on [$chain_net getName], scan enable [$scan_enable_net getName]"
+
+# Wire the watch
+# armed_next = enable & ~restart & (armed | disp_valid & disp_ready)
+set armed [new_net armed]
+set armed_d [new_net armed_d]
+wire_pin [dict get $cells armed_flop] Q $armed
+wire_pin [dict get $cells armed_flop] D $armed_d
+set enabled_n [new_net enabled_n]
+wire_pin [dict get $cells enabled_n] A $enable_net
+wire_pin [dict get $cells enabled_n] B $restart_near
+wire_pin [dict get $cells enabled_n] Y $enabled_n
+set idle_n [new_net idle_or_transfer_n]
+wire_pin [dict get $cells idle_or_transfer_n] A1 $valid_near
+wire_pin [dict get $cells idle_or_transfer_n] A2 $ready_near
+wire_pin [dict get $cells idle_or_transfer_n] B1 $armed
+wire_pin [dict get $cells idle_or_transfer_n] Y $idle_n
+set armed_next [new_net armed_next]
+wire_pin [dict get $cells armed_next] A $enabled_n
+wire_pin [dict get $cells armed_next] B $idle_n
+wire_pin [dict get $cells armed_next] Y $armed_next
+
+# Wire the flag
+# flag_next = enable & ~restart & armed & disp_ready & ~disp_valid | flag & ~(write of CONTROL & bit 3)
+set flag [new_net flag]
+set flag_d [new_net flag_d]
+wire_pin [dict get $cells flag_flop] Q $flag
+wire_pin [dict get $cells flag_flop] D $flag_d
+set ready_armed_n [new_net ready_armed_n]
+wire_pin [dict get $cells ready_armed_n] A $armed
+wire_pin [dict get $cells ready_armed_n] B $ready_near
+wire_pin [dict get $cells ready_armed_n] Y $ready_armed_n
+set ready_armed [new_net ready_armed_enabled]
+wire_pin [dict get $cells ready_armed_enabled] A $enabled_n
+wire_pin [dict get $cells ready_armed_enabled] B $ready_armed_n
+wire_pin [dict get $cells ready_armed_enabled] Y $ready_armed
+set no_word [new_net valid_n]
+wire_pin [dict get $cells valid_n] A $valid_near
+wire_pin [dict get $cells valid_n] Y $no_word
+set seen_n [new_net seen_n]
+wire_pin [dict get $cells seen_n] A $ready_armed
+wire_pin [dict get $cells seen_n] B $no_word
+wire_pin [dict get $cells seen_n] Y $seen_n
+set write_data_n [new_net write_data_n]
+wire_pin [dict get $cells write_data_n] A $write_data_net
+wire_pin [dict get $cells write_data_n] Y $write_data_n
+set kept_n [new_net kept_n]
+wire_pin [dict get $cells kept_n] A1 $control_write_n
+wire_pin [dict get $cells kept_n] A2 $write_data_n
+wire_pin [dict get $cells kept_n] B1 $flag
+wire_pin [dict get $cells kept_n] Y $kept_n
+set flag_next [new_net flag_next]
+wire_pin [dict get $cells flag_next] A $seen_n
+wire_pin [dict get $cells flag_next] B $kept_n
+wire_pin [dict get $cells flag_next] Y $flag_next
+
+# Wire the read of STATUS bit 5
+# The read data flop takes its old next value, or 1 when a valid access reads STATUS with the flag set.
+set status_valid [new_net status_valid]
+wire_pin [dict get $cells status_valid] A $valid_n
+wire_pin [dict get $cells status_valid] B $status_select_n
+wire_pin [dict get $cells status_valid] Y $status_valid
+set read_value_n [new_net read_value_n]
+wire_pin [dict get $cells read_value_n] A1 $status_valid
+wire_pin [dict get $cells read_value_n] A2 $flag
+wire_pin [dict get $cells read_value_n] B1 $read_d_net
+wire_pin [dict get $cells read_value_n] Y $read_value_n
+set read_value [new_net read_value]
+wire_pin [dict get $cells read_value] A $read_value_n
+wire_pin [dict get $cells read_value] Y $read_value
+wire_pin $read_flop D $read_value
+
+# Wire the scan muxes, clocks and resets
+# In shift the chain runs through the armed flop and then the flag flop, ahead of the core register
+# that the cut link fed.
+foreach {flop mux next chain_in} [list armed_flop armed_mux $armed_next $chain_net flag_flop flag_mux $flag_next $armed] {
+  wire_pin [dict get $cells $mux] A0 $next
+  wire_pin [dict get $cells $mux] A1 $chain_in
+  wire_pin [dict get $cells $mux] S $scan_enable_net
+  wire_pin [dict get $cells $mux] X [pin_net [dict get $cells $flop] D]
+  wire_pin [dict get $cells $flop] CLK $clock_net
+  wire_pin [dict get $cells $flop] RESET_B $reset_net
+}
+wire_pin $chain_next SCD $flag
+
+# Keep the wired spares and tie nets from repair
+dict for {object flag} $lifted {
+  $object setDoNotTouch 1
+}
+
+# Report the mapping
+puts "eco: spare cells in use"
+dict for {name inst} $cells {
+  puts [format "eco:   %-22s %-28s %s" $name [$inst getName] [[$inst getMaster] getName]]
+}
+set report [open $::env(RESULTS_DIR)/spares_used.txt w]
+puts $report "# Spare cells used by eco/underrun.tcl: cell, cluster"
+dict for {name cluster} $used {
+  puts $report "$name $cluster"
+}
+close $report
+puts "eco: [dict size $used] spare cells used, $net_count new nets"
+
+# Route the changed nets again
+set rerouted {}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+puts "eco: [llength $rerouted] nets to route"
+global_route -end_incremental
+
+# Note the output pins of the wired spares, with room for a via beside each
+# Release 2.0 routed over the spares' open outputs, which no net needed to reach until now.
+set pin_halo [expr {round(0.2 * $dbu)}]
+set pin_boxes {}
+foreach iterm $wired_pins {
+  if {![string match spare_* [[$iterm getInst] getName]] || ![$iterm isOutputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set pin [odb::Rect]
+  $pin init [expr {[$box xMin] - $pin_halo}] [expr {[$box yMin] - $pin_halo}] \
+    [expr {[$box xMax] + $pin_halo}] [expr {[$box yMax] + $pin_halo}]
+  lappend pin_boxes $pin
+}
+
+# List a net's wire shapes, by layer
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  odb::dbWireShapeItr list_iterator
+  odb::dbShape list_shape
+  set listed {}
+  list_iterator begin $wire
+  while {[list_iterator next list_shape]} {
+    if {[list_shape isVia]} {
+      set via [expr {[list_shape getTechVia] ne "NULL" ? [list_shape getTechVia] : [list_shape getVia]}]
+      set cut ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          set cut [[$box getTechLayer] getName]
+        }
+      }
+      lappend listed [list $cut [$via getName] {*}[list_shape getViaXY]]
+    } else {
+      lappend listed [list [[list_shape getTechLayer] getName] [list_shape xMin] [list_shape yMin] [list_shape xMax] [list_shape yMax]]
+    }
+  }
+  rename list_iterator ""
+  rename list_shape ""
+  return [lsort $listed]
+}
+
+# Hold every other net
+# The detailed router rips up and reroutes neighbours to clear its own violations. Each routed net outside
+# the ECO is made special while the router runs, with its shapes copied as special wires, so that the
+# router takes it as fixed. Its own wires stay in place, and the copies are taken off after routing. A net
+# whose met1 or met2 wire covers a wired pin is left free, since held it shuts the pin in (DRT-0073).
+proc hold_nets {touched pins} {
+  odb::dbWireShapeItr shapes
+  odb::dbShape shape
+  set held {}
+  set freed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Leave free a net whose met1 or met2 wire covers a wired pin
+    set crossing 0
+    set near {}
+    set bounds [[$net getWire] getBBox]
+    foreach pin $pins {
+      if {[$bounds overlaps $pin]} {
+        lappend near $pin
+      }
+    }
+    if {![llength $near]} {
+      set crossing -1
+    }
+    shapes begin [$net getWire]
+    while {!$crossing && [shapes next shape]} {
+      if {[shape isVia] || [[shape getTechLayer] getName] ni {met1 met2}} {
+        continue
+      }
+      foreach pin $near {
+        if {[[shape getBox] overlaps $pin]} {
+          set crossing 1
+          break
+        }
+      }
+    }
+    if {$crossing == 1} {
+      lappend freed $net
+      continue
+    }
+
+    set special [odb::dbSWire_create $net ROUTED]
+    shapes begin [$net getWire]
+    while {[shapes next shape]} {
+      if {![shape isVia]} {
+        odb::dbSBox_create $special [shape getTechLayer] [shape xMin] [shape yMin] [shape xMax] [shape yMax] NONE
+      } elseif {[shape getTechVia] ne "NULL"} {
+        odb::dbSBox_create $special [shape getTechVia] {*}[shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $special [shape getVia] {*}[shape getViaXY] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  rename shapes ""
+  rename shape ""
+  puts "eco: [llength $held] nets held, [llength $freed] over wired pins left free"
+  foreach net $freed {
+    puts "eco:   free [$net getName] on [join [lsort [wire_layers $net]] { }]"
+    dict set ::freed [$net getName] [wire_shapes $net]
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+  }
+}
+
+set freed [dict create]
+set held [hold_nets $touched $pin_boxes]
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_route.drc \
+  -bottom_routing_layer met1 -top_routing_layer met3 -verbose 1
+release_nets $held
+
+# Count the free nets that the router changed
+# A changed free net must keep its wires on the held layers as they were.
+set held_layers {met4 via3 met5 via4}
+dict for {name before} $freed {
+  set net [$block findNet $name]
+  set after [wire_shapes $net]
+  if {$after eq $before} {
+    continue
+  }
+  set kept_before [lsearch -all -inline -regexp $before "^([join $held_layers |]) "]
+  set kept_after [lsearch -all -inline -regexp $after "^([join $held_layers |]) "]
+  if {$kept_before ne $kept_after} {
+    error "eco: the router changed the wires of $name on the held layers"
+  }
+  puts "eco: free net $name routed again"
+  dict set touched $name $net
+}
+
+# Check that the new wires stay on the ECO's layers
+set off_layers 0
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    puts "eco: $name was left unrouted"
+    incr off_layers
+  } elseif {![dict exists $freed $name] && ![within_eco_layers $net]} {
+    puts "eco: $name has wires on [join [wire_layers $net] { }]"
+    incr off_layers
+  }
+}
+if {$off_layers} {
+  error "eco: $off_layers rerouted nets leave $eco_layers or have no wire"
+}
+set listing [open $::env(RESULTS_DIR)/rerouted_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
+puts "eco: [dict size $touched] nets routed again, listed in $::env(RESULTS_DIR)/rerouted_nets.txt"
+
+# Take out the metal fill next to the new wires
+# Fill is not seen by the router, so every fill shape on the ECO's layers within 1 um of a rerouted
+# wire is removed. Fill on the held layers stays as it is.
+set margin [expr {1 * $dbu}]
+set bin [expr {50 * $dbu}]
+set near [dict create]
+odb::dbWireShapeItr shapes
+odb::dbShape shape
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  shapes begin [$net getWire]
+  while {[shapes next shape]} {
+    if {[shape isVia]} {
+      continue
+    }
+    set layer [[shape getTechLayer] getName]
+    set box [list [expr {[shape xMin] - $margin}] [expr {[shape yMin] - $margin}] \
+      [expr {[shape xMax] + $margin}] [expr {[shape yMax] + $margin}]]
+    for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+        dict lappend near $layer,$x,$y $box
+      }
+    }
+  }
+}
+rename shapes ""
+rename shape ""
+set removed 0
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if {$layer ni $eco_layers} {
+    continue
+  }
+  set box [$fill getRect]
+  set key $layer,[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+  set hit 0
+  foreach corner_x [list [$box xMin] [$box xMax]] {
+    foreach corner_y [list [$box yMin] [$box yMax]] {
+      set key $layer,[expr {$corner_x / $bin}],[expr {$corner_y / $bin}]
+      if {![dict exists $near $key]} {
+        continue
+      }
+      foreach wire [dict get $near $key] {
+        lassign $wire x_low y_low x_high y_high
+        if {[$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax]} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {$hit} {
+    odb::dbFill_destroy $fill
+    incr removed
+  }
+}
+puts "eco: $removed metal fill shapes next to the new wires taken out"
+
+save_stage eco
+puts "eco done"
