@@ -223,60 +223,94 @@ proc cluster_centre {cluster} {
 }
 puts "eco: [dict size $clusters] spare clusters"
 
-# Find the spares whose output pins a net with met4 wires covers
-# Release 2.0 routed over the spares' open outputs, which no net needed to reach. The router finds no way
-# into such a pin while the covering net is held, so a covering net is routed again later. One with wires
-# on met4 would change that layer, so spares under such a net are left unused.
-set pin_halo [expr {round(0.2 * $dbu)}]
+# Find the spares whose output pins are shut in
+# Release 2.0 routed over the spares' open outputs, which no net needed to reach. A pin is left open if some
+# point of it lies 0.3 um or more from every met1 shape of another net, room for a contact and its landing.
+# Spares whose outputs have no such point stay unused, since the router finds no way into them while the
+# nets over them are held.
+set clearance [expr {round(0.3 * $dbu)}]
+set sample [expr {round(0.05 * $dbu)}]
 set spare_pins {}
-set spare_area [odb::Rect]
-set first 1
 dict for {cluster cells} $clusters {
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
+      if {[$iterm isOutputSignal]} {
+        lappend spare_pins [list [$iterm getBBox] [$inst getName]]
       }
-      set box [$iterm getBBox]
-      set pin [odb::Rect]
-      $pin init [expr {[$box xMin] - $pin_halo}] [expr {[$box yMin] - $pin_halo}] \
-        [expr {[$box xMax] + $pin_halo}] [expr {[$box yMax] + $pin_halo}]
-      lappend spare_pins [list $pin [$inst getName]]
     }
   }
 }
-set covered [dict create]
+set blockers [dict create]
 odb::dbWireShapeItr shapes
 odb::dbShape shape
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     continue
   }
   set bounds [[$net getWire] getBBox]
-  set near {}
   foreach entry $spare_pins {
-    if {[$bounds overlaps [lindex $entry 0]]} {
-      lappend near $entry
-    }
-  }
-  if {![llength $near]} {
-    continue
-  }
-  shapes begin [$net getWire]
-  while {[shapes next shape]} {
-    if {[shape isVia] || [[shape getTechLayer] getName] ni {met1 met2}} {
+    lassign $entry pin name
+    if {[$bounds xMin] > [$pin xMax] + $clearance || [$bounds xMax] < [$pin xMin] - $clearance ||
+        [$bounds yMin] > [$pin yMax] + $clearance || [$bounds yMax] < [$pin yMin] - $clearance} {
       continue
     }
-    foreach entry $near {
-      if {[[shape getBox] overlaps [lindex $entry 0]] && ![within_eco_layers $net]} {
-        dict set covered [lindex $entry 1] [$net getName]
+    shapes begin [$net getWire]
+    while {[shapes next shape]} {
+      if {[shape isVia] || [[shape getTechLayer] getName] ne "met1"} {
+        continue
       }
+      dict lappend blockers $name [list [expr {[shape xMin] - $clearance}] [expr {[shape yMin] - $clearance}] \
+        [expr {[shape xMax] + $clearance}] [expr {[shape yMax] + $clearance}]]
     }
   }
 }
 rename shapes ""
 rename shape ""
-puts "eco: [dict size $covered] spares have an output under a net with met4 wires and stay unused"
+foreach special [$block getNets] {
+  if {![$special isSpecial]} {
+    continue
+  }
+  foreach swire [$special getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      foreach entry $spare_pins {
+        lassign $entry pin name
+        if {[$sbox yMin] <= [$pin yMax] && [$sbox yMax] >= [$pin yMin] && [$sbox xMin] <= [$pin xMax] &&
+            [$sbox xMax] >= [$pin xMin]} {
+          dict lappend blockers $name [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox yMin] - $clearance}] \
+            [expr {[$sbox xMax] + $clearance}] [expr {[$sbox yMax] + $clearance}]]
+        }
+      }
+    }
+  }
+}
+set covered [dict create]
+foreach entry $spare_pins {
+  lassign $entry pin name
+  if {![dict exists $blockers $name]} {
+    continue
+  }
+  set open 0
+  for {set x [$pin xMin]} {!$open && $x <= [$pin xMax]} {incr x $sample} {
+    for {set y [$pin yMin]} {!$open && $y <= [$pin yMax]} {incr y $sample} {
+      set free 1
+      foreach box [dict get $blockers $name] {
+        lassign $box x_low y_low x_high y_high
+        if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+          set free 0
+          break
+        }
+      }
+      set open $free
+    }
+  }
+  if {!$open} {
+    dict set covered $name 1
+  }
+}
+puts "eco: [dict size $covered] spares have an output shut in by met1 and stay unused"
 
 set used [dict create]
 
@@ -325,54 +359,65 @@ proc new_net {name} {
 set_routing_layers -signal met1-met3 -clock met1-met3
 global_route -start_incremental
 
-# Place the flag's logic in the clusters nearest acc_rdata[5]
-# Each cluster in turn, nearest first, gives what it has of the cells still missing, so that the logic
-# stays in as few clusters as it can.
-set wanted {
-  armed_flop dfrtp armed_mux mux2 flag_flop dfrtp flag_mux mux2
-  enabled_n nand2 idle_or_transfer_n a21oi armed_next nor2
-  ready_armed_n nand2 ready_armed_enabled nor2 valid_n inv seen_n nand2
-  write_data_n inv kept_n o21ai flag_next nand2
-  status_valid nor2 read_value_n a21oi read_value inv
-}
+# Place the flag's logic
+# disp_ready has 6.0 ns of its period left at the port, and the CONTROL write strobe comes out of the access
+# logic by the core registers 10.7 ns after the clock. Neither can cross the block and still reach the flag
+# flop in time, so the flop stands halfway between them, and the watch and the armed flop stand at the
+# display port. Each gate takes the nearest free spare of its kind to the nets that it reads, so that no
+# driver of release 2.0 gets a long wire.
+set port_point [centre [driver_of $ready_net]]
+set strobe_point [centre [driver_of $control_write_n]]
+set restart_point [centre [driver_of $restart_net]]
+set enable_point [list [expr {([lindex [centre $enable_flop] 0] + [lindex $restart_point 0]) / 2}] \
+  [expr {([lindex [centre $enable_flop] 1] + [lindex $restart_point 1]) / 2}]]
+set middle_point [list [expr {([lindex $port_point 0] + [lindex $strobe_point 0]) / 2}] \
+  [expr {([lindex $port_point 1] + [lindex $strobe_point 1]) / 2}]]
+set wanted [list \
+  idle_or_transfer_n a21oi $port_point armed_next nor2 $port_point armed_mux mux2 $port_point \
+  enabled_east_n inv $port_point \
+  armed_flop dfrtp $port_point ready_armed_n nand2 $port_point starved nor2 $port_point \
+  seen_n nand2 $middle_point flag_next nand2 $middle_point flag_mux mux2 $middle_point \
+  flag_flop dfrtp $middle_point \
+  status_valid nor2 $read_point read_value_n a21oi $read_point read_value inv $read_point \
+  write_data_n inv $strobe_point kept_n o21ai $strobe_point \
+  enabled_n nand2 $enable_point enabled inv $enable_point]
 set cells [dict create]
-set order {}
-dict for {cluster members} $clusters {
-  lappend order [list [distance [cluster_centre $cluster] $read_point] $cluster]
-}
-foreach entry [lsort -integer -index 0 $order] {
-  set cluster [lindex $entry 1]
-  foreach {name kind} $wanted {
-    if {[dict exists $cells $name]} {
+foreach {name kind anchor} $wanted {
+  set best {}
+  dict for {cluster members} $clusters {
+    set gap [distance [cluster_centre $cluster] $anchor]
+    if {$best ne {} && $gap >= [lindex $best 0]} {
       continue
     }
-    foreach inst [dict get $clusters $cluster] {
+    foreach inst $members {
       if {![dict exists $used [$inst getName]] && ![dict exists $covered [$inst getName]] &&
           [string match "*_${kind}_*" [$inst getName]]} {
-        dict set used [$inst getName] $cluster
-        dict set cells $name $inst
+        set best [list $gap $inst $cluster]
         break
       }
     }
   }
-  if {[dict size $cells] == [llength $wanted] / 2} {
-    break
+  if {$best eq {}} {
+    error "eco: no free spare $kind for $name"
   }
-}
-if {[dict size $cells] != [llength $wanted] / 2} {
-  error "eco: the spare clusters hold too few free cells for the flag's logic"
+  lassign $best gap inst cluster
+  dict set used [$inst getName] $cluster
+  dict set cells $name $inst
 }
 
 # Repeat the far signals toward the logic
 # A buf_4 stands in a free cluster every 1,000 um at most along the way, so that no wire
 # goes beyond the slew limit at the slow corner.
 set repeat_step [expr {1000 * $dbu}]
+# The first buffer stands within 450 um of release 2.0's driver, which was sized for its own loads.
+set first_step [expr {450 * $dbu}]
 proc repeat_net {label net target} {
-  global repeat_step
+  global repeat_step first_step
   set driver [driver_of $net]
   set point [centre $driver]
   set index 0
-  while {[distance $point $target] > $repeat_step} {
+  set step $first_step
+  while {[distance $point $target] > $step} {
     set best {}
     dict for {cluster cells} $::clusters {
       set spot [cluster_centre $cluster]
@@ -383,7 +428,7 @@ proc repeat_net {label net target} {
           set free $inst
         }
       }
-      if {$free eq 0 || [distance $point $spot] > $repeat_step} {
+      if {$free eq 0 || [distance $point $spot] > $step} {
         continue
       }
       set left [distance $spot $target]
@@ -392,7 +437,7 @@ proc repeat_net {label net target} {
       }
     }
     if {$best eq {} || [lindex $best 0] >= [distance $point $target]} {
-      error "eco: no free buf_4 within [um $repeat_step] um on the way of $label"
+      error "eco: no free buf_4 within [um $step] um on the way of $label"
     }
     lassign $best left buffer cluster
     dict set ::used [$buffer getName] $cluster
@@ -402,18 +447,22 @@ proc repeat_net {label net target} {
     puts "eco: $label repeated by [$buffer getName], [um [distance $point [cluster_centre $cluster]]] um from the last driver"
     set net $output
     set point [cluster_centre $cluster]
+    set step $repeat_step
     incr index
   }
   return $net
 }
-set logic_point [centre [dict get $cells flag_flop]]
-set ready_near [repeat_net disp_ready $ready_net [centre [dict get $cells idle_or_transfer_n]]]
-set valid_near [repeat_net disp_valid $valid_net [centre [dict get $cells idle_or_transfer_n]]]
-set restart_near [repeat_net restart_n $restart_net [centre [dict get $cells enabled_n]]]
 
 # Find the clock, reset and scan enable of the two flops
-# The clock is a leaf of the ungated core tree that already clocks core registers, the reset is the
-# core registers' own, and the scan enable is any scan flop's.
+# The clock is a leaf of the ungated core tree that already clocks core domain registers, the reset is
+# theirs, and the scan enable is that of the chain link that the flops join. The core registers, the display
+# address generator and the display read buffer at the port run on clk_core and the core domain's
+# synchronized reset.
+proc core_register {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match u_core_regs.* $name] || [string match u_read_bufs.u_disp.* $name] ||
+    [string match u_display.* $name]}]
+}
 proc ungated {net} {
   for {set level 0} {$level < 40} {incr level} {
     set driver [driver_of $net]
@@ -443,7 +492,7 @@ proc ungated {net} {
 set clocks {}
 set resets {}
 foreach inst [$block getInsts] {
-  if {![string match u_core_regs.* [string map {\\ ""} [$inst getName]]]} {
+  if {![core_register $inst]} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -464,17 +513,13 @@ proc nets_named {names} {
   }
   return $nets
 }
-set clock_net [nearest_net [nets_named $clocks] $logic_point]
-set reset_net [nearest_net [nets_named $resets] $logic_point]
-puts "eco: clock leaf [$clock_net getName] ([llength $clocks] ungated leaves of core registers)"
-puts "eco: reset [$reset_net getName]"
 
-# Find the chain link to cut
-# The flops join the chain at the core register nearest the logic whose scan input comes straight from
-# another flop's output, on the ECO's layers.
-set link {}
+# Find the chain links that the flops may cut
+# Each flop joins a chain at the core domain register nearest it whose scan input comes straight from
+# another flop's output, on the ECO's layers, so that no scan wire crosses the block.
+set links {}
 foreach inst [$block getInsts] {
-  if {![string match u_core_regs.* [string map {\\ ""} [$inst getName]]] || [$inst findITerm SCD] eq "NULL"} {
+  if {![core_register $inst] || [$inst findITerm SCD] eq "NULL"} {
     continue
   }
   set scan_net [[$inst findITerm SCD] getNet]
@@ -482,76 +527,94 @@ foreach inst [$block getInsts] {
   if {$source eq "NULL" || [$source findITerm Q] eq "NULL" || [[$source findITerm Q] getNet] ne $scan_net} {
     continue
   }
-  if {![within_eco_layers $scan_net]} {
-    continue
-  }
-  set gap [distance [centre $inst] $logic_point]
-  if {$link eq {} || $gap < [lindex $link 0]} {
-    set link [list $gap $inst $scan_net]
+  if {[within_eco_layers $scan_net]} {
+    lappend links [list $inst $scan_net]
   }
 }
-if {$link eq {}} {
+if {![llength $links]} {
   error "eco: no core register takes its scan input straight from a flop"
 }
-lassign $link gap chain_next chain_net
-set scan_enable_net [pin_net $chain_next SCE]
-puts "eco: chain cut ahead of [$chain_next getName] on [$chain_net getName], scan enable [$scan_enable_net getName]"
 
-# Wire the watch
-# armed_next = enable & ~restart & (armed | disp_valid & disp_ready)
-set armed [new_net armed]
-set armed_d [new_net armed_d]
-wire_pin [dict get $cells armed_flop] Q $armed
-wire_pin [dict get $cells armed_flop] D $armed_d
+# Wire the enable and restart term, west
+# enabled_n = ~(enable & ~restart)
+set restart_near [repeat_net restart_n $restart_net [centre [dict get $cells enabled_n]]]
 set enabled_n [new_net enabled_n]
 wire_pin [dict get $cells enabled_n] A $enable_net
 wire_pin [dict get $cells enabled_n] B $restart_near
 wire_pin [dict get $cells enabled_n] Y $enabled_n
-set idle_n [new_net idle_or_transfer_n]
-wire_pin [dict get $cells idle_or_transfer_n] A1 $valid_near
-wire_pin [dict get $cells idle_or_transfer_n] A2 $ready_near
-wire_pin [dict get $cells idle_or_transfer_n] B1 $armed
-wire_pin [dict get $cells idle_or_transfer_n] Y $idle_n
-set armed_next [new_net armed_next]
-wire_pin [dict get $cells armed_next] A $enabled_n
-wire_pin [dict get $cells armed_next] B $idle_n
-wire_pin [dict get $cells armed_next] Y $armed_next
+set enabled [new_net enabled]
+wire_pin [dict get $cells enabled] A $enabled_n
+wire_pin [dict get $cells enabled] Y $enabled
 
-# Wire the flag
-# flag_next = enable & ~restart & armed & disp_ready & ~disp_valid | flag & ~(write of CONTROL & bit 3)
-set flag [new_net flag]
-set flag_d [new_net flag_d]
-wire_pin [dict get $cells flag_flop] Q $flag
-wire_pin [dict get $cells flag_flop] D $flag_d
+# Bring the port signals to the watch
+set ready_near [repeat_net disp_ready $ready_net [centre [dict get $cells idle_or_transfer_n]]]
+set valid_near [repeat_net disp_valid $valid_net [centre [dict get $cells idle_or_transfer_n]]]
+
+# Wire the starved request, east
+# starved = armed & disp_ready & ~disp_valid
+set armed [new_net armed]
+set armed_d [new_net armed_d]
+wire_pin [dict get $cells armed_flop] Q $armed
+wire_pin [dict get $cells armed_flop] D $armed_d
 set ready_armed_n [new_net ready_armed_n]
 wire_pin [dict get $cells ready_armed_n] A $armed
 wire_pin [dict get $cells ready_armed_n] B $ready_near
 wire_pin [dict get $cells ready_armed_n] Y $ready_armed_n
-set ready_armed [new_net ready_armed_enabled]
-wire_pin [dict get $cells ready_armed_enabled] A $enabled_n
-wire_pin [dict get $cells ready_armed_enabled] B $ready_armed_n
-wire_pin [dict get $cells ready_armed_enabled] Y $ready_armed
-set no_word [new_net valid_n]
-wire_pin [dict get $cells valid_n] A $valid_near
-wire_pin [dict get $cells valid_n] Y $no_word
-set seen_n [new_net seen_n]
-wire_pin [dict get $cells seen_n] A $ready_armed
-wire_pin [dict get $cells seen_n] B $no_word
-wire_pin [dict get $cells seen_n] Y $seen_n
+set starved [new_net starved]
+wire_pin [dict get $cells starved] A $ready_armed_n
+wire_pin [dict get $cells starved] B $valid_near
+wire_pin [dict get $cells starved] Y $starved
+
+# Wire the clear term, west
+# kept_n = ~(flag & ~(write of CONTROL & bit 3)), where the strobe's net is inverted
+set flag [new_net flag]
+wire_pin [dict get $cells flag_flop] Q $flag
+set flag_near [repeat_net flag $flag [centre [dict get $cells kept_n]]]
 set write_data_n [new_net write_data_n]
 wire_pin [dict get $cells write_data_n] A $write_data_net
 wire_pin [dict get $cells write_data_n] Y $write_data_n
 set kept_n [new_net kept_n]
 wire_pin [dict get $cells kept_n] A1 $control_write_n
 wire_pin [dict get $cells kept_n] A2 $write_data_n
-wire_pin [dict get $cells kept_n] B1 $flag
+wire_pin [dict get $cells kept_n] B1 $flag_near
 wire_pin [dict get $cells kept_n] Y $kept_n
+
+# Bring the late terms halfway, ahead of the enable term, which has time to spare
+# The enable term then runs on east by way of the flag's gates.
+set starved_near [repeat_net starved $starved [centre [dict get $cells seen_n]]]
+set kept_near [repeat_net kept_n $kept_n [centre [dict get $cells flag_next]]]
+set enabled_middle [repeat_net enabled $enabled [centre [dict get $cells seen_n]]]
+set enabled_east [repeat_net enabled_east $enabled_middle [centre [dict get $cells enabled_east_n]]]
+set enabled_near [new_net enabled_east_n]
+wire_pin [dict get $cells enabled_east_n] A $enabled_east
+wire_pin [dict get $cells enabled_east_n] Y $enabled_near
+
+# Wire the watch, east
+# armed_next = enable & ~restart & (armed | disp_valid & disp_ready)
+set idle_n [new_net idle_or_transfer_n]
+wire_pin [dict get $cells idle_or_transfer_n] A1 $valid_near
+wire_pin [dict get $cells idle_or_transfer_n] A2 $ready_near
+wire_pin [dict get $cells idle_or_transfer_n] B1 $armed
+wire_pin [dict get $cells idle_or_transfer_n] Y $idle_n
+set armed_next [new_net armed_next]
+wire_pin [dict get $cells armed_next] A $enabled_near
+wire_pin [dict get $cells armed_next] B $idle_n
+wire_pin [dict get $cells armed_next] Y $armed_next
+
+# Wire the flag, halfway
+# flag_next = enable & ~restart & starved | ~kept_n
+set flag_d [new_net flag_d]
+wire_pin [dict get $cells flag_flop] D $flag_d
+set seen_n [new_net seen_n]
+wire_pin [dict get $cells seen_n] A $starved_near
+wire_pin [dict get $cells seen_n] B $enabled_middle
+wire_pin [dict get $cells seen_n] Y $seen_n
 set flag_next [new_net flag_next]
 wire_pin [dict get $cells flag_next] A $seen_n
-wire_pin [dict get $cells flag_next] B $kept_n
+wire_pin [dict get $cells flag_next] B $kept_near
 wire_pin [dict get $cells flag_next] Y $flag_next
 
-# Wire the read of STATUS bit 5
+# Wire the read of STATUS bit 5, west
 # The read data flop takes its old next value, or 1 when a valid access reads STATUS with the flag set.
 set status_valid [new_net status_valid]
 wire_pin [dict get $cells status_valid] A $valid_n
@@ -559,7 +622,7 @@ wire_pin [dict get $cells status_valid] B $status_select_n
 wire_pin [dict get $cells status_valid] Y $status_valid
 set read_value_n [new_net read_value_n]
 wire_pin [dict get $cells read_value_n] A1 $status_valid
-wire_pin [dict get $cells read_value_n] A2 $flag
+wire_pin [dict get $cells read_value_n] A2 $flag_near
 wire_pin [dict get $cells read_value_n] B1 $read_d_net
 wire_pin [dict get $cells read_value_n] Y $read_value_n
 set read_value [new_net read_value]
@@ -568,17 +631,34 @@ wire_pin [dict get $cells read_value] Y $read_value
 wire_pin $read_flop D $read_value
 
 # Wire the scan muxes, clocks and resets
-# In shift the chain runs through the armed flop and then the flag flop, ahead of the core register
-# that the cut link fed.
-foreach {flop mux next chain_in} [list armed_flop armed_mux $armed_next $chain_net flag_flop flag_mux $flag_next $armed] {
+# Each flop takes the nearest ungated clock leaf and core reset net, and in shift it stands in its own
+# chain link ahead of the register that the cut link fed.
+foreach {flop mux next} [list armed_flop armed_mux $armed_next flag_flop flag_mux $flag_next] {
+  set point [centre [dict get $cells $flop]]
+  set clock_net [nearest_net [nets_named $clocks] $point]
+  set reset_net [nearest_net [nets_named $resets] $point]
+  set link {}
+  foreach entry $links {
+    set gap [distance [centre [lindex $entry 0]] $point]
+    if {$link eq {} || $gap < [lindex $link 0]} {
+      set link [list $gap {*}$entry]
+    }
+  }
+  lassign $link gap chain_next chain_net
+  set links [lsearch -all -inline -not -exact $links [list $chain_next $chain_net]]
+  set scan_enable_net [pin_net $chain_next SCE]
+  set output [pin_net [dict get $cells $flop] Q]
+  puts "eco: [[dict get $cells $flop] getName] on clock leaf [$clock_net getName] and reset [$reset_net getName]"
+  puts "eco: [[dict get $cells $flop] getName] cuts the chain ahead of [$chain_next getName] on [$chain_net getName]"
   wire_pin [dict get $cells $mux] A0 $next
-  wire_pin [dict get $cells $mux] A1 $chain_in
+  wire_pin [dict get $cells $mux] A1 $chain_net
   wire_pin [dict get $cells $mux] S $scan_enable_net
   wire_pin [dict get $cells $mux] X [pin_net [dict get $cells $flop] D]
   wire_pin [dict get $cells $flop] CLK $clock_net
   wire_pin [dict get $cells $flop] RESET_B $reset_net
+  wire_pin $chain_next SCD $output
 }
-wire_pin $chain_next SCD $flag
+puts "eco: [llength $clocks] ungated clock leaves of core domain registers"
 
 # Keep the wired spares and tie nets from repair
 dict for {object flag} $lifted {
@@ -657,7 +737,8 @@ proc wire_shapes {net} {
 # The detailed router rips up and reroutes neighbours to clear its own violations. Each routed net outside
 # the ECO is made special while the router runs, with its shapes copied as special wires, so that the
 # router takes it as fixed. Its own wires stay in place, and the copies are taken off after routing. A net
-# whose met1 or met2 wire covers a wired pin is left free, since held it shuts the pin in (DRT-0073).
+# on met1 to met3 whose met1 or met2 wire covers a wired spare output is left free, so that the router can
+# move it aside from the pin.
 proc hold_nets {touched pins} {
   odb::dbWireShapeItr shapes
   odb::dbShape shape
@@ -692,7 +773,7 @@ proc hold_nets {touched pins} {
         }
       }
     }
-    if {$crossing == 1} {
+    if {$crossing == 1 && [within_eco_layers $net]} {
       lappend freed $net
       continue
     }

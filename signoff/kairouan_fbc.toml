@@ -253,17 +253,18 @@ modes = ["capture"]
 reason = "chain ends seen at scan_out after a capture pulse and read by the tester only during the following shift"
 
 # Hand-off views
-# make views-release commits them under views/, and make views builds them again from the routed database.
+# make views-release commits release 2.0's under views/release_2.0/, and make views builds them again from the
+# routed database.
 [[rebuilt]]
-committed = "views/kairouan_fbc.lef"
+committed = "views/release_2.0/kairouan_fbc.lef"
 built = "$build/views_out/kairouan_fbc.lef"
 
 [[rebuilt]]
-committed = "views/kairouan_fbc_*.lib"
+committed = "views/release_2.0/kairouan_fbc_*.lib"
 built = "$build/views_out/kairouan_fbc_*.lib"
 
 [[rebuilt]]
-committed = "views/kairouan_fbc_*.sdc"
+committed = "views/release_2.0/kairouan_fbc_*.sdc"
 built = "$build/views_out/kairouan_fbc_*.sdc"
 
 # Block share of the static drop
