@@ -489,6 +489,16 @@ proc ungated {net} {
   }
   error "eco: the clock tree above [$net getName] is deeper than 40 cells"
 }
+# A leaf drives sinks alone, so that a new sink there has the arrival of its neighbours.
+proc leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] &&
+        [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set clocks {}
 set resets {}
 foreach inst [$block getInsts] {
@@ -498,7 +508,7 @@ foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   set reset [$inst findITerm RESET_B]
   if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] ni $clocks} {
-    if {[ungated [$clock getNet]]} {
+    if {[ungated [$clock getNet]] && [leaf [$clock getNet]]} {
       lappend clocks [[$clock getNet] getName]
     }
   }
@@ -658,7 +668,7 @@ foreach {flop mux next} [list armed_flop armed_mux $armed_next flag_flop flag_mu
   wire_pin [dict get $cells $flop] RESET_B $reset_net
   wire_pin $chain_next SCD $output
 }
-puts "eco: [llength $clocks] ungated clock leaves of core domain registers"
+puts "eco: [llength $clocks] ungated clock leaves of core domain registers to choose from"
 
 # Keep the wired spares and tie nets from repair
 dict for {object flag} $lifted {
