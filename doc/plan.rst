@@ -1661,6 +1661,285 @@ Fill cells are taken out and put back by the flow's finishing step. Their names
 follow their row and site, so only the fill beside the swapped flops changes,
 and sign-off's placement comparison counts no fill.
 
+Release 2.1 display underrun flag
+---------------------------------
+
+Release 2.1 adds ``STATUS.display_underrun`` (Kairouan-FBC interface,
+section Display underrun flag). It is made on release 2.0's routed database in
+metal alone: the logic uses spare cells, and no cell is added, removed, moved
+or resized, fill cells included. The RTL change is a patch that make applies to
+a copy of the sources.
+
+Logic
+~~~~~
+
+The patch adds two registers to the core register unit, both on ``clk_core``
+and the core domain's synchronized reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Next value
+   * - ``underrun_armed``
+     - enable & ~restart & (armed | disp_valid & disp_ready)
+   * - ``display_underrun``
+     - enable & ~restart & armed & disp_ready & ~disp_valid | flag &
+       ~(write of ``CONTROL`` & data bit 3)
+
+Here enable is ``DISP_CONTROL.enable``, restart is the display address
+generator's restart (its frame pulse register, or ``running`` without
+``running_before``), disp_valid is the port register and disp_ready the port.
+``STATUS`` bit 5 reads the flag. Synthesis of the patched RTL maps each next
+value into four gates (``nand3`` and ``nor3b`` ahead of a ``nand2b`` for the
+flag, ``nand3`` and ``nand4`` ahead of a ``nand2`` for the watch) and the
+clear into an ``o21ai`` with the flag on B1, and folds the flag into the read
+multiplexer of ``acc_rdata[5]``. The ECO keeps that structure with the gates
+that the spares offer.
+
+The read data flop ``acc_rdata[5]`` holds while no access is valid, through
+an ``o21ai`` whose A2 is acc_valid inverted. The ECO leaves that gate as it is
+and puts the flag's term behind it, in front of the flop:
+
+   D = old D | acc_valid & STATUS select & flag
+
+Nets by query
+~~~~~~~~~~~~~
+
+Every existing net that the logic reads is found in release 2.0's database by
+query, never by its generated name. Two of them are found by function:
+``scripts/eco_nets.py`` evaluates the routed netlist's cones over the named
+registers that feed them and lists every net that carries the given function
+or its inverse (``eco/queries.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Query
+   * - enable
+     - Q of register ``u_core_regs.disp_enable``
+   * - restart inverted
+     - the net in the cone of ``u_display.column[0]`` that carries
+       ~(frame_request | running & ~running_before), nearest
+       ``acc_rdata[5]`` among those on met1 to met3
+   * - STATUS select inverted
+     - the net in the cone of ``acc_rdata[0]`` that carries
+       ~(acc_addr == 0x84)
+   * - CONTROL write inverted
+     - the one input shared by the gates in front of ``flush_request`` and
+       ``misaligned_clear``
+   * - data bit 3
+     - Q of register ``u_core_access.acc_wdata[3]``
+   * - acc_valid inverted, old D
+     - A2 and the output of the ``o21ai`` in front of ``acc_rdata[5]``, whose
+       B1 must be a ``nand2`` of that A2 and the flop's Q
+   * - disp_valid, disp_ready
+     - the input of the port's output buffer, and the output of its input
+       buffer
+   * - clock, reset
+     - the nearest ``clk_core`` clock net of a core domain register that
+       drives sinks alone and has no clock gate above it, and the nearest
+       reset net of such registers. The core domain registers are those of
+       the core registers, the display address generator and the display
+       read buffer.
+   * - scan enable, chain link
+     - the nearest core domain scan flop whose scan input comes straight
+       from another flop's Q, and its scan enable net
+
+Every net that changes must have wires on met1 to met3 only, so a candidate
+with met4 wires is passed over.
+
+Placement
+~~~~~~~~~
+
+The logic cannot stand in one place. ``disp_ready`` leaves 6.0 ns of the
+13.33 ns period at the port, and the ``CONTROL`` write strobe comes out of the
+access logic by the core registers 10.7 ns after the clock edge, 2,700 um
+away. A repeated wire on met1 to met3 takes about 3.5 ns across that distance
+at ss (0.8 to 1.1 ns per buffer and 800 to 1,000 um), so neither signal can
+cross and still reach a flop in time. The watch and its flop therefore stand
+at the display port, the flag flop halfway along, where the starved request
+from the east and the clear term from the west each arrive after half a
+crossing, and the read of ``STATUS`` by ``acc_rdata[5]``. The enable and restart
+term is made by the enable register and runs to both. Each gate takes the
+nearest free spare of its kind to the nets that it reads.
+
+A spare whose output pin lies entirely within 0.3 um of other nets' met1 has
+no room for a contact and stays unused: release 2.0 routed over the open
+outputs, and the router cannot reach such a pin while the nets over it are
+held. That leaves 940 of the 1,008 spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 22 38
+
+   * - Function
+     - Cell
+     - Cluster
+     - Reads
+   * - enabled_n
+     - ``nand2_2``
+     - south_16
+     - enable, restart inverted
+   * - enabled
+     - ``inv_2``
+     - south_16
+     - enabled_n
+   * - idle_or_transfer_n
+     - ``a21oi_2``
+     - north_28
+     - disp_valid, disp_ready, armed
+   * - enabled_east_n
+     - ``inv_2``
+     - north_28
+     - enabled, repeated
+   * - armed_next
+     - ``nor2_2``
+     - north_28
+     - enabled_east_n, idle_or_transfer_n
+   * - armed mux, flop
+     - ``mux2_2``, ``dfrtp_2``
+     - north_28
+     - armed_next, scan input, scan enable
+   * - ready_armed_n
+     - ``nand2_2``
+     - north_28
+     - armed, disp_ready
+   * - starved
+     - ``nor2_2``
+     - north_28
+     - ready_armed_n, disp_valid
+   * - seen_n
+     - ``nand2_2``
+     - channel_05
+     - starved and enabled, repeated
+   * - write_data_n
+     - ``inv_2``
+     - south_15
+     - data bit 3
+   * - kept_n
+     - ``o21ai_2``
+     - south_15
+     - CONTROL write inverted, write_data_n, flag repeated
+   * - flag_next
+     - ``nand2_2``
+     - channel_05
+     - seen_n, kept_n repeated
+   * - flag mux, flop
+     - ``mux2_2``, ``dfrtp_2``
+     - channel_05
+     - flag_next, scan input, scan enable
+   * - status_valid
+     - ``nor2_2``
+     - south_13
+     - acc_valid inverted, STATUS select inverted
+   * - read_value_n
+     - ``a21oi_2``
+     - south_13
+     - status_valid, flag repeated, old D
+   * - read_value
+     - ``inv_2``
+     - south_13
+     - read_value_n, to D of ``acc_rdata[5]``
+
+Eight more ``buf_4`` repeat the long nets, one every 1,000 um at most, the
+first within 450 um of a driver that release 2.0 sized for its own loads:
+enabled through south_18 to channel_05 and on through south_19, north_20 and
+north_24 to north_28, starved through north_26 and north_21, kept_n through
+south_17, and the flag through south_20. The ECO uses 26 spares in 14
+clusters. The stage lists them in its results, and the integration notes give
+what is left.
+
+Timing
+~~~~~~
+
+Every new path is register to register in ``clk_core`` apart from those from
+``disp_ready``. The ECO stage's own timing after extraction, which reads the
+same views as sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Endpoint
+     - Worst start
+     - Setup (ns)
+     - Hold (ns)
+   * - flag flop D
+     - enable and restart, via the east
+     - +1.11
+     - +0.85
+   * - armed flop D
+     - ``disp_ready``
+     - +3.69
+     - +0.22
+   * - ``acc_rdata[5]`` D
+     - flag flop, repeated
+     - +2.72
+     - +0.62
+
+Setup is at ss and hold at ff, in the functional and capture modes, with the
+uncertainties of the clocks. Shift runs the same flops on ``scan_clk`` at
+50 ns.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The two flops are ``clk_core`` sinks on clock nets that drive only sinks and
+lie below no clock gate, since the flag must sample every cycle. The armed flop
+takes the leaf of the display read buffer beside it, and the flag flop the net
+of the display address generator's two registers at channel_05's south. Both
+take the core domain's synchronized reset, the reset net of a neighbouring core
+domain register. Each flop joins a ``clk_core`` chain through its spare
+``mux2`` (S on scan enable, A1 the scan input): the chain link ahead of the
+nearest core domain register whose scan input comes straight from a flop is
+cut, the flop's mux takes that link's source on A1, and the register's scan
+input moves to the flop's Q. Each of the two chains grows by one flop.
+
+Cuts, layers and routing bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins leave four kinds of net: the spares' inputs leave their clusters' tie
+nets, the D pin of ``acc_rdata[5]`` leaves the old D net, and the two scan
+inputs leave the chain links that are cut. The changed nets are routed on met1
+to met3, with the contacts and vias up to via2 and the li1 landing of each
+contact, so the masks that change are li1, mcon, met1, via, met2, via2 and
+met3. Every other net is held, with its wires copied as fixed special wires
+while the router runs. A net on met1 to met3 whose met1 or met2 wire lies over
+a wired spare output is left free, so that the router can move it aside. Metal
+fill on met1 to met3 within 1 um of a new wire is taken out, and the fill on
+met4 and met5 stays.
+
+The bound on rerouted nets follows from that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets
+     - Count
+   * - new nets, one for each output of the 26 spares
+     - 26
+   * - existing nets that gain or lose a pin: enable, restart inverted,
+       CONTROL write inverted, data bit 3, acc_valid inverted, STATUS select
+       inverted, old D, disp_valid, disp_ready, two clocks, two resets, two
+       scan enables and the two cut links' sources
+     - 17
+   * - tie nets of the 14 clusters, and the flop tie nets of the two clusters
+       whose flops are used
+     - 15
+   * - free nets over the wired spare outputs
+     - 22
+   * - bound
+     - 80
+
+Release 2.1's sign-off configuration holds the ECO to that bound, to no cell
+added, removed, moved or resized, and to unchanged wires, vias and fill on
+met4, via3, met5 and via4.
+
 Verification
 ------------
 

@@ -22,8 +22,8 @@ layers = ["met4", "via3", "met5", "via4"]
 reason = "release 2.1 changes only the wires, contacts and vias up to met3 of release 2.0"
 
 # ECO bounds
-# The plan's ECO section derives the bound on rerouted nets: 23 new nets, 11 tie nets of the clusters used,
-# 13 existing nets that gain or lose a pin, and at most 6 nets over a spare output that the router may move.
+# The plan derives the bound on rerouted nets: 26 new nets, 17 existing nets that gain or lose a pin, 15 tie
+# nets of the clusters used, and 22 nets over a wired spare output that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 80
 
 [[mode]]
 name = "func"
