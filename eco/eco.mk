@@ -97,3 +97,19 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/6_final.odb $(ECO_STREAM_TECH) $(CELL_GDS)
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_STREAM_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/eco_gds.log; \
 	  echo "eco gds took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/eco_gds.log
+
+# Masks that the ECO changes
+# Both GDS files are compared layer by layer. The layer names come from the stream technology file.
+PYTHON_EXE ?= python3
+ECO_MASKS := $(ECO_DIR)/masks.txt
+
+.PHONY: eco-masks
+
+eco-masks: $(ECO_MASKS)
+
+$(ECO_DIR)/layer_names.txt: $(STREAM_TECH)
+	grep -o "'[^']* : [0-9]*/[0-9]*'" $< | tr -d "'" | sed 's/ : / /' | awk '!seen[$$2]++' >$@
+
+$(ECO_MASKS): $(GDS_FILE) $(ECO_GDS) scripts/gds_xor.py $(ECO_DIR)/layer_names.txt
+	$(PYTHON_EXE) scripts/gds_xor.py --before $(GDS_FILE) --after $(ECO_GDS) --names $(ECO_DIR)/layer_names.txt --out $@
+	grep -v " 0 0.000$$" $@

@@ -362,16 +362,15 @@ global_route -start_incremental
 # Place the flag's logic
 # disp_ready has 6.0 ns of its period left at the port, and the CONTROL write strobe comes out of the access
 # logic by the core registers 10.7 ns after the clock. Neither can cross the block and still reach the flag
-# flop in time, so the flop stands halfway between them, and the watch and the armed flop stand at the
-# display port. Each gate takes the nearest free spare of its kind to the nets that it reads, so that no
+# flop in time, so the flop stands halfway between them in the south strip, among clk_core sinks, and the
+# watch and the armed flop stand at the display port. Each gate takes the nearest free spare of its kind to the nets that it reads, so that no
 # driver of release 2.0 gets a long wire.
 set port_point [centre [driver_of $ready_net]]
 set strobe_point [centre [driver_of $control_write_n]]
 set restart_point [centre [driver_of $restart_net]]
 set enable_point [list [expr {([lindex [centre $enable_flop] 0] + [lindex $restart_point 0]) / 2}] \
   [expr {([lindex [centre $enable_flop] 1] + [lindex $restart_point 1]) / 2}]]
-set middle_point [list [expr {([lindex $port_point 0] + [lindex $strobe_point 0]) / 2}] \
-  [expr {([lindex $port_point 1] + [lindex $strobe_point 1]) / 2}]]
+set middle_point [list [expr {([lindex $port_point 0] + [lindex $strobe_point 0]) / 2}] [lindex $strobe_point 1]]
 set wanted [list \
   idle_or_transfer_n a21oi $port_point armed_next nor2 $port_point armed_mux mux2 $port_point \
   enabled_east_n inv $port_point \
@@ -454,8 +453,8 @@ proc repeat_net {label net target} {
 }
 
 # Find the clock, reset and scan enable of the two flops
-# The clock is a leaf of the ungated core tree that already clocks core domain registers, the reset is
-# theirs, and the scan enable is that of the chain link that the flops join. The core registers, the display
+# The clock is the leaf of the ungated core tree with a sink nearest the flop, the reset is that of the
+# core domain registers, and the scan enable is that of the chain link that the flops join. The core registers, the display
 # address generator and the display read buffer at the port run on clk_core and the core domain's
 # synchronized reset.
 proc core_register {inst} {
@@ -502,19 +501,44 @@ proc leaf {net} {
 set clocks {}
 set resets {}
 foreach inst [$block getInsts] {
-  if {![core_register $inst]} {
-    continue
-  }
   set clock [$inst findITerm CLK]
-  set reset [$inst findITerm RESET_B]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] ni $clocks} {
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] ni $clocks &&
+      [string match *clock_core_tap* [[$clock getNet] getName]]} {
     if {[ungated [$clock getNet]] && [leaf [$clock getNet]]} {
       lappend clocks [[$clock getNet] getName]
     }
   }
+  if {![core_register $inst]} {
+    continue
+  }
+  set reset [$inst findITerm RESET_B]
   if {$reset ne "NULL" && [$reset getNet] ne "NULL" && [[$reset getNet] getName] ni $resets} {
     lappend resets [[$reset getNet] getName]
   }
+}
+
+# Take the clock net with a sink nearest the flop, so that the flop adds little wire to the leaf
+proc nearest_sink_net {nets point} {
+  set best {}
+  foreach net $nets {
+    if {![within_eco_layers $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gap [distance [centre [$iterm getInst]] $point]
+      if {$best eq {} || $gap < [lindex $best 0]} {
+        set best [list $gap $net]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no clock leaf stays on $::eco_layers"
+  }
+  puts "eco: nearest clock sink [um [lindex $best 0]] um away"
+  return [lindex $best 1]
 }
 proc nets_named {names} {
   set nets {}
@@ -642,14 +666,18 @@ wire_pin $read_flop D $read_value
 
 # Wire the scan muxes, clocks and resets
 # Each flop takes the nearest ungated clock leaf and core reset net, and in shift it stands in its own
-# chain link ahead of the register that the cut link fed.
+# chain link ahead of the register that the cut link fed. A register on the flop's own clock leaf is
+# taken first, so that the new scan path from the flop has no skew to cover in hold.
 foreach {flop mux next} [list armed_flop armed_mux $armed_next flag_flop flag_mux $flag_next] {
   set point [centre [dict get $cells $flop]]
-  set clock_net [nearest_net [nets_named $clocks] $point]
+  set clock_net [nearest_sink_net [nets_named $clocks] $point]
   set reset_net [nearest_net [nets_named $resets] $point]
   set link {}
   foreach entry $links {
     set gap [distance [centre [lindex $entry 0]] $point]
+    if {[[[lindex $entry 0] findITerm CLK] getNet] ne $clock_net} {
+      incr gap [expr {100000 * $::dbu}]
+    }
     if {$link eq {} || $gap < [lindex $link 0]} {
       set link [list $gap {*}$entry]
     }
@@ -668,7 +696,7 @@ foreach {flop mux next} [list armed_flop armed_mux $armed_next flag_flop flag_mu
   wire_pin [dict get $cells $flop] RESET_B $reset_net
   wire_pin $chain_next SCD $output
 }
-puts "eco: [llength $clocks] ungated clock leaves of core domain registers to choose from"
+puts "eco: [llength $clocks] ungated clk_core leaves to choose from"
 
 # Keep the wired spares and tie nets from repair
 dict for {object flag} $lifted {
