@@ -10,6 +10,9 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df[a-z]+_\d+$")
 # Repair puts hold and slew buffers of any of these kinds on a chain after stitching, and inverter pairs too
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+# A flop without a scan input joins a chain through a mux in front of its D pin, as an ECO wires spare flops
+SCAN_MUX = re.compile(r"^sky130_fd_sc_hd__mux2_\d+$")
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__df[rsx][tb]p_\d+$")
 
 
 def output_pin(master):
@@ -97,8 +100,43 @@ def main():
             net = net_of.get((inst, "A"))
         fail(f"scan_out[{index}] is not connected")
 
+    # Find the scan enable nets
+    # A net is one if it reaches the SCE pin of a scan flop, directly or through buffers.
+    scan_enables = set()
+    pending = [net for net, pins in nets.items()
+               if any(pin == "SCE" and SCAN_FLOP.match(masters.get(inst, "")) for inst, pin in pins)]
+    while pending:
+        net = pending.pop()
+        if net in scan_enables:
+            continue
+        scan_enables.add(net)
+        for inst, pin in nets[net]:
+            if pin == "X" and BUFFER.match(masters.get(inst, "")):
+                source = net_of.get((inst, "A"))
+                if source is not None:
+                    pending.append(source)
+
+    # Follow a scan mux from A1 to the plain flop that its X drives
+    # Only a mux whose select is a scan enable is a chain link, so that functional muxes on a flop's
+    # output are passed by. A link of that kind that ends anywhere but at one flop's D pin is a fault.
+    scan_muxes = {}
+
+    def mux_flop(mux):
+        select = net_of.get((mux, "S"))
+        output = net_of.get((mux, "X"))
+        if output is None:
+            fail(f"scan mux {mux} takes a chain on A1 with S on {select}, but its X is not connected")
+        loads = [(inst, pin) for inst, pin in nets[output] if inst != mux]
+        if len(loads) != 1 or loads[0][1] != "D" or not PLAIN_FLOP.match(masters.get(loads[0][0], "")):
+            found = ", ".join(f"{inst}/{pin}" for inst, pin in loads) or "nothing"
+            fail(f"scan mux {mux} takes a chain on A1 with S on {select}, but its X net {output} drives {found},"
+                 " not the D pin of one plain flop")
+        scan_muxes[loads[0][0]] = mux
+        return loads[0][0]
+
     # Find the scan inputs and nets that a net reaches through buffers and inverters
-    # Each scan input comes with the number of cells and of inverters in front of it.
+    # Each scan input comes with the number of cells and of inverters in front of it. The D pin of a
+    # flop behind a scan mux counts as a scan input.
     def reach(net):
         loads = []
         reached = []
@@ -110,12 +148,29 @@ def main():
                 if pin == "SCD":
                     loads.append((inst, depth, inversions))
                     continue
+                if pin == "A1" and SCAN_MUX.match(masters.get(inst, "")) and net_of.get((inst, "S")) in scan_enables:
+                    loads.append((mux_flop(inst), depth, inversions))
+                    continue
                 output_name = output_pin(masters.get(inst, ""))
                 if pin == "A" and output_name is not None:
                     output = net_of.get((inst, output_name))
                     if output is not None:
                         pending.append((output, depth + 1, inversions + (output_name == "Y")))
         return loads, reached
+
+    # Name the muxes in front of a plain flop that take a broken chain on A1 with a select that is no scan enable
+    def mux_hint(reached):
+        muxes = []
+        for net in reached:
+            for inst, pin in nets[net]:
+                output = net_of.get((inst, "X"))
+                if pin != "A1" or not SCAN_MUX.match(masters.get(inst, "")) or output is None:
+                    continue
+                flops = [load for load, load_pin in nets[output]
+                         if load_pin == "D" and PLAIN_FLOP.match(masters.get(load, ""))]
+                if flops:
+                    muxes.append(f"{inst} in front of {flops[0]} with S on {net_of.get((inst, 'S'))}")
+        return f"; it reaches A1 of {', '.join(muxes[:3])}, which is no scan enable" if muxes else ""
 
     # Walk each chain from scan_in through SCD and Q
     lengths = []
@@ -134,7 +189,7 @@ def main():
                 break
             if len(loads) != 1 or end in reached:
                 fail(f"chain {index} breaks after {len(order)} flops: net {net} reaches {len(loads)} scan inputs"
-                     + (" and the scan_out gate" if end in reached else ""))
+                     + (" and the scan_out gate" if end in reached else "") + mux_hint(reached))
             inst, depth, inversions = loads[0]
             buffers += depth
             odd_hops += inversions % 2
@@ -153,13 +208,19 @@ def main():
         print(f"scan_chains: chain {index} {len(order):5d} flops, {buffers:4d} buffers and inverters,"
               f" {odd_hops} inverting hops, {first} to {last}")
 
+        # Name the flops that join through a scan mux
+        for position, inst in enumerate(order):
+            if inst in scan_muxes:
+                print(f"scan_chains: chain {index} flop {position + 1} is {inst}, behind scan mux {scan_muxes[inst]}")
+
     # Check that every scan flop sits on a chain
     scan_flops = [inst for inst, master in masters.items() if SCAN_FLOP.match(master)]
     missing = [inst for inst in scan_flops if inst not in chained]
     if missing:
         first = missing[0].replace("\\", "")
         fail(f"{len(missing)} scan flops are on no chain, the first {first}")
-    print(f"scan_chains: {sum(lengths)} flops on {CHAIN_COUNT} chains, every scan flop included")
+    print(f"scan_chains: {sum(lengths)} flops on {CHAIN_COUNT} chains, every scan flop included,"
+          f" {len(scan_muxes)} behind scan muxes")
 
     if options.plusargs:
         with open(options.plusargs, "w") as stream:

@@ -5,7 +5,7 @@ set -eu
 
 usage() {
   echo "usage: scan_shift_sim.sh [--netlist FILE.v --def FILE.def] [--work DIR] [--case tests/cases/scan/NAME.sed]" \
-    "[simulator arguments]" >&2
+    "[--def-case tests/cases/scan/NAME.sed] [simulator arguments]" >&2
   exit 2
 }
 
@@ -35,16 +35,20 @@ layout="$place/3_1_global.def"
 # come with its own DEF, and its run should have a work folder of its own.
 # A case is a sed script that edits a copy of the netlist, and the run is
 # expected to fail. The chain lengths still come from the unedited layout.
+# A DEF case edits a copy of the layout instead, and the tracing is expected
+# to fail.
 case_file=""
+def_case_file=""
 while [ $# -gt 0 ]; do
   case $1 in
-    --netlist|--def|--work|--case)
+    --netlist|--def|--work|--case|--def-case)
       [ $# -ge 2 ] || usage
       case $1 in
         --netlist) netlist=$2 ;;
         --def) layout=$2 ;;
         --work) build=$2 ;;
         --case) case_file=$2 ;;
+        --def-case) def_case_file=$2 ;;
       esac
       shift 2
       ;;
@@ -61,6 +65,24 @@ done
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
+
+# Edit a copy of the layout for a DEF case
+if [ -n "$def_case_file" ]; then
+  if [ ! -f "$def_case_file" ]; then
+    echo "scan_shift_sim: case $def_case_file not found" >&2
+    exit 2
+  fi
+  mkdir -p "$build/case"
+  edited="$build/case/$(basename "$layout")"
+  sed -f "$def_case_file" "$layout" > "$edited"
+  if cmp -s "$layout" "$edited"; then
+    echo "scan_shift_sim: case $def_case_file leaves the layout unchanged" >&2
+    exit 2
+  fi
+  echo "scan_shift_sim: case $(basename "$def_case_file") edits the layout:"
+  diff "$layout" "$edited" || true
+  layout=$edited
+fi
 
 # Trace the chains in the layout
 echo "scan_shift_sim: tracing the chains in $layout, work folder $build"
