@@ -5,7 +5,7 @@ set -eu
 
 usage() {
   echo "usage: xprop_check.sh [--rtl DIR | --netlist FILE.v] [--work DIR] [--time-limit SECONDS]" \
-    "[--case tests/cases/xprop/MODULE[.WHAT].sed] [simulator arguments]" >&2
+    "[--case tests/cases/xprop/MODULE[.WHAT].sed] [--watch PATH]... [simulator arguments]" >&2
   exit 2
 }
 
@@ -31,11 +31,14 @@ time_limit=""
 # and --netlist a gate-level netlist, which runs with the kit's cell models and
 # the SRAM models of the RTL folder. A case is a sed script named after the RTL
 # module it edits, with an optional note after a dot. The edited copy stands in
-# for that module, and the run is expected to fail.
+# for that module, and the run is expected to fail. Each --watch names a
+# register or net below the bench, such as u_dut.u_regs.flag, that must be
+# known after every reset.
 case_file=""
+watches=""
 while [ $# -gt 0 ]; do
   case $1 in
-    --rtl|--netlist|--work|--time-limit|--case)
+    --rtl|--netlist|--work|--time-limit|--case|--watch)
       [ $# -ge 2 ] || usage
       case $1 in
         --rtl) rtl=$2 ;;
@@ -43,6 +46,13 @@ while [ $# -gt 0 ]; do
         --work) build=$2 ;;
         --time-limit) time_limit=$2 ;;
         --case) case_file=$2 ;;
+        --watch)
+          if ! echo "$2" | grep -Eq '^[A-Za-z_][A-Za-z0-9_]*(\.[A-Za-z_][A-Za-z0-9_]*)*$'; then
+            echo "xprop_check: --watch $2 is not a plain hierarchical name" >&2
+            exit 2
+          fi
+          watches="$watches $2"
+          ;;
       esac
       shift 2
       ;;
@@ -103,11 +113,47 @@ if [ -n "$case_file" ]; then
   rtl_files=$(echo "$rtl_files" | sed "s|^$original\$|$edited|")
 fi
 
+# Write the module that checks the watched names
+# Each name is read from the bench's scope, and one that the design lacks
+# stops the build.
+watch_module="$build/xprop_watch.sv"
+if [ -n "$watches" ]; then
+  {
+    echo "// Registers watched by name"
+    echo
+    echo "module xprop_watch;"
+    echo
+    echo "  function automatic int watched();"
+    echo "    return $(echo $watches | wc -w);"
+    echo "  endfunction"
+    echo
+    echo "  function automatic int unknown_count(string phase);"
+    echo "    int count;"
+    echo "    count = 0;"
+    for name in $watches; do
+      echo "    if (\$isunknown(xprop_tb.$name)) begin"
+      echo "      count++;"
+      echo "      \$display(\"xprop: %t $name unknown, phase %s, fail\", \$realtime, phase);"
+      echo "    end else begin"
+      echo "      \$display(\"xprop: %t $name is %b, phase %s\", \$realtime, xprop_tb.$name, phase);"
+      echo "    end"
+    done
+    echo "    return count;"
+    echo "  endfunction"
+    echo
+    echo "endmodule"
+  } > "$watch_module"
+  echo "xprop_check: watching$watches"
+fi
+
 # Write the file list
 list="$build/files.f"
 {
   echo "+define+FUNCTIONAL"
   echo "+define+UNIT_DELAY="
+  if [ -n "$watches" ]; then
+    echo "+define+XPROP_WATCH"
+  fi
   if [ -n "$netlist" ]; then
     echo "+define+NETLIST"
   else
@@ -123,6 +169,9 @@ list="$build/files.f"
     echo "$rtl_files"
   fi
   echo "$root/tests/xprop/xprop_gate_probe.sv"
+  if [ -n "$watches" ]; then
+    echo "$watch_module"
+  fi
   echo "$root/tests/xprop/xprop_tb.sv"
 } > "$list"
 

@@ -353,6 +353,53 @@ module xprop_tb;
     end
   endtask
 
+  // Check the STATUS bits that must be known after each reset
+  // +status_known=MASK names them in hex, and without it STATUS is not read.
+  localparam logic [7:0] STATUS_ADDRESS = 8'h84;
+  logic [31:0] status_known_mask = '0;
+  int status_reads = 0;
+  int status_failures = 0;
+
+  task automatic check_status();
+    bit done;
+    logic [31:0] value;
+    if (status_known_mask == '0) begin
+      return;
+    end
+    status_reads++;
+    ring_read(STATUS_ADDRESS, done, value);
+    if (!done) begin
+      status_failures++;
+      $display("xprop: %t STATUS read refused %0d times, phase %s, fail", $realtime, RING_TRIES, phase);
+    end else if ($isunknown(value & status_known_mask)) begin
+      status_failures++;
+      $display("xprop: %t STATUS reads 'b%b, bits 'h%h must be known, phase %s, fail", $realtime, value,
+               status_known_mask, phase);
+    end else begin
+      $display("xprop: %t STATUS reads 'h%h, bits 'h%h known, phase %s", $realtime, value & status_known_mask,
+               status_known_mask, phase);
+    end
+  endtask
+
+  // Check the registers watched by name after each reset
+  // The check script writes xprop_watch for its --watch options, and a run without them watches none.
+  int watch_failures = 0;
+  int watched_registers = 0;
+
+`ifdef XPROP_WATCH
+  xprop_watch u_watch ();
+
+  task automatic check_watched();
+    watched_registers = u_watch.watched();
+    if (u_watch.unknown_count(phase) != 0) begin
+      watch_failures++;
+    end
+  endtask
+`else
+  task automatic check_watched();
+  endtask
+`endif
+
   // Report the checks of one phase
   int phase_samples;
   int phase_unknowns;
@@ -396,6 +443,8 @@ module xprop_tb;
     end
     wait_links();
     check_refresh_interval();
+    check_status();
+    check_watched();
     close_phase();
   endtask
 
@@ -412,6 +461,9 @@ module xprop_tb;
       $fatal(1, "missing plusarg");
     end
     $display("xprop: REFRESH_INTERVAL must read %0d after each reset", expected_refresh_interval);
+    if ($value$plusargs("status_known=%h", status_known_mask)) begin
+      $display("xprop: STATUS bits 'h%h must be known after each reset", status_known_mask);
+    end
     rst_core_n = 1'bx;
     rst_mem_n = 1'bx;
     rst_ring_n = 1'bx;
@@ -491,6 +543,8 @@ module xprop_tb;
     wait_memory_ready();
     wait_links();
     check_refresh_interval();
+    check_status();
+    check_watched();
     close_phase();
 
     // Reset each domain alone while the others run
@@ -519,11 +573,21 @@ module xprop_tb;
       $display("XPROP FAIL: REFRESH_INTERVAL wrong after %0d of %0d resets, expected %0d", register_failures,
                register_reads, expected_refresh_interval);
     end
-    if (unknowns != 0 || gates_unknown != 0 || register_failures != 0) begin
+    if (status_failures != 0) begin
+      $display("XPROP FAIL: STATUS bits unknown after %0d of %0d resets, bits 'h%h", status_failures, status_reads,
+               status_known_mask);
+    end
+    if (watch_failures != 0) begin
+      $display("XPROP FAIL: watched registers unknown after %0d of %0d resets", watch_failures, register_reads);
+    end
+    if (unknowns != 0 || gates_unknown != 0 || register_failures != 0 || status_failures != 0
+        || watch_failures != 0) begin
       $fatal(1, "four-state check failed");
     end
-    $display("XPROP PASS: %0d samples, every control output and %0d clock gate enables known, REFRESH_INTERVAL %0d %s",
-             samples, gates_watched, expected_refresh_interval, $sformatf("after all %0d resets", register_reads));
+    $display("XPROP PASS: %0d samples, every control output and %0d clock gate enables known, REFRESH_INTERVAL %0d %s%s%s",
+             samples, gates_watched, expected_refresh_interval, $sformatf("after all %0d resets", register_reads),
+             status_reads != 0 ? $sformatf(", STATUS bits 'h%h known", status_known_mask) : "",
+             watched_registers != 0 ? $sformatf(", %0d watched registers known", watched_registers) : "");
     $finish;
   end
 
