@@ -102,14 +102,17 @@ $(GDS_FILE): $(FINAL_DIR)/6_final.odb $(STREAM_TECH) $(CELL_GDS)
 
 # Clock tree skew and insertion delay
 # The check reads the final database unless CLOCK_CHECK_DB names another one with a tree. It writes its
-# extracted wires into CLOCK_CHECK_WORK and its log under the name CLOCK_CHECK_LOG.
+# extracted wires into CLOCK_CHECK_WORK and its log under the name CLOCK_CHECK_LOG. CLOCK_CHECK_SINKS can
+# name clock pins, as domain:instance/pin, that must be among a domain's sinks.
 CLOCK_CHECK_DB ?= $(FINAL_DIR)/6_final.odb
 CLOCK_CHECK_WORK ?= $(BUILD)/clock_check
 CLOCK_CHECK_LOG ?= clock_check
+CLOCK_CHECK_SINKS ?=
 
 clock-check: $(CLOCK_CHECK_DB) $(ANTENNA_LEFS)
 	@mkdir -p $(LOG_DIR)
-	SECONDS=0; CHECK_DB=$(CLOCK_CHECK_DB) CHECK_WORK=$(CLOCK_CHECK_WORK) $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl 2>&1 | \
+	SECONDS=0; CHECK_DB=$(CLOCK_CHECK_DB) CHECK_WORK=$(CLOCK_CHECK_WORK) CHECK_SINKS="$(CLOCK_CHECK_SINKS)" \
+	  $(BACKEND_LAYOUT) scripts/clock_tree_check.tcl 2>&1 | \
 	  tee $(LOG_DIR)/$(CLOCK_CHECK_LOG).log; \
 	  echo "$(CLOCK_CHECK_LOG) took $$((SECONDS / 60)) min $$((SECONDS % 60)) s" | tee -a $(LOG_DIR)/$(CLOCK_CHECK_LOG).log
 

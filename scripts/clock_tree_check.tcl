@@ -234,6 +234,25 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
     puts "FAIL $domain: no clock pin found behind the $gates register clock gates"
     incr failures
   }
+
+  # Find the clock pins that the caller names among the sinks
+  # CHECK_SINKS lists domain:instance/pin, such as the flops that an ECO adds to a tree.
+  set named {}
+  foreach entry [expr {[info exists ::env(CHECK_SINKS)] ? $::env(CHECK_SINKS) : ""}] {
+    if {![regexp {^([a-z]+):(.+)$} $entry -> named_domain pin]} {
+      error "CHECK_SINKS entry $entry is not domain:instance/pin"
+    }
+    if {$named_domain ne $domain} {
+      continue
+    }
+    if {$pin in $sinks} {
+      puts "$domain: $pin is a clock pin of the tree"
+      lappend named $pin
+    } else {
+      puts "FAIL $domain: $pin is not a clock pin of the tree"
+      incr failures
+    }
+  }
   foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast capture capture_slow capture capture_fast} {
     set arrivals {}
     set arrival_pins {}
@@ -251,6 +270,11 @@ foreach {domain root} {core u_core_clock.u_merge.u_cell memory u_mem_clock.u_mer
     if {$missing} {
       puts "FAIL $domain $mode $scene: $missing clock pins get no rising clock edge"
       incr failures
+    }
+    foreach pin $named {
+      dict for {clock late} [rising_arrivals $pin $scene] {
+        puts [format "%-9s %-8s %-12s %-9s %s arrives at %.3f ns" $domain $mode $scene $clock $pin $late]
+      }
     }
     dict for {clock times} $arrivals {
       set earliest [tcl::mathfunc::min {*}$times]
