@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
   xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color bench-negative ci ci-signoff ci-layout \
-  signoff own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
+  ci-eco signoff signoff-release-2.0 own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
 
 all: place
 
@@ -200,11 +200,16 @@ check-floorplan-negative:
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
 # neither needs the other.
 ci:
-	$(MAKE) -j 2 ci-signoff ci-layout
+	$(MAKE) -j 3 ci-signoff ci-layout ci-eco
 
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_ci
+
+# Release 2.1's patched copy: the sign-off bench with the underrun bench, and the checks that need no layout
+ci-eco: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
+	$(MAKE) -j 1 eco-bench eco-bench-negative eco-xprop-rtl eco-xprop-negative
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -213,29 +218,39 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
 # Sign-off
-# Builds the block through its GDS and views, runs every check of the sign-off command, and then the own
-# checks of the database, whatever the verdict. The two run one after the other, so that their memory peaks
-# never meet. The target fails if either fails; a verdict of OPEN, with every miss listed in signoff/pending,
-# is not a failure. SIGNOFF_FLAGS passes --record or --release.
+# Builds release 2.0 through its GDS, runs release 2.1's ECO on its routed database, builds the ECO's GDS and
+# views, runs every check of the sign-off command on release 2.1's configuration, and then release 2.1's own
+# checks of the ECO's database, whatever the verdict. The two run one after the other, so that their memory
+# peaks never meet. The target fails if either fails; a verdict of OPEN, with every miss listed in
+# signoff/pending, is not a failure. SIGNOFF_FLAGS passes --record or --release. Release 2.0's
+# configuration has a target of its own, signoff-release-2.0, which never runs beside this one.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 BUILT_STAGES := -o $(FINAL_DIR)/6_final.odb -o $(PLACE_DIR)/3_3_detail.odb -o $(PLACE_DIR)/3_1_global.odb
+ECO_BUILT_STAGES := $(BUILT_STAGES) -o $(ECO_ROUTE_DIR)/eco.odb -o $(ECO_FINAL_DIR)/6_final.odb
 
-signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
+define signoff_run
 	@mkdir -p $(LOG_DIR)
 	SECONDS=0; status=0; \
-	scripts/memory_peak.sh $(LOG_DIR)/memory_peak.txt & sampler=$$!; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	scripts/memory_peak.sh $(LOG_DIR)/memory_peak$(3).txt & sampler=$$!; \
+	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(2) 2>&1 | tee $(LOG_DIR)/signoff$(3).log || status=1; \
 	echo "signoff: the sign-off command took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
-	own_status=0; $(MAKE) own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)" >$(LOG_DIR)/own_checks.log 2>&1 || own_status=1; \
-	tail -n 30 $(LOG_DIR)/own_checks.log; \
-	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
+	own_status=0; $(MAKE) $(4) >$(LOG_DIR)/own_checks$(3).log 2>&1 || own_status=1; \
+	tail -n 30 $(LOG_DIR)/own_checks$(3).log; \
+	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks$(3).log"; status=1; fi; \
 	echo "signoff: sign-off and own checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
 	kill $$sampler; wait $$sampler || true; \
-	echo "signoff: peak memory in use $$(cat $(LOG_DIR)/memory_peak.txt)"; \
+	echo "signoff: peak memory in use $$(cat $(LOG_DIR)/memory_peak$(3).txt)"; \
 	exit $$status
+endef
+
+signoff: $(ECO_GDS) $(ANTENNA_LEFS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) eco-views-built
+	$(call signoff_run,$(DESIGN_NAME)_eco,$(SIGNOFF_DIR),,eco-own-checks OWN_CHECKS_FLAGS="$(ECO_BUILT_STAGES)")
+
+signoff-release-2.0: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
+	$(call signoff_run,$(DESIGN_NAME),$(BUILD)/signoff_2.0,_2.0,own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)")
 
 # The sign-off target passes OWN_CHECKS_FLAGS, so that the checks take the built stages as made.
 OWN_CHECKS_FLAGS ?=
