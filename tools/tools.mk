@@ -52,6 +52,11 @@ define RUN_EQUIVALENCE
 	cd $(EQUIV_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 endef
 
+# Refuted proof
+# Reads the checker's report and passes when the proof found a difference, not when it was undecided, and
+# when a register of the given list is among the points that differ.
+EQUIV_REFUTED := python3 $(CURDIR)/tools/hooks/equiv_refuted.py
+
 # Simulation
 # Own checks call the simulator only through this hook: LIST TOP [arguments].
 export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
