@@ -66,6 +66,7 @@ include flow/views.mk
 include tests/formal/mutants.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/checks.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.

@@ -18,21 +18,32 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build="${BUILD_DIR:-$root/build/infra}/clock_ctrl"
 mkdir -p "$build"
 
+# Take the controller's sources from another folder, such as a patched copy
+rtl="$root/rtl"
+if [ "${1:-}" = "--rtl" ]; then
+  if [ $# -lt 2 ] || [ ! -d "$2" ]; then
+    echo "clock_ctrl_sim: --rtl needs a folder of RTL sources" >&2
+    exit 2
+  fi
+  rtl=$(cd "$2" && pwd)
+  shift 2
+fi
+
 # Write the file list
 cat > "$build/files.f" <<LIST
 +define+FUNCTIONAL
 +define+UNIT_DELAY=
 $cells/primitives.v
 $cells/sky130_fd_sc_hd.v
-$root/rtl/fbc_sync.sv
-$root/rtl/fbc_clock_gate.sv
-$root/rtl/fbc_clock_or.sv
-$root/rtl/fbc_clock_ctrl.sv
+$rtl/fbc_sync.sv
+$rtl/fbc_clock_gate.sv
+$rtl/fbc_clock_or.sv
+$rtl/fbc_clock_ctrl.sv
 $root/tests/unit/infra/clock_ctrl_tb.sv
 LIST
 
 # Run the bench and keep its log
-echo "clock_ctrl_sim: running clock_ctrl_tb $*"
+echo "clock_ctrl_sim: running clock_ctrl_tb $* on $rtl"
 status=0
 "$SIMULATE" "$build/files.f" clock_ctrl_tb "$@" > "$build/run.log" 2>&1 || status=$?
 grep -v -i "warning" "$build/run.log" || true
