@@ -67,6 +67,7 @@ include tests/formal/mutants.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/scan_checks.mk
+include eco/checks.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
