@@ -140,7 +140,7 @@ set write_data_net [pin_net [register_inst u_core_access.acc_wdata\[3\]] Q]
 set read_flop [register_inst u_core_regs.acc_rdata\[5\]]
 set read_point [centre $read_flop]
 set restart_net [nearest_net [found_net restart inverted] $read_point]
-set status_select_n [nearest_net [found_net status_select inverted] $read_point]
+set status_select [nearest_net [found_net status_select true] $read_point]
 
 # Find the CONTROL write strobe
 # The pulse flops of CONTROL bits 0 and 2 take the write of CONTROL from one shared gate input.
@@ -166,16 +166,18 @@ if {[llength $common] != 1} {
 }
 set control_write_n [$block findNet [lindex $common 0]]
 
-# Find the hold select of the read data flop
+# Find the hold loop of the read data flop
 # acc_rdata[5] takes the read value while acc_valid is 1 and holds otherwise, through an o21ai whose A2 is
-# acc_valid inverted and whose B1 is a nand2 of that and the flop's own Q.
+# acc_valid inverted and whose B1 is a nand2 of that and the flop's own Q. The flag's term goes in at B1,
+# so that the read value's net and the flop's Q, which runs on met4, keep their loads.
 set read_d_net [pin_net $read_flop D]
 set read_gate [driver_of $read_d_net]
 if {![string match *o21ai* [[$read_gate getMaster] getName]]} {
   error "eco: acc_rdata\[5\] is driven by a [[$read_gate getMaster] getName], not by an o21ai"
 }
 set valid_n [pin_net $read_gate A2]
-set hold_gate [driver_of [pin_net $read_gate B1]]
+set hold_net [pin_net $read_gate B1]
+set hold_gate [driver_of $hold_net]
 set hold_inputs [list [[pin_net $hold_gate A] getName] [[pin_net $hold_gate B] getName]]
 if {[[pin_net $read_flop Q] getName] ni $hold_inputs || [$valid_n getName] ni $hold_inputs} {
   error "eco: the hold gate of acc_rdata\[5\] does not read the flop and the select"
@@ -196,9 +198,9 @@ if {$ready_net eq "NULL"} {
   error "eco: disp_ready has no input buffer"
 }
 
-foreach {label net} [list enable $enable_net "restart inverted" $restart_net "STATUS select inverted" $status_select_n \
+foreach {label net} [list enable $enable_net "restart inverted" $restart_net "STATUS select" $status_select \
     "CONTROL write inverted" $control_write_n "acc_wdata\[3\]" $write_data_net "acc_valid inverted" $valid_n \
-    "acc_rdata\[5\] D" $read_d_net disp_valid $valid_net disp_ready $ready_net] {
+    "acc_rdata\[5\] hold" $hold_net disp_valid $valid_net disp_ready $ready_net] {
   puts [format "eco: %-24s %-44s layers %s" $label [$net getName] [join [lsort [wire_layers $net]] " "]]
 }
 
@@ -225,10 +227,10 @@ puts "eco: [dict size $clusters] spare clusters"
 
 # Find the spares whose output pins are shut in
 # Release 2.0 routed over the spares' open outputs, which no net needed to reach. A pin is left open if some
-# point of it lies 0.3 um or more from every met1 shape of another net, room for a contact and its landing.
+# point of it lies 0.2 um or more from every met1 shape of another net, room for a contact and its landing.
 # Spares whose outputs have no such point stay unused, since the router finds no way into them while the
 # nets over them are held.
-set clearance [expr {round(0.3 * $dbu)}]
+set clearance [expr {round(0.2 * $dbu)}]
 set sample [expr {round(0.05 * $dbu)}]
 set spare_pins {}
 dict for {cluster cells} $clusters {
@@ -316,7 +318,11 @@ set used [dict create]
 
 # Note the nets whose wires change
 set touched [dict create]
+# An existing net that changes must have no wire on the held layers, since the router lays it anew.
 proc touch {net} {
+  if {![dict exists $::touched [$net getName]] && ![within_eco_layers $net]} {
+    error "eco: [$net getName] would change but has wires on [join [wire_layers $net] { }]"
+  }
   dict set ::touched [$net getName] $net
 }
 
@@ -359,27 +365,47 @@ proc new_net {name} {
 set_routing_layers -signal met1-met3 -clock met1-met3
 global_route -start_incremental
 
+# Core domain registers
+# The core registers, the display address generator and the display read buffer at the port run on clk_core
+# and the core domain's synchronized reset.
+proc core_register {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match u_core_regs.* $name] || [string match u_read_bufs.u_disp.* $name] ||
+    [string match u_display.* $name]}]
+}
+
 # Place the flag's logic
 # disp_ready has 6.0 ns of its period left at the port, and the CONTROL write strobe comes out of the access
 # logic by the core registers 10.7 ns after the clock. Neither can cross the block and still reach the flag
-# flop in time, so the flop stands halfway between them in the south strip, among clk_core sinks, and the
-# watch and the armed flop stand at the display port. Each gate takes the nearest free spare of its kind to the nets that it reads, so that no
+# flop in time, so the flop stands between them, by the display address generator's frame register, among
+# clk_core sinks, and the watch and the armed flop stand at the display port. Each gate takes the nearest free spare of its kind to the nets that it reads, so that no
 # driver of release 2.0 gets a long wire.
 set port_point [centre [driver_of $ready_net]]
-set strobe_point [centre [driver_of $control_write_n]]
+# The strobe's driver is small, so its gates go by the middle of its loads, where the least wire is added
+set strobe_x 0
+set strobe_y 0
+foreach iterm [$control_write_n getITerms] {
+  lassign [centre [$iterm getInst]] x y
+  incr strobe_x $x
+  incr strobe_y $y
+}
+set strobe_pins [llength [$control_write_n getITerms]]
+set strobe_point [list [expr {$strobe_x / $strobe_pins}] [expr {$strobe_y / $strobe_pins}]]
 set restart_point [centre [driver_of $restart_net]]
 set enable_point [list [expr {([lindex [centre $enable_flop] 0] + [lindex $restart_point 0]) / 2}] \
   [expr {([lindex [centre $enable_flop] 1] + [lindex $restart_point 1]) / 2}]]
-set middle_point [list [expr {([lindex $port_point 0] + [lindex $strobe_point 0]) / 2}] [lindex $strobe_point 1]]
+set middle_point [centre [register_inst u_display.frame_request]]
 set wanted [list \
   idle_or_transfer_n a21oi $port_point armed_next nor2 $port_point armed_mux mux2 $port_point \
   enabled_east_n inv $port_point \
   armed_flop dfrtp $port_point ready_armed_n nand2 $port_point starved nor2 $port_point \
   seen_n nand2 $middle_point flag_next nand2 $middle_point flag_mux mux2 $middle_point \
   flag_flop dfrtp $middle_point \
-  status_valid nor2 $read_point read_value_n a21oi $read_point read_value inv $read_point \
-  write_data_n inv $strobe_point kept_n o21ai $strobe_point \
-  enabled_n nand2 $enable_point enabled inv $enable_point]
+  held inv [centre $hold_gate] read_hold_n nor2 [centre $read_gate] \
+  read_hit nor2 [centre [driver_of $valid_n]] read_select_n nand2 [centre [driver_of $status_select]] \
+  write_data_n inv [centre [driver_of $write_data_net]] clear nor2 $strobe_point clear_n inv $strobe_point \
+  kept_n nand2 $middle_point \
+  enabled_n nand2 [centre $enable_flop] enabled inv [centre $enable_flop]]
 set cells [dict create]
 foreach {name kind anchor} $wanted {
   set best {}
@@ -405,48 +431,85 @@ foreach {name kind anchor} $wanted {
 }
 
 # Repeat the far signals toward the logic
-# A buf_4 stands in a free cluster every 1,000 um at most along the way, so that no wire
-# goes beyond the slew limit at the slow corner.
-set repeat_step [expr {1000 * $dbu}]
-# The first buffer stands within 450 um of release 2.0's driver, which was sized for its own loads.
-set first_step [expr {450 * $dbu}]
+# A buf_4 stands in a free cluster every 800 um at most along the way, so that no wire goes beyond the
+# slew limit at the slow corner. Where a cluster has no free buf_4, its two inverters in series serve, with
+# 500 um to the next stage.
+set repeat_step [expr {800 * $dbu}]
+set pair_step [expr {500 * $dbu}]
+# The first stage stands within 100 um of the driver where one is free, else within 300 or 450 um, since
+# release 2.0 sized its drivers for their own loads and the spares' gates drive little. Every later stage
+# must bring the signal at least 100 um nearer.
+set first_steps [list [expr {100 * $dbu}] [expr {300 * $dbu}] [expr {450 * $dbu}]]
+set progress [expr {100 * $dbu}]
 proc repeat_net {label net target} {
-  global repeat_step first_step
+  global repeat_step pair_step progress
   set driver [driver_of $net]
   set point [centre $driver]
   set index 0
-  set step $first_step
+  set first_steps $::first_steps
+  set step [lindex $first_steps 0]
   while {[distance $point $target] > $step} {
     set best {}
     dict for {cluster cells} $::clusters {
       set spot [cluster_centre $cluster]
-      set free 0
+      if {[distance $point $spot] > $step} {
+        continue
+      }
+      set buffer {}
+      set inverters {}
       foreach inst $cells {
-        if {[string match *_buf_4_* [$inst getName]] && ![dict exists $::used [$inst getName]] &&
-            ![dict exists $::covered [$inst getName]]} {
-          set free $inst
+        if {[dict exists $::used [$inst getName]] || [dict exists $::covered [$inst getName]]} {
+          continue
+        }
+        if {[string match *_buf_4_* [$inst getName]]} {
+          set buffer $inst
+        } elseif {[string match *_inv_2_* [$inst getName]]} {
+          lappend inverters $inst
         }
       }
-      if {$free eq 0 || [distance $point $spot] > $step} {
+      if {$buffer ne {}} {
+        set stage [list $buffer]
+        set reach $repeat_step
+      } elseif {[llength $inverters] >= 2} {
+        set stage [lrange $inverters 0 1]
+        set reach $pair_step
+      } else {
         continue
       }
       set left [distance $spot $target]
       if {$best eq {} || $left < [lindex $best 0]} {
-        set best [list $left $free $cluster]
+        set best [list $left $stage $cluster $reach]
       }
     }
-    if {$best eq {} || [lindex $best 0] >= [distance $point $target]} {
-      error "eco: no free buf_4 within [um $step] um on the way of $label"
+    set needed [expr {[distance $point $target] - ($index ? $progress : 0)}]
+    if {($best eq {} || [lindex $best 0] >= $needed) && $index == 0 && [llength $first_steps] > 1} {
+      set first_steps [lrange $first_steps 1 end]
+      set step [lindex $first_steps 0]
+      continue
     }
-    lassign $best left buffer cluster
-    dict set ::used [$buffer getName] $cluster
+    if {$best eq {} || [lindex $best 0] >= $needed} {
+      error "eco: no free buf_4 or inverter pair within [um $step] um on the way of $label"
+    }
+    lassign $best left stage cluster reach
+    foreach inst $stage {
+      dict set ::used [$inst getName] $cluster
+    }
     set output [new_net ${label}_$index]
-    wire_pin $buffer A $net
-    wire_pin $buffer X $output
-    puts "eco: $label repeated by [$buffer getName], [um [distance $point [cluster_centre $cluster]]] um from the last driver"
+    if {[llength $stage] == 1} {
+      wire_pin [lindex $stage 0] A $net
+      wire_pin [lindex $stage 0] X $output
+    } else {
+      set inverted [new_net ${label}_${index}_n]
+      wire_pin [lindex $stage 0] A $net
+      wire_pin [lindex $stage 0] Y $inverted
+      wire_pin [lindex $stage 1] A $inverted
+      wire_pin [lindex $stage 1] Y $output
+    }
+    puts "eco: $label repeated by [join [lmap inst $stage {$inst getName}] { and }],\
+      [um [distance $point [cluster_centre $cluster]]] um from the last driver"
     set net $output
     set point [cluster_centre $cluster]
-    set step $repeat_step
+    set step $reach
     incr index
   }
   return $net
@@ -454,14 +517,7 @@ proc repeat_net {label net target} {
 
 # Find the clock, reset and scan enable of the two flops
 # The clock is the leaf of the ungated core tree with a sink nearest the flop, the reset is that of the
-# core domain registers, and the scan enable is that of the chain link that the flops join. The core registers, the display
-# address generator and the display read buffer at the port run on clk_core and the core domain's
-# synchronized reset.
-proc core_register {inst} {
-  set name [string map {\\ ""} [$inst getName]]
-  return [expr {[string match u_core_regs.* $name] || [string match u_read_bufs.u_disp.* $name] ||
-    [string match u_display.* $name]}]
-}
+# core domain registers, and the scan enable is that of the chain link that the flops join.
 proc ungated {net} {
   for {set level 0} {$level < 40} {incr level} {
     set driver [driver_of $net]
@@ -569,6 +625,32 @@ if {![llength $links]} {
   error "eco: no core register takes its scan input straight from a flop"
 }
 
+# Scan enable nets of core registers
+# Every such net carries scan_en, so each mux takes the nearest one that stays on the ECO's layers.
+set scan_enables {}
+foreach inst [$block getInsts] {
+  if {[core_register $inst] && [$inst findITerm SCD] ne "NULL"} {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL" && $net ni $scan_enables} {
+      lappend scan_enables $net
+    }
+  }
+}
+
+# Wire the clear, west, and bring it toward the flag first, since it leaves the least time
+# clear_n = ~(write of CONTROL & bit 3), where the strobe's net is inverted
+set write_data_n [new_net write_data_n]
+wire_pin [dict get $cells write_data_n] A $write_data_net
+wire_pin [dict get $cells write_data_n] Y $write_data_n
+set clear [new_net clear]
+wire_pin [dict get $cells clear] A $control_write_n
+wire_pin [dict get $cells clear] B $write_data_n
+wire_pin [dict get $cells clear] Y $clear
+set clear_n [new_net clear_n]
+wire_pin [dict get $cells clear_n] A $clear
+wire_pin [dict get $cells clear_n] Y $clear_n
+set clear_near [repeat_net clear_n $clear_n [centre [dict get $cells kept_n]]]
+
 # Wire the enable and restart term, west
 # enabled_n = ~(enable & ~restart)
 set restart_near [repeat_net restart_n $restart_net [centre [dict get $cells enabled_n]]]
@@ -599,24 +681,14 @@ wire_pin [dict get $cells starved] A $ready_armed_n
 wire_pin [dict get $cells starved] B $valid_near
 wire_pin [dict get $cells starved] Y $starved
 
-# Wire the clear term, west
-# kept_n = ~(flag & ~(write of CONTROL & bit 3)), where the strobe's net is inverted
+# Bring the flag to the read of STATUS, west
 set flag [new_net flag]
 wire_pin [dict get $cells flag_flop] Q $flag
-set flag_near [repeat_net flag $flag [centre [dict get $cells kept_n]]]
-set write_data_n [new_net write_data_n]
-wire_pin [dict get $cells write_data_n] A $write_data_net
-wire_pin [dict get $cells write_data_n] Y $write_data_n
-set kept_n [new_net kept_n]
-wire_pin [dict get $cells kept_n] A1 $control_write_n
-wire_pin [dict get $cells kept_n] A2 $write_data_n
-wire_pin [dict get $cells kept_n] B1 $flag_near
-wire_pin [dict get $cells kept_n] Y $kept_n
+set flag_near [repeat_net flag $flag [centre [dict get $cells read_select_n]]]
 
 # Bring the late terms halfway, ahead of the enable term, which has time to spare
 # The enable term then runs on east by way of the flag's gates.
 set starved_near [repeat_net starved $starved [centre [dict get $cells seen_n]]]
-set kept_near [repeat_net kept_n $kept_n [centre [dict get $cells flag_next]]]
 set enabled_middle [repeat_net enabled $enabled [centre [dict get $cells seen_n]]]
 set enabled_east [repeat_net enabled_east $enabled_middle [centre [dict get $cells enabled_east_n]]]
 set enabled_near [new_net enabled_east_n]
@@ -636,7 +708,11 @@ wire_pin [dict get $cells armed_next] B $idle_n
 wire_pin [dict get $cells armed_next] Y $armed_next
 
 # Wire the flag, halfway
-# flag_next = enable & ~restart & starved | ~kept_n
+# flag_next = enable & ~restart & starved | flag & clear_n
+set kept_n [new_net kept_n]
+wire_pin [dict get $cells kept_n] A $flag
+wire_pin [dict get $cells kept_n] B $clear_near
+wire_pin [dict get $cells kept_n] Y $kept_n
 set flag_d [new_net flag_d]
 wire_pin [dict get $cells flag_flop] D $flag_d
 set seen_n [new_net seen_n]
@@ -645,24 +721,28 @@ wire_pin [dict get $cells seen_n] B $enabled_middle
 wire_pin [dict get $cells seen_n] Y $seen_n
 set flag_next [new_net flag_next]
 wire_pin [dict get $cells flag_next] A $seen_n
-wire_pin [dict get $cells flag_next] B $kept_near
+wire_pin [dict get $cells flag_next] B $kept_n
 wire_pin [dict get $cells flag_next] Y $flag_next
 
 # Wire the read of STATUS bit 5, west
-# The read data flop takes its old next value, or 1 when a valid access reads STATUS with the flag set.
-set status_valid [new_net status_valid]
-wire_pin [dict get $cells status_valid] A $valid_n
-wire_pin [dict get $cells status_valid] B $status_select_n
-wire_pin [dict get $cells status_valid] Y $status_valid
-set read_value_n [new_net read_value_n]
-wire_pin [dict get $cells read_value_n] A1 $status_valid
-wire_pin [dict get $cells read_value_n] A2 $flag_near
-wire_pin [dict get $cells read_value_n] B1 $read_d_net
-wire_pin [dict get $cells read_value_n] Y $read_value_n
-set read_value [new_net read_value]
-wire_pin [dict get $cells read_value] A $read_value_n
-wire_pin [dict get $cells read_value] Y $read_value
-wire_pin $read_flop D $read_value
+# The hold input of the read data flop's o21ai becomes ~(~acc_valid & Q | acc_valid & STATUS select & flag),
+# so that a valid read of STATUS with the flag set loads 1.
+set read_select_n [new_net read_select_n]
+wire_pin [dict get $cells read_select_n] A $status_select
+wire_pin [dict get $cells read_select_n] B $flag_near
+wire_pin [dict get $cells read_select_n] Y $read_select_n
+set read_hit [new_net read_hit]
+wire_pin [dict get $cells read_hit] A $valid_n
+wire_pin [dict get $cells read_hit] B $read_select_n
+wire_pin [dict get $cells read_hit] Y $read_hit
+set held [new_net held]
+wire_pin [dict get $cells held] A $hold_net
+wire_pin [dict get $cells held] Y $held
+set read_hold_n [new_net read_hold_n]
+wire_pin [dict get $cells read_hold_n] A $held
+wire_pin [dict get $cells read_hold_n] B $read_hit
+wire_pin [dict get $cells read_hold_n] Y $read_hold_n
+wire_pin $read_gate B1 $read_hold_n
 
 # Wire the scan muxes, clocks and resets
 # Each flop takes the nearest ungated clock leaf and core reset net, and in shift it stands in its own
@@ -684,10 +764,11 @@ foreach {flop mux next} [list armed_flop armed_mux $armed_next flag_flop flag_mu
   }
   lassign $link gap chain_next chain_net
   set links [lsearch -all -inline -not -exact $links [list $chain_next $chain_net]]
-  set scan_enable_net [pin_net $chain_next SCE]
+  set scan_enable_net [nearest_net $scan_enables $point]
   set output [pin_net [dict get $cells $flop] Q]
   puts "eco: [[dict get $cells $flop] getName] on clock leaf [$clock_net getName] and reset [$reset_net getName]"
   puts "eco: [[dict get $cells $flop] getName] cuts the chain ahead of [$chain_next getName] on [$chain_net getName]"
+  puts "eco: [[dict get $cells $mux] getName] takes scan enable [$scan_enable_net getName]"
   wire_pin [dict get $cells $mux] A0 $next
   wire_pin [dict get $cells $mux] A1 $chain_net
   wire_pin [dict get $cells $mux] S $scan_enable_net
@@ -851,9 +932,14 @@ proc release_nets {held} {
 
 set freed [dict create]
 set held [hold_nets $touched $pin_boxes]
+# Antennas are cured by metal bridges alone, since a diode would add a cell
+set cell_count [llength [$block getInsts]]
 detailed_route -output_drc $::env(RESULTS_DIR)/eco_route.drc \
-  -bottom_routing_layer met1 -top_routing_layer met3 -verbose 1
+  -bottom_routing_layer met1 -top_routing_layer met3 -bridge_antennas -verbose 1
 release_nets $held
+if {[llength [$block getInsts]] != $cell_count} {
+  error "eco: the router left [expr {[llength [$block getInsts]] - $cell_count}] cells more than it found"
+}
 
 # Count the free nets that the router changed
 # A changed free net must keep its wires on the held layers as they were.
