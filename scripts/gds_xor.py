@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--names", help="layer map of 'name number/datatype' lines")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     # Read the layer names
@@ -39,6 +40,10 @@ def main():
         sys.exit(2)
 
     # Compare every layer that either file holds
+    # The shapes are kept in hierarchical form and the XOR runs on several threads, since a flat
+    # comparison of the whole block took over 20 minutes.
+    store = db.DeepShapeStore()
+    store.threads = arguments.threads
     keys = set()
     for layout in layouts:
         for index in layout.layer_indexes():
@@ -52,7 +57,7 @@ def main():
             if index is None:
                 regions.append(db.Region())
             else:
-                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index)))
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
         difference = regions[0] ^ regions[1]
         difference.merge()
         area = difference.area() * layouts[0].dbu * layouts[0].dbu
