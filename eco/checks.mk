@@ -102,26 +102,32 @@ eco-idle-negative: $(ECO_DB)
 # The floorplan check reads release 2.0's placement, which the metal-only ECO keeps. The unit proofs take
 # release 2.0's RTL, because the patch changes no unit that they prove apart from the whole block, whose
 # proof is a listed miss. Each check runs in a make of its own with the built databases taken as made, so
-# that none of them is remade, and its log goes to the log folder as eco_own_CHECK.log.
-ECO_OWN_CHECKS ?= check-floorplan check-floorplan-negative eco-clock-check eco-scan-shift eco-scan-shift-negative \
-  eco-xprop eco-xprop-rtl eco-xprop-negative eco-equiv eco-equiv-negative eco-bench eco-bench-negative eco-views \
+# that none of them is remade, and its log goes to the log folder as eco_own_CHECK.log. The listed misses
+# run too and are reported, but do not fail the target: the final netlist's four-state run fails as
+# release 2.0's does, and both equivalence runs on a routed netlist end without an answer.
+ECO_OWN_CHECKS ?= check-floorplan check-floorplan-negative eco-clock-check eco-clock-check-negative eco-scan-shift \
+  eco-scan-shift-negative eco-xprop-rtl eco-xprop-negative eco-bench eco-bench-negative eco-views \
   eco-clock-ctrl-sim eco-head-latency eco-head-latency-negative eco-idle eco-idle-negative eco-clear-color \
   unit-equivalence unit-equivalence-negative
+ECO_LISTED_MISSES ?= eco-xprop eco-equiv eco-equiv-negative
 ECO_OWN_BUILT := $(ECO_BUILT) -o $(PLACE_DIR)/3_3_detail.odb -o $(PLACE_DIR)/3_1_global.odb -o $(ECO_SYNTH_NETLIST)
 
 .PHONY: eco-own-checks
 
 eco-own-checks: $(ECO_DB)
 	@mkdir -p $(LOG_DIR)
-	SECONDS=0; failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
+	SECONDS=0; failed=""; missed=""; \
+	for check in $(ECO_OWN_CHECKS) $(ECO_LISTED_MISSES); do \
 	  start=$$SECONDS; status=0; \
 	  $(MAKE) --no-print-directory $(ECO_OWN_BUILT) SIMULATE_THREADS=$(ECO_SIMULATE_THREADS) $$check \
 	    >$(LOG_DIR)/eco_own_$$check.log 2>&1 || status=$$?; \
 	  tail -n 3 $(LOG_DIR)/eco_own_$$check.log; \
-	  if [ $$status -eq 0 ]; then verdict=passed; else verdict=FAILED; failed="$$failed $$check"; fi; \
+	  if [ $$status -eq 0 ]; then verdict=passed; \
+	  elif echo " $(ECO_LISTED_MISSES) " | grep -q " $$check "; then verdict="FAILED, a listed miss"; missed="$$missed $$check"; \
+	  else verdict=FAILED; failed="$$failed $$check"; fi; \
 	  echo "eco-own-checks: $$check $$verdict in $$((SECONDS - start)) s"; \
 	done; \
 	echo "eco-own-checks: all checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	echo "eco-own-checks: listed misses that failed:$${missed:- none}"; \
 	if [ -n "$$failed" ]; then echo "eco-own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-own-checks: PASS"

@@ -22,8 +22,9 @@ layers = ["met4", "via3", "met5", "via4"]
 reason = "release 2.1 changes only the wires, contacts and vias up to met3 of release 2.0"
 
 # ECO bounds
-# The plan derives the bound on rerouted nets: 26 new nets, 17 existing nets that gain or lose a pin, 15 tie
-# nets of the clusters used, and 22 nets over a wired spare output that the router may move.
+# The plan derives the bound on rerouted nets: 42 new nets, one for each wired spare output, 17 existing nets
+# that gain or lose a pin, 18 tie nets of the 16 clusters used, and the 32 nets over a wired spare output
+# that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 109
 
 [[mode]]
 name = "func"
