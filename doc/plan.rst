@@ -1695,14 +1695,41 @@ generator's restart (its frame pulse register, or ``running`` without
 value into four gates (``nand3`` and ``nor3b`` ahead of a ``nand2b`` for the
 flag, ``nand3`` and ``nand4`` ahead of a ``nand2`` for the watch) and the
 clear into an ``o21ai`` with the flag on B1, and folds the flag into the read
-multiplexer of ``acc_rdata[5]``. The ECO keeps that structure with the gates
-that the spares offer.
+multiplexer of ``acc_rdata[5]``. The spares offer two-input gates, so the ECO
+splits the same terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Net
+     - Function
+   * - enabled_n, enabled
+     - ~(enable & ~restart), and its inverse
+   * - idle_or_transfer_n
+     - ~(disp_valid & disp_ready | armed)
+   * - armed_next
+     - enabled & ~idle_or_transfer_n, through enabled_east_n at the port
+   * - ready_armed_n, starved
+     - ~(armed & disp_ready), and armed & disp_ready & ~disp_valid
+   * - seen_n
+     - ~(starved & enabled)
+   * - write_data_n, clear, clear_n
+     - ~(data bit 3), write of ``CONTROL`` & data bit 3, and its inverse
+   * - kept_n, flag_next
+     - ~(flag & clear_n), and ~(seen_n & kept_n)
+   * - read_select_n, read_hit
+     - ~(STATUS select & flag), and acc_valid & STATUS select & flag
+   * - held, read_hold_n
+     - the inverse of the old hold term, and ~(old hold | read_hit)
 
 The read data flop ``acc_rdata[5]`` holds while no access is valid, through
-an ``o21ai`` whose A2 is acc_valid inverted. The ECO leaves that gate as it is
-and puts the flag's term behind it, in front of the flop:
+an ``o21ai`` whose A2 is acc_valid inverted and whose B1 is a ``nand2`` of
+that A2 and the flop's Q. The ECO leaves both gates where they are and gives
+the ``o21ai`` a new B1, so that the flop also loads 1 on a read of ``STATUS``
+while the flag is set:
 
-   D = old D | acc_valid & STATUS select & flag
+   B1 = ~(~(~acc_valid & Q) | acc_valid & STATUS select & flag)
 
 Nets by query
 ~~~~~~~~~~~~~
@@ -1715,143 +1742,182 @@ or its inverse (``eco/queries.txt``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 28 52 20
 
    * - Signal
      - Query
+     - Net in release 2.0
    * - enable
      - Q of register ``u_core_regs.disp_enable``
+     - ``u_core_regs.disp_enable``
    * - restart inverted
      - the net in the cone of ``u_display.column[0]`` that carries
        ~(frame_request | running & ~running_before), nearest
        ``acc_rdata[5]`` among those on met1 to met3
-   * - STATUS select inverted
+     - ``net4402``
+   * - STATUS select
      - the net in the cone of ``acc_rdata[0]`` that carries
-       ~(acc_addr == 0x84)
+       acc_addr == 0x84
+     - ``net9224``
    * - CONTROL write inverted
      - the one input shared by the gates in front of ``flush_request`` and
        ``misaligned_clear``
+     - ``_21720_``
    * - data bit 3
      - Q of register ``u_core_access.acc_wdata[3]``
-   * - acc_valid inverted, old D
-     - A2 and the output of the ``o21ai`` in front of ``acc_rdata[5]``, whose
-       B1 must be a ``nand2`` of that A2 and the flop's Q
+     - ``u_core_access.acc_wdata[3]``
+   * - acc_valid inverted, old hold
+     - A2 and B1 of the ``o21ai`` in front of ``acc_rdata[5]``
+     - ``_04645_``, ``_04736_``
    * - disp_valid, disp_ready
      - the input of the port's output buffer, and the output of its input
        buffer
-   * - clock, reset
-     - the nearest ``clk_core`` clock net of a core domain register that
-       drives sinks alone and has no clock gate above it, and the nearest
-       reset net of such registers. The core domain registers are those of
-       the core registers, the display address generator and the display
-       read buffer.
-   * - scan enable, chain link
-     - the nearest core domain scan flop whose scan input comes straight
-       from another flop's Q, and its scan enable net
+     - ``net10674``, ``net10349``
+   * - clock
+     - the ``clk_core`` leaf with a sink nearest the flop, among the 265
+       nets that drive sinks alone and have no clock gate above them
+     - ``clknet_leaf_3_clock_core_tap_north_east_39_net``,
+       ``clknet_0_clock_core_tap_south_east_23_net``
+   * - reset
+     - the nearest reset net of a core domain register (core registers,
+       display address generator, display read buffer)
+     - ``net8377``, ``net11290``
+   * - chain link
+     - the scan input net of the nearest core domain register whose scan
+       input comes straight from another flop's Q, on the flop's own clock
+       leaf where there is one
+     - ``net1535``, ``u_display.running_before``
+   * - scan enable
+     - the nearest scan enable net of a core domain scan flop
+     - ``net932``, ``net688``
 
-Every net that changes must have wires on met1 to met3 only, so a candidate
-with met4 wires is passed over.
+Every net that changes must have wires on met1 to met3 only, because the
+router lays a changed net anew. A candidate with wires on met4 is passed over,
+and the stage stops if a net that it changes has any.
 
 Placement
 ~~~~~~~~~
 
-The logic cannot stand in one place. ``disp_ready`` leaves 6.0 ns of the
-13.33 ns period at the port, and the ``CONTROL`` write strobe comes out of the
-access logic by the core registers 10.7 ns after the clock edge, 2,700 um
-away. A repeated wire on met1 to met3 takes about 3.5 ns across that distance
-at ss (0.8 to 1.1 ns per buffer and 800 to 1,000 um), so neither signal can
-cross and still reach a flop in time. The watch and its flop therefore stand
-at the display port, the flag flop halfway along, where the starved request
-from the east and the clear term from the west each arrive after half a
-crossing, and the read of ``STATUS`` by ``acc_rdata[5]``. The enable and restart
-term is made by the enable register and runs to both. Each gate takes the
-nearest free spare of its kind to the nets that it reads.
+The logic cannot stand in one place. ``disp_ready`` comes 6.0 ns into the
+13.33 ns period, which leaves 7.33 ns at the port, and the ``CONTROL`` write
+strobe comes out of the access logic by the core registers 10.7 ns after the
+clock edge, 2,700 um from the port. A repeated wire on met1 to met3 takes
+about 3.5 ns across that distance at ss (0.8 to 1.1 ns for each buffer and
+600 to 800 um), so neither signal can cross and still reach a flop in time.
+The watch and the armed flop therefore stand at the display port, the flag
+flop halfway along, by the display address generator's frame register among
+``clk_core`` sinks, and the clear and the read of ``STATUS`` by the core
+registers. Each gate takes the nearest free spare of its kind to the point
+that it serves: the port's input buffer, the frame register, the middle of the
+``CONTROL`` strobe's loads (whose ``nand2_2`` driver had 0.46 ns of slew, and
+1.07 ns once a gate 210 um away was added), and the drivers of the nets that
+it reads.
 
-A spare whose output pin lies entirely within 0.3 um of other nets' met1 has
-no room for a contact and stays unused: release 2.0 routed over the open
+A spare whose output pin has no point 0.2 um clear of other nets' met1 has no
+room for a contact and stays unused: release 2.0 routed over the open
 outputs, and the router cannot reach such a pin while the nets over it are
-held. That leaves 940 of the 1,008 spares.
+held. That leaves 1,002 of the 1,008 spares.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 22 38
+   :widths: 24 34 42
 
    * - Function
-     - Cell
-     - Cluster
+     - Spare cell
      - Reads
-   * - enabled_n
-     - ``nand2_2``
-     - south_16
-     - enable, restart inverted
-   * - enabled
-     - ``inv_2``
-     - south_16
-     - enabled_n
    * - idle_or_transfer_n
-     - ``a21oi_2``
-     - north_28
+     - ``spare_north_28_a21oi_2_0``
      - disp_valid, disp_ready, armed
    * - enabled_east_n
-     - ``inv_2``
-     - north_28
+     - ``spare_north_28_inv_2_0``
      - enabled, repeated
    * - armed_next
-     - ``nor2_2``
-     - north_28
+     - ``spare_north_28_nor2_2_0``
      - enabled_east_n, idle_or_transfer_n
    * - armed mux, flop
-     - ``mux2_2``, ``dfrtp_2``
-     - north_28
-     - armed_next, scan input, scan enable
+     - ``spare_north_28_mux2_2_0``, ``spare_north_28_dfrtp_2_0``
+     - armed_next, chain link, scan enable
    * - ready_armed_n
-     - ``nand2_2``
-     - north_28
+     - ``spare_north_28_nand2_2_0``
      - armed, disp_ready
    * - starved
-     - ``nor2_2``
-     - north_28
+     - ``spare_north_28_nor2_2_1``
      - ready_armed_n, disp_valid
    * - seen_n
-     - ``nand2_2``
-     - channel_05
+     - ``spare_south_20_nand2_2_0``
      - starved and enabled, repeated
-   * - write_data_n
-     - ``inv_2``
-     - south_15
-     - data bit 3
-   * - kept_n
-     - ``o21ai_2``
-     - south_15
-     - CONTROL write inverted, write_data_n, flag repeated
    * - flag_next
-     - ``nand2_2``
-     - channel_05
-     - seen_n, kept_n repeated
+     - ``spare_south_20_nand2_2_1``
+     - seen_n, kept_n
    * - flag mux, flop
-     - ``mux2_2``, ``dfrtp_2``
-     - channel_05
-     - flag_next, scan input, scan enable
-   * - status_valid
-     - ``nor2_2``
-     - south_13
-     - acc_valid inverted, STATUS select inverted
-   * - read_value_n
-     - ``a21oi_2``
-     - south_13
-     - status_valid, flag repeated, old D
-   * - read_value
-     - ``inv_2``
-     - south_13
-     - read_value_n, to D of ``acc_rdata[5]``
+     - ``spare_south_20_mux2_2_0``, ``spare_south_20_dfrtp_2_0``
+     - flag_next, chain link, scan enable
+   * - kept_n
+     - ``spare_channel_05_nand2_2_0``
+     - flag, clear_n repeated
+   * - write_data_n
+     - ``spare_south_13_inv_2_1``
+     - data bit 3
+   * - clear
+     - ``spare_south_15_nor2_2_0``
+     - CONTROL write inverted, write_data_n
+   * - clear_n
+     - ``spare_south_15_inv_2_0``
+     - clear
+   * - enabled_n
+     - ``spare_south_15_nand2_2_0``
+     - enable, restart inverted repeated
+   * - enabled
+     - ``spare_south_15_inv_2_1``
+     - enabled_n
+   * - read_select_n
+     - ``spare_south_14_nand2_2_0``
+     - STATUS select, flag repeated
+   * - read_hit
+     - ``spare_south_13_nor2_2_1``
+     - acc_valid inverted, read_select_n
+   * - held
+     - ``spare_south_13_inv_2_0``
+     - old hold
+   * - read_hold_n
+     - ``spare_south_13_nor2_2_0``
+     - held, read_hit, to B1 of the hold gate
 
-Eight more ``buf_4`` repeat the long nets, one every 1,000 um at most, the
-first within 450 um of a driver that release 2.0 sized for its own loads:
-enabled through south_18 to channel_05 and on through south_19, north_20 and
-north_24 to north_28, starved through north_26 and north_21, kept_n through
-south_17, and the flag through south_20. The ECO uses 26 spares in 14
-clusters. The stage lists them in its results, and the integration notes give
-what is left.
+Repeaters
+~~~~~~~~~
+
+A long net is repeated by a ``buf_4`` or by a pair of ``inv_2`` in one
+cluster. The first repeater stands within 100 um of the driver where a
+cluster is that near (within 300 or 450 um otherwise), so that no driver of
+release 2.0 gets a long wire, and each later one gains at least 100 um
+toward the load, up to 800 um for a ``buf_4`` and 500 um for a pair. The
+stage placed 22 repeater cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Repeaters, driver first
+   * - clear_n
+     - ``buf_4`` in south_15 and south_19
+   * - restart inverted
+     - ``buf_4`` in south_17
+   * - disp_valid
+     - ``buf_4`` in north_27
+   * - flag
+     - ``buf_4`` in south_20 and south_16
+   * - starved
+     - ``buf_4`` in north_28, south_28, south_25 and south_22
+   * - enabled
+     - ``inv_2`` pair in south_16, ``buf_4`` in south_18
+   * - enabled toward the port
+     - ``inv_2`` pairs in south_18, south_20 and south_22, ``buf_4`` in
+       south_24 and north_24
+
+The ECO uses 42 spares in 16 clusters. The stage lists them in
+``spares_used.txt`` among its results, and the integration notes give what is
+left in each cluster.
 
 Timing
 ~~~~~~
@@ -1870,48 +1936,53 @@ same views as sign-off:
      - Hold (ns)
    * - flag flop D
      - enable and restart, via the east
-     - +1.11
-     - +0.85
+     - +1.96
+     - +0.59
    * - armed flop D
      - ``disp_ready``
-     - +3.69
+     - +1.80
      - +0.22
    * - ``acc_rdata[5]`` D
      - flag flop, repeated
-     - +2.72
-     - +0.62
+     - +4.15
+     - +0.61
 
 Setup is at ss and hold at ff, in the functional and capture modes, with the
 uncertainties of the clocks. Shift runs the same flops on ``scan_clk`` at
-50 ns.
+50 ns, and sign-off times the new scan links in shift at both corners.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The two flops are ``clk_core`` sinks on clock nets that drive only sinks and
-lie below no clock gate, since the flag must sample every cycle. The armed flop
-takes the leaf of the display read buffer beside it, and the flag flop the net
-of the display address generator's two registers at channel_05's south. Both
-take the core domain's synchronized reset, the reset net of a neighbouring core
-domain register. Each flop joins a ``clk_core`` chain through its spare
-``mux2`` (S on scan enable, A1 the scan input): the chain link ahead of the
-nearest core domain register whose scan input comes straight from a flop is
-cut, the flop's mux takes that link's source on A1, and the register's scan
-input moves to the flop's Q. Each of the two chains grows by one flop.
+lie below no clock gate, since the flag must sample every cycle. Each takes
+the leaf with a sink nearest it: 173 um away for the armed flop and 152 um for
+the flag flop. Both take the core domain's synchronized reset, the reset net
+of a neighbouring core domain register. Each flop joins a ``clk_core`` chain
+through its spare ``mux2`` (S on scan enable, A1 the chain link): the link
+ahead of the nearest core domain register whose scan input comes straight from
+a flop is cut, the flop's mux takes that link on A1, and the register's scan
+input moves to the flop's Q. The flag flop cuts the link ahead of
+``u_display.frame_request``, whose source is on the flop's own leaf, so the new
+link has no skew to cover in hold, and the armed flop the link ahead of
+``u_read_bufs.u_disp.u_drain.out_data[47]``. Both links are on chain 3, which
+grows from 1,800 to 1,802 flops.
 
 Cuts, layers and routing bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Pins leave four kinds of net: the spares' inputs leave their clusters' tie
-nets, the D pin of ``acc_rdata[5]`` leaves the old D net, and the two scan
-inputs leave the chain links that are cut. The changed nets are routed on met1
-to met3, with the contacts and vias up to via2 and the li1 landing of each
-contact, so the masks that change are li1, mcon, met1, via, met2, via2 and
-met3. Every other net is held, with its wires copied as fixed special wires
+nets, B1 of the hold gate leaves the old hold net, and the two scan inputs
+leave the chain links that are cut. The changed nets are routed on met1 to
+met3, with the contacts and vias up to via2. The spares' pins are on li1
+already, so the masks that change are mcon, met1, via, met2, via2 and met3,
+and the integration notes give the XOR of the two GDS files that shows it.
+Every other net is held, with its wires copied as fixed special wires
 while the router runs. A net on met1 to met3 whose met1 or met2 wire lies over
-a wired spare output is left free, so that the router can move it aside. Metal
-fill on met1 to met3 within 1 um of a new wire is taken out, and the fill on
-met4 and met5 stays.
+a wired spare output is left free, so that the router can move it aside, and
+its wires on the held layers are compared before and after. Antennas are
+cured by metal bridges alone. Metal fill on met1 to met3 within 1 um of a new
+wire is taken out, and the fill on met4 and met5 stays.
 
 The bound on rerouted nets follows from that:
 
@@ -1921,20 +1992,20 @@ The bound on rerouted nets follows from that:
 
    * - Nets
      - Count
-   * - new nets, one for each output of the 26 spares
-     - 26
+   * - new nets, one for each output of the 42 spares
+     - 42
    * - existing nets that gain or lose a pin: enable, restart inverted,
-       CONTROL write inverted, data bit 3, acc_valid inverted, STATUS select
-       inverted, old D, disp_valid, disp_ready, two clocks, two resets, two
-       scan enables and the two cut links' sources
+       CONTROL write inverted, data bit 3, acc_valid inverted, old hold,
+       STATUS select, disp_valid, disp_ready, two clocks, two resets, two
+       scan enables and the two cut links
      - 17
-   * - tie nets of the 14 clusters, and the flop tie nets of the two clusters
-       whose flops are used
-     - 15
+   * - tie nets of the 16 clusters, and the flop tie nets of the two
+       clusters whose flops are used
+     - 18
    * - free nets over the wired spare outputs
-     - 22
+     - 32
    * - bound
-     - 80
+     - 109
 
 Release 2.1's sign-off configuration holds the ECO to that bound, to no cell
 added, removed, moved or resized, and to unchanged wires, vias and fill on
