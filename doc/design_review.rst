@@ -649,3 +649,72 @@ look-ahead precharge, the slave's compare with HOLD in RUN changed, and
      - ``pipe_wr_ready`` may fall a cycle earlier ahead of a marker. The order
        of the writes and their results do not change, and the interface gives
        no cycle for that fall.
+
+Review of the release 2.1 ECO
+-----------------------------
+
+The plan's section for release 2.1 was reviewed with only the requirements
+and the plan at hand, and the cases were worked by hand. Two of the four
+findings were serious. The figures in the table come from the ECO stage's own
+timing report after extraction on the final layout and from sign-off, as the
+last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ``CONTROL`` write strobe, 10.7 ns after the clock at the core
+       registers, reaches a flag flop halfway to the port at about 12.45 ns
+       and its D pin past 13.05 ns, later than the 12.73 ns required, so the
+       clear would miss setup. The plan's budget for ``disp_ready`` was also
+       misstated (the port's input delay is 6.0 ns, which leaves 7.33 ns).
+     - serious
+     - The flag flop stands by the display address generator's frame
+       register, and the clear's gates stand by the middle of the strobe's
+       loads, so the clear term is repeated toward the flop from there. The
+       plan gives the port's budget as 7.33 ns after its 6.0 ns input delay.
+       The worst path into the flag flop now has +1.96 ns at ss in the
+       functional and capture modes.
+     - the ECO stage's timing of every path through the spare cells; sign-off
+       ``slack``
+   * - E2
+     - The new scan links are timed in no mode, and a link from a gated
+       register with a late clock into a new flop on an ungated leaf can miss
+       hold in shift, with no repair cells to mend it.
+     - serious
+     - Each flop cuts the chain link ahead of a register on its own clock
+       leaf where there is one (the flag flop does, ahead of the frame
+       register, whose source is on that leaf too). Hold is judged in every
+       mode at ss and ff by sign-off, and the shift simulation runs through
+       every chain of the ECO's netlist at its new length.
+     - sign-off ``slack`` (shift at ss and ff); ``make eco-scan-shift``
+   * - E3
+     - The flag flop in channel_05 added more than 200 um of wire to a two
+       register clock net, with no clock check of the ECO.
+     - moderate
+     - The clock net is the ungated ``clk_core`` leaf with a sink nearest the
+       flop, and the flag flop moved to south_20 (152 um from its leaf's
+       nearest sink, 173 um for the armed flop). The clock check names both
+       flops among the tree's sinks and fails if either is missing.
+     - ``make eco-clock-check`` and ``eco-clock-check-negative``; sign-off
+       ``clocks``
+   * - E4
+     - The new flops keep their spare cluster names, so nothing pairs them
+       with ``underrun_armed`` and ``display_underrun`` of the patched RTL,
+       and nothing proves the flag or ``acc_rdata[5]``.
+     - moderate
+     - Sign-off's equivalence pairs renamed registers by itself and compares
+       the ECO's netlist with the resynthesized patched RTL, with ``scan_en``
+       held at 0. The project's own equivalence run of the ECO's netlist
+       against the patched RTL ends without an answer, and so does that of
+       release 2.0's netlist, which must be refuted: the clock gates that
+       layout split into copies have no partner in the RTL. Both stand as
+       listed misses.
+     - sign-off ``equiv``; ``make eco-equiv`` and ``eco-equiv-negative``
+       (listed misses)

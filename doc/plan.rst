@@ -2003,9 +2003,9 @@ The bound on rerouted nets follows from that:
        clusters whose flops are used
      - 18
    * - free nets over the wired spare outputs
-     - 32
+     - 26
    * - bound
-     - 109
+     - 103
 
 Release 2.1's sign-off configuration holds the ECO to that bound, to no cell
 added, removed, moved or resized, and to unchanged wires, vias and fill on

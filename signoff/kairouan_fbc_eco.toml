@@ -23,7 +23,7 @@ reason = "release 2.1 changes only the wires, contacts and vias up to met3 of re
 
 # ECO bounds
 # The plan derives the bound on rerouted nets: 42 new nets, one for each wired spare output, 17 existing nets
-# that gain or lose a pin, 18 tie nets of the 16 clusters used, and the 32 nets over a wired spare output
+# that gain or lose a pin, 18 tie nets of the 16 clusters used, and the 26 nets over a wired spare output
 # that the router may move.
 [[goal]]
 figure = "cells_added"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 109
+max = 103
 
 [[mode]]
 name = "func"
