@@ -62,7 +62,7 @@ $(ECO_NETS): $(FINAL_DIR)/6_final.odb eco/queries.txt scripts/eco_nets.py
 eco-route: $(ECO_ROUTE_DIR)/eco.odb
 
 $(ECO_ROUTE_DIR)/inputs.md5: $(FINAL_DIR)/6_final.odb $(ECO_NETS) FORCE
-	$(call stamp,$(FINAL_DIR)/6_final.odb $(ECO_NETS) flow/setup.tcl eco/underrun.tcl)
+	$(call stamp,$(FINAL_DIR)/6_final.odb $(ECO_NETS) flow/setup.tcl eco/underrun.tcl $(wildcard tools/hooks/eco_route.tcl))
 
 $(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/inputs.md5
 	$(call layout_stage,eco_underrun,RESULTS_DIR=$(ECO_ROUTE_DIR) RELEASE_DB=$(FINAL_DIR)/6_final.odb ECO_NETS=$(ECO_NETS),eco/underrun.tcl)

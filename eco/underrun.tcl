@@ -932,10 +932,13 @@ proc release_nets {held} {
 
 set freed [dict create]
 set held [hold_nets $touched $pin_boxes]
-# Antennas are cured by metal bridges alone, since a diode would add a cell
+# Cure antennas in metal alone
+# A diode would add a cell, so the router's options for a cure without cells come from the hook.
 set cell_count [llength [$block getInsts]]
+set eco_route_options {}
+run_hook eco_route
 detailed_route -output_drc $::env(RESULTS_DIR)/eco_route.drc \
-  -bottom_routing_layer met1 -top_routing_layer met3 -bridge_antennas -verbose 1
+  -bottom_routing_layer met1 -top_routing_layer met3 -verbose 1 {*}$eco_route_options
 release_nets $held
 if {[llength [$block getInsts]] != $cell_count} {
   error "eco: the router left [expr {[llength [$block getInsts]] - $cell_count}] cells more than it found"
