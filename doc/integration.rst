@@ -9,7 +9,9 @@ row across a 6:1 outline. It runs on four clocks (``clk_core``, ``clk_mem``,
 function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
-This guide describes release 2.0 of the block. Release 2.0 gates the clocks of
+This guide describes release 2.0 of the block and release 2.1, which adds the
+display underrun flag in metal alone on release 2.0's layout (section Release
+2.1). Release 2.0 gates the clocks of
 the register banks that load in few cycles and of the SRAM ports, and it adds 72
 clusters of spare cells for fixes in metal alone. It keeps the outline and the
 signal pins of release 1.1. Its layout is that of run 26, the routed build of
@@ -1297,8 +1299,9 @@ the outline, the pins, the met5 straps and the abstract stay as they are, so the
 base layers of the chip are not touched and you receive a new GDS, netlist,
 SPEF and timing models of the block. A fix routed 250 um adds about 50 fF and
 0.25 ns at ss, which a control path of 13.3 ns takes. A fix that needs more
-cells of one kind than a cluster holds takes them from the next cluster. No
-fix has been made on release 2.0 so far.
+cells of one kind than a cluster holds takes them from the next cluster.
+Release 2.1 is the first such fix, and its section below lists the spares that
+it used and what is left.
 
 What was checked
 ----------------
@@ -1338,6 +1341,226 @@ and no drop of a chip grid was analysed. The slack of the SRAM read paths under
 duty-cycle distortion was not measured. No test patterns were generated, and no
 fix has used the spare cells. Figures of release 1.0 and 1.1 come from run 12
 and its sign-off, from runs 17 and 20, and are marked with their run.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``STATUS`` bit 5, ``display_underrun``, a sticky flag that is
+set when the display client asks for a word that the block does not offer
+within a frame, and ``CONTROL`` bit 3, which clears it (Kairouan-FBC ports and
+registers, section Display underrun flag). Release 2.0 reads bit 5 as 0 and
+ignores ``CONTROL`` bit 3. Nothing else in the function, the ports or the
+views' pins changes.
+
+The change is an ECO on release 2.0's routed database in metal alone. Every
+cell of release 2.0 stands where it stood and keeps its size, fill cells
+included, and the flag's logic is wired from 42 of the spare cells. Use
+release 2.1's GDS, netlist, SPEF and timing models together. Its abstract is
+byte-equal to release 2.0's.
+
+.. list-table:: What the ECO touched (run 30)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Cells
+     - none added, removed, moved or resized. 42 spare cells in 16 clusters
+       are wired: the flag's 20 gates and two flops and 22 repeaters
+   * - Nets
+     - 81 rerouted on met1 to met3: 42 new, 17 that gained or lost a pin, 18
+       tie nets of the clusters used and 4 that lay over a wired spare
+       output. Sign-off counts 82. Every other net kept its wires
+   * - Masks
+     - mcon, met1, via, met2, via2 and met3 change, with the met2 and met3
+       fill taken out beside the new wires. Every other layer of the GDS is
+       unchanged, from the wells to met5
+   * - Clock trees
+     - the same cells. The two flops hang on two ungated ``clk_core`` leaf
+       nets as new sinks (7,227 clock pins in place of 7,225)
+   * - Scan
+     - the two flops join chain 3, which grows from 1,800 to 1,802 flops
+   * - Views
+     - the abstract is byte-equal. The constraints name another reference
+       register for the port delays, and the timing models change with the
+       clock tree and the rerouted nets
+
+.. list-table:: Masks of release 2.1 against release 2.0, by GDS XOR (``make eco-masks``, run 30)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Layer, as the flow's layer map names it
+     - GDS layer
+     - Differing polygons
+     - Differing area (um²)
+   * - met3.FILL
+     - 34/28
+     - 187
+     - 382.278
+   * - met2.FILL
+     - 41/28
+     - 192
+     - 621.206
+   * - mcon.drawing
+     - 67/44
+     - 122
+     - 3.526
+   * - met1.drawing
+     - 68/20
+     - 382
+     - 988.947
+   * - via.drawing
+     - 68/44
+     - 478
+     - 10.755
+   * - met2.drawing
+     - 69/20
+     - 409
+     - 785.217
+   * - via2.drawing
+     - 69/44
+     - 281
+     - 11.240
+   * - met3.drawing
+     - 70/20
+     - 143
+     - 1,552.485
+
+The chains after the ECO, traced and shifted in the routed netlist by ``make
+eco-scan-shift`` (the script of ``make scan-shift-final``):
+
+.. list-table:: Scan chain lengths of release 2.1 (run 30)
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - Chain
+     - Domain
+     - Release 2.0
+     - Release 2.1
+   * - 0, 1, 2
+     - clk_core
+     - 1,803 each
+     - 1,803 each
+   * - 3
+     - clk_core
+     - 1,800
+     - 1,802
+   * - 4
+     - clk_ring
+     - 265
+     - 265
+   * - 5, 6
+     - clk_mem
+     - 1,875 each
+     - 1,875 each
+   * - 7
+     - clk_mem
+     - 1,873
+     - 1,873
+
+One load now takes 1,875 ``scan_clk`` cycles, as before, since the longest
+chain is in ``clk_mem``.
+
+The clusters used and the cells left in them are listed below. The other 56
+clusters keep all their 14 cells. Six spares of the 1,008 have an output pin
+under other nets' met1 with no room for a contact, and a later fix should not
+count on them.
+
+.. list-table:: Spare cells used by release 2.1 and left (run 30)
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cluster
+     - Used
+     - Left
+   * - south_13
+     - ``inv_2`` x2, ``nor2_2`` x2
+     - ``nand2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
+   * - south_14
+     - ``nand2_2``
+     - ``inv_2`` x2, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
+   * - south_15
+     - ``inv_2`` x2, ``nand2_2``, ``nor2_2``, ``buf_4``
+     - ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_16
+     - ``inv_2`` x2, ``buf_4``
+     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_17
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_18
+     - ``inv_2`` x2, ``buf_4``
+     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_19
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_20
+     - ``inv_2`` x2, ``nand2_2`` x2, ``mux2_2``, ``buf_4``, ``dfrtp_2``
+     - ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``dfrtp_2``
+   * - south_22
+     - ``inv_2`` x2, ``buf_4``
+     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_24
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_25
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - south_28
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - channel_05
+     - ``nand2_2``
+     - ``inv_2`` x2, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
+   * - north_24
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - north_27
+     - ``buf_4``
+     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
+   * - north_28
+     - ``inv_2``, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2``
+     - ``inv_2``, ``nand2_2``, ``o21ai_2``, ``dfrtp_2``
+
+Release 2.1's layout is that of run 30, commit ``bf1cc85`` rebuilt it in the
+release run (run 31), and sign-off's frozen check compared it with release
+2.0's routed DEF: the base layers, the placement of every cell, the pins, the
+pin order, the outline and the wires and vias of met4, via3, met5 and via4 are
+unchanged. The clock figures come from ``make eco-clock-check`` on its
+database, which names the two flops among the 7,227 ``clk_core`` clock pins:
+
+.. list-table:: Clock trees of release 2.1 against release 2.0 (ss, ``make eco-clock-check``, run 30)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Domain and mode
+     - Insertion, 2.1
+     - Skew, 2.1
+     - Insertion, 2.0
+     - Skew, 2.0
+   * - clk_core, func and capture
+     - 3.628 ns
+     - 0.400 ns
+     - 3.615 ns
+     - 0.394 ns
+   * - clk_core, shift
+     - 3.738 ns
+     - 0.400 ns
+     - 3.725 ns
+     - 0.394 ns
+   * - clk_mem, func and capture
+     - 3.320 ns
+     - 0.272 ns
+     - 3.319 ns
+     - 0.271 ns
+   * - clk_mem, shift
+     - 3.341 ns
+     - 0.272 ns
+     - 3.340 ns
+     - 0.271 ns
+
+The latest ``clk_core`` sink is now the armed flop (3.628 ns in func at ss,
+1.293 ns at ff), and the flag flop arrives at 3.466 ns.
 
 Release 1.1
 -----------
