@@ -1366,7 +1366,7 @@ byte-equal to release 2.0's.
      - Change
    * - Cells
      - none added, removed, moved or resized. 42 spare cells in 16 clusters
-       are wired: the flag's 20 gates and two flops and 22 repeaters
+       are wired: the flag's 19 gates and two flops and 21 repeaters
    * - Nets
      - 81 rerouted on met1 to met3: 42 new, 17 that gained or lost a pin, 18
        tie nets of the clusters used and 4 that lay over a wired spare

@@ -1891,7 +1891,7 @@ cluster. The first repeater stands within 100 um of the driver where a
 cluster is that near (within 300 or 450 um otherwise), so that no driver of
 release 2.0 gets a long wire, and each later one gains at least 100 um
 toward the load, up to 800 um for a ``buf_4`` and 500 um for a pair. The
-stage placed 22 repeater cells:
+stage placed 21 repeater cells:
 
 .. list-table::
    :header-rows: 1
