@@ -1462,9 +1462,11 @@ One load now takes 1,875 ``scan_clk`` cycles, as before, since the longest
 chain is in ``clk_mem``.
 
 The clusters used and the cells left in them are listed below. The other 56
-clusters keep all their 14 cells. Six spares of the 1,008 have an output pin
-under other nets' met1 with no room for a contact, and a later fix should not
-count on them.
+clusters keep all their 14 cells. A query of release 2.0's routed database
+with the ECO stage's own test finds three spares whose output pin lies under
+other nets' met1 with no room for a contact: ``spare_north_11_nor2_2_0``,
+``spare_north_11_nor2_2_1`` and ``spare_north_20_nor2_2_1``. A later fix
+should not count on them.
 
 .. list-table:: Spare cells used by release 2.1 and left (run 30)
    :header-rows: 1

@@ -1816,7 +1816,8 @@ it reads.
 A spare whose output pin has no point 0.2 um clear of other nets' met1 has no
 room for a contact and stays unused: release 2.0 routed over the open
 outputs, and the router cannot reach such a pin while the nets over it are
-held. That leaves 1,002 of the 1,008 spares.
+held. The test finds six such pins, three of them on tie cells, so three
+``nor2_2`` of the 864 spare gates and flops stay unused.
 
 .. list-table::
    :header-rows: 1
