@@ -6,7 +6,8 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 26 for release 2.0. Those of
+command's ``--record`` option and holds the figures of run 26 for release 2.0 and of run 30
+for release 2.1's configuration (``kairouan_fbc_eco``). Those of
 release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own commits.
 
 .. list-table::
@@ -266,4 +267,46 @@ release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own com
      - 0
      - 0
      - 50,791 placed (35,995 synthesized)
+     - 666,613
+   * - Run 28
+     - release 2.1's ECO on release 2.0's database; the router added 7 diodes
+       and the ``CONTROL`` strobe's slew reached 1.07 ns (``runs/r28_release_2_1.rst``)
+     - +0.56 / +0.60 (the stage's own timing)
+     - 0
+     - +0.10
+     - n/a
+     - 0
+     - 477,382 instances, 10 more than release 2.0
+     - not measured
+   * - Run 29
+     - the ECO without diodes; sign-off's frozen check failed on a scan
+       enable net's met4 wire
+     - +0.56 / +0.60 (the stage's own timing)
+     - 0
+     - +0.10
+     - n/a
+     - 0
+     - 50,791 placed, none added
+     - 666,613
+   * - Run 30
+     - release 2.1's layout, SIGNOFF PASS on its configuration with
+       ``--record``, 82 nets rerouted, own checks passed but three listed
+       misses
+     - +0.739 (worst of every mode)
+     - 0
+     - +0.098
+     - n/a
+     - 0
+     - 50,791 placed (36,321 synthesized from the patched RTL)
+     - 666,613
+   * - Run 31
+     - release run of commit ``bf1cc85`` from a clean checkout, SIGNOFF PASS
+       with ``--release`` on release 2.1's configuration, own checks passed
+       but three listed misses, 104 minutes, 26.4 GiB at peak
+     - +0.739 (worst of every mode)
+     - 0
+     - +0.098
+     - n/a
+     - 0
+     - 50,791 placed (36,321 synthesized from the patched RTL)
      - 666,613
