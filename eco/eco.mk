@@ -113,3 +113,20 @@ $(ECO_DIR)/layer_names.txt: $(STREAM_TECH)
 $(ECO_MASKS): $(GDS_FILE) $(ECO_GDS) scripts/gds_xor.py $(ECO_DIR)/layer_names.txt
 	$(PYTHON_EXE) scripts/gds_xor.py --before $(GDS_FILE) --after $(ECO_GDS) --names $(ECO_DIR)/layer_names.txt --out $@
 	grep -v " 0 0.000$$" $@
+
+# Picture of the ECO
+# The rerouted nets alone over release 2.0's cells, drawn from a copy of the final DEF that holds only them.
+ECO_PICTURE := $(ECO_FINAL_DIR)/$(DESIGN_NAME)_eco.png
+ECO_PICTURE_DEF := $(ECO_FINAL_DIR)/rerouted_nets.def
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE_DEF): $(ECO_FINAL_DIR)/6_final.odb scripts/def_subset.py
+	python3 scripts/def_subset.py --def $(ECO_FINAL_DIR)/6_final.def --nets $(ECO_ROUTE_DIR)/rerouted_nets.txt --out $@
+
+$(ECO_PICTURE): $(ECO_PICTURE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_KIND=routed \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tail -1
+	test -s $@
