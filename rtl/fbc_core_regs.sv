@@ -36,7 +36,11 @@ module fbc_core_regs
   input  logic                 mem_ready,
   input  logic                 flush_busy,
   input  logic                 host_busy,
-  input  logic                 marker_room
+  input  logic                 marker_room,
+
+  input  logic                 disp_restart,
+  input  logic                 disp_valid,
+  input  logic                 disp_ready
 );
 
   logic write;
@@ -45,6 +49,10 @@ module fbc_core_regs
   logic [31:0] mask_high;
   logic [31:0] committed_low;
   logic [31:0] read_value;
+  logic underrun_armed;
+  logic underrun_seen;
+  logic underrun_clear;
+  logic display_underrun;
 
   assign write = acc_valid && acc_write;
 
@@ -132,6 +140,22 @@ module fbc_core_regs
     end
   end
 
+  // Watch the display port for a request that finds no word
+  // The first transfer of a frame arms the watch, so the fill after a restart, after the enable and after
+  // the reset never counts. A set meets a clear with the set taking effect.
+  assign underrun_seen = disp_enable && underrun_armed && !disp_restart && disp_ready && !disp_valid;
+  assign underrun_clear = write && (acc_addr == REG_CONTROL) && acc_wdata[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun_armed <= 1'b0;
+      display_underrun <= 1'b0;
+    end else begin
+      underrun_armed <= disp_enable && !disp_restart && (underrun_armed || (disp_valid && disp_ready));
+      display_underrun <= underrun_seen || (display_underrun && !underrun_clear);
+    end
+  end
+
   // Read the registers
   always_comb begin
     read_value = 32'd0;
@@ -146,7 +170,7 @@ module fbc_core_regs
         read_value = {16'd0, idle_limit};
       end
       REG_STATUS: begin
-        read_value = {27'd0, host_busy, flush_busy, mem_ready, clear_pending, misaligned};
+        read_value = {26'd0, display_underrun, host_busy, flush_busy, mem_ready, clear_pending, misaligned};
       end
       REG_DISP_BASE: begin
         read_value = 32'(disp_base);

@@ -324,6 +324,7 @@ module kairouan_fbc
   logic                 flush_busy;
   logic                 host_busy;
   logic                 marker_room;
+  logic                 disp_flush;
 
   fbc_core_regs u_core_regs (
     .clk(core_clk),
@@ -354,7 +355,10 @@ module kairouan_fbc
     .mem_ready(mem_ready),
     .flush_busy(flush_busy),
     .host_busy(host_busy),
-    .marker_room(marker_room)
+    .marker_room(marker_room),
+    .disp_restart(disp_flush),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready)
   );
 
   // Core to memory FIFOs
@@ -598,7 +602,6 @@ module kairouan_fbc
   // Display address generator
   logic disp_rsv_ok;
   logic disp_rsv_take;
-  logic disp_flush;
 
   fbc_display u_display (
     .clk(core_clk),
