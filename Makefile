@@ -12,8 +12,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color bench-negative ci ci-signoff ci-layout \
-  ci-eco signoff signoff-release-2.0 own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color underrun bench-negative ci ci-signoff \
+  ci-layout signoff own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
 
 all: place
 
@@ -64,10 +64,6 @@ include flow/backend.mk
 include flow/power.mk
 include flow/views.mk
 include tests/formal/mutants.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/scan_checks.mk
-include eco/checks.mk
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -201,16 +197,11 @@ check-floorplan-negative:
 # The bench, its mutants and, since the RTL freeze, its coverage run beside the layout steps, since
 # neither needs the other.
 ci:
-	$(MAKE) -j 3 ci-signoff ci-layout ci-eco
+	$(MAKE) -j 2 ci-signoff ci-layout
 
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_ci
-
-# Release 2.1's patched copy: the sign-off bench with the underrun bench, and the checks that need no layout
-ci-eco: $(ECO_DESIGN)
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
-	$(MAKE) -j 1 eco-bench eco-bench-negative eco-xprop-rtl eco-xprop-negative
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -219,48 +210,53 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift scan-shift-negative xprop clock-ctrl-sim head-latency head-latency-negative bench-negative
 
 # Sign-off
-# Builds release 2.0 through its GDS, runs release 2.1's ECO on its routed database, builds the ECO's GDS and
-# views, runs every check of the sign-off command on release 2.1's configuration, and then release 2.1's own
-# checks of the ECO's database, whatever the verdict. The two run one after the other, so that their memory
-# peaks never meet. The target fails if either fails; a verdict of OPEN, with every miss listed in
-# signoff/pending, is not a failure. SIGNOFF_FLAGS passes --record or --release. Release 2.0's
-# configuration has a target of its own, signoff-release-2.0, which never runs beside this one.
+# Builds the block through its GDS and views, runs every check of the sign-off command, and then the own checks
+# on the same database, whatever the verdict. The two run one after the other, so that their memory peaks never
+# meet. The target fails if either fails; a verdict of OPEN, with every miss listed in signoff/pending, is not a
+# failure. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 BUILT_STAGES := -o $(FINAL_DIR)/6_final.odb -o $(PLACE_DIR)/3_3_detail.odb -o $(PLACE_DIR)/3_1_global.odb
-ECO_BUILT_STAGES := $(BUILT_STAGES) -o $(ECO_ROUTE_DIR)/eco.odb -o $(ECO_FINAL_DIR)/6_final.odb
 
-define signoff_run
+signoff: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
 	@mkdir -p $(LOG_DIR)
 	SECONDS=0; status=0; \
-	scripts/memory_peak.sh $(LOG_DIR)/memory_peak$(3).txt & sampler=$$!; \
-	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(2) 2>&1 | tee $(LOG_DIR)/signoff$(3).log || status=1; \
+	scripts/memory_peak.sh $(LOG_DIR)/memory_peak.txt & sampler=$$!; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	echo "signoff: the sign-off command took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
-	own_status=0; $(MAKE) $(4) >$(LOG_DIR)/own_checks$(3).log 2>&1 || own_status=1; \
-	tail -n 30 $(LOG_DIR)/own_checks$(3).log; \
-	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks$(3).log"; status=1; fi; \
+	own_status=0; $(MAKE) own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)" >$(LOG_DIR)/own_checks.log 2>&1 || own_status=1; \
+	tail -n 40 $(LOG_DIR)/own_checks.log; \
+	if [ $$own_status -ne 0 ]; then echo "signoff: own checks failed, see $(LOG_DIR)/own_checks.log"; status=1; fi; \
 	echo "signoff: sign-off and own checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s after the builds"; \
 	kill $$sampler; wait $$sampler || true; \
-	echo "signoff: peak memory in use $$(cat $(LOG_DIR)/memory_peak$(3).txt)"; \
+	echo "signoff: peak memory in use $$(cat $(LOG_DIR)/memory_peak.txt)"; \
 	exit $$status
-endef
 
-signoff: $(ECO_GDS) $(ANTENNA_LEFS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) eco-views-built
-	$(call signoff_run,$(DESIGN_NAME)_eco,$(SIGNOFF_DIR),,eco-own-checks OWN_CHECKS_FLAGS="$(ECO_BUILT_STAGES)")
-
-signoff-release-2.0: $(GDS_FILE) $(ANTENNA_LEFS) $(RELEASED_VIEWS)
-	$(call signoff_run,$(DESIGN_NAME),$(BUILD)/signoff_2.0,_2.0,own-checks OWN_CHECKS_FLAGS="$(BUILT_STAGES)")
-
-# The sign-off target passes OWN_CHECKS_FLAGS, so that the checks take the built stages as made.
+# Every own check of the release
+# Each check runs in a make of its own, with the built stages that the sign-off target passes in
+# OWN_CHECKS_FLAGS taken as made, so that none of them is remade. Its log goes to the log folder as
+# own_CHECK.log, and the target fails at the end if any check failed.
 OWN_CHECKS_FLAGS ?=
+OWN_CHECKS := check-floorplan check-floorplan-negative clock-check clock-check-negative scan-shift \
+  scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative clock-ctrl-sim head-latency \
+  head-latency-negative bench-negative equiv views views-check-negative idle-target idle-target-negative \
+  idle-power-negative unit-equivalence unit-equivalence-negative
 
 own-checks:
-	$(MAKE) -k $(OWN_CHECKS_FLAGS) check-floorplan check-floorplan-negative clock-check clock-check-negative \
-	  scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative \
-	  clock-ctrl-sim head-latency head-latency-negative bench-negative equiv views views-check-negative \
-	  idle-target idle-target-negative idle-power-negative unit-equivalence unit-equivalence-negative
+	@mkdir -p $(LOG_DIR)
+	SECONDS=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$SECONDS; status=0; \
+	  $(MAKE) --no-print-directory $(OWN_CHECKS_FLAGS) $$check >$(LOG_DIR)/own_$$check.log 2>&1 || status=$$?; \
+	  tail -n 3 $(LOG_DIR)/own_$$check.log; \
+	  if [ $$status -eq 0 ]; then verdict=passed; else verdict=FAILED; failed="$$failed $$check"; fi; \
+	  echo "own-checks: $$check $$verdict in $$((SECONDS - start)) s"; \
+	done; \
+	echo "own-checks: all checks took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
 
 clean: clean-views
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(VIEWS_DIR) $(LOG_DIR) $(BUILD)/equiv $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
@@ -348,11 +344,18 @@ CLEAR_COLOR_RUN := --extra fbc_clear_color_tb +seed=13
 clear-color:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(CLEAR_COLOR_RUN)
 
-bench-negative: clear-color
+# Display underrun bench on the RTL
+UNDERRUN_RUN := --extra fbc_underrun_tb +seed=21
+
+underrun:
+	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(UNDERRUN_RUN)
+
+bench-negative: clear-color underrun
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.long_frame.sed +test=ring +seed=11,byte 6 forwarded)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_interval.sed +test=refresh +seed=8 +retention_scale=36,at the lowest interval)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_mem_regs.clear_color_43.sed $(CLEAR_COLOR_RUN),clear 1: 72 of 72 words differ from the reference image)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_core_regs.underrun_never_set.sed $(UNDERRUN_RUN),display_underrun never read 1 in)
 
 # Power breakdown of the routed block
 # The workload runs on the RTL with the bank and SRAM monitor bound into the bench, at two simulator

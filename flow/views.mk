@@ -75,10 +75,9 @@ views-check: $(VIEWS_FILES) $(VIEWS_PORTS)
 	$(call VIEWS_CHECK,$(VIEWS_OUT)) 2>&1 | tee $(LOG_DIR)/$(VIEWS_LOG)_check.log
 
 # Release the checked views into the repository
-# The abstract, the six timing models and the three constraint files of release 2.0 are committed under
-# views/release_2.0/, and those of release 2.1, which its ECO targets build, under views/.
-RELEASE_DIR ?= views/release_2.0
-RELEASE_MODEL_DIR ?= views/release_2.0
+# The abstract, the six timing models and the three constraint files are committed under views/.
+RELEASE_DIR ?= views
+RELEASE_MODEL_DIR ?= views
 RELEASED_VIEWS := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_SDC)
 
 views-release: views-check

@@ -54,6 +54,24 @@ files = [
 plusargs = ["+seed=13"]
 timescale = "1ns/1ps"
 
+# Display underrun flag
+# The bench starves the display behind long clears and through resets, counts the underrun cycles at the
+# ports by the flag's rule, and judges every STATUS read against that count.
+[[extra_bench]]
+top = "fbc_underrun_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tests/bench/fbc_underrun_tb.sv",
+]
+plusargs = ["+seed=21"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -253,18 +271,18 @@ modes = ["capture"]
 reason = "chain ends seen at scan_out after a capture pulse and read by the tester only during the following shift"
 
 # Hand-off views
-# make views-release commits release 2.0's under views/release_2.0/, and make views builds them again from the
-# routed database.
+# make views-release commits the release's under views/, and make views builds them again from the routed
+# database.
 [[rebuilt]]
-committed = "views/release_2.0/kairouan_fbc.lef"
+committed = "views/kairouan_fbc.lef"
 built = "$build/views_out/kairouan_fbc.lef"
 
 [[rebuilt]]
-committed = "views/release_2.0/kairouan_fbc_*.lib"
+committed = "views/kairouan_fbc_*.lib"
 built = "$build/views_out/kairouan_fbc_*.lib"
 
 [[rebuilt]]
-committed = "views/release_2.0/kairouan_fbc_*.sdc"
+committed = "views/kairouan_fbc_*.sdc"
 built = "$build/views_out/kairouan_fbc_*.sdc"
 
 # Block share of the static drop
@@ -274,8 +292,9 @@ built = "$build/views_out/kairouan_fbc_*.sdc"
 figure = "ir_drop_pct"
 max = 1.5
 
-# Release 2.0 workload power
-# Release 1.1's 179.6 mW less 13.7%, with the same 8 mW for each SRAM, workload, mode and corner.
+# Workload power
+# Release 2.0's goal, release 1.1's 179.6 mW less 13.7%, with the same 8 mW for each SRAM, workload, mode
+# and corner.
 [[goal]]
 figure = "power_mw"
 max = 155.0
