@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color underrun bench-negative ci ci-signoff \
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color underrun write-rate bench-negative ci ci-signoff \
   ci-layout signoff own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
 
 all: place
@@ -242,7 +242,7 @@ OWN_CHECKS_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-negative clock-check clock-check-negative scan-shift \
   scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative clock-ctrl-sim head-latency \
   head-latency-negative bench-negative equiv views views-check-negative idle-target idle-target-negative \
-  idle-power-negative unit-equivalence unit-equivalence-negative
+  idle-power-negative unit-equivalence unit-equivalence-negative write-rate
 
 own-checks:
 	@mkdir -p $(LOG_DIR)
@@ -349,6 +349,10 @@ UNDERRUN_RUN := --extra fbc_underrun_tb +seed=21
 
 underrun:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(UNDERRUN_RUN)
+
+# Sustained pipeline write rate on the RTL, a measurement with no bar on the rate
+write-rate:
+	BUILD_DIR=$(abspath $(BUILD))/write_rate scripts/bench_case.sh --extra fbc_write_rate_tb +seed=1
 
 bench-negative: clear-color underrun
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)

@@ -72,6 +72,24 @@ files = [
 plusargs = ["+seed=21"]
 timescale = "1ns/1ps"
 
+# Sustained pipeline write rate
+# A measurement without a bar on the rate: one write offered in every core cycle, far past the combining
+# buffer, with the data judged in the SDRAM model after the stream has drained.
+[[extra_bench]]
+top = "fbc_write_rate_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tests/bench/fbc_write_rate_tb.sv",
+]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
