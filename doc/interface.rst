@@ -19,13 +19,16 @@ The client interfaces use valid and ready.
    ready are both high.
 #. valid must not depend on ready, in either direction.
 #. Once the block raises one of its own valid outputs, it keeps valid and the
-   data unchanged until the transfer. Only a reset or ``disp_frame`` withdraws a
-   word that has been offered.
+   data unchanged until the transfer. Only a reset, ``disp_frame`` or setting
+   ``DISP_CONTROL.enable`` withdraws a word that has been offered.
 #. The block samples a request only at a transfer edge, so your sources may
    change or withdraw valid between transfers.
 #. Every ``*_ready`` output is low while the logic behind the port or the far
    side of its crossing is in reset, and until the SDRAM is initialized. The
-   block's valid outputs are low during the same time.
+   block's valid outputs are low during the same time. With ``clk_mem`` slower
+   than its rated 100 MHz, a port can open up to one memory cycle before the
+   MRS reaches the PHY port. Requests taken then are carried out after the MRS
+   and ``T_MRD``.
 
 A full buffer or queue only delays a transfer. The block holds ready low, or
 valid low, and loses nothing.
@@ -250,8 +253,9 @@ and x from 0 to ``DISP_WIDTH`` − 1, the word at
    ``DISP_BASE`` + y × ``DISP_PITCH`` + x
 
 is sent. ``DISP_BASE``, ``DISP_PITCH`` and ``DISP_WIDTH`` are whole lines of
-4 words, so their bits [1:0] are not stored and read as 0. After the last word
-of the frame the stream wraps to line 0.
+4 words, so their bits [1:0] are not stored and read as 0. The address wraps at
+the end of the 64 MB space. After the last word of the frame the stream wraps to
+line 0.
 
 ``disp_frame`` discards every word that has been prefetched or is still on its
 way from memory, and restarts at line 0 of ``DISP_BASE`` as it stands then.
@@ -266,10 +270,11 @@ vertical blanking. The fill time is derived in the specification
 Clearing ``DISP_CONTROL.enable`` stops new prefetch reads, and words already
 buffered stay on offer. Setting it again discards what is left and restarts at
 line 0 of the frame base, as ``disp_frame`` does. With ``DISP_WIDTH`` under 4
-or ``DISP_HEIGHT`` at 0 nothing is sent. The geometry
-registers should change only while the display is disabled or just before a
-``disp_frame``. A change in the middle of a frame takes effect at a word that is
-not specified, and in full from the next frame start.
+or ``DISP_HEIGHT`` at 0 nothing is sent. Writing 1 to ``DISP_CONTROL`` while the
+enable is 1 changes nothing. The geometry registers should change only while
+the display is disabled or just before a ``disp_frame``. A change in the middle
+of a frame takes effect at a word that is not specified, and in full from the
+next ``disp_frame`` or setting of the enable.
 
 PHY port
 --------
@@ -417,6 +422,9 @@ to 3 with ``dfi_rddata_valid`` at 1 for four cycles, a fixed number of cycles
 after ``dfi_rddata_en``. The block captures data on ``dfi_rddata_valid`` alone,
 in order. The testbench PHY uses a delay of 2 cycles, which the specification's
 budgets assume.
+
+A WRITE follows a READ by at least ``CAS_LATENCY`` + 5 cycles, so one cycle lies
+between the last read data and the first write data.
 
 Register ring
 -------------
@@ -1029,7 +1037,8 @@ every case in which requests meet on one address or one resource.
        the clear reads them while it runs.
    * - Clear rectangle contents
      - Every byte of every word inside the rectangle gets the color. Words
-       outside it are masked. The bit mask does not apply to a clear.
+       outside it are masked. The bit mask does not apply to a clear. The
+       address wraps at the end of the 64 MB space.
    * - Bit mask write against pipeline writes
      - A write to ``BIT_MASK_HI`` commits {``BIT_MASK_HI``, ``BIT_MASK_LO``}.
        Writes taken before the core receives it are merged with the old mask,

@@ -453,7 +453,8 @@ which is one combining line.
 After ``rst_mem_n`` the sequencer drives deselect with ``dfi_cke`` low, forgets
 every open row and runs the initialization sequence: precharge all, eight
 refreshes, and a mode register set with burst length 4, sequential order and
-the CAS latency of ``CAS_LATENCY``. It then reports the memory initialized. The
+the CAS latency of ``CAS_LATENCY``. It reports the memory initialized when it
+decides the MRS, two registers ahead of the PHY port. The
 sequence has no power-up pause, so at power-up the chip holds ``rst_mem_n``
 with ``clk_mem`` running for the device's power-up time.
 
