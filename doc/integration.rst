@@ -1047,12 +1047,13 @@ FIFO's depth assumes that the PHY returns data two cycles after
 ``dfi_rddata_en`` (Kairouan-FBC ports and registers, section Data timing).
 
 Two rules of the ports set the pace on your side. The pipeline read port takes
-one read at a time, so while writes stream it takes about one read in four core
-cycles (Kairouan-FBC ports and registers, section Pipeline ports). A ring write
-of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, is held while
-the queue of mask and clear markers is full, which can last until a running
-clear ends. The node refuses frames meanwhile, so your configuration master
-must resend every refused frame (same document, section Register ring).
+one read at a time, about one in four core cycles alone and about one in nine
+while writes stream at one a cycle (Kairouan-FBC ports and registers, section
+Pipeline ports). A ring write of ``BIT_MASK_HI``, or of ``CONTROL`` with the
+clear start set, is held while the queue of mask and clear markers is full,
+which can last until a running clear ends. The node refuses frames meanwhile,
+so your configuration master must resend every refused frame (same document,
+section Register ring).
 
 Timing models and views
 -----------------------

@@ -136,8 +136,10 @@ bit, on the enabled bytes only.
 
 The read port takes one read at a time. ``pipe_rd_ready`` is low from the edge
 that takes a read until the cycle after the combining buffer has put that read
-into the pipeline queue, behind the eviction of any line that it hit. While
-writes stream, the port therefore takes about one read in four core cycles.
+into the pipeline queue, behind the eviction of any line that it hit. Alone,
+the port takes about one read in four core cycles. While writes stream, each
+read also waits for room in the pipeline queue, and at one write a cycle the
+port takes about one read in nine.
 
 Each read request returns exactly one response on ``pipe_rdata``, and responses
 come in request order.
@@ -1082,8 +1084,10 @@ every case in which requests meet on one address or one resource.
      - ``pipe_wr_ready`` is low only while the write offered has no room,
        during a flush for a marker, and while the port is closed. A pipeline
        read lowers it only through the room rule. ``pipe_rd_ready`` is
-       low while the return buffer has no line of space or the pipeline queue
-       is full, and while a read taken earlier has not yet been queued. ``host_wr_ready`` is low while the host queue is full.
+       low while the return buffer has no free word, while 32 reads wait for
+       their data from memory or the pipeline queue is full, and while a read
+       taken earlier has not yet been queued. ``host_wr_ready`` is low while
+       the host queue is full.
        ``pipe_rdata_valid``, ``host_rd_valid`` and ``disp_valid`` are low while
        their buffer is empty. Nothing is lost.
    * - Display frame restart

@@ -294,16 +294,19 @@ then holds only writes taken before the clear.
 Read path
 ~~~~~~~~~
 
-Every read starts in the core domain, which reserves a whole line of space in
-its destination buffer before it sends the request. The memory side issues a
-READ only when the return FIFO can take the whole burst and every beat already
-in flight. Return data is tagged with its destination and written into that
-buffer through the macro's read-write port. The pipeline and display buffers
-take 64 bits a core cycle, which is 75% of the memory's peak read rate, so long
-read streams are throttled by the return FIFO and nothing is lost. The host
-buffer is one 32-bit macro and takes a beat in two core cycles, so host beats
-pass a 64-bit skid register, and the memory side keeps at most one host burst
-in the return FIFO.
+Every read starts in the core domain, which reserves space in its destination
+buffer before it sends the request. A display or host read reserves a whole
+line. The pipeline return buffer keeps only the requested word of each burst,
+so a pipeline read reserves one of its 256 words, and a second count bounds the
+pipeline reads that wait for their data from memory at 32. The memory side
+issues a READ only when the return FIFO can take the whole burst and every beat
+already in flight. Return data is tagged with its destination and written into
+that buffer through the macro's read-write port. The pipeline and display
+buffers take 64 bits a core cycle, which is 75% of the memory's peak read rate,
+so long read streams are throttled by the return FIFO and nothing is lost. The
+host buffer is one 32-bit macro and takes a beat in two core cycles, so host
+beats pass a 64-bit skid register, and the memory side keeps at most one host
+burst in the return FIFO.
 
 Memories
 --------
