@@ -1458,10 +1458,13 @@ write of a burst up to 32 lines of 4 words, 128 words in 1.71 us. Beyond that,
 evictions drain one word per core cycle through port 1, and the rate is set by
 the share of memory cycles that the pipeline slice gets. The memory bus moves
 800 MB/s, so the port keeps its full rate while the pipeline slice has at least
-75% of the bus. Pipeline reads among the writes do not lower the rate, but each
-read that hits an open line costs a line, because the writes to that line after
-the read open it again. A write that meets a read of its own line in the read's
-lookup cycle opens a new line too, and waits if no line is free.
+75% of the bus. In a burst that starts from an empty buffer and opens at most
+``WCB_LINES`` lines, pipeline reads among the writes do not lower the rate, but
+each read that hits an open line costs a line, because the writes to that line
+after the read open it again. A sustained stream with reads that miss is
+slower, since each such read moves a whole line over the bus that the writes
+use. A write that meets a read of its own line in the read's lookup cycle opens
+a new line too, and waits if no line is free.
 
 Cell count
 ~~~~~~~~~~
