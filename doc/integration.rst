@@ -763,8 +763,8 @@ you drive them without glitches and at any time.
        ``clk_core`` cycles.
    * - ``rst_ring_n``
      - Only the ring node and its handshakes are reset. An access whose
-       handshake has not completed is dropped whole, and every register keeps
-       its value.
+       handshake has not completed is carried out or dropped, whole, and every
+       register keeps its value.
      - ``ring_out_valid`` is 0 during the reset. Forwarding resumes within 4
        ``clk_ring`` cycles, and frames for this node are refused for up to 16.
        The client and PHY ports are not disturbed.

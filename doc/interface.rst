@@ -1136,21 +1136,24 @@ reopens after the reset is released.
    * - ``rst_mem_n``
      - Open rows, memory registers and microcode (reset values). In the core
        domain, queued requests, combining lines, outstanding reservations and
-       buffered read data. The core side leaves RUN a few core cycles after
-       ``rst_mem_n`` falls. Writes and reads accepted before then may be lost,
-       whole lines at a time, and a read may still be answered with correct
-       data until then. After it, pipeline reads whose response has not been
-       transferred are never answered. A host transfer in progress ends, with
-       an unspecified part of its data moved, and ``STATUS.host_busy`` falls. The
-       display stream restarts at line 0 of the frame base once the ports
-       reopen.
+       buffered read data. The core side leaves RUN within one ``clk_mem``
+       cycle and four ``clk_core`` cycles after ``rst_mem_n`` falls, which
+       covers the memory side's next edge, the two-flop synchronizer of the
+       link state and the port register. Writes and reads accepted before then
+       may be lost, whole lines at a time, and a read may still be answered
+       with correct data until then. After it, pipeline reads whose response
+       has not been transferred are never answered. A host transfer in progress
+       ends, with an unspecified part of its data moved, and
+       ``STATUS.host_busy`` falls. The display stream restarts at line 0 of the
+       frame base once the ports reopen.
      - Core registers. SDRAM contents, if the reset and the initialization
        together stay within the refresh margin that the specification
        derives.
    * - ``rst_ring_n``
      - The ring node's state, the posted read data (the next read returns 0),
-       an access whose handshake has not completed (dropped whole), and frames
-       that arrive during the reset, which are neither forwarded nor acted on.
+       an access whose handshake has not completed (carried out or dropped,
+       whole), and frames that arrive during the reset, which are neither
+       forwarded nor acted on.
      - Every register.
 
 .. list-table::

@@ -730,17 +730,18 @@ One domain in reset
    initialization sequence. The memory registers and the microcode return to
    their reset contents. The core side sees the link leave RUN and discards its
    queued requests, combining lines, outstanding reservations and buffered read
-   data. The core notices the reset a few core cycles after ``rst_mem_n``
-   falls, when its link side leaves RUN. Writes and reads accepted before then
-   may be lost, whole lines at a time, and a read in flight may still be
-   answered with correct data until then, never afterwards. Core registers are
-   kept. SDRAM contents survive a reset that, with the initialization, stays
-   within the refresh margin derived below.
+   data. The core notices the reset when its link side leaves RUN, within one
+   ``clk_mem`` cycle and four ``clk_core`` cycles after ``rst_mem_n`` falls.
+   Writes and reads accepted before then may be lost, whole lines at a time,
+   and a read in flight may still be answered with correct data until then,
+   never afterwards. Core registers are kept. SDRAM contents survive a reset
+   that, with the initialization, stays within the refresh margin derived
+   below.
 
 ``rst_ring_n``
    Only the ring node and its handshakes are reset. A register access whose
-   handshake has not completed is dropped whole, so no register is ever half
-   written. Every register keeps its value.
+   handshake has not completed is carried out or dropped, whole, so no register
+   is ever half written. Every register keeps its value.
 
 What each port shows during and after each reset, and when it reopens, is
 tabled in the interface document (Kairouan-FBC ports and registers, section
