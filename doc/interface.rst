@@ -524,9 +524,10 @@ delayed. The combining buffer queues up to four mask and clear markers until it
 has flushed and the pipeline queue has room, and such a write waits in the core
 domain while no entry is free. A mask commit needs no entry of its own when no
 pipeline write has been taken since the last mask commit queued before it.
-While a clear runs, the pipeline queue stays full, so the wait can last until
-the clear ends. Frames for this node are refused meanwhile, as rule 4 says, and
-you resend them.
+While a clear runs, the pipeline queue fills behind it, so once its room and
+the four marker entries are taken, such a write can wait until the clear ends.
+Frames for this node are refused meanwhile, as rule 4 says, and you resend
+them.
 
 Test, clock and reset ports
 ---------------------------
@@ -877,7 +878,8 @@ Status and control bits
    * - ``STATUS``
      - 3
      - ``flush_busy``, 1 until every line present at the flush has been pushed
-       into the pipeline queue
+       into the pipeline queue, and also 1 while a ``WCB_IDLE`` time-out or a
+       marker evicts lines
    * - ``STATUS``
      - 4
      - ``host_busy``
@@ -891,6 +893,9 @@ Status and control bits
    * - ``MEM_STATUS``
      - 1
      - ``clear_busy``, the memory side is running a clear
+   * - ``MEM_STATUS``
+     - 3:2
+     - reserved, read 0
    * - ``MEM_STATUS``
      - 7:4
      - ``refreshes_owed``
@@ -1063,9 +1068,10 @@ every case in which requests meet on one address or one resource.
        as the old one did. Raising a value is always safe.
    * - Slice register write against traffic
      - The new count applies from the next start of that slice.
-   * - ``REFRESH_INTERVAL`` or ``ROW_OPEN_LIMIT`` write
+   * - ``REFRESH_INTERVAL``, ``REFRESH_POSTPONE`` or ``ROW_OPEN_LIMIT`` write
      - The interval applies from the next refresh request, and the limit from
-       each bank's next ACT.
+       each bank's next ACT. A lowered ``REFRESH_POSTPONE`` applies at once,
+       and the refreshes owed beyond it preempt at the next burst boundary.
    * - Pipeline read that hits a combining line
      - The read returns the bytes of every pipeline write taken in the read's
        cycle or earlier, and of none taken later. The line is evicted ahead of
@@ -1130,7 +1136,8 @@ reopens after the reset is released.
        pipeline, host and display requests, staged partial lines, read data for
        the core, and the active bit mask, which returns to all ones. A clear in
        progress may stop at a burst boundary, and the bursts it has issued form
-       a prefix of the clear in its own order.
+       a prefix of the clear in its order (Kairouan-FBC specification,
+       section Merge and clear).
      - SDRAM contents written by every burst already issued, and the burst in
        progress. Refresh continues. Memory registers and microcode.
    * - ``rst_mem_n``

@@ -278,12 +278,13 @@ commit and clear start takes an entry of its own, with one exception. A mask
 commit for which the port has taken no write since the last queued request,
 where that request is a mask commit too, replaces that entry's mask, because
 the replaced mask would apply to no write. A register write to ``BIT_MASK_HI``,
-or to ``CONTROL`` with the clear start set, is held in the core domain while the
-entries in use and the requests on their way leave none free. The ring
+or to ``CONTROL`` with the clear start set, is held in the core domain while
+the entries in use and the requests on their way leave none free. The ring
 handshake waits for it, and the ring node refuses further frames meanwhile.
-While a clear runs the pipeline queue stays full, so such a write can wait
-until the clear ends. Two requests never share an entry across a write, which
-would let the write pass the earlier marker.
+While a clear runs, the pipeline queue fills behind it, so once its room and
+the four marker entries are taken, such a write can wait until the clear ends.
+Two requests never share an entry across a write, which would let the write
+pass the earlier marker.
 
 A pipeline read is ordered against clears as against writes. A read that the
 port held when a clear's request arrived is queued ahead of that clear, and the
@@ -574,9 +575,10 @@ The clear engine writes the 64-bit color over a rectangle given by base, width
 and pitch in 64-bit words and height in lines. It issues consecutive BL4 WRITE
 commands along each SDRAM row, masks the words of a burst that lie outside the
 rectangle, and opens the next bank while the current row is still written. The
-bit mask does not apply to a clear. A clear starts from a ring register write
-into the core domain, which reaches memory only as a clear marker in the
-pipeline queue.
+clear writes the rectangle line by line from its first line, each line from its
+lowest address. The bit mask does not apply to a clear. A clear starts from a
+ring register write into the core domain, which reaches memory only as a clear
+marker in the pipeline queue.
 
 Resets
 ------
