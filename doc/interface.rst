@@ -19,13 +19,16 @@ The client interfaces use valid and ready.
    ready are both high.
 #. valid must not depend on ready, in either direction.
 #. Once the block raises one of its own valid outputs, it keeps valid and the
-   data unchanged until the transfer. Only a reset or ``disp_frame`` withdraws a
-   word that has been offered.
+   data unchanged until the transfer. Only a reset, ``disp_frame`` or setting
+   ``DISP_CONTROL.enable`` withdraws a word that has been offered.
 #. The block samples a request only at a transfer edge, so your sources may
    change or withdraw valid between transfers.
 #. Every ``*_ready`` output is low while the logic behind the port or the far
    side of its crossing is in reset, and until the SDRAM is initialized. The
-   block's valid outputs are low during the same time.
+   block's valid outputs are low during the same time. With ``clk_mem`` slower
+   than its rated 100 MHz, a port can open up to one memory cycle before the
+   MRS reaches the PHY port. Requests taken then are carried out after the MRS
+   and ``T_MRD``.
 
 A full buffer or queue only delays a transfer. The block holds ready low, or
 valid low, and loses nothing.
@@ -133,8 +136,10 @@ bit, on the enabled bytes only.
 
 The read port takes one read at a time. ``pipe_rd_ready`` is low from the edge
 that takes a read until the cycle after the combining buffer has put that read
-into the pipeline queue, behind the eviction of any line that it hit. While
-writes stream, the port therefore takes about one read in four core cycles.
+into the pipeline queue, behind the eviction of any line that it hit. Alone,
+the port takes about one read in four core cycles. While writes stream, each
+read also waits for room in the pipeline queue, and at one write a cycle the
+port takes about one read in nine.
 
 Each read request returns exactly one response on ``pipe_rdata``, and responses
 come in request order.
@@ -250,8 +255,9 @@ and x from 0 to ``DISP_WIDTH`` − 1, the word at
    ``DISP_BASE`` + y × ``DISP_PITCH`` + x
 
 is sent. ``DISP_BASE``, ``DISP_PITCH`` and ``DISP_WIDTH`` are whole lines of
-4 words, so their bits [1:0] are not stored and read as 0. After the last word
-of the frame the stream wraps to line 0.
+4 words, so their bits [1:0] are not stored and read as 0. The address wraps at
+the end of the 64 MB space. After the last word of the frame the stream wraps to
+line 0.
 
 ``disp_frame`` discards every word that has been prefetched or is still on its
 way from memory, and restarts at line 0 of ``DISP_BASE`` as it stands then.
@@ -266,10 +272,11 @@ vertical blanking. The fill time is derived in the specification
 Clearing ``DISP_CONTROL.enable`` stops new prefetch reads, and words already
 buffered stay on offer. Setting it again discards what is left and restarts at
 line 0 of the frame base, as ``disp_frame`` does. With ``DISP_WIDTH`` under 4
-or ``DISP_HEIGHT`` at 0 nothing is sent. The geometry
-registers should change only while the display is disabled or just before a
-``disp_frame``. A change in the middle of a frame takes effect at a word that is
-not specified, and in full from the next frame start.
+or ``DISP_HEIGHT`` at 0 nothing is sent. Writing 1 to ``DISP_CONTROL`` while the
+enable is 1 changes nothing. The geometry registers should change only while
+the display is disabled or just before a ``disp_frame``. A change in the middle
+of a frame takes effect at a word that is not specified, and in full from the
+next ``disp_frame`` or setting of the enable.
 
 PHY port
 --------
@@ -418,6 +425,9 @@ after ``dfi_rddata_en``. The block captures data on ``dfi_rddata_valid`` alone,
 in order. The testbench PHY uses a delay of 2 cycles, which the specification's
 budgets assume.
 
+A WRITE follows a READ by at least ``CAS_LATENCY`` + 5 cycles, so one cycle lies
+between the last read data and the first write data.
+
 Register ring
 -------------
 
@@ -514,9 +524,10 @@ delayed. The combining buffer queues up to four mask and clear markers until it
 has flushed and the pipeline queue has room, and such a write waits in the core
 domain while no entry is free. A mask commit needs no entry of its own when no
 pipeline write has been taken since the last mask commit queued before it.
-While a clear runs, the pipeline queue stays full, so the wait can last until
-the clear ends. Frames for this node are refused meanwhile, as rule 4 says, and
-you resend them.
+While a clear runs, the pipeline queue fills behind it, so once its room and
+the four marker entries are taken, such a write can wait until the clear ends.
+Frames for this node are refused meanwhile, as rule 4 says, and you resend
+them.
 
 Test, clock and reset ports
 ---------------------------
@@ -867,7 +878,8 @@ Status and control bits
    * - ``STATUS``
      - 3
      - ``flush_busy``, 1 until every line present at the flush has been pushed
-       into the pipeline queue
+       into the pipeline queue, and also 1 while a ``WCB_IDLE`` time-out or a
+       marker evicts lines
    * - ``STATUS``
      - 4
      - ``host_busy``
@@ -881,6 +893,9 @@ Status and control bits
    * - ``MEM_STATUS``
      - 1
      - ``clear_busy``, the memory side is running a clear
+   * - ``MEM_STATUS``
+     - 3:2
+     - reserved, read 0
    * - ``MEM_STATUS``
      - 7:4
      - ``refreshes_owed``
@@ -1029,7 +1044,8 @@ every case in which requests meet on one address or one resource.
        the clear reads them while it runs.
    * - Clear rectangle contents
      - Every byte of every word inside the rectangle gets the color. Words
-       outside it are masked. The bit mask does not apply to a clear.
+       outside it are masked. The bit mask does not apply to a clear. The
+       address wraps at the end of the 64 MB space.
    * - Bit mask write against pipeline writes
      - A write to ``BIT_MASK_HI`` commits {``BIT_MASK_HI``, ``BIT_MASK_LO``}.
        Writes taken before the core receives it are merged with the old mask,
@@ -1052,9 +1068,10 @@ every case in which requests meet on one address or one resource.
        as the old one did. Raising a value is always safe.
    * - Slice register write against traffic
      - The new count applies from the next start of that slice.
-   * - ``REFRESH_INTERVAL`` or ``ROW_OPEN_LIMIT`` write
+   * - ``REFRESH_INTERVAL``, ``REFRESH_POSTPONE`` or ``ROW_OPEN_LIMIT`` write
      - The interval applies from the next refresh request, and the limit from
-       each bank's next ACT.
+       each bank's next ACT. A lowered ``REFRESH_POSTPONE`` applies at once,
+       and the refreshes owed beyond it preempt at the next burst boundary.
    * - Pipeline read that hits a combining line
      - The read returns the bytes of every pipeline write taken in the read's
        cycle or earlier, and of none taken later. The line is evicted ahead of
@@ -1073,8 +1090,10 @@ every case in which requests meet on one address or one resource.
      - ``pipe_wr_ready`` is low only while the write offered has no room,
        during a flush for a marker, and while the port is closed. A pipeline
        read lowers it only through the room rule. ``pipe_rd_ready`` is
-       low while the return buffer has no line of space or the pipeline queue
-       is full, and while a read taken earlier has not yet been queued. ``host_wr_ready`` is low while the host queue is full.
+       low while the return buffer has no free word, while 32 reads wait for
+       their data from memory or the pipeline queue is full, and while a read
+       taken earlier has not yet been queued. ``host_wr_ready`` is low while
+       the host queue is full.
        ``pipe_rdata_valid``, ``host_rd_valid`` and ``disp_valid`` are low while
        their buffer is empty. Nothing is lost.
    * - Display frame restart
@@ -1117,27 +1136,31 @@ reopens after the reset is released.
        pipeline, host and display requests, staged partial lines, read data for
        the core, and the active bit mask, which returns to all ones. A clear in
        progress may stop at a burst boundary, and the bursts it has issued form
-       a prefix of the clear in its own order.
+       a prefix of the clear in its order (Kairouan-FBC specification,
+       section Merge and clear).
      - SDRAM contents written by every burst already issued, and the burst in
        progress. Refresh continues. Memory registers and microcode.
    * - ``rst_mem_n``
      - Open rows, memory registers and microcode (reset values). In the core
        domain, queued requests, combining lines, outstanding reservations and
-       buffered read data. The core side leaves RUN a few core cycles after
-       ``rst_mem_n`` falls. Writes and reads accepted before then may be lost,
-       whole lines at a time, and a read may still be answered with correct
-       data until then. After it, pipeline reads whose response has not been
-       transferred are never answered. A host transfer in progress ends, with
-       an unspecified part of its data moved, and ``STATUS.host_busy`` falls. The
-       display stream restarts at line 0 of the frame base once the ports
-       reopen.
+       buffered read data. The core side leaves RUN within one ``clk_mem``
+       cycle and four ``clk_core`` cycles after ``rst_mem_n`` falls, which
+       covers the memory side's next edge, the two-flop synchronizer of the
+       link state and the port register. Writes and reads accepted before then
+       may be lost, whole lines at a time, and a read may still be answered
+       with correct data until then. After it, pipeline reads whose response
+       has not been transferred are never answered. A host transfer in progress
+       ends, with an unspecified part of its data moved, and
+       ``STATUS.host_busy`` falls. The display stream restarts at line 0 of the
+       frame base once the ports reopen.
      - Core registers. SDRAM contents, if the reset and the initialization
        together stay within the refresh margin that the specification
        derives.
    * - ``rst_ring_n``
      - The ring node's state, the posted read data (the next read returns 0),
-       an access whose handshake has not completed (dropped whole), and frames
-       that arrive during the reset, which are neither forwarded nor acted on.
+       an access whose handshake has not completed (carried out or dropped,
+       whole), and frames that arrive during the reset, which are neither
+       forwarded nor acted on.
      - Every register.
 
 .. list-table::

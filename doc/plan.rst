@@ -278,12 +278,13 @@ commit and clear start takes an entry of its own, with one exception. A mask
 commit for which the port has taken no write since the last queued request,
 where that request is a mask commit too, replaces that entry's mask, because
 the replaced mask would apply to no write. A register write to ``BIT_MASK_HI``,
-or to ``CONTROL`` with the clear start set, is held in the core domain while the
-entries in use and the requests on their way leave none free. The ring
+or to ``CONTROL`` with the clear start set, is held in the core domain while
+the entries in use and the requests on their way leave none free. The ring
 handshake waits for it, and the ring node refuses further frames meanwhile.
-While a clear runs the pipeline queue stays full, so such a write can wait
-until the clear ends. Two requests never share an entry across a write, which
-would let the write pass the earlier marker.
+While a clear runs, the pipeline queue fills behind it, so once its room and
+the four marker entries are taken, such a write can wait until the clear ends.
+Two requests never share an entry across a write, which would let the write
+pass the earlier marker.
 
 A pipeline read is ordered against clears as against writes. A read that the
 port held when a clear's request arrived is queued ahead of that clear, and the
@@ -294,16 +295,19 @@ then holds only writes taken before the clear.
 Read path
 ~~~~~~~~~
 
-Every read starts in the core domain, which reserves a whole line of space in
-its destination buffer before it sends the request. The memory side issues a
-READ only when the return FIFO can take the whole burst and every beat already
-in flight. Return data is tagged with its destination and written into that
-buffer through the macro's read-write port. The pipeline and display buffers
-take 64 bits a core cycle, which is 75% of the memory's peak read rate, so long
-read streams are throttled by the return FIFO and nothing is lost. The host
-buffer is one 32-bit macro and takes a beat in two core cycles, so host beats
-pass a 64-bit skid register, and the memory side keeps at most one host burst
-in the return FIFO.
+Every read starts in the core domain, which reserves space in its destination
+buffer before it sends the request. A display or host read reserves a whole
+line. The pipeline return buffer keeps only the requested word of each burst,
+so a pipeline read reserves one of its 256 words, and a second count bounds the
+pipeline reads that wait for their data from memory at 32. The memory side
+issues a READ only when the return FIFO can take the whole burst and every beat
+already in flight. Return data is tagged with its destination and written into
+that buffer through the macro's read-write port. The pipeline and display
+buffers take 64 bits a core cycle, which is 75% of the memory's peak read rate,
+so long read streams are throttled by the return FIFO and nothing is lost. The
+host buffer is one 32-bit macro and takes a beat in two core cycles, so host
+beats pass a 64-bit skid register, and the memory side keeps at most one host
+burst in the return FIFO.
 
 Memories
 --------
@@ -453,7 +457,8 @@ which is one combining line.
 After ``rst_mem_n`` the sequencer drives deselect with ``dfi_cke`` low, forgets
 every open row and runs the initialization sequence: precharge all, eight
 refreshes, and a mode register set with burst length 4, sequential order and
-the CAS latency of ``CAS_LATENCY``. It then reports the memory initialized. The
+the CAS latency of ``CAS_LATENCY``. It reports the memory initialized when it
+decides the MRS, two registers ahead of the PHY port. The
 sequence has no power-up pause, so at power-up the chip holds ``rst_mem_n``
 with ``clk_mem`` running for the device's power-up time.
 
@@ -570,9 +575,10 @@ The clear engine writes the 64-bit color over a rectangle given by base, width
 and pitch in 64-bit words and height in lines. It issues consecutive BL4 WRITE
 commands along each SDRAM row, masks the words of a burst that lie outside the
 rectangle, and opens the next bank while the current row is still written. The
-bit mask does not apply to a clear. A clear starts from a ring register write
-into the core domain, which reaches memory only as a clear marker in the
-pipeline queue.
+clear writes the rectangle line by line from its first line, each line from its
+lowest address. The bit mask does not apply to a clear. A clear starts from a
+ring register write into the core domain, which reaches memory only as a clear
+marker in the pipeline queue.
 
 Resets
 ------
@@ -726,17 +732,18 @@ One domain in reset
    initialization sequence. The memory registers and the microcode return to
    their reset contents. The core side sees the link leave RUN and discards its
    queued requests, combining lines, outstanding reservations and buffered read
-   data. The core notices the reset a few core cycles after ``rst_mem_n``
-   falls, when its link side leaves RUN. Writes and reads accepted before then
-   may be lost, whole lines at a time, and a read in flight may still be
-   answered with correct data until then, never afterwards. Core registers are
-   kept. SDRAM contents survive a reset that, with the initialization, stays
-   within the refresh margin derived below.
+   data. The core notices the reset when its link side leaves RUN, within one
+   ``clk_mem`` cycle and four ``clk_core`` cycles after ``rst_mem_n`` falls.
+   Writes and reads accepted before then may be lost, whole lines at a time,
+   and a read in flight may still be answered with correct data until then,
+   never afterwards. Core registers are kept. SDRAM contents survive a reset
+   that, with the initialization, stays within the refresh margin derived
+   below.
 
 ``rst_ring_n``
    Only the ring node and its handshakes are reset. A register access whose
-   handshake has not completed is dropped whole, so no register is ever half
-   written. Every register keeps its value.
+   handshake has not completed is carried out or dropped, whole, so no register
+   is ever half written. Every register keeps its value.
 
 What each port shows during and after each reset, and when it reopens, is
 tabled in the interface document (Kairouan-FBC ports and registers, section
@@ -1454,10 +1461,13 @@ write of a burst up to 32 lines of 4 words, 128 words in 1.71 us. Beyond that,
 evictions drain one word per core cycle through port 1, and the rate is set by
 the share of memory cycles that the pipeline slice gets. The memory bus moves
 800 MB/s, so the port keeps its full rate while the pipeline slice has at least
-75% of the bus. Pipeline reads among the writes do not lower the rate, but each
-read that hits an open line costs a line, because the writes to that line after
-the read open it again. A write that meets a read of its own line in the read's
-lookup cycle opens a new line too, and waits if no line is free.
+75% of the bus. In a burst that starts from an empty buffer and opens at most
+``WCB_LINES`` lines, pipeline reads among the writes do not lower the rate, but
+each read that hits an open line costs a line, because the writes to that line
+after the read open it again. A sustained stream with reads that miss is
+slower, since each such read moves a whole line over the bus that the writes
+use. A write that meets a read of its own line in the read's lookup cycle opens
+a new line too, and waits if no line is free.
 
 Cell count
 ~~~~~~~~~~
