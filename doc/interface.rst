@@ -107,7 +107,10 @@ design. A line opens with a write taken for a 32-byte line that no open line
 holds, and it stays open until its eviction starts. A line is free from reset,
 and again once its eviction has read it out of the buffer. A write has room
 when an open line holds its 32-byte line and no pipeline read has hit that line
-since it opened, or when a line is free.
+since it opened, or when a line is free. On a sustained stream of 64-bit writes
+the lines are freed more slowly than the port fills them, so the port takes a
+write in about 82% of core cycles (Kairouan-FBC specification, section Pipeline
+write throughput).
 
 ``pipe_wr_ready`` is low only while the write offered has no room, while the
 buffer is flushed for a marker, and while the port is closed. A pipeline read

@@ -1458,16 +1458,20 @@ write per core cycle, 600 MB/s. Port 0 of the data and mask macros takes a write
 every cycle, and the flop copy of the byte masks needs no read of the mask macro
 (S4 in the design review). From an empty buffer the port therefore accepts every
 write of a burst up to 32 lines of 4 words, 128 words in 1.71 us. Beyond that,
-evictions drain one word per core cycle through port 1, and the rate is set by
-the share of memory cycles that the pipeline slice gets. The memory bus moves
-800 MB/s, so the port keeps its full rate while the pipeline slice has at least
-75% of the bus. In a burst that starts from an empty buffer and opens at most
-``WCB_LINES`` lines, pipeline reads among the writes do not lower the rate, but
-each read that hits an open line costs a line, because the writes to that line
-after the read open it again. A sustained stream with reads that miss is
-slower, since each such read moves a whole line over the bus that the writes
-use. A write that meets a read of its own line in the read's lookup cycle opens
-a new line too, and waits if no line is free.
+each write waits for a line that an eviction frees. Evictions drain one word
+per core cycle through port 1, but on an open row the line WRITEs leave the PHY
+port every 6 and 7 memory cycles in turn, where one write per core cycle needs
+a line every 5.33. The port therefore does not keep its full rate on a
+sustained stream of 64-bit writes, even with the whole bus, and takes a write
+in about 82% of core cycles (81.98% in ``make write-rate``, run 33). A stream
+of 32-bit halves fills a line in eight core cycles and keeps the full rate. In
+a burst that starts from an empty buffer and opens at most ``WCB_LINES`` lines,
+pipeline reads among the writes do not lower the rate, but each read that hits
+an open line costs a line, because the writes to that line after the read open
+it again. A sustained stream with reads that miss is slower, since each such
+read moves a whole line over the bus that the writes use. A write that meets a
+read of its own line in the read's lookup cycle opens a new line too, and waits
+if no line is free.
 
 Cell count
 ~~~~~~~~~~
