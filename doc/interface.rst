@@ -133,8 +133,9 @@ bit, on the enabled bytes only.
 
 The read port takes one read at a time. ``pipe_rd_ready`` is low from the edge
 that takes a read until the cycle after the combining buffer has put that read
-into the pipeline queue, behind the eviction of any line that it hit. While
-writes stream, the port therefore takes about one read in four core cycles.
+into the pipeline queue, behind the eviction of any line that it hit and of
+every line that an earlier flush evicts. While writes stream, the port
+therefore takes about one read in four core cycles.
 
 Each read request returns exactly one response on ``pipe_rdata``, and responses
 come in request order.
@@ -866,8 +867,8 @@ Status and control bits
      - ``memory_ready``, the core link runs and the SDRAM is initialized
    * - ``STATUS``
      - 3
-     - ``flush_busy``, 1 until every line present at the flush has been pushed
-       into the pipeline queue
+     - ``flush_busy``, 1 until every line present at the flush, and the line of
+       every write taken before it, has been pushed into the pipeline queue
    * - ``STATUS``
      - 4
      - ``host_busy``

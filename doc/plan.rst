@@ -230,14 +230,20 @@ skips the sealed line, and writes to its 32 bytes open a new line. A write that
 meets a read of its own line in the read's lookup cycle opens a new line too, or
 waits for a free one, because the port took the read first. The sealed line is
 evicted ahead of the read, whose queue entry follows the line's write entry.
-While a read is in service no other eviction starts, so no line holding a later
-write reaches the queue before the read. The seal is cleared when the line's
-eviction is decided. A read that misses is queued as soon as the pipeline
-queue and the read's return buffer have room.
+The read also waits for every line that a flush received before it has marked.
+The buffer notes these lines when it takes the read, and while the read is in
+service only they and its sealed line are evicted. No line holding a later
+write to the read's own line is among them, since such a write opens a new
+line. The seal is cleared when the line's eviction is decided. A read is queued
+once those evictions are decided and the pipeline queue and the read's return
+buffer have room.
 
 A line is evicted when all 32 bytes are written, when a pipeline read hits it,
 on a flush, on a marker, after ``WCB_IDLE`` core cycles without an accepted
 pipeline write, and as the victim of a write that misses without a free line.
+A flush marks every open line and also the line that each write held in the
+port at the flush joins or opens when the buffer takes it, so a write that
+waits for a victim's line is evicted by that flush as well.
 A line is on its way out from the decision of its eviction until its last beat
 has been read, and it then becomes free. A stalled miss takes exactly one
 victim, the oldest open line in allocation order, and only while no line is free

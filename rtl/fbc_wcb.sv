@@ -63,6 +63,7 @@ module fbc_wcb
   logic [SLOTS-1:0] line_evicting;
   logic [SLOTS-1:0] line_flush;
   logic [SLOTS-1:0] line_full;
+  logic [SLOTS-1:0] read_flush_wait;
   // Words on gated clocks of their own
   /* verilator lint_off MULTIDRIVEN */
   logic [LINE_BITS-1:0] line_tag [SLOTS];
@@ -110,17 +111,22 @@ module fbc_wcb
   logic read_evict;
   logic read_push;
   logic read_waiting;
+  logic read_flush_any;
+  logic read_flush_only;
 
   // Eviction choice
   logic [SLOTS-1:0] full_candidates;
   logic [SLOTS-1:0] flush_candidates;
   logic full_any;
   logic flush_any;
+  logic wait_any;
   logic [INDEX_BITS-1:0] full_index;
   logic [INDEX_BITS-1:0] flush_index;
+  logic [INDEX_BITS-1:0] wait_index;
   logic order_valid;
   logic [INDEX_BITS-1:0] order_head;
   logic candidate_valid;
+  logic candidate_wait;
   logic [INDEX_BITS-1:0] candidate_index;
   logic victim_ok;
   logic evicting_any;
@@ -158,6 +164,8 @@ module fbc_wcb
   logic [15:0] idle_count_next;
   logic idle_fire;
   logic flush_trigger;
+  logic [1:0] flush_owed;
+  logic flush_cover;
   logic marker_stop;
   logic marker_is_clear;
   logic marker_push;
@@ -282,7 +290,19 @@ module fbc_wcb
           end else if (drained_here) begin
             line_evicting[i] <= 1'b0;
           end
-          line_flush[i] <= (line_flush[i] || (flush_trigger && line_open[i])) && !evict_here;
+          line_flush[i] <= (line_flush[i] || (flush_trigger && line_open[i]) || (write_here && flush_cover))
+                           && !evict_here;
+        end
+      end
+
+      // Note the flushed lines that a new read must follow into the queue
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_flush_wait[i] <= 1'b0;
+        end else if (discard || evict_here) begin
+          read_flush_wait[i] <= 1'b0;
+        end else if (read_take) begin
+          read_flush_wait[i] <= line_flush[i];
         end
       end
 
@@ -307,6 +327,7 @@ module fbc_wcb
       assign line_sealed[i] = 1'b0;
       assign line_evicting[i] = 1'b1;
       assign line_flush[i] = 1'b0;
+      assign read_flush_wait[i] = 1'b0;
     end
   end
 
@@ -330,10 +351,12 @@ module fbc_wcb
   assign store_line_mask = line_mask[store_index];
   assign store_mask = store_line_mask[8*store_beat +: 8];
 
-  // Take a pipeline read in the cycle it arrives and queue it behind its sealed line
+  // Take a pipeline read in the cycle it arrives and queue it behind its sealed line and earlier flushes
   assign read_take = rd_valid && !discard;
   assign read_evict = |line_sealed;
-  assign read_push = read_busy && !clear_before_read && !read_evict && !entry_push && !pq_full && rsv_ok && !discard;
+  assign read_flush_any = |read_flush_wait;
+  assign read_push = read_busy && !clear_before_read && !read_evict && !read_flush_any && !entry_push && !pq_full
+                     && rsv_ok && !discard;
   assign rd_busy = read_take || (read_busy && !read_push && !discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,6 +408,18 @@ module fbc_wcb
     .index(flush_index)
   );
 
+  fbc_wcb_first #(
+    .WIDTH(SLOTS),
+    .INDEX_BITS(INDEX_BITS)
+  ) u_wait_first (
+    .request(read_flush_wait),
+    .any(wait_any),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .first(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index(wait_index)
+  );
+
   fbc_wcb_order #(
     .LINES(WCB_LINES),
     .INDEX_BITS(INDEX_BITS)
@@ -400,17 +435,32 @@ module fbc_wcb
     .head_index(order_head)
   );
 
+  // Offer only the lines of earlier flushes while a read waits for nothing else
+  // Any other line can hold a write to the read's own line taken after the read.
+  assign read_flush_only = read_busy && !read_evict && !clear_before_read;
+
   // Hold the best candidate for a cycle, which is safe because no decision follows another directly
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
+      candidate_wait <= 1'b0;
+    end else if (read_flush_only) begin
+      candidate_valid <= wait_any && !discard;
+      candidate_wait <= 1'b1;
     end else begin
       candidate_valid <= (full_any || flush_any) && !discard;
+      candidate_wait <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_index <= full_any ? full_index : flush_index;
+    if (read_flush_only) begin
+      candidate_index <= wait_index;
+    end else if (full_any) begin
+      candidate_index <= full_index;
+    end else begin
+      candidate_index <= flush_index;
+    end
   end
 
   always_comb begin
@@ -429,8 +479,9 @@ module fbc_wcb
   assign words_needed = words_owed + 5'd4;
   assign drain_take = evict_valid && (!drain_valid || drain_beat == 2'd3) && !discard;
   assign evict_room = !discard && !pq_full && !entry_push && (!evict_valid || drain_take)
-                      && wd_free >= words_needed && (!read_busy || read_evict || clear_before_read);
-  assign evict_decide = evict_room && (read_evict || candidate_valid || victim_ok);
+                      && wd_free >= words_needed;
+  assign evict_decide = evict_room && (read_evict || (read_flush_only ? candidate_valid && candidate_wait
+                                                                      : candidate_valid || victim_ok));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -455,7 +506,7 @@ module fbc_wcb
   always_ff @(posedge clk) begin
     if (evict_decide) begin
       evict_index <= evict_choice;
-      evict_flush <= line_flush[evict_choice] || marker_stop;
+      evict_flush <= line_flush[evict_choice] || marker_stop || flush_trigger;
     end
   end
 
@@ -562,6 +613,21 @@ module fbc_wcb
     end
   end
 
+  // Count the writes that the port held at the flush, which the flush must evict as well
+  assign flush_cover = flush_trigger || flush_owed != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_owed <= 2'd0;
+    end else if (discard) begin
+      flush_owed <= 2'd0;
+    end else if (flush_trigger) begin
+      flush_owed <= wr_held - {1'b0, write_take};
+    end else if (write_take && flush_owed != 2'd0) begin
+      flush_owed <= flush_owed - 2'd1;
+    end
+  end
+
   // Clear and mask markers
   // At most one read is held in the port or in service, so each marker notes whether that read was
   // taken at the port before it, and then waits for it. A read waits for every clear requested before
@@ -621,7 +687,7 @@ module fbc_wcb
   end
 
   // Status
-  assign flush_busy = (|line_flush) || (evict_valid && evict_flush) || (drain_valid && drain_flush)
-                      || (sample_valid && sample_flush) || (word_valid && word_flush);
+  assign flush_busy = (|line_flush) || flush_owed != 2'd0 || (evict_valid && evict_flush)
+                      || (drain_valid && drain_flush) || (sample_valid && sample_flush) || (word_valid && word_flush);
 
 endmodule
