@@ -83,6 +83,21 @@ patch -s -o "$build/fbc_wcb_read_before_clear.sv" "$root/rtl/fbc_wcb.sv" "$root/
 write_list tb_wcb_random_read_first $(echo $wcb_files | sed "s|$root/rtl/fbc_wcb.sv|$build/fbc_wcb_read_before_clear.sv|") \
   "$root/rtl/fbc_wcb_marker.sv" "$root/tests/unit/wcb/tb_wcb_random.sv"
 
+# Flush bench, on the buffer and on copies that miss the flush's lines or its held writes
+# shellcheck disable=SC2086
+write_list tb_flush $wcb_files "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_pipe_in.sv" \
+  "$root/tests/unit/wcb/tb_flush.sv"
+for note in flush_read_order flush_held_write; do
+  sed -f "$root/tests/cases/bench/fbc_wcb.$note.sed" "$root/rtl/fbc_wcb.sv" > "$build/fbc_wcb_$note.sv"
+  if cmp -s "$root/rtl/fbc_wcb.sv" "$build/fbc_wcb_$note.sv"; then
+    echo "run_benches: fbc_wcb.$note.sed no longer changes fbc_wcb.sv" >&2
+    exit 1
+  fi
+  # shellcheck disable=SC2086
+  write_list "tb_flush_$note" $(echo $wcb_files | sed "s|$root/rtl/fbc_wcb.sv|$build/fbc_wcb_$note.sv|") \
+    "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_pipe_in.sv" "$root/tests/unit/wcb/tb_flush.sv"
+done
+
 # Run one bench and judge it by its verdict line
 run() {
   list=$1
@@ -179,6 +194,12 @@ run_failing tb_fold_old_fold tb_fold +case=clear
 run_failing tb_fold_old_fold tb_fold +case=hold
 run_failing tb_wcb_random_old_fold tb_wcb_random +seed=1 +p_mask=50
 run_failing tb_wcb_random_read_first tb_wcb_random +seed=5 +p_mask=40 +p_clear=10
+
+echo "run_benches: flush against reads and held writes"
+run tb_flush tb_flush +case=read_order
+run tb_flush tb_flush +case=held_write
+run_failing tb_flush_flush_read_order tb_flush +case=read_order
+run_failing tb_flush_flush_held_write tb_flush +case=held_write
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"
