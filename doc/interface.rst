@@ -139,10 +139,10 @@ bit, on the enabled bytes only.
 
 The read port takes one read at a time. ``pipe_rd_ready`` is low from the edge
 that takes a read until the cycle after the combining buffer has put that read
-into the pipeline queue, behind the eviction of any line that it hit. Alone,
-the port takes about one read in four core cycles. While writes stream, each
-read also waits for room in the pipeline queue, and at one write a cycle the
-port takes about one read in nine.
+into the pipeline queue, behind the eviction of any line that it hit and of
+every line that an earlier flush evicts. Alone, the port takes about one read
+in four core cycles. While writes stream, each read also waits for room in the
+pipeline queue, and at one write a cycle the port takes about one read in nine.
 
 Each read request returns exactly one response on ``pipe_rdata``, and responses
 come in request order.
@@ -880,9 +880,9 @@ Status and control bits
      - ``memory_ready``, the core link runs and the SDRAM is initialized
    * - ``STATUS``
      - 3
-     - ``flush_busy``, 1 until every line present at the flush has been pushed
-       into the pipeline queue, and also 1 while a ``WCB_IDLE`` time-out or a
-       marker evicts lines
+     - ``flush_busy``, 1 until every line present at the flush, and the line of
+       every write taken before it, has been pushed into the pipeline queue,
+       and also 1 while a ``WCB_IDLE`` time-out or a marker evicts lines
    * - ``STATUS``
      - 4
      - ``host_busy``
