@@ -21,6 +21,8 @@ module fbc_arbiter
   input  logic [3:0]           pipe_skip,
   input  logic                 pipe_pending,
   output logic                 pipe_accept,
+  input  logic                 pq_rd_pop,
+  input  logic [1:0]           pq_rd_kind,
 
   input  logic                 host_valid,
   input  logic                 host_read,
@@ -28,6 +30,8 @@ module fbc_arbiter
   input  logic                 host_buffer,
   input  logic                 host_pending,
   output logic                 host_accept,
+  input  logic                 hq_rd_pop,
+  input  logic                 hq_rd_kind,
 
   output logic                 dq_rd_pop,
   input  logic [DQ_WIDTH-1:0]  dq_rd_data,
@@ -58,17 +62,25 @@ module fbc_arbiter
   localparam logic [1:0] SOURCE_HOST = 2'd1;
   localparam logic [1:0] SOURCE_DISP = 2'd2;
   localparam logic [3:0] CREDIT_GRACE = 4'd12;
+  localparam logic [3:0] CREDIT_WAITERS = 4'b0101;
 
   logic disp_valid;
   logic [LINE_BITS-1:0] disp_line;
   logic disp_accept;
 
+  logic pipe_head_blocked;
+  logic host_head_blocked;
+  logic disp_head_blocked;
   logic [3:0] source_pending;
+  logic [3:0] source_read;
+  logic [3:0] source_pending_held;
+  logic [3:0] source_read_held;
+  logic [3:0] source_short;
   logic [3:0] source_blocked;
   logic [3:0] source_ready;
-  logic [3:0] source_ready_held;
   logic [3:0] source_waiting;
-  logic [3:0] source_waiting_held;
+  logic read_granted;
+  logic [3:0] source_eligible;
   logic [3:0] grace_left;
   logic slice_keep;
 
@@ -105,39 +117,57 @@ module fbc_arbiter
     end
   end
 
-  // Judge each source
-  // A read whose return space is short blocks its source, which then gives up its slice.
+  // Block heads that lack return space
+  assign pipe_head_blocked = (pipe_type == CYCLE_READ) && !credit_ok;
+  assign host_head_blocked = host_read && (!credit_ok || host_busy);
+  assign disp_head_blocked = !credit_ok;
+
+  // Find each source's next request
+  // A read popped from its queue counts in the cycle of the pop, before its head register loads. Otherwise a
+  // source whose read waits for credit looks ready for that cycle and can win every slice choice.
   assign source_pending[SOURCE_PIPE] = pipe_pending;
   assign source_pending[SOURCE_HOST] = host_pending;
   assign source_pending[SOURCE_DISP] = disp_valid || !dq_rd_empty;
   assign source_pending[3] = 1'b0;
 
-  assign source_blocked[SOURCE_PIPE] = pipe_valid && (pipe_type == CYCLE_READ) && !credit_ok;
-  assign source_blocked[SOURCE_HOST] = host_valid && host_read && (!credit_ok || host_busy);
-  assign source_blocked[SOURCE_DISP] = disp_valid && !credit_ok;
-  assign source_blocked[3] = 1'b0;
+  assign source_read[SOURCE_PIPE] = pipe_valid ? (pipe_type == CYCLE_READ) : (pq_rd_pop && (pq_rd_kind == PQ_READ));
+  assign source_read[SOURCE_HOST] = host_valid ? host_read : (hq_rd_pop && (hq_rd_kind == HQ_READ));
+  assign source_read[SOURCE_DISP] = 1'b1;
+  assign source_read[3] = 1'b0;
 
-  assign source_ready = source_pending & ~source_blocked & {4{link_run}};
+  // Register the requests for the slice choice, which may lag by a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_pending_held <= '0;
+      source_read_held <= '0;
+    end else begin
+      source_pending_held <= source_pending & {4{link_run}};
+      source_read_held <= source_read;
+    end
+  end
+
+  // Judge each source on this cycle's credit
+  // The credit flags are flops and are read directly rather than through the register above. A choice made on
+  // last cycle's flags can start a slice for a read that has just lost its return space.
+  assign source_short[SOURCE_PIPE] = !credit_ok;
+  assign source_short[SOURCE_HOST] = !credit_ok || host_busy;
+  assign source_short[SOURCE_DISP] = !credit_ok;
+  assign source_short[3] = 1'b0;
+
+  assign source_blocked = source_pending_held & source_read_held & source_short;
+  assign source_ready = source_pending_held & ~source_blocked;
 
   // Let a stream sit out a short credit block
   // Pipeline and display beats leave the return FIFO at one a core cycle, so their credit comes
   // back within a few memory cycles, and ending their slice there would starve the display. The
   // host drains at half that rate and gives its slice up at once.
-  assign source_waiting[SOURCE_PIPE] = source_pending[SOURCE_PIPE] && source_blocked[SOURCE_PIPE] && link_run;
-  assign source_waiting[SOURCE_HOST] = 1'b0;
-  assign source_waiting[SOURCE_DISP] = source_pending[SOURCE_DISP] && source_blocked[SOURCE_DISP] && link_run;
-  assign source_waiting[3] = 1'b0;
+  assign source_waiting = source_blocked & CREDIT_WAITERS;
 
-  // Register the readiness for the slice choice, which may lag by a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      source_ready_held <= '0;
-      source_waiting_held <= '0;
-    end else begin
-      source_ready_held <= source_ready;
-      source_waiting_held <= source_waiting;
-    end
-  end
+  // Pass over reads while a read is granted
+  // A grant takes return space that credit_ok shows only a cycle later. A host slice chosen on the old flag
+  // would end at once and lose its turn, and it would lose it again every round.
+  assign read_granted = enq_valid && (enq_type == CYCLE_READ);
+  assign source_eligible = source_ready & ~(source_read_held & {4{read_granted}});
 
   // Choose the next slice in turn
   always_comb begin
@@ -147,13 +177,13 @@ module fbc_arbiter
       default: order = {SOURCE_DISP, SOURCE_HOST, SOURCE_PIPE};
     endcase
     pick_found = 1'b1;
-    if (source_ready_held[order[0]]) begin
+    if (source_eligible[order[0]]) begin
       pick_source = order[0];
-    end else if (source_ready_held[order[1]]) begin
+    end else if (source_eligible[order[1]]) begin
       pick_source = order[1];
     end else begin
       pick_source = order[2];
-      pick_found = source_ready_held[order[2]];
+      pick_found = source_eligible[order[2]];
     end
   end
 
@@ -167,15 +197,15 @@ module fbc_arbiter
 
   // Run the slice counter
   // The last cycle is flagged a cycle ahead, so the end test reads a flop.
-  assign slice_keep = source_ready_held[slice_source]
-                   || (source_waiting_held[slice_source] && grace_left != '0);
+  assign slice_keep = source_ready[slice_source]
+                   || (source_waiting[slice_source] && grace_left != '0);
   assign slice_end = !slice_active || slice_last || !slice_keep;
 
   // Count the grace cycles of a blocked slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grace_left <= CREDIT_GRACE;
-    end else if (slice_end || source_ready_held[slice_source]) begin
+    end else if (slice_end || source_ready[slice_source]) begin
       grace_left <= CREDIT_GRACE;
     end else if (grace_left != '0) begin
       grace_left <= grace_left - 1'b1;
@@ -204,9 +234,9 @@ module fbc_arbiter
   end
 
   // Grant the slice owner
-  assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !source_blocked[SOURCE_PIPE] && enq_ready && link_run;
-  assign host_accept = slice_active && (slice_source == SOURCE_HOST) && host_valid && !source_blocked[SOURCE_HOST] && enq_ready && link_run;
-  assign disp_accept = slice_active && (slice_source == SOURCE_DISP) && disp_valid && !source_blocked[SOURCE_DISP] && enq_ready && link_run;
+  assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !pipe_head_blocked && enq_ready && link_run;
+  assign host_accept = slice_active && (slice_source == SOURCE_HOST) && host_valid && !host_head_blocked && enq_ready && link_run;
+  assign disp_accept = slice_active && (slice_source == SOURCE_DISP) && disp_valid && !disp_head_blocked && enq_ready && link_run;
 
   // Steer the granted request to the command queue
   assign enq_valid = pipe_accept || host_accept || disp_accept;
@@ -235,7 +265,7 @@ module fbc_arbiter
 
   // Count refreshes owed
   assign interval_next = !refresh_tick ? interval_left - 1'b1 : (refresh_interval < 16'd2) ? 16'd0 : refresh_interval - 16'd2;
-  assign idle = queue_empty && (source_ready_held == '0);
+  assign idle = queue_empty && (source_ready == '0);
 
   always_comb begin
     owed_next = refreshes_owed;
