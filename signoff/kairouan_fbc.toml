@@ -72,6 +72,42 @@ files = [
 plusargs = ["+seed=21"]
 timescale = "1ns/1ps"
 
+# Flush visibility
+# A probe read issued after CONTROL.flush must return only once every write taken before the flush is in
+# memory, also a miss waiting for a victim's line, and STATUS.flush_busy must not fall before that.
+[[extra_bench]]
+top = "fbc_flush_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tests/bench/fbc_flush_tb.sv",
+]
+plusargs = ["+seed=5"]
+timescale = "1ns/1ps"
+
+# Clear status while the clear waits
+# STATUS.clear must stay 1 while a received clear start waits in the pipeline queue, so that a driver
+# rewriting the CLEAR_* registers after it reads 0 never changes the clear in flight.
+[[extra_bench]]
+top = "fbc_clear_status_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tests/bench/fbc_clear_status_tb.sv",
+]
+plusargs = ["+seed=7"]
+timescale = "1ns/1ps"
+
 # Sustained pipeline write rate
 # A measurement without a bar on the rate: one write offered in every core cycle, far past the combining
 # buffer, with the data judged in the SDRAM model after the stream has drained.
