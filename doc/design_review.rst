@@ -420,7 +420,7 @@ which are now unit benches of the project (``tests/unit/wcb``).
      - No request is folded across a write. A write of ``BIT_MASK_HI``, or of
        ``CONTROL`` with the clear start, is held in the core domain while the
        entries in use and the requests on their way leave none free, and the
-       ring refuses frames meanwhile. A mask commit with no write taken since
+       ring refuses frames for core registers meanwhile. A mask commit with no write taken since
        a last queued mask commit replaces that entry's value. An assertion
        fails on a request that finds no entry.
      - ``tb_fold`` with the review's two cases and one that fills every

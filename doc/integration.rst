@@ -1051,8 +1051,10 @@ one read at a time, so while writes stream it takes about one read in four core
 cycles (Kairouan-FBC ports and registers, section Pipeline ports). A ring write
 of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, is held while
 the queue of mask and clear markers is full, which can last until a running
-clear ends. The node refuses frames meanwhile, so your configuration master
-must resend every refused frame (same document, section Register ring).
+clear ends. The node refuses frames for core registers meanwhile and takes a
+frame for the memory registers when it is resent, so your configuration master
+must resend every refused frame before it sends another (same document,
+section Register ring).
 
 Timing models and views
 -----------------------

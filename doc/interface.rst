@@ -495,19 +495,32 @@ is changed only as follows.
    frame for it arrives, the forwarded byte 0 carries op 11, and the frame has
    no other effect. Whether a frame sent right after the previous one is
    refused depends on the clock ratio, so you resend a refused frame.
+#. A write of a core register (0x80 to 0xBF) is the exception to rule 4,
+   because the core domain can hold it without a time limit. While it waits,
+   a frame for this node is refused unless the frame for this node before it
+   was refused and addressed a memory register or microcode word (0x00 to
+   0x7F). The resend of a refused frame for the memory block is therefore
+   accepted, and frames for core registers and unmapped addresses are refused
+   until the core write has completed.
 #. An access to an unmapped address completes with no effect and reads 0.
 
 A run of fewer than six bytes with ``ring_in_valid`` at 1 is not a frame. Its
 bytes are forwarded as the first bytes of a frame would be, and it starts no
 access, changes no register and leaves the posted read data as it was. The
-frame after it is decoded afresh and is refused only as rule 4 says. A run of
-more than six bytes is taken as one frame of its first six bytes. The bytes
-after the sixth are forwarded unchanged and have no effect, even where they
-look like the head of a frame for this node, so two frames sent with no idle
-cycle between them carry out only the first.
+frame after it is decoded afresh and is refused only as rules 4 and 5 say. A
+run of more than six bytes is taken as one frame of its first six bytes. The
+bytes after the sixth are forwarded unchanged and have no effect, even where
+they look like the head of a frame for this node, so two frames sent with no
+idle cycle between them carry out only the first.
 
 A register access reaches the core or memory domain through a held bus and a
 toggle and is acknowledged by a toggle back. A register is never half written.
+Accesses to one domain take effect in the order of their frames. An access to
+the memory block can take effect before a core write accepted ahead of it that
+still waits. Resend a refused frame before you send this node another one. If
+a frame for a core register follows a refused frame for the memory block while
+a core write waits, it is accepted and waits for that write, and every frame
+for this node is refused meanwhile.
 
 A write of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, can be
 delayed. The combining buffer queues up to four mask and clear markers until it
@@ -515,8 +528,9 @@ has flushed and the pipeline queue has room, and such a write waits in the core
 domain while no entry is free. A mask commit needs no entry of its own when no
 pipeline write has been taken since the last mask commit queued before it.
 While a clear runs, the pipeline queue stays full, so the wait can last until
-the clear ends. Frames for this node are refused meanwhile, as rule 4 says, and
-you resend them.
+the clear ends, and with ``REFRESH_INTERVAL`` below its lower bound it has no
+limit. Frames for this node are handled meanwhile as rule 5 says, so you can
+always write ``REFRESH_INTERVAL`` back.
 
 Test, clock and reset ports
 ---------------------------

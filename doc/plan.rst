@@ -280,10 +280,11 @@ where that request is a mask commit too, replaces that entry's mask, because
 the replaced mask would apply to no write. A register write to ``BIT_MASK_HI``,
 or to ``CONTROL`` with the clear start set, is held in the core domain while the
 entries in use and the requests on their way leave none free. The ring
-handshake waits for it, and the ring node refuses further frames meanwhile.
-While a clear runs the pipeline queue stays full, so such a write can wait
-until the clear ends. Two requests never share an entry across a write, which
-would let the write pass the earlier marker.
+handshake waits for it, and the ring node refuses further frames for core
+registers meanwhile but still serves the memory registers. While a clear runs
+the pipeline queue stays full, so such a write can wait until the clear ends.
+Two requests never share an entry across a write, which would let the write
+pass the earlier marker.
 
 A pipeline read is ordered against clears as against writes. A read that the
 port held when a clear's request arrived is queued ahead of that clear, and the

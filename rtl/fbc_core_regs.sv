@@ -57,7 +57,7 @@ module fbc_core_regs
   assign write = acc_valid && acc_write;
 
   // Hold a mask commit or clear start until the marker queue has room
-  // The access waits in the handshake, and the ring refuses frames meanwhile.
+  // The access waits in the handshake, and the ring node refuses frames for core registers meanwhile.
   assign marker_write = acc_write && (acc_addr == REG_BIT_MASK_HI || (acc_addr == REG_CONTROL && acc_wdata[1]));
   assign acc_hold = marker_write && !marker_room;
 

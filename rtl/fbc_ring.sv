@@ -36,6 +36,9 @@ module fbc_ring
   logic        for_this_node;
   logic        accepted;
   logic        refused;
+  logic        head_refused;
+  logic        refused_memory;
+  logic        memory_resend;
   logic        substitute;
   logic [31:0] posted_data;
   logic [7:0]  posted_byte;
@@ -57,11 +60,36 @@ module fbc_ring
   end
 
   // Decide on the frame head
+  // A core write is left to its handshake, where it can wait for marker room without a time limit. The head
+  // carries no address, so while the write waits a frame is refused once, and its resend is taken when the
+  // refused frame addressed the memory block. The memory registers thus stay writable.
   assign frame_head = ring_in_valid && (byte_index == 3'd0);
   assign for_this_node = ring_in_data[5:0] == NODE_ID
                       && (ring_in_data[7:6] == RING_OP_WRITE || ring_in_data[7:6] == RING_OP_READ);
-  assign accepted = frame_head && for_this_node && (state == STATE_IDLE);
-  assign refused = frame_head && for_this_node && (state != STATE_IDLE);
+  assign accepted = frame_head && for_this_node && (state == STATE_IDLE) && (!core_busy || memory_resend);
+  assign refused = frame_head && for_this_node && !accepted;
+
+  // Note the block of each refused frame
+  // A run cut short before its sixth byte leaves the note as it was.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      head_refused <= 1'b0;
+      refused_memory <= 1'b0;
+      memory_resend <= 1'b0;
+    end else begin
+      if (frame_head) begin
+        head_refused <= refused;
+      end
+      if (ring_in_valid && byte_index == 3'd1) begin
+        refused_memory <= !ring_in_data[7];
+      end
+      if (accepted) begin
+        memory_resend <= 1'b0;
+      end else if (ring_in_valid && byte_index == 3'd5 && head_refused) begin
+        memory_resend <= refused_memory;
+      end
+    end
+  end
 
   // Pick the posted read byte, most significant first
   always_comb begin
@@ -125,13 +153,15 @@ module fbc_ring
   // Route by address block
   assign to_core = access_addr[7:6] == BLOCK_CORE;
   assign to_mem = !access_addr[7];
-  assign core_start = (state == STATE_ISSUE) && to_core;
+  assign core_start = (state == STATE_ISSUE) && to_core && !core_busy;
   assign mem_start = (state == STATE_ISSUE) && to_mem;
   assign target_busy = (to_core && core_busy) || (to_mem && mem_busy);
 
   // Step the access
   // A frame cut short before its sixth byte is abandoned. The unmapped block
-  // 0xC0 to 0xFF completes at once, and a read there returns zero.
+  // 0xC0 to 0xFF completes at once, and a read there returns zero. A core
+  // write frees the node once started, and a core frame taken as a memory
+  // resend waits in ISSUE for the earlier core write.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state <= STATE_IDLE;
@@ -150,7 +180,9 @@ module fbc_ring
           end
         end
         STATE_ISSUE: begin
-          if (to_core || to_mem) begin
+          if (to_core && core_busy) begin
+            state <= STATE_ISSUE;
+          end else if (to_mem || (to_core && frame_read)) begin
             state <= STATE_WAIT;
           end else begin
             state <= STATE_IDLE;

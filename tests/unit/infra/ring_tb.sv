@@ -14,6 +14,7 @@ module ring_tb;
   int frames = 0;
   int refusals = 0;
   string break_mode = "";
+  logic core_hold = 1'b0;
 
   logic ring_clk = 1'b0;
   logic core_clk = 1'b0;
@@ -167,7 +168,7 @@ module ring_tb;
     .acc_addr(core_acc_addr),
     .acc_wdata(core_acc_wdata),
     .acc_rdata(core_acc_rdata),
-    .acc_hold(1'b0)
+    .acc_hold(core_hold)
   );
 
   fbc_reg_handshake u_mem_handshake (
@@ -378,6 +379,17 @@ module ring_tb;
     end
   endtask
 
+  // Resend a frame until the node takes it
+  task automatic resend(input logic [1:0] op, input logic [7:0] addr, input logic [31:0] data, output int tries,
+                        output logic [31:0] posted);
+    logic [7:0] head;
+    tries = 0;
+    do begin
+      send_frame(op, NODE, addr, data, 12, head, posted);
+      tries++;
+    end while (head != {op, NODE} && tries < 40);
+  endtask
+
   // Write and read back registers in both blocks
   task automatic exact_round(input string label);
     logic [7:0] addr;
@@ -472,6 +484,54 @@ module ring_tb;
       errors++;
     end
 
+    // Hold a core write as a full marker queue does, and expect the memory block to stay writable
+    $display("ring: core write held");
+    core_hold = 1'b1;
+    write_register(8'h87, pattern(8'h44));
+    repeat (20) @(posedge ring_clk);
+    send_frame(2'b10, NODE, 8'h87, '0, 12, head, posted);
+    if (head != {2'b11, NODE}) begin
+      $display("ERROR %0.1f ns: core read taken behind a held core write", $realtime);
+      errors++;
+    end
+    send_frame(2'b01, NODE, 8'hC3, pattern(8'h45), 12, head, posted);
+    if (head != {2'b11, NODE}) begin
+      $display("ERROR %0.1f ns: unmapped frame taken behind a held core write", $realtime);
+      errors++;
+    end
+    send_frame(2'b01, NODE, 8'h86, pattern(8'h46), 12, head, posted);
+    if (head != {2'b11, NODE}) begin
+      $display("ERROR %0.1f ns: core frame taken behind a held core write", $realtime);
+      errors++;
+    end
+    resend(2'b01, 8'h42, pattern(8'h55), which, posted);
+    if (which != 2) begin
+      $display("ERROR %0.1f ns: memory write behind a held core write took %0d frames, expected 2", $realtime, which);
+      errors++;
+    end
+    resend(2'b10, 8'h42, '0, which, posted);
+    resend(2'b10, 8'h42, '0, which, posted);
+    if (posted != pattern(8'h55) || which != 2) begin
+      $display("ERROR %0.1f ns: memory read behind a held core write gave %h after %0d frames", $realtime, posted, which);
+      errors++;
+    end
+    if (core_regs[7] == pattern(8'h44) || core_regs[6] == pattern(8'h46)) begin
+      $display("ERROR %0.1f ns: core register written while the write was held", $realtime);
+      errors++;
+    end
+    core_hold = 1'b0;
+    repeat (40) @(posedge ring_clk);
+    read_register(8'h87, value);
+    if (value != pattern(8'h44)) begin
+      $display("ERROR %0.1f ns: held core write read back as %h", $realtime, value);
+      errors++;
+    end
+    read_register(8'h86, value);
+    if (value == pattern(8'h46)) begin
+      $display("ERROR %0.1f ns: refused core write took effect", $realtime);
+      errors++;
+    end
+
     // Reset one domain, or the ring with one target, and access at once
     // after the reset ends
     for (int i = 0; i < 80; i++) begin
@@ -511,14 +571,14 @@ module ring_tb;
       // Retry a refused write, as software would, while an earlier access
       // still waits for its link
       value = pattern(8'(i + 100));
-      busy = u_ring.state != 2'd0;
+      busy = u_ring.state != 2'd0 || core_busy;
       send_frame(2'b01, NODE, addr, value, 0, head, posted);
       for (int retry = 0; head != {2'b01, NODE} && retry < 40; retry++) begin
         if (!busy) begin
           $display("ERROR %0.1f ns: first write after reset %0d refused by an idle node", $realtime, i);
           errors++;
         end
-        busy = u_ring.state != 2'd0;
+        busy = u_ring.state != 2'd0 || core_busy;
         send_frame(2'b01, NODE, addr, value, 0, head, posted);
       end
       if (head != {2'b01, NODE}) begin
