@@ -4,6 +4,7 @@
     "rtl/fbc_pkg.sv",
     "rtl/fbc_arbiter.sv",
     "rtl/fbc_cdc_fifo.sv",
+    "rtl/fbc_clear_count.sv",
     "rtl/fbc_clock_ctrl.sv",
     "rtl/fbc_clock_gate.sv",
     "rtl/fbc_clock_mux.sv",

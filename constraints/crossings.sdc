@@ -10,6 +10,10 @@ set_false_path -hold -from [get_pins {*.write_gray*/CLK}] -to [get_pins {*.u_wri
 set_max_delay 8.0 -ignore_clock_latency -from [get_pins {*.read_gray*/CLK}] -to [get_pins {*.u_read_pointer_sync.stage1*/D}]
 set_false_path -hold -from [get_pins {*.read_gray*/CLK}] -to [get_pins {*.u_read_pointer_sync.stage1*/D}]
 
+# Gray count of finished clears, from the memory side into the core
+set_max_delay 8.0 -ignore_clock_latency -from [get_pins {*.clears_done_gray*/CLK}] -to [get_pins {*.u_clear_done_sync.stage1*/D}]
+set_false_path -hold -from [get_pins {*.clears_done_gray*/CLK}] -to [get_pins {*.u_clear_done_sync.stage1*/D}]
+
 # FIFO words
 # A word is written at least two reader cycles before the pointer that exposes it arrives.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins {*.storage*/CLK}]
@@ -37,8 +41,8 @@ set link_codes [get_pins {*link.u_master_state_sync.stage1*/D *link.u_slave_stat
 set_max_delay 8.0 -ignore_clock_latency -to $link_codes
 set_false_path -hold -to $link_codes
 
-# Memory status flags into the core domain
-# Only the flags from the memory clock are bounded; the synchronous clear of the ready copy is a core path.
-set flag_capture [get_pins {*u_mem_ready_sync.stage1*/D *u_clear_busy_sync.stage1*/D}]
+# Memory-ready flag into the core domain
+# Only the flag from the memory clock is bounded; the synchronous clear of the ready copy is a core path.
+set flag_capture [get_pins {*u_mem_ready_sync.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_mem] -to $flag_capture
 set_false_path -hold -from [get_clocks clk_mem] -to $flag_capture

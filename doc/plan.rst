@@ -139,6 +139,10 @@ Units
    * - ``fbc_core_regs``
      - core
      - Core-domain registers.
+   * - ``fbc_clear_count``
+     - core
+     - Count of clear markers pushed into the pipeline queue, compared with
+       the memory side's Gray count of finished clears for ``STATUS.clear``.
    * - ``fbc_cdc_fifo``
      - core and mem
      - Gray-pointer FIFO, five instances between the core and memory domains.
@@ -574,6 +578,16 @@ bit mask does not apply to a clear. A clear starts from a ring register write
 into the core domain, which reaches memory only as a clear marker in the
 pipeline queue.
 
+A clear is done when its last burst has left the command queue. A clear marker
+at the queue head waits until the clear before it is done, so the bursts still
+queued belong to one clear. The memory side counts finished clears and sends
+the count to the core in Gray code through a synchronizer. The core counts the
+clear markers it pushes into the pipeline queue, and ``STATUS.clear`` is 1 while
+a clear waits in the marker queue or the two counts differ. Both counts and the
+core's copy are cleared with the FIFO pointers in every link round, which
+discards the queued clears, and the status bit is 0 while the core side is out
+of RUN.
+
 Resets
 ------
 
@@ -866,9 +880,9 @@ Crossings
 ~~~~~~~~~
 
 Every crossing goes through a two-flop synchronizer wrapper, a Gray-coded FIFO
-pointer, or a held bus qualified by a synchronized toggle. Every crossing path
-carries a maximum delay that ignores clock latency and has no hold check. No
-clock groups are declared between functional clocks. A Gray pointer bus is
+pointer or clear count, or a held bus qualified by a synchronized toggle. Every
+crossing path carries a maximum delay that ignores clock latency and has no hold
+check. No clock groups are declared between functional clocks. A Gray bus is
 bounded at 8.0 ns and a held bus or toggle at 10.0 ns, as derived below.
 
 Power grid

@@ -38,7 +38,7 @@ module fbc_mem_side
   output logic [31:0]          acc_rdata,
 
   output logic                 mem_initialized,
-  output logic                 clear_busy,
+  output logic [CLEAR_COUNT_BITS-1:0] clears_done_gray,
 
   output logic                 dfi_cke,
   output logic                 dfi_cs_n,
@@ -153,6 +153,9 @@ module fbc_mem_side
   logic credit_ok;
   logic host_busy;
   logic engine_clear_busy;
+  logic clear_busy;
+  logic clear_done;
+  logic [CLEAR_COUNT_BITS-1:0] clears_done;
 
   // Discard core requests while the link is down
   // The link state is registered here, so the FIFOs stop a cycle before this side does, which is harmless because pops are ignored then.
@@ -264,7 +267,9 @@ module fbc_mem_side
     .merge_beat          (merge_beat),
     .merge_data          (merge_data),
     .buffer_merged       (buffer_merged),
-    .clear_busy          (engine_clear_busy)
+    .color_queued        (queue_has_color),
+    .clear_busy          (engine_clear_busy),
+    .clear_done          (clear_done)
   );
 
   fbc_arbiter u_arbiter (
@@ -422,12 +427,27 @@ module fbc_mem_side
   );
 
   // Report a clear until its last burst has left the command queue
-  // The flag crosses into the core domain, so one flop drives the synchronizer and no glitch reaches it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
     end else begin
       clear_busy <= engine_clear_busy || queue_has_color;
+    end
+  end
+
+  // Count finished clears for the core
+  // The core reads the Gray copy, which is loaded from the settled count a cycle later and only in RUN, as a
+  // FIFO pointer is. A reset that meets an increment therefore never shows the core a half-written count.
+  // Both are cleared while the core side is held, so they have no reset of their own.
+  always_ff @(posedge clk) begin
+    if (link_clear) begin
+      clears_done <= '0;
+      clears_done_gray <= '0;
+    end else begin
+      clears_done <= clears_done + CLEAR_COUNT_BITS'(clear_done);
+      if (link_run) begin
+        clears_done_gray <= clears_done ^ (clears_done >> 1);
+      end
     end
   end
 

@@ -56,7 +56,9 @@ module fbc_merge_clear
   input  logic [63:0]          merge_data,
   output logic [1:0]           buffer_merged,
 
-  output logic                 clear_busy
+  input  logic                 color_queued,
+  output logic                 clear_busy,
+  output logic                 clear_done
 );
 
   localparam int BUFFERS = 2;
@@ -151,6 +153,7 @@ module fbc_merge_clear
   logic [16:0] clear_span;
   logic [3:0] clear_skip;
   logic clear_emit;
+  logic clear_ended;
 
   // Decode queue heads
   assign pq_kind = pq_rd_data[PQ_WIDTH-1 -: 2];
@@ -199,7 +202,7 @@ module fbc_merge_clear
         PQ_READ: pq_rd_pop = pipe_slot_free;
         PQ_WRITE: pq_rd_pop = pipe_alloc;
         PQ_MASK: pq_rd_pop = wd_ready && !masked_pending;
-        default: pq_rd_pop = 1'b1;
+        default: pq_rd_pop = !clear_ended;
       endcase
     end
   end
@@ -220,6 +223,10 @@ module fbc_merge_clear
   assign clear_span = {1'b0, clear_width_held} + {15'd0, clear_row_start[1:0]} - 17'd1;
   assign clear_skip = (clear_first ? clear_first_skip : 4'd0) | ((clear_bursts_left == '0) ? clear_last_skip : 4'd0);
   assign clear_emit = (pipe_state == CLEAR_BURST) && pipe_slot_free;
+
+  // Count a clear as done once its last burst has left the command queue
+  // The next clear marker waits at the queue head meanwhile, so the bursts that remain are all this clear's.
+  assign clear_done = link_run && clear_ended && !(pipe_valid && pipe_color) && !color_queued;
 
   // Run the pipeline side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,14 +253,20 @@ module fbc_merge_clear
       clear_first_skip <= '0;
       clear_last_skip <= '0;
       clear_first <= 1'b0;
+      clear_ended <= 1'b0;
     end else if (!link_run) begin
       pipe_state <= PIPE_IDLE;
       pipe_valid <= 1'b0;
       active_mask <= '1;
       mask_all_ones <= 1'b1;
+      clear_ended <= 1'b0;
     end else begin
       if (pipe_accept) begin
         pipe_valid <= 1'b0;
+      end
+
+      if (clear_done) begin
+        clear_ended <= 1'b0;
       end
 
       case (pipe_state)
@@ -313,6 +326,7 @@ module fbc_merge_clear
         CLEAR_SETUP: begin
           if (clear_lines_left == '0) begin
             pipe_state <= PIPE_IDLE;
+            clear_ended <= 1'b1;
           end else begin
             pipe_state <= CLEAR_BURST;
             clear_line <= clear_row_start[WORD_BITS-1:2];

@@ -40,6 +40,11 @@ package fbc_pkg;
   localparam int RR_DEPTH = 32;
   localparam int RR_POINTER_BITS = $clog2(RR_DEPTH) + 1;
 
+  // Clear count width
+  // The pipeline queue and the merge engine hold at most PQ_DEPTH + 1 clears. The extra bit keeps the
+  // finished clears that are still crossing to the core from making the two counts look equal.
+  localparam int CLEAR_COUNT_BITS = $clog2(PQ_DEPTH + 1) + 1;
+
   // SDRAM commands as {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_DESELECT = 4'b1111;
   localparam logic [3:0] CMD_NOP = 4'b0111;

@@ -189,8 +189,6 @@ module kairouan_fbc
   // Memory status into the core domain
   logic mem_initialized;
   logic mem_ready;
-  logic clear_busy;
-  logic clear_busy_seen;
 
   // Hold the memory-ready copy at 0 outside RUN, so that ports open only on a flag from this round
   fbc_sync #(
@@ -200,13 +198,6 @@ module kairouan_fbc
     .rst_n(core_link_run),
     .d(mem_initialized),
     .q(mem_ready)
-  );
-
-  fbc_sync u_clear_busy_sync (
-    .clk(core_clk),
-    .rst_n(core_rst_n),
-    .d(clear_busy),
-    .q(clear_busy_seen)
   );
 
   // Register ring node
@@ -321,6 +312,7 @@ module kairouan_fbc
   logic [15:0]          host_length;
   logic                 misaligned;
   logic                 clear_pending;
+  logic                 clears_outstanding;
   logic                 flush_busy;
   logic                 host_busy;
   logic                 marker_room;
@@ -351,7 +343,7 @@ module kairouan_fbc
     .host_line(host_line),
     .host_length(host_length),
     .misaligned(misaligned),
-    .clear_pending(clear_pending || clear_busy_seen),
+    .clear_pending(clear_pending || clears_outstanding),
     .mem_ready(mem_ready),
     .flush_busy(flush_busy),
     .host_busy(host_busy),
@@ -599,6 +591,21 @@ module kairouan_fbc
     .marker_room(marker_room)
   );
 
+  // Clears past the marker queue
+  logic [CLEAR_COUNT_BITS-1:0] clears_done_gray;
+
+  fbc_clear_count u_clear_count (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .link_run(core_link_run),
+    .link_clear(core_link_clear),
+    .pq_push(pq_push),
+    .pq_full(pq_full),
+    .pq_data(pq_wr_data),
+    .clears_done_gray(clears_done_gray),
+    .clears_outstanding(clears_outstanding)
+  );
+
   // Display address generator
   logic disp_rsv_ok;
   logic disp_rsv_take;
@@ -714,7 +721,7 @@ module kairouan_fbc
     .acc_wdata(mem_acc_wdata),
     .acc_rdata(mem_acc_rdata),
     .mem_initialized(mem_initialized),
-    .clear_busy(clear_busy),
+    .clears_done_gray(clears_done_gray),
     .dfi_cke(dfi_cke),
     .dfi_cs_n(dfi_cs_n),
     .dfi_ras_n(dfi_ras_n),

@@ -224,9 +224,10 @@ reason = "memory-ready flag, whose core copy is held clear while the core side o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem_side.clear_busy"]
-to = ["u_clear_busy_sync.stage1"]
-reason = "clear-busy flag of the memory side, one register, a level that the core shows in its status"
+from = ["u_mem_side.clears_done_gray"]
+to = ["u_clear_count.u_clear_done_sync.stage1"]
+gated_by = ["u_core_mem_link.master_state", "u_core_mem_link.u_slave_state_sync.stage2", "u_core_reset.stage2", "u_core_mem_link.slave_state", "u_mem_reset.stage2"]
+reason = "Gray count of finished clears, whose core copy is cleared synchronously while the core side of the core to memory link is out of RUN"
 
 [[crossing]]
 scheme = "synchroniser"
