@@ -108,6 +108,46 @@ files = [
 plusargs = ["+seed=7"]
 timescale = "1ns/1ps"
 
+# Register ring with REFRESH_INTERVAL below its bound
+# Ten pipeline writes with mask commits and clear starts at an interval of 0, then the interval written back, the
+# requests followed to memory and the refresh commands judged against the bound.
+[[extra_bench]]
+top = "fbc_refresh_ring_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tb/fbc_tb_pipe.sv",
+  "tests/bench/fbc_refresh_ring_tb.sv",
+]
+plusargs = ["+seed=3"]
+timescale = "1ns/1ps"
+
+# Slice turns beside a display that keeps the return path busy
+# Small display frames read with ready high in every cycle, at nominal clocks and at 37 ns and 13 ns, while
+# pipeline reads and writes, a flush and a host read must finish within a bound derived from the slice counts.
+[[extra_bench]]
+top = "fbc_slice_turn_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tb/fbc_tb_pipe.sv",
+  "tb/fbc_tb_host.sv",
+  "tb/fbc_tb_display.sv",
+  "tests/bench/fbc_slice_turn_tb.sv",
+]
+plusargs = ["+seed=5"]
+timescale = "1ns/1ps"
+
 # Sustained pipeline write rate
 # A measurement without a bar on the rate: one write offered in every core cycle, far past the combining
 # buffer, with the data judged in the SDRAM model after the stream has drained.
