@@ -12,8 +12,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place reports picture routed-picture ci-flow equiv early check-floorplan \
   check-floorplan-negative scan-shift scan-shift-negative scan-shift-final scan-shift-final-negative xprop \
-  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color underrun write-rate bench-negative ci ci-signoff \
-  ci-layout signoff own-checks unit power-activity power-breakdown power-breakdown-negative clean FORCE
+  xprop-negative clock-ctrl-sim head-latency head-latency-negative clear-color underrun extra-benches write-rate \
+  bench-negative ci ci-signoff ci-layout signoff own-checks unit power-activity power-breakdown power-breakdown-negative \
+  clean FORCE
 
 all: place
 
@@ -350,16 +351,32 @@ UNDERRUN_RUN := --extra fbc_underrun_tb +seed=21
 underrun:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(UNDERRUN_RUN)
 
+# Extra benches of the flush, the clear status, the ring below the refresh bound and the slice turns
+FLUSH_RUN := --extra fbc_flush_tb +seed=5
+CLEAR_STATUS_RUN := --extra fbc_clear_status_tb +seed=7
+REFRESH_RING_RUN := --extra fbc_refresh_ring_tb +seed=3
+SLICE_TURN_RUN := --extra fbc_slice_turn_tb +seed=5
+
+extra-benches:
+	BUILD_DIR=$(abspath $(BUILD))/flush scripts/bench_case.sh $(FLUSH_RUN)
+	BUILD_DIR=$(abspath $(BUILD))/clear_status scripts/bench_case.sh $(CLEAR_STATUS_RUN)
+	BUILD_DIR=$(abspath $(BUILD))/refresh_ring scripts/bench_case.sh $(REFRESH_RING_RUN)
+	BUILD_DIR=$(abspath $(BUILD))/slice_turn scripts/bench_case.sh $(SLICE_TURN_RUN)
+
 # Sustained pipeline write rate on the RTL, a measurement with no bar on the rate
 write-rate:
 	BUILD_DIR=$(abspath $(BUILD))/write_rate scripts/bench_case.sh --extra fbc_write_rate_tb +seed=1
 
-bench-negative: clear-color underrun
+bench-negative: clear-color underrun extra-benches
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.long_frame.sed +test=ring +seed=11,byte 6 forwarded)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_interval.sed +test=refresh +seed=8 +retention_scale=36,at the lowest interval)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_mem_regs.clear_color_43.sed $(CLEAR_COLOR_RUN),clear 1: 72 of 72 words differ from the reference image)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_core_regs.underrun_never_set.sed $(UNDERRUN_RUN),display_underrun never read 1 in)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_wcb.flush_read_order.sed $(FLUSH_RUN),BENCH FAIL: case 1a)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_wcb.flush_held_write.sed $(FLUSH_RUN),BENCH FAIL: case 1b)
+	$(call bench_case_fails,--case tests/cases/bench/kairouan_fbc.clear_status.sed $(CLEAR_STATUS_RUN),STATUS.clear read 0 from the read frame)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.ring_lock.sed $(REFRESH_RING_RUN),ring locked at REFRESH_INTERVAL 0)
 
 # Power breakdown of the routed block
 # The workload runs on the RTL with the bank and SRAM monitor bound into the bench, at two simulator
