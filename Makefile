@@ -315,7 +315,7 @@ xprop-negative:
 	grep -q "^XPROP FAIL: .* clock gates with an unknown enable" $(BUILD)/xprop/negative_gate/run.log; \
 	echo "xprop-negative: fbc_wcb.store_valid.sed failed as it should"
 
-# Unit benches of the infrastructure, the pipeline port and the combining buffer
+# Unit benches of the infrastructure, the pipeline port, the combining buffer and the slice turns
 unit:
 	BUILD_DIR=$(abspath $(BUILD)) tests/unit/infra/run_benches.sh
 

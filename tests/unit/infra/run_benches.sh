@@ -31,7 +31,8 @@ write_list() {
 }
 
 # Give the clock gate wrapper its kit cell
-gate="+define+FUNCTIONAL +define+UNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v $root/rtl/fbc_clock_gate.sv"
+kit="+define+FUNCTIONAL +define+UNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v"
+gate="$kit $root/rtl/fbc_clock_gate.sv"
 
 # shellcheck disable=SC2086
 write_list gate_race $gate "$here/gate_race_tb.sv"
@@ -97,6 +98,26 @@ for note in flush_read_order flush_held_write; do
   write_list "tb_flush_$note" $(echo $wcb_files | sed "s|$root/rtl/fbc_wcb.sv|$build/fbc_wcb_$note.sv|") \
     "$root/rtl/fbc_wcb_marker.sv" "$root/rtl/fbc_pipe_in.sv" "$root/tests/unit/wcb/tb_flush.sv"
 done
+
+# Slice turn bench on the design's own files, and on an arbiter that judges the display blocked by credits
+# only once its head register holds a read
+design_files=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+  sed "s|^|$root/|")
+if ! echo "$design_files" | grep -q "^$root/rtl/fbc_arbiter.sv\$"; then
+  echo "run_benches: design.json does not list rtl/fbc_arbiter.sv" >&2
+  exit 1
+fi
+# shellcheck disable=SC2086
+write_list slice_turn $kit $design_files "$root/tests/unit/mem/slice_turn_tb.sv"
+sed -f "$root/tests/cases/bench/fbc_arbiter.display_starves.sed" "$root/rtl/fbc_arbiter.sv" > "$build/fbc_arbiter_display_starves.sv"
+if cmp -s "$root/rtl/fbc_arbiter.sv" "$build/fbc_arbiter_display_starves.sv"; then
+  echo "run_benches: fbc_arbiter.display_starves.sed no longer changes fbc_arbiter.sv" >&2
+  exit 1
+fi
+# shellcheck disable=SC2086
+write_list slice_turn_display_starves $kit \
+  $(echo "$design_files" | sed "s|^$root/rtl/fbc_arbiter.sv\$|$build/fbc_arbiter_display_starves.sv|") \
+  "$root/tests/unit/mem/slice_turn_tb.sv"
 
 # Run one bench and judge it by its verdict line
 run() {
@@ -200,6 +221,10 @@ run tb_flush tb_flush +case=read_order
 run tb_flush tb_flush +case=held_write
 run_failing tb_flush_flush_read_order tb_flush +case=read_order
 run_failing tb_flush_flush_held_write tb_flush +case=held_write
+
+echo "run_benches: slice turns at the memory side"
+run slice_turn fbc_slice_turn_unit_tb
+run_failing slice_turn_display_starves fbc_slice_turn_unit_tb
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"
