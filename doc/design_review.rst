@@ -718,3 +718,97 @@ last column says.
        listed misses.
      - sign-off ``equiv``; ``make eco-equiv`` and ``eco-equiv-negative``
        (listed misses)
+
+Review of the release 3.0 changes
+---------------------------------
+
+Release 3.0 changes the flush ordering of the combining buffer, the source of
+``STATUS.clear``, the ring node's handling of frames while a core write waits,
+and the arbiter's judgement of credit at the slice choice. The changed sections
+of the specification and of Kairouan-FBC ports and registers were reviewed with
+only the requirements and those two documents at hand, and the cases were
+worked by hand. Each finding was then checked against the RTL. Every one of
+the nine was a gap or an error of the documents, which were fixed, and none
+needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A read taken after a flush may be queued once the evictions of its
+       noted lines are decided, before their entries are pushed if the write
+       data FIFO lacks room, so its data returns ahead of a flushed write.
+     - serious as written
+     - No fault in the RTL: an eviction is decided only when the queue and
+       the write data FIFO have room, and its entry is pushed in the next
+       cycle, in which no read is pushed. The specification now says so.
+     - ``fbc_flush_tb``; unit bench ``tb_flush``
+   * - G2
+     - A read that waits for a clear received before it lets only its noted
+       lines be evicted, so the clear's flush never ends and both wait.
+     - serious as written
+     - No fault in the RTL: the restriction holds only while no earlier
+       marker is awaited, and otherwise every eviction goes on. The
+       specification now says so.
+     - not covered by a bench of its own
+   * - G3
+     - A pipeline read issued right after the ``CONTROL.flush`` frame can be
+       taken before the core receives the flush.
+     - minor
+     - The flush procedure in Requests that meet now asks for the read once
+       a later frame for this node is not refused.
+     - ``fbc_flush_tb`` follows that procedure
+   * - G4
+     - A flush with lines open, then ``rst_mem_n``, could leave
+       ``flush_busy`` at 1 for good.
+     - moderate as written
+     - No fault in the RTL: the link round discards the lines and the held
+       writes and clears the count of held writes. The ``STATUS`` row now
+       says that the bit is 0 while the core side is out of RUN.
+     - not covered by a bench of its own
+   * - G5
+     - A clear with ``CLEAR_WIDTH`` or ``CLEAR_HEIGHT`` at 0 has no last
+       burst, so by the text it is never done and ``STATUS.clear`` stays 1.
+     - serious as written
+     - No fault in the RTL: such a clear is done when its marker leaves the
+       pipeline queue. Both documents now say so.
+     - not covered by a bench
+   * - G6
+     - ``rst_core_n`` during a long clear clears both counts while the clear
+       may go on and be counted afterwards.
+     - moderate as written
+     - No fault in the RTL: the link round also stops the running clear. The
+       specification now says so.
+     - not covered by a bench of its own
+   * - G7
+     - The width of the clear counts was not given.
+     - minor
+     - The specification gives five bits against nine clears past the marker
+       queue.
+     - ``fbc_clear_status_tb`` with several clears queued
+   * - G8
+     - With ``REFRESH_INTERVAL`` at 10 and a mask commit waiting, a refused
+       ``STATUS`` read must be resent for ever by the documented rule, so the
+       interval can never be written back.
+     - moderate
+     - The node already takes a frame for the memory block sent in place of
+       a refused core frame and resent once. Register ring now allows that
+       exception.
+     - ``fbc_refresh_ring_tb`` writes the interval back after refused core
+       frames
+   * - G9
+     - The arbiter's new judgement of credit was in neither document, so by
+       the Arbitration section the display still wins every choice, and the
+       12-cycle grace of Display slices contradicted Arbitration.
+     - serious
+     - Arbitration now states the blocked test from the next request, the
+       credit read in the cycle of the choice, the pass over reads in a cycle
+       that grants one, and the grace. The choice stays within one
+       ``clk_mem`` cycle (sign-off ``slack``).
+     - ``make unit`` (memory-side slice turn bench); ``fbc_slice_turn_tb``

@@ -530,10 +530,13 @@ A register access reaches the core or memory domain through a held bus and a
 toggle and is acknowledged by a toggle back. A register is never half written.
 Accesses to one domain take effect in the order of their frames. An access to
 the memory block can take effect before a core write accepted ahead of it that
-still waits. Resend a refused frame before you send this node another one. If
-a frame for a core register follows a refused frame for the memory block while
-a core write waits, it is accepted and waits for that write, and every frame
-for this node is refused meanwhile.
+still waits. Resend a refused frame before you send this node another one,
+with one exception. While a core write waits, you may set a refused frame for
+a core register aside and send a frame for the memory block in its place,
+which is refused once and taken when you resend it. If a frame for a core
+register follows a refused frame for the memory block while a core write
+waits, it is accepted and waits for that write, and every frame for this node
+is refused meanwhile.
 
 A write of ``BIT_MASK_HI``, or of ``CONTROL`` with the clear start set, can be
 delayed. The combining buffer queues up to four mask and clear markers until it
@@ -896,7 +899,8 @@ Status and control bits
      - 3
      - ``flush_busy``, 1 until every line present at the flush, and the line of
        every write taken before it, has been pushed into the pipeline queue,
-       and also 1 while a ``WCB_IDLE`` time-out or a marker evicts lines
+       and also 1 while a ``WCB_IDLE`` time-out or a marker evicts lines. It is
+       0 while the core side is out of RUN, which discards the lines
    * - ``STATUS``
      - 4
      - ``host_busy``
@@ -1032,8 +1036,10 @@ every case in which requests meet on one address or one resource.
        Across lines there is no order, and a write can wait in the buffer for
        ``WCB_IDLE`` core cycles after the last pipeline write, or until a flush
        when ``WCB_IDLE`` is 0. To make earlier writes visible, write
-       ``CONTROL.flush`` and then issue a pipeline read. When its data returns,
-       every pipeline write taken before the flush is in memory.
+       ``CONTROL.flush`` and then issue a pipeline read once the flush write
+       has completed its handshake, which a later frame for this node that is
+       not refused shows. When the read's data returns, every pipeline write
+       taken before the flush is in memory.
    * - Host write against a pipeline write or read of the same address
      - The order is free. Each byte ends with the value of whichever burst
        was issued last, and a pipeline read sees each line before or after each
@@ -1062,7 +1068,9 @@ every case in which requests meet on one address or one resource.
    * - Clear rectangle contents
      - Every byte of every word inside the rectangle gets the color. Words
        outside it are masked. The bit mask does not apply to a clear. The
-       address wraps at the end of the 64 MB space.
+       address wraps at the end of the 64 MB space. A clear with
+       ``CLEAR_WIDTH`` or ``CLEAR_HEIGHT`` at 0 writes nothing, and
+       ``STATUS.clear`` falls once its marker has left the pipeline queue.
    * - Bit mask write against pipeline writes
      - A write to ``BIT_MASK_HI`` commits {``BIT_MASK_HI``, ``BIT_MASK_LO``}.
        Writes taken before the core receives it are merged with the old mask,

@@ -235,12 +235,17 @@ meets a read of its own line in the read's lookup cycle opens a new line too, or
 waits for a free one, because the port took the read first. The sealed line is
 evicted ahead of the read, whose queue entry follows the line's write entry.
 The read also waits for every line that a flush received before it has marked.
-The buffer notes these lines when it takes the read, and while the read is in
-service only they and its sealed line are evicted. No line holding a later
-write to the read's own line is among them, since such a write opens a new
-line. The seal is cleared when the line's eviction is decided. A read is queued
-once those evictions are decided and the pipeline queue and the read's return
-buffer have room.
+The buffer notes these lines when it takes the read, and while the read waits
+for them, with no earlier clear or mask marker to wait for, only they and its
+sealed line are evicted. No line holding a later write to the read's own line
+is among them, since such a write opens a new line. A read that waits for an
+earlier marker lets every eviction go on, since the flush and the markers pass
+it. The seal is cleared when the line's eviction is decided. An eviction is
+decided only when the pipeline queue has room for its entry and the write data
+FIFO for its four words, and its entry is pushed in the next cycle, in which no
+read is pushed. A read is therefore queued behind the entries of those lines,
+once the pipeline queue and the read's return buffer have room. A line already
+on its way out at the flush has its entry in the queue already.
 
 A line is evicted when all 32 bytes are written, when a pipeline read hits it,
 on a flush, on a marker, after ``WCB_IDLE`` core cycles without an accepted
@@ -429,8 +434,19 @@ display) a programmable number of memory cycles, ``SLICE_PIPE``,
 ``SLICE_HOST`` and ``SLICE_DISP``. Slices are taken in turn, pipeline, host,
 display, among those whose queue has a request. A slice ends at the first burst
 boundary at or after its count, or early at a burst boundary when its queue is
-empty or its head is blocked by return FIFO credits. A burst boundary is the end
-of a queue entry's microprogram, or of one burst of a clear. Pipeline read and
+empty or its head is blocked by return FIFO credits, after up to 12 cycles of
+waiting for a pipeline or display head and at once for the host (section
+Display slices). A burst boundary is the end of a queue entry's microprogram,
+or of one burst of a clear.
+
+A source is blocked by credits whenever its next request is a read for which
+the return FIFO has no space, whether or not that read has reached the
+arbiter's head register yet. The display's next request is always a read. The
+choice of the next slice passes over blocked sources and reads the credit flags
+in the cycle in which it is made. In a cycle in which a read is granted it also
+passes over every source whose next request is a read, because the grant takes
+return space that the flags show only a cycle later. While every source with a
+request is blocked, no slice starts and the bus idles until space returns. Pipeline read and
 write share a slice so that a read-modify-write stays in one slice and one open
 row.
 
@@ -591,15 +607,18 @@ lowest address. The bit mask does not apply to a clear. A clear starts from a
 ring register write into the core domain, which reaches memory only as a clear
 marker in the pipeline queue.
 
-A clear is done when its last burst has left the command queue. A clear marker
-at the queue head waits until the clear before it is done, so the bursts still
-queued belong to one clear. The memory side counts finished clears and sends
+A clear is done when its last burst has left the command queue, and a clear
+with an empty rectangle when its marker leaves the pipeline queue. A clear
+marker at the queue head waits until the clear before it is done, so the bursts
+still queued belong to one clear. The memory side counts finished clears and sends
 the count to the core in Gray code through a synchronizer. The core counts the
 clear markers it pushes into the pipeline queue, and ``STATUS.clear`` is 1 while
-a clear waits in the marker queue or the two counts differ. Both counts and the
-core's copy are cleared with the FIFO pointers in every link round, which
-discards the queued clears, and the status bit is 0 while the core side is out
-of RUN.
+a clear waits in the marker queue or the two counts differ. The counts have
+five bits, more than the nine clears that can be past the marker queue (eight
+pipeline queue entries and the running clear). Both counts and the core's copy
+are cleared with the FIFO pointers in every link round, which discards the
+queued clears and stops a running one, and the status bit is 0 while the core
+side is out of RUN.
 
 Resets
 ------
