@@ -65,7 +65,8 @@ export SIMULATE := $(CURDIR)/tools/hooks/simulate.sh
 export MUTANT_EQUIVALENCE := $(CURDIR)/tools/hooks/mutant_equivalence.sh
 
 # Equivalence of each gated unit with its release 1.1 RTL
-# Each unit is proved at the parameters that the block gives it, with the test enable of its clock gates low.
+# Release 3.0 changes the function of the merge and clear engine, the memory side and the combining buffer, and
+# so of the whole block, which are therefore no longer compared; the benches stand for them. Each unit is proved at the parameters that the block gives it, with the test enable of its clock gates low.
 # The SRAM macros are compared at their pins, where the gated port clocks differ by design, since a deselected
 # edge does nothing in the macro. So each SRAM wrapper must differ at exactly its two macro clock pins, and every
 # unit that holds macros is proved again with those two pins on the free clock. A proof that ends without an
@@ -78,10 +79,8 @@ UNIT_EQUIVALENCE_CASE ?= tests/cases/equivalence/fbc_rbuf_drain.wrong_enable.sed
 MACRO_CLOCK_PINS := u_unit.u_macro.clk0, u_unit.u_macro.clk1
 
 # Proofs that end without an answer and are listed as misses
-# The whole block against release 1.1 found no relation between the registers once the queue storage became
-# packed arrays, with and without a reset, while every unit inside it is proved; the bench stands for it.
-# Any other undecided proof fails the target.
-UNIT_EQUIVALENCE_UNDECIDED ?= kairouan_fbc.free
+# Any undecided proof fails the target unless it is named here.
+UNIT_EQUIVALENCE_UNDECIDED ?=
 
 define unit_equivalence_sources
 	rm -rf $(1)
@@ -127,11 +126,6 @@ unit-equivalence: $(MACRO_LIBS)
 	$(call prove_unit,fbc_cdc_fifo.read_return,fbc_cdc_fifo,candidate,--param WIDTH=66 --param DEPTH=32 \
 	  --clock wr_clk --clock rd_clk)
 	$(call prove_unit,fbc_microcode,fbc_microcode,candidate,--clock clk)
-	$(call prove_unit,fbc_merge_clear,fbc_merge_clear,candidate,--clock clk)
-	$(call prove_unit,fbc_mem_side,fbc_mem_side,candidate,--clock clk)
-	$(call prove_unit,fbc_wcb.free,fbc_wcb,free_macro_clocks,--param WCB_LINES=32 --clock clk)
-	$(call prove_unit,kairouan_fbc.free,kairouan_fbc,free_macro_clocks,--clock clk_core --clock clk_mem \
-	  --clock clk_ring --clock scan_clk --const scan_en=0)
 	@echo "unit equivalence: results against $(UNIT_EQUIVALENCE_BASE), seconds each"
 	@column -t -s "$$(printf '\t')" $(UNIT_EQUIVALENCE_DIR)/results.tsv | cut -c1-160
 	@awk -F '\t' -v listed=" $(UNIT_EQUIVALENCE_UNDECIDED) " '$$2 == "undecided" && index(listed, " " $$1 " ") \
