@@ -297,24 +297,34 @@ scan-shift-final-negative: $(FINAL_DIR)/6_final.odb
 
 # Four-state check that no control output is unknown after each reset
 # Each run also reads REFRESH_INTERVAL back after every reset, which must give the release's reset value.
+# It also reads STATUS after every reset, whose display_underrun bit must be known, and requires the flag's two
+# registers known at those points.
 RELEASE_REFRESH_INTERVAL := 750
+XPROP_SETTINGS := --watch u_dut.u_core_regs.underrun_armed --watch u_dut.u_core_regs.display_underrun \
+  +refresh_interval=$(RELEASE_REFRESH_INTERVAL) +status_known=20
 
 xprop:
-	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh +refresh_interval=$(RELEASE_REFRESH_INTERVAL)
+	BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh $(XPROP_SETTINGS)
 
 # A write skid flag without reset must fail the four-state check with exit 1, and so must a write stage flag
-# without reset, which leaves only clock gate enables unknown
+# without reset, which leaves only clock gate enables unknown, and the underrun flag without its reset
 xprop-negative:
 	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative \
-	  --case tests/cases/xprop/fbc_pipe_in.sed +refresh_interval=$(RELEASE_REFRESH_INTERVAL) || status=$$?; \
+	  --case tests/cases/xprop/fbc_pipe_in.sed $(XPROP_SETTINGS) || status=$$?; \
 	test $$status -eq 1; \
 	grep -q "^XPROP FAIL: .* with an unknown control output" $(BUILD)/xprop/negative/run.log; \
 	echo "xprop-negative: fbc_pipe_in.sed failed as it should"
 	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative_gate \
-	  --case tests/cases/xprop/fbc_wcb.store_valid.sed +refresh_interval=$(RELEASE_REFRESH_INTERVAL) || status=$$?; \
+	  --case tests/cases/xprop/fbc_wcb.store_valid.sed $(XPROP_SETTINGS) || status=$$?; \
 	test $$status -eq 1; \
 	grep -q "^XPROP FAIL: .* clock gates with an unknown enable" $(BUILD)/xprop/negative_gate/run.log; \
 	echo "xprop-negative: fbc_wcb.store_valid.sed failed as it should"
+	status=0; BUILD_DIR=$(abspath $(BUILD)) scripts/xprop_check.sh --work $(BUILD)/xprop/negative_underrun \
+	  --case tests/cases/xprop/fbc_core_regs.display_underrun.sed $(XPROP_SETTINGS) || status=$$?; \
+	test $$status -eq 1; \
+	grep -q "^XPROP FAIL: STATUS bits unknown after" $(BUILD)/xprop/negative_underrun/run.log; \
+	grep -q "^XPROP FAIL: watched registers unknown after" $(BUILD)/xprop/negative_underrun/run.log; \
+	echo "xprop-negative: fbc_core_regs.display_underrun.sed failed as it should"
 
 # Unit benches of the infrastructure, the pipeline port, the combining buffer and the slice turns
 unit:
