@@ -550,7 +550,6 @@ module fbc_flush_tb;
     bit [25:0] waiting;
     realtime frame_end;
     realtime returned;
-    realtime target;
     note("case 1b: full buffer, a miss taken just before the flush");
     for (int k = 0; k < WCB_LINES; k++) queue_write(26'h2c1000 + 26'(k * 32), 8'h3C);
     wait_writes_taken("case 1b");
@@ -558,14 +557,11 @@ module fbc_flush_tb;
 
     // Offer the miss so that the port takes it about miss_lead ns before the flush frame ends
     waiting = 26'h2c1000 + 26'(WCB_LINES * 32);
-    fork
-      write_flush(frame_end);
-      begin
-        @(control_started);
-        target = control_end_due - miss_lead;
-        queue_write(waiting, 8'h3C, target - core_period);
-      end
-    join
+    miss_address = waiting;
+    miss_done = 1'b0;
+    -> miss_armed;
+    write_flush(frame_end);
+    wait (miss_done);
     wait_writes_taken("case 1b");
     note($sformatf("case 1b: the miss to line %h was taken at %0.1f ns, %0.1f ns before the flush frame ended",
                    waiting, last_write_taken, frame_end - last_write_taken));
@@ -672,15 +668,43 @@ module fbc_flush_tb;
     // Probe once a later ring read is not refused, while STATUS is polled beside it
     u_ring.sync();
     address = 26'h3f00000 + 26'(random_range(0, 4095) * 32) + 26'(random_range(0, 3) * 8);
-    fork
-      begin
-        probe_read(label, address, returned);
-        void'(missing_writes(label, frame_end, "when the probe read's data returned"));
-      end
-      check_flush_busy(label, frame_end);
-    join
+    busy_label = label;
+    busy_cutoff = frame_end;
+    busy_done = 1'b0;
+    -> busy_armed;
+    probe_read(label, address, returned);
+    void'(missing_writes(label, frame_end, "when the probe read's data returned"));
+    wait (busy_done);
     wait_writes_taken(label);
   endtask
+
+  // Run the side processes of the cases
+  // The cases start these by events rather than by fork and join inside a task, which one of the
+  // simulators that sign-off uses does not build.
+  bit [25:0] miss_address;
+  bit miss_done;
+  event miss_armed;
+  string busy_label;
+  realtime busy_cutoff;
+  bit busy_done;
+  event busy_armed;
+
+  initial begin
+    forever begin
+      @(miss_armed);
+      @(control_started);
+      queue_write(miss_address, 8'h3C, control_end_due - miss_lead - core_period);
+      miss_done = 1'b1;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(busy_armed);
+      check_flush_busy(busy_label, busy_cutoff);
+      busy_done = 1'b1;
+    end
+  end
 
   initial begin
     note($sformatf("flush test, seed %0d, core period %0.3f ns", seed, core_period));
