@@ -7,7 +7,9 @@ module fbc_write_rate_tb;
   import fbc_pkg::*;
   import fbc_tb_pkg::*;
 
-  parameter int WCB_LINES = 32;
+  // Match the block's default line count
+  // The block is built with its default, since sign-off also runs the bench on netlists that have no parameter.
+  localparam int WCB_LINES = 32;
 
   // Register bits used here
   localparam int FLUSH_BUSY_BIT = 3;
@@ -74,9 +76,7 @@ module fbc_write_rate_tb;
   logic [7:0] ring_out_data;
   logic ring_out_valid;
 
-  kairouan_fbc #(
-    .WCB_LINES(WCB_LINES)
-  ) dut (
+  kairouan_fbc dut (
     .clk_core(clk_core),
     .clk_mem(clk_mem),
     .clk_ring(clk_ring),
