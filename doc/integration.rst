@@ -9,18 +9,19 @@ row across a 6:1 outline. It runs on four clocks (``clk_core``, ``clk_mem``,
 function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
-This guide describes release 2.0 of the block and release 2.1, which adds the
-display underrun flag in metal alone on release 2.0's layout (section Release
-2.1). Release 2.0 gates the clocks of
-the register banks that load in few cycles and of the SRAM ports, and it adds 72
-clusters of spare cells for fixes in metal alone. It keeps the outline and the
-signal pins of release 1.1. Its layout is that of run 26, the routed build of
-commit ``74ae7a5``, and it passed sign-off in that run. The pin, supply, scan
-chain and spare cluster tables, the clock trees and the figures of this guide
-come from that layout unless a table names another run. Figures of release
-1.0 (run 12) and release 1.1 (runs 17 and 20) stay where you may want to
-compare, and their tables name those runs. Figures that rest on the SRAMs'
-typical-only timing and power views are marked as estimates.
+This guide describes release 3.0 of the block. Release 3.0 is built again
+from its RTL on release 2.0's outline, pins, floorplan and flow. Its RTL holds
+release 2.1's display underrun flag and four repairs of its function
+(section `Release 3.0`_). The block gates the clocks of the register banks that
+load in few cycles and of the SRAM ports, and it holds 72 clusters of spare
+cells for fixes in metal alone, none of which is used. Its layout is that of
+run 32, the routed build of commit ``dd83dd8``, in which every cell is placed
+anew. The pin, supply, scan chain and spare cluster tables, the clock trees and
+the figures of this guide come from that layout unless a table names another
+run. Figures of release 2.0 (run 26) and of release 1.0 and 1.1 (runs 12, 17
+and 20) stay where you may want to compare, and their tables name those runs.
+Figures that rest on the SRAMs' typical-only timing and power views are marked
+as estimates.
 
 Outline and placement
 ---------------------
@@ -35,16 +36,17 @@ Outline and placement
    * - Outline
      - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
        left corner
-     - run 26, as run 12
+     - run 32, as run 12
    * - Core (rows of cells)
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
-     - run 26, as run 12
+     - run 32, as run 12
    * - Utilization
-     - 46.1% (47.0% in release 1.0 and 1.1, run 12 sign-off)
-     - run 26 sign-off
+     - 46.2% (46.1% in release 2.0, run 26 sign-off, and 47.0% in release 1.0
+       and 1.1, run 12 sign-off)
+     - run 32 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
-     - run 26, as run 12
+     - run 32, as run 12
    * - Orientation
      - R0 only
      -
@@ -78,33 +80,35 @@ the block's area.
 Pins
 ----
 
-The block has 532 signal pins and two supply pins, as in release 1.1, with the
-same names, edges, layers and positions. Every signal pin is one rectangle on
-the outline edge. On the north and south edges it is on met2, 0.14 um wide and
-0.49 um deep. On the west and east edges it is on met3, 0.3 um wide and 0.8 um
-deep. A position is the pin's centre in um from the block's origin, measured
-along its edge, which is x on the north and south edges and y on the west and
-east edges. The bits of a bus are not in order along the edge, because the pin
-placer of release 1.0 chose the order within each edge's region.
+The block has 532 signal pins and two supply pins, with the names, edges,
+layers and positions of release 2.0 and 2.1. Every signal pin is one rectangle
+on the outline edge. On the north and south edges it is on met2, 0.14 um wide
+and 0.49 um deep. On the west and east edges it is on met3, 0.3 um wide and
+0.8 um deep. A position is the pin's centre in um from the block's origin,
+measured along its edge, which is x on the north and south edges and y on the
+west and east edges. The bits of a bus are not in order along the edge, because
+the pin placer of release 1.0 chose the order within each edge's region.
 `Pin positions`_ at the end of this guide gives every pin.
 
-The floorplan of release 2.0 places every signal pin at the position and on the
-layer that release 1.1's abstract gives it, and the clock and reset pins stand
-at south mid-edge, 10 um apart, as before. Run 26's routed DEF and the abstract
-written from it were compared pin by pin with release 1.1's abstract (commit
-``46911a9``). All 532 signal pins lie on the same edge, at the same position
-along it, on the same layer and with the same width. The one difference is the
-depth of the met2 pins. The 353 met2 pins of the north and south edges other
-than the clock and reset pins are 0.49 um deep, where release 1.1 has 0.485 um.
-Their outer end lies on the outline as in release 1.1, and only their inner end
-lies 5 nm further inside the block, over the met2 blockage. A route of your chip
-that reaches a pin of release 1.1 therefore reaches the same pin of release 2.0.
+The floorplan places every signal pin at the position and on the layer that
+release 1.1's abstract gives it, and the clock and reset pins stand at south
+mid-edge, 10 um apart. The pin, supply, scan chain and spare cluster tables of
+this guide were generated from run 32's routed DEF by
+``scripts/integration_tables.py``, which reads a routed DEF and rewrites every
+generated table in place::
 
-The pin, supply, scan chain and spare cluster tables of this guide were
-generated from run 26's layout by ``scripts/integration_tables.py``, which reads
-a routed DEF and rewrites every generated table in place::
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 32" --update doc/integration.rst
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 26" --update doc/integration.rst
+The pin and supply tables that it wrote from run 32's DEF are equal, row by row,
+to those that it wrote from run 26's DEF for release 2.0, and the pin shapes of
+release 3.0's abstract are equal to those of release 2.0's and 2.1's abstracts
+(commits ``4e0e74c`` and ``bf1cc85``). A route of your chip that reaches a pin
+of release 2.0 or 2.1 therefore reaches the same pin of release 3.0. Against
+release 1.1 (commit ``46911a9``) the one difference is still the depth of the
+met2 pins. The 353 met2 pins of the north and south edges other than the clock
+and reset pins are 0.49 um deep, where release 1.1 has 0.485 um. Their outer
+end lies on the outline as in release 1.1, and only their inner end lies 5 nm
+further inside the block, over the met2 blockage.
 
 .. begin generated buses
 
@@ -211,7 +215,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 26 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 32 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -223,20 +227,19 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 15.0 mV (0.83%), worst at the combining data SRAM west of mid-die
-     - 39.0 mV
+     - 14.9 mV (0.83%), worst at the combining data SRAM west of mid-die
+     - 39.1 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 14.4 mV (0.80%), worst at the same SRAM
-     - 39.6 mV
+     - 14.3 mV (0.79%), worst at the same SRAM
+     - 39.7 mV
 
-The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, as
-in release 1.0 and 1.1. Sign-off counted 114.8 mW on each rail, the workload's
-power with the 64 mW of the SRAMs. The drop is lower than release 1.1's
-(22.4 mV on ``VPWR`` and 21.6 mV on ``VGND``, run 12 sign-off), since the
-register clock gates and the SRAM port gates brought the workload's power from
-179.6 to 114.8 mW. Your own drop analysis must feed the block at its strap ends
+The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, in
+the analysis of run 32's sign-off, as in earlier releases. Release 2.0 had
+15.0 mV on ``VPWR`` and 14.4 mV on ``VGND`` (run 26 sign-off), and release 1.1,
+before the register clock gates and the SRAM port gates, had 22.4 and 21.6 mV
+(run 12 sign-off). Your own drop analysis must feed the block at its strap ends
 only, and your drop up to those ends must stay within what the table leaves.
 Sign-off fails any build of the block whose drop exceeds 27 mV, so at least
 27 mV remains yours in every signed-off build.
@@ -244,43 +247,49 @@ Sign-off fails any build of the block whose drop exceeds 27 mV, so at least
 Power
 ~~~~~
 
-Nearly all of the block's power is clocking, so release 2.0's register clock
-gates and SRAM port gates cut it most where nothing loads. Every figure below is
+Nearly all of the block's power is clocking, so the register clock gates and
+SRAM port gates cut it most where nothing loads. Every figure below is
 at the typical corner and counts the SRAMs from their typical views, so every
 figure is an estimate. Sign-off adds 8 mW for each SRAM to the workload power,
 64 mW in all, as a fixed allowance for the static drop. The idle figures are
 given without it and with it.
 
-.. list-table:: Power at the typical corner, release 2.0 against release 1.1 (estimates)
+.. list-table:: Power at the typical corner, release 3.0, 2.0 and 1.1 (estimates)
    :header-rows: 1
-   :widths: 30 16 16 38
+   :widths: 26 14 14 14 32
 
    * - Condition
+     - Release 3.0
      - Release 2.0
      - Release 1.1
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
+     - 113.9 mW
      - 114.8 mW
      - 179.6 mW
      - sign-off's ``power_mw`` on simulated activity of the routed netlist
-       with extracted wires. Release 2.0: run 26 sign-off. Release 1.1: run 17
-       sign-off
+       with extracted wires. Release 3.0: run 32 sign-off. Release 2.0: run 26
+       sign-off. Release 1.1: run 17 sign-off
    * - SRAMs in the workload
+     - 66.3 mW, of which 2.3 mW from their typical view
      - 66.3 mW, of which 2.3 mW from their typical view
      - 89.6 mW, of which 25.6 mW from their typical view
      - as above
    * - Workload without the SRAM allowance
+     - 49.9 mW
      - 50.8 mW
      - 115.6 mW
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
+     - not measured on run 32
      - 45.0 mW
      - 112.3 mW
      - ``make idle-power`` on the routed database. Release 2.0: run 26.
        Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
+     - not measured on run 32
      - 109.0 mW
      - 176.3 mW
      - as above
@@ -374,17 +383,17 @@ when ``scan_mode`` changes while ``clk_ring`` is high. The reset after test (see
 Gated clocks
 ~~~~~~~~~~~~
 
-In release 2.0 the register banks that load in few cycles get their clock
-through register clock gates. Each gate is the kit's ``sdlclkp_4`` behind the
+The register banks that load in few cycles get their clock through register
+clock gates. Each gate is the kit's ``sdlclkp_4`` behind the
 wrapper ``fbc_clock_gate``, with its enable on the condition under which its
 word loads and its test enable on ``scan_en``. A gated word therefore loads in
-exactly the cycles in which it loaded in release 1.1. The netlist has 224 such
-gates, and 8,396 of the 13,125 registers are behind them. The free registers
+exactly the cycles in which it would load without the gate. Run 32's layout
+has 224 such gates and 13,188 registers. The free registers
 are the state machines, pointers and counters, the synchronizers, the link and
 reset flops, the pipeline and PHY stages, the controllers' own flops and the
 banks of fewer than eight flops. The placement step splits each gate into
 copies with the same enable, each driving at most 8 clock pins within 100 um,
-and the tree step hangs the copies on taps of their own. Run 26 has 1,781 such
+and the tree step hangs the copies on taps of their own. Run 32 has 1,769 such
 copies.
 
 The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
@@ -393,8 +402,7 @@ therefore pulses only in the cycles in which the port is selected and rests low
 between accesses. A deselected edge neither reads nor writes in the macro, so
 no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
-SRAM port gates the two trees hold 1,797 gates in run 26, 1,116 in the core
-tree and 681 in the memory tree.
+SRAM port gates the two trees hold 1,785 gates in run 32.
 
 .. list-table:: Clock pins behind gates (run 26, ``make clock-check``)
    :header-rows: 1
@@ -491,8 +499,11 @@ What your sources must provide
 The three functional clocks are asynchronous to each other, and ``scan_clk`` is
 asynchronous to all three. They may stand in any phase relation, and you must
 not assume one across the block in your own constraints. Every crossing inside
-the block goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
-held bus qualified by a synchronized toggle. The FIFO depths and the throughput
+the block goes through a two-flop synchronizer, a Gray-coded FIFO pointer or
+clear count, or a held bus qualified by a synchronized toggle. The clear count
+is the memory side's count of finished clears, which crosses from ``clk_mem``
+to ``clk_core`` and sets ``STATUS.clear`` (Kairouan-FBC specification, section
+Merge and clear). The FIFO depths and the throughput
 figures of the specification assume the nominal frequencies. ``clk_mem`` also
 sets the SDRAM timing, whose registers count its cycles, so a slower
 ``clk_mem`` needs the refresh and timing registers set to match
@@ -522,7 +533,7 @@ of insertion and 0.6 ns of skew in every mode and corner, and the block holds
 its insertion to 3.80 ns. The check counts every register and SRAM clock pin
 of the domain, those behind the register clock gates included.
 
-In release 2.0 the trees run through the gates. A gate stands where a leaf
+The trees run through the gates. A gate stands where a leaf
 buffer stands on a register tap, and the registers behind it are clocked one
 gate delay after the gate's clock pin. The tree step balances the taps of gates
 against the taps of registers. At ss, the latest register of each domain is
@@ -747,24 +758,29 @@ you drive them without glitches and at any time.
      - All core-domain state is lost, including unwritten combining lines and
        buffered read data, and the core registers return to their reset
        values. The memory side completes the SDRAM command in progress,
-       discards the core's queued requests and keeps refreshing. SDRAM
-       contents, memory registers and microcode are kept.
+       discards the core's queued requests and keeps refreshing. A running
+       clear may stop at a burst boundary. SDRAM contents, memory registers
+       and microcode are kept.
      - The pipeline, host and display ports hold ready and valid low and open
-       within 32 ``clk_core`` cycles after the release. The PHY port is not
-       disturbed.
+       within 32 ``clk_core`` cycles after the release. Ring frames for core
+       registers are refused until the ring-to-core link runs again. The PHY
+       port is not disturbed.
    * - ``rst_mem_n``
      - The sequencer drives deselect with ``dfi_cke`` low, forgets the open
        rows and initializes the SDRAM again. The memory registers and
        microcode return to their reset values. The core side discards its
-       queued requests, combining lines and buffered read data. Core registers
-       are kept.
+       queued requests, combining lines and buffered read data, and
+       ``STATUS.clear`` and ``STATUS.flush_busy`` read 0 until the link runs
+       again. Core registers are kept.
      - The core ports close until the SDRAM is initialized, within 100
        ``clk_mem`` cycles after the release, and then open within 32
-       ``clk_core`` cycles.
+       ``clk_core`` cycles. Ring frames for memory registers and microcode are
+       refused until the ring-to-memory link runs again.
    * - ``rst_ring_n``
      - Only the ring node and its handshakes are reset. An access whose
-       handshake has not completed is carried out or dropped, whole, and every
-       register keeps its value.
+       handshake has not completed, a core write that waits for marker room
+       included, is carried out or dropped, whole, and every register keeps
+       its value.
      - ``ring_out_valid`` is 0 during the reset. Forwarding resumes within 4
        ``clk_ring`` cycles, and frames for this node are refused for up to 16.
        The client and PHY ports are not disturbed.
@@ -838,8 +854,9 @@ netlist names them. The script walks each chain from ``scan_in`` to
 ``scan_out`` through the buffers, inverters and hold delay cells that the
 repair stages added. It finds the domain of every flop by walking its clock
 back to the controller, through the register clock gate where the flop has
-one, and fails a chain whose flops lie in two domains. The chains are those of
-release 1.1 in number, domains and lengths, but their flops and order are new.
+one, and fails a chain whose flops lie in two domains. The chains keep the
+number and domains of release 2.0, and their flops, order and lengths are new.
+They hold 13,160 flops in all, and one load takes 1,878 ``scan_clk`` cycles.
 
 .. begin generated chains
 
@@ -901,8 +918,8 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none. It passed on run 11's netlist, and on run 26's in the sign-off of
-run 26. The shift simulation of the routed netlist (``make scan-shift-final``)
+other none. It passed on run 32's routed netlist in the sign-off of run 32.
+The shift simulation of the routed netlist (``make scan-shift-final``)
 shifted a random pattern through all eight chains, 13,097 flops, of run 26's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were
@@ -927,7 +944,7 @@ observed only through the registers they clock.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 1,801 in run 26: 4 in the controllers, 1,781 in the register clock
+     - 1,789 in run 32: 4 in the controllers, 1,769 in the register clock
        gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
@@ -1051,10 +1068,13 @@ one read at a time, about one in four core cycles alone and about one in nine
 while writes stream at one a cycle (Kairouan-FBC ports and registers, section
 Pipeline ports). A ring write of ``BIT_MASK_HI``, or of ``CONTROL`` with the
 clear start set, is held while the queue of mask and clear markers is full,
-which can last until a running clear ends. The node refuses frames for core
-registers meanwhile and takes a frame for the memory registers when it is
-resent, so your configuration master must resend every refused frame before it
-sends another (same document, section Register ring).
+which can last until a running clear ends. While it waits, the node refuses
+frames for core registers and takes a frame for the memory registers or
+microcode when that frame is resent after its refusal, so you can always reach
+``REFRESH_INTERVAL``. Your configuration master must resend every refused frame
+before it sends another. The one exception is that it may set a refused frame
+for a core register aside while a core write waits and send a frame for the
+memory block in its place (same document, section Register ring, rule 5).
 
 Timing models and views
 -----------------------
@@ -1063,11 +1083,11 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the constraints and
 the timing models from there into ``views/``, and ``make gds`` writes the GDS
-into ``build/final``. Release 2.0's views were written from run 26's layout and
-passed that check. Release 1.1's views are those of commit ``46911a9`` and
-release 1.0's those of commit ``28cc064``. Release 2.0 keeps release 1.1's pins
-(see `Pins`_), but its cells, wires and timing are its own, so you must not mix
-release 2.0's GDS or netlist with an older abstract, model or constraint file.
+into ``build/final``. Release 3.0's views were written from run 32's layout and
+passed that check, and commit ``dd83dd8`` holds them. Release 3.0 keeps the pins
+of release 2.0 and 2.1 (see `Pins`_), but its cells, wires and timing are its
+own, so you must not mix release 3.0's GDS or netlist with an abstract, model
+or constraint file of an earlier release (see `Release 3.0`_).
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -1161,7 +1181,7 @@ The block holds 72 clusters of spare cells, 1,008 cells in all, so that a later
 fix inside the block can be made in metal alone. Every cluster has the same
 14 cells:
 
-.. list-table:: Cells of one spare cluster (run 26)
+.. list-table:: Cells of one spare cluster (run 32)
    :header-rows: 1
    :widths: 30 10 60
 
@@ -1201,17 +1221,18 @@ The clusters stand on three lines along the block. Each strip has 29 along its
 middle, 200 um apart. The core's middle line, between the strips, has five in
 the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
-floorplan check on run 26's placement found every point of the logic area (the
+floorplan check on run 32's placement found every point of the logic area (the
 core outside the macros and their halos) within 241.2 um of a cluster, against
 the 250 um allowed for a fix's wire (Kairouan-FBC specification, section Spare
 cells).
 
-The table gives each cluster's place as the mean of its cells' origins in the
-routed DEF, which lies within 2.2 um of the centre of its cells. In 49 of the
-72 clusters every cell stands within 8 um of that centre, and in
-``spare_south_01`` within 9 um. The other 22 stand between about 1250 and
-4250 um, in the middle of the block, where a cluster's cells lie up to 37 um
-from its centre (``spare_north_20`` in the placement step's cluster list).
+The table gives each cluster's place as the mean of its cells' origins in run
+32's routed DEF. In 51 of the 72 clusters every cell's origin lies within
+9.1 um of that place. The other 21 stand between about 1250 and 4260 um, in
+the middle of the block, where a cluster's cells lie up to 48 um from its place
+(``spare_north_21``). Every spare is unused in run 32. Each of the 144 tie nets
+joins one ``conb_1`` to inputs of its own cluster, and no spare output is
+connected.
 
 .. begin generated spares
 
@@ -1302,337 +1323,131 @@ base layers of the chip are not touched and you receive a new GDS, netlist,
 SPEF and timing models of the block. A fix routed 250 um adds about 50 fF and
 0.25 ns at ss, which a control path of 13.3 ns takes. A fix that needs more
 cells of one kind than a cluster holds takes them from the next cluster.
-Release 2.1 is the first such fix, and its section below lists the spares that
-it used and what is left.
+Release 3.0 has used no spare, so every cluster holds all its 14 cells.
 
 What was checked
 ----------------
 
-Release 2.0's layout is run 26, the routed build of commit ``74ae7a5``. The
+Release 3.0's layout is run 32, the routed build of commit ``dd83dd8``. The
 pin, supply, scan chain and spare cluster tables were generated from its routed
-DEF, and its pins were compared with release 1.1's abstract. The floorplan
-check ran on its placement. The clock trees were measured on its database by
-``make clock-check`` and the idle power on its routed netlist by
-``make idle-power``. The shift simulation ran on its routed netlist and DEF
-with ``scripts/scan_shift_sim.sh``, the script and arguments of
-``make scan-shift-final``. The clock pin phases and loads were read from its
-timing models. The utilization, static drop, workload power, clock arrival and
-slack at the ports come from the sign-off of run 26. Run 27 rebuilt the
-same layout from a clean checkout of commit ``4e0e74c`` with ``build/`` empty
-and signed it off with the release bars, with every recorded figure equal to
-run 26's. The views were written from run 26's layout and
-read back by ``make views`` against the block's ports and edges, the met5
-straps, every mode's scan arcs, and the timing of every endpoint under the
-source constraints at both corners. The failing cases of that check are in
-``tests/cases/views``.
+DEF. The pin and supply tables were compared row by row with those generated
+from run 26's DEF, and the pin shapes of release 3.0's abstract with those of
+release 2.0 and 2.1, and all are equal. The counts of clock gates, registers,
+chain flops, spare cells and spare tie nets, and the spread of each spare
+cluster, were read from the same DEF. The floorplan check
+(``make check-floorplan``) ran on its placement and passed. The views were written from run 32's
+layout and read back by ``make views`` against the block's ports and edges, the
+met5 straps, every mode's scan arcs, and the timing of every endpoint under the
+source constraints at both corners, and that check passed. The failing cases
+of that check are in ``tests/cases/views``. The static drop comes from the
+sign-off of run 32, and so do the utilization and the workload power. That
+sign-off ended in SIGNOFF FAIL, with 28 checks passed, among them the drop,
+power, slack, clocks, electrical, DRC, LVS, antenna and gate-level simulation
+checks. The coverage and mutant checks failed, because the simulator could not
+compile the bench for them, so release 3.0 is not signed off.
 
-Release 2.0's layout passed sign-off in run 26, which ended in SIGNOFF PASS.
-All 30 checks that apply passed, among them the slack and the clock and signal
-slew in every mode and corner, the power, the static drop, DRC, LVS and
-antennas, and four did not apply. Run 27, the release run, ended in SIGNOFF
-PASS with the release bars, 31 checks passed, the record among them. The
-worst clock slew at the typical corner
-was 134.2 ps, against the 150 ps allowed. The layout before it, run 25, had
-gates of up to 10 clock pins and a buffer on a tie net, and its sign-off failed
-on clock and signal slew (see the run record Run 25: sign-off of the layout
-with release 1.1's pins).
+The idle power, clock trees, clock pin phases and loads, clock arrival, port
+slack and shift simulation given in this guide are still
+those of release 2.0's layout, run 26, and each table or sentence names that
+run. Release 2.0's layout passed sign-off in run 26,
+which ended in SIGNOFF PASS, and run 27 rebuilt it from a clean checkout of
+commit ``4e0e74c`` and signed it off with the release bars. The worst clock
+slew at the typical corner in run 26 was 134.2 ps, against the 150 ps allowed.
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
 and no drop of a chip grid was analysed. The slack of the SRAM read paths under
 duty-cycle distortion was not measured. No test patterns were generated, and no
-fix has used the spare cells. Figures of release 1.0 and 1.1 come from run 12
-and its sign-off, from runs 17 and 20, and are marked with their run.
+fix has used the spare cells. Figures of release 2.0 come from run 26 and its
+sign-off, and those of release 1.0 and 1.1 from run 12 and its sign-off and
+from runs 17 and 20. Each is marked with its run.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 adds ``STATUS`` bit 5, ``display_underrun``, a sticky flag that is
-set when the display client asks for a word that the block does not offer
-within a frame, and ``CONTROL`` bit 3, which clears it (Kairouan-FBC ports and
-registers, section Display underrun flag). Release 2.0 reads bit 5 as 0 and
-ignores ``CONTROL`` bit 3. Nothing else in the function, the ports or the
-views' pins changes.
+Release 3.0 is built again from its RTL, so its cells and wires are new while
+its outline and pins are those of release 2.0. At the ports and registers it
+differs from release 2.0 in the points below, and from release 2.1 in all but
+the first.
 
-The change is an ECO on release 2.0's routed database in metal alone. Every
-cell of release 2.0 stands where it stood and keeps its size, fill cells
-included, and the flag's logic is wired from 42 of the spare cells. Use
-release 2.1's GDS, netlist, SPEF and timing models together. Its abstract is
-byte-equal to release 2.0's.
-
-.. list-table:: What the ECO touched (run 30)
+.. list-table:: Changes of release 3.0 at the ports and registers
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 52 30
 
    * - Item
      - Change
-   * - Cells
-     - none added, removed, moved or resized. 42 spare cells in 16 clusters
-       are wired: the flag's 19 gates and two flops and 21 repeaters
-   * - Nets
-     - 81 rerouted on met1 to met3: 42 new, 17 that gained or lost a pin, 18
-       tie nets of the clusters used and 4 that lay over a wired spare
-       output. Sign-off counts 82. Every other net kept its wires
-   * - Masks
-     - mcon, met1, via, met2, via2 and met3 change, with the met2 and met3
-       fill taken out beside the new wires. Every other layer of the GDS is
-       unchanged, from the wells to met5
-   * - Clock trees
-     - the same cells. The two flops hang on two ungated ``clk_core`` leaf
-       nets as new sinks (7,227 clock pins in place of 7,225)
-   * - Scan
-     - the two flops join chain 3, which grows from 1,800 to 1,802 flops
-   * - Views
-     - the abstract is byte-equal. The constraints name another reference
-       register for the port delays, and the timing models change with the
-       clock tree and the rerouted nets
+     - Specified in
+   * - Display underrun flag
+     - ``STATUS`` bit 5, ``display_underrun``, is a sticky flag that is set
+       when the display asks for a word within a frame and none is offered.
+       ``CONTROL`` bit 3 clears it. Release 2.1 added it in metal alone, and
+       release 2.0 reads bit 5 as 0.
+     - Kairouan-FBC ports and registers, section Display underrun flag
+   * - Flush order
+     - A pipeline read taken after ``CONTROL.flush`` is queued behind every
+       line that the flush evicts, and a write held in the pipeline write port
+       at the flush is evicted by that flush too. ``STATUS.flush_busy``
+       covers the held write's line.
+     - Kairouan-FBC ports and registers, sections Pipeline ports, Status and
+       control bits, and Requests that meet
+   * - ``STATUS.clear``
+     - It is 1 from the core's receipt of a clear start until the memory side
+       has issued that clear's last burst, and so also while the clear's
+       marker waits in the pipeline queue, where earlier releases could read
+       0. A clear with an empty rectangle is done when its marker leaves the
+       queue.
+     - Kairouan-FBC ports and registers, sections Status and control bits and
+       Requests that meet
+   * - Register ring
+     - While a core register write waits for marker room, the node refuses
+       frames for core registers and takes the resend of a refused frame for
+       the memory registers or microcode.
+     - Kairouan-FBC ports and registers, section Register ring, rule 5
+   * - Slice choice
+     - The arbiter reads the return FIFO credits when it chooses the next
+       slice, so a source whose next read has no return space does not take
+       the slice. No port or register changes.
+     - Kairouan-FBC specification, section Arbitration
 
-.. list-table:: Masks of release 2.1 against release 2.0, by GDS XOR (``make eco-masks``, run 30)
+The count of finished clears behind ``STATUS.clear`` crosses from
+``clk_mem`` to ``clk_core`` in Gray code, a crossing that earlier releases do
+not have (see `What your sources must provide`_).
+
+Every view changes: the GDS, the abstract, the netlist, the SPEF, the six
+timing models and the three constraint files. Take them together from release
+3.0, and do not mix any of them with a view of an earlier release. The pins,
+the outline, the met5 straps and the edges are those of release 2.0 and 2.1
+(see `Pins`_ and `Supply`_), so your floorplan and routes to the block stay as
+they are. Release 3.0 uses no spare cell, and all 72 clusters are spare again.
+
+The views of earlier releases stay at their commits:
+
+.. list-table:: Views of earlier releases
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 20 20 60
 
-   * - Layer, as the flow's layer map names it
-     - GDS layer
-     - Differing polygons
-     - Differing area (um²)
-   * - met3.FILL
-     - 34/28
-     - 187
-     - 382.278
-   * - met2.FILL
-     - 41/28
-     - 192
-     - 621.206
-   * - mcon.drawing
-     - 67/44
-     - 122
-     - 3.526
-   * - met1.drawing
-     - 68/20
-     - 382
-     - 988.947
-   * - via.drawing
-     - 68/44
-     - 478
-     - 10.755
-   * - met2.drawing
-     - 69/20
-     - 409
-     - 785.217
-   * - via2.drawing
-     - 69/44
-     - 281
-     - 11.240
-   * - met3.drawing
-     - 70/20
-     - 143
-     - 1,552.485
-
-The chains after the ECO, traced and shifted in the routed netlist by ``make
-eco-scan-shift`` (the script of ``make scan-shift-final``):
-
-.. list-table:: Scan chain lengths of release 2.1 (run 30)
-   :header-rows: 1
-   :widths: 15 25 30 30
-
-   * - Chain
-     - Domain
-     - Release 2.0
-     - Release 2.1
-   * - 0, 1, 2
-     - clk_core
-     - 1,803 each
-     - 1,803 each
-   * - 3
-     - clk_core
-     - 1,800
-     - 1,802
-   * - 4
-     - clk_ring
-     - 265
-     - 265
-   * - 5, 6
-     - clk_mem
-     - 1,875 each
-     - 1,875 each
-   * - 7
-     - clk_mem
-     - 1,873
-     - 1,873
-
-One load now takes 1,875 ``scan_clk`` cycles, as before, since the longest
-chain is in ``clk_mem``.
-
-The clusters used and the cells left in them are listed below. The other 56
-clusters keep all their 14 cells. A query of release 2.0's routed database
-with the ECO stage's own test finds three spares whose output pin lies under
-other nets' met1 with no room for a contact: ``spare_north_11_nor2_2_0``,
-``spare_north_11_nor2_2_1`` and ``spare_north_20_nor2_2_1``. A later fix
-should not count on them.
-
-.. list-table:: Spare cells used by release 2.1 and left (run 30)
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Cluster
-     - Used
-     - Left
-   * - south_13
-     - ``inv_2`` x2, ``nor2_2`` x2
-     - ``nand2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
-   * - south_14
-     - ``nand2_2``
-     - ``inv_2`` x2, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
-   * - south_15
-     - ``inv_2`` x2, ``nand2_2``, ``nor2_2``, ``buf_4``
-     - ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_16
-     - ``inv_2`` x2, ``buf_4``
-     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_17
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_18
-     - ``inv_2`` x2, ``buf_4``
-     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_19
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_20
-     - ``inv_2`` x2, ``nand2_2`` x2, ``mux2_2``, ``buf_4``, ``dfrtp_2``
-     - ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``dfrtp_2``
-   * - south_22
-     - ``inv_2`` x2, ``buf_4``
-     - ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_24
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_25
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - south_28
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - channel_05
-     - ``nand2_2``
-     - ``inv_2`` x2, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2`` x2
-   * - north_24
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - north_27
-     - ``buf_4``
-     - ``inv_2`` x2, ``nand2_2`` x2, ``nor2_2`` x2, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``dfrtp_2`` x2
-   * - north_28
-     - ``inv_2``, ``nand2_2``, ``nor2_2`` x2, ``a21oi_2``, ``mux2_2``, ``buf_4``, ``dfrtp_2``
-     - ``inv_2``, ``nand2_2``, ``o21ai_2``, ``dfrtp_2``
-
-Release 2.1's layout is that of run 30, commit ``bf1cc85`` rebuilt it in the
-release run (run 31), and sign-off's frozen check compared it with release
-2.0's routed DEF: the base layers, the placement of every cell, the pins, the
-pin order, the outline and the wires and vias of met4, via3, met5 and via4 are
-unchanged. The clock figures come from ``make eco-clock-check`` on its
-database, which names the two flops among the 7,227 ``clk_core`` clock pins:
-
-.. list-table:: Clock trees of release 2.1 against release 2.0 (ss, ``make eco-clock-check``, run 30)
-   :header-rows: 1
-   :widths: 24 19 19 19 19
-
-   * - Domain and mode
-     - Insertion, 2.1
-     - Skew, 2.1
-     - Insertion, 2.0
-     - Skew, 2.0
-   * - clk_core, func and capture
-     - 3.628 ns
-     - 0.400 ns
-     - 3.615 ns
-     - 0.394 ns
-   * - clk_core, shift
-     - 3.738 ns
-     - 0.400 ns
-     - 3.725 ns
-     - 0.394 ns
-   * - clk_mem, func and capture
-     - 3.320 ns
-     - 0.272 ns
-     - 3.319 ns
-     - 0.271 ns
-   * - clk_mem, shift
-     - 3.341 ns
-     - 0.272 ns
-     - 3.340 ns
-     - 0.271 ns
-
-The latest ``clk_core`` sink is now the armed flop (3.628 ns in func at ss,
-1.293 ns at ff), and the flag flop arrives at 3.466 ns.
-
-Release 1.1
------------
-
-Release 1.1 resets ``REFRESH_INTERVAL`` to 750 in place of 1,500, so that the
-block keeps the data of an SDRAM part whose refresh period is 32 ms before the
-register is first written (Kairouan-FBC specification, section Refresh).
-Nothing else in the function changes. The change was made as an ECO on release
-1.0's routed database, so the outline, pins, supply grid, clock trees and the
-place of every cell are release 1.0's. This section records what the ECO
-touched. Release 2.0 carries the change in its source and has a layout of its
-own.
-
-.. list-table:: What the ECO touched (run 17)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Change
-   * - Flops
-     - 13 swapped for their twin with the other reset kind:
-       ``u_mem_side.u_regs.refresh_interval`` bits 1, 4, 5, 8, 9 and 10, and
-       the arbiter's countdown ``u_mem_side.u_arbiter.interval_left`` bits 1,
-       2, 4, 5, 8, 9 and 10. Six ``sdfrtp_1`` became ``sdfstp_1`` and grew by
-       two sites into the fill on their right, and seven ``sdfstp_1`` became
-       ``sdfrtp_1``
-   * - Other cells
-     - none added, removed or moved
-   * - Nets
-     - 65 rerouted: the 51 on the swapped flops' pins and 14 whose wires
-       covered a moved pin. Every other net kept its wires
-   * - Fill
-     - fill cells and metal fill redone beside the swapped flops
-   * - Clock trees
-     - the same cells and sinks. Three ``clk_mem`` leaf nets were rerouted
-       to the swapped flops' clock pins
-
-.. list-table:: Views of release 1.1 against release 1.0
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Comparison
-   * - ``kairouan_fbc.lef``
-     - byte-equal
-   * - ``kairouan_fbc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - byte-equal
-   * - the six timing models
-     - changed: about one figure in ten moves, by at most 3.6 ps at ss and
-       1.5 ps at ff, and the cell area falls by 2.5 um². The ``clk_core``
-       spine and relay that pass over the changed area couple to the rerouted
-       nets, which moves the arrival at the registers behind them. Release
-       1.0's models are those of commit ``28cc064`` and release 1.1's those
-       of commit ``46911a9``
-   * - GDS, netlist, SPEF
-     - changed at the swapped flops and the rerouted nets, and the SPEF in
-       the coupling of about a thousand nets around them
-
-Use the release 1.1 models with the release 1.1 netlist and GDS. The models of
-the two releases agree within 3.6 ps, so a chip timed with release 1.0's keeps
-its margins only where it has that much to spare at the block's ports.
+   * - Release
+     - Commit
+     - Layout
+   * - 1.0
+     - ``28cc064``
+     - run 12
+   * - 1.1
+     - ``46911a9``
+     - run 17, an ECO in metal alone on release 1.0's layout
+   * - 2.0
+     - ``4e0e74c``
+     - run 26
+   * - 2.1
+     - ``bf1cc85``
+     - run 30, an ECO in metal alone on release 2.0's layout
 
 Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 26's layout. They are
-release 1.1's positions.
+south edges and y on the west and east edges, from run 32's layout. They are
+the positions of release 1.1, 2.0 and 2.1.
 
 .. begin generated pins
 
