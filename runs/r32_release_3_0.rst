@@ -87,6 +87,12 @@ mutants sharing the machine:
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL kairouan_fbc (not signed off): 28 passed; failed: coverage, mutants
 
+The own checks then ran on the same database and passed in 32 minutes, among
+them the clock check (``clk_core`` 3.642 ns and 0.346 ns, ``clk_mem`` 3.264 ns
+and 0.335 ns at ss in shift), the shift simulation of the routed netlist (8
+chains, 13,160 flops), the idle target (44.215 mW against 56.17 mW) and the
+unit proofs of the units whose function release 3.0 keeps.
+
 Coverage and mutants build every bench with the open simulator, which did not
 compile the flush bench's ``fork`` and ``join`` inside a task. The bench now
 starts its side processes by events. A CI run found the write rate bench's

@@ -6,9 +6,10 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 26 for release 2.0 and of run 30
-for release 2.1's configuration (``kairouan_fbc_eco``). Those of
-release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own commits.
+command's ``--record`` option and holds the figures of run 32 for release 3.0 and of run 30
+for release 2.1's configuration (``kairouan_fbc_eco``), which runs at its own commit. Those of
+release 1.0 (run 12), release 1.1 (run 16) and release 2.0 (run 26) stand in the file at their
+own commits.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +311,15 @@ release 1.0 (run 12) and release 1.1 (run 16) stand in the file at their own com
      - 0
      - 50,791 placed (36,321 synthesized from the patched RTL)
      - 666,613
+   * - Run 32
+     - release 3.0's layout from the repaired RTL, sign-off with ``--record``:
+       28 checks passed, coverage and mutants failed to build the flush bench
+     - +1.046 (func and capture)
+     - 0
+     - +0.077 (shift, ff)
+     - 0
+     - 0
+     - 51,355 placed (36,349 synthesized)
+     - 669,583
+   * - Run 33
+     - {RUN33ROW}
