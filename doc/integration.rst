@@ -283,37 +283,43 @@ given without it and with it.
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
-     - not measured on run 32
+     - 44.2 mW
      - 45.0 mW
      - 112.3 mW
-     - ``make idle-power`` on the routed database. Release 2.0: run 26.
-       Release 1.1: run 20
+     - ``make idle-power`` on the routed database. Release 3.0: run 32.
+       Release 2.0: run 26. Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
-     - not measured on run 32
+     - 108.2 mW
      - 109.0 mW
      - 176.3 mW
      - as above
 
 .. list-table:: Idle power by group in mW (estimates)
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Group
+     - Release 3.0 (run 32)
      - Release 2.0 (run 26)
      - Release 1.1 (run 20)
    * - Clock network, register clock gates included
+     - 26.035
      - 27.034
      - 33.71
    * - Registers
+     - 18.074
      - 17.864
      - 53.04
    * - SRAMs, from their typical view alone
      - 0.093
+     - 0.093
      - 25.58
    * - Combinational logic
+     - 0.013
      - 0.012
      - 0.013
    * - Total (``idle_power_mw``)
+     - 44.215
      - 45.003
      - 112.34
 
@@ -323,14 +329,15 @@ through the SDRAM initialization, and then holds every port still with the
 display disabled while the refresh timer runs. It dumps a window of whole
 refresh intervals, 60 us at the reset value, and reads that activity with the
 database on the typical views and the wires extracted with the kit's nominal
-rules. ``IDLE_FINAL_DIR`` names another routed database. In run 26, 8,560 of
-the 13,285 clock pins that the measurement counts, those of the spare flops
-included, had no transition in the window, and 2,461 core and 1,975 memory
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 32, 8,560 of
+the 13,348 clock pins that the measurement counts, those of the spare flops
+included, had no transition in the window, and 2,511 core and 1,985 memory
 clock pins ran at their clock's rate. The SRAMs' typical views charge their
 energy at each clock edge, so with their port clocks at rest they draw their
-leakage alone. Release 2.0's idle power is 40% of release 1.1's, within the
-half that release 2.0 is held to (56.17 mW), and its workload power is 64% of
-release 1.1's, within the 155.0 mW that sign-off holds it to. The workload and
+leakage alone. Release 3.0's idle power is 39% of release 1.1's, within the
+half of it that ``make idle-target`` holds the block to (56.17 mW), and its
+workload power is 63% of release 1.1's, within the 155.0 mW that sign-off
+holds it to. The workload and
 idle figures come from different methods, and you should not compare them group
 by group.
 
@@ -404,7 +411,7 @@ no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
 SRAM port gates the two trees hold 1,785 gates in run 32.
 
-.. list-table:: Clock pins behind gates (run 26, ``make clock-check``)
+.. list-table:: Clock pins behind gates (run 32, ``make clock-check``)
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -414,15 +421,15 @@ SRAM port gates the two trees hold 1,785 gates in run 32.
      - Gates
      - Tree cells
    * - core
-     - 7,225
+     - 7,275
      - 4,764
-     - 1,116
-     - 727
+     - 1,092
+     - 682
    * - memory
-     - 5,623
+     - 5,633
      - 3,648
-     - 681
-     - 344
+     - 693
+     - 295
 
 The core domain's figures include the 16 SRAM port clock pins and their
 gates, since every SRAM runs on ``clk_core``. Note these points when you
@@ -474,17 +481,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 26's
+   * - Shortest high and low phase at the pin, slow func model of run 32's
        layout (estimate)
-     - 1.44 and 1.82 ns
-     - 1.35 and 1.82 ns
-     - 0.56 and 1.40 ns
-     - 0.58 and 1.82 ns
+     - 1.37 and 1.82 ns
+     - 1.52 and 1.82 ns
+     - 0.66 and 1.28 ns
+     - 0.56 and 1.82 ns
    * - Pin capacitance, same model
-     - 9.2 fF
-     - 13.2 fF
-     - 3.9 fF
-     - 19.8 fF
+     - 8.9 fF
+     - 12.4 fF
+     - 3.6 fF
+     - 19.5 fF
    * - In functional use
      - running
      - running
@@ -536,15 +543,17 @@ of the domain, those behind the register clock gates included.
 The trees run through the gates. A gate stands where a leaf
 buffer stands on a register tap, and the registers behind it are clocked one
 gate delay after the gate's clock pin. The tree step balances the taps of gates
-against the taps of registers. At ss, the latest register of each domain is
-behind a gate and is reached with no padding. The check splits that path by
-stage. In func, the pin wire and the controller's gate and merge gate take
-0.79 ns of the core domain's 3.615 ns and 0.86 ns of the memory domain's
-3.319 ns. The register clock gate with its wires to the registers takes
-0.515 ns in the core domain and 0.517 ns in the memory domain, and the tree
-between them takes the rest.
+against the taps of registers. The check splits the path to the latest
+register of each domain by stage. In func at ss, the pin wire and the
+controller's gate and merge gate take 0.79 ns of the core domain's 3.533 ns
+and 0.84 ns of the memory domain's 3.237 ns. The latest memory register is
+behind a gate and is reached with no padding, and the register clock gate with
+its wires to the registers takes 0.515 ns of its path. The latest core register
+is a free register behind 0.743 ns of padding. The latest core register without
+padding is behind a gate, whose gate and wires take 0.492 ns, and is reached at
+3.509 ns.
 
-.. list-table:: Fast clock trees (run 26's layout, ``make clock-check``)
+.. list-table:: Fast clock trees (run 32, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -559,125 +568,125 @@ between them takes the rest.
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.221
-     - 3.615
-     - 0.394
+     - 3.187
+     - 3.533
+     - 0.346
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.119
-     - 1.279
-     - 0.160
+     - 1.115
+     - 1.264
+     - 0.149
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.331
-     - 3.725
-     - 0.394
+     - 3.297
+     - 3.642
+     - 0.346
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.157
-     - 1.317
-     - 0.160
+     - 1.153
+     - 1.302
+     - 0.149
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.221
-     - 3.615
-     - 0.394
+     - 3.187
+     - 3.533
+     - 0.346
    * - core
      - capture
      - ``clk_core``
      - ff
-     - 1.119
-     - 1.279
-     - 0.160
+     - 1.115
+     - 1.264
+     - 0.149
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 3.049
-     - 3.319
-     - 0.271
+     - 2.902
+     - 3.237
+     - 0.335
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 1.074
-     - 1.189
-     - 0.115
+     - 1.032
+     - 1.158
+     - 0.126
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 3.069
-     - 3.340
-     - 0.271
+     - 2.929
+     - 3.264
+     - 0.335
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 1.085
-     - 1.200
-     - 0.115
+     - 1.045
+     - 1.171
+     - 0.126
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 3.049
-     - 3.319
-     - 0.271
+     - 2.902
+     - 3.237
+     - 0.335
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 1.074
-     - 1.189
-     - 0.115
+     - 1.032
+     - 1.158
+     - 0.126
 
-Against release 1.0 and 1.1, whose trees had no register clock gates, the
-insertion at ss grows by up to 39 ps in the core domain and by up to 222 ps in
-the memory domain, and the skew grows by 0.12 and 0.01 ns.
+Against release 2.0 (run 26) the insertion at ss is up to 83 ps shorter in
+the core domain and up to 82 ps shorter in the memory domain. The skew falls by
+0.048 ns in the core domain and grows by 0.064 ns in the memory domain.
 
-.. list-table:: Trees at ss against release 1.1 (run 12's layout, which release 1.1 keeps, and run 26's)
+.. list-table:: Trees at ss, release 3.0 against release 2.0 (runs 32 and 26)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
    * - Domain
      - Mode
-     - Insertion, run 12 (ns)
-     - Skew, run 12 (ns)
      - Insertion, run 26 (ns)
      - Skew, run 26 (ns)
+     - Insertion, run 32 (ns)
+     - Skew, run 32 (ns)
    * - core
      - func
-     - 3.577
-     - 0.277
      - 3.615
      - 0.394
+     - 3.533
+     - 0.346
    * - core
      - shift
-     - 3.686
-     - 0.277
      - 3.725
      - 0.394
+     - 3.642
+     - 0.346
    * - memory
      - func
-     - 3.097
-     - 0.261
      - 3.319
      - 0.271
+     - 3.237
+     - 0.335
    * - memory
      - shift
-     - 3.121
-     - 0.261
      - 3.340
      - 0.271
+     - 3.264
+     - 0.335
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -689,7 +698,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 26 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 32 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -701,40 +710,40 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.235
-     - 1.771
-     - 1.171
-     - 0.147
+     - 3.195
+     - 1.748
+     - 1.157
+     - 0.178
    * - ``clk_mem``
      - func and capture
-     - 3.018
-     - 1.650
-     - 1.089
-     - 0.091
+     - 2.946
+     - 1.609
+     - 1.063
+     - 0.105
    * - ``clk_ring``
      - func
-     - 1.874
-     - 1.043
-     - 0.695
-     - 0.044
+     - 2.290
+     - 1.278
+     - 0.844
+     - 0.025
    * - ``scan_clk``
      - shift, every domain
-     - 3.182
-     - 1.742
-     - 1.152
-     - 1.188
+     - 3.139
+     - 1.718
+     - 1.137
+     - 0.734
    * - ``scan_clk``
      - capture, ring domain
-     - 1.978
-     - 1.104
-     - 0.737
-     - 0.065
+     - 2.387
+     - 1.336
+     - 0.884
+     - 0.053
 
-The mean arrivals differ from release 1.1's (run 12 sign-off) by up to
-0.16 ns, for ``clk_mem`` at ss, which is that much later. Those of
-``clk_ring`` and of ``scan_clk`` in capture are 0.14 and 0.13 ns earlier at ss,
-and that of ``clk_core`` at ss differs by 0.02 ns. Balance your tree to these
-figures and not to release 1.1's.
+Against release 2.0 (run 26 sign-off) the ring domain's port registers are
+clocked later at ss, by 0.42 ns on ``clk_ring`` and by 0.41 ns on ``scan_clk``
+in capture. The fast clocks arrive earlier at ss, ``clk_core`` by 0.04 ns,
+``clk_mem`` by 0.07 ns and ``scan_clk`` in shift by 0.04 ns. Balance your tree
+to these figures and not to release 2.0's.
 
 Resets
 ------
@@ -920,10 +929,9 @@ random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
 other none. It passed on run 32's routed netlist in the sign-off of run 32.
 The shift simulation of the routed netlist (``make scan-shift-final``)
-shifted a random pattern through all eight chains, 13,097 flops, of run 26's
+shifted a random pattern through all eight chains, 13,160 flops, of run 32's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
-passed. No test patterns were
-generated, so fault coverage is not known.
+passed. No test patterns were generated, so fault coverage is not known.
 
 A pattern generator must model the register clock gates. In capture each gate
 latches its enable while its clock is low and passes a pulse only when the
@@ -1028,7 +1036,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 26 sign-off)
+.. list-table:: Block's results at the ports (run 32 sign-off)
    :header-rows: 1
    :widths: 34 16 50
 
@@ -1036,28 +1044,28 @@ your wire is longer. The timing models leave drive and load to you.
      - Slack
      - Worst path
    * - Output setup at ss
-     - 1.998 ns
-     - ``dfi_address[2]``, in func and capture
+     - 1.825 ns
+     - ``dfi_bank[1]``, in func and capture
    * - Output hold at ff
-     - 0.350 ns
-     - ``pipe_rdata[40]``, in func and capture. In shift the worst is
-       ``dfi_address[12]`` with 0.383 ns
+     - 0.300 ns
+     - ``pipe_rdata[1]``, in func and capture. In shift the worst is
+       ``pipe_rdata[1]`` with 0.352 ns
    * - Input hold at ff
-     - 0.138 ns
-     - ``dfi_rddata[27]``, in func and capture. In shift no input path is
-       the worst hold path at ff, so every input there has at least 0.108 ns
+     - 0.077 ns
+     - ``pipe_rd_addr[17]``, in shift. In func and capture the worst is
+       ``dfi_rddata[8]`` with 0.112 ns
    * - Every setup path at ss, inputs included
-     - 0.740 ns
-     - inside the memory domain, from the synchronized ``rst_mem_n`` to the
-       enable of a register clock gate of the microcode store, in func
+     - 1.046 ns
+     - inside the memory domain, from the sequencer's open flag of bank 1 to
+       the ready flag of bank 3's tRCD counter, in func and capture
    * - Every hold path, every mode and corner
-     - 0.098 ns
-     - the reset removal check inside the link between the ring and core
-       domains, at ff in func
+     - 0.077 ns
+     - the input ``pipe_rd_addr[17]`` to its port register, in shift at ff
 
-In release 1.1 (run 12 sign-off) the output setup slack at ss was 2.068 ns at
-``host_wr_ready``, the output hold slack at ff 0.135 ns at ``dfi_wrdata[29]``
-in shift, and every setup path had 0.810 ns.
+In release 2.0 (run 26 sign-off) the output setup slack at ss was 1.998 ns at
+``dfi_address[2]``, the input hold slack at ff 0.138 ns at ``dfi_rddata[27]``,
+and every setup path had 0.740 ns. Its worst hold path, with 0.098 ns, was a
+reset removal check inside the block, where release 3.0's is a port input.
 
 The block captures read data on ``dfi_rddata_valid`` alone. The read return
 FIFO's depth assumes that the PHY returns data two cycles after
@@ -1335,24 +1343,29 @@ from run 26's DEF, and the pin shapes of release 3.0's abstract with those of
 release 2.0 and 2.1, and all are equal. The counts of clock gates, registers,
 chain flops, spare cells and spare tie nets, and the spread of each spare
 cluster, were read from the same DEF. The floorplan check
-(``make check-floorplan``) ran on its placement and passed. The views were written from run 32's
-layout and read back by ``make views`` against the block's ports and edges, the
-met5 straps, every mode's scan arcs, and the timing of every endpoint under the
-source constraints at both corners, and that check passed. The failing cases
-of that check are in ``tests/cases/views``. The static drop comes from the
-sign-off of run 32, and so do the utilization and the workload power. That
-sign-off ended in SIGNOFF FAIL, with 28 checks passed, among them the drop,
-power, slack, clocks, electrical, DRC, LVS, antenna and gate-level simulation
-checks. The coverage and mutant checks failed, because the simulator could not
-compile the bench for them, so release 3.0 is not signed off.
+(``make check-floorplan``) ran on its placement and passed. The views were written from
+run 32's layout and read back by ``make views`` against the block's ports and
+edges, the met5 straps, every mode's scan arcs, and the timing of every
+endpoint under the source constraints at both corners, and that check passed.
+The failing cases of that check are in ``tests/cases/views``. The static drop
+comes from the sign-off of run 32, and so do the utilization, the workload
+power, the mean clock arrival at the port registers and the slack at the ports.
+The worst clock slew at the typical corner in that sign-off was 133.9 ps,
+against the 150 ps allowed. That sign-off ended in SIGNOFF FAIL, with 28 checks
+passed, among them the drop, power, slack, clocks, electrical, DRC, LVS,
+antenna and gate-level simulation checks. The coverage and mutant checks
+failed, because the simulator could not compile the bench for them, so release
+3.0 is not signed off.
 
-The idle power, clock trees, clock pin phases and loads, clock arrival, port
-slack and shift simulation given in this guide are still
-those of release 2.0's layout, run 26, and each table or sentence names that
-run. Release 2.0's layout passed sign-off in run 26,
-which ended in SIGNOFF PASS, and run 27 rebuilt it from a clean checkout of
-commit ``4e0e74c`` and signed it off with the release bars. The worst clock
-slew at the typical corner in run 26 was 134.2 ps, against the 150 ps allowed.
+The clock trees and their counts of pins, gates and tree cells come from
+``make clock-check`` on run 32's routed database, which passed. The clock pin
+phases and loads were read from the slow func model written from run 32's
+layout. The shift simulation ran on run 32's routed netlist and passed. The
+idle power was measured with ``make idle-power`` on run 32's routed database,
+and ``make idle-target`` passed. Release 2.0's layout, whose figures stand
+beside release 3.0's for comparison, passed sign-off in run 26, which ended in
+SIGNOFF PASS, and run 27 rebuilt it from a clean checkout of commit
+``4e0e74c`` and signed it off with the release bars.
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
