@@ -1351,11 +1351,13 @@ The failing cases of that check are in ``tests/cases/views``. The static drop
 comes from the sign-off of run 32, and so do the utilization, the workload
 power, the mean clock arrival at the port registers and the slack at the ports.
 The worst clock slew at the typical corner in that sign-off was 133.9 ps,
-against the 150 ps allowed. That sign-off ended in SIGNOFF FAIL, with 28 checks
-passed, among them the drop, power, slack, clocks, electrical, DRC, LVS,
-antenna and gate-level simulation checks. The coverage and mutant checks
-failed, because the simulator could not compile the bench for them, so release
-3.0 is not signed off.
+against the 150 ps allowed. That sign-off passed 28 checks, among them the
+drop, power, slack, clocks, electrical, DRC, LVS, antenna and gate-level
+simulation checks, and failed coverage and mutants, whose builds could not
+compile two of the extra benches, which were then mended. Run 33 rebuilt the
+same layout from a clean checkout of commit ``3c4effd`` with ``build/`` empty
+and ended in SIGNOFF PASS with the release bars, 31 checks passed, the record
+among them, so every recorded figure equals run 32's.
 
 The clock trees and their counts of pins, gates and tree cells come from
 ``make clock-check`` on run 32's routed database, which passed. The clock pin
