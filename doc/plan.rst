@@ -1722,7 +1722,9 @@ Release 2.1 adds ``STATUS.display_underrun`` (Kairouan-FBC interface,
 section Display underrun flag). It is made on release 2.0's routed database in
 metal alone: the logic uses spare cells, and no cell is added, removed, moved
 or resized, fill cells included. The RTL change is a patch that make applies to
-a copy of the sources.
+a copy of the sources. Release 3.0 takes the flag into the RTL and lays the
+block out again, so this section applies to release 2.1's database alone,
+which commit ``bf1cc85`` rebuilds with the scripts in ``eco/``.
 
 Logic
 ~~~~~
