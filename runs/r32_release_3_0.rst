@@ -137,4 +137,53 @@ the shift mode at the fast corner, which the flow's repair judges with the
 same margin. The twelve bench runs take longer on the loaded machine, and
 sign-off notes the figure without failing the bench.
 
-{RUN33}
+Run 33: the release run
+------------------------
+
+Run 33 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``3c4effd`` with ``build/`` empty, as one command. It exited
+with status 0 after 6344 s (106 minutes): 19 minutes of builds through the GDS
+and views, 62 minutes of sign-off and 25 minutes of own checks, one after the
+other. The machine's peak memory in use was 26.6 GiB, sampled every 5 s. A CI
+run of the same commit on a clean clone, which passed in 1127 s, and run 32's
+own checks shared the machine during the builds and the first part of the
+sign-off, so the times and the peak are upper bounds.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1430 s
+   PASS  bench        18 of 18 items passed, 1521 s
+   PASS  slack        66 of 66 items passed, 2274 s
+   PASS  clocks       27 of 27 items passed, 3124 s
+   PASS  gatesim      24 of 24 items passed, 3480 s
+   PASS  mutants      2 of 2 items passed, 3700 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kairouan_fbc: 31 passed; not applicable: frozen, levels, faults
+
+Coverage is 99.38% of lines and 98.90% of branches, and 90.0% of the mutants
+(95.0% in control logic) are caught by the locked bench alone, as in release
+2.1. The twelve bench runs took 59.5 s, which sign-off
+notes as over 40 s without failing the bench. Every recorded figure equals run
+32's. The own checks:
+
+.. code-block:: text
+
+   own-checks: clock-check passed in 85 s
+   own-checks: scan-shift-final passed in 9 s
+   own-checks: xprop passed in 0 s
+   own-checks: bench-negative passed in 43 s
+   own-checks: views-check-negative passed in 876 s
+   own-checks: idle-target passed in 45 s
+   own-checks: unit-equivalence passed in 107 s
+   own-checks: write-rate passed in 2 s
+   own-checks: all checks took 25 min 15 s
+   own-checks: PASS
+
+The write rate bench measured 81.98% of 12,000 sustained 64-bit writes taken,
+with line WRITEs 6.47 memory cycles apart on an open row, and the idle power
+was 44.215 mW against 56.17 mW.
+
+Not run or not checked: the top-level slice turn bench does not fail on
+release 2.1's RTL, the review's findings G2 and G4 to G6 have no bench of
+their own, and the four-state check did not run on the routed netlist.

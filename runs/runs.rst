@@ -322,4 +322,13 @@ own commits.
      - 51,355 placed (36,349 synthesized)
      - 669,583
    * - Run 33
-     - {RUN33ROW}
+     - release run of commit ``3c4effd`` from a clean checkout, SIGNOFF PASS
+       with ``--release``, 31 checks passed, own checks passed, 106 minutes,
+       26.6 GiB at peak
+     - +1.046 (func and capture)
+     - 0
+     - +0.077 (shift, ff)
+     - 0
+     - 0
+     - 51,355 placed (36,349 synthesized)
+     - 669,583
