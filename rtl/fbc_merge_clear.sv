@@ -91,6 +91,8 @@ module fbc_merge_clear
   logic [BUFFERS-1:0] buffer_issued;
   logic [BUFFERS-1:0] buffer_masked;
   logic [BUFFERS-1:0] buffer_free;
+  logic [BUFFERS-1:0] buffer_pipe_held;
+  logic [BUFFERS-1:0] buffer_host_held;
   logic masked_pending;
 
   // Active bit mask
@@ -524,10 +526,22 @@ module fbc_merge_clear
   assign beat_data = line_data[{beat_buffer, beat_index}];
   assign beat_enable = line_enable[{beat_buffer, beat_index}];
 
+  // Find buffers that only their source's slice can free
+  // A buffer whose WRITE is in the command queue frees without any slice.
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      buffer_pipe_held[b] = (((pipe_state == PIPE_STAGE) || (pipe_state == PIPE_READY)) && (pipe_stage_buffer == 1'(b)))
+                         || (pipe_valid && !pipe_color && (pipe_type != CYCLE_READ) && (pipe_buffer == 1'(b)));
+      buffer_host_held[b] = ((host_state != HOST_IDLE) && (host_stage_buffer == 1'(b)))
+                         || (host_valid && !host_read && (host_buffer == 1'(b)));
+    end
+  end
+
   // Report activity
-  // A write at a queue head that finds no free buffer does not hold a slice.
-  assign pipe_pending = pipe_valid || (pipe_state != PIPE_IDLE) || (pq_ready && ((pq_kind != PQ_WRITE) || (buffer_free != '0)));
-  assign host_pending = host_valid || (host_state != HOST_IDLE) || (hq_ready && ((hq_kind == HQ_READ) || (buffer_free != '0)));
+  // A line write at a queue head still counts while it waits for a buffer that frees without the other
+  // source's slice. A buffer held for the other slice would idle this slice to its count.
+  assign pipe_pending = pipe_valid || (pipe_state != PIPE_IDLE) || (pq_ready && ((pq_kind != PQ_WRITE) || (buffer_host_held != '1)));
+  assign host_pending = host_valid || (host_state != HOST_IDLE) || (hq_ready && ((hq_kind == HQ_READ) || (buffer_pipe_held != '1)));
   assign clear_busy = (pipe_state == CLEAR_SETUP) || (pipe_state == CLEAR_BURST) || (pipe_valid && pipe_color);
 
 endmodule
