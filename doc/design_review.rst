@@ -762,7 +762,8 @@ needed a change of the RTL.
        taken before the core receives the flush.
      - minor
      - The flush procedure in Requests that meet now asks for the read once
-       a later frame for this node is not refused.
+       a later frame for a core register or an unmapped address is not
+       refused.
      - ``fbc_flush_tb`` follows that procedure
    * - G4
      - A flush with lines open, then ``rst_mem_n``, could leave

@@ -1037,9 +1037,9 @@ every case in which requests meet on one address or one resource.
        ``WCB_IDLE`` core cycles after the last pipeline write, or until a flush
        when ``WCB_IDLE`` is 0. To make earlier writes visible, write
        ``CONTROL.flush`` and then issue a pipeline read once the flush write
-       has completed its handshake, which a later frame for this node that is
-       not refused shows. When the read's data returns, every pipeline write
-       taken before the flush is in memory.
+       has completed its handshake, which a later frame for a core register
+       or an unmapped address that is not refused shows. When the read's data
+       returns, every pipeline write taken before the flush is in memory.
    * - Host write against a pipeline write or read of the same address
      - The order is free. Each byte ends with the value of whichever burst
        was issued last, and a pipeline read sees each line before or after each
