@@ -439,6 +439,13 @@ waiting for a pipeline or display head and at once for the host (section
 Display slices). A burst boundary is the end of a queue entry's microprogram,
 or of one burst of a clear.
 
+A line write at the head of the pipeline or host queue is staged in one of the
+merge engine's two line buffers. While it waits for a buffer it still counts as
+a request, so long as a buffer is free or holds a write that is already in the
+command queue, since the sequencer frees that buffer in any slice. It stops
+counting when both buffers hold lines staged for the other source, because only
+that source's slice can take them.
+
 A source is blocked by credits whenever its next request is a read for which
 the return FIFO has no space, whether or not that read has reached the
 arbiter's head register yet. The display's next request is always a read. The
