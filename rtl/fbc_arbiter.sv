@@ -30,6 +30,8 @@ module fbc_arbiter
   input  logic                 host_buffer,
   input  logic                 host_pending,
   output logic                 host_accept,
+  output logic                 pipe_slice,
+  output logic                 host_slice,
   input  logic                 hq_rd_pop,
   input  logic                 hq_rd_kind,
 
@@ -232,6 +234,10 @@ module fbc_arbiter
       slice_last <= (slice_left == '0);
     end
   end
+
+  // Name the slice owner
+  assign pipe_slice = slice_active && (slice_source == SOURCE_PIPE);
+  assign host_slice = slice_active && (slice_source == SOURCE_HOST);
 
   // Grant the slice owner
   assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !pipe_head_blocked && enq_ready && link_run;

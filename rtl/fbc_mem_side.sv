@@ -93,12 +93,14 @@ module fbc_mem_side
   logic pipe_color;
   logic [3:0] pipe_skip;
   logic pipe_pending;
+  logic pipe_slice;
   logic pipe_accept;
   logic host_valid;
   logic host_read;
   logic [LINE_BITS-1:0] host_line;
   logic host_buffer;
   logic host_pending;
+  logic host_slice;
   logic host_accept;
 
   // Command queue
@@ -247,12 +249,14 @@ module fbc_mem_side
     .pipe_skip           (pipe_skip),
     .pipe_pending        (pipe_pending),
     .pipe_accept         (pipe_accept),
+    .pipe_slice          (pipe_slice),
     .host_valid          (host_valid),
     .host_read           (host_read),
     .host_line           (host_line),
     .host_buffer         (host_buffer),
     .host_pending        (host_pending),
     .host_accept         (host_accept),
+    .host_slice          (host_slice),
     .write_issue         (command_valid && command_write && !command_color),
     .write_issue_buffer  (command_buffer),
     .beat_buffer         (beat_buffer),
@@ -297,6 +301,8 @@ module fbc_mem_side
     .host_buffer      (host_buffer),
     .host_pending     (host_pending),
     .host_accept      (host_accept),
+    .pipe_slice       (pipe_slice),
+    .host_slice       (host_slice),
     .hq_rd_pop        (hq_rd_pop),
     .hq_rd_kind       (hq_rd_data[HQ_WIDTH-1]),
     .dq_rd_pop        (dq_rd_pop),

@@ -32,6 +32,7 @@ module fbc_merge_clear
   output logic [3:0]           pipe_skip,
   output logic                 pipe_pending,
   input  logic                 pipe_accept,
+  input  logic                 pipe_slice,
 
   output logic                 host_valid,
   output logic                 host_read,
@@ -39,6 +40,7 @@ module fbc_merge_clear
   output logic                 host_buffer,
   output logic                 host_pending,
   input  logic                 host_accept,
+  input  logic                 host_slice,
 
   input  logic                 write_issue,
   input  logic                 write_issue_buffer,
@@ -193,8 +195,11 @@ module fbc_merge_clear
   assign pipe_slot_free = !pipe_valid || pipe_accept;
   assign host_slot_free = !host_valid || host_accept;
 
-  assign pipe_alloc = (pipe_state == PIPE_IDLE) && pq_ready && (pq_kind == PQ_WRITE) && (buffer_free != '0);
-  assign host_alloc = (host_state == HOST_IDLE) && hq_ready && (hq_kind == HQ_WRITE) && (buffer_free != '0) && !(pipe_alloc && (host_pick == pipe_pick)) && !merge_valid && !pipe_stage_write;
+  // Stage a line write only in the source's own slice
+  // A line staged in another slice holds its buffer until the next slice of its source, and the slice
+  // owner would run on the one buffer left.
+  assign pipe_alloc = pipe_slice && (pipe_state == PIPE_IDLE) && pq_ready && (pq_kind == PQ_WRITE) && (buffer_free != '0);
+  assign host_alloc = host_slice && (host_state == HOST_IDLE) && hq_ready && (hq_kind == HQ_WRITE) && (buffer_free != '0) && !(pipe_alloc && (host_pick == pipe_pick)) && !merge_valid && !pipe_stage_write;
 
   // Pop the pipeline queue and write data
   always_comb begin
