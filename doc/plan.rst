@@ -440,11 +440,13 @@ Display slices). A burst boundary is the end of a queue entry's microprogram,
 or of one burst of a clear.
 
 A line write at the head of the pipeline or host queue is staged in one of the
-merge engine's two line buffers. While it waits for a buffer it still counts as
-a request, so long as a buffer is free or holds a write that is already in the
-command queue, since the sequencer frees that buffer in any slice. It stops
-counting when both buffers hold lines staged for the other source, because only
-that source's slice can take them.
+merge engine's two line buffers, and only during its own source's slice, so
+that the other source cannot hold a buffer that the slice needs. While it waits
+for a buffer it still counts as a request, so long as a buffer is free or holds
+a write that is already in the command queue, since the sequencer frees that
+buffer in any slice. It stops counting when both buffers hold lines staged for
+the other source, because only that source's slice can take them. Both can
+happen when a slice reaches its count while its lines are staged.
 
 A source is blocked by credits whenever its next request is a read for which
 the return FIFO has no space, whether or not that read has reached the
