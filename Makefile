@@ -361,17 +361,20 @@ UNDERRUN_RUN := --extra fbc_underrun_tb +seed=21
 underrun:
 	BUILD_DIR=$(abspath $(BUILD)) scripts/bench_case.sh $(UNDERRUN_RUN)
 
-# Extra benches of the flush, the clear status, the ring below the refresh bound and the slice turns
+# Extra benches of the flush, the clear status, the ring below the refresh bound, the slice turns and the slice
+# shares beside the display
 FLUSH_RUN := --extra fbc_flush_tb +seed=5
 CLEAR_STATUS_RUN := --extra fbc_clear_status_tb +seed=7
 REFRESH_RING_RUN := --extra fbc_refresh_ring_tb +seed=3
 SLICE_TURN_RUN := --extra fbc_slice_turn_tb +seed=5
+SLICE_SHARE_RUN := --extra fbc_slice_share_tb +seed=9
 
 extra-benches:
 	BUILD_DIR=$(abspath $(BUILD))/flush scripts/bench_case.sh $(FLUSH_RUN)
 	BUILD_DIR=$(abspath $(BUILD))/clear_status scripts/bench_case.sh $(CLEAR_STATUS_RUN)
 	BUILD_DIR=$(abspath $(BUILD))/refresh_ring scripts/bench_case.sh $(REFRESH_RING_RUN)
 	BUILD_DIR=$(abspath $(BUILD))/slice_turn scripts/bench_case.sh $(SLICE_TURN_RUN)
+	BUILD_DIR=$(abspath $(BUILD))/slice_share scripts/bench_case.sh $(SLICE_SHARE_RUN)
 
 # Sustained pipeline write rate on the RTL, a measurement with no bar on the rate
 write-rate:

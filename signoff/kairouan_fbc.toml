@@ -166,6 +166,26 @@ files = [
 plusargs = ["+seed=1"]
 timescale = "1ns/1ps"
 
+# Slice share beside a saturating display
+# Pipeline and host write streams with the display off and then taking a word every core cycle, where each
+# source must keep most of its slice's share of the rate it reached alone, and the data must land in memory.
+[[extra_bench]]
+top = "fbc_slice_share_tb"
+files = [
+  "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+  "rtl/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+  "rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+  "tb/fbc_tb_pkg.sv",
+  "tb/fbc_tb_sdram.sv",
+  "tb/fbc_tb_phy.sv",
+  "tb/fbc_tb_ring.sv",
+  "tb/fbc_tb_host.sv",
+  "tb/fbc_tb_display.sv",
+  "tests/bench/fbc_slice_share_tb.sv",
+]
+plusargs = ["+seed=9"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
