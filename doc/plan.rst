@@ -440,13 +440,14 @@ Display slices). A burst boundary is the end of a queue entry's microprogram,
 or of one burst of a clear.
 
 A line write at the head of the pipeline or host queue is staged in one of the
-merge engine's two line buffers, and only during its own source's slice, so
-that the other source cannot hold a buffer that the slice needs. While it waits
-for a buffer it still counts as a request, so long as a buffer is free or holds
-a write that is already in the command queue, since the sequencer frees that
-buffer in any slice. It stops counting when both buffers hold lines staged for
-the other source, because only that source's slice can take them. Both can
-happen when a slice reaches its count while its lines are staged.
+merge engine's two line buffers. A line is staged from the allocation of its
+buffer until the arbiter accepts it, and the buffer is freed after the line's
+last write beat in whatever slice is running. A source allocates a buffer only
+during its own slice, so that the other source cannot hold a buffer that the
+slice needs. A line write that waits at the queue head for a buffer counts as
+its source's request unless both buffers hold lines staged for the other
+source, which only that source's slice can accept. That happens when a slice
+reaches its count while its lines are staged.
 
 A source is blocked by credits whenever its next request is a read for which
 the return FIFO has no space, whether or not that read has reached the
