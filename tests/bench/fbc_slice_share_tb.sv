@@ -20,6 +20,19 @@ module fbc_slice_share_tb;
   // each slice change can take a tenth of it. A slice that ends early at a waiting line write gives an eighth.
   localparam real SHARE_FRACTION = 0.8;
 
+  // Slice counts of case e
+  // A pipeline slice of one cycle after a display slice often finds the command queue full of reads. It then
+  // ends with its last line still waiting for the queue and the next one staged, so both buffers wait for its
+  // next slice, and a host slice started then could only idle to its count.
+  localparam int HELD_SLICE_PIPE = 1;
+  localparam int HELD_SLICE_HOST = 64;
+  localparam int HELD_SLICE_DISP = 32;
+
+  // Longest stretch without a command that case e allows, in memory cycles
+  // A host slice that starts with no buffer to stage into leaves the bus idle for most of its count, while a
+  // refresh or a row turn idles it for a dozen cycles at most.
+  localparam int IDLE_BAR = HELD_SLICE_HOST / 2;
+
   // Display frame, words taken in every core cycle
   localparam word_t DISPLAY_BASE = 23'h10_0000;
   localparam int DISPLAY_WIDTH = 4;
@@ -233,7 +246,7 @@ module fbc_slice_share_tb;
   end
 
   // Watchdog
-  // The eight runs take about 0.45 ms when every source keeps its share and about 1.9 ms when every slice
+  // The nine runs take about 0.56 ms when every source keeps its share and about 1.9 ms when every slice
   // beside the display ends at a waiting line write, so 4 ms leaves room for slower runs.
   initial begin
     #1;
@@ -347,6 +360,37 @@ module fbc_slice_share_tb;
       end
     end
   end
+
+  // Commands at the PHY port while a stream runs
+  longint command_cycles[$];
+
+  always @(negedge clk_mem) begin
+    if ((pipe_streaming || host_streaming) && dfi_cke === 1'b1 && dfi_cs_n === 1'b0 &&
+        {dfi_ras_n, dfi_cas_n, dfi_we_n} !== 3'b111) begin
+      command_cycles.push_back(mem_cycle);
+    end
+  end
+
+  // Find the stretches of memory cycles without a command in a window
+  function automatic void idle_stretches(longint open, longint close, int bar, output longint longest,
+                                         output int over_bar);
+    longint previous;
+    longint stretch;
+    previous = open;
+    longest = 0;
+    over_bar = 0;
+    foreach (command_cycles[i]) begin
+      if (command_cycles[i] > open && command_cycles[i] <= close) begin
+        stretch = command_cycles[i] - previous - 1;
+        if (stretch > longest) longest = stretch;
+        if (stretch > bar) over_bar++;
+        previous = command_cycles[i];
+      end
+    end
+    stretch = close - previous;
+    if (stretch > longest) longest = stretch;
+    if (stretch > bar) over_bar++;
+  endfunction
 
   // WRITEs of a list that fall in a window
   function automatic int writes_between(longint writes[$], longint open, longint close);
@@ -465,6 +509,7 @@ module fbc_slice_share_tb;
     // Clear the counts
     pipe_writes.delete();
     host_writes.delete();
+    command_cycles.delete();
     other_writes = 0;
     pipe_done = (pipe_total == 0);
     pipe_stalled = 0;
@@ -628,6 +673,20 @@ module fbc_slice_share_tb;
     end
   endfunction
 
+  // Judge the longest idle stretch of the bus while both streams wait
+  function automatic void judge_idle(longint open, longint close);
+    longint longest;
+    int over_bar;
+    idle_stretches(open, close, IDLE_BAR, longest, over_bar);
+    $display("SLICE SHARE: case e idle bus: longest stretch of %0d memory cycles without a command in %0d shared memory cycles, %0d over the bar, slices %0d, %0d and %0d, bar %0d, %s",
+             longest, close - open, over_bar, HELD_SLICE_PIPE, HELD_SLICE_HOST, HELD_SLICE_DISP, IDLE_BAR,
+             longest <= IDLE_BAR ? "pass" : "FAIL");
+    if (longest > IDLE_BAR) begin
+      check_fail($sformatf("case e: bus idle for %0d memory cycles while both streams waited, over the bar of %0d, half the host slice, %0d times",
+                           longest, IDLE_BAR, over_bar));
+    end
+  endfunction
+
   initial begin
     figures_t off[4];
     figures_t on[4];
@@ -691,6 +750,33 @@ module fbc_slice_share_tb;
         end
       endcase
       if (errors != errors_on || errors_off[i] != 0) failed_cases.push_back(CASE_NAMES[i]);
+    end
+
+    // Run case e beside the display with a one-cycle pipeline slice
+    begin
+      figures_t held;
+      int errors_held;
+      longint open;
+      longint close;
+      errors_held = errors;
+      u_ring.write_register(REG_SLICE_PIPE, HELD_SLICE_PIPE);
+      u_ring.write_register(REG_SLICE_HOST, HELD_SLICE_HOST);
+      u_ring.write_register(REG_SLICE_DISP, HELD_SLICE_DISP);
+      run_streams("e", 1, 2, 1, held);
+
+      // Measure over the window that both streams share
+      open = 0;
+      close = 0;
+      if (pipe_done && host_done && pipe_writes.size() != 0 && host_writes.size() != 0) begin
+        open = (pipe_writes[0] > host_writes[0]) ? pipe_writes[0] : host_writes[0];
+        close = (pipe_close < host_close) ? pipe_close : host_close;
+      end
+      if (close - open < 1000) begin
+        check_fail("case e: the streams left no shared window to measure the idle bus in");
+      end else begin
+        judge_idle(open, close);
+      end
+      if (errors != errors_held) failed_cases.push_back("e");
     end
 
     // Report and finish
