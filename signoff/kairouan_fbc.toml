@@ -169,6 +169,8 @@ timescale = "1ns/1ps"
 # Slice share beside a saturating display
 # Pipeline and host write streams with the display off and then taking a word every core cycle, where each
 # source must keep most of its slice's share of the rate it reached alone, and the data must land in memory.
+# With a one-cycle pipeline slice that often leaves both line buffers staged, the bus must never idle for half
+# a host slice while both streams wait.
 [[extra_bench]]
 top = "fbc_slice_share_tb"
 files = [
