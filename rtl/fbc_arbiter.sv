@@ -32,6 +32,10 @@ module fbc_arbiter
   output logic                 host_accept,
   output logic                 pipe_slice,
   output logic                 host_slice,
+  input  logic                 pipe_staged,
+  input  logic                 host_staged,
+  input  logic                 pipe_stage_waiting,
+  input  logic                 host_stage_waiting,
   input  logic                 hq_rd_pop,
   input  logic                 hq_rd_kind,
 
@@ -85,6 +89,14 @@ module fbc_arbiter
   logic [3:0] source_eligible;
   logic [3:0] grace_left;
   logic slice_keep;
+  logic slice_granted;
+  logic slice_staged;
+  logic slice_extend;
+  logic stage_waiting;
+  logic [3:0] stage_grace_left;
+  logic first_waiting;
+  logic [3:0] choice_grace_left;
+  logic choice_hold;
 
   logic slice_active;
   logic [1:0] slice_source;
@@ -172,20 +184,31 @@ module fbc_arbiter
   assign source_eligible = source_ready & ~(source_read_held & {4{read_granted}});
 
   // Choose the next slice in turn
+  // The first source in turn with a request keeps its turn for a short credit block, as a running slice does.
+  // Passed over at once, a pipeline read behind a display slice that filled the return FIFO would lose every
+  // turn to the host.
   always_comb begin
     case (slice_source)
       SOURCE_PIPE: order = {SOURCE_PIPE, SOURCE_DISP, SOURCE_HOST};
       SOURCE_HOST: order = {SOURCE_HOST, SOURCE_PIPE, SOURCE_DISP};
       default: order = {SOURCE_DISP, SOURCE_HOST, SOURCE_PIPE};
     endcase
-    pick_found = 1'b1;
+    if (source_pending_held[order[0]]) begin
+      first_waiting = source_waiting[order[0]];
+    end else if (source_pending_held[order[1]]) begin
+      first_waiting = source_waiting[order[1]];
+    end else begin
+      first_waiting = source_waiting[order[2]];
+    end
+    choice_hold = first_waiting && (choice_grace_left != '0);
+    pick_found = !choice_hold;
     if (source_eligible[order[0]]) begin
       pick_source = order[0];
     end else if (source_eligible[order[1]]) begin
       pick_source = order[1];
     end else begin
       pick_source = order[2];
-      pick_found = source_eligible[order[2]];
+      pick_found = !choice_hold && source_eligible[order[2]];
     end
   end
 
@@ -199,9 +222,38 @@ module fbc_arbiter
 
   // Run the slice counter
   // The last cycle is flagged a cycle ahead, so the end test reads a flop.
+  // A slice at its count goes on while a line of its source is staged, or until its first grant, so a
+  // staged line never waits for the next round and a short slice still takes a line. Host words can stop
+  // in mid-line, so past its count a slice waits no more than the grace for each beat of a staged line.
   assign slice_keep = source_ready[slice_source]
                    || (source_waiting[slice_source] && grace_left != '0);
-  assign slice_end = !slice_active || slice_last || !slice_keep;
+  assign slice_staged = (slice_source == SOURCE_PIPE) ? pipe_staged : (slice_source == SOURCE_HOST) && host_staged;
+  assign stage_waiting = (slice_source == SOURCE_PIPE) ? pipe_stage_waiting : (slice_source == SOURCE_HOST) && host_stage_waiting;
+  assign slice_extend = (slice_staged || (!slice_granted && source_ready[slice_source]))
+                     && !(stage_waiting && stage_grace_left == '0);
+  assign slice_end = !slice_active || (slice_last && !slice_extend) || !slice_keep;
+
+  // Count the cycles that a staged line waits for a beat past the count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_grace_left <= CREDIT_GRACE;
+    end else if (slice_end || !slice_last || !stage_waiting) begin
+      stage_grace_left <= CREDIT_GRACE;
+    end else if (stage_grace_left != '0) begin
+      stage_grace_left <= stage_grace_left - 1'b1;
+    end
+  end
+
+  // Wait at the choice for the first source in turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_grace_left <= CREDIT_GRACE;
+    end else if (slice_end && choice_hold) begin
+      choice_grace_left <= choice_grace_left - 1'b1;
+    end else begin
+      choice_grace_left <= CREDIT_GRACE;
+    end
+  end
 
   // Count the grace cycles of a blocked slice
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,9 +287,9 @@ module fbc_arbiter
     end
   end
 
-  // Name the slice owner
-  assign pipe_slice = slice_active && (slice_source == SOURCE_PIPE);
-  assign host_slice = slice_active && (slice_source == SOURCE_HOST);
+  // Let the slice owner stage lines before its count, or its first line after it
+  assign pipe_slice = slice_active && (slice_source == SOURCE_PIPE) && (!slice_last || (!slice_granted && !pipe_staged));
+  assign host_slice = slice_active && (slice_source == SOURCE_HOST) && (!slice_last || (!slice_granted && !host_staged));
 
   // Grant the slice owner
   assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !pipe_head_blocked && enq_ready && link_run;
@@ -246,6 +298,17 @@ module fbc_arbiter
 
   // Steer the granted request to the command queue
   assign enq_valid = pipe_accept || host_accept || disp_accept;
+
+  // Note a grant in the running slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_granted <= 1'b0;
+    end else if (slice_end) begin
+      slice_granted <= 1'b0;
+    end else if (enq_valid) begin
+      slice_granted <= 1'b1;
+    end
+  end
 
   always_comb begin
     enq_type = CYCLE_READ;

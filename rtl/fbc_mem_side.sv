@@ -94,6 +94,7 @@ module fbc_mem_side
   logic [3:0] pipe_skip;
   logic pipe_pending;
   logic pipe_slice;
+  logic pipe_staged;
   logic pipe_accept;
   logic host_valid;
   logic host_read;
@@ -101,6 +102,9 @@ module fbc_mem_side
   logic host_buffer;
   logic host_pending;
   logic host_slice;
+  logic host_staged;
+  logic host_stage_waiting;
+  logic pipe_stage_waiting;
   logic host_accept;
 
   // Command queue
@@ -250,6 +254,8 @@ module fbc_mem_side
     .pipe_pending        (pipe_pending),
     .pipe_accept         (pipe_accept),
     .pipe_slice          (pipe_slice),
+    .pipe_staged         (pipe_staged),
+    .pipe_stage_waiting  (pipe_stage_waiting),
     .host_valid          (host_valid),
     .host_read           (host_read),
     .host_line           (host_line),
@@ -257,6 +263,8 @@ module fbc_mem_side
     .host_pending        (host_pending),
     .host_accept         (host_accept),
     .host_slice          (host_slice),
+    .host_staged         (host_staged),
+    .host_stage_waiting  (host_stage_waiting),
     .write_issue         (command_valid && command_write && !command_color),
     .write_issue_buffer  (command_buffer),
     .beat_buffer         (beat_buffer),
@@ -303,6 +311,10 @@ module fbc_mem_side
     .host_accept      (host_accept),
     .pipe_slice       (pipe_slice),
     .host_slice       (host_slice),
+    .pipe_staged      (pipe_staged),
+    .host_staged      (host_staged),
+    .pipe_stage_waiting (pipe_stage_waiting),
+    .host_stage_waiting (host_stage_waiting),
     .hq_rd_pop        (hq_rd_pop),
     .hq_rd_kind       (hq_rd_data[HQ_WIDTH-1]),
     .dq_rd_pop        (dq_rd_pop),

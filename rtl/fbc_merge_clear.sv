@@ -33,6 +33,8 @@ module fbc_merge_clear
   output logic                 pipe_pending,
   input  logic                 pipe_accept,
   input  logic                 pipe_slice,
+  output logic                 pipe_staged,
+  output logic                 pipe_stage_waiting,
 
   output logic                 host_valid,
   output logic                 host_read,
@@ -41,6 +43,8 @@ module fbc_merge_clear
   output logic                 host_pending,
   input  logic                 host_accept,
   input  logic                 host_slice,
+  output logic                 host_staged,
+  output logic                 host_stage_waiting,
 
   input  logic                 write_issue,
   input  logic                 write_issue_buffer,
@@ -545,8 +549,12 @@ module fbc_merge_clear
   // Report activity
   // A line write at a queue head still counts while it waits for a buffer that frees without the other
   // source's slice. A buffer held for the other slice would idle this slice to its count.
+  assign pipe_staged = (buffer_pipe_held != '0);
+  assign host_staged = (buffer_host_held != '0);
   assign pipe_pending = pipe_valid || (pipe_state != PIPE_IDLE) || (pq_ready && ((pq_kind != PQ_WRITE) || (buffer_host_held != '1)));
   assign host_pending = host_valid || (host_state != HOST_IDLE) || (hq_ready && ((hq_kind == HQ_READ) || (buffer_pipe_held != '1)));
+  assign pipe_stage_waiting = (pipe_state == PIPE_STAGE) && !wd_ready;
+  assign host_stage_waiting = (host_state == HOST_STAGE) && !hq_ready;
   assign clear_busy = (pipe_state == CLEAR_SETUP) || (pipe_state == CLEAR_BURST) || (pipe_valid && pipe_color);
 
 endmodule
