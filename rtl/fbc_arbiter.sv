@@ -94,6 +94,7 @@ module fbc_arbiter
   logic slice_extend;
   logic stage_waiting;
   logic [3:0] stage_grace_left;
+  logic [3:0] turn_waiting;
   logic first_waiting;
   logic [3:0] choice_grace_left;
   logic choice_hold;
@@ -183,6 +184,10 @@ module fbc_arbiter
   assign read_granted = enq_valid && (enq_type == CYCLE_READ);
   assign source_eligible = source_ready & ~(source_read_held & {4{read_granted}});
 
+  // Find streams that may keep their turn at the choice
+  // A read granted in the choice cycle passes over a reader before the credit flags show it blocked.
+  assign turn_waiting = source_waiting | (CREDIT_WAITERS & source_read_held & {4{read_granted}});
+
   // Choose the next slice in turn
   // The first source in turn with a request keeps its turn for a short credit block, as a running slice does.
   // Passed over at once, a pipeline read behind a display slice that filled the return FIFO would lose every
@@ -194,11 +199,11 @@ module fbc_arbiter
       default: order = {SOURCE_DISP, SOURCE_HOST, SOURCE_PIPE};
     endcase
     if (source_pending_held[order[0]]) begin
-      first_waiting = source_waiting[order[0]];
+      first_waiting = turn_waiting[order[0]];
     end else if (source_pending_held[order[1]]) begin
-      first_waiting = source_waiting[order[1]];
+      first_waiting = turn_waiting[order[1]];
     end else begin
-      first_waiting = source_waiting[order[2]];
+      first_waiting = turn_waiting[order[2]];
     end
     choice_hold = first_waiting && (choice_grace_left != '0);
     pick_found = !choice_hold;
@@ -288,8 +293,9 @@ module fbc_arbiter
   end
 
   // Let the slice owner stage lines before its count, or its first line after it
-  assign pipe_slice = slice_active && (slice_source == SOURCE_PIPE) && (!slice_last || (!slice_granted && !pipe_staged));
-  assign host_slice = slice_active && (slice_source == SOURCE_HOST) && (!slice_last || (!slice_granted && !host_staged));
+  // Never in the cycle a slice ends, whatever ends it, or the line waits through the next slice.
+  assign pipe_slice = slice_active && !slice_end && (slice_source == SOURCE_PIPE) && (!slice_last || (!slice_granted && !pipe_staged));
+  assign host_slice = slice_active && !slice_end && (slice_source == SOURCE_HOST) && (!slice_last || (!slice_granted && !host_staged));
 
   // Grant the slice owner
   assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !pipe_head_blocked && enq_ready && link_run;
