@@ -433,27 +433,39 @@ The arbiter gives each of three slices (pipeline read and write together, host,
 display) a programmable number of memory cycles, ``SLICE_PIPE``,
 ``SLICE_HOST`` and ``SLICE_DISP``. Slices are taken in turn, pipeline, host,
 display, among those whose queue has a request. A slice ends at the first burst
-boundary at or after its count, or early at a burst boundary when its queue is
-empty or its head is blocked by return FIFO credits, after up to 12 cycles of
-waiting for a pipeline or display head and at once for the host (section
-Display slices). A burst boundary is the end of a queue entry's microprogram,
-or of one burst of a clear.
+boundary at or after its count, unless a line of its source is still staged, or
+early at a burst boundary when its queue is empty or its head is blocked by
+return FIFO credits, after up to 12 cycles of waiting for a pipeline or display
+head and at once for the host (section Display slices). A burst boundary is the
+end of a queue entry's microprogram, or of one burst of a clear.
 
 A line write at the head of the pipeline or host queue is staged in one of the
-merge engine's two line buffers. A line is staged from the allocation of its
-buffer until the arbiter accepts it, and the buffer is freed after the line's
-last write beat in whatever slice is running. A source allocates a buffer only
-during its own slice, so that the other source cannot hold a buffer that the
-slice needs. A line write that waits at the queue head for a buffer counts as
-its source's request unless both buffers hold lines staged for the other
-source, which only that source's slice can accept. That happens when a slice
-reaches its count while its lines are staged.
+merge engine's two line buffers before the arbiter can accept it. A line is
+staged from the allocation of its buffer until the arbiter accepts it, and the
+buffer is freed after the line's last write beat in whatever slice is running.
+A source allocates a buffer only during its own slice and before the slice
+reaches its count, so that a line never waits in a buffer through the other
+source's slice. A slice that reaches its count while a line of its source is
+staged goes on until the line is accepted, but waits no more than 12 cycles for
+each beat of the line, because host words can stop in the middle of a line. A
+slice that has granted nothing by its count goes on until its first grant and
+may allocate a buffer for it, so a slice of any count takes a request of its
+source.
+
+A line write that waits at the queue head for a buffer counts as its source's
+request unless both buffers hold lines staged for the other source, which only
+that source's slice can accept. That is rare. For example, it happens when host
+words stop for more than 12 cycles while two host lines are staged.
 
 A source is blocked by credits whenever its next request is a read for which
 the return FIFO has no space, whether or not that read has reached the
 arbiter's head register yet. The display's next request is always a read. The
 choice of the next slice passes over blocked sources and reads the credit flags
-in the cycle in which it is made. In a cycle in which a read is granted it also
+in the cycle in which it is made. The first source in turn that has a request
+is the exception when it is the pipeline or the display. It keeps its turn for
+up to 12 cycles of credit block, because otherwise a display slice that ends
+with the return FIFO full would hand the pipeline's turn to the host in every
+round. In a cycle in which a read is granted it also
 passes over every source whose next request is a read, because the grant takes
 return space that the flags show only a cycle later. While every source with a
 request is blocked, no slice starts and the bus idles until space returns. Pipeline read and
@@ -1464,22 +1476,30 @@ every 54.25 ns or 0.184 words per memory cycle. The 4 KB prefetch buffer holds
 
 The display's worst wait starts when its slice ends and lasts until its first
 word of the next slice reaches the buffer. It is the two other slices, each of
-which may run 20 cycles past its count to reach a burst boundary, up to nine
-refreshes back to back (T_RP + 9 × T_RFC = 65 cycles), and 20 cycles from the
-display's first command to its first word in the buffer.
+which may run past its count to finish a staged line and then 20 cycles to
+reach a burst boundary, 12 cycles in which the pipeline may keep its turn at
+the choice, up to nine refreshes back to back (T_RP + 9 × T_RFC = 65 cycles),
+and 20 cycles from the display's first command to its first word in the buffer.
+Finishing a line takes at most its four beats, each waited for up to 12
+cycles, and two cycles to be accepted, 54 cycles in all.
 
-   ``SLICE_PIPE`` + ``SLICE_HOST`` + 2 × 20 + 65 + 20 = 512 + 128 + 125 = 765 cycles = 7.65 us
+   ``SLICE_PIPE`` + ``SLICE_HOST`` + 2 × (54 + 20) + 12 + 65 + 20 = 512 + 128 + 245 = 885 cycles = 8.85 us
 
-The wait is 28% of the 27.8 us that the buffer holds. The buffer must also be
-refilled each round. A round at the reset values lasts at most
-512 + 128 + 256 + 3 × 20 = 956 cycles plus refresh, which takes
-9 cycles in every 1500 on average, about 962 cycles in all. The display consumes
-962 × 0.184 = 177 words in that time, and its 256-cycle slice delivers
-256 × 0.75 = 192 words at the return FIFO's drain rate. The slice is thus 8% ahead
-when all three ports are saturated, and it ends early once the buffer is full.
-A display or pipeline slice whose head waits for return space keeps its slice
-for up to 12 cycles, because space comes back at the drain rate within a few
-cycles. The host gives up its slice at once.
+The wait is 32% of the 27.8 us that the buffer holds. The buffer must also be
+refilled each round. Pipeline beats arrive one per core cycle, so a pipeline
+slice finishes its line within 6 cycles of its count, and host beats one per
+two core cycles, so a host slice finishes within 12. A round at the reset
+values then lasts at most 512 + 128 + 256 + 6 + 12 + 3 × 20 + 2 × 12 = 998
+cycles plus refresh, which takes 9 cycles in every 1500 on average, about 1,004
+cycles in all. The display consumes 1,004 × 0.184 = 185 words in that time, and
+its 256-cycle slice delivers 256 × 0.75 = 192 words at the return FIFO's drain
+rate. The slice is thus 4% ahead when all three ports are saturated, and it
+ends early once the buffer is full. A round in which both other slices run to
+54 cycles past their counts lasts about 1,095 cycles, and the display falls 10
+words behind in it, which the 512-word buffer can absorb for 50 such rounds in
+a row. A display or pipeline slice whose head waits for return space
+keeps its slice for up to 12 cycles, because space comes back at the drain rate
+within a few cycles. The host gives up its slice at once.
 
 After a ``disp_frame`` the buffer starts empty and fills in 512 / 192 ≈ 3 rounds,
 about 29 us, while the display is still in vertical blanking.
