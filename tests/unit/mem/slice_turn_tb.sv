@@ -111,7 +111,7 @@ module fbc_slice_turn_unit_tb;
   logic [31:0] acc_wdata = '0;
   logic [31:0] acc_rdata;
   logic mem_initialized;
-  logic clear_busy;
+  logic [CLEAR_COUNT_BITS-1:0] clears_done_gray;
 
   // PHY port
   logic dfi_cke;
@@ -157,7 +157,7 @@ module fbc_slice_turn_unit_tb;
     .acc_wdata         (acc_wdata),
     .acc_rdata         (acc_rdata),
     .mem_initialized   (mem_initialized),
-    .clear_busy        (clear_busy),
+    .clears_done_gray  (clears_done_gray),
     .dfi_cke           (dfi_cke),
     .dfi_cs_n          (dfi_cs_n),
     .dfi_ras_n         (dfi_ras_n),
