@@ -33,6 +33,47 @@ module fbc_slice_share_tb;
   // refresh or a row turn idles it for a dozen cycles at most.
   localparam int IDLE_BAR = HELD_SLICE_HOST / 2;
 
+  // Overrun allowance of a round beside the display, in memory cycles
+  // Each of the three slices may pass its count by a burst, nine refreshes can come back to back
+  // (T_RP + 9 x T_RFC), and each of the two choices in a round may wait the credit grace.
+  localparam int REFRESH_RUN = 65;
+  localparam int CREDIT_GRACE = 12;
+  localparam int ROUND_ALLOWANCE = 3 * BOUNDARY_OVERRUN + REFRESH_RUN + 2 * CREDIT_GRACE;
+
+  // Display wait of the Display slices section and its allowance
+  // The section's sum leaves out the credit grace, which the choice of each of the two other slices may spend.
+  localparam int DISPLAY_FIRST_WORD = 20;
+  localparam int DISPLAY_WAIT_ALLOWANCE = 2 * CREDIT_GRACE;
+
+  // Short slice counts of case f, and the lines that the short-sliced source writes
+  localparam int SHORT_SLICES[3] = '{1, 4, 8};
+  localparam int SHORT_LINES = 6;
+  localparam int MIRROR_HOST_LINES = 128;
+
+  // Host lines of cases g and h, and the host stall of case h
+  // The host stops three words into its fourth line, so one line buffer can hold a part line of the host.
+  localparam int TURN_HOST_LINES = 96;
+  localparam int STALL_HOST_LINES = 12;
+  localparam int STALL_WORD = 3 * 8 + 3;
+  localparam int STALL_CORE_CYCLES = 3000;
+
+  // Longest stretch without a command that case h allows, in memory cycles
+  // A host slice whose head line has stopped in mid-line idles to its count and then waits the credit grace
+  // for a beat. A pipeline slice chosen for a line write that can find no buffer idles to its own count.
+  localparam int STALL_IDLE_BAR = DEFAULT_SLICE_HOST + CREDIT_GRACE + BOUNDARY_OVERRUN;
+
+  // Pipeline reads of case g, one after every two line writes, to the upper half of the pipeline area
+  localparam int TURN_READ_EVERY = 2;
+
+  // Longest wait for a take in cases f to h, in core cycles, which is several rounds and more than the stall
+  localparam int ROUND_STALL_LIMIT = 6000;
+
+  // Area of the pipeline streams of cases f to h, which write each line once
+  // A full line can stay in the combining buffer long after it is filled, so a stream that wrapped over its
+  // area would join its writes to such a line and give fewer line WRITEs than lines.
+  localparam bit [25:0] ROUND_BASE = 26'h308_0000;
+  localparam int ROUND_LINES = 2048;
+
   // Display frame, words taken in every core cycle
   localparam word_t DISPLAY_BASE = 23'h10_0000;
   localparam int DISPLAY_WIDTH = 4;
@@ -74,7 +115,9 @@ module fbc_slice_share_tb;
   logic [25:0] pipe_wr_addr = '0;
   logic [63:0] pipe_wr_data = '0;
   logic [7:0] pipe_wr_be = '0;
+  logic pipe_rd_valid = 0;
   logic pipe_rd_ready;
+  logic [25:0] pipe_rd_addr = '0;
   logic pipe_rdata_valid;
   logic [63:0] pipe_rdata;
 
@@ -134,9 +177,9 @@ module fbc_slice_share_tb;
     .pipe_wr_addr(pipe_wr_addr),
     .pipe_wr_data(pipe_wr_data),
     .pipe_wr_be(pipe_wr_be),
-    .pipe_rd_valid(1'b0),
+    .pipe_rd_valid(pipe_rd_valid),
     .pipe_rd_ready(pipe_rd_ready),
-    .pipe_rd_addr(26'h0),
+    .pipe_rd_addr(pipe_rd_addr),
     .pipe_rdata_valid(pipe_rdata_valid),
     .pipe_rdata_ready(1'b1),
     .pipe_rdata(pipe_rdata),
@@ -246,13 +289,14 @@ module fbc_slice_share_tb;
   end
 
   // Watchdog
-  // The nine runs take about 0.56 ms when every source keeps its share and about 1.9 ms when every slice
-  // beside the display ends at a waiting line write, so 4 ms leaves room for slower runs.
+  // Cases a to e take about 0.56 ms when every source keeps its share and about 1.9 ms when every slice
+  // beside the display ends at a waiting line write. Cases f to h add about 0.5 ms, and up to 0.6 ms more
+  // when their streams run into the stall limit, so 5 ms leaves room for slower runs.
   initial begin
     #1;
-    #(4_000_000.0);
-    fail("watchdog: slice share test still running after 4000000 ns");
-    $display("BENCH FAIL: watchdog after 4000000 ns");
+    #(5_000_000.0);
+    fail("watchdog: slice share test still running after 5000000 ns");
+    $display("BENCH FAIL: watchdog after 5000000 ns");
     $fatal(1, "watchdog");
   end
 
@@ -280,10 +324,28 @@ module fbc_slice_share_tb;
   bit pipe_stalled = 0;
   int pipe_taken = 0;
   int pipe_since_take = 0;
+  int pipe_stall_limit = STALL_LIMIT;
   longint pipe_close = 0;
 
+  // Area of the stream, and a stop at the first take after pipe_stop
+  bit [25:0] pipe_base = PIPE_BASE;
+  int pipe_area_lines = STREAM_LINES;
+  bit pipe_stop = 0;
+
+  // Pipeline reads among the writes, after every pipe_read_every lines
+  int pipe_read_every = 0;
+  int pipe_reads_taken = 0;
+  value_t pipe_read_expected[$];
+  int pipe_read_responses = 0;
+  int pipe_read_wrong = 0;
+
   function automatic word_t pipe_word(int index);
-    return word_t'(PIPE_BASE[25:3]) + word_t'(index / pipe_per_line * 4 + index % pipe_per_line);
+    return word_t'(pipe_base[25:3]) + word_t'(index / pipe_per_line * 4 + index % pipe_per_line);
+  endfunction
+
+  // Reads go to the area of cases a to d, which the streams of cases f to h leave alone
+  function automatic word_t pipe_read_word(int index);
+    return word_t'(PIPE_BASE[25:3]) + word_t'(index % STREAM_LINES * 4 + index % 4);
   endfunction
 
   function automatic void offer(int index);
@@ -298,16 +360,49 @@ module fbc_slice_share_tb;
       if (pipe_wr_ready === 1'b1) begin
         pipe_taken++;
         pipe_since_take = 0;
-        if (pipe_taken == pipe_total) begin
+        if (pipe_taken == pipe_total || pipe_stop) begin
           pipe_wr_valid <= 1'b0;
           pipe_done = 1;
           pipe_close = mem_cycle;
+        end else if (pipe_read_every != 0 && pipe_taken % (pipe_per_line * pipe_read_every) == 0) begin
+          pipe_wr_valid <= 1'b0;
+          pipe_rd_addr <= {pipe_read_word(pipe_reads_taken), 3'b000};
+          pipe_rd_valid <= 1'b1;
         end else begin
           offer(pipe_taken);
         end
       end else begin
         pipe_since_take++;
-        if (pipe_since_take >= STALL_LIMIT) pipe_stalled = 1;
+        if (pipe_since_take >= pipe_stall_limit) pipe_stalled = 1;
+      end
+    end else if (pipe_streaming && !pipe_done && pipe_rd_valid === 1'b1) begin
+      if (pipe_rd_ready === 1'b1) begin
+        pipe_read_expected.push_back(device_peek(pipe_read_word(pipe_reads_taken)));
+        pipe_reads_taken++;
+        pipe_since_take = 0;
+        pipe_rd_valid <= 1'b0;
+        if (pipe_stop) begin
+          pipe_done = 1;
+          pipe_close = mem_cycle;
+        end else begin
+          offer(pipe_taken);
+          pipe_wr_valid <= 1'b1;
+        end
+      end else begin
+        pipe_since_take++;
+        if (pipe_since_take >= pipe_stall_limit) pipe_stalled = 1;
+      end
+    end
+  end
+
+  // Check read responses in request order against memory as it stood at the request
+  always @(posedge clk_core) begin
+    if (pipe_rdata_valid === 1'b1) begin
+      pipe_read_responses++;
+      if (pipe_read_expected.size() == 0) begin
+        check_fail($sformatf("pipeline read response %h with no read outstanding", pipe_rdata));
+      end else if (pipe_rdata !== pipe_read_expected.pop_front()) begin
+        pipe_read_wrong++;
       end
     end
   end
@@ -320,7 +415,15 @@ module fbc_slice_share_tb;
   bit host_stalled = 0;
   int host_seen = 0;
   int host_since_take = 0;
+  int host_stall_limit = STALL_LIMIT;
   longint host_close = 0;
+
+  // Keep the host model's transfer open while it holds its words back
+  bit host_hold = 0;
+
+  always @(posedge clk_core) begin
+    if (host_hold) u_host.start_write();
+  end
 
   always @(negedge clk_core) begin
     if (host_streaming && !host_done) begin
@@ -333,7 +436,7 @@ module fbc_slice_share_tb;
         end
       end else begin
         host_since_take++;
-        if (host_since_take >= STALL_LIMIT) host_stalled = 1;
+        if (host_since_take >= host_stall_limit) host_stalled = 1;
       end
     end
   end
@@ -347,16 +450,41 @@ module fbc_slice_share_tb;
     return word >= base[25:3] && word < base[25:3] + word_t'(4 * STREAM_LINES);
   endfunction
 
+  function automatic bit in_pipe_area(word_t word);
+    return word >= pipe_base[25:3] && word < pipe_base[25:3] + word_t'(4 * pipe_area_lines);
+  endfunction
+
   always @(negedge clk_mem) begin
     word_t word;
     if (u_sdram.enabled && dfi_cke === 1'b1 && dfi_cs_n === 1'b0 && {dfi_ras_n, dfi_cas_n, dfi_we_n} === 3'b100) begin
       word = sdram_word(u_sdram.open_row[dfi_bank], dfi_bank, {dfi_address[8:2], 2'b00});
-      if (pipe_streaming && in_area(word, PIPE_BASE)) begin
+      if (pipe_streaming && in_pipe_area(word)) begin
         pipe_writes.push_back(mem_cycle);
       end else if (host_streaming && in_area(word, HOST_BASE)) begin
         host_writes.push_back(mem_cycle);
       end else begin
         other_writes++;
+      end
+    end
+  end
+
+  // Pipeline and display READs at the PHY port while a stream runs
+  longint pipe_reads[$];
+  longint display_reads[$];
+
+  function automatic bit in_display(word_t word);
+    return word >= DISPLAY_BASE && word < DISPLAY_BASE + word_t'(DISPLAY_PITCH * DISPLAY_HEIGHT);
+  endfunction
+
+  always @(negedge clk_mem) begin
+    word_t word;
+    if ((pipe_streaming || host_streaming) && u_sdram.enabled && dfi_cke === 1'b1 && dfi_cs_n === 1'b0 &&
+        {dfi_ras_n, dfi_cas_n, dfi_we_n} === 3'b101) begin
+      word = sdram_word(u_sdram.open_row[dfi_bank], dfi_bank, {dfi_address[8:2], 2'b00});
+      if (in_area(word, PIPE_BASE)) begin
+        pipe_reads.push_back(mem_cycle);
+      end else if (in_display(word)) begin
+        display_reads.push_back(mem_cycle);
       end
     end
   end
@@ -639,6 +767,212 @@ module fbc_slice_share_tb;
     end
   endtask
 
+  // Longest gap between neighbouring entries of a sorted list of memory cycles in a window
+  function automatic longint longest_gap(longint cycles[$], longint open, longint close);
+    longint previous;
+    longint longest;
+    previous = -1;
+    longest = 0;
+    foreach (cycles[i]) begin
+      if (cycles[i] >= open && cycles[i] <= close) begin
+        if (previous >= 0 && cycles[i] - previous > longest) longest = cycles[i] - previous;
+        previous = cycles[i];
+      end
+    end
+    return longest;
+  endfunction
+
+  // Run the streams of cases f to h beside the display
+  // A pipeline stream without a line count writes full lines until the host port has taken its last word, so
+  // that it never runs dry while the host is measured. With a stall word the host model offers that many
+  // words, holds the rest back for the stall, and then offers them.
+  task automatic run_rounds(string label, int pipe_lines, int read_every, int host_lines, int stall_word,
+                            output longint stall_open, output longint stall_close);
+    value_t before_pipe[];
+    value_t before_host[];
+    value_t expected_pipe[word_t];
+    bit [31:0] held_words[$];
+    word_t word;
+    int wrong;
+    int expected_lines;
+    int stall_count;
+    bit stalling;
+
+    stall_open = 0;
+    stall_close = 0;
+
+    // Draw the streams and note what memory holds now
+    pipe_per_line = 4;
+    pipe_enables = 8'hFF;
+    pipe_read_every = read_every;
+    pipe_base = ROUND_BASE;
+    pipe_area_lines = ROUND_LINES;
+    pipe_total = 4 * ((pipe_lines != 0) ? pipe_lines : ROUND_LINES);
+    pipe_values = new[pipe_total];
+    foreach (pipe_values[i]) pipe_values[i] = random64();
+    before_pipe = new[4 * ROUND_LINES];
+    before_host = new[4 * STREAM_LINES];
+    foreach (before_pipe[i]) before_pipe[i] = device_peek(word_t'(ROUND_BASE[25:3]) + word_t'(i));
+    foreach (before_host[i]) before_host[i] = device_peek(word_t'(HOST_BASE[25:3]) + word_t'(i));
+    host_total = 8 * host_lines;
+    host_words.delete();
+    for (int i = 0; i < host_total; i++) host_words.push_back(random32());
+
+    // Clear the counts
+    pipe_writes.delete();
+    host_writes.delete();
+    pipe_reads.delete();
+    display_reads.delete();
+    command_cycles.delete();
+    other_writes = 0;
+    pipe_done = 0;
+    pipe_stalled = 0;
+    pipe_stop = 0;
+    pipe_taken = 0;
+    pipe_since_take = 0;
+    pipe_stall_limit = ROUND_STALL_LIMIT;
+    pipe_reads_taken = 0;
+    pipe_read_expected.delete();
+    pipe_read_responses = 0;
+    pipe_read_wrong = 0;
+    host_done = 0;
+    host_stalled = 0;
+    host_seen = 0;
+    host_since_take = 0;
+    host_stall_limit = ROUND_STALL_LIMIT;
+    pipe_streaming = 1;
+    host_streaming = 1;
+    note($sformatf("%s: %s pipeline line writes%s and a host write of %0d lines%s", label,
+                   pipe_lines != 0 ? $sformatf("%0d", pipe_lines) : "endless",
+                   read_every != 0 ? $sformatf(" with a read after every %0d lines", read_every) : "",
+                   host_lines, stall_word != 0 ? $sformatf(" that stops at word %0d", stall_word) : ""));
+
+    // Start the host transfer, with the words after the stall held back, then the pipeline stream
+    // The host model closes its transfer a few cycles after its last word, so it is held open from the start
+    // rather than from the stall, which the bench sees only a cycle or two late.
+    held_words.delete();
+    if (stall_word != 0) begin
+      for (int i = stall_word; i < host_total; i++) held_words.push_back(host_words[i]);
+      u_host.prepare_write(HOST_BASE, host_words[0:stall_word - 1]);
+      host_hold = 1;
+    end else begin
+      u_host.prepare_write(HOST_BASE, host_words);
+    end
+    u_host.start_write();
+    u_ring.write_register(REG_HOST_ADDR, 32'(HOST_BASE));
+    u_ring.write_register(REG_HOST_LENGTH, host_total);
+    u_ring.write_register(REG_HOST_CONTROL, 32'h2);
+    @(negedge clk_core);
+    offer(0);
+    pipe_wr_valid <= 1'b1;
+
+    // Wait for both ports to take their last word or stall
+    stall_count = 0;
+    stalling = 0;
+    while (!((pipe_done || pipe_stalled) && (host_done || host_stalled))) begin
+      @(negedge clk_core);
+      if (pipe_lines == 0 && (host_done || host_stalled)) pipe_stop = 1;
+
+      // Hold the host words back for the stall, then offer the rest
+      if (stall_word != 0 && !stalling && stall_open == 0 && host_seen >= stall_word) begin
+        stalling = 1;
+        stall_open = mem_cycle;
+        note($sformatf("%s: host stops after %0d words, %0d lines written", label, host_seen, host_writes.size()));
+      end
+      if (stalling) begin
+        stall_count++;
+        host_since_take = 0;
+        if (stall_count == STALL_CORE_CYCLES) begin
+          foreach (held_words[i]) u_host.write_words.push_back(held_words[i]);
+          host_hold = 0;
+          stalling = 0;
+          stall_close = mem_cycle;
+          note($sformatf("%s: host resumes after %0d core cycles, %0d pipeline and %0d host lines written", label,
+                         STALL_CORE_CYCLES, pipe_writes.size(), host_writes.size()));
+        end
+      end
+
+      // Report progress
+      if (pipe_taken > 0 && pipe_taken % 512 == 0 && pipe_since_take == 0 && !pipe_done) begin
+        note($sformatf("%s: %0d pipeline writes and %0d reads taken, %0d lines written", label, pipe_taken,
+                       pipe_reads_taken, pipe_writes.size()));
+      end
+      if (host_seen > 0 && host_seen % 128 == 0 && host_since_take == 0 && !host_done) begin
+        note($sformatf("%s: %0d of %0d host words taken, %0d lines written", label, host_seen, host_total,
+                       host_writes.size()));
+      end
+    end
+    pipe_wr_valid <= 1'b0;
+    pipe_rd_valid <= 1'b0;
+    host_hold = 0;
+    if (pipe_stalled) begin
+      check_fail($sformatf("%s: pipeline stream stalled for %0d core cycles after %0d writes and %0d reads", label,
+                           ROUND_STALL_LIMIT, pipe_taken, pipe_reads_taken));
+    end
+    if (host_stalled) begin
+      check_fail($sformatf("%s: host stream stalled for %0d core cycles after %0d of %0d words", label,
+                           ROUND_STALL_LIMIT, host_seen, host_total));
+    end
+
+    // Drain everything into memory
+    u_ring.write_register(REG_CONTROL, 32'h1);
+    u_ring.sync();
+    poll_status(REG_STATUS, FLUSH_BUSY_BIT, 1'b0, {label, ": flush"});
+    poll_status(REG_STATUS, HOST_BUSY_BIT, 1'b0, {label, ": host transfer"});
+    wait_writes_quiet(300);
+    pipe_streaming = 0;
+    host_streaming = 0;
+    note($sformatf("%s: %0d pipeline writes in %0d line WRITEs, %0d reads with %0d responses, %0d host line WRITEs",
+                   label, pipe_taken, pipe_writes.size(), pipe_reads_taken, pipe_read_responses, host_writes.size()));
+
+    // Every line once, every read answered, and the data in the SDRAM model
+    expected_lines = (pipe_taken + pipe_per_line - 1) / pipe_per_line;
+    if (pipe_writes.size() != expected_lines) begin
+      check_fail($sformatf("%s: %0d pipeline line WRITEs for %0d lines", label, pipe_writes.size(), expected_lines));
+    end
+    if (host_writes.size() != host_lines) begin
+      check_fail($sformatf("%s: %0d host line WRITEs for %0d lines", label, host_writes.size(), host_lines));
+    end
+    if (other_writes != 0) check_fail($sformatf("%s: %0d WRITEs outside the streams", label, other_writes));
+    if (pipe_read_responses != pipe_reads_taken || pipe_read_wrong != 0) begin
+      check_fail($sformatf("%s: %0d pipeline read responses for %0d reads, %0d with wrong data", label,
+                           pipe_read_responses, pipe_reads_taken, pipe_read_wrong));
+    end
+    wrong = 0;
+    for (int i = 0; i < pipe_taken; i++) expected_pipe[pipe_word(i)] = pipe_values[i];
+    for (int i = 0; i < 4 * ROUND_LINES; i++) begin
+      value_t expected;
+      word = word_t'(ROUND_BASE[25:3]) + word_t'(i);
+      expected = expected_pipe.exists(word) ? expected_pipe[word] : before_pipe[i];
+      if (device_peek(word) !== expected) begin
+        wrong++;
+        if (wrong <= 4) check_fail($sformatf("%s: word %h holds %h, expected %h", label, word, device_peek(word), expected));
+      end
+    end
+    for (int i = 0; i < 4 * STREAM_LINES; i++) begin
+      value_t expected;
+      word = word_t'(HOST_BASE[25:3]) + word_t'(i);
+      expected = (i < 4 * host_lines) ? {host_words[2 * i + 1], host_words[2 * i]} : before_host[i];
+      if (device_peek(word) !== expected) begin
+        wrong++;
+        if (wrong <= 4) check_fail($sformatf("%s: host word %h holds %h, expected %h", label, word, device_peek(word), expected));
+      end
+    end
+    if (wrong != 0) begin
+      check_fail($sformatf("%s: %0d words differ in the SDRAM", label, wrong));
+    end else begin
+      note($sformatf("%s: every written word holds its data in the SDRAM", label));
+    end
+
+    // Restore the stream settings of cases a to e
+    pipe_read_every = 0;
+    pipe_base = PIPE_BASE;
+    pipe_area_lines = STREAM_LINES;
+    pipe_stop = 0;
+    pipe_stall_limit = STALL_LIMIT;
+    host_stall_limit = STALL_LIMIT;
+  endtask
+
   // Cases by pipeline stream (none, partial lines, full lines) and host stream
   localparam string CASE_NAMES[4] = '{"a", "b", "c", "d"};
   localparam int CASE_PIPE[4] = '{1, 2, 0, 1};
@@ -777,6 +1111,133 @@ module fbc_slice_share_tb;
         judge_idle(open, close);
       end
       if (errors != errors_held) failed_cases.push_back("e");
+    end
+
+    // Run case f with one slice short, the host's and then the pipeline's
+    begin
+      int errors_short;
+      errors_short = errors;
+      for (int k = 0; k < 6; k++) begin
+        bit host_short;
+        int short_count;
+        int other_count;
+        int short_lines;
+        int bar;
+        longint short_writes[$];
+        longint gap;
+        longint unused_open;
+        longint unused_close;
+        string label;
+        host_short = (k < 3);
+        short_count = SHORT_SLICES[k % 3];
+        other_count = host_short ? SLICE_PIPE : SLICE_HOST;
+        bar = other_count + SLICE_DISP + short_count + ROUND_ALLOWANCE;
+        label = $sformatf("case f, %s slice %0d", host_short ? "host" : "pipeline", short_count);
+        u_ring.write_register(REG_SLICE_PIPE, host_short ? SLICE_PIPE : short_count);
+        u_ring.write_register(REG_SLICE_HOST, host_short ? short_count : SLICE_HOST);
+        u_ring.write_register(REG_SLICE_DISP, SLICE_DISP);
+        if (host_short) begin
+          run_rounds(label, 0, 0, SHORT_LINES, 0, unused_open, unused_close);
+          short_writes = host_writes;
+        end else begin
+          run_rounds(label, SHORT_LINES, 0, MIRROR_HOST_LINES, 0, unused_open, unused_close);
+          short_writes = pipe_writes;
+        end
+
+        // Judge the longest gap between the short-sliced source's line WRITEs
+        short_lines = short_writes.size();
+        gap = (short_lines >= 2) ? longest_gap(short_writes, short_writes[0], short_writes[short_lines - 1]) : 0;
+        $display("SLICE SHARE: %s: longest gap of %0d memory cycles between %0d line WRITEs, bar %0d (%0d + %0d + %0d + allowance %0d), %s",
+                 label, gap, short_lines, bar, other_count, SLICE_DISP, short_count, ROUND_ALLOWANCE,
+                 (short_lines >= 2 && gap <= bar) ? "pass" : "FAIL");
+        if (short_lines < 2) begin
+          check_fail($sformatf("%s: only %0d line WRITEs of the short-sliced source", label, short_lines));
+        end else if (gap > bar) begin
+          check_fail($sformatf("%s: %0d memory cycles between line WRITEs of the short-sliced source, over the bar of %0d",
+                               label, gap, bar));
+        end
+
+        // See that the host still streamed while the short pipeline slice was measured
+        if (!host_short && host_writes.size() != 0 && short_lines != 0 &&
+            host_writes[host_writes.size() - 1] < short_writes[short_lines - 1]) begin
+          check_fail($sformatf("%s: the host stream ended before the pipeline's last line", label));
+        end
+      end
+      if (errors != errors_short) failed_cases.push_back("f");
+    end
+
+    // Run case g with pipeline reads among the writes at the reset slice counts
+    begin
+      int errors_turn;
+      int pipe_bar;
+      int display_bar;
+      longint commands[$];
+      longint open;
+      longint close;
+      longint pipe_gap;
+      longint display_gap;
+      longint unused_open;
+      longint unused_close;
+      errors_turn = errors;
+      u_ring.write_register(REG_SLICE_PIPE, SLICE_PIPE);
+      u_ring.write_register(REG_SLICE_HOST, SLICE_HOST);
+      u_ring.write_register(REG_SLICE_DISP, SLICE_DISP);
+      run_rounds("case g", 0, TURN_READ_EVERY, TURN_HOST_LINES, 0, unused_open, unused_close);
+
+      // Judge the pipeline's longest gap between commands and the display's between READs
+      commands = {pipe_writes, pipe_reads};
+      commands.sort();
+      pipe_bar = SLICE_HOST + SLICE_DISP + ROUND_ALLOWANCE;
+      display_bar = SLICE_PIPE + SLICE_HOST + 2 * BOUNDARY_OVERRUN + REFRESH_RUN + DISPLAY_FIRST_WORD +
+                    DISPLAY_WAIT_ALLOWANCE;
+      if (commands.size() < 2 || pipe_reads.size() == 0 || display_reads.size() < 2) begin
+        check_fail($sformatf("case g: %0d pipeline commands, %0d of them READs, and %0d display READs to measure",
+                             commands.size(), pipe_reads.size(), display_reads.size()));
+      end else begin
+        open = commands[0];
+        close = pipe_close;
+        pipe_gap = longest_gap(commands, open, close);
+        display_gap = longest_gap(display_reads, open, close);
+        $display("SLICE SHARE: case g pipeline: longest gap of %0d memory cycles between %0d commands, %0d of them READs, in %0d memory cycles, bar %0d (%0d + %0d + allowance %0d), %s",
+                 pipe_gap, writes_between(commands, open, close), writes_between(pipe_reads, open, close),
+                 close - open, pipe_bar, SLICE_HOST, SLICE_DISP, ROUND_ALLOWANCE, pipe_gap <= pipe_bar ? "pass" : "FAIL");
+        $display("SLICE SHARE: case g display: longest gap of %0d memory cycles between %0d READs, bar %0d (wait %0d + allowance %0d), %s",
+                 display_gap, writes_between(display_reads, open, close), display_bar,
+                 display_bar - DISPLAY_WAIT_ALLOWANCE, DISPLAY_WAIT_ALLOWANCE, display_gap <= display_bar ? "pass" : "FAIL");
+        if (pipe_gap > pipe_bar) begin
+          check_fail($sformatf("case g: pipeline commands %0d memory cycles apart, over the bar of %0d", pipe_gap, pipe_bar));
+        end
+        if (display_gap > display_bar) begin
+          check_fail($sformatf("case g: display READs %0d memory cycles apart, over the bar of %0d", display_gap,
+                               display_bar));
+        end
+      end
+      if (errors != errors_turn) failed_cases.push_back("g");
+    end
+
+    // Run case h with a host that stops in mid-line beside a pipeline stream
+    begin
+      int errors_stall;
+      longint stall_open;
+      longint stall_close;
+      longint longest;
+      int over_bar;
+      errors_stall = errors;
+      run_rounds("case h", 0, 0, STALL_HOST_LINES, STALL_WORD, stall_open, stall_close);
+
+      // Judge the longest idle stretch of the bus while the host holds its words back
+      if (stall_open == 0 || stall_close <= stall_open) begin
+        check_fail("case h: the host never reached its stall word, so the stall went unmeasured");
+      end else begin
+        idle_stretches(stall_open, stall_close, STALL_IDLE_BAR, longest, over_bar);
+        $display("SLICE SHARE: case h idle bus: longest stretch of %0d memory cycles without a command in %0d stalled memory cycles, %0d over the bar, bar %0d, %s",
+                 longest, stall_close - stall_open, over_bar, STALL_IDLE_BAR, longest <= STALL_IDLE_BAR ? "pass" : "FAIL");
+        if (longest > STALL_IDLE_BAR) begin
+          check_fail($sformatf("case h: bus idle for %0d memory cycles while the host stalled in mid-line, over the bar of %0d, %0d times",
+                               longest, STALL_IDLE_BAR, over_bar));
+        end
+      end
+      if (errors != errors_stall) failed_cases.push_back("h");
     end
 
     // Report and finish
