@@ -1190,9 +1190,10 @@ module fbc_slice_share_tb;
       pipe_bar = SLICE_HOST + SLICE_DISP + ROUND_ALLOWANCE;
       display_bar = SLICE_PIPE + SLICE_HOST + 2 * BOUNDARY_OVERRUN + REFRESH_RUN + DISPLAY_FIRST_WORD +
                     DISPLAY_WAIT_ALLOWANCE;
-      if (commands.size() < 2 || pipe_reads.size() == 0 || display_reads.size() < 2) begin
-        check_fail($sformatf("case g: %0d pipeline commands, %0d of them READs, and %0d display READs to measure",
-                             commands.size(), pipe_reads.size(), display_reads.size()));
+      if (commands.size() < 2 || pipe_reads.size() == 0 || display_reads.size() < 2 || pipe_close <= commands[0] + 1000) begin
+        check_fail($sformatf("case g: %0d pipeline commands, %0d of them READs, and %0d display READs to measure, in a window of %0d memory cycles",
+                             commands.size(), pipe_reads.size(), display_reads.size(),
+                             commands.size() != 0 ? pipe_close - commands[0] : 0));
       end else begin
         open = commands[0];
         close = pipe_close;
