@@ -170,7 +170,9 @@ timescale = "1ns/1ps"
 # Pipeline and host write streams with the display off and then taking a word every core cycle, where each
 # source must keep most of its slice's share of the rate it reached alone, and the data must land in memory.
 # With a one-cycle pipeline slice that often leaves both line buffers staged, the bus must never idle for half
-# a host slice while both streams wait.
+# a host slice while both streams wait. A host or pipeline slice of 1, 4 or 8 cycles must still write a line in
+# every round, pipeline reads among the writes must keep the pipeline's turn within a round and the display's
+# wait within its bound, and a host that stops in mid-line must not leave the bus idle past a host slice.
 [[extra_bench]]
 top = "fbc_slice_share_tb"
 files = [
