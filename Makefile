@@ -243,7 +243,7 @@ OWN_CHECKS_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-negative clock-check clock-check-negative scan-shift \
   scan-shift-negative scan-shift-final scan-shift-final-negative xprop xprop-negative clock-ctrl-sim head-latency \
   head-latency-negative bench-negative equiv views views-check-negative idle-target idle-target-negative \
-  idle-power-negative unit-equivalence unit-equivalence-negative write-rate
+  idle-power-negative unit-equivalence unit-equivalence-negative write-rate unit
 
 own-checks:
 	@mkdir -p $(LOG_DIR)

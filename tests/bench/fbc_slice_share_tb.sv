@@ -15,9 +15,12 @@ module fbc_slice_share_tb;
   // A slice may run 20 cycles past its count to reach a burst boundary
   localparam int BOUNDARY_OVERRUN = 20;
 
+  // A pipeline or host slice may first finish a staged line, four beats of up to 12 cycles each and two to accept it
+  localparam int LINE_FINISH = 54;
+
   // Part of the share that a rate beside the display must reach
   // A window holds only three to five rounds, and the part rounds at its ends, refresh and the row turns at
-  // each slice change can take a tenth of it. A slice that ends early at a waiting line write gives an eighth.
+  // each slice change can take a tenth of it.
   localparam real SHARE_FRACTION = 0.8;
 
   // Slice counts of case e
@@ -34,16 +37,15 @@ module fbc_slice_share_tb;
   localparam int IDLE_BAR = HELD_SLICE_HOST / 2;
 
   // Overrun allowance of a round beside the display, in memory cycles
-  // Each of the three slices may pass its count by a burst, nine refreshes can come back to back
-  // (T_RP + 9 x T_RFC), and each of the two choices in a round may wait the credit grace.
+  // Each of the three slices may pass its count by a burst, the other writer's slice may first finish a line,
+  // nine refreshes can come back to back (T_RP + 9 x T_RFC), and each of the two choices in a round may wait
+  // the credit grace.
   localparam int REFRESH_RUN = 65;
   localparam int CREDIT_GRACE = 12;
-  localparam int ROUND_ALLOWANCE = 3 * BOUNDARY_OVERRUN + REFRESH_RUN + 2 * CREDIT_GRACE;
+  localparam int ROUND_ALLOWANCE = 3 * BOUNDARY_OVERRUN + LINE_FINISH + REFRESH_RUN + 2 * CREDIT_GRACE;
 
-  // Display wait of the Display slices section and its allowance
-  // The section's sum leaves out the credit grace, which the choice of each of the two other slices may spend.
+  // Display wait of the Display slices section
   localparam int DISPLAY_FIRST_WORD = 20;
-  localparam int DISPLAY_WAIT_ALLOWANCE = 2 * CREDIT_GRACE;
 
   // Short slice counts of case f, and the lines that the short-sliced source writes
   localparam int SHORT_SLICES[3] = '{1, 4, 8};
@@ -1188,8 +1190,8 @@ module fbc_slice_share_tb;
       commands = {pipe_writes, pipe_reads};
       commands.sort();
       pipe_bar = SLICE_HOST + SLICE_DISP + ROUND_ALLOWANCE;
-      display_bar = SLICE_PIPE + SLICE_HOST + 2 * BOUNDARY_OVERRUN + REFRESH_RUN + DISPLAY_FIRST_WORD +
-                    DISPLAY_WAIT_ALLOWANCE;
+      display_bar = SLICE_PIPE + SLICE_HOST + 2 * (LINE_FINISH + BOUNDARY_OVERRUN) + CREDIT_GRACE + REFRESH_RUN +
+                    DISPLAY_FIRST_WORD;
       if (commands.size() < 2 || pipe_reads.size() == 0 || display_reads.size() < 2 || pipe_close <= commands[0] + 1000) begin
         check_fail($sformatf("case g: %0d pipeline commands, %0d of them READs, and %0d display READs to measure, in a window of %0d memory cycles",
                              commands.size(), pipe_reads.size(), display_reads.size(),
@@ -1202,9 +1204,9 @@ module fbc_slice_share_tb;
         $display("SLICE SHARE: case g pipeline: longest gap of %0d memory cycles between %0d commands, %0d of them READs, in %0d memory cycles, bar %0d (%0d + %0d + allowance %0d), %s",
                  pipe_gap, writes_between(commands, open, close), writes_between(pipe_reads, open, close),
                  close - open, pipe_bar, SLICE_HOST, SLICE_DISP, ROUND_ALLOWANCE, pipe_gap <= pipe_bar ? "pass" : "FAIL");
-        $display("SLICE SHARE: case g display: longest gap of %0d memory cycles between %0d READs, bar %0d (wait %0d + allowance %0d), %s",
+        $display("SLICE SHARE: case g display: longest gap of %0d memory cycles between %0d READs, bar %0d, %s",
                  display_gap, writes_between(display_reads, open, close), display_bar,
-                 display_bar - DISPLAY_WAIT_ALLOWANCE, DISPLAY_WAIT_ALLOWANCE, display_gap <= display_bar ? "pass" : "FAIL");
+                 display_gap <= display_bar ? "pass" : "FAIL");
         if (pipe_gap > pipe_bar) begin
           check_fail($sformatf("case g: pipeline commands %0d memory cycles apart, over the bar of %0d", pipe_gap, pipe_bar));
         end
