@@ -119,6 +119,10 @@ write_list slice_turn_display_starves $kit \
   $(echo "$design_files" | sed "s|^$root/rtl/fbc_arbiter.sv\$|$build/fbc_arbiter_display_starves.sv|") \
   "$root/tests/unit/mem/slice_turn_tb.sv"
 
+# Slice rules bench on the design's own files
+# shellcheck disable=SC2086
+write_list slice_rules $kit $design_files "$root/tests/unit/mem/slice_rules_tb.sv"
+
 # Run one bench and judge it by its verdict line
 run() {
   list=$1
@@ -225,6 +229,9 @@ run_failing tb_flush_flush_held_write tb_flush +case=held_write
 echo "run_benches: slice turns at the memory side"
 run slice_turn fbc_slice_turn_unit_tb
 run_failing slice_turn_display_starves fbc_slice_turn_unit_tb
+
+echo "run_benches: slice choice and line staging rules at the memory side"
+run slice_rules fbc_slice_rules_unit_tb
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"
