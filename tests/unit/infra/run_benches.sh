@@ -119,9 +119,25 @@ write_list slice_turn_display_starves $kit \
   $(echo "$design_files" | sed "s|^$root/rtl/fbc_arbiter.sv\$|$build/fbc_arbiter_display_starves.sv|") \
   "$root/tests/unit/mem/slice_turn_tb.sv"
 
-# Slice rules bench on the design's own files
+# Slice rules bench on the design's own files, and on an arbiter or merge engine from each of its sed cases
 # shellcheck disable=SC2086
 write_list slice_rules $kit $design_files "$root/tests/unit/mem/slice_rules_tb.sv"
+for case in fbc_arbiter.credit_turn fbc_merge_clear.wait_other_buffer; do
+  module=${case%%.*}
+  if ! echo "$design_files" | grep -q "^$root/rtl/$module.sv\$"; then
+    echo "run_benches: design.json does not list rtl/$module.sv" >&2
+    exit 1
+  fi
+  sed -f "$root/tests/cases/bench/$case.sed" "$root/rtl/$module.sv" > "$build/$case.sv"
+  if cmp -s "$root/rtl/$module.sv" "$build/$case.sv"; then
+    echo "run_benches: $case.sed no longer changes $module.sv" >&2
+    exit 1
+  fi
+  # shellcheck disable=SC2086
+  write_list "slice_rules_$case" $kit \
+    $(echo "$design_files" | sed "s|^$root/rtl/$module.sv\$|$build/$case.sv|") \
+    "$root/tests/unit/mem/slice_rules_tb.sv"
+done
 
 # Run one bench and judge it by its verdict line
 run() {
@@ -232,6 +248,8 @@ run_failing slice_turn_display_starves fbc_slice_turn_unit_tb
 
 echo "run_benches: slice choice and line staging rules at the memory side"
 run slice_rules fbc_slice_rules_unit_tb
+run_failing slice_rules_fbc_arbiter.credit_turn fbc_slice_rules_unit_tb +setting=turn_reads
+run_failing slice_rules_fbc_merge_clear.wait_other_buffer fbc_slice_rules_unit_tb +setting=host_stall
 
 if [ "$failures" -ne 0 ]; then
   echo "run_benches: FAIL, $failures runs failed"
