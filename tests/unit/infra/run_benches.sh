@@ -122,7 +122,8 @@ write_list slice_turn_display_starves $kit \
 # Slice rules bench on the design's own files, and on an arbiter or merge engine from each of its sed cases
 # shellcheck disable=SC2086
 write_list slice_rules $kit $design_files "$root/tests/unit/mem/slice_rules_tb.sv"
-for case in fbc_arbiter.credit_turn fbc_merge_clear.wait_other_buffer; do
+for case in fbc_arbiter.credit_turn fbc_arbiter.read_grant_turn fbc_arbiter.end_cycle_alloc \
+  fbc_merge_clear.wait_other_buffer; do
   module=${case%%.*}
   if ! echo "$design_files" | grep -q "^$root/rtl/$module.sv\$"; then
     echo "run_benches: design.json does not list rtl/$module.sv" >&2
@@ -249,6 +250,8 @@ run_failing slice_turn_display_starves fbc_slice_turn_unit_tb
 echo "run_benches: slice choice and line staging rules at the memory side"
 run slice_rules fbc_slice_rules_unit_tb
 run_failing slice_rules_fbc_arbiter.credit_turn fbc_slice_rules_unit_tb +setting=turn_reads
+run_failing slice_rules_fbc_arbiter.read_grant_turn fbc_slice_rules_unit_tb +setting=turn_reads
+run_failing slice_rules_fbc_arbiter.end_cycle_alloc fbc_slice_rules_unit_tb +setting=line_share
 run_failing slice_rules_fbc_merge_clear.wait_other_buffer fbc_slice_rules_unit_tb +setting=host_stall
 
 if [ "$failures" -ne 0 ]; then
