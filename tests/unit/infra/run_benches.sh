@@ -251,6 +251,7 @@ echo "run_benches: slice choice and line staging rules at the memory side"
 run slice_rules fbc_slice_rules_unit_tb
 run_failing slice_rules_fbc_arbiter.credit_turn fbc_slice_rules_unit_tb +setting=turn_reads
 run_failing slice_rules_fbc_arbiter.read_grant_turn fbc_slice_rules_unit_tb +setting=turn_reads
+run_failing slice_rules_fbc_arbiter.read_grant_turn fbc_slice_rules_unit_tb +setting=turn_reads_short
 run_failing slice_rules_fbc_arbiter.end_cycle_alloc fbc_slice_rules_unit_tb +setting=line_share
 run_failing slice_rules_fbc_merge_clear.wait_other_buffer fbc_slice_rules_unit_tb +setting=host_stall
 

@@ -177,6 +177,7 @@ module fbc_slice_rules_unit_tb;
   longint cycle = 0;
   longint window_start = 0;
   logic setting_failed = 1'b0;
+  logic judging = 1'b0;
   string setting_reason = "";
   int pipe_pushed = 0;
   int pipe_writes_pushed = 0;
@@ -185,6 +186,9 @@ module fbc_slice_rules_unit_tb;
   int pipe_window_lines = 0;
   longint pipe_since = 0;
   int pipe_gap = 0;
+  logic host_run_open = 1'b0;
+  int host_slices_between = 0;
+  int host_slices_most = 0;
   int host_words = 0;
   int host_lines_issued = 0;
   longint host_stall_start = 0;
@@ -232,7 +236,7 @@ module fbc_slice_rules_unit_tb;
   task automatic fail(string reason);
     if (!setting_failed) begin
       setting_failed = 1'b1;
-      setting_reason = $sformatf("%s at cycle %0d", reason, cycle);
+      setting_reason = judging ? reason : $sformatf("%s at cycle %0d", reason, cycle);
     end
   endtask
 
@@ -391,8 +395,11 @@ module fbc_slice_rules_unit_tb;
   endtask
 
   // Record a column command against its source
+  // Host slices are counted as runs of host commands between two pipeline commands.
   task automatic note_column(logic write, logic [LINE_BITS-1:0] line);
     if ((line >= PIPE_READ_BASE) && (line < HOST_BASE)) begin
+      host_run_open = 1'b0;
+      host_slices_between = 0;
       pipe_issued++;
       if (pipe_issued < pipe_pushed) begin
         pipe_since = cycle;
@@ -418,8 +425,16 @@ module fbc_slice_rules_unit_tb;
       if (!write) begin
         fail($sformatf("READ of host line %h, which was never read", line));
       end
+      if (!host_run_open) begin
+        host_slices_between++;
+      end
+      if ((cycle >= window_start) && (pipe_issued < pipe_pushed) && (host_slices_between > host_slices_most)) begin
+        host_slices_most = host_slices_between;
+      end
+      host_run_open = 1'b1;
       host_lines_issued++;
     end else begin
+      host_run_open = 1'b0;
       end_run();
       if (write) begin
         fail($sformatf("WRITE of display line %h", line));
@@ -577,6 +592,7 @@ module fbc_slice_rules_unit_tb;
     dfi_rddata_valid = 1'b0;
     drain_phase = 0;
     setting_failed = 1'b0;
+    judging = 1'b0;
     setting_reason = "";
     window_start = 64'h7FFF_FFFF_FFFF_FFFF;
     pipe_pushed = 0;
@@ -585,6 +601,9 @@ module fbc_slice_rules_unit_tb;
     pipe_writes_issued = 0;
     pipe_window_lines = 0;
     pipe_gap = 0;
+    host_run_open = 1'b0;
+    host_slices_between = 0;
+    host_slices_most = 0;
     host_words = 0;
     host_lines_issued = 0;
     host_stalled = 1'b0;
@@ -734,6 +753,7 @@ module fbc_slice_rules_unit_tb;
   task automatic judge(string name);
     int turn_bar;
     int idle_bar;
+    judging = 1'b1;
 
     // A pipeline request waits at most the two other slices, each with its line and burst overruns, the
     // wait at the choice, a run of refreshes, its own credit grace and its path to the port
@@ -747,14 +767,22 @@ module fbc_slice_rules_unit_tb;
     if (check_turn) begin
       $display("setting %s: pipeline longest gap %0d cycles between commands, bar %0d, %0d pipeline, %0d host and %0d display lines, %0d refreshes",
         name, pipe_gap, turn_bar, pipe_issued, host_lines_issued, display_issued, refreshes);
+      $display("setting %s: at most %0d host slices between two pipeline commands, bar 1", name, host_slices_most);
+      if (pipe_gap > turn_bar) begin
+        fail($sformatf("pipeline waited %0d cycles between commands, over the bar of %0d", pipe_gap, turn_bar));
+      end
+
+      // Allow one host slice between two pipeline commands
+      // At these drain rates return space comes back well within the credit grace, so a waiting pipeline
+      // read keeps its turn at every choice and is never passed over for a second host slice.
+      if (host_slices_most > 1) begin
+        fail($sformatf("%0d host slices ran while a pipeline request waited", host_slices_most));
+      end
       if (pipe_issued < 100) begin
         fail($sformatf("only %0d pipeline commands to measure", pipe_issued));
       end
       if (host_lines_issued == 0) begin
         fail("no host line written, so no host slice came between");
-      end
-      if (pipe_gap > turn_bar) begin
-        fail($sformatf("pipeline waited %0d cycles between commands, over the bar of %0d", pipe_gap, turn_bar));
       end
     end
     if (check_idle) begin
