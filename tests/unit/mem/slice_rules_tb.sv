@@ -193,7 +193,7 @@ module fbc_slice_rules_unit_tb;
   int host_lines_issued = 0;
   longint host_stall_start = 0;
   logic host_stalled = 1'b0;
-  logic host_line_held = 1'b0;
+  int host_taken_first_write = -1;
   int display_lines = 0;
   int display_issued = 0;
   int refreshes = 0;
@@ -324,7 +324,6 @@ module fbc_slice_rules_unit_tb;
       if (!host_stalled) begin
         host_stalled = 1'b1;
         host_stall_start = cycle;
-        host_line_held = (host_lines_issued == 0);
         $display("setting %s: host words stop after word %0d at cycle %0d", setting_name, host_words, cycle);
       end
       if (cycle - host_stall_start < HOST_STALL_CYCLES) begin
@@ -432,6 +431,9 @@ module fbc_slice_rules_unit_tb;
         host_slices_most = host_slices_between;
       end
       host_run_open = 1'b1;
+      if (host_lines_issued == 0) begin
+        host_taken_first_write = hq_head;
+      end
       host_lines_issued++;
     end else begin
       host_run_open = 1'b0;
@@ -607,7 +609,7 @@ module fbc_slice_rules_unit_tb;
     host_words = 0;
     host_lines_issued = 0;
     host_stalled = 1'b0;
-    host_line_held = 1'b0;
+    host_taken_first_write = -1;
     display_lines = 0;
     display_issued = 0;
     refreshes = 0;
@@ -786,14 +788,21 @@ module fbc_slice_rules_unit_tb;
       end
     end
     if (check_idle) begin
-      $display("setting %s: longest stretch without a command %0d cycles while pipeline writes waited, bar %0d, host's first line %s its words stopped, %0d pipeline and %0d host lines",
-        name, idle_longest, idle_bar, host_line_held ? "not written when" : "written before", pipe_writes_issued,
-        host_lines_issued);
+      $display("setting %s: longest stretch without a command %0d cycles while pipeline writes waited, bar %0d, %0d pipeline and %0d host lines",
+        name, idle_longest, idle_bar, pipe_writes_issued, host_lines_issued);
+      $display("setting %s: host words taken before its first line WRITE %0d, at least %0d wanted", name,
+        host_taken_first_write, host_stall_words);
       if (idle_longest > idle_bar) begin
         fail($sformatf("bus idle for %0d cycles while pipeline writes waited, over the bar of %0d", idle_longest, idle_bar));
       end
-      if (!host_line_held) begin
-        fail("the host's first line was written before its words stopped, so both buffers never held host lines");
+
+      // Require the second host line staged before the first is written
+      // Only then do both buffers hold host lines, which is the state under test.
+      if (host_taken_first_write < 0) begin
+        fail("no host line written, so the state under test went unconfirmed");
+      end else if (host_taken_first_write < host_stall_words) begin
+        fail($sformatf("the host's first line was written after %0d of its words were taken, so both buffers never held host lines",
+          host_taken_first_write));
       end
     end
     if (check_spacing) begin
