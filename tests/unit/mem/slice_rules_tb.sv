@@ -42,10 +42,10 @@ module fbc_slice_rules_unit_tb;
   localparam int SLOW_ROW_CYCLE = 31;
 
   // Spacing of pipeline line WRITEs in one pipeline slice
-  // With both buffers a line is staged while the one before it is on the bus, so the WRITEs can leave
-  // one burst of 4 cycles apart. With one buffer a line is staged only after the last beat of the one
-  // before it, and its four beats, its acceptance and the path to the port add at least 13 cycles.
-  // A run of RUN_LINES or more WRITEs may average at most LINE_SPACING_BAR cycles apart, between the two.
+  // With both buffers a line is staged while the one before it is on the bus, and on an open row the
+  // WRITEs leave 6 and 7 cycles apart in turn. With one buffer a line is staged only after the last beat
+  // of the one before it, and its four beats, its acceptance and the path to the port take it to about
+  // 13. A run of RUN_LINES or more WRITEs may average at most LINE_SPACING_BAR cycles apart, between the two.
   localparam int RUN_LINES = 8;
   localparam int LINE_SPACING_BAR = 10;
 
