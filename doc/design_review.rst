@@ -813,3 +813,103 @@ needed a change of the RTL.
        that grants one, and the grace. The choice stays within one
        ``clk_mem`` cycle (sign-off ``slack``).
      - ``make unit`` (memory-side slice turn bench); ``fbc_slice_turn_tb``
+
+Review of the release 3.1 change
+--------------------------------
+
+Release 3.1 changes when a line write that waits for a line buffer keeps its
+source's slice, and with it when a source may stage a line, how a slice ends
+at its count, and how the choice treats a reader blocked by credits. The
+Arbitration section was reviewed three times, each time with the
+requirements, the specification and the RTL at hand, and the cases were
+worked in a simulation harness around the memory side with ideal queues,
+20,000 memory cycles each, which is not part of the project. The cases that
+the top-level benches cannot reach were then written into the memory-side
+bench ``tests/unit/mem/slice_rules_tb.sv`` of ``make unit``. Each round found
+faults of the rule as it then stood, and the RTL and the section were changed
+before the next. Line counts below are lines in 20,000 memory cycles from that
+harness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Either source could stage a line in any slice. A host line staged
+       during the pipeline slice held one buffer through it, so the pipeline
+       ran on the other at one line in 13 cycles, and in the host slice the
+       pipeline restaged both buffers, so the host slice ended after one or
+       two lines (pipeline 1528, host 55, against 2013 and 927 for release
+       3.0).
+     - serious
+     - A source allocates a line buffer only during its own slice.
+     - ``fbc_slice_share_tb`` case d; the waiting write's condition by the
+       memory-side bench ``slice_rules_tb`` (host stall) and the case
+       ``fbc_merge_clear.wait_other_buffer``
+   * - H2
+     - The words did not define a staged line, said that a buffer was freed
+       by a write in the command queue although the entry leaves the queue
+       when its WRITE is decided, and gave two conditions that disagreed when
+       one buffer was staged for each source.
+     - minor
+     - A staged line is defined from allocation to acceptance, and the
+       condition is given once.
+     - none, a change of the words
+   * - H3
+     - A line allocated in the last cycle of a slice held its buffer through
+       the other source's slice (pipeline 1542, host 461).
+     - serious
+     - No allocation at or past the count, and a slice at its count goes on
+       until its staged line is accepted, waiting up to 12 cycles for each
+       beat.
+     - ``fbc_slice_share_tb`` case d
+   * - H4
+     - A slice of 1 to 8 cycles ended before it could stage a line, so that
+       source starved (host 4, 21 and 39 lines at ``SLICE_HOST`` 1, 4 and 8).
+     - moderate
+     - A slice that has granted nothing by its count goes on until its first
+       grant.
+     - ``fbc_slice_share_tb`` case f and the case
+       ``fbc_arbiter.short_slice``
+   * - H5
+     - A pipeline read blocked by credits after a display slice that filled
+       the return FIFO was passed over, the host was chosen, and the display
+       came first again, so the pipeline had no slice for 11,907 cycles.
+     - serious
+     - The first source in turn with a request keeps its turn for 12 cycles
+       of credit block when it is the pipeline or the display.
+     - ``fbc_slice_share_tb`` case g; ``slice_rules_tb`` (pipeline reads)
+       and the case ``fbc_arbiter.credit_turn``
+   * - H6
+     - A display slice that reached its count in a cycle that granted a read
+       passed over the pipeline for that grant before the credit flags showed
+       it blocked, so the turn was not kept (3,111 cycles without a pipeline
+       grant, in rounds of about 390).
+     - serious
+     - A pipeline or display source passed over for a read grant counts as
+       blocked at the choice.
+     - ``slice_rules_tb`` (pipeline reads) and the case
+       ``fbc_arbiter.read_grant_turn``
+   * - H7
+     - A host slice that ended early because its queue ran dry for a cycle
+       still allocated a buffer in that cycle, so the pipeline again ran on
+       one buffer (1467 pipeline lines against 2849 with the fix, host words
+       every four cycles).
+     - serious
+     - No allocation in the cycle in which a slice ends.
+     - ``slice_rules_tb`` (line spacing) and the case
+       ``fbc_arbiter.end_cycle_alloc``
+   * - H8
+     - Display slices still allowed each slice 20 cycles past its count, but
+       finishing a staged line can take more (43 cycles seen with data words
+       12 cycles apart), so the stated worst wait did not hold.
+     - moderate
+     - Display slices derives 54 cycles to finish a line, a worst wait of 885
+       cycles and a round 4% ahead of the display.
+     - ``fbc_slice_share_tb`` case g measures the display's longest gap
+       against 885 cycles
