@@ -112,7 +112,7 @@ further inside the block, over the met2 blockage.
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 32)
+.. csv-table:: Signal pins by bus (run 34)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
@@ -181,7 +181,7 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 32)
+.. csv-table:: Supply pins (run 34)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
@@ -869,18 +869,18 @@ They hold 13,160 flops in all, and one load takes 1,878 ``scan_clk`` cycles.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 32)
+.. csv-table:: Scan chains (run 34)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
-   "0", "clk_core", "1,815", "no", "u_read_bufs.u_host.write_pointer[2]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[2]$_DFFE_PP_"
-   "1", "clk_core", "1,815", "no", "u_read_bufs.u_disp.fill_data[53]$_DFF_P_", "u_pipe_in.read_low_bits[0]$_DFF_P_"
-   "2", "clk_core", "1,815", "no", "u_wcb.u_marker.mask_latest[38]$_DFFE_PP1P_", "u_pipe_in.read_head_valid$_DFF_PP0_"
-   "3", "clk_core", "1,814", "no", "u_wcb.word_used$_DFF_P_", "u_wcb.line_tag[7][2]$_DFF_P_"
-   "4", "clk_ring", "268", "no", "u_ring.ring_out_data[6]$_DFF_PP0_", "u_ring.ring_out_valid$_DFF_PP0_"
-   "5", "clk_mem", "1,878", "no", "u_read_return.storage[214]$_DFF_P_", "u_mem_side.u_microcode.words[4][1]$_DFFE_PP1P_"
-   "6", "clk_mem", "1,878", "no", "u_read_return.storage[1050]$_DFF_P_", "u_mem_side.u_microcode.words[30][14]$_DFFE_PP0P_"
-   "7", "clk_mem", "1,877", "no", "u_mem_side.u_merge_clear.line_data[492]$_DFFE_PP_", "u_mem_side.u_sequencer.u_banks.g_bank[3].u_rc.count[3]$_DFF_PP0_"
+   "0", "clk_core", "1,815", "no", "u_read_bufs.u_host.write_pointer[1]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[2]$_DFFE_PP_"
+   "1", "clk_core", "1,815", "no", "u_write_data.storage[5]$_DFF_P_", "u_read_bufs.u_host.reserved[6]$_DFF_PP0_"
+   "2", "clk_core", "1,815", "no", "u_wcb.u_marker.entry_value[1][62]$_DFFE_PP1P_", "u_core_regs.mask_high[11]$_DFFE_PP1P_"
+   "3", "clk_core", "1,814", "no", "u_read_bufs.u_disp.fill_data[4]$_DFF_P_", "u_wcb.line_flush[15]$_DFF_PP0_"
+   "4", "clk_ring", "268", "no", "u_ring_core_link.u_slave_state_sync.stage2[0]$_DFF_PP0_", "u_ring.ring_out_valid$_DFF_PP0_"
+   "5", "clk_mem", "1,881", "no", "u_read_return.storage[1594]$_DFF_P_", "u_mem_side.u_microcode.words[34][0]$_DFFE_PP1P_"
+   "6", "clk_mem", "1,881", "no", "u_read_return.storage[258]$_DFF_P_", "u_mem_side.u_regs.acc_rdata[11]$_DFFE_PP0P_"
+   "7", "clk_mem", "1,880", "no", "u_mem_side.u_returns.merge_data[29]$_DFF_PP0_", "u_mem_side.u_regs.clear_base[18]$_DFFE_PP0P_"
 
 .. end generated chains
 
@@ -1244,29 +1244,29 @@ connected.
 
 .. begin generated spares
 
-.. csv-table:: Spare cell clusters (run 32)
+.. csv-table:: Spare cell clusters (run 34)
    :header: "Cluster", "Where", "x (um)", "y (um)", "Cells"
    :widths: 20 14 10 10 8
 
-   "spare_south_00", "south strip", "55.759", "124.343", "14"
+   "spare_south_00", "south strip", "55.430", "125.314", "14"
    "spare_south_01", "south strip", "255.694", "126.091", "14"
-   "spare_south_02", "south strip", "455.466", "125.509", "14"
+   "spare_south_02", "south strip", "456.353", "125.314", "14"
    "spare_south_03", "south strip", "654.777", "124.926", "14"
    "spare_south_04", "south strip", "855.501", "125.120", "14"
    "spare_south_05", "south strip", "1055.470", "125.314", "14"
-   "spare_south_06", "south strip", "1257.541", "122.400", "14"
-   "spare_south_07", "south strip", "1453.304", "127.451", "14"
-   "spare_south_08", "south strip", "1654.259", "125.120", "14"
-   "spare_south_09", "south strip", "1851.533", "124.343", "14"
-   "spare_south_10", "south strip", "2053.144", "123.566", "14"
-   "spare_south_11", "south strip", "2258.140", "125.314", "14"
-   "spare_south_12", "south strip", "2456.991", "122.011", "14"
-   "spare_south_13", "south strip", "2656.204", "123.760", "14"
-   "spare_south_14", "south strip", "2857.914", "122.011", "14"
-   "spare_south_15", "south strip", "3055.911", "126.286", "14"
-   "spare_south_16", "south strip", "3251.970", "126.674", "14"
-   "spare_south_17", "south strip", "3457.754", "129.006", "14"
-   "spare_south_18", "south strip", "3656.441", "128.229", "14"
+   "spare_south_06", "south strip", "1255.110", "125.314", "14"
+   "spare_south_07", "south strip", "1455.046", "124.926", "14"
+   "spare_south_08", "south strip", "1659.516", "122.400", "14"
+   "spare_south_09", "south strip", "1856.659", "127.257", "14"
+   "spare_south_10", "south strip", "2046.869", "124.926", "14"
+   "spare_south_11", "south strip", "2258.731", "124.731", "14"
+   "spare_south_12", "south strip", "2453.246", "127.063", "14"
+   "spare_south_13", "south strip", "2647.136", "124.149", "14"
+   "spare_south_14", "south strip", "2853.216", "128.617", "14"
+   "spare_south_15", "south strip", "3056.569", "127.063", "14"
+   "spare_south_16", "south strip", "3258.377", "122.011", "14"
+   "spare_south_17", "south strip", "3455.947", "125.314", "14"
+   "spare_south_18", "south strip", "3655.521", "125.314", "14"
    "spare_south_19", "south strip", "3855.687", "124.149", "14"
    "spare_south_20", "south strip", "4055.557", "124.149", "14"
    "spare_south_21", "south strip", "4256.051", "125.314", "14"
@@ -1283,23 +1283,23 @@ connected.
    "spare_north_03", "north strip", "655.500", "823.966", "14"
    "spare_north_04", "north strip", "855.469", "823.966", "14"
    "spare_north_05", "north strip", "1054.813", "824.354", "14"
-   "spare_north_06", "north strip", "1255.307", "824.160", "14"
-   "spare_north_07", "north strip", "1453.929", "823.966", "14"
-   "spare_north_08", "north strip", "1658.070", "824.549", "14"
-   "spare_north_09", "north strip", "1855.443", "822.217", "14"
-   "spare_north_10", "north strip", "2060.143", "821.829", "14"
-   "spare_north_11", "north strip", "2258.731", "824.937", "14"
-   "spare_north_12", "north strip", "2457.846", "822.217", "14"
-   "spare_north_13", "north strip", "2654.036", "821.246", "14"
-   "spare_north_14", "north strip", "2856.173", "826.491", "14"
-   "spare_north_15", "north strip", "3055.813", "823.966", "14"
+   "spare_north_06", "north strip", "1255.471", "824.937", "14"
+   "spare_north_07", "north strip", "1454.619", "814.057", "14"
+   "spare_north_08", "north strip", "1660.074", "822.800", "14"
+   "spare_north_09", "north strip", "1855.837", "826.686", "14"
+   "spare_north_10", "north strip", "2059.354", "822.217", "14"
+   "spare_north_11", "north strip", "2252.751", "829.989", "14"
+   "spare_north_12", "north strip", "2456.663", "825.714", "14"
+   "spare_north_13", "north strip", "2661.001", "829.600", "14"
+   "spare_north_14", "north strip", "2854.399", "823.966", "14"
+   "spare_north_15", "north strip", "3056.371", "824.937", "14"
    "spare_north_16", "north strip", "3255.387", "823.966", "14"
-   "spare_north_17", "north strip", "3447.733", "820.857", "14"
-   "spare_north_18", "north strip", "3659.103", "821.634", "14"
-   "spare_north_19", "north strip", "3856.311", "824.549", "14"
-   "spare_north_20", "north strip", "4051.351", "826.686", "14"
-   "spare_north_21", "north strip", "4258.351", "825.714", "14"
-   "spare_north_22", "north strip", "4455.363", "824.160", "14"
+   "spare_north_17", "north strip", "3456.177", "824.160", "14"
+   "spare_north_18", "north strip", "3658.019", "820.469", "14"
+   "spare_north_19", "north strip", "3855.589", "817.943", "14"
+   "spare_north_20", "north strip", "4051.779", "827.657", "14"
+   "spare_north_21", "north strip", "4256.019", "828.046", "14"
+   "spare_north_22", "north strip", "4449.777", "817.749", "14"
    "spare_north_23", "north strip", "4656.120", "823.966", "14"
    "spare_north_24", "north strip", "4855.464", "823.966", "14"
    "spare_north_25", "north strip", "5055.926", "825.131", "14"
@@ -1466,7 +1466,7 @@ the positions of release 1.1, 2.0 and 2.1.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 32)
+.. csv-table:: Pipeline write pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1571,7 +1571,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "pipe_wr_ready", "output", "north", "met2", "2754.710"
    "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 32)
+.. csv-table:: Pipeline read pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1670,7 +1670,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "pipe_rdata_ready", "input", "north", "met2", "1463.950"
    "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 32)
+.. csv-table:: Host pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1743,7 +1743,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "host_wr_ready", "output", "west", "met3", "760.580"
    "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 32)
+.. csv-table:: Display pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1815,7 +1815,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "disp_ready", "input", "east", "met3", "688.500"
    "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 32)
+.. csv-table:: PHY pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1979,7 +1979,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
    "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 32)
+.. csv-table:: Register ring pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2002,7 +2002,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "ring_out_data[7]", "output", "west", "met3", "751.060"
    "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 32)
+.. csv-table:: Clock and reset pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2014,7 +2014,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "rst_ring_n", "input", "south", "met2", "2827.390"
    "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 32)
+.. csv-table:: Test pins (run 34)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
