@@ -451,7 +451,7 @@ each beat of the line, because host words can stop in the middle of a line. A
 slice that has granted nothing by its count goes on until its first grant and
 may allocate a buffer for it, so a slice of any count takes a request of its
 source. A staged line counts as a request of its source while its queue is
-empty, so a host slice whose words stop in the middle of a line keeps the bus
+empty, so a host slice whose words stop in the middle of a line keeps its slice
 to its count and then for 12 more cycles.
 
 A line write that waits at the queue head for a buffer counts as its source's
