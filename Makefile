@@ -391,7 +391,7 @@ bench-negative: clear-color underrun extra-benches
 	$(call bench_case_fails,--case tests/cases/bench/kairouan_fbc.clear_status.sed $(CLEAR_STATUS_RUN),STATUS.clear read 0 from the read frame)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.ring_lock.sed $(REFRESH_RING_RUN),ring locked at REFRESH_INTERVAL 0)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_merge_clear.head_write_idle.sed $(SLICE_SHARE_RUN),case a: partial-line pipeline rate)
-	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_slice.sed $(SLICE_SHARE_RUN),memory cycles between line WRITEs of the short-sliced source)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_slice.sed $(SLICE_SHARE_RUN),display on: pipeline stream stalled)
 
 # Power breakdown of the routed block
 # The workload runs on the RTL with the bank and SRAM monitor bound into the bench, at two simulator

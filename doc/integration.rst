@@ -9,17 +9,18 @@ row across a 6:1 outline. It runs on four clocks (``clk_core``, ``clk_mem``,
 function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
-This guide describes release 3.0 of the block. Release 3.0 is built again
+This guide describes release 3.1 of the block. Release 3.1 is built again
 from its RTL on release 2.0's outline, pins, floorplan and flow. Its RTL holds
-release 2.1's display underrun flag and four repairs of its function
-(section `Release 3.0`_). The block gates the clocks of the register banks that
-load in few cycles and of the SRAM ports, and it holds 72 clusters of spare
-cells for fixes in metal alone, none of which is used. Its layout is that of
-run 32, the routed build of commit ``dd83dd8``, in which every cell is placed
-anew. The pin, supply, scan chain and spare cluster tables, the clock trees and
+release 3.0's function with a change of how the arbiter keeps and hands over
+slices (section `Release 3.1`_). The block gates the clocks of the register
+banks that load in few cycles and of the SRAM ports, and it holds 72 clusters
+of spare cells for fixes in metal alone, none of which is used. Its layout is
+that of run 35, the routed build of commit ``21eef0f``'s RTL, in which every
+cell is placed anew. The pin, supply, scan chain and spare cluster tables, the clock trees and
 the figures of this guide come from that layout unless a table names another
-run. Figures of release 2.0 (run 26) and of release 1.0 and 1.1 (runs 12, 17
-and 20) stay where you may want to compare, and their tables name those runs.
+run. Figures of release 3.0 (run 32), release 2.0 (run 26) and of release 1.0
+and 1.1 (runs 12, 17 and 20) stay where you may want to compare, and their
+tables name those runs.
 Figures that rest on the SRAMs' typical-only timing and power views are marked
 as estimates.
 
@@ -36,17 +37,17 @@ Outline and placement
    * - Outline
      - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
        left corner
-     - run 32, as run 12
+     - run 35, as run 12
    * - Core (rows of cells)
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
-     - run 32, as run 12
+     - run 35, as run 12
    * - Utilization
-     - 46.2% (46.1% in release 2.0, run 26 sign-off, and 47.0% in release 1.0
-       and 1.1, run 12 sign-off)
-     - run 32 sign-off
+     - 46.4% (46.2% in release 3.0, run 32 sign-off, 46.1% in release 2.0,
+       run 26 sign-off, and 47.0% in release 1.0 and 1.1, run 12 sign-off)
+     - run 35 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
-     - run 32, as run 12
+     - run 35, as run 12
    * - Orientation
      - R0 only
      -
@@ -93,17 +94,19 @@ the pin placer of release 1.0 chose the order within each edge's region.
 The floorplan places every signal pin at the position and on the layer that
 release 1.1's abstract gives it, and the clock and reset pins stand at south
 mid-edge, 10 um apart. The pin, supply, scan chain and spare cluster tables of
-this guide were generated from run 32's routed DEF by
+this guide were generated from run 35's routed DEF by
 ``scripts/integration_tables.py``, which reads a routed DEF and rewrites every
 generated table in place::
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 32" --update doc/integration.rst
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 35" --update doc/integration.rst
 
-The pin and supply tables that it wrote from run 32's DEF are equal, row by row,
-to those that it wrote from run 26's DEF for release 2.0, and the pin shapes of
-release 3.0's abstract are equal to those of release 2.0's and 2.1's abstracts
-(commits ``4e0e74c`` and ``bf1cc85``). A route of your chip that reaches a pin
-of release 2.0 or 2.1 therefore reaches the same pin of release 3.0. Against
+The pin and supply tables that it wrote from run 35's DEF are equal, row by row,
+to those that it wrote from run 32's DEF for release 3.0 and from run 26's DEF
+for release 2.0, and the pin shapes of release 3.1's abstract are equal to
+those of release 3.0's abstract (commit ``3c4effd``), which equal those of
+release 2.0 and 2.1 (commits ``4e0e74c`` and ``bf1cc85``). A route of your chip
+that reaches a pin of release 2.0, 2.1 or 3.0 therefore reaches the same pin of
+release 3.1. Against
 release 1.1 (commit ``46911a9``) the one difference is still the depth of the
 met2 pins. The 353 met2 pins of the north and south edges other than the clock
 and reset pins are 0.49 um deep, where release 1.1 has 0.485 um. Their outer
@@ -112,7 +115,7 @@ further inside the block, over the met2 blockage.
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 34)
+.. csv-table:: Signal pins by bus (run 35)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
@@ -181,7 +184,7 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 34)
+.. csv-table:: Supply pins (run 35)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
@@ -215,7 +218,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 32 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 35 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -227,17 +230,18 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 14.9 mV (0.83%), worst at the combining data SRAM west of mid-die
-     - 39.1 mV
+     - 15.3 mV (0.85%), worst at the combining data SRAM west of mid-die
+     - 38.7 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 14.3 mV (0.79%), worst at the same SRAM
-     - 39.7 mV
+     - 14.7 mV (0.81%), worst at the same SRAM
+     - 39.3 mV
 
 The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, in
-the analysis of run 32's sign-off, as in earlier releases. Release 2.0 had
-15.0 mV on ``VPWR`` and 14.4 mV on ``VGND`` (run 26 sign-off), and release 1.1,
+the analysis of run 35's sign-off, as in earlier releases. Release 3.0 had
+14.9 mV on ``VPWR`` and 14.3 mV on ``VGND`` (run 32 sign-off), release 2.0 15.0
+and 14.4 mV (run 26 sign-off), and release 1.1,
 before the register clock gates and the SRAM port gates, had 22.4 and 21.6 mV
 (run 12 sign-off). Your own drop analysis must feed the block at its strap ends
 only, and your drop up to those ends must stay within what the table leaves.
@@ -254,22 +258,22 @@ figure is an estimate. Sign-off adds 8 mW for each SRAM to the workload power,
 64 mW in all, as a fixed allowance for the static drop. The idle figures are
 given without it and with it.
 
-.. list-table:: Power at the typical corner, release 3.0, 2.0 and 1.1 (estimates)
+.. list-table:: Power at the typical corner, release 3.1, 3.0 and 1.1 (estimates)
    :header-rows: 1
    :widths: 26 14 14 14 32
 
    * - Condition
+     - Release 3.1
      - Release 3.0
-     - Release 2.0
      - Release 1.1
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
+     - 117.5 mW
      - 113.9 mW
-     - 114.8 mW
      - 179.6 mW
      - sign-off's ``power_mw`` on simulated activity of the routed netlist
-       with extracted wires. Release 3.0: run 32 sign-off. Release 2.0: run 26
+       with extracted wires. Release 3.1: run 35 sign-off. Release 3.0: run 32
        sign-off. Release 1.1: run 17 sign-off
    * - SRAMs in the workload
      - 66.3 mW, of which 2.3 mW from their typical view
@@ -277,20 +281,20 @@ given without it and with it.
      - 89.6 mW, of which 25.6 mW from their typical view
      - as above
    * - Workload without the SRAM allowance
+     - 53.5 mW
      - 49.9 mW
-     - 50.8 mW
      - 115.6 mW
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
+     - 47.7 mW
      - 44.2 mW
-     - 45.0 mW
      - 112.3 mW
-     - ``make idle-power`` on the routed database. Release 3.0: run 32.
-       Release 2.0: run 26. Release 1.1: run 20
+     - ``make idle-power`` on the routed database. Release 3.1: run 35.
+       Release 3.0: run 32. Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
+     - 111.7 mW
      - 108.2 mW
-     - 109.0 mW
      - 176.3 mW
      - as above
 
@@ -299,28 +303,28 @@ given without it and with it.
    :widths: 40 20 20 20
 
    * - Group
+     - Release 3.1 (run 35)
      - Release 3.0 (run 32)
-     - Release 2.0 (run 26)
      - Release 1.1 (run 20)
    * - Clock network, register clock gates included
+     - 29.471
      - 26.035
-     - 27.034
      - 33.71
    * - Registers
+     - 18.117
      - 18.074
-     - 17.864
      - 53.04
    * - SRAMs, from their typical view alone
      - 0.093
      - 0.093
      - 25.58
    * - Combinational logic
-     - 0.013
      - 0.012
      - 0.013
+     - 0.013
    * - Total (``idle_power_mw``)
+     - 47.692
      - 44.215
-     - 45.003
      - 112.34
 
 The idle figures were measured with ``make idle-power`` on each release's
@@ -329,14 +333,15 @@ through the SDRAM initialization, and then holds every port still with the
 display disabled while the refresh timer runs. It dumps a window of whole
 refresh intervals, 60 us at the reset value, and reads that activity with the
 database on the typical views and the wires extracted with the kit's nominal
-rules. ``IDLE_FINAL_DIR`` names another routed database. In run 32, 8,560 of
-the 13,348 clock pins that the measurement counts, those of the spare flops
-included, had no transition in the window, and 2,511 core and 1,985 memory
-clock pins ran at their clock's rate. The SRAMs' typical views charge their
-energy at each clock edge, so with their port clocks at rest they draw their
-leakage alone. Release 3.0's idle power is 39% of release 1.1's, within the
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 35, 8,560 of
+the 13,357 clock pins that the measurement counts, those of the spare flops
+included, had no transition in the window, and 2,511 core and 1,994 memory
+clock pins ran at their clock's rate. The clock network draws 3.4 mW more than
+in release 3.0, and run 35's trees hold 284 more tree cells. The SRAMs'
+typical views charge their energy at each clock edge, so with their port clocks at rest they draw their
+leakage alone. Release 3.1's idle power is 42% of release 1.1's, within the
 half of it that ``make idle-target`` holds the block to (56.17 mW), and its
-workload power is 63% of release 1.1's, within the 155.0 mW that sign-off
+workload power is 65% of release 1.1's, within the 155.0 mW that sign-off
 holds it to. The workload and
 idle figures come from different methods, and you should not compare them group
 by group.
@@ -394,13 +399,13 @@ The register banks that load in few cycles get their clock through register
 clock gates. Each gate is the kit's ``sdlclkp_4`` behind the
 wrapper ``fbc_clock_gate``, with its enable on the condition under which its
 word loads and its test enable on ``scan_en``. A gated word therefore loads in
-exactly the cycles in which it would load without the gate. Run 32's layout
-has 224 such gates and 13,188 registers. The free registers
+exactly the cycles in which it would load without the gate. Run 35's layout
+has 224 such gates and 13,197 registers. The free registers
 are the state machines, pointers and counters, the synchronizers, the link and
 reset flops, the pipeline and PHY stages, the controllers' own flops and the
 banks of fewer than eight flops. The placement step splits each gate into
 copies with the same enable, each driving at most 8 clock pins within 100 um,
-and the tree step hangs the copies on taps of their own. Run 32 has 1,769 such
+and the tree step hangs the copies on taps of their own. Run 35 has 2,102 such
 copies.
 
 The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
@@ -409,9 +414,10 @@ therefore pulses only in the cycles in which the port is selected and rests low
 between accesses. A deselected edge neither reads nor writes in the macro, so
 no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
-SRAM port gates the two trees hold 1,785 gates in run 32.
+SRAM port gates the two trees hold 2,118 gates in run 35, against 1,785 in
+run 32, because run 35's placement split more of the memory domain's gates.
 
-.. list-table:: Clock pins behind gates (run 32, ``make clock-check``)
+.. list-table:: Clock pins behind gates (run 35, ``make clock-check``)
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -423,13 +429,13 @@ SRAM port gates the two trees hold 1,785 gates in run 32.
    * - core
      - 7,275
      - 4,764
-     - 1,092
-     - 682
+     - 1,045
+     - 850
    * - memory
-     - 5,633
+     - 5,642
      - 3,648
-     - 693
-     - 295
+     - 1,073
+     - 411
 
 The core domain's figures include the 16 SRAM port clock pins and their
 gates, since every SRAM runs on ``clk_core``. Note these points when you
@@ -481,16 +487,16 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 32's
+   * - Shortest high and low phase at the pin, slow func model of run 35's
        layout (estimate)
      - 1.37 and 1.82 ns
-     - 1.52 and 1.82 ns
-     - 0.66 and 1.28 ns
-     - 0.56 and 1.82 ns
+     - 1.39 and 1.82 ns
+     - 0.69 and 1.26 ns
+     - 0.54 and 1.82 ns
    * - Pin capacitance, same model
      - 8.9 fF
-     - 12.4 fF
-     - 3.6 fF
+     - 12.7 fF
+     - 3.8 fF
      - 19.5 fF
    * - In functional use
      - running
@@ -537,7 +543,8 @@ The insertion delay of each fast domain is measured from its clock pin,
 controller included, with the constraints' 5% derates, by ``make clock-check``.
 In shift both trees are driven from the ``scan_clk`` pin. The limits are 4.0 ns
 of insertion and 0.6 ns of skew in every mode and corner, and the block holds
-its insertion to 3.80 ns. The check counts every register and SRAM clock pin
+its insertion to 3.80 ns. Release 3.1 misses that reserve in the core domain,
+with 3.889 ns in shift at ss, and meets the 4.0 ns limit. The check counts every register and SRAM clock pin
 of the domain, those behind the register clock gates included.
 
 The trees run through the gates. A gate stands where a leaf
@@ -545,15 +552,14 @@ buffer stands on a register tap, and the registers behind it are clocked one
 gate delay after the gate's clock pin. The tree step balances the taps of gates
 against the taps of registers. The check splits the path to the latest
 register of each domain by stage. In func at ss, the pin wire and the
-controller's gate and merge gate take 0.79 ns of the core domain's 3.533 ns
-and 0.84 ns of the memory domain's 3.237 ns. The latest memory register is
+controller's gate and merge gate take 0.79 ns of the core domain's 3.781 ns
+and 0.85 ns of the memory domain's 3.372 ns. The latest memory register is
 behind a gate and is reached with no padding, and the register clock gate with
-its wires to the registers takes 0.515 ns of its path. The latest core register
-is a free register behind 0.743 ns of padding. The latest core register without
-padding is behind a gate, whose gate and wires take 0.492 ns, and is reached at
-3.509 ns.
+its wires to the registers takes 0.546 ns of its path. The latest core register
+is reached through a relay buffer on its spine (0.610 ns) and 0.593 ns of
+padding.
 
-.. list-table:: Fast clock trees (run 32, ``make clock-check``)
+.. list-table:: Fast clock trees (run 35, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -568,125 +574,125 @@ padding is behind a gate, whose gate and wires take 0.492 ns, and is reached at
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.187
-     - 3.533
-     - 0.346
+     - 3.344
+     - 3.781
+     - 0.437
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.115
-     - 1.264
-     - 0.149
+     - 1.185
+     - 1.340
+     - 0.155
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.297
-     - 3.642
-     - 0.346
+     - 3.452
+     - 3.889
+     - 0.437
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.153
-     - 1.302
-     - 0.149
+     - 1.223
+     - 1.378
+     - 0.155
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.187
-     - 3.533
-     - 0.346
+     - 3.344
+     - 3.781
+     - 0.437
    * - core
      - capture
      - ``clk_core``
      - ff
-     - 1.115
-     - 1.264
-     - 0.149
+     - 1.185
+     - 1.340
+     - 0.155
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 2.902
-     - 3.237
-     - 0.335
+     - 2.947
+     - 3.372
+     - 0.425
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 1.032
-     - 1.158
-     - 0.126
+     - 1.060
+     - 1.188
+     - 0.128
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 2.929
-     - 3.264
-     - 0.335
+     - 2.971
+     - 3.396
+     - 0.425
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 1.045
-     - 1.171
-     - 0.126
+     - 1.072
+     - 1.200
+     - 0.128
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 2.902
-     - 3.237
-     - 0.335
+     - 2.947
+     - 3.372
+     - 0.425
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 1.032
-     - 1.158
-     - 0.126
+     - 1.060
+     - 1.188
+     - 0.128
 
-Against release 2.0 (run 26) the insertion at ss is up to 83 ps shorter in
-the core domain and up to 82 ps shorter in the memory domain. The skew falls by
-0.048 ns in the core domain and grows by 0.064 ns in the memory domain.
+Against release 3.0 (run 32) the insertion at ss is up to 248 ps longer in
+the core domain and up to 135 ps longer in the memory domain, and the skew
+grows by 0.091 ns in the core domain and by 0.090 ns in the memory domain.
 
-.. list-table:: Trees at ss, release 3.0 against release 2.0 (runs 32 and 26)
+.. list-table:: Trees at ss, release 3.1 against release 3.0 (runs 35 and 32)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
    * - Domain
      - Mode
-     - Insertion, run 26 (ns)
-     - Skew, run 26 (ns)
      - Insertion, run 32 (ns)
      - Skew, run 32 (ns)
+     - Insertion, run 35 (ns)
+     - Skew, run 35 (ns)
    * - core
      - func
-     - 3.615
-     - 0.394
      - 3.533
      - 0.346
+     - 3.781
+     - 0.437
    * - core
      - shift
-     - 3.725
-     - 0.394
      - 3.642
      - 0.346
+     - 3.889
+     - 0.437
    * - memory
      - func
-     - 3.319
-     - 0.271
      - 3.237
      - 0.335
+     - 3.372
+     - 0.425
    * - memory
      - shift
-     - 3.340
-     - 0.271
      - 3.264
      - 0.335
+     - 3.396
+     - 0.425
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -698,7 +704,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 32 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 35 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -710,40 +716,39 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.195
-     - 1.748
-     - 1.157
-     - 0.178
+     - 3.379
+     - 1.846
+     - 1.220
+     - 0.174
    * - ``clk_mem``
      - func and capture
-     - 2.946
-     - 1.609
-     - 1.063
-     - 0.105
+     - 3.030
+     - 1.653
+     - 1.087
+     - 0.097
    * - ``clk_ring``
      - func
-     - 2.290
-     - 1.278
-     - 0.844
-     - 0.025
+     - 2.415
+     - 1.322
+     - 0.863
+     - 0.018
    * - ``scan_clk``
      - shift, every domain
-     - 3.139
-     - 1.718
-     - 1.137
-     - 0.734
+     - 3.279
+     - 1.792
+     - 1.183
+     - 0.753
    * - ``scan_clk``
      - capture, ring domain
-     - 2.387
-     - 1.336
-     - 0.884
-     - 0.053
+     - 2.511
+     - 1.379
+     - 0.903
+     - 0.047
 
-Against release 2.0 (run 26 sign-off) the ring domain's port registers are
-clocked later at ss, by 0.42 ns on ``clk_ring`` and by 0.41 ns on ``scan_clk``
-in capture. The fast clocks arrive earlier at ss, ``clk_core`` by 0.04 ns,
-``clk_mem`` by 0.07 ns and ``scan_clk`` in shift by 0.04 ns. Balance your tree
-to these figures and not to release 2.0's.
+Against release 3.0 (run 32 sign-off) every port register is clocked later at
+ss, ``clk_core`` by 0.18 ns, ``clk_mem`` by 0.08 ns, ``clk_ring`` by 0.13 ns,
+``scan_clk`` in shift by 0.14 ns and in capture by 0.12 ns. Balance your tree
+to these figures and not to release 3.0's.
 
 Resets
 ------
@@ -869,7 +874,7 @@ They hold 13,160 flops in all, and one load takes 1,878 ``scan_clk`` cycles.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 34)
+.. csv-table:: Scan chains (run 35)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
@@ -927,9 +932,9 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none. It passed on run 32's routed netlist in the sign-off of run 32.
+other none. It passed on run 35's routed netlist in the sign-off of run 35.
 The shift simulation of the routed netlist (``make scan-shift-final``)
-shifted a random pattern through all eight chains, 13,160 flops, of run 32's
+shifted a random pattern through all eight chains, 13,169 flops, of run 35's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were generated, so fault coverage is not known.
 
@@ -952,7 +957,7 @@ observed only through the registers they clock.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 1,789 in run 32: 4 in the controllers, 1,769 in the register clock
+     - 2,122 in run 35: 4 in the controllers, 2,102 in the register clock
        gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
@@ -1036,7 +1041,7 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
-.. list-table:: Block's results at the ports (run 32 sign-off)
+.. list-table:: Block's results at the ports (run 32 sign-off, release 3.0)
    :header-rows: 1
    :widths: 34 16 50
 
@@ -1062,7 +1067,10 @@ your wire is longer. The timing models leave drive and load to you.
      - 0.077 ns
      - the input ``pipe_rd_addr[17]`` to its port register, in shift at ff
 
-In release 2.0 (run 26 sign-off) the output setup slack at ss was 1.998 ns at
+The port figures of release 3.1 were not read out for this guide. Its
+sign-off (run 35) gives +1.146 ns for every setup path at ss, inputs
+included, in func and capture, and +0.098 ns for every hold path, in func at
+ff. In release 2.0 (run 26 sign-off) the output setup slack at ss was 1.998 ns at
 ``dfi_address[2]``, the input hold slack at ff 0.138 ns at ``dfi_rddata[27]``,
 and every setup path had 0.740 ns. Its worst hold path, with 0.098 ns, was a
 reset removal check inside the block, where release 3.0's is a port input.
@@ -1091,11 +1099,11 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the constraints and
 the timing models from there into ``views/``, and ``make gds`` writes the GDS
-into ``build/final``. Release 3.0's views were written from run 32's layout and
-passed that check, and commit ``dd83dd8`` holds them. Release 3.0 keeps the pins
-of release 2.0 and 2.1 (see `Pins`_), but its cells, wires and timing are its
-own, so you must not mix release 3.0's GDS or netlist with an abstract, model
-or constraint file of an earlier release (see `Release 3.0`_).
+into ``build/final``. Release 3.1's views were written from run 35's layout and
+passed that check, and commit ``060e653`` holds them. Release 3.1 keeps the pins
+of release 2.0, 2.1 and 3.0 (see `Pins`_), but its cells, wires and timing are
+its own, so you must not mix release 3.1's GDS or netlist with an abstract,
+model or constraint file of an earlier release (see `Release 3.1`_).
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -1189,7 +1197,7 @@ The block holds 72 clusters of spare cells, 1,008 cells in all, so that a later
 fix inside the block can be made in metal alone. Every cluster has the same
 14 cells:
 
-.. list-table:: Cells of one spare cluster (run 32)
+.. list-table:: Cells of one spare cluster (run 35)
    :header-rows: 1
    :widths: 30 10 60
 
@@ -1229,22 +1237,22 @@ The clusters stand on three lines along the block. Each strip has 29 along its
 middle, 200 um apart. The core's middle line, between the strips, has five in
 the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
-floorplan check on run 32's placement found every point of the logic area (the
-core outside the macros and their halos) within 241.2 um of a cluster, against
+floorplan check on run 35's placement found every point of the logic area (the
+core outside the macros and their halos) within 245.1 um of a cluster, against
 the 250 um allowed for a fix's wire (Kairouan-FBC specification, section Spare
 cells).
 
 The table gives each cluster's place as the mean of its cells' origins in run
-32's routed DEF. In 51 of the 72 clusters every cell's origin lies within
-9.1 um of that place. The other 21 stand between about 1250 and 4260 um, in
-the middle of the block, where a cluster's cells lie up to 48 um from its place
-(``spare_north_21``). Every spare is unused in run 32. Each of the 144 tie nets
+35's routed DEF. In 49 of the 72 clusters every cell's origin lies within
+9.1 um of that place. The other 23 stand between about 1250 and 4450 um, in
+the middle of the block, where a cluster's cells lie up to 68 um from its place
+(``spare_north_20``). Every spare is unused in run 35. Each of the 144 tie nets
 joins one ``conb_1`` to inputs of its own cluster, and no spare output is
 connected.
 
 .. begin generated spares
 
-.. csv-table:: Spare cell clusters (run 34)
+.. csv-table:: Spare cell clusters (run 35)
    :header: "Cluster", "Where", "x (um)", "y (um)", "Cells"
    :widths: 20 14 10 10 8
 
@@ -1331,51 +1339,79 @@ base layers of the chip are not touched and you receive a new GDS, netlist,
 SPEF and timing models of the block. A fix routed 250 um adds about 50 fF and
 0.25 ns at ss, which a control path of 13.3 ns takes. A fix that needs more
 cells of one kind than a cluster holds takes them from the next cluster.
-Release 3.0 has used no spare, so every cluster holds all its 14 cells.
+Release 3.1 has used no spare, so every cluster holds all its 14 cells.
 
 What was checked
 ----------------
 
-Release 3.0's layout is run 32, the routed build of commit ``dd83dd8``. The
-pin, supply, scan chain and spare cluster tables were generated from its routed
-DEF. The pin and supply tables were compared row by row with those generated
-from run 26's DEF, and the pin shapes of release 3.0's abstract with those of
-release 2.0 and 2.1, and all are equal. The counts of clock gates, registers,
-chain flops, spare cells and spare tie nets, and the spread of each spare
-cluster, were read from the same DEF. The floorplan check
-(``make check-floorplan``) ran on its placement and passed. The views were written from
-run 32's layout and read back by ``make views`` against the block's ports and
-edges, the met5 straps, every mode's scan arcs, and the timing of every
-endpoint under the source constraints at both corners, and that check passed.
-The failing cases of that check are in ``tests/cases/views``. The static drop
-comes from the sign-off of run 32, and so do the utilization, the workload
-power, the mean clock arrival at the port registers and the slack at the ports.
-The worst clock slew at the typical corner in that sign-off was 133.9 ps,
-against the 150 ps allowed. That sign-off passed 28 checks, among them the
-drop, power, slack, clocks, electrical, DRC, LVS, antenna and gate-level
-simulation checks, and failed coverage and mutants, whose builds could not
-compile two of the extra benches, which were then mended. Run 33 rebuilt the
-same layout from a clean checkout of commit ``3c4effd`` with ``build/`` empty
-and ended in SIGNOFF PASS with the release bars, 31 checks passed, the record
-among them, so every recorded figure equals run 32's.
+Release 3.1's layout is run 35, the routed build of the RTL of commit
+``21eef0f``. The pin, supply, scan chain and spare cluster tables were
+generated from its routed DEF. The pin and supply tables were compared row by
+row with those generated from run 32's DEF, and the pin shapes of release 3.1's
+abstract with those of release 3.0, and all are equal. The counts of clock
+gates, registers, chain flops, spare cells and spare tie nets, and the spread
+of each spare cluster, were read from the same DEF. The floorplan check
+(``make check-floorplan``) ran on its placement and passed. The views were
+written from run 35's layout by ``make views-release``. The static drop comes
+from the sign-off of run 35, and so do the utilization, the workload power and
+the mean clock arrival at the port registers. The worst clock slew at the
+typical corner in that sign-off was 128.1 ps, against the 150 ps allowed. That
+sign-off, with ``--record``, ended in SIGNOFF PASS with 30 checks passed, among
+them the drop, power, slack, clocks, electrical, DRC, LVS, antenna, gate-level
+simulation, coverage and mutant checks. Run 36 rebuilt the same layout from a
+clean checkout of commit ``060e653`` with ``build/`` empty and signed it off
+with the release bars (see the README's status).
 
 The clock trees and their counts of pins, gates and tree cells come from
-``make clock-check`` on run 32's routed database, which passed. The clock pin
-phases and loads were read from the slow func model written from run 32's
-layout. The shift simulation ran on run 32's routed netlist and passed. The
-idle power was measured with ``make idle-power`` on run 32's routed database,
-and ``make idle-target`` passed. Release 2.0's layout, whose figures stand
-beside release 3.0's for comparison, passed sign-off in run 26, which ended in
-SIGNOFF PASS, and run 27 rebuilt it from a clean checkout of commit
-``4e0e74c`` and signed it off with the release bars.
+``make clock-check`` on run 35's routed database, which failed on the core
+domain's insertion of 3.889 ns in shift at ss against the block's 3.80 ns. The
+clock pin phases and loads were read from the slow func model written from run
+35's layout. The shift simulation ran on run 35's routed netlist and passed.
+The idle power was measured with ``make idle-power`` on run 35's routed
+database, and ``make idle-target`` passed. Release 3.0's layout, whose figures
+stand beside release 3.1's for comparison, passed sign-off in run 32, and run
+33 rebuilt it from a clean checkout of commit ``3c4effd`` and signed it off
+with the release bars.
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
 and no drop of a chip grid was analysed. The slack of the SRAM read paths under
 duty-cycle distortion was not measured. No test patterns were generated, and no
-fix has used the spare cells. Figures of release 2.0 come from run 26 and its
-sign-off, and those of release 1.0 and 1.1 from run 12 and its sign-off and
-from runs 17 and 20. Each is marked with its run.
+fix has used the spare cells. The slack figures at the ports were not read out
+for release 3.1, and those given are release 3.0's. Figures of release 3.0
+come from run 32 and its sign-off, those of release 2.0 from run 26, and those
+of release 1.0 and 1.1 from run 12 and its sign-off and from runs 17 and 20.
+Each is marked with its run.
+
+Release 3.1
+-----------
+
+Release 3.1 is built again from its RTL, so its cells and wires are new while
+its outline and pins are those of release 3.0. No port or register changes.
+The arbiter keeps and hands over slices by new rules (Kairouan-FBC
+specification, section Arbitration):
+
+- A line write at the head of the pipeline or host queue that waits for a line
+  buffer keeps its slice, unless both buffers hold lines staged for the other
+  source. Beside a display that keeps its slice full, the pipeline now takes
+  most of its slice's share of the bus, where release 3.0 wrote two lines a
+  round.
+- A source stages a line only during its own slice and before its count, a
+  slice at its count finishes its staged line, and a slice of any count takes
+  at least one request.
+- The first source in turn that has a request keeps its turn for up to 12
+  cycles when it is the pipeline or the display and is blocked by credits.
+
+A pipeline or host slice may therefore run up to 54 cycles past its count, and
+the display's worst wait is 885 memory cycles at the reset values, 32% of its
+buffer (Kairouan-FBC specification, section Display slices). If you program
+short display slices or long pipeline and host slices, check the display's
+budget with these figures.
+
+Every view changes. Take the GDS, the abstract, the netlist, the SPEF, the six
+timing models and the three constraint files together from release 3.1, and do
+not mix any of them with a view of an earlier release. Release 3.1 uses no
+spare cell.
 
 Release 3.0
 -----------
@@ -1456,17 +1492,20 @@ The views of earlier releases stay at their commits:
    * - 2.1
      - ``bf1cc85``
      - run 30, an ECO in metal alone on release 2.0's layout
+   * - 3.0
+     - ``3c4effd``
+     - run 32
 
 Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 32's layout. They are
-the positions of release 1.1, 2.0 and 2.1.
+south edges and y on the west and east edges, from run 35's layout. They are
+the positions of release 1.1, 2.0, 2.1 and 3.0.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 34)
+.. csv-table:: Pipeline write pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1571,7 +1610,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "pipe_wr_ready", "output", "north", "met2", "2754.710"
    "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 34)
+.. csv-table:: Pipeline read pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1670,7 +1709,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "pipe_rdata_ready", "input", "north", "met2", "1463.950"
    "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 34)
+.. csv-table:: Host pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1743,7 +1782,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "host_wr_ready", "output", "west", "met3", "760.580"
    "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 34)
+.. csv-table:: Display pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1815,7 +1854,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "disp_ready", "input", "east", "met3", "688.500"
    "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 34)
+.. csv-table:: PHY pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1979,7 +2018,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
    "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 34)
+.. csv-table:: Register ring pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2002,7 +2041,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "ring_out_data[7]", "output", "west", "met3", "751.060"
    "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 34)
+.. csv-table:: Clock and reset pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2014,7 +2053,7 @@ the positions of release 1.1, 2.0 and 2.1.
    "rst_ring_n", "input", "south", "met2", "2827.390"
    "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 34)
+.. csv-table:: Test pins (run 35)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 

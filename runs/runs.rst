@@ -6,9 +6,9 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 32 for release 3.0 and of run 30
+command's ``--record`` option and holds the figures of run 35 for release 3.1 and of run 30
 for release 2.1's configuration (``kairouan_fbc_eco``), which runs at its own commit. Those of
-release 1.0 (run 12), release 1.1 (run 16) and release 2.0 (run 26) stand in the file at their
+release 1.0 (run 12), release 1.1 (run 16), release 2.0 (run 26) and release 3.0 (run 32) stand in the file at their
 own commits.
 
 .. list-table::
@@ -332,3 +332,24 @@ own commits.
      - 0
      - 51,355 placed (36,349 synthesized)
      - 669,583
+   * - Run 34
+     - layout of an intermediate RTL of release 3.1, stopped at the ECO
+       stage: one gate still broke the open tool's antenna rule after three
+       rounds of diodes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not placed to the end
+     - not measured
+   * - Run 35
+     - release 3.1's layout, SIGNOFF PASS with ``--record``, 30 checks
+       passed; own clock check failed at 3.889 ns of core insertion
+     - +1.146 (func and capture)
+     - 0
+     - +0.098 (func, ff)
+     - 0
+     - 0
+     - 52,194 placed (36,467 synthesized)
+     - 681,979
