@@ -109,12 +109,15 @@ though within the 4.0 ns limit:
    core      func     slow         clk_core    7275     3.344     3.781   0.437  PASS
    core      shift    shift_slow   scan_clk    7275     3.452     3.889   0.437  FAIL
 
-The latest core pin sits behind 0.610 ns of padding. At placement the latest
-unpadded core tap came out at 3.657 ns, against 3.558 ns in release 3.0's run,
-and the balance padded the other taps up to it, so once routed those taps ran
-later still. The miss stands in ``signoff/pending``. The own checks were
-stopped after the clock check, the first eleven of them and the views, and
-left to run 36.
+The latest core register is reached through a relay buffer on its spine
+(0.610 ns) and 0.593 ns of padding. At placement the latest unpadded core tap
+came out at 3.657 ns, against 3.558 ns in release 3.0's run, and the balance
+padded the other taps up to that target, so once routed the latest padded taps
+ran later than the target. The cause was not pursued further in this release,
+and the miss stands in ``signoff/pending``. The own checks were stopped after
+the first thirteen and left to run 36. The idle target (47.692 mW against
+56.17 mW), the write rate bench and the underrun bench were run by hand on the
+same database and passed.
 
 .. list-table::
    :header-rows: 1
