@@ -1393,9 +1393,8 @@ specification, section Arbitration):
 
 - A line write at the head of the pipeline or host queue that waits for a line
   buffer keeps its slice, unless both buffers hold lines staged for the other
-  source. Beside a display that keeps its slice full, the pipeline now takes
-  most of its slice's share of the bus, where release 3.0 wrote two lines a
-  round.
+  source. Beside a display that keeps its slice full, the pipeline and host
+  so take most of their slices' share of the bus.
 - A source stages a line only during its own slice and before its count, a
   slice at its count finishes its staged line, and a slice of any count takes
   at least one request.

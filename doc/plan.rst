@@ -443,9 +443,9 @@ A line write at the head of the pipeline or host queue is staged in one of the
 merge engine's two line buffers before the arbiter can accept it. A line is
 staged from the allocation of its buffer until the arbiter accepts it, and the
 buffer is freed after the line's last write beat in whatever slice is running.
-A source allocates a buffer only during its own slice and before the slice
-reaches its count, so that a line never waits in a buffer through the other
-source's slice. A slice that reaches its count while a line of its source is
+A source allocates a buffer only during its own slice, before the slice
+reaches its count and not in the cycle in which the slice ends, so that a line
+never waits in a buffer through the other source's slice. A slice that reaches its count while a line of its source is
 staged goes on until the line is accepted, but waits no more than 12 cycles for
 each beat of the line, because host words can stop in the middle of a line. A
 slice that has granted nothing by its count goes on until its first grant and
@@ -467,12 +467,13 @@ in the cycle in which it is made. The first source in turn that has a request
 is the exception when it is the pipeline or the display. It keeps its turn for
 up to 12 cycles of credit block, because otherwise a display slice that ends
 with the return FIFO full would hand the pipeline's turn to the host in every
-round. In a cycle in which a read is granted it also
-passes over every source whose next request is a read, because the grant takes
-return space that the flags show only a cycle later. While every source with a
-request is blocked, no slice starts and the bus idles until space returns. Pipeline read and
-write share a slice so that a read-modify-write stays in one slice and one open
-row.
+round. In a cycle in which a read is granted the choice also passes over every
+source whose next request is a read, because the grant takes return space that
+the flags show only a cycle later, and a pipeline or display source passed over
+for that reason keeps its turn in the same way. While every source with a
+request is blocked, no slice starts and the bus idles until space returns.
+Pipeline read and write share a slice so that a read-modify-write stays in one
+slice and one open row.
 
 The refresh timer adds an owed refresh every ``REFRESH_INTERVAL`` memory
 cycles. Owed refreshes are carried out at once whenever no slice has a request.
