@@ -167,3 +167,32 @@ survivors also survived in release 3.0 (a stuck look-ahead conflict flag of the
 sequencer and a constant of the ring to memory link controller), and the third
 is an inverted write enable of one microcode word. None of them was given a
 test in this release.
+
+Run 36: the release run
+-----------------------
+
+A first start of the release run at commit ``060e653`` was stopped after 17
+minutes, when a CI run of that commit found the short-slice line of
+``make bench-negative`` looking for a message that the slice share bench no
+longer printed first. The bench failed as it must, and the line was matched to
+the stall that it reports. Run 36 then ran ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``afda463`` with
+``build/`` empty:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kairouan_fbc: 31 passed; not applicable: frozen, levels, faults
+   signoff: the sign-off command took 68 min 24 s
+   own-checks: clock-check FAILED in 91 s
+   own-checks: FAIL: clock-check
+   signoff: peak memory in use 24.4 GiB, sampled every 5 s
+
+The layout repeated run 35's exactly, and the clock check gave the same 3.889 ns
+in shift at ss. The other 25 own checks passed, among them bench-negative with
+both slice share cases, the unit benches with the slice rules bench and its
+four cases, the idle target (47.692 mW) and the write rate bench (81.58% of a
+sustained stream taken, line WRITEs 6.51 memory cycles apart, against 81.98%
+and 6.47 in release 3.0). A CI run of the same commit on a clean clone passed
+in 21 minutes beside it.
+

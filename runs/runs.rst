@@ -353,3 +353,14 @@ own commits.
      - 0
      - 52,194 placed (36,467 synthesized)
      - 681,979
+   * - Run 36
+     - release run of commit ``afda463`` from a clean checkout, SIGNOFF PASS
+       with ``--release``, 31 checks passed; own checks failed at the clock
+       check alone; 116 minutes, 24.4 GiB at peak
+     - +1.146 (func and capture)
+     - 0
+     - +0.098 (func, ff)
+     - 0
+     - 0
+     - 52,194 placed (36,467 synthesized)
+     - 681,979
