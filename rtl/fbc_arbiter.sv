@@ -36,6 +36,8 @@ module fbc_arbiter
   input  logic                 host_staged,
   input  logic                 pipe_stage_waiting,
   input  logic                 host_stage_waiting,
+  input  logic                 pipe_buffer_wait,
+  input  logic                 host_buffer_wait,
   input  logic                 hq_rd_pop,
   input  logic                 hq_rd_kind,
 
@@ -81,6 +83,12 @@ module fbc_arbiter
   logic [3:0] source_read;
   logic [3:0] source_pending_held;
   logic [3:0] source_read_held;
+  logic [3:0] source_buffer_wait;
+  logic [3:0] source_buffer_wait_held;
+  logic [3:0] source_requested;
+  logic pipe_alone;
+  logic host_alone;
+  logic slice_alone;
   logic [3:0] source_short;
   logic [3:0] source_blocked;
   logic [3:0] source_ready;
@@ -150,16 +158,31 @@ module fbc_arbiter
   assign source_read[SOURCE_DISP] = 1'b1;
   assign source_read[3] = 1'b0;
 
+  assign source_buffer_wait[SOURCE_PIPE] = pipe_buffer_wait;
+  assign source_buffer_wait[SOURCE_HOST] = host_buffer_wait;
+  assign source_buffer_wait[SOURCE_DISP] = 1'b0;
+  assign source_buffer_wait[3] = 1'b0;
+
   // Register the requests for the slice choice, which may lag by a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_pending_held <= '0;
       source_read_held <= '0;
+      source_buffer_wait_held <= '0;
     end else begin
       source_pending_held <= source_pending & {4{link_run}};
       source_read_held <= source_read;
+      source_buffer_wait_held <= source_buffer_wait;
     end
   end
+
+  // Find slices that no other source waits for
+  // This cycle's requests count as well as the registered ones, so a request is never passed over while the
+  // register still lags behind it.
+  assign source_requested = source_pending | source_pending_held;
+  assign pipe_alone = !source_requested[SOURCE_HOST] && !source_requested[SOURCE_DISP];
+  assign host_alone = !source_requested[SOURCE_PIPE] && !source_requested[SOURCE_DISP];
+  assign slice_alone = (slice_source == SOURCE_PIPE) ? pipe_alone : (slice_source == SOURCE_HOST) && host_alone;
 
   // Judge each source on this cycle's credit
   // The credit flags are flops and are read directly rather than through the register above. A choice made on
@@ -230,12 +253,15 @@ module fbc_arbiter
   // A slice at its count goes on while a line of its source is staged, or until its first grant, so a
   // staged line never waits for the next round and a short slice still takes a line. Host words can stop
   // in mid-line, so past its count a slice waits no more than the grace for each beat of a staged line.
+  // A pipeline or host slice also goes on past its count while no other source has a request, since the
+  // next slice would be its own and the change would stop its staging for two cycles.
   assign slice_keep = source_ready[slice_source]
                    || (source_waiting[slice_source] && grace_left != '0);
   assign slice_staged = (slice_source == SOURCE_PIPE) ? pipe_staged : (slice_source == SOURCE_HOST) && host_staged;
   assign stage_waiting = (slice_source == SOURCE_PIPE) ? pipe_stage_waiting : (slice_source == SOURCE_HOST) && host_stage_waiting;
-  assign slice_extend = (slice_staged || (!slice_granted && source_ready[slice_source]))
-                     && !(stage_waiting && stage_grace_left == '0);
+  assign slice_extend = ((slice_staged || (!slice_granted && source_ready[slice_source]))
+                      && !(stage_waiting && stage_grace_left == '0))
+                     || slice_alone;
   assign slice_end = !slice_active || (slice_last && !slice_extend) || !slice_keep;
 
   // Count the cycles that a staged line waits for a beat past the count
@@ -292,10 +318,10 @@ module fbc_arbiter
     end
   end
 
-  // Let the slice owner stage lines before its count, or its first line after it
+  // Let the slice owner stage lines before its count, its first line after it, or any line while it is alone
   // Never in the cycle a slice ends, whatever ends it, or the line waits through the next slice.
-  assign pipe_slice = slice_active && !slice_end && (slice_source == SOURCE_PIPE) && (!slice_last || (!slice_granted && !pipe_staged));
-  assign host_slice = slice_active && !slice_end && (slice_source == SOURCE_HOST) && (!slice_last || (!slice_granted && !host_staged));
+  assign pipe_slice = slice_active && !slice_end && (slice_source == SOURCE_PIPE) && (!slice_last || pipe_alone || (!slice_granted && !pipe_staged));
+  assign host_slice = slice_active && !slice_end && (slice_source == SOURCE_HOST) && (!slice_last || host_alone || (!slice_granted && !host_staged));
 
   // Grant the slice owner
   assign pipe_accept = slice_active && (slice_source == SOURCE_PIPE) && pipe_valid && !pipe_head_blocked && enq_ready && link_run;
@@ -339,8 +365,10 @@ module fbc_arbiter
   end
 
   // Count refreshes owed
+  // A line write that waits for a buffer leaves the bus idle, because only the WRITEs already issued can free
+  // one. It counts for the slices but not here, so an owed refresh still fills that wait.
   assign interval_next = !refresh_tick ? interval_left - 1'b1 : (refresh_interval < 16'd2) ? 16'd0 : refresh_interval - 16'd2;
-  assign idle = queue_empty && (source_ready == '0);
+  assign idle = queue_empty && ((source_ready & ~source_buffer_wait_held) == '0);
 
   always_comb begin
     owed_next = refreshes_owed;

@@ -105,6 +105,8 @@ module fbc_mem_side
   logic host_staged;
   logic host_stage_waiting;
   logic pipe_stage_waiting;
+  logic pipe_buffer_wait;
+  logic host_buffer_wait;
   logic host_accept;
 
   // Command queue
@@ -256,6 +258,7 @@ module fbc_mem_side
     .pipe_slice          (pipe_slice),
     .pipe_staged         (pipe_staged),
     .pipe_stage_waiting  (pipe_stage_waiting),
+    .pipe_buffer_wait    (pipe_buffer_wait),
     .host_valid          (host_valid),
     .host_read           (host_read),
     .host_line           (host_line),
@@ -265,6 +268,7 @@ module fbc_mem_side
     .host_slice          (host_slice),
     .host_staged         (host_staged),
     .host_stage_waiting  (host_stage_waiting),
+    .host_buffer_wait    (host_buffer_wait),
     .write_issue         (command_valid && command_write && !command_color),
     .write_issue_buffer  (command_buffer),
     .beat_buffer         (beat_buffer),
@@ -315,6 +319,8 @@ module fbc_mem_side
     .host_staged      (host_staged),
     .pipe_stage_waiting (pipe_stage_waiting),
     .host_stage_waiting (host_stage_waiting),
+    .pipe_buffer_wait   (pipe_buffer_wait),
+    .host_buffer_wait   (host_buffer_wait),
     .hq_rd_pop        (hq_rd_pop),
     .hq_rd_kind       (hq_rd_data[HQ_WIDTH-1]),
     .dq_rd_pop        (dq_rd_pop),

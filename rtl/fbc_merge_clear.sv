@@ -35,6 +35,7 @@ module fbc_merge_clear
   input  logic                 pipe_slice,
   output logic                 pipe_staged,
   output logic                 pipe_stage_waiting,
+  output logic                 pipe_buffer_wait,
 
   output logic                 host_valid,
   output logic                 host_read,
@@ -45,6 +46,7 @@ module fbc_merge_clear
   input  logic                 host_slice,
   output logic                 host_staged,
   output logic                 host_stage_waiting,
+  output logic                 host_buffer_wait,
 
   input  logic                 write_issue,
   input  logic                 write_issue_buffer,
@@ -555,6 +557,10 @@ module fbc_merge_clear
   assign host_pending = host_valid || (host_state != HOST_IDLE) || (hq_ready && ((hq_kind == HQ_READ) || (buffer_pipe_held != '1)));
   assign pipe_stage_waiting = (pipe_state == PIPE_STAGE) && !wd_ready;
   assign host_stage_waiting = (host_state == HOST_STAGE) && !hq_ready;
+
+  // Flag a source whose only request is a line write waiting for a buffer
+  assign pipe_buffer_wait = !pipe_valid && (pipe_state == PIPE_IDLE) && pq_ready && (pq_kind == PQ_WRITE) && (buffer_free == '0);
+  assign host_buffer_wait = !host_valid && (host_state == HOST_IDLE) && hq_ready && (hq_kind == HQ_WRITE) && (buffer_free == '0);
   assign clear_busy = (pipe_state == CLEAR_SETUP) || (pipe_state == CLEAR_BURST) || (pipe_valid && pipe_color);
 
 endmodule
