@@ -376,7 +376,7 @@ extra-benches:
 	BUILD_DIR=$(abspath $(BUILD))/slice_turn scripts/bench_case.sh $(SLICE_TURN_RUN)
 	BUILD_DIR=$(abspath $(BUILD))/slice_share scripts/bench_case.sh $(SLICE_SHARE_RUN)
 
-# Sustained pipeline write rate on the RTL, a measurement with no bar on the rate
+# Sustained pipeline write rate on the RTL, which fails below 81.98% of offered cycles
 write-rate:
 	BUILD_DIR=$(abspath $(BUILD))/write_rate scripts/bench_case.sh --extra fbc_write_rate_tb +seed=1
 

@@ -149,8 +149,9 @@ plusargs = ["+seed=5"]
 timescale = "1ns/1ps"
 
 # Sustained pipeline write rate
-# A measurement without a bar on the rate: one write offered in every core cycle, far past the combining
-# buffer, with the data judged in the SDRAM model after the stream has drained.
+# One write offered in every core cycle, far past the combining buffer, with the data judged in the SDRAM
+# model after the stream has drained. The bench fails when a stream of 64-bit writes is taken in fewer than
+# 81.98% of the offered cycles, or a stream of halves in fewer than all of them.
 [[extra_bench]]
 top = "fbc_write_rate_tb"
 files = [

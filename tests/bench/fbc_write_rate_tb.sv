@@ -18,6 +18,10 @@ module fbc_write_rate_tb;
   // Longest wait for a take before the stream is called stalled, in core cycles
   localparam int STALL_LIMIT = 20000;
 
+  // Required sustained rates in percent
+  localparam real WORD_STREAM_REQUIRED_PCT = 81.98;
+  localparam real HALF_STREAM_REQUIRED_PCT = 100.0;
+
   // Clocks
   real core_period = 13.333;
   real mem_period = 10.0;
@@ -202,6 +206,7 @@ module fbc_write_rate_tb;
   bit [25:0] start_address = 26'h080_0000;
   int writes_per_word;
   int words_total;
+  real min_sustained_pct;
   int first_writes;
   value_t expected[];
 
@@ -271,6 +276,7 @@ module fbc_write_rate_tb;
   int gap_least = 0;
   int gap_most = 0;
   int gap_histogram[16] = '{default: 0};
+  int refresh_count = 0;
 
   always @(negedge clk_mem) begin
     longint gap;
@@ -290,6 +296,11 @@ module fbc_write_rate_tb;
         other_command = 0;
       end else if ({dfi_ras_n, dfi_cas_n, dfi_we_n} !== 3'b111) begin
         other_command = 1;
+
+        // Count REFRESH commands during the stream
+        if ({dfi_ras_n, dfi_cas_n, dfi_we_n} === 3'b001 && dfi_cke === 1'b1 && streaming && !stream_done) begin
+          refresh_count++;
+        end
       end
     end
   end
@@ -421,11 +432,17 @@ module fbc_write_rate_tb;
       $fatal(1, "bad settings");
     end
 
+    // Take the floor on the sustained rate
+    // A stream of halves fills a line in eight core cycles, so it must keep the full rate.
+    min_sustained_pct = halves ? HALF_STREAM_REQUIRED_PCT : WORD_STREAM_REQUIRED_PCT;
+    void'($value$plusargs("min_sustained_pct=%f", min_sustained_pct));
+
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     note($sformatf("write rate test, seed %0d, core period %0.3f ns, WCB_LINES %0d", seed, core_period, WCB_LINES));
     note($sformatf("stream: %0d %s from byte address %h, one offered every core cycle", writes_total,
                    halves ? "32-bit halves" : "64-bit writes", start_address));
+    note($sformatf("stream: sustained rate must reach %0.2f%%", min_sustained_pct));
     power_up();
     poll_status(REG_STATUS, MEMORY_READY_BIT, 1'b1, "power-up");
 
@@ -445,6 +462,7 @@ module fbc_write_rate_tb;
       $fatal(1, "no write taken");
     end
     note($sformatf("stream: %0d writes taken in %0d offered cycles", writes_taken, offered_cycles));
+    note($sformatf("stream: %0d REFRESH commands reached the SDRAM during the stream", refresh_count));
 
     // Flush, then the probe read that the ordering rules give
     // Sync the ring after the flush, since the node takes the frame before the core domain has taken the write.
@@ -501,10 +519,20 @@ module fbc_write_rate_tb;
       $display("WRITE SPACING: %0.2f memory cycles between line WRITEs on an open row, %0d gaps from %0d to %0d",
                spacing, gap_count, gap_least, gap_most);
       note($sformatf("WRITE gaps by length:%s", histogram));
+      note($sformatf("WRITE gaps of 8 memory cycles: %0d of %0d", gap_histogram[8], gap_count));
       $display("FIGURE write_rate_spacing_cycles %0.2f", spacing);
     end
     $display("FIGURE write_rate_sustained_pct %0.2f", sustained_pct);
     $display("FIGURE write_rate_first_pct %0.2f", first_pct);
+
+    // Hold the sustained rate to its floor
+    // Compare in hundredths, as printed, so that a rate that prints as the floor passes.
+    if ($rtoi(sustained_pct * 100.0 + 0.5) < $rtoi(min_sustained_pct * 100.0 + 0.5)) begin
+      fail($sformatf("sustained write rate %0.2f%% is below the required %0.2f%%", sustained_pct, min_sustained_pct));
+    end else begin
+      note($sformatf("sustained write rate %0.2f%% reaches the required %0.2f%%", sustained_pct, min_sustained_pct));
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
