@@ -377,8 +377,10 @@ extra-benches:
 	BUILD_DIR=$(abspath $(BUILD))/slice_share scripts/bench_case.sh $(SLICE_SHARE_RUN)
 
 # Sustained pipeline write rate on the RTL, which fails below 81.98% of offered cycles
+WRITE_RATE_RUN := --extra fbc_write_rate_tb +seed=1
+
 write-rate:
-	BUILD_DIR=$(abspath $(BUILD))/write_rate scripts/bench_case.sh --extra fbc_write_rate_tb +seed=1
+	BUILD_DIR=$(abspath $(BUILD))/write_rate scripts/bench_case.sh $(WRITE_RATE_RUN)
 
 bench-negative: clear-color underrun extra-benches
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.short_frame.sed +test=ring +seed=11,run of 1 bytes)
@@ -392,6 +394,8 @@ bench-negative: clear-color underrun extra-benches
 	$(call bench_case_fails,--case tests/cases/bench/fbc_ring.ring_lock.sed $(REFRESH_RING_RUN),ring locked at REFRESH_INTERVAL 0)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_merge_clear.head_write_idle.sed $(SLICE_SHARE_RUN),case a: partial-line pipeline rate)
 	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.short_slice.sed $(SLICE_SHARE_RUN),display on: pipeline stream stalled)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.change_own_slice.sed $(WRITE_RATE_RUN),is below the required 81.98%)
+	$(call bench_case_fails,--case tests/cases/bench/fbc_arbiter.refresh_behind_wait.sed $(WRITE_RATE_RUN),is below the required 81.98%)
 
 # Power breakdown of the routed block
 # The workload runs on the RTL with the bank and SRAM monitor bound into the bench, at two simulator
