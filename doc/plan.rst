@@ -433,11 +433,12 @@ The arbiter gives each of three slices (pipeline read and write together, host,
 display) a programmable number of memory cycles, ``SLICE_PIPE``,
 ``SLICE_HOST`` and ``SLICE_DISP``. Slices are taken in turn, pipeline, host,
 display, among those whose queue has a request. A slice ends at the first burst
-boundary at or after its count, unless a line of its source is still staged, or
-early at a burst boundary when its queue is empty or its head is blocked by
-return FIFO credits, after up to 12 cycles of waiting for a pipeline or display
-head and at once for the host (section Display slices). A burst boundary is the
-end of a queue entry's microprogram, or of one burst of a clear.
+boundary at or after its count, unless a line of its source is still staged or
+no other source has a request, or early at a burst boundary when its queue is
+empty or its head is blocked by return FIFO credits, after up to 12 cycles of
+waiting for a pipeline or display head and at once for the host (section
+Display slices). A burst boundary is the end of a queue entry's microprogram,
+or of one burst of a clear.
 
 A line write at the head of the pipeline or host queue is staged in one of the
 merge engine's two line buffers before the arbiter can accept it. A line is
@@ -445,12 +446,17 @@ staged from the allocation of its buffer until the arbiter accepts it, and the
 buffer is freed after the line's last write beat in whatever slice is running.
 A source allocates a buffer only during its own slice, before the slice
 reaches its count and not in the cycle in which the slice ends, so that a line
-never waits in a buffer through the other source's slice. A slice that reaches its count while a line of its source is
-staged goes on until the line is accepted, but waits no more than 12 cycles for
-each beat of the line, because host words can stop in the middle of a line. A
-slice that has granted nothing by its count goes on until its first grant and
-may allocate a buffer for it, so a slice of any count takes a request of its
-source. A staged line counts as a request of its source while its queue is
+never waits in a buffer through the other source's slice. A slice that reaches
+its count while a line of its source is staged goes on until the line is
+accepted, but waits no more than 12 cycles for each beat of the line, because
+host words can stop in the middle of a line. A slice that has granted nothing
+by its count goes on until its first grant and may allocate a buffer for it, so
+a slice of any count takes a request of its source. A pipeline or host slice
+past its count also goes on, and keeps allocating buffers, in every cycle in
+which neither other source has a request, counting requests of that cycle and
+of the one before. Its next slice would be its own, and a slice change would
+stop its staging for about two cycles. Once another source has a request, the
+slice allocates no more and ends as a slice at its count does. A staged line counts as a request of its source while its queue is
 empty, so a host slice whose words stop in the middle of a line keeps its slice
 to its count and then for 12 more cycles.
 
@@ -476,7 +482,10 @@ Pipeline read and write share a slice so that a read-modify-write stays in one
 slice and one open row.
 
 The refresh timer adds an owed refresh every ``REFRESH_INTERVAL`` memory
-cycles. Owed refreshes are carried out at once whenever no slice has a request.
+cycles. Owed refreshes are carried out at once whenever the command queue is
+empty and no slice has a request other than a line write that waits for a
+buffer. Such a write cannot go on before the WRITEs already issued free a
+buffer, so the bus is idle meanwhile and a refresh costs the write little.
 While slices run, up to ``REFRESH_POSTPONE`` refreshes may be owed, and the next
 one preempts the running slice at its next burst boundary. A refresh is a
 precharge of all banks followed by REFRESH and ``T_RFC`` cycles.
@@ -1484,7 +1493,10 @@ reach a burst boundary, 12 cycles in which the pipeline may keep its turn at
 the choice, up to nine refreshes back to back (T_RP + 9 × T_RFC = 65 cycles),
 and 20 cycles from the display's first command to its first word in the buffer.
 Finishing a line takes at most its four beats, each waited for up to 12
-cycles, and two cycles to be accepted, 54 cycles in all.
+cycles, and two cycles to be accepted, 54 cycles in all. A slice that runs on
+past its count because no other source had a request allocates nothing from
+the cycle of the display's request on, so it ends within the same 54 + 20
+cycles of that request, less than either count.
 
    ``SLICE_PIPE`` + ``SLICE_HOST`` + 2 × (54 + 20) + 12 + 65 + 20 = 512 + 128 + 245 = 885 cycles = 8.85 us
 
