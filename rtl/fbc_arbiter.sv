@@ -177,12 +177,14 @@ module fbc_arbiter
   end
 
   // Find slices that no other source waits for
-  // This cycle's requests count as well as the registered ones, so a request is never passed over while the
-  // register still lags behind it.
+  // Staging stops on this cycle's requests as well as the registered ones, so no line is allocated after a
+  // request appears. The slice end reads the registered requests alone, as the choice does, or a slice could
+  // end for a request that the choice cannot see yet and start again for a full count.
   assign source_requested = source_pending | source_pending_held;
   assign pipe_alone = !source_requested[SOURCE_HOST] && !source_requested[SOURCE_DISP];
   assign host_alone = !source_requested[SOURCE_PIPE] && !source_requested[SOURCE_DISP];
-  assign slice_alone = (slice_source == SOURCE_PIPE) ? pipe_alone : (slice_source == SOURCE_HOST) && host_alone;
+  assign slice_alone = (slice_source == SOURCE_PIPE) ? (!source_pending_held[SOURCE_HOST] && !source_pending_held[SOURCE_DISP])
+                     : (slice_source == SOURCE_HOST) && !source_pending_held[SOURCE_PIPE] && !source_pending_held[SOURCE_DISP];
 
   // Judge each source on this cycle's credit
   // The credit flags are flops and are read directly rather than through the register above. A choice made on
@@ -365,8 +367,9 @@ module fbc_arbiter
   end
 
   // Count refreshes owed
-  // A line write that waits for a buffer leaves the bus idle, because only the WRITEs already issued can free
-  // one. It counts for the slices but not here, so an owed refresh still fills that wait.
+  // A line write that waited for a buffer in the last cycle counts for the slices but not here. Once the
+  // command queue has emptied behind it, an owed refresh starts while its line is staged, since the line's
+  // WRITE cannot be queued for a few cycles anyway.
   assign interval_next = !refresh_tick ? interval_left - 1'b1 : (refresh_interval < 16'd2) ? 16'd0 : refresh_interval - 16'd2;
   assign idle = queue_empty && ((source_ready & ~source_buffer_wait_held) == '0);
 
