@@ -123,7 +123,7 @@ write_list slice_turn_display_starves $kit \
 # shellcheck disable=SC2086
 write_list slice_rules $kit $design_files "$root/tests/unit/mem/slice_rules_tb.sv"
 for case in fbc_arbiter.credit_turn fbc_arbiter.read_grant_turn fbc_arbiter.end_cycle_alloc \
-  fbc_merge_clear.wait_other_buffer; do
+  fbc_arbiter.run_on_end fbc_merge_clear.wait_other_buffer; do
   module=${case%%.*}
   if ! echo "$design_files" | grep -q "^$root/rtl/$module.sv\$"; then
     echo "run_benches: design.json does not list rtl/$module.sv" >&2
@@ -253,6 +253,8 @@ run_failing slice_rules_fbc_arbiter.credit_turn fbc_slice_rules_unit_tb +setting
 run_failing slice_rules_fbc_arbiter.read_grant_turn fbc_slice_rules_unit_tb +setting=turn_reads
 run_failing slice_rules_fbc_arbiter.read_grant_turn fbc_slice_rules_unit_tb +setting=turn_reads_short
 run_failing slice_rules_fbc_arbiter.end_cycle_alloc fbc_slice_rules_unit_tb +setting=line_share
+run_failing slice_rules_fbc_arbiter.run_on_end fbc_slice_rules_unit_tb +setting=run_on
+run_failing slice_rules_fbc_arbiter.run_on_end fbc_slice_rules_unit_tb +setting=run_on_host
 run_failing slice_rules_fbc_merge_clear.wait_other_buffer fbc_slice_rules_unit_tb +setting=host_stall
 
 if [ "$failures" -ne 0 ]; then

@@ -11,6 +11,7 @@ module fbc_slice_rules_unit_tb;
   localparam int PHY_DELAY = 2;
   localparam int T_RP = 2;
   localparam int T_RCD = 2;
+  localparam int T_RFC = 7;
 
   // Allowances of a waiting source
   // A slice may run past its count to finish a staged line (four beats, each waited for up to 12 cycles, and
@@ -48,6 +49,21 @@ module fbc_slice_rules_unit_tb;
   // 13. A run of RUN_LINES or more WRITEs may average at most LINE_SPACING_BAR cycles apart, between the two.
   localparam int RUN_LINES = 8;
   localparam int LINE_SPACING_BAR = 10;
+
+  // Single requests behind a lone stream past its count
+  // Each request comes the stream's count and RUN_ON_MARGIN cycles or more after the one before it was
+  // served, so the stream's new slice is past its count. It comes RUN_ON_STEP cycles later each time within
+  // RUN_ON_SPREAD, so requests meet the stream's lines and the refresh timer at many phases.
+  localparam int RUN_ON_REQUESTS = 48;
+  localparam int RUN_ON_MARGIN = 100;
+  localparam int RUN_ON_STEP = 37;
+  localparam int RUN_ON_SPREAD = 640;
+  localparam int REQUEST_TIMEOUT = 5000;
+  localparam int STREAM_LINES = 1000;
+
+  // Staging of a single line write whose four words are queued at once, one beat a cycle and two cycles to
+  // be accepted
+  localparam int LINE_STAGING = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -172,6 +188,7 @@ module fbc_slice_rules_unit_tb;
   logic check_turn = 1'b0;
   logic check_idle = 1'b0;
   logic check_spacing = 1'b0;
+  string run_on_stream = "";
 
   // Progress and figures of the setting
   longint cycle = 0;
@@ -211,6 +228,15 @@ module fbc_slice_rules_unit_tb;
   logic [63:0] line_words [logic [LINE_BITS-1:0]][4];
   logic [7:0] line_masks [logic [LINE_BITS-1:0]][4];
   int drain_phase = 0;
+  logic request_open = 1'b0;
+  string request_source = "";
+  logic [LINE_BITS-1:0] request_line = '0;
+  longint request_cycle = 0;
+  int request_refreshes = 0;
+  int request_count [string];
+  int request_worst [string];
+  int request_worst_refreshes [string];
+  int request_over [string];
 
   // Device state
   logic bank_open [4];
@@ -393,9 +419,31 @@ module fbc_slice_rules_unit_tb;
     run_lines = 0;
   endtask
 
+  // Note the wait of a single request at its column command
+  task automatic note_served();
+    int wait_cycles;
+    int refreshes_between;
+    wait_cycles = int'(cycle - request_cycle);
+    refreshes_between = refreshes - request_refreshes;
+    request_open = 1'b0;
+    request_count[request_source]++;
+    if (wait_cycles > request_worst[request_source]) begin
+      request_worst[request_source] = wait_cycles;
+      request_worst_refreshes[request_source] = refreshes_between;
+    end
+    if (wait_cycles > request_bar(request_source)) begin
+      request_over[request_source]++;
+    end
+    $display("setting %s: %s request %0d at cycle %0d reached the port after %0d cycles, refreshes in between: %0d",
+      setting_name, request_source, request_count[request_source], request_cycle, wait_cycles, refreshes_between);
+  endtask
+
   // Record a column command against its source
   // Host slices are counted as runs of host commands between two pipeline commands.
   task automatic note_column(logic write, logic [LINE_BITS-1:0] line);
+    if (request_open && (line == request_line)) begin
+      note_served();
+    end
     if ((line >= PIPE_READ_BASE) && (line < HOST_BASE)) begin
       host_run_open = 1'b0;
       host_slices_between = 0;
@@ -618,6 +666,11 @@ module fbc_slice_rules_unit_tb;
     worst_spacing = 0.0;
     worst_run = 0;
     runs_measured = 0;
+    request_open = 1'b0;
+    request_count.delete();
+    request_worst.delete();
+    request_worst_refreshes.delete();
+    request_over.delete();
     pipe_expected.delete();
     host_expected.delete();
     display_expected.delete();
@@ -657,6 +710,7 @@ module fbc_slice_rules_unit_tb;
     check_turn = 1'b0;
     check_idle = 1'b0;
     check_spacing = 1'b0;
+    run_on_stream = "";
     case (name)
       "turn_reads": begin
         pipe_read_every = 1;
@@ -704,9 +758,101 @@ module fbc_slice_rules_unit_tb;
         host_stall_words = HOST_STALL_WORDS;
         check_idle = 1'b1;
       end
+      "run_on": begin
+        display_wanted = 1'b0;
+        pipe_writes = 1'b1;
+        host_period = 0;
+        run_on_stream = "pipeline";
+      end
+      "run_on_host": begin
+        display_wanted = 1'b0;
+        run_on_stream = "host";
+      end
       default: fail($sformatf("no setting named %s", name));
     endcase
   endtask
+
+  // Queue one request of a source that is otherwise idle
+  task automatic send_request(string source);
+    logic [LINE_BITS-1:0] line;
+    if (source == "pipeline") begin
+      line = PIPE_WRITE_BASE + LINE_BITS'(pipe_writes_pushed % 32768);
+      pq_mem[pq_tail % 256] = {PQ_WRITE, line};
+      pq_tail = pq_tail + 1;
+      for (int k = 0; k < 4; k++) begin
+        wd_mem[(wd_tail + k) % 256] = {8'hFF, write_word(line, k)};
+        line_words[line][k] = write_word(line, k);
+        line_masks[line][k] = 8'h00;
+      end
+      wd_tail = wd_tail + 4;
+      pipe_pushed++;
+      pipe_writes_pushed++;
+    end else if (source == "host") begin
+      line = HOST_BASE + LINE_BITS'((host_words / 4) % 32768);
+      for (int k = 0; k < 4; k++) begin
+        hq_mem[(hq_tail + k) % 256] = {HQ_WRITE, k == 3, line, 8'hFF, write_word(line, k)};
+        line_words[line][k] = write_word(line, k);
+        line_masks[line][k] = 8'h00;
+      end
+      hq_tail = hq_tail + 4;
+      host_words += 4;
+    end else begin
+      line = DISP_BASE + LINE_BITS'(display_lines);
+      dq_mem[dq_tail % 256] = line;
+      dq_tail = dq_tail + 1;
+      display_lines++;
+    end
+    request_source = source;
+    request_line = line;
+    request_cycle = cycle;
+    request_refreshes = refreshes;
+    request_open = 1'b1;
+  endtask
+
+  // Send single requests of the two other sources in turn behind the stream
+  task automatic run_requests();
+    int stream_slice;
+    string others [2];
+    stream_slice = (run_on_stream == "pipeline") ? slice_pipe : slice_host;
+    if (run_on_stream == "pipeline") begin
+      others = '{"host", "display"};
+    end else begin
+      others = '{"pipeline", "display"};
+    end
+    foreach (others[k]) begin
+      request_count[others[k]] = 0;
+      request_worst[others[k]] = 0;
+      request_worst_refreshes[others[k]] = 0;
+      request_over[others[k]] = 0;
+    end
+    window_start = cycle;
+    $display("setting %s: lone %s stream, %0d single requests each of %s and %s", setting_name, run_on_stream,
+      RUN_ON_REQUESTS, others[0], others[1]);
+    for (int n = 0; (n < 2 * RUN_ON_REQUESTS) && !setting_failed; n++) begin
+      repeat (stream_slice + RUN_ON_MARGIN + (n * RUN_ON_STEP) % RUN_ON_SPREAD) @(negedge clk);
+      send_request(others[n % 2]);
+      while (request_open && !setting_failed) begin
+        @(negedge clk);
+        if (cycle - request_cycle > REQUEST_TIMEOUT) begin
+          fail($sformatf("%s request of cycle %0d not served in %0d cycles", request_source, request_cycle,
+            REQUEST_TIMEOUT));
+        end
+      end
+    end
+  endtask
+
+  // Bar of a single request behind a stream past its count
+  // The stream's slice ends within LINE_FINISH + BOUNDARY_OVERRUN cycles of the request, and the request then
+  // takes its own path to the port: its staging if it is a line write, a row change and the queue head. The
+  // return FIFO is empty at each request, so no credit grace is counted. A line write that waits for a buffer
+  // leaves owed refreshes to the idle bus, so a whole refresh run can fall in its wait. A display read stops
+  // idle refreshes once it is seen, so only one refresh requested just before it can.
+  function automatic int request_bar(string source);
+    if (source == "display") begin
+      return LINE_FINISH + BOUNDARY_OVERRUN + T_RP + T_RFC + T_RP + T_RCD + HEAD_TO_PORT;
+    end
+    return LINE_FINISH + BOUNDARY_OVERRUN + REFRESH_RUN + LINE_STAGING + T_RP + T_RCD + HEAD_TO_PORT;
+  endfunction
 
   // Run one setting from reset
   task automatic run_setting(string name);
@@ -741,6 +887,8 @@ module fbc_slice_rules_unit_tb;
           fail("host words never reached their stall");
         end
       end
+    end else if (run_on_stream != "") begin
+      run_requests();
     end else begin
       repeat (WARMUP_CYCLES) @(negedge clk);
       window_start = cycle;
@@ -805,6 +953,35 @@ module fbc_slice_rules_unit_tb;
           host_taken_first_write));
       end
     end
+    if (run_on_stream != "") begin
+      string others [2];
+      int stream_lines;
+      if (run_on_stream == "pipeline") begin
+        others = '{"host", "display"};
+        stream_lines = pipe_writes_issued;
+      end else begin
+        others = '{"pipeline", "display"};
+        stream_lines = host_lines_issued;
+      end
+      $display("setting %s: %0d %s stream lines, %0d refreshes", name, stream_lines, run_on_stream, refreshes);
+      foreach (others[k]) begin
+        $display("setting %s: %s worst wait %0d cycles to the port, bar %0d, %0d requests, %0d over the bar, refreshes in the worst wait: %0d",
+          name, others[k], request_worst[others[k]], request_bar(others[k]), request_count[others[k]],
+          request_over[others[k]], request_worst_refreshes[others[k]]);
+      end
+      foreach (others[k]) begin
+        if (request_count[others[k]] < RUN_ON_REQUESTS) begin
+          fail($sformatf("only %0d of %0d %s requests served", request_count[others[k]], RUN_ON_REQUESTS,
+            others[k]));
+        end else if (request_worst[others[k]] > request_bar(others[k])) begin
+          fail($sformatf("a %s request waited %0d cycles behind the %s stream, over the bar of %0d", others[k],
+            request_worst[others[k]], run_on_stream, request_bar(others[k])));
+        end
+      end
+      if (stream_lines < STREAM_LINES) begin
+        fail($sformatf("only %0d %s stream lines, so the stream did not run on", stream_lines, run_on_stream));
+      end
+    end
     if (check_spacing) begin
       $display("setting %s: worst pipeline run of %0d line WRITEs averaged %.1f cycles apart, bar %0d, %0d runs, %0d pipeline lines and %0d host lines in the window",
         name, worst_run, worst_spacing, LINE_SPACING_BAR, runs_measured, pipe_window_lines, host_lines_issued);
@@ -833,7 +1010,7 @@ module fbc_slice_rules_unit_tb;
     failures = 0;
     first_failure = "";
     names = '{"turn_reads", "turn_third", "turn_reads_short", "turn_third_short", "line_share",
-              "line_share_display", "host_stall"};
+              "line_share_display", "host_stall", "run_on", "run_on_host"};
     if ($value$plusargs("setting=%s", only)) begin
       names = '{only};
     end
