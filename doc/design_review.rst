@@ -913,3 +913,55 @@ harness.
        cycles and a round 4% ahead of the display.
      - ``fbc_slice_share_tb`` case g measures the display's longest gap
        against 885 cycles
+
+Review of the release 3.2 change
+--------------------------------
+
+Release 3.2 lets a pipeline or host slice run on past its count while no other
+source has a request, and leaves a line write that waits for a buffer out of
+the refresh timer's idle test. The Arbitration section and the RTL were
+reviewed once, with the requirements and the specification at hand, and the
+cases were worked in a simulation harness around the memory side with ideal
+queues, which is not part of the project, and in the top-level benches. The
+display's worst wait of 885 cycles, the 54 cycles to finish a line, the
+refresh postponement and the retention bound were recomputed and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A run-on pipeline slice ended in the cycle a host or display request
+       appeared, while the slice choice still read the registered requests
+       without it, so the pipeline started a fresh slice of 512 cycles and
+       the request waited up to 532 cycles (60 requests, one at a time).
+     - moderate
+     - The end of a run-on slice reads the registered requests alone, as the
+       choice does. Staging still stops on this cycle's requests. The worst
+       wait fell to 17 cycles for the display and 23 for the host.
+     - ``slice_rules_tb`` (run-on pipeline and host streams with single
+       requests) and the case ``fbc_arbiter.run_on_end``
+   * - J2
+     - The Arbitration section said that an owed refresh fills the wait of a
+       line write for a buffer. The RTL starts it in the cycle after the
+       command queue empties behind such a write, from registered flags,
+       while the write's line is already being staged, and the write rate of
+       81.98% rests on that timing (81.91% when the wait must also hold in
+       the cycle the refresh is requested).
+     - moderate
+     - The section states the timing that the RTL has.
+     - ``make write-rate`` and the case ``fbc_arbiter.refresh_behind_wait``
+       of ``make bench-negative``
+   * - J3
+     - Display slices said that a run-on slice ends within 74 cycles of the
+       display's request, "less than either count", which is false for
+       slices under 74 cycles.
+     - minor
+     - The phrase is dropped. The bound charges each slice its count and 74
+       cycles already.
+     - none, a change of the words

@@ -482,10 +482,12 @@ Pipeline read and write share a slice so that a read-modify-write stays in one
 slice and one open row.
 
 The refresh timer adds an owed refresh every ``REFRESH_INTERVAL`` memory
-cycles. Owed refreshes are carried out at once whenever the command queue is
-empty and no slice has a request other than a line write that waits for a
-buffer. Such a write cannot go on before the WRITEs already issued free a
-buffer, so the bus is idle meanwhile and a refresh costs the write little.
+cycles. Owed refreshes are carried out at once when the command queue is empty
+and, in the cycle before, no source had a request that credits let through,
+not counting a line write that waited for a buffer. Such a write waits for the
+WRITEs already issued to free a buffer. Once the queue has emptied behind them,
+the refresh starts while the write's line is being staged, and the line's WRITE
+waits for the refresh to end.
 While slices run, up to ``REFRESH_POSTPONE`` refreshes may be owed, and the next
 one preempts the running slice at its next burst boundary. A refresh is a
 precharge of all banks followed by REFRESH and ``T_RFC`` cycles.
@@ -1496,7 +1498,7 @@ Finishing a line takes at most its four beats, each waited for up to 12
 cycles, and two cycles to be accepted, 54 cycles in all. A slice that runs on
 past its count because no other source had a request allocates nothing from
 the cycle of the display's request on, so it ends within the same 54 + 20
-cycles of that request, less than either count.
+cycles of that request.
 
    ``SLICE_PIPE`` + ``SLICE_HOST`` + 2 × (54 + 20) + 12 + 65 + 20 = 512 + 128 + 245 = 885 cycles = 8.85 us
 
@@ -1548,7 +1550,8 @@ per core cycle through port 1, but on an open row the line WRITEs leave the PHY
 port every 6 and 7 memory cycles in turn, where one write per core cycle needs
 a line every 5.33. The port therefore does not keep its full rate on a
 sustained stream of 64-bit writes, even with the whole bus, and takes a write
-in about 82% of core cycles (81.98% in ``make write-rate``, run 33). A stream
+in about 82% of core cycles (81.98% in ``make write-rate``, run 37), and the
+bench fails below 81.98%. A stream
 of 32-bit halves fills a line in eight core cycles and keeps the full rate. In
 a burst that starts from an empty buffer and opens at most ``WCB_LINES`` lines,
 pipeline reads among the writes do not lower the rate, but each read that hits
