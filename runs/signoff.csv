@@ -6,19 +6,19 @@ kairouan_fbc,bench_host_clear_bus_pct,93.88
 kairouan_fbc,bench_write_accept_pct,100
 kairouan_fbc,bench_write_accept_reads_pct,100
 kairouan_fbc,bench_write_half_accept_pct,100
-kairouan_fbc,cell_area_um2,681979
+kairouan_fbc,cell_area_um2,674188
 kairouan_fbc,core_area_um2,5.31259e+06
 kairouan_fbc,die_area_um2,5.45582e+06
-kairouan_fbc,excepted_endpoints,6055
+kairouan_fbc,excepted_endpoints,6435
 kairouan_fbc,exceptions,38
-kairouan_fbc,hold_slack_ns,0.097981
+kairouan_fbc,hold_slack_ns,0.080839
 kairouan_fbc,max_delays_ns,18
 kairouan_fbc,period_ns,13.333
-kairouan_fbc,power_mw,117.527
-kairouan_fbc,setup_slack_ns,1.14559
-kairouan_fbc,synth_cells,36467
-kairouan_fbc,timed_endpoints,69383
-kairouan_fbc,wire_length_um,4.14418e+06
+kairouan_fbc,power_mw,115.642
+kairouan_fbc,setup_slack_ns,0.666835
+kairouan_fbc,synth_cells,37014
+kairouan_fbc,timed_endpoints,68646
+kairouan_fbc,wire_length_um,3.98798e+06
 kairouan_fbc_eco,bench_clear_bus_pct,94.58
 kairouan_fbc_eco,bench_cycles,323250
 kairouan_fbc_eco,bench_display_underflow_cycles,0
