@@ -9,17 +9,18 @@ row across a 6:1 outline. It runs on four clocks (``clk_core``, ``clk_mem``,
 function is given in the Kairouan-FBC specification and its ports and registers
 in Kairouan-FBC ports and registers.
 
-This guide describes release 3.1 of the block. Release 3.1 is built again
-from its RTL on release 2.0's outline, pins, floorplan and flow. Its RTL holds
-release 3.0's function with a change of how the arbiter keeps and hands over
-slices (section `Release 3.1`_). The block gates the clocks of the register
-banks that load in few cycles and of the SRAM ports, and it holds 72 clusters
-of spare cells for fixes in metal alone, none of which is used. Its layout is
-that of run 35, the routed build of commit ``21eef0f``'s RTL, in which every
-cell is placed anew. The pin, supply, scan chain and spare cluster tables, the clock trees and
-the figures of this guide come from that layout unless a table names another
-run. Figures of release 3.0 (run 32), release 2.0 (run 26) and of release 1.0
-and 1.1 (runs 12, 17 and 20) stay where you may want to compare, and their
+This guide describes release 3.2 of the block. Release 3.2 is built again
+from its RTL on release 3.1's outline, pins, floorplan and flow. Its RTL holds
+release 3.1's function with a change of when the arbiter ends a slice that has
+run past its count and of when an owed refresh starts (section `Release 3.2`_).
+The block gates the clocks of the register banks that load in few cycles and of
+the SRAM ports, and it holds 72 clusters of spare cells for fixes in metal
+alone, none of which is used. Its layout is that of run 37, the routed build of
+commit ``1b5938f``'s RTL, in which every cell is placed anew. The pin, supply,
+scan chain and spare cluster tables, the clock trees and the figures of this
+guide come from that layout unless a table names another run. Figures of
+release 3.1 (run 35), release 3.0 (run 32), release 2.0 (run 26) and of release
+1.0 and 1.1 (runs 12, 17 and 20) stay where you may want to compare, and their
 tables name those runs.
 Figures that rest on the SRAMs' typical-only timing and power views are marked
 as estimates.
@@ -37,17 +38,18 @@ Outline and placement
    * - Outline
      - 5714.58 by 954.72 um, 5.456 mm² (5,455,824 um²), origin at the lower
        left corner
-     - run 35, as run 12
+     - run 37, as run 12
    * - Core (rows of cells)
      - 5694.34 by 932.96 um, from (10.12, 10.88) um, 343 rows of ``unithd``
-     - run 35, as run 12
+     - run 37, as run 12
    * - Utilization
-     - 46.4% (46.2% in release 3.0, run 32 sign-off, 46.1% in release 2.0,
-       run 26 sign-off, and 47.0% in release 1.0 and 1.1, run 12 sign-off)
-     - run 35 sign-off
+     - 46.3% (46.4% in release 3.1, run 35 sign-off, 46.2% in release 3.0,
+       run 32 sign-off, 46.1% in release 2.0, run 26 sign-off, and 47.0% in
+       release 1.0 and 1.1, run 12 sign-off)
+     - run 37 sign-off
    * - met5 inside the outline
      - supply straps only, 20.8% of the area, no fill
-     - run 35, as run 12
+     - run 37, as run 12
    * - Orientation
      - R0 only
      -
@@ -94,19 +96,20 @@ the pin placer of release 1.0 chose the order within each edge's region.
 The floorplan places every signal pin at the position and on the layer that
 release 1.1's abstract gives it, and the clock and reset pins stand at south
 mid-edge, 10 um apart. The pin, supply, scan chain and spare cluster tables of
-this guide were generated from run 35's routed DEF by
+this guide were generated from run 37's routed DEF by
 ``scripts/integration_tables.py``, which reads a routed DEF and rewrites every
 generated table in place::
 
-   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 35" --update doc/integration.rst
+   python3 scripts/integration_tables.py --def build/final/6_final.def --run "run 37" --update doc/integration.rst
 
-The pin and supply tables that it wrote from run 35's DEF are equal, row by row,
-to those that it wrote from run 32's DEF for release 3.0 and from run 26's DEF
-for release 2.0, and the pin shapes of release 3.1's abstract are equal to
-those of release 3.0's abstract (commit ``3c4effd``), which equal those of
-release 2.0 and 2.1 (commits ``4e0e74c`` and ``bf1cc85``). A route of your chip
-that reaches a pin of release 2.0, 2.1 or 3.0 therefore reaches the same pin of
-release 3.1. Against
+The pin and supply tables that it wrote from run 37's DEF are equal, row by row,
+to those that it wrote from run 35's DEF for release 3.1, which equal those
+from run 32's DEF for release 3.0 and from run 26's DEF for release 2.0. The
+pin shapes of release 3.2's abstract are equal to those of release 3.1's
+abstract (commit ``060e653``), which equal those of release 3.0's abstract
+(commit ``3c4effd``) and of release 2.0 and 2.1 (commits ``4e0e74c`` and
+``bf1cc85``). A route of your chip that reaches a pin of release 2.0, 2.1, 3.0
+or 3.1 therefore reaches the same pin of release 3.2. Against
 release 1.1 (commit ``46911a9``) the one difference is still the depth of the
 met2 pins. The 353 met2 pins of the north and south edges other than the clock
 and reset pins are 0.49 um deep, where release 1.1 has 0.485 um. Their outer
@@ -115,7 +118,7 @@ further inside the block, over the met2 blockage.
 
 .. begin generated buses
 
-.. csv-table:: Signal pins by bus (run 35)
+.. csv-table:: Signal pins by bus (run 37)
    :header: "Interface", "Bus", "Dir", "Edge", "Layer", "From (um)", "To (um)"
    :widths: 16 26 7 8 8 10 10
 
@@ -184,7 +187,7 @@ cells and vertical met4 straps 1.6 um wide at a 40 um pitch.
 
 .. begin generated supply
 
-.. csv-table:: Supply pins (run 35)
+.. csv-table:: Supply pins (run 37)
    :header: "Net", "Layer", "Width (um)", "Straps", "First centre y (um)", "Last centre y (um)", "Pitch (um)"
    :widths: 10 8 10 8 16 16 10
 
@@ -218,7 +221,7 @@ from your supply to the strap ends (Kairouan-FBC specification, section IR
 drop). Because the SRAMs' power rests on their typical view and on the 8 mW
 counted for each, these figures are estimates.
 
-.. list-table:: Static drop on each rail, every strap fed at its two ends (run 35 sign-off, estimate)
+.. list-table:: Static drop on each rail, every strap fed at its two ends (run 37 sign-off, estimate)
    :header-rows: 1
    :widths: 12 12 14 34 28
 
@@ -230,18 +233,19 @@ counted for each, these figures are estimates.
    * - ``VPWR``
      - 54 mV
      - 27 mV
-     - 15.3 mV (0.85%), worst at the combining data SRAM west of mid-die
-     - 38.7 mV
+     - 15.1 mV (0.84%), worst at the combining data SRAM west of mid-die
+     - 38.9 mV
    * - ``VGND``
      - 54 mV
      - 27 mV
-     - 14.7 mV (0.81%), worst at the same SRAM
-     - 39.3 mV
+     - 14.5 mV (0.80%), worst at the same SRAM
+     - 39.5 mV
 
 The worst point lies at (2537, 478) um, 2.54 mm from the nearer strap end, in
-the analysis of run 35's sign-off, as in earlier releases. Release 3.0 had
-14.9 mV on ``VPWR`` and 14.3 mV on ``VGND`` (run 32 sign-off), release 2.0 15.0
-and 14.4 mV (run 26 sign-off), and release 1.1,
+the analysis of run 37's sign-off, as in earlier releases. Release 3.1 had
+15.3 mV on ``VPWR`` and 14.7 mV on ``VGND`` (run 35 sign-off), release 3.0 14.9
+and 14.3 mV (run 32 sign-off), release 2.0 15.0 and 14.4 mV (run 26 sign-off),
+and release 1.1,
 before the register clock gates and the SRAM port gates, had 22.4 and 21.6 mV
 (run 12 sign-off). Your own drop analysis must feed the block at its strap ends
 only, and your drop up to those ends must stay within what the table leaves.
@@ -258,41 +262,47 @@ figure is an estimate. Sign-off adds 8 mW for each SRAM to the workload power,
 64 mW in all, as a fixed allowance for the static drop. The idle figures are
 given without it and with it.
 
-.. list-table:: Power at the typical corner, release 3.1, 3.0 and 1.1 (estimates)
+.. list-table:: Power at the typical corner, release 3.2, 3.1, 3.0 and 1.1 (estimates)
    :header-rows: 1
-   :widths: 26 14 14 14 32
+   :widths: 24 12 12 12 12 28
 
    * - Condition
+     - Release 3.2
      - Release 3.1
      - Release 3.0
      - Release 1.1
      - Source
    * - Workload (pipeline writes and a full-screen clear with the display
        running, at 75, 100 and 25 MHz), 64 mW for the SRAMs included
+     - 115.6 mW
      - 117.5 mW
      - 113.9 mW
      - 179.6 mW
      - sign-off's ``power_mw`` on simulated activity of the routed netlist
-       with extracted wires. Release 3.1: run 35 sign-off. Release 3.0: run 32
-       sign-off. Release 1.1: run 17 sign-off
+       with extracted wires. Release 3.2: run 37 sign-off. Release 3.1: run 35
+       sign-off. Release 3.0: run 32 sign-off. Release 1.1: run 17 sign-off
    * - SRAMs in the workload
+     - 66.3 mW, of which 2.3 mW from their typical view
      - 66.3 mW, of which 2.3 mW from their typical view
      - 66.3 mW, of which 2.3 mW from their typical view
      - 89.6 mW, of which 25.6 mW from their typical view
      - as above
    * - Workload without the SRAM allowance
+     - 51.6 mW
      - 53.5 mW
      - 49.9 mW
      - 115.6 mW
      - as above
    * - Idle (initialized, no port traffic, display disabled, refresh
        running, ``scan_clk`` low), without the SRAM allowance
+     - 45.9 mW
      - 47.7 mW
      - 44.2 mW
      - 112.3 mW
-     - ``make idle-power`` on the routed database. Release 3.1: run 35.
-       Release 3.0: run 32. Release 1.1: run 20
+     - ``make idle-power`` on the routed database. Release 3.2: run 37.
+       Release 3.1: run 35. Release 3.0: run 32. Release 1.1: run 20
    * - Idle with 8 mW counted for each SRAM, as in the workload figure
+     - 109.9 mW
      - 111.7 mW
      - 108.2 mW
      - 176.3 mW
@@ -300,29 +310,35 @@ given without it and with it.
 
 .. list-table:: Idle power by group in mW (estimates)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Group
+     - Release 3.2 (run 37)
      - Release 3.1 (run 35)
      - Release 3.0 (run 32)
      - Release 1.1 (run 20)
    * - Clock network, register clock gates included
+     - 27.649
      - 29.471
      - 26.035
      - 33.71
    * - Registers
+     - 18.136
      - 18.117
      - 18.074
      - 53.04
    * - SRAMs, from their typical view alone
      - 0.093
      - 0.093
+     - 0.093
      - 25.58
    * - Combinational logic
+     - 0.012
      - 0.012
      - 0.013
      - 0.013
    * - Total (``idle_power_mw``)
+     - 45.890
      - 47.692
      - 44.215
      - 112.34
@@ -333,18 +349,17 @@ through the SDRAM initialization, and then holds every port still with the
 display disabled while the refresh timer runs. It dumps a window of whole
 refresh intervals, 60 us at the reset value, and reads that activity with the
 database on the typical views and the wires extracted with the kit's nominal
-rules. ``IDLE_FINAL_DIR`` names another routed database. In run 35, 8,560 of
-the 13,357 clock pins that the measurement counts, those of the spare flops
-included, had no transition in the window, and 2,511 core and 1,994 memory
-clock pins ran at their clock's rate. The clock network draws 3.4 mW more than
-in release 3.0, and run 35's trees hold 284 more tree cells. The SRAMs'
-typical views charge their energy at each clock edge, so with their port clocks at rest they draw their
-leakage alone. Release 3.1's idle power is 42% of release 1.1's, within the
-half of it that ``make idle-target`` holds the block to (56.17 mW), and its
-workload power is 65% of release 1.1's, within the 155.0 mW that sign-off
-holds it to. The workload and
-idle figures come from different methods, and you should not compare them group
-by group.
+rules. ``IDLE_FINAL_DIR`` names another routed database. In run 37, 8,560 of
+the 13,361 clock pins that the measurement counts, those of the spare flops
+included, had no transition in the window, and 2,511 core and 1,998 memory
+clock pins ran at their clock's rate. The clock network draws 1.8 mW less than
+in release 3.1, and run 37's trees hold 207 fewer tree cells. The SRAMs'
+typical views charge their energy at each clock edge, so with their port clocks
+at rest they draw their leakage alone. Release 3.2's idle power is 41% of
+release 1.1's, within the half of it that ``make idle-target`` holds the block
+to (56.17 mW), and its workload power is 64% of release 1.1's, within the
+155.0 mW that sign-off holds it to. The workload and idle figures come from different
+methods, and you should not compare them group by group.
 
 Clocks
 ------
@@ -399,13 +414,13 @@ The register banks that load in few cycles get their clock through register
 clock gates. Each gate is the kit's ``sdlclkp_4`` behind the
 wrapper ``fbc_clock_gate``, with its enable on the condition under which its
 word loads and its test enable on ``scan_en``. A gated word therefore loads in
-exactly the cycles in which it would load without the gate. Run 35's layout
-has 224 such gates and 13,197 registers. The free registers
+exactly the cycles in which it would load without the gate. Run 37's layout
+has 224 such gates and 13,201 registers. The free registers
 are the state machines, pointers and counters, the synchronizers, the link and
 reset flops, the pipeline and PHY stages, the controllers' own flops and the
 banks of fewer than eight flops. The placement step splits each gate into
 copies with the same enable, each driving at most 8 clock pins within 100 um,
-and the tree step hangs the copies on taps of their own. Run 35 has 2,102 such
+and the tree step hangs the copies on taps of their own. Run 37 has 1,849 such
 copies.
 
 The 16 SRAM port clock pins, ``clk0`` and ``clk1`` of each of the eight macros,
@@ -414,10 +429,10 @@ therefore pulses only in the cycles in which the port is selected and rests low
 between accesses. A deselected edge neither reads nor writes in the macro, so
 no stored data changes. The select still reaches ``csb0`` and ``csb1``, and
 each macro's read outputs hold their last value between accesses. With the
-SRAM port gates the two trees hold 2,118 gates in run 35, against 1,785 in
-run 32, because run 35's placement split more of the memory domain's gates.
+SRAM port gates the two trees hold 1,865 gates in run 37, against 2,118 in
+run 35, because run 37's placement split fewer of the memory domain's gates.
 
-.. list-table:: Clock pins behind gates (run 35, ``make clock-check``)
+.. list-table:: Clock pins behind gates (run 37, ``make clock-check``)
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -429,13 +444,13 @@ run 32, because run 35's placement split more of the memory domain's gates.
    * - core
      - 7,275
      - 4,764
-     - 1,045
-     - 850
+     - 1,026
+     - 696
    * - memory
-     - 5,642
+     - 5,646
      - 3,648
-     - 1,073
-     - 411
+     - 839
+     - 358
 
 The core domain's figures include the 16 SRAM port clock pins and their
 gates, since every SRAM runs on ``clk_core``. Note these points when you
@@ -487,17 +502,17 @@ What your sources must provide
      - 50%
      - 50%
      - 50%
-   * - Shortest high and low phase at the pin, slow func model of run 35's
+   * - Shortest high and low phase at the pin, slow func model of run 37's
        layout (estimate)
-     - 1.37 and 1.82 ns
-     - 1.39 and 1.82 ns
-     - 0.69 and 1.26 ns
-     - 0.54 and 1.82 ns
+     - 1.33 and 1.82 ns
+     - 1.32 and 1.82 ns
+     - 0.51 and 1.35 ns
+     - 0.52 and 1.82 ns
    * - Pin capacitance, same model
      - 8.9 fF
-     - 12.7 fF
-     - 3.8 fF
-     - 19.5 fF
+     - 12.8 fF
+     - 3.7 fF
+     - 19.7 fF
    * - In functional use
      - running
      - running
@@ -543,23 +558,26 @@ The insertion delay of each fast domain is measured from its clock pin,
 controller included, with the constraints' 5% derates, by ``make clock-check``.
 In shift both trees are driven from the ``scan_clk`` pin. The limits are 4.0 ns
 of insertion and 0.6 ns of skew in every mode and corner, and the block holds
-its insertion to 3.80 ns. Release 3.1 misses that reserve in the core domain,
-with 3.889 ns in shift at ss, and meets the 4.0 ns limit. The check counts every register and SRAM clock pin
-of the domain, those behind the register clock gates included.
+its insertion to 3.80 ns. Release 3.2 keeps that reserve in both domains, and
+its latest is the core domain's 3.650 ns in shift at ss, so the clock check
+passes. Release 3.1 missed the reserve with 3.889 ns in the same mode and
+corner (run 35) and met only the 4.0 ns limit. The check counts every register
+and SRAM clock pin of the domain, those behind the register clock gates
+included.
 
 The trees run through the gates. A gate stands where a leaf
 buffer stands on a register tap, and the registers behind it are clocked one
 gate delay after the gate's clock pin. The tree step balances the taps of gates
 against the taps of registers. The check splits the path to the latest
 register of each domain by stage. In func at ss, the pin wire and the
-controller's gate and merge gate take 0.79 ns of the core domain's 3.781 ns
-and 0.85 ns of the memory domain's 3.372 ns. The latest memory register is
-behind a gate and is reached with no padding, and the register clock gate with
-its wires to the registers takes 0.546 ns of its path. The latest core register
-is reached through a relay buffer on its spine (0.610 ns) and 0.593 ns of
-padding.
+controller's gate and merge gate take 0.79 ns of the core domain's 3.539 ns
+and 0.85 ns of the memory domain's 3.393 ns. The latest register of each domain
+is behind a gate and is reached through a relay buffer on its spine with no
+padding. In the core domain the relay takes 0.688 ns and the register clock
+gate with its wires to the registers 0.491 ns of the path, and in the memory
+domain 0.664 and 0.525 ns.
 
-.. list-table:: Fast clock trees (run 35, ``make clock-check``)
+.. list-table:: Fast clock trees (run 37, ``make clock-check``)
    :header-rows: 1
    :widths: 12 12 16 16 14 16 14
 
@@ -574,94 +592,94 @@ padding.
      - func
      - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 3.344
-     - 3.781
-     - 0.437
+     - 3.189
+     - 3.539
+     - 0.350
    * - core
      - func
      - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.185
-     - 1.340
-     - 0.155
+     - 1.123
+     - 1.261
+     - 0.138
    * - core
      - shift
      - ``scan_clk``
      - ss
-     - 3.452
-     - 3.889
-     - 0.437
+     - 3.299
+     - 3.650
+     - 0.350
    * - core
      - shift
      - ``scan_clk``
      - ff
-     - 1.223
-     - 1.378
-     - 0.155
+     - 1.162
+     - 1.300
+     - 0.138
    * - core
      - capture
      - ``clk_core``
      - ss
-     - 3.344
-     - 3.781
-     - 0.437
+     - 3.189
+     - 3.539
+     - 0.350
    * - core
      - capture
      - ``clk_core``
      - ff
-     - 1.185
-     - 1.340
-     - 0.155
+     - 1.123
+     - 1.261
+     - 0.138
    * - memory
      - func
      - ``clk_mem``
      - ss
-     - 2.947
-     - 3.372
-     - 0.425
+     - 3.062
+     - 3.393
+     - 0.331
    * - memory
      - func
      - ``clk_mem``
      - ff
-     - 1.060
-     - 1.188
-     - 0.128
+     - 1.081
+     - 1.198
+     - 0.117
    * - memory
      - shift
      - ``scan_clk``
      - ss
-     - 2.971
-     - 3.396
-     - 0.425
+     - 3.090
+     - 3.421
+     - 0.331
    * - memory
      - shift
      - ``scan_clk``
      - ff
-     - 1.072
-     - 1.200
-     - 0.128
+     - 1.094
+     - 1.211
+     - 0.117
    * - memory
      - capture
      - ``clk_mem``
      - ss
-     - 2.947
-     - 3.372
-     - 0.425
+     - 3.062
+     - 3.393
+     - 0.331
    * - memory
      - capture
      - ``clk_mem``
      - ff
-     - 1.060
-     - 1.188
-     - 0.128
+     - 1.081
+     - 1.198
+     - 0.117
 
-Against release 3.0 (run 32) the insertion at ss is up to 248 ps longer in
-the core domain and up to 135 ps longer in the memory domain, and the skew
-grows by 0.091 ns in the core domain and by 0.090 ns in the memory domain.
+Against release 3.1 (run 35) the insertion at ss is up to 0.242 ns shorter in
+the core domain and up to 0.025 ns longer in the memory domain, and the skew
+falls by 0.087 ns in the core domain and by 0.094 ns in the memory domain.
 
-.. list-table:: Trees at ss, release 3.1 against release 3.0 (runs 35 and 32)
+.. list-table:: Trees at ss, release 3.2 against release 3.1 and 3.0 (runs 37, 35 and 32)
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 12 10 13 13 13 13 13 13
 
    * - Domain
      - Mode
@@ -669,30 +687,40 @@ grows by 0.091 ns in the core domain and by 0.090 ns in the memory domain.
      - Skew, run 32 (ns)
      - Insertion, run 35 (ns)
      - Skew, run 35 (ns)
+     - Insertion, run 37 (ns)
+     - Skew, run 37 (ns)
    * - core
      - func
      - 3.533
      - 0.346
      - 3.781
      - 0.437
+     - 3.539
+     - 0.350
    * - core
      - shift
      - 3.642
      - 0.346
      - 3.889
      - 0.437
+     - 3.650
+     - 0.350
    * - memory
      - func
      - 3.237
      - 0.335
      - 3.372
      - 0.425
+     - 3.393
+     - 0.331
    * - memory
      - shift
      - 3.264
      - 0.335
      - 3.396
      - 0.425
+     - 3.421
+     - 0.331
 
 The port budgets below count from the mean clock arrival at the block's port
 registers. To use the budgets as they stand, balance your clock tree so that
@@ -704,7 +732,7 @@ its mean arrival and the spread of its port registers around it were measured.
 The last column gives the largest distance of a port register's clock from the
 mean.
 
-.. list-table:: Mean clock arrival at the port registers (run 35 sign-off)
+.. list-table:: Mean clock arrival at the port registers (run 37 sign-off)
    :header-rows: 1
    :widths: 14 26 14 14 14 18
 
@@ -716,39 +744,40 @@ mean.
      - Spread at ss (ns)
    * - ``clk_core``
      - func and capture
-     - 3.379
-     - 1.846
-     - 1.220
-     - 0.174
+     - 3.193
+     - 1.747
+     - 1.155
+     - 0.163
    * - ``clk_mem``
      - func and capture
-     - 3.030
-     - 1.653
-     - 1.087
-     - 0.097
+     - 3.049
+     - 1.665
+     - 1.100
+     - 0.103
    * - ``clk_ring``
      - func
-     - 2.415
-     - 1.322
-     - 0.863
-     - 0.018
+     - 1.972
+     - 1.093
+     - 0.728
+     - 0.023
    * - ``scan_clk``
      - shift, every domain
-     - 3.279
-     - 1.792
-     - 1.183
-     - 0.753
+     - 3.177
+     - 1.739
+     - 1.150
+     - 1.083
    * - ``scan_clk``
      - capture, ring domain
-     - 2.511
-     - 1.379
-     - 0.903
-     - 0.047
+     - 2.076
+     - 1.155
+     - 0.771
+     - 0.046
 
-Against release 3.0 (run 32 sign-off) every port register is clocked later at
-ss, ``clk_core`` by 0.18 ns, ``clk_mem`` by 0.08 ns, ``clk_ring`` by 0.13 ns,
-``scan_clk`` in shift by 0.14 ns and in capture by 0.12 ns. Balance your tree
-to these figures and not to release 3.0's.
+Against release 3.1 (run 35 sign-off) the port registers are clocked earlier
+at ss on ``clk_core`` by 0.19 ns, on ``clk_ring`` by 0.44 ns and on
+``scan_clk`` by 0.10 ns in shift and by 0.44 ns in capture, and later on
+``clk_mem`` by 0.02 ns. The spread in shift grows from 0.753 to 1.083 ns.
+Balance your tree to these figures and not to release 3.1's.
 
 Resets
 ------
@@ -870,22 +899,22 @@ repair stages added. It finds the domain of every flop by walking its clock
 back to the controller, through the register clock gate where the flop has
 one, and fails a chain whose flops lie in two domains. The chains keep the
 number and domains of release 2.0, and their flops, order and lengths are new.
-They hold 13,160 flops in all, and one load takes 1,878 ``scan_clk`` cycles.
+They hold 13,173 flops in all, and one load takes 1,882 ``scan_clk`` cycles.
 
 .. begin generated chains
 
-.. csv-table:: Scan chains (run 35)
+.. csv-table:: Scan chains (run 37)
    :header: "Chain", "Domain", "Flops", "Inverts", "First flop", "Last flop"
    :widths: 6 10 8 8 34 34
 
-   "0", "clk_core", "1,815", "no", "u_read_bufs.u_host.write_pointer[1]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[2]$_DFFE_PP_"
-   "1", "clk_core", "1,815", "no", "u_write_data.storage[5]$_DFF_P_", "u_read_bufs.u_host.reserved[6]$_DFF_PP0_"
-   "2", "clk_core", "1,815", "no", "u_wcb.u_marker.entry_value[1][62]$_DFFE_PP1P_", "u_core_regs.mask_high[11]$_DFFE_PP1P_"
-   "3", "clk_core", "1,814", "no", "u_read_bufs.u_disp.fill_data[4]$_DFF_P_", "u_wcb.line_flush[15]$_DFF_PP0_"
-   "4", "clk_ring", "268", "no", "u_ring_core_link.u_slave_state_sync.stage2[0]$_DFF_PP0_", "u_ring.ring_out_valid$_DFF_PP0_"
-   "5", "clk_mem", "1,881", "no", "u_read_return.storage[1594]$_DFF_P_", "u_mem_side.u_microcode.words[34][0]$_DFFE_PP1P_"
-   "6", "clk_mem", "1,881", "no", "u_read_return.storage[258]$_DFF_P_", "u_mem_side.u_regs.acc_rdata[11]$_DFFE_PP0P_"
-   "7", "clk_mem", "1,880", "no", "u_mem_side.u_returns.merge_data[29]$_DFF_PP0_", "u_mem_side.u_regs.clear_base[18]$_DFFE_PP0P_"
+   "0", "clk_core", "1,815", "no", "u_read_bufs.u_host.write_pointer[0]$_DFFE_PP0P_", "u_read_bufs.u_host.u_drain.out_data[18]$_DFFE_PP_"
+   "1", "clk_core", "1,815", "no", "u_core_regs.acc_rdata[9]$_DFFE_PP0P_", "u_pipe_in.read_low_bits[0]$_DFF_P_"
+   "2", "clk_core", "1,815", "no", "u_write_data.storage[583]$_DFF_P_", "u_pipe_in.write_skid_addr[17]$_DFFE_PP_"
+   "3", "clk_core", "1,814", "no", "u_wcb.word_used$_DFF_P_", "u_wcb.line_evicting[0]$_DFFE_PP0P_"
+   "4", "clk_ring", "268", "no", "u_ring.ring_out_data[3]$_DFF_PP0_", "u_ring.ring_out_valid$_DFF_PP0_"
+   "5", "clk_mem", "1,882", "no", "u_read_return.storage[996]$_DFF_P_", "u_mem_side.u_microcode.words[47][2]$_DFFE_PP1P_"
+   "6", "clk_mem", "1,882", "no", "u_read_return.storage[1116]$_DFF_P_", "u_mem_side.u_microcode.words[49][7]$_DFFE_PP0P_"
+   "7", "clk_mem", "1,882", "no", "u_mem_side.u_returns.merge_data[54]$_DFF_PP0_", "u_mem_side.u_regs.acc_rdata[6]$_DFFE_PP0P_"
 
 .. end generated chains
 
@@ -932,9 +961,13 @@ than half the functional period at any mode change. The clock controller
 simulation (``make clock-ctrl-sim``) checks both over 200 capture windows with
 random phases between the clocks. The bench's scan run checks on the RTL and on
 the routed netlist that the selected domain gets at most two pulses and the
-other none. It passed on run 35's routed netlist in the sign-off of run 35.
+other none. In run 37's sign-off the scan run passed on the RTL and on the
+synthesized netlist. On the routed netlist each capture pulsed its own domain's
+outputs twice and the other domain's not at all, but the run failed, because
+``REFRESH_INTERVAL`` read 0 after the reset that ends test, where its reset
+value is 750 (see `What was checked`_).
 The shift simulation of the routed netlist (``make scan-shift-final``)
-shifted a random pattern through all eight chains, 13,169 flops, of run 35's
+shifted a random pattern through all eight chains, 13,173 flops, of run 37's
 routed netlist, with every register clock gate opened by ``scan_en``, and it
 passed. No test patterns were generated, so fault coverage is not known.
 
@@ -957,7 +990,7 @@ observed only through the registers they clock.
      - They switch the clocks between modes, so shifting them would change the
        clocks under the chains.
    * - Latches of the clock-gate cells
-     - 2,122 in run 35: 4 in the controllers, 2,102 in the register clock
+     - 1,869 in run 37: 4 in the controllers, 1,849 in the register clock
        gates and 16 in the SRAM port gates
      - They are inside the kit's clock-gate cells.
    * - SRAM contents
@@ -1041,6 +1074,35 @@ with 15 fF on every input and output. Drive each input at least as strongly, and
 keep the load on each output at or under 15 fF, with a buffer near the pin where
 your wire is longer. The timing models leave drive and load to you.
 
+.. list-table:: Block's results at the ports (run 37 sign-off, release 3.2)
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Check
+     - Slack
+     - Worst path
+   * - Output setup at ss
+     - 1.514 ns
+     - ``dfi_address[3]``, in func and capture
+   * - Output hold at ff
+     - 0.257 ns
+     - ``pipe_rdata[55]``, in func and capture. In shift the worst is
+       ``pipe_rdata[55]`` with 0.295 ns
+   * - Input hold at ff
+     - 0.081 ns
+     - ``pipe_wr_be[1]``, in shift. In func and capture the worst is
+       ``pipe_wr_be[1]`` with 0.122 ns
+   * - Every setup path at ss, inputs included
+     - 0.667 ns
+     - inside the memory domain, from ``u_mem_side.u_sequencer.system_active``
+       to ``u_mem_side.u_returns.credit_ok``, in func and capture
+   * - Every hold path, every mode and corner
+     - 0.081 ns
+     - the input ``pipe_wr_be[1]`` to its port register, in shift at ff
+
+These figures were read from the timing reports of run 37's sign-off. Release
+3.0's figures (run 32 sign-off) are given below for comparison.
+
 .. list-table:: Block's results at the ports (run 32 sign-off, release 3.0)
    :header-rows: 1
    :widths: 34 16 50
@@ -1068,7 +1130,7 @@ your wire is longer. The timing models leave drive and load to you.
      - the input ``pipe_rd_addr[17]`` to its port register, in shift at ff
 
 The port figures of release 3.1 were not read out for this guide. Its
-sign-off (run 35) gives +1.146 ns for every setup path at ss, inputs
+sign-off (run 35) gave +1.146 ns for every setup path at ss, inputs
 included, in func and capture, and +0.098 ns for every hold path, in func at
 ff. In release 2.0 (run 26 sign-off) the output setup slack at ss was 1.998 ns at
 ``dfi_address[2]``, the input hold slack at ff 0.138 ns at ``dfi_rddata[27]``,
@@ -1099,11 +1161,11 @@ Timing models and views
 ``build/views_out`` and reads each one back against the block's ports, modes
 and constraints. ``make views-release`` copies the abstract, the constraints and
 the timing models from there into ``views/``, and ``make gds`` writes the GDS
-into ``build/final``. Release 3.1's views were written from run 35's layout and
-passed that check, and commit ``060e653`` holds them. Release 3.1 keeps the pins
-of release 2.0, 2.1 and 3.0 (see `Pins`_), but its cells, wires and timing are
-its own, so you must not mix release 3.1's GDS or netlist with an abstract,
-model or constraint file of an earlier release (see `Release 3.1`_).
+into ``build/final``. Release 3.2's views were written from run 37's layout and
+passed that check. Release 3.2 keeps the pins of release 2.0, 2.1, 3.0 and 3.1
+(see `Pins`_), but its cells, wires and timing are its own, so you must not mix
+release 3.2's GDS or netlist with an abstract, model or constraint file of an
+earlier release (see `Release 3.2`_).
 
 .. list-table:: Timing model for each chip mode
    :header-rows: 1
@@ -1197,7 +1259,7 @@ The block holds 72 clusters of spare cells, 1,008 cells in all, so that a later
 fix inside the block can be made in metal alone. Every cluster has the same
 14 cells:
 
-.. list-table:: Cells of one spare cluster (run 35)
+.. list-table:: Cells of one spare cluster (run 37)
    :header-rows: 1
    :widths: 30 10 60
 
@@ -1237,22 +1299,22 @@ The clusters stand on three lines along the block. Each strip has 29 along its
 middle, 200 um apart. The core's middle line, between the strips, has five in
 the west end and two in the east end beyond the macro row, 100 um apart, and
 one in the middle of each of the seven channels between the macros. The
-floorplan check on run 35's placement found every point of the logic area (the
-core outside the macros and their halos) within 245.1 um of a cluster, against
+floorplan check on run 37's placement found every point of the logic area (the
+core outside the macros and their halos) within 243.0 um of a cluster, against
 the 250 um allowed for a fix's wire (Kairouan-FBC specification, section Spare
 cells).
 
 The table gives each cluster's place as the mean of its cells' origins in run
-35's routed DEF. In 49 of the 72 clusters every cell's origin lies within
-9.1 um of that place. The other 23 stand between about 1250 and 4450 um, in
-the middle of the block, where a cluster's cells lie up to 68 um from its place
-(``spare_north_20``). Every spare is unused in run 35. Each of the 144 tie nets
+37's routed DEF. In 47 of the 72 clusters every cell's origin lies within
+9.1 um of that place. The other 25 stand between about 1250 and 4260 um, in
+the middle of the block, where a cluster's cells lie up to 61 um from its place
+(``spare_north_17``). Every spare is unused in run 37. Each of the 144 tie nets
 joins one ``conb_1`` to inputs of its own cluster, and no spare output is
 connected.
 
 .. begin generated spares
 
-.. csv-table:: Spare cell clusters (run 35)
+.. csv-table:: Spare cell clusters (run 37)
    :header: "Cluster", "Where", "x (um)", "y (um)", "Cells"
    :widths: 20 14 10 10 8
 
@@ -1262,19 +1324,19 @@ connected.
    "spare_south_03", "south strip", "654.777", "124.926", "14"
    "spare_south_04", "south strip", "855.501", "125.120", "14"
    "spare_south_05", "south strip", "1055.470", "125.314", "14"
-   "spare_south_06", "south strip", "1255.110", "125.314", "14"
-   "spare_south_07", "south strip", "1455.046", "124.926", "14"
-   "spare_south_08", "south strip", "1659.516", "122.400", "14"
-   "spare_south_09", "south strip", "1856.659", "127.257", "14"
-   "spare_south_10", "south strip", "2046.869", "124.926", "14"
-   "spare_south_11", "south strip", "2258.731", "124.731", "14"
-   "spare_south_12", "south strip", "2453.246", "127.063", "14"
-   "spare_south_13", "south strip", "2647.136", "124.149", "14"
-   "spare_south_14", "south strip", "2853.216", "128.617", "14"
-   "spare_south_15", "south strip", "3056.569", "127.063", "14"
-   "spare_south_16", "south strip", "3258.377", "122.011", "14"
-   "spare_south_17", "south strip", "3455.947", "125.314", "14"
-   "spare_south_18", "south strip", "3655.521", "125.314", "14"
+   "spare_south_06", "south strip", "1253.204", "125.703", "14"
+   "spare_south_07", "south strip", "1455.900", "125.120", "14"
+   "spare_south_08", "south strip", "1658.497", "118.126", "14"
+   "spare_south_09", "south strip", "1853.603", "126.286", "14"
+   "spare_south_10", "south strip", "2054.689", "126.869", "14"
+   "spare_south_11", "south strip", "2252.751", "130.171", "14"
+   "spare_south_12", "south strip", "2459.127", "126.091", "14"
+   "spare_south_13", "south strip", "2653.379", "127.646", "14"
+   "spare_south_14", "south strip", "2850.587", "124.343", "14"
+   "spare_south_15", "south strip", "3055.287", "124.731", "14"
+   "spare_south_16", "south strip", "3250.689", "124.149", "14"
+   "spare_south_17", "south strip", "3451.051", "129.977", "14"
+   "spare_south_18", "south strip", "3656.606", "123.954", "14"
    "spare_south_19", "south strip", "3855.687", "124.149", "14"
    "spare_south_20", "south strip", "4055.557", "124.149", "14"
    "spare_south_21", "south strip", "4256.051", "125.314", "14"
@@ -1291,23 +1353,23 @@ connected.
    "spare_north_03", "north strip", "655.500", "823.966", "14"
    "spare_north_04", "north strip", "855.469", "823.966", "14"
    "spare_north_05", "north strip", "1054.813", "824.354", "14"
-   "spare_north_06", "north strip", "1255.471", "824.937", "14"
-   "spare_north_07", "north strip", "1454.619", "814.057", "14"
-   "spare_north_08", "north strip", "1660.074", "822.800", "14"
-   "spare_north_09", "north strip", "1855.837", "826.686", "14"
-   "spare_north_10", "north strip", "2059.354", "822.217", "14"
-   "spare_north_11", "north strip", "2252.751", "829.989", "14"
-   "spare_north_12", "north strip", "2456.663", "825.714", "14"
-   "spare_north_13", "north strip", "2661.001", "829.600", "14"
-   "spare_north_14", "north strip", "2854.399", "823.966", "14"
-   "spare_north_15", "north strip", "3056.371", "824.937", "14"
+   "spare_north_06", "north strip", "1255.307", "824.160", "14"
+   "spare_north_07", "north strip", "1456.459", "834.846", "14"
+   "spare_north_08", "north strip", "1658.596", "825.131", "14"
+   "spare_north_09", "north strip", "1857.250", "825.131", "14"
+   "spare_north_10", "north strip", "2053.571", "823.966", "14"
+   "spare_north_11", "north strip", "2260.769", "822.411", "14"
+   "spare_north_12", "north strip", "2456.794", "823.966", "14"
+   "spare_north_13", "north strip", "2655.383", "824.354", "14"
+   "spare_north_14", "north strip", "2855.121", "827.269", "14"
+   "spare_north_15", "north strip", "3053.841", "817.554", "14"
    "spare_north_16", "north strip", "3255.387", "823.966", "14"
-   "spare_north_17", "north strip", "3456.177", "824.160", "14"
-   "spare_north_18", "north strip", "3658.019", "820.469", "14"
-   "spare_north_19", "north strip", "3855.589", "817.943", "14"
-   "spare_north_20", "north strip", "4051.779", "827.657", "14"
-   "spare_north_21", "north strip", "4256.019", "828.046", "14"
-   "spare_north_22", "north strip", "4449.777", "817.749", "14"
+   "spare_north_17", "north strip", "3453.417", "829.017", "14"
+   "spare_north_18", "north strip", "3654.996", "826.103", "14"
+   "spare_north_19", "north strip", "3861.076", "826.491", "14"
+   "spare_north_20", "north strip", "4058.021", "826.103", "14"
+   "spare_north_21", "north strip", "4260.717", "826.297", "14"
+   "spare_north_22", "north strip", "4455.363", "824.160", "14"
    "spare_north_23", "north strip", "4656.120", "823.966", "14"
    "spare_north_24", "north strip", "4855.464", "823.966", "14"
    "spare_north_25", "north strip", "5055.926", "825.131", "14"
@@ -1339,77 +1401,101 @@ base layers of the chip are not touched and you receive a new GDS, netlist,
 SPEF and timing models of the block. A fix routed 250 um adds about 50 fF and
 0.25 ns at ss, which a control path of 13.3 ns takes. A fix that needs more
 cells of one kind than a cluster holds takes them from the next cluster.
-Release 3.1 has used no spare, so every cluster holds all its 14 cells.
+Release 3.2 has used no spare, so every cluster holds all its 14 cells.
 
 What was checked
 ----------------
 
-Release 3.1's layout is run 35, the routed build of the RTL of commit
-``21eef0f``. The pin, supply, scan chain and spare cluster tables were
+Release 3.2's layout is run 37, the routed build of the RTL of commit
+``1b5938f``. The pin, supply, scan chain and spare cluster tables were
 generated from its routed DEF. The pin and supply tables were compared row by
-row with those generated from run 32's DEF, and the pin shapes of release 3.1's
-abstract with those of release 3.0, and all are equal. The counts of clock
+row with those generated from run 35's DEF, and the pin shapes of release 3.2's
+abstract with those of release 3.1, and all are equal. The counts of clock
 gates, registers, chain flops, spare cells and spare tie nets, and the spread
 of each spare cluster, were read from the same DEF. The floorplan check
 (``make check-floorplan``) ran on its placement and passed. The views were
-written from run 35's layout by ``make views-release``. The static drop comes
-from the sign-off of run 35, and so do the utilization, the workload power and
-the mean clock arrival at the port registers. The worst clock slew at the
-typical corner in that sign-off was 128.1 ps, against the 150 ps allowed. That
-sign-off, with ``--record``, ended in SIGNOFF PASS with 30 checks passed, among
-them the drop, power, slack, clocks, electrical, DRC, LVS, antenna, gate-level
-simulation, coverage and mutant checks. Run 36 rebuilt the same layout from a
-clean checkout of commit ``060e653`` with ``build/`` empty and signed it off
-with the release bars (see the README's status).
+written from run 37's layout by ``make views-release`` and passed the view
+check. The static drop comes from the sign-off of run 37, and so do the
+utilization, the workload power, the mean clock arrival at the port registers
+and the slack figures at the ports. The worst clock slew at the typical corner
+in that sign-off was 122.9 ps, against the 150 ps allowed.
 
-The clock trees and their counts of pins, gates and tree cells come from
-``make clock-check`` on run 35's routed database, which failed on the core
-domain's insertion of 3.889 ns in shift at ss against the block's 3.80 ns. The
-clock pin phases and loads were read from the slow func model written from run
-35's layout. The shift simulation ran on run 35's routed netlist and passed.
-The idle power was measured with ``make idle-power`` on run 35's routed
-database, and ``make idle-target`` passed. Release 3.0's layout, whose figures
-stand beside release 3.1's for comparison, passed sign-off in run 32, and run
-33 rebuilt it from a clean checkout of commit ``3c4effd`` and signed it off
-with the release bars.
+That sign-off, with ``--record``, ended in SIGNOFF FAIL with 29 checks passed
+and one failed, so run 37's layout is not signed off. The drop, power, slack,
+clocks, electrical, DRC, LVS, antenna, coverage and mutant checks passed. The
+gate-level simulation check failed on one test, the scan test on the routed
+netlist. In it ``REFRESH_INTERVAL`` read 0 after the reset that ends test,
+where its reset value is 750, from each of the four initial states that the
+check simulates. The same test passed on the synthesized netlist and in the
+bench check on the RTL, and the other eleven tests passed on the routed
+netlist. The release run of release 3.2 is described in the README's status.
+
+The clock trees and their counts of pins, gates and tree cells come from ``make
+clock-check`` on run 37's routed database, which passed. Its latest insertion
+is the core domain's 3.650 ns in shift at ss, within the block's 3.80 ns, where
+release 3.1's layout failed the check with 3.889 ns (run 35). The clock pin
+phases and loads were read from the slow func model written from run 37's
+layout. The shift simulation ran on run 37's routed netlist and passed. The
+idle power was measured with ``make idle-power`` on run 37's routed database,
+and ``make idle-target`` passed. Release 3.1's layout, whose figures stand
+beside release 3.2's for comparison, passed sign-off in run 35. Run 36 rebuilt
+it from a clean checkout of commit ``afda463``, and its sign-off with the
+release bars passed while its own clock check failed at the same 3.889 ns.
+Release 3.0's layout passed sign-off in run 32, and run 33 rebuilt it from a
+clean checkout of commit ``3c4effd`` and signed it off with the release bars.
 
 The views were not used in a chip-level timing or power analysis. The static
 drop was analysed inside the block alone, with the strap ends as ideal sources,
 and no drop of a chip grid was analysed. The slack of the SRAM read paths under
 duty-cycle distortion was not measured. No test patterns were generated, and no
 fix has used the spare cells. The slack figures at the ports were not read out
-for release 3.1, and those given are release 3.0's. Figures of release 3.0
-come from run 32 and its sign-off, those of release 2.0 from run 26, and those
-of release 1.0 and 1.1 from run 12 and its sign-off and from runs 17 and 20.
-Each is marked with its run.
+for release 3.1. Figures of release 3.1 come from run 35 and its sign-off,
+those of release 3.0 from run 32 and its sign-off, those of release 2.0 from
+run 26, and those of release 1.0 and 1.1 from run 12 and its sign-off and from
+runs 17 and 20. Each is marked with its run.
+
+Release 3.2
+-----------
+
+Release 3.2 is built again from its RTL on release 3.1's outline, pins,
+floorplan and flow, so its cells and wires are new. No port or register
+changes. Two rules of the arbiter change (Kairouan-FBC specification, sections
+Arbitration and Display slices):
+
+- A pipeline or host slice past its count goes on, and keeps staging lines in
+  the line buffers, while no other source has a request. Once another source
+  has a request, the slice stages no more lines and ends within 54 + 20 cycles
+  of that request, so the display's worst wait stays 885 memory cycles at the
+  reset values, 32% of its buffer.
+- An owed refresh also starts when the command queue has emptied behind a line
+  write that waited for a line buffer.
+
+On a sustained stream of 64-bit writes with the whole bus, the pipeline write
+port takes a write in 81.98% of offered cycles again in ``make write-rate`` on
+release 3.2's RTL, where release 3.1 took 81.58%. If you program short display
+slices or long pipeline and host slices, check the display's budget with the
+figures of the specification.
+
+Every view changes. Take the GDS, the abstract, the netlist, the SPEF, the six
+timing models and the three constraint files together from release 3.2, and do
+not mix any of them with a view of an earlier release. Release 3.2 uses no
+spare cell.
 
 Release 3.1
 -----------
 
-Release 3.1 is built again from its RTL, so its cells and wires are new while
-its outline and pins are those of release 3.0. No port or register changes.
-The arbiter keeps and hands over slices by new rules (Kairouan-FBC
-specification, section Arbitration):
-
-- A line write at the head of the pipeline or host queue that waits for a line
-  buffer keeps its slice, unless both buffers hold lines staged for the other
-  source. Beside a display that keeps its slice full, the pipeline and host
-  so take most of their slices' share of the bus.
-- A source stages a line only during its own slice and before its count, a
-  slice at its count finishes its staged line, and a slice of any count takes
-  at least one request.
-- The first source in turn that has a request keeps its turn for up to 12
-  cycles when it is the pipeline or the display and is blocked by credits.
-
-A pipeline or host slice may therefore run up to 54 cycles past its count, and
-the display's worst wait is 885 memory cycles at the reset values, 32% of its
-buffer (Kairouan-FBC specification, section Display slices). If you program
-short display slices or long pipeline and host slices, check the display's
-budget with these figures.
-
-Every view changes. Take the GDS, the abstract, the netlist, the SPEF, the six
-timing models and the three constraint files together from release 3.1, and do
-not mix any of them with a view of an earlier release. Release 3.1 uses no
+Release 3.1 is built again from its RTL on release 3.0's outline and pins, and
+no port or register changes. In its arbiter a line write that waits for a line
+buffer keeps its slice, a source stages a line only in its own slice and before
+its count, and the first source in turn that has a request keeps its turn for
+up to 12 cycles when it is the pipeline or the display and is blocked by
+credits (Kairouan-FBC specification, section Arbitration). A pipeline or host
+slice may therefore run up to 54 cycles past its count, and the display's
+worst wait is 885 memory cycles at the reset values. Its layout
+is run 35, whose core tree reaches 3.889 ns in shift at ss, over the block's
+3.80 ns and within the 4.0 ns limit. Its views stay at commit ``060e653`` (see
+the table under `Release 3.0`_). Take them together, and do not mix any of
+them with a view of release 3.2 or of an earlier release. Release 3.1 uses no
 spare cell.
 
 Release 3.0
@@ -1494,17 +1580,20 @@ The views of earlier releases stay at their commits:
    * - 3.0
      - ``3c4effd``
      - run 32
+   * - 3.1
+     - ``060e653``
+     - run 35
 
 Pin positions
 -------------
 
 Positions are pin centres in um from the block's origin, x on the north and
-south edges and y on the west and east edges, from run 35's layout. They are
-the positions of release 1.1, 2.0, 2.1 and 3.0.
+south edges and y on the west and east edges, from run 37's layout. They are
+the positions of release 1.1, 2.0, 2.1, 3.0 and 3.1.
 
 .. begin generated pins
 
-.. csv-table:: Pipeline write pins (run 35)
+.. csv-table:: Pipeline write pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1609,7 +1698,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "pipe_wr_ready", "output", "north", "met2", "2754.710"
    "pipe_wr_valid", "input", "north", "met2", "2752.870"
 
-.. csv-table:: Pipeline read pins (run 35)
+.. csv-table:: Pipeline read pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1708,7 +1797,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "pipe_rdata_ready", "input", "north", "met2", "1463.950"
    "pipe_rdata_valid", "output", "north", "met2", "1473.150"
 
-.. csv-table:: Host pins (run 35)
+.. csv-table:: Host pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1781,7 +1870,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "host_wr_ready", "output", "west", "met3", "760.580"
    "host_wr_valid", "input", "west", "met3", "766.020"
 
-.. csv-table:: Display pins (run 35)
+.. csv-table:: Display pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -1853,7 +1942,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "disp_ready", "input", "east", "met3", "688.500"
    "disp_valid", "output", "east", "met3", "687.140"
 
-.. csv-table:: PHY pins (run 35)
+.. csv-table:: PHY pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2017,7 +2106,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "dfi_wrdata_mask[6]", "output", "south", "met2", "2296.550"
    "dfi_wrdata_mask[7]", "output", "south", "met2", "2289.190"
 
-.. csv-table:: Register ring pins (run 35)
+.. csv-table:: Register ring pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2040,7 +2129,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "ring_out_data[7]", "output", "west", "met3", "751.060"
    "ring_out_valid", "output", "west", "met3", "748.340"
 
-.. csv-table:: Clock and reset pins (run 35)
+.. csv-table:: Clock and reset pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
@@ -2052,7 +2141,7 @@ the positions of release 1.1, 2.0, 2.1 and 3.0.
    "rst_ring_n", "input", "south", "met2", "2827.390"
    "scan_clk", "input", "south", "met2", "2867.410"
 
-.. csv-table:: Test pins (run 35)
+.. csv-table:: Test pins (run 37)
    :header: "Pin", "Dir", "Edge", "Layer", "Position (um)"
    :widths: 30 10 10 10 16
 
