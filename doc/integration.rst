@@ -11,8 +11,9 @@ in Kairouan-FBC ports and registers.
 
 This guide describes release 3.2 of the block. Release 3.2 is built again
 from its RTL on release 3.1's outline, pins, floorplan and flow. Its RTL holds
-release 3.1's function with a change of when the arbiter ends a slice that has
-run past its count and of when an owed refresh starts (section `Release 3.2`_).
+release 3.1's function, except that the arbiter lets a slice run on past its
+count while no other source has a request and starts an owed refresh sooner
+(section `Release 3.2`_).
 The block gates the clocks of the register banks that load in few cycles and of
 the SRAM ports, and it holds 72 clusters of spare cells for fixes in metal
 alone, none of which is used. Its layout is that of run 37, the routed build of
@@ -106,7 +107,7 @@ The pin and supply tables that it wrote from run 37's DEF are equal, row by row,
 to those that it wrote from run 35's DEF for release 3.1, which equal those
 from run 32's DEF for release 3.0 and from run 26's DEF for release 2.0. The
 pin shapes of release 3.2's abstract are equal to those of release 3.1's
-abstract (commit ``060e653``), which equal those of release 3.0's abstract
+abstract (commit ``afda463``), which equal those of release 3.0's abstract
 (commit ``3c4effd``) and of release 2.0 and 2.1 (commits ``4e0e74c`` and
 ``bf1cc85``). A route of your chip that reaches a pin of release 2.0, 2.1, 3.0
 or 3.1 therefore reaches the same pin of release 3.2. Against
@@ -918,6 +919,13 @@ They hold 13,173 flops in all, and one load takes 1,882 ``scan_clk`` cycles.
 
 .. end generated chains
 
+Reset all three domains, ``rst_ring_n`` included, when you leave the test
+modes. The shift leaves scan data in every flop that no reset clears. In run
+37's routed netlist the first ring read after the test modes returned 0 for a
+register that held 750 when the core and memory domains alone were reset
+(sign-off's gate-level scan test). The same test passed on that netlist when
+``rst_ring_n`` was also held low for 200 ns after ``scan_mode`` fell.
+
 Shift
 ~~~~~
 
@@ -1493,7 +1501,7 @@ credits (Kairouan-FBC specification, section Arbitration). A pipeline or host
 slice may therefore run up to 54 cycles past its count, and the display's
 worst wait is 885 memory cycles at the reset values. Its layout
 is run 35, whose core tree reaches 3.889 ns in shift at ss, over the block's
-3.80 ns and within the 4.0 ns limit. Its views stay at commit ``060e653`` (see
+3.80 ns and within the 4.0 ns limit. Its views stay at commit ``afda463`` (see
 the table under `Release 3.0`_). Take them together, and do not mix any of
 them with a view of release 3.2 or of an earlier release. Release 3.1 uses no
 spare cell.
@@ -1581,7 +1589,7 @@ The views of earlier releases stay at their commits:
      - ``3c4effd``
      - run 32
    * - 3.1
-     - ``060e653``
+     - ``afda463``
      - run 35
 
 Pin positions
