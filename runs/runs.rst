@@ -6,9 +6,9 @@ Each row is one run of the flow that decided something. Slack figures are at the
 functional mode unless the record says otherwise. Before the clock tree is built, clocks are
 ideal and wires are estimated, and the SRAM figures rest on their typical view, so every
 figure before routing is an estimate. ``runs/signoff.csv`` is written by the sign-off
-command's ``--record`` option and holds the figures of run 35 for release 3.1 and of run 30
+command's ``--record`` option and holds the figures of run 37 for release 3.2 and of run 30
 for release 2.1's configuration (``kairouan_fbc_eco``), which runs at its own commit. Those of
-release 1.0 (run 12), release 1.1 (run 16), release 2.0 (run 26) and release 3.0 (run 32) stand in the file at their
+release 1.0 (run 12), release 1.1 (run 16), release 2.0 (run 26), release 3.0 (run 32) and release 3.1 (run 35) stand in the file at their
 own commits.
 
 .. list-table::
@@ -364,3 +364,25 @@ own commits.
      - 0
      - 52,194 placed (36,467 synthesized)
      - 681,979
+   * - Run 37
+     - release 3.2's layout, SIGNOFF FAIL with ``--record``, 29 checks
+       passed, the gate-level scan test on the routed netlist failed; own
+       checks passed, clock check included
+     - +0.667 (func and capture)
+     - 0
+     - +0.081 (shift, ff)
+     - 0
+     - 0
+     - 51,614 placed (37,014 synthesized)
+     - 674,188
+   * - Run 38
+     - clean checkout of commit ``d2706b5``, SIGNOFF OPEN with 30 checks
+       passed and the gate-level scan test open; own checks passed; 107
+       minutes, 26.2 GiB at peak
+     - +0.667 (func and capture)
+     - 0
+     - +0.081 (shift, ff)
+     - 0
+     - 0
+     - 51,614 placed (37,014 synthesized)
+     - 674,188
